@@ -1,6 +1,6 @@
 # ===========================================================================
 # checks.mk
-# Layout, scan shift and reset X checks of the project
+# Layout, scan shift, reset X and idle checks of the project
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
@@ -20,9 +20,11 @@ SIM_OPTIONS    = --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THR
                  --cache $(abspath $(CHECKS_DIR))/simulator_cache
 REPO          := $(CURDIR)
 
-.PHONY: own-checks check-layout check-layout-selftest scan-flush scan-flush-selftest xprop xprop-selftest
+.PHONY: own-checks check-layout check-layout-selftest scan-flush scan-flush-selftest xprop xprop-selftest \
+        idle-check idle-check-selftest
 
-own-checks: check-layout check-layout-selftest scan-flush scan-flush-selftest xprop xprop-selftest
+own-checks: check-layout check-layout-selftest scan-flush scan-flush-selftest xprop xprop-selftest \
+            idle-check idle-check-selftest
 
 # ---------------------------------------------------------------------------
 # Layout targets
@@ -124,3 +126,46 @@ xprop-selftest:
 	grep -q 'unknown outputs' $(XPROP_BAD)/xprop.log \
 	  || { echo "xprop-selftest: FAIL, the run ended before its verdict"; exit 1; }
 	echo "xprop-selftest: PASS, the unreset selector left control outputs unknown"
+
+# ---------------------------------------------------------------------------
+# Stopped clocks and quiet memories while idle, on the RTL
+# ---------------------------------------------------------------------------
+
+IDLE_DIR := $(CHECKS_DIR)/idle
+
+idle_run = mkdir -p $(1) \
+  && { printf '%s\n' -DFUNCTIONAL $(CELL_MODELS); $(RTL_LIST) | sed -e 's|^|$(REPO)/|' $(2); \
+       echo $(REPO)/tb/tw_ref_pkg.sv; echo $(REPO)/tests/idle/idle_tb.sv; } > $(1)/files.f \
+  && ( cd $(1) && $(SIMULATOR) -f files.f --top idle_tb $(SIM_OPTIONS) > idle.log 2>&1 )
+
+idle-check:
+	$(call idle_run,$(IDLE_DIR),) \
+	  || { grep '^idle:' $(IDLE_DIR)/idle.log; tail -5 $(IDLE_DIR)/idle.log; echo "idle-check: FAIL"; exit 1; }
+	grep '^idle:' $(IDLE_DIR)/idle.log
+	grep -q '^idle: PASS$$' $(IDLE_DIR)/idle.log \
+	  || { echo "idle-check: FAIL, the run ended before its verdict"; exit 1; }
+	echo "idle-check: PASS"
+
+# A mutant is a sed script from tests/cases/idle applied to a copy of one RTL
+# file. The bench must fail on the copy and name the mutated unit.
+# Arguments: script name, RTL file, text of the expected failure line
+IDLE_BAD := $(CHECKS_DIR)/idle_bad
+
+define idle_mutant
+mkdir -p $(IDLE_BAD)/$(1)
+sed -f tests/cases/idle/$(1).sed rtl/$(2) > $(IDLE_BAD)/$(1)/$(2)
+if cmp -s rtl/$(2) $(IDLE_BAD)/$(1)/$(2); then echo "idle-check-selftest: FAIL, $(1) changed nothing"; exit 1; fi
+if $(call idle_run,$(IDLE_BAD)/$(1),-e 's|^$(REPO)/rtl/$(2)$$|$(abspath $(IDLE_BAD))/$(1)/$(2)|'); then \
+  echo "idle-check-selftest: FAIL, the bench passed $(1)"; exit 1; fi
+grep -q "$(abspath $(IDLE_BAD))/$(1)/$(2)" $(IDLE_BAD)/$(1)/files.f
+grep -q '^idle: [0-9]* failures$$' $(IDLE_BAD)/$(1)/idle.log \
+  || { echo "idle-check-selftest: FAIL, $(1) ended before its verdict"; exit 1; }
+grep -F -m1 '$(3)' $(IDLE_BAD)/$(1)/idle.log \
+  || { echo "idle-check-selftest: FAIL, $(1) was not reported as '$(3)'"; exit 1; }
+endef
+
+idle-check-selftest:
+	$(call idle_mutant,gate_always_on,tw_sram.sv,u_lane[0].u_deskew_a.u_ram.u_clock_gate: gated clock edge while idle)
+	$(call idle_mutant,ring_write_unreset,tw_dec_branch.sv,reset in traffic: u_lane[2].u_dec_b.u_ram: memory pins active in core reset)
+	$(call idle_mutant,evaluate_early,tw_dec_branch.sv,u_lane[1].u_dec_a: evaluator load in a solver step)
+	echo "idle-check-selftest: PASS, the bench failed each mutant at its own unit"
