@@ -19,18 +19,22 @@ module tw_bdec_prescan
   output logic        roots_match
 );
 
-  localparam int TERMS = 9;
-  localparam int WIDTH = 16;
+  localparam int TERMS  = 9;
+  localparam int WIDTH  = 16;
+  localparam int COPIES = 2;
 
   logic             gclk;
-  logic [WIDTH-1:0] roots;
+  logic [WIDTH-1:0] low_clear;
+  logic [WIDTH-1:0] high_clear;
+  logic [WIDTH-1:0] low_zero;
+  logic [WIDTH-1:0] high_zero;
   logic [WIDTH-1:0] found;
   logic [4:0]       tally;
   logic [4:0]       found_count;
   logic [4:0]       remaining;
   logic             excess;
 
-  logic [7:0] term [1:TERMS-1];
+  logic [7:0] term [COPIES][1:TERMS-1];
   logic [7:0] value [WIDTH];
 
   tw_clock_gate u_clock_gate (
@@ -45,15 +49,18 @@ module tw_bdec_prescan
   // ---------------------------------------------------------------------------
 
   // Loaded with Lambda_1 to Lambda_8 from the solver's last update, one cycle
-  // ahead of its own register.
-  for (genvar i = 1; i < TERMS; i++) begin : g_term
-    localparam logic [7:0] STRIDE = gf_alpha(WIDTH * i);
+  // ahead of its own register. Each half of the positions reads a copy of its
+  // own, so that every term bit drives half the evaluations.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    for (genvar i = 1; i < TERMS; i++) begin : g_term
+      localparam logic [7:0] STRIDE = gf_alpha(WIDTH * i);
 
-    always_ff @(posedge gclk) begin
-      if (load) begin
-        term[i] <= lambda_next[8*(i-1) +: 8];
-      end else begin
-        term[i] <= gf_mul(term[i], STRIDE);
+      always_ff @(posedge gclk) begin
+        if (load) begin
+          term[copy][i] <= lambda_next[8*(i-1) +: 8];
+        end else begin
+          term[copy][i] <= gf_mul(term[copy][i], STRIDE);
+        end
       end
     end
   end
@@ -69,7 +76,7 @@ module tw_bdec_prescan
 
     for (genvar i = 1; i < TERMS; i++) begin : g_product
       localparam logic [7:0] FACTOR = gf_alpha(i * k);
-      assign product[i] = gf_mul(term[i], FACTOR);
+      assign product[i] = gf_mul(term[k * COPIES / WIDTH][i], FACTOR);
     end
 
     always_comb begin
@@ -80,15 +87,20 @@ module tw_bdec_prescan
     end
 
     if (k == WIDTH - 1) begin : g_wrap
-      assign roots[k] = (value[k] == 8'h00) & ~last_group;
+      assign low_clear[k] = (value[k][3:0] == 4'h0) & ~last_group;
     end else begin : g_inside
-      assign roots[k] = (value[k] == 8'h00);
+      assign low_clear[k] = (value[k][3:0] == 4'h0);
     end
+    assign high_clear[k] = (value[k][7:4] == 4'h0);
   end
 
   // ---------------------------------------------------------------------------
   // Count pipeline
   // ---------------------------------------------------------------------------
+
+  // The zero test of each value is split in halves across the register, so
+  // that neither stage holds the whole evaluation and compare
+  assign found = low_zero & high_zero;
 
   always_comb begin
     tally = 5'd0;
@@ -98,7 +110,8 @@ module tw_bdec_prescan
   end
 
   always_ff @(posedge gclk) begin
-    found       <= roots;
+    low_zero    <= low_clear;
+    high_zero   <= high_clear;
     found_count <= tally;
   end
 
