@@ -59,27 +59,34 @@ puts [format "floorplan: %d lanes, cells %.0f um2, macros %.0f um2" $lanes $cell
 
 proc snap {value step} { return [expr {round(double($value) / $step) * $step}] }
 
-# The target density counts cells and macros over the core
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_w    [expr {sqrt($core_area * $aspect_ratio)}]
-
-# The strips and the least corridors set the least width. A narrower outline
-# is widened to it, keeping its area and giving up some of its aspect ratio.
-set least_w [expr {$strip_w + $corridor_least}]
-if {$core_w < $least_w} {
-  puts [format "floorplan: width %.0f um widened to %.0f um for the macro strips" $core_w $least_w]
-  set core_w $least_w
-}
-set core_w [snap $core_w $site_width]
-set core_h [snap [expr {$core_area / $core_w}] $row_height]
-
-# The core's corner lies on the site and row grid
-set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
-set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
+# The frozen core is centred in the frozen die, on the site and row grid
+lassign $core_size core_w core_h
+lassign $die_size  die_x1 die_y1
+set core_x0 [expr {($die_x1 - $core_w) / 2.0}]
+set core_y0 [expr {($die_y1 - $core_h) / 2.0}]
 set core_x1 [expr {$core_x0 + $core_w}]
 set core_y1 [expr {$core_y0 + $core_h}]
-set die_x1  [expr {$core_x1 + $core_x0}]
-set die_y1  [expr {$core_y1 + $core_y0}]
+foreach {value step} [list $core_x0 $site_width $core_w $site_width $core_y0 $row_height $core_h $row_height] {
+  if {abs($value - [snap $value $step]) > 0.001} {
+    error "floorplan: $value um is off the $step um grid"
+  }
+}
+if {$core_x0 < $core_margin || $core_y0 < $core_margin} {
+  error "floorplan: the core leaves less than $core_margin um to the die edge"
+}
+
+# The strips and the least corridors must fit across the core
+set least_w [expr {$strip_w + $corridor_least}]
+if {$core_w < $least_w} {
+  error [format "floorplan: a %.0f um core is narrower than the %.0f um of strips and corridors" $core_w $least_w]
+}
+
+set starting [expr {($cell_area + $macro_area) / ($core_w * $core_h)}]
+puts [format "floorplan: starting utilization %.1f%%, derived outline at %.0f%%" \
+  [expr {100 * $starting}] [expr {100 * $utilization}]]
+if {abs($starting - $utilization) > 0.02} {
+  error "floorplan: the netlist has moved more than 2 points from the frozen outline's utilization"
+}
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_x1 $die_y1] \
@@ -168,15 +175,18 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Beside each strip the corridors are the only way between the bands, and
 # filled with cells their mouths overflowed in global routing, so cells
-# there are kept to a lower density
+# there are kept to a lower density. The rows along the edges stay free of
+# it for the port registers.
 set lane_top $core_y1
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set strip_top    [expr {min($core_y1, $lane_top)}]
   set strip_bottom [expr {max($core_y0, $lane_top - $strip_h - $row_height)}]
   create_blockage -max_density $corridor_density \
-    -region [list $core_x0 $strip_bottom [expr {$core_x0 + $west_w - $macro_halo}] $strip_top]
+    -region [list [expr {$core_x0 + $port_row_depth}] $strip_bottom \
+                  [expr {$core_x0 + $west_w - $macro_halo}] $strip_top]
   create_blockage -max_density $corridor_density \
-    -region [list [expr {$core_x0 + $west_w + $strip_w + $macro_halo}] $strip_bottom $core_x1 $strip_top]
+    -region [list [expr {$core_x0 + $west_w + $strip_w + $macro_halo}] $strip_bottom \
+                  [expr {$core_x1 - $port_row_depth}] $strip_top]
   set lane_top $band_bottom($lane)
 }
 

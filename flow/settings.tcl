@@ -23,6 +23,10 @@ set corners            {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_
 # Floorplan
 # ---------------------------------------------------------------------------
 
+# The outline frozen at RTL freeze, derived in the specification at 62%
+# starting utilization and 1.6:1, with the core centred in the die
+set core_size          {2490.24 1557.36}
+set die_size           {2530.56 1602.72}
 set utilization        0.62
 set aspect_ratio       1.6
 set core_margin        20.0
@@ -73,6 +77,11 @@ set scan_chains        {clk 14 pclk 1 tck 1}
 # ---------------------------------------------------------------------------
 
 set place_density      0.74
+# Port cells fill the rows beside their pins up to this depth from the edge
+set port_register_pins {rxa_* rxb_* tx_*}
+set port_row_depth     60.0
+# Read-capture registers spread over this many rows under their macro
+set capture_rows       4
 set place_setup_margin 0.35
 set dense_cells        {*.u_prescan.*}
 set dense_padding      1
