@@ -239,6 +239,12 @@ global_connect
 # Repair
 # ---------------------------------------------------------------------------
 
+# The port cells fixed beside their pins keep their size until detailed
+# placement, since a larger cell could not be legalized in place
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setDoNotTouch 1 }
+}
+
 # Buffers scan_en, the new chain nets and all else over the cells' limits
 estimate_parasitics -placement
 repair_design
