@@ -119,14 +119,18 @@ check-floorplan-selftest:
 # The flow check must reject router markers and unlisted negative slack,
 # and accept slack that the pending list names
 check-flow-selftest:
-	if python3 scripts/check_flow.py --reports tests/cases/flow_checks --pending /dev/null; then \
+	if python3 scripts/check_flow.py --reports tests/cases/flow_checks --pending /dev/null \
+	     > $(BUILD)/check_flow_selftest.txt; then \
 	  echo "check-flow-selftest: the bad case passed"; exit 1; fi
+	grep -q 'placement gate: logic path' $(BUILD)/check_flow_selftest.txt
+	grep -q 'placement gate: reads_after_tree' $(BUILD)/check_flow_selftest.txt
 	python3 scripts/check_flow.py --reports tests/cases/flow_checks \
 	  --pending tests/cases/flow_checks/pending > $(BUILD)/check_flow_selftest.txt || true
 	grep -q 'router_violations is 3$$' $(BUILD)/check_flow_selftest.txt
-	grep -q 'listed in pending' $(BUILD)/check_flow_selftest.txt
+	grep -q 'listed in pending as tubeworm:slack' $(BUILD)/check_flow_selftest.txt
+	grep -q 'listed in pending as placement_gate' $(BUILD)/check_flow_selftest.txt
 	! grep -q 'is not pending' $(BUILD)/check_flow_selftest.txt
-	echo "check-flow-selftest: markers and unlisted slack were rejected, listed slack was accepted"
+	echo "check-flow-selftest: markers, unlisted slack and gate misses were rejected, listed ones accepted"
 
 early: $(PLACED)
 	signoff run signoff/tubeworm.toml --early $(PLACED) --out $(BUILD)/signoff/early

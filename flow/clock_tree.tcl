@@ -90,6 +90,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage_timing clock_tree
+report_macro_reads clock_tree
 report_clock_latency > $build/reports/clock_tree_latency.txt
 report_clock_skew >> $build/reports/clock_tree_latency.txt
 report_macro_clocks clock_tree

@@ -98,3 +98,30 @@ proc report_macro_clocks {name} {
   close $out
   puts [exec cat $::build/reports/${name}_macro_clocks.txt]
 }
+
+# Writes reports/NAME_macro_reads.txt: each SRAM's worst read path at the
+# first corner, from its clock pin to a capture register
+proc report_macro_reads {name} {
+  file mkdir $::build/reports
+  set corner [lindex [dict keys $::corners] 0]
+  set out [open $::build/reports/${name}_macro_reads.txt w]
+  puts $out [format "%-44s %9s  %s" macro slack_ns endpoint]
+  set worst ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_cell} continue
+    set macro_name [$inst getName]
+    set paths [find_timing_paths -from [get_pins $macro_name/A_CLK] -path_delay max -corner $corner]
+    if {![llength $paths]} {
+      puts $out [format "%-44s no read path found" $macro_name]
+      set worst -inf
+      continue
+    }
+    set path  [lindex $paths 0]
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+    puts $out [format "%-44s %9.3f  %s" $macro_name $slack [get_full_name [get_property $path endpoint]]]
+  }
+  puts $out [format "worst read path slack: %.3f" $worst]
+  close $out
+  puts [exec cat $::build/reports/${name}_macro_reads.txt]
+}

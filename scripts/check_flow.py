@@ -53,6 +53,82 @@ def read_report(path):
     return values
 
 
+class GateError(Exception):
+    pass
+
+
+# The placement gate of the specification: every clk logic path at +0.3 ns
+# before the tree, SRAM read paths at their own budget before the tree and
+# at +0.3 ns after it
+GATE_LOGIC_NS = 0.3
+GATE_READ_PLACED_NS = 0.25
+GATE_READ_TREE_NS = 0.3
+
+
+def read_unit_slacks(path):
+    """Worst clk setup slack by unit from a stage's timing summary."""
+    units = {}
+    in_units = False
+    for line in path.read_text().splitlines():
+        parts = line.split()
+        if parts[:2] == ["unit", "wns_ns"]:
+            in_units = True
+            continue
+        if not in_units or not parts:
+            continue
+        if len(parts) != 3:
+            raise ValueError(f"{path}: unparsed line '{line}'")
+        units[parts[0]] = (float(parts[1]), parts[2])
+    if not units:
+        raise ValueError(f"{path}: no unit table")
+    return units
+
+
+def read_macro_reads(path):
+    """Worst read path slack of each SRAM from a stage's macro report."""
+    macros = {}
+    for line in path.read_text().splitlines()[1:]:
+        parts = line.split()
+        if line.startswith("worst read path slack:"):
+            continue
+        if len(parts) != 3:
+            raise ValueError(f"{path}: unparsed line '{line}'")
+        macros[parts[0]] = float(parts[1])
+    if not macros:
+        raise ValueError(f"{path}: no macro lines")
+    return macros
+
+
+def check_gate(reports, lines):
+    """Misses of the placement gate as text. A report that can't be read
+    raises, since pending covers misses and never a gate left unjudged."""
+    failures = []
+    try:
+        units = read_unit_slacks(reports / "place_timing.txt")
+        placed = read_macro_reads(reports / "place_macro_reads.txt")
+        tree = read_macro_reads(reports / "clock_tree_macro_reads.txt")
+    except (OSError, ValueError) as error:
+        raise GateError(f"placement gate could not be judged: {error}") from error
+
+    logic = {unit: figure for unit, figure in units.items()
+             if not (unit.endswith(".u_ram") and ".rdata[" in figure[1])}
+    worst_unit = min(logic, key=lambda unit: logic[unit][0])
+    worst_logic, endpoint = logic[worst_unit]
+    lines.append(f"{'gate':6s} {'logic_before_tree':24s} {worst_logic:.3f} ({endpoint})")
+    if worst_logic < GATE_LOGIC_NS:
+        failures.append(f"logic path {endpoint} has {worst_logic:.3f} ns before the tree")
+
+    for label, figures, limit in (("reads_before_tree", placed, GATE_READ_PLACED_NS),
+                                  ("reads_after_tree", tree, GATE_READ_TREE_NS)):
+        macro = min(figures, key=figures.get)
+        lines.append(f"{'gate':6s} {label:24s} {figures[macro]:.3f} ({macro}, {len(figures)} macros)")
+        if figures[macro] < limit:
+            failures.append(f"{label} {figures[macro]:.3f} ns at {macro}, limit {limit} ns")
+    if len(placed) != len(tree):
+        failures.append(f"{len(placed)} macros placed but {len(tree)} after the tree")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", required=True, type=Path)
@@ -102,6 +178,17 @@ def main():
                     lines.append(f"{'':6s} {'':24s} listed in pending as {item}")
                 else:
                     failures.append(f"{mode}: {key} is {value} ns and {item} is not pending")
+
+    try:
+        misses = check_gate(args.reports, lines)
+    except GateError as error:
+        misses = []
+        failures.append(str(error))
+    for failure in misses:
+        if pending_covers(pending, "placement_gate"):
+            lines.append(f"{'gate':6s} {failure}, listed in pending as placement_gate")
+        else:
+            failures.append(f"placement gate: {failure}, and placement_gate is not pending")
 
     print("\n".join(lines))
     for failure in failures:
