@@ -183,6 +183,26 @@ def check_utilization(report, floorplan, settings, sizes):
                 f"{aspect:.2f}, long axis west to east (plan {settings['aspect_ratio']})")
 
 
+def check_outline(report, placed, settings, row_height):
+    die_w, die_h = (float(v) for v in settings["die_size"])
+    core_w, core_h = (float(v) for v in settings["core_size"])
+    die = placed["die"]
+    rows = placed["rows"]
+    if not rows:
+        report.item("frozen outline", False, "the placed design has no rows")
+        return
+    dbu = placed["dbu"]
+    core = (min(r[0] for r in rows) / dbu, min(r[1] for r in rows) / dbu,
+            max(r[2] for r in rows) / dbu, max(r[3] for r in rows) / dbu + row_height)
+    wanted_core = ((die_w - core_w) / 2, (die_h - core_h) / 2, (die_w + core_w) / 2, (die_h + core_h) / 2)
+    die_ok = all(abs(a - b) < 0.005 for a, b in zip(die, (0.0, 0.0, die_w, die_h)))
+    core_ok = all(abs(a - b) < 0.005 for a, b in zip(core, wanted_core))
+    report.item("frozen outline", die_ok and core_ok,
+                f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core {core[0]:.2f}, {core[1]:.2f} to "
+                f"{core[2]:.2f}, {core[3]:.2f} um; frozen die {die_w:.2f} x {die_h:.2f} um with a centred "
+                f"{core_w:.2f} x {core_h:.2f} um core")
+
+
 def check_macros(report, placed, settings, sizes):
     sram = settings["sram_cell"]
     halo = float(settings["macro_halo"])
@@ -390,6 +410,7 @@ def main():
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
         check_utilization(report, floorplan, settings, sizes)
+        check_outline(report, placed, settings, float(settings["row_height"]))
         check_macros(report, placed, settings, sizes)
         check_pins(report, placed, settings)
         check_routing_layers(report, placed, settings)

@@ -26,12 +26,17 @@ TM2_WIDE            = 5.0
 TM2_SPACING         = 5.0
 TM2_RUN             = 50.0
 SUPPLY_PINS         = 6
+PORT_REGISTER_REACH = 100.0
 SIGNAL_LAYERS       = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SIGNAL_CUTS         = ("Via1", "Via2", "Via3", "Via4")
 
 SPARE_NAME = re.compile(r"^spare_(\d+)_")
 PHYSICAL   = re.compile(r"^sg13g2_(fill|decap|antenna)")
 DECAP      = re.compile(r"^sg13g2_decap_")
+PORT_PIN   = re.compile(r"^(rxa_|rxb_|tx_)")
+PASS_CELL  = re.compile(r"^sg13g2_(buf|dlygate)\w*_\d+$")
+REGISTER   = re.compile(r"^sg13g2_(s?df|sdf)\w*$")
+OUTPUT_PIN = {"X", "Y", "Q", "Q_N"}
 
 APB_PORTS  = {"pclk", "presetn", "psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr"}
 TAP_PORTS  = {"tck", "trst_n", "tms", "tdi", "tdo", "tdo_en"}
@@ -181,14 +186,23 @@ ROUTE_SKIP = {"RECT", "MASK", "VIRTUAL", "TAPER", "TAPERRULE", "STYLE", "SHAPE",
 
 
 def read_nets(handle, layout):
-    """Layers, vias and TopMetal2 wires of the regular nets."""
+    """Connections, layers, vias and TopMetal2 wires of the regular nets."""
     width = {"TopMetal2": 2000}
+    connections = layout.setdefault("connections", {})
+    net = None
     for line in handle:
         if line.startswith("END NETS"):
             return
+        stripped = line.strip()
+        if stripped.startswith("- "):
+            net = stripped.split()[1]
+            connections[net] = []
         match = ROUTE_START.match(line)
         if not match:
+            if net is not None and not stripped.startswith("+"):
+                connections[net].extend(re.findall(r"\( (\S+) (\S+) \)", stripped))
             continue
+        net = None
         layer, rest = match.group(1), match.group(2)
         layout["signal_layers"].add(layer)
         for word in re.findall(r"[A-Za-z_][\w\[\]$]*", rest):
@@ -550,6 +564,76 @@ def check_pins(report, final):
         print(f"  {line}")
 
 
+def port_path(final, pin, output):
+    """Cells from a port pin through buffers and delay cells to its register."""
+    components = final["components"]
+    loads, drivers = {}, {}
+    for net, connections in final["connections"].items():
+        for inst, term in connections:
+            if inst == "PIN":
+                continue
+            side = drivers if term in OUTPUT_PIN else loads
+            side.setdefault(net, []).append(inst)
+    nets_of = {}
+    for net, connections in final["connections"].items():
+        for inst, term in connections:
+            nets_of.setdefault(inst, {})[term] = net
+    port_net = [net for net, connections in final["connections"].items() if ("PIN", pin) in connections]
+    if len(port_net) != 1:
+        raise InputError(f"pin {pin} is on {len(port_net)} nets")
+
+    path, net = [], port_net[0]
+    for _ in range(16):
+        if output:
+            cells = drivers.get(net, [])
+        else:
+            cells = [inst for inst in loads.get(net, []) if not components[inst][0].startswith("sg13g2_antenna")]
+        if len(cells) != 1:
+            return path, f"{len(cells)} cells on net {net}"
+        inst = cells[0]
+        master = components[inst][0]
+        path.append(inst)
+        if REGISTER.match(master):
+            return path, None
+        if not PASS_CELL.match(master):
+            return path, f"reaches {master} {inst} before a register"
+        net = nets_of[inst].get("A" if output else "X")
+        if net is None:
+            return path, f"{inst} has no {'input' if output else 'output'} net"
+    return path, "no register within 16 cells"
+
+
+def check_port_registers(report, final, sizes):
+    if "connections" not in final:
+        raise InputError("the final DEF's connections were not read")
+    dbu = final["dbu"]
+    worst, faults, counted = (0.0, ""), [], 0
+    for name, net, use, layer, box in final["pins"]:
+        if use in ("POWER", "GROUND") or not PORT_PIN.match(name):
+            continue
+        counted += 1
+        pin_x, pin_y = (box[0] + box[2]) / 2.0 / dbu, (box[1] + box[3]) / 2.0 / dbu
+        path, problem = port_path(final, name, name.startswith("tx_"))
+        if problem:
+            faults.append(f"{name}: {problem}")
+        for inst in path:
+            master, location = final["components"][inst]
+            if location is None:
+                faults.append(f"{name}: {inst} is not placed")
+                continue
+            width, height = sizes[master]
+            distance = (abs(location[0] / dbu + width / 2 - pin_x) + abs(location[1] / dbu + height / 2 - pin_y))
+            if distance > worst[0]:
+                worst = (distance, f"{name} to {inst}")
+            if distance > PORT_REGISTER_REACH:
+                faults.append(f"{name}: {inst} is {distance:.0f} um from the pin")
+    report.line("port registers", counted > 0 and not faults,
+                f"{counted} receive and merged pins, farthest cell {worst[0]:.1f} um ({worst[1]}), "
+                f"limit {PORT_REGISTER_REACH:.0f} um, {len(faults)} faults")
+    for line in faults[:10]:
+        print(f"  {line}")
+
+
 def check_supply_pins(report, final):
     die = final["die"]
     figures = []
@@ -643,6 +727,7 @@ def main():
         lambda: check_spares(report, final, sizes, settings),
         lambda: check_top_metal2(report, final, via_table),
         lambda: check_pins(report, final),
+        lambda: check_port_registers(report, final, sizes),
         lambda: check_supply_pins(report, final),
         lambda: check_signal_layers(report, final, lef_vias),
     )

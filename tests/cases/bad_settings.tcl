@@ -6,6 +6,8 @@
 set sram_cell          RM_IHPSG13_1P_256x32_c2_bm_bist
 set row_height         3.78
 set signal_layers      Metal1-Metal5
+set core_size          {2490.24 1557.36}
+set die_size           {2530.56 1602.72}
 set utilization        0.62
 set aspect_ratio       1.6
 set core_margin        20.0
