@@ -120,6 +120,10 @@ West corridor, 44% of both                 126.2 um
 East corridor, 56% of both                 160.8 um
 =========================================  =====================
 
+The floorplan stage takes this core and die as fixed settings and centres the core in the die, so a later change
+of the netlist does not move the outline. It stops when the netlist's starting utilization in the frozen core lies
+more than 2 points from 62%, and the project's floorplan check holds the placed design to the frozen figures.
+
 A strip with the corridors of about 250 and 320 um that the architecture sketched would need a 2,773 um core, which
 is 1.78:1 at this area. The outline keeps 1.6:1 instead, and the corridors share what the strip leaves in the
 architecture's proportion. They hold little logic (the aligner is 2,961 cells), so their width serves mainly as
@@ -138,10 +142,20 @@ the lane's logic. The strip runs west to east as deskew A, deskew B, delay A, me
 delay line. Metal5 runs horizontally, so no signal crosses a strip, and vertical signals use the gaps and the
 corridors on Metal2 and Metal4.
 
-The west corridor (126 um) holds the receive registers, the aligner control and the fan-out of branch A
-(upper half) and branch B (lower half). The east corridor (161 um) holds the selector control and each lane's
-output registers beside its ``tx_data`` and ``tx_status`` pins. The south band holds the register file, the TAP,
-the BIST controller and the scan ports.
+The west corridor (126 um) holds the aligner control and the fan-out of branch A (upper half) and branch B (lower
+half), and the east corridor (161 um) the selector control. The south band holds the register file, the TAP, the
+BIST controller and the scan ports.
+
+Every register that takes an ``rx*`` pin or drives a ``tx_*`` pin lies beside its pin, with the pin's port buffer
+between them, so that the chip sees the same short wire at every pin of a port. The flow places these cells in the
+rows along the edge before global placement, up to 60 um deep, each pin in the nearest row with room, and holds
+them there until detailed placement ends. The limit is 100 um from the pin's centre to the centre of the register
+and of every buffer between them, measured along x plus y. The ``tx_valid``, ``tx_start``, ``tx_end`` and
+``tx_tag`` registers of the selector are placed at the south end of the east edge beside their pins, although the
+rest of the selector lies further west. The project's layout check measures every pin on the final layout.
+
+The read-capture registers of each SRAM are placed in the same way under their data pins, in the first four rows
+below the macro's keep-out.
 
 4.3 Pins
 --------
@@ -219,17 +233,23 @@ in section 7.
 The paths that the RTL decides are budgeted as follows.
 
 1. SRAM read. The macro's 5.19 ns access with 5% OCV and 0.2 ns uncertainty is 5.65 ns, which leaves 0.60 ns for
-   the capture register's setup, wire and skew, about 0.29 ns after a scan flop's setup. The capture register sits
-   at the macro pins and the macro's clock pin arrives no later than the capture register's.
+   the capture register's setup, wire and skew, about 0.29 ns after a scan flop's setup at ideal clocks. The
+   capture register sits at the macro pins. Before the tree these paths must have at least +0.25 ns. The tree
+   clocks each macro ahead of its capture registers, and after the tree every read path must have at least
+   +0.3 ns. The flow's placement and clock-tree reports give both figures for every macro.
 2. The merged decoder's key-equation loop. The discrepancy (17 GF(2^8) products and their XOR tree) takes one
    cycle and the update of Lambda and B the other, so each iteration has 2 cycles.
-3. The pre-scan sums and the selector's three streams, pipelined by the schedule of section 2.
+3. The pre-scan sums and the selector's three streams, pipelined by the schedule of section 2. The pre-scan tests
+   each value for zero in two halves, one on each side of its register, and keeps two copies of its term
+   registers, each feeding eight of the sixteen positions. Both were added after RTL freeze, when the placement
+   report showed the root flags at +0.26 ns, and they change no cycle of the schedule.
 4. The receive and merged ports, with their registers beside the pins.
 
-Placement gate. At placement, before the clock tree is built, every ``clk`` path must have at least +0.3 ns of
-slack at the slow corner (1.08 V, 125 C) with scan flops, clock gates, OCV and uncertainty in. The tree's unshared
-clock paths, fill and decap take about 0.3 ns together and nothing later adds slack, so a path below +0.3 ns at
-placement is expected to fail at sign-off. Meeting the gate is a condition of RTL freeze.
+Placement gate. At placement, before the clock tree is built, every ``clk`` logic path must have at least +0.3 ns
+of slack at the slow corner (1.08 V, 125 C) with scan flops, clock gates, OCV and uncertainty in, and the SRAM read
+paths must meet the figures of item 1. The tree's unshared clock paths, fill and decap take about 0.3 ns together
+and nothing later adds slack, so a logic path below +0.3 ns at placement is expected to fail at sign-off. Meeting
+the gate is a condition of RTL freeze, and the flow check of every CI run holds it.
 
 7 Clocks, crossings and resets
 ==============================
