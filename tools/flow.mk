@@ -61,7 +61,7 @@ $(BUILD)/scan_swap.def: $(BUILD)/floorplan.hash
 # Placement: global placement, scan chains, detailed placement
 # ---------------------------------------------------------------------------
 
-PLACE_INPUTS := $(BUILD)/scan_swap.def flow/setup.tcl flow/settings.tcl flow/global_place.tcl \
+PLACE_INPUTS := $(BUILD)/scan_swap.def flow/setup.tcl flow/settings.tcl flow/reports.tcl flow/global_place.tcl \
                 flow/scan_stitch.tcl flow/spares.tcl flow/detail_place.tcl $(SDC_FILES)
 
 $(BUILD)/place.hash: $(BUILD)/scan_swap.def FORCE
