@@ -98,6 +98,17 @@ picture: $(BUILD)/placed.png $(BUILD)/routed.png
 doc/layout.png: $(BUILD)/routed.png
 	convert $< -resize 640x -colors 64 -strip $@
 
+# The drop maps of the IR report come from a sign-off run's static analysis,
+# and are generated here and committed
+SIGNOFF_OUT ?= $(BUILD)/signoff/tubeworm
+DROP_MAP     = python3 scripts/drop_map.py --run $(SIGNOFF_OUT) --out $@ --rail
+
+doc/ir_drop_vdd.png: $(SIGNOFF_OUT)/ir/VDD.voltage.csv scripts/drop_map.py
+	$(DROP_MAP) VDD
+
+doc/ir_drop_vss.png: $(SIGNOFF_OUT)/ir/VSS.voltage.csv scripts/drop_map.py
+	$(DROP_MAP) VSS
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
