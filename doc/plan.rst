@@ -51,6 +51,35 @@ erasures leave no syndrome to detect an unflagged error. The merged decoder's ow
 last symbol, so ``tx_status`` is valid on the ``tx_end`` beat and a failed merged word is sent as corrected, with
 the fail bit set.
 
+A frame leaves later than the requirement only when the release phase is held in traffic without gaps, or when a
+copy waits alone until the slot limit because, while the skew is measured, the other branch neither pairs with it
+nor passes its tag (a silent branch, or one beyond the window). For a frame that leaves with one copy, the latency
+is counted from that copy's start beat, or from its partner's place on the measured timeline when it leaves there.
+No copy leaves later than 1,002 cycles after its start beat (section 3), so no frame leaves later than 1,319 cycles
+after it. The cases are listed below with the latest frame of the bench run that covers each. Frames held by the
+phase count in HELD_FRAMES.
+
+====================================  =======================  ================================  ===================
+Case                                  Latency (cycles)         Ends                              Bench run, latest
+====================================  =======================  ================================  ===================
+Later branch's delay shrinks by s     317 + s, or 319 + s      at an idle gap, which moves the   ``+test=failover``,
+                                      after a release on the   phase earlier by its length       417 (s = 100)
+                                      timeline
+Later branch disabled while aligned   317 + skew from the      when the branch is enabled        ``+test=failover``,
+                                      earlier branch's start   again, or at an idle gap          619 (skew 300)
+                                      beat, or 319 + skew
+                                      after a release on the
+                                      timeline
+Copy alone at the slot limit          1,319, and the same for  at an idle gap                    ``+test=skew``,
+                                      the frames after it                                        1,319 (skew 1,001)
+====================================  =======================  ================================  ===================
+
+A ``rst_n`` in traffic without gaps is not among these cases. A copy of the later branch whose partner was cut by
+the reset is passed by the other branch's next tag. It leaves at its own start when it is passed within 2 cycles of
+that start and is dropped as late otherwise, so the frames after it keep the paired latency. In ``+test=skew`` the
+reset comes at skews of 1,000 cycles either way and of 763, 762 and 0 cycles, and every frame after it leaves within
+319 cycles.
+
 3 Deskew window and slot timing
 ===============================
 
@@ -379,6 +408,10 @@ runs named in section 11.4 show each one.
 * While the skew is being measured (after reset, after both branches were down or disabled, and after two late
   copies of one branch in a row), a copy alone waits up to the slot limit of 1,002 cycles for its partner. The
   first pair then sets the skew without losing copies. Every pair that leaves measures the skew again.
+* A waiting copy whose tag the other branch passes (its oldest copy is 1 to 8 tags ahead) is a copy of the later
+  branch, due at its own start. It leaves when it is passed within 2 cycles of its start and is dropped as late
+  otherwise, because a late release would hold every following frame. Such a release leaves the skew being
+  measured, so the next copies still wait for their partners (``+test=skew``).
 * An arriving copy pairs when its partner has waited at most 1,000 cycles. One whose partner has waited 1,001
   cycles or more is late and is not written.
 * Slots are taken round robin per branch, and a copy dropped before its release while it is the branch's newest

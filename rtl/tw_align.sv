@@ -75,6 +75,7 @@ module tw_align (
   // Ages are counted from the cycle after the commit, so the arrival stage
   // sees a partner two cycles younger than its age at the pins.
   localparam logic [10:0] WINDOW_AGE = 11'd999;
+  localparam logic [10:0] TOLERANCE  = 11'd2;
   localparam logic [10:0] SLOT_LIMIT = 11'd1002;
   localparam logic [10:0] EXPIRY     = 11'd1003;
   localparam logic [10:0] AGE_MAX    = 11'd2047;
@@ -131,6 +132,7 @@ module tw_align (
   logic [1:0]            compare_drop;
   logic [1:0]            compare_late;
   logic                  compare_new;
+  logic                  compare_keep;
 
   // timeline
   logic [15:0]           release_tag;
@@ -391,6 +393,10 @@ module tw_align (
   logic [1:0]       late;
   logic [1:0]       expired;
   logic [1:0]       new_sequence;
+  logic [1:0][15:0] ahead_difference;
+  logic [1:0]       passed;
+  logic [1:0]       passed_fresh;
+  logic [1:0]       passed_stale;
 
   // A tag up to 8 behind the last release is late, and one up to 8 ahead
   // continues the sequence. Any other tag starts a new sequence, whose first
@@ -398,6 +404,12 @@ module tw_align (
   // changed. Within a sequence branches deliver in tag order, so a head whose
   // tag the other branch has already passed will never get its partner and is
   // ready.
+  //
+  // A copy that waits for its partner belongs to the later branch once the
+  // other branch passes its tag, so its release time was its own start. It
+  // leaves within the tolerance of that start and is dropped as late after
+  // it, because a late release would hold every following frame of unbroken
+  // traffic. Such a release leaves the skew still being measured.
   always_comb begin
     order_difference = head_tag[0] - head_tag[1];
     pair             = head_valid[0] & head_valid[1] & (head_tag[0] == head_tag[1]);
@@ -410,6 +422,11 @@ module tw_align (
       expired[x]            = head_valid[x] & (head_age[x] >= EXPIRY);
       new_sequence[x]       = ~release_valid | ((release_difference[x] > 16'd8) & (release_difference[x] < 16'hfff8));
       due[x]                = (new_sequence[x] & enable[x ^ 1]) ? (head_age[x] >= SLOT_LIMIT) : (head_age[x] >= due_age[x]);
+      ahead_difference[x]   = head_tag[x ^ 1] - head_tag[x];
+      passed[x]             = head_valid[x] & head_valid[x ^ 1] & (new_sequence[x] | measure) & enable[x ^ 1]
+                              & (ahead_difference[x] != 16'd0) & (ahead_difference[x] <= 16'd8);
+      passed_fresh[x]       = passed[x] & (head_age[x] <= TOLERANCE);
+      passed_stale[x]       = passed[x] & (head_age[x] > TOLERANCE);
     end
   end
 
@@ -422,14 +439,16 @@ module tw_align (
       compare_drop      <= 2'b00;
       compare_late      <= 2'b00;
       compare_new       <= 1'b0;
+      compare_keep      <= 1'b0;
     end else begin
       compare_pair      <= pair;
       compare_candidate <= candidate;
-      compare_ready     <= pair | (head_valid[0] & head_valid[1] & ~(candidate[0] ? new_sequence[0] : new_sequence[1])) | |(candidate & due);
+      compare_ready     <= pair | (head_valid[0] & head_valid[1] & ~(candidate[0] ? new_sequence[0] : new_sequence[1])) | |(candidate & due) | |passed_fresh;
       compare_due       <= |(candidate & due);
-      compare_drop      <= late | expired;
+      compare_drop      <= late | expired | passed_stale;
       compare_late      <= late;
       compare_new       <= candidate[0] ? new_sequence[0] : new_sequence[1];
+      compare_keep      <= |passed_fresh;
     end
   end
 
@@ -497,7 +516,7 @@ module tw_align (
         release_tag   <= chosen_tag;
         release_valid <= 1'b1;
         started       <= 1'b1;
-        measure       <= 1'b0;
+        measure       <= measure & compare_keep;
         if (compare_pair) begin
           skew_value    <= measured_skew;
           aligned_state <= 1'b1;
