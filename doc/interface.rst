@@ -143,8 +143,11 @@ No frame is lost that both branches deliver within the window.
 The skew is measured afresh after reset, after both branches were lost or disabled, after a BIST run and after
 two late copies in a row. A copy waits up to 1,002 cycles for its partner meanwhile, and so does the first copy of
 a new sequence. The first pair is released at the later branch's start beat and sets the skew, so start-up loses
-no copy. A copy whose partner does not come leaves when the other branch offers a higher tag, or at 1,002 cycles.
-The skew then stays unmeasured until a pair leaves, and a copy alone is released at its own start beat. When the
+no copy. A copy whose tag the other branch passes (its oldest copy is 1 to 8 tags ahead) leaves at once when that
+happens within 2 cycles of the copy's start beat, and is otherwise dropped as late, because a release later than
+its start would hold every following frame of unbroken traffic. This is the case of a later-branch copy whose
+partner was lost to a ``clk`` reset. A copy that is neither paired nor passed leaves at 1,002 cycles. The skew
+then stays unmeasured until a pair leaves, and a copy alone is released at its own start beat. When the
 first copy left later than its own start, the frames after it are held by the difference (rule 4) until an idle
 gap, and they count in HELD_FRAMES.
 
@@ -164,7 +167,8 @@ Counter       Event
 ============  =====================================================================================================
 A_FRAMING     a copy of branch A aborted by a gap or a new start (rule 1), or a run of valid beats outside a frame
 A_LATE        a copy of branch A dropped as late: by its tag or a passed release time (rule 6), because its
-              partner has waited beyond the window, or at the slot limit (rule 5)
+              partner has waited beyond the window, at the slot limit (rule 5), or passed by the other branch
+              more than 2 cycles after its start beat (section 4.2)
 HELD_FRAMES   a frame that leaves later than its release time (rule 3) because the previous release was less than
               255 cycles before it, counted once at its release. A pair's release time is the later start beat, so
               a copy that was held alone and leaves at its partner's start beat is not counted, nor is a copy that
