@@ -1,15 +1,78 @@
 # ===========================================================================
 # handoff_timing.tcl
-# Timing model of the final layout at one corner
+# Corner parasitics and timing models of the final layout
 # ===========================================================================
 
 source flow/settings.tcl
 
 set build  $env(BUILD)
-set corner $env(HANDOFF_CORNER)
+set out    $env(HANDOFF_OUT)
+set step   $env(HANDOFF_STEP)
 set kit    $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
+if {$step ni {parasitics model}} { error "HANDOFF_STEP must be parasitics or model, not $step" }
+
 set_thread_count $env(HANDOFF_THREADS)
+
+# ---------------------------------------------------------------------------
+# Parasitics of every corner
+# ---------------------------------------------------------------------------
+
+# The router's own extraction differs from sign-off's by several percent
+# per net, so this step runs in OpenROAD, whose extraction sign-off uses.
+# OpenROAD cannot read the router's database and takes the final DEF.
+# Extraction is the same at every corner, so one pass serves all three and
+# each corner's file differs only in its capacitance unit.
+if {$step eq "parasitics"} {
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $kit/sg13g2_sram/lef/${sram_cell}.lef
+  read_def $build/final/tubeworm.def
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+
+  # Metal fill is floating, and sign-off extracts without it. The shapes are
+  # removed in this session alone, which writes no layout.
+  foreach fill [$block getFills] { odb::dbFill_destroy $fill }
+
+  # Resistance per cut as sign-off sets it, the technology LEF's values
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set nominal $out/handoff/${top}_nominal.spef
+  write_spef $nominal
+
+  # Corner scale on the C_UNIT header
+  dict for {corner scale} $rc_corner_scale {
+    set source [open $nominal]
+    set target [open $out/handoff/${top}_$corner.spef.new w]
+    fconfigure $source -translation binary
+    fconfigure $target -translation binary
+    set found 0
+    while {[gets $source line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        if {$line ne "*C_UNIT 1 PF"} { error "$nominal has an unexpected unit: $line" }
+        puts $target "*C_UNIT [format %g $scale] PF"
+        set found 1
+        break
+      }
+      puts $target $line
+    }
+    if {!$found} { error "$nominal has no C_UNIT line" }
+    fcopy $source $target
+    close $source
+    close $target
+    file rename -force $out/handoff/${top}_$corner.spef.new $out/handoff/${top}_$corner.spef
+  }
+  file delete $nominal
+}
+
+# ---------------------------------------------------------------------------
+# Model of one corner
+# ---------------------------------------------------------------------------
 
 # Cell and SRAM Liberty of each corner. The kit's fast SRAM view is
 # characterized at -55 C, the nearest to the cells' -40 C.
@@ -19,34 +82,29 @@ set views {
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 
-# ---------------------------------------------------------------------------
-# Design at this corner alone
-# ---------------------------------------------------------------------------
-
 # Only this corner is loaded, because with several corners in one session
 # every model would get the slow corner's clock-to-output
-lassign [dict get $views $corner] cells macro
-read_db $build/final/tubeworm.odb
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cells}.lib
-read_liberty $kit/sg13g2_sram/lib/${sram_cell}_${macro}.lib
-read_spef $build/final/tubeworm.spef
+if {$step eq "model"} {
+  set corner $env(HANDOFF_CORNER)
+  lassign [dict get $views $corner] cells macro
+  read_db $build/final/tubeworm.odb
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cells}.lib
+  read_liberty $kit/sg13g2_sram/lib/${sram_cell}_${macro}.lib
+  read_spef $out/handoff/${top}_$corner.spef
 
-set ::clock_tree_built 1
-read_sdc constraints/handoff.sdc
-set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_sdc constraints/handoff.sdc
+  set_propagated_clock [all_clocks]
 
-# ---------------------------------------------------------------------------
-# Model and clock report
-# ---------------------------------------------------------------------------
+  write_timing_model -library_name ${top}_$corner -cell_name $top $out/handoff/${top}_$corner.lib
+  report_clock_latency > $out/reports/handoff_latency_$corner.txt
 
-write_timing_model -library_name ${top}_$corner -cell_name $top $build/handoff/${top}_$corner.lib
-report_clock_latency > $build/reports/handoff_latency_$corner.txt
-
-# Port budgets count from the mean clock arrival at the registers, so the
-# chip's tree needs that figure at each corner
-source /opt/signoff/sdc.tcl
-set report [open $build/reports/handoff_latency_$corner.txt a]
-foreach clock {clk pclk tck} {
-  puts $report [format "%-5s mean arrival at the registers %.3f ns" $clock [mean_clock_arrival $clock]]
+  # Port budgets count from the mean clock arrival at the registers, so the
+  # chip's tree needs that figure at each corner
+  source /opt/signoff/sdc.tcl
+  set report [open $out/reports/handoff_latency_$corner.txt a]
+  foreach clock {clk pclk tck} {
+    puts $report [format "%-5s mean arrival at the registers %.3f ns" $clock [mean_clock_arrival $clock]]
+  }
+  close $report
 }
-close $report

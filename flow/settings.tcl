@@ -128,3 +128,10 @@ set fill_clearance     0.42
 set fill_top_shapes    {TopMetal1 {10.0 5.0} TopMetal2 {5.0 10.0}}
 set fill_top_space     3.0
 set fill_top_clearance 4.9
+
+# ---------------------------------------------------------------------------
+# Hand-off
+# ---------------------------------------------------------------------------
+
+# Sign-off RC corners of this kit, as scales of the extracted capacitance
+set rc_corner_scale    {slow 1.12 typ 1.0 fast 0.88}
