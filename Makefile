@@ -15,7 +15,8 @@ SDC_FILES := $(filter-out constraints/handoff.sdc,$(sort $(wildcard constraints/
 PLACED    := $(BUILD)/detail_place.def
 
 .PHONY: all synth floorplan place cts route final gds picture ci-flow check-floorplan \
-        check-floorplan-selftest check-flow-selftest early ci signoff model clean FORCE
+        check-floorplan-selftest check-flow-selftest early ci signoff worst-paths worst-paths-selftest model \
+        clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -164,9 +165,24 @@ ci:
 	$(MAKE) own-checks
 	$(MAKE) equivalence-final
 
-# Every result from the committed files, then the whole sign-off run
-signoff: ci-flow gds picture handoff own-checks equivalence-final
+# Every result from the committed files, then the whole sign-off run and the
+# worst paths of its timing reports
+signoff: ci-flow gds picture handoff own-checks equivalence-final port-timing model-check model-check-selftest \
+         worst-paths-selftest
 	signoff run signoff/tubeworm.toml -j $(CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tubeworm
+	$(MAKE) worst-paths
+
+worst-paths:
+	mkdir -p $(BUILD)/reports
+	python3 scripts/worst_paths.py $(BUILD)/signoff/tubeworm > $(BUILD)/reports/worst_paths.txt \
+	  || { cat $(BUILD)/reports/worst_paths.txt; exit 1; }
+	cat $(BUILD)/reports/worst_paths.txt
+
+# A report with a cut path must stop the listing
+worst-paths-selftest:
+	if python3 scripts/worst_paths.py tests/cases/worst_paths; then \
+	  echo "worst-paths-selftest: FAIL, the cut report was read"; exit 1; fi
+	echo "worst-paths-selftest: PASS, the cut report was rejected"
 
 model:
 	bash model/run.sh
