@@ -123,6 +123,8 @@ module tw_align (
   logic [1:0][1:0]       head_slot;
   logic [1:0][15:0]      head_tag;
   logic [1:0][10:0]      head_age;
+  logic [1:0][1:0]       head_wait;
+  logic [1:0]            head_kept;
 
   // compare stage
   logic                  compare_pair;
@@ -344,6 +346,8 @@ module tw_align (
 
   logic [1:0]      head_valid_next;
   logic [1:0][1:0] head_slot_next;
+  logic [1:0]      head_new;
+  logic [1:0]      passed_fresh;
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
@@ -357,6 +361,7 @@ module tw_align (
           head_slot_next[x]  = s;
         end
       end
+      head_new[x] = ~head_valid[x] | (head_slot_next[x] != head_slot[x]) | (slot_age[x][head_slot_next[x]] == 11'd0);
     end
   end
 
@@ -365,11 +370,24 @@ module tw_align (
       head_valid <= 2'b00;
       head_slot  <= '0;
       head_age   <= '0;
+      head_wait  <= '0;
+      head_kept  <= 2'b00;
     end else begin
       head_valid <= head_valid_next;
       head_slot  <= head_slot_next;
       for (int x = 0; x < 2; x++) begin
-        head_age[x]   <= slot_age[x][head_slot_next[x]];
+        head_age[x] <= slot_age[x][head_slot_next[x]];
+        if (head_new[x]) begin
+          head_wait[x] <= 2'd0;
+          head_kept[x] <= 1'b0;
+        end else begin
+          if (head_wait[x] != 2'd3) begin
+            head_wait[x] <= head_wait[x] + 2'd1;
+          end
+          if (passed_fresh[x]) begin
+            head_kept[x] <= 1'b1;
+          end
+        end
       end
     end
   end
@@ -395,7 +413,6 @@ module tw_align (
   logic [1:0]       new_sequence;
   logic [1:0][15:0] ahead_difference;
   logic [1:0]       passed;
-  logic [1:0]       passed_fresh;
   logic [1:0]       passed_stale;
 
   // A tag up to 8 behind the last release is late, and one up to 8 ahead
@@ -407,9 +424,13 @@ module tw_align (
   //
   // A copy that waits for its partner belongs to the later branch once the
   // other branch passes its tag, so its release time was its own start. It
-  // leaves within the tolerance of that start and is dropped as late after
-  // it, because a late release would hold every following frame of unbroken
-  // traffic. Such a release leaves the skew still being measured.
+  // leaves if it is passed within the tolerance of becoming its branch's
+  // head and is dropped as late after that, because a late release would
+  // hold every following frame of unbroken traffic. A copy kept waiting by
+  // its own branch's earlier copies is passed as soon as it becomes head,
+  // so it leaves and holds the phase. Once passed in time it stays fresh,
+  // since a drop on the other branch can stall the compare for two cycles.
+  // Such a release leaves the skew still being measured.
   always_comb begin
     order_difference = head_tag[0] - head_tag[1];
     pair             = head_valid[0] & head_valid[1] & (head_tag[0] == head_tag[1]);
@@ -425,8 +446,8 @@ module tw_align (
       ahead_difference[x]   = head_tag[x ^ 1] - head_tag[x];
       passed[x]             = head_valid[x] & head_valid[x ^ 1] & (new_sequence[x] | measure) & enable[x ^ 1]
                               & (ahead_difference[x] != 16'd0) & (ahead_difference[x] <= 16'd8);
-      passed_fresh[x]       = passed[x] & (head_age[x] <= TOLERANCE);
-      passed_stale[x]       = passed[x] & (head_age[x] > TOLERANCE);
+      passed_fresh[x]       = passed[x] & ((head_wait[x] <= TOLERANCE[1:0]) | head_kept[x]);
+      passed_stale[x]       = passed[x] & ~passed_fresh[x];
     end
   end
 
@@ -501,13 +522,15 @@ module tw_align (
 
       // Only a frame kept past its own release time counts as held: a frame
       // waiting alone that gets its partner, or that goes early because the
-      // other branch has passed its tag, does not. A copy held alone is marked
-      // on its own branch, since the other branch's head can leave first.
+      // other branch has passed its tag, does not. A copy passed while it waits
+      // for its partner was due at its own start, so it counts when spacing
+      // keeps it. A copy held alone is marked on its own branch, since the
+      // other branch's head can leave first.
       if (go || (|drop_now)) begin
         held_alone <= 2'b00;
         held_pair  <= 1'b0;
       end else if (hold_now) begin
-        held_alone <= held_alone | (compare_candidate & {2{~compare_pair & compare_due}});
+        held_alone <= held_alone | (compare_candidate & {2{~compare_pair & (compare_due | compare_keep)}});
         held_pair  <= held_pair | compare_pair;
       end
 
