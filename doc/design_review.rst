@@ -75,7 +75,7 @@ protocol models are listed with the models in the specification, section 11.
      - With the phase held (A without gaps, B 700 cycles later, then returning 500 ahead), B's frames wait 1,202 cycles in their slots and B's fifth frame rewrites a slot that has not been read.
      - high
      - A copy whose release would come later than the slot limit after its start beat is dropped as late until a gap or the other branch's loss lets the phase move. The models set the limit to 1,002 cycles (the window plus the tolerance).
-     - Pipeline model (the case itself, and the limit's bound of 1,019 cycles). ``+test=skew`` with this case, and ``+test=review_cases``.
+     - Pipeline model (the case itself, and the limit's bound of 1,019 cycles). ``+test=review_cases`` with this case, where B's six copies after its return are dropped at the slot limit and A's copies of those frames leave alone, and with A held 900 cycles ahead and slipping 150 cycles earlier. ``+test=skew`` with the slot limit while A is lost.
    * - F3
      - The placement gate of -0.3 ns accepts paths that the tree, fill and decap then take below 0.
      - medium

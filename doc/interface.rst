@@ -144,12 +144,14 @@ The skew is measured afresh after reset, after both branches were lost or disabl
 two late copies in a row. A copy waits up to 1,002 cycles for its partner meanwhile, and so does the first copy of
 a new sequence. The first pair is released at the later branch's start beat and sets the skew, so start-up loses
 no copy. A copy whose tag the other branch passes (its oldest copy is 1 to 8 tags ahead) leaves at once when that
-happens within 2 cycles of the copy's start beat, and is otherwise dropped as late, because a release later than
-its start would hold every following frame of unbroken traffic. This is the case of a later-branch copy whose
-partner was lost to a ``clk`` reset. A copy that is neither paired nor passed leaves at 1,002 cycles. The skew
-then stays unmeasured until a pair leaves, and a copy alone is released at its own start beat. When the
-first copy left later than its own start, the frames after it are held by the difference (rule 4) until an idle
-gap, and they count in HELD_FRAMES.
+happens within 2 cycles of the copy becoming its own branch's oldest waiting copy. Its release time is its start
+beat. A copy that has waited longer than that for its partner is dropped as late, because its release would hold
+every following frame of unbroken traffic. This is the case of a later-branch copy whose partner was lost to a
+``clk`` reset. A copy that waited only behind earlier copies of its own branch is passed as soon as it becomes the
+oldest, so it leaves. A copy that is neither paired nor passed leaves at 1,002 cycles. The skew then stays
+unmeasured until a pair leaves, and a copy alone is released at its own start beat. When the first copy left later
+than its own start, the frames after it are held by the difference (rule 4) until an idle gap, and they count in
+HELD_FRAMES.
 
 Frames that arrive near a tag restart can leave with one copy, the other copy being counted as late. A frame that
 both branches deliver in tag order still leaves.
@@ -168,12 +170,14 @@ Counter       Event
 A_FRAMING     a copy of branch A aborted by a gap or a new start (rule 1), or a run of valid beats outside a frame
 A_LATE        a copy of branch A dropped as late: by its tag or a passed release time (rule 6), because its
               partner has waited beyond the window, at the slot limit (rule 5), or passed by the other branch
-              more than 2 cycles after its start beat (section 4.2)
+              more than 2 cycles after it became its branch's oldest waiting copy (section 4.2)
 HELD_FRAMES   a frame that leaves later than its release time (rule 3) because the previous release was less than
               255 cycles before it, counted once at its release. A pair's release time is the later start beat, so
               a copy that was held alone and leaves at its partner's start beat is not counted, nor is a copy that
               leaves early because the other branch offers a higher tag. While the skew is measured (section 4.2)
-              the release time of a copy alone is its start plus 1,002.
+              the release time of a copy alone is its start plus 1,002, or its start beat once the other branch
+              has passed its tag. A frame whose copy is dropped while it is held is judged again by its remaining
+              copy's release time.
 ALIGN_LOSSES  the first release of every sequence except the first after a ``clk`` reset (a tag restart, the
               return after both branches were lost or disabled, or the end of a BIST run), counted once at that
               release, and each new measurement of the skew after two late copies in a row (rule 4) that discards

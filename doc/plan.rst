@@ -53,11 +53,11 @@ the fail bit set.
 
 A frame leaves later than the requirement only when the release phase is held in traffic without gaps, or when a
 copy waits alone until the slot limit because, while the skew is measured, the other branch neither pairs with it
-nor passes its tag (a silent branch, or one beyond the window). For a frame that leaves with one copy, the latency
-is counted from that copy's start beat, or from its partner's place on the measured timeline when it leaves there.
-No copy leaves later than 1,002 cycles after its start beat (section 3), so no frame leaves later than 1,319 cycles
-after it. The cases are listed below with the latest frame of the bench run that covers each. Frames held by the
-phase count in HELD_FRAMES.
+nor passes its tag (a silent branch, one beyond the window, or one whose tags jumped). For a frame that leaves with
+one copy, the latency is counted from that copy's start beat, or from its partner's place on the measured timeline
+when it leaves there. No copy leaves later than 1,002 cycles after its start beat (section 3), so no frame leaves
+later than 1,319 cycles after it. The cases are listed below with the latest frame of the bench run that covers
+each. Frames held by the phase count in HELD_FRAMES.
 
 ====================================  =======================  ================================  ===================
 Case                                  Latency (cycles)         Ends                              Bench run, latest
@@ -72,13 +72,23 @@ Later branch disabled while aligned   317 + skew from the      when the branch i
                                       timeline
 Copy alone at the slot limit          1,319, and the same for  at an idle gap                    ``+test=skew``,
                                       the frames after it                                        1,319 (skew 1,001)
+Copy passed after waiting behind      up to 1,319, and the     at an idle gap                    ``+test=tags``,
+its own branch's copies               same for the frames                                        1,319 (M4 trace)
+                                      after it
 ====================================  =======================  ================================  ===================
 
-A ``rst_n`` in traffic without gaps is not among these cases. A copy of the later branch whose partner was cut by
-the reset is passed by the other branch's next tag. It leaves at its own start when it is passed within 2 cycles of
-that start and is dropped as late otherwise, so the frames after it keep the paired latency. In ``+test=skew`` the
-reset comes at skews of 1,000 cycles either way and of 763, 762 and 0 cycles, and every frame after it leaves within
-319 cycles.
+The last case follows a ``rst_n`` with a tag jump in flight (the M4 trace of section 11.4). The later branch still
+sends old tags after the reset, and the first of them waits alone until the slot limit. Its next copies leave
+behind it, and the first copy at the new tags is passed by the other branch as soon as it becomes its branch's
+oldest. It leaves 1,002 cycles after its start beat and holds the frames after it by the same amount until an
+idle gap. The other branch's copies reach the slot limit meanwhile and are dropped as late, so these frames leave
+with one copy, and that branch can be counted as lost.
+
+A ``rst_n`` in traffic without gaps and without a tag jump is not among these cases. A copy of the later branch
+whose partner was cut by the reset is its branch's oldest from its start and is passed by the other branch's next
+tag. It leaves at its own start when it is passed within 2 cycles of that start and is dropped as late otherwise, so
+the frames after it keep the paired latency. In ``+test=skew`` the reset comes at skews of 1,000 cycles either way
+and of 763, 762 and 0 cycles, and every frame after it leaves within 319 cycles.
 
 3 Deskew window and slot timing
 ===============================
@@ -378,8 +388,16 @@ changes of the loss limit (fixed at 2), and runs of three events, which do not f
 The message model is stricter than the RTL in four of the decisions of section 11.3. It releases the first copy of
 a sequence at its own start instead of letting it wait for its partner, it measures the skew again from the second
 late copy, it counts a timeline slot that passes empty as a release for loss, and it discards the waiting copies at
-a restart. The bench runs of section 11.4 and ``+test=rst`` check the RTL's behaviour in the first, second and
-fourth point. The third is not checked by a bench run.
+a restart. Bench runs check the RTL in the first, second and fourth point. In ``+test=skew`` each block of frames
+starts a new sequence, and the first copy of the earlier branch waits for its partner. It pairs at skews of 765 and
+1,000 cycles either way and leaves alone at the slot limit at 1,001 cycles. In ``+test=failover`` B slips 100 cycles
+later and two of its copies are late, so A's waiting copy then waits for its partner and pairs at the new skew of
+400 cycles. The ``rst_n`` cases of ``+test=skew`` at 1,000 cycles either way start the sequence with the later
+branch's lower tag while the earlier branch's first copy waits, and that copy is kept and pairs. This shows the
+fourth point at the start of a sequence, and no bench run shows it at a tag restart. The third point is not checked
+by a bench run. Since the message model never lets a first copy wait, it has no passed-copy rule either, and the
+pipeline model has no tags. Neither model checks that rule or its 2-cycle tolerance, which only the bench runs
+named in section 11.3 check.
 
 11.2 Pipeline model
 -------------------
@@ -409,9 +427,16 @@ runs named in section 11.4 show each one.
   copies of one branch in a row), a copy alone waits up to the slot limit of 1,002 cycles for its partner. The
   first pair then sets the skew without losing copies. Every pair that leaves measures the skew again.
 * A waiting copy whose tag the other branch passes (its oldest copy is 1 to 8 tags ahead) is a copy of the later
-  branch, due at its own start. It leaves when it is passed within 2 cycles of its start and is dropped as late
-  otherwise, because a late release would hold every following frame. Such a release leaves the skew being
-  measured, so the next copies still wait for their partners (``+test=skew``).
+  branch, due at its own start. It leaves when it is passed within 2 cycles of becoming its branch's oldest copy
+  and is dropped as late otherwise, because a copy that waited for its partner would hold every following frame.
+  Once passed in time it stays ready, even if a drop on the other branch delays the release. A copy that waited
+  only behind its own branch's copies therefore leaves, and holds the frames after it until an idle gap
+  (``+test=tags``). Such a release leaves the skew being measured, so the next copies still wait for their
+  partners (``+test=skew``).
+* A frame counts in HELD_FRAMES when it is ready and waits for the spacing of releases. This includes a passed copy,
+  whose release time is its start. Every drop clears the mark, and a frame still waiting for the spacing is marked
+  again, so a frame whose other copy is dropped at the slot limit counts only if its remaining copy then waits
+  past its own release time (``+test=review_cases``).
 * An arriving copy pairs when its partner has waited at most 1,000 cycles. One whose partner has waited 1,001
   cycles or more is late and is not written.
 * Slots are taken round robin per branch, and a copy dropped before its release while it is the branch's newest
@@ -424,8 +449,9 @@ runs named in section 11.4 show each one.
   no separate joining step for the branch that did not start the sequence.
 * Loss is counted at releases only. While neither branch delivers, nothing is released, so neither branch becomes
   lost, and the sequence ends only when both branches are disabled or lost.
-* A copy of the later branch cut at its beat 1 to 3 is dropped before its release, because the cut reaches the
-  aligner first. Its partner then leaves alone.
+* A copy due at its own start (on the later branch, or at a skew of 0) and cut at its beat 1 to 3 is dropped
+  before its release, because the cut reaches the aligner first. Its partner then leaves alone
+  (``+test=framing``, M3 trace).
 * ``EN_A`` and ``EN_B`` are read at every start beat. A copy that starts while its branch is disabled is ignored,
   and a copy whose partner's branch is disabled is ready at once, because the partner can no longer come.
 * When a held phase keeps the earlier branch's copies waiting until the slot limit, those copies are dropped as
@@ -437,28 +463,50 @@ runs named in section 11.4 show each one.
 11.4 Counterexamples
 --------------------
 
-Each counterexample changed the rules and is a bench case. The RTL holds every one of them.
+Each counterexample changed the rules. The table names the bench run that drives the failing trace on the RTL.
 
-=====  ==========================================================  ==========================================  =================
+=====  ==========================================================  ==========================================  ========================
 Case   Failing trace                                               Change                                      Bench run
-=====  ==========================================================  ==========================================  =================
-M1     Skew at the window (A 1,000 later), A lost. B's frames      Slot limit is the window plus the           ``+test=m1``
+=====  ==========================================================  ==========================================  ========================
+M1     Skew at the window (A 1,000 later), A lost. B's frames      Slot limit is the window plus the           ``+test=skew``
        would leave alone at 1,002, a 1,000-cycle slot limit        tolerance, 1,002 cycles
        drops each one and nothing leaves.
-M2     B 700 later returns 500 ahead. Its first frame is ready     Only the lower of the two offered tags      ``+test=m2``,
-       at once and leaves ahead of A's three waiting frames,       may leave                                   ``+test=f2``
+M2     B 700 later returns 500 ahead. Its first frame is ready     Only the lower of the two offered tags      ``+test=review_cases``
+       at once and leaves ahead of A's three waiting frames,       may leave
        which are dropped though A delivered them.
-M3     Skew 0, A slips 320 cycles and B aborts frame N1. B's N2    Only the lower tag may leave, and a copy    ``+test=m3``
+M3     Skew 0, A slips 320 cycles and B aborts frame N1. B's N2    Only the lower tag may leave, and a copy    ``+test=framing``
        leaves, then A's N1 leaves after it.                        behind the last release is late
-M4     A 2 frames later at reset with a tag jump in flight. A's    The lower tag leaves first and the other    ``+test=m4``
-       old tags start the sequence, B's new tags are dropped,      branch's copies are judged against it
-       and a frame that both deliver is lost.                      (decisions above)
-M5     Without a slot limit, in the [F2] case B's fifth frame      Slot limit kept. The rewrite bound is       ``+test=f2``
+M4     A 2 frames later at reset with a tag jump in flight. A's    The lower tag leaves first and the other    ``+test=tags``
+       old tags start the sequence, B's new tags are dropped,      branch's copies are judged against it.
+       and a frame that both deliver is lost.                      A passed copy is judged from the time it
+                                                                   became its branch's oldest copy
+M5     Without a slot limit, in the [F2] case B's fifth frame      Slot limit kept. The rewrite bound is       ``+test=review_cases``
        writes the slot of a frame that waits 1,202 cycles.         1,019 cycles (passes), 1,020 fails
-=====  ==========================================================  ==========================================  =================
+=====  ==========================================================  ==========================================  ========================
 
-In ``+test=m3`` the slip is longer than a frame, so B's frame after N2 leaves before A's second late copy is seen,
-and A loses three copies rather than two. The frames themselves all leave in order.
+In ``+test=skew`` A runs 1,000 cycles later than B for three frames and then stops. B's next five copies leave alone
+at the slot limit, 1,002 cycles after their start beats, and LOST_A is read as set after the second of them.
+
+``+test=review_cases`` drives the [F2] case, which is the trace of M2 and M5. A runs without gaps and B 700 cycles
+later. B then misses five frames, so A's copies leave alone on the timeline, and returns 500 cycles ahead. B's
+first six copies after its return wait behind A's lower tags, reach the slot limit and are dropped as late, and A's
+copies of these frames leave alone at their own release times. After A's idle gap B's frames leave alone, A's next
+three copies are late, the skew is measured again and the frames pair at -500 cycles. No frame is lost and none
+counts in HELD_FRAMES. The same run also drives the slot limit in another held phase, in which A runs 900 cycles
+ahead of B and slips 150 cycles earlier. A's held copies are then dropped at the limit and B's frames leave alone at
+their own start.
+
+``+test=framing`` drives the M3 trace with B's frame N1 cut at its second beat. The skew is 0, so that copy is due
+at its own start and the cut drops it before its release. The slip is longer than a frame, so B's frame after N1
+leaves alone before A's second late copy is seen, and A loses three copies rather than two. The skew is then
+measured again and the frames pair at a skew of -320 cycles. The frames that leave are in tag order.
+
+``+test=tags`` drives the M4 trace after a ``rst_n``. B sends 900 onward and A sends its old tags 21 and 22 first
+and then 900 onward, two frames later than B. A's 21 leaves alone at the slot limit and A's 22 after it, while
+B's 900 and 901 reach the slot limit. A's 900 is passed by B's next copy as soon as it becomes A's oldest, so it
+leaves, and frames 900 to 909 all leave with A's copy at 1,319 cycles (section 2). B's ten copies count as late,
+and A's 22 and frames 900 to 909 count in HELD_FRAMES (11). Judging a passed copy by its age since its start beat
+would drop A's 900 and 901, which both branches delivered.
 
 A skew beyond the window at start-up is not symmetric. The branch whose frame starts the sequence runs alone, and
 that can be the later branch, whose frames then leave at their own start. The bench ``+test=skew`` covers a skew of
