@@ -6,95 +6,253 @@ Tubeworm-RSM integration notes
 ========
 
 Tubeworm-RSM is handed to the chip as one hard block, ``tubeworm``, in IHP SG13G2. It is built flat with three
-lanes (``LANES`` = 3), 15 SRAM macros and one supply pair (``VDD`` and ``VSS`` at 1.2 V), and runs its core clock
-at 160 MHz. The ports and their behaviour are specified in the Tubeworm-RSM interface specification, and the
-floorplan and budgets in the Tubeworm-RSM specification and floorplan. This document gives what the chip needs to
-place, supply, route and time the block.
+lanes (``LANES`` = 3), 15 single-port SRAM macros and one supply pair (``VDD`` and ``VSS`` at 1.2 V), and runs its
+core clock at 160 MHz. The ports and their behaviour are specified in the Tubeworm-RSM interface specification, and
+the floorplan and budgets in the Tubeworm-RSM specification and floorplan. This document gives what the chip needs
+to place, supply, route, time and test the block.
+
+The figures in this document come from the pre-release run of commit 178b63b, except the supply currents and the
+drop of sections 4 and 11, which come from the pre-release sign-off run on a separate build of the same RTL and
+constraints. The release run has not been made yet. Every figure stands in a table, so that the release run can
+replace them table by table.
 
 2 Hand-off views
 ================
 
+2.1 Views
+---------
+
 ``make handoff`` writes the views below into ``build/handoff/`` (``make handoff BUILD=FOLDER`` for another build
-folder). It builds the final layout first if that is missing or out of date. Each view is written again only when
-the content of its inputs changes, and every timing model is written in a session that has only its own corner
-loaded.
+folder). It builds the final layout first if that is missing or out of date, and writes a view again only when the
+content of its inputs changes.
 
-======================  =====================================================================================
-File                    Content
-======================  =====================================================================================
-``tubeworm.gds``        filled layout, SRAM and standard cells merged in
-``tubeworm.lef``        abstract: outline, signal pins with antenna data, supply pins, obstructions by layer
-``tubeworm_slow.lib``   timing model at slow_1p08V_125C (SRAM view slow_1p08V_125C)
-``tubeworm_typ.lib``    timing model at typ_1p20V_25C (SRAM view typ_1p20V_25C)
-``tubeworm_fast.lib``   timing model at fast_1p32V_m40C (SRAM view fast_1p32V_m55C, the kit's fast SRAM view)
-``tubeworm.v``          final netlist, with scan chains, clock trees, spare cells, decap and filler cells
-``tubeworm.spef``       parasitics of the final layout, fill included
-``tubeworm.sdc``        functional-mode constraints of the block, as read on the final layout
-======================  =====================================================================================
+=====================================  ===========================================  ===================================
+File                                   Content                                      Made by
+=====================================  ===========================================  ===================================
+``tubeworm.gds``                       filled layout, SRAMs and standard cells      the flow's final stage, copied
+                                       merged
+``tubeworm.lef``                       abstract: outline, signal pins with antenna  the router, from the final database
+                                       data, supply pins, obstructions by layer
+``tubeworm_slow.spef``,                parasitics of the final layout at each       OpenROAD, from the final DEF, as
+``tubeworm_typ.spef``,                 corner, without metal fill                   sign-off extracts (section 2.2)
+``tubeworm_fast.spef``
+``tubeworm_slow.lib``,                 timing model of the block at each corner     the router's model writer, one
+``tubeworm_typ.lib``,                                                               session per corner (section 2.3)
+``tubeworm_fast.lib``
+``tubeworm.v``                         final netlist with scan chains, clock        the flow's final stage, copied
+                                       trees, spare cells, decap and filler cells
+``tubeworm.sdc``                       functional constraints of the block          the router, from the functional
+                                                                                    mode read on the final layout
+=====================================  ===========================================  ===================================
 
-The kit's extraction rules hold one nominal corner, so the flow extracts one SPEF, which serves every corner.
-Sign-off extracts its own corners and does not read this file.
+2.2 Parasitics
+--------------
 
-The timing models are written from clocks and exceptions alone, without driving cells, port delays, loads or
-derates. They hold the arcs of both modes, because ``test_mode`` and ``scan_en`` are left free. The chip applies
-its own drivers, OCV and uncertainty. The model writer leaves out exceptions that use ``-through`` or ``-to``,
-which can only make a model tighter.
+The parasitics are extracted once, in OpenROAD on one thread, from the final DEF with the kit's nominal extraction
+rules, which hold one corner. Sign-off extracts without the metal fill, so the extraction session removes the fill
+shapes first and the files hold no coupling to fill. The session also sets the resistance of every cut as sign-off
+sets it, from the technology LEF (22 ohm a contact, 20 ohm on Via1 to Via4, 4.0 ohm on TopVia1 and 2.2 ohm on
+TopVia2). The three files differ only in their ``*C_UNIT`` line, which scales every capacitance by the kit's
+sign-off RC corner. Resistance is not scaled.
 
-``tubeworm.sdc`` times the block alone from its netlist and SPEF. Its port budgets name one register clock pin
-(``-reference_pin``) near the mean clock arrival, so it needs no project script.
+The corners of the parasitics and models are as follows.
+
+======  =================  =====================================  =================
+Corner  Cell Liberty       SRAM Liberty                           Capacitance scale
+======  =================  =====================================  =================
+slow    slow_1p08V_125C    slow_1p08V_125C                        1.12
+typ     typ_1p20V_25C      typ_1p20V_25C                          1.0
+fast    fast_1p32V_m40C    fast_1p32V_m55C (the kit's only fast)  0.88
+======  =================  =====================================  =================
+
+2.3 Timing models
+-----------------
+
+Each model is written from the final database, its corner's SPEF and its corner's Liberty views, in a session that
+loads that corner alone, because with several corners in one session every model would get the slow corner's
+clock to output.
+The model's constraints are the three clocks and the clock-domain exceptions. They set no driving cell, port delay,
+load or derate, because the chip applies its own, and they leave ``test_mode`` and ``scan_en`` free, so each model
+holds the arcs of both modes. The model writer leaves out exceptions that use ``-through`` or ``-to``, which can
+only make a model tighter. Every model carries the insertion delay of each clock as its clock tree path, so the
+chip's tree builder sees the figures of section 6.
+
+2.4 Functional constraints
+--------------------------
+
+``tubeworm.sdc`` is the functional mode (``test_mode`` and ``scan_en`` at 0) as read on the final layout, with
+propagated clocks, the uncertainties and port budgets of section 7, the drivers and loads of the budgets and 5% OCV.
+Its port delays name one register clock pin near the mean clock arrival (``-reference_pin``), so it needs no
+project script. Its driving cells name the slow corner's cell library.
+
+2.5 Model check
+---------------
+
+``make model-check`` compares the slow and fast models with flat timing of the final layout. The flat timing reads
+the corner's SPEF and the models' constraints, with 0.1 ns slew on every input, 20 fF on ``tx_*``, 10 fF on every
+other output and no derates. It gives setup and hold at every input and the earliest and latest clock to output at
+every output, per clock edge, and the model's tables are read at the same slew and load. A figure passes within
+20 ps, which is 0.3% of the ``clk`` period and well inside the least port margin. A port that is missing on either
+side, a direction that differs or a table that cannot be read fails the check. Its self-test rejects an altered
+model and a broken table.
+
+The check gave the following results.
+
+======  =================  ========  ====================================
+Corner  Figures compared   Failures  Largest difference (model less flat)
+======  =================  ========  ====================================
+slow    502                0         8.2 ps, ``paddr[3]`` setup
+fast    502                0         3.7 ps, ``paddr[3]`` setup
+======  =================  ========  ====================================
+
+The largest difference in each port group follows (model less flat).
+
+=================  =====================================  =====================================
+Port group         slow                                   fast
+=================  =====================================  =====================================
+receive            -0.2 ps, ``rxa_data[2]`` setup         -0.2 ps, ``rxa_data[2]`` setup
+merged             -2.0 ps, ``tx_data[17]`` earliest      0.7 ps, ``tx_tag[9]`` latest
+APB inputs         8.2 ps, ``paddr[3]`` setup             3.7 ps, ``paddr[3]`` setup
+APB outputs        1.6 ps, ``prdata[22]`` latest          -0.6 ps, ``prdata[0]`` earliest
+TAP                -1.2 ps, ``tdo`` earliest              -0.4 ps, ``tdo_en`` earliest
+scan inputs        -0.1 ps, ``scan_in[3]`` hold           0.1 ps, ``scan_in[3]`` hold
+scan outputs       -5.4 ps, ``scan_out[13]`` earliest     0.7 ps, ``scan_out[2]`` latest
+resets             -0.3 ps, ``rst_n`` setup               -0.3 ps, ``rst_n`` setup
+test controls      -1.2 ps, ``test_mode`` setup           -1.0 ps, ``test_mode`` setup
+=================  =====================================  =====================================
 
 3 Outline and pins
 ==================
 
-The block is 2,530.56 x 1,602.72 um with its origin at the lower left corner, and it is placed in R0. The core lies
-20 um inside each edge. Signal pins are 0.2 um wide and reach 0.72 um in from the edge, on Metal3 on the west and east
-edges and on Metal2 on the south edge.
+3.1 Outline
+-----------
 
-The pins lie on the edges as follows (y from the south edge, x from the west edge).
+The block is placed in R0 with its origin at the lower left corner of the die. The outline was frozen at RTL freeze
+(Tubeworm-RSM specification and floorplan, section 4.1) and the core is centred in the die. The outline of the
+final layout follows.
 
-======  ====================================================================  =====  ==============================
-Edge    Ports                                                                 Pins   Position (um)
-======  ====================================================================  =====  ==============================
-west    ``rxa_valid``, ``rxa_start``, ``rxa_tag``, ``rxa_data`` (branch A)    42     y 841.7 to 1,135.7
-west    ``clk``, ``rst_n``                                                    2      y 772.4 and 812.3
-west    ``rxb_valid``, ``rxb_start``, ``rxb_tag``, ``rxb_data`` (branch B)    42     y 333.5 to 759.8
-east    ``tx_valid``, ``tx_start``, ``tx_end``, ``tx_tag``                    19     y 184.4 to 222.2
-east    ``tx_data``, ``tx_status``                                            48     y 352.4 to 1,358.3
-south   APB (``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,        83     x 21.1 to 841.9
-        ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``)
-south   TAP (``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``)      6      x 844.3 to 865.9
-south   ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``                 34     x 1,689.1 to 2,509.9
-north   ``VDD``, ``VSS``                                                      12     section 4
-======  ====================================================================  =====  ==============================
+=================  ===============================================================
+Figure             Value
+=================  ===============================================================
+Die                2,530.56 x 1,602.72 um
+Core               2,490.24 x 1,557.36 um from (20.16, 22.68) um, 1.599:1
+Macros             15 SRAMs (``RM_IHPSG13_1P_256x32_c2_bm_bist``), five per lane band
+=================  ===============================================================
 
-The north edge carries no signal pin. The abstract has 276 signal pins (157 inputs, 119 outputs), which equals the
-netlist's ports, with matching directions.
+3.2 Pins
+--------
+
+Signal pins are 0.2 um wide and reach 0.72 um in from the die edge, on Metal3 on the west and east edges and on
+Metal2 on the south edge. The north edge carries only the supply pins of section 4. The abstract holds 276 signal
+pins (157 inputs and 119 outputs), the same ports and directions as the netlist.
+
+The flow places the pins on every run, each group inside a fixed region of its edge. The receive ports take the
+west edge with branch A above branch B and ``clk`` and ``rst_n`` at the middle, each lane's merged bytes lie beside
+its band on the east edge with the frame signals below them, and the APB, TAP and test ports take the west, middle
+and east thirds of the south edge. The positions below are the range over each group in this run (y from the south
+edge, x from the west edge), and the abstract gives every pin's own position.
+
+======  ==========================================================  =====  ============================
+Edge    Ports                                                       Pins   Position (um)
+======  ==========================================================  =====  ============================
+west    ``rxa_data[7:0]`` (lane 0)                                  8      y 1,513.68 to 1,530.48
+west    ``rxa_data[15:8]`` (lane 1)                                 8      y 959.28 to 984.48
+west    ``rxa_valid``, ``rxa_start``, ``rxa_tag``                   18     y 858.48 to 894.18
+west    ``rxa_data[23:16]`` (lane 2)                                8      y 841.68 to 856.38
+west    ``clk``                                                     1      y 774.48
+west    ``rst_n``                                                   1      y 772.38
+west    ``rxb_data[7:0]`` (lane 0)                                  8      y 732.48 to 759.78
+west    ``rxb_data[15:8]`` (lane 1)                                 8      y 728.28 to 757.68
+west    ``rxb_valid``, ``rxb_start``, ``rxb_tag``                   18     y 419.58 to 652.68
+west    ``rxb_data[23:16]`` (lane 2)                                8      y 425.88 to 448.98
+east    ``tx_data[7:0]`` (lane 0)                                   8      y 1,377.18 to 1,400.28
+east    ``tx_status[7:0]`` (lane 0)                                 8      y 1,097.88 to 1,118.88
+east    ``tx_data[15:8]`` (lane 1)                                  8      y 892.08 to 915.18
+east    ``tx_status[15:8]`` (lane 1)                                8      y 612.78 to 627.48
+east    ``tx_data[23:16]`` (lane 2)                                 8      y 392.28 to 411.18
+east    ``tx_status[23:16]`` (lane 2)                               8      y 341.88 to 413.28
+east    ``tx_valid``, ``tx_start``, ``tx_end``, ``tx_tag``          19     y 148.68 to 186.48
+south   APB (``pclk``, ``presetn``, ``psel``, ``penable``,          83     x 21.12 to 841.92
+        ``pwrite``, ``paddr``, ``pwdata``, ``prdata``,
+        ``pready``, ``pslverr``)
+south   ``prdata``, among the APB pins                              32     x 705.12 to 815.52
+south   ``pclk``                                                    1      x 779.52
+south   ``presetn``                                                 1      x 741.12
+south   ``tck``, ``tdi``, ``trst_n``, ``tms``, ``tdo``, ``tdo_en``  6      x 928.32 to 954.72
+        (west to east)
+south   ``scan_out``, ``test_mode``                                 17     x 1,689.12 to 1,727.52
+south   ``test_mode``                                               1      x 1,703.52
+south   ``scan_in[0]``, ``scan_in[1]``, ``scan_in[15:10]``          8      x 1,729.92 to 1,746.72
+south   ``scan_en``                                                 1      x 1,888.32
+south   ``scan_in[9:2]``                                            8      x 2,478.72 to 2,509.92
+======  ==========================================================  =====  ============================
+
+3.3 Layout check
+----------------
+
+The project's layout check (``make check-layout``) measured the following on the final layout.
+
+==================  =====================================================  ============================
+Check               Measured                                               Limit
+==================  =====================================================  ============================
+Outline             core 1.599:1                                           1.5:1 to 1.7:1
+Pin edges           276 signal pins, 0 on a wrong edge                     section 3.2
+Port registers      farthest cell 69.6 um from its pin (``rxa_data[2]``)   100 um
+Supply pins         6 of 6 a rail, on TopMetal2 at the north edge          6 a rail
+Signal layers       Metal1 to Metal5                                       Metal1 to Metal5
+TopMetal2 spacing   least gap 40.00 um, 0 pairs under 5 um                 5 um
+==================  =====================================================  ============================
 
 4 Supply
 ========
 
-The block is fed only through six TopMetal2 pins per rail on the north edge, each 10 um wide and 12 um deep from
-the edge. The chip's grid must connect all twelve pins, because the block's own drop is computed with every pin
-as a feed. A rail with a pin left open has a higher drop than section 11 allows.
+The block is fed only through six TopMetal2 pins per rail on the north edge. Each pin is 10 um wide, reaches 12 um
+in from the edge and sits on the north end of a TopMetal1 strap of its rail. The chip's grid must connect all twelve
+pins, because the block's drop is computed with every pin as a feed, and a rail with an open pin has a higher drop
+than section 11 allows.
 
-======  =========================================================================
-Rail    Pin centres (x, um)
-======  =========================================================================
-VDD     238.16, 634.16, 1,030.16, 1,492.16, 1,888.16, 2,284.16
-VSS     271.16, 667.16, 1,063.16, 1,459.16, 1,855.16, 2,251.16
-======  =========================================================================
+The current through each pin follows, at the workload's power in the pre-release sign-off run. It is the sum of the
+currents in the resistors that leave the pin's shape in the sign-off's static analysis, which feeds each rail from
+its six pins as ideal sources.
 
-Inside the block, the grid runs on Metal1 rails, Metal5 straps, TopMetal1 and TopMetal2, and the SRAMs' ``VDD!``,
-``VDDARRAY!`` and ``VSS!`` pins are joined to ``VDD`` and ``VSS`` through the Metal5 straps. TopMetal2 lines wider
-than 5 um that run side by side for more than 50 um must stay 5 um apart, and this holds for the chip's straps
-beside the block's pins too.
+===  ================  ==============  ================  ==============
+Pin  ``VDD`` x (um)    ``VDD`` (mA)    ``VSS`` x (um)    ``VSS`` (mA)
+===  ================  ==============  ================  ==============
+1    238.16            17.93           271.16            17.98
+2    634.16            17.74           667.16            17.94
+3    1,030.16          16.77           1,063.16          17.06
+4    1,492.16          17.63           1,459.16          16.37
+5    1,888.16          17.44           1,855.16          17.97
+6    2,284.16          17.82           2,251.16          18.02
+all                    105.34                            105.34
+===  ================  ==============  ================  ==============
+
+The conditions of these currents follow, with the currents at 1.25 times the workload's power, where the drop
+limit is set.
+
+===============================  ============================================================================
+Figure                           Pre-release sign-off run
+===============================  ============================================================================
+Workload                         bench run ``+test=workload`` in ``func``, ``clk`` at 160 MHz, power at
+                                 typ_1p20V_25C with the parasitics of the final layout
+Power                            126.44 mW
+Current per rail                 105.34 mA
+Current per rail at 1.25 times   131.68 mA
+Largest pin at 1.25 times        22.53 mA (``VSS`` at x 2,251.16)
+===============================  ============================================================================
+
+Inside the block the grid runs on Metal1 rails, Metal5 straps, TopMetal1 and TopMetal2 (Tubeworm-RSM static IR
+drop report, section 2), and the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to ``VDD`` and ``VSS``
+through Metal5 straps. TopMetal2 lines wider than 5 um that run side by side for more than 50 um must stay 5 um
+apart (the kit's TM2.bR), and this holds for the chip's straps beside the block's pins too.
 
 5 Routing layers
 ================
 
-Signals inside the block use Metal1 to Metal5, and the abstract obstructs those layers over the whole core. The chip
-may route over the block on TopMetal1 and TopMetal2 only where the block's grid leaves room, as the abstract's
-obstructions on those layers show. Pins are reached from outside the edge on their own layer.
+Signals inside the block use Metal1 to Metal5. The abstract obstructs every layer from Metal1 to TopMetal2 over the
+whole block, with openings only at the pins, because the block's grid and metal fill cover TopMetal1 and TopMetal2
+as well. The chip therefore routes nothing over the block, and reaches each signal pin from outside the edge on the
+pin's own layer. The pins carry antenna data for the chip's antenna check.
 
 6 Clocks
 ========
@@ -110,58 +268,97 @@ Clock      ``func``    ``shift``     Domain
 ``tck``    20 MHz      20 MHz        TAP (``tdo`` and ``tdo_en`` change on the falling edge)
 =========  ==========  ============  =============================================================
 
-The insertion delay from each clock pin to the registers is given in the following table, at each corner of the
-models, without OCV derates. The mean is the mean rising-edge arrival at the registers, macros left out.
+The insertion delay from each clock port to the clock pins of its tree follows, at each corner of the models. It is
+timed with the models' constraints and the corner's SPEF, without a driver at the clock port and without OCV. The
+least and the most are taken over every clock pin of the tree, the SRAMs' included. The mean is the mean rising-edge
+arrival at the registers with the macros and clock gates left out, which the port budgets count from.
 
-=========  ========================  ========================  ========================
-Clock      slow min / max / mean     typ min / max / mean      fast min / max / mean
-=========  ========================  ========================  ========================
-``clk``    1.60 / 2.30 / 1.96 ns     1.07 / 1.54 / 1.31 ns     0.76 / 1.10 / 0.93 ns
-``pclk``   0.42 / 0.46 / 0.44 ns     0.27 / 0.30 / 0.28 ns     0.19 / 0.21 / 0.20 ns
-``tck``    0.48 / 0.51 / 0.49 ns     0.32 / 0.35 / 0.33 ns     0.23 / 0.25 / 0.24 ns
-=========  ========================  ========================  ========================
+=========  ======  ===========  ===========  ============
+Clock      Corner  Least (ns)   Most (ns)    Mean (ns)
+=========  ======  ===========  ===========  ============
+``clk``    slow    1.48         2.16         1.872
+``clk``    typ     0.97         1.39         1.218
+``clk``    fast    0.68         0.95         0.842
+``pclk``   slow    0.76         0.82         0.789
+``pclk``   typ     0.49         0.53         0.504
+``pclk``   fast    0.32         0.36         0.338
+``tck``    slow    0.74         0.76         0.747
+``tck``    typ     0.49         0.50         0.494
+``tck``    fast    0.34         0.36         0.350
+=========  ======  ===========  ===========  ============
 
-The minimum of ``clk`` is at an SRAM clock pin, which the tree clocks ahead of its read registers. The port budgets
-of section 7 count from the mean arrival, so the chip's tree must reach the block's ``clk`` pin about one mean
-latency earlier than the registers of the demodulators and the framer. The same holds for ``pclk`` and ``tck``
-against the APB master and the test controller.
+The least ``clk`` delay is at an SRAM clock pin, which the tree clocks ahead of the macro's read registers. The port
+budgets of section 7 count from the mean arrival, so the chip's tree must reach the block's ``clk`` pin about one
+mean insertion delay earlier than the registers of the demodulators and the framer. The same holds for ``pclk`` and
+``tck`` against the APB master and the test controller.
 
-7 Port budgets
-==============
+7 Port timing
+=============
 
-The budgets below are those of the specification, counted from the mean clock arrival at the block's registers.
+7.1 Budgets
+-----------
+
+The budgets below are those of the specification (Tubeworm-RSM specification and floorplan, section 6), counted from
+the mean clock arrival at the block's registers. Minimum external delays are 0 ns. The budgets assume every input
+driven by a ``sg13g2_buf_4`` or an equal driver, and the block is timed with 5% OCV, setup uncertainties of 0.2 ns on
+``clk`` and 0.6 ns on ``pclk`` and ``tck``, and a hold uncertainty of 50 ps.
 
 =========================================  ==============================  =====================================
-Ports                                      External delay                  Load and driver
+Ports                                      External delay                  Load
 =========================================  ==============================  =====================================
-``rxa_*``, ``rxb_*``                       2.8 ns input, against ``clk``   driven by ``sg13g2_buf_4`` or equal
+``rxa_*``, ``rxb_*``                       2.8 ns input, against ``clk``
 ``tx_*``                                   2.5 ns output, against ``clk``  20 fF
 APB inputs and outputs                     10 ns each way, ``pclk``        10 fF on outputs
 ``tms``, ``tdi``, ``tdo``, ``tdo_en``      10 ns each way, ``tck``         10 fF on outputs
 ``scan_in``, ``scan_out``                  10 ns each way, own clock       10 fF on outputs
 =========================================  ==============================  =====================================
 
-Minimum external delays are 0 ns. The models give the following figures at the receive and merged ports, for a
-0.1 ns input slew and a 20 fF load, counted from the mean ``clk`` arrival (a negative hold is a requirement met at
-any positive arrival).
+``tdo`` and ``tdo_en`` leave on the falling edge of ``tck`` and are taken on the next rising edge, so their budget
+counts against the rising edge. The setup of the scan ports is timed in ``shift`` only, and their hold in both
+modes.
 
-=======================================  ========  ========  ========
-Figure                                   slow      typ       fast
-=======================================  ========  ========  ========
-``rx*`` setup before the mean arrival    1.23 ns   0.77 ns   0.52 ns
-``rx*`` hold after the mean arrival      -0.55 ns  -0.35 ns  -0.24 ns
-``tx_*`` clock to output, latest         1.27 ns   0.83 ns   0.56 ns
-``tx_*`` clock to output, earliest       0.74 ns   0.49 ns   0.33 ns
-=======================================  ========  ========  ========
+7.2 Receive and merged pins
+---------------------------
 
-With the tree of section 6 and the chip's ideal neighbours, the models meet the budgets with these margins (setup
-uncertainty 0.2 ns, hold 50 ps, no OCV): receive setup +2.02 ns and hold +0.19 ns, merged setup +2.29 ns and hold
-+0.28 ns, the worst corner of each. The chip must keep its own skew between the block and its neighbours within
-these margins.
+``make port-timing`` times the receive and merged pins of the final layout at slow and fast in the functional mode,
+with the corner's SPEF, propagated clocks and the drivers, loads and 5% OCV of the budgets, but without port delays
+and clock uncertainty. Setup is how long before the clock edge the data must be at the pin and hold how long after
+it the data must stay, and clock to output is the time from the edge to the data at the pin. Each figure is counted
+from the rising edge at the ``clk`` port and from the mean ``clk`` arrival at the registers in the same conditions,
+which includes the port driver and lies midway between the early and late arrivals. A negative setup or hold is a
+requirement that is met that long on the other side of the edge.
 
-The port nets inside the block are long in places. The models give input capacitances up to 91 fF on ``rxa_*``,
-128 fF on ``rxb_*`` and 121 fF on ``tck``, and up to 210 fF of internal wire behind the ``tx_*`` pins, which the
-block's output buffers drive along with the chip's load.
+The figures follow, in ns, as the range over the pins of each group.
+
+===================================  ==================  ==================  ==================  ==================
+Group and figure                     slow, from ``clk``  slow, from mean     fast, from ``clk``  fast, from mean
+===================================  ==================  ==================  ==================  ==================
+``rxa_*`` setup                      -0.8866 to -0.8106  1.0608 to 1.1368    -0.4189 to -0.3870  0.4479 to 0.4798
+``rxa_*`` hold                       1.2181 to 1.3038    -0.7293 to -0.6436  0.5589 to 0.5963    -0.3078 to -0.2704
+``rxb_*`` setup                      -0.8902 to -0.8496  1.0572 to 1.0978    -0.4205 to -0.4086  0.4463 to 0.4581
+``rxb_*`` hold                       1.2633 to 1.3046    -0.6841 to -0.6428  0.5855 to 0.5981    -0.2812 to -0.2686
+``tx_*`` clock to output, earliest   2.3472 to 2.6178    0.3998 to 0.6704    1.0508 to 1.1097    0.1840 to 0.2430
+``tx_*`` clock to output, latest     2.6500 to 2.9932    0.7026 to 1.0458    1.1973 to 1.2738    0.3306 to 0.4071
+Mean ``clk`` arrival                 1.9474                                  0.8667
+===================================  ==================  ==================  ==================  ==================
+
+7.3 Pin capacitance
+-------------------
+
+The models give the following input capacitance, the largest of each group.
+
+=====================================================  ===========  ===========
+Inputs                                                 slow (fF)    fast (fF)
+=====================================================  ===========  ===========
+``clk``                                                30.7         30.6
+``pclk``                                               60.4         50.7
+``tck``                                                29.1         26.1
+``rxa_*``, ``rxb_*``                                   10.5         8.8
+APB inputs (``paddr[8]``)                              71.1         57.0
+``rst_n``, ``presetn``, ``trst_n``                     17.6         16.8
+``test_mode``                                          31.6         26.0
+``scan_en``, ``scan_in``, ``tms``, ``tdi``             9.0          8.3
+=====================================================  ===========  ===========
 
 8 Modes
 =======
@@ -172,67 +369,244 @@ The block has two modes, set by the test controls, which the chip must hold stat
 Mode        ``test_mode``    ``scan_en``    Use
 ==========  ===============  =============  ===================================================================
 ``func``    0                0              traffic and memory BIST at speed
-``shift``   1                1              scan shift at 20 MHz, resets from the ports, SRAMs disabled
+``shift``   1                1              scan shift at 20 MHz, resets from the ports, SRAMs disabled, clock
+                                            gates open
 ==========  ===============  =============  ===================================================================
 
-The constraints of each mode hold both controls by case analysis. The controls change only with the clocks
-stopped.
+The constraints of each mode hold both controls by case analysis, and the controls change only with the clocks
+stopped. No other setting of the two controls is constrained or timed.
 
 9 Resets
 ========
 
-Each clock domain has its own active-low reset, asserted asynchronously. The ``rst_n`` and ``presetn`` releases
-are synchronized inside the block. The chip must hold each reset for at least the length below with the domain's
-clock running, as the Tubeworm-RSM interface specification gives in section 9.
+Each clock domain has its own active-low reset, asserted asynchronously. The chip must hold each reset for at least
+the length below with the domain's clock running (Tubeworm-RSM interface specification, section 9).
 
-===========  ===========================================================
-Reset        Minimum length
-===========  ===========================================================
-``rst_n``    16 ``clk`` cycles
-``presetn``  4 ``pclk`` cycles
-``trst_n``   1 ``tck`` cycle, with ``tms`` at 1 while ``trst_n`` rises
-===========  ===========================================================
+===========  ========  =================================  ===========================================================
+Reset        Domain    Release                            Minimum length
+===========  ========  =================================  ===========================================================
+``rst_n``    ``clk``   two-stage synchronizer             16 ``clk`` cycles
+``presetn``  ``pclk``  two-stage synchronizer             4 ``pclk`` cycles
+``trst_n``   ``tck``   direct to the TAP                  1 ``tck`` cycle, with ``tms`` at 1 while ``trst_n`` rises
+===========  ========  =================================  ===========================================================
 
 The release of ``rst_n`` is timed to one ``clk`` period, of ``presetn`` to one ``pclk`` period and of ``trst_n``
-to one ``tck`` period, and the resets have no hold check.
+to one ``tck`` period, and the resets have no hold check. In ``shift`` the internal resets follow the ports directly,
+past the synchronizers.
 
 10 Scan chains
 ==============
 
-Every flip-flop is on one of 16 chains, and each chain stays in one clock domain. Chain i runs from ``scan_in[i]``
-to ``scan_out[i]`` and shifts on the rising edge of its clock. Chain 15 also holds the two flops behind ``tdo``
-and ``tdo_en``, which take the falling edge of ``tck``, and ends on one of them.
+10.1 Chains
+-----------
 
-============  ==========  =======================================
-Chains        Clock       Length (flops)
-============  ==========  =======================================
-0 to 13       ``clk``     933 or 934 each (13,068 in all)
-14            ``pclk``    68
-15            ``tck``     53
-============  ==========  =======================================
+Every flip-flop of the design is on one of 16 chains, and each chain stays in one clock domain. The spare flops of
+section 13 are on no chain. Chain i runs from ``scan_in[i]``
+to ``scan_out[i]`` and shifts on the rising edge of its clock. Chain 15 ends on the two flops behind ``tdo_en`` and
+``tdo``, which take the falling edge of ``tck``, so a bit crosses it in one cycle less than its length and
+``scan_out[15]`` changes on the falling edge. The chains of the final netlist follow.
+
+==========================================  ========  ===========  ============  =========
+Chains                                      Clock     Flops each   Shift cycles  Inverting
+==========================================  ========  ===========  ============  =========
+0, 1, 3, 4, 5, 6, 8, 9, 10, 12, 13          ``clk``   968          968           no
+2, 7, 11                                    ``clk``   967          967           no
+14                                          ``pclk``  68           68            no
+15                                          ``tck``   53           52            no
+all                                                   13,670
+==========================================  ========  ===========  ============  =========
+
+10.2 Shift
+----------
+
+The chains are loaded and unloaded as follows.
+
+1. With the clocks stopped, set ``test_mode`` and ``scan_en`` to 1 and hold ``rst_n``, ``presetn`` and ``trst_n``
+   at 1. In ``shift`` the internal resets follow the ports, so a reset held low clears its domain's flops. The
+   other inputs may stay at any static value.
+2. Run ``clk``, ``pclk`` and ``tck`` at up to 20 MHz. They may run together or one at a time, because no chain
+   leaves its domain.
+3. Drive ``scan_in[i]`` after each rising edge of the chain's clock and read ``scan_out[i]`` before the next
+   rising edge.
+4. A full load takes the chain's shift cycles from the table above. The first bit shifted in ends in the flop
+   nearest ``scan_out[i]``, and the bits unloaded during a load are the chain's previous contents, the last
+   flop's first.
+5. Stop the clocks before ``scan_en`` or ``test_mode`` changes.
+
+10.3 Scan flush check
+---------------------
+
+``make scan-flush`` writes the netlist of the final database, traces every chain from its ``scan_in`` through the
+scan inputs of its flops to its ``scan_out`` with the clock of each flop, and fails on a broken chain, a chain that
+mixes clocks or a flop on no chain. It then shifts 64 random bits through every chain in the simulator, without
+cell delays, with ``clk`` at 20 MHz, ``pclk`` at 10 MHz and ``tck`` at 5 MHz, so that a chain that strays into
+another domain shifts at the wrong rate and fails. Its self-test ties ``scan_in[3]`` low and must see both the
+trace and the shift fail at chain 3. The flow's own timing of ``shift`` on the final layout is given beside it.
+
+======================================  =====================================================
+Check                                   Result
+======================================  =====================================================
+Trace                                   13,670 scan flops, all on the 16 chains
+Shift                                   16 chains passed, 0 failed, 64 bits each
+Self-test                               chain 3 failed the trace and the shift, as required
+Shift timing at 20 MHz (flow)           setup +12.830 ns (slow), hold +0.058 ns (fast)
+======================================  =====================================================
 
 11 IR drop
 ==========
 
 The specification allows a static drop of 2% per rail at 1.25 times the peak workload's power, which is 1.6%
-(19.2 mV) at the workload's own power. The block is held to that 1.6% on its own, measured from its supply pins.
-The drop of the chip's grid up to those pins adds to the block's, so the chip's share must be taken from the same
-overall limit before either grid is frozen.
+(19.2 mV) at the workload's own power (Tubeworm-RSM specification and floorplan, section 5). The limit covers the
+whole path from the chip's supply to the cells. The block's own drop is measured from its pins, which the analysis
+feeds as ideal sources, so the chip's grid up to the pins may take what the block leaves of the limit.
 
-12 Status
-=========
+The share of each rail follows, from the pre-release sign-off run at the power and currents of section 4. The
+figures at 1.25 times the power are scaled linearly, as static drop is.
 
-The figures in this document come from the layout of run 03 (three lanes, commit 750c2b6), and the views were
-written from it with the scripts of this repository. The block is not yet signed off.
+=========================================  ===========================  ===========================
+Figure                                     ``VDD``                      ``VSS``
+=========================================  ===========================  ===========================
+Limit at the workload's power              19.2 mV (1.6%)               19.2 mV (1.6%)
+Block, worst from its pins                 9.16 mV (0.763%)             8.00 mV (0.666%)
+Block, worst point (x, y in um)            (1,910.86, 78.89)            (622.44, 60.10)
+Block's share of the limit                 47.7%                        41.7%
+Left for the chip up to the pins           10.04 mV (0.837%)            11.20 mV (0.933%)
+Limit at 1.25 times the power              24.0 mV (2%)                 24.0 mV (2%)
+Block at 1.25 times the power              11.45 mV                     10.00 mV
+Left for the chip at 1.25 times            12.55 mV                     14.00 mV
+Chip's grid to all six pins, at most       95.3 mohm                    106.3 mohm
+=========================================  ===========================  ===========================
 
-The following is open:
+The last row is the drop left for the chip divided by the rail's current, for a chip grid that feeds the six pins
+of a rail evenly. Both grids must be sized against the same limit before either is frozen.
 
-* The sign-off command has not been run on this GDS. DRC, LVS and static IR drop have not been run, so no drop
-  figure is given.
-* The metal density of run 03 lies below the kit's minimum on Metal2 to Metal5 and Activ, and its grid has no
-  TopMetal2 straps beyond the supply pins.
-* The block's metal fill covers TopMetal1 and TopMetal2 over the whole die, so the present abstract obstructs those
-  layers everywhere and leaves the chip no room over the block.
-* The timing models have been checked for pins, directions, clock pins and the arcs of section 7. They have not
-  been compared with flat timing of the block inside the chip.
-* The figures of sections 6 and 7 carry no OCV derate. Sign-off times the block with 5% OCV.
+12 Memory BIST
+==============
+
+12.1 TAP instructions
+---------------------
+
+The memory BIST runs March C- at 160 MHz on all 15 SRAMs, one engine per lane, and is started and read through the
+TAP (Tubeworm-RSM interface specification, section 7). The TAP follows IEEE 1149.1 with a 4-bit instruction register
+and no boundary register. Capture-IR loads 0001, and registers shift least significant bit first. The instructions
+are as follows.
+
+==============  ======  ===========  ===================================================================
+Instruction     Code    Data bits    Data register
+==============  ======  ===========  ===================================================================
+IDCODE          0001    32           0x15457001, selected after reset
+BYPASS          1111    1            also selected by every unused code
+MBIST_CTRL      0010    1            Update-DR with 1 starts a run, ignored while a run is busy
+MBIST_STATUS    0011    17           busy, done and one pass bit per macro
+==============  ======  ===========  ===================================================================
+
+12.2 MBIST_STATUS
+-----------------
+
+MBIST_STATUS has the fields below. The pass bits read 0 until ``done`` is set, and the result holds until the next
+start or a ``clk`` reset.
+
+======  ========  ============================================================
+Bits    Field     Meaning
+======  ========  ============================================================
+0       busy      a run is in progress
+1       done      the last run has finished
+16:2    pass      bit 2 + 5 x lane + m is 1 when macro m of that lane passed
+======  ========  ============================================================
+
+The pass bits map to the macros as follows, each macro being ``u_lane[k].UNIT.u_ram.u_macro`` of lane k.
+
+===  =============  ==============  =======  =======  =======
+m    Macro          ``UNIT``        Lane 0   Lane 1   Lane 2
+===  =============  ==============  =======  =======  =======
+0    deskew A       ``u_deskew_a``  2        7        12
+1    deskew B       ``u_deskew_b``  3        8        13
+2    delay line A   ``u_dec_a``     4        9        14
+3    merged         ``u_dec_m``     5        10       15
+4    delay line B   ``u_dec_b``     6        11       16
+===  =============  ==============  =======  =======  =======
+
+12.3 Running the BIST
+---------------------
+
+A run is started and read as follows.
+
+1. Hold the block in ``func`` with ``clk`` running at 160 MHz and ``rst_n`` released. Run ``tck`` at up to
+   20 MHz, drive ``tms`` and ``tdi`` for the rising edge and sample ``tdo`` on the rising edge.
+2. Reset the TAP with ``trst_n`` low for at least one ``tck`` cycle and ``tms`` at 1 while it rises, or with five
+   ``tck`` cycles at ``tms`` 1, then go to Run-Test/Idle.
+3. Shift 0010 (MBIST_CTRL) into the instruction register. ``tdo`` shows the captured 0001.
+4. Shift one bit of 1 into the data register and pass Update-DR. The run starts, and traffic stops: both branches
+   count as disabled, the frames in flight are cut and ``tx_valid`` falls.
+5. Shift 0011 (MBIST_STATUS) into the instruction register, then capture and shift its 17 bits until ``done``
+   (bit 1) is 1 and ``busy`` (bit 0) is 0. A run drains traffic for 1,024 ``clk`` cycles and then makes 2,560
+   March C- accesses to every macro of a lane at once, so it ends about 3,600 ``clk`` cycles (22.5 us) after the
+   start reaches ``clk``.
+6. Read the pass bits of the same shift. All 15 bits at 1 means every macro passed.
+
+The first frame after the run starts a new sequence. A ``trst_n`` during the start handshake returns it to idle
+without a run, and a run in progress continues through ``trst_n``. A ``rst_n`` stops the engines.
+
+13 Spare cells
+==============
+
+About 1% of the instances are spare cells for metal changes, in groups placed by the flow before detailed placement
+(Tubeworm-RSM specification and floorplan, section 4.4). Every group holds the cells below.
+
+===================  ================  ================================================
+Cell                 Cells a group     Connection
+===================  ================  ================================================
+``sg13g2_dfrbpq_1``  2                 ``CLK`` on the ``clk`` tree, ``D`` and
+                                       ``RESET_B`` tied low
+``sg13g2_nand2_1``   3                 inputs tied low
+``sg13g2_nor2_1``    3                 inputs tied low
+``sg13g2_inv_2``     3                 input tied low
+``sg13g2_buf_2``     2                 input tied low
+``sg13g2_a21oi_1``   2                 inputs tied low
+``sg13g2_tielo``     4                 drives at most eight spare inputs
+===================  ================  ================================================
+
+Every spare input is tied to a ``sg13g2_tielo`` of its own group and every output is open. A metal change cuts an
+input from its tie cell and connects it. The cells are named ``spare_G_CELL_N`` and the tie cells
+``spare_G_tie_N`` for group G. All are marked don't-touch except the flops, which the tree builder may drive as
+sinks of the ``clk`` tree. The groups lie in one row under each lane's macro strip and one in the south band,
+spaced along the rows so that no point of the core lies more than 250 um from a group. The flow derives the spacing
+from the largest distance of a core point to the nearest row, and the project's layout check measures the reach on
+a 10 um grid over the core, to the nearest cell of each group.
+
+The spare cells of the final layout follow.
+
+=========================================  ==================================================================
+Figure                                     Value
+=========================================  ==================================================================
+Groups                                     84, in 4 rows of 21
+Spacing along a row (flow)                 118.6 um
+Rows (lowest cell row of a group, y um)    71.82 to 79.38 (south band), 415.80 to 419.58 (lane 2),
+                                           899.64 to 903.42 (lane 1), 1,375.92 to 1,387.26 (lane 0)
+Group size after placement                 1 to 4 cell rows, up to 71.0 um wide
+Cells                                      1,596 (1,260 spare cells and 336 tie cells)
+Share of the instances (layout check)      1.20% of 133,112 instances without fill, decap and diodes
+Largest distance to a row (flow)           241.9 um
+Furthest core point (flow, group centres)  248.6 um
+Furthest core point (layout check)         244.0 um from the nearest cell of a group, at (20, 663) um
+Furthest core point from a group centre    253.7 um, at (20, 663) um
+=========================================  ==================================================================
+
+14 Open items
+=============
+
+The following is open at the pre-release run.
+
+* The release run has not been made. Every figure above will be replaced from it, the pin positions included.
+* The sign-off command has not been run on the pre-release layout. The supply currents and the drop come from a
+  sign-off run on a separate build of the same RTL and constraints, whose layout differs in detail. That run passed
+  every check except its record check, whose figures differ from those recorded at run 05.
+* The typ model is not compared with flat timing, and the port timing of section 7.2 covers slow and fast only.
+* The parasitics hold no coupling to the metal fill, as sign-off extracts, so chip timing with them leaves that
+  coupling out.
+* No capture mode is constrained or timed (``test_mode`` 1 with ``scan_en`` 0), and no test patterns have been
+  generated, so there is no stuck-at coverage.
+* The abstract leaves the chip no routing over the block (section 5).
+* The spare reach is judged to the nearest cell of a group. Measured from the centre of a group's cells, one core
+  point lies beyond 250 um (section 13).
+* The functional constraints name the slow corner's library for the port drivers at every corner (section 2.4).
