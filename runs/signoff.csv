@@ -2,17 +2,17 @@ name,figure,value
 tubeworm,bench_coded_mbps_per_branch,3840
 tubeworm,bench_cycles,11072
 tubeworm,bench_lanes,3
-tubeworm,cell_area_um2,2.02828e+06
+tubeworm,cell_area_um2,2.1025e+06
 tubeworm,coded_mbps_per_lane,1280
 tubeworm,core_area_um2,3.8782e+06
 tubeworm,die_area_um2,4.05578e+06
-tubeworm,excepted_endpoints,5944
+tubeworm,excepted_endpoints,5958
 tubeworm,exceptions,20
-tubeworm,hold_slack_ns,0.088278
+tubeworm,hold_slack_ns,0.067595
 tubeworm,max_delays_ns,76.25
 tubeworm,period_ns,6.25
-tubeworm,power_mw,125.241
-tubeworm,setup_slack_ns,0.304781
-tubeworm,synth_cells,114695
-tubeworm,timed_endpoints,59925
-tubeworm,wire_length_um,6.52062e+06
+tubeworm,power_mw,126.462
+tubeworm,setup_slack_ns,0.524575
+tubeworm,synth_cells,117701
+tubeworm,timed_endpoints,61887
+tubeworm,wire_length_um,6.55792e+06
