@@ -11,10 +11,10 @@ core clock at 160 MHz. The ports and their behaviour are specified in the Tubewo
 the floorplan and budgets in the Tubeworm-RSM specification and floorplan. This document gives what the chip needs
 to place, supply, route, time and test the block.
 
-The figures in this document come from the pre-release run of commit 178b63b, except the supply currents and the
-drop of sections 4 and 11, which come from the pre-release sign-off run on a separate build of the same RTL and
-constraints. The release run has not been made yet. Every figure stands in a table, so that the release run can
-replace them table by table.
+Every figure in this document comes from run 07, in which ``make signoff SIGNOFF_FLAGS=--record`` was run on a
+fresh clone of commit f81b726 with an empty build folder, so the views, the supply currents and the drop all come
+from the same layout. A release pass of the sign-off command on the same build follows as run 08 and has its own
+run record.
 
 2 Hand-off views
 ================
@@ -101,8 +101,8 @@ The check gave the following results.
 ======  =================  ========  ====================================
 Corner  Figures compared   Failures  Largest difference (model less flat)
 ======  =================  ========  ====================================
-slow    502                0         8.2 ps, ``paddr[3]`` setup
-fast    502                0         3.7 ps, ``paddr[3]`` setup
+slow    502                0         -11.9 ps, ``scan_in[9]`` setup
+fast    502                0         -10.6 ps, ``scan_in[9]`` setup
 ======  =================  ========  ====================================
 
 The largest difference in each port group follows (model less flat).
@@ -110,15 +110,15 @@ The largest difference in each port group follows (model less flat).
 =================  =====================================  =====================================
 Port group         slow                                   fast
 =================  =====================================  =====================================
-receive            -0.2 ps, ``rxa_data[2]`` setup         -0.2 ps, ``rxa_data[2]`` setup
-merged             -2.0 ps, ``tx_data[17]`` earliest      0.7 ps, ``tx_tag[9]`` latest
-APB inputs         8.2 ps, ``paddr[3]`` setup             3.7 ps, ``paddr[3]`` setup
-APB outputs        1.6 ps, ``prdata[22]`` latest          -0.6 ps, ``prdata[0]`` earliest
-TAP                -1.2 ps, ``tdo`` earliest              -0.4 ps, ``tdo_en`` earliest
-scan inputs        -0.1 ps, ``scan_in[3]`` hold           0.1 ps, ``scan_in[3]`` hold
-scan outputs       -5.4 ps, ``scan_out[13]`` earliest     0.7 ps, ``scan_out[2]`` latest
-resets             -0.3 ps, ``rst_n`` setup               -0.3 ps, ``rst_n`` setup
-test controls      -1.2 ps, ``test_mode`` setup           -1.0 ps, ``test_mode`` setup
+receive            -0.1 ps, ``rxa_data[9]`` hold          -0.1 ps, ``rxb_tag[14]`` hold
+merged             -2.0 ps, ``tx_data[6]`` earliest       0.9 ps, ``tx_tag[1]`` latest
+APB inputs         3.7 ps, ``penable`` setup              2.7 ps, ``penable`` setup
+APB outputs        1.4 ps, ``prdata[6]`` latest           0.7 ps, ``prdata[3]`` latest
+TAP                -0.9 ps, ``tdo_en`` earliest           0.6 ps, ``tdo`` latest
+scan inputs        -11.9 ps, ``scan_in[9]`` setup         -10.6 ps, ``scan_in[9]`` setup
+scan outputs       4.4 ps, ``scan_out[11]`` latest        0.8 ps, ``scan_out[5]`` latest
+resets             -0.1 ps, ``trst_n`` setup              -0.2 ps, ``rst_n`` setup
+test controls      -3.8 ps, ``scan_en`` setup             -3.5 ps, ``scan_en`` setup
 =================  =====================================  =====================================
 
 3 Outline and pins
@@ -155,35 +155,35 @@ edge, x from the west edge), and the abstract gives every pin's own position.
 ======  ==========================================================  =====  ============================
 Edge    Ports                                                       Pins   Position (um)
 ======  ==========================================================  =====  ============================
-west    ``rxa_data[7:0]`` (lane 0)                                  8      y 1,513.68 to 1,530.48
-west    ``rxa_data[15:8]`` (lane 1)                                 8      y 959.28 to 984.48
+west    ``rxa_data[7:0]`` (lane 0)                                  8      y 1,471.68 to 1,492.68
+west    ``rxa_data[15:8]`` (lane 1)                                 8      y 936.18 to 959.28
 west    ``rxa_valid``, ``rxa_start``, ``rxa_tag``                   18     y 858.48 to 894.18
 west    ``rxa_data[23:16]`` (lane 2)                                8      y 841.68 to 856.38
 west    ``clk``                                                     1      y 774.48
 west    ``rst_n``                                                   1      y 772.38
 west    ``rxb_data[7:0]`` (lane 0)                                  8      y 732.48 to 759.78
 west    ``rxb_data[15:8]`` (lane 1)                                 8      y 728.28 to 757.68
-west    ``rxb_valid``, ``rxb_start``, ``rxb_tag``                   18     y 419.58 to 652.68
-west    ``rxb_data[23:16]`` (lane 2)                                8      y 425.88 to 448.98
-east    ``tx_data[7:0]`` (lane 0)                                   8      y 1,377.18 to 1,400.28
-east    ``tx_status[7:0]`` (lane 0)                                 8      y 1,097.88 to 1,118.88
-east    ``tx_data[15:8]`` (lane 1)                                  8      y 892.08 to 915.18
-east    ``tx_status[15:8]`` (lane 1)                                8      y 612.78 to 627.48
-east    ``tx_data[23:16]`` (lane 2)                                 8      y 392.28 to 411.18
-east    ``tx_status[23:16]`` (lane 2)                               8      y 341.88 to 413.28
+west    ``rxb_valid``, ``rxb_start``, ``rxb_tag``                   18     y 352.38 to 646.38
+west    ``rxb_data[23:16]`` (lane 2)                                8      y 621.18 to 635.88
+east    ``tx_data[7:0]`` (lane 0)                                   8      y 1,391.88 to 1,408.68
+east    ``tx_status[7:0]`` (lane 0)                                 8      y 1,097.88 to 1,112.58
+east    ``tx_data[15:8]`` (lane 1)                                  8      y 894.18 to 908.88
+east    ``tx_status[15:8]`` (lane 1)                                8      y 612.78 to 635.88
+east    ``tx_data[23:16]`` (lane 2)                                 8      y 398.58 to 442.68
+east    ``tx_status[23:16]`` (lane 2)                               8      y 314.58 to 438.48
 east    ``tx_valid``, ``tx_start``, ``tx_end``, ``tx_tag``          19     y 148.68 to 186.48
 south   APB (``pclk``, ``presetn``, ``psel``, ``penable``,          83     x 21.12 to 841.92
         ``pwrite``, ``paddr``, ``pwdata``, ``prdata``,
         ``pready``, ``pslverr``)
-south   ``prdata``, among the APB pins                              32     x 705.12 to 815.52
-south   ``pclk``                                                    1      x 779.52
-south   ``presetn``                                                 1      x 741.12
-south   ``tck``, ``tdi``, ``trst_n``, ``tms``, ``tdo``, ``tdo_en``  6      x 928.32 to 954.72
+south   ``prdata``, among the APB pins                              32     x 738.72 to 841.92
+south   ``pclk``                                                    1      x 750.72
+south   ``presetn``                                                 1      x 733.92
+south   ``tck``, ``tdi``, ``trst_n``, ``tms``, ``tdo``, ``tdo_en``  6      x 940.32 to 971.52
         (west to east)
-south   ``scan_out``, ``test_mode``                                 17     x 1,689.12 to 1,727.52
-south   ``test_mode``                                               1      x 1,703.52
-south   ``scan_in[0]``, ``scan_in[1]``, ``scan_in[15:10]``          8      x 1,729.92 to 1,746.72
-south   ``scan_en``                                                 1      x 1,888.32
+south   ``scan_out``, ``test_mode``                                 17     x 1,689.12 to 1,893.12
+south   ``test_mode``                                               1      x 1,689.12
+south   ``scan_in[0]``, ``scan_in[1]``, ``scan_in[15:10]``          8      x 1,691.52 to 1,708.32
+south   ``scan_en``                                                 1      x 1,821.12
 south   ``scan_in[9:2]``                                            8      x 2,478.72 to 2,509.92
 ======  ==========================================================  =====  ============================
 
@@ -197,7 +197,7 @@ Check               Measured                                               Limit
 ==================  =====================================================  ============================
 Outline             core 1.599:1                                           1.5:1 to 1.7:1
 Pin edges           276 signal pins, 0 on a wrong edge                     section 3.2
-Port registers      farthest cell 69.6 um from its pin (``rxa_data[2]``)   100 um
+Port registers      farthest cell 90.4 um from its pin (``rxa_data[0]``)   100 um
 Supply pins         6 of 6 a rail, on TopMetal2 at the north edge          6 a rail
 Signal layers       Metal1 to Metal5                                       Metal1 to Metal5
 TopMetal2 spacing   least gap 40.00 um, 0 pairs under 5 um                 5 um
@@ -211,34 +211,34 @@ in from the edge and sits on the north end of a TopMetal1 strap of its rail. The
 pins, because the block's drop is computed with every pin as a feed, and a rail with an open pin has a higher drop
 than section 11 allows.
 
-The current through each pin follows, at the workload's power in the pre-release sign-off run. It is the sum of the
+The current through each pin follows, at the workload's power in the sign-off of run 07. It is the sum of the
 currents in the resistors that leave the pin's shape in the sign-off's static analysis, which feeds each rail from
 its six pins as ideal sources.
 
 ===  ================  ==============  ================  ==============
 Pin  ``VDD`` x (um)    ``VDD`` (mA)    ``VSS`` x (um)    ``VSS`` (mA)
 ===  ================  ==============  ================  ==============
-1    238.16            17.93           271.16            17.98
-2    634.16            17.74           667.16            17.94
-3    1,030.16          16.77           1,063.16          17.06
-4    1,492.16          17.63           1,459.16          16.37
-5    1,888.16          17.44           1,855.16          17.97
-6    2,284.16          17.82           2,251.16          18.02
-all                    105.34                            105.34
+1    238.16            18.03           271.16            18.08
+2    634.16            17.82           667.16            18.03
+3    1,030.16          16.83           1,063.16          17.13
+4    1,492.16          17.60           1,459.16          16.38
+5    1,888.16          17.35           1,855.16          17.84
+6    2,284.16          17.73           2,251.16          17.90
+all                    105.36                            105.36
 ===  ================  ==============  ================  ==============
 
 The conditions of these currents follow, with the currents at 1.25 times the workload's power, where the drop
 limit is set.
 
 ===============================  ============================================================================
-Figure                           Pre-release sign-off run
+Figure                           Sign-off of run 07
 ===============================  ============================================================================
 Workload                         bench run ``+test=workload`` in ``func``, ``clk`` at 160 MHz, power at
                                  typ_1p20V_25C with the parasitics of the final layout
-Power                            126.44 mW
-Current per rail                 105.34 mA
-Current per rail at 1.25 times   131.68 mA
-Largest pin at 1.25 times        22.53 mA (``VSS`` at x 2,251.16)
+Power                            126.46 mW
+Current per rail                 105.36 mA
+Current per rail at 1.25 times   131.70 mA
+Largest pin at 1.25 times        22.61 mA (``VSS`` at x 271.16)
 ===============================  ============================================================================
 
 Inside the block the grid runs on Metal1 rails, Metal5 straps, TopMetal1 and TopMetal2 (Tubeworm-RSM static IR
@@ -276,15 +276,15 @@ arrival at the registers with the macros and clock gates left out, which the por
 =========  ======  ===========  ===========  ============
 Clock      Corner  Least (ns)   Most (ns)    Mean (ns)
 =========  ======  ===========  ===========  ============
-``clk``    slow    1.48         2.16         1.872
-``clk``    typ     0.97         1.39         1.218
-``clk``    fast    0.68         0.95         0.842
-``pclk``   slow    0.76         0.82         0.789
-``pclk``   typ     0.49         0.53         0.504
-``pclk``   fast    0.32         0.36         0.338
-``tck``    slow    0.74         0.76         0.747
-``tck``    typ     0.49         0.50         0.494
-``tck``    fast    0.34         0.36         0.350
+``clk``    slow    1.44         1.98         1.825
+``clk``    typ     0.93         1.29         1.176
+``clk``    fast    0.63         0.89         0.806
+``pclk``   slow    0.41         0.45         0.420
+``pclk``   typ     0.26         0.29         0.270
+``pclk``   fast    0.18         0.20         0.185
+``tck``    slow    0.78         0.81         0.794
+``tck``    typ     0.50         0.53         0.516
+``tck``    fast    0.34         0.37         0.356
 =========  ======  ===========  ===========  ============
 
 The least ``clk`` delay is at an SRAM clock pin, which the tree clocks ahead of the macro's read registers. The port
@@ -333,32 +333,36 @@ The figures follow, in ns, as the range over the pins of each group.
 ===================================  ==================  ==================  ==================  ==================
 Group and figure                     slow, from ``clk``  slow, from mean     fast, from ``clk``  fast, from mean
 ===================================  ==================  ==================  ==================  ==================
-``rxa_*`` setup                      -0.8866 to -0.8106  1.0608 to 1.1368    -0.4189 to -0.3870  0.4479 to 0.4798
-``rxa_*`` hold                       1.2181 to 1.3038    -0.7293 to -0.6436  0.5589 to 0.5963    -0.3078 to -0.2704
-``rxb_*`` setup                      -0.8902 to -0.8496  1.0572 to 1.0978    -0.4205 to -0.4086  0.4463 to 0.4581
-``rxb_*`` hold                       1.2633 to 1.3046    -0.6841 to -0.6428  0.5855 to 0.5981    -0.2812 to -0.2686
-``tx_*`` clock to output, earliest   2.3472 to 2.6178    0.3998 to 0.6704    1.0508 to 1.1097    0.1840 to 0.2430
-``tx_*`` clock to output, latest     2.6500 to 2.9932    0.7026 to 1.0458    1.1973 to 1.2738    0.3306 to 0.4071
-Mean ``clk`` arrival                 1.9474                                  0.8667
+``rxa_*`` setup                      -0.8959 to -0.7258  1.0461 to 1.2162    -0.3829 to -0.3401  0.4579 to 0.5007
+``rxa_*`` hold                       1.1561 to 1.3017    -0.7859 to -0.6403  0.5250 to 0.5569    -0.3158 to -0.2838
+``rxb_*`` setup                      -0.9166 to -0.8624  1.0254 to 1.0796    -0.4093 to -0.3774  0.4314 to 0.4634
+``rxb_*`` hold                       1.2676 to 1.3254    -0.6744 to -0.6166  0.5463 to 0.5821    -0.2944 to -0.2586
+``tx_*`` clock to output, earliest   2.4362 to 2.9409    0.4943 to 0.9989    1.0295 to 1.1821    0.1888 to 0.3414
+``tx_*`` clock to output, latest     2.7467 to 3.4050    0.8047 to 1.4630    1.1739 to 1.3777    0.3332 to 0.5370
+Mean ``clk`` arrival                 1.9420                                  0.8408
 ===================================  ==================  ==================  ==================  ==================
+
+``tx_tag[0]`` is the slowest merged pin, its latest clock to output at slow lying 0.42 ns above that of any other
+merged pin, because its register also ends scan chain 1 and drives the scan-out buffer toward the south edge, while
+16 of the 67 merged-port registers (those of ``tx_tag``) also feed logic inside the block.
 
 7.3 Pin capacitance
 -------------------
 
 The models give the following input capacitance, the largest of each group.
 
-=====================================================  ===========  ===========
-Inputs                                                 slow (fF)    fast (fF)
-=====================================================  ===========  ===========
-``clk``                                                30.7         30.6
-``pclk``                                               60.4         50.7
-``tck``                                                29.1         26.1
-``rxa_*``, ``rxb_*``                                   10.5         8.8
-APB inputs (``paddr[8]``)                              71.1         57.0
-``rst_n``, ``presetn``, ``trst_n``                     17.6         16.8
-``test_mode``                                          31.6         26.0
-``scan_en``, ``scan_in``, ``tms``, ``tdi``             9.0          8.3
-=====================================================  ===========  ===========
+===========================================================  ===========  ===========
+Inputs                                                       slow (fF)    fast (fF)
+===========================================================  ===========  ===========
+``clk``                                                      51.9         44.0
+``pclk``                                                     49.4         44.3
+``tck``                                                      32.4         32.0
+``rxa_*``, ``rxb_*``                                         9.7          8.2
+APB inputs (``paddr[7]``)                                    22.6         24.2
+``rst_n``, ``presetn``, ``trst_n``                           11.3         12.1
+``test_mode``                                                5.6          5.4
+``scan_en``, ``scan_in``, ``tms``, ``tdi`` (``scan_in[9]``)  141.9        112.5
+===========================================================  ===========  ===========
 
 8 Modes
 =======
@@ -409,11 +413,11 @@ to ``scan_out[i]`` and shifts on the rising edge of its clock. Chain 15 ends on 
 ==========================================  ========  ===========  ============  =========
 Chains                                      Clock     Flops each   Shift cycles  Inverting
 ==========================================  ========  ===========  ============  =========
-0, 1, 3, 4, 5, 6, 8, 9, 10, 12, 13          ``clk``   968          968           no
-2, 7, 11                                    ``clk``   967          967           no
+0, 1, 3, 4, 5, 7, 8, 9, 10, 12, 13          ``clk``   968          968           no
+2, 6, 11                                    ``clk``   969          969           no
 14                                          ``pclk``  68           68            no
 15                                          ``tck``   53           52            no
-all                                                   13,670
+all                                                   13,676
 ==========================================  ========  ===========  ============  =========
 
 10.2 Shift
@@ -446,10 +450,10 @@ trace and the shift fail at chain 3. The flow's own timing of ``shift`` on the f
 ======================================  =====================================================
 Check                                   Result
 ======================================  =====================================================
-Trace                                   13,670 scan flops, all on the 16 chains
+Trace                                   13,676 scan flops, all on the 16 chains
 Shift                                   16 chains passed, 0 failed, 64 bits each
 Self-test                               chain 3 failed the trace and the shift, as required
-Shift timing at 20 MHz (flow)           setup +12.830 ns (slow), hold +0.058 ns (fast)
+Shift timing at 20 MHz (flow)           setup +13.016 ns (slow), hold +0.049 ns (fast)
 ======================================  =====================================================
 
 11 IR drop
@@ -460,21 +464,21 @@ The specification allows a static drop of 2% per rail at 1.25 times the peak wor
 whole path from the chip's supply to the cells. The block's own drop is measured from its pins, which the analysis
 feeds as ideal sources, so the chip's grid up to the pins may take what the block leaves of the limit.
 
-The share of each rail follows, from the pre-release sign-off run at the power and currents of section 4. The
+The share of each rail follows, from the sign-off of run 07 at the power and currents of section 4. The
 figures at 1.25 times the power are scaled linearly, as static drop is.
 
 =========================================  ===========================  ===========================
 Figure                                     ``VDD``                      ``VSS``
 =========================================  ===========================  ===========================
 Limit at the workload's power              19.2 mV (1.6%)               19.2 mV (1.6%)
-Block, worst from its pins                 9.16 mV (0.763%)             8.00 mV (0.666%)
-Block, worst point (x, y in um)            (1,910.86, 78.89)            (622.44, 60.10)
-Block's share of the limit                 47.7%                        41.7%
-Left for the chip up to the pins           10.04 mV (0.837%)            11.20 mV (0.933%)
+Block, worst from its pins                 9.05 mV (0.754%)             8.19 mV (0.682%)
+Block, worst point (x, y in um)            (2,316.46, 397.32)           (958.80, 75.21)
+Block's share of the limit                 47.1%                        42.6%
+Left for the chip up to the pins           10.15 mV (0.846%)            11.01 mV (0.918%)
 Limit at 1.25 times the power              24.0 mV (2%)                 24.0 mV (2%)
-Block at 1.25 times the power              11.45 mV                     10.00 mV
-Left for the chip at 1.25 times            12.55 mV                     14.00 mV
-Chip's grid to all six pins, at most       95.3 mohm                    106.3 mohm
+Block at 1.25 times the power              11.31 mV                     10.23 mV
+Left for the chip at 1.25 times            12.69 mV                     13.77 mV
+Chip's grid to all six pins, at most       96.3 mohm                    104.5 mohm
 =========================================  ===========================  ===========================
 
 The last row is the drop left for the chip divided by the rail's current, for a chip grid that feeds the six pins
@@ -581,26 +585,24 @@ Figure                                     Value
 =========================================  ==================================================================
 Groups                                     84, in 4 rows of 21
 Spacing along a row (flow)                 118.6 um
-Rows (lowest cell row of a group, y um)    71.82 to 79.38 (south band), 415.80 to 419.58 (lane 2),
-                                           899.64 to 903.42 (lane 1), 1,375.92 to 1,387.26 (lane 0)
-Group size after placement                 1 to 4 cell rows, up to 71.0 um wide
+Rows (lowest cell row of a group, y um)    75.60 to 79.38 (south band), 412.02 to 419.58 (lane 2),
+                                           899.64 to 903.42 (lane 1), 1,379.70 to 1,387.26 (lane 0)
+Group size after placement                 1 to 5 cell rows, up to 72.5 um wide
 Cells                                      1,596 (1,260 spare cells and 336 tie cells)
-Share of the instances (layout check)      1.20% of 133,112 instances without fill, decap and diodes
+Share of the instances (layout check)      1.20% of 133,266 instances without fill, decap and diodes
 Largest distance to a row (flow)           241.9 um
 Furthest core point (flow, group centres)  248.6 um
-Furthest core point (layout check)         244.0 um from the nearest cell of a group, at (20, 663) um
-Furthest core point from a group centre    253.7 um, at (20, 663) um
+Furthest core point (layout check)         241.1 um from the nearest cell of a group, at (20, 663) um
+Furthest core point from a group centre    251.8 um, at (20, 663) um
 =========================================  ==================================================================
 
 14 Open items
 =============
 
-The following is open at the pre-release run.
+The following is open at run 07.
 
-* The release run has not been made. Every figure above will be replaced from it, the pin positions included.
-* The sign-off command has not been run on the pre-release layout. The supply currents and the drop come from a
-  sign-off run on a separate build of the same RTL and constraints, whose layout differs in detail. That run passed
-  every check except its record check, whose figures differ from those recorded at run 05.
+* Run 07 wrote the sign-off record and so compared none of its figures with one. That comparison is left to the
+  release pass of run 08.
 * The typ model is not compared with flat timing, and the port timing of section 7.2 covers slow and fast only.
 * The parasitics hold no coupling to the metal fill, as sign-off extracts, so chip timing with them leaves that
   coupling out.
