@@ -8,3 +8,4 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 05,2026-12-25,3c7996b,3,signed-off GDS,+0.305,0,+0.088,,0,2028280,05_whole_signoff.rst
 06,2026-12-25,7239c12,3,whole sign-off (record check failed),+0.509,0,+0.070,,0,2106555,06_closure_trial.rst
 07,2026-12-25,f81b726,3,signed-off GDS (make signoff --record),+0.525,0,+0.068,,0,2102496,07_release.rst
+08,2026-12-25,f81b726,3,release pass (signoff run --release),+0.525,0,+0.068,,0,2102496,07_release.rst
