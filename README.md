@@ -83,8 +83,10 @@ unless the row names another source. `runs/runs.csv` lists every run.
 ## Status
 
 Closed: every target above. Run 07 gave SIGNOFF PASS on commit f81b726 with
-the project's own checks passing in the same `make signoff`, and
-`signoff/pending` is empty. The placement gate is met after the pre-scan's
+the project's own checks passing in the same `make signoff`, run 08 gave
+SIGNOFF PASS under the release bars on the same build, and `signoff/pending`
+is empty. A fresh clone of commit 38efedd (the same design) passed `.ci/run`
+with an empty home in 23 minutes. The placement gate is met after the pre-scan's
 zero test was split across its register and its term registers copied
 (run 06), and the port registers lie beside their pins. The RTL changed after
 freeze in the pre-scan and in the aligner, each for a reason given in the
