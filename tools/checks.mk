@@ -30,24 +30,56 @@ own-checks: check-layout check-layout-selftest scan-flush scan-flush-selftest xp
 # Layout targets
 # ---------------------------------------------------------------------------
 
-check-layout:
-	python3 scripts/check_layout.py --final $(BUILD)/final/tubeworm.def --placed $(BUILD)/detail_place.def \
-	  --floorplan $(BUILD)/floorplan.def --settings flow/settings.tcl --pdk $(PDK_ROOT)
+# The frozen design builds release 1.0's layout, whose misses that a later
+# release removes stand in eco/listed_misses. An ECO's layout is checked
+# with its own release, for example LAYOUT_RELEASE=1.1.
+LAYOUT_DEF     ?= $(BUILD)/final/tubeworm.def
+LAYOUT_RELEASE ?= 1.0
+LAYOUT_LISTED  ?= eco/listed_misses
 
-# Every check line must fail on the bad layout, and the run must exit 1
+check-layout:
+	python3 scripts/check_layout.py --final $(LAYOUT_DEF) --placed $(BUILD)/detail_place.def \
+	  --floorplan $(BUILD)/floorplan.def --settings flow/settings.tcl --pdk $(PDK_ROOT) \
+	  --release $(LAYOUT_RELEASE) --listed $(LAYOUT_LISTED)
+
+# Every check line must fail on the bad layout, and the run must exit 1. A
+# row of the list of misses must turn the scan chain end into a listed miss, while an
+# untraced chain still fails and a row naming a chain end that the layout
+# lacks is rejected as stale.
+LAYOUT_BAD   := $(CHECKS_DIR)/layout
+LAYOUT_CASE  := tests/cases/layout
+check_bad_layout = python3 scripts/check_layout.py --final $(LAYOUT_CASE)/bad_layout.def \
+  --placed $(LAYOUT_CASE)/bad_layout.def --floorplan $(LAYOUT_CASE)/bad_layout.def \
+  --settings $(LAYOUT_CASE)/bad_settings.tcl --pdk $(PDK_ROOT)
+
 check-layout-selftest:
-	mkdir -p $(CHECKS_DIR)/layout
-	python3 scripts/check_layout.py --final tests/cases/layout/bad_layout.def \
-	  --placed tests/cases/layout/bad_layout.def --floorplan tests/cases/layout/bad_layout.def \
-	  --settings tests/cases/layout/bad_settings.tcl --pdk $(PDK_ROOT) > $(CHECKS_DIR)/layout/bad.log; \
-	  status=$$?; cat $(CHECKS_DIR)/layout/bad.log; \
-	  lines=$$(grep -cE '  (PASS|FAIL)$$' $(CHECKS_DIR)/layout/bad.log); \
-	  failed=$$(grep -cE '  FAIL$$' $(CHECKS_DIR)/layout/bad.log); \
-	  if [ $$status -eq 1 ] && [ $$lines -ge 9 ] && [ $$failed -eq $$lines ]; then \
+	mkdir -p $(LAYOUT_BAD)
+	$(check_bad_layout) > $(LAYOUT_BAD)/bad.log; \
+	  status=$$?; cat $(LAYOUT_BAD)/bad.log; \
+	  lines=$$(grep -cE '  (PASS|FAIL)$$' $(LAYOUT_BAD)/bad.log); \
+	  failed=$$(grep -cE '  FAIL$$' $(LAYOUT_BAD)/bad.log); \
+	  if [ $$status -eq 1 ] && [ $$lines -ge 12 ] && [ $$failed -eq $$lines ]; then \
 	    echo "check-layout-selftest: PASS, the bad layout failed all $$lines checks"; \
 	  else \
 	    echo "check-layout-selftest: FAIL, exit $$status and $$failed of $$lines checks failed"; exit 1; \
 	  fi
+	grep -qE '^scan chain ends .*\(chain 0 on rxa_valid, chain 0 on tx_valid\).*  FAIL$$' $(LAYOUT_BAD)/bad.log \
+	  || { echo "check-layout-selftest: FAIL, chain 0 was not seen to end on a port register"; exit 1; }
+	grep -qE '^  chain 1: .*scan_out\[1\] reaches sg13g2_nand2_1' $(LAYOUT_BAD)/bad.log \
+	  || { echo "check-layout-selftest: FAIL, the untraced scan_out[1] was not reported"; exit 1; }
+	if $(check_bad_layout) --release 1.0 --listed $(LAYOUT_CASE)/listed_misses > $(LAYOUT_BAD)/listed.log; then \
+	  echo "check-layout-selftest: FAIL, the bad layout passed with a listed row"; exit 1; fi
+	grep -E '^(scan chain ends|unparsed input) ' $(LAYOUT_BAD)/listed.log
+	grep -qE '^scan chain ends .*row scan_chain_end_1_0  LISTED MISS$$' $(LAYOUT_BAD)/listed.log \
+	  || { echo "check-layout-selftest: FAIL, the listed chain end was not accepted"; exit 1; }
+	grep -qE '^unparsed input .*  FAIL$$' $(LAYOUT_BAD)/listed.log \
+	  || { echo "check-layout-selftest: FAIL, the untraced chain was listed"; exit 1; }
+	if $(check_bad_layout) --release 1.1 --listed $(LAYOUT_CASE)/listed_misses > $(LAYOUT_BAD)/stale.log; then \
+	  echo "check-layout-selftest: FAIL, the stale row passed"; exit 1; fi
+	grep -E '^scan chain ends ' $(LAYOUT_BAD)/stale.log
+	grep -qE '^scan chain ends .*lists .*, stale for chain 2 on tx_valid  FAIL$$' $(LAYOUT_BAD)/stale.log \
+	  || { echo "check-layout-selftest: FAIL, the stale row was not rejected"; exit 1; }
+	echo "check-layout-selftest: PASS, the scan chain end failed, was listed by its row and rejected a stale row"
 
 # ---------------------------------------------------------------------------
 # Scan shift through every chain

@@ -44,6 +44,10 @@ define run_stages
 	done
 endef
 
+# A frozen layout, as an ECO starts from, is taken as built: its final
+# views are files that no stage remakes
+ifndef FROZEN_LAYOUT
+
 # ---------------------------------------------------------------------------
 # Floorplan: outline, grid and scan flops
 # ---------------------------------------------------------------------------
@@ -100,6 +104,8 @@ $(BUILD)/finish.hash: $(BUILD)/detail_route.def FORCE
 
 $(BUILD)/final/tubeworm.def: $(BUILD)/finish.hash
 	$(call run_stages,finish)
+
+endif
 
 # ---------------------------------------------------------------------------
 # Equivalence of the synthesized netlist with the RTL
