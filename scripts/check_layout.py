@@ -35,7 +35,10 @@ PHYSICAL   = re.compile(r"^sg13g2_(fill|decap|antenna)")
 DECAP      = re.compile(r"^sg13g2_decap_")
 PORT_PIN   = re.compile(r"^(rxa_|rxb_|tx_)")
 PASS_CELL  = re.compile(r"^sg13g2_(buf|dlygate)\w*_\d+$")
+SCAN_PASS  = re.compile(r"^sg13g2_(buf|dlygate|inv)\w*_\d+$")
 REGISTER   = re.compile(r"^sg13g2_(s?df|sdf)\w*$")
+SCAN_PORT  = re.compile(r"^scan_(in|out)\[(\d+)\]$")
+CHAIN_END  = re.compile(r"\bchain (\d+) ends on ([A-Za-z_]\w*(?:\[\d+\])?)")
 OUTPUT_PIN = {"X", "Y", "Q", "Q_N"}
 
 APB_PORTS  = {"pclk", "presetn", "psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr"}
@@ -270,12 +273,16 @@ class Report:
     def __init__(self):
         self.failed = 0
         self.lines = 0
+        self.listed = []
 
-    def line(self, name, passed, figure):
-        print(f"{name:<22} {figure}  {'PASS' if passed else 'FAIL'}")
+    def line(self, name, passed, figure, listed=False):
+        status = "FAIL" if not passed else "LISTED MISS" if listed else "PASS"
+        print(f"{name:<22} {figure}  {status}")
         self.lines += 1
         if not passed:
             self.failed += 1
+        elif listed:
+            self.listed.append(name)
 
 
 def check_aspect(report, final, settings):
@@ -564,30 +571,42 @@ def check_pins(report, final):
         print(f"  {line}")
 
 
+def connectivity(final):
+    """Drivers and loads of each net, the nets of each cell and the nets of
+    each pin, built once from the final DEF."""
+    if "drivers" not in final:
+        if "connections" not in final:
+            raise InputError("the final DEF's connections were not read")
+        drivers, loads, nets_of, pin_nets = {}, {}, {}, {}
+        for net, connections in final["connections"].items():
+            for inst, term in connections:
+                if inst == "PIN":
+                    pin_nets.setdefault(term, set()).add(net)
+                    continue
+                nets_of.setdefault(inst, {})[term] = net
+                side = drivers if term in OUTPUT_PIN else loads
+                side.setdefault(net, []).append((inst, term))
+        final.update(drivers=drivers, loads=loads, nets_of=nets_of, pin_nets=pin_nets)
+    return final["drivers"], final["loads"], final["nets_of"], final["pin_nets"]
+
+
+def pin_net(final, pin):
+    nets = sorted(connectivity(final)[3].get(pin, ()))
+    if len(nets) != 1:
+        raise InputError(f"pin {pin} is on {len(nets)} nets")
+    return nets[0]
+
+
 def port_path(final, pin, output):
     """Cells from a port pin through buffers and delay cells to its register."""
     components = final["components"]
-    loads, drivers = {}, {}
-    for net, connections in final["connections"].items():
-        for inst, term in connections:
-            if inst == "PIN":
-                continue
-            side = drivers if term in OUTPUT_PIN else loads
-            side.setdefault(net, []).append(inst)
-    nets_of = {}
-    for net, connections in final["connections"].items():
-        for inst, term in connections:
-            nets_of.setdefault(inst, {})[term] = net
-    port_net = [net for net, connections in final["connections"].items() if ("PIN", pin) in connections]
-    if len(port_net) != 1:
-        raise InputError(f"pin {pin} is on {len(port_net)} nets")
-
-    path, net = [], port_net[0]
+    drivers, loads, nets_of, _ = connectivity(final)
+    path, net = [], pin_net(final, pin)
     for _ in range(16):
         if output:
-            cells = drivers.get(net, [])
+            cells = [inst for inst, _ in drivers.get(net, [])]
         else:
-            cells = [inst for inst in loads.get(net, []) if not components[inst][0].startswith("sg13g2_antenna")]
+            cells = [inst for inst, _ in loads.get(net, []) if not components[inst][0].startswith("sg13g2_antenna")]
         if len(cells) != 1:
             return path, f"{len(cells)} cells on net {net}"
         inst = cells[0]
@@ -604,8 +623,7 @@ def port_path(final, pin, output):
 
 
 def check_port_registers(report, final, sizes):
-    if "connections" not in final:
-        raise InputError("the final DEF's connections were not read")
+    connectivity(final)
     dbu = final["dbu"]
     worst, faults, counted = (0.0, ""), [], 0
     for name, net, use, layer, box in final["pins"]:
@@ -632,6 +650,136 @@ def check_port_registers(report, final, sizes):
                 f"limit {PORT_REGISTER_REACH:.0f} um, {len(faults)} faults")
     for line in faults[:10]:
         print(f"  {line}")
+
+
+def scan_trace(final, pin, forward):
+    """Register reached from a scan port through buffers, delay cells and
+    inverters: at its scan input from scan_in, at its output from scan_out."""
+    components = final["components"]
+    drivers, loads, nets_of, pin_nets = connectivity(final)
+    if len(pin_nets.get(pin, ())) != 1:
+        return None, f"is on {len(pin_nets.get(pin, ()))} nets"
+    net = next(iter(pin_nets[pin]))
+    for _ in range(16):
+        if forward:
+            cells = [(inst, term) for inst, term in loads.get(net, [])
+                     if not components[inst][0].startswith("sg13g2_antenna")]
+        else:
+            cells = drivers.get(net, [])
+        if len(cells) != 1:
+            return None, f"{len(cells)} {'loads' if forward else 'drivers'} on net {net}"
+        inst, term = cells[0]
+        master = components[inst][0]
+        if REGISTER.match(master):
+            if forward and term != "SCD":
+                return None, f"reaches {inst} at {term}, not at its scan input"
+            return inst, None
+        if not SCAN_PASS.match(master) or (forward and term != "A"):
+            return None, f"reaches {master} {inst} at {term} before a register"
+        pins = nets_of[inst]
+        net = pins.get("X", pins.get("Y")) if forward else pins.get("A")
+        if net is None:
+            return None, f"{inst} has no {'output' if forward else 'input'} net"
+    return None, "no register within 16 cells"
+
+
+def port_registers(final):
+    """Register of each receive and merged pin, found as for the port
+    register item, and the pins whose register was not found."""
+    registers, unknown = {}, []
+    names = sorted({shape[0] for shape in final["pins"]
+                    if shape[2] not in ("POWER", "GROUND") and PORT_PIN.match(shape[0])})
+    for name in names:
+        path, problem = port_path(final, name, name.startswith("tx_"))
+        if problem:
+            unknown.append(f"{name}: {problem}")
+        else:
+            registers.setdefault(path[-1], []).append(name)
+    return registers, unknown
+
+
+def read_listed_ends(path, release):
+    """Chain ends that a row of the list names as a miss of the release checked."""
+    if release is None:
+        return None, set()
+    if not Path(path).is_file():
+        raise InputError(f"list of misses {path} is missing")
+    key = "scan_chain_end_" + re.sub(r"\W", "_", release)
+    rows = []
+    for line in Path(path).read_text().splitlines():
+        words = line.split(None, 1)
+        if words and words[0] == key:
+            rows.append(words[1] if len(words) > 1 else "")
+    if len(rows) > 1:
+        raise InputError(f"{path} has {len(rows)} rows {key}")
+    if not rows:
+        return key, set()
+    listed = {(int(chain), port) for chain, port in CHAIN_END.findall(rows[0])}
+    if not listed:
+        raise InputError(f"row {key} of {path} names no 'chain N ends on PORT'")
+    return key, listed
+
+
+def plain(name):
+    return name.replace("\\", "") if name else "-"
+
+
+def check_scan_chain_ends(report, final, release, key, listed):
+    chains = {}
+    for shape in final["pins"]:
+        match = SCAN_PORT.match(shape[0])
+        if match:
+            chains.setdefault(int(match.group(2)), set()).add(match.group(1))
+    registers, unknown = port_registers(final)
+
+    ends, found, untraced = [], set(), []
+    for index in sorted(chains):
+        traced, problems = {}, []
+        for side in ("in", "out"):
+            pin = f"scan_{side}[{index}]"
+            if side not in chains[index]:
+                problems.append(f"no {pin} pin")
+                continue
+            register, problem = scan_trace(final, pin, side == "in")
+            if problem:
+                problems.append(f"{pin} {problem}")
+            traced[side] = register
+        ports = registers.get(traced.get("out"), [])
+        found |= {(index, port) for port in ports}
+        ends.append((index, traced.get("in"), traced.get("out"), ports))
+        if problems:
+            untraced.append(f"chain {index}: {', '.join(problems)}")
+
+    def named(pairs):
+        return ", ".join(f"chain {index} on {port}" for index, port in sorted(pairs))
+
+    unlisted, stale = found - listed, listed - found
+    detail = (f"{len(chains)} chains, {len(chains) - len(untraced)} traced at both ends, "
+              f"{len({index for index, _ in found})} ending on a receive or merged port register"
+              + (f" ({named(found)})" if found else ""))
+    if key is None:
+        detail += ", no release named, so no miss can be listed"
+    elif not listed:
+        detail += f", release {release} has no row {key}"
+    elif not unlisted and not stale:
+        detail += f", listed as a miss of release {release} by row {key}"
+    else:
+        detail += f", row {key} lists {named(listed)}"
+        if unlisted:
+            detail += f", leaving {named(unlisted)} unlisted"
+        if stale:
+            detail += f", stale for {named(stale)}"
+    # Untraced chains and ports fail on a line of their own, which no row can list
+    passed = bool(chains) and not unlisted and not stale
+    report.line("scan chain ends", passed, detail, listed=bool(found))
+    for index, first, last, ports in ends:
+        print(f"  chain {index:>2}  first {plain(first)}  last {plain(last)}"
+              + (f", register of {', '.join(ports)}" if ports else ""))
+    if untraced or unknown or not chains:
+        report.line("unparsed input", False,
+                    f"{len(untraced)} of {len(chains)} scan chains and {len(unknown)} port pins not traced")
+        for line in (untraced + unknown)[:10]:
+            print(f"  {line}")
 
 
 def check_supply_pins(report, final):
@@ -694,7 +842,11 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--settings")
     parser.add_argument("--pdk", required=True)
+    parser.add_argument("--release", help="release whose misses the list may name")
+    parser.add_argument("--listed", help="list of misses of the releases, read with --release")
     args = parser.parse_args()
+    if (args.release is None) != (args.listed is None):
+        parser.error("--release and --listed go together")
 
     report = Report()
     kit = Path(args.pdk) / "ihp-sg13g2" / "libs.ref"
@@ -715,6 +867,7 @@ def main():
         if final["dbu"] != 1000:
             raise InputError("the LEF vias are read for 1000 units a micron")
         via_table = via_shapes(final, lef_vias)
+        release_row, listed_ends = read_listed_ends(args.listed, args.release)
     except (InputError, OSError, ValueError, IndexError, KeyError, AttributeError) as error:
         print(f"{'inputs':<22} {error}  FAIL")
         print("check_layout: FAIL")
@@ -728,6 +881,7 @@ def main():
         lambda: check_top_metal2(report, final, via_table),
         lambda: check_pins(report, final),
         lambda: check_port_registers(report, final, sizes),
+        lambda: check_scan_chain_ends(report, final, args.release, release_row, listed_ends),
         lambda: check_supply_pins(report, final),
         lambda: check_signal_layers(report, final, lef_vias),
     )
@@ -737,7 +891,9 @@ def main():
         except (InputError, ValueError, IndexError, KeyError, AttributeError, ZeroDivisionError) as error:
             report.line("unparsed input", False, str(error))
 
-    print(f"check_layout: {'FAIL' if report.failed else 'PASS'}, {report.failed} of {report.lines} checks failed")
+    listed = f", listed miss of release {args.release}: {', '.join(report.listed)}" if report.listed else ""
+    print(f"check_layout: {'FAIL' if report.failed else 'PASS'}, {report.failed} of {report.lines} checks failed"
+          + listed)
     return 1 if report.failed else 0
 
 

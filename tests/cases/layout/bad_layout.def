@@ -8,13 +8,14 @@ ROW ROW_0 CoreSite 20160 22680 N DO 750 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 20160 26460 FS DO 750 BY 1 STEP 480 0 ;
 ROW ROW_2 CoreSite 20160 30240 N DO 750 BY 1 STEP 480 0 ;
 ROW ROW_3 CoreSite 20160 34020 FS DO 750 BY 1 STEP 480 0 ;
-COMPONENTS 4 ;
+COMPONENTS 5 ;
     - u_flop sg13g2_sdfrbpq_1 + PLACED ( 30000 22680 ) N ;
     - u_nand sg13g2_nand2_1 + PLACED ( 50000 26460 ) FS ;
     - spare_0_sg13g2_inv_2_0 sg13g2_inv_2 + PLACED ( 40000 30240 ) N ;
     - decap_1 sg13g2_decap_4 + PLACED ( 60000 34020 ) FS ;
+    - u_scan_out sg13g2_buf_1 + PLACED ( 70000 22680 ) N ;
 END COMPONENTS
-PINS 5 ;
+PINS 7 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
         + LAYER TopMetal2 ( -5000 -6000 ) ( 5000 6000 )
@@ -35,6 +36,14 @@ PINS 5 ;
       + PORT
         + LAYER Metal2 ( -100 -360 ) ( 100 360 )
         + PLACED ( 200000 399640 ) N ;
+    - scan_out[0] + NET scan_out_0 + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 210000 360 ) N ;
+    - scan_out[1] + NET scan_out_1 + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 220000 360 ) N ;
 END PINS
 SPECIALNETS 2 ;
     - VDD ( PIN VDD ) + USE POWER
@@ -42,11 +51,14 @@ SPECIALNETS 2 ;
     - VSS ( PIN VSS ) + USE GROUND
       + ROUTED TopMetal2 10000 + SHAPE STRIPE ( 20000 212000 ) ( 380000 212000 ) ;
 END SPECIALNETS
-NETS 2 ;
-    - tx_valid ( PIN tx_valid ) ( u_flop Q ) + USE SIGNAL
+NETS 5 ;
+    - tx_valid ( PIN tx_valid ) ( u_flop Q ) ( u_scan_out A ) + USE SIGNAL
       + ROUTED Metal2 ( 360 300000 ) ( 30500 * ) Via1_XY
       NEW TopMetal1 ( 30500 300000 ) ( * 24000 ) ;
     - rxa_valid ( PIN rxa_valid ) ( u_flop D ) + USE SIGNAL
       + ROUTED Metal3 ( 360 50000 ) ( 30000 * ) Via9_Unknown ;
+    - scan_in[0] ( PIN scan_in[0] ) ( u_flop SCD ) + USE SIGNAL ;
+    - scan_out_0 ( PIN scan_out[0] ) ( u_scan_out X ) + USE SIGNAL ;
+    - scan_out_1 ( PIN scan_out[1] ) ( u_nand Y ) + USE SIGNAL ;
 END NETS
 END DESIGN
