@@ -14,7 +14,7 @@ RTL_FILES ?= rtl/tw_pkg.sv $(filter-out rtl/tw_pkg.sv,$(sort $(wildcard rtl/*.sv
 SDC_FILES := $(filter-out constraints/handoff.sdc,$(sort $(wildcard constraints/*.sdc)))
 PLACED    := $(BUILD)/detail_place.def
 
-.PHONY: all synth floorplan place cts route final gds picture ci-flow check-floorplan \
+.PHONY: all synth floorplan place cts route final gds picture ci-flow check-floorplan signoff-1.0 \
         check-floorplan-selftest check-flow-selftest early ci signoff worst-paths worst-paths-selftest model \
         clean FORCE
 .DELETE_ON_ERROR:
@@ -41,6 +41,7 @@ include tools/flow.mk
 include tools/final_equivalence.mk
 include tools/checks.mk
 include tools/handoff.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -164,19 +165,24 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-selftest check-flow-selftest
 	$(MAKE) own-checks
 	$(MAKE) equivalence-final
+	$(MAKE) eco-ci
 
 # Every result from the committed files, then the whole sign-off run and the
-# worst paths of its timing reports
-signoff: ci-flow gds picture handoff own-checks equivalence-final port-timing model-check model-check-selftest \
+# worst paths of its timing reports, for release 1.0 and for the 1.1 ECO
+signoff: signoff-1.0 eco-signoff
+
+signoff-1.0: ci-flow gds picture handoff own-checks equivalence-final port-timing model-check model-check-selftest \
          worst-paths-selftest
 	signoff run signoff/tubeworm.toml -j $(CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tubeworm
 	$(MAKE) worst-paths
 
+SIGNOFF_RUN ?= $(BUILD)/signoff/tubeworm
+WORST_PATHS ?= $(BUILD)/reports/worst_paths.txt
+
 worst-paths:
-	mkdir -p $(BUILD)/reports
-	python3 scripts/worst_paths.py $(BUILD)/signoff/tubeworm > $(BUILD)/reports/worst_paths.txt \
-	  || { cat $(BUILD)/reports/worst_paths.txt; exit 1; }
-	cat $(BUILD)/reports/worst_paths.txt
+	mkdir -p $(dir $(WORST_PATHS))
+	python3 scripts/worst_paths.py $(SIGNOFF_RUN) > $(WORST_PATHS) || { cat $(WORST_PATHS); exit 1; }
+	cat $(WORST_PATHS)
 
 # A report with a cut path must stop the listing
 worst-paths-selftest:
