@@ -3,7 +3,7 @@ Design review results
 =====================
 
 The plan was reviewed against the requirements before design work (R1 to R10), and the fixed plan was reviewed
-again (F1 to F5). The table gives each failing case, its severity, the fix now in the specification and the model
+again (F1 to F5). Finding D1 was raised against release 1.0 and is fixed in release 1.1. The table gives each failing case, its severity, the fix now in the specification and the model
 or bench run that covers it. Bench runs are named by their ``+test`` plusarg. The counterexamples of the
 protocol models are listed with the models in the specification, section 11.
 
@@ -91,3 +91,8 @@ protocol models are listed with the models in the specification, section 11.
      - low
      - The TAP controller and its registers reset straight from ``trst_n``, and ``tms`` is 1 while ``trst_n`` rises.
      - ``+test=tap`` reading IDCODE from the first edge after reset, ``+test=resets_alone`` and ``+test=review_cases``.
+   * - D1
+     - After ``rst_n``, with B silent (faded, still enabled) and A sending back to back, A's first copy is neither paired nor passed, waits until the slot limit and leaves 1,319 cycles after its start beat. Every later frame keeps that phase until an idle gap, which unbroken traffic never brings. A BIST run and the return after both branches were down start the same way.
+     - high
+     - A branch counts as present only once it has started a frame since the last restart (reset, BIST, or the return after both branches were down), and a copy whose other branch is absent leaves at its own start beat. A partner that turns up later is late, and after two of its late copies the skew is measured again and the frames pair. That new measurement keeps both branches present. Release 1.1 (ID 0x54570101), two flip-flops in the aligner.
+     - Both protocol models (M6 and M7). ``+test=skew`` after ``rst_n`` and ``+test=tap`` after BIST, with B silent throughout and returning at 0, 255, 763 and 1,000 cycles either way, and ``+test=skew`` with B present from the start at those skews and with A enabled again after both branches were down.

@@ -101,8 +101,9 @@ The aligner follows these rules. Tags compare in 16-bit serial arithmetic. Figur
 3. Releases follow a timeline. The skew (B start minus A start) is measured when a pair leaves, and a pair is
    released at the later branch's start beat of that tag. A copy of the earlier branch whose partner has not come
    by its start plus the skew plus 2 is released alone then. A copy alone is released at its own start beat when it
-   is on the later branch, when the skew is 0, and when the other branch is disabled, because its partner can then
-   no longer come. This cycle is the frame's release time.
+   is on the later branch, when the skew is 0, and when the other branch is disabled or has started no frame since
+   the last restart (section 4.2), because its partner is then not expected. This cycle is the frame's release
+   time.
 4. Releases are at least 255 cycles apart, and in tag order: a frame waits for every lower tag that is still
    waiting. If the later branch's delay shrinks, the phase is held. A frame whose release time has come then waits
    in its slot until 255 cycles after the previous release, and the phase moves earlier only at an idle gap. If
@@ -141,16 +142,63 @@ No frame is lost that both branches deliver within the window.
 -------------------------
 
 The skew is measured afresh after reset, after both branches were lost or disabled, after a BIST run and after
-two late copies in a row. A copy waits up to 1,002 cycles for its partner meanwhile, and so does the first copy of
-a new sequence. The first pair is released at the later branch's start beat and sets the skew, so start-up loses
-no copy. A copy whose tag the other branch passes (its oldest copy is 1 to 8 tags ahead) leaves at once when that
-happens within 2 cycles of the copy becoming its own branch's oldest waiting copy. Its release time is its start
-beat. A copy that has waited longer than that for its partner is dropped as late, because its release would hold
-every following frame of unbroken traffic. This is the case of a later-branch copy whose partner was lost to a
-``clk`` reset. A copy that waited only behind earlier copies of its own branch is passed as soon as it becomes the
-oldest, so it leaves. A copy that is neither paired nor passed leaves at 1,002 cycles. The skew then stays
-unmeasured until a pair leaves, and a copy alone is released at its own start beat. When the first copy left later
-than its own start, the frames after it are held by the difference (rule 4) until an idle gap, and they count in
+two late copies in a row. The first three are restarts, and the aligner then counts a branch as present only once
+it has started a frame (a start beat at its port, whether or not the copy is kept). Until then the branch is absent,
+as a disabled branch is, and a copy of the other branch is released alone at its own start beat. The new
+measurement after two late copies is not a restart and keeps both branches present, because forgetting the later
+branch there would release the earlier branch's next copy before the later branch's next start every time.
+
+While the skew is measured, a copy whose other branch is present waits up to 1,002 cycles for its partner, and so
+does the first copy of a new sequence. A pair is released at the later branch's start beat and sets the skew. A copy
+whose tag the other branch passes (its oldest copy is 1 to 8 tags ahead) leaves at once when that happens within 2
+cycles of the copy becoming its own branch's oldest waiting copy, and its release time is its start beat. A copy
+that has waited longer than that for its partner is dropped as late, because its release would hold every following
+frame of unbroken traffic. This is the case of a later-branch copy whose partner was lost to a ``clk`` reset. A copy
+that waited only behind earlier copies of its own branch is passed as soon as it becomes the oldest, so it leaves.
+Any release other than a passed copy ends the wait, and the copies that follow are released at their own start beats
+until two late copies in a row start a new measurement, from which the wait applies again.
+
+With both branches sending back to back from a restart, let S be the later branch's first start beat minus the
+earlier branch's. When S is 0 or 1 cycle the first frames pair. Otherwise the earlier branch's first copy finds the
+other branch absent and leaves alone, the later branch's copy of that frame is late, and the earlier branch's
+copies keep leaving alone at their own start beats. The later branch's second late copy starts a new measurement,
+and from the next frame of the earlier branch on the frames pair at the later start beat. The number of first
+frames that leave with one copy is 2 + floor((S - 1) / 255), as the following table gives.
+
+======================  =====================  ======================================================
+S (cycles)              Frames with one copy   Latency of each, from its own start beat
+======================  =====================  ======================================================
+0 to 1                  0                      317, paired
+2 to 255                2                      317, the second 318 to 320 at S of 253 to 255
+256 to 510              3                      317, the third 318 to 320 at S of 508 to 510
+511 to 765              4                      317, the fourth 318 to 320 at S of 763 to 765
+766 to 1,000            5                      317
+======================  =====================  ======================================================
+
+Dropping a copy that is late by its tag stops releases for 3 cycles, so a frame whose start beat comes 0, 1 or 2
+cycles after such a copy's start beat leaves 320, 319 or 318 cycles after its own. The later branch's copies of
+the frames that leave alone count in A_LATE or B_LATE.
+
+While one branch stays silent after a restart, the other branch's frames leave 317 cycles after their start beats
+for as long as the traffic runs. When the silent branch returns, let S be its start beat minus the running branch's
+start beat of the same tag.
+
+* S of 0 or less: its first copy waits on the running branch's timeline and pairs at that branch's start beat, so
+  the timeline stays, and every frame that both deliver leaves paired.
+* S above 0: the running branch's copies keep leaving alone, and the returning branch's copies are late until its
+  second late copy starts a new measurement. The first 2 + floor((S - 1) / 255) frames that both deliver leave with
+  one copy, with the latencies of the table, and every later frame pairs at the later start beat. The timeline
+  moves later by S, which leaves a gap of S cycles in the output, and no frame is lost.
+
+Release 1.0 (ID 0x54570100) counted every enabled branch as present, so after a restart with one branch silent the
+first copy waited until the slot limit and every following frame left 1,319 cycles after its start beat until an
+idle gap.
+
+A copy whose other branch is present but neither pairs nor passes it leaves at 1,002 cycles. This happens when the
+other branch starts a frame after the restart and then falls silent, also after two late copies in a row, when the
+skew is beyond the window, when a tag jump meets a silent but present branch, and when the branches' first frames
+after a restart carry tags more than 8 apart (a tag jump in flight). The skew then stays unmeasured until a pair
+leaves, the frames after the copy are held by the difference (rule 4) until an idle gap, and they count in
 HELD_FRAMES.
 
 Frames that arrive near a tag restart can leave with one copy, the other copy being counted as late. A frame that
@@ -175,9 +223,10 @@ HELD_FRAMES   a frame that leaves later than its release time (rule 3) because t
               255 cycles before it, counted once at its release. A pair's release time is the later start beat, so
               a copy that was held alone and leaves at its partner's start beat is not counted, nor is a copy that
               leaves early because the other branch offers a higher tag. While the skew is measured (section 4.2)
-              the release time of a copy alone is its start plus 1,002, or its start beat once the other branch
-              has passed its tag. A frame whose copy is dropped while it is held is judged again by its remaining
-              copy's release time.
+              the release time of a copy alone whose other branch is present is its start plus 1,002, or its
+              start beat once the other branch has passed its tag. A copy whose other branch is absent has its
+              start beat as release time. A frame whose copy is dropped while it is held is judged again by its
+              remaining copy's release time.
 ALIGN_LOSSES  the first release of every sequence except the first after a ``clk`` reset (a tag restart, the
               return after both branches were lost or disabled, or the end of a BIST run), counted once at that
               release, and each new measurement of the skew after two late copies in a row (rule 4) that discards
@@ -250,7 +299,7 @@ pulse). Bits not listed read 0.
      - r
      - id
      - 31:0
-     - 0x54570100
+     - 0x54570101
      - identification
    * - 0x004
      - CONFIG

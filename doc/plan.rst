@@ -52,12 +52,14 @@ last symbol, so ``tx_status`` is valid on the ``tx_end`` beat and a failed merge
 the fail bit set.
 
 A frame leaves later than the requirement only when the release phase is held in traffic without gaps, or when a
-copy waits alone until the slot limit because, while the skew is measured, the other branch neither pairs with it
-nor passes its tag (a silent branch, one beyond the window, or one whose tags jumped). For a frame that leaves with
-one copy, the latency is counted from that copy's start beat, or from its partner's place on the measured timeline
-when it leaves there. No copy leaves later than 1,002 cycles after its start beat (section 3), so no frame leaves
-later than 1,319 cycles after it. The cases are listed below with the latest frame of the bench run that covers
-each. Frames held by the phase count in HELD_FRAMES.
+copy waits alone until the slot limit because, while the skew is measured, the other branch has started a frame
+since the restart but neither pairs with it nor passes its tag (one beyond the window, one that falls silent after
+that frame, or one whose tags jumped). A branch that has started no frame since the restart holds nothing back, so a
+restart with one branch silent is not among these cases. For a frame that leaves with one copy, the latency is
+counted from that copy's start beat, or from its partner's place on the measured timeline when it leaves there. No
+copy leaves later than 1,002 cycles after its start beat (section 3), so no frame leaves later than 1,319 cycles
+after it. The cases are listed below with the latest frame of the bench run that covers each. Frames held by the
+phase count in HELD_FRAMES.
 
 ====================================  =======================  ================================  ===================
 Case                                  Latency (cycles)         Ends                              Bench run, latest
@@ -70,8 +72,11 @@ Later branch disabled while aligned   317 + skew from the      when the branch i
                                       beat, or 319 + skew
                                       after a release on the
                                       timeline
-Copy alone at the slot limit          1,319, and the same for  at an idle gap                    ``+test=skew``,
-                                      the frames after it                                        1,319 (skew 1,001)
+Copy alone at the slot limit, the     1,319, and the same for  at an idle gap                    ``+test=skew``,
+other branch present                  the frames after it                                        1,319 (skew 1,001,
+                                                                                                 and B silent before
+                                                                                                 a tag jump or after
+                                                                                                 two late copies)
 Copy passed after waiting behind      up to 1,319, and the     at an idle gap                    ``+test=tags``,
 its own branch's copies               same for the frames                                        1,319 (M4 trace)
                                       after it
@@ -84,11 +89,22 @@ oldest. It leaves 1,002 cycles after its start beat and holds the frames after i
 idle gap. The other branch's copies reach the slot limit meanwhile and are dropped as late, so these frames leave
 with one copy, and that branch can be counted as lost.
 
-A ``rst_n`` in traffic without gaps and without a tag jump is not among these cases. A copy of the later branch
-whose partner was cut by the reset is its branch's oldest from its start and is passed by the other branch's next
-tag. It leaves at its own start when it is passed within 2 cycles of that start and is dropped as late otherwise, so
-the frames after it keep the paired latency. In ``+test=skew`` the reset comes at skews of 1,000 cycles either way
-and of 763, 762 and 0 cycles, and every frame after it leaves within 319 cycles.
+Release 1.0 also reached the slot-limit case after every restart with one branch silent from the start, since it
+counted an enabled branch as present before that branch had started a frame (finding D1 of the design review).
+Release 1.1 releases such a copy at its own start beat. In ``+test=skew`` (after ``rst_n``) and ``+test=tap``
+(after BIST) the restart comes with B silent throughout, with B returning at 0, 255, 763 and 1,000 cycles either
+way, and, in ``+test=skew``, with B present from the start at those skews and once after both branches were down
+(B lost, A disabled and enabled again) with B returning at 255 cycles. Every frame leaves within 320 cycles of
+its start beat, and after B's return or at start-up the first frames that both branches deliver leave with one copy
+in the number that the interface specification gives (section 4.2), after which every frame pairs. The one-copy
+frames leave up to 3 cycles late when a late copy of the other branch is dropped just before them, which uses the
+whole margin to the requirement (320 cycles at skews of 255, 510 and 765 cycles).
+
+A ``rst_n`` in traffic without gaps and without a tag jump is not among these cases either. A copy of the later
+branch whose partner was cut by the reset is its branch's oldest from its start and is passed by the other branch's
+next tag. It leaves at its own start when it is passed within 2 cycles of that start and is dropped as late
+otherwise, so the frames after it keep the paired latency. In ``+test=skew`` the reset comes at skews of 1,000
+cycles either way and of 763, 762 and 0 cycles, and every frame after it leaves within 319 cycles.
 
 3 Deskew window and slot timing
 ===============================
@@ -364,9 +380,23 @@ its RTL is written. ``model/run.sh`` builds and runs both models, and fails on a
 ====================  =========  ==========  =======
 Model                 States     Time        Result
 ====================  =========  ==========  =======
-``align_message``     1,819,463  about 45 s  pass
-``align_pipeline``    4,842,544  about 55 s  pass
+``align_message``     2,131,777  32 s        pass
+``align_pipeline``    9,552,372  82 s        pass
 ====================  =========  ==========  =======
+
+Both models follow the start-up rule of release 1.1. A branch counts as present once it has started a frame since
+the last restart (the start of the run, or the return after both branches were down), and a copy whose other branch
+is absent or disabled is ready at once. While the skew is measured, a copy whose other branch is present waits up to
+the slot limit for its partner unless the other branch's oldest copy has passed its tag, and after any release the
+following copies are ready at once until a pair measures the skew. The message model also starts with either branch
+silent until it returns, and the pipeline model with B silent for its first three frames. Two properties check the
+rule. A copy of a branch whose other branch has started nothing since the restart leaves at its own start, held or
+not, unless a release of the old sequence held the first copy by the spacing. Within the window, a branch pairs
+again after at most 12 late copies in a row since its delay last changed (three times the frames in a window plus
+one), where forgetting both branches at the new measurement after two late copies gives late copies without end.
+With the release 1.0 rule (every enabled branch present) both models fail the first property, and with the branches
+forgotten at the new measurement the message model fails the second, once the latency property that it fails first
+is set aside.
 
 11.1 Message model
 ------------------
@@ -378,26 +408,24 @@ direction. A message that the aligner's state does not expect is an error. The m
 increasing tag order, each tag at most once in a sequence, at least one frame period apart, at the latency of rule 3
 while the skew is steady, that a frame both branches deliver within the window is not lost, that a tag jump
 restarts the sequence, and that frames delivered always lead to a release (no copy waits past the slot limit and
-no branch completes six frames without a release).
+no branch completes six frames without a release, not counting its copies dropped as late on arrival, which wait for
+nothing).
 
 Time is scaled so that one tick is 64 cycles: a frame is 4 ticks, the window 15, the slot limit 16 and the release
 tolerance 1. Tags are kept modulo 32, relative to the far end's current frame, and a jump is 10. The model leaves
 out the symbols, the decoders, selection and switchover, memory BIST (which acts as a disable of both branches),
 changes of the loss limit (fixed at 2), and runs of three events, which do not finish within five minutes.
 
-The message model is stricter than the RTL in four of the decisions of section 11.3. It releases the first copy of
-a sequence at its own start instead of letting it wait for its partner, it measures the skew again from the second
-late copy, it counts a timeline slot that passes empty as a release for loss, and it discards the waiting copies at
-a restart. Bench runs check the RTL in the first, second and fourth point. In ``+test=skew`` each block of frames
-starts a new sequence, and the first copy of the earlier branch waits for its partner. It pairs at skews of 765 and
-1,000 cycles either way and leaves alone at the slot limit at 1,001 cycles. In ``+test=failover`` B slips 100 cycles
-later and two of its copies are late, so A's waiting copy then waits for its partner and pairs at the new skew of
-400 cycles. The ``rst_n`` cases of ``+test=skew`` at 1,000 cycles either way start the sequence with the later
-branch's lower tag while the earlier branch's first copy waits, and that copy is kept and pairs. This shows the
-fourth point at the start of a sequence, and no bench run shows it at a tag restart. The third point is not checked
-by a bench run. Since the message model never lets a first copy wait, it has no passed-copy rule either, and the
-pipeline model has no tags. Neither model checks that rule or its 2-cycle tolerance, which only the bench runs
-named in section 11.3 check.
+The message model is stricter than the RTL in three of the decisions of section 11.3. It measures the skew again
+from the second late copy, it counts a timeline slot that passes empty as a release for loss, and it discards the
+waiting copies at a restart. It also leaves out the 2-cycle tolerance of the passed-copy rule, after which the RTL
+drops a waiting copy instead of releasing it. Bench runs check the RTL in the first and third point. In
+``+test=failover`` B slips 100 cycles later and two of its copies are late, so A's waiting copy then waits for its
+partner and pairs at the new skew of 400 cycles. The ``rst_n`` cases of ``+test=skew`` at 1,000 cycles either way
+start the sequence with the later branch's lower tag while the earlier branch's first copy waits, and that copy is
+kept and pairs. This shows the third point at the start of a sequence, and no bench run shows it at a tag restart.
+The second point is not checked by a bench run. The pipeline model has no tags, so the passed-copy tolerance is
+checked only by the bench runs named in section 11.3.
 
 11.2 Pipeline model
 -------------------
@@ -405,8 +433,9 @@ named in section 11.3 check.
 The pipeline model runs cycle by cycle at full size: frames of 255 cycles, 4 slots of 64 words per branch, the
 write and read offsets of section 3, the holding register, and the release timeline with its window and slot limit.
 Branch A runs without gaps. Branch B starts at a skew of 0, 2, 3, 5, 256, 700, -500, 998, 1,000, 1,001, 1,002,
-1,003, -1,000 or -1,001 cycles and then, once, either slips later by up to 600 cycles or fades and returns at any of
-these skews, so the [F2] case (B 700 later, returning 500 ahead) is included. It checks that every read returns a
+1,003, -1,000 or -1,001 cycles, from the first frame or after three silent frames, and then, once, either slips
+later by up to 600 cycles or fades and returns at any of these skews, so the [F2] case (B 700 later, returning 500
+ahead) is included. It checks that every read returns a
 word of the frame being read (no unread word is overwritten and no word is read before it is written), that a slot
 is never written again while its frame waits, one access per macro and cycle, and that the holding register is
 never overrun. It leaves out tag jumps, aborts, disables, BIST and the delay-line macros, whose offsets are fixed.
@@ -424,8 +453,9 @@ runs named in section 11.4 show each one.
   ready at once when the other branch offers a higher tag, because branches deliver in tag order and its partner
   can no longer come.
 * While the skew is being measured (after reset, after both branches were down or disabled, and after two late
-  copies of one branch in a row), a copy alone waits up to the slot limit of 1,002 cycles for its partner. The
-  first pair then sets the skew without losing copies. Every pair that leaves measures the skew again.
+  copies of one branch in a row), a copy alone waits up to the slot limit of 1,002 cycles for its partner when the
+  other branch has started a frame since the last restart, and leaves at its own start when it has not. The first
+  pair then sets the skew without losing copies. Every pair that leaves measures the skew again.
 * A waiting copy whose tag the other branch passes (its oldest copy is 1 to 8 tags ahead) is a copy of the later
   branch, due at its own start. It leaves when it is passed within 2 cycles of becoming its branch's oldest copy
   and is dropped as late otherwise, because a copy that waited for its partner would hold every following frame.
@@ -453,7 +483,8 @@ runs named in section 11.4 show each one.
   before its release, because the cut reaches the aligner first. Its partner then leaves alone
   (``+test=framing``, M3 trace).
 * ``EN_A`` and ``EN_B`` are read at every start beat. A copy that starts while its branch is disabled is ignored,
-  and a copy whose partner's branch is disabled is ready at once, because the partner can no longer come.
+  and a copy whose partner's branch is disabled, or has started no frame since the last restart, is ready at once,
+  because the partner is not expected.
 * When a held phase keeps the earlier branch's copies waiting until the slot limit, those copies are dropped as
   late, and the later branch's copies, finding no partner, leave alone at their own start. This lasts until an
   idle gap or the other branch's loss lets the phase move (the [F2] outcome).
@@ -482,6 +513,13 @@ M4     A 2 frames later at reset with a tag jump in flight. A's    The lower tag
                                                                    became its branch's oldest copy
 M5     Without a slot limit, in the [F2] case B's fifth frame      Slot limit kept. The rewrite bound is       ``+test=review_cases``
        writes the slot of a frame that waits 1,202 cycles.         1,019 cycles (passes), 1,020 fails
+M6     Release 1.0 rule: A silent from the start. B's first copy   A branch is present only once it has        ``+test=skew``,
+       waits until the slot limit and every later copy is held     started a frame since the last restart      ``+test=tap``
+       by the same amount.
+M7     Both branches forgotten at the new measurement after two    The new measurement keeps both branches     ``+test=skew``
+       late copies. The earlier branch's next copy leaves before   present
+       the later branch's next start, and the branches never
+       pair again.
 =====  ==========================================================  ==========================================  ========================
 
 In ``+test=skew`` A runs 1,000 cycles later than B for three frames and then stops. B's next five copies leave alone
@@ -506,7 +544,9 @@ and then 900 onward, two frames later than B. A's 21 leaves alone at the slot li
 B's 900 and 901 reach the slot limit. A's 900 is passed by B's next copy as soon as it becomes A's oldest, so it
 leaves, and frames 900 to 909 all leave with A's copy at 1,319 cycles (section 2). B's ten copies count as late,
 and A's 22 and frames 900 to 909 count in HELD_FRAMES (11). Judging a passed copy by its age since its start beat
-would drop A's 900 and 901, which both branches delivered.
+would drop A's 900 and 901, which both branches delivered. Release 1.1 leaves this case as it was. A's 21 and B's
+900 start in the same cycle, so each branch is present for the other from the first frame, and A's 21 is neither
+paired nor passed, since B's tags are more than 8 ahead.
 
 A skew beyond the window at start-up is not symmetric. The branch whose frame starts the sequence runs alone, and
 that can be the later branch, whose frames then leave at their own start. The bench ``+test=skew`` covers a skew of

@@ -25,6 +25,7 @@ const
   HISTORY     : 6;
   AGE_CAP     : 18;
   STALL_LIMIT : 6;
+  LATE_MAX    : 3 * (WINDOW / FRAME + 1);
 
 type
   side_t   : 0..1;
@@ -86,6 +87,11 @@ var
   miss      : array [side_t] of miss_t;
   enabled   : array [side_t] of boolean;
   stall     : array [side_t] of stall_t;
+  seen      : array [side_t] of boolean;
+  heard     : array [side_t] of boolean;
+  measuring : boolean;
+  clean     : boolean;
+  late_seq  : array [side_t] of 0..LATE_MAX;
 
 -- ---------------------------------------------------------------------------
 -- Tag arithmetic
@@ -100,6 +106,18 @@ function later_side(x : side_t) : boolean;
 begin
   -- strictly later by the measured skew (B minus A)
   return measured & ((x = 1 & skew > 0) | (x = 0 & skew < 0));
+end;
+
+-- The branches' delays differ by no more than the window
+function in_window() : boolean;
+begin
+  return delay[1] - delay[0] <= WINDOW & delay[0] - delay[1] <= WINDOW;
+end;
+
+-- The other branch is enabled and has started a frame since the restart
+function partner(x : side_t) : boolean;
+begin
+  return enabled[1-x] & seen[1-x];
 end;
 
 function magnitude(s : skew_t) : 0..WINDOW;
@@ -246,14 +264,25 @@ begin
   assert d >= 1 & d <= AHEAD "release out of tag order";
   assert since >= FRAME "releases closer than one frame";
 
+  -- A branch that has started nothing since the restart holds nothing back,
+  -- unless a release of the old sequence held the first copy by the spacing
+  if a >= 0 & b < 0 & !heard[1] & clean then
+    assert entry[0][a].age = 0 "copy of a branch running alone left after its start";
+  endif;
+  if b >= 0 & a < 0 & !heard[0] & clean then
+    assert entry[1][b].age = 0 "copy of a branch running alone left after its start";
+  endif;
+
   -- latency of rule 3 unless held
   was_held := (a >= 0 & entry[0][a].held) | (b >= 0 & entry[1][b].held);
   if !was_held then
     if a >= 0 & b >= 0 then
       assert entry[0][a].age = 0 | entry[1][b].age = 0 "pair left after the later start";
     elsif a >= 0 then
-      if !measured then
-        assert entry[0][a].age = 0 "first copy of a sequence left late";
+      if !partner(0) then
+        assert entry[0][a].age = 0 "copy without a partner left after its start";
+      elsif !measured then
+        -- waited for its partner, at most the slot limit
       elsif settled < entry[0][a].age then
         -- skew changed while the copy waited
       elsif later_side(0) then
@@ -262,8 +291,10 @@ begin
         assert entry[0][a].age = magnitude(skew) + TOLERANCE "alone release off its timeline";
       endif;
     else
-      if !measured then
-        assert entry[1][b].age = 0 "first copy of a sequence left late";
+      if !partner(1) then
+        assert entry[1][b].age = 0 "copy without a partner left after its start";
+      elsif !measured then
+        -- waited for its partner, at most the slot limit
       elsif settled < entry[1][b].age then
         -- skew changed while the copy waited
       elsif later_side(1) then
@@ -287,6 +318,7 @@ begin
   since := 0;
   stall[0] := 0;
   stall[1] := 0;
+  measuring := false;
 
   -- copies, loss and enables
   if a >= 0 then
@@ -294,6 +326,7 @@ begin
     entry[0][a].held := false;
     miss[0] := 0;
     late_run[0] := 0;
+    late_seq[0] := 0;
   elsif miss[0] < LOSS_LIMIT then
     miss[0] := miss[0] + 1;
   endif;
@@ -302,6 +335,7 @@ begin
     entry[1][b].held := false;
     miss[1] := 0;
     late_run[1] := 0;
+    late_seq[1] := 0;
   elsif miss[1] < LOSS_LIMIT then
     miss[1] := miss[1] + 1;
   endif;
@@ -320,9 +354,31 @@ begin
   endfor;
 end;
 
+-- The other branch waits with a tag 1 to 8 ahead, so within a sequence the
+-- partner can no longer come. The model leaves out the 2-cycle tolerance
+-- after which the RTL drops such a copy instead.
+function passed(x : side_t; i : 0..ENTRIES-1) : boolean;
+var d : -16..15;
+begin
+  for k : 0..ENTRIES-1 do
+    if k < used[1-x] then
+      if entry[1-x][k].fate = WAITING then
+        d := distance(entry[1-x][k].tag, entry[x][i].tag);
+        if d >= 1 & d <= AHEAD then
+          return true;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 -- A copy that waits for its partner becomes ready at its timeline. A pair,
--- a copy of the later branch and the first copy of a sequence are ready
--- at once.
+-- a copy of the later branch and a copy without a partner are ready at
+-- once. While the skew is measured after a restart, a copy whose partner
+-- has started a frame since then waits for it up to the slot limit unless
+-- it is passed, and after a release the rest leave at once until a pair
+-- measures the skew.
 function ready(x : side_t; i : 0..ENTRIES-1) : boolean;
 var p : -1..ENTRIES-1;
 begin
@@ -335,8 +391,11 @@ begin
       return true;
     endif;
   endif;
-  if !measured | later_side(x) then
+  if !partner(x) | later_side(x) then
     return true;
+  endif;
+  if !measured then
+    return !measuring | entry[x][i].age >= SLOT_LIMIT | passed(x, i);
   endif;
   return entry[x][i].age >= magnitude(skew) + TOLERANCE;
 end;
@@ -397,13 +456,16 @@ end;
 
 procedure start_sequence(x : side_t; t : tag_t);
 begin
-  -- frames of the old sequence still waiting are discarded
+  -- Frames of the old sequence still waiting are discarded. The RTL releases
+  -- them later, so the discard ends a stall as a release would.
   for y : side_t do
     for i : 0..ENTRIES-1 do
       if i < used[y] then
         if entry[y][i].fate = WAITING then
           entry[y][i].fate := DROPPED;
           entry[y][i].held := false;
+          stall[0] := 0;
+          stall[1] := 0;
         endif;
       endif;
     endfor;
@@ -415,6 +477,8 @@ begin
     released[k] := false;
   endfor;
   measured := false;
+  measuring := true;
+  clean := since >= FRAME;
   undefine skew;
   undefine settled;
   joined[x] := true;
@@ -453,6 +517,11 @@ var d : -16..15;
 var p : -1..ENTRIES-1;
 var i : 0..ENTRIES-1;
 begin
+  -- A start beat counts even on a disabled branch. The properties keep
+  -- their own record of it.
+  seen[x] := true;
+  heard[x] := true;
+
   -- a new start inside a frame aborts it
   if port[x] = OPEN then
     i := used[x] - 1;
@@ -468,6 +537,9 @@ begin
   endif;
 
   if !running then
+    -- the return after both branches were down forgets the other branch
+    seen[1-x] := false;
+    heard[1-x] := false;
     start_sequence(x, t);
     add_entry(x, t);
     port[x] := OPEN;
@@ -484,6 +556,13 @@ begin
     late_run[x] := late_run[x] + 1;
     if late_run[x] = 2 then
       measure_again(x, t);
+    endif;
+    -- within the window a branch pairs again after its delay last changed
+    if in_window() & !faded[1-x] then
+      if late_seq[x] = LATE_MAX then
+        error "branch within the window never pairs again";
+      endif;
+      late_seq[x] := late_seq[x] + 1;
     endif;
   elsif d >= 1 & d <= AHEAD then
     joined[x] := true;
@@ -528,7 +607,8 @@ begin
       entry[x][i].writing := false;
       entry[x][i].complete := true;
       port[x] := CLOSED;
-      if enabled[x] & joined[x] & stall[x] < STALL_LIMIT then
+      -- a copy dropped as late waits for nothing
+      if enabled[x] & joined[x] & stall[x] < STALL_LIMIT & entry[x][i].fate != DROPPED then
         stall[x] := stall[x] + 1;
       endif;
     endif;
@@ -749,6 +829,8 @@ ruleset x : side_t do
       faded[x] := false;
       delay[x] := step(d);
       events := events + 1;
+      late_seq[0] := 0;
+      late_seq[1] := 0;
     end;
   endruleset;
 
@@ -759,6 +841,8 @@ ruleset x : side_t do
     begin
       delay[x] := delay[x] + step(g);
       events := events + 1;
+      late_seq[0] := 0;
+      late_seq[1] := 0;
     end;
   endruleset;
 
@@ -792,7 +876,8 @@ end;
 -- Start
 -- ---------------------------------------------------------------------------
 
-ruleset late : side_t; offset : 0..7 do
+-- The later branch starts at its delay, or is silent until it returns.
+ruleset late : side_t; offset : 0..7; silent : boolean do
     startstate "both branches on"
     begin
       phase := FRAME - 1;
@@ -800,10 +885,14 @@ ruleset late : side_t; offset : 0..7 do
         history[k] := (32 - k) % 32;
       endfor;
       jump_next := false;
-      delay[late] := step(offset);
+      if silent then
+        delay[late] := 0;
+      else
+        delay[late] := step(offset);
+      endif;
       delay[1-late] := 0;
       for x : side_t do
-        faded[x] := false;
+        faded[x] := silent & x = late;
         undefine beat[x];
         sent_ago[x] := HISTORY;
         gap_next[x] := false;
@@ -817,7 +906,12 @@ ruleset late : side_t; offset : 0..7 do
         joined[x] := false;
         miss[x] := 0;
         enabled[x] := true;
+        seen[x] := false;
+        heard[x] := false;
+        late_seq[x] := 0;
       endfor;
+      measuring := true;
+      clean := true;
       events := 0;
       running := false;
       undefine last_tag;

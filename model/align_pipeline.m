@@ -22,6 +22,9 @@ const
   ID_MIN     : -12;
   ID_MAX     : 12;
   CHOICES    : 14;
+  SILENT     : 3;
+  AHEAD      : 8;
+  LATE_MAX   : 3 * (WINDOW / FRAME + 1);
 
 type
   side_t  : 0..1;
@@ -102,6 +105,10 @@ var
   measured  : boolean;
   since     : 0..FRAME;
   late_run  : array [side_t] of 0..2;
+  seen      : array [side_t] of boolean;
+  measuring : boolean;
+  b_offset  : -WAIT_MAX..WAIT_MAX;
+  late_seq  : array [side_t] of 0..LATE_MAX;
 
 -- ---------------------------------------------------------------------------
 -- Scenario values
@@ -346,6 +353,14 @@ end;
 procedure release(n : id_t);
 var s : -1..SLOTS-1;
 begin
+  -- a branch that has started nothing holds the other one's copies back by nothing
+  for x : side_t do
+    s := copy_of(x, n);
+    if s >= 0 & copy_of(1 - x, n) < 0 & !seen[1-x] then
+      assert waiting[x][s].age = 0 "copy of a branch running alone left after its start";
+    endif;
+  endfor;
+
   for x : side_t do
     s := copy_of(x, n);
     if s >= 0 then
@@ -362,10 +377,12 @@ begin
       endif;
       undefine waiting[x][s];
       late_run[x] := 0;
+      late_seq[x] := 0;
     endif;
   endfor;
   last_id := n;
   since := 0;
+  measuring := false;
 
   -- earlier ids can no longer leave in order
   for x : side_t do
@@ -379,6 +396,24 @@ begin
   endfor;
 end;
 
+-- The other branch waits with an id 1 to 8 ahead, so the partner can no
+-- longer come. The RTL's 2-cycle tolerance for this is left out.
+function passed(x : side_t; s : slot_t) : boolean;
+begin
+  for t : slot_t do
+    if !isundefined(waiting[1-x][t].id) then
+      if waiting[1-x][t].id > waiting[x][s].id & waiting[1-x][t].id <= waiting[x][s].id + AHEAD then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- A pair, a copy of the later branch and a copy whose other branch has
+-- started nothing are ready at once. Until a pair measures the skew, the
+-- first copy waits up to the slot limit for a partner that has started,
+-- and after a release the rest leave at once.
 function ready(x : side_t; s : slot_t) : boolean;
 var p : -1..SLOTS-1;
 begin
@@ -386,8 +421,11 @@ begin
     return false;
   endif;
   p := copy_of(1 - x, waiting[x][s].id);
-  if p >= 0 | !measured | later_side(x) then
+  if p >= 0 | !seen[1-x] | later_side(x) then
     return true;
+  endif;
+  if !measured then
+    return !measuring | waiting[x][s].age >= SLOT_LIMIT | passed(x, s);
   endif;
   return waiting[x][s].age >= magnitude(skew) + TOLERANCE;
 end;
@@ -441,26 +479,34 @@ end;
 procedure on_start(x : side_t; n : id_t);
 var p : -1..SLOTS-1;
 var s : slot_t;
-var seen : -1..WINDOW+1;
+var age : -1..WINDOW+1;
 begin
   record_start(x, n);
+  seen[x] := true;
 
   if running then
     if n <= last_id then
       -- late: nothing is written
+      if b_offset <= WINDOW & b_offset >= -WINDOW then
+        if late_seq[x] = LATE_MAX then
+          error "branch within the window never pairs again";
+        endif;
+        late_seq[x] := late_seq[x] + 1;
+      endif;
       late_run[x] := late_run[x] + 1;
       if late_run[x] = 2 then
         late_run[x] := 0;
-        seen := start_age(1 - x, n);
-        if seen > 0 & seen <= WINDOW then
+        age := start_age(1 - x, n);
+        if age > 0 & age <= WINDOW then
           measured := true;
-          if x = 1 then skew := seen; else skew := -seen; endif;
+          if x = 1 then skew := age; else skew := -age; endif;
         endif;
       endif;
       return;
     endif;
   else
     running := true;
+    measuring := true;
     last_id := n - 1;
   endif;
 
@@ -604,6 +650,9 @@ ruleset g : 0..CHOICES-1 do
   begin
     event := true;
     b_wait := choice(g);
+    b_offset := b_offset + choice(g);
+    late_seq[0] := 0;
+    late_seq[1] := 0;
   end;
 endruleset;
 
@@ -624,14 +673,18 @@ ruleset r : 0..CHOICES-1 do
     endwhile;
     b_id := n;
     b_wait := due - 1;
+    b_offset := choice(r);
+    late_seq[0] := 0;
+    late_seq[1] := 0;
   end;
 endruleset;
 
 -- ---------------------------------------------------------------------------
--- Start: A's first frame begins on the first cycle, B at its skew
+-- Start: A's first frame begins on the first cycle, B at its skew, or B
+-- silent for the first frames and then at its skew
 -- ---------------------------------------------------------------------------
 
-ruleset i : 0..CHOICES-1 do
+ruleset i : 0..CHOICES-1; silent : boolean do
   startstate "skew"
   var n : id_t;
   var due : -WAIT_MAX..2*WAIT_MAX;
@@ -647,6 +700,11 @@ ruleset i : 0..CHOICES-1 do
     endwhile;
     b_id := n + 1;
     b_wait := due;
+    if silent then
+      b_id := b_id + SILENT;
+      b_wait := b_wait + SILENT * FRAME;
+    endif;
+    b_offset := choice(i);
     undefine b_last;
     event := false;
     for x : side_t do
@@ -666,7 +724,10 @@ ruleset i : 0..CHOICES-1 do
       endfor;
       next_slot[x] := 0;
       late_run[x] := 0;
+      seen[x] := false;
+      late_seq[x] := 0;
     endfor;
+    measuring := true;
     running := false;
     undefine last_id;
     undefine skew;
