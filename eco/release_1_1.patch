@@ -270,9 +270,18 @@ index 0000000..3d778ff
 +
 +endmodule
 diff --git a/tb/tubeworm_tb.sv b/tb/tubeworm_tb.sv
-index 2f9d39a..b96ec38 100644
+index 2f9d39a..bceab05 100644
 --- a/tb/tubeworm_tb.sv
 +++ b/tb/tubeworm_tb.sv
+@@ -28,7 +28,7 @@ module tubeworm_tb;
+   localparam real         PCLK_PERIOD  = 20.0;
+   localparam real         TCK_PERIOD   = 50.0;
+   localparam int          BIST_BITS    = 2 + 5 * LANES;
+-  localparam logic [31:0] ID_VALUE     = 32'h54570100;
++  localparam logic [31:0] ID_VALUE     = 32'h54570101;
+   localparam logic [31:0] IDCODE_VALUE = 32'h15457001;
+   localparam logic [31:0] CTRL_MASK    = 32'h00000f73;
+   localparam logic [3:0]  IR_IDCODE    = 4'b0001;
 @@ -116,6 +116,8 @@ module tubeworm_tb;
      .scan_out  (scan_out)
    );
@@ -282,16 +291,389 @@ index 2f9d39a..b96ec38 100644
    // ===========================================================================
    // Clocks and cycle count
    // ===========================================================================
-@@ -678,6 +680,9 @@ module tubeworm_tb;
+@@ -678,6 +680,11 @@ module tubeworm_tb;
        fail("tx frame", "frame still open at the end");
      end
      bench.bound_missing();
++    bench.restart_missing();
++
 +    // 600 cycles drain every ring and decoder, then no gate or memory may stir
 +    u_idle.idle_window("idle at the end of the run", 600, 512);
 +    bench.failures += u_idle.verdict();
      $display("frames: %0d expected, %0d seen, %0d scored, %0d in reset or BIST windows", bench.model_frames, bench.frames_seen,
               bench.frames_scored, bench.frames_tolerated);
      $display("run length: %0d clk cycles", cycle_now());
+@@ -708,15 +715,70 @@ module tubeworm_tb;
+     return (copy_a.start > copy_b.start) ? copy_a.start : copy_b.start;
+   endfunction
+ 
++  // ---------------------------------------------------------------------------
++  // Restarts with a silent or returning branch
++  // ---------------------------------------------------------------------------
++
++  // Frames sent by both that leave with one copy, the later branch starting skew cycles after the
++  // earlier one. At start-up a partner 1 cycle later still pairs, and on a return none does.
++  function automatic int alone_frames(int skew, int reach);
++    int magnitude;
++    magnitude = (skew < 0) ? -skew : skew;
++    if (magnitude <= reach) return 0;
++    return 2 + (magnitude - 1) / PERIOD;
++  endfunction
++
++  // A back to back from first, and B at skew from frame silent on (never, when silent is frames).
++  // The case expects alone frames with one copy among those that both send.
++  function automatic longint add_restart(int tag, longint first, int frames, int silent, int skew, int alone,
++                                         string label);
++    frame_copy copy_a;
++    frame_copy copy_b;
++    longint    low;
++    longint    high;
++    low  = first;
++    high = first + PERIOD * (frames - 1);
++    for (int i = 0; i < frames; i++) begin
++      bench.add_frame(tag + i, first + PERIOD * i, skew, 1, i >= silent, copy_a, copy_b);
++      for (int k = 0; k < LANES; k++) bench.add_errors(copy_a, copy_b, k, 2, 3, 0, 0);
++      if (copy_b != null && copy_b.start < low) low = copy_b.start;
++      if (copy_b != null && copy_b.start > high) high = copy_b.start;
++    end
++    bench.plan_restart(low, high, alone, label);
++    return high;
++  endfunction
++
++  // silent throughout, returning at each skew after 8 frames, present from the start at each skew
++  localparam int RESTART_CASES = 15;
++  int restart_skews [7] = '{0, 255, -255, 763, -763, 1000, -1000};
++
++  function automatic longint add_restart_case(int c, int tag, longint first, string restart);
++    int skew;
++    if (c == 0) begin
++      return add_restart(tag, first, 20, 20, 0, 0, $sformatf("%s, B silent", restart));
++    end
++    if (c <= 7) begin
++      skew = restart_skews[c - 1];
++      return add_restart(tag, first, 18, 8, skew, (skew > 0) ? alone_frames(skew, 0) : 0,
++                         $sformatf("%s, B returning at %0d", restart, skew));
++    end
++    skew = restart_skews[c - 8];
++    return add_restart(tag, first + ((skew < 0) ? -skew : 0), 12, 0, skew, alone_frames(skew, 1),
++                       $sformatf("%s, B from the start at %0d", restart, skew));
++  endfunction
++
+   // ---------------------------------------------------------------------------
+   // Peak workload
+   // ---------------------------------------------------------------------------
+ 
++  localparam int WORKLOAD_SKEW = 37;
++
+   task automatic test_workload();
+     longint next;
+     longint last;
+     real    mbps;
+-    bench.add_stream(100, 40, 200, 37, 8, next);
++    int     steady;
++    bench.add_stream(100, 40, 200, WORKLOAD_SKEW, 8, next);
+     last = bench.traffic_end();
+     start_run(last);
+     power_on_reset();
+@@ -726,8 +788,20 @@ module tubeworm_tb;
+     if (bench.tx_beats != 40 * FRAME_LEN) begin
+       fail("workload", $sformatf("%0d tx beats, expected %0d", bench.tx_beats, 40 * FRAME_LEN));
+     end
++    // Throughput is the sustained rate, from the first frame that leaves as
++    // a pair. The frames before it leave with one copy at start-up and are
++    // followed by a gap as long as the skew (interface specification,
++    // section 4.2), so the whole run's rate is printed beside it.
++    steady = alone_frames(WORKLOAD_SKEW, 1);
++    if (bench.tx_start_times.size() != 40) begin
++      fail("workload", $sformatf("%0d tx frames, expected 40", bench.tx_start_times.size()));
++    end else begin
++      mbps = real'((40 - steady) * FRAME_LEN) * 8.0 * LANES * 1000.0
++             / (bench.tx_last - bench.tx_start_times[steady] + clk_period);
++      $display("FIGURE coded_mbps_per_branch %.1f", mbps);
++    end
+     mbps = real'(bench.tx_beats) * 8.0 * LANES * 1000.0 / (bench.tx_last - bench.tx_first + clk_period);
+-    $display("FIGURE coded_mbps_per_branch %.1f", mbps);
++    $display("FIGURE coded_mbps_with_start_up %.1f", mbps);
+     $display("FIGURE lanes %0d", LANES);
+     $display("FIGURE cycles %0d", cycle_now());
+     finish_cycle = last;
+@@ -749,6 +823,8 @@ module tubeworm_tb;
+     frame_copy copy_b;
+     longint    last;
+     longint    loss_check;
++    longint    next;
++    longint    down_at;
+     base = 200;
+     tag  = 10;
+     foreach (skews[s]) begin
+@@ -794,6 +870,41 @@ module tubeworm_tb;
+       tag  += 1000;
+       base  = start_a + PERIOD * 24 + ((reset_skews[s] > 0) ? reset_skews[s] : 0) + 2500;
+     end
++
++    // rst_n in an idle gap after paired traffic, then the restart cases
++    for (int c = 0; c < RESTART_CASES; c++) begin
++      bench.add_stream(tag, 2, base, 40, 2, next);
++      reset_at = next + 400;
++      bench.plan_clk_reset(reset_at);
++      base = add_restart_case(c, tag + 100, reset_at + RST_CLK_CYCLES + 100, "rst_n") + 1000;
++      tag += 1000;
++    end
++
++    // B falls silent and is lost, and A is disabled and enabled again, so both were down
++    for (int i = 0; i < 6; i++) begin
++      bench.add_frame(tag + i, base + PERIOD * i, 40, 1, i < 3, copy_a, copy_b);
++      for (int k = 0; k < LANES; k++) bench.add_errors(copy_a, copy_b, k, 2, 3, 0, 0);
++    end
++    down_at = base + PERIOD * 6 + 400;
++    bench.plan_ctrl(down_at, 32'h202);
++    bench.plan_ctrl(down_at + 1000, 32'h203);
++    base = add_restart(tag + 100, down_at + 1400, 18, 8, 255, alone_frames(255, 0),
++                       "A enabled after both were down, B returning at 255") + 1000;
++    tag += 1000;
++
++    // B pairs at 100 cycles and falls silent, then A's tags jump, or B's copies come 150 cycles
++    // late twice before it falls silent. A's next copy waits for B until the slot limit.
++    base += 1500;
++    for (int i = 0; i < 14; i++) begin
++      bench.add_frame((i < 7) ? tag + i : tag + 500 + i, base + PERIOD * i, 100, 1, i < 4, copy_a, copy_b);
++      for (int k = 0; k < LANES; k++) bench.add_errors(copy_a, copy_b, k, 2, 3, 0, 0);
++    end
++    tag  += 1000;
++    base += PERIOD * 14 + 2500;
++    for (int i = 0; i < 12; i++) begin
++      bench.add_frame(tag + i, base + PERIOD * i, (i < 4) ? 100 : 250, 1, i < 6, copy_a, copy_b);
++      for (int k = 0; k < LANES; k++) bench.add_errors(copy_a, copy_b, k, 2, 3, 0, 0);
++    end
+     last = bench.traffic_end();
+     start_run(last);
+     power_on_reset();
+@@ -1115,12 +1226,21 @@ module tubeworm_tb;
+     logic [3:0]  bypass_codes [4] = '{IR_BYPASS, 4'b0000, 4'b0101, 4'b1010};
+     longint      next;
+     longint      bist_at;
++    longint      restart_at [8];
+     longint      last;
+     bit          unused;
+     bench.add_stream(50, 10, 2000, 30, 4, next);
+     bist_at = 2000 + 7 * PERIOD + 40;
+     bench.plan_bist(bist_at, bist_at + 14000);
+     bench.add_stream(80, 6, bist_at + 14000 + 600, 30, 4, next);
++
++    // BIST in an idle gap after paired traffic, then B silent or returning
++    foreach (restart_at[c]) begin
++      restart_at[c] = next + 1200;
++      bench.plan_bist(restart_at[c], restart_at[c] + 14000);
++      next = add_restart_case(c, 1000 * c + 10100, restart_at[c] + 14000 + 600, "BIST") + 1000;
++      bench.add_stream(1000 * c + 10000, 2, next, 40, 2, next);
++    end
+     last = bench.traffic_end();
+     start_run(last);
+     watchdog_ns = watchdog_ns + 3.0e6;
+@@ -1163,6 +1283,16 @@ module tubeworm_tb;
+       fail("bench", "BIST took longer than the bench's traffic pause");
+     end
+ 
++    foreach (restart_at[c]) begin
++      wait_cycle(restart_at[c] - 150);
++      tap_bist_start();
++      tap_bist_status(value);
++      tap_bist_wait($sformatf("run before restart case %0d", c), 400);
++      if (cycle_now() > restart_at[c] + 14000) begin
++        fail("bench", "BIST took longer than the bench's traffic pause");
++      end
++    end
++
+     // and once more without traffic, busy again after the start
+     wait_cycle(last + 500);
+     tap_bist_start();
+@@ -1246,7 +1376,10 @@ module tubeworm_tb;
+     frame_copy   copy_b;
+     longint      low;
+     longint      high;
+-    bench.add_stream(100, 12, 200, 25, 3, next);
++    // The frames after the resets resume 300 cycles later, because the first of
++    // them leaves with A's copy at its own start and would meet the resets' settling time
++    bench.add_stream(100, 6, 200, 25, 3, next);
++    bench.add_stream(106, 6, next + 300, 25, 3, next);
+     bench.plan_ctrl(200 + PERIOD + 100, 32'h0223);
+     all_at = 200 + 5 * PERIOD + 100;
+     bench.plan_all_resets(all_at);
+diff --git a/tb/tw_bench_pkg.sv b/tb/tw_bench_pkg.sv
+index e40447e..cb57983 100644
+--- a/tb/tw_bench_pkg.sv
++++ b/tb/tw_bench_pkg.sv
+@@ -232,6 +232,7 @@ package tw_bench_pkg;
+       frame_copy copy;
+       frame_copy open [2][$];
+       bit        resetting;
++      bit        bist_now;
+       model = new();
+ 
+       // a new start inside a frame cuts it
+@@ -289,10 +290,12 @@ package tw_bench_pkg;
+           end
+         end
+         ctrl = (ctrl_index < 0) ? CTRL_RESET : ctrl_value[ctrl_index];
+-        model.enable[0]  = ctrl[0] && !inside_window(n, bist_low, bist_high, 0);
+-        model.enable[1]  = ctrl[1] && !inside_window(n, bist_low, bist_high, 0);
++        bist_now         = inside_window(n, bist_low, bist_high, 0);
++        model.enable[0]  = ctrl[0] && !bist_now;
++        model.enable[1]  = ctrl[1] && !bist_now;
+         model.sel_mode   = ctrl[6:4];
+         model.loss_limit = ctrl[11:8];
++        model.track_down(bist_now);
+ 
+         if (!resetting) begin
+           model.select_due(n);
+@@ -310,8 +313,10 @@ package tw_bench_pkg;
+               copy.dropped = 1;
+               model.add_event(n, CNT_A_FRAMING + x, 0, 1);
+             end else if (!model.enable[x]) begin
++              if (!bist_now) model.start_beat(x);
+               copy.dropped = 1;
+             end else begin
++              model.start_beat(x);
+               model.arrival(copy, n);
+               open[x].push_back(copy);
+             end
+@@ -422,6 +427,7 @@ package tw_bench_pkg;
+     longint  tx_beats      = 0;
+     realtime tx_first      = 0;
+     realtime tx_last       = 0;
++    realtime tx_start_times[$];
+ 
+     function bit tolerated(longint n);
+       return inside_window(n, tolerate_low, tolerate_high, 0);
+@@ -497,6 +503,112 @@ package tw_bench_pkg;
+       end
+     endfunction
+ 
++    // ===========================================================================
++    // Restarts with a silent or returning branch, against the pins alone
++    // ===========================================================================
++
++    longint restart_low [$];
++    longint restart_high [$];
++    int     restart_alone [$];
++    string  restart_label [$];
++    int     restart_worst [$];
++    int     restart_carried [int];
++
++    // A case holds the copies that start in low..high, with tags of its own. Every frame
++    // leaves within 320 cycles of the later start beat among the copies it can carry (those
++    // started by its release), and every tag sent leaves once. Of the tags that both branches
++    // send, the first ones (alone) leave with one copy and every later one pairs.
++    function void plan_restart(longint low, longint high, int alone, string label);
++      restart_low.push_back(low);
++      restart_high.push_back(high);
++      restart_alone.push_back(alone);
++      restart_label.push_back(label);
++      restart_worst.push_back(0);
++    endfunction
++
++    function void restart_copies(int c, int tag, longint by, output int sent, output int carried,
++                                 output longint later);
++      sent    = 0;
++      carried = 0;
++      later   = -1;
++      for (int x = 0; x < 2; x++) begin
++        foreach (schedule[x][i]) begin
++          if (schedule[x][i].tag != tag || schedule[x][i].no_start || schedule[x][i].start < restart_low[c]
++              || schedule[x][i].start > restart_high[c]) continue;
++          sent++;
++          if (schedule[x][i].start <= by) begin
++            carried++;
++            if (schedule[x][i].start > later) later = schedule[x][i].start;
++          end
++        end
++      end
++    endfunction
++
++    function void restart_frame();
++      int     sent;
++      int     carried;
++      longint later;
++      int     latency;
++      foreach (restart_low[c]) begin
++        restart_copies(c, frame_tag, frame_start - LATENCY, sent, carried, later);
++        if (sent == 0) continue;
++        if (later < 0) begin
++          fail("latency after restart", $sformatf("%s: tag %0d leaves at cycle %0d before its start beat",
++                                                  restart_label[c], frame_tag, frame_start));
++          continue;
++        end
++        latency = int'(frame_start - later);
++        $display("%s: tag %0d leaves %0d cycles after its start beat, with %0d of %0d copies", restart_label[c],
++                 frame_tag, latency, carried, sent);
++        if (latency > restart_worst[c]) restart_worst[c] = latency;
++        if (latency > 320) begin
++          fail("latency after restart", $sformatf("%s: tag %0d leaves %0d cycles after its start beat",
++                                                  restart_label[c], frame_tag, latency));
++        end
++        if (restart_carried.exists(frame_tag)) begin
++          fail("lost after restart", $sformatf("%s: tag %0d leaves twice", restart_label[c], frame_tag));
++        end
++        restart_carried[frame_tag] = carried;
++      end
++    endfunction
++
++    function void restart_missing();
++      int     sent;
++      int     carried;
++      longint later;
++      int     both;
++      int     alone;
++      int     frames;
++      foreach (restart_low[c]) begin
++        both   = 0;
++        alone  = 0;
++        frames = 0;
++        for (int x = 0; x < 2; x++) begin
++          foreach (schedule[x][i]) begin
++            if (schedule[x][i].no_start || schedule[x][i].start < restart_low[c]
++                || schedule[x][i].start > restart_high[c]) continue;
++            restart_copies(c, schedule[x][i].tag, restart_high[c], sent, carried, later);
++            if (x == 1 && sent == 2) continue;
++            frames++;
++            if (!restart_carried.exists(schedule[x][i].tag)) begin
++              fail("lost after restart", $sformatf("%s: tag %0d sent after the restart never left", restart_label[c],
++                                                   schedule[x][i].tag));
++              continue;
++            end
++            if (sent < 2) continue;
++            if (restart_carried[schedule[x][i].tag] == 1) alone++;
++            if ((restart_carried[schedule[x][i].tag] == 1) != (both < restart_alone[c])) begin
++              fail("pairing after restart", $sformatf("%s: tag %0d, sent by both, leaves with %0d copies", restart_label[c],
++                                                      schedule[x][i].tag, restart_carried[schedule[x][i].tag]));
++            end
++            both++;
++          end
++        end
++        $display("%s: %0d frames, %0d of the %0d sent by both with one copy (%0d expected), worst latency %0d cycles",
++                 restart_label[c], frames, alone, both, restart_alone[c], restart_worst[c]);
++      end
++    endfunction
++
+     function void score_frame();
+       out_frame expected;
+       int       latency;
+@@ -504,6 +616,7 @@ package tw_bench_pkg;
+       bit       found;
+       frames_seen++;
+       bound_frame();
++      restart_frame();
+       if (tolerated(frame_start)) begin
+         frames_tolerated++;
+         for (int i = expect_index; i < model.frames.size() && i < expect_index + 3; i++) begin
+@@ -614,6 +727,7 @@ package tw_bench_pkg;
+       end
+       tx_last = now;
+       if (tx_start) begin
++        tx_start_times.push_back(now);
+         if (frame_open) begin
+           fail("tx frame", $sformatf("tx_start inside tag %0d at beat %0d", frame_tag, frame_beat));
+         end
 diff --git a/tb/tw_idle_monitor.sv b/tb/tw_idle_monitor.sv
 new file mode 100644
 index 0000000..38ee9df
@@ -519,3 +901,98 @@ index 0000000..296e087
 +  endfunction
 +
 +endpackage
+diff --git a/tb/tw_ref_pkg.sv b/tb/tw_ref_pkg.sv
+index 56e0297..3232172 100644
+--- a/tb/tw_ref_pkg.sv
++++ b/tb/tw_ref_pkg.sv
+@@ -521,6 +521,9 @@ package tw_ref_pkg;
+     bit         lost [2];
+     bit         active_b;
+     int         late_run [2];
++    bit         seen [2];
++    bit         down_q;
++    longint     blind_until;
+     slot_record pending [$];
+     slot_record released [$];
+ 
+@@ -558,6 +561,10 @@ package tw_ref_pkg;
+       active_b      = 0;
+       late_run[0]   = 0;
+       late_run[1]   = 0;
++      seen[0]       = 0;
++      seen[1]       = 0;
++      down_q        = 0;
++      blind_until   = -100000;
+       pending.delete();
+       released.delete();
+       skew_cycle.push_back(-1);
+@@ -608,12 +615,38 @@ package tw_ref_pkg;
+       measuring     = 1;
+       tag_valid     = 0;
+       release_valid = 0;
++      seen[0]       = 0;
++      seen[1]       = 0;
+       if (full_reset) begin
+         clear();
+         skew_cycle[skew_cycle.size() - 1] = n;
+       end
+     endfunction
+ 
++    function bit waiting(int x);
++      foreach (pending[i]) begin
++        if (pending[i].copy[x] != null) return 1;
++      end
++      return 0;
++    endfunction
++
++    // a start beat at the pins, also on a disabled branch
++    function void start_beat(int x);
++      seen[x] = 1;
++    endfunction
++
++    // Only a branch that has started a frame since the last restart is a partner. BIST and
++    // the return after both branches were down forget both.
++    function void track_down(bit bist);
++      bit down;
++      down = ((!enable[0] || lost[0]) && (!enable[1] || lost[1])) || bist;
++      if (bist || (!down && down_q)) begin
++        seen[0] = 0;
++        seen[1] = 0;
++      end
++      down_q = down;
++    endfunction
++
+     // a copy dropped as late by its tag or by the window; the second in a row measures the skew again
+     function void late_copy(frame_copy copy, longint n);
+       copy.dropped = 1;
+@@ -659,8 +692,10 @@ package tw_ref_pkg;
+         end
+       end
+ 
+-      // late: 0 to 8 behind the last release
++      // Late: 0 to 8 behind the last release. Such a copy is written and dropped as its
++      // branch's oldest, and the drop stops releases for 3 cycles.
+       if (tag_valid && release_valid && tag_diff(copy.tag, last_tag) <= 0 && tag_diff(copy.tag, last_tag) >= -8) begin
++        if (!waiting(x)) blind_until = n + 3;
+         late_copy(copy, n);
+         return;
+       end
+@@ -761,7 +796,7 @@ package tw_ref_pkg;
+       slot.later_port = start;
+       slot.passed     = 0;
+       slot.stale_at   = -1;
+-      if (!enable[other]) begin
++      if (!enable[other] || !seen[other]) begin
+         return;
+       end
+       if ((slot.starts_sequence && !continues(slot.tag)) || measuring) begin
+@@ -828,6 +863,9 @@ package tw_ref_pkg;
+           slot.held = 1;
+           break;
+         end
++        if (n < blind_until) begin
++          break;
++        end
+ 
+         // A cut that reaches the aligner before the release drops the copy first, and the slot
+         // is judged again without it.

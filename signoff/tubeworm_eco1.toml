@@ -26,11 +26,12 @@ gds   = "$build/eco1/final/tubeworm.gds"
 
 # The ECO connects spare cells in metal, so the cells, their places, the
 # clock tree and the base layers are those of 1.0. Logic and netlist change
-# by the function itself.
+# by the function itself. The new wiring runs on Metal1 to Metal5, and the
+# top metals, which hold the grid, keep their shapes and fill.
 [frozen]
 start  = "$build/final/tubeworm.def"
 keep   = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.1 is a metal-only ECO on spare cells of release 1.0"
 
 # ---------------------------------------------------------------------------
@@ -54,10 +55,10 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The plan touches about forty nets, and the router may move neighbours
+# The plan touches 41 nets, and the router may move about as many neighbours
 [[goal]]
 figure = "nets_rerouted"
-max    = 200
+max    = 100
 
 # The bench's own models of the memory and the clock-gate cell behave as
 # the kit's and check the idle properties at their pins in every run
