@@ -1,6 +1,6 @@
-====================================
+==============================
 Tubeworm-RSM integration notes
-====================================
+==============================
 
 1 Design
 ========

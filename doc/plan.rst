@@ -1,6 +1,6 @@
-=========================================
+========================================
 Tubeworm-RSM specification and floorplan
-=========================================
+========================================
 
 1 Design
 ========
@@ -551,3 +551,74 @@ paired nor passed, since B's tags are more than 8 ahead.
 A skew beyond the window at start-up is not symmetric. The branch whose frame starts the sequence runs alone, and
 that can be the later branch, whose frames then leave at their own start. The bench ``+test=skew`` covers a skew of
 1,001 cycles with either branch starting first.
+
+12 Release 1.1
+==============
+
+Release 1.1 is release 1.0 with three changes, made as an ECO on the 1.0 layout. The released RTL and scripts
+stay as they are, and ``make`` still builds the 1.0 database from them. The RTL and testbench changes of 1.1 are
+the patch ``eco/release_1_1.patch``, which make applies to a copy of the sources.
+
+12.1 Changes
+------------
+
+The changes of release 1.1 are listed below.
+
+========================  ===================================================  =================================
+Change                    Logic                                                Covered by
+========================  ===================================================  =================================
+Silent-branch start-up    two ``seen`` registers in the aligner, and the       ``+test=skew``, ``+test=tap``,
+                          partner term (the other branch enabled and seen)     finding D1, protocol models
+                          in place of its enable in the compare stage
+                          (interface specification, section 4.2)
+ID revision               ``ID`` reads 0x54570101                              ``+test=apb``
+Scan chain ends           chains 1 and 8 end on a register of no port, so      layout check, scan shift
+                          that none ends on ``tx_tag[0]`` or ``rxa_tag[15]``
+Idle checks in the bench  no logic; the bench's models of the clock-gate       sign-off mutants, every run
+                          cell and of the SRAM check the idle properties
+========================  ===================================================  =================================
+
+12.2 ECO on the 1.0 layout
+--------------------------
+
+The change is connected in metal on the spare cells of section 4.4. No cell is added, removed, resized or moved,
+and the clock tree, the pins and the outline are those of 1.0. ``eco/plan_eco1.py`` reads the 1.0 final netlist and
+DEF and writes the connections. It finds the seven compare-stage pins that each enable reaches only in its role as
+the other branch's enable, and gives them the partner term in the enable's polarity there. The enables reset to
+1, so their registers hold them inverted, and the plan takes that into account. Bit 0 of the ID word takes a term
+that the 1.0 read logic already has for the ID word. Each scan chain that ends on a receive or merged port register
+ends instead on the nearest register of the chain that belongs to no port, behind a spare buffer.
+
+Before the layout is touched, the plan is checked against the synthesized patched netlist. The patched netlist must
+hold every register of 1.0 and add exactly the two ``seen`` registers, and every register input of the aligner and
+the APB block must take the same next state in both netlists on 2,048 random states. A plan with the partner term
+inverted fails this check (``make eco-plan-selftest``).
+
+``eco/eco1.tcl`` then removes the metal fill, makes the connections, reroutes the touched nets incrementally,
+fills again as the flow's finishing stage does, and writes the final views into ``build/eco1/final``.
+
+The ECO uses 17 of the 1,260 free spare cells. They are listed below with the largest distance of each kind from
+the centre of the pins that it serves, which is within the spare reach of 250 um.
+
+============================  ===================  =====  ==================
+Function                      Cell                 Count  Largest distance
+============================  ===================  =====  ==================
+``seen`` registers            ``sg13g2_dfrbpq_1``  2      67 um
+``seen`` logic                ``sg13g2_nor2_1``    4      87 um
+Restart term                  ``sg13g2_inv_2``,    3      55 um
+                              ``sg13g2_a21oi_1``
+Partner terms                 ``sg13g2_nand2_1``,  4      171 um
+                              ``sg13g2_inv_2``
+ID bit                        ``sg13g2_nor2_1``,   2      91 um
+                              ``sg13g2_inv_2``
+Scan chain ends               ``sg13g2_buf_2``     2      119 um
+============================  ===================  =====  ==================
+
+12.3 Building
+-------------
+
+``make eco`` builds the 1.0 layout if needed, synthesizes the patched copy, plans and makes the ECO.
+``make eco-views`` writes the 1.1 GDS, abstract, per-corner parasitics and timing models with their check, and
+``make eco-checks`` runs the flow checks, the project's own checks and the final netlist's equivalence on 1.1.
+``make eco-signoff`` runs the sign-off of ``signoff/tubeworm_eco1.toml``, whose ``[frozen]`` table compares the
+1.1 layout with the 1.0 final DEF.

@@ -1,6 +1,6 @@
-==========================================
+===================================
 Run 02: first placement, four lanes
-==========================================
+===================================
 
 The first full-size pass of the flow (synthesis, floorplan, grid, scan swap,
 global placement, stitching, detailed placement) ran on the four-lane RTL at

@@ -1,6 +1,6 @@
-==================================================
+========================================
 Run 03: first routed layout, three lanes
-==================================================
+========================================
 
 The three-lane netlist (114,710 cells with port buffers) was taken from the
 floorplan through clock trees, global and detailed routing, fill and GDS at

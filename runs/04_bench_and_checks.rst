@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run 04: bench, mutants and the sign-off checks of the logic
-==========================================================
+===========================================================
 
 The bench was first run on the integrated RTL at commit e5268c1. Nine of its
 twelve runs passed. The failures decided two changes of the aligner and a

@@ -1,6 +1,6 @@
-=======================================
+=========================================
 Run 05: whole sign-off from a clean clone
-=======================================
+=========================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
 3c7996b with an empty build folder. It rebuilt the design from the RTL to the

@@ -1,6 +1,6 @@
-=======================================================
+=========================================================
 Run 06: placement gate, port registers and outline, trial
-=======================================================
+=========================================================
 
 Run 06 is a whole sign-off of the layout of commit 7239c12, in the working
 build folder, taken to see whether the closure changes hold at every check

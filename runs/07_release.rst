@@ -1,6 +1,6 @@
-=====================================================
+====================================================
 Runs 07 and 08: whole sign-off and release pass, 1.0
-=====================================================
+====================================================
 
 Run 07 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit
 f81b726 with an empty build folder. It rebuilt the design from the RTL to the

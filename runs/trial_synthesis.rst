@@ -1,6 +1,6 @@
-=======================================
+======================================
 Run 01: trial synthesis and lane count
-=======================================
+======================================
 
 The full RTL was synthesized at the slow corner (1.08 V, 125 C) with four and
 with three lanes, every other file unchanged, to set the sizing parameter
