@@ -270,7 +270,7 @@ index 0000000..3d778ff
 +
 +endmodule
 diff --git a/tb/tubeworm_tb.sv b/tb/tubeworm_tb.sv
-index 2f9d39a..bceab05 100644
+index 2f9d39a..e595026 100644
 --- a/tb/tubeworm_tb.sv
 +++ b/tb/tubeworm_tb.sv
 @@ -28,7 +28,7 @@ module tubeworm_tb;
@@ -291,11 +291,14 @@ index 2f9d39a..bceab05 100644
    // ===========================================================================
    // Clocks and cycle count
    // ===========================================================================
-@@ -678,6 +680,11 @@ module tubeworm_tb;
+@@ -678,6 +680,14 @@ module tubeworm_tb;
        fail("tx frame", "frame still open at the end");
      end
      bench.bound_missing();
 +    bench.restart_missing();
++
++    // The workload's power is taken up to here, ahead of the idle window
++    $display("FIGURE run_end_ns %.1f", $realtime);
 +
 +    // 600 cycles drain every ring and decoder, then no gate or memory may stir
 +    u_idle.idle_window("idle at the end of the run", 600, 512);
@@ -303,7 +306,7 @@ index 2f9d39a..bceab05 100644
      $display("frames: %0d expected, %0d seen, %0d scored, %0d in reset or BIST windows", bench.model_frames, bench.frames_seen,
               bench.frames_scored, bench.frames_tolerated);
      $display("run length: %0d clk cycles", cycle_now());
-@@ -708,15 +715,70 @@ module tubeworm_tb;
+@@ -708,15 +718,70 @@ module tubeworm_tb;
      return (copy_a.start > copy_b.start) ? copy_a.start : copy_b.start;
    endfunction
  
@@ -375,7 +378,7 @@ index 2f9d39a..bceab05 100644
      last = bench.traffic_end();
      start_run(last);
      power_on_reset();
-@@ -726,8 +788,20 @@ module tubeworm_tb;
+@@ -726,8 +791,20 @@ module tubeworm_tb;
      if (bench.tx_beats != 40 * FRAME_LEN) begin
        fail("workload", $sformatf("%0d tx beats, expected %0d", bench.tx_beats, 40 * FRAME_LEN));
      end
@@ -397,7 +400,7 @@ index 2f9d39a..bceab05 100644
      $display("FIGURE lanes %0d", LANES);
      $display("FIGURE cycles %0d", cycle_now());
      finish_cycle = last;
-@@ -749,6 +823,8 @@ module tubeworm_tb;
+@@ -749,6 +826,8 @@ module tubeworm_tb;
      frame_copy copy_b;
      longint    last;
      longint    loss_check;
@@ -406,7 +409,7 @@ index 2f9d39a..bceab05 100644
      base = 200;
      tag  = 10;
      foreach (skews[s]) begin
-@@ -794,6 +870,41 @@ module tubeworm_tb;
+@@ -794,6 +873,41 @@ module tubeworm_tb;
        tag  += 1000;
        base  = start_a + PERIOD * 24 + ((reset_skews[s] > 0) ? reset_skews[s] : 0) + 2500;
      end
@@ -448,7 +451,7 @@ index 2f9d39a..bceab05 100644
      last = bench.traffic_end();
      start_run(last);
      power_on_reset();
-@@ -1115,12 +1226,21 @@ module tubeworm_tb;
+@@ -1115,12 +1229,21 @@ module tubeworm_tb;
      logic [3:0]  bypass_codes [4] = '{IR_BYPASS, 4'b0000, 4'b0101, 4'b1010};
      longint      next;
      longint      bist_at;
@@ -470,7 +473,7 @@ index 2f9d39a..bceab05 100644
      last = bench.traffic_end();
      start_run(last);
      watchdog_ns = watchdog_ns + 3.0e6;
-@@ -1163,6 +1283,16 @@ module tubeworm_tb;
+@@ -1163,6 +1286,16 @@ module tubeworm_tb;
        fail("bench", "BIST took longer than the bench's traffic pause");
      end
  
@@ -487,7 +490,7 @@ index 2f9d39a..bceab05 100644
      // and once more without traffic, busy again after the start
      wait_cycle(last + 500);
      tap_bist_start();
-@@ -1246,7 +1376,10 @@ module tubeworm_tb;
+@@ -1246,7 +1379,10 @@ module tubeworm_tb;
      frame_copy   copy_b;
      longint      low;
      longint      high;

@@ -69,6 +69,11 @@ model = ["$build/eco1/source/tb/sg13g2_sram_model.sv"]
 [sim]
 models = ["$build/eco1/source/tb/sg13g2_clock_gate_model.sv"]
 
+# Every run ends in an idle window for the idle checks, which the workload's
+# power leaves out, so that it covers the traffic as in release 1.0
+[power]
+to_ns = "run_end_ns"
+
 # The kit's own technology LEF holds the TopVia1 and TopVia2 arrays that
 # the grid uses, which the default technology view lacks
 [platform]
