@@ -16,3 +16,22 @@ tubeworm,setup_slack_ns,0.524575
 tubeworm,synth_cells,117701
 tubeworm,timed_endpoints,61887
 tubeworm,wire_length_um,6.55792e+06
+tubeworm_eco1,bench_coded_mbps_per_branch,3840
+tubeworm_eco1,bench_coded_mbps_with_start_up,3826.1
+tubeworm_eco1,bench_cycles,11072
+tubeworm_eco1,bench_lanes,3
+tubeworm_eco1,bench_run_end_ns,77641.3
+tubeworm_eco1,cell_area_um2,2.1025e+06
+tubeworm_eco1,coded_mbps_per_lane,1280
+tubeworm_eco1,core_area_um2,3.8782e+06
+tubeworm_eco1,die_area_um2,4.05578e+06
+tubeworm_eco1,excepted_endpoints,5962
+tubeworm_eco1,exceptions,20
+tubeworm_eco1,hold_slack_ns,0.067625
+tubeworm_eco1,max_delays_ns,76.25
+tubeworm_eco1,period_ns,6.25
+tubeworm_eco1,power_mw,125.578
+tubeworm_eco1,setup_slack_ns,0.524575
+tubeworm_eco1,synth_cells,117638
+tubeworm_eco1,timed_endpoints,61895
+tubeworm_eco1,wire_length_um,6.56198e+06
