@@ -9,3 +9,6 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 06,2026-12-25,7239c12,3,whole sign-off (record check failed),+0.509,0,+0.070,,0,2106555,06_closure_trial.rst
 07,2026-12-25,f81b726,3,signed-off GDS (make signoff --record),+0.525,0,+0.068,,0,2102496,07_release.rst
 08,2026-12-25,f81b726,3,release pass (signoff run --release),+0.525,0,+0.068,,0,2102496,07_release.rst
+09,2026-12-26,2e3ed0c,3,ECO sign-off (make eco-signoff --record; power window with the idle tail),+0.525,0,+0.068,,0,2102496,09_release_1_1.rst
+10,2026-12-26,121702b,3,ECO sign-off (make eco-signoff --record),+0.525,0,+0.068,,0,2102496,09_release_1_1.rst
+11,2026-12-26,121702b,3,release pass (signoff run --release),+0.525,0,+0.068,,0,2102496,09_release_1_1.rst
