@@ -71,6 +71,8 @@
     "files": [
       "tb/tw_ref_pkg.sv",
       "tb/tw_bench_pkg.sv",
+      "tb/tw_idle_pkg.sv",
+      "tb/tw_idle_monitor.sv",
       "tb/tubeworm_tb.sv"
     ],
     "inc": [],

@@ -152,6 +152,7 @@ module tw_align (
   logic [1:0][3:0]       miss_count;
   logic [1:0]            lost;
   logic                  down_q;
+  logic [1:0]            seen;
 
   // released frame
   logic                  release_pulse;
@@ -414,6 +415,7 @@ module tw_align (
   logic [1:0][15:0] ahead_difference;
   logic [1:0]       passed;
   logic [1:0]       passed_stale;
+  logic [1:0]       partner;
 
   // A tag up to 8 behind the last release is late, and one up to 8 ahead
   // continues the sequence. Any other tag starts a new sequence, whose first
@@ -438,13 +440,14 @@ module tw_align (
     candidate[0]     = pair | a_first;
     candidate[1]     = pair | (head_valid[1] & ~a_first);
     for (int x = 0; x < 2; x++) begin
+      partner[x]            = enable[x ^ 1] & seen[x ^ 1];
       release_difference[x] = head_tag[x] - release_tag;
       late[x]               = head_valid[x] & release_valid & ((release_difference[x] == 16'd0) | (release_difference[x] >= 16'hfff8));
       expired[x]            = head_valid[x] & (head_age[x] >= EXPIRY);
       new_sequence[x]       = ~release_valid | ((release_difference[x] > 16'd8) & (release_difference[x] < 16'hfff8));
-      due[x]                = (new_sequence[x] & enable[x ^ 1]) ? (head_age[x] >= SLOT_LIMIT) : (head_age[x] >= due_age[x]);
+      due[x]                = (new_sequence[x] & partner[x]) ? (head_age[x] >= SLOT_LIMIT) : (head_age[x] >= due_age[x]);
       ahead_difference[x]   = head_tag[x ^ 1] - head_tag[x];
-      passed[x]             = head_valid[x] & head_valid[x ^ 1] & (new_sequence[x] | measure) & enable[x ^ 1]
+      passed[x]             = head_valid[x] & head_valid[x ^ 1] & (new_sequence[x] | measure) & partner[x]
                               & (ahead_difference[x] != 16'd0) & (ahead_difference[x] <= 16'd8);
       passed_fresh[x]       = passed[x] & ((head_wait[x] <= TOLERANCE[1:0]) | head_kept[x]);
       passed_stale[x]       = passed[x] & ~passed_fresh[x];
@@ -505,6 +508,7 @@ module tw_align (
       miss_count    <= '0;
       lost          <= 2'b00;
       down_q        <= 1'b0;
+      seen          <= 2'b00;
     end else begin
       // spacing of releases
       if (go) begin
@@ -588,6 +592,16 @@ module tw_align (
         measure       <= 1'b1;
         late_run      <= '0;
       end
+
+      // A branch that has started no frame since the restart counts as absent,
+      // as a disabled one does, so a copy of the other branch leaves at its own
+      // start. The remeasure after two late copies keeps these bits, because
+      // clearing them there lets the earlier branch's next copy leave before
+      // the later branch's next start every time.
+      seen <= seen | arrival;
+      if (bist_active || (!down && down_q)) begin
+        seen <= 2'b00;
+      end
     end
   end
 
@@ -608,7 +622,7 @@ module tw_align (
       due_age <= '0;
     end else begin
       for (int x = 0; x < 2; x++) begin
-        if (!enable[x ^ 1]) begin
+        if (!partner[x]) begin
           due_age[x] <= 11'd0;
         end else if (aligned_state) begin
           if ((x == 0) ? skew_positive : skew_negative) begin
