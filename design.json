@@ -1,5 +1,5 @@
 {
-  "top": "tubeworm",
+  "top": "tubeworm4",
   "files": [
     "rtl/tw_pkg.sv",
     "rtl/tw_align.sv",
@@ -29,7 +29,7 @@
     "rtl/tw_sync.sv",
     "rtl/tw_syndrome.sv",
     "rtl/tw_tap.sv",
-    "rtl/tubeworm.sv"
+    "rtl/tubeworm4.sv"
   ],
   "inc": [],
   "clocks": [

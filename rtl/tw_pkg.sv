@@ -9,7 +9,6 @@ package tw_pkg;
   // Sizing
   // ---------------------------------------------------------------------------
 
-  localparam int LANES       = 3;
   localparam int FRAME_LEN   = 255;
   localparam int PARITY      = 16;
   localparam int COUNT_WIDTH = 16;

@@ -5,6 +5,10 @@
 
 module tw_regs
   import tw_pkg::*;
+#(
+  parameter int          LANES    = 4,
+  parameter logic [31:0] ID_VALUE = 32'h5457_0200
+)
 (
   // APB3
   input  logic                 pclk,
@@ -68,7 +72,10 @@ module tw_regs
   // APB side
   // ---------------------------------------------------------------------------
 
-  tw_regs_apb u_apb (
+  tw_regs_apb #(
+    .LANES    (LANES),
+    .ID_VALUE (ID_VALUE)
+  ) u_apb (
     .pclk        (pclk),
     .prst_n      (prst_n),
     .scan_en     (scan_en),
@@ -98,7 +105,9 @@ module tw_regs
   // Core side
   // ---------------------------------------------------------------------------
 
-  tw_regs_core u_core (
+  tw_regs_core #(
+    .LANES (LANES)
+  ) u_core (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),

@@ -5,6 +5,10 @@
 
 module tw_regs_apb
   import tw_pkg::*;
+#(
+  parameter int          LANES    = 4,
+  parameter logic [31:0] ID_VALUE = 32'h5457_0200
+)
 (
   input  logic                       pclk,
   input  logic                       prst_n,
@@ -37,7 +41,6 @@ module tw_regs_apb
   input  logic [9*16*LANES-1:0]      held_lane
 );
 
-  localparam logic [31:0] ID_VALUE     = 32'h5457_0101;
   localparam logic [31:0] CONFIG_VALUE = {7'd0, 9'(LATENCY), 12'd0, 4'(LANES)};
 
   localparam logic [9:0] WORD_ID       = 10'h000;

@@ -5,6 +5,9 @@
 
 module tw_regs_core
   import tw_pkg::*;
+#(
+  parameter int LANES = 4
+)
 (
   input  logic                       clk,
   input  logic                       rst_n,

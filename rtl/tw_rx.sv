@@ -5,6 +5,9 @@
 
 module tw_rx
   import tw_pkg::*;
+#(
+  parameter int LANES = 4
+)
 (
   input  logic                 clk,
   input  logic                 rst_n,

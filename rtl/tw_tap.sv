@@ -5,6 +5,9 @@
 
 module tw_tap
   import tw_pkg::*;
+#(
+  parameter int LANES = 4
+)
 (
   input  logic                 tck,
   input  logic                 trst_n,

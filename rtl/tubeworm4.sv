@@ -1,10 +1,14 @@
 // ===========================================================================
-// tubeworm.sv
+// tubeworm4.sv
 // Hot-standby Reed-Solomon merger, top level
 // ===========================================================================
 
-module tubeworm
+module tubeworm4
   import tw_pkg::*;
+#(
+  parameter int          LANES    = 4,
+  parameter logic [31:0] ID_VALUE = 32'h5457_0200
+)
 (
   // core clock
   input  logic                     clk,
@@ -103,7 +107,9 @@ module tubeworm
   logic [7:0]           abort_beat_b;
   logic                 error_b;
 
-  tw_rx u_rx_a (
+  tw_rx #(
+    .LANES (LANES)
+  ) u_rx_a (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .valid       (rxa_valid),
@@ -120,7 +126,9 @@ module tubeworm
     .error       (error_a)
   );
 
-  tw_rx u_rx_b (
+  tw_rx #(
+    .LANES (LANES)
+  ) u_rx_b (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .valid       (rxb_valid),
@@ -455,7 +463,9 @@ module tubeworm
   logic [LANES-1:0]     ev_merged_used;
   logic [LANES-1:0]     ev_merged_failed;
 
-  tw_select u_select (
+  tw_select #(
+    .LANES (LANES)
+  ) u_select (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .rec_valid        (rec_valid),
@@ -497,7 +507,10 @@ module tubeworm
   // Register file
   // ---------------------------------------------------------------------------
 
-  tw_regs u_regs (
+  tw_regs #(
+    .LANES    (LANES),
+    .ID_VALUE (ID_VALUE)
+  ) u_regs (
     .pclk             (pclk),
     .prst_n           (apb_rst_n),
     .psel             (psel),
@@ -548,7 +561,9 @@ module tubeworm
   logic                 bist_done;
   logic [5*LANES-1:0]   bist_pass;
 
-  tw_tap u_tap (
+  tw_tap #(
+    .LANES (LANES)
+  ) u_tap (
     .tck       (tck),
     .trst_n    (trst_n),
     .tms       (tms),
@@ -562,7 +577,9 @@ module tubeworm
     .bist_pass (bist_pass)
   );
 
-  tw_bist u_bist (
+  tw_bist #(
+    .LANES (LANES)
+  ) u_bist (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .bist_req    (bist_req),
