@@ -33,7 +33,7 @@ own-checks: check-layout check-layout-selftest scan-flush scan-flush-selftest xp
 # The frozen design builds release 1.0's layout, whose misses that a later
 # release removes stand in eco/listed_misses. An ECO's layout is checked
 # with its own release, for example LAYOUT_RELEASE=1.1.
-LAYOUT_DEF     ?= $(BUILD)/final/tubeworm.def
+LAYOUT_DEF     ?= $(BUILD)/final/tubeworm4.def
 LAYOUT_RELEASE ?= 1.0
 LAYOUT_LISTED  ?= eco/listed_misses
 
@@ -87,9 +87,9 @@ check-layout-selftest:
 
 SCAN_DIR := $(CHECKS_DIR)/scan
 
-$(SCAN_DIR)/tubeworm.v: $(BUILD)/final/tubeworm.odb tests/scan/write_netlist.tcl
+$(SCAN_DIR)/tubeworm4.v: $(BUILD)/final/tubeworm4.odb tests/scan/write_netlist.tcl
 	mkdir -p $(SCAN_DIR)
-	NETLIST_DB=$(BUILD)/final/tubeworm.odb NETLIST_OUT=$@.new \
+	NETLIST_DB=$(BUILD)/final/tubeworm4.odb NETLIST_OUT=$@.new \
 	  $(NETLIST_TOOL) tests/scan/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
 	  || { tail -20 $(SCAN_DIR)/netlist.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
@@ -100,9 +100,9 @@ scan_run = mkdir -p $(1) \
   && printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(abspath $(2)) $(REPO)/tests/scan/scan_tb.sv > $(1)/files.f \
   && ( cd $(1) && $(SIMULATOR) -f files.f -nospecify +incdir+. --top scan_tb $(SIM_OPTIONS) > shift.log 2>&1 )
 
-scan-flush: $(SCAN_DIR)/tubeworm.v
-	python3 tests/scan/trace_chains.py --netlist $(SCAN_DIR)/tubeworm.v --table $(SCAN_DIR)/chains.svh
-	$(call scan_run,$(SCAN_DIR),$(SCAN_DIR)/tubeworm.v) \
+scan-flush: $(SCAN_DIR)/tubeworm4.v
+	python3 tests/scan/trace_chains.py --netlist $(SCAN_DIR)/tubeworm4.v --table $(SCAN_DIR)/chains.svh
+	$(call scan_run,$(SCAN_DIR),$(SCAN_DIR)/tubeworm4.v) \
 	  || { grep -E '^scan:|passed|ERROR' $(SCAN_DIR)/shift.log; echo "scan-flush: FAIL"; exit 1; }
 	grep -E '^scan:|passed' $(SCAN_DIR)/shift.log
 	echo "scan-flush: PASS"
@@ -111,17 +111,17 @@ scan-flush: $(SCAN_DIR)/tubeworm.v
 # and the shift with the good chain table
 SCAN_BAD := $(CHECKS_DIR)/scan_bad
 
-scan-flush-selftest: $(SCAN_DIR)/tubeworm.v
+scan-flush-selftest: $(SCAN_DIR)/tubeworm4.v
 	mkdir -p $(SCAN_BAD)
-	sed 's/\.A(scan_in\[3\])/.A(1'"'"'b0)/' $(SCAN_DIR)/tubeworm.v > $(SCAN_BAD)/tubeworm.v
-	test $$(grep -c "1'b0" $(SCAN_BAD)/tubeworm.v) -gt $$(grep -c "1'b0" $(SCAN_DIR)/tubeworm.v) \
+	sed 's/\.A(scan_in\[3\])/.A(1'"'"'b0)/' $(SCAN_DIR)/tubeworm4.v > $(SCAN_BAD)/tubeworm4.v
+	test $$(grep -c "1'b0" $(SCAN_BAD)/tubeworm4.v) -gt $$(grep -c "1'b0" $(SCAN_DIR)/tubeworm4.v) \
 	  || { echo "scan-flush-selftest: FAIL, scan_in[3] was not found to tie"; exit 1; }
-	if python3 tests/scan/trace_chains.py --netlist $(SCAN_BAD)/tubeworm.v --table $(SCAN_BAD)/traced.svh \
+	if python3 tests/scan/trace_chains.py --netlist $(SCAN_BAD)/tubeworm4.v --table $(SCAN_BAD)/traced.svh \
 	     > $(SCAN_BAD)/trace.log; then \
 	  echo "scan-flush-selftest: FAIL, the trace passed the broken chain"; exit 1; fi
 	grep -E '^ +3 ' $(SCAN_BAD)/trace.log
-	python3 tests/scan/trace_chains.py --netlist $(SCAN_DIR)/tubeworm.v --table $(SCAN_BAD)/chains.svh > /dev/null
-	if $(call scan_run,$(SCAN_BAD),$(SCAN_BAD)/tubeworm.v); then \
+	python3 tests/scan/trace_chains.py --netlist $(SCAN_DIR)/tubeworm4.v --table $(SCAN_BAD)/chains.svh > /dev/null
+	if $(call scan_run,$(SCAN_BAD),$(SCAN_BAD)/tubeworm4.v); then \
 	  echo "scan-flush-selftest: FAIL, the shift passed the broken chain"; exit 1; fi
 	grep -E '^scan: chain  3 FAIL' $(SCAN_BAD)/shift.log \
 	  || { echo "scan-flush-selftest: FAIL, chain 3 was not the one reported"; exit 1; }

@@ -8,21 +8,21 @@
 # sides, since the RTL ties them low.
 FINAL_EQUIV_DIR = $(realpath $(BUILD))/final_equivalence
 
-$(BUILD)/final_equivalence.hash: $(BUILD)/final/tubeworm.v FORCE
-	$(call refresh_hash,$@,$(BUILD)/final/tubeworm.v $(RTL_FILES) tools/final_equivalence.mk scripts/strip_ports.py)
+$(BUILD)/final_equivalence.hash: $(BUILD)/final/tubeworm4.v FORCE
+	$(call refresh_hash,$@,$(BUILD)/final/tubeworm4.v $(RTL_FILES) tools/final_equivalence.mk scripts/strip_ports.py)
 
 $(BUILD)/final_equivalence/pass: $(BUILD)/final_equivalence.hash
 	test -d "$(realpath $(BUILD))"
 	rm -rf $(FINAL_EQUIV_DIR) && mkdir -p $(FINAL_EQUIV_DIR)/ref $(FINAL_EQUIV_DIR)/net
-	$(SYNTHESIS) ref --top tubeworm $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	$(SYNTHESIS) ref --top tubeworm4 $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  -o $(FINAL_EQUIV_DIR)/ref/ref.v --findings $(FINAL_EQUIV_DIR)/ref/findings.txt \
 	  $(RTL_FILES) > $(FINAL_EQUIV_DIR)/ref.log 2>&1
-	python3 scripts/strip_ports.py --port scan_out $(BUILD)/final/tubeworm.v $(FINAL_EQUIV_DIR)/net/tubeworm.v
+	python3 scripts/strip_ports.py --port scan_out $(BUILD)/final/tubeworm4.v $(FINAL_EQUIV_DIR)/net/tubeworm4.v
 	{ echo "input_paths:"; \
 	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
-	  echo "  - ['net/tubeworm.v', 'ref/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'tubeworm'"; \
-	  echo "verilog_design2_top: 'tubeworm'"; \
+	  echo "  - ['net/tubeworm4.v', 'ref/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'tubeworm4'"; \
+	  echo "verilog_design2_top: 'tubeworm4'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(SLOW_LIBS))]"; \
 	  echo "mode: replace"; \
 	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(FINAL_EQUIV_DIR)/ref/findings.txt; \

@@ -25,7 +25,7 @@ SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
 $(BUILD)/synth.hash: FORCE | $(BUILD)/.folder
 	$(call refresh_hash,$@,$(SYNTH_INPUTS))
 
-$(BUILD)/synth/tubeworm.v: $(BUILD)/synth.hash
+$(BUILD)/synth/tubeworm4.v: $(BUILD)/synth.hash
 	mkdir -p $(BUILD)/synth
 	printf '%s\n' $(RTL_FILES) > $(BUILD)/synth/files.f
 	SYNTH_RTL=$(BUILD)/synth/files.f SYNTH_SDC=constraints/func.sdc SYNTH_OUT=$(BUILD)/synth \
@@ -52,10 +52,10 @@ ifndef FROZEN_LAYOUT
 # Floorplan: outline, grid and scan flops
 # ---------------------------------------------------------------------------
 
-FLOORPLAN_INPUTS := $(BUILD)/synth/tubeworm.v flow/setup.tcl flow/settings.tcl flow/reports.tcl flow/floorplan.tcl \
+FLOORPLAN_INPUTS := $(BUILD)/synth/tubeworm4.v flow/setup.tcl flow/settings.tcl flow/reports.tcl flow/floorplan.tcl \
                     flow/grid.tcl flow/scan_swap.tcl $(SDC_FILES)
 
-$(BUILD)/floorplan.hash: $(BUILD)/synth/tubeworm.v FORCE
+$(BUILD)/floorplan.hash: $(BUILD)/synth/tubeworm4.v FORCE
 	$(call refresh_hash,$@,$(FLOORPLAN_INPUTS))
 
 $(BUILD)/scan_swap.def: $(BUILD)/floorplan.hash
@@ -102,7 +102,7 @@ $(BUILD)/detail_route.def: $(BUILD)/detail_route.hash
 $(BUILD)/finish.hash: $(BUILD)/detail_route.def FORCE
 	$(call refresh_hash,$@,$(BUILD)/detail_route.def flow/finish.tcl flow/metal_fill.py $(LAYOUT_COMMON))
 
-$(BUILD)/final/tubeworm.def: $(BUILD)/finish.hash
+$(BUILD)/final/tubeworm4.def: $(BUILD)/finish.hash
 	$(call run_stages,finish)
 
 endif
@@ -117,21 +117,21 @@ endif
 # reference writer advises.
 EQUIV_DIR = $(realpath $(BUILD))/equivalence
 
-$(BUILD)/equivalence.hash: $(BUILD)/synth/tubeworm.v FORCE
-	$(call refresh_hash,$@,$(BUILD)/synth/tubeworm.v $(RTL_FILES) tools/flow.mk)
+$(BUILD)/equivalence.hash: $(BUILD)/synth/tubeworm4.v FORCE
+	$(call refresh_hash,$@,$(BUILD)/synth/tubeworm4.v $(RTL_FILES) tools/flow.mk)
 
 $(BUILD)/equivalence/pass: $(BUILD)/equivalence.hash
 	test -d "$(realpath $(BUILD))"
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
-	$(SYNTHESIS) ref --top tubeworm $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQUIV_DIR)/ref/ref.v \
+	$(SYNTHESIS) ref --top tubeworm4 $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQUIV_DIR)/ref/ref.v \
 	  --findings $(EQUIV_DIR)/ref/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	cp $(BUILD)/synth/tubeworm.v $(EQUIV_DIR)/net/
+	cp $(BUILD)/synth/tubeworm4.v $(EQUIV_DIR)/net/
 	cp -r $(BUILD)/synth/hints $(EQUIV_DIR)/net/hints
 	{ echo "input_paths:"; \
 	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
-	  echo "  - ['net/tubeworm.v', 'ref/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'tubeworm'"; \
-	  echo "verilog_design2_top: 'tubeworm'"; \
+	  echo "  - ['net/tubeworm4.v', 'ref/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'tubeworm4'"; \
+	  echo "verilog_design2_top: 'tubeworm4'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(SLOW_LIBS))]"; \
 	  echo "mode: replace"; \
 	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/ref/findings.txt; \
@@ -162,7 +162,7 @@ equivalence: $(BUILD)/equivalence/pass
 
 # The flow runs to the filled and extracted layout, each mode is checked in
 # a session of its own, and the verdict allows only what signoff/pending lists
-ci-flow: $(BUILD)/final/tubeworm.def
+ci-flow: $(BUILD)/final/tubeworm4.def
 	for mode in func shift; do \
 	  CHECK_MODE=$$mode BUILD=$(BUILD) $(LAYOUT) flow/flow_checks.tcl > $(BUILD)/checks_$$mode.log 2>&1 \
 	    || { tail -20 $(BUILD)/checks_$$mode.log; exit 1; }; \

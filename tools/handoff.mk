@@ -12,21 +12,21 @@
 # The abstract session writes into BUILD alone.
 HANDOFF_OUT     ?= $(BUILD)
 HANDOFF         := $(HANDOFF_OUT)/handoff
-HANDOFF_FINAL   := $(BUILD)/final/tubeworm
+HANDOFF_FINAL   := $(BUILD)/final/tubeworm4
 HANDOFF_THREADS ?= 4
 EXTRACTION      := openroad -no_splash -no_init -exit
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SPEFS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tubeworm_$(corner).spef)
 HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tubeworm_$(corner).lib)
 HANDOFF_HASHES  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/handoff_$(corner).hash)
-HANDOFF_COPIES  := $(HANDOFF)/tubeworm.gds $(HANDOFF)/tubeworm.v
+HANDOFF_COPIES  := $(HANDOFF)/tubeworm4.gds $(HANDOFF)/tubeworm4.v
 
 # The abstract session reads the final database and its nominal parasitics
 HANDOFF_LAYOUT  := $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).spef flow/settings.tcl
 
 .PHONY: handoff
 
-handoff: $(HANDOFF)/tubeworm.lef $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF)/tubeworm.gds
+handoff: $(HANDOFF)/tubeworm4.lef $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF)/tubeworm4.gds
 	ls -l $(HANDOFF)
 
 # ---------------------------------------------------------------------------
@@ -39,27 +39,27 @@ $(HANDOFF_OUT)/handoff_copies.hash: $(HANDOFF_FINAL).def $(HANDOFF_FINAL).gds FO
 	mkdir -p $(HANDOFF_OUT)
 	$(call refresh_hash,$@,$(HANDOFF_FINAL).gds $(HANDOFF_FINAL).v)
 
-$(HANDOFF)/tubeworm.gds: $(HANDOFF_OUT)/handoff_copies.hash
+$(HANDOFF)/tubeworm4.gds: $(HANDOFF_OUT)/handoff_copies.hash
 	mkdir -p $(HANDOFF)
-	rm -f $(HANDOFF)/tubeworm.spef
-	cp $(HANDOFF_FINAL).v $(HANDOFF)/tubeworm.v
+	rm -f $(HANDOFF)/tubeworm4.spef
+	cp $(HANDOFF_FINAL).v $(HANDOFF)/tubeworm4.v
 	cp $(HANDOFF_FINAL).gds $@
 
 # ---------------------------------------------------------------------------
 # Abstract and functional constraints
 # ---------------------------------------------------------------------------
 
-# The session also writes tubeworm.sdc
+# The session also writes tubeworm4.sdc
 $(BUILD)/handoff_abstract.hash: $(HANDOFF_FINAL).def FORCE
 	test "$(HANDOFF_OUT)" = "$(BUILD)" || { echo "handoff: the abstract is written into BUILD, not HANDOFF_OUT"; exit 1; }
 	$(call refresh_hash,$@,$(HANDOFF_LAYOUT) flow/handoff.tcl flow/setup.tcl flow/reports.tcl \
 	  tools/layout_hooks.tcl $(sort $(wildcard constraints/*.sdc)))
 
-$(HANDOFF)/tubeworm.lef: $(BUILD)/handoff_abstract.hash
+$(HANDOFF)/tubeworm4.lef: $(BUILD)/handoff_abstract.hash
 	mkdir -p $(HANDOFF) $(BUILD)/reports
 	BUILD=$(BUILD) HANDOFF_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/handoff.tcl \
 	  > $(BUILD)/handoff_abstract.log 2>&1 || { tail -20 $(BUILD)/handoff_abstract.log; exit 1; }
-	test -s $(HANDOFF)/tubeworm.sdc
+	test -s $(HANDOFF)/tubeworm4.sdc
 	test -s $@
 
 # ---------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ===========================================================================
 # synth.tcl
-# Synthesis of tubeworm at the slow corner
+# Synthesis of tubeworm4 at the slow corner
 # ===========================================================================
 
 # Inputs come from the make include: SYNTH_RTL (file list), SYNTH_SDC,
@@ -54,7 +54,7 @@ foreach line [split [read $list] "\n"] {
 }
 close $list
 
-read_rtl -top tubeworm {*}$sources
+read_rtl -top tubeworm4 {*}$sources
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # ---------------------------------------------------------------------------
@@ -69,4 +69,4 @@ report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_estimate > $out/estimate.txt
 write_register_record -flat $out/registers.tsv
-write_netlist -flat -paths $out/tubeworm.v
+write_netlist -flat -paths $out/tubeworm4.v
