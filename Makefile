@@ -1,6 +1,6 @@
 # ===========================================================================
 # Makefile
-# Synthesis, layout and checks of tubeworm
+# Synthesis, layout and checks of tubeworm4
 # ===========================================================================
 
 SHELL     := /bin/bash
@@ -47,7 +47,7 @@ include eco/eco.mk
 # Stages
 # ---------------------------------------------------------------------------
 
-synth: $(BUILD)/synth/tubeworm.v
+synth: $(BUILD)/synth/tubeworm4.v
 
 floorplan: $(BUILD)/scan_swap.def
 
@@ -57,17 +57,17 @@ cts: $(BUILD)/clock_tree.def
 
 route: $(BUILD)/detail_route.def
 
-final: $(BUILD)/final/tubeworm.def
+final: $(BUILD)/final/tubeworm4.def
 
 # ---------------------------------------------------------------------------
 # GDS of the final layout
 # ---------------------------------------------------------------------------
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-FINAL   := $(BUILD)/final/tubeworm
+FINAL   := $(BUILD)/final/tubeworm4
 
 $(FINAL).gds: $(FINAL).def flow/gds.py
-	klayout -zz -r flow/gds.py -rd def_file=$(FINAL).def -rd out=$@ -rd top=tubeworm \
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL).def -rd out=$@ -rd top=tubeworm4 \
 	  -rd lefs=$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef,$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
 	  -rd layouts_files=$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
 	  -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map > $(BUILD)/gds.log 2>&1 \
@@ -102,7 +102,7 @@ doc/layout.png: $(BUILD)/routed.png
 
 # The drop maps of the IR report come from a sign-off run's static analysis,
 # and are generated here and committed
-SIGNOFF_OUT ?= $(BUILD)/signoff/tubeworm
+SIGNOFF_OUT ?= $(BUILD)/signoff/tubeworm4
 DROP_MAP     = python3 scripts/drop_map.py --run $(SIGNOFF_OUT) --out $@ --rail
 
 doc/ir_drop_vdd.png: $(SIGNOFF_OUT)/ir/VDD.voltage.csv scripts/drop_map.py
@@ -140,13 +140,13 @@ check-flow-selftest:
 	python3 scripts/check_flow.py --reports tests/cases/flow_checks \
 	  --pending tests/cases/flow_checks/pending > $(BUILD)/check_flow_selftest.txt || true
 	grep -q 'router_violations is 3$$' $(BUILD)/check_flow_selftest.txt
-	grep -q 'listed in pending as tubeworm:slack' $(BUILD)/check_flow_selftest.txt
+	grep -q 'listed in pending as tubeworm4:slack' $(BUILD)/check_flow_selftest.txt
 	grep -q 'listed in pending as placement_gate' $(BUILD)/check_flow_selftest.txt
 	! grep -q 'is not pending' $(BUILD)/check_flow_selftest.txt
 	echo "check-flow-selftest: markers, unlisted slack and gate misses were rejected, listed ones accepted"
 
 early: $(PLACED)
-	signoff run signoff/tubeworm.toml --early $(PLACED) --out $(BUILD)/signoff/early
+	signoff run signoff/tubeworm4.toml --early $(PLACED) --out $(BUILD)/signoff/early
 
 # ---------------------------------------------------------------------------
 # Continuous integration and sign-off
@@ -158,10 +158,10 @@ CORES ?= 14
 # layout with its checks, the early sign-off check on the placed design, the
 # project's own checks and the final netlist's equivalence with the RTL
 ci:
-	signoff run signoff/tubeworm.toml --only lock,design,bench,coverage,mutants -j $(CORES) \
+	signoff run signoff/tubeworm4.toml --only lock,design,bench,coverage,mutants -j $(CORES) \
 	  --out $(BUILD)/signoff/ci-function
 	$(MAKE) ci-flow
-	signoff run signoff/tubeworm.toml --early $(PLACED) -j $(CORES) --out $(BUILD)/signoff/ci-early
+	signoff run signoff/tubeworm4.toml --early $(PLACED) -j $(CORES) --out $(BUILD)/signoff/ci-early
 	$(MAKE) check-floorplan check-floorplan-selftest check-flow-selftest
 	$(MAKE) own-checks
 	$(MAKE) equivalence-final
@@ -173,10 +173,10 @@ signoff: signoff-1.0 eco-signoff
 
 signoff-1.0: ci-flow gds picture handoff own-checks equivalence-final port-timing model-check model-check-selftest \
          worst-paths-selftest
-	signoff run signoff/tubeworm.toml -j $(CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tubeworm
+	signoff run signoff/tubeworm4.toml -j $(CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tubeworm4
 	$(MAKE) worst-paths
 
-SIGNOFF_RUN ?= $(BUILD)/signoff/tubeworm
+SIGNOFF_RUN ?= $(BUILD)/signoff/tubeworm4
 WORST_PATHS ?= $(BUILD)/reports/worst_paths.txt
 
 worst-paths:

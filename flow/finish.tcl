@@ -76,18 +76,18 @@ file delete $build/fill_input.def
 # The database and DEF are written before extraction, which drops the
 # router's patches
 file mkdir $build/final
-write_db  $build/final/tubeworm.odb
-write_def $build/final/tubeworm.def
-write_verilog $build/final/tubeworm.v
-write_sdc $build/final/tubeworm.sdc
+write_db  $build/final/tubeworm4.odb
+write_def $build/final/tubeworm4.def
+write_verilog $build/final/tubeworm4.v
+write_sdc $build/final/tubeworm4.sdc
 
 # ---------------------------------------------------------------------------
 # Timing on extracted wires
 # ---------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/final/tubeworm.spef
-read_spef $build/final/tubeworm.spef
+write_spef $build/final/tubeworm4.spef
+read_spef $build/final/tubeworm4.spef
 report_stage_timing final
 report_macro_clocks final
 report_clock_latency > $build/reports/final_latency.txt

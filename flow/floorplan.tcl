@@ -5,7 +5,7 @@
 
 source flow/setup.tcl
 
-read_verilog $build/synth/tubeworm.v
+read_verilog $build/synth/tubeworm4.v
 link_design $top
 read_sdc constraints/flow.sdc
 

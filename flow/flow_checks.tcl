@@ -13,7 +13,7 @@ proc result {key value} {
   puts "flow_checks: $key $value"
 }
 
-read_db $build/final/tubeworm.odb
+read_db $build/final/tubeworm4.odb
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
@@ -29,7 +29,7 @@ set unmatched [regexp -all -line {not found|matches nothing|no such} $sdc_text]
 puts $sdc_text
 result unmatched_constraints $unmatched
 set_propagated_clock [all_clocks]
-read_spef $build/final/tubeworm.spef
+read_spef $build/final/tubeworm4.spef
 
 # An input port that drives nothing is listed as an unconstrained endpoint
 # too. Those are unread inputs of the netlist, counted apart.

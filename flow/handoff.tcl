@@ -6,8 +6,8 @@
 source flow/setup.tcl
 set_thread_count $env(HANDOFF_THREADS)
 
-read_db $build/final/tubeworm.odb
-read_spef $build/final/tubeworm.spef
+read_db $build/final/tubeworm4.odb
+read_spef $build/final/tubeworm4.spef
 
 # ---------------------------------------------------------------------------
 # Functional constraints
@@ -19,10 +19,10 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 file mkdir $build/handoff
-write_sdc -map_hpins $build/handoff/tubeworm.sdc
+write_sdc -map_hpins $build/handoff/tubeworm4.sdc
 
 # ---------------------------------------------------------------------------
 # Abstract
 # ---------------------------------------------------------------------------
 
-write_abstract_lef $build/handoff/tubeworm.lef
+write_abstract_lef $build/handoff/tubeworm4.lef

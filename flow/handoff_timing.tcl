@@ -27,7 +27,7 @@ if {$step eq "parasitics"} {
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
   read_lef $kit/sg13g2_sram/lef/${sram_cell}.lef
-  read_def $build/final/tubeworm.def
+  read_def $build/final/tubeworm4.def
   set block [ord::get_db_block]
   set tech  [ord::get_db_tech]
 
@@ -87,7 +87,7 @@ set views {
 if {$step eq "model"} {
   set corner $env(HANDOFF_CORNER)
   lassign [dict get $views $corner] cells macro
-  read_db $build/final/tubeworm.odb
+  read_db $build/final/tubeworm4.odb
   read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cells}.lib
   read_liberty $kit/sg13g2_sram/lib/${sram_cell}_${macro}.lib
   read_spef $out/handoff/${top}_$corner.spef

@@ -8,7 +8,7 @@
 # ---------------------------------------------------------------------------
 
 set threads            8
-set top                tubeworm
+set top                tubeworm4
 set sram_cell          RM_IHPSG13_1P_256x32_c2_bm_bist
 set site               CoreSite
 set row_height         3.78

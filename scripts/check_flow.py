@@ -12,7 +12,7 @@ import fnmatch
 import sys
 from pathlib import Path
 
-DESIGN = "tubeworm"
+DESIGN = "tubeworm4"
 
 # Counts that must be zero, and the mode whose report holds them
 ZERO_COUNTS = {

@@ -20,9 +20,9 @@ def main():
     args = parser.parse_args()
 
     text = open(args.source).read()
-    header = re.search(r"\bmodule\s+tubeworm\s*\((.*?)\);", text, re.S)
+    header = re.search(r"\bmodule\s+tubeworm4\s*\((.*?)\);", text, re.S)
     if not header:
-        sys.exit("strip_ports: no module tubeworm in " + args.source)
+        sys.exit("strip_ports: no module tubeworm4 in " + args.source)
 
     # port list
     ports = [name.strip() for name in header.group(1).split(",")]

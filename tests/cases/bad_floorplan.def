@@ -1,7 +1,7 @@
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
-DESIGN tubeworm ;
+DESIGN tubeworm4 ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1000320 600180 ) ;
 ROW ROW_0 CoreSite 20160 22680 N DO 2000 BY 1 STEP 480 0 ;

@@ -316,7 +316,7 @@ module idle_tb;
   logic                     tdo_en;
   logic [SCAN_CHAINS-1:0]   scan_out;
 
-  tubeworm dut (.*);
+  tubeworm4 dut (.*);
 
   // -------------------------------------------------------------------------
   // Probes

@@ -40,7 +40,7 @@ module scan_tb;
   wire         tdo;
   wire         tdo_en;
 
-  tubeworm dut (
+  tubeworm4 dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .rxa_valid (1'b0),

@@ -37,9 +37,9 @@ def read_netlist(path):
     aliases = {}
     with open(path) as handle:
         text = handle.read()
-    module = text.find("module tubeworm")
+    module = text.find("module tubeworm4")
     if module < 0:
-        sys.exit(f"trace_chains: no module tubeworm in {path}")
+        sys.exit(f"trace_chains: no module tubeworm4 in {path}")
     header = text.find(";", module)
     statement = []
     for line in text[header + 1:].splitlines():

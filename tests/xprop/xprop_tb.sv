@@ -63,7 +63,7 @@ module xprop_tb;
   logic                     tdo_en;
   logic [SCAN_CHAINS-1:0]   scan_out;
 
-  tubeworm dut (.*);
+  tubeworm4 dut (.*);
 
   // -------------------------------------------------------------------------
   // Checks

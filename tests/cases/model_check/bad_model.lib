@@ -29,7 +29,7 @@ library (tubeworm_slow) {
     bit_from : 1;
     bit_to : 0;
   }
-  cell ("tubeworm") {
+  cell ("tubeworm4") {
     pg_pin("VDD") {
       pg_type : primary_power;
       voltage_name : "VDD";
