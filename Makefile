@@ -14,7 +14,7 @@ RTL_FILES ?= rtl/tw_pkg.sv $(filter-out rtl/tw_pkg.sv,$(sort $(wildcard rtl/*.sv
 SDC_FILES := $(filter-out constraints/handoff.sdc,$(sort $(wildcard constraints/*.sdc)))
 PLACED    := $(BUILD)/detail_place.def
 
-.PHONY: all synth floorplan place cts route final gds picture ci-flow check-floorplan signoff-1.0 \
+.PHONY: all synth floorplan place cts route final gds picture ci-flow check-floorplan \
         check-floorplan-selftest check-flow-selftest early ci signoff worst-paths worst-paths-selftest model \
         clean FORCE
 .DELETE_ON_ERROR:
@@ -41,7 +41,7 @@ include tools/flow.mk
 include tools/final_equivalence.mk
 include tools/checks.mk
 include tools/handoff.mk
-include eco/eco.mk
+include releases.mk
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -156,7 +156,8 @@ CORES ?= 14
 
 # The bench and its mutants on the RTL, the flow at full size to the filled
 # layout with its checks, the early sign-off check on the placed design, the
-# project's own checks and the final netlist's equivalence with the RTL
+# project's own checks, the final netlist's equivalence with the RTL, the
+# three-lane proof against release 1.1 and release 1.1's own CI rebuild
 ci:
 	signoff run signoff/tubeworm4.toml --only lock,design,bench,coverage,mutants -j $(CORES) \
 	  --out $(BUILD)/signoff/ci-function
@@ -165,13 +166,12 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-selftest check-flow-selftest
 	$(MAKE) own-checks
 	$(MAKE) equivalence-final
-	$(MAKE) eco-ci
+	$(MAKE) equivalence-three-lane equivalence-three-lane-selftest
+	$(MAKE) release-1.1-ci
 
 # Every result from the committed files, then the whole sign-off run and the
-# worst paths of its timing reports, for release 1.0 and for the 1.1 ECO
-signoff: signoff-1.0 eco-signoff
-
-signoff-1.0: ci-flow gds picture handoff own-checks equivalence-final port-timing model-check model-check-selftest \
+# worst paths of its timing reports
+signoff: ci-flow gds picture handoff own-checks equivalence-final port-timing model-check model-check-selftest \
          worst-paths-selftest
 	signoff run signoff/tubeworm4.toml -j $(CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tubeworm4
 	$(MAKE) worst-paths

@@ -1,10 +1,10 @@
 # ===========================================================================
-# tubeworm_eco1.toml
-# Sign-off configuration of release 1.1, the ECO
+# tubeworm4.toml
+# Sign-off configuration of the four-lane block
 # ===========================================================================
 
-include  = "signoff/tubeworm.limits.toml"
-design   = "$build/eco1/design.json"
+include  = "signoff/tubeworm4.limits.toml"
+design   = "design.json"
 patience = 3
 
 # ---------------------------------------------------------------------------
@@ -16,61 +16,21 @@ patience = 3
 build = "build"
 
 [files]
-synth = "$build/eco1/synth/tubeworm.v"
-def   = "$build/eco1/final/tubeworm.def"
-gds   = "$build/eco1/final/tubeworm.gds"
+synth = "$build/synth/tubeworm4.v"
+def   = "$build/final/tubeworm4.def"
+gds   = "$build/final/tubeworm4.gds"
 
-# ---------------------------------------------------------------------------
-# Frozen 1.0 layout
-# ---------------------------------------------------------------------------
-
-# The ECO connects spare cells in metal, so the cells, their places, the
-# clock tree and the base layers are those of 1.0. Logic and netlist change
-# by the function itself. The new wiring runs on Metal1 to Metal5, and the
-# top metals, which hold the grid, keep their shapes and fill.
-[frozen]
-start  = "$build/final/tubeworm.def"
-keep   = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.1 is a metal-only ECO on spare cells of release 1.0"
-
-# ---------------------------------------------------------------------------
-# Goals of the ECO
-# ---------------------------------------------------------------------------
-
-# No cell is added, removed, resized or moved
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-# The plan touches 41 nets, and the router may move about as many neighbours
-[[goal]]
-figure = "nets_rerouted"
-max    = 100
-
-# The bench's own models of the memory and the clock-gate cell behave as
-# the kit's and check the idle properties at their pins in every run
+# The bench's own models of the macro and the clock gate check the idle
+# properties in every run
 [[macro]]
 name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["$build/eco1/source/tb/sg13g2_sram_model.sv"]
+model = ["tb/sg13g2_sram_model.sv"]
 
 [sim]
-models = ["$build/eco1/source/tb/sg13g2_clock_gate_model.sv"]
+models = ["tb/sg13g2_clock_gate_model.sv"]
 
-# Every run ends in an idle window for the idle checks, which the workload's
-# power leaves out, so that it covers the traffic as in release 1.0
+# The workload's power is taken up to the end of its traffic, ahead of the
+# idle window
 [power]
 to_ns = "run_end_ns"
 
