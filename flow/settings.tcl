@@ -23,10 +23,11 @@ set corners            {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# The outline frozen at RTL freeze, derived in the specification at 62%
-# starting utilization and 1.6:1, with the core centred in the die
-set core_size          {2490.24 1557.36}
-set die_size           {2530.56 1602.72}
+# The outline frozen before the first layout, derived in the specification
+# from the four-lane netlist at 62% starting utilization and 1.6:1, with the
+# core centred in the die
+set core_size          {2891.04 1806.84}
+set die_size           {2931.36 1852.20}
 set utilization        0.62
 set aspect_ratio       1.6
 set core_margin        20.0
@@ -91,9 +92,10 @@ set dense_padding      1
 # ---------------------------------------------------------------------------
 
 # About 1% of the instances, with ties, in groups that no point of the core
-# is further than the reach from
-set spare_cells        {sg13g2_dfrbpq_1 2 sg13g2_nand2_1 3 sg13g2_nor2_1 3 sg13g2_inv_2 3
-                        sg13g2_buf_2 2 sg13g2_a21oi_1 2}
+# is further than the reach from. The flops are scan flops, so that an ECO
+# register can join a chain.
+set spare_cells        {sg13g2_sdfrbpq_1 3 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_inv_2 4
+                        sg13g2_buf_2 3 sg13g2_a21oi_1 3}
 set spare_reach        250.0
 set spare_row_inset    40.0
 set spare_south_row    60.0

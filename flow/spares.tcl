@@ -68,6 +68,7 @@ proc new_tie {group x y} {
   set tie  [odb::dbInst_create $::block $::tie_master $name]
   set net  [odb::dbNet_create $::block "${name}_low"]
   [$tie findITerm L_LO] connect $net
+  $tie setOrient $::orient
   $tie setLocation $::x $y
   $tie setPlacementStatus PLACED
   set ::x [expr {$::x + [$::tie_master getWidth]}]
@@ -76,15 +77,39 @@ proc new_tie {group x y} {
   return $net
 }
 
+# Each group is centred on its point and lies on the site grid in one row.
+# Its cells are fixed there, so that legalization cannot move the group's
+# centre, from which the reach is measured.
+set site_dbu [expr {round($site_width * $dbu)}]
+set group_w  0
+set tied     0
+foreach {master copies} $spare_cells {
+  set cell    [$db findMaster $master]
+  set group_w [expr {$group_w + $copies * [$cell getWidth]}]
+  foreach mterm [$cell getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && [$mterm getName] ne "CLK"} {
+      incr tied $copies
+    }
+  }
+}
+set group_w [expr {$group_w + (($tied + 7) / 8) * [$tie_master getWidth]}]
+
 set group 0
 foreach y $rows {
   for {set column 0} {$column < $groups} {incr column} {
     set centre_x [expr {$x0 + ($column + 0.5) * $pitch}]
-    lappend centres [list $centre_x $y]
-    set x [expr {round(($centre_x - 12.0) * $dbu)}]
+    set x [expr {round($centre_x * $dbu) - $group_w / 2}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_dbu) * $site_dbu}]
     set row_y [expr {[$core yMin] + int(($y * $dbu - [$core yMin]) / $row_height_dbu) * $row_height_dbu}]
+    set ::orient R0
+    foreach row [$block getRows] {
+      if {[lindex [$row getOrigin] 1] == $row_y} { set ::orient [$row getOrient] }
+    }
+    set first_x $x
+    set members {}
     set ::tie_index 0
     set tie_net [new_tie $group $x $row_y]
+    lappend members "spare_${group}_tie_1"
     set tie_pins 0
     foreach {master copies} $spare_cells {
       set cell [$db findMaster $master]
@@ -99,24 +124,28 @@ foreach y $rows {
           }
           if {$tie_pins == 8} {
             set tie_net [new_tie $group $x $row_y]
+            lappend members "spare_${group}_tie_$::tie_index"
             set tie_pins 0
           }
           $iterm connect $tie_net
           incr tie_pins
         }
+        $inst setOrient $orient
         $inst setLocation $x $row_y
-        $inst setPlacementStatus PLACED
         set x [expr {$x + [$cell getWidth]}]
         if {![string match *df* $master]} { set_dont_touch $name }
+        lappend members $name
         incr count
       }
     }
+    foreach name $members { [$block findInst $name] setPlacementStatus FIRM }
+    lappend centres [list [um [expr {($first_x + $x) / 2}]] [um [expr {$row_y + $row_height_dbu / 2}]]]
     incr group
   }
 }
 global_connect
 
-# Furthest point of the core from a group centre, on a 10 um grid
+# Furthest point of the core from a group's placed centre, on a 10 um grid
 set worst 0.0
 for {set x $x0} {$x <= $x1} {set x [expr {$x + 10.0}]} {
   for {set y $y0} {$y <= $y1} {set y [expr {$y + 10.0}]} {
