@@ -30,12 +30,12 @@ own-checks: check-layout check-layout-selftest scan-flush scan-flush-selftest xp
 # Layout targets
 # ---------------------------------------------------------------------------
 
-# The frozen design builds release 1.0's layout, whose misses that a later
-# release removes stand in eco/listed_misses. An ECO's layout is checked
-# with its own release, for example LAYOUT_RELEASE=1.1.
+# Release misses that a later release removes stand in runs/listed_misses,
+# a row each. Rows of LAYOUT_RELEASE are held against the layout checked, so
+# a row that it no longer misses is rejected as stale.
 LAYOUT_DEF     ?= $(BUILD)/final/tubeworm4.def
 LAYOUT_RELEASE ?= 1.0
-LAYOUT_LISTED  ?= eco/listed_misses
+LAYOUT_LISTED  ?= runs/listed_misses
 
 check-layout:
 	python3 scripts/check_layout.py --final $(LAYOUT_DEF) --placed $(BUILD)/detail_place.def \
