@@ -39,7 +39,11 @@ SCAN_PASS  = re.compile(r"^sg13g2_(buf|dlygate|inv)\w*_\d+$")
 REGISTER   = re.compile(r"^sg13g2_(s?df|sdf)\w*$")
 SCAN_PORT  = re.compile(r"^scan_(in|out)\[(\d+)\]$")
 CHAIN_END  = re.compile(r"\bchain (\d+) ends on ([A-Za-z_]\w*(?:\[\d+\])?)")
-OUTPUT_PIN = {"X", "Y", "Q", "Q_N"}
+REACH_ROW  = re.compile(r"(\d+(?:\.\d+)?) um from a group centre")
+TIE_CELL   = re.compile(r"^sg13g2_tie(lo|hi)$")
+TIE_LEVEL  = {"L_LO": "low", "L_HI": "high"}
+OUTPUT_PIN = {"X", "Y", "Q", "Q_N", "L_LO", "L_HI"}
+LISTED_ITEMS = ("scan_chain_end", "spare_reach")
 
 APB_PORTS  = {"pclk", "presetn", "psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr"}
 TAP_PORTS  = {"tck", "trst_n", "tms", "tdi", "tdo", "tdo_en"}
@@ -55,18 +59,20 @@ class InputError(Exception):
 # ---------------------------------------------------------------------------
 
 def read_lef(paths):
-    """Macro sizes and classes, and the rectangles of each fixed via by layer."""
-    sizes, blocks, vias = {}, set(), {}
+    """Macro sizes, classes and input pins, and the rectangles of each fixed
+    via by layer."""
+    sizes, blocks, vias, inputs = {}, set(), {}, {}
     for path in paths:
         if not Path(path).is_file():
             raise InputError(f"LEF {path} is missing")
-        macro = via = layer = None
+        macro = via = layer = pin = None
         for line in Path(path).read_text(errors="replace").splitlines():
             words = line.replace(";", " ").split()
             if not words:
                 continue
             if words[0] == "MACRO" and len(words) > 1:
-                macro = words[1]
+                macro, pin = words[1], None
+                inputs[macro] = set()
             elif words[0].upper() == "VIA" and len(words) > 1 and macro is None:
                 via, layer = words[1], None
                 vias[via] = {}
@@ -75,6 +81,12 @@ def read_lef(paths):
                     macro = None
                 if words[1] == via:
                     via = None
+                if words[1] == pin:
+                    pin = None
+            elif macro and words[0] == "PIN" and len(words) > 1:
+                pin = words[1]
+            elif pin and words[0] == "DIRECTION" and len(words) > 1 and words[1] == "INPUT":
+                inputs[macro].add(pin)
             elif macro and words[0] == "CLASS" and len(words) > 1 and words[1] == "BLOCK":
                 blocks.add(macro)
             elif macro and words[0] == "SIZE" and len(words) >= 4:
@@ -84,7 +96,7 @@ def read_lef(paths):
                 vias[via].setdefault(layer, [])
             elif via and layer and words[0] == "RECT" and len(words) >= 5:
                 vias[via][layer].append(tuple(round(float(value) * 1000) for value in words[1:5]))
-    return sizes, blocks, vias
+    return sizes, blocks, vias, inputs
 
 
 # ---------------------------------------------------------------------------
@@ -362,7 +374,7 @@ def check_decap(report, placed, final, sizes, blocks):
                 f"{free:.0f} um2 free) = {100 * share:.1f}% (at least {100 * DECAP_SHARE:.0f}%)")
 
 
-def check_spares(report, final, sizes, settings):
+def check_spares(report, final, sizes, settings, release, key, listed):
     dbu = final["dbu"]
     groups = {}
     logic = 0
@@ -385,32 +397,115 @@ def check_spares(report, final, sizes, settings):
                 f"and diodes = {100 * share:.2f}% (limit {100 * SPARE_SHARE_RANGE[0]:.1f} to "
                 f"{100 * SPARE_SHARE_RANGE[1]:.1f}%)")
 
-    # A point's distance from a group is its distance from the nearest cell
-    # of that group. The distance from the group's centre is shown beside it.
+    # Grid of core points
     core = [value / dbu for value in core_box(final)]
     core[3] += row_height(final) / dbu
     xs = numpy.append(numpy.arange(core[0], core[2], SPARE_GRID), core[2])
     ys = numpy.append(numpy.arange(core[1], core[3], SPARE_GRID), core[3])
     grid_x, grid_y = numpy.meshgrid(xs, ys)
     grid_x, grid_y = grid_x.ravel(), grid_y.ravel()
-    to_cell = numpy.full(grid_x.shape, numpy.inf)
+
+    # A group's centre is the centre of the bounding box of its cells, ties
+    # included. The distance to the nearest cell is shown for comparison.
+    names = sorted(groups, key=int)
+    if not names:
+        report.line("spare reach", False, "no spare groups")
+        return
+    centres = numpy.array([((min(box[0] for box in groups[name]) + max(box[2] for box in groups[name])) / 2.0,
+                            (min(box[1] for box in groups[name]) + max(box[3] for box in groups[name])) / 2.0)
+                           for name in names])
     to_centre = numpy.full(grid_x.shape, numpy.inf)
-    for boxes in groups.values():
-        for x0, y0, x1, y1 in boxes:
+    nearest = numpy.zeros(grid_x.shape, dtype=int)
+    to_cell = numpy.full(grid_x.shape, numpy.inf)
+    for index, name in enumerate(names):
+        distance = numpy.hypot(grid_x - centres[index][0], grid_y - centres[index][1])
+        closer = distance < to_centre
+        to_centre[closer] = distance[closer]
+        nearest[closer] = index
+        for x0, y0, x1, y1 in groups[name]:
             dx = numpy.maximum(numpy.maximum(x0 - grid_x, grid_x - x1), 0.0)
             dy = numpy.maximum(numpy.maximum(y0 - grid_y, grid_y - y1), 0.0)
             numpy.minimum(to_cell, numpy.hypot(dx, dy), out=to_cell)
-        centre_x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2.0
-        centre_y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2.0
-        numpy.minimum(to_centre, numpy.hypot(grid_x - centre_x, grid_y - centre_y), out=to_centre)
-    worst = int(numpy.argmax(to_cell))
-    worst_centre = int(numpy.argmax(to_centre))
+    worst = int(numpy.argmax(to_centre))
+    measured = float(to_centre[worst])
+    group = int(nearest[worst])
+    detail = (f"furthest core point ({grid_x[worst]:.0f}, {grid_y[worst]:.0f}) {measured:.1f} um from a group "
+              f"centre (group {names[group]} at ({centres[group][0]:.1f}, {centres[group][1]:.1f})), "
+              f"{float(numpy.max(to_cell)):.1f} um from a group's nearest cell, {grid_x.size} points on a "
+              f"{SPARE_GRID:.0f} um grid (limit {SPARE_REACH:.0f} um)")
+
     reach = float(settings.get("spare_reach", SPARE_REACH))
-    report.line("spare reach", bool(groups) and to_cell[worst] <= SPARE_REACH and reach <= SPARE_REACH,
-                f"furthest core point {to_cell[worst]:.1f} um from a group's nearest cell at "
-                f"({grid_x[worst]:.0f}, {grid_y[worst]:.0f}), {to_centre[worst_centre]:.1f} um from a group "
-                f"centre at ({grid_x[worst_centre]:.0f}, {grid_y[worst_centre]:.0f}), {grid_x.size} points on a "
-                f"{SPARE_GRID:.0f} um grid (limit {SPARE_REACH:.0f} um)")
+    passed = reach <= SPARE_REACH
+    if not passed:
+        detail += f", settings give {reach:.0f} um"
+    missed = round(measured, 1) > SPARE_REACH
+    if key is None:
+        passed = passed and not missed
+        if missed:
+            detail += ", no release named, so no miss can be listed"
+    elif listed is None:
+        passed = passed and not missed
+        if missed:
+            detail += f", release {release} has no row {key}"
+    elif not missed:
+        passed = False
+        detail += f", row {key} lists {listed:.1f} um, stale as the layout meets the reach"
+    elif round(measured, 1) > listed:
+        passed = False
+        detail += f", beyond the {listed:.1f} um that row {key} lists"
+    else:
+        detail += f", listed as a miss of release {release} by row {key}"
+    report.line("spare reach", passed, detail, listed=missed)
+
+
+def check_spare_ties(report, final, inputs):
+    """Every input of a spare cell not in use, but its clock, on a tie cell;
+    a scan flop's scan enable on a low tie."""
+    components = final["components"]
+    drivers, loads, nets_of, _ = connectivity(final)
+
+    def level(net):
+        cells = drivers.get(net, []) if net else []
+        if len(cells) == 1 and TIE_CELL.match(components[cells[0][0]][0]):
+            return TIE_LEVEL[cells[0][1]]
+        return None
+
+    def in_use(name):
+        for term, net in nets_of.get(name, {}).items():
+            if term not in OUTPUT_PIN:
+                continue
+            if any(inst == "PIN" or not components[inst][0].startswith("sg13g2_antenna")
+                   for inst, _ in final["connections"][net] if inst != name):
+                return True
+        return False
+
+    spares, used, checked, flops, scan = 0, 0, 0, 0, 0
+    faults = []
+    for name, (master, _) in sorted(components.items()):
+        if not SPARE_NAME.match(name) or TIE_CELL.match(master):
+            continue
+        spares += 1
+        if master not in inputs:
+            raise InputError(f"no LEF pins for {master}")
+        if in_use(name):
+            used += 1
+            continue
+        pins = nets_of.get(name, {})
+        for term in sorted(inputs[master] - {"CLK"}):
+            checked += 1
+            tied = level(pins.get(term))
+            if tied is None:
+                faults.append(f"{name} {term} is not on a tie cell")
+            elif term == "SCE" and tied != "low":
+                faults.append(f"{name} SCE is tied {tied}")
+        if REGISTER.match(master):
+            flops += 1
+            scan += {"SCE", "SCD"} <= inputs[master]
+    report.line("spare ties", spares > 0 and not faults,
+                f"{spares} spare cells, {used} in use, {checked} inputs of the others but clocks, {flops} flops "
+                f"of which {scan} with scan, whose SCE must be tied low, {len(faults)} inputs not tied")
+    for line in faults[:10]:
+        print(f"  {line}")
 
 
 def segment_boxes(statement, layer, vias):
@@ -698,26 +793,54 @@ def port_registers(final):
     return registers, unknown
 
 
-def read_listed_ends(path, release):
-    """Chain ends that a row of the list names as a miss of the release checked."""
+def read_listed(path, release):
+    """Rows of the list of misses that name the release checked, by item."""
     if release is None:
-        return None, set()
+        return None, {}
     if not Path(path).is_file():
         raise InputError(f"list of misses {path} is missing")
-    key = "scan_chain_end_" + re.sub(r"\W", "_", release)
-    rows = []
-    for line in Path(path).read_text().splitlines():
+    suffix = re.sub(r"\W", "_", release)
+    row_key = re.compile(rf"^({'|'.join(LISTED_ITEMS)})_(\w+)$")
+    rows = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split(None, 1)
-        if words and words[0] == key:
-            rows.append(words[1] if len(words) > 1 else "")
-    if len(rows) > 1:
-        raise InputError(f"{path} has {len(rows)} rows {key}")
-    if not rows:
+        if not words or words[0].startswith("#"):
+            continue
+        match = row_key.match(words[0])
+        if not match:
+            raise InputError(f"line {number} of {path} names no known item")
+        if match.group(2) != suffix:
+            continue
+        if match.group(1) in rows:
+            raise InputError(f"{path} has more than one row {words[0]}")
+        rows[match.group(1)] = words[1] if len(words) > 1 else ""
+    return suffix, rows
+
+
+def listed_ends(suffix, rows):
+    """Chain ends that the release's row names as a miss."""
+    if suffix is None:
+        return None, set()
+    key = f"scan_chain_end_{suffix}"
+    if "scan_chain_end" not in rows:
         return key, set()
-    listed = {(int(chain), port) for chain, port in CHAIN_END.findall(rows[0])}
+    listed = {(int(chain), port) for chain, port in CHAIN_END.findall(rows["scan_chain_end"])}
     if not listed:
-        raise InputError(f"row {key} of {path} names no 'chain N ends on PORT'")
+        raise InputError(f"row {key} names no 'chain N ends on PORT'")
     return key, listed
+
+
+def listed_reach(suffix, rows):
+    """Distance from a group centre that the release's row names as a miss."""
+    if suffix is None:
+        return None, None
+    key = f"spare_reach_{suffix}"
+    if "spare_reach" not in rows:
+        return key, None
+    match = REACH_ROW.search(rows["spare_reach"])
+    if not match:
+        raise InputError(f"row {key} names no 'N um from a group centre'")
+    return key, float(match.group(1))
 
 
 def plain(name):
@@ -854,7 +977,7 @@ def main():
             kit / "sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"]
     try:
         settings = read_settings(args.settings)
-        sizes, blocks, lef_vias = read_lef(lefs)
+        sizes, blocks, lef_vias, inputs = read_lef(lefs)
         final = read_def(args.final, want_nets=True)
         placed = read_def(args.placed)
         floorplan = read_def(args.floorplan)
@@ -867,7 +990,9 @@ def main():
         if final["dbu"] != 1000:
             raise InputError("the LEF vias are read for 1000 units a micron")
         via_table = via_shapes(final, lef_vias)
-        release_row, listed_ends = read_listed_ends(args.listed, args.release)
+        suffix, rows = read_listed(args.listed, args.release)
+        chain_row, chain_ends = listed_ends(suffix, rows)
+        reach_row, reach_figure = listed_reach(suffix, rows)
     except (InputError, OSError, ValueError, IndexError, KeyError, AttributeError) as error:
         print(f"{'inputs':<22} {error}  FAIL")
         print("check_layout: FAIL")
@@ -877,11 +1002,12 @@ def main():
         lambda: check_aspect(report, final, settings),
         lambda: check_utilization(report, floorplan, sizes, blocks, settings),
         lambda: check_decap(report, placed, final, sizes, blocks),
-        lambda: check_spares(report, final, sizes, settings),
+        lambda: check_spares(report, final, sizes, settings, args.release, reach_row, reach_figure),
+        lambda: check_spare_ties(report, final, inputs),
         lambda: check_top_metal2(report, final, via_table),
         lambda: check_pins(report, final),
         lambda: check_port_registers(report, final, sizes),
-        lambda: check_scan_chain_ends(report, final, args.release, release_row, listed_ends),
+        lambda: check_scan_chain_ends(report, final, args.release, chain_row, chain_ends),
         lambda: check_supply_pins(report, final),
         lambda: check_signal_layers(report, final, lef_vias),
     )

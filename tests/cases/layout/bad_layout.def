@@ -3,15 +3,17 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN tubeworm4 ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 400000 400000 ) ;
-ROW ROW_0 CoreSite 20160 22680 N DO 750 BY 1 STEP 480 0 ;
-ROW ROW_1 CoreSite 20160 26460 FS DO 750 BY 1 STEP 480 0 ;
-ROW ROW_2 CoreSite 20160 30240 N DO 750 BY 1 STEP 480 0 ;
-ROW ROW_3 CoreSite 20160 34020 FS DO 750 BY 1 STEP 480 0 ;
-COMPONENTS 5 ;
+DIEAREA ( 0 0 ) ( 640320 400000 ) ;
+ROW ROW_0 CoreSite 20160 22680 N DO 1250 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 20160 26460 FS DO 1250 BY 1 STEP 480 0 ;
+ROW ROW_2 CoreSite 20160 30240 N DO 1250 BY 1 STEP 480 0 ;
+ROW ROW_3 CoreSite 20160 34020 FS DO 1250 BY 1 STEP 480 0 ;
+COMPONENTS 7 ;
     - u_flop sg13g2_sdfrbpq_1 + PLACED ( 30000 22680 ) N ;
     - u_nand sg13g2_nand2_1 + PLACED ( 50000 26460 ) FS ;
-    - spare_0_sg13g2_inv_2_0 sg13g2_inv_2 + PLACED ( 40000 30240 ) N ;
+    - spare_0_tie_1 sg13g2_tielo + PLACED ( 100000 30240 ) N ;
+    - spare_0_sg13g2_inv_2_0 sg13g2_inv_2 + PLACED ( 101920 30240 ) N ;
+    - spare_0_sg13g2_sdfrbpq_1_0 sg13g2_sdfrbpq_1 + PLACED ( 500000 30240 ) N ;
     - decap_1 sg13g2_decap_4 + PLACED ( 60000 34020 ) FS ;
     - u_scan_out sg13g2_buf_1 + PLACED ( 70000 22680 ) N ;
 END COMPONENTS
@@ -51,7 +53,7 @@ SPECIALNETS 2 ;
     - VSS ( PIN VSS ) + USE GROUND
       + ROUTED TopMetal2 10000 + SHAPE STRIPE ( 20000 212000 ) ( 380000 212000 ) ;
 END SPECIALNETS
-NETS 5 ;
+NETS 6 ;
     - tx_valid ( PIN tx_valid ) ( u_flop Q ) ( u_scan_out A ) + USE SIGNAL
       + ROUTED Metal2 ( 360 300000 ) ( 30500 * ) Via1_XY
       NEW TopMetal1 ( 30500 300000 ) ( * 24000 ) ;
@@ -60,5 +62,7 @@ NETS 5 ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_flop SCD ) + USE SIGNAL ;
     - scan_out_0 ( PIN scan_out[0] ) ( u_scan_out X ) + USE SIGNAL ;
     - scan_out_1 ( PIN scan_out[1] ) ( u_nand Y ) + USE SIGNAL ;
+    - spare_0_tie_1_low ( spare_0_tie_1 L_LO ) ( spare_0_sg13g2_inv_2_0 A ) ( spare_0_sg13g2_sdfrbpq_1_0 D )
+      ( spare_0_sg13g2_sdfrbpq_1_0 RESET_B ) ( spare_0_sg13g2_sdfrbpq_1_0 SCD ) + USE SIGNAL ;
 END NETS
 END DESIGN
