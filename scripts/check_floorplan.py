@@ -311,10 +311,12 @@ def check_routing_layers(report, placed, settings):
 
 def check_chains(report, placed, settings):
     components = placed["components"]
-    flops = {n for n, c in components.items() if c[0].startswith("sg13g2_sdf")}
-    # Spare flops serve later changes and stay off the chains
-    spares = [n for n, c in components.items() if re.match(r"sg13g2_df", c[0]) and n.startswith("spare_")]
-    plain = [n for n, c in components.items() if re.match(r"sg13g2_df", c[0]) and not n.startswith("spare_")]
+    # Spare flops serve later changes and stay off the chains, scan flops
+    # among them, until a change joins one to a chain
+    spare = {n for n in components if n.startswith("spare_")}
+    flops = {n for n, c in components.items() if c[0].startswith("sg13g2_sdf") and n not in spare}
+    spares = [n for n, c in components.items() if re.match(r"sg13g2_s?df", c[0]) and n in spare]
+    plain = [n for n, c in components.items() if re.match(r"sg13g2_df", c[0]) and n not in spare]
     report.item("scan flops", not plain and bool(flops),
                 f"{len(flops)} scan flops, {len(plain)} without scan, {len(spares)} spare flops")
 
