@@ -42,23 +42,26 @@ check-layout:
 	  --floorplan $(BUILD)/floorplan.def --settings flow/settings.tcl --pdk $(PDK_ROOT) \
 	  --release $(LAYOUT_RELEASE) --listed $(LAYOUT_LISTED)
 
-# Every check line must fail on the bad layout, and the run must exit 1. A
-# row of the list of misses must turn the scan chain end into a listed miss, while an
-# untraced chain still fails and a row naming a chain end that the layout
-# lacks is rejected as stale.
+# Every check line must fail on the bad layout, and the run must exit 1. Rows
+# of the list of misses must turn the scan chain end and the spare reach from
+# group centres into listed misses, while an untraced chain still fails, a
+# reach with no row or beyond its row fails, and a row that names a chain end
+# the layout lacks or a reach that it meets is rejected as stale. The runs
+# against the list leave out the bad settings, since their spare reach of
+# 400 um fails the reach item by itself.
 LAYOUT_BAD   := $(CHECKS_DIR)/layout
 LAYOUT_CASE  := tests/cases/layout
-check_bad_layout = python3 scripts/check_layout.py --final $(LAYOUT_CASE)/bad_layout.def \
-  --placed $(LAYOUT_CASE)/bad_layout.def --floorplan $(LAYOUT_CASE)/bad_layout.def \
-  --settings $(LAYOUT_CASE)/bad_settings.tcl --pdk $(PDK_ROOT)
+LAYOUT_ROWS  := --listed $(LAYOUT_CASE)/listed_misses
+check_case = python3 scripts/check_layout.py --final $(1) --placed $(1) --floorplan $(1) --pdk $(PDK_ROOT)
+check_bad_layout = $(call check_case,$(LAYOUT_CASE)/bad_layout.def)
 
 check-layout-selftest:
 	mkdir -p $(LAYOUT_BAD)
-	$(check_bad_layout) > $(LAYOUT_BAD)/bad.log; \
+	$(check_bad_layout) --settings $(LAYOUT_CASE)/bad_settings.tcl > $(LAYOUT_BAD)/bad.log; \
 	  status=$$?; cat $(LAYOUT_BAD)/bad.log; \
 	  lines=$$(grep -cE '  (PASS|FAIL)$$' $(LAYOUT_BAD)/bad.log); \
 	  failed=$$(grep -cE '  FAIL$$' $(LAYOUT_BAD)/bad.log); \
-	  if [ $$status -eq 1 ] && [ $$lines -ge 12 ] && [ $$failed -eq $$lines ]; then \
+	  if [ $$status -eq 1 ] && [ $$lines -ge 13 ] && [ $$failed -eq $$lines ]; then \
 	    echo "check-layout-selftest: PASS, the bad layout failed all $$lines checks"; \
 	  else \
 	    echo "check-layout-selftest: FAIL, exit $$status and $$failed of $$lines checks failed"; exit 1; \
@@ -67,19 +70,43 @@ check-layout-selftest:
 	  || { echo "check-layout-selftest: FAIL, chain 0 was not seen to end on a port register"; exit 1; }
 	grep -qE '^  chain 1: .*scan_out\[1\] reaches sg13g2_nand2_1' $(LAYOUT_BAD)/bad.log \
 	  || { echo "check-layout-selftest: FAIL, the untraced scan_out[1] was not reported"; exit 1; }
-	if $(check_bad_layout) --release 1.0 --listed $(LAYOUT_CASE)/listed_misses > $(LAYOUT_BAD)/listed.log; then \
-	  echo "check-layout-selftest: FAIL, the bad layout passed with a listed row"; exit 1; fi
-	grep -E '^(scan chain ends|unparsed input) ' $(LAYOUT_BAD)/listed.log
+	grep -qE '^spare reach .* 311\.9 um from a group centre .* 196\.5 um from a group.s nearest cell,.*  FAIL$$' \
+	  $(LAYOUT_BAD)/bad.log \
+	  || { echo "check-layout-selftest: FAIL, the reach was not measured from the group centre"; exit 1; }
+	grep -qE '^  spare_0_sg13g2_sdfrbpq_1_0 SCE is not on a tie cell$$' $(LAYOUT_BAD)/bad.log \
+	  || { echo "check-layout-selftest: FAIL, the spare scan flop's open SCE was not reported"; exit 1; }
+	if $(check_bad_layout) --release 1.0 $(LAYOUT_ROWS) > $(LAYOUT_BAD)/listed.log; then \
+	  echo "check-layout-selftest: FAIL, the bad layout passed with listed rows"; exit 1; fi
+	grep -E '^(spare reach|scan chain ends|unparsed input) ' $(LAYOUT_BAD)/listed.log
 	grep -qE '^scan chain ends .*row scan_chain_end_1_0  LISTED MISS$$' $(LAYOUT_BAD)/listed.log \
 	  || { echo "check-layout-selftest: FAIL, the listed chain end was not accepted"; exit 1; }
 	grep -qE '^unparsed input .*  FAIL$$' $(LAYOUT_BAD)/listed.log \
 	  || { echo "check-layout-selftest: FAIL, the untraced chain was listed"; exit 1; }
-	if $(check_bad_layout) --release 1.1 --listed $(LAYOUT_CASE)/listed_misses > $(LAYOUT_BAD)/stale.log; then \
+	grep -qE '^spare reach .*row spare_reach_1_0  LISTED MISS$$' $(LAYOUT_BAD)/listed.log \
+	  || { echo "check-layout-selftest: FAIL, the listed spare reach was not accepted"; exit 1; }
+	if $(check_bad_layout) --release 1.1 $(LAYOUT_ROWS) > $(LAYOUT_BAD)/stale.log; then \
 	  echo "check-layout-selftest: FAIL, the stale row passed"; exit 1; fi
-	grep -E '^scan chain ends ' $(LAYOUT_BAD)/stale.log
+	grep -E '^(spare reach|scan chain ends) ' $(LAYOUT_BAD)/stale.log
 	grep -qE '^scan chain ends .*lists .*, stale for chain 2 on tx_valid  FAIL$$' $(LAYOUT_BAD)/stale.log \
 	  || { echo "check-layout-selftest: FAIL, the stale row was not rejected"; exit 1; }
-	echo "check-layout-selftest: PASS, the scan chain end failed, was listed by its row and rejected a stale row"
+	grep -qE '^spare reach .*release 1\.1 has no row spare_reach_1_1  FAIL$$' $(LAYOUT_BAD)/stale.log \
+	  || { echo "check-layout-selftest: FAIL, the unlisted spare reach passed"; exit 1; }
+	if $(check_bad_layout) --release 1.2 $(LAYOUT_ROWS) > $(LAYOUT_BAD)/beyond.log; then \
+	  echo "check-layout-selftest: FAIL, the reach beyond its row passed"; exit 1; fi
+	grep -E '^spare reach ' $(LAYOUT_BAD)/beyond.log
+	grep -qE '^spare reach .*beyond the 300\.0 um that row spare_reach_1_2 lists  FAIL$$' $(LAYOUT_BAD)/beyond.log \
+	  || { echo "check-layout-selftest: FAIL, the reach beyond its row was not rejected"; exit 1; }
+	sed 's/spare_0_sg13g2_sdfrbpq_1_0/spare_1_sg13g2_sdfrbpq_1_0/g' $(LAYOUT_CASE)/bad_layout.def \
+	  > $(LAYOUT_BAD)/reach_met.def
+	grep -q '^ *- spare_1_sg13g2_sdfrbpq_1_0 ' $(LAYOUT_BAD)/reach_met.def \
+	  || { echo "check-layout-selftest: FAIL, the spare flop was not moved to a group of its own"; exit 1; }
+	if $(call check_case,$(LAYOUT_BAD)/reach_met.def) --release 1.0 $(LAYOUT_ROWS) > $(LAYOUT_BAD)/met.log; then \
+	  echo "check-layout-selftest: FAIL, the stale reach row passed"; exit 1; fi
+	grep -E '^spare reach ' $(LAYOUT_BAD)/met.log
+	grep -qE '^spare reach .*row spare_reach_1_0 lists 311\.9 um, stale as the layout meets the reach  FAIL$$' \
+	  $(LAYOUT_BAD)/met.log \
+	  || { echo "check-layout-selftest: FAIL, the stale reach row was not rejected"; exit 1; }
+	echo "check-layout-selftest: PASS, the chain end and the reach from group centres failed, were listed by their rows and rejected stale rows"
 
 # ---------------------------------------------------------------------------
 # Scan shift through every chain
