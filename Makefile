@@ -119,15 +119,18 @@ check-floorplan: $(PLACED)
 	python3 scripts/check_floorplan.py --placed $(PLACED) --floorplan $(BUILD)/floorplan.def \
 	  --settings flow/settings.tcl --pdk $(PDK_ROOT)
 
-# The check must reject the bad placement kept in tests/cases
+# The check must reject the bad placement kept in tests/cases, among other
+# items for its outline and its starting utilization
 check-floorplan-selftest:
 	if python3 scripts/check_floorplan.py --placed tests/cases/bad_floorplan.def \
 	     --floorplan tests/cases/bad_floorplan.def --settings tests/cases/bad_settings.tcl \
-	     --pdk $(PDK_ROOT); then \
-	  echo "check-floorplan-selftest: the bad case passed"; exit 1; \
-	else \
-	  echo "check-floorplan-selftest: the bad case was rejected"; \
-	fi
+	     --pdk $(PDK_ROOT) > $(BUILD)/check_floorplan_selftest.txt; then \
+	  cat $(BUILD)/check_floorplan_selftest.txt; echo "check-floorplan-selftest: the bad case passed"; exit 1; fi
+	cat $(BUILD)/check_floorplan_selftest.txt
+	grep -q '^FAIL frozen outline: die 1000.32 x 600.18 um, .* frozen die 2530.56 x 1602.72 um' \
+	  $(BUILD)/check_floorplan_selftest.txt
+	grep -q '^FAIL utilization: .*, target 62% +- 2$$' $(BUILD)/check_floorplan_selftest.txt
+	echo "check-floorplan-selftest: the bad case was rejected, with its outline and starting utilization"
 
 # The flow check must reject router markers and unlisted negative slack,
 # and accept slack that the pending list names
