@@ -20,7 +20,7 @@ SIM_OPTIONS    = --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THR
                  --cache $(abspath $(CHECKS_DIR))/simulator_cache
 REPO          := $(CURDIR)
 
-.PHONY: own-checks check-layout check-layout-selftest scan-flush scan-flush-selftest xprop xprop-selftest \
+.PHONY: own-checks check-layout check-layout-1.0 check-layout-selftest scan-flush scan-flush-selftest xprop xprop-selftest \
         idle-check idle-check-selftest
 
 own-checks: check-layout check-layout-selftest scan-flush scan-flush-selftest xprop xprop-selftest \
@@ -33,14 +33,29 @@ own-checks: check-layout check-layout-selftest scan-flush scan-flush-selftest xp
 # Release misses that a later release removes stand in runs/listed_misses,
 # a row each. Rows of LAYOUT_RELEASE are held against the layout checked, so
 # a row that it no longer misses is rejected as stale.
-LAYOUT_DEF     ?= $(BUILD)/final/tubeworm4.def
-LAYOUT_RELEASE ?= 1.0
-LAYOUT_LISTED  ?= runs/listed_misses
+LAYOUT_DEF      ?= $(BUILD)/final/tubeworm4.def
+LAYOUT_RELEASE  ?= 2.0
+LAYOUT_LISTED   ?= runs/listed_misses
 
 check-layout:
 	python3 scripts/check_layout.py --final $(LAYOUT_DEF) --placed $(BUILD)/detail_place.def \
 	  --floorplan $(BUILD)/floorplan.def --settings flow/settings.tcl --pdk $(PDK_ROOT) \
 	  --release $(LAYOUT_RELEASE) --listed $(LAYOUT_LISTED)
+
+# The same check on release 1.0's layout, as the release 1.1 rebuild makes
+# it, must pass with release 1.0's spare reach and chain ends as its listed
+# misses
+RELEASE_1_0_BUILD ?= $(BUILD)/releases/1.1/tree/build
+
+check-layout-1.0:
+	mkdir -p $(CHECKS_DIR)
+	git show f81b726:flow/settings.tcl > $(CHECKS_DIR)/settings_1_0.tcl
+	python3 scripts/check_layout.py --final $(RELEASE_1_0_BUILD)/final/tubeworm.def \
+	  --placed $(RELEASE_1_0_BUILD)/detail_place.def --floorplan $(RELEASE_1_0_BUILD)/floorplan.def \
+	  --settings $(CHECKS_DIR)/settings_1_0.tcl --pdk $(PDK_ROOT) --release 1.0 --listed $(LAYOUT_LISTED) \
+	  > $(CHECKS_DIR)/layout_1_0.log; status=$$?; cat $(CHECKS_DIR)/layout_1_0.log; exit $$status
+	grep -qE '^spare reach .*LISTED MISS$$' $(CHECKS_DIR)/layout_1_0.log \
+	  || { echo "check-layout-1.0: FAIL, release 1.0's spare reach was not its listed miss"; exit 1; }
 
 # Every check line must fail on the bad layout, and the run must exit 1. Rows
 # of the list of misses must turn the scan chain end and the spare reach from
