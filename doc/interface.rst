@@ -10,48 +10,51 @@ corrected frame per tag on its output port, 317 cycles after the later branch's 
 RS(255,239) codeword per lane (``LANES`` lanes, 2 to 4, read from CONFIG). An APB3 slave holds control, status and
 counters, and an IEEE 1149.1 TAP starts the memory BIST and reads its result.
 
-In the tables, W is 8 x ``LANES`` and C is 16 (scan chains). "Cycle n" of a signal is its value sampled by rising
-edge n of its clock.
+The block is built as the top module ``tubeworm4`` with its parameter ``LANES`` at 4, which is release 2.0.
+Releases 1.0 and 1.1 were the three-lane block ``tubeworm``. The rules below hold for both.
+
+In the tables, W is 8 x ``LANES`` (32 at four lanes) and C is 16 (scan chains). "Cycle n" of a signal is its value
+sampled by rising edge n of its clock.
 
 2 Ports
 =======
 
 The block has the following ports. No port has back-pressure.
 
-=======================================================  ===  =====  =========  ===============================================
-Port                                                     Dir  Width  Clock      Meaning
-=======================================================  ===  =====  =========  ===============================================
-``clk``                                                  in   1                 core clock, 160 MHz
-``rst_n``                                                in   1                 core reset, active low, asynchronous assertion
-``rxa_valid``                                            in   1      clk        branch A beat valid
-``rxa_start``                                            in   1      clk        branch A start beat of a frame
-``rxa_tag``                                              in   16     clk        frame tag, read on the start beat only
-``rxa_data``                                             in   W      clk        byte k is the lane k symbol
-``rxb_valid``, ``rxb_start``, ``rxb_tag``, ``rxb_data``  in          clk        branch B, as branch A
-``tx_valid``                                             out  1      clk        merged beat valid
-``tx_start``                                             out  1      clk        first beat of a frame
-``tx_end``                                               out  1      clk        last beat of a frame (beat 254)
-``tx_tag``                                               out  16     clk        frame tag, on every beat of the frame
-``tx_data``                                              out  W      clk        byte k is the corrected lane k symbol
-``tx_status``                                            out  W      clk        byte k is the lane k status, on ``tx_end`` only
-``pclk``                                                 in   1                 APB clock, 50 MHz
-``presetn``                                              in   1                 APB reset, active low, asynchronous assertion
-``psel``, ``penable``, ``pwrite``                        in   1      pclk       APB3 control
-``paddr``                                                in   12     pclk       byte address, bits 1:0 ignored
-``pwdata``                                               in   32     pclk       write data
-``prdata``                                               out  32     pclk       read data
-``pready``                                               out  1      pclk       ready (0 only while in reset)
-``pslverr``                                              out  1      pclk       unmapped address
-``tck``                                                  in   1                 test clock, 20 MHz
-``trst_n``                                               in   1                 TAP reset, active low
-``tms``, ``tdi``                                         in   1      tck        TAP inputs, sampled on the rising edge
-``tdo``                                                  out  1      tck        TAP output, changes on the falling edge
-``tdo_en``                                               out  1      tck        high in Shift-DR and Shift-IR
-``test_mode``                                            in   1                 resets from the ports, memories disabled
-``scan_en``                                              in   1                 scan shift, clock gates forced open
-``scan_in``                                              in   C                 scan chain inputs
-``scan_out``                                             out  C                 scan chain outputs
-=======================================================  ===  =====  =========  ===============================================
+=======================================================  ===  =======  =========  ===============================================
+Port                                                     Dir  Width    Clock      Meaning
+=======================================================  ===  =======  =========  ===============================================
+``clk``                                                  in   1                   core clock, 160 MHz
+``rst_n``                                                in   1                   core reset, active low, asynchronous assertion
+``rxa_valid``                                            in   1        clk        branch A beat valid
+``rxa_start``                                            in   1        clk        branch A start beat of a frame
+``rxa_tag``                                              in   16       clk        frame tag, read on the start beat only
+``rxa_data``                                             in   W (32)   clk        byte k is the lane k symbol
+``rxb_valid``, ``rxb_start``, ``rxb_tag``, ``rxb_data``  in            clk        branch B, as branch A (``rxb_data`` W)
+``tx_valid``                                             out  1        clk        merged beat valid
+``tx_start``                                             out  1        clk        first beat of a frame
+``tx_end``                                               out  1        clk        last beat of a frame (beat 254)
+``tx_tag``                                               out  16       clk        frame tag, on every beat of the frame
+``tx_data``                                              out  W (32)   clk        byte k is the corrected lane k symbol
+``tx_status``                                            out  W (32)   clk        byte k is the lane k status, on ``tx_end`` only
+``pclk``                                                 in   1                   APB clock, 50 MHz
+``presetn``                                              in   1                   APB reset, active low, asynchronous assertion
+``psel``, ``penable``, ``pwrite``                        in   1        pclk       APB3 control
+``paddr``                                                in   12       pclk       byte address, bits 1:0 ignored
+``pwdata``                                               in   32       pclk       write data
+``prdata``                                               out  32       pclk       read data
+``pready``                                               out  1        pclk       ready (0 only while in reset)
+``pslverr``                                              out  1        pclk       unmapped address
+``tck``                                                  in   1                   test clock, 20 MHz
+``trst_n``                                               in   1                   TAP reset, active low
+``tms``, ``tdi``                                         in   1        tck        TAP inputs, sampled on the rising edge
+``tdo``                                                  out  1        tck        TAP output, changes on the falling edge
+``tdo_en``                                               out  1        tck        high in Shift-DR and Shift-IR
+``test_mode``                                            in   1                   resets from the ports, memories disabled
+``scan_en``                                              in   1                   scan shift, clock gates forced open
+``scan_in``                                              in   C                   scan chain inputs
+``scan_out``                                             out  C                   scan chain outputs
+=======================================================  ===  =======  =========  ===============================================
 
 All ``tx_*`` outputs are 0 while ``tx_valid`` is 0, between frames and in reset. ``tx_status`` is 0 except on the
 ``tx_end`` beat.
@@ -299,15 +302,15 @@ pulse). Bits not listed read 0.
      - r
      - id
      - 31:0
-     - 0x54570101
-     - identification
+     - 0x54570200
+     - identification, release 2.0 (0x54570101 on release 1.1, 0x54570100 on release 1.0)
    * - 0x004
      - CONFIG
      - r
      - lanes
      - 3:0
-     - LANES
-     - number of lanes
+     - 4
+     - number of lanes (``LANES``, 3 on releases 1.0 and 1.1)
    * -
      -
      -
@@ -435,8 +438,9 @@ pulse). Bits not listed read 0.
      - 0
      - frames released after their release time by a held phase (section 4.3)
 
-The lane array has ``LANES`` repetitions, repetition k at 0x100 + 0x40 x k. Offsets +0x24 to +0x3C of each
-repetition are unmapped. Every register is mode r with one field ``count`` in bits 15:0, default 0.
+The lane array has ``LANES`` repetitions, repetition k at 0x100 + 0x40 x k, so lanes 0 to 3 start at 0x100, 0x140,
+0x180 and 0x1C0. Offsets +0x24 to +0x3C of each repetition are unmapped. Every register is mode r with one field
+``count`` in bits 15:0, default 0.
 
 ======  ===============  ===========================================================
 Offset  Register         Counts, per lane and frame sent
@@ -476,8 +480,8 @@ Instruction   Code     Data register
 IDCODE        0001     32 bits, 0x15457001 (after reset)
 BYPASS        1111     1 bit, also for every unused code
 MBIST_CTRL    0010     1 bit. Update-DR with 1 starts a BIST run
-MBIST_STATUS  0011     LSB first: [0] busy, [1] done, [2+i] pass of macro i = 5 x lane + m (m: 0 deskew A,
-                       1 deskew B, 2 delay A, 3 merged, 4 delay B)
+MBIST_STATUS  0011     2 + 5 x ``LANES`` bits (22), LSB first: [0] busy, [1] done, [2+i] pass of macro
+                       i = 5 x lane + m (m: 0 deskew A, 1 deskew B, 2 delay A, 3 merged, 4 delay B)
 ============  =======  ===================================================================================
 
 [F5] The TAP controller and its registers reset straight from ``trst_n``, so the first ``tck`` rising edge after
