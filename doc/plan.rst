@@ -8,13 +8,20 @@ Tubeworm-RSM specification and floorplan
 Tubeworm-RSM is the 1+1 hot-standby Reed-Solomon merger of a microwave backhaul modem. It receives the two
 demodulated streams of a space-diversity pair (branch A and branch B), aligns their frames by tag, decodes every
 RS(255,239) codeword three times per lane (branch A alone, branch B alone, and a merged word with erasures where the
-branches disagree), and sends one stream with a constant latency. It is one flat level, ``tubeworm``, in IHP SG13G2
-at 160 MHz.
+branches disagree), and sends one stream with a constant latency. It is one flat level, ``tubeworm4``, in IHP SG13G2
+at 160 MHz, with four lanes.
 
 A frame is 255 beats on consecutive cycles. Byte k of every beat belongs to lane k, so a frame carries one codeword
 per lane. The code follows ITU-T G.709 Annex A (field polynomial x^8+x^4+x^3+x^2+1, generator roots alpha^0 to
-alpha^15), and the first symbol of a frame is the coefficient of x^254. The sizing parameter ``LANES`` (2 to 4) is
-set once after trial synthesis, to the value whose cell count comes nearest 110,000. Every bus width follows it.
+alpha^15), and the first symbol of a frame is the coefficient of x^254. The number of lanes is the top's parameter
+``LANES`` (2 to 4), and every bus width follows it. At 4 lanes each port carries 32 bits a beat, the block holds 20
+macros (five per lane), and each branch carries 5,120 Mb/s coded (1,280 Mb/s a lane).
+
+The four-lane block is release 2.0. Releases 1.0 and 1.1 were the three-lane block ``tubeworm`` (15 macros and
+3,840 Mb/s a branch), whose lane count trial synthesis set to the value nearest 110,000 cells (section 10), and make
+rebuilds each of them from its own commit. The four-lane derivative keeps their clocks, modes, budgets, pins, grid
+and latency, and the start-up rule of release 1.1. Its locked sign-off limits hold it to exactly four lanes, at most
+300,000 cells, and at least 1,278 Mb/s a lane and 5,112 Mb/s a branch.
 
 The ports, registers and the behaviour seen at them are specified in the interface specification. This document
 gives the internal schedule, the floorplan, the clocking and the budgets behind them.
@@ -154,42 +161,62 @@ that is still held.
 4.1 Outline
 -----------
 
-The core is sized for 62% utilization over cells and macros together, at 1.6:1 with the long axis west to east.
-Each macro is 416.64 x 118.78 um (0.0495 mm2). Before synthesis the requirement's estimate of 110,000 cells as
-about 2.0 mm2 gave a nominal outline of (2.0 + 1.0) / 0.62 = 4.84 mm2, about 2,780 x 1,740 um.
+The core is sized for 62% utilization over cells and macros together, at 1.6:1 with the long axis west to east, on
+the row grid (rows of 3.78 um, sites of 0.48 um). Each macro is 416.64 x 118.78 um (0.0495 mm2).
 
-Trial synthesis set ``LANES`` to 3 (109,308 cells without buffers and ties, against 144,465 at four lanes). The
-outline is derived from that netlist and is fixed at RTL freeze. The table below gives the derivation.
+The four-lane outline is derived from the high-effort netlist of trial synthesis (run 12, section 10) as the
+floorplan takes it, with the synthesis buffers removed and the port buffers added (145,126 cells). The table below
+gives the derivation.
 
-=========================================  =====================
-Quantity                                   Value
-=========================================  =====================
-Standard-cell area, with port buffers      1,660,962 um2
-Macro area, 15 macros                      742,327 um2
-Core area at 62%                           2,403,289 / 0.62 = 3.878 mm2
-Core at 1.6:1                              2,490.24 x 1,557.36 um
-Die, with a 20 um margin on each side      2,530.56 x 1,602.72 um
-Macro strip, 5 macros and 4 gaps of 30 um  2,203.2 um
-Both corridors                             287.0 um
-West corridor, 44% of both                 126.2 um
-East corridor, 56% of both                 160.8 um
-=========================================  =====================
+============================================  ===================================================
+Quantity                                      Value
+============================================  ===================================================
+Standard-cell area, with port buffers         2,247,047 um2
+Macro area, 20 macros                         989,770 um2
+Core area at 62%                              3,236,817 / 0.62 = 5.221 mm2
+Core at 1.6:1, 478 rows of 6,023 sites        2,891.04 x 1,806.84 um (5.224 mm2, 61.97%, 1.600:1)
+Die, margins 20.16 um (x) and 22.68 um (y)    2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1)
+Macro strip, 5 macros and 4 gaps of 30 um     2,203.2 um
+Both corridors                                687.8 um
+West corridor, 44% of both                    302.9 um
+East corridor                                 385.0 um
+============================================  ===================================================
 
-The floorplan stage takes this core and die as fixed settings and centres the core in the die, so a later change
-of the netlist does not move the outline. It stops when the netlist's starting utilization in the frozen core lies
-more than 2 points from 62%, and the project's floorplan check holds the placed design to the frozen figures.
+The die lies within the locked goals of an aspect of 1.55 to 1.65 and an area of 5.15 to 5.65 mm2. The outline is
+frozen in the layout settings before the first four-lane layout (run 13). The floorplan stage takes this core and
+die as fixed settings and centres the core in the die, so a later change of the netlist does not move the outline.
+It stops when the netlist's starting utilization in the frozen core lies more than 2 points from 62%, and the
+project's floorplan check holds the placed design to the frozen die and core. The outline is never widened to solve
+a routing or timing problem.
 
-A strip with the corridors of about 250 and 320 um that the architecture sketched would need a 2,773 um core, which
-is 1.78:1 at this area. The outline keeps 1.6:1 instead, and the corridors share what the strip leaves in the
-architecture's proportion. They hold little logic (the aligner is 2,961 cells), so their width serves mainly as
-routing space at the ends of the strips.
+The architecture sketched corridors of about 250 and 320 um. The 1.6:1 outline leaves wider ones at four lanes, and
+they share what the strip leaves in the sketch's proportion. They hold little logic (the aligner and the branch
+fan-out), so their width serves mainly as routing space at the ends of the strips.
+
+Releases 1.0 and 1.1 have the three-lane outline, a core of 2,490.24 x 1,557.36 um derived in the same way from the
+three-lane netlist and frozen at their RTL freeze.
 
 4.2 Bands
 ---------
 
-The core holds one band per lane, lane 0 at the north, and a south band. A band's height is its share of the core
-height in proportion to its area: the lane's cells at 62% plus its five macros. With the outline of section 4.1
-each lane band is 472.5 um high and the south band, which holds the shared units, 139.9 um.
+The core holds one band per lane, lane 0 at the north, and a south band. A lane band's height is its macro strip
+with the keep-out plus a share of the logic height in proportion to the lane's cell area. The south band holds the
+shared units' cells at 62%, and every band is a whole number of rows. Run 13's floorplan gave the bands below, in
+die coordinates.
+
+==========  ==========  ==========  ===========  =====
+Band        From (um)   To (um)     Height (um)  Rows
+==========  ==========  ==========  ===========  =====
+Lane 0      1,406.16    1,829.52    423.36       112
+Lane 1      982.80      1,406.16    423.36       112
+Lane 2      555.66      982.80      427.14       113
+Lane 3      128.52      555.66      427.14       113
+South       22.68       128.52      105.84       28
+==========  ==========  ==========  ===========  =====
+
+The south band is 0.2 um short of the 106 um that the shared units need at 62%, within the one row that the
+floorplan stage allows. The three-lane outline of releases 1.0 and 1.1 has lane bands of 472.5 um and a south band
+of 139.9 um.
 
 Each lane band carries its five macros in one strip along its north side, orientation R0, pins facing south into
 the lane's logic. The strip runs west to east as deskew A, deskew B, delay A, merged, delay B, with gaps of about
@@ -197,8 +224,8 @@ the lane's logic. The strip runs west to east as deskew A, deskew B, delay A, me
 delay line. Metal5 runs horizontally, so no signal crosses a strip, and vertical signals use the gaps and the
 corridors on Metal2 and Metal4.
 
-The west corridor (126 um) holds the aligner control and the fan-out of branch A (upper half) and branch B (lower
-half), and the east corridor (161 um) the selector control. The south band holds the register file, the TAP, the
+The west corridor (302.9 um) holds the aligner control and the fan-out of branch A (upper half) and branch B (lower
+half), and the east corridor (385.0 um) the selector control. The south band holds the register file, the TAP, the
 BIST controller and the scan ports.
 
 Every register that takes an ``rx*`` pin or drives a ``tx_*`` pin lies beside its pin, with the pin's port buffer
@@ -222,11 +249,46 @@ supply enters through six TopMetal2 pins per rail on the north edge.
 4.4 Spare cells and decap
 -------------------------
 
-About 1% of the instances are spare cells, in groups. One row of groups lies in each lane band's logic, just below
-its macro strip, and one in the south band. The spacing along the rows follows from the largest vertical distance
-d of any point to its nearest row: with a reach of 250 um, groups may be 2 x sqrt(250^2 - d^2) apart, and the flow
-places them at 95% of that. The flow prints d and the pitch, and the project's layout check measures the reach on
-the placed design at every point of a 10 um grid.
+About 1% of the instances are spare cells, in groups. One row of groups lies in each lane band's logic, 40 um below
+its strip's keep-out, and one in the south band, 60 um above the core's edge. The spacing along the rows follows
+from the largest vertical distance d of any point to its nearest row: with a reach of 250 um, groups may be
+2 x sqrt(250^2 - d^2) apart. The flow places them at 95% of that, rounded to a whole number of groups across the
+core. Each group is centred on its point, lies in one row and is fixed there, so that legalization cannot move it.
+
+The reach is measured from a group's placed centre, the centre of the bounding box of its cells. The flow and the
+project's layout check both measure it at every point of a 10 um grid over the core, and the check fails beyond
+250 um. A group holds the cells below. The flops are scan flops, so that a register that an ECO adds can join a
+scan chain. Until then every input of a spare cell except the flop's clock is tied low, the scan enable included,
+and the layout check holds the ties.
+
+=====================  =====
+Cell                   Count
+=====================  =====
+``sg13g2_sdfrbpq_1``   3
+``sg13g2_nand2_1``     4
+``sg13g2_nor2_1``      4
+``sg13g2_inv_2``       4
+``sg13g2_buf_2``       3
+``sg13g2_a21oi_1``     3
+``sg13g2_tielo``       6
+Group                  27
+=====================  =====
+
+Run 13's placement gave the figures below.
+
+==========================================  ==========================================================
+Figure                                      Run 13
+==========================================  ==========================================================
+Rows of groups                              5 (one below each lane's strip, one in the south band)
+Groups a row, pitch                         12, 240.9 um apart
+Largest distance d to a row                 213.6 um
+Spare cells                                 1,620 in 60 groups (0.97% of 167,047 instances)
+Farthest core point from a group's centre   242.7 um
+==========================================  ==========================================================
+
+Releases 1.0 and 1.1 have groups of 15 cells and their ties, with plain flops (``sg13g2_dfrbpq_1``). Their reach
+was measured to the nearest cell of a group, which met 250 um. Measured from group centres, release 1.0's layout
+gives 251.8 um, which ``runs/listed_misses`` keeps as release 1.0's listed miss.
 
 Decap fills at least half of the row space left after placement, and is placed before detailed routing.
 
@@ -244,16 +306,20 @@ straps from the north edge. With the current drawn evenly over the core, the dro
   V = rho J H^2 / (2 f)
 
 with rho = 0.021 ohm/sq for TopMetal1, J the current per unit core area, H the core height and f the TopMetal1
-coverage of one rail. The grid is sized for 400 mW, twice the expected power. At the nominal outline (J = 0.333 A
-over 4.84 mm2, H = 1.74 mm) a coverage of 15% per rail gives 14.6 mV, which leaves 4.6 mV for the vias and the
-lower layers. Vias 1 to 4 have 20 ohm per cut, so every stack is an array. The grid is re-sized once the workload's
-power is measured with extracted parasitics.
+coverage of one rail. The grid is sized for 400 mW. At the four-lane outline (J = 0.333 A over 5.224 mm2,
+H = 1.807 mm) a coverage of 15% per rail gives 14.6 mV, which leaves 4.6 mV for the vias and the lower layers.
+J H^2 equals the current divided by the aspect, so the three-lane outline, also 1.6:1, gives the same figure. Vias 1
+to 4 have 20 ohm per cut, so every stack is an array.
 
-The frozen outline uses the following straps. TopMetal1 straps are 10 um wide on a 66 um pitch per rail, which is
-15% coverage of one rail. TopMetal2 straps are 10 um wide on a 100 um pitch per rail, alternating every 50 um (31 in
-all), joined to TopMetal1 by via arrays at every crossing. At the frozen outline (H = 1.557 mm, 3.878 mm2) the
-estimate gives 14.6 mV at 400 mW. The workload measured 126.7 mW and a static drop of 1.00% (12.0 mV) before the
-TopMetal2 straps were added (run 04), so the grid keeps the margin without a re-size.
+Both outlines use the following straps. TopMetal1 straps are 10 um wide on a 66 um pitch per rail, which is 15%
+coverage of one rail. TopMetal2 straps are 10 um wide on a 100 um pitch per rail, alternating every 50 um, joined to
+TopMetal1 by via arrays at every crossing. On the three-lane layout the workload measured 126.7 mW and a static
+drop of 1.00% (12.0 mV) before the TopMetal2 straps were added (run 04), and 0.75% (8.97 mV) at 125.6 mW with them
+in release 1.1 (run 10).
+
+The four-lane workload's power and drop are estimated from the three-lane block until the first routed four-lane
+layout measures them. The architecture's estimate is a static drop of about 0.9% at the four-lane workload, against
+the limit of 1.6%, and the grid is kept until then.
 
 TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for more than 50 um, in straps and
 rings alike. The grid script checks this itself.
@@ -306,6 +372,21 @@ paths must meet the figures of item 1. The tree's unshared clock paths, fill and
 and nothing later adds slack, so a logic path below +0.3 ns at placement is expected to fail at sign-off. Meeting
 the gate is a condition of RTL freeze, and the flow check of every CI run holds it.
 
+The four-lane derivative keeps release 1.0's gate unchanged. Run 13, the first four-lane placement, gave the worst
+slack below at the slow corner with ideal clocks, scan flops and clock gates in, OCV and uncertainty.
+
+============================  ==================  ==========
+Paths                         Run 13 (ns)         Gate (ns)
+============================  ==================  ==========
+``clk`` setup                 +0.315              +0.3
+SRAM reads, before the tree   +0.316 to +0.319    +0.25
+``pclk`` setup                +5.120
+``tck`` setup                 +13.266
+Recovery                      +0.632
+============================  ==================  ==========
+
+The read paths' +0.3 ns after the tree is judged at the first four-lane clock tree, which has not been built yet.
+
 7 Clocks, crossings and resets
 ==============================
 
@@ -342,7 +423,7 @@ global placement. No chain ends on a synchronizer's first stage. Integrated cloc
 clock and the register banks, and ``scan_en`` forces them open. In ``test_mode`` the internal resets come straight
 from the reset ports and every macro's memory enables are held low.
 
-Memory BIST runs March C- on all 5 x ``LANES`` macros through their BIST ports, one engine per lane. The macro's
+Memory BIST runs March C- on all 5 x ``LANES`` macros (20) through their BIST ports, one engine per lane. The macro's
 BIST enable changes only with both memory enables low for a cycle on either side.
 
 9 Power intent
@@ -367,8 +448,29 @@ Selector slice and counters               1,400
 Lane total                                35,800
 ========================================  ==============
 
-The shared units add about 6,500, so the total is about 150,000 at 4 lanes, 114,000 at 3 and 78,000 at 2. Trial
-synthesis decides ``LANES``, and no logic is added or removed to reach a size.
+The shared units add about 6,500, so the total is about 150,000 at 4 lanes, 114,000 at 3 and 78,000 at 2. No logic
+is added or removed to reach a size. Trial synthesis set ``LANES`` to 3 for releases 1.0 and 1.1 (run 01, 109,308
+cells without buffers and ties, against 144,465 at four lanes).
+
+The four-lane derivative is synthesized at high effort. Run 12 synthesized the sources of release 2.0 at the slow
+corner at both efforts and gave the figures below. The area includes the 20 macros. The locked limit is 300,000
+cells.
+
+====================================  ==============  ===========
+Figure                                Default effort  High effort
+====================================  ==============  ===========
+Cells                                 155,378         150,901
+Buffers and ties                      6,807           6,021
+Cells without buffers and ties        148,571         144,880
+Registers                             17,845          17,845
+Area (um2)                            3,315,457       3,289,068
+Worst slack by the estimate (ns)      -0.57           -1.16
+====================================  ==============  ===========
+
+High effort keeps every register, so it removes no function. Its worst estimated path is the register file's
+snapshot request synchronizer fanning out to the counters, a net that placement buffers, and run 13's placement met
+the gate (section 6). The default build's worst path runs in the tag aligner from ``head_tag`` to
+``compare_ready``.
 
 11 Protocol models
 ==================
@@ -555,9 +657,10 @@ that can be the later branch, whose frames then leave at their own start. The be
 12 Release 1.1
 ==============
 
-Release 1.1 is release 1.0 with three changes, made as an ECO on the 1.0 layout. The released RTL and scripts
-stay as they are, and ``make`` still builds the 1.0 database from them. The RTL and testbench changes of 1.1 are
-the patch ``eco/release_1_1.patch``, which make applies to a copy of the sources.
+Release 1.1 is release 1.0 with three changes, made as an ECO on the 1.0 layout of three lanes. Its RTL and
+testbench changes were the patch ``eco/release_1_1.patch``, which make applied to a copy of the 1.0 sources. The
+patch and the ECO scripts named below stand at release 1.1's commit (121702b), from which make rebuilds both
+three-lane releases. The sources of release 2.0 hold the changes of 1.1 merged in.
 
 12.1 Changes
 ------------
@@ -581,9 +684,9 @@ Idle checks in the bench  no logic; the bench's models of the clock-gate       s
 12.2 ECO on the 1.0 layout
 --------------------------
 
-The change is connected in metal on the spare cells of section 4.4. No cell is added, removed, resized or moved,
-and the clock tree, the pins and the outline are those of 1.0. ``eco/plan_eco1.py`` reads the 1.0 final netlist and
-DEF and writes the connections. It finds the seven compare-stage pins that each enable reaches only in its role as
+The change is connected in metal on the spare cells of the 1.0 layout (section 4.4). No cell is added, removed,
+resized or moved, and the clock tree, the pins and the outline are those of 1.0. ``eco/plan_eco1.py`` reads the 1.0
+final netlist and DEF and writes the connections. It finds the seven compare-stage pins that each enable reaches only in its role as
 the other branch's enable, and gives them the partner term in the enable's polarity there. The enables reset to
 1, so their registers hold them inverted, and the plan takes that into account. Bit 0 of the ID word takes a term
 that the 1.0 read logic already has for the ID word. Each scan chain that ends on a receive or merged port register
@@ -617,8 +720,31 @@ Scan chain ends               ``sg13g2_buf_2``     2      119 um
 12.3 Building
 -------------
 
-``make eco`` builds the 1.0 layout if needed, synthesizes the patched copy, plans and makes the ECO.
-``make eco-views`` writes the 1.1 GDS, abstract, per-corner parasitics and timing models with their check, and
+At commit 121702b, ``make eco`` builds the 1.0 layout if needed, synthesizes the patched copy, plans and makes the
+ECO. ``make eco-views`` writes the 1.1 GDS, abstract, per-corner parasitics and timing models with their check, and
 ``make eco-checks`` runs the flow checks, the project's own checks and the final netlist's equivalence on 1.1.
 ``make eco-signoff`` runs the sign-off of ``signoff/tubeworm_eco1.toml``, whose ``[frozen]`` table compares the
 1.1 layout with the 1.0 final DEF.
+
+13 Release 2.0
+==============
+
+Release 2.0 is the four-lane derivative, built by the flow from the sources as they stand. It is in progress: run 12
+synthesized it and run 13 placed it, and no clock tree, route or sign-off has run yet. Its changes from release 1.1
+are listed below.
+
+===============  ==================================================  ====================================
+Change           Release 2.0                                         Release 1.1
+===============  ==================================================  ====================================
+Top              ``tubeworm4``, with ``LANES`` a parameter           ``tubeworm``
+Lanes            4 (32-bit ports, 20 macros, 5,120 Mb/s a branch)    3 (24-bit ports, 15 macros, 3,840
+                                                                     Mb/s a branch)
+``ID`` register  0x54570200                                          0x54570101
+Size             150,901 synthesized cells (run 12)                  117,638 synthesized cells (run 10)
+Outline          core 2,891.04 x 1,806.84 um, frozen before run 13   core 2,490.24 x 1,557.36 um
+Spare cells      groups of 27 with scan flops, reach measured from   groups of 15 and ties with plain
+                 group centres                                       flops, reach to the nearest cell
+===============  ==================================================  ====================================
+
+Release 2.0 keeps the start-up rule and the bench's idle checks of release 1.1, and the layout check holds its scan
+chains off the port registers as it held those of 1.1.
