@@ -3,9 +3,12 @@ Design review results
 =====================
 
 The plan was reviewed against the requirements before design work (R1 to R10), and the fixed plan was reviewed
-again (F1 to F5). Finding D1 was raised against release 1.0 and is fixed in release 1.1. The table gives each failing case, its severity, the fix now in the specification and the model
-or bench run that covers it. Bench runs are named by their ``+test`` plusarg. The counterexamples of the
-protocol models are listed with the models in the specification, section 11.
+again (F1 to F5). The plan for release 1.1 and the four-lane derivative was reviewed against the requirements and
+the released three-lane design (D1 to D4). Finding D1 was raised against release 1.0 and is fixed in release 1.1,
+and findings D2 to D4 concern the derivative. The table gives each failing case, its severity, the fix now in the
+specification and the model, bench run, check or run record that covers it. Bench runs are named by their
+``+test`` plusarg. The counterexamples of the protocol models are listed with the models in the specification,
+section 11.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +99,22 @@ protocol models are listed with the models in the specification, section 11.
      - high
      - A branch counts as present only once it has started a frame since the last restart (reset, BIST, or the return after both branches were down), and a copy whose other branch is absent leaves at its own start beat. A partner that turns up later is late, and after two of its late copies the skew is measured again and the frames pair. That new measurement keeps both branches present. Release 1.1 (ID 0x54570101), two flip-flops in the aligner.
      - Both protocol models (M6 and M7). ``+test=skew`` after ``rst_n`` and ``+test=tap`` after BIST, with B silent throughout and returning at 0, 255, 763 and 1,000 cycles either way, and ``+test=skew`` with B present from the start at those skews and with A enabled again after both branches were down.
+   * - D2
+     - The plan's timing budgets still gave the placement gate as -0.3 ns, which release 1.0's specification had replaced by +0.3 ns on logic paths and +0.25 ns (before the tree) and +0.3 ns (after it) on the SRAM reads. A derivative built to the plan would pass paths that end near -0.6 ns at sign-off.
+     - medium
+     - The derivative keeps release 1.0's gate, stated in the specification with the figures of the first four-lane placement.
+     - The flow check of every CI run (the placement gate of ``scripts/check_flow.py``), and run 13's placement as recorded in the specification, section 6: +0.315 ns on ``clk`` and +0.316 to +0.319 ns on the SRAM reads before the tree. The reads after the tree wait for the first four-lane clock tree.
+   * - D3
+     - The first four-lane netlist (run 01) had 151,574 cells, and the RTL has grown about 2.6% since, by release 1.1's aligner change and the register file, against a sign-off that fits about 150,000 synthesized cells at this node. The locked ceiling of 300,000 cells, twice the estimate, does not stop a netlist that the sign-off cannot run.
+     - medium
+     - The derivative is synthesized near 150,000 cells with settings that cut no function, and its count is recorded.
+     - Run 12's trial synthesis record: 150,901 cells at high effort, with the same 17,845 registers as the default build's 155,378 cells.
+   * - D4
+     - An outline frozen only after the derivative's first route, with only an aspect goal locked, admits a core widened to 52% utilization that passes every bar.
+     - medium
+     - The outline is derived from the four-lane netlist at 62% and 1.6:1 and frozen before the first layout, and the locked limits take a die-area goal. Routing problems are solved in the grid and routing settings, never by widening the outline.
+     - The outline frozen in the layout settings before run 13 (core 2,891.04 x 1,806.84 um, die 5.429 mm2), the floorplan check, which holds the placed design to the frozen die and core after the floorplan stage has checked the starting utilization against 62%, and the locked die-area goal of 5.15 to 5.65 mm2.
+
+The review of the derivative also scaled release 1.0's static drop to the four-lane workload (about 11 mV, 0.9% against
+1.6%), and found no fault in the Metal5 crossings, the spare reach, decap, the scan chain lengths, BIST with twenty
+SRAMs or the throughput goals.
