@@ -186,8 +186,8 @@ The die lies within the locked goals of an aspect of 1.55 to 1.65 and an area of
 frozen in the layout settings before the first four-lane layout (run 13). The floorplan stage takes this core and
 die as fixed settings and centres the core in the die, so a later change of the netlist does not move the outline.
 It stops when the netlist's starting utilization in the frozen core lies more than 2 points from 62%, and the
-project's floorplan check holds the placed design to the frozen die and core. The outline is never widened to solve
-a routing or timing problem.
+project's floorplan check holds the placed design to the frozen die and core. Routing problems are solved in the
+grid and routing settings, and the outline is never widened to solve a routing or timing problem.
 
 The architecture sketched corridors of about 250 and 320 um. The 1.6:1 outline leaves wider ones at four lanes, and
 they share what the strip leaves in the sketch's proportion. They hold little logic (the aligner and the branch
@@ -318,8 +318,8 @@ drop of 1.00% (12.0 mV) before the TopMetal2 straps were added (run 04), and 0.7
 in release 1.1 (run 10).
 
 The four-lane workload's power and drop are estimated from the three-lane block until the first routed four-lane
-layout measures them. The architecture's estimate is a static drop of about 0.9% at the four-lane workload, against
-the limit of 1.6%, and the grid is kept until then.
+layout measures them. Release 1.0's drop scaled to the four-lane workload gives about 0.9% (11 mV), against the
+limit of 1.6%, and the grid is kept until then.
 
 TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for more than 50 um, in straps and
 rings alike. The grid script checks this itself.
