@@ -2,6 +2,9 @@
 Tubeworm-RSM tapeout checklist
 ==============================
 
+This is the tapeout checklist of release 1.1 (commit 121702b), the three-lane block, and release 2.0's checklist
+follows at its closure.
+
 1 Design
 ========
 
@@ -260,7 +263,7 @@ and the floorplan check passed all of its 43 items on run 07's placement, which 
    * - Scan chain ends
      - ``make check-layout``, ``LAYOUT_RELEASE=1.1``
      - no scan chain ends on a receive or merged port register (spec. 12.1). A released layout's miss is accepted
-       only as a row of ``eco/listed_misses`` for that release, and a row that names a chain end the layout lacks
+       only as a row of ``runs/listed_misses`` for that release, and a row that names a chain end the layout lacks
        fails
      - 16 chains traced at both ends, 0 ending on a port register, and no row for release 1.1. On the 1.0 layout of
        run 10 the same check with ``LAYOUT_RELEASE=1.0``, run after the run, reports chain 1 on ``tx_tag[0]`` and
