@@ -2,6 +2,9 @@
 Tubeworm-RSM integration notes
 ==============================
 
+These are the integration notes of release 1.1 (commit 121702b), the three-lane block ``tubeworm``, and release
+2.0's notes follow at its closure.
+
 1 Design
 ========
 

@@ -2,6 +2,9 @@
 Tubeworm-RSM static IR drop report
 ==================================
 
+This is the static IR drop report of release 1.1 (commit 121702b), the three-lane block, and release 2.0's report
+follows at its closure.
+
 1 Design
 ========
 
