@@ -385,7 +385,8 @@ SRAM reads, before the tree   +0.316 to +0.319    +0.25
 Recovery                      +0.632
 ============================  ==================  ==========
 
-The read paths' +0.3 ns after the tree is judged at the first four-lane clock tree, which has not been built yet.
+The read paths' +0.3 ns after the tree is judged at the first four-lane clock tree, whose figures are not recorded
+yet.
 
 7 Clocks, crossings and resets
 ==============================
@@ -729,9 +730,9 @@ ECO. ``make eco-views`` writes the 1.1 GDS, abstract, per-corner parasitics and 
 13 Release 2.0
 ==============
 
-Release 2.0 is the four-lane derivative, built by the flow from the sources as they stand. It is in progress: run 12
-synthesized it and run 13 placed it, and no clock tree, route or sign-off has run yet. Its changes from release 1.1
-are listed below.
+Release 2.0 is the four-lane derivative, built by the flow from the sources as they stand. It is in progress. Run 12
+synthesized it, and run 13, its first layout, has so far given the floorplan and placement figures of sections 4
+and 6. Its changes from release 1.1 are listed below.
 
 ===============  ==================================================  ====================================
 Change           Release 2.0                                         Release 1.1
