@@ -170,6 +170,22 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set lane_top $band_bottom($lane)
 }
 
+# ---------------------------------------------------------------------------
+# Lane regions
+# ---------------------------------------------------------------------------
+
+# Each lane's band is a region, which global placement fills with that
+# lane's cells and macros
+set lane_top $core_y1
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set region [odb::dbRegion_create $block "lane_$lane"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($core_x0 * $dbu)}] [expr {round($band_bottom($lane) * $dbu)}] \
+    [expr {round($core_x1 * $dbu)}] [expr {round($lane_top * $dbu)}]
+  odb::dbGroup_create $region "lane_$lane"
+  set lane_top $band_bottom($lane)
+}
+
 # Rows stop at the keep-out, so that no rail runs under a macro
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

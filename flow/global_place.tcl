@@ -175,7 +175,30 @@ puts "global_place: [llength $fixed_cells] cells held in all"
 # Placement
 # ---------------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -density $place_density
+# Each lane's cells and macros stay inside its own band, so that no lane's
+# wires cross another lane's strip through the gaps between macros. The
+# shared units take the south band.
+foreach group [$block getGroups] {
+  if {![regexp {^lane_([0-9]+)$} [$group getName] -> lane]} continue
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "u_lane\\\[$lane\\\].*" [string map {\\ {}} [$inst getName]]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "global_place: lane $lane region holds $members cells and macros"
+}
+
+# Buffers that the placer's own timing repair adds would join no lane and
+# be forced into the south band, so the netlist is left alone here and the
+# repair after scan stitching buffers in place
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+
+# The lane regions guide global placement only. Later repairs and the
+# legalizer are free of them, so that a new buffer stays beside its net.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 estimate_parasitics -placement
 report_worst_slack -max
