@@ -8,6 +8,7 @@
 module xprop_tb;
   import tw_pkg::*;
 
+  localparam int LANES      = 4;
   localparam int RESET_NS   = 1000;
   localparam int RUN_CYCLES = 400;
 
