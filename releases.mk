@@ -2,3 +2,74 @@
 # releases.mk
 # Rebuilds of the three-lane releases from their commits
 # ===========================================================================
+
+RELEASES           := $(BUILD)/releases
+RELEASE_COMMIT_1.0 := f81b726737fedc0e5211140c9dd2e159bbb0c988
+RELEASE_COMMIT_1.1 := 121702bd80a113b766056a819e0d19757661fd07
+RELEASE_TREES      := release-tree-1.0 release-tree-1.1
+
+# Patched sources of release 1.1, made by that commit's own make
+RELEASE_1.1_SOURCE := $(RELEASES)/1.1/build/eco1/source
+
+.PHONY: $(RELEASE_TREES) release-1.0 release-1.1 release-1.0-signoff release-1.1-signoff release-1.1-ci \
+        release-1.1-source
+
+# ---------------------------------------------------------------------------
+# Work trees
+# ---------------------------------------------------------------------------
+
+# Each release is exported from its commit into a tree of its own, with
+# its build folder inside, and build/commit names the commit last. A tree
+# that names the same commit is kept with its build, since a commit's
+# content never changes. The tree holds no repository, so nothing in it
+# points back at this clone.
+#
+# The recipe runs under make -n too, so that a dry run can show the
+# release's own plan.
+$(RELEASE_TREES): release-tree-%: FORCE
+	+@commit=$(RELEASE_COMMIT_$*); tree=$(RELEASES)/$*; \
+	if ! git cat-file -e "$$commit^{commit}" 2>/dev/null; then \
+	  echo "release $*: commit $$commit is not in this clone, so the release can't be rebuilt." >&2; \
+	  echo "release $*: a shallow clone lacks it; 'git fetch --unshallow' brings the history." >&2; \
+	  exit 1; \
+	fi; \
+	if [ "$$(cat $$tree/build/commit 2>/dev/null)" = "$$commit" ]; then \
+	  echo "release $*: work tree of $$commit kept in $$tree"; exit 0; \
+	fi; \
+	rm -rf $$tree $$tree.part && mkdir -p $$tree.part/build && \
+	git archive $$commit | tar -x -C $$tree.part && \
+	echo $$commit > $$tree.part/build/commit && \
+	mv $$tree.part $$tree && \
+	echo "release $*: work tree of $$commit made in $$tree"
+
+# ---------------------------------------------------------------------------
+# Builds in the work trees
+# ---------------------------------------------------------------------------
+
+# The release's sign-off configuration reads build/ from the tree's root,
+# so its make runs there with its own build folder
+RELEASE_FLAGS = BUILD=build CORES=$(CORES) THREADS=$(THREADS)
+
+# Release 1.0 layout and views
+release-1.0: release-tree-1.0
+	$(MAKE) -C $(RELEASES)/1.0 $(RELEASE_FLAGS) handoff port-timing model-check model-check-selftest
+
+# Release 1.1 ECO on the 1.0 layout, and its views
+release-1.1: release-tree-1.1
+	$(MAKE) -C $(RELEASES)/1.1 $(RELEASE_FLAGS) eco-views
+
+release-1.1-source: release-tree-1.1
+	$(MAKE) -C $(RELEASES)/1.1 $(RELEASE_FLAGS) eco-source
+
+# ---------------------------------------------------------------------------
+# CI and sign-off of the releases
+# ---------------------------------------------------------------------------
+
+release-1.1-ci: release-tree-1.1
+	$(MAKE) -C $(RELEASES)/1.1 $(RELEASE_FLAGS) ci
+
+release-1.0-signoff: release-tree-1.0
+	$(MAKE) -C $(RELEASES)/1.0 $(RELEASE_FLAGS) signoff
+
+release-1.1-signoff: release-tree-1.1
+	$(MAKE) -C $(RELEASES)/1.1 $(RELEASE_FLAGS) eco-signoff
