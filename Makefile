@@ -42,6 +42,7 @@ include tools/final_equivalence.mk
 include tools/checks.mk
 include tools/handoff.mk
 include releases.mk
+include tools/three_lane_equivalence.mk
 
 # ---------------------------------------------------------------------------
 # Stages
