@@ -45,7 +45,7 @@ check-layout:
 # The same check on release 1.0's layout, as the release 1.1 rebuild makes
 # it, must pass with release 1.0's spare reach and chain ends as its listed
 # misses
-RELEASE_1_0_BUILD ?= $(BUILD)/releases/1.1/tree/build
+RELEASE_1_0_BUILD ?= $(BUILD)/releases/1.1/build
 
 check-layout-1.0:
 	mkdir -p $(CHECKS_DIR)

@@ -44,10 +44,6 @@ define run_stages
 	done
 endef
 
-# A frozen layout, as an ECO starts from, is taken as built: its final
-# views are files that no stage remakes
-ifndef FROZEN_LAYOUT
-
 # ---------------------------------------------------------------------------
 # Floorplan: outline, grid and scan flops
 # ---------------------------------------------------------------------------
@@ -105,7 +101,6 @@ $(BUILD)/finish.hash: $(BUILD)/detail_route.def FORCE
 $(BUILD)/final/tubeworm4.def: $(BUILD)/finish.hash
 	$(call run_stages,finish)
 
-endif
 
 # ---------------------------------------------------------------------------
 # Equivalence of the synthesized netlist with the RTL
