@@ -161,7 +161,8 @@ CORES ?= 14
 # The bench and its mutants on the RTL, the flow at full size to the filled
 # layout with its checks, the early sign-off check on the placed design, the
 # project's own checks, the final netlist's equivalence with the RTL, the
-# three-lane proof against release 1.1 and release 1.1's own CI rebuild
+# three-lane proof against release 1.1, release 1.1's own CI rebuild and
+# the layout check on its release 1.0 layout
 ci:
 	signoff run signoff/tubeworm4.toml --only lock,design,bench,coverage,mutants -j $(CORES) \
 	  --out $(BUILD)/signoff/ci-function
@@ -172,6 +173,7 @@ ci:
 	$(MAKE) equivalence-final
 	$(MAKE) equivalence-three-lane equivalence-three-lane-selftest
 	$(MAKE) release-1.1-ci
+	$(MAKE) check-layout-1.0
 
 # Every result from the committed files, then the whole sign-off run and the
 # worst paths of its timing reports
