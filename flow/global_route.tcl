@@ -68,6 +68,8 @@ foreach name {sg13g2_decap_8 sg13g2_decap_4} {
   set master [[ord::get_db] findMaster $name]
   lappend decap_cells $name [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
 }
+# The pre-scan cells' padding would keep decap out of the gaps that it left
+set_placement_padding -instances [get_cells $dense_cells] -left 0 -right 0
 analyze_power_grid -net VDD
 insert_decap -target_cap [expr {$decap_share * $free_area}] -cells $decap_cells -net VDD
 global_connect

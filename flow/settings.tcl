@@ -84,8 +84,10 @@ set port_row_depth     60.0
 # Read-capture registers spread over this many rows under their macro
 set capture_rows       4
 set place_setup_margin 0.35
+# Two sites a side leave gaps of four sites between pre-scan cells, which
+# decap cells can fill
 set dense_cells        {*.u_prescan.*}
-set dense_padding      1
+set dense_padding      2
 
 # ---------------------------------------------------------------------------
 # Spare cells
