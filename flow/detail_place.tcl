@@ -19,9 +19,11 @@ repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 
-# The port cells held since global placement are free for later repair
+# The port cells held since global placement are free for later repair.
+# Spare groups stay fixed, so that their centres do not move.
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+  if {[string match spare_* [$inst getName]]} continue
   $inst setPlacementStatus PLACED
   $inst setDoNotTouch 0
 }

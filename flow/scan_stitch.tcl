@@ -193,6 +193,10 @@ foreach chain $chains {
   set tied [$output getNet]
   if {$tied ne "NULL"} {
     $output disconnect
+
+    # A constant that other pins share stays, under a name of its own, so
+    # that no net but the port's bears the port's name
+    $tied rename "scan_out_constant_$index"
     set loads 0
     set drivers {}
     foreach iterm [$tied getITerms] {
