@@ -5,7 +5,7 @@
 
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_design $build/detail_route.odb
+load_design $build/route_eco.odb
 
 set block [ord::get_db_block]
 

@@ -21,6 +21,15 @@ buffer_ports
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
+# Repair must leave the wire between each port and its buffer as it is, so
+# that no logic meets a port without a buffer between
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { $net setDoNotTouch 1 }
+}
+
 proc um {value} { return [expr {double($value) / $::dbu}] }
 
 set cell_area  0.0
