@@ -90,13 +90,14 @@ $(BUILD)/global_route.def: $(BUILD)/global_route.hash
 	$(call run_stages,global_route)
 
 $(BUILD)/detail_route.hash: $(BUILD)/global_route.def FORCE
-	$(call refresh_hash,$@,$(BUILD)/global_route.def flow/detail_route.tcl $(LAYOUT_COMMON))
+	$(call refresh_hash,$@,$(BUILD)/global_route.def flow/detail_route.tcl flow/route_eco.tcl $(LAYOUT_COMMON))
 
+# The routed design's last wiring faults are mended by a scripted ECO
 $(BUILD)/detail_route.def: $(BUILD)/detail_route.hash
-	$(call run_stages,detail_route)
+	$(call run_stages,detail_route route_eco)
 
 $(BUILD)/finish.hash: $(BUILD)/detail_route.def FORCE
-	$(call refresh_hash,$@,$(BUILD)/detail_route.def flow/finish.tcl flow/metal_fill.py $(LAYOUT_COMMON))
+	$(call refresh_hash,$@,$(BUILD)/route_eco.def flow/finish.tcl flow/metal_fill.py $(LAYOUT_COMMON))
 
 $(BUILD)/final/tubeworm4.def: $(BUILD)/finish.hash
 	$(call run_stages,finish)
