@@ -224,9 +224,14 @@ the lane's logic. The strip runs west to east as deskew A, deskew B, delay A, me
 delay line. Metal5 runs horizontally, so no signal crosses a strip, and vertical signals use the gaps and the
 corridors on Metal2 and Metal4.
 
-The west corridor (302.9 um) holds the aligner control and the fan-out of branch A (upper half) and branch B (lower
-half), and the east corridor (385.0 um) the selector control. The south band holds the register file, the TAP, the
-BIST controller and the scan ports.
+Each lane band is a placement region that holds the lane's cells and macros during global placement, so that no
+lane's logic spreads into another band and its wires cross a strip through the gaps. The shared units (aligner,
+selector, register file, TAP and BIST controller) take the south band, and the receive registers stay at the west
+pins and the merged port's registers at the east pins. Without the regions, run 13's first placement scattered the
+merged decoders over two bands and forced vertical wires through the gaps, which left 9,124 tracks of global-route
+overflow and a 0.42 pF net in the key-equation loop (-4.28 ns). The regions guide global placement only. They are
+removed before the repair that follows scan stitching, so that every buffer that repair adds stays beside its net,
+and the placer's own buffering is left to that repair, since a buffer that it added would belong to no lane.
 
 Every register that takes an ``rx*`` pin or drives a ``tx_*`` pin lies beside its pin, with the pin's port buffer
 between them, so that the chip sees the same short wire at every pin of a port. The flow places these cells in the
@@ -290,7 +295,10 @@ Releases 1.0 and 1.1 have groups of 15 cells and their ties, with plain flops (`
 was measured to the nearest cell of a group, which met 250 um. Measured from group centres, release 1.0's layout
 gives 251.8 um, which ``runs/listed_misses`` keeps as release 1.0's listed miss.
 
-Decap fills at least half of the row space left after placement, and is placed before detailed routing.
+Decap fills at least half of the row space left after placement, and is placed before detailed routing. The
+pre-scan cells are padded by two sites on each side in placement, which leaves gaps of four sites between them, the
+width of ``sg13g2_decap_4``. The padding is lifted for decap insertion. With a padding of one site the gaps took no
+decap, and decap reached only 49.9% of the free rows.
 
 5 Power grid and IR drop
 ========================
@@ -726,6 +734,12 @@ ECO. ``make eco-views`` writes the 1.1 GDS, abstract, per-corner parasitics and 
 ``make eco-checks`` runs the flow checks, the project's own checks and the final netlist's equivalence on 1.1.
 ``make eco-signoff`` runs the sign-off of ``signoff/tubeworm_eco1.toml``, whose ``[frozen]`` table compares the
 1.1 layout with the 1.0 final DEF.
+
+The sources of release 2.0 rebuild both three-lane releases from their own commits, each in a work tree of its own
+under the build folder: ``make release-1.0`` and ``make release-1.1`` build the layouts and views,
+``make release-1.0-signoff`` and ``make release-1.1-signoff`` sign them off, and ``make release-1.1-ci`` runs the
+CI of release 1.1. ``make equivalence-three-lane`` proves the current RTL at three lanes, with the ID of release
+1.1, equal to release 1.1's patched RTL in both directions.
 
 13 Release 2.0
 ==============
