@@ -44,6 +44,9 @@ define run_stages
 	done
 endef
 
+# Each stage's stamp also holds the stamp of the stage before, since a
+# database carries settings (do-not-touch marks) that its DEF leaves out
+
 # ---------------------------------------------------------------------------
 # Floorplan: outline, grid and scan flops
 # ---------------------------------------------------------------------------
@@ -65,7 +68,7 @@ PLACE_INPUTS := $(BUILD)/scan_swap.def flow/setup.tcl flow/settings.tcl flow/rep
                 flow/scan_stitch.tcl flow/spares.tcl flow/detail_place.tcl $(SDC_FILES)
 
 $(BUILD)/place.hash: $(BUILD)/scan_swap.def FORCE
-	$(call refresh_hash,$@,$(PLACE_INPUTS))
+	$(call refresh_hash,$@,$(BUILD)/floorplan.hash $(PLACE_INPUTS))
 
 $(BUILD)/detail_place.def: $(BUILD)/place.hash
 	$(call run_stages,global_place scan_stitch spares detail_place)
@@ -78,26 +81,26 @@ $(BUILD)/detail_place.def: $(BUILD)/place.hash
 LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl flow/reports.tcl tools/layout_hooks.tcl $(SDC_FILES)
 
 $(BUILD)/clock_tree.hash: $(PLACED) FORCE
-	$(call refresh_hash,$@,$(PLACED) flow/clock_tree.tcl $(LAYOUT_COMMON))
+	$(call refresh_hash,$@,$(BUILD)/place.hash $(PLACED) flow/clock_tree.tcl $(LAYOUT_COMMON))
 
 $(BUILD)/clock_tree.def: $(BUILD)/clock_tree.hash
 	$(call run_stages,clock_tree)
 
 $(BUILD)/global_route.hash: $(BUILD)/clock_tree.def FORCE
-	$(call refresh_hash,$@,$(BUILD)/clock_tree.def flow/global_route.tcl $(LAYOUT_COMMON))
+	$(call refresh_hash,$@,$(BUILD)/clock_tree.hash $(BUILD)/clock_tree.def flow/global_route.tcl $(LAYOUT_COMMON))
 
 $(BUILD)/global_route.def: $(BUILD)/global_route.hash
 	$(call run_stages,global_route)
 
 $(BUILD)/detail_route.hash: $(BUILD)/global_route.def FORCE
-	$(call refresh_hash,$@,$(BUILD)/global_route.def flow/detail_route.tcl flow/route_eco.tcl $(LAYOUT_COMMON))
+	$(call refresh_hash,$@,$(BUILD)/global_route.hash $(BUILD)/global_route.def flow/detail_route.tcl flow/route_eco.tcl $(LAYOUT_COMMON))
 
 # The routed design's last wiring faults are mended by a scripted ECO
 $(BUILD)/detail_route.def: $(BUILD)/detail_route.hash
 	$(call run_stages,detail_route route_eco)
 
 $(BUILD)/finish.hash: $(BUILD)/detail_route.def FORCE
-	$(call refresh_hash,$@,$(BUILD)/route_eco.def flow/finish.tcl flow/metal_fill.py $(LAYOUT_COMMON))
+	$(call refresh_hash,$@,$(BUILD)/detail_route.hash $(BUILD)/route_eco.def flow/finish.tcl flow/metal_fill.py $(LAYOUT_COMMON))
 
 $(BUILD)/final/tubeworm4.def: $(BUILD)/finish.hash
 	$(call run_stages,finish)
