@@ -22,8 +22,10 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # Repair must leave the wire between each port and its buffer as it is, so
-# that no logic meets a port without a buffer between
+# that no logic meets a port without a buffer between. Scan stitching
+# joins the scan ports later, so their nets stay free.
 foreach bterm [$block getBTerms] {
+  if {[string match scan_* [$bterm getName]]} continue
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
   set inst [[lindex [$net getITerms] 0] getInst]
