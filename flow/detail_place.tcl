@@ -19,12 +19,13 @@ repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 
-# The port cells held since global placement are free for later repair.
-# Spare groups stay fixed, so that their centres do not move.
+# The port and capture cells held since global placement may be resized by
+# later repair, but stay where they are, since legalization after a repair
+# moved port registers up to 108 um from their pins. Spare groups stay
+# fixed and untouched, so that their centres do not move.
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
   if {[string match spare_* [$inst getName]]} continue
-  $inst setPlacementStatus PLACED
   $inst setDoNotTouch 0
 }
 
