@@ -217,6 +217,14 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set lane_top $band_bottom($lane)
 }
 
+# Along the west and east edges the logic is kept sparse, so that the hold
+# buffers that repair adds to a port's path find room near its pin. Where
+# the rows there were full, legalization took them up to 112 um away.
+create_blockage -max_density $edge_density \
+  -region [list $core_x0 $core_y0 [expr {$core_x0 + $edge_depth}] $core_y1]
+create_blockage -max_density $edge_density \
+  -region [list [expr {$core_x1 - $edge_depth}] $core_y0 $core_x1 $core_y1]
+
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------

@@ -200,6 +200,12 @@ global_placement -timing_driven -routability_driven -density $place_density -kee
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
+# The sparse edges have done their work once the logic is spread, and the
+# legalizer would reject the port cells that lie under them
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] == $edge_density} { odb::dbBlockage_destroy $blockage }
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

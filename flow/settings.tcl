@@ -37,6 +37,8 @@ set core_margin        20.0
 set corridor_least     240.0
 set west_share         0.44
 set corridor_density   50
+set edge_depth         80.0
+set edge_density       30
 set macro_gap          30.0
 set macro_halo         15.0
 set macro_order        {u_deskew_a u_deskew_b u_dec_a u_dec_m u_dec_b}
@@ -80,7 +82,7 @@ set scan_chains        {clk 14 pclk 1 tck 1}
 set place_density      0.74
 # Port cells fill the rows beside their pins up to this depth from the edge
 set port_register_pins {rxa_* rxb_* tx_*}
-set port_row_depth     60.0
+set port_row_depth     45.0
 # Read-capture registers spread over this many rows under their macro
 set capture_rows       4
 set place_setup_margin 0.35
