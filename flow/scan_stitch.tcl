@@ -104,6 +104,37 @@ proc order_units {units} {
   return [concat $ordered $bucket]
 }
 
+# A register beside a receive or merged pin, with at most the port's
+# buffer between them
+proc is_port_register {inst} {
+  foreach {pin far} {D A Q X} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {$cell eq $inst || ![string match sg13g2_buf_* [[$cell getMaster] getName]]} continue
+      set outer [[$cell findITerm $far] getNet]
+      if {$outer ne "NULL" && [llength [$outer getBTerms]]} { return 1 }
+    }
+  }
+  return 0
+}
+
+# No chain ends on a port register, whose scan output load would sit on the
+# port's timing, so the nearest unit before it takes the last place
+proc end_off_ports {units} {
+  for {set index [expr {[llength $units] - 2}]} {$index >= 0} {incr index -1} {
+    if {![is_port_register [lindex $units end end]]} break
+    if {[is_port_register [lindex $units $index end]]} continue
+    set unit  [lindex $units $index]
+    set units [lreplace $units $index $index]
+    lappend units $unit
+  }
+  if {[is_port_register [lindex $units end end]]} { error "scan_stitch: a chain of port registers only" }
+  return $units
+}
+
 set chains {}
 foreach {clock count} $scan_chains {
   set rising {}
@@ -131,7 +162,7 @@ foreach {clock count} $scan_chains {
       incr taken [llength $unit]
       incr start
     }
-    set units [order_units $units]
+    set units [end_off_ports [order_units $units]]
     # Falling-edge flops shift last, after every rising-edge flop of the domain
     if {$chain == $count - 1} { set units [concat $units [order_units $late]] }
     set members {}
