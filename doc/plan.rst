@@ -235,9 +235,11 @@ and the placer's own buffering is left to that repair, since a buffer that it ad
 
 Every register that takes an ``rx*`` pin or drives a ``tx_*`` pin lies beside its pin, with the pin's port buffer
 between them, so that the chip sees the same short wire at every pin of a port. The flow places these cells in the
-rows along the edge before global placement, up to 60 um deep, each pin in the nearest row with room, and holds
-them there until detailed placement ends. The limit is 100 um from the pin's centre to the centre of the register
-and of every buffer between them, measured along x plus y. The ``tx_valid``, ``tx_start``, ``tx_end`` and
+rows along the edge before global placement, up to 45 um deep, each pin in the nearest row with room, and keeps
+them there to the end. Later repair may resize them but not move them. The limit is 100 um from the pin's centre to
+the centre of the register and of every buffer between them, measured along x plus y. Hold repair adds buffers to
+the receive and merged paths at the fast corner, so global placement keeps the logic in the first 80 um along the
+west and east edges at 30% density, which leaves them room near the pins. The ``tx_valid``, ``tx_start``, ``tx_end`` and
 ``tx_tag`` registers of the selector are placed at the south end of the east edge beside their pins, although the
 rest of the selector lies further west. The project's layout check measures every pin on the final layout.
 
@@ -427,7 +429,9 @@ In ``func``, ``test_mode`` and ``scan_en`` are 0 and traffic and memory BIST run
 
 Every flip-flop of the three domains is a scan flop. There are 16 chains: 14 on ``clk``, one on ``pclk`` and one on
 ``tck``. Chains stay within one domain, so no lockup latch is needed, and are stitched by location after the first
-global placement. No chain ends on a synchronizer's first stage. Integrated clock gates with a test enable
+global placement. No chain ends on a synchronizer's first stage, and none on a receive or merged port register,
+whose scan-out load would add to the port's timing. Where a chain's last unit is a port register, the nearest unit
+before it that is not takes the last place. Integrated clock gates with a test enable
 (``sg13g2_slgcp_1``) gate each decoder's key-equation, pre-scan (or evaluator) and Chien sections, each macro's
 clock and the register banks, and ``scan_en`` forces them open. In ``test_mode`` the internal resets come straight
 from the reset ports and every macro's memory enables are held low.
