@@ -190,8 +190,19 @@ def trace(path, chains):
         if problem:
             failures += 1
         results.append((index, members, clocks, rising, latency, inversions % 2, problem))
-    loose = [name for name in flops if name not in on_chain]
-    return results, len(flops), loose, failures
+    # Spare flops stay off the chains until an ECO uses one, with their scan
+    # enable tied low; any other flop off the chains is a fault
+    loose, spares = [], []
+    for name in flops:
+        if name in on_chain:
+            continue
+        enable = instances[name][1].get("SCE")
+        driver = drivers.get(enable, (None, None))[0]
+        if name.startswith("spare_") and driver and instances[driver][0] == "sg13g2_tielo":
+            spares.append(name)
+        else:
+            loose.append(name)
+    return results, len(flops), loose, spares, failures
 
 
 # ---------------------------------------------------------------------------
@@ -205,14 +216,15 @@ def main():
     parser.add_argument("--table", required=True, help="include file for the testbench")
     args = parser.parse_args()
 
-    results, total, loose, failures = trace(args.netlist, args.chains)
+    results, total, loose, spares, failures = trace(args.netlist, args.chains)
     print(f"{'chain':>5}  {'clock':<5}  {'flops':>6}  {'rising':>6}  {'cycles':>6}  {'inverted':>8}  result")
     for index, members, clocks, rising, latency, inverted, problem in results:
         clock = "/".join(sorted(str(clock) for clock in clocks)) or "-"
         print(f"{index:>5}  {clock:<5}  {len(members):>6}  {rising:>6}  {latency:>6}  {inverted:>8}  "
               f"{problem or 'traced'}")
     traced = sum(len(item[1]) for item in results)
-    print(f"scan flops {total}, on chains {traced}, on no chain {len(loose)}")
+    print(f"scan flops {total}, on chains {traced}, unused spares with scan enable tied low {len(spares)}, "
+          f"on no chain {len(loose)}")
     for name in loose[:10]:
         print(f"  on no chain: {name}")
     if loose:
