@@ -167,7 +167,13 @@ scan-flush-selftest: $(SCAN_DIR)/tubeworm4.v
 	  echo "scan-flush-selftest: FAIL, the shift passed the broken chain"; exit 1; fi
 	grep -E '^scan: chain  3 FAIL' $(SCAN_BAD)/shift.log \
 	  || { echo "scan-flush-selftest: FAIL, chain 3 was not the one reported"; exit 1; }
-	echo "scan-flush-selftest: PASS, the broken chain failed the trace and the shift"
+	perl -0pe 's/(spare_0_sg13g2_sdfrbpq_1_0 \([^;]*?\.SCE\()[^)]*\)/$${1}scan_en)/' $(SCAN_DIR)/tubeworm4.v \
+	  > $(SCAN_BAD)/spare.v
+	if python3 tests/scan/trace_chains.py --netlist $(SCAN_BAD)/spare.v --table $(SCAN_BAD)/spare.svh \
+	     > $(SCAN_BAD)/spare.log; then \
+	  echo "scan-flush-selftest: FAIL, a spare flop with its scan enable on scan_en passed off the chains"; exit 1; fi
+	grep -E '^scan flops .*, on no chain 1$$' $(SCAN_BAD)/spare.log
+	echo "scan-flush-selftest: PASS, the broken chain failed the trace and the shift, the untied spare the trace"
 
 # ---------------------------------------------------------------------------
 # Unknown control outputs after reset, on the RTL
