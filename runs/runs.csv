@@ -12,3 +12,10 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 09,2026-12-26,2e3ed0c,3,ECO sign-off (make eco-signoff --record; power window with the idle tail),+0.525,0,+0.068,,0,2102496,09_release_1_1.rst
 10,2026-12-26,121702b,3,ECO sign-off (make eco-signoff --record),+0.525,0,+0.068,,0,2102496,09_release_1_1.rst
 11,2026-12-26,121702b,3,release pass (signoff run --release),+0.525,0,+0.068,,0,2102496,09_release_1_1.rst
+12,2026-12-26,4a70e2d,4,synthesis (default effort),-0.57,,,,,3315457,trial_synthesis.rst
+12,2026-12-26,8bda7f8,4,synthesis (high effort),-1.16,,,,,3289068,trial_synthesis.rst
+13,2026-12-26,0b0f2b6,4,global route (try a),-4.282,,,8048 (global),,,13_first_pass_four_lanes.rst
+13,2026-12-26,645e3d4,4,global route (try c),+0.169,,,2426 (global),,,13_first_pass_four_lanes.rst
+13,2026-12-26,b7ee5bd,4,detailed route (try e),+0.119,,+0.061,2210 (global),0,,13_first_pass_four_lanes.rst
+14,2026-12-26,b7ee5bd,4,whole sign-off (SIGNOFF FAIL; 25 passed),+0.246,0,+0.074,,0,2784500,13_first_pass_four_lanes.rst
+15,2026-12-26,8f7c85a,4,signed-off GDS (signoff run --record; SIGNOFF PASS),+0.372,0,+0.076,1083 (global),0,2779700,13_first_pass_four_lanes.rst
