@@ -103,7 +103,7 @@ section 11.
      - The plan's timing budgets still gave the placement gate as -0.3 ns, which release 1.0's specification had replaced by +0.3 ns on logic paths and +0.25 ns (before the tree) and +0.3 ns (after it) on the SRAM reads. A derivative built to the plan would pass paths that end near -0.6 ns at sign-off.
      - medium
      - The derivative keeps release 1.0's gate, stated in the specification with the figures of the first four-lane placement.
-     - The flow check of every CI run (the placement gate of ``scripts/check_flow.py``), and run 13's placement as recorded in the specification, section 6: +0.315 ns on ``clk`` and +0.316 to +0.319 ns on the SRAM reads before the tree. The reads after the tree wait for the first four-lane clock tree.
+     - The flow check of every CI run (the placement gate of ``scripts/check_flow.py``), and the run record of runs 13 to 15: logic +0.382 ns, SRAM reads +0.316 ns before the tree and +0.572 ns after it on run 15's layout (+0.315 and +0.316 ns at run 13's first placement).
    * - D3
      - The first four-lane netlist (run 01) had 151,574 cells, and the RTL has grown about 2.6% since, by release 1.1's aligner change and the register file, against a sign-off that fits about 150,000 synthesized cells at this node. The locked ceiling of 300,000 cells, twice the estimate, does not stop a netlist that the sign-off cannot run.
      - medium
@@ -116,5 +116,5 @@ section 11.
      - The outline frozen in the layout settings before run 13 (core 2,891.04 x 1,806.84 um, die 5.429 mm2), the floorplan check, which holds the placed design to the frozen die and core after the floorplan stage has checked the starting utilization against 62%, and the locked die-area goal of 5.15 to 5.65 mm2.
 
 The review of the derivative also scaled release 1.0's static drop to the four-lane workload (about 11 mV, 0.9% against
-1.6%), and found no fault in the Metal5 crossings, the spare reach, decap, the scan chain lengths, BIST with twenty
+1.6%; run 15 measured 12.2 mV, 1.02%), and found no fault in the Metal5 crossings, the spare reach, decap, the scan chain lengths, BIST with twenty
 SRAMs or the throughput goals.

@@ -327,9 +327,10 @@ TopMetal1 by via arrays at every crossing. On the three-lane layout the workload
 drop of 1.00% (12.0 mV) before the TopMetal2 straps were added (run 04), and 0.75% (8.97 mV) at 125.6 mW with them
 in release 1.1 (run 10).
 
-The four-lane workload's power and drop are estimated from the three-lane block until the first routed four-lane
-layout measures them. Release 1.0's drop scaled to the four-lane workload gives about 0.9% (11 mV), against the
-limit of 1.6%, and the grid is kept until then.
+The four-lane grid is the three-lane grid over the larger core. The design review's estimate, release 1.0's drop
+scaled to the four-lane workload, was about 0.9% (11 mV). The first routed four-lane layouts measured 166.9 mW at
+the workload and a static drop of 1.02% (12.2 mV) on VDD and 0.97% (11.6 mV) on VSS (run 15), against the limit of
+1.6%, so the grid stays as it is. The figure rests on the SRAM's typical view.
 
 TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for more than 50 um, in straps and
 rings alike. The grid script checks this itself.
@@ -382,21 +383,22 @@ paths must meet the figures of item 1. The tree's unshared clock paths, fill and
 and nothing later adds slack, so a logic path below +0.3 ns at placement is expected to fail at sign-off. Meeting
 the gate is a condition of RTL freeze, and the flow check of every CI run holds it.
 
-The four-lane derivative keeps release 1.0's gate unchanged. Run 13, the first four-lane placement, gave the worst
-slack below at the slow corner with ideal clocks, scan flops and clock gates in, OCV and uncertainty.
+The four-lane derivative keeps release 1.0's gate unchanged. The table below gives the worst slack at the slow
+corner with ideal clocks, scan flops and clock gates in, OCV and uncertainty, for run 13's first placement and for
+the layout of run 15, as the flow check reads it.
 
-============================  ==================  ==========
-Paths                         Run 13 (ns)         Gate (ns)
-============================  ==================  ==========
-``clk`` setup                 +0.315              +0.3
-SRAM reads, before the tree   +0.316 to +0.319    +0.25
-``pclk`` setup                +5.120
-``tck`` setup                 +13.266
-Recovery                      +0.632
-============================  ==================  ==========
+============================  ==================  ==================  ==========
+Paths                         Run 13 (ns)         Run 15 (ns)         Gate (ns)
+============================  ==================  ==================  ==========
+Logic on ``clk``              +0.315              +0.382              +0.3
+SRAM reads, before the tree   +0.316 to +0.319    +0.316              +0.25
+SRAM reads, after the tree    not built           +0.572              +0.3
+``pclk`` setup                +5.120              not read
+``tck`` setup                 +13.266             not read
+Recovery                      +0.632              not read
+============================  ==================  ==================  ==========
 
-The read paths' +0.3 ns after the tree is judged at the first four-lane clock tree, whose figures are not recorded
-yet.
+Run 15's sign-off gave setup +0.372 ns and hold +0.076 ns with the fill extracted.
 
 7 Clocks, crossings and resets
 ==============================
@@ -749,8 +751,11 @@ CI of release 1.1. ``make equivalence-three-lane`` proves the current RTL at thr
 ==============
 
 Release 2.0 is the four-lane derivative, built by the flow from the sources as they stand. It is in progress. Run 12
-synthesized it, and run 13, its first layout, has so far given the floorplan and placement figures of sections 4
-and 6. Its changes from release 1.1 are listed below.
+synthesized it, run 13 laid it out, run 14 was its first whole sign-off (SIGNOFF FAIL, 25 checks passed), and run
+15, on the layout that the fixes of run 14 gave, ended in SIGNOFF PASS with 29 checks passed and nothing pending
+(setup +0.372 ns, hold +0.076 ns, 166.9 mW at the workload, static drop 1.02% on VDD, DRC 0, LVS 10 of 10). The
+hand-off views, their check against flat timing and the release run follow at closure. Its changes from release 1.1
+are listed below.
 
 ===============  ==================================================  ====================================
 Change           Release 2.0                                         Release 1.1
