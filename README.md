@@ -5,25 +5,81 @@ modem. It takes the two demodulated streams of a space-diversity pair, aligns
 their frames by tag, decodes every RS(255,239) codeword three times per lane
 (branch A, branch B, and a merged word with erasures where the branches
 disagree), and sends one hitless stream with a constant latency of 317 cycles.
-It is one flat level, `tubeworm`, in IHP SG13G2 at 160 MHz, with three lanes
-(set by trial synthesis), 15 single-port 256x32 SRAMs, an APB3 register file
-and memory BIST behind an IEEE 1149.1 TAP.
+It is one flat level in IHP SG13G2 at 160 MHz, with an APB3 register file and
+memory BIST behind an IEEE 1149.1 TAP.
 
-![Routed layout](doc/layout.png)
+The sources build the four-lane block `tubeworm4` (`LANES` = 4, 32-bit beats,
+20 single-port 256x32 SRAMs, 5,120 Mb/s coded per branch), which becomes
+release 2.0 and is in progress. Releases 1.0 and 1.1 are the three-lane block
+`tubeworm` (15 SRAMs, 3,840 Mb/s per branch), and make rebuilds each of them
+from its own commit.
 
-The picture is release 1.0's routed layout, which release 1.1 keeps but for 55
-rerouted nets.
+![Routed layout of tubeworm4](doc/layout.png)
 
-Two releases stand in this repository. Release 1.0 is built by the flow from
-the RTL in `rtl/`. Release 1.1 is an ECO on the 1.0 layout: `eco/release_1_1.patch`
-changes the RTL and the bench, and a scripted stage connects the change in
-metal on spare cells of the 1.0 layout, with no cell added or moved.
+The picture is run 15's routed four-lane layout before fill: four lane bands,
+lane 0 at the north, each with its strip of five macros along its north side,
+and the shared units in the south band.
 
 The specification is in `doc/plan.rst` (schedule, floorplan, clocking and
 budgets) and `doc/interface.rst` (ports, registers, resets and the behaviour
 seen at them). `doc/design_review.rst` keeps the review table,
 `doc/integration.rst` the integration notes, `doc/checklist.rst` the tapeout
-checklist and `doc/ir_drop.rst` the IR drop report.
+checklist and `doc/ir_drop.rst` the IR drop report. The last three describe
+release 1.1 until release 2.0 closes.
+
+## Release 2.0 (in progress)
+
+Release 2.0 is the four-lane derivative: top module and GDS cell `tubeworm4`,
+ID register 0x54570200, CONFIG's lane field 4. Its sign-off configuration is
+`signoff/tubeworm4.toml`, which includes the locked limits
+`signoff/tubeworm4.limits.toml`. The sources carry release 1.1's function
+with `LANES` a parameter of the top, and `make equivalence-three-lane` proves
+the RTL at three lanes, with release 1.1's ID, equal to release 1.1's patched
+RTL in both directions.
+
+Trial synthesis (run 12) gave 150,901 cells at high effort (144,880 without
+buffers and ties, 17,845 registers), against 155,378 at the default effort.
+The outline was derived from that netlist at 62% and 1.6:1 and frozen in the
+layout settings before the first layout: core 2,891.04 x 1,806.84 um, die
+2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1). The first layouts (run 13) and
+the first whole sign-off (run 14, SIGNOFF FAIL with 25 checks passed) found
+the faults that the flow now mends: lanes spread across each other's bands,
+decap under half of the free rows, a scan output's constant bearing the port's
+name, a port net split by repair, spare groups and port cells moved by later
+legalization, and a scan chain ending on a port register.
+
+Run 15, `signoff run signoff/tubeworm4.toml --record` on the layout of the
+committed flow (figures from commit 8f7c85a, whose sources, flow and
+configuration later commits keep), ended in SIGNOFF PASS with 29 checks passed and nothing in
+`signoff/pending`. The run record of runs 13 to 15 in `runs/` gives each
+fault with its cause and fix, the figures before and after, the strip
+crossings, the worst paths and the sign-off's last lines.
+
+Closed for release 2.0: every check of the sign-off command on the filled
+four-lane GDS (run 15); the project's own checks on the same layout (layout
+check 12 of 12, scan shift through all 16 chains, four-state run, idle check,
+final-netlist proof, flow check with the placement gate); the locked goals of
+four lanes, 1,280 Mb/s a lane and 5,120 a branch, the die's area and aspect;
+review findings D2 to D4.
+
+Open for release 2.0, to come at its closure:
+
+- The hand-off views (abstract, per-corner parasitics and timing models with
+  their check against flat timing), the port timing report, the integration
+  notes, the IR report, the checklist and a `--release` run. The outline's
+  figure joins the locked limits then.
+- The sign-off mutant check leaves one survivor, 101: lane 3's merged-decoder
+  Chien `last1` register without its reset. With `test_mode` low the
+  synchronized reset always clears it, and the pulse that it could add
+  rewrites a flag with values that are 0 after reset, so no port shows it.
+- The `rtl` check rests 264 of 58,290 compare points on random cycles.
+- The kit's extra DRC rules are not run; power and drop rest on the typical
+  SRAM view.
+- The cases of release 1.1 that stay open hold here too: a frame can leave
+  later than 320 cycles in the cases that the specification lists in
+  section 2 (a copy alone at the slot limit while the other branch is present
+  but neither pairs nor passes, M4), and the protocol models take the
+  passed-copy rule without its 2-cycle tolerance.
 
 ## Release 1.1
 
@@ -42,16 +98,19 @@ On a fresh clone of commit 121702b with an empty build folder, run 10
 views and checks and gave SIGNOFF PASS with 30 checks passed, the
 frozen check included, and run 11 (`signoff run signoff/tubeworm_eco1.toml
 --release` on the same build) gave SIGNOFF PASS with 31 checks passed under the release bars, with
-nothing pending. Later commits change only documents and run records. The run
+nothing pending. The commits after it up to d802cd2 change only documents and
+run records, and later ones move the sources on to release 2.0. The run
 record of runs 09 to 11 in `runs/` gives the cells and nets touched, the frozen
 figures, the worst paths, the port timing before and after and the sign-off's
 last lines.
 
-Release 1.0 is built from the committed sources as before (`make handoff`,
-`make signoff-1.0`). `make eco-views` builds the 1.0 layout if needed, applies
-the patch to a copy of the sources in `build/eco1/source`, synthesizes it,
-makes the ECO and writes every view of 1.1, and `make eco-signoff` signs it
-off:
+The current sources rebuild release 1.1 from its own commit, in a work tree
+of that commit under `build/releases/1.1/` with its own build folder:
+`make release-1.1` builds the 1.0 layout if needed, applies the patch to a
+copy of the sources, synthesizes it, makes the ECO and writes every view of
+1.1, `make release-1.1-signoff` signs it off, and `make release-1.1-ci` runs
+release 1.1's own CI. The make call fails with a message where the clone
+lacks the commit. The views, inside the work tree:
 
 | View of 1.1 | File | Made by |
 |---|---|---|
@@ -66,17 +125,16 @@ Release 1.0 is the design at commit f81b726. On a fresh clone of that commit
 with an empty build folder, run 07 (`make signoff SIGNOFF_FLAGS=--record`)
 gave SIGNOFF PASS with 29 checks passed and the project's own checks passing,
 and run 08 (`signoff run signoff/tubeworm.toml --release` on the same build)
-gave SIGNOFF PASS with 30 checks passed under the release bars, with nothing pending. Later commits
-leave release 1.0's RTL and flow as they are, so make still builds this design
-from `rtl/` (the layout check and its list of release 1.0's misses, the ECO and
-the documents came after it). The run record of runs 07 and 08 in `runs/`
-keeps the sign-off command's last lines of both runs.
+gave SIGNOFF PASS with 30 checks passed under the release bars, with nothing pending. The run record
+of runs 07 and 08 in `runs/` keeps the sign-off command's last lines of both
+runs.
 
-Every hand-off view is rebuilt from the commit alone with `make handoff`
-(which builds the layout first), and `make signoff` rebuilds and signs off
-everything:
+The current sources rebuild release 1.0 from its own commit, in a work tree
+of that commit under `build/releases/1.0/`: `make release-1.0` builds the
+layout and every hand-off view, and `make release-1.0-signoff` signs it off.
+The views, in the work tree's `build/handoff/`:
 
-| View | File in `build/handoff/` | Made by |
+| View | File | Made by |
 |---|---|---|
 | Filled GDS | `tubeworm.gds` | `make gds`, the final DEF merged with the kit's cell and SRAM layouts |
 | Abstract | `tubeworm.lef` | the final database's abstract writer |
@@ -84,78 +142,46 @@ everything:
 | Timing models | `tubeworm_slow.lib`, `_typ`, `_fast` | one session per corner on that corner's SPEF; `make model-check` compares them with flat timing |
 | Final netlist | `tubeworm.v` | the final database, with scan chains, clock trees, spares, decap and fill cells |
 | Constraints | `tubeworm.sdc` | the functional-mode constraints as read on the final layout |
-| IR and checklist reports | `doc/ir_drop.rst`, `doc/checklist.rst` | from run 07's sign-off reports |
+| IR and checklist reports | `doc/ir_drop.rst`, `doc/checklist.rst` at commit f81b726 | from run 07's sign-off reports |
 
-The integration notes (`doc/integration.rst`) give placement, pins, supply
-currents, the IR share, clocks, resets, port timing, scan, memory BIST through
-the TAP and spare cells, with figures from run 07.
+At commit f81b726 the integration notes (`doc/integration.rst`) give
+placement, pins, supply currents, the IR share, clocks, resets, port timing,
+scan, memory BIST through the TAP and spare cells, with figures from run 07.
 
 ## Targets and results
 
 The table below holds each target of the requirements against its measured
-figure for release 1.1. Figures come from run 10, `make eco-signoff` on a fresh
-clone of commit 121702b, unless the row names another source; release 1.0's
-figures are those of run 07 and are the same unless the last column says
-otherwise. `runs/runs.csv` lists every run.
+figure for the four-lane block. Figures come from run 15 unless the row names
+another source, and those of release 1.1 from its run 10. `runs/runs.csv`
+lists every run.
 
-| Target | Required | Measured, release 1.1 | Source | Release 1.0 |
+| Target | Required | Measured, tubeworm4 | Source | Release 1.1 |
 |---|---|---|---|---|
-| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | setup +0.525 ns, every mode and corner | sign-off slack | |
-| Hold, every corner | >= 0 | +0.068 ns (fast corner) | sign-off slack | |
-| APB and TCK | 50 and 20 MHz, asynchronous | met, 653 crossings with listed schemes | sign-off slack, crossings | |
-| Uncertainty | 0.2 ns clk, 0.6 ns pclk and tck setup, 50 ps hold | in the constraints | sign-off sdc | |
-| Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met, port skew 74 ps; merged port's latest clock to output 2.747 to 2.988 ns at slow | sign-off sdc, slack, clocks; port timing | 2.747 to 3.405 ns |
-| Port registers | beside their pins, within 100 um, no scan chain ending on one | farthest port cell 90.4 um; no chain ends on a port register | layout check | chains 1 and 8 ended on `tx_tag[0]` and `rxa_tag[15]` |
-| Placement gate | logic +0.3 ns and SRAM reads +0.25 ns before the tree, reads +0.3 ns after | +0.398, +0.317 and +0.577 ns | flow check (1.0 placement) | |
-| Modes | func with BIST at speed, shift at 20 MHz | both timed at every corner | sign-off slack | |
-| Latency | <= 320 cycles | 317 for paired frames; every frame after a reset or BIST with one branch silent 317, and at most 320 while it returns at 0 to +-1,000 cycles | bench | 1,319 after a restart with one branch silent |
-| Throughput | 1,278 Mb/s per lane | 1,280 Mb/s per lane, 3,840 per branch from the first paired frame (3,826.1 over the whole run with the start-up frames) | sign-off goals | |
-| Size | about 110,000 cells | 117,638 synthesized, 112,499 logic cells, 3 lanes, 15 SRAMs | sign-off size | 117,701 synthesized |
-| Outline | frozen die 2,530.56 x 1,602.72 um | die 4,055,779 um2, core 2,490.24 x 1,557.36 um, 1.60:1 | sign-off goals, frozen | |
-| ECO | metal only, on spare cells | 17 spare cells connected, 0 cells added, removed, resized or moved, 55 nets rerouted, top metals unchanged | sign-off frozen, goals | |
-| Pins | rx west (A above B), tx east, APB/TAP/scan south | all 276 on their edges | layout check | |
+| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | setup +0.372 ns, every mode and corner | sign-off slack | +0.525 ns |
+| Hold, every corner | >= 0 | +0.076 ns (fast corner) | sign-off slack | +0.068 ns |
+| APB and TCK | 50 and 20 MHz, asynchronous | met, crossings with listed schemes | sign-off slack, crossings | |
+| Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew 50 ps on `clk` at slow | sign-off sdc, slack, clocks | 74 ps |
+| Port registers | beside their pins, within 100 um, no scan chain ending on one | farthest port cell 93.2 um; no chain ends on a port register | layout check | 90.4 um |
+| Placement gate | logic +0.3 ns and SRAM reads +0.25 ns before the tree, reads +0.3 ns after | +0.382, +0.316 and +0.572 ns | flow check | +0.398, +0.317, +0.577 ns |
+| Latency | <= 320 cycles | 317 for paired frames; every start-up case of release 1.1 at most 320 | bench | same |
+| Throughput | 1,278 Mb/s per lane, 5,112 per branch | 1,280 Mb/s per lane, 5,120 per branch (5,101.5 with the start-up frames) | sign-off goals | 1,280 and 3,840 |
+| Lanes | exactly 4 | 4 | sign-off goals | 3 |
+| Size | about 150,000 synthesized cells, at most 300,000 | 150,901 synthesized (run 12), 144,860 without buffers and ties at the sign-off's count | trial synthesis, sign-off size | 117,638 |
+| Outline | die 5.15 to 5.65 mm2, aspect 1.55 to 1.65 | die 2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1), core at 62.0% | sign-off goals, floorplan check | 4.056 mm2 |
+| Pins | rx west (A above B), tx east, APB/TAP/scan south | all 308 on their edges | layout check | |
 | Grid | Metal5, TopMetal1, TopMetal2; six TopMetal2 feeds per rail, north | all three layers; 6 feeds per rail | layout check, sign-off grid | |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | least gap 40 um | layout check | |
-| Static IR drop | 1.6% at the workload (2% at 1.25x peak) | 0.75% (8.97 mV) on VDD and 0.68% (8.14 mV) on VSS at 125.6 mW | sign-off ir | 0.75% (9.05 mV) at 126.5 mW |
+| Static IR drop | 1.6% at the workload | 1.02% (12.2 mV) on VDD and 0.97% (11.6 mV) on VSS at 166.9 mW | sign-off ir | 0.75% at 125.6 mW |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing | |
 | Antennas | none | none | sign-off antenna | |
 | Density after fill | every layer in its windows | passes the kit's density rules | sign-off drc | |
-| Decap | >= 50% of free row space | 55.3% | layout check | |
-| Spare cells | about 1%, every point within 250 um | 1.20% placed, 241.1 um; 1,243 left free after the ECO | layout check | |
-| Scan and clock gating | full scan, gating throughout | 16 chains, all 13,676 flops of 1.0 (the two ECO registers are not scanned); shift passes; gated clocks stop in reset and while idle, in every bench run | scan flush, bench, idle check | |
-| Verification | bench, coverage, mutants, gate-level runs | 12 runs pass; 99.8% lines, 99.0% branches; 29 of 30 and 20 of 20 mutants | sign-off bench, coverage, mutants, gatesim | 29 of 30 and 18 of 20 |
-| Equivalence | final netlist equal to the RTL | proved against the patched RTL | sign-off equiv, rtl; equivalence-final | |
+| Decap | >= 50% of free row space | 50.9% | layout check | 55.3% |
+| Spare cells | about 1%, every point within 250 um of a group's centre | 0.94%, 60 groups with scan flops tied off, 242.9 um from a centre | layout check | 1.20%, 241.1 um to a nearest cell |
+| Scan and clock gating | full scan, gating throughout, chains balanced | 16 chains (14 of 1,266 flops on `clk`, 68 on `pclk`, 53 on `tck`); shift passes; gated clocks stop in reset and while idle in every bench run | scan shift, bench, idle check | |
+| Verification | bench, coverage, mutants, gate-level runs | 12 runs pass; 99.88% lines, 99.66% branches; 30 of 30 and 19 of 20 mutants; gate-level runs 24 of 24 | sign-off bench, coverage, mutants, gatesim | 29 of 30, 20 of 20 |
+| Equivalence | final netlist equal to the RTL | proved | sign-off equiv, rtl; equivalence-final | |
 | DRC and LVS | clean on the filled GDS | 0 markers; LVS 10 of 10 | sign-off drc, lvs | |
-| Timing models | agree with flat timing | 502 figures per corner within 20 ps, largest -11.9 ps (`scan_in[9]` setup, slow) | model check (`make eco-views`) | |
-
-## Status
-
-Closed: every target above for release 1.1. Run 10 gave SIGNOFF PASS on
-commit 121702b with the project's own checks passing in the same make call,
-run 11 gave SIGNOFF PASS with 31 checks passed under the release bars on the same build, and
-`signoff/pending` is empty. A fresh clone of commit 121702b passed `.ci/run` with an empty home in 44 minutes, with the sign-off's jobs on 4 cores. The start-up latency of finding D1, the
-merged port's clock-to-output spread and the two sign-off mutant survivors
-that the bench now catches (a memory clock-gate enable held open, a reset-free
-ring write strobe) are closed by release 1.1.
-
-Open, with their cause:
-
-- The sign-off mutant check leaves one survivor, an evaluator strobe two steps
-  early in a branch decoder: its two early loads are overwritten before any
-  state leaves the decoder, so no port, cell pin or memory pin shows it. The
-  project's idle check, which probes inside the decoder, catches it.
-- The two `seen` registers of the ECO are spare flip-flops without scan, so
-  they are left out of the scan chains.
-- The `rtl` check rests 197 of 44,614 compare points on random cycles.
-- The kit's extra DRC rules are not run; power and drop rest on the typical
-  SRAM view; the typical timing model is not compared with flat timing.
-- A frame can still leave later than 320 cycles in the cases that the
-  specification lists in section 2: a shrinking or disabled later branch, a
-  copy alone at the slot limit while the other branch is present but neither
-  pairs nor passes (beyond the window, silent again after its first frame or
-  after two late copies, or with a tag jump), and a passed copy held behind its
-  own branch after a tag jump in flight (M4). Each lasts until an idle gap.
-- The protocol models take the passed-copy rule without its 2-cycle tolerance.
+| Timing models | agree with flat timing | not made yet | | within 11.9 ps |
 
 ## Building and testing
 
@@ -163,31 +189,28 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-For release 1.0 it runs the sign-off command's lock, design, bench, coverage
-and mutant checks on the RTL, the flow at full size from synthesis through the
-filled layout with its flow checks (router markers, unconstrained endpoints,
-slack and the placement gate), the sign-off command's early check on the placed
+It runs the sign-off command's lock, design, bench, coverage and mutant checks
+on the RTL, the flow at full size from synthesis through the filled layout with
+its flow checks (router markers, wiring faults, unconstrained endpoints, slack
+and the placement gate), the sign-off command's early check on the placed
 design, the project's floorplan, layout, scan shift, four-state and idle checks
-(each with its self-test on a bad case in `tests/cases/`), and the equivalence
-proof of the final netlist against the RTL. For release 1.1 it then runs the
-same function checks of `signoff/tubeworm_eco1.toml` on the patched RTL and
-bench, the ECO on the 1.0 layout with the plan's self-test, the flow checks
-and the project's own checks on the 1.1 layout, and the equivalence proof of
-its final netlist against the patched RTL.
+(each with its self-test on a bad case), the equivalence proof of the final
+netlist against the RTL, the three-lane proof against release 1.1 with its
+self-test, release 1.1's own CI in a work tree of its commit (which rebuilds
+the 1.0 layout and the ECO with their checks), and the layout check on that
+rebuilt 1.0 layout with release 1.0's listed misses (`runs/listed_misses`). The release targets
+need the clone's history, so a shallow clone fails them with a message.
 
-`make signoff` rebuilds everything from the committed files and signs off both
-releases: `make signoff-1.0` writes the hand-off views, runs the project's own
-checks, the port timing report and the check of the timing models against flat
-timing, then the sign-off command and the listing of its worst paths, and
-`make eco-signoff` does the same for release 1.1 with
-`signoff/tubeworm_eco1.toml`, whose `[frozen]` table compares the 1.1 layout
-with the 1.0 final DEF. Other targets:
+`make signoff` rebuilds everything from the committed files, writes the
+hand-off views, runs the project's own checks, the port timing report and the
+check of the timing models against flat timing, then the sign-off command and
+the listing of its worst paths. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, grid, scan, placement |
-| `make route` | clock trees, global and detailed routing |
+| `make route` | clock trees, global and detailed routing, the wiring ECO |
 | `make final` | fill, final database and extraction |
 | `make gds` | the filled GDS with the cells and SRAMs merged in |
 | `make picture` | layout pictures |
@@ -196,21 +219,23 @@ with the 1.0 final DEF. Other targets:
 | `make model-check` | the timing models against flat timing on the same parasitics, 20 ps tolerance |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
 | `make equivalence-final` | equivalence of the final routed netlist with the RTL |
+| `make equivalence-three-lane` | the RTL at three lanes against release 1.1's patched RTL, both ways |
 | `make own-checks` | layout, scan shift, four-state and idle checks with their bad cases |
 | `make early` | the sign-off command's early check on the placed design |
 | `make model` | the aligner's Murphi models (needs the Debian package rumur; not run in CI) |
+| `make release-1.0`, `make release-1.0-signoff` | release 1.0's layout and views, and its sign-off, from commit f81b726 |
+| `make release-1.1`, `make release-1.1-signoff`, `make release-1.1-ci` | release 1.1's ECO and views, its sign-off and its CI, from commit 121702b |
+| `make check-layout-1.0` | the layout check on the rebuilt release 1.0 layout |
 | `make doc/layout.png doc/ir_drop_vdd.png doc/ir_drop_vss.png` | the committed pictures, from a build and its sign-off run |
-| `make eco` | release 1.1: the patched copy of the sources in `build/eco1/source`, its synthesis, the plan and the ECO on the 1.0 layout |
-| `make eco-views` | the 1.1 GDS, abstract, per-corner SPEF and models with their check, and port timing, in `build/eco1/` |
-| `make eco-checks` | the flow checks, own checks and final-netlist equivalence of 1.1, and the plan's self-test |
 
 `build/` holds every result; make it a link to a scratch disk before the first
-run if the checkout sits on a small one.
+run if the checkout sits on a small one. A stage reruns when the content of its
+inputs changes, not their dates.
 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), the IHP
-SG13G2 PDK under `$PDK_ROOT`, Verilator, OpenROAD, KLayout, ImageMagick and
-Python 3. The team tools that run synthesis, layout, simulation and
+SG13G2 PDK under `$PDK_ROOT`, Verilator, OpenROAD, KLayout, Yosys,
+ImageMagick, git, Perl and Python 3. The team tools that run synthesis, layout, simulation and
 equivalence, their versions and the step each one runs are listed in
 `tools/README.rst`; all their commands stand in `tools/`.
