@@ -140,6 +140,18 @@ and +0.572 ns after). The wiring ECO moved one driver in one round. The project'
 against the RTL passed on the layout of a CI trial of commit ed483b0, whose routed DEF is byte for byte that of run
 15, with the scan trace of commit 8f7c85a, which leaves the 180 tied-off spare flops off the chains.
 
+Run 15's placement, by path group at the slow corner (ideal clocks, before hold repair, which follows the tree):
+
+.. code-block:: text
+
+   corner check group             wns_ns      tns_ns endpoints
+   slow   setup asynchronous       0.693       0.000      3455
+   slow   setup path delay         4.521       0.000        57
+   slow   setup clk                0.316       0.000     37278
+   slow   setup pclk               3.364       0.000       162
+   slow   setup tck               13.601       0.000       104
+   slow   hold  clk               -0.518    -248.973     37306
+
 The table below compares the two whole runs.
 
 ===================================  ==================  ==================
