@@ -209,6 +209,11 @@ register file's counters, hold +0.076 ns at lane 1's merged-decoder SRAM (``A_BI
 deskew SRAM data pins at the fast corner, and in shift mode setup +12.835 ns (``u_tap.tdo`` to ``scan_out[15]``)
 and hold +0.098 ns.
 
+A fresh clone of commit 8f7c85a passed ``.ci/run`` with an empty home in 77 minutes, with the sign-off's jobs on 4
+cores while run 15 ran: the four-lane function checks, flow, early check, own checks and final-netlist proof, the
+three-lane proof and its self-test, release 1.1's own CI in its work tree, and the layout check on the rebuilt
+release 1.0 layout, which passed with release 1.0's spare reach and chain ends as its listed misses.
+
 7 Not run or not counted
 ========================
 

@@ -198,7 +198,9 @@ design, the project's floorplan, layout, scan shift, four-state and idle checks
 netlist against the RTL, the three-lane proof against release 1.1 with its
 self-test, release 1.1's own CI in a work tree of its commit (which rebuilds
 the 1.0 layout and the ECO with their checks), and the layout check on that
-rebuilt 1.0 layout with release 1.0's listed misses (`runs/listed_misses`). The release targets
+rebuilt 1.0 layout with release 1.0's listed misses (`runs/listed_misses`). A
+fresh clone of commit 8f7c85a passed `.ci/run` with an empty home in 77
+minutes, with the sign-off's jobs on 4 cores beside run 15. The release targets
 need the clone's history, so a shallow clone fails them with a message.
 
 `make signoff` rebuilds everything from the committed files, writes the
