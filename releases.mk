@@ -22,8 +22,7 @@ RELEASE_1.1_SOURCE := $(RELEASES)/1.1/build/eco1/source
 # its build folder inside, and build/commit names the commit last. A tree
 # that names the same commit is kept with its build, since a commit's
 # content never changes. The tree holds no repository, so nothing in it
-# points back at this clone. No shared lock lies beside a tree, so the
-# sign-off's lock check is not applicable in release runs.
+# points back at this clone. A tree holds no lock to compare.
 #
 # The recipe runs under make -n too, so that a dry run can show the
 # release's own plan.
