@@ -21,3 +21,13 @@ proc count_wiring_faults {} {
 proc check_routed_rules {report} {
   detailed_route -check_only -output_drc $report
 }
+
+# Names of the nets with a ring, an open or a dead end in their wiring
+proc wiring_fault_nets {} {
+  tee -quiet -variable wiring {check_wiring -verbose}
+  set names {}
+  foreach line [split $wiring "\n"] {
+    if {[regexp {^[A-Z][a-z ]+ (\S+) \S+ \(} $line -> name]} { lappend names $name }
+  }
+  return [lsort -unique $names]
+}
