@@ -11,16 +11,6 @@ set block [ord::get_db_block]
 set step  [expr {4 * round($site_width * [$block getDefUnits])}]
 lassign [split $signal_layers -] bottom_layer top_layer
 
-# Nets with a ring, an open or a dead end, by name
-proc faulty_nets {} {
-  tee -quiet -variable wiring {check_wiring -verbose}
-  set names {}
-  foreach line [split $wiring "\n"] {
-    if {[regexp {^[A-Z][a-z ]+ (\S+) \S+ \(} $line -> name]} { lappend names $name }
-  }
-  return [lsort -unique $names]
-}
-
 # ---------------------------------------------------------------------------
 # Rounds of moves and routes
 # ---------------------------------------------------------------------------
@@ -32,7 +22,7 @@ proc faulty_nets {} {
 # padding is lifted for legalization here
 set_placement_padding -instances [get_cells $dense_cells] -left 0 -right 0
 
-set nets  [faulty_nets]
+set nets  [wiring_fault_nets]
 set round 0
 while {[llength $nets] && $round < 3} {
   incr round
@@ -70,7 +60,7 @@ while {[llength $nets] && $round < 3} {
     -output_drc $build/reports/route_eco_drc.rpt -verbose 1
 
   puts "route_eco: round $round moved the drivers of [llength $nets] nets and routed [llength $touched] nets anew"
-  set nets [faulty_nets]
+  set nets [wiring_fault_nets]
 }
 
 if {[llength $nets]} { error "route_eco: [llength $nets] nets keep wiring faults after $round rounds: $nets" }
