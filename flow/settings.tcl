@@ -32,8 +32,9 @@ set utilization        0.62
 set aspect_ratio       1.6
 set core_margin        20.0
 # The corridors take the width that the 1.6:1 outline leaves beside the
-# strips, shared west to east as the plan's 250 to 320 um. Below the least
-# width the outline is widened instead.
+# strips, shared west to east as the plan's 250 to 320 um. The outline is
+# frozen, so the floorplan stops where the corridors fall below the least
+# width.
 set corridor_least     240.0
 set west_share         0.44
 set corridor_density   50
@@ -111,7 +112,8 @@ set spare_south_row    60.0
 set cts_cluster_size   8
 set cts_max_skew       0.15
 set setup_margin       0.10
-# Hold into the SRAM pins needs the larger margin at the fast corner
+# Hold into the SRAM pins needs 0.10 ns of margin at the fast corner, as
+# much as setup
 set hold_margin        0.10
 
 # ---------------------------------------------------------------------------

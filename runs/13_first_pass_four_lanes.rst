@@ -98,7 +98,7 @@ and whose spare reach held (242.9 um from a centre), but whose layout check foun
 registers or their buffers up to 104 and 108 um from their pins, against 100 um. Repair moved the registers when
 detailed placement freed them, and legalized new hold buffers on the port paths away from the full rows beside the
 pins. Keeping the port cells fixed moved the fault to the hold buffers alone (six, up to 112 um). The logic along
-the west and east edges is now kept sparse during global placement (40% over the first 80 um), so that hold repair
+the west and east edges is now kept sparse during global placement (30% over the first 80 um), so that hold repair
 finds room near the pins.
 
 A trial layout also left one ring in the wiring of a counter net, which the router drew again when the net alone
