@@ -29,10 +29,11 @@ model = ["tb/sg13g2_sram_model.sv"]
 [sim]
 models = ["tb/sg13g2_clock_gate_model.sv"]
 
-# The workload's power is taken up to the end of its traffic, ahead of the
-# idle window
+# The workload's power is taken while every decoder is busy, from the first
+# frame that leaves as a pair to the last receive beat
 [power]
-to_ns = "run_end_ns"
+from_ns = "busy_start_ns"
+to_ns   = "rx_last_ns"
 
 # The kit's own technology LEF holds the TopVia1 and TopVia2 arrays that
 # the grid uses, which the default technology view lacks
