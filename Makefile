@@ -43,6 +43,7 @@ include tools/checks.mk
 include tools/handoff.mk
 include releases.mk
 include tools/three_lane_equivalence.mk
+include mutant_proof.mk
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -161,8 +162,8 @@ CORES ?= 14
 # The bench and its mutants on the RTL, the flow at full size to the filled
 # layout with its checks, the early sign-off check on the placed design, the
 # project's own checks, the final netlist's equivalence with the RTL, the
-# three-lane proof against release 1.1, release 1.1's own CI rebuild and
-# the layout check on its release 1.0 layout
+# three-lane proof against release 1.1, the proof of the surviving mutant,
+# release 1.1's own CI rebuild and the layout check on its release 1.0 layout
 ci:
 	signoff run signoff/tubeworm4.toml --only lock,design,bench,coverage,mutants -j $(CORES) \
 	  --out $(BUILD)/signoff/ci-function
@@ -172,6 +173,7 @@ ci:
 	$(MAKE) own-checks
 	$(MAKE) equivalence-final
 	$(MAKE) equivalence-three-lane equivalence-three-lane-selftest
+	$(MAKE) mutant-101-proof mutant-101-proof-selftest
 	$(MAKE) release-1.1-ci
 	$(MAKE) check-layout-1.0
 
