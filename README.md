@@ -69,9 +69,9 @@ Open for release 2.0, to come at its closure:
   notes, the IR report, the checklist and a `--release` run. The outline's
   figure joins the locked limits then.
 - The sign-off mutant check leaves one survivor, 101: lane 3's merged-decoder
-  Chien `last1` register without its reset. With `test_mode` low the
-  synchronized reset always clears it, and the pulse that it could add
-  rewrites a flag with values that are 0 after reset, so no port shows it.
+  Chien `last1` register without its reset. It shows at no port, so no bench
+  run can kill it, and `make mutant-101-proof` proves this (see Mutant 101
+  below).
 - The `rtl` check rests 264 of 58,290 compare points on random cycles.
 - The kit's extra DRC rules are not run; power and drop rest on the typical
   SRAM view.
@@ -183,6 +183,46 @@ lists every run.
 | DRC and LVS | clean on the filled GDS | 0 markers; LVS 10 of 10 | sign-off drc, lvs | |
 | Timing models | agree with flat timing | not made yet | | within 11.9 ps |
 
+## Mutant 101
+
+Mutant 101 removes `last1` from the reset branch of stage 1 in
+`tw_mdec_chien`, so that the register keeps its value while reset is held.
+At the first edge after release, `last2` takes that value, and a single
+spurious pulse runs through `last3` to `out_last` and to the write enable of
+`fail`. The pulse writes `fail` with `early_fail` and `missing`, which are
+still 0 two cycles after reset, because the key equation cannot raise
+`result` that soon and no symbol is yet valid. `out_last` has no reader in
+the block. No bench run can therefore tell the mutant from the design.
+
+`make mutant-101-proof` (included from `mutant_proof.mk`, cases in
+`tests/cases/mutant_101/`) shows this in two steps:
+
+1. A check on the elaborated block finds no reader of lane 3's Chien
+   `out_last` register, while `last3` keeps its reader.
+2. SymbiYosys proves, with abc pdr and so for every depth, that a miter of
+   the Chien search and its mutant, both driven by one key equation and wired
+   as in `tw_dec_merged`, keeps `result_valid`, `early_fail`, `out_start`,
+   `out_en`, `out_sym`, `fail` and `count` equal, together with every
+   register outside the `last1` to `out_last` chain. The mutant is patched
+   from the RTL at build time.
+
+The proof makes the following assumptions:
+
+| Item | Assumption |
+|---|---|
+| `rst_n` | asserted in the first cycle, any sequence after it |
+| Registers with a reset, the mutant's `last1` included | any power-up value, separately in each copy |
+| Registers without a reset, and the key equation | the same power-up value in both copies |
+| Other inputs | any sequence |
+| Clock gates | the gated flops are read as flops on `clk` with the gate's enable |
+
+Reset assertion acts at once and release at the next clock edge, as a
+synchronized release does. The self-test requires a counterexample
+for `valid1` without its reset, which shows at `out_en` and `out_sym`, and for
+the survivor once `out_last` is compared, and requires the reader check to
+refuse `last3`. On this machine the proof took 35 s of engine time (48 s for
+the target) and the self-test 38 s.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
@@ -222,6 +262,7 @@ the listing of its worst paths. Other targets:
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
 | `make equivalence-final` | equivalence of the final routed netlist with the RTL |
 | `make equivalence-three-lane` | the RTL at three lanes against release 1.1's patched RTL, both ways |
+| `make mutant-101-proof`, `make mutant-101-proof-selftest` | the proof that mutant 101 shows at no port, and its bad cases |
 | `make own-checks` | layout, scan shift, four-state and idle checks with their bad cases |
 | `make early` | the sign-off command's early check on the placed design |
 | `make model` | the aligner's Murphi models (needs the Debian package rumur; not run in CI) |
