@@ -9,6 +9,12 @@ PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
+# The top cell's name, which every hand-off view bears, is the layout's own
+TOP := $(shell sed -n 's/^set top  *\([A-Za-z0-9_]*\).*/\1/p' flow/settings.tcl)
+ifeq ($(TOP),)
+$(error flow/settings.tcl names no top cell)
+endif
+
 # The package comes first, and every other source in rtl/ follows it
 RTL_FILES ?= rtl/tw_pkg.sv $(filter-out rtl/tw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := $(filter-out constraints/handoff.sdc,$(sort $(wildcard constraints/*.sdc)))

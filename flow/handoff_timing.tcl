@@ -22,18 +22,38 @@ set_thread_count $env(HANDOFF_THREADS)
 # per net, so this step runs in OpenROAD, whose extraction sign-off uses.
 # OpenROAD cannot read the router's database and takes the final DEF.
 # Extraction is the same at every corner, so one pass serves all three and
-# each corner's file differs only in its capacitance unit.
+# each corner's file differs only in its capacitance unit, as sign-off's.
 if {$step eq "parasitics"} {
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
   read_lef $kit/sg13g2_sram/lef/${sram_cell}.lef
-  read_def $build/final/tubeworm4.def
+  read_def $build/final/${top}.def
   set block [ord::get_db_block]
   set tech  [ord::get_db_tech]
 
-  # Metal fill is floating, and sign-off extracts without it. The shapes are
-  # removed in this session alone, which writes no layout.
-  foreach fill [$block getFills] { odb::dbFill_destroy $fill }
+  # Metal fill
+  # The extractor skips fill shapes altogether, so a layout with fill gives
+  # the same file as one without, which is what sign-off extracts. The real
+  # fill floats. It adds capacitance to every wire beside it, at most as
+  # much as the same shapes tied to ground, so here each fill shape is
+  # copied onto VSS, whose shapes count as ground. That bounds the wire
+  # capacitance from above, and no fill bounds it from below. This session
+  # writes no layout.
+  set fill_mode $env(HANDOFF_FILL)
+  if {$fill_mode ni {grounded none}} { error "HANDOFF_FILL must be grounded or none, not $fill_mode" }
+  set fills [$block getFills]
+  if {![llength $fills]} { error "$build/final/${top}.def holds no metal fill" }
+  if {$fill_mode eq "grounded"} {
+    set ground [$block findNet VSS]
+    if {$ground eq "NULL" || [$ground getSigType] ne "GROUND"} { error "no ground net VSS to tie the fill to" }
+    set wire [odb::dbSWire_create $ground ROUTED]
+    foreach fill $fills {
+      set rect [$fill getRect]
+      odb::dbSBox_create $wire [$fill getTechLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] NONE
+    }
+  }
+  foreach fill $fills { odb::dbFill_destroy $fill }
+  puts "handoff: [llength $fills] fill shapes, fill $fill_mode"
 
   # Resistance per cut as sign-off sets it, the technology LEF's values
   foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
@@ -87,7 +107,7 @@ set views {
 if {$step eq "model"} {
   set corner $env(HANDOFF_CORNER)
   lassign [dict get $views $corner] cells macro
-  read_db $build/final/tubeworm4.odb
+  read_db $build/final/${top}.odb
   read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cells}.lib
   read_liberty $kit/sg13g2_sram/lib/${sram_cell}_${macro}.lib
   read_spef $out/handoff/${top}_$corner.spef

@@ -26,7 +26,7 @@ set views {
 # ---------------------------------------------------------------------------
 
 lassign [dict get $views $corner] cells macro
-read_db $build/final/tubeworm4.odb
+read_db $build/final/${top}.odb
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cells}.lib
 read_liberty $kit/sg13g2_sram/lib/${sram_cell}_${macro}.lib
 

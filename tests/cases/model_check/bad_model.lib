@@ -6,7 +6,7 @@
 /* Against ports.txt, the earliest tx_valid is 15 ps late, which the
    tolerance allows, and the latest tx_tag[1] 25 ps late. rxa_valid has
    no hold arc, and rxb_valid is left out. */
-library (tubeworm_slow) {
+library (tubeworm4_slow) {
   delay_model : table_lookup;
   time_unit : "1ns";
   capacitive_load_unit (1,pF);

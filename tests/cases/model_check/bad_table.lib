@@ -5,7 +5,7 @@
 
 /* The late clock-to-output table of tdo has one row for two points of
    input_net_transition, so it cannot be read. */
-library (tubeworm_slow) {
+library (tubeworm4_slow) {
   delay_model : table_lookup;
   time_unit : "1ns";
   capacitive_load_unit (1,pF);

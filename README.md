@@ -256,9 +256,11 @@ the listing of its worst paths. Other targets:
 | `make final` | fill, final database and extraction |
 | `make gds` | the filled GDS with the cells and SRAMs merged in |
 | `make picture` | layout pictures |
-| `make handoff` | GDS, abstract LEF, per-corner SPEF and Liberty models, final netlist, functional SDC |
-| `make port-timing` | setup, hold and clock-to-output of every receive and merged pin, per corner |
-| `make model-check` | the timing models against flat timing on the same parasitics, 20 ps tolerance |
+| `make handoff` | every view in `build/handoff/`, each named after the top cell: the filled GDS, abstract LEF, final netlist, SPEF with the metal fill tied to ground and a Liberty model at the slow, typical and fast corners, and the SDC of each mode |
+| `make port-timing` | setup, hold and clock-to-output of every receive and merged pin, at the slow, typical and fast corners |
+| `make model-check` | the timing models of the three corners against flat timing on the same parasitics, 20 ps tolerance |
+| `make timing-with-fill` | setup and hold of each mode at the slow and fast corners on the hand-off parasitics with fill; fails on negative slack |
+| `make handoff-ci` | the views, port timing, model check and timing with fill with their self-tests, one thread a session for `make -j4` |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
 | `make equivalence-final` | equivalence of the final routed netlist with the RTL |
 | `make equivalence-three-lane` | the RTL at three lanes against release 1.1's patched RTL, both ways |
