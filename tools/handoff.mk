@@ -9,71 +9,87 @@
 
 # HANDOFF_OUT takes the corner parasitics, the models and their reports
 # elsewhere, so that a finished build can be read without being written.
-# The abstract session writes into BUILD alone.
+# The abstract and constraint sessions write into BUILD alone. Every view
+# bears the top cell's name, TOP.
 HANDOFF_OUT     ?= $(BUILD)
 HANDOFF         := $(HANDOFF_OUT)/handoff
-HANDOFF_FINAL   := $(BUILD)/final/tubeworm4
+HANDOFF_FINAL   := $(BUILD)/final/$(TOP)
 HANDOFF_THREADS ?= 4
+HANDOFF_FILL    ?= grounded
 EXTRACTION      := openroad -no_splash -no_init -exit
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_SPEFS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tubeworm_$(corner).spef)
-HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tubeworm_$(corner).lib)
+HANDOFF_MODES   := func shift
+HANDOFF_SPEFS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
+HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(BUILD)/handoff/$(TOP)_$(mode).sdc)
 HANDOFF_HASHES  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/handoff_$(corner).hash)
-HANDOFF_COPIES  := $(HANDOFF)/tubeworm4.gds $(HANDOFF)/tubeworm4.v
+HANDOFF_COPIES  := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v
+HANDOFF_VIEWS   := $(HANDOFF_COPIES) $(BUILD)/handoff/$(TOP).lef $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(HANDOFF_LIBS)
 
-# The abstract session reads the final database and its nominal parasitics
+# The abstract and constraint sessions read the final database and its
+# nominal parasitics
 HANDOFF_LAYOUT  := $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).spef flow/settings.tcl
 
 .PHONY: handoff
 
-handoff: $(HANDOFF)/tubeworm4.lef $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF)/tubeworm4.gds
-	ls -l $(HANDOFF)
+handoff: $(HANDOFF_VIEWS)
+	for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
+	ls -l $(sort $(dir $(HANDOFF_VIEWS)))
 
 # ---------------------------------------------------------------------------
 # GDS and netlist as the flow wrote them
 # ---------------------------------------------------------------------------
 
-# The nominal SPEF of earlier hand-offs is removed, so that only the corner
-# files are handed on
+# The nominal SPEF and the single SDC of earlier hand-offs are removed, so
+# that only the corner and mode files are handed on
 $(HANDOFF_OUT)/handoff_copies.hash: $(HANDOFF_FINAL).def $(HANDOFF_FINAL).gds FORCE
 	mkdir -p $(HANDOFF_OUT)
 	$(call refresh_hash,$@,$(HANDOFF_FINAL).gds $(HANDOFF_FINAL).v)
 
-$(HANDOFF)/tubeworm4.gds: $(HANDOFF_OUT)/handoff_copies.hash
+$(HANDOFF_COPIES) &: $(HANDOFF_OUT)/handoff_copies.hash
 	mkdir -p $(HANDOFF)
-	rm -f $(HANDOFF)/tubeworm4.spef
-	cp $(HANDOFF_FINAL).v $(HANDOFF)/tubeworm4.v
-	cp $(HANDOFF_FINAL).gds $@
+	rm -f $(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TOP).sdc
+	cp $(HANDOFF_FINAL).v $(HANDOFF)/$(TOP).v
+	cp $(HANDOFF_FINAL).gds $(HANDOFF)/$(TOP).gds
 
 # ---------------------------------------------------------------------------
-# Abstract and functional constraints
+# Abstract and constraints of each mode, one session each
 # ---------------------------------------------------------------------------
 
-# The session also writes tubeworm4.sdc
 $(BUILD)/handoff_abstract.hash: $(HANDOFF_FINAL).def FORCE
-	test "$(HANDOFF_OUT)" = "$(BUILD)" || { echo "handoff: the abstract is written into BUILD, not HANDOFF_OUT"; exit 1; }
 	$(call refresh_hash,$@,$(HANDOFF_LAYOUT) flow/handoff.tcl flow/setup.tcl flow/reports.tcl \
 	  tools/layout_hooks.tcl $(sort $(wildcard constraints/*.sdc)))
 
-$(HANDOFF)/tubeworm4.lef: $(BUILD)/handoff_abstract.hash
-	mkdir -p $(HANDOFF) $(BUILD)/reports
-	BUILD=$(BUILD) HANDOFF_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/handoff.tcl \
+$(BUILD)/handoff/$(TOP).lef: $(BUILD)/handoff_abstract.hash
+	mkdir -p $(BUILD)/handoff $(BUILD)/reports
+	BUILD=$(BUILD) HANDOFF_STEP=abstract HANDOFF_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/handoff.tcl \
 	  > $(BUILD)/handoff_abstract.log 2>&1 || { tail -20 $(BUILD)/handoff_abstract.log; exit 1; }
-	test -s $(HANDOFF)/tubeworm4.sdc
+	test -s $@
+
+# The port budgets name the register at the mean clock arrival, so each
+# mode's file is read on the final layout with the tree built
+$(HANDOFF_SDCS): $(BUILD)/handoff/$(TOP)_%.sdc: $(BUILD)/handoff_abstract.hash
+	mkdir -p $(BUILD)/handoff
+	BUILD=$(BUILD) HANDOFF_STEP=constraints HANDOFF_MODE=$* HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  $(LAYOUT) flow/handoff.tcl > $(BUILD)/handoff_$*_sdc.log 2>&1 || { tail -20 $(BUILD)/handoff_$*_sdc.log; exit 1; }
 	test -s $@
 
 # ---------------------------------------------------------------------------
 # Parasitics of every corner, in one session
 # ---------------------------------------------------------------------------
 
-# OpenROAD extracts as sign-off does, from the final DEF on one thread
+# OpenROAD extracts as sign-off does, from the final DEF on one thread, with
+# the metal fill tied to ground. HANDOFF_FILL=none leaves the fill out, as
+# sign-off does, and is taken only into a HANDOFF_OUT of its own.
 $(HANDOFF_OUT)/handoff_parasitics.hash: $(HANDOFF_FINAL).def FORCE
+	test "$(HANDOFF_FILL)" = grounded || test "$(HANDOFF_OUT)" != "$(BUILD)" \
+	  || { echo "handoff: parasitics without fill go into a HANDOFF_OUT other than BUILD"; exit 1; }
 	mkdir -p $(HANDOFF_OUT)
 	$(call refresh_hash,$@,$(HANDOFF_FINAL).def flow/settings.tcl flow/handoff_timing.tcl)
 
 $(HANDOFF_SPEFS) &: $(HANDOFF_OUT)/handoff_parasitics.hash
 	mkdir -p $(HANDOFF)
-	BUILD=$(BUILD) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_STEP=parasitics HANDOFF_THREADS=1 \
+	BUILD=$(BUILD) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_STEP=parasitics HANDOFF_THREADS=1 HANDOFF_FILL=$(HANDOFF_FILL) \
 	  $(EXTRACTION) flow/handoff_timing.tcl > $(HANDOFF_OUT)/handoff_parasitics.log 2>&1 \
 	  || { tail -20 $(HANDOFF_OUT)/handoff_parasitics.log; exit 1; }
 	for spef in $(HANDOFF_SPEFS); do test -s $$spef || exit 1; done
@@ -82,11 +98,11 @@ $(HANDOFF_SPEFS) &: $(HANDOFF_OUT)/handoff_parasitics.hash
 # Timing models, one session a corner
 # ---------------------------------------------------------------------------
 
-$(HANDOFF_HASHES): $(HANDOFF_OUT)/handoff_%.hash: $(HANDOFF)/tubeworm_%.spef FORCE
-	$(call refresh_hash,$@,$(HANDOFF_FINAL).odb $(HANDOFF)/tubeworm_$*.spef flow/settings.tcl \
+$(HANDOFF_HASHES): $(HANDOFF_OUT)/handoff_%.hash: $(HANDOFF)/$(TOP)_%.spef FORCE
+	$(call refresh_hash,$@,$(HANDOFF_FINAL).odb $(HANDOFF)/$(TOP)_$*.spef flow/settings.tcl \
 	  flow/handoff_timing.tcl constraints/handoff.sdc constraints/clocks_func.sdc constraints/crossings.sdc)
 
-$(HANDOFF_LIBS): $(HANDOFF)/tubeworm_%.lib: $(HANDOFF_OUT)/handoff_%.hash
+$(HANDOFF_LIBS): $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_OUT)/handoff_%.hash
 	mkdir -p $(HANDOFF) $(HANDOFF_OUT)/reports
 	BUILD=$(BUILD) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_STEP=model HANDOFF_CORNER=$* HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	  $(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF_OUT)/handoff_$*.log 2>&1 \
@@ -101,7 +117,7 @@ $(HANDOFF_LIBS): $(HANDOFF)/tubeworm_%.lib: $(HANDOFF_OUT)/handoff_%.hash
 # in the recipes rather than made here, so that a finished build can be
 # read without being written
 TIMING_OUT     ?= $(HANDOFF_OUT)/reports
-TIMING_CORNERS ?= slow fast
+TIMING_CORNERS ?= slow typ fast
 PORT_REPORTS   := $(foreach corner,$(TIMING_CORNERS),$(TIMING_OUT)/port_timing_$(corner).txt)
 MODEL_PORTS    := $(foreach corner,$(TIMING_CORNERS),$(TIMING_OUT)/model_ports_$(corner).txt)
 MODEL_CASES    := tests/cases/model_check
@@ -110,22 +126,22 @@ MODEL_CASES    := tests/cases/model_check
 
 $(TIMING_OUT)/port_timing.hash: FORCE
 	mkdir -p $(TIMING_OUT)
-	$(call refresh_hash,$@,$(HANDOFF_FINAL).odb $(foreach corner,$(TIMING_CORNERS),$(HANDOFF)/tubeworm_$(corner).spef) \
+	$(call refresh_hash,$@,$(HANDOFF_FINAL).odb $(foreach corner,$(TIMING_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) \
 	  flow/settings.tcl flow/port_timing.tcl $(sort $(wildcard constraints/*.sdc)))
 
 # View budget: receive and merged ports in the budgets' environment
 $(TIMING_OUT)/port_timing_%.txt: $(TIMING_OUT)/port_timing.hash
-	test -s $(HANDOFF_FINAL).odb && test -s $(HANDOFF)/tubeworm_$*.spef
+	test -s $(HANDOFF_FINAL).odb && test -s $(HANDOFF)/$(TOP)_$*.spef
 	BUILD=$(BUILD) PORT_TIMING_CORNER=$* PORT_TIMING_VIEW=budget PORT_TIMING_REPORT=$@ \
-	  PORT_TIMING_SPEF=$(HANDOFF)/tubeworm_$*.spef PORT_TIMING_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/port_timing.tcl \
+	  PORT_TIMING_SPEF=$(HANDOFF)/$(TOP)_$*.spef PORT_TIMING_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/port_timing.tcl \
 	  > $(TIMING_OUT)/port_timing_$*.log 2>&1 || { tail -20 $(TIMING_OUT)/port_timing_$*.log; exit 1; }
 	test -s $@
 
 # View model: every port in the conditions that the models are read at
 $(TIMING_OUT)/model_ports_%.txt: $(TIMING_OUT)/port_timing.hash
-	test -s $(HANDOFF_FINAL).odb && test -s $(HANDOFF)/tubeworm_$*.spef
+	test -s $(HANDOFF_FINAL).odb && test -s $(HANDOFF)/$(TOP)_$*.spef
 	BUILD=$(BUILD) PORT_TIMING_CORNER=$* PORT_TIMING_VIEW=model PORT_TIMING_REPORT=$@ \
-	  PORT_TIMING_SPEF=$(HANDOFF)/tubeworm_$*.spef PORT_TIMING_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/port_timing.tcl \
+	  PORT_TIMING_SPEF=$(HANDOFF)/$(TOP)_$*.spef PORT_TIMING_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/port_timing.tcl \
 	  > $(TIMING_OUT)/model_ports_$*.log 2>&1 || { tail -20 $(TIMING_OUT)/model_ports_$*.log; exit 1; }
 	test -s $@
 
@@ -137,7 +153,7 @@ model-check: $(MODEL_PORTS)
 	status=0; \
 	for corner in $(TIMING_CORNERS); do \
 	  echo "== model-check $$corner"; \
-	  python3 scripts/compare_models.py --model $(HANDOFF)/tubeworm_$$corner.lib \
+	  python3 scripts/compare_models.py --model $(HANDOFF)/$(TOP)_$$corner.lib \
 	    --flat $(TIMING_OUT)/model_ports_$$corner.txt --report $(TIMING_OUT)/model_check_$$corner.txt \
 	    || status=1; \
 	done; \
@@ -161,3 +177,69 @@ model-check-selftest:
 	  echo "model-check-selftest: FAIL, the broken table passed"; exit 1; fi
 	grep -q '^FAIL tdo tck falling_edge: table shape' $(TIMING_OUT)/model_check_selftest_table.txt
 	echo "model-check-selftest: PASS, the altered model and the broken table failed"
+
+# ---------------------------------------------------------------------------
+# Timing with fill, one session a mode and corner
+# ---------------------------------------------------------------------------
+
+# The static timer is OpenROAD on the final DEF, as in sign-off, so that a
+# run on parasitics without fill gives sign-off's own slack
+TIMER             := openroad -no_splash -no_init -exit
+FILL_CORNERS      ?= slow fast
+FILL_THREADS      ?= $(HANDOFF_THREADS)
+FILL_CASES        := tests/cases/fill_timing
+FILL_SESSIONS     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(FILL_CORNERS),$(mode)_$(corner)))
+FILL_REPORTS      := $(foreach session,$(FILL_SESSIONS),$(TIMING_OUT)/fill_timing_$(session).txt)
+FILL_CHECK         = python3 scripts/check_fill_timing.py --modes $(HANDOFF_MODES) --corners $(FILL_CORNERS)
+
+.PHONY: timing-with-fill timing-with-fill-selftest handoff-ci
+
+$(TIMING_OUT)/fill_timing.hash: FORCE
+	mkdir -p $(TIMING_OUT)
+	$(call refresh_hash,$@,$(HANDOFF_FINAL).def $(foreach corner,$(FILL_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) \
+	  flow/settings.tcl flow/fill_timing.tcl $(sort $(wildcard constraints/*.sdc)))
+
+# The report is written last, so a session that stops leaves none. The
+# mode is the first word of the stem, the corner the second.
+$(FILL_REPORTS): $(TIMING_OUT)/fill_timing_%.txt: $(TIMING_OUT)/fill_timing.hash
+	test -s $(HANDOFF_FINAL).def && test -s $(HANDOFF)/$(TOP)_$(word 2,$(subst _, ,$*)).spef
+	rm -f $@
+	BUILD=$(BUILD) FILL_TIMING_MODE=$(word 1,$(subst _, ,$*)) FILL_TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FILL_TIMING_SPEF=$(HANDOFF)/$(TOP)_$(word 2,$(subst _, ,$*)).spef FILL_TIMING_REPORT=$@ \
+	  FILL_TIMING_THREADS=$(FILL_THREADS) $(TIMER) flow/fill_timing.tcl > $(TIMING_OUT)/fill_timing_$*.log 2>&1 \
+	  || { tail -20 $(TIMING_OUT)/fill_timing_$*.log; exit 1; }
+
+# Every session is summed up before the verdict, and -k lets the summary
+# see the sessions that failed
+timing-with-fill:
+	-$(MAKE) -k $(FILL_REPORTS)
+	$(FILL_CHECK) --reports $(TIMING_OUT) --summary $(TIMING_OUT)/fill_timing_summary.txt
+
+# The bad case holds a negative setup slack, an unparsed line, a session
+# error and a missing report, each of which must fail its own session
+timing-with-fill-selftest:
+	mkdir -p $(TIMING_OUT)
+	if $(FILL_CHECK) --reports $(FILL_CASES) --summary $(TIMING_OUT)/fill_timing_selftest.txt > /dev/null; then \
+	  cat $(TIMING_OUT)/fill_timing_selftest.txt; echo "timing-with-fill-selftest: FAIL, the bad case passed"; exit 1; fi
+	cat $(TIMING_OUT)/fill_timing_selftest.txt
+	grep -q '^func   slow .*  FAIL$$' $(TIMING_OUT)/fill_timing_selftest.txt
+	grep -q '^  func/slow: setup slack -0.0420 ns is negative$$' $(TIMING_OUT)/fill_timing_selftest.txt
+	grep -q '^  func/fast: unparsed line 7: hold_slack_ns 0.0612 ns$$' $(TIMING_OUT)/fill_timing_selftest.txt
+	grep -q '^  shift/slow: session error: ' $(TIMING_OUT)/fill_timing_selftest.txt
+	grep -q '^  shift/fast: missing report ' $(TIMING_OUT)/fill_timing_selftest.txt
+	test $$(grep -c '  FAIL$$' $(TIMING_OUT)/fill_timing_selftest.txt) -eq 4
+	echo "timing-with-fill-selftest: PASS, the negative slack, unparsed line, session error and missing report failed"
+
+# ---------------------------------------------------------------------------
+# Hand-off in CI
+# ---------------------------------------------------------------------------
+
+# Each session takes one thread, so that make -j4 holds four threads. The
+# extraction runs beside the abstract and constraint sessions, then the
+# models, port timing, model ports and timing with fill share the jobs,
+# and the checks read their results last.
+handoff-ci:
+	$(MAKE) HANDOFF_THREADS=1 $(HANDOFF_SPEFS) $(HANDOFF_COPIES) $(BUILD)/handoff/$(TOP).lef $(HANDOFF_SDCS)
+	$(MAKE) HANDOFF_THREADS=1 $(HANDOFF_LIBS) $(PORT_REPORTS) $(MODEL_PORTS) $(FILL_REPORTS)
+	$(MAKE) HANDOFF_THREADS=1 handoff port-timing model-check model-check-selftest timing-with-fill \
+	  timing-with-fill-selftest
