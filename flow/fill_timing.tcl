@@ -80,15 +80,15 @@ puts $out "hold_failing     [failing min]"
 puts $out ""
 close $out
 
-# Five worst paths of each path group, with the whole clock path
+# Five worst paths of each path group, with the whole clock path. The timer
+# writes them into the file itself, since a report captured into a
+# variable with these options comes back empty.
 set fields {slew cap input_pins fanout}
 set options [list -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -fields $fields -digits 4]
-with_output_to_variable setup_paths { report_checks -path_delay max {*}$options }
-with_output_to_variable hold_paths  { report_checks -path_delay min {*}$options }
-set out [open $report.new a]
-puts $out "Setup paths"
-puts $out $setup_paths
-puts $out "Hold paths"
-puts $out $hold_paths
-close $out
+foreach {title delay} {"Setup paths" max "Hold paths" min} {
+  set out [open $report.new a]
+  puts $out $title
+  close $out
+  report_checks -path_delay $delay {*}$options >> $report.new
+}
 file rename -force $report.new $report
