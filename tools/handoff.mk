@@ -237,9 +237,10 @@ timing-with-fill-selftest:
 # Each session takes one thread, so that make -j4 holds four threads. The
 # extraction runs beside the abstract and constraint sessions, then the
 # models, port timing, model ports and timing with fill share the jobs,
-# and the checks read their results last.
+# and the checks read their results last. The checks run with -k, so that
+# every verdict is shown before a failing one stops CI.
 handoff-ci:
 	$(MAKE) HANDOFF_THREADS=1 $(HANDOFF_SPEFS) $(HANDOFF_COPIES) $(BUILD)/handoff/$(TOP).lef $(HANDOFF_SDCS)
 	$(MAKE) HANDOFF_THREADS=1 $(HANDOFF_LIBS) $(PORT_REPORTS) $(MODEL_PORTS) $(FILL_REPORTS)
-	$(MAKE) HANDOFF_THREADS=1 handoff port-timing model-check model-check-selftest timing-with-fill \
+	$(MAKE) -k HANDOFF_THREADS=1 handoff port-timing model-check model-check-selftest timing-with-fill \
 	  timing-with-fill-selftest
