@@ -64,10 +64,13 @@ review findings D2 to D4.
 
 Open for release 2.0, to come at its closure:
 
-- The hand-off views (abstract, per-corner parasitics and timing models with
-  their check against flat timing), the port timing report, the integration
-  notes, the IR report, the checklist and a `--release` run. The outline's
-  figure joins the locked limits then.
+- Timing with the fill extracted: with the fill tied to ground, which bounds
+  the floating fill's capacitance from above, one path of lane 3's pre-scan
+  misses setup by 3.2 ps at the slow corner (run 16), so `make
+  timing-with-fill` fails. The hand-off views, their model check at all three
+  corners and the port timing report are written (run 16).
+- The integration notes, the IR report, the checklist and a `--release` run.
+  The outline's figure joins the locked limits then.
 - The sign-off mutant check leaves one survivor, 101: lane 3's merged-decoder
   Chien `last1` register without its reset. It shows at no port, so no bench
   run can kill it, and `make mutant-101-proof` proves this (see Mutant 101
