@@ -89,6 +89,24 @@ def read_log(path):
         raise InputError(f"{path}: unreadable supply voltage or worst drop")
 
 
+def read_die(path):
+    """Die size from the DIEAREA line of a DEF."""
+    if not path.is_file():
+        raise InputError(f"{path} is missing")
+    units = None
+    with path.open(errors="replace") as handle:
+        for line in handle:
+            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = float(match.group(1))
+            match = re.match(r"\s*DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", line)
+            if match and units:
+                return float(match.group(1)) / units, float(match.group(2)) / units
+            if line.startswith(("COMPONENTS", "PINS")):
+                break
+    raise InputError(f"{path}: no UNITS line or DIEAREA from the origin before the components")
+
+
 def read_report(path, rail):
     """Die size, power and the ir check's verdict on the rail."""
     if not path.is_file():
@@ -96,10 +114,18 @@ def read_report(path, rail):
     try:
         report = json.loads(path.read_text())
         figures = report["figures"]
-        sizes = float(figures["die_width_um"]), float(figures["die_height_um"]), float(figures["power_mw"])
+        power_mw = float(figures["power_mw"])
         items = {item["name"]: item["text"] for item in report["checks"]["ir"]["items"]}
     except (ValueError, KeyError, TypeError) as error:
-        raise InputError(f"{path}: no die size, power or ir check ({error})")
+        raise InputError(f"{path}: no power or ir check ({error})")
+
+    # A run of some checks only has no die figures, so the die comes from
+    # the layout that the run exported
+    if "die_width_um" in figures and "die_height_um" in figures:
+        die = float(figures["die_width_um"]), float(figures["die_height_um"])
+    else:
+        die = read_die(path.parent / "layout" / "final.def")
+    sizes = die + (power_mw,)
     text = items.get(f"drop/{rail}")
     match = re.match(r"([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV", text or "")
     if not match:
