@@ -2,223 +2,293 @@
 Tubeworm-RSM static IR drop report
 ==================================
 
-This is the static IR drop report of release 1.1 (commit 121702b), the three-lane block, and release 2.0's report
-follows at its closure.
-
 1 Design
 ========
 
-Tubeworm-RSM has one supply pair, ``VDD`` and ``VSS`` at 1.2 V, and draws it only through six TopMetal2 pins per
-rail on the north edge. Inside the block the current flows south along vertical TopMetal1 straps, which horizontal
-TopMetal2 straps tie together, and down through Metal5 to the Metal1 rails of the rows and to the SRAMs' supply
-pins. The specification allows a static drop of 2% per rail at 1.25 times the peak workload's power, which is 1.6%
-(19.2 mV) at the workload's own power (Tubeworm-RSM specification and floorplan, section 5).
+This is the static IR drop report of release 2.0, the four-lane block ``tubeworm4``. The block has one supply pair,
+``VDD`` and ``VSS`` at 1.2 V, and draws it only through six TopMetal2 pins per rail on the north edge. Inside the
+block the current flows south along vertical TopMetal1 straps, which horizontal TopMetal2 straps tie together, and
+down through Metal5 to the Metal1 rails of the rows and to the supply pins of the 20 SRAMs. The specification allows
+a static drop of 2% per rail at 1.25 times the peak workload's power, which is 1.6% (19.2 mV) at the workload's own
+power (Tubeworm-RSM specification and floorplan, section 5).
 
-This report covers release 1.1, the layout of release 1.0 with a metal-only change on 17 spare cells. The change
-keeps the grid, the pins, the cells and their places, and moves no shape on TopVia1 to TopMetal2 (Tubeworm-RSM
-specification and floorplan, section 12). Every figure comes from run 10, ``make eco-signoff
-SIGNOFF_FLAGS=--record`` on a fresh clone of commit 121702b, which ended in SIGNOFF PASS, unless it names release
-1.0 and run 07. The power is that of the sign-off's ``power`` check and the drop that of its ``ir`` check, both on
-the final, filled layout of 1.1. Both rails meet the limit with more than half of it to spare. Run 11, the release
-pass (``signoff run signoff/tubeworm_eco1.toml --release``) on the build of run 10, is recorded in ``runs/``.
-Section 9 lists the changes from release 1.0.
+The figures at the workload come from run 16, ``signoff run signoff/tubeworm4.toml --only power,ir`` on the final,
+filled layout of run 15 (commit 8f7c85a), with the bench and sign-off configuration of commit e71ce3b. That commit
+takes the power and the drop over the window in which every decoder of every lane is busy. Run 16 ran only the
+sign-off's ``power`` and ``ir`` checks. Both passed, and the sign-off reported the run as partial because the other
+checks were not run. Run 15 is the whole sign-off of the same layout, which ended in SIGNOFF PASS with the power
+taken from reset to the end of the traffic. Its figures appear only where they are named, chiefly in section 9. Both
+rails meet the limit in run 16, ``VDD`` with 6.33 mV to spare at 1.25 times the workload's power.
 
 2 Power grid
 ============
 
-The grid has the layers below. Widths and pitches are the flow's grid settings, and the counts are those of run
-07's final layout of 1.0. The supply nets of the 1.1 layout in run 10 are those of 1.0 shape for shape, because
-the special nets of the two final DEFs are identical. A pitch is given per rail, and the two rails' straps
+The grid has the layers below. Widths and pitches are the flow's grid settings, and the counts are those of the
+special nets of run 15's final layout, which run 16 analysed. The layout that run 16 exported differs from run 15's
+final DEF only in the ``SPECIAL`` mark on the two supply pins. A pitch is given per rail, and the two rails' straps
 alternate on every layer.
 
 ============================  ==========  =======  =============  ===============================================
-Layer                         Direction   Width    Pitch a rail   Shapes in runs 07 and 10
+Layer                         Direction   Width    Pitch a rail   Shapes on run 15's layout
 ============================  ==========  =======  =============  ===============================================
 Metal1 rails                  horizontal  0.44 um  7.56 um        one on every row edge, along the rows
-Metal5, core                  horizontal  2 um     60.48 um       17 ``VDD`` and 19 ``VSS`` across the core,
-                                                                  and 18 ``VDD`` and 12 ``VSS`` pieces in the
+Metal5, core                  horizontal  2 um     60.48 um       21 ``VDD`` and 21 ``VSS`` across the core,
+                                                                  and 18 ``VDD`` and 16 ``VSS`` pieces in the
                                                                   corridors beside the macro strips
-Metal5, over each SRAM        horizontal  2 um     20 um          6 a rail on each macro, 90 a rail in all
-TopMetal1                     vertical    10 um    66 um          38 ``VDD`` and 37 ``VSS``, die edge to die edge
-TopMetal2                     horizontal  10 um    100 um         16 ``VDD`` and 15 ``VSS`` across the core
-Supply pins, TopMetal2        vertical    10 um    see below      6 a rail, 12 um deep from the north edge
+Metal5, over each SRAM        horizontal  2 um     20 um          6 a rail on each macro, 120 a rail in all
+TopMetal1                     vertical    10 um    66 um          44 ``VDD`` and 44 ``VSS``, die edge to die edge
+TopMetal2                     horizontal  10 um    100 um         18 ``VDD`` and 18 ``VSS`` across the core
+Supply pins, TopMetal2        vertical    10 um    see section 6  6 a rail, 12 um deep from the north edge
 ============================  ==========  =======  =============  ===============================================
 
-The core's Metal5 straps lie over Metal1 rails of their own net and stop 8 um short of the macros, whose own
-Metal5 straps cross the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. A core strap whose row meets a
-macro strip is cut into a piece in each corridor, so the split between whole straps and pieces follows the
-position of the macro strips. Via stacks join Metal1 and Metal5 to TopMetal1 at every crossing of a strap of the
-same net, and via arrays join TopMetal1 to TopMetal2. The TopMetal1 straps cover 15% of the core per rail. One
-more ``VSS`` TopMetal1 piece, 73 um long, lies at x 120.02 um near the north edge.
+The core's Metal5 straps lie over Metal1 rails of their own net and stop 8 um short of the macros, whose own Metal5
+straps cross the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. A core strap whose row meets a macro
+strip is cut into a piece in each corridor, and the four strips give 9 ``VDD`` and 8 ``VSS`` pieces on each side.
+Via stacks join Metal1 and Metal5 to TopMetal1 at every crossing of a strap of the same net, and via arrays join
+TopMetal1 to TopMetal2. The TopMetal1 straps cover 15.2% of the core width per rail (44 straps of 10 um over
+2,891.04 um). Each supply pin sits on the north end of a TopMetal1 strap of its net.
 
-Each supply pin sits on the north end of a TopMetal1 strap of its net. The pin centres follow (x from the west
-edge of the die).
-
-======  =============================================================
-Rail    Pin centres (x, um)
-======  =============================================================
-VDD     238.16, 634.16, 1,030.16, 1,492.16, 1,888.16, 2,284.16
-VSS     271.16, 667.16, 1,063.16, 1,459.16, 1,855.16, 2,251.16
-======  =============================================================
-
-The wide TopMetal2 lines keep at least 40 um apart where they run side by side for over 50 um, against the kit's
-5 um, as the project's layout check measured in run 10. The sign-off's ``grid`` check found both nets in one piece
-and fed, and the drop analysis found every shape of each net connected (1,214,350 resistors on ``VDD`` and
-1,180,456 on ``VSS``, as in run 07).
+The grid is the three-lane grid of releases 1.0 and 1.1 over the larger core, with more straps and the same twelve
+pins (section 12). The wide TopMetal2 lines keep at least 40 um apart where they run side by side for over 50 um,
+against the kit's 5 um, as the grid stage's own check measured on run 15's layout. Run 15's ``grid`` check found
+both nets in one piece and fed, and the drop analysis of runs 15 and 16 found every shape of each net connected
+(1,623,889 resistors on ``VDD`` and 1,584,969 on ``VSS``).
 
 3 Workload and power
 ====================
 
-The sign-off's ``power`` check simulates the bench's workload run on the final netlist at the signed-off period,
-and computes the power at the typical corner with the parasitics of the final layout. The conditions of run 10
-follow.
+The sign-off's ``power`` check simulates the bench's workload run on the final netlist at the signed-off period, and
+computes the power at the typical corner with the parasitics of the final layout. The bench prints the start and end
+of the power window as figures of the run, and ``[power] from_ns`` and ``to_ns`` of ``signoff/tubeworm4.toml`` name
+them. The conditions of run 16 follow.
 
 ==========================  ================================================================================
-Condition                   Run 10
+Condition                   Run 16
 ==========================  ================================================================================
 Bench run                   ``+test=workload``, 40 frames back to back on both branches, 37 cycles of skew,
-                            8 errors per codeword on each branch, 3 lanes, then 600 cycles of drain and an
-                            idle window of 512 cycles for the bench's idle checks, 84,591 ns in all
-Power window                0 to 77,641 ns, ending at the run's ``FIGURE run_end_ns`` (``[power] to_ns`` of
-                            ``signoff/tubeworm_eco1.toml``)
+                            8 errors per codeword on each branch in every lane, 4 lanes, then 600 cycles of
+                            drain and an idle window of 512 cycles, 85,128.1 ns in all
+Window start                6,646.9 ns, cycle 1,064 (``FIGURE busy_start_ns``), the start of the first frame
+                            that leaves as a pair, from which every decoder of every lane is busy
+Window end                  65,221.9 ns, cycle 10,436 (``FIGURE rx_last_ns``), the last receive beat
+Window length and energy    58,575.0 ns (9,372 ``clk`` cycles), 11,456 nJ
 Mode and clocks             ``func``, ``clk`` 6.25 ns (160 MHz), ``pclk`` 20 ns, ``tck`` 50 ns
 Corner                      typ_1p20V_25C, cells and SRAM from their typical Liberty views
 Parasitics                  extracted by the sign-off from the final layout at the typical corner
-Activity                    zero-delay simulation of the final netlist, 100% of 443,538 pins annotated
-Window length and energy    77,641 ns (12,423 ``clk`` cycles), 9,750 nJ
+Activity                    zero-delay simulation of the final netlist, 100% of 574,055 pins annotated
 ==========================  ================================================================================
 
-The power of run 10 splits as follows.
+The power of run 16 splits as follows.
 
 ==============================  ==========  ======
 Part                            Power (mW)  Share
 ==============================  ==========  ======
-Clock tree                      23.80       19.0%
-Sequential cells                71.72       57.1%
-Combinational logic             20.08       16.0%
-SRAM macros (15)                9.98        7.9%
-Total                           125.58      100%
-Internal                        92.52       73.7%
-Switching                       33.00       26.3%
-Leakage                         0.06        0.04%
+Clock tree                      36.47       18.6%
+Sequential cells                103.17      52.8%
+Combinational logic             33.96       17.4%
+SRAM macros (20)                21.98       11.2%
+Total                           195.58      100%
+Internal                        145.09      74.2%
+Switching                       50.42       25.8%
+Leakage                         0.07        0.04%
 ==============================  ==========  ======
 
-The workload's power is taken up to the end of its traffic, ahead of the idle window that every 1.1 run ends in.
-The window thus runs from reset to the last frame's output, as the whole run of 1.0 did, and the frames fill
-10,200 of its 12,423 cycles. The mean while frames flow is therefore higher than 125.58 mW, and run 10 did not
-measure it. Even if the window's whole energy fell within 10,200 cycles, the mean over them would be 152.9 mW,
-which stays below the 156.97 mW (1.25 times 125.58 mW) that the limit is set at. Glitches are not counted,
-because the activity comes from a simulation without cell delays.
+The window leaves out the start-up, in which the frames leave with one copy and the lanes fill, and the tail after
+the last receive beat, in which the decoders empty. Its mean is thus the power of full traffic on every lane, to
+which the limit of section 1 is applied. Glitches are not counted, because the activity comes from a simulation
+without cell delays.
 
 4 Static drop
 =============
 
 The sign-off's ``ir`` check solves each rail statically with the current of every instance from the power run, the
-kit's resistances and an ideal source on each of the rail's six pins. Run 10 gave the drop at the workload's power
-only. Static drop is linear in the current drawn, so the figures at 1.25 times the power are those at the
-workload's power multiplied by 1.25.
+kit's resistances and an ideal source on each of the rail's six pins. Run 16 gave the drop at the workload's power
+only. Static drop is linear in the current drawn, so the figures at 1.25 times the power (244.48 mW) are those at
+the workload's power multiplied by 1.25.
 
-The drop of each rail in run 10 follows, as a share of 1.2 V.
+The drop of each rail in run 16 follows, as a share of 1.2 V.
 
 ==================================  ===================  ===================
 Figure                              ``VDD``              ``VSS``
 ==================================  ===================  ===================
-Worst at 125.58 mW                  8.97 mV, 0.748%      8.14 mV, 0.678%
-Mean at 125.58 mW (analysis log)    7.03 mV              6.40 mV
-Limit at 125.58 mW                  19.2 mV, 1.6%        19.2 mV, 1.6%
-Worst at 156.97 mW (1.25 times)     11.22 mV, 0.935%     10.17 mV, 0.848%
-Limit at 156.97 mW                  24.0 mV, 2%          24.0 mV, 2%
-Margin at 156.97 mW                 12.78 mV             13.83 mV
+Worst at 195.58 mW                  14.13 mV, 1.178%     13.51 mV, 1.126%
+Mean over the cell terminals        11.65 mV             10.81 mV
+Limit at 195.58 mW                  19.2 mV, 1.6%        19.2 mV, 1.6%
+Worst at 244.48 mW (1.25 times)     17.67 mV, 1.472%     16.88 mV, 1.407%
+Limit at 244.48 mW                  24.0 mV, 2%          24.0 mV, 2%
+Margin at 244.48 mW                 6.33 mV              7.12 mV
 ==================================  ===================  ===================
 
-The sign-off holds each rail to 1.6% at the workload's power, which is the same bound. ``VDD`` sets the headroom.
-With the same spread of current, its drop would reach 2% at 335.9 mW, so the workload's power could rise to 268.7
-mW before ``VDD`` reached 2% at 1.25 times it. The specification sized the grid for 400 mW. At that power the
-measured drop would scale to 28.6 mV (2.38%), more than 2%, so that sizing does not hold for the grid as built,
-although the workload's power lies well within it. Run 07 gave the same bounds within 1 mW, because the grid and
-the spread of current are those of 1.0.
+The sign-off holds each rail to 1.6% at the workload's power, which is the same bound, and both rails passed it.
+``VDD`` sets the headroom.
 
-Run 07, release 1.0 on the same grid, measured 9.05 mV (0.754%) on ``VDD`` at 126.46 mW. Run 05, with the same
-grid settings, measured 9.12 mV (0.760%) at 125.24 mW, and run 04, before the TopMetal2 straps were added, 12.0 mV
-(1.00%) at 126.7 mW.
+5 Margin of the grid
+====================
 
-5 Where the drop lies
+The measured drop gives the grid's margin directly. With the same spread of current, the drop grows in proportion to
+the power, at 0.0723 mV/mW on ``VDD`` and 0.0691 mV/mW on ``VSS`` in run 16. The powers at which each rail would
+reach the limit follow.
+
+=============================================  ==============  ==============
+Figure (run 16)                                ``VDD``         ``VSS``
+=============================================  ==============  ==============
+Drop per unit of power                         0.0723 mV/mW    0.0691 mV/mW
+Power at which the rail reaches 2% (24 mV)     332.1 mW        347.6 mW
+Highest workload power, 2% at 1.25 times       265.7 mW        278.0 mW
+Headroom over the workload's 195.58 mW         36%             42%
+Drop at 400 mW                                 28.9 mV, 2.41%  27.6 mV, 2.30%
+=============================================  ==============  ==============
+
+The workload's power can thus rise to 265.7 mW before ``VDD`` reaches 2% at 1.25 times that power. The specification
+sized the grid for 400 mW with a drop of 19.2 mV, 14.6 mV of it along the TopMetal1 straps. The measured drop scales
+to 28.9 mV (2.41%) at 400 mW, 1.5 times that budget and above 2% even without the factor of 1.25, so the sizing does
+not hold for the grid as built. Run 15's drop gives nearly the same slope (0.0732 mV/mW on ``VDD``, 2% at 327.9 mW
+and 29.3 mV, 2.44%, at 400 mW), so the margin does not rest on the choice of window.
+
+6 Supply pin currents
 =====================
 
-The drop grows with the distance from the north edge, as the specification's estimate expects. The worst ``VDD``
-point lies in lane 2's band, about 1,205 um south of the north edge, and the worst ``VSS`` point in the south band,
-about 1,528 um south of it. The worst points that the ``ir`` check reported in run 10 follow (x and y from the lower
-left corner of the die). They are the terminals of run 07, since the grid and the cells are those of 1.0.
+The current through each pin follows, at the workload's power in run 16. It is the sum of the currents in the
+resistors that leave the pin's shape in the static analysis, from ``scripts/feed_currents.py`` on the final DEF and
+the analysis' segment currents. Pins are numbered from the west, and x is the pin's centre from the west edge of the
+die.
 
-======  ====================  =====================================================  ==================================
-Rail    Worst point (um)      Instance                                               Area
-======  ====================  =====================================================  ==================================
-VDD     (2,316.46, 397.32)    ``clkbuf_leaf_13_u_lane_2__u_dec_b_u_chien__0001_``,   lane 2's branch B decoder, 79 um
-                              a clock buffer of its Chien section                    below lane 2's branch B delay-line
-                                                                                     SRAM, 32 um east of the pin at
-                                                                                     x 2,284.16
-VSS     (958.80, 75.21)       ``clkbuf_6_24_0_clk``, a buffer of the ``clk`` tree    south band, among the register
-                                                                                     file's cells, 104 um west of the
-                                                                                     pin at x 1,063.16
-======  ====================  =====================================================  ==================================
+===  ================  ==============  ================  ==============
+Pin  ``VDD`` x (um)    ``VDD`` (mA)    ``VSS`` x (um)    ``VSS`` (mA)
+===  ================  ==============  ================  ==============
+1    238.16            29.59           271.16            26.39
+2    766.16            26.37           799.16            28.81
+3    1,228.16          26.56           1,261.16          28.14
+4    1,690.16          26.54           1,723.16          28.14
+5    2,218.16          25.95           2,251.16          27.18
+6    2,680.16          27.93           2,713.16          24.30
+all                    162.94                            162.96
+===  ================  ==============  ================  ==============
 
-Four terminals on ``VDD`` and five on ``VSS`` share the worst value to the microvolt, all within 10 um of these
-points. The maps of section 6 mark the first of them in each voltage file.
+Each rail's sum lies within 0.05 mA of the power divided by 1.2 V (162.99 mA). The twelve pins carry from 24.30 mA
+to 29.59 mA, within 11% of their mean of 27.16 mA. On ``VDD`` the two outer pins carry the most, and on ``VSS`` the
+least. At 1.25 times the power each rail draws 203.73 mA, and the largest pin 36.99 mA (``VDD`` at x 238.16).
 
-The drop of each band follows, over the instance terminals of the voltage files of run 10. The bands are those of
-the floorplan of 1.0, which 1.1 keeps (y in um).
+7 Where the drop lies
+=====================
 
-===========  =====================  ============  ===========  ============  ===========
-Band         y                      VDD worst     VDD mean     VSS worst     VSS mean
-===========  =====================  ============  ===========  ============  ===========
-Lane 0       1,096.20 to 1,580.04   6.40 mV       5.26 mV      5.38 mV       4.92 mV
-Lane 1       612.36 to 1,096.20     7.92 mV       7.14 mV      7.33 mV       6.17 mV
-Lane 2       128.52 to 612.36       8.97 mV       8.14 mV      8.00 mV       7.55 mV
-South        22.68 to 128.52        8.89 mV       8.29 mV      8.14 mV       7.71 mV
-===========  =====================  ============  ===========  ============  ===========
+The drop grows with the distance from the north edge, as the specification's estimate expects. The worst points that
+the ``ir`` check reported in run 16 follow (x and y from the lower left corner of the die).
 
-The south band, which holds the shared units, lies furthest from the pins and has the highest mean drop on both
-rails. It holds the worst ``VSS`` point, while its worst ``VDD`` drop stays 0.08 mV below that of lane 2's logic
-just above it.
+======  ====================  ===================================================  ==================================
+Rail    Worst point (um)      Instance                                             Area
+======  ====================  ===================================================  ==================================
+VDD     (1,009.51, 343.70)    ``load_slew117541``, a buffer that repair added,     lane 3, 76 um below its deskew B
+                              among cells of lane 3's merge unit, merged           SRAM, midway between the pins at
+                              decoder syndrome section and BIST                    x 766.16 and 1,228.16, 1,508 um
+                                                                                   south of the north edge
+VSS     (758.36, 196.26)      ``clkbuf_2_2__f_u_lane_3__u_dec_a_u_chien__0001_``,  lane 3, 223 um below its strip,
+                              a clock buffer of lane 3's branch A decoder Chien    41 um west of the pin at
+                              section                                              x 799.16, 1,656 um south of the
+                                                                                   north edge
+======  ====================  ===================================================  ==================================
 
-6 Drop maps
+Two terminals on ``VDD`` and nine on ``VSS`` share the worst value to the microvolt, all within 10 um of these
+points. The maps of section 8 mark the first of them in each voltage file.
+
+The drop of each band follows, over the cell terminals of the voltage files of run 16, with the power of the
+instances whose terminals lie in the band. The bands are those of run 13's floorplan, which the final layout keeps
+(y in um).
+
+======  ====================  ==========  =========  ========  =========  ========
+Band    y                     Power (mW)  VDD worst  VDD mean  VSS worst  VSS mean
+======  ====================  ==========  =========  ========  =========  ========
+Lane 0  1,406.16 to 1,829.52  43.20       10.15 mV   8.96 mV   8.97 mV    7.73 mV
+Lane 1  982.80 to 1,406.16    45.82       12.73 mV   10.91 mV  11.26 mV   10.17 mV
+Lane 2  555.66 to 982.80      45.95       13.51 mV   12.56 mV  12.63 mV   11.86 mV
+Lane 3  128.52 to 555.66      44.89       14.13 mV   13.50 mV  13.51 mV   12.79 mV
+South   22.68 to 128.52       15.72       14.11 mV   13.69 mV  13.46 mV   12.97 mV
+======  ====================  ==========  =========  ========  =========  ========
+
+Lane 3's band holds the worst point of both rails. The south band, which holds the shared units, lies furthest from
+the pins and has the highest mean drop on both rails, while its worst drop stays within 0.05 mV of lane 3's. The
+SRAMs' supply pins see 13.85 mV at most on ``VDD`` and 13.11 mV on ``VSS``, both in lane 3's merged decoder SRAM.
+
+8 Drop maps
 ===========
 
-The maps below show the worst terminal drop in each 10 um square of the die in run 10, with north at the top. Grey
-squares hold no cell terminal, which marks the macro strips, and a ring marks the worst point. Each map has its own
-colour scale, from the rail's least to its worst drop. They are generated by ``make doc/ir_drop_vdd.png
-doc/ir_drop_vss.png SIGNOFF_OUT=build/signoff/tubeworm_eco1``, which reads ``ir/VDD.voltage.csv`` and
-``ir/VSS.voltage.csv`` of the sign-off output folder of 1.1 (``SIGNOFF_OUT`` is ``build/signoff/tubeworm`` by
-default, the folder of 1.0).
+The maps below show the worst terminal drop in each 10 um square of the die in run 16, with north at the top. Grey
+squares hold no cell terminal, which marks the four macro strips, and a ring marks the worst point. Each map has its
+own colour scale, from the rail's least to its worst drop. They are generated by ``make doc/ir_drop_vdd.png
+doc/ir_drop_vss.png SIGNOFF_OUT=FOLDER``, which reads ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the
+sign-off output folder. A run of the ``power`` and ``ir`` checks alone has no die size in ``report.json``, so the
+script then reads it from the layout that the run exported.
 
 .. figure:: ir_drop_vdd.png
 
-   Static drop of ``VDD`` at 125.58 mW, run 10 (commit 121702b)
+   Static drop of ``VDD`` at 195.58 mW, run 16
 
 .. figure:: ir_drop_vss.png
 
-   Static drop of ``VSS`` at 125.58 mW, run 10 (commit 121702b)
+   Static drop of ``VSS`` at 195.58 mW, run 16
 
-7 What the analysis leaves out
-==============================
+9 Power window
+==============
+
+Run 15 took the power from reset to the end of the traffic, 0 to 78,181.3 ns (12,509 ``clk`` cycles, the bench's
+``FIGURE run_end_ns``), as releases 1.0 and 1.1 did. That window includes the start-up and the tail, which draw
+81.1 mW on average (1,591 nJ over 19,606 ns), and so understates the power while every decoder is busy. Commit e71ce3b
+moved the window to the busy part of the run. The figures before and after the change follow, on the same layout.
+
+=================================  =======================  =======================  ========
+Figure                             Run 15, 0 to 78,181.3    Run 16, 6,646.9 to       Change
+                                   ns                       65,221.9 ns
+=================================  =======================  =======================  ========
+Window length                      12,509 cycles            9,372 cycles
+Energy of the window               13,047 nJ                11,456 nJ
+Workload power                     166.88 mW                195.58 mW                +17.2%
+Clock tree                         33.86 mW                 36.47 mW                 +7.7%
+Sequential cells                   92.35 mW                 103.17 mW                +11.7%
+Combinational logic                27.61 mW                 33.96 mW                 +23.0%
+SRAM macros                        13.06 mW                 21.98 mW                 +68.4%
+Worst ``VDD`` drop                 12.22 mV, 1.018%         14.13 mV, 1.178%         +15.7%
+Worst ``VSS`` drop                 11.65 mV, 0.971%         13.51 mV, 1.126%         +15.9%
+``VDD`` drop at 1.25 times         15.27 mV, 1.272%         17.67 mV, 1.472%
+Worst ``VDD`` point                south band, clock        lane 3, repair buffer
+                                   buffer at (489.67,       at (1,009.51, 343.70)
+                                   72.10)
+Worst ``VSS`` point                south band, clock        lane 3, clock buffer
+                                   buffer at (850.74,       at (758.36, 196.26)
+                                   75.29)
+Largest pin current                25.37 mA (``VDD``        29.59 mA (``VDD``
+                                   at x 238.16)             at x 238.16)
+Least pin current                  20.74 mA (``VSS``        24.30 mA (``VSS``
+                                   at x 2,713.16)           at x 2,713.16)
+=================================  =======================  =======================  ========
+
+The SRAMs gain most, since they idle through the start-up and the tail. Each lane band draws 7.1 to 7.2 mW more
+(about 19%), and the south band 0.17 mW more (1%), so the share of the current that flows furthest from the pins
+falls. The drop therefore rises a little less than the power, and the worst points move from the aligner's cells in
+the south band up into lane 3.
+
+10 What the analysis leaves out
+===============================
 
 The figures above do not cover the following.
 
 * Only static drop was analysed. No dynamic drop, vectorless or from the workload, was run.
 * The pins are ideal sources, so the drop of the chip's grid up to the pins adds to these figures (Tubeworm-RSM
   integration notes, section 11).
-* Current density is not judged. The analysis gives a largest segment current of 17.9 mA on ``VDD`` and 15.1 mA on
+* Current density is not judged. The analysis gives a largest segment current of 26.6 mA on ``VDD`` and 28.8 mA on
   ``VSS``, and no electromigration limit was checked against it.
 * The SRAMs' current comes from their typical Liberty view and enters at their supply pins. Their abstract view
   holds no internal grid, so the drop inside a macro is not analysed.
-* The power is the mean of the workload run up to the end of its traffic, at the typical corner and without
-  glitches (section 3).
+* The power is the mean over the busy window, at the typical corner and without glitches (section 3). Peaks over
+  single frames or cycles within the window are not measured, and no other corner was analysed.
+* Run 16 ran the ``power`` and ``ir`` checks only. The grid's connectivity is that of run 15's ``grid`` check on the
+  same layout, and the other checks of the sign-off are those of run 15.
 
-8 Sources of the figures
-========================
+11 Sources of the figures
+=========================
 
-A later run refreshes this report from the same files of its sign-off output folder, as listed below. For release
-1.1 that folder is ``build/signoff/tubeworm_eco1``.
+A later run refreshes this report from the same files of its sign-off output folder, as listed below. For run 16
+that folder was the ``--out`` folder of the ``power`` and ``ir`` run, and for run 15 the build's
+``signoff/tubeworm4``.
 
 ===================================  ===========================================================================
 Figures                              Source in the sign-off output folder
@@ -226,38 +296,41 @@ Figures                              Source in the sign-off output folder
 Power and its parts                  ``report.json``, figures ``power_mw``, ``clock_power_mw``,
                                      ``sequential_power_mw``, ``combinational_power_mw``, ``macro_power_mw``,
                                      ``internal_power_mw``, ``switching_power_mw``, ``leakage_power_mw``,
-                                     ``workload_ns``, ``workload_energy_nj``, and ``bench_run_end_ns`` for
-                                     the end of the power window
+                                     ``workload_ns`` and ``workload_energy_nj``
+Power window, pins annotated         ``report.json``, notes and items of the ``power`` check, and the bench's
+                                     ``FIGURE busy_start_ns`` and ``FIGURE rx_last_ns`` in ``activity/run.log``
 Worst drop, its point and instance   ``report.json``, items ``drop/VDD`` and ``drop/VSS`` of the ``ir`` check
-Mean drop, segment current           ``ir/VDD.log`` and ``ir/VSS.log``
-Band figures and maps                ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, through
+Resistors, segment current           ``ir/VDD.log`` and ``ir/VSS.log``
+Mean drop, band figures and maps     ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, through
                                      ``scripts/drop_map.py``, whose ``--band NAME=Y0:Y1`` prints a band's figures
+Power of a band                      ``power/instances.tsv``, with each instance placed by its terminals in the
+                                     voltage file
+Pin currents                         ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` with the final DEF, through
+                                     ``scripts/feed_currents.py``
+Die size of a partial run            ``layout/final.def``
 ===================================  ===========================================================================
 
-The strap counts of section 2 come from the special nets of ``final/tubeworm.def`` in the build folder, which are
-those of ``eco1/final/tubeworm.def``, and the band edges from the floorplan log of the same folder.
+The strap counts and pin places of sections 2 and 6 come from the special nets and pins of ``final/tubeworm4.def``
+in the build folder of run 15, and the band edges from the floorplan log of the same folder.
 
-9 Changes from release 1.0
-==========================
+12 Release 1.1
+==============
 
-The figures that moved between release 1.0 (run 07, commit f81b726) and release 1.1 (run 10) follow. The grid,
-the pins, the worst points, the resistor counts and the 12,423 cycles over which the power is taken did not
-change.
+Release 1.1 (commit 121702b) is the three-lane block on a core of 2,490.24 x 1,557.36 um, with the same layer
+settings, 38 ``VDD`` and 37 ``VSS`` TopMetal1 straps, 16 and 15 TopMetal2 straps and the same six pins per rail on
+the north edge. Its figures come from run 10, ``make eco-signoff SIGNOFF_FLAGS=--record`` on a fresh clone of that
+commit, which ended in SIGNOFF PASS. Its power was taken from reset to the end of the traffic (0 to 77,641 ns,
+12,423 ``clk`` cycles). Its main figures follow.
 
-=============================  =====================================================  ==============  ==============
-Figure                         Why                                                    1.0 (run 07)    1.1 (run 10)
-=============================  =====================================================  ==============  ==============
-Workload run                   the bench adds 600 cycles of drain and an idle window  12,423 cycles   13,535 cycles
-                               of 512 cycles, which the power window leaves out
-Energy of the power window     less energy in the sequential cells and the logic      9,819 nJ        9,750 nJ
-Workload power                 follows the energy over the same window                126.46 mW       125.58 mW
-Worst ``VDD`` drop             follows the power                                      9.05 mV         8.97 mV
-Worst ``VSS`` drop             follows the power                                      8.19 mV         8.14 mV
-``VDD`` drop at 1.25 times     follows the power                                      11.31 mV        11.22 mV
-Bound on the mean while        the window's energy over the 10,200 cycles of frames   154.0 mW        152.9 mW
-frames flow
-=============================  =====================================================  ==============  ==============
-
-The energy over the window fell by 0.7%, 34 nJ of it in the sequential cells and 30 nJ in the combinational
-logic, while the clock tree and the SRAMs stayed within 5 nJ of 1.0. The change itself adds 17 connected spare
-cells to some 133,000, and the drop maps of the two releases share their worst points.
+===================================  ===========================================================================
+Figure                               Run 10
+===================================  ===========================================================================
+Workload power                       125.58 mW (clock tree 23.80, sequential 71.72, combinational 20.08,
+                                     15 SRAMs 9.98)
+Worst ``VDD`` drop                   8.97 mV, 0.748%, lane 2's band
+Worst ``VSS`` drop                   8.14 mV, 0.678%, south band
+Drop at 1.25 times (156.97 mW)       11.22 mV on ``VDD`` and 10.17 mV on ``VSS``, 0.935% and 0.848%
+Power at which ``VDD`` reaches 2%    335.9 mW, so a workload of up to 268.7 mW met 2% at 1.25 times
+Pin currents                         16.26 to 17.98 mA, 104.63 mA a rail
+Resistors                            1,214,350 on ``VDD`` and 1,180,456 on ``VSS``
+===================================  ===========================================================================
