@@ -207,7 +207,8 @@ South   22.68 to 128.52       15.72       14.11 mV   13.69 mV  13.46 mV   12.97 
 
 Lane 3's band holds the worst point of both rails. The south band, which holds the shared units, lies furthest from
 the pins and has the highest mean drop on both rails, while its worst drop stays within 0.05 mV of lane 3's. The
-SRAMs' supply pins see 13.85 mV at most on ``VDD`` and 13.11 mV on ``VSS``, both in lane 3's merged decoder SRAM.
+SRAMs' supply pins see 13.44 mV at most on ``VDD`` and 12.63 mV on ``VSS``, both on lane 3's deskew B SRAM, above
+the worst ``VDD`` point.
 
 8 Drop maps
 ===========
