@@ -12,19 +12,19 @@ down through Metal5 to the Metal1 rails of the rows and to the supply pins of th
 a static drop of 2% per rail at 1.25 times the peak workload's power, which is 1.6% (19.2 mV) at the workload's own
 power (Tubeworm-RSM specification and floorplan, section 5).
 
-The figures at the workload come from run 16, ``signoff run signoff/tubeworm4.toml --only power,ir`` on the final,
+The figures at the workload come from run 17, ``signoff run signoff/tubeworm4.toml --only power,ir`` on the final,
 filled layout of run 15 (commit 8f7c85a), with the bench and sign-off configuration of commit e71ce3b. That commit
-takes the power and the drop over the window in which every decoder of every lane is busy. Run 16 ran only the
+takes the power and the drop over the window in which every decoder of every lane is busy. Run 17 ran only the
 sign-off's ``power`` and ``ir`` checks. Both passed, and the sign-off reported the run as partial because the other
 checks were not run. Run 15 is the whole sign-off of the same layout, which ended in SIGNOFF PASS with the power
 taken from reset to the end of the traffic. Its figures appear only where they are named, chiefly in section 9. Both
-rails meet the limit in run 16, ``VDD`` with 6.33 mV to spare at 1.25 times the workload's power.
+rails meet the limit in run 17, ``VDD`` with 6.33 mV to spare at 1.25 times the workload's power.
 
 2 Power grid
 ============
 
 The grid has the layers below. Widths and pitches are the flow's grid settings, and the counts are those of the
-special nets of run 15's final layout, which run 16 analysed. The layout that run 16 exported differs from run 15's
+special nets of run 15's final layout, which run 17 analysed. The layout that run 17 exported differs from run 15's
 final DEF only in the ``SPECIAL`` mark on the two supply pins. A pitch is given per rail, and the two rails' straps
 alternate on every layer.
 
@@ -51,7 +51,7 @@ TopMetal1 to TopMetal2. The TopMetal1 straps cover 15.2% of the core width per r
 The grid is the three-lane grid of releases 1.0 and 1.1 over the larger core, with more straps and the same twelve
 pins (section 12). The wide TopMetal2 lines keep at least 40 um apart where they run side by side for over 50 um,
 against the kit's 5 um, as the grid stage's own check measured on run 15's layout. Run 15's ``grid`` check found
-both nets in one piece and fed, and the drop analysis of runs 15 and 16 found every shape of each net connected
+both nets in one piece and fed, and the drop analysis of runs 15 and 17 found every shape of each net connected
 (1,623,889 resistors on ``VDD`` and 1,584,969 on ``VSS``).
 
 3 Workload and power
@@ -60,10 +60,10 @@ both nets in one piece and fed, and the drop analysis of runs 15 and 16 found ev
 The sign-off's ``power`` check simulates the bench's workload run on the final netlist at the signed-off period, and
 computes the power at the typical corner with the parasitics of the final layout. The bench prints the start and end
 of the power window as figures of the run, and ``[power] from_ns`` and ``to_ns`` of ``signoff/tubeworm4.toml`` name
-them. The conditions of run 16 follow.
+them. The conditions of run 17 follow.
 
 ==========================  ================================================================================
-Condition                   Run 16
+Condition                   Run 17
 ==========================  ================================================================================
 Bench run                   ``+test=workload``, 40 frames back to back on both branches, 37 cycles of skew,
                             8 errors per codeword on each branch in every lane, 4 lanes, then 600 cycles of
@@ -78,7 +78,7 @@ Parasitics                  extracted by the sign-off from the final layout at t
 Activity                    zero-delay simulation of the final netlist, 100% of 574,055 pins annotated
 ==========================  ================================================================================
 
-The power of run 16 splits as follows.
+The power of run 17 splits as follows.
 
 ==============================  ==========  ======
 Part                            Power (mW)  Share
@@ -102,11 +102,11 @@ without cell delays.
 =============
 
 The sign-off's ``ir`` check solves each rail statically with the current of every instance from the power run, the
-kit's resistances and an ideal source on each of the rail's six pins. Run 16 gave the drop at the workload's power
+kit's resistances and an ideal source on each of the rail's six pins. Run 17 gave the drop at the workload's power
 only. Static drop is linear in the current drawn, so the figures at 1.25 times the power (244.48 mW) are those at
 the workload's power multiplied by 1.25.
 
-The drop of each rail in run 16 follows, as a share of 1.2 V.
+The drop of each rail in run 17 follows, as a share of 1.2 V.
 
 ==================================  ===================  ===================
 Figure                              ``VDD``              ``VSS``
@@ -126,11 +126,11 @@ The sign-off holds each rail to 1.6% at the workload's power, which is the same 
 ====================
 
 The measured drop gives the grid's margin directly. With the same spread of current, the drop grows in proportion to
-the power, at 0.0723 mV/mW on ``VDD`` and 0.0691 mV/mW on ``VSS`` in run 16. The powers at which each rail would
+the power, at 0.0723 mV/mW on ``VDD`` and 0.0691 mV/mW on ``VSS`` in run 17. The powers at which each rail would
 reach the limit follow.
 
 =============================================  ==============  ==============
-Figure (run 16)                                ``VDD``         ``VSS``
+Figure (run 17)                                ``VDD``         ``VSS``
 =============================================  ==============  ==============
 Drop per unit of power                         0.0723 mV/mW    0.0691 mV/mW
 Power at which the rail reaches 2% (24 mV)     332.1 mW        347.6 mW
@@ -148,7 +148,7 @@ and 29.3 mV, 2.44%, at 400 mW), so the margin does not rest on the choice of win
 6 Supply pin currents
 =====================
 
-The current through each pin follows, at the workload's power in run 16. It is the sum of the currents in the
+The current through each pin follows, at the workload's power in run 17. It is the sum of the currents in the
 resistors that leave the pin's shape in the static analysis, from ``scripts/feed_currents.py`` on the final DEF and
 the analysis' segment currents. Pins are numbered from the west, and x is the pin's centre from the west edge of the
 die.
@@ -173,7 +173,7 @@ least. At 1.25 times the power each rail draws 203.73 mA, and the largest pin 36
 =====================
 
 The drop grows with the distance from the north edge, as the specification's estimate expects. The worst points that
-the ``ir`` check reported in run 16 follow (x and y from the lower left corner of the die).
+the ``ir`` check reported in run 17 follow (x and y from the lower left corner of the die).
 
 ======  ====================  ===================================================  ==================================
 Rail    Worst point (um)      Instance                                             Area
@@ -191,7 +191,7 @@ VSS     (758.36, 196.26)      ``clkbuf_2_2__f_u_lane_3__u_dec_a_u_chien__0001_``
 Two terminals on ``VDD`` and nine on ``VSS`` share the worst value to the microvolt, all within 10 um of these
 points. The maps of section 8 mark the first of them in each voltage file.
 
-The drop of each band follows, over the cell terminals of the voltage files of run 16, with the power of the
+The drop of each band follows, over the cell terminals of the voltage files of run 17, with the power of the
 instances whose terminals lie in the band. The bands are those of run 13's floorplan, which the final layout keeps
 (y in um).
 
@@ -213,7 +213,7 @@ the worst ``VDD`` point.
 8 Drop maps
 ===========
 
-The maps below show the worst terminal drop in each 10 um square of the die in run 16, with north at the top. Grey
+The maps below show the worst terminal drop in each 10 um square of the die in run 17, with north at the top. Grey
 squares hold no cell terminal, which marks the four macro strips, and a ring marks the worst point. Each map has its
 own colour scale, from the rail's least to its worst drop. They are generated by ``make doc/ir_drop_vdd.png
 doc/ir_drop_vss.png SIGNOFF_OUT=FOLDER``, which reads ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the
@@ -222,11 +222,11 @@ script then reads it from the layout that the run exported.
 
 .. figure:: ir_drop_vdd.png
 
-   Static drop of ``VDD`` at 195.58 mW, run 16
+   Static drop of ``VDD`` at 195.58 mW, run 17
 
 .. figure:: ir_drop_vss.png
 
-   Static drop of ``VSS`` at 195.58 mW, run 16
+   Static drop of ``VSS`` at 195.58 mW, run 17
 
 9 Power window
 ==============
@@ -237,7 +237,7 @@ Run 15 took the power from reset to the end of the traffic, 0 to 78,181.3 ns (12
 moved the window to the busy part of the run. The figures before and after the change follow, on the same layout.
 
 =================================  =======================  =======================  ========
-Figure                             Run 15, 0 to 78,181.3    Run 16, 6,646.9 to       Change
+Figure                             Run 15, 0 to 78,181.3    Run 17, 6,646.9 to       Change
                                    ns                       65,221.9 ns
 =================================  =======================  =======================  ========
 Window length                      12,509 cycles            9,372 cycles
@@ -281,13 +281,13 @@ The figures above do not cover the following.
   holds no internal grid, so the drop inside a macro is not analysed.
 * The power is the mean over the busy window, at the typical corner and without glitches (section 3). Peaks over
   single frames or cycles within the window are not measured, and no other corner was analysed.
-* Run 16 ran the ``power`` and ``ir`` checks only. The grid's connectivity is that of run 15's ``grid`` check on the
+* Run 17 ran the ``power`` and ``ir`` checks only. The grid's connectivity is that of run 15's ``grid`` check on the
   same layout, and the other checks of the sign-off are those of run 15.
 
 11 Sources of the figures
 =========================
 
-A later run refreshes this report from the same files of its sign-off output folder, as listed below. For run 16
+A later run refreshes this report from the same files of its sign-off output folder, as listed below. For run 17
 that folder was the ``--out`` folder of the ``power`` and ``ir`` run, and for run 15 the build's
 ``signoff/tubeworm4``.
 

@@ -21,3 +21,4 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 15,2026-12-26,8f7c85a,4,signed-off GDS (signoff run --record; SIGNOFF PASS),+0.372,0,+0.076,1083 (global),0,2779700,13_first_pass_four_lanes.rst
 15,2026-12-26,ed483b0,4,own checks on run 15's layout (CI trial; flow and layout checks; scan shift 16/16; four-state; idle; final-netlist proof; all PASS),+0.183,,+0.051,,0,,13_first_pass_four_lanes.rst
 16,2026-12-26,a8e8197,4,hand-off views and timing with grounded fill (timing-with-fill FAIL),-0.003,,+0.084,,,,16_handoff_with_fill.rst
+17,2026-12-26,e71ce3b,4,power and static drop over the busy window on run 15's layout (signoff --only power;ir; both PASS; 195.58 mW; 14.13 mV VDD),,,,,,,../doc/ir_drop.rst
