@@ -13,8 +13,11 @@ load_design $build/detail_place.odb
 # The kit's fanout limit of 8 binds clock nets too, so the leaf clusters hold
 # at most 8 sinks. The skew bound keeps the tree from spending skew on the
 # data paths, which the port registers' window at sign-off would not allow.
+# Naming the cells gives a slightly different tree from the tool's own pick,
+# which also weighed inverters before it kept to buffers.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -apply_ndr $cts_ndr \
+  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins ahead of their capture registers

@@ -109,6 +109,11 @@ set spare_south_row    60.0
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 
+# Buffers only, so every clock pin sees the edge of its own pin. The upper
+# half of the tree's levels (the trunk) takes the double-spacing rule.
+set cts_root_buffer    sg13g2_buf_16
+set cts_buffers        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_ndr            half
 set cts_cluster_size   8
 set cts_max_skew       0.15
 set setup_margin       0.10
