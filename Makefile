@@ -140,21 +140,30 @@ check-floorplan-selftest:
 	grep -q '^FAIL utilization: .*, target 62% +- 2$$' $(BUILD)/check_floorplan_selftest.txt
 	echo "check-floorplan-selftest: the bad case was rejected, with its outline and starting utilization"
 
-# The flow check must reject router markers and unlisted negative slack,
-# and accept slack that the pending list names
+# The flow check must reject router markers, unlisted negative slack and
+# macros clocked late or not at all, and accept slack that the pending list
+# names. A macro clock report that is missing or has no count line fails too.
 check-flow-selftest:
 	if python3 scripts/check_flow.py --reports tests/cases/flow_checks --pending /dev/null \
 	     > $(BUILD)/check_flow_selftest.txt; then \
 	  echo "check-flow-selftest: the bad case passed"; exit 1; fi
 	grep -q 'placement gate: logic path' $(BUILD)/check_flow_selftest.txt
 	grep -q 'placement gate: reads_after_tree' $(BUILD)/check_flow_selftest.txt
+	grep -q 'dec_m.u_ram.u_macro is clocked 0.059 ns after its capture registers' $(BUILD)/check_flow_selftest.txt
+	grep -q 'dec_b.u_ram.u_macro has no clock arrival' $(BUILD)/check_flow_selftest.txt
+	for report in final_macro_clocks_uncounted.txt absent.txt; do \
+	  if python3 scripts/check_flow.py --reports tests/cases/flow_checks --pending tests/cases/flow_checks/pending \
+	       --macro-clocks tests/cases/flow_checks/$$report > $(BUILD)/check_flow_selftest.txt; then \
+	    echo "check-flow-selftest: the macro clock report $$report passed"; exit 1; fi; \
+	  grep -E 'macro clocks: .*(no count line|no report)' $(BUILD)/check_flow_selftest.txt || exit 1; \
+	done
 	python3 scripts/check_flow.py --reports tests/cases/flow_checks \
 	  --pending tests/cases/flow_checks/pending > $(BUILD)/check_flow_selftest.txt || true
 	grep -q 'router_violations is 3$$' $(BUILD)/check_flow_selftest.txt
 	grep -q 'listed in pending as tubeworm4:slack' $(BUILD)/check_flow_selftest.txt
 	grep -q 'listed in pending as placement_gate' $(BUILD)/check_flow_selftest.txt
 	! grep -q 'is not pending' $(BUILD)/check_flow_selftest.txt
-	echo "check-flow-selftest: markers, unlisted slack and gate misses were rejected, listed ones accepted"
+	echo "check-flow-selftest: markers, unlisted slack, gate misses and late macro clocks were rejected, listed ones accepted"
 
 early: $(PLACED)
 	signoff run signoff/tubeworm4.toml --early $(PLACED) --out $(BUILD)/signoff/early

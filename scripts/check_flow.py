@@ -4,11 +4,13 @@
 # Verdict on the layout flow's own checks
 # ===========================================================================
 
-"""Reads the flow's check reports of each mode and fails on any fault, or on
-negative slack that signoff/pending does not list."""
+"""Reads the flow's check reports of each mode and fails on any fault, on
+negative slack that signoff/pending does not list, or on a macro clocked
+after its capture registers."""
 
 import argparse
 import fnmatch
+import re
 import sys
 from pathlib import Path
 
@@ -129,11 +131,55 @@ def check_gate(reports, lines):
     return failures
 
 
+def check_macro_clocks(path, lines):
+    """Faults of the final layout's macro clock report: a macro clocked after
+    its capture registers or without a clock arrival, and a report that is
+    missing, cut short or unparsed."""
+    if not path.exists():
+        return [f"macro clocks: no report {path}"]
+    failures = []
+    late = []
+    counted = None
+    macros = 0
+    for line in path.read_text().splitlines()[1:]:
+        parts = line.split()
+        count = re.fullmatch(r"macros clocked after their capture registers: (\d+)", line.strip())
+        if count:
+            counted = int(count.group(1))
+            continue
+        if line.endswith("no clock arrival found") and len(parts) == 5:
+            macros += 1
+            late.append(parts[0])
+            failures.append(f"macro clocks: {parts[0]} has no clock arrival")
+            continue
+        try:
+            if len(parts) != 4:
+                raise ValueError
+            margin = float(parts[3])
+        except ValueError:
+            failures.append(f"macro clocks: {path}: unparsed line '{line}'")
+            continue
+        macros += 1
+        if margin < 0:
+            late.append(parts[0])
+            failures.append(f"macro clocks: {parts[0]} is clocked {-margin:.3f} ns after its capture registers")
+    if counted is None:
+        failures.append(f"macro clocks: {path} has no count line")
+    elif counted != len(late):
+        failures.append(f"macro clocks: the count line gives {counted}, the rows {len(late)}")
+    if macros == 0:
+        failures.append(f"macro clocks: {path} lists no macro")
+    lines.append(f"{'final':6s} {'late_macro_clocks':24s} {len(late)} of {macros}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", required=True, type=Path)
     parser.add_argument("--pending", required=True, type=Path)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--macro-clocks", type=Path,
+                        help="macro clock report, by default final_macro_clocks.txt in --reports")
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
@@ -189,6 +235,9 @@ def main():
             lines.append(f"{'gate':6s} {failure}, listed in pending as placement_gate")
         else:
             failures.append(f"placement gate: {failure}, and placement_gate is not pending")
+
+    macro_clocks = args.macro_clocks or args.reports / "final_macro_clocks.txt"
+    failures += check_macro_clocks(macro_clocks, lines)
 
     print("\n".join(lines))
     for failure in failures:
