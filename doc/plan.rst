@@ -190,8 +190,9 @@ project's floorplan check holds the placed design to the frozen die and core. Ro
 grid and routing settings, and the outline is never widened to solve a routing or timing problem.
 
 The architecture sketched corridors of about 250 and 320 um. The 1.6:1 outline leaves wider ones at four lanes, and
-they share what the strip leaves in the sketch's proportion. They hold little logic (the aligner and the branch
-fan-out), so their width serves mainly as routing space at the ends of the strips.
+they share what the strip leaves in the sketch's proportion. They hold no shared unit. Beside each strip the lane's
+own logic and the port cells along the west and east edges fill them, and their width gives routing space at the
+ends of the strips. The aligner lies in the south band with the other shared units (section 4.2).
 
 Releases 1.0 and 1.1 have the three-lane outline, a core of 2,490.24 x 1,557.36 um derived in the same way from the
 three-lane netlist and frozen at their RTL freeze.
@@ -403,7 +404,69 @@ Run 15's sign-off gave setup +0.372 ns and hold +0.076 ns with the fill extracte
 7 Clocks, crossings and resets
 ==============================
 
-The three clocks are asynchronous to each other. Every crossing uses one of the following schemes.
+The three clocks are asynchronous to each other, and each has a tree of its own.
+
+7.1 Clock trees
+---------------
+
+The ``clk`` tree starts at a root buffer near the ``clk`` pin at the centre of the west edge. Its upper levels form
+the trunk, which crosses the core on Metal3 to Metal5 and branches into the four lane bands and the south band. The
+lower levels end in leaf buffers, each of which drives one cluster of registers. The ``pclk`` and ``tck`` trees start
+at their pins on the south edge. The ``pclk`` registers all lie in the south band. Most ``tck`` registers do too,
+but 15 bits of the TAP's data register are placed in lane bands 1 to 3. The trees are built from the rules below.
+
+==============================  ===================================================================================
+Item                            Rule
+==============================  ===================================================================================
+Root                            ``sg13g2_buf_16`` at each clock pin
+Cells                           ``sg13g2_buf_1``, ``_2``, ``_4``, ``_8`` and ``_16``, no inverters
+Trunk                           the upper half of the tree's levels, on a non-default rule of double spacing
+Leaves                          clusters of at most 8 sinks, the kit's fanout limit
+Skew bound while building       0.15 ns, including the reserve for routing
+SRAM clock pins                 ``A_CLK`` and ``A_BIST_CLK`` driven from the output of the wrapper's clock gate
+==============================  ===================================================================================
+
+Every clock pin sees the same edge as its clock pin, since the tree holds no inverter. The macros are taken from their
+wrapper's clock gate rather than from a leaf buffer, so that each macro is clocked ahead of the registers that
+capture its read data (section 6, item 1). The flow reports each macro's lead over its capture registers, and the
+flow check of every CI run fails on a macro clocked after them or without a clock arrival. On the present layout
+the tree holds 3,090 buffers (3,049 on ``clk``, 10 levels), and the rule lies on 37 nets of the trunk.
+
+The budgets below hold on the final layout at each sign-off corner, in ``func``. The insertion delay is the late
+arrival at every register and macro clock pin, counted from the clock's active edge at its pin. The register skew is
+the spread of the register clock pins, and the macro offset is the largest distance of a macro clock pin from the
+mean register arrival.
+
+========  ======  ====================  ==================  =================
+Clock     Corner  Insertion delay (ns)  Register skew (ns)  Macro offset (ns)
+========  ======  ====================  ==================  =================
+``clk``   slow    1.65 to 2.65          0.30                0.50
+``clk``   typ     1.10 to 1.80          0.30                0.40
+``clk``   fast    0.80 to 1.35          0.30                0.30
+``pclk``  slow    0.65 to 0.90          0.05                none
+``pclk``  typ     0.40 to 0.60          0.05                none
+``pclk``  fast    0.30 to 0.40          0.05                none
+``tck``   slow    0.95 to 1.30          0.15                none
+``tck``   typ     0.65 to 0.95          0.15                none
+``tck``   fast    0.45 to 0.70          0.15                none
+========  ======  ====================  ==================  =================
+
+The budgets are the present layout's figures with a margin. The insertion delay may lie 10% below its least and 10%
+above its largest measured value, and the skew and the offset may reach 1.5 times their measured value, rounded out
+to 0.05 ns. Sign-off requires the registers on port paths within the larger of 2% of the period and 300 ps of their
+mean arrival, and macros within the larger of 3% and 500 ps. The register skew of ``clk`` and the macro offset are
+therefore capped at 0.30 ns and 0.50 ns, which binds at the slow corner. A register skew within that budget keeps
+every register, port registers included, within 300 ps of the mean.
+
+The project's clock report measures these figures per clock and corner, for each band and overall, and fails when
+a budget is exceeded, a clock reaches no pin, or a report is missing or cannot be read. Until the hand-off's
+corner parasitics exist, it reads the final layout's nominal parasitics at every corner, which puts the slow
+corner's wires about 12% light.
+
+7.2 Crossings and resets
+------------------------
+
+Every crossing uses one of the following schemes.
 
 ==================================  ===============  ============================================
 Crossing                            Direction        Scheme
