@@ -21,7 +21,7 @@ SDC_FILES := $(filter-out constraints/handoff.sdc,$(sort $(wildcard constraints/
 PLACED    := $(BUILD)/detail_place.def
 
 .PHONY: all synth floorplan place cts route final gds picture ci-flow check-floorplan \
-        check-floorplan-selftest check-flow-selftest early ci signoff worst-paths worst-paths-selftest model \
+        check-floorplan-selftest check-flow-selftest clock-report clock-report-selftest early ci signoff worst-paths worst-paths-selftest model \
         clean FORCE
 .DELETE_ON_ERROR:
 
@@ -165,6 +165,35 @@ check-flow-selftest:
 	! grep -q 'is not pending' $(BUILD)/check_flow_selftest.txt
 	echo "check-flow-selftest: markers, unlisted slack, gate misses and late macro clocks were rejected, listed ones accepted"
 
+# ---------------------------------------------------------------------------
+# Clock trees of the final layout
+# ---------------------------------------------------------------------------
+
+# Until the hand-off's corner parasitics are written, every corner reads the
+# final layout's own SPEF. CLOCK_SPEF=$(BUILD)/handoff/tubeworm4_%.spef then
+# gives each corner its own file.
+CLOCK_CORNERS ?= slow typ fast
+CLOCK_SPEF    ?= $(BUILD)/final/tubeworm4.spef
+
+clock-report: clock-arrivals
+	python3 scripts/check_clocks.py --spec doc/plan.rst --reports $(BUILD)/reports --corners $(CLOCK_CORNERS)
+
+# The bad case has a late register, a register without arrival and a clock
+# without sinks at the slow corner, an unparsed line at the typical one and
+# no report at the fast one
+clock-report-selftest:
+	if python3 scripts/check_clocks.py --spec doc/plan.rst --reports tests/cases/clock_report \
+	     > $(BUILD)/clock_report_selftest.txt; then \
+	  cat $(BUILD)/clock_report_selftest.txt; echo "clock-report-selftest: the bad case passed"; exit 1; fi
+	cat $(BUILD)/clock_report_selftest.txt
+	grep -q 'FAIL clk slow: insertion delay 9.900 ns over' $(BUILD)/clock_report_selftest.txt
+	grep -q 'FAIL clk slow: register skew .* over' $(BUILD)/clock_report_selftest.txt
+	grep -q 'FAIL clk slow: 1 pins without arrival' $(BUILD)/clock_report_selftest.txt
+	grep -q 'FAIL pclk slow: no clock pins reached' $(BUILD)/clock_report_selftest.txt
+	grep -q "FAIL .*clock_tree_typ.txt: unparsed line" $(BUILD)/clock_report_selftest.txt
+	grep -q 'FAIL fast: no report' $(BUILD)/clock_report_selftest.txt
+	echo "clock-report-selftest: late, unreached and unparsed clocks and a missing report were rejected"
+
 early: $(PLACED)
 	signoff run signoff/tubeworm4.toml --early $(PLACED) --out $(BUILD)/signoff/early
 
@@ -176,15 +205,17 @@ CORES ?= 14
 
 # The bench and its mutants on the RTL, the flow at full size to the filled
 # layout with its checks, the early sign-off check on the placed design, the
-# project's own checks, the final netlist's equivalence with the RTL, the
-# three-lane proof against release 1.1, the proof of the surviving mutant,
-# release 1.1's own CI rebuild and the layout check on its release 1.0 layout
+# clock trees against their budgets, the project's own checks, the final
+# netlist's equivalence with the RTL, the three-lane proof against release
+# 1.1, release 1.1's own CI rebuild and the layout check on its release 1.0
+# layout
 ci:
 	signoff run signoff/tubeworm4.toml --only lock,design,bench,coverage,mutants -j $(CORES) \
 	  --out $(BUILD)/signoff/ci-function
 	$(MAKE) ci-flow
 	signoff run signoff/tubeworm4.toml --early $(PLACED) -j $(CORES) --out $(BUILD)/signoff/ci-early
 	$(MAKE) check-floorplan check-floorplan-selftest check-flow-selftest
+	$(MAKE) clock-report clock-report-selftest
 	$(MAKE) own-checks
 	$(MAKE) equivalence-final
 	$(MAKE) equivalence-three-lane equivalence-three-lane-selftest

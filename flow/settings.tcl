@@ -148,3 +148,6 @@ set fill_top_clearance 4.9
 
 # Sign-off RC corners of this kit, as scales of the extracted capacitance
 set rc_corner_scale    {slow 1.12 typ 1.0 fast 0.88}
+# Cell and macro Liberty views of the sign-off corners
+set report_corners     {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C}
+                        fast {fast_1p32V_m40C fast_1p32V_m55C}}
