@@ -168,3 +168,24 @@ ci-flow: $(BUILD)/final/tubeworm4.def
 	done
 	python3 scripts/check_flow.py --reports $(BUILD)/reports --pending signoff/pending
 	cat $(BUILD)/reports/stage_times.txt
+
+# ---------------------------------------------------------------------------
+# Clock arrivals of the final layout
+# ---------------------------------------------------------------------------
+
+# One session a corner, each with that corner's views alone. CLOCK_SPEF
+# names the parasitics, with % standing for the corner. The final layout is
+# read as it stands, so a finished build is checked without being redone.
+.PHONY: clock-arrivals
+clock-arrivals:
+	test -s $(BUILD)/final/tubeworm4.odb
+	mkdir -p $(BUILD)/reports
+	for corner in $(CLOCK_CORNERS); do \
+	  rm -f $(BUILD)/reports/clock_tree_$$corner.txt; \
+	  start=$$(date +%s); \
+	  BUILD=$(BUILD) CLOCK_CORNER=$$corner CLOCK_SPEF=$(subst %,$$corner,$(CLOCK_SPEF)) \
+	    CLOCK_REPORT=$(BUILD)/reports/clock_tree_$$corner.txt \
+	    $(LAYOUT) flow/clock_report.tcl > $(BUILD)/clock_report_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/clock_report_$$corner.log; exit 1; }; \
+	  echo "clock-arrivals: $$corner in $$(( $$(date +%s) - start )) s"; \
+	done
