@@ -234,17 +234,19 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
 on the RTL, the flow at full size from synthesis through the filled layout with
-its flow checks (router markers, wiring faults, unconstrained endpoints, slack
-and the placement gate), the sign-off command's early check on the placed
-design, the project's floorplan, layout, scan shift, four-state and idle checks
-(each with its self-test on a bad case), the equivalence proof of the final
-netlist against the RTL, the three-lane proof against release 1.1 with its
-self-test, release 1.1's own CI in a work tree of its commit (which rebuilds
-the 1.0 layout and the ECO with their checks), and the layout check on that
-rebuilt 1.0 layout with release 1.0's listed misses (`runs/listed_misses`). A
-fresh clone of commit 8f7c85a passed `.ci/run` with an empty home in 77
-minutes, with the sign-off's jobs on 4 cores beside run 15. The release targets
-need the clone's history, so a shallow clone fails them with a message.
+its flow checks (router markers, wiring faults, unconstrained endpoints, slack,
+the placement gate and macros clocked after their capture registers), the
+sign-off command's early check on the placed design, the clock report against
+the clock tree budgets, the project's floorplan, layout, scan shift, four-state
+and idle checks (each with its self-test on a bad case), the equivalence proof
+of the final netlist against the RTL, the three-lane proof against release 1.1
+with its self-test, release 1.1's own CI in a work tree of its commit (which
+rebuilds the 1.0 layout and the ECO with their checks), and the layout check on
+that rebuilt 1.0 layout with release 1.0's listed misses
+(`runs/listed_misses`). A fresh clone of commit 8f7c85a passed `.ci/run` with
+an empty home in 77 minutes, with the sign-off's jobs on 4 cores beside run 15.
+The release targets need the clone's history, so a shallow clone fails them
+with a message.
 
 `make signoff` rebuilds everything from the committed files, writes the
 hand-off views, runs the project's own checks, the port timing report and the
@@ -264,6 +266,7 @@ the listing of its worst paths. Other targets:
 | `make model-check` | the timing models of the three corners against flat timing on the same parasitics, 20 ps tolerance |
 | `make timing-with-fill` | setup and hold of each mode at the slow and fast corners on the hand-off parasitics with fill; fails on negative slack |
 | `make handoff-ci` | the views, port timing, model check and timing with fill with their self-tests, one thread a session for `make -j4` |
+| `make clock-report` | clock insertion delay and skew per clock, corner and band against their budgets (`CLOCK_SPEF` names the parasitics) |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
 | `make equivalence-final` | equivalence of the final routed netlist with the RTL |
 | `make equivalence-three-lane` | the RTL at three lanes against release 1.1's patched RTL, both ways |
