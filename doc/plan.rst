@@ -418,7 +418,7 @@ but 15 bits of the TAP's data register are placed in lane bands 1 to 3. The tree
 ==============================  ===================================================================================
 Item                            Rule
 ==============================  ===================================================================================
-Root                            ``sg13g2_buf_16`` at each clock pin
+Root                            ``sg13g2_buf_16``, the first cell after each clock pin
 Cells                           ``sg13g2_buf_1``, ``_2``, ``_4``, ``_8`` and ``_16``, no inverters
 Trunk                           the upper half of the tree's levels, on a non-default rule of double spacing
 Leaves                          clusters of at most 8 sinks, the kit's fanout limit
@@ -426,7 +426,7 @@ Skew bound while building       0.15 ns, including the reserve for routing
 SRAM clock pins                 ``A_CLK`` and ``A_BIST_CLK`` driven from the output of the wrapper's clock gate
 ==============================  ===================================================================================
 
-Every clock pin sees the same edge as its clock pin, since the tree holds no inverter. The macros are taken from their
+Every register sees the edge of its clock's pin, since the tree holds no inverter. The macros are taken from their
 wrapper's clock gate rather than from a leaf buffer, so that each macro is clocked ahead of the registers that
 capture its read data (section 6, item 1). The flow reports each macro's lead over its capture registers, and the
 flow check of every CI run fails on a macro clocked after them or without a clock arrival. On the present layout
@@ -451,10 +451,27 @@ Clock     Corner  Insertion delay (ns)  Register skew (ns)  Macro offset (ns)
 ``tck``   fast    0.45 to 0.70          0.15                none
 ========  ======  ====================  ==================  =================
 
-The budgets are the present layout's figures with a margin. The insertion delay may lie 10% below its least and 10%
+The budgets are derived from the present layout's figures below, measured with the final layout's nominal
+parasitics.
+
+========  ======  ====================  ==================  ====================
+Clock     Corner  Measured delay (ns)   Measured skew (ns)  Measured offset (ns)
+========  ======  ====================  ==================  ====================
+``clk``   slow    1.862 to 2.365        0.228               0.357
+``clk``   typ     1.277 to 1.627        0.172               0.248
+``clk``   fast    0.923 to 1.215        0.172               0.192
+``pclk``  slow    0.760 to 0.782        0.023               none
+``pclk``  typ     0.500 to 0.510        0.010               none
+``pclk``  fast    0.342 to 0.361        0.019               none
+``tck``   slow    1.092 to 1.179        0.087               none
+``tck``   typ     0.733 to 0.820        0.087               none
+``tck``   fast    0.526 to 0.612        0.086               none
+========  ======  ====================  ==================  ====================
+
+The insertion delay may lie 10% below its least and 10%
 above its largest measured value, and the skew and the offset may reach 1.5 times their measured value, rounded out
 to 0.05 ns. Sign-off requires the registers on port paths within the larger of 2% of the period and 300 ps of their
-mean arrival, and macros within the larger of 3% and 500 ps. The register skew of ``clk`` and the macro offset are
+mean arrival, and with macros the larger of 3% and 500 ps. The register skew of ``clk`` and the macro offset are
 therefore capped at 0.30 ns and 0.50 ns, which binds at the slow corner. A register skew within that budget keeps
 every register, port registers included, within 300 ps of the mean.
 

@@ -72,23 +72,25 @@ def read_bands(lines):
 
 def read_budgets(lines):
     """(clock, corner) to insertion delay limits and skew budgets in ns."""
-    for index, line in enumerate(lines):
-        if line.startswith("Clock") and BUDGET_HEADER in line:
-            budgets = {}
-            for cells in table_rows(lines, index):
-                try:
-                    clock = cells[0].strip("`")
-                    low, high = (number(part) for part in cells[2].split(" to "))
-                    offset = None if cells[4] == "none" else number(cells[4])
-                    budgets[(clock, cells[1])] = {
-                        "low": low, "high": high,
-                        "register_skew": number(cells[3]), "macro_offset": offset}
-                except (ValueError, IndexError) as error:
-                    raise ReportError(f"budget row '{' '.join(cells)}' unparsed") from error
-            if not budgets:
-                raise ReportError("budget table is empty")
-            return budgets
-    raise ReportError(f"no budget table ('{BUDGET_HEADER}') in the specification")
+    headers = [index for index, line in enumerate(lines)
+               if line.startswith("Clock") and BUDGET_HEADER in line]
+    if len(headers) != 1:
+        raise ReportError(f"{len(headers)} budget tables ('{BUDGET_HEADER}') in the specification, "
+                          "not one")
+    budgets = {}
+    for cells in table_rows(lines, headers[0]):
+        try:
+            clock = cells[0].strip("`")
+            low, high = (number(part) for part in cells[2].split(" to "))
+            offset = None if cells[4] == "none" else number(cells[4])
+            budgets[(clock, cells[1])] = {
+                "low": low, "high": high,
+                "register_skew": number(cells[3]), "macro_offset": offset}
+        except (ValueError, IndexError) as error:
+            raise ReportError(f"budget row '{' '.join(cells)}' unparsed") from error
+    if not budgets:
+        raise ReportError("budget table is empty")
+    return budgets
 
 
 # ---------------------------------------------------------------------------
