@@ -21,8 +21,8 @@ SDC_FILES := $(filter-out constraints/handoff.sdc,$(sort $(wildcard constraints/
 PLACED    := $(BUILD)/detail_place.def
 
 .PHONY: all synth floorplan place cts route final gds picture ci-flow check-floorplan \
-        check-floorplan-selftest check-flow-selftest clock-report clock-report-selftest early ci signoff worst-paths worst-paths-selftest model \
-        clean FORCE
+        check-floorplan-selftest check-flow-selftest clock-report clock-report-selftest early ci \
+        signoff worst-paths worst-paths-selftest model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
