@@ -430,7 +430,7 @@ Every register sees the edge of its clock's pin, since the tree holds no inverte
 wrapper's clock gate rather than from a leaf buffer, so that each macro is clocked ahead of the registers that
 capture its read data (section 6, item 1). The flow reports each macro's lead over its capture registers, and the
 flow check of every CI run fails on a macro clocked after them or without a clock arrival. On the present layout
-the tree holds 3,090 buffers (3,049 on ``clk``, 10 levels), and the rule lies on 37 nets of the trunk.
+the trees hold 3,090 buffers (3,049 on ``clk``, in up to 10 levels), and the rule lies on 37 of their nets.
 
 The budgets below hold on the final layout at each sign-off corner, in ``func``. The insertion delay is the late
 arrival at every register and macro clock pin, counted from the clock's active edge at its pin. The register skew is
