@@ -169,11 +169,10 @@ check-flow-selftest:
 # Clock trees of the final layout
 # ---------------------------------------------------------------------------
 
-# Until the hand-off's corner parasitics are written, every corner reads the
-# final layout's own SPEF. CLOCK_SPEF=$(BUILD)/handoff/tubeworm4_%.spef then
-# gives each corner its own file.
+# Each corner reads the hand-off parasitics of that corner, which hold the
+# metal fill, so make handoff comes first
 CLOCK_CORNERS ?= slow typ fast
-CLOCK_SPEF    ?= $(BUILD)/final/tubeworm4.spef
+CLOCK_SPEF    ?= $(BUILD)/handoff/$(TOP)_%.spef
 
 clock-report: clock-arrivals
 	python3 scripts/check_clocks.py --spec doc/plan.rst --reports $(BUILD)/reports --corners $(CLOCK_CORNERS)
@@ -205,16 +204,18 @@ CORES ?= 14
 
 # The bench and its mutants on the RTL, the flow at full size to the filled
 # layout with its checks, the early sign-off check on the placed design, the
+# hand-off views with port timing, model check and timing with fill, the
 # clock trees against their budgets, the project's own checks, the final
 # netlist's equivalence with the RTL, the three-lane proof against release
-# 1.1, release 1.1's own CI rebuild and the layout check on its release 1.0
-# layout
+# 1.1, the proof of the surviving mutant, release 1.1's own CI rebuild and
+# the layout check on its release 1.0 layout
 ci:
 	signoff run signoff/tubeworm4.toml --only lock,design,bench,coverage,mutants -j $(CORES) \
 	  --out $(BUILD)/signoff/ci-function
 	$(MAKE) ci-flow
 	signoff run signoff/tubeworm4.toml --early $(PLACED) -j $(CORES) --out $(BUILD)/signoff/ci-early
 	$(MAKE) check-floorplan check-floorplan-selftest check-flow-selftest
+	$(MAKE) -j4 handoff-ci
 	$(MAKE) clock-report clock-report-selftest
 	$(MAKE) own-checks
 	$(MAKE) equivalence-final
@@ -223,10 +224,17 @@ ci:
 	$(MAKE) release-1.1-ci
 	$(MAKE) check-layout-1.0
 
-# Every result from the committed files, then the whole sign-off run and the
-# worst paths of its timing reports
-signoff: ci-flow gds picture handoff own-checks equivalence-final port-timing model-check model-check-selftest \
-         worst-paths-selftest
+# Every result from the committed files with the project's own checks, then
+# the whole sign-off run and the worst paths of its timing reports. A
+# failing check stops the call before the sign-off runs.
+signoff: ci-flow
+	$(MAKE) gds picture
+	$(MAKE) -j4 handoff-ci
+	$(MAKE) clock-report clock-report-selftest
+	$(MAKE) own-checks
+	$(MAKE) equivalence-final
+	$(MAKE) mutant-101-proof mutant-101-proof-selftest
+	$(MAKE) worst-paths-selftest
 	signoff run signoff/tubeworm4.toml -j $(CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tubeworm4
 	$(MAKE) worst-paths
 
