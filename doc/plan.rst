@@ -317,10 +317,10 @@ straps from the north edge. With the current drawn evenly over the core, the dro
   V = rho J H^2 / (2 f)
 
 with rho = 0.021 ohm/sq for TopMetal1, J the current per unit core area, H the core height and f the TopMetal1
-coverage of one rail. The grid is sized for 400 mW. At the four-lane outline (J = 0.333 A over 5.224 mm2,
-H = 1.807 mm) a coverage of 15% per rail gives 14.6 mV, which leaves 4.6 mV for the vias and the lower layers.
-J H^2 equals the current divided by the aspect, so the three-lane outline, also 1.6:1, gives the same figure. Vias 1
-to 4 have 20 ohm per cut, so every stack is an array.
+coverage of one rail. The grid was first sized for 400 mW. At the four-lane outline (J = 0.333 A over 5.224 mm2,
+H = 1.807 mm) a coverage of 15% per rail gives 14.6 mV from the straps alone, and the estimate left 4.6 mV for the
+vias and the lower layers. J H^2 equals the current divided by the aspect, so the three-lane outline, also 1.6:1,
+gives the same figure. Vias 1 to 4 have 20 ohm per cut, so every stack is an array.
 
 Both outlines use the following straps. TopMetal1 straps are 10 um wide on a 66 um pitch per rail, which is 15%
 coverage of one rail. TopMetal2 straps are 10 um wide on a 100 um pitch per rail, alternating every 50 um, joined to
@@ -329,9 +329,16 @@ drop of 1.00% (12.0 mV) before the TopMetal2 straps were added (run 04), and 0.7
 in release 1.1 (run 10).
 
 The four-lane grid is the three-lane grid over the larger core. The design review's estimate, release 1.0's drop
-scaled to the four-lane workload, was about 0.9% (11 mV). The first routed four-lane layouts measured 166.9 mW at
-the workload and a static drop of 1.02% (12.2 mV) on VDD and 0.97% (11.6 mV) on VSS (run 15), against the limit of
-1.6%, so the grid stays as it is. The figure rests on the SRAM's typical view.
+scaled to the four-lane workload, was about 0.9% (11 mV). The workload's power and drop are taken while every
+decoder is busy, from the first frame that leaves as a pair to the last receive beat. Over that window run 17
+measured 195.6 mW and a static drop of 1.18% (14.1 mV) on VDD and 1.13% (13.5 mV) on VSS on the layout of run 15,
+against the limit of 1.6%, so the grid stays as it is. The figures rest on the SRAM's typical view.
+
+The grid's margin is taken from the measured drop rather than from the estimate above. Static drop grows in
+proportion to the power, at 0.072 mV/mW on VDD and 0.069 mV/mW on VSS. VDD, the worse rail, would reach 2% (24 mV)
+at 332 mW, so the workload's power may rise to 266 mW, 36% above its present value, before VDD reaches 2% at 1.25
+times that power. The measured drop scales to 28.9 mV (2.4%) at 400 mW, so the grid as built does not carry 400 mW
+within the limit. The IR drop report gives the figures of the released layout.
 
 TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for more than 50 um, in straps and
 rings alike. The grid script checks this itself.
@@ -399,7 +406,11 @@ SRAM reads, after the tree    not built           +0.572              +0.3
 Recovery                      +0.632              not read
 ============================  ==================  ==================  ==========
 
-Run 15's sign-off gave setup +0.372 ns and hold +0.076 ns with the fill extracted.
+Run 15's sign-off gave setup +0.372 ns and hold +0.076 ns on parasitics without the metal fill, which the
+sign-off's extraction leaves out. The fill floats, so it adds capacitance, never more than the same shapes tied to
+ground. The hand-off extraction ties the fill to ground, and ``make timing-with-fill`` times both modes at the slow
+and fast corners on those parasitics. The requirement of timing met with fill extracted rests on that check, and
+the sign-off's figures bound the other side.
 
 7 Clocks, crossings and resets
 ==============================
