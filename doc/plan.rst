@@ -441,7 +441,7 @@ Every register sees the edge of its clock's pin, since the tree holds no inverte
 wrapper's clock gate rather than from a leaf buffer, so that each macro is clocked ahead of the registers that
 capture its read data (section 6, item 1). The flow reports each macro's lead over its capture registers, and the
 flow check of every CI run fails on a macro clocked after them or without a clock arrival. On the present layout
-the trees hold 3,090 buffers (3,049 on ``clk``, in up to 10 levels), and the rule lies on 37 of their nets.
+the trees hold 3,238 buffers (3,151 on ``clk``, in up to 10 levels), and the rule lies on 56 of their nets.
 
 The budgets below hold on the final layout at each sign-off corner, in ``func``. The insertion delay is the late
 arrival, with the 5% OCV derate, at every register and macro clock pin, counted from the clock's active edge at its
@@ -451,46 +451,43 @@ macro clock pin from the mean register arrival.
 ========  ======  ====================  ==================  =================
 Clock     Corner  Insertion delay (ns)  Register skew (ns)  Macro offset (ns)
 ========  ======  ====================  ==================  =================
-``clk``   slow    1.65 to 2.65          0.30                0.50
-``clk``   typ     1.05 to 1.80          0.30                0.40
-``clk``   fast    0.75 to 1.35          0.30                0.30
-``pclk``  slow    0.65 to 0.90          0.05                none
-``pclk``  typ     0.40 to 0.60          0.05                none
-``pclk``  fast    0.25 to 0.40          0.05                none
-``tck``   slow    0.95 to 1.30          0.15                none
-``tck``   typ     0.60 to 0.95          0.15                none
-``tck``   fast    0.40 to 0.70          0.15                none
+``clk``   slow    1.45 to 2.50          0.55                0.50
+``clk``   typ     0.95 to 1.70          0.40                0.35
+``clk``   fast    0.65 to 1.25          0.35                0.25
+``pclk``  slow    0.80 to 1.10          0.10                none
+``pclk``  typ     0.50 to 0.70          0.05                none
+``pclk``  fast    0.30 to 0.50          0.05                none
+``tck``   slow    1.25 to 1.85          0.20                none
+``tck``   typ     0.80 to 1.20          0.15                none
+``tck``   fast    0.55 to 0.85          0.10                none
 ========  ======  ====================  ==================  =================
 
-The budgets are derived from the present layout's figures below, measured with the final layout's own parasitics
-at every corner and with the sign-off's parasitics of each corner. The sign-off's extraction leaves out the fill and
-gives up to 12% less insertion delay at the fast corner.
+The budgets are derived from the present layout's figures below, measured on the hand-off parasitics of each
+corner, which hold the metal fill tied to ground, and on the sign-off's parasitics, which leave the fill out. The
+fill adds up to 8% of insertion delay at the slow corner.
 
 ========  ======  ====================  ====================  ==================  ====================
-Clock     Corner  Delay, own (ns)       Delay, sign-off (ns)  Register skew (ns)  Macro offset (ns)
+Clock     Corner  Delay, fill (ns)      Delay, sign-off (ns)  Register skew (ns)  Macro offset (ns)
 ========  ======  ====================  ====================  ==================  ====================
-``clk``   slow    1.862 to 2.365        1.852 to 2.344        0.228, 0.219        0.357, 0.348
-``clk``   typ     1.277 to 1.627        1.219 to 1.540        0.172, 0.159        0.248, 0.229
-``clk``   fast    0.923 to 1.215        0.838 to 1.077        0.172, 0.128        0.192, 0.171
-``pclk``  slow    0.760 to 0.782        0.748 to 0.770        0.023, 0.022        none
-``pclk``  typ     0.500 to 0.510        0.474 to 0.490        0.010, 0.016        none
-``pclk``  fast    0.342 to 0.361        0.319 to 0.330        0.019, 0.012        none
-``tck``   slow    1.092 to 1.179        1.084 to 1.167        0.087, 0.083        none
-``tck``   typ     0.733 to 0.820        0.693 to 0.777        0.087, 0.084        none
-``tck``   fast    0.526 to 0.612        0.472 to 0.550        0.086, 0.078        none
+``clk``   slow    1.732 to 2.270        1.616 to 2.088        0.358, 0.279        0.319, 0.310
+``clk``   typ     1.139 to 1.541        1.075 to 1.419        0.266, 0.212        0.217, 0.200
+``clk``   fast    0.798 to 1.107        0.756 to 1.021        0.231, 0.178        0.153, 0.140
+``pclk``  slow    0.961 to 0.999        0.905 to 0.938        0.038, 0.034        none
+``pclk``  typ     0.593 to 0.621        0.563 to 0.587        0.028, 0.023        none
+``pclk``  fast    0.386 to 0.410        0.367 to 0.392        0.024, 0.024        none
+``tck``   slow    1.514 to 1.645        1.434 to 1.524        0.131, 0.091        none
+``tck``   typ     0.986 to 1.078        0.930 to 0.997        0.092, 0.066        none
+``tck``   fast    0.687 to 0.752        0.649 to 0.697        0.066, 0.048        none
 ========  ======  ====================  ====================  ==================  ====================
 
 The insertion delay may lie 10% below the least and 10% above the largest value of either set, and the skew and the
 offset may reach 1.5 times the larger value, rounded out to 0.05 ns. Sign-off requires the registers on port paths
-within the larger of 2% of the period and 300 ps of their mean arrival, and with macros the larger of 3% and 500 ps.
-The register skew of ``clk`` and the macro offset are therefore capped at 0.30 ns and 0.50 ns, which binds at the
-slow corner. A register skew within that budget keeps every register, port registers included, within 300 ps of the
-mean. The sign-off's own figures on this layout are a mean ``clk`` arrival of 2.073 ns and a port skew of 0.054 ns
-at the slow corner, without the derate.
+within the larger of 2% of the period and 300 ps of their mean arrival, and with macros the larger of 3% and 500 ps,
+and checks this itself. The register skew budget covers every register of the clock, port registers or not, so it
+is wider than that window. The macro offset stays within the 500 ps that sign-off allows a macro.
 
-The project's clock report measures these figures per clock and corner, for each band and overall, and fails when
-a budget is exceeded, a clock reaches no pin, or a report is missing or cannot be read. Until the hand-off's
-corner parasitics exist, it reads the final layout's own parasitics at every corner.
+The project's clock report measures these figures per clock and corner, for each band and overall, on the hand-off
+parasitics, and fails when a budget is exceeded, a clock reaches no pin, or a report is missing or cannot be read.
 
 7.2 Crossings and resets
 ------------------------
