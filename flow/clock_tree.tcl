@@ -6,6 +6,57 @@
 source flow/setup.tcl
 load_design $build/detail_place.odb
 
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ---------------------------------------------------------------------------
+# Decap away from the port edges
+# ---------------------------------------------------------------------------
+
+# Decap takes its share of the row area left free by placement before the
+# trees and repair add cells, which would leave it less than half. The
+# strips along the west and east edges stay free until hold repair has put
+# the port paths' buffers there, and get their decap at global route. Decap
+# cells have no capacitance in Liberty, so each is given its area and the
+# target is the share of the free row area.
+proc free_row_area {} {
+  set rows 0.0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + double([$box dx]) * [$box dy]}]
+  }
+  set cells 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {($rows - $cells) / $::dbu / $::dbu}]
+}
+
+set free_area [free_row_area]
+set report [open $build/reports/decap_free.txt w]
+puts $report [format "%.0f" $free_area]
+close $report
+
+set decap_cells {}
+foreach name {sg13g2_decap_8 sg13g2_decap_4} {
+  set master [[ord::get_db] findMaster $name]
+  lappend decap_cells $name [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+
+set core  [$block getCoreArea]
+set depth [expr {round($edge_depth * $dbu)}]
+set edges [list [odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr {[$core xMin] + $depth}] [$core yMax]] \
+                [odb::dbBlockage_create $block [expr {[$core xMax] - $depth}] [$core yMin] [$core xMax] [$core yMax]]]
+
+# The pre-scan cells' padding would keep decap out of the gaps that it left
+set_placement_padding -instances [get_cells $dense_cells] -left 0 -right 0
+analyze_power_grid -net VDD
+insert_decap -target_cap [expr {$decap_share * $free_area}] -cells $decap_cells -net VDD
+global_connect
+foreach blockage $edges { odb::dbBlockage_destroy $blockage }
+
 # ---------------------------------------------------------------------------
 # Trees of clk, pclk and tck
 # ---------------------------------------------------------------------------
