@@ -47,9 +47,9 @@ report_stage_timing global_route
 # Decap along the port edges
 # ---------------------------------------------------------------------------
 
-# The rest of the decap goes in now that hold repair has placed its buffers,
-# mostly along the west and east edges. The share counts against the row
-# area that placement left free, written at the clock tree stage.
+# The decap of the west and east strips goes in now that hold repair has
+# placed its buffers there. The share counts against the row area that
+# placement left free, written at the clock tree stage.
 set free_area [string trim [exec cat $build/reports/decap_free.txt]]
 set decap_cells {}
 foreach name {sg13g2_decap_8 sg13g2_decap_4} {
@@ -68,9 +68,15 @@ proc decap_area {} {
   return $area
 }
 
+# Decap placement refuses a design that holds decap already, so the cells
+# placed before the trees come out and the whole share goes in again. Their
+# places, which the trees and repair could not take, are free for it.
 set early_area [decap_area]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+}
 analyze_power_grid -net VDD
-insert_decap -target_cap [expr {max(0.0, $decap_share * $free_area - $early_area)}] -cells $decap_cells -net VDD
+insert_decap -target_cap [expr {$decap_share * $free_area}] -cells $decap_cells -net VDD
 global_connect
 
 set decap_area [decap_area]
