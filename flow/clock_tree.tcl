@@ -56,6 +56,7 @@ analyze_power_grid -net VDD
 insert_decap -target_cap [expr {$decap_share * $free_area}] -cells $decap_cells -net VDD
 global_connect
 foreach blockage $edges { odb::dbBlockage_destroy $blockage }
+set_placement_padding -instances [get_cells $dense_cells] -left $dense_padding -right $dense_padding
 
 # ---------------------------------------------------------------------------
 # Trees of clk, pclk and tck

@@ -10,10 +10,6 @@ load_design $build/clock_tree.odb
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-# Decap went into the gaps beside the pre-scan cells at the clock tree
-# stage, so their padding stays lifted from here on
-set_placement_padding -instances [get_cells $dense_cells] -left 0 -right 0
-
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
@@ -75,6 +71,8 @@ set early_area [decap_area]
 foreach inst [$block getInsts] {
   if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
 }
+# The pre-scan cells' padding would keep decap out of the gaps that it left
+set_placement_padding -instances [get_cells $dense_cells] -left 0 -right 0
 analyze_power_grid -net VDD
 insert_decap -target_cap [expr {$decap_share * $free_area}] -cells $decap_cells -net VDD
 global_connect
