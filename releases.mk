@@ -68,8 +68,16 @@ release-1.1-source: release-tree-1.1
 release-1.1-ci: release-tree-1.1
 	$(MAKE) -C $(RELEASES)/1.1 $(RELEASE_FLAGS) ci
 
+# Each release's sign-off figures were recorded by its release run and
+# committed after the release, so the tree takes the run list of that later
+# commit, and the sign-off compares the rebuild with the release run
+RELEASE_RECORD_1.0 := 3f90e96deef35f4076b6f4044f84d3741df5be1c
+RELEASE_RECORD_1.1 := 2ff144cf3880b3f5256dda883556720875c64ade
+
 release-1.0-signoff: release-tree-1.0
+	git show $(RELEASE_RECORD_1.0):runs/signoff.csv > $(RELEASES)/1.0/runs/signoff.csv
 	$(MAKE) -C $(RELEASES)/1.0 $(RELEASE_FLAGS) signoff
 
 release-1.1-signoff: release-tree-1.1
+	git show $(RELEASE_RECORD_1.1):runs/signoff.csv > $(RELEASES)/1.1/runs/signoff.csv
 	$(MAKE) -C $(RELEASES)/1.1 $(RELEASE_FLAGS) eco-signoff
