@@ -315,3 +315,230 @@ The flow measured 53.3% decap when it placed the decap (552,162 of 1,036,708 um2
 the gap between the two figures was not established. Run 15's layout passed all twelve checks. ``make signoff``
 runs the layout check before the whole sign-off and stops on its failure, so both misses must be mended or listed
 before run 19 reaches the sign-off.
+
+5 Routing layers
+================
+
+Signals inside the block use Metal1 to Metal5. The abstract obstructs every layer from Metal1 to TopMetal2 over the
+whole block, with openings only at the pins, because the block's grid and metal fill cover TopMetal1 and TopMetal2
+as well. The chip therefore routes nothing over the block, and reaches each signal pin from outside the edge on the
+pin's own layer. The pins carry antenna data for the chip's antenna check.
+
+6 Clocks
+========
+
+6.1 Clocks and trees
+--------------------
+
+The block has three clocks, each from its own port and asynchronous to the others. In ``shift`` every clock runs
+at 20 MHz.
+
+=========  ==========  ============  =============================================================
+Clock      ``func``    ``shift``     Domain
+=========  ==========  ============  =============================================================
+``clk``    160 MHz     20 MHz        receive and merged ports, lanes, selector, BIST engines
+``pclk``   50 MHz      20 MHz        APB3 register file
+``tck``    20 MHz      20 MHz        TAP (``tdo`` and ``tdo_en`` change on the falling edge)
+=========  ==========  ============  =============================================================
+
+Each tree starts at an ``sg13g2_buf_16`` right after its pin and is built of ``sg13g2_buf_1`` to ``_16`` without
+inverters, so every register sees the edge of its clock's pin (Tubeworm-RSM specification and floorplan, section
+7.1). The ``clk`` trunk crosses the core from the middle of the west edge into the four lane bands and the south
+band. The ``pclk`` registers lie in the south band, and so do the ``tck`` registers except 15 bits of the TAP's data
+register in lane bands 1 to 3. The trees of the release layout follow.
+
+=========  ========  ======  ======  ==================================================
+Clock      Buffers   Levels  Sinks   Sinks' place
+=========  ========  ======  ======  ==================================================
+``clk``    3,151     10      17,944  registers, clock gates, 20 SRAMs, 180 spare flops
+``pclk``   39        5       68      south band
+``tck``    48        9       53      south band, 15 in lane bands 1 to 3
+=========  ========  ======  ======  ==================================================
+
+Each SRAM takes ``A_CLK`` and ``A_BIST_CLK`` from its wrapper's clock gate, so that the macro is clocked ahead of
+the registers that capture its read data. In the flow's final report every macro leads its capture registers by
+0.349 to 0.371 ns at the slow corner, and no macro is clocked after them.
+
+6.2 Insertion delay
+-------------------
+
+The models carry the insertion delay below as their clock tree paths, at each corner, from the model sessions of
+section 2.3. It is timed with the models' constraints and the corner's hand-off SPEF, without a driver at the clock
+pin and without OCV. The least and the most are taken over every clock pin of the tree, the SRAMs' included, and
+the mean is the mean arrival at the registers, which the port budgets count from.
+
+=========  ======  ===========  ===========  ============
+Clock      Corner  Least (ns)   Most (ns)    Mean (ns)
+=========  ======  ===========  ===========  ============
+``clk``    slow    1.55         2.10         1.865
+``clk``    typ     1.02         1.43         1.234
+``clk``    fast    0.71         1.03         0.867
+``pclk``   slow    0.72         0.77         0.743
+``pclk``   typ     0.45         0.49         0.473
+``pclk``   fast    0.31         0.34         0.322
+``tck``    slow    1.32         1.47         1.358
+``tck``    typ     0.87         0.97         0.893
+``tck``    fast    0.61         0.69         0.629
+=========  ======  ===========  ===========  ============
+
+The least ``clk`` delay is at an SRAM clock pin, which the tree clocks ahead of the macro's read registers. The port
+budgets of section 7 count from the mean arrival, so the chip's tree must reach the block's ``clk`` pin about one
+mean insertion delay earlier than the registers of the demodulators and the framer. The same holds for ``pclk`` and
+``tck`` against the APB master and the test controller.
+
+The project's clock report (``make clock-report``) measures the trees against the budgets of the specification
+(Tubeworm-RSM specification and floorplan, section 7.1) on the same hand-off parasitics, one session a corner. It
+takes the late arrival at every register and macro clock pin in ``func``, with the 5% OCV derate and the budgets'
+``sg13g2_buf_4`` driving the clock pin, so its figures lie above those of the models. The register skew is the
+spread over the register clock pins, and the macro offset the largest distance of a macro clock pin from the mean
+register arrival. Its results on the release layout follow, with the budget of each figure.
+
+=========  ======  ======  =========  ==================  ==================  =================
+Clock      Corner  Pins    Mean (ns)  Least to most (ns)  Register skew (ns)  Macro offset (ns)
+=========  ======  ======  =========  ==================  ==================  =================
+``clk``    slow    17,924  2.051      1.732 to 2.270      0.358 of 0.55       0.319 of 0.50
+``clk``    typ     17,924  1.356      1.139 to 1.541      0.266 of 0.40       0.217 of 0.35
+``clk``    fast    17,924  0.951      0.798 to 1.107      0.231 of 0.35       0.153 of 0.25
+``pclk``   slow    68      0.976      0.961 to 0.999      0.038 of 0.10       none
+``pclk``   typ     68      0.608      0.593 to 0.621      0.028 of 0.05       none
+``pclk``   fast    68      0.400      0.386 to 0.410      0.024 of 0.05       none
+``tck``    slow    53      1.540      1.514 to 1.645      0.131 of 0.20       none
+``tck``    typ     53      1.006      0.986 to 1.078      0.092 of 0.15       none
+``tck``    fast    53      0.701      0.687 to 0.752      0.066 of 0.10       none
+=========  ======  ======  =========  ==================  ==================  =================
+
+Every figure lies within its budget, and the insertion delay within 1.45 to 2.50 ns (``clk``), 0.80 to 1.10 ns
+(``pclk``) and 1.25 to 1.85 ns (``tck``) at slow, 0.95 to 1.70, 0.50 to 0.70 and 0.80 to 1.20 ns at typ, and 0.65
+to 1.25, 0.30 to 0.50 and 0.55 to 0.85 ns at fast. The ``clk`` pins include the 180 spare flops of section 13.
+
+7 Port timing
+=============
+
+7.1 Budgets
+-----------
+
+The budgets below are those of the specification (Tubeworm-RSM specification and floorplan, section 6), counted from
+the mean clock arrival at the block's registers. Minimum external delays are 0 ns. The budgets assume every input
+driven by a ``sg13g2_buf_4`` or an equal driver, and the block is timed with 5% OCV, setup uncertainties of 0.2 ns on
+``clk`` and 0.6 ns on ``pclk`` and ``tck``, and a hold uncertainty of 50 ps.
+
+=========================================  ==============================  =====================================
+Ports                                      External delay                  Load
+=========================================  ==============================  =====================================
+``rxa_*``, ``rxb_*``                       2.8 ns input, against ``clk``
+``tx_*``                                   2.5 ns output, against ``clk``  20 fF
+APB inputs and outputs                     10 ns each way, ``pclk``        10 fF on outputs
+``tms``, ``tdi``, ``tdo``, ``tdo_en``      10 ns each way, ``tck``         10 fF on outputs
+``scan_in``, ``scan_out``                  10 ns each way, own clock       10 fF on outputs
+=========================================  ==============================  =====================================
+
+``tdo`` and ``tdo_en`` leave on the falling edge of ``tck`` and are taken on the next rising edge, so their budget
+counts against the rising edge. The setup of the scan ports is timed in ``shift`` only, and their hold in both
+modes.
+
+7.2 Receive and merged pins
+---------------------------
+
+``make port-timing`` times the receive and merged pins of the final layout at each corner in ``func``, with the
+corner's hand-off SPEF, propagated clocks and the drivers, loads and 5% OCV of the budgets, but without port delays
+and clock uncertainty. Setup is how long before the clock edge the data must be at the pin and hold how long after
+it the data must stay, and clock to output is the time from the edge to the data at the pin. A negative setup or
+hold is a requirement that is met that long on the other side of the edge.
+
+The figures of run 19 follow in ns, as the range over the pins of each group, counted from the rising edge at the
+``clk`` pin with the budgets' driver.
+
+===================================  ==================  ==================  ==================
+Group and figure                     slow                typ                 fast
+===================================  ==================  ==================  ==================
+``rxa_*`` setup                      -0.7687 to -0.5477  -0.5325 to -0.4130  -0.3930 to -0.3237
+``rxa_*`` hold                       0.9813 to 1.1908    0.6923 to 0.8113    0.5157 to 0.5787
+``rxb_*`` setup                      -0.7764 to -0.3705  -0.5361 to -0.3187  -0.3951 to -0.2686
+``rxb_*`` hold                       0.8270 to 1.1942    0.6090 to 0.8121    0.4708 to 0.5834
+``tx_*`` clock to output, earliest   2.3540 to 2.8428    1.5347 to 1.8453    1.0555 to 1.2741
+``tx_*`` clock to output, latest     2.6620 to 3.2647    1.7436 to 2.1324    1.2064 to 1.4723
+===================================  ==================  ==================  ==================
+
+The same figures counted from the mean ``clk`` arrival at the registers, which the budgets count from, follow. The
+mean is taken in the same conditions, so it includes the port driver and lies midway between the early and late
+arrivals.
+
+===================================  ==================  ==================  ==================
+Group and figure                     slow                typ                 fast
+===================================  ==================  ==================  ==================
+Mean ``clk`` arrival                 1.9304              1.2730              0.8898
+``rxa_*`` setup                      1.1616 to 1.3827    0.7404 to 0.8600    0.4969 to 0.5661
+``rxa_*`` hold                       -0.9491 to -0.7396  -0.5807 to -0.4617  -0.3742 to -0.3111
+``rxb_*`` setup                      1.1539 to 1.5598    0.7369 to 0.9543    0.4947 to 0.6212
+``rxb_*`` hold                       -1.1033 to -0.7362  -0.6640 to -0.4609  -0.4190 to -0.3064
+``tx_*`` clock to output, earliest   0.4236 to 0.9124    0.2617 to 0.5723    0.1656 to 0.3843
+``tx_*`` clock to output, latest     0.7316 to 1.3343    0.4706 to 0.8595    0.3165 to 0.5825
+===================================  ==================  ==================  ==================
+
+The latest setup and the earliest hold of the receive port are both at ``rxb_data[20]``, whose path holds the hold
+buffer that lies 137 um from the pin (section 3.3). The receive setup thus spreads over 0.41 ns at slow on branch B
+against 0.22 ns on branch A. The merged port's earliest and latest clock to output both lie at ``tx_data[18]`` and
+``tx_status[18]``.
+
+7.3 Pin capacitance
+-------------------
+
+The models give the following input capacitance, the largest of each group.
+
+===================================================  ===========  ===========  ===========
+Inputs                                               slow (fF)    typ (fF)     fast (fF)
+===================================================  ===========  ===========  ===========
+``clk``                                              25.3         25.6         26.3
+``pclk``                                             86.2         80.1         74.2
+``tck``                                              41.7         40.3         39.2
+``rxa_*``, ``rxb_*`` (``rxb_data[4]``)               12.1         11.2         10.3
+APB inputs (``paddr[9]``)                            125.7        112.7        99.8
+``rst_n``                                            270.0        242.6        215.4
+``presetn``                                          16.7         15.3         14.0
+``trst_n``                                           76.0         68.4         60.7
+``test_mode``                                        21.6         19.7         17.8
+``scan_en``                                          82.9         76.9         71.6
+``scan_in``, ``tms``, ``tdi`` (``scan_in[3]``)       154.0        138.7        123.6
+===================================================  ===========  ===========  ===========
+
+8 Modes
+=======
+
+The block has two modes, set by the test controls, which the chip must hold static while the clocks run.
+
+==========  ===============  =============  ===================================================================
+Mode        ``test_mode``    ``scan_en``    Use
+==========  ===============  =============  ===================================================================
+``func``    0                0              traffic and memory BIST at speed
+``shift``   1                1              scan shift at 20 MHz, resets from the ports, SRAMs disabled, clock
+                                            gates open
+==========  ===============  =============  ===================================================================
+
+Each mode's constraints hold both controls by case analysis, and the controls change only with the clocks stopped.
+No other setting of the two controls is constrained or timed.
+
+9 Resets
+========
+
+Each clock domain has its own active-low reset, asserted asynchronously. The chip must hold each reset for at least
+the length below with the domain's clock running (Tubeworm-RSM interface specification, section 9).
+
+===========  ========  =================================  ===========================================================
+Reset        Domain    Release                            Minimum length
+===========  ========  =================================  ===========================================================
+``rst_n``    ``clk``   two-stage synchronizer             16 ``clk`` cycles
+``presetn``  ``pclk``  two-stage synchronizer             4 ``pclk`` cycles
+``trst_n``   ``tck``   direct to the TAP                  1 ``tck`` cycle, with ``tms`` at 1 while ``trst_n`` rises
+===========  ========  =================================  ===========================================================
+
+The release of ``rst_n`` is timed to one ``clk`` period, of ``presetn`` to one ``pclk`` period and of ``trst_n``
+to one ``tck`` period, and the resets have no hold check. In ``shift`` the internal resets follow the ports directly,
+past the synchronizers.
+
+A ``rst_n``, the end of a BIST run and the return of traffic after both branches were lost or disabled are
+restarts. Release 2.0 keeps the start-up rule of release 1.1, by which a branch counts as present after a restart only
+once it has started a frame. While one branch stays silent the other branch's frames leave 317 cycles after their
+start beats. When both branches send from a restart and the later branch's first start beat comes S cycles after the
+earlier branch's, the frames pair from the first for S of 0 or 1 cycle. For S of 2 cycles or more the first
+2 + floor((S - 1) / 255) frames leave with one copy and every later frame pairs (Tubeworm-RSM interface
+specification, section 4.2).
