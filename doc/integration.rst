@@ -542,3 +542,198 @@ start beats. When both branches send from a restart and the later branch's first
 earlier branch's, the frames pair from the first for S of 0 or 1 cycle. For S of 2 cycles or more the first
 2 + floor((S - 1) / 255) frames leave with one copy and every later frame pairs (Tubeworm-RSM interface
 specification, section 4.2).
+
+10 Scan chains
+==============
+
+10.1 Chains
+-----------
+
+Every functional flip-flop of the design is a scan flop on one of 16 chains, and each chain stays in one clock
+domain. The chains are stitched by location after the first global placement, so the order of bits follows the
+placement. No chain ends on a synchronizer's first stage or on a receive or merged port register. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its clock. Chain 15 ends on the two flops behind
+``tdo`` and ``tdo_en``, which take the falling edge of ``tck``, so a bit crosses it in one cycle less than its
+length and ``scan_out[15]`` changes on the falling edge. The chains of the release layout follow.
+
+==========================================  ========  ===========  ============  =========
+Chains                                      Clock     Flops each   Shift cycles  Inverting
+==========================================  ========  ===========  ============  =========
+0 to 13                                     ``clk``   1,266        1,266         no
+14                                          ``pclk``  68           68            no
+15                                          ``tck``   53           52            no
+all                                                   17,845
+==========================================  ========  ===========  ============  =========
+
+The 180 spare flops of section 13 are scan flops as well (``sg13g2_sdfrbpq_1``) but lie on no chain. Each has its
+clock on the ``clk`` tree and its ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low, so it stays in reset, takes no
+scan data and drives nothing. A pattern generator must treat them as flops that scan neither loads nor reads.
+
+10.2 Shift
+----------
+
+The chains are loaded and unloaded as follows.
+
+1. With the clocks stopped, set ``test_mode`` and ``scan_en`` to 1 and hold ``rst_n``, ``presetn`` and ``trst_n``
+   at 1. In ``shift`` the internal resets follow the ports, so a reset held low clears its domain's flops. The
+   other inputs may stay at any static value.
+2. Run ``clk``, ``pclk`` and ``tck`` at up to 20 MHz. They may run together or one at a time, because no chain
+   leaves its domain.
+3. Drive ``scan_in[i]`` after each rising edge of the chain's clock and read ``scan_out[i]`` before the next
+   rising edge.
+4. A full load takes the chain's shift cycles from the table above, 1,266 on the ``clk`` chains. The first bit
+   shifted in ends in the flop nearest ``scan_out[i]``, and the bits unloaded during a load are the chain's previous
+   contents, the last flop's first.
+5. Stop the clocks before ``scan_en`` or ``test_mode`` changes.
+
+The timing of ``shift`` on the release layout, at 20 MHz with the hand-off parasitics and the fill tied to ground,
+gives setup +13.107 ns at slow and hold +0.082 ns at fast (section 2.6).
+
+10.3 Registers added by a metal change
+--------------------------------------
+
+A register that a metal change adds takes a spare flop of a nearby group, whose clock is already on the ``clk``
+tree, and joins one of the ``clk`` chains 0 to 13. The change cuts the flop's inputs from their tie cell and
+connects them as follows.
+
+1. ``D`` takes the register's new logic.
+2. ``RESET_B`` takes the reset net of the neighbouring ``clk`` registers, or a tie-high cell for a register without
+   reset. Left on its tie, the flop stays in reset.
+3. ``SCE`` takes the scan-enable net of a neighbouring flop of the chain chosen.
+4. The flop is spliced into that chain between two neighbouring flops. The ``SCD`` of the later flop is cut from the
+   earlier flop's ``Q`` and connected to the spare's ``Q``, and the spare's ``SCD`` takes the earlier flop's ``Q``.
+
+The chain then holds one flop more and shifts one cycle longer, so the chain table, the scan flush check and any
+test patterns must follow the change. A register of ``pclk`` or ``tck`` needs its flop's clock moved onto that
+tree and joins chain 14 or 15. The splice must keep the chain's end off port registers and must meet hold in
+``shift`` at the fast corner, which a spare that lies close to both neighbours does.
+
+10.4 Scan checks
+----------------
+
+``make scan-flush`` writes the netlist of the final database, traces every chain from its ``scan_in`` through the
+scan inputs of its flops to its ``scan_out`` with the clock of each flop, and fails on a broken chain, a chain that
+mixes clocks or a flop on no chain that is not a tied-off spare. It then shifts 64 random bits through every chain in
+the simulator, without cell delays, with ``clk`` at 20 MHz, ``pclk`` at 10 MHz and ``tck`` at 5 MHz, so that a chain
+that strays into another domain shifts at the wrong rate and fails. Its self-test ties ``scan_in[3]`` low and must
+see both the trace and the shift fail at chain 3.
+
+The trace of the release layout's final netlist, as the hand-off copies it, found 18,025 scan flops, 17,845 of them on the 16 chains of the
+table above and the 180 spare flops with ``SCE`` tied low, and no other flop off a chain. The shift in the simulator
+was not run on the release layout for these notes.
+
+12 Memory BIST
+==============
+
+12.1 TAP instructions
+---------------------
+
+The memory BIST runs March C- at 160 MHz on all 20 SRAMs, one engine per lane, and is started and read through the
+TAP (Tubeworm-RSM interface specification, section 7). The TAP follows IEEE 1149.1 with a 4-bit instruction register
+and no boundary register. Capture-IR loads 0001, and registers shift least significant bit first. The instructions
+are as follows.
+
+==============  ======  ===========  ===================================================================
+Instruction     Code    Data bits    Data register
+==============  ======  ===========  ===================================================================
+IDCODE          0001    32           0x15457001, selected after reset
+BYPASS          1111    1            also selected by every unused code
+MBIST_CTRL      0010    1            Update-DR with 1 starts a run, ignored while a run is busy
+MBIST_STATUS    0011    22           busy, done and one pass bit per macro
+==============  ======  ===========  ===================================================================
+
+12.2 MBIST_STATUS
+-----------------
+
+MBIST_STATUS has the fields below. The pass bits read 0 until ``done`` is set, and the result holds until the next
+start or a ``clk`` reset.
+
+======  ========  ============================================================
+Bits    Field     Meaning
+======  ========  ============================================================
+0       busy      a run is in progress
+1       done      the last run has finished
+21:2    pass      bit 2 + 5 x lane + m is 1 when macro m of that lane passed
+======  ========  ============================================================
+
+The pass bits map to the macros as follows, each macro being ``u_lane[k].UNIT.u_ram.u_macro`` of lane k.
+
+===  =============  ==============  =======  =======  =======  =======
+m    Macro          ``UNIT``        Lane 0   Lane 1   Lane 2   Lane 3
+===  =============  ==============  =======  =======  =======  =======
+0    deskew A       ``u_deskew_a``  2        7        12       17
+1    deskew B       ``u_deskew_b``  3        8        13       18
+2    delay line A   ``u_dec_a``     4        9        14       19
+3    merged         ``u_dec_m``     5        10       15       20
+4    delay line B   ``u_dec_b``     6        11       16       21
+===  =============  ==============  =======  =======  =======  =======
+
+12.3 Running the BIST
+---------------------
+
+A run is started and read as follows.
+
+1. Hold the block in ``func`` with ``clk`` running at 160 MHz and ``rst_n`` released. Run ``tck`` at up to
+   20 MHz, drive ``tms`` and ``tdi`` for the rising edge and sample ``tdo`` on the rising edge.
+2. Reset the TAP with ``trst_n`` low for at least one ``tck`` cycle and ``tms`` at 1 while it rises, or with five
+   ``tck`` cycles at ``tms`` 1, then go to Run-Test/Idle.
+3. Shift 0010 (MBIST_CTRL) into the instruction register. ``tdo`` shows the captured 0001.
+4. Shift one bit of 1 into the data register and pass Update-DR. The run starts, and traffic stops. Both branches
+   count as disabled, the frames in flight are cut and ``tx_valid`` falls.
+5. Shift 0011 (MBIST_STATUS) into the instruction register, then capture and shift its 22 bits until ``done``
+   (bit 1) is 1 and ``busy`` (bit 0) is 0. A run drains traffic for 1,024 ``clk`` cycles and then makes 2,560
+   March C- accesses to every macro of a lane at once, so it ends about 3,600 ``clk`` cycles (22.5 us) after the
+   start reaches ``clk``.
+6. Read the pass bits of the same shift. All 20 bits at 1 means every macro passed.
+
+The first frame after the run starts a new sequence. A ``trst_n`` during the start handshake returns it to idle
+without a run, and a run in progress continues through ``trst_n``. A ``rst_n`` stops the engines.
+
+13 Spare cells
+==============
+
+About 1% of the instances are spare cells for metal changes, in groups that the flow places after scan stitching
+and before detailed placement (Tubeworm-RSM specification and floorplan, section 4.4). Every group holds the cells
+below, side by side in one cell row.
+
+======================  ================  ================================================
+Cell                    Cells a group     Connection
+======================  ================  ================================================
+``sg13g2_sdfrbpq_1``    3                 ``CLK`` on the ``clk`` tree, ``D``, ``SCD``,
+                                          ``SCE`` and ``RESET_B`` tied low
+``sg13g2_nand2_1``      4                 inputs tied low
+``sg13g2_nor2_1``       4                 inputs tied low
+``sg13g2_inv_2``        4                 input tied low
+``sg13g2_buf_2``        3                 input tied low
+``sg13g2_a21oi_1``      3                 inputs tied low
+``sg13g2_tielo``        6                 drives at most eight spare inputs
+======================  ================  ================================================
+
+Every spare input is tied to a ``sg13g2_tielo`` of its own group and every output is open. A metal change cuts an
+input from its tie cell and connects it, and section 10.3 gives the connections of a flop. The cells are named
+``spare_G_CELL_N``, the tie cells ``spare_G_tie_N`` and their nets ``spare_G_tie_N_low`` for group G. Every cell is
+fixed in place. All are marked don't-touch except the flops, which the tree builder drives as sinks of the ``clk``
+tree. One row of groups lies 40 um below the keep-out of each lane's macro strip and one 60 um above the
+core's south edge, and the groups are
+spaced along the rows so that no point of the core lies more than 250 um from a group's centre.
+
+The spare cells of the release layout follow.
+
+=========================================  ==================================================================
+Figure                                     Value
+=========================================  ==================================================================
+Groups                                     60, in 5 rows of 12, 240.9 um apart, centres from x = 140.4 um to
+                                           2,790.5 um
+Rows (cell row of the groups, y um)        79.38 (south band), 362.88 (lane 3), 790.02 (lane 2),
+                                           1,213.38 (lane 1), 1,636.74 (lane 0)
+Group size                                 one cell row, 99.36 um wide
+Cells                                      1,620 (1,260 spare cells and 360 tie cells)
+Share of the instances (layout check)      0.90% of 179,567 instances without fill, decap and diodes
+Largest distance to a row (flow)           213.6 um
+Furthest core point (flow)                 242.7 um from a group's centre
+Furthest core point (layout check)         242.9 um from a group's centre, at (2,911, 1,003) um, and 220.6 um
+                                           from a group's nearest cell
+Free                                       all 1,260: 180 ``sg13g2_sdfrbpq_1``, 240 ``sg13g2_nand2_1``,
+                                           240 ``sg13g2_nor2_1``, 240 ``sg13g2_inv_2``, 180 ``sg13g2_buf_2``,
+                                           180 ``sg13g2_a21oi_1``
+=========================================  ==================================================================
