@@ -713,9 +713,9 @@ Every spare input is tied to a ``sg13g2_tielo`` of its own group and every outpu
 input from its tie cell and connects it, and section 10.3 gives the connections of a flop. The cells are named
 ``spare_G_CELL_N``, the tie cells ``spare_G_tie_N`` and their nets ``spare_G_tie_N_low`` for group G. Every cell is
 fixed in place. All are marked don't-touch except the flops, which the tree builder drives as sinks of the ``clk``
-tree. One row of groups lies 40 um below the keep-out of each lane's macro strip and one 60 um above the
-core's south edge, and the groups are
-spaced along the rows so that no point of the core lies more than 250 um from a group's centre.
+tree. One row of groups lies 40 um below the keep-out of each lane's macro strip and one 60 um above the core's
+south edge, and the groups are spaced along the rows so that no point of the core lies more than 250 um from a
+group's centre.
 
 The spare cells of the release layout follow.
 
@@ -737,3 +737,52 @@ Free                                       all 1,260: 180 ``sg13g2_sdfrbpq_1``, 
                                            240 ``sg13g2_nor2_1``, 240 ``sg13g2_inv_2``, 180 ``sg13g2_buf_2``,
                                            180 ``sg13g2_a21oi_1``
 =========================================  ==================================================================
+
+15 Release 1.1
+==============
+
+Release 1.1 (commit 121702b) is the three-lane block ``tubeworm``, release 1.0's layout with a metal change on 17 of
+its spare cells that adds the start-up rule of section 9 and moves the ends of scan chains 1 and 8 off the port
+registers (Tubeworm-RSM specification and floorplan, section 12). Its figures come from run 10, ``make eco-signoff
+SIGNOFF_FLAGS=--record`` on a fresh clone of that commit with an empty build folder, which ended in SIGNOFF PASS with
+30 checks passed. Run 11, the release pass on the same build, passed 31 checks. The current sources rebuild it with
+``make release-1.1``, which writes its views into ``build/eco1/handoff/`` of a work tree of that commit under
+``build/releases/1.1/``.
+
+The figures of release 1.1 that a chip needs follow beside those of release 2.0. Release 2.0 is a new block with
+its own outline, pins and views.
+
+======================================  ================================================  ================================
+Figure                                  Release 1.1 (run 10)                              Release 2.0 (run 19)
+======================================  ================================================  ================================
+Block and ``ID``                        ``tubeworm``, 0x54570101                          ``tubeworm4``, 0x54570200
+Lanes and SRAMs                         3 and 15                                          4 and 20
+Die                                     2,530.56 x 1,602.72 um                            2,931.36 x 1,852.20 um
+Core                                    2,490.24 x 1,557.36 um from (20.16, 22.68) um     2,891.04 x 1,806.84 um from
+                                                                                          (20.16, 22.68) um
+Signal pins                             276 (157 inputs, 119 outputs)                     308 (173 inputs, 135 outputs)
+Supply pins                             6 a rail on TopMetal2, north edge, ``VDD`` at     as release 1.1
+                                        x 238.16 to 2,284.16 um
+Views                                   ``tubeworm.*``, one SDC of ``func``, parasitics   ``tubeworm4.*``, one SDC a
+                                        without fill                                      mode, parasitics with the fill
+                                                                                          tied to ground
+Model check                             slow and fast, 502 figures each, largest          slow, typ and fast, 566
+                                        -11.9 ps (``scan_in[9]`` setup)                   figures each, largest -10.8 ps
+``clk`` insertion delay in the models   1.44 to 1.98 ns, mean 1.825 ns                    1.55 to 2.10 ns, mean 1.865 ns
+at slow
+Workload power                          125.58 mW, reset to the end of traffic            see section 4
+Supply current a rail                   104.63 mA, 16.26 to 17.98 mA a pin                see section 4
+Block's static drop, ``VDD``, ``VSS``   8.97 and 8.14 mV                                  see section 11
+Chip's grid to all six pins, at most    97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``       see section 11
+Scan chains                             16, ``clk`` chains of 968 and 969 flops,          16, ``clk`` chains of 1,266
+                                        13,676 flops                                      flops, 17,845 flops
+MBIST_STATUS                            17 bits                                           22 bits
+Spare cells                             84 groups of 15 and their ties, plain flops,      60 groups of 27, scan flops,
+                                        1,243 free after the change                       1,260 free
+======================================  ================================================  ================================
+
+Release 1.1's notes left open a typ model without a comparison, port timing at slow and fast only, parasitics
+without the fill's coupling, no constrained capture mode and no test patterns, and a spare reach of 251.8 um from
+one group's centre. Release 2.0 checks the typ model and times the ports at all three corners, and its parasitics
+hold the fill tied to ground. Its spare reach is measured from group centres. The capture mode and the patterns
+stay open (section 14).
