@@ -159,16 +159,31 @@ test controls  -5.2 ps, ``scan_en`` setup           -5.1 ps, ``scan_en`` setup  
 ``make timing-with-fill`` times each mode at the slow and fast corners, one session each, on the final DEF with the
 hand-off parasitics, the corner's Liberty as the sign-off reads it, propagated clocks and the derates of the mode's
 constraints. Its check fails on a negative slack, an unparsed line, a session error or a missing report, and its
-self-test holds one bad case of each. The worst slack over every path group in run 19 follows, in ns.
+self-test holds one bad case of each.
 
-=====  ======  ==========  =========  =======
-Mode   Corner  Setup       Hold       Result
-=====  ======  ==========  =========  =======
-func   slow    +0.4891     +0.2600    pass
-func   fast    +2.6011     +0.0810    pass
-shift  slow    +13.1069    +0.3004    pass
-shift  fast    +13.9098    +0.0817    pass
-=====  ======  ==========  =========  =======
+The sign-off's ``slack`` check times the same layout on its own parasitics, which leave the fill out. Every wire's
+capacitance lies between the two extractions, because the real fill lies between no fill and fill tied to ground.
+The worst slack over every path group of run 19 follows in ns, without fill from the sign-off and with the fill tied
+to ground from the timing with fill. Every figure is positive.
+
+=====  ======  ================  ================  ================  ================
+Mode   Corner  Setup, no fill    Setup, fill       Hold, no fill     Hold, fill
+=====  ======  ================  ================  ================  ================
+func   slow    +0.5332           +0.4891           +0.2168           +0.2600
+func   typ     +2.2837           not timed         +0.1387           not timed
+func   fast    +2.6214           +2.6011           +0.0661           +0.0810
+shift  slow    +13.1505          +13.1069          +0.2827           +0.3004
+shift  typ     +13.6291          not timed         +0.1828           not timed
+shift  fast    +13.9186          +13.9098          +0.0936           +0.0817
+=====  ======  ================  ================  ================  ================
+
+The sign-off's worst setup path at slow is lane 3's deskew B SRAM read (``A_DOUT[11]`` to its capture register),
+and its worst hold path at fast runs from lane 2's branch A decoder into its SRAM's ``A_DIN[0]``. With the fill the
+worst setup path at slow moves to lane 3's branch A decoder (``solver_update`` to ``u_keyeq.delta[4]``). The hold
+slack of ``func`` rises with the fill while that of ``shift`` at fast falls, so a path's slack need not lie between
+the two figures, and only the wire capacitance is bounded. The sign-off's
+``electrical``, ``clocks`` and ``sdc`` checks passed on the same layout, with no pin over its slew, capacitance or
+fanout limit at any corner.
 
 3 Outline and pins
 ==================
