@@ -426,6 +426,11 @@ Every figure lies within its budget, and the insertion delay within 1.45 to 2.50
 (``pclk``) and 1.25 to 1.85 ns (``tck``) at slow, 0.95 to 1.70, 0.50 to 0.70 and 0.80 to 1.20 ns at typ, and 0.65
 to 1.25, 0.30 to 0.50 and 0.55 to 0.85 ns at fast. The ``clk`` pins include the 180 spare flops of section 13.
 
+The sign-off's ``clocks`` check, on its own parasitics without fill, found the ``clk`` port registers within
+0.073 ns (slow), 0.087 ns (typ) and 0.089 ns (fast) of their mean arrival against 0.5 ns, the ``pclk`` and ``tck``
+port registers within 0.018 ns, and no register clock pin with a slew above 91.4 ps at typ against 150 ps. Its mean
+``clk`` arrival at the registers is 1.812, 1.196 and 0.839 ns at slow, typ and fast.
+
 7 Port timing
 =============
 
@@ -752,6 +757,25 @@ Free                                       all 1,260: 180 ``sg13g2_sdfrbpq_1``, 
                                            240 ``sg13g2_nor2_1``, 240 ``sg13g2_inv_2``, 180 ``sg13g2_buf_2``,
                                            180 ``sg13g2_a21oi_1``
 =========================================  ==================================================================
+
+14 Open items
+=============
+
+The following is open for release 2.0.
+
+* The layout check fails two of its twelve checks on the release layout (section 3.3), decap at 48.2% of the free
+  rows against 50% and seven hold buffers of the receive ports beyond 100 um from their pins. ``make signoff`` stops
+  on them before the whole sign-off, so run 19 reaches the sign-off only once both are mended or listed.
+* The scan shift in the simulator (``make scan-flush``) was not run on the release layout for these notes, and the
+  chain figures rest on the trace alone (section 10.4).
+* No capture mode is constrained or timed (``test_mode`` 1 with ``scan_en`` 0), and no test patterns have been
+  generated, so there is no stuck-at coverage. A pattern generator must treat the 180 spare flops as flops that scan
+  neither loads nor reads.
+* The hand-off parasitics bound each wire's capacitance from above, not each path's slack, and the typ corner is
+  not timed with fill (section 2.6).
+* The abstract leaves the chip no routing over the block (section 5).
+* The mode constraints name the slow corner's library for the port drivers at every corner (section 2.4).
+* The power and the drop rest on the SRAM's typical Liberty view, and only static drop was analysed.
 
 15 Release 1.1
 ==============
