@@ -73,7 +73,8 @@ gives the lower bound. The extraction holds 2,252,369 wires of 179,100 nets.
 The session sets the resistance of every cut as sign-off sets it, from the technology LEF (22 ohm a contact,
 20 ohm on Via1 to Via4, 4.0 ohm on TopVia1 and 2.2 ohm on TopVia2). The three files differ only in their
 ``*C_UNIT`` line, which scales every capacitance by the kit's sign-off RC corner. Resistance is not scaled.
-``make handoff HANDOFF_FILL=none HANDOFF_OUT=FOLDER`` writes the same files without the fill into another folder.
+``make handoff HANDOFF_FILL=none HANDOFF_OUT=FOLDER`` writes the parasitics and models without the fill into another
+folder.
 
 The corners of the parasitics and models are as follows.
 
@@ -360,12 +361,13 @@ Each tree starts at an ``sg13g2_buf_16`` right after its pin and is built of ``s
 inverters, so every register sees the edge of its clock's pin (Tubeworm-RSM specification and floorplan, section
 7.1). The ``clk`` trunk crosses the core from the middle of the west edge into the four lane bands and the south
 band. The ``pclk`` registers lie in the south band, and so do the ``tck`` registers except 15 bits of the TAP's data
-register in lane bands 1 to 3. The trees of the release layout follow.
+register in lane bands 1 to 3. The trees of the release layout follow, with the sinks as the tree builder counts
+them.
 
 =========  ========  ======  ======  ==================================================
-Clock      Buffers   Levels  Sinks   Sinks' place
+Clock      Buffers   Levels  Sinks   Place of the sinks
 =========  ========  ======  ======  ==================================================
-``clk``    3,151     10      17,944  registers, clock gates, 20 SRAMs, 180 spare flops
+``clk``    3,151     10      17,944  every band
 ``pclk``   39        5       68      south band
 ``tck``    48        9       53      south band, 15 in lane bands 1 to 3
 =========  ========  ======  ======  ==================================================
@@ -497,8 +499,9 @@ Mean ``clk`` arrival                 1.9304              1.2730              0.8
 
 The latest setup and the earliest hold of the receive port are both at ``rxb_data[20]``, whose path holds the hold
 buffer that lies 137 um from the pin (section 3.3). The receive setup thus spreads over 0.41 ns at slow on branch B
-against 0.22 ns on branch A. The merged port's earliest and latest clock to output both lie at ``tx_data[18]`` and
-``tx_status[18]``.
+against 0.22 ns on branch A, and the same pin holds the sign-off's worst setup path at typ and fast. The merged
+port's fastest pin is ``tx_data[18]`` and its slowest ``tx_status[18]``, in both the earliest and the latest clock to
+output and at every corner.
 
 7.3 Pin capacitance
 -------------------
