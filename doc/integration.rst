@@ -332,6 +332,57 @@ the gap between the two figures was not established. Run 15's layout passed all 
 runs the layout check before the whole sign-off and stops on its failure, so both misses must be mended or listed
 before run 19 reaches the sign-off.
 
+4 Supply
+========
+
+The block is fed only through six TopMetal2 pins per rail on the north edge. Each pin is 10 um wide, reaches 12 um
+in from the edge and sits on the north end of a TopMetal1 strap of its rail. The chip's grid must connect all twelve
+pins, because the block's drop is computed with every pin as a feed, and a rail with an open pin has a higher drop
+than section 11 allows.
+
+The current through each pin follows, at the workload's power in run 19. It is the sum of the currents in the
+resistors that leave the pin's shape in the sign-off's static analysis, which feeds each rail from its six pins as
+ideal sources. Pins are numbered from the west, and x is the pin's centre from the west edge of the die.
+
+===  ================  ==============  ================  ==============
+Pin  ``VDD`` x (um)    ``VDD`` (mA)    ``VSS`` x (um)    ``VSS`` (mA)
+===  ================  ==============  ================  ==============
+1    238.16            29.78           271.16            26.55
+2    766.16            26.54           799.16            28.98
+3    1,228.16          26.74           1,261.16          28.31
+4    1,690.16          26.72           1,723.16          28.34
+5    2,218.16          26.17           2,251.16          27.41
+6    2,680.16          28.15           2,713.16          24.49
+all                    164.10                            164.08
+===  ================  ==============  ================  ==============
+
+Each rail's sum lies within 0.05 mA of the power divided by 1.2 V. The twelve pins carry from 24.49 mA to 29.78 mA,
+within 11% of their mean of 27.35 mA. The conditions of these currents follow, with the currents at 1.25 times the
+workload's power, where the drop limit is set.
+
+===============================  ============================================================================
+Figure                           Run 19
+===============================  ============================================================================
+Workload                         bench run ``+test=workload`` in ``func``, ``clk`` at 160 MHz, 40 frames back
+                                 to back on both branches with 37 cycles of skew, power at typ_1p20V_25C with
+                                 the sign-off's parasitics of the final layout
+Power window                     6,646.9 to 65,221.9 ns (9,372 ``clk`` cycles), from the first frame that
+                                 leaves as a pair to the last receive beat, while every decoder is busy
+Power                            196.95 mW (11,536.5 nJ over the window)
+Current per rail                 164.13 mA
+Current per rail at 1.25 times   205.16 mA
+Largest pin at 1.25 times        37.23 mA (``VDD`` at x 238.16)
+===============================  ============================================================================
+
+The power splits into 37.32 mW in the clock trees, 102.31 mW in sequential cells, 35.35 mW in combinational logic
+and 21.98 mW in the 20 SRAMs. It is the mean over the busy window at the typical corner from a simulation without
+cell delays, so it leaves out glitches and peaks within the window (Tubeworm-RSM static IR drop report, section 3).
+
+Inside the block the grid runs on Metal1 rails, Metal5 straps, TopMetal1 and TopMetal2 (Tubeworm-RSM static IR drop
+report, section 2), and the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to ``VDD`` and ``VSS``
+through Metal5 straps. TopMetal2 lines wider than 5 um that run side by side for more than 50 um must stay 5 um
+apart (the kit's TM2.bR), and this holds for the chip's straps beside the block's pins too.
+
 5 Routing layers
 ================
 
@@ -645,6 +696,37 @@ The trace of the release layout's final netlist, as the hand-off copies it, foun
 table above and the 180 spare flops with ``SCE`` tied low, and no other flop off a chain. The shift in the simulator
 was not run on the release layout for these notes.
 
+11 IR drop
+==========
+
+The specification allows a static drop of 2% per rail at 1.25 times the peak workload's power, which is 1.6%
+(19.2 mV) at the workload's own power (Tubeworm-RSM specification and floorplan, section 5). The limit covers the
+whole path from the chip's supply to the cells. The block's own drop is measured from its pins, which the analysis
+feeds as ideal sources, so the chip's grid up to the pins may take what the block leaves of the limit.
+
+The share of each rail follows, from the sign-off's ``ir`` check of run 19 at the power and currents of section 4.
+The figures at 1.25 times the power are scaled linearly, as static drop is.
+
+=========================================  ===========================  ===========================
+Figure                                     ``VDD``                      ``VSS``
+=========================================  ===========================  ===========================
+Limit at the workload's power              19.2 mV (1.6%)               19.2 mV (1.6%)
+Block, worst from its pins                 14.35 mV (1.196%)            13.50 mV (1.125%)
+Block, worst point (x, y in um)            (678.20, 200.79), lane 3     (784.76, 45.66), south band
+Block's share of the limit                 74.8%                        70.3%
+Left for the chip up to the pins           4.85 mV (0.404%)             5.70 mV (0.475%)
+Limit at 1.25 times the power              24.0 mV (2%)                 24.0 mV (2%)
+Block at 1.25 times the power              17.94 mV                     16.88 mV
+Left for the chip at 1.25 times            6.06 mV                      7.12 mV
+Chip's grid to all six pins, at most       29.5 mohm                    34.7 mohm
+=========================================  ===========================  ===========================
+
+The last row is the drop left for the chip divided by the rail's current, for a chip grid that feeds the six pins
+of a rail evenly. Both grids must be sized against the same limit before either is frozen. The worst point of each
+rail lies at a ``clk`` tree buffer (``clkbuf_8_45__f_clk`` on ``VDD`` and ``clkbuf_8_47__f_clk`` on ``VSS``), in
+the south of the block, furthest from the pins. The block takes about three quarters of the limit, against
+under half in release 1.1, so a chip grid sized for release 1.1 (97.7 mohm on ``VDD``) does not serve release 2.0.
+
 12 Memory BIST
 ==============
 
@@ -803,8 +885,9 @@ Die                                     2,530.56 x 1,602.72 um                  
 Core                                    2,490.24 x 1,557.36 um from (20.16, 22.68) um     2,891.04 x 1,806.84 um from
                                                                                           (20.16, 22.68) um
 Signal pins                             276 (157 inputs, 119 outputs)                     308 (173 inputs, 135 outputs)
-Supply pins                             6 a rail on TopMetal2, north edge, ``VDD`` at     as release 1.1
-                                        x 238.16 to 2,284.16 um
+Supply pins                             6 a rail on TopMetal2, north edge, ``VDD`` at     6 a rail on TopMetal2, north
+                                        x 238.16 to 2,284.16 um                           edge, ``VDD`` at x 238.16 to
+                                                                                          2,680.16 um
 Views                                   ``tubeworm.*``, one SDC of ``func``, parasitics   ``tubeworm4.*``, one SDC a
                                         without fill                                      mode, parasitics with the fill
                                                                                           tied to ground
@@ -812,10 +895,12 @@ Model check                             slow and fast, 502 figures each, largest
                                         -11.9 ps (``scan_in[9]`` setup)                   figures each, largest -10.8 ps
 ``clk`` insertion delay in the models   1.44 to 1.98 ns, mean 1.825 ns                    1.55 to 2.10 ns, mean 1.865 ns
 at slow
-Workload power                          125.58 mW, reset to the end of traffic            see section 4
-Supply current a rail                   104.63 mA, 16.26 to 17.98 mA a pin                see section 4
-Block's static drop, ``VDD``, ``VSS``   8.97 and 8.14 mV                                  see section 11
-Chip's grid to all six pins, at most    97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``       see section 11
+Workload power                          125.58 mW, reset to the end of traffic            196.95 mW, busy window
+Supply current a rail                   104.63 mA, 16.26 to 17.98 mA a pin                164.13 mA, 24.49 to 29.78 mA
+                                                                                          a pin
+Block's static drop, ``VDD``, ``VSS``   8.97 and 8.14 mV                                  14.35 and 13.50 mV
+Chip's grid to all six pins, at most    97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``       29.5 mohm on ``VDD``, 34.7 mohm
+                                                                                          on ``VSS``
 Scan chains                             16, ``clk`` chains of 968 and 969 flops,          16, ``clk`` chains of 1,266
                                         13,676 flops                                      flops, 17,845 flops
 MBIST_STATUS                            17 bits                                           22 bits
