@@ -140,19 +140,19 @@ fast    566                0         -9.9 ps, ``scan_in[4]`` setup
 
 The largest difference in each port group follows (model less flat).
 
-=============  ===================================  ===================================  ===================================
-Port group     slow                                 typ                                  fast
-=============  ===================================  ===================================  ===================================
-receive        -0.1 ps, ``rxb_data[27]`` setup      -0.2 ps, ``rxb_tag[5]`` setup        -0.1 ps, ``rxa_tag[9]`` setup
-merged         -2.0 ps, ``tx_status[10]`` earliest  -0.6 ps, ``tx_data[25]`` earliest    0.5 ps, ``tx_status[13]`` latest
-APB inputs     -7.2 ps, ``paddr[6]`` setup          -6.7 ps, ``paddr[6]`` setup          -8.5 ps, ``paddr[9]`` setup
-APB outputs    2.3 ps, ``prdata[10]`` latest        -1.3 ps, ``prdata[13]`` earliest     -0.7 ps, ``prdata[0]`` earliest
-TAP            -4.8 ps, ``tdi`` setup               -4.3 ps, ``tdi`` setup               -3.9 ps, ``tdi`` setup
-scan inputs    -10.8 ps, ``scan_in[4]`` setup       -10.3 ps, ``scan_in[4]`` setup       -9.9 ps, ``scan_in[4]`` setup
-scan outputs   5.7 ps, ``scan_out[7]`` latest       -2.0 ps, ``scan_out[3]`` earliest    -1.2 ps, ``scan_out[13]`` earliest
-resets         -6.6 ps, ``rst_n`` setup             -7.5 ps, ``rst_n`` setup             -8.2 ps, ``rst_n`` setup
-test controls  -5.2 ps, ``scan_en`` setup           -5.1 ps, ``scan_en`` setup           -4.8 ps, ``scan_en`` setup
-=============  ===================================  ===================================  ===================================
+=============  ===============================  =============================  ==============================
+Port group     slow (ps)                        typ (ps)                       fast (ps)
+=============  ===============================  =============================  ==============================
+receive        -0.1 ``rxb_data[27]`` setup      -0.2 ``rxb_tag[5]`` setup      -0.1 ``rxa_tag[9]`` setup
+merged         -2.0 ``tx_status[10]`` earliest  -0.6 ``tx_data[25]`` earliest  0.5 ``tx_status[13]`` latest
+APB inputs     -7.2 ``paddr[6]`` setup          -6.7 ``paddr[6]`` setup        -8.5 ``paddr[9]`` setup
+APB outputs    2.3 ``prdata[10]`` latest        -1.3 ``prdata[13]`` earliest   -0.7 ``prdata[0]`` earliest
+TAP            -4.8 ``tdi`` setup               -4.3 ``tdi`` setup             -3.9 ``tdi`` setup
+scan inputs    -10.8 ``scan_in[4]`` setup       -10.3 ``scan_in[4]`` setup     -9.9 ``scan_in[4]`` setup
+scan outputs   5.7 ``scan_out[7]`` latest       -2.0 ``scan_out[3]`` earliest  -1.2 ``scan_out[13]`` earliest
+resets         -6.6 ``rst_n`` setup             -7.5 ``rst_n`` setup           -8.2 ``rst_n`` setup
+test controls  -5.2 ``scan_en`` setup           -5.1 ``scan_en`` setup         -4.8 ``scan_en`` setup
+=============  ===============================  =============================  ==============================
 
 2.6 Timing with fill
 --------------------
@@ -228,13 +228,14 @@ Signal pins are 0.2 um wide and reach 0.72 um in from the die edge, on Metal3 on
 Metal2 on the south edge. The north edge carries only the supply pins of section 4. The abstract holds 308 signal
 pins (173 inputs and 135 outputs), the same ports and directions as the netlist.
 
-The flow places each pin group inside a fixed region of its edge. The receive ports take the west edge with branch
-A above branch B and ``clk`` and ``rst_n`` between them at the middle, each lane's merged bytes lie beside its band
-on the east edge with the frame signals below lane 3, and the APB, TAP and test ports take the west, middle and east
+The flow places each pin group inside a fixed region of its edge. The receive ports take the west edge with branch A
+above branch B and ``clk`` and ``rst_n`` between them at the middle, each lane's merged bytes lie beside its band on
+the east edge with the frame signals below lane 3, and the APB, TAP and test ports take the west, middle and east
 thirds of the south edge. The positions below are pin centres from the final DEF, y from the south edge and x from
-the west edge, given as the range over each group. Within a bus the pins follow the order of their full names as text,
-which puts the bits in the order 0, 10 to 19, 1, 20 to 29, 2, 30, 31, 3 and 4 to 9. That order runs north to south
-on the west edge, south to north on the east edge and west to east on the south edge. The abstract gives every pin's own position.
+the west edge, given as the range over each group. Within a bus the pins follow the order of their full names as
+text, which puts the bits in the order 0, 10 to 19, 1, 20 to 29, 2, 30, 31, 3 and 4 to 9. That order runs north to
+south on the west edge, south to north on the east edge and west to east on the south edge. The abstract gives every
+pin's own position.
 
 ======  =======  ====================================================  =====  ==========================
 Edge    Layer    Ports                                                 Pins   Position (um)
@@ -309,10 +310,10 @@ Supply pins        6 of 6 a rail, on TopMetal2 at the north edge           6 a r
 Signal layers      Metal1 to Metal5                                        Metal1 to Metal5    pass
 =================  ======================================================  ==================  ======
 
-The port register check holds every cell between a receive or merged pin and its register within 100 um of the
-pin, measured along x plus y, so that the chip sees the same short wire at every pin of a port. Hold repair at the fast corner placed the
-buffers below beyond that distance. They add to the receive paths' delay inside the block, which the port timing
-of section 7.2 includes.
+The port register check holds every cell between a receive or merged pin and its register within 100 um of the pin,
+measured along x plus y, so that the chip sees the same short wire at every pin of a port. Hold repair at the fast
+corner placed the buffers below beyond that distance. They add to the receive paths' delay inside the block, which
+the port timing of section 7.2 includes.
 
 =================  ==============  ==================
 Pin                Buffer          Distance (rounded)
@@ -623,7 +624,7 @@ specification, section 4.2).
 10.1 Chains
 -----------
 
-Every functional flip-flop of the design is a scan flop on one of 16 chains, and each chain stays in one clock
+Every flip-flop of the three domains is a scan flop on one of 16 chains, and each chain stays in one clock
 domain. The chains are stitched by location after the first global placement, so the order of bits follows the
 placement. No chain ends on a synchronizer's first stage or on a receive or merged port register. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its clock. Chain 15 ends on the two flops behind
@@ -677,10 +678,10 @@ connects them as follows.
 4. The flop is spliced into that chain between two neighbouring flops. The ``SCD`` of the later flop is cut from the
    earlier flop's ``Q`` and connected to the spare's ``Q``, and the spare's ``SCD`` takes the earlier flop's ``Q``.
 
-The chain then holds one flop more and shifts one cycle longer, so the chain table, the scan flush check and any
-test patterns must follow the change. A register of ``pclk`` or ``tck`` needs its flop's clock moved onto that
-tree and joins chain 14 or 15. The splice must keep the chain's end off port registers and must meet hold in
-``shift`` at the fast corner, which a spare that lies close to both neighbours does.
+The chain then holds one flop more and shifts one cycle longer. The scan flush check traces the new length by
+itself, and any test patterns must follow it. A register of ``pclk`` or ``tck`` needs its flop's clock moved onto
+that tree and joins chain 14 or 15. The splice must keep the chain's end off port registers, and its new scan paths
+must be timed for hold in ``shift`` at the fast corner.
 
 10.4 Scan checks
 ----------------
@@ -692,9 +693,9 @@ the simulator, without cell delays, with ``clk`` at 20 MHz, ``pclk`` at 10 MHz a
 that strays into another domain shifts at the wrong rate and fails. Its self-test ties ``scan_in[3]`` low and must
 see both the trace and the shift fail at chain 3.
 
-The trace of the release layout's final netlist, as the hand-off copies it, found 18,025 scan flops, 17,845 of them on the 16 chains of the
-table above and the 180 spare flops with ``SCE`` tied low, and no other flop off a chain. The shift in the simulator
-was not run on the release layout for these notes.
+The trace of the release layout's final netlist, as the hand-off copies it, found 18,025 scan flops, 17,845 of them
+on the 16 chains of the table above and the 180 spare flops with ``SCE`` tied low, and no other flop off a chain.
+The shift in the simulator was not run on the release layout for these notes.
 
 11 IR drop
 ==========
@@ -876,37 +877,35 @@ SIGNOFF_FLAGS=--record`` on a fresh clone of that commit with an empty build fol
 The figures of release 1.1 that a chip needs follow beside those of release 2.0. Release 2.0 is a new block with
 its own outline, pins and views.
 
-======================================  ================================================  ================================
-Figure                                  Release 1.1 (run 10)                              Release 2.0 (run 19)
-======================================  ================================================  ================================
-Block and ``ID``                        ``tubeworm``, 0x54570101                          ``tubeworm4``, 0x54570200
-Lanes and SRAMs                         3 and 15                                          4 and 20
-Die                                     2,530.56 x 1,602.72 um                            2,931.36 x 1,852.20 um
-Core                                    2,490.24 x 1,557.36 um from (20.16, 22.68) um     2,891.04 x 1,806.84 um from
-                                                                                          (20.16, 22.68) um
-Signal pins                             276 (157 inputs, 119 outputs)                     308 (173 inputs, 135 outputs)
-Supply pins                             6 a rail on TopMetal2, north edge, ``VDD`` at     6 a rail on TopMetal2, north
-                                        x 238.16 to 2,284.16 um                           edge, ``VDD`` at x 238.16 to
-                                                                                          2,680.16 um
-Views                                   ``tubeworm.*``, one SDC of ``func``, parasitics   ``tubeworm4.*``, one SDC a
-                                        without fill                                      mode, parasitics with the fill
-                                                                                          tied to ground
-Model check                             slow and fast, 502 figures each, largest          slow, typ and fast, 566
-                                        -11.9 ps (``scan_in[9]`` setup)                   figures each, largest -10.8 ps
-``clk`` insertion delay in the models   1.44 to 1.98 ns, mean 1.825 ns                    1.55 to 2.10 ns, mean 1.865 ns
+=====================================  ============================================  ==================================
+Figure                                 Release 1.1 (run 10)                          Release 2.0 (run 19)
+=====================================  ============================================  ==================================
+Block and ``ID``                       ``tubeworm``, 0x54570101                      ``tubeworm4``, 0x54570200
+Lanes and SRAMs                        3 and 15                                      4 and 20
+Die                                    2,530.56 x 1,602.72 um                        2,931.36 x 1,852.20 um
+Core                                   2,490.24 x 1,557.36 um at (20.16, 22.68) um   2,891.04 x 1,806.84 um at
+                                                                                     (20.16, 22.68) um
+Signal pins                            276 (157 inputs, 119 outputs)                 308 (173 inputs, 135 outputs)
+Supply pins                            6 a rail on TopMetal2, north edge, ``VDD``    6 a rail on TopMetal2, north edge,
+                                       at x 238.16 to 2,284.16 um                    ``VDD`` at x 238.16 to 2,680.16 um
+Views                                  ``tubeworm.*``, one SDC of ``func``,          ``tubeworm4.*``, one SDC a mode,
+                                       parasitics without fill                       parasitics with the fill tied to
+                                                                                     ground
+Model check                            slow and fast, 502 figures each, largest      slow, typ and fast, 566 figures
+                                       -11.9 ps (``scan_in[9]`` setup)               each, largest -10.8 ps
+``clk`` insertion delay in the models  1.44 to 1.98 ns, mean 1.825 ns                1.55 to 2.10 ns, mean 1.865 ns
 at slow
-Workload power                          125.58 mW, reset to the end of traffic            196.95 mW, busy window
-Supply current a rail                   104.63 mA, 16.26 to 17.98 mA a pin                164.13 mA, 24.49 to 29.78 mA
-                                                                                          a pin
-Block's static drop, ``VDD``, ``VSS``   8.97 and 8.14 mV                                  14.35 and 13.50 mV
-Chip's grid to all six pins, at most    97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``       29.5 mohm on ``VDD``, 34.7 mohm
-                                                                                          on ``VSS``
-Scan chains                             16, ``clk`` chains of 968 and 969 flops,          16, ``clk`` chains of 1,266
-                                        13,676 flops                                      flops, 17,845 flops
-MBIST_STATUS                            17 bits                                           22 bits
-Spare cells                             84 groups of 15 and their ties, plain flops,      60 groups of 27, scan flops,
-                                        1,243 free after the change                       1,260 free
-======================================  ================================================  ================================
+Workload power                         125.58 mW, reset to the end of traffic        196.95 mW, busy window
+Supply current a rail                  104.63 mA, 16.26 to 17.98 mA a pin            164.13 mA, 24.49 to 29.78 mA a pin
+Block's static drop, ``VDD``, ``VSS``  8.97 and 8.14 mV                              14.35 and 13.50 mV
+Chip's grid to all six pins, at most   97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``   29.5 mohm on ``VDD``, 34.7 mohm on
+                                                                                     ``VSS``
+Scan chains                            16, ``clk`` chains of 968 and 969 flops,      16, ``clk`` chains of 1,266 flops,
+                                       13,676 flops                                  17,845 flops
+MBIST_STATUS                           17 bits                                       22 bits
+Spare cells                            84 groups of 15 and their ties, plain flops,  60 groups of 27, scan flops, 1,260
+                                       1,243 free after the change                   free
+=====================================  ============================================  ==================================
 
 Release 1.1's notes left open a typ model without a comparison, port timing at slow and fast only, parasitics
 without the fill's coupling, no constrained capture mode and no test patterns, and a spare reach of 251.8 um from
