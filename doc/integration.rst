@@ -15,12 +15,12 @@ These are the notes of release 2.0. Software identifies it by the APB register `
 0x54570200, and by the lane field of ``CONFIG`` (offset 0x004), which reads 4. The TAP's IDCODE is 0x15457001, as on
 the three-lane releases. Release 1.1, the three-lane block ``tubeworm``, is summarized in section 15.
 
-The figures come from the release layout, the final layout that the flow builds from the release's sources, and
-are named as those of run 19, the release's ``make signoff`` run, which rebuilds that layout byte for byte. The views,
-the port timing, the model check, the timing with fill, the clock report and the scan chains are read from the
-release layout's build folder. The power, the static drop and the supply currents come from the sign-off's ``power``
-and ``ir`` checks on the release layout, and the sign-off slack from its ``slack``, ``clocks``, ``electrical`` and
-``sdc`` checks on the same layout.
+The figures come from the release layout, the final layout that the flow builds from the release's sources, and are
+named as those of run 19, the release's ``make signoff`` run, which rebuilds that layout byte for byte. The views,
+the port timing, the model check, the timing with fill, the clock report, the layout check and the scan chains are
+read from the release layout's build folder. The power, the static drop and the supply currents come from the
+sign-off's ``power`` and ``ir`` checks on the release layout, and the sign-off slack from its ``slack``, ``clocks``,
+``electrical`` and ``sdc`` checks on the same layout.
 
 2 Hand-off views
 ================
