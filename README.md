@@ -236,22 +236,24 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks
 on the RTL, the flow at full size from synthesis through the filled layout with
 its flow checks (router markers, wiring faults, unconstrained endpoints, slack,
 the placement gate and macros clocked after their capture registers), the
-sign-off command's early check on the placed design, the clock report against
-the clock tree budgets, the project's floorplan, layout, scan shift, four-state
-and idle checks (each with its self-test on a bad case), the equivalence proof
-of the final netlist against the RTL, the three-lane proof against release 1.1
-with its self-test, release 1.1's own CI in a work tree of its commit (which
-rebuilds the 1.0 layout and the ECO with their checks), and the layout check on
-that rebuilt 1.0 layout with release 1.0's listed misses
-(`runs/listed_misses`). A fresh clone of commit 8f7c85a passed `.ci/run` with
-an empty home in 77 minutes, with the sign-off's jobs on 4 cores beside run 15.
-The release targets need the clone's history, so a shallow clone fails them
-with a message.
+sign-off command's early check on the placed design, every hand-off view with
+the port timing report, the model check and the timing with fill
+(`make -j4 handoff-ci`), the clock report against the clock tree budgets, the
+project's floorplan, layout, scan shift, four-state and idle checks (each with
+its self-test on a bad case), the equivalence proof of the final netlist
+against the RTL, the three-lane proof against release 1.1 with its self-test,
+the proof of mutant 101 with its self-test, release 1.1's own CI in a work tree
+of its commit (which rebuilds the 1.0 layout and the ECO with their checks),
+and the layout check on that rebuilt 1.0 layout with release 1.0's listed
+misses (`runs/listed_misses`). The release targets need the clone's history,
+so a shallow clone fails them with a message.
 
 `make signoff` rebuilds everything from the committed files, writes the
-hand-off views, runs the project's own checks, the port timing report and the
-check of the timing models against flat timing, then the sign-off command and
-the listing of its worst paths. Other targets:
+hand-off views with the port timing report, the model check and the timing
+with fill, runs the clock report, the project's own checks, the final-netlist
+proof and the proof of mutant 101, and then the sign-off command and the
+listing of its worst paths. A failing step stops the call before the sign-off
+runs. Other targets:
 
 | Target | What it does |
 |---|---|
