@@ -50,13 +50,12 @@ set depth [expr {round($edge_depth * $dbu)}]
 set edges [list [odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr {[$core xMin] + $depth}] [$core yMax]] \
                 [odb::dbBlockage_create $block [expr {[$core xMax] - $depth}] [$core yMin] [$core xMax] [$core yMax]]]
 
-# The pre-scan cells' padding would keep decap out of the gaps that it left
-set_placement_padding -instances [get_cells $dense_cells] -left 0 -right 0
+# The pre-scan cells keep their padding here, which repair needs until
+# global route, and the gaps that it leaves get decap there
 analyze_power_grid -net VDD
 insert_decap -target_cap [expr {$decap_share * $free_area}] -cells $decap_cells -net VDD
 global_connect
 foreach blockage $edges { odb::dbBlockage_destroy $blockage }
-set_placement_padding -instances [get_cells $dense_cells] -left $dense_padding -right $dense_padding
 
 # ---------------------------------------------------------------------------
 # Trees of clk, pclk and tck

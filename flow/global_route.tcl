@@ -43,9 +43,10 @@ report_stage_timing global_route
 # Decap along the port edges
 # ---------------------------------------------------------------------------
 
-# The decap of the west and east strips goes in now that hold repair has
-# placed its buffers there. The share counts against the row area that
-# placement left free, written at the clock tree stage.
+# The decap of the west and east strips and of the gaps beside the pre-scan
+# cells goes in now that hold repair has placed its buffers. The share
+# counts against the row area that placement left free, written at the
+# clock tree stage.
 set free_area [string trim [exec cat $build/reports/decap_free.txt]]
 set decap_cells {}
 foreach name {sg13g2_decap_8 sg13g2_decap_4} {
