@@ -136,8 +136,11 @@ report_stage_timing tree_built
 # Repair
 # ---------------------------------------------------------------------------
 
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_outside_port_strips {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

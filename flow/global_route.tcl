@@ -30,8 +30,11 @@ report_stage_timing global_route_before_repair
 # ---------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_outside_port_strips {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt

@@ -40,6 +40,9 @@ set west_share         0.44
 set corridor_density   50
 set edge_depth         80.0
 set edge_density       25
+# Slew and setup repair keep out of the port strips, whose room hold repair
+# needs for the port paths
+set port_strip_depth   100.0
 set macro_gap          30.0
 set macro_halo         15.0
 set macro_order        {u_deskew_a u_deskew_b u_dec_a u_dec_m u_dec_b}
