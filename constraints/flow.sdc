@@ -11,11 +11,6 @@ source constraints/ports.sdc
 source constraints/scan_ports.sdc
 source constraints/crossings.sdc
 
-# Repair keeps every transition under 0.75 ns, well inside the cells' own
-# limits. The metal fill adds about 9% of capacitance after routing, and a
-# net that switches in over 1 ns turns that into a setup miss.
-set_max_transition 0.75 [current_design]
-
 # Scan data moves only in shift mode, which times it at 20 MHz. The 10 ns
 # budgets of the scan ports cannot hold at the functional clock, so their
 # setup is not checked here, while their hold check stays.

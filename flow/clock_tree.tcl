@@ -6,57 +6,6 @@
 source flow/setup.tcl
 load_design $build/detail_place.odb
 
-set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
-
-# ---------------------------------------------------------------------------
-# Decap away from the port edges
-# ---------------------------------------------------------------------------
-
-# Decap takes its share of the row area left free by placement before the
-# trees and repair add cells, which would leave it less than half. The
-# strips along the west and east edges stay free until hold repair has put
-# the port paths' buffers there, and get their decap at global route. Decap
-# cells have no capacitance in Liberty, so each is given its area and the
-# target is the share of the free row area.
-proc free_row_area {} {
-  set rows 0.0
-  foreach row [$::block getRows] {
-    set box [$row getBBox]
-    set rows [expr {$rows + double([$box dx]) * [$box dy]}]
-  }
-  set cells 0.0
-  foreach inst [$::block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
-  }
-  return [expr {($rows - $cells) / $::dbu / $::dbu}]
-}
-
-set free_area [free_row_area]
-set report [open $build/reports/decap_free.txt w]
-puts $report [format "%.0f" $free_area]
-close $report
-
-set decap_cells {}
-foreach name {sg13g2_decap_8 sg13g2_decap_4} {
-  set master [[ord::get_db] findMaster $name]
-  lappend decap_cells $name [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-}
-
-set core  [$block getCoreArea]
-set depth [expr {round($edge_depth * $dbu)}]
-set edges [list [odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr {[$core xMin] + $depth}] [$core yMax]] \
-                [odb::dbBlockage_create $block [expr {[$core xMax] - $depth}] [$core yMin] [$core xMax] [$core yMax]]]
-
-# The pre-scan cells keep their padding here, which repair needs until
-# global route, and the gaps that it leaves get decap there
-analyze_power_grid -net VDD
-insert_decap -target_cap [expr {$decap_share * $free_area}] -cells $decap_cells -net VDD
-global_connect
-foreach blockage $edges { odb::dbBlockage_destroy $blockage }
-
 # ---------------------------------------------------------------------------
 # Trees of clk, pclk and tck
 # ---------------------------------------------------------------------------
@@ -64,11 +13,24 @@ foreach blockage $edges { odb::dbBlockage_destroy $blockage }
 # The kit's fanout limit of 8 binds clock nets too, so the leaf clusters hold
 # at most 8 sinks. The skew bound keeps the tree from spending skew on the
 # data paths, which the port registers' window at sign-off would not allow.
-# Naming the cells gives a slightly different tree from the tool's own pick,
-# which also weighed inverters before it kept to buffers.
+# The tree builder picks its own cells. Naming them on the command line
+# gives it a different tree even with the same five buffers, so the
+# specification's cells are checked on the built tree instead.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -apply_ndr $cts_ndr \
-  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr $cts_ndr
+
+set block [ord::get_db_block]
+dict for {clock root} $cts_roots {
+  set inst [$block findInst clkbuf_0_$clock]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $root} {
+    error "clock_tree: the root of $clock is not an $root"
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {$master ni $cts_buffers} { error "clock_tree: [$inst getName] is $master, outside the tree's cells" }
+}
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins ahead of their capture registers
@@ -136,11 +98,8 @@ report_stage_timing tree_built
 # Repair
 # ---------------------------------------------------------------------------
 
-repair_outside_port_strips {
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin
-  detailed_placement
-}
+repair_design
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -15,10 +15,8 @@ detailed_placement
 # aims past the placement gate, since the tree, fill and decap take about
 # that much later.
 estimate_parasitics -placement
-repair_outside_port_strips {
-  repair_timing -setup -setup_margin $place_setup_margin
-  detailed_placement
-}
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
 check_placement -verbose
 
 # The port and capture cells held since global placement may be resized by

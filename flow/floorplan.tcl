@@ -219,8 +219,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 
 # Along the west and east edges the logic is kept sparse, so that the hold
 # buffers that repair adds to a port's path find room near its pin. Where
-# the rows there were full, legalization took them up to 112 um away, and
-# up to 137 um once repair held transitions under 0.75 ns at 30% density.
+# the rows there were full, legalization took them up to 112 um away.
 create_blockage -max_density $edge_density \
   -region [list $core_x0 $core_y0 [expr {$core_x0 + $edge_depth}] $core_y1]
 create_blockage -max_density $edge_density \

@@ -30,11 +30,8 @@ report_stage_timing global_route_before_repair
 # ---------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_outside_port_strips {
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin
-  detailed_placement
-}
+repair_design
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
@@ -43,37 +40,33 @@ estimate_parasitics -global_routing
 report_stage_timing global_route
 
 # ---------------------------------------------------------------------------
-# Decap along the port edges
+# Decap
 # ---------------------------------------------------------------------------
 
-# The decap of the west and east strips and of the gaps beside the pre-scan
-# cells goes in now that hold repair has placed its buffers. The share
-# counts against the row area that placement left free, written at the
-# clock tree stage.
-set free_area [string trim [exec cat $build/reports/decap_free.txt]]
+# The decap cells have no capacitance in Liberty, so each is given its area
+# and the target is the share of the free row area that decap must fill.
+# The rest stays free for antenna diodes and plain fill after routing.
+proc free_row_area {} {
+  set rows 0.0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + double([$box dx]) * [$box dy]}]
+  }
+  set cells 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [list [expr {$rows / $::dbu / $::dbu}] [expr {$cells / $::dbu / $::dbu}]]
+}
+
+lassign [free_row_area] rows_area cells_area
+set free_area [expr {$rows_area - $cells_area}]
 set decap_cells {}
 foreach name {sg13g2_decap_8 sg13g2_decap_4} {
   set master [[ord::get_db] findMaster $name]
   lappend decap_cells $name [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-}
-
-proc decap_area {} {
-  set area 0.0
-  foreach inst [$::block getInsts] {
-    set master [$inst getMaster]
-    if {[string match sg13g2_decap_* [$master getName]]} {
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
-    }
-  }
-  return $area
-}
-
-# Decap placement refuses a design that holds decap already, so the cells
-# placed before the trees come out and the whole share goes in again. Their
-# places, which the trees and repair could not take, are free for it.
-set early_area [decap_area]
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
 }
 # The pre-scan cells' padding would keep decap out of the gaps that it left
 set_placement_padding -instances [get_cells $dense_cells] -left 0 -right 0
@@ -81,10 +74,15 @@ analyze_power_grid -net VDD
 insert_decap -target_cap [expr {$decap_share * $free_area}] -cells $decap_cells -net VDD
 global_connect
 
-set decap_area [decap_area]
+set decap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match sg13g2_decap_* [$master getName]]} {
+    set decap_area [expr {$decap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
 set report [open $build/reports/decap.txt w]
 puts $report [format "free row area after placement %12.0f um2" $free_area]
-puts $report [format "decap before the trees        %12.0f um2" $early_area]
 puts $report [format "decap area                    %12.0f um2" $decap_area]
 puts $report [format "decap share of the free area  %12.1f %%" [expr {100.0 * $decap_area / $free_area}]]
 close $report

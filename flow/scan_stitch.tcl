@@ -280,23 +280,8 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setDoNotTouch 1 }
 }
 
-# Buffers scan_en, the new chain nets and all else over the cells' limits.
-# The design is not legal yet, so the buffers that land in the port strips
-# move to the strips' inner edges, and detailed placement takes them from
-# there.
+# Buffers scan_en, the new chain nets and all else over the cells' limits
 estimate_parasitics -placement
-set before [dict create]
-foreach inst [$block getInsts] { dict set before $inst 1 }
 repair_design
-set core  [$block getCoreArea]
-set depth [expr {round($port_strip_depth * [$block getDefUnits])}]
-set west  [expr {[$core xMin] + $depth}]
-set east  [expr {[$core xMax] - $depth}]
-foreach inst [$block getInsts] {
-  if {[dict exists $before $inst]} continue
-  lassign [$inst getLocation] x y
-  if {$x < $west} { $inst setLocation $west $y }
-  if {$x >= $east} { $inst setLocation [expr {$east - [[$inst getMaster] getWidth]}] $y }
-}
 
 save_stage scan_stitch

@@ -39,10 +39,7 @@ set corridor_least     240.0
 set west_share         0.44
 set corridor_density   50
 set edge_depth         80.0
-set edge_density       25
-# Slew and setup repair keep out of the port strips, whose room hold repair
-# needs for the port paths
-set port_strip_depth   100.0
+set edge_density       30
 set macro_gap          30.0
 set macro_halo         15.0
 set macro_order        {u_deskew_a u_deskew_b u_dec_a u_dec_m u_dec_b}
@@ -112,9 +109,7 @@ set spare_south_row    60.0
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 
-# Buffers only, so every clock pin sees the edge of its own pin. The upper
-# half of the tree's levels (the trunk) takes the double-spacing rule.
-set cts_root_buffer    sg13g2_buf_16
+set cts_roots          {clk sg13g2_buf_16 pclk sg13g2_buf_16 tck sg13g2_buf_8}
 set cts_buffers        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_ndr            half
 set cts_cluster_size   8
@@ -151,6 +146,3 @@ set fill_top_clearance 4.9
 
 # Sign-off RC corners of this kit, as scales of the extracted capacitance
 set rc_corner_scale    {slow 1.12 typ 1.0 fast 0.88}
-# Cell and macro Liberty views of the sign-off corners
-set report_corners     {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C}
-                        fast {fast_1p32V_m40C fast_1p32V_m55C}}

@@ -43,36 +43,6 @@ proc load_design {database} {
     -left $::dense_padding -right $::dense_padding
 }
 
-# Buffers and resized cells that repair adds for slew and setup are kept
-# out of the strips along the west and east edges, which the port paths'
-# hold buffers need later. The cells already in the strips stay as they
-# are while the body runs, and legalization puts the new ones beside them.
-proc repair_outside_port_strips {body} {
-  set block [ord::get_db_block]
-  set core  [$block getCoreArea]
-  set depth [expr {round($::port_strip_depth * [$block getDefUnits])}]
-  set west  [expr {[$core xMin] + $depth}]
-  set east  [expr {[$core xMax] - $depth}]
-  set held  {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} continue
-    set x [lindex [$inst getLocation] 0]
-    if {$x < $west || $x >= $east} {
-      $inst setPlacementStatus FIRM
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
-  set strips [list [odb::dbBlockage_create $block [$core xMin] [$core yMin] $west [$core yMax]] \
-                   [odb::dbBlockage_create $block $east [$core yMin] [$core xMax] [$core yMax]]]
-  uplevel 1 $body
-  foreach strip $strips { odb::dbBlockage_destroy $strip }
-  foreach inst $held {
-    $inst setDoNotTouch 0
-    $inst setPlacementStatus PLACED
-  }
-}
-
 proc save_stage {name} {
   write_db  $::build/$name.odb
   write_def $::build/$name.def
