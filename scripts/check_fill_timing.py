@@ -86,31 +86,74 @@ def read_constraints(path):
     return faults
 
 
+LISTED_ROW = re.compile(r"^fill_timing_(\S+) (.*)$")
+LISTED_MISS = re.compile(r"([a-z]+)/([a-z]+) (setup|hold) (-[0-9]+\.[0-9]+) ns, ([0-9]+) endpoints?")
+
+
+def read_listed(path, release):
+    """Misses that the release lists: (mode, corner, check) to (slack, endpoints)."""
+    listed = {}
+    if not path or not release:
+        return listed, None
+    key = f"fill_timing_{release.replace('.', '_')}"
+    with open(path) as stream:
+        for line in stream:
+            match = LISTED_ROW.match(line.strip())
+            if not match or f"fill_timing_{match.group(1)}" != key:
+                continue
+            misses = LISTED_MISS.findall(match.group(2))
+            if not misses:
+                raise SystemExit(f"check_fill_timing: row {key} names no miss")
+            for mode, corner, check, slack, endpoints in misses:
+                listed[(mode, corner, check)] = (float(slack), int(endpoints))
+    return listed, key
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", required=True, help="folder of fill_timing_MODE_CORNER.{txt,log,sdc}")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--listed", help="file of listed misses")
+    parser.add_argument("--release", help="release whose row may list misses")
     args = parser.parse_args()
+    listed, key = read_listed(args.listed, args.release)
 
     rows = []
     failed = False
+    found = set()
     for mode in args.modes:
         for corner in args.corners:
             stem = os.path.join(args.reports, f"fill_timing_{mode}_{corner}")
             figures, faults = read_report(stem + ".txt", mode, corner)
             faults += read_log(stem + ".log")
             faults += read_constraints(stem + ".sdc")
+            notes = []
             for check in ("setup", "hold"):
                 slack = figures.get(f"{check}_slack_ns")
-                if slack is not None and float(slack) < 0:
-                    faults.append(f"{check} slack {slack} ns is negative")
                 failing = figures.get(f"{check}_failing")
+                negative = slack is not None and float(slack) < 0
+                if (mode, corner, check) in listed and negative and failing is not None:
+                    found.add((mode, corner, check))
+                    listed_slack, listed_count = listed[(mode, corner, check)]
+                    if float(slack) >= listed_slack and int(failing) <= listed_count:
+                        notes.append(f"{check} slack {slack} ns on {failing} endpoints, listed as a miss of "
+                                     f"release {args.release} by row {key}")
+                        continue
+                    faults.append(f"{check} slack {slack} ns on {failing} endpoints, beyond the "
+                                  f"{listed_slack:.4f} ns on {listed_count} that row {key} lists")
+                    continue
+                if negative:
+                    faults.append(f"{check} slack {slack} ns is negative")
                 if failing is not None and int(failing) > 0:
                     faults.append(f"{failing} {check} endpoints fail")
-            verdict = "FAIL" if faults else "PASS"
-            failed = failed or bool(faults)
+            for check in ("setup", "hold"):
+                if (mode, corner, check) in listed and (mode, corner, check) not in found:
+                    faults.append(f"row {key} lists a {check} miss that the layout no longer has, so it is stale")
+            verdict = "FAIL" if faults else "LISTED MISS" if notes else "PASS"
+            faults += notes
+            failed = failed or verdict == "FAIL"
             rows.append((mode, corner, figures.get("setup_slack_ns", "-"), figures.get("hold_slack_ns", "-"),
                          verdict, faults))
 
