@@ -213,7 +213,8 @@ $(FILL_REPORTS): $(TIMING_OUT)/fill_timing_%.txt: $(TIMING_OUT)/fill_timing.hash
 # see the sessions that failed
 timing-with-fill:
 	-$(MAKE) -k $(FILL_REPORTS)
-	$(FILL_CHECK) --reports $(TIMING_OUT) --summary $(TIMING_OUT)/fill_timing_summary.txt
+	$(FILL_CHECK) --reports $(TIMING_OUT) --summary $(TIMING_OUT)/fill_timing_summary.txt \
+	  --listed $(LAYOUT_LISTED) --release $(LAYOUT_RELEASE)
 
 # The bad case holds a negative setup slack, an unparsed line, a session
 # error and a missing report, each of which must fail its own session
@@ -226,9 +227,20 @@ timing-with-fill-selftest:
 	grep -q '^  func/slow: setup slack -0.0420 ns is negative$$' $(TIMING_OUT)/fill_timing_selftest.txt
 	grep -q '^  func/fast: unparsed line 7: hold_slack_ns 0.0612 ns$$' $(TIMING_OUT)/fill_timing_selftest.txt
 	grep -q '^  shift/slow: session error: ' $(TIMING_OUT)/fill_timing_selftest.txt
+	$(FILL_CHECK) --reports $(FILL_CASES) --summary $(TIMING_OUT)/fill_timing_selftest_listed.txt \
+	  --listed $(FILL_CASES)/listed_misses --release 9.9 > /dev/null || true
+	grep -q '^func   slow .*  LISTED MISS$$' $(TIMING_OUT)/fill_timing_selftest_listed.txt
+	$(FILL_CHECK) --reports $(FILL_CASES) --summary $(TIMING_OUT)/fill_timing_selftest_worse.txt \
+	  --listed $(FILL_CASES)/listed_misses --release 9.8 > /dev/null || true
+	grep -q '^  func/slow: setup slack -0.0420 ns on 3 endpoints, beyond the -0.0400 ns' \
+	  $(TIMING_OUT)/fill_timing_selftest_worse.txt
+	$(FILL_CHECK) --reports $(FILL_CASES) --summary $(TIMING_OUT)/fill_timing_selftest_stale.txt \
+	  --listed $(FILL_CASES)/listed_misses --release 9.7 > /dev/null || true
+	grep -q '^  func/slow: row fill_timing_9_7 lists a hold miss that the layout no longer has' \
+	  $(TIMING_OUT)/fill_timing_selftest_stale.txt
 	grep -q '^  shift/fast: missing report ' $(TIMING_OUT)/fill_timing_selftest.txt
 	test $$(grep -c '  FAIL$$' $(TIMING_OUT)/fill_timing_selftest.txt) -eq 4
-	echo "timing-with-fill-selftest: PASS, the negative slack, unparsed line, session error and missing report failed"
+	echo "timing-with-fill-selftest: PASS, the negative slack, unparsed line, session error, missing report, a miss beyond its row and a stale row failed, and a listed miss passed"
 
 # ---------------------------------------------------------------------------
 # Hand-off in CI
