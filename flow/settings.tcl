@@ -109,6 +109,8 @@ set spare_south_row    60.0
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 
+# Buffers only, so every clock pin sees the edge of its own pin. The upper
+# half of the tree's levels (the trunk) takes the double-spacing rule.
 set cts_roots          {clk sg13g2_buf_16 pclk sg13g2_buf_16 tck sg13g2_buf_8}
 set cts_buffers        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_ndr            half
@@ -146,3 +148,6 @@ set fill_top_clearance 4.9
 
 # Sign-off RC corners of this kit, as scales of the extracted capacitance
 set rc_corner_scale    {slow 1.12 typ 1.0 fast 0.88}
+# Cell and macro Liberty views of the sign-off corners
+set report_corners     {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C}
+                        fast {fast_1p32V_m40C fast_1p32V_m55C}}
