@@ -420,16 +420,18 @@ The three clocks are asynchronous to each other, and each has a tree of its own.
 7.1 Clock trees
 ---------------
 
-The ``clk`` tree starts at a root buffer near the ``clk`` pin at the centre of the west edge. Its upper levels form
-the trunk, which crosses the core on Metal3 to Metal5 and branches into the four lane bands and the south band. The
-lower levels end in leaf buffers, each of which drives one cluster of registers. The ``pclk`` and ``tck`` trees start
+The ``clk`` tree starts at the ``clk`` pin at the centre of the west edge, whose net runs to a root buffer about
+450 um into the core. The tree's upper levels form the trunk, which crosses the core on Metal3 to Metal5 and
+branches into the four lane bands and the south band. The lower levels end in leaf buffers, each of which drives
+one cluster of registers. The ``pclk`` and ``tck`` trees start
 at their pins on the south edge. The ``pclk`` registers all lie in the south band. Most ``tck`` registers do too,
 but 15 bits of the TAP's data register are placed in lane bands 1 to 3. The trees are built from the rules below.
 
 ==============================  ===================================================================================
 Item                            Rule
 ==============================  ===================================================================================
-Root                            ``sg13g2_buf_16``, the first cell after each clock pin
+Root                            ``sg13g2_buf_16`` for ``clk`` and ``pclk``, ``sg13g2_buf_8`` for ``tck``, the first
+                                buffer after each clock pin
 Cells                           ``sg13g2_buf_1``, ``_2``, ``_4``, ``_8`` and ``_16``, no inverters
 Trunk                           the upper half of the tree's levels, on a non-default rule of double spacing
 Leaves                          clusters of at most 8 sinks, the kit's fanout limit
@@ -441,7 +443,9 @@ Every register sees the edge of its clock's pin, since the tree holds no inverte
 wrapper's clock gate rather than from a leaf buffer, so that each macro is clocked ahead of the registers that
 capture its read data (section 6, item 1). The flow reports each macro's lead over its capture registers, and the
 flow check of every CI run fails on a macro clocked after them or without a clock arrival. On the present layout
-the trees hold 3,238 buffers (3,151 on ``clk``, in up to 10 levels), and the rule lies on 56 of their nets.
+the trees hold 3,118 buffers (3,078 on ``clk``, in up to 12 levels, 17 on ``pclk`` and 23 on ``tck``), and the
+rule lies on 108 of their nets. The tree builder picks the cells itself, and the layout script stops when a root or
+a cell of the built trees differs from the table, because cells named on its command line give it another tree.
 
 The budgets below hold on the final layout at each sign-off corner, in ``func``. The insertion delay is the late
 arrival, with the 5% OCV derate, at every register and macro clock pin, counted from the clock's active edge at its
@@ -451,37 +455,37 @@ macro clock pin from the mean register arrival.
 ========  ======  ====================  ==================  =================
 Clock     Corner  Insertion delay (ns)  Register skew (ns)  Macro offset (ns)
 ========  ======  ====================  ==================  =================
-``clk``   slow    1.45 to 2.50          0.55                0.50
-``clk``   typ     0.95 to 1.70          0.40                0.35
-``clk``   fast    0.65 to 1.25          0.35                0.25
-``pclk``  slow    0.80 to 1.10          0.10                none
-``pclk``  typ     0.50 to 0.70          0.05                none
-``pclk``  fast    0.30 to 0.50          0.05                none
-``tck``   slow    1.25 to 1.85          0.20                none
-``tck``   typ     0.80 to 1.20          0.15                none
-``tck``   fast    0.55 to 0.85          0.10                none
+``clk``   slow    1.70 to 2.95          0.60                0.50
+``clk``   typ     1.10 to 1.95          0.45                0.40
+``clk``   fast    0.75 to 1.40          0.35                0.30
+``pclk``  slow    0.60 to 0.85          0.05                none
+``pclk``  typ     0.40 to 0.55          0.05                none
+``pclk``  fast    0.25 to 0.40          0.05                none
+``tck``   slow    1.00 to 1.45          0.10                none
+``tck``   typ     0.60 to 0.95          0.10                none
+``tck``   fast    0.40 to 0.65          0.10                none
 ========  ======  ====================  ==================  =================
 
 The budgets are derived from the present layout's figures below, measured on the hand-off parasitics of each
 corner, which hold the metal fill tied to ground, and on the sign-off's parasitics, which leave the fill out. The
-fill adds up to 8% of insertion delay at the slow corner.
+fill adds up to 9% of insertion delay at the slow corner.
 
 ========  ======  ====================  ====================  ==================  ====================
 Clock     Corner  Delay, fill (ns)      Delay, sign-off (ns)  Register skew (ns)  Macro offset (ns)
 ========  ======  ====================  ====================  ==================  ====================
-``clk``   slow    1.732 to 2.270        1.616 to 2.088        0.358, 0.279        0.319, 0.310
-``clk``   typ     1.139 to 1.541        1.075 to 1.419        0.266, 0.212        0.217, 0.200
-``clk``   fast    0.798 to 1.107        0.756 to 1.021        0.231, 0.178        0.153, 0.140
-``pclk``  slow    0.961 to 0.999        0.905 to 0.938        0.038, 0.034        none
-``pclk``  typ     0.593 to 0.621        0.563 to 0.587        0.028, 0.023        none
-``pclk``  fast    0.386 to 0.410        0.367 to 0.392        0.024, 0.024        none
-``tck``   slow    1.514 to 1.645        1.434 to 1.524        0.131, 0.091        none
-``tck``   typ     0.986 to 1.078        0.930 to 0.997        0.092, 0.066        none
-``tck``   fast    0.687 to 0.752        0.649 to 0.697        0.066, 0.048        none
+``clk``   slow    2.071 to 2.659        1.940 to 2.445        0.399, 0.313        0.355, 0.312
+``clk``   typ     1.351 to 1.773        1.276 to 1.634        0.296, 0.237        0.261, 0.221
+``clk``   fast    0.934 to 1.249        0.885 to 1.155        0.232, 0.189        0.197, 0.170
+``pclk``  slow    0.754 to 0.773        0.712 to 0.729        0.019, 0.018        none
+``pclk``  typ     0.471 to 0.494        0.444 to 0.469        0.024, 0.025        none
+``pclk``  fast    0.304 to 0.335        0.293 to 0.319        0.031, 0.025        none
+``tck``   slow    1.247 to 1.294        1.126 to 1.174        0.048, 0.048        none
+``tck``   typ     0.778 to 0.823        0.708 to 0.750        0.045, 0.042        none
+``tck``   fast    0.519 to 0.560        0.473 to 0.509        0.041, 0.036        none
 ========  ======  ====================  ====================  ==================  ====================
 
 The insertion delay may lie 10% below the least and 10% above the largest value of either set, and the skew and the
-offset may reach 1.5 times the larger value, rounded out to 0.05 ns. Sign-off requires the registers on port paths
+offset may reach 1.5 times the larger value, rounded out to 0.05 ns, with the macro offset held to 0.50 ns. Sign-off requires the registers on port paths
 within the larger of 2% of the period and 300 ps of their mean arrival, and with macros the larger of 3% and 500 ps,
 and checks this itself. The register skew budget covers every register of the clock, port registers or not, so it
 is wider than that window. The macro offset stays within the 500 ps that sign-off allows a macro.
