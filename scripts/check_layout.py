@@ -806,6 +806,8 @@ def read_listed(path, release):
         words = line.split(None, 1)
         if not words or words[0].startswith("#"):
             continue
+        if words[0].startswith("fill_timing_"):
+            continue
         match = row_key.match(words[0])
         if not match:
             raise InputError(f"line {number} of {path} names no known item")
