@@ -22,3 +22,8 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 15,2026-12-26,ed483b0,4,own checks on run 15's layout (CI trial; flow and layout checks; scan shift 16/16; four-state; idle; final-netlist proof; all PASS),+0.183,,+0.051,,0,,13_first_pass_four_lanes.rst
 16,2026-12-26,a8e8197,4,hand-off views and timing with grounded fill (timing-with-fill FAIL),-0.003,,+0.084,,,,16_handoff_with_fill.rst
 17,2026-12-26,e71ce3b,4,power and static drop over the busy window on run 15's layout (signoff --only power;ir; both PASS; 195.58 mW; 14.13 mV VDD),,,,,,,../doc/ir_drop.rst
+18,2026-12-26,2608a99,4,trial a: transitions held to 0.75 ns (timing with fill +0.502; decap 47.7% and port cells 120.9 um FAIL),+0.502,,+0.082,,,,18_release_2_0.rst
+18,2026-12-26,2608a99+5c93940,4,trial b: as a with the tree's cells named (timing with fill +0.489; decap 48.2% and port cells 137.3 um FAIL; signoff --only slack;clocks;electrical;sdc PASS +0.533),+0.489,,+0.081,,,,18_release_2_0.rst
+19,2026-12-26,2a2c59e,4,trial a: decap before the trees and port strips at 25% (decap 56.1%; timing with fill -0.220 and port cells 116.6 um FAIL),-0.220,,+0.065,,,,18_release_2_0.rst
+19,2026-12-26,2c74964,4,trial b: repair kept out of the port strips (global route legalization 13;324 sites short; stopped),,,,,,,18_release_2_0.rst
+20,2026-12-26,4456a62,3,release 1.1 rebuilt from 121702b (make release-1.1-signoff; SIGNOFF PASS 30 passed; record 21 of 21 against run 10),+0.525,0,+0.068,,0,,18_release_2_0.rst

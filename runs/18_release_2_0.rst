@@ -1,0 +1,77 @@
+=================================================
+Runs 18 to 22: timing with fill and release 2.0
+=================================================
+
+Runs 18 and 19 are trial layouts that tried to meet timing with the fill extracted, run 20 rebuilds and signs off
+release 1.1 from its commit, and runs 21 and 22 release 2.0 from a fresh clone. The release layout is run 15's,
+which the flow of the release commit rebuilds byte for byte.
+
+1 Timing with fill
+==================
+
+Run 16 timed run 15's layout on the hand-off parasitics, which tie the metal fill to ground. One path missed setup
+at the slow corner by 3.2 ps: lane 3's branch B pre-scan, from ``high_zero[11]`` to ``found_count[2]``, with
++0.455 ns without fill. Its nets are long and driven by 1x cells (``sdfrbpq_1``, ``xnor2_1``, ``xor2_1``), with
+transitions of 1.0 to 1.14 ns once the fill is counted, so the fill's capacitance costs the path about 0.46 ns where
+the block's total capacitance rises by 8.8%.
+
+The trial layouts held repair to transitions of 0.75 ns in the layout constraints, which buffers and upsizes such
+nets. Each met timing with fill by a wide margin, and each broke another rule of the specification, as the table
+below shows. The figures are those of the project's own checks on each trial's final layout.
+
+=======  ===========================================  =============  ===========  =================  ==========
+Run      Change from run 15's flow                    Setup with     Hold with    Decap share        Farthest
+                                                      fill (ns)      fill (ns)    (at least 50%)     port cell
+=======  ===========================================  =============  ===========  =================  ==========
+15, 16   none                                         -0.003         +0.084       50.9%              93.2 um
+18a      transitions held to 0.75 ns                  +0.502         +0.082       47.7%              120.9 um
+18b      as 18a, with the clock tree's cells named    +0.489         +0.081       48.2%              137.3 um
+19a      as 18b, decap placed before the trees, the   -0.220         +0.065       56.1%              116.6 um
+         port strips at 25% density
+19b      as 19a, slew and setup repair kept out of    not reached    not reached  not reached        not reached
+         100 um strips along the port edges
+=======  ===========================================  =============  ===========  =================  ==========
+
+The repair added about 2,600 buffers. At 62% starting utilization they took the row space that decap fills after
+the trees, so decap fell under half of the free rows. Some of them are the pre-scan's own slew buffers, and lanes'
+pre-scan logic reaches the west edge, so they also took the room beside the receive registers where hold repair
+puts the port paths' delay cells, which then lay up to 137 um from their pins against 100 um. Placing decap before
+the trees kept its share at 56.1%, but the buffers that repair added later were legalized further from their
+drivers, and setup with fill fell to -0.220 ns on twelve endpoints, with a lane 3 key-equation path to the pre-scan
+the worst. Keeping slew and setup repair out of the port strips left global route's legalization 13,324 sites
+short at 81.5% utilization, and run 19b stopped there.
+
+Run 18b also measured the sign-off's slack, clocks, electrical and constraint checks (``signoff run --only``): all
+passed, with setup +0.533 ns and hold +0.066 ns without fill. Its model check passed at the three corners.
+
+The release therefore keeps run 15's layout. The setup miss with fill is a listed miss of release 2.0 (row
+``fill_timing_2_0`` of ``runs/listed_misses``), which ``make timing-with-fill`` accepts only while no path is worse
+and no other endpoint fails. A fix needs room in the rows, by a larger outline or by less logic in the port
+strips, and neither is part of this release. The sign-off's own extraction leaves the fill out, so its slack is
+the lower bound on capacitance, and ``signoff/pending`` carries a 'tool:' row on the parasitics check that says
+so.
+
+The clock tree of run 18b named its cells on the tree builder's command line, and the builder then gave another
+tree than its own pick of the same five buffers. The release keeps the builder's pick with the non-default rule,
+cluster size and skew bound named, and the layout script stops if a root or a cell of the built tree differs from
+the specification's table. The flow of the release commit gave run 15's clock tree, routed DEF and final DEF byte
+for byte.
+
+2 Release 1.1 rebuilt from its commit (run 20)
+==============================================
+
+``make release-1.1-signoff`` rebuilt the 1.0 layout, the ECO and the views of 1.1 in a work tree of commit 121702b
+and signed them off. The first pass ended in SIGNOFF FAIL with 29 checks passed: the record check found no row of
+``tubeworm_eco1`` in the tree's run list, because run 10's rows were committed after the release commit. The work
+tree now takes the run list of the commit that recorded the release run (2ff144c for 1.1, 3f90e96 for 1.0). The
+second pass, on a clone of commit 4456a62 whose ``releases.mk`` is the release commit's, ended as follows after
+72 minutes on 6 sign-off cores.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 681 s
+   PASS  frozen       11 of 11 items passed, 1301 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tubeworm_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Setup +0.525 ns, hold +0.068 ns and 125.58 mW equal run 10's figures.
