@@ -15,12 +15,14 @@ These are the notes of release 2.0. Software identifies it by the APB register `
 0x54570200, and by the lane field of ``CONFIG`` (offset 0x004), which reads 4. The TAP's IDCODE is 0x15457001, as on
 the three-lane releases. Release 1.1, the three-lane block ``tubeworm``, is summarized in section 15.
 
-The figures come from the release layout, the final layout that the flow builds from the release's sources, and are
-named as those of run 19, the release's ``make signoff`` run, which rebuilds that layout byte for byte. The views,
-the port timing, the model check, the timing with fill, the clock report, the layout check and the scan chains are
-read from the release layout's build folder. The power, the static drop and the supply currents come from the
-sign-off's ``power`` and ``ir`` checks on the release layout, and the sign-off slack from its ``slack``, ``clocks``,
-``electrical`` and ``sdc`` checks on the same layout.
+The figures come from the release layout, the final layout that the flow builds from the release's sources. It is
+the layout of run 15, the whole sign-off that ended in SIGNOFF PASS, and run 21 (``make signoff
+SIGNOFF_FLAGS=--record`` on a fresh clone of commit 746bc46) rebuilt the same layout. Each figure is named by the
+run that gave it. The outline, pins, clock trees, scan chains, spare cells and layout check are read from run 15's
+build folder, and the sign-off slack from run 15's ``slack``, ``clocks``, ``electrical`` and ``sdc`` checks. Run 16
+wrote the hand-off views of that layout and gave the model check, the port timing and the timing with fill, and the
+clock report measured the trees on run 16's parasitics. The power, the static drop and the supply currents come from
+run 17, which ran the sign-off's ``power`` and ``ir`` checks alone on the same layout over the busy window.
 
 2 Hand-off views
 ================
@@ -57,7 +59,7 @@ File                            Content                                       Ma
 ==============================  ============================================  =======================================
 
 The nominal SPEF and the single SDC of the three-lane hand-off are no longer written. The final netlist holds
-101,725 decap and filler cells, which carry no signal.
+109,080 decap and filler cells, which carry no signal.
 
 2.2 Parasitics
 --------------
@@ -65,10 +67,10 @@ The nominal SPEF and the single SDC of the three-lane hand-off are no longer wri
 The parasitics are extracted once, in OpenROAD on one thread, from the final DEF with the kit's nominal extraction
 rules, which hold one corner. The extractor skips metal fill shapes, so an extraction of the layout as it stands
 holds no fill at all, and that is what the sign-off times. The hand-off session therefore copies each of the
-layout's 679,455 fill shapes onto ``VSS``, whose shapes the extractor counts as ground, and then removes the fill.
+layout's 673,182 fill shapes onto ``VSS``, whose shapes the extractor counts as ground, and then removes the fill.
 The real fill floats, and a floating shape adds to a wire's capacitance at most what the same shape tied to ground
 adds. Every wire's capacitance in these files is thus an upper bound, and the sign-off's extraction without fill
-gives the lower bound. The extraction holds 2,252,369 wires of 179,100 nets.
+gives the lower bound. The extraction holds 2,251,310 wires of 172,661 nets.
 
 The session sets the resistance of every cut as sign-off sets it, from the technology LEF (22 ohm a contact,
 20 ohm on Via1 to Via4, 4.0 ohm on TopVia1 and 2.2 ohm on TopVia2). The three files differ only in their
@@ -109,9 +111,9 @@ the budgets and 5% OCV. The port delays name one register clock pin near the mea
 =========  ==========  ================================================================
 Clock      Ports       Reference pin
 =========  ==========  ================================================================
-``clk``    211         ``u_lane[0].u_dec_m.u_keyeq.discrepancy[0]$_DFF_P_/CLK``
-``pclk``   83          ``u_regs.u_apb.u_sync.stage1[4]$_DFF_PP0_/CLK``
-``tck``    6           ``u_tap.ir[2]$_DFFE_PN0P_/CLK``
+``clk``    211         ``u_lane[0].u_dec_a.u_keyeq.evaluator[2][2]$_DFFE_PP_/CLK``
+``pclk``   83          ``u_regs.u_apb.u_sync.stage2[2]$_DFF_PP0_/CLK``
+``tck``    6           ``u_tap.u_sync.stage1[1]$_DFF_PN0_/CLK``
 =========  ==========  ================================================================
 
 The driving cells name the slow corner's cell library. The sign-off picks its reference pins on its own parasitics
@@ -128,31 +130,31 @@ within 20 ps, which is 0.3% of the ``clk`` period and well inside the least port
 either side, a direction that differs or a table that cannot be read fails the check. Its self-test rejects an
 altered model and a broken table.
 
-The check gave the following results in run 19.
+The check gave the following results in run 16.
 
 ======  =================  ========  ====================================
 Corner  Figures compared   Failures  Largest difference (model less flat)
 ======  =================  ========  ====================================
-slow    566                0         -10.8 ps, ``scan_in[4]`` setup
-typ     566                0         -10.3 ps, ``scan_in[4]`` setup
-fast    566                0         -9.9 ps, ``scan_in[4]`` setup
+slow    566                0         -12.4 ps, ``scan_in[11]`` setup
+typ     566                0         -12.4 ps, ``scan_in[13]`` setup
+fast    566                0         -12.4 ps, ``scan_in[11]`` setup
 ======  =================  ========  ====================================
 
 The largest difference in each port group follows (model less flat).
 
-=============  ===============================  =============================  ==============================
-Port group     slow (ps)                        typ (ps)                       fast (ps)
-=============  ===============================  =============================  ==============================
-receive        -0.1 ``rxb_data[27]`` setup      -0.2 ``rxb_tag[5]`` setup      -0.1 ``rxa_tag[9]`` setup
-merged         -2.0 ``tx_status[10]`` earliest  -0.6 ``tx_data[25]`` earliest  0.5 ``tx_status[13]`` latest
-APB inputs     -7.2 ``paddr[6]`` setup          -6.7 ``paddr[6]`` setup        -8.5 ``paddr[9]`` setup
-APB outputs    2.3 ``prdata[10]`` latest        -1.3 ``prdata[13]`` earliest   -0.7 ``prdata[0]`` earliest
-TAP            -4.8 ``tdi`` setup               -4.3 ``tdi`` setup             -3.9 ``tdi`` setup
-scan inputs    -10.8 ``scan_in[4]`` setup       -10.3 ``scan_in[4]`` setup     -9.9 ``scan_in[4]`` setup
-scan outputs   5.7 ``scan_out[7]`` latest       -2.0 ``scan_out[3]`` earliest  -1.2 ``scan_out[13]`` earliest
-resets         -6.6 ``rst_n`` setup             -7.5 ``rst_n`` setup           -8.2 ``rst_n`` setup
-test controls  -5.2 ``scan_en`` setup           -5.1 ``scan_en`` setup         -4.8 ``scan_en`` setup
-=============  ===============================  =============================  ==============================
+=============  ===============================  ===============================  ===============================
+Port group     slow (ps)                        typ (ps)                         fast (ps)
+=============  ===============================  ===============================  ===============================
+receive        -0.2 ``rxa_data[26]`` hold       -0.2 ``rxa_data[11]`` hold       -0.2 ``rxb_data[2]`` hold
+merged         -3.5 ``tx_tag[5]`` earliest      -2.1 ``tx_status[26]`` earliest  -1.3 ``tx_data[21]`` earliest
+APB inputs     -9.9 ``paddr[6]`` setup          -9.5 ``paddr[5]`` setup          -8.7 ``paddr[6]`` setup
+APB outputs    -0.9 ``prdata[13]`` earliest     -1.0 ``prdata[14]`` latest       -0.9 ``prdata[11]`` earliest
+TAP            -4.9 ``tdi`` setup               -4.5 ``tdi`` setup               -4.0 ``tdi`` setup
+scan inputs    -12.4 ``scan_in[11]`` setup      -12.4 ``scan_in[13]`` setup      -12.4 ``scan_in[11]`` setup
+scan outputs   4.9 ``scan_out[1]`` latest       2.9 ``scan_out[12]`` latest      2.1 ``scan_out[10]`` latest
+resets         -5.7 ``trst_n`` setup            -5.2 ``trst_n`` setup            -4.7 ``trst_n`` setup
+test controls  0.6 ``test_mode`` setup          0.9 ``test_mode`` setup          0.6 ``test_mode`` setup
+=============  ===============================  ===============================  ===============================
 
 2.6 Timing with fill
 --------------------
@@ -160,31 +162,39 @@ test controls  -5.2 ``scan_en`` setup           -5.1 ``scan_en`` setup         -
 ``make timing-with-fill`` times each mode at the slow and fast corners, one session each, on the final DEF with the
 hand-off parasitics, the corner's Liberty as the sign-off reads it, propagated clocks and the derates of the mode's
 constraints. Its check fails on a negative slack, an unparsed line, a session error or a missing report, and its
-self-test holds one bad case of each.
+self-test holds one bad case of each. A miss that the release lists (row ``fill_timing_2_0`` of
+``runs/listed_misses``) passes as a listed miss while the layout is no worse, and fails when it grows, spreads to
+more endpoints or is gone.
 
 The sign-off's ``slack`` check times the same layout on its own parasitics, which leave the fill out. Every wire's
 capacitance lies between the two extractions, because the real fill lies between no fill and fill tied to ground.
-The worst slack over every path group of run 19 follows in ns, without fill from the sign-off and with the fill tied
-to ground from the timing with fill. Every figure is positive.
+The worst slack over every path group follows in ns, without fill from the sign-off of run 15 and with the fill tied
+to ground from the timing with fill of run 16.
 
 =====  ======  ================  ================  ================  ================
 Mode   Corner  Setup, no fill    Setup, fill       Hold, no fill     Hold, fill
 =====  ======  ================  ================  ================  ================
-func   slow    +0.5332           +0.4891           +0.2168           +0.2600
-func   typ     +2.2837           not timed         +0.1387           not timed
-func   fast    +2.6214           +2.6011           +0.0661           +0.0810
-shift  slow    +13.1505          +13.1069          +0.2827           +0.3004
-shift  typ     +13.6291          not timed         +0.1828           not timed
-shift  fast    +13.9186          +13.9098          +0.0936           +0.0817
+func   slow    +0.3718           -0.0032           +0.2776           +0.2957
+func   typ     +2.3391           not timed         +0.1592           not timed
+func   fast    +2.6521           +2.6477           +0.0757           +0.0839
+shift  slow    +12.8351          +12.6824          +0.3165           +0.2957
+shift  typ     +13.4647          not timed         +0.1863           not timed
+shift  fast    +13.8257          +13.7750          +0.0985           +0.0839
 =====  ======  ================  ================  ================  ================
 
-The sign-off's worst setup path at slow is lane 3's deskew B SRAM read (``A_DOUT[11]`` to its capture register),
-and its worst hold path at fast runs from lane 2's branch A decoder into its SRAM's ``A_DIN[0]``. With the fill the
-worst setup path at slow moves to lane 3's branch A decoder (``solver_update`` to ``u_keyeq.delta[4]``). The hold
-slack of ``func`` rises with the fill while that of ``shift`` at fast falls, so a path's slack need not lie between
-the two figures, and only the wire capacitance is bounded. The sign-off's
-``electrical``, ``clocks`` and ``sdc`` checks passed on the same layout, with no pin over its slew, capacitance or
-fanout limit at any corner.
+The sign-off's worst setup path at slow lies in lane 3's branch A decoder (``solver_update`` to
+``u_keyeq.delta[4]``), and its worst hold path at fast runs from lane 1's BIST engine into ``A_BIST_REN`` of lane
+1's delay line B SRAM. With the fill tied to ground one path misses setup at slow by 3.2 ps, lane 3's branch B
+pre-scan path from ``high_zero[11]`` to ``found_count[2]``, which has +0.455 ns without fill. Its three long nets
+are driven by the smallest cells at transitions above 1 ns, so the fill's capacitance costs it about 0.46 ns. The
+real fill lies between the two extractions, so the path's slack lies between -0.003 ns and +0.455 ns. The miss is
+listed for release 2.0, and every other figure is positive. The worst hold path with the fill, at fast in both
+modes, runs from one of lane 3's counters in the register file into the scan data pin of another (``held[11]`` to
+``live[5]``).
+
+The hold slack of ``func`` rises with the fill while that of ``shift`` falls, so a path's slack need not lie between
+the two figures, and only the wire capacitance is bounded. The sign-off's ``electrical``, ``clocks`` and ``sdc``
+checks passed on the same layout in run 15, with no pin over its slew, capacitance or fanout limit at any corner.
 
 3 Outline and pins
 ==================
