@@ -334,41 +334,41 @@ in from the edge and sits on the north end of a TopMetal1 strap of its rail. The
 pins, because the block's drop is computed with every pin as a feed, and a rail with an open pin has a higher drop
 than section 11 allows.
 
-The current through each pin follows, at the workload's power in run 19. It is the sum of the currents in the
+The current through each pin follows, at the workload's power in run 17. It is the sum of the currents in the
 resistors that leave the pin's shape in the sign-off's static analysis, which feeds each rail from its six pins as
 ideal sources. Pins are numbered from the west, and x is the pin's centre from the west edge of the die.
 
 ===  ================  ==============  ================  ==============
 Pin  ``VDD`` x (um)    ``VDD`` (mA)    ``VSS`` x (um)    ``VSS`` (mA)
 ===  ================  ==============  ================  ==============
-1    238.16            29.78           271.16            26.55
-2    766.16            26.54           799.16            28.98
-3    1,228.16          26.74           1,261.16          28.31
-4    1,690.16          26.72           1,723.16          28.34
-5    2,218.16          26.17           2,251.16          27.41
-6    2,680.16          28.15           2,713.16          24.49
-all                    164.10                            164.08
+1    238.16            29.59           271.16            26.39
+2    766.16            26.37           799.16            28.81
+3    1,228.16          26.56           1,261.16          28.14
+4    1,690.16          26.54           1,723.16          28.14
+5    2,218.16          25.95           2,251.16          27.18
+6    2,680.16          27.93           2,713.16          24.30
+all                    162.94                            162.96
 ===  ================  ==============  ================  ==============
 
-Each rail's sum lies within 0.05 mA of the power divided by 1.2 V. The twelve pins carry from 24.49 mA to 29.78 mA,
-within 11% of their mean of 27.35 mA. The conditions of these currents follow, with the currents at 1.25 times the
+Each rail's sum lies within 0.05 mA of the power divided by 1.2 V. The twelve pins carry from 24.30 mA to 29.59 mA,
+within 11% of their mean of 27.16 mA. The conditions of these currents follow, with the currents at 1.25 times the
 workload's power, where the drop limit is set.
 
 ===============================  ============================================================================
-Figure                           Run 19
+Figure                           Run 17
 ===============================  ============================================================================
 Workload                         bench run ``+test=workload`` in ``func``, ``clk`` at 160 MHz, 40 frames back
                                  to back on both branches with 37 cycles of skew, power at typ_1p20V_25C with
                                  the sign-off's parasitics of the final layout
 Power window                     6,646.9 to 65,221.9 ns (9,372 ``clk`` cycles), from the first frame that
                                  leaves as a pair to the last receive beat, while every decoder is busy
-Power                            196.95 mW (11,536.5 nJ over the window)
-Current per rail                 164.13 mA
-Current per rail at 1.25 times   205.16 mA
-Largest pin at 1.25 times        37.23 mA (``VDD`` at x 238.16)
+Power                            195.58 mW (11,456.4 nJ over the window)
+Current per rail                 162.99 mA
+Current per rail at 1.25 times   203.73 mA
+Largest pin at 1.25 times        36.99 mA (``VDD`` at x 238.16)
 ===============================  ============================================================================
 
-The power splits into 37.32 mW in the clock trees, 102.31 mW in sequential cells, 35.35 mW in combinational logic
+The power splits into 36.47 mW in the clock trees, 103.17 mW in sequential cells, 33.96 mW in combinational logic
 and 21.98 mW in the 20 SRAMs. It is the mean over the busy window at the typical corner from a simulation without
 cell delays, so it leaves out glitches and peaks within the window (Tubeworm-RSM static IR drop report, section 3).
 
@@ -698,28 +698,29 @@ The specification allows a static drop of 2% per rail at 1.25 times the peak wor
 whole path from the chip's supply to the cells. The block's own drop is measured from its pins, which the analysis
 feeds as ideal sources, so the chip's grid up to the pins may take what the block leaves of the limit.
 
-The share of each rail follows, from the sign-off's ``ir`` check of run 19 at the power and currents of section 4.
+The share of each rail follows, from the sign-off's ``ir`` check of run 17 at the power and currents of section 4.
 The figures at 1.25 times the power are scaled linearly, as static drop is.
 
 =========================================  ===========================  ===========================
 Figure                                     ``VDD``                      ``VSS``
 =========================================  ===========================  ===========================
 Limit at the workload's power              19.2 mV (1.6%)               19.2 mV (1.6%)
-Block, worst from its pins                 14.35 mV (1.196%)            13.50 mV (1.125%)
-Block, worst point (x, y in um)            (678.20, 200.79), lane 3     (784.76, 45.66), south band
-Block's share of the limit                 74.8%                        70.3%
-Left for the chip up to the pins           4.85 mV (0.404%)             5.70 mV (0.475%)
+Block, worst from its pins                 14.13 mV (1.178%)            13.51 mV (1.126%)
+Block, worst point (x, y in um)            (1,009.51, 343.70), lane 3   (758.36, 196.26), lane 3
+Block's share of the limit                 73.6%                        70.3%
+Left for the chip up to the pins           5.07 mV (0.422%)             5.69 mV (0.474%)
 Limit at 1.25 times the power              24.0 mV (2%)                 24.0 mV (2%)
-Block at 1.25 times the power              17.94 mV                     16.88 mV
-Left for the chip at 1.25 times            6.06 mV                      7.12 mV
-Chip's grid to all six pins, at most       29.5 mohm                    34.7 mohm
+Block at 1.25 times the power              17.67 mV                     16.88 mV
+Left for the chip at 1.25 times            6.33 mV                      7.12 mV
+Chip's grid to all six pins, at most       31.1 mohm                    34.9 mohm
 =========================================  ===========================  ===========================
 
 The last row is the drop left for the chip divided by the rail's current, for a chip grid that feeds the six pins
 of a rail evenly. Both grids must be sized against the same limit before either is frozen. The worst point of each
-rail lies at a ``clk`` tree buffer (``clkbuf_8_45__f_clk`` on ``VDD`` and ``clkbuf_8_47__f_clk`` on ``VSS``), in
-the south of the block, furthest from the pins. The block takes about three quarters of the limit, against
-under half in release 1.1, so a chip grid sized for release 1.1 (97.7 mohm on ``VDD``) does not serve release 2.0.
+rail lies in lane 3's band, 1,508 um and 1,656 um south of the north edge, on ``VDD`` at a buffer that repair added
+(``load_slew117541``) and on ``VSS`` at a clock buffer of lane 3's branch A decoder (Tubeworm-RSM static IR drop
+report, section 7). The block takes nearly three quarters of the limit, against under half in release 1.1, so a
+chip grid sized for release 1.1 (97.7 mohm on ``VDD``) does not serve release 2.0.
 
 12 Memory BIST
 ==============
