@@ -402,24 +402,25 @@ Clock      ``func``    ``shift``     Domain
 ``tck``    20 MHz      20 MHz        TAP (``tdo`` and ``tdo_en`` change on the falling edge)
 =========  ==========  ============  =============================================================
 
-Each tree starts at an ``sg13g2_buf_16`` right after its pin and is built of ``sg13g2_buf_1`` to ``_16`` without
-inverters, so every register sees the edge of its clock's pin (Tubeworm-RSM specification and floorplan, section
-7.1). The ``clk`` trunk crosses the core from the middle of the west edge into the four lane bands and the south
+Each tree starts at a root buffer right after its pin, ``sg13g2_buf_16`` for ``clk`` and ``pclk`` and
+``sg13g2_buf_8`` for ``tck``. The tree builder picks its own cells among ``sg13g2_buf_1`` to ``_16``, without
+inverters, so every register sees the edge of its clock's pin, and the layout script stops when a root or a cell of
+the built trees differs from these (Tubeworm-RSM specification and floorplan, section 7.1). The ``clk`` trunk crosses the core from the middle of the west edge into the four lane bands and the south
 band. The ``pclk`` registers lie in the south band, and so do the ``tck`` registers except 15 bits of the TAP's data
-register in lane bands 1 to 3. The trees of the release layout follow, with the sinks as the tree builder counts
-them.
+register in lane bands 1 to 3. The trees of run 15's layout follow, with the sinks as the tree builder counts
+them. Together they hold 3,118 buffers, and the trunk's double-spacing rule lies on 108 of their nets.
 
 =========  ========  ======  ======  ==================================================
 Clock      Buffers   Levels  Sinks   Place of the sinks
 =========  ========  ======  ======  ==================================================
-``clk``    3,151     10      17,944  every band
-``pclk``   39        5       68      south band
-``tck``    48        9       53      south band, 15 in lane bands 1 to 3
+``clk``    3,078     12      17,944  every band
+``pclk``   17        3       68      south band
+``tck``    23        7       53      south band, 15 in lane bands 1 to 3
 =========  ========  ======  ======  ==================================================
 
 Each SRAM takes ``A_CLK`` and ``A_BIST_CLK`` from its wrapper's clock gate, so that the macro is clocked ahead of
 the registers that capture its read data. In the flow's final report every macro leads its capture registers by
-0.349 to 0.371 ns at the slow corner, and no macro is clocked after them.
+0.367 to 0.387 ns at the slow corner, and no macro is clocked after them.
 
 6.2 Insertion delay
 -------------------
@@ -432,15 +433,15 @@ the mean is the mean arrival at the registers, which the port budgets count from
 =========  ======  ===========  ===========  ============
 Clock      Corner  Least (ns)   Most (ns)    Mean (ns)
 =========  ======  ===========  ===========  ============
-``clk``    slow    1.55         2.10         1.865
-``clk``    typ     1.02         1.43         1.234
-``clk``    fast    0.71         1.03         0.867
-``pclk``   slow    0.72         0.77         0.743
-``pclk``   typ     0.45         0.49         0.473
-``pclk``   fast    0.31         0.34         0.322
-``tck``    slow    1.32         1.47         1.358
-``tck``    typ     0.87         0.97         0.893
-``tck``    fast    0.61         0.69         0.629
+``clk``    slow    1.72         2.31         2.065
+``clk``    typ     1.14         1.57         1.393
+``clk``    fast    0.80         1.13         0.995
+``pclk``   slow    0.48         0.51         0.495
+``pclk``   typ     0.31         0.35         0.333
+``pclk``   fast    0.22         0.25         0.238
+``tck``    slow    1.12         1.18         1.155
+``tck``    typ     0.70         0.75         0.734
+``tck``    fast    0.47         0.52         0.499
 =========  ======  ===========  ===========  ============
 
 The least ``clk`` delay is at an SRAM clock pin, which the tree clocks ahead of the macro's read registers. The port
@@ -453,30 +454,29 @@ The project's clock report (``make clock-report``) measures the trees against th
 takes the late arrival at every register and macro clock pin in ``func``, with the 5% OCV derate and the budgets'
 ``sg13g2_buf_4`` driving the clock pin, so its figures lie above those of the models. The register skew is the
 spread over the register clock pins, and the macro offset the largest distance of a macro clock pin from the mean
-register arrival. Its results on the release layout follow, with the budget of each figure.
+register arrival. Its results on run 16's hand-off parasitics follow, with the budget of each figure.
 
 =========  ======  ======  =========  ==================  ==================  =================
 Clock      Corner  Pins    Mean (ns)  Least to most (ns)  Register skew (ns)  Macro offset (ns)
 =========  ======  ======  =========  ==================  ==================  =================
-``clk``    slow    17,924  2.051      1.732 to 2.270      0.358 of 0.55       0.319 of 0.50
-``clk``    typ     17,924  1.356      1.139 to 1.541      0.266 of 0.40       0.217 of 0.35
-``clk``    fast    17,924  0.951      0.798 to 1.107      0.231 of 0.35       0.153 of 0.25
-``pclk``   slow    68      0.976      0.961 to 0.999      0.038 of 0.10       none
-``pclk``   typ     68      0.608      0.593 to 0.621      0.028 of 0.05       none
-``pclk``   fast    68      0.400      0.386 to 0.410      0.024 of 0.05       none
-``tck``    slow    53      1.540      1.514 to 1.645      0.131 of 0.20       none
-``tck``    typ     53      1.006      0.986 to 1.078      0.092 of 0.15       none
-``tck``    fast    53      0.701      0.687 to 0.752      0.066 of 0.10       none
+``clk``    slow    17,924  2.426      2.071 to 2.659      0.399 of 0.60       0.355 of 0.50
+``clk``    typ     17,924  1.611      1.351 to 1.773      0.296 of 0.45       0.261 of 0.40
+``clk``    fast    17,924  1.131      0.934 to 1.249      0.232 of 0.35       0.197 of 0.30
+``pclk``   slow    68      0.764      0.754 to 0.773      0.019 of 0.05       none
+``pclk``   typ     68      0.485      0.471 to 0.494      0.024 of 0.05       none
+``pclk``   fast    68      0.324      0.304 to 0.335      0.031 of 0.05       none
+``tck``    slow    53      1.275      1.247 to 1.294      0.048 of 0.10       none
+``tck``    typ     53      0.808      0.778 to 0.823      0.045 of 0.10       none
+``tck``    fast    53      0.547      0.519 to 0.560      0.041 of 0.10       none
 =========  ======  ======  =========  ==================  ==================  =================
 
-Every figure lies within its budget, and the insertion delay within 1.45 to 2.50 ns (``clk``), 0.80 to 1.10 ns
-(``pclk``) and 1.25 to 1.85 ns (``tck``) at slow, 0.95 to 1.70, 0.50 to 0.70 and 0.80 to 1.20 ns at typ, and 0.65
-to 1.25, 0.30 to 0.50 and 0.55 to 0.85 ns at fast. The ``clk`` pins include the 180 spare flops of section 13.
+Every figure lies within its budget, the insertion delay included. The ``clk`` pins include the 180 spare flops of
+section 13.
 
-The sign-off's ``clocks`` check, on its own parasitics without fill, found the ``clk`` port registers within
-0.073 ns (slow), 0.087 ns (typ) and 0.089 ns (fast) of their mean arrival against 0.5 ns, the ``pclk`` and ``tck``
-port registers within 0.018 ns, and no register clock pin with a slew above 91.4 ps at typ against 150 ps. Its mean
-``clk`` arrival at the registers is 1.812, 1.196 and 0.839 ns at slow, typ and fast.
+The sign-off's ``clocks`` check of run 15, on its own parasitics without fill, found the ``clk`` port registers
+within 0.050 ns (slow), 0.055 ns (typ) and 0.057 ns (fast) of their mean arrival against 0.5 ns, the ``pclk`` and
+``tck`` port registers within 0.014 ns, and no register clock pin with a slew above 87.1 ps at typ against 150 ps.
+Its mean ``clk`` arrival at the registers is 2.122, 1.407 and 0.987 ns at slow, typ and fast.
 
 7 Port timing
 =============
@@ -512,18 +512,18 @@ and clock uncertainty. Setup is how long before the clock edge the data must be 
 it the data must stay, and clock to output is the time from the edge to the data at the pin. A negative setup or
 hold is a requirement that is met that long on the other side of the edge.
 
-The figures of run 19 follow in ns, as the range over the pins of each group, counted from the rising edge at the
+The figures of run 16 follow in ns, as the range over the pins of each group, counted from the rising edge at the
 ``clk`` pin with the budgets' driver.
 
 ===================================  ==================  ==================  ==================
 Group and figure                     slow                typ                 fast
 ===================================  ==================  ==================  ==================
-``rxa_*`` setup                      -0.7687 to -0.5477  -0.5325 to -0.4130  -0.3930 to -0.3237
-``rxa_*`` hold                       0.9813 to 1.1908    0.6923 to 0.8113    0.5157 to 0.5787
-``rxb_*`` setup                      -0.7764 to -0.3705  -0.5361 to -0.3187  -0.3951 to -0.2686
-``rxb_*`` hold                       0.8270 to 1.1942    0.6090 to 0.8121    0.4708 to 0.5834
-``tx_*`` clock to output, earliest   2.3540 to 2.8428    1.5347 to 1.8453    1.0555 to 1.2741
-``tx_*`` clock to output, latest     2.6620 to 3.2647    1.7436 to 2.1324    1.2064 to 1.4723
+``rxa_*`` setup                      -1.0997 to -0.9227  -0.7598 to -0.6645  -0.5536 to -0.4987
+``rxa_*`` hold                       1.3911 to 1.5607    0.9694 to 1.0661    0.7116 to 0.7614
+``rxb_*`` setup                      -1.1700 to -0.9042  -0.8012 to -0.6554  -0.5742 to -0.4911
+``rxb_*`` hold                       1.3829 to 1.6355    0.9667 to 1.1102    0.7077 to 0.7837
+``tx_*`` clock to output, earliest   2.8067 to 3.3818    1.8510 to 2.1499    1.2912 to 1.4473
+``tx_*`` clock to output, latest     3.1665 to 3.7935    2.0961 to 2.4253    1.4719 to 1.6438
 ===================================  ==================  ==================  ==================
 
 The same figures counted from the mean ``clk`` arrival at the registers, which the budgets count from, follow. The
@@ -533,40 +533,40 @@ arrivals.
 ===================================  ==================  ==================  ==================
 Group and figure                     slow                typ                 fast
 ===================================  ==================  ==================  ==================
-Mean ``clk`` arrival                 1.9304              1.2730              0.8898
-``rxa_*`` setup                      1.1616 to 1.3827    0.7404 to 0.8600    0.4969 to 0.5661
-``rxa_*`` hold                       -0.9491 to -0.7396  -0.5807 to -0.4617  -0.3742 to -0.3111
-``rxb_*`` setup                      1.1539 to 1.5598    0.7369 to 0.9543    0.4947 to 0.6212
-``rxb_*`` hold                       -1.1033 to -0.7362  -0.6640 to -0.4609  -0.4190 to -0.3064
-``tx_*`` clock to output, earliest   0.4236 to 0.9124    0.2617 to 0.5723    0.1656 to 0.3843
-``tx_*`` clock to output, latest     0.7316 to 1.3343    0.4706 to 0.8595    0.3165 to 0.5825
+Mean ``clk`` arrival                 2.2868              1.5145              1.0592
+``rxa_*`` setup                      1.1871 to 1.3641    0.7547 to 0.8500    0.5056 to 0.5606
+``rxa_*`` hold                       -0.8957 to -0.7261  -0.5451 to -0.4484  -0.3476 to -0.2978
+``rxb_*`` setup                      1.1167 to 1.3826    0.7133 to 0.8591    0.4850 to 0.5681
+``rxb_*`` hold                       -0.9039 to -0.6513  -0.5478 to -0.4043  -0.3516 to -0.2755
+``tx_*`` clock to output, earliest   0.5199 to 1.0950    0.3365 to 0.6354    0.2320 to 0.3881
+``tx_*`` clock to output, latest     0.8797 to 1.5068    0.5816 to 0.9108    0.4127 to 0.5846
 ===================================  ==================  ==================  ==================
 
-The latest setup and the earliest hold of the receive port are both at ``rxb_data[20]``, whose path holds the hold
-buffer that lies 137 um from the pin (section 3.3). The receive setup thus spreads over 0.41 ns at slow on branch B
-against 0.22 ns on branch A, and the same pin holds the sign-off's worst setup path at typ and fast. The merged
-port's fastest pin is ``tx_data[18]`` and its slowest ``tx_status[18]``, in both the earliest and the latest clock to
-output and at every corner.
+The latest setup and the earliest hold of branch A are both at ``rxa_data[9]``, whose path is also the sign-off's
+worst setup path at typ and fast, and those of branch B at ``rxb_data[8]``, at every corner. The receive setup
+spreads over 0.27 ns at slow on branch B against 0.18 ns on branch A. The merged port's fastest pin is
+``tx_status[7]`` and its slowest ``tx_tag[7]``, in both the earliest and the latest clock to output and at every
+corner.
 
 7.3 Pin capacitance
 -------------------
 
-The models give the following input capacitance, the largest of each group.
+The models of run 16 give the following input capacitance, the largest of each group.
 
 ===================================================  ===========  ===========  ===========
 Inputs                                               slow (fF)    typ (fF)     fast (fF)
 ===================================================  ===========  ===========  ===========
-``clk``                                              25.3         25.6         26.3
-``pclk``                                             86.2         80.1         74.2
-``tck``                                              41.7         40.3         39.2
-``rxa_*``, ``rxb_*`` (``rxb_data[4]``)               12.1         11.2         10.3
-APB inputs (``paddr[9]``)                            125.7        112.7        99.8
-``rst_n``                                            270.0        242.6        215.4
-``presetn``                                          16.7         15.3         14.0
-``trst_n``                                           76.0         68.4         60.7
-``test_mode``                                        21.6         19.7         17.8
-``scan_en``                                          82.9         76.9         71.6
-``scan_in``, ``tms``, ``tdi`` (``scan_in[3]``)       154.0        138.7        123.6
+``clk``                                              121.4        111.5        101.9
+``pclk``                                             127.5        118.2        109.0
+``tck``                                              17.8         17.4         17.2
+``rxa_*``, ``rxb_*`` (``rxa_data[4]``)               11.3         10.5         9.7
+APB inputs (``paddr[6]``)                            170.1        153.5        136.9
+``rst_n``                                            10.2         9.6          9.0
+``presetn``                                          7.2          6.8          6.5
+``trst_n``                                           86.1         77.3         68.5
+``test_mode``                                        18.8         17.2         15.7
+``scan_en``                                          10.8         10.2         9.7
+``scan_in``, ``tms``, ``tdi`` (``scan_in[9]``)       288.6        258.2        227.7
 ===================================================  ===========  ===========  ===========
 
 8 Modes
