@@ -186,9 +186,9 @@ The sign-off's worst setup path at slow lies in lane 3's branch A decoder (``sol
 ``u_keyeq.delta[4]``), and its worst hold path at fast runs from lane 1's BIST engine into ``A_BIST_REN`` of lane
 1's delay line B SRAM. With the fill tied to ground one path misses setup at slow by 3.2 ps, lane 3's branch B
 pre-scan path from ``high_zero[11]`` to ``found_count[2]``, which has +0.455 ns without fill. Its three long nets
-are driven by the smallest cells at transitions above 1 ns, so the fill's capacitance costs it about 0.46 ns. The
-real fill lies between the two extractions, so the path's slack lies between -0.003 ns and +0.455 ns. The miss is
-listed for release 2.0, and every other figure is positive. The worst hold path with the fill, at fast in both
+are driven by the smallest cells at transitions above 1 ns, so the grounded fill costs it about 0.46 ns, and the
+real, floating fill adds less to each of these wires. The miss is listed for release 2.0, and every other figure is
+positive. The worst hold path with the fill, at fast in both
 modes, runs from one of lane 3's counters in the register file into the scan data pin of another (``held[11]`` to
 ``live[5]``).
 
@@ -622,7 +622,7 @@ domain. The chains are stitched by location after the first global placement, so
 placement. No chain ends on a synchronizer's first stage or on a receive or merged port register. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its clock. Chain 15 ends on the two flops behind
 ``tdo`` and ``tdo_en``, which take the falling edge of ``tck``, so a bit crosses it in one cycle less than its
-length and ``scan_out[15]`` changes on the falling edge. The chains of the release layout follow.
+length and ``scan_out[15]`` changes on the falling edge. The chains of run 15's layout follow.
 
 ==========================================  ========  ===========  ============  =========
 Chains                                      Clock     Flops each   Shift cycles  Inverting
@@ -654,8 +654,8 @@ The chains are loaded and unloaded as follows.
    contents, the last flop's first.
 5. Stop the clocks before ``scan_en`` or ``test_mode`` changes.
 
-The timing of ``shift`` on the release layout, at 20 MHz with the hand-off parasitics and the fill tied to ground,
-gives setup +13.107 ns at slow and hold +0.082 ns at fast (section 2.6).
+The timing of ``shift`` in run 16, at 20 MHz with the hand-off parasitics and the fill tied to ground, gives setup
++12.682 ns at slow and hold +0.084 ns at fast (section 2.6).
 
 10.3 Registers added by a metal change
 --------------------------------------
@@ -686,9 +686,9 @@ the simulator, without cell delays, with ``clk`` at 20 MHz, ``pclk`` at 10 MHz a
 that strays into another domain shifts at the wrong rate and fails. Its self-test ties ``scan_in[3]`` low and must
 see both the trace and the shift fail at chain 3.
 
-The trace of the release layout's final netlist, as the hand-off copies it, found 18,025 scan flops, 17,845 of them
-on the 16 chains of the table above and the 180 spare flops with ``SCE`` tied low, and no other flop off a chain.
-The shift in the simulator was not run on the release layout for these notes.
+Both the trace and the shift passed on all 16 chains of run 15's layout, with the chain lengths of the table above
+(17,845 flops), and left only the 180 tied-off spare flops off the chains. They ran in the project's own checks of a
+CI build whose routed DEF is byte for byte that of run 15.
 
 11 IR drop
 ==========
@@ -817,7 +817,7 @@ tree. One row of groups lies 40 um below the keep-out of each lane's macro strip
 south edge, and the groups are spaced along the rows so that no point of the core lies more than 250 um from a
 group's centre.
 
-The spare cells of the release layout follow.
+The spare cells of run 15's layout follow.
 
 =========================================  ==================================================================
 Figure                                     Value
@@ -828,7 +828,7 @@ Rows (cell row of the groups, y um)        79.38 (south band), 362.88 (lane 3), 
                                            1,213.38 (lane 1), 1,636.74 (lane 0)
 Group size                                 one cell row, 99.36 um wide
 Cells                                      1,620 (1,260 spare cells and 360 tie cells)
-Share of the instances (layout check)      0.90% of 179,567 instances without fill, decap and diodes
+Share of the instances (layout check)      0.94% of 173,128 instances without fill, decap and diodes
 Largest distance to a row (flow)           213.6 um
 Furthest core point (flow)                 242.7 um from a group's centre
 Furthest core point (layout check)         242.9 um from a group's centre, at (2,911, 1,003) um, and 220.6 um
@@ -843,11 +843,9 @@ Free                                       all 1,260: 180 ``sg13g2_sdfrbpq_1``, 
 
 The following is open for release 2.0.
 
-* The layout check fails two of its twelve checks on the release layout (section 3.3), decap at 48.2% of the free
-  rows against 50% and seven hold buffers of the receive ports beyond 100 um from their pins. ``make signoff`` stops
-  on them before the whole sign-off, so run 19 reaches the sign-off only once both are mended or listed.
-* The scan shift in the simulator (``make scan-flush``) was not run on the release layout for these notes, and the
-  chain figures rest on the trace alone (section 10.4).
+* With the metal fill tied to ground, lane 3's branch B pre-scan path misses setup at slow by 3.2 ps (section 2.6).
+  It is a listed miss of release 2.0. Without fill the path has +0.455 ns, and the real, floating fill adds less to
+  its wires than the grounded fill.
 * No capture mode is constrained or timed (``test_mode`` 1 with ``scan_en`` 0), and no test patterns have been
   generated, so there is no stuck-at coverage. A pattern generator must treat the 180 spare flops as flops that scan
   neither loads nor reads.
@@ -872,7 +870,7 @@ The figures of release 1.1 that a chip needs follow beside those of release 2.0.
 its own outline, pins and views.
 
 =====================================  ============================================  ==================================
-Figure                                 Release 1.1 (run 10)                          Release 2.0 (run 19)
+Figure                                 Release 1.1 (run 10)                          Release 2.0 (runs 15 to 17)
 =====================================  ============================================  ==================================
 Block and ``ID``                       ``tubeworm``, 0x54570101                      ``tubeworm4``, 0x54570200
 Lanes and SRAMs                        3 and 15                                      4 and 20
@@ -886,13 +884,13 @@ Views                                  ``tubeworm.*``, one SDC of ``func``,     
                                        parasitics without fill                       parasitics with the fill tied to
                                                                                      ground
 Model check                            slow and fast, 502 figures each, largest      slow, typ and fast, 566 figures
-                                       -11.9 ps (``scan_in[9]`` setup)               each, largest -10.8 ps
-``clk`` insertion delay in the models  1.44 to 1.98 ns, mean 1.825 ns                1.55 to 2.10 ns, mean 1.865 ns
+                                       -11.9 ps (``scan_in[9]`` setup)               each, largest -12.4 ps
+``clk`` insertion delay in the models  1.44 to 1.98 ns, mean 1.825 ns                1.72 to 2.31 ns, mean 2.065 ns
 at slow
-Workload power                         125.58 mW, reset to the end of traffic        196.95 mW, busy window
-Supply current a rail                  104.63 mA, 16.26 to 17.98 mA a pin            164.13 mA, 24.49 to 29.78 mA a pin
-Block's static drop, ``VDD``, ``VSS``  8.97 and 8.14 mV                              14.35 and 13.50 mV
-Chip's grid to all six pins, at most   97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``   29.5 mohm on ``VDD``, 34.7 mohm on
+Workload power                         125.58 mW, reset to the end of traffic        195.58 mW, busy window
+Supply current a rail                  104.63 mA, 16.26 to 17.98 mA a pin            162.99 mA, 24.30 to 29.59 mA a pin
+Block's static drop, ``VDD``, ``VSS``  8.97 and 8.14 mV                              14.13 and 13.51 mV
+Chip's grid to all six pins, at most   97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``   31.1 mohm on ``VDD``, 34.9 mohm on
                                                                                      ``VSS``
 Scan chains                            16, ``clk`` chains of 968 and 969 flops,      16, ``clk`` chains of 1,266 flops,
                                        13,676 flops                                  17,845 flops
