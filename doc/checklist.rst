@@ -754,6 +754,8 @@ The following items were not run, not met or not counted in the figures above.
   from ``high_zero[11]`` to ``found_count[2]`` misses setup by 3.2 ps in ``func``, and it passes only as the listed
   miss ``fill_timing_2_0`` (section 2 gives the cause). The real fill floats, so the path's slack lies between
   -0.003 ns and +0.455 ns, and the bound is of each wire's capacitance rather than of each path's slack.
+  The path's launch register drives scan chain 1's scan-out wire as well, and the share of that net's
+  capacitance which the scan-out wire adds was not measured.
 * The sign-off's own extraction leaves the metal fill out. Its SPEF of the filled layout equals one taken with every
   fill shape removed, so no figure of the sign-off counts the fill. ``signoff/pending`` keeps this as a row marked as
   a fault of the sign-off command, with the timing with fill standing in for it.
