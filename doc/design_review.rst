@@ -119,27 +119,27 @@ section 11.
      - The hand-off rules wait for views named after the three-lane top while the view scripts write ``tubeworm4``, so ``make handoff`` and ``make signoff`` stop before the sign-off runs, and no CI step builds a view.
      - high
      - Every view name comes from one top-cell name, which the layout settings give. CI and ``make signoff`` build every view with port timing and the model check at the slow, typical and fast corners (``make -j4 handoff-ci``).
-     - ``make handoff-ci`` in CI and in runs 16 and 19: 11 views, model check within 20 ps at three corners, its self-test failing the altered model.
+     - ``make handoff-ci`` in CI and in runs 16 and 21: 11 views, model check within 20 ps at three corners, its self-test failing the altered model.
    * - E2
      - The workload's power window ran from reset to the end of the run, so reset, start-up and drain diluted the power and the static drop. The specification's grid sizing for 400 mW does not follow from the measured drop.
      - medium
      - The bench prints the first paired frame's start and the last receive beat, and power and drop are taken between them, while every decoder of every lane is busy. The grid's margin is derived from the measured drop.
-     - Run 17 (``signoff run --only power,ir``): 195.6 mW over cycles 1,064 to 10,436 against 166.9 mW over the old window, and runs 19 and 20. IR drop report, sections 3 and 4.
+     - Run 17 (``signoff run --only power,ir``): 195.6 mW over cycles 1,064 to 10,436 against 166.9 mW over the old window, and runs 21 and 22. IR drop report, sections 3 and 4.
    * - E3
      - The sign-off's timing was labelled as extracted with fill, but its extraction leaves the metal fill out, and no step timed the layout with the fill.
      - medium
-     - The hand-off extraction ties every fill shape to ground, the upper bound of what floating fill adds, and ``make timing-with-fill`` times both modes at the slow and fast corners on those parasitics and fails on negative slack. Repair keeps transitions under 0.75 ns so that the fill's capacitance cannot turn a slow net into a miss. The sign-off's slack is named as without fill, and its parasitics check carries a pending row that says so.
-     - ``make timing-with-fill`` and its self-test in CI and in runs 16 and 19. Run 16 found lane 3's pre-scan path 3.2 ps short with grounded fill, which led to the transition limit.
+     - The hand-off extraction ties every fill shape to ground, the upper bound of what floating fill adds, and ``make timing-with-fill`` times both modes at the slow and fast corners on those parasitics and fails on negative slack. The sign-off's slack is named as without fill, and its parasitics check carries a pending row that says so. With the fill tied to ground, one pre-scan path in lane 3 misses setup by 3.2 ps. Three trial layouts with repair held to 0.75 ns transitions met timing with fill but broke the decap share or the port paths' hold buffer rule, so the miss stays listed for release 2.0.
+     - ``make timing-with-fill`` and its self-test in CI and in runs 16 and 21, with the listed miss ``fill_timing_2_0``. Runs 18 and 19 hold the trial layouts.
    * - E4
      - The clock tree had no plan of its own, no script measured its insertion delay or skew, and the count of macros clocked after their capture registers was written but never read.
      - medium
-     - Specification section 7.1 gives the trees of ``clk``, ``pclk`` and ``tck`` with their root, trunk, cells, rule and budgets, and the layout script names them. A clock report holds every clock and corner to the budgets, and the flow check fails on a late macro or one without a clock arrival.
-     - ``make clock-report`` and the flow check of ``make ci-flow``, with their self-tests, in CI and in run 19.
+     - Specification section 7.1 gives the trees of ``clk``, ``pclk`` and ``tck`` with their roots, trunk, cells, rule and budgets. The layout script builds them with the rule and bounds of the table and stops when a root or a cell of the built trees differs from it. A clock report holds every clock and corner to the budgets, and the flow check fails on a late macro or one without a clock arrival.
+     - ``make clock-report`` and the flow check of ``make ci-flow``, with their self-tests, in CI and in run 21.
    * - E5
      - The wiring ECO stage called a command of the place-and-route tool's own and parsed its messages outside the tools folder.
      - low
      - The command and its parsing moved into the layout hooks, which return the faulty nets. The comment on release trees says only that they hold no lock to compare.
-     - The wiring ECO stage in every layout run (CI and run 19).
+     - The wiring ECO stage in every layout run (CI and run 21).
 
 The review of the derivative also scaled release 1.0's static drop to the four-lane workload (about 11 mV, 0.9% against
 1.6%; run 15 measured 12.2 mV, 1.02%), and found no fault in the Metal5 crossings, the spare reach, decap, the scan chain lengths, BIST with twenty

@@ -155,13 +155,13 @@ scan, memory BIST through the TAP and spare cells, with figures from run 07.
 
 The table below holds each target of the requirements against its measured
 figure for the four-lane block. Figures come from run 15 unless the row names
-another source, and those of release 1.1 from its run 10. `runs/runs.csv`
+another source (run 21 rebuilt the same layout), and those of release 1.1 from its run 10. `runs/runs.csv`
 lists every run.
 
 | Target | Required | Measured, tubeworm4 | Source | Release 1.1 |
 |---|---|---|---|---|
-| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | setup +0.372 ns, every mode and corner | sign-off slack | +0.525 ns |
-| Hold, every corner | >= 0 | +0.076 ns (fast corner) | sign-off slack | +0.068 ns |
+| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | without fill +0.372 ns, every mode and corner; with the fill tied to ground -0.003 ns on one lane 3 pre-scan path, a listed miss (run 16) | sign-off slack; timing with fill | +0.525 ns without fill |
+| Hold, every corner | >= 0 | +0.076 ns without fill, +0.084 ns with fill (fast corner) | sign-off slack; timing with fill | +0.068 ns |
 | APB and TCK | 50 and 20 MHz, asynchronous | met, crossings with listed schemes | sign-off slack, crossings | |
 | Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew 50 ps on `clk` at slow | sign-off sdc, slack, clocks | 74 ps |
 | Port registers | beside their pins, within 100 um, no scan chain ending on one | farthest port cell 93.2 um; no chain ends on a port register | layout check | 90.4 um |
@@ -170,11 +170,11 @@ lists every run.
 | Throughput | 1,278 Mb/s per lane, 5,112 per branch | 1,280 Mb/s per lane, 5,120 per branch (5,101.5 with the start-up frames) | sign-off goals | 1,280 and 3,840 |
 | Lanes | exactly 4 | 4 | sign-off goals | 3 |
 | Size | about 150,000 synthesized cells, at most 300,000 | 150,901 synthesized (run 12), 144,860 without buffers and ties at the sign-off's count | trial synthesis, sign-off size | 117,638 |
-| Outline | die 5.15 to 5.65 mm2, aspect 1.55 to 1.65 | die 2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1), core at 62.0% | sign-off goals, floorplan check | 4.056 mm2 |
+| Outline | die 5.424 to 5.435 mm2 (the frozen outline), aspect 1.55 to 1.65 | die 2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1), core at 62.0% | sign-off goals, floorplan check | 4.056 mm2 |
 | Pins | rx west (A above B), tx east, APB/TAP/scan south | all 308 on their edges | layout check | |
 | Grid | Metal5, TopMetal1, TopMetal2; six TopMetal2 feeds per rail, north | all three layers; 6 feeds per rail | layout check, sign-off grid | |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | least gap 40 um | layout check | |
-| Static IR drop | 1.6% at the workload | 1.02% (12.2 mV) on VDD and 0.97% (11.6 mV) on VSS at 166.9 mW | sign-off ir | 0.75% at 125.6 mW |
+| Static IR drop | 1.6% at the workload | 1.18% (14.13 mV) on VDD and 1.13% (13.51 mV) on VSS at 195.58 mW over the busy window (run 17) | sign-off ir | 0.75% at 125.6 mW over the whole run |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing | |
 | Antennas | none | none | sign-off antenna | |
 | Density after fill | every layer in its windows | passes the kit's density rules | sign-off drc | |
@@ -184,7 +184,8 @@ lists every run.
 | Verification | bench, coverage, mutants, gate-level runs | 12 runs pass; 99.88% lines, 99.66% branches; 30 of 30 and 19 of 20 mutants; gate-level runs 24 of 24 | sign-off bench, coverage, mutants, gatesim | 29 of 30, 20 of 20 |
 | Equivalence | final netlist equal to the RTL | proved | sign-off equiv, rtl; equivalence-final | |
 | DRC and LVS | clean on the filled GDS | 0 markers; LVS 10 of 10 | sign-off drc, lvs | |
-| Timing models | agree with flat timing | not made yet | | within 11.9 ps |
+| Timing models | agree with flat timing within 20 ps | 566 figures at each of slow, typical and fast, largest difference 12.4 ps (run 16) | model check | within 11.9 ps |
+| Clock trees | specification's insertion-delay, skew and macro-offset budgets per clock and corner | every clock and corner within its budgets, on the parasitics with and without fill; no macro clocked after its capture registers | clock report; flow check | |
 
 ## Mutant 101
 
