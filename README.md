@@ -25,7 +25,7 @@ budgets) and `doc/interface.rst` (ports, registers, resets and the behaviour
 seen at them). `doc/design_review.rst` keeps the review table,
 `doc/integration.rst` the integration notes, `doc/checklist.rst` the tapeout
 checklist and `doc/ir_drop.rst` the IR drop report. The last three describe
-release 1.1 until release 2.0 closes.
+release 2.0, each with release 1.1 in a closing section.
 
 ## Release 2.0 (in progress)
 
