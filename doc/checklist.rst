@@ -791,8 +791,8 @@ The following items were not run, not met or not counted in the figures above.
 * The sign-off's ``rebuilt`` check lists no hand-off view. The models are compared with flat timing by the
   project's model check alone.
 * The scan shift, four-state run, idle check and final-netlist proof ran on the CI trial's layout, whose routed DEF
-  is byte for byte that of run 15, and not on run 15's own build folder. The figures of those runs other than pass
-  or fail were not kept.
+  is byte for byte that of run 15, and not on run 15's own build folder. The run record keeps their verdicts and the
+  chain lengths, and not their other figures.
 * The per-port slack of section 2, the layout check, the floorplan check, the clock report, the verdict of the
   timing with fill and the proof of mutant 101 were run or read after runs 15 and 16 and are not checks of the
   sign-off.
