@@ -843,12 +843,12 @@ CI of release 1.1. ``make equivalence-three-lane`` proves the current RTL at thr
 13 Release 2.0
 ==============
 
-Release 2.0 is the four-lane derivative, built by the flow from the sources as they stand. It is in progress. Run 12
-synthesized it, run 13 laid it out, run 14 was its first whole sign-off (SIGNOFF FAIL, 25 checks passed), and run
-15, on the layout that the fixes of run 14 gave, ended in SIGNOFF PASS with 29 checks passed and nothing pending
-(setup +0.372 ns, hold +0.076 ns, 166.9 mW at the workload, static drop 1.02% on VDD, DRC 0, LVS 10 of 10). The
-hand-off views, their check against flat timing and the release run follow at closure. Its changes from release 1.1
-are listed below.
+Release 2.0 is the four-lane derivative at commit 746bc46. Run 12 synthesized it, run 13 laid it out, run 14 was its
+first whole sign-off (SIGNOFF FAIL, 25 checks passed), and run 15, on the layout that the fixes of run 14 gave,
+ended in SIGNOFF PASS with 29 checks passed. The release flow rebuilds run 15's layout byte for byte. Runs 16 and 17
+added the hand-off views, the timing with fill and the power window, and runs 21 and 22 are the release runs on a
+fresh clone. Timing with the fill tied to ground misses setup by 3.2 ps on one path, a listed miss of the release
+(section 6). Its changes from release 1.1 are listed below.
 
 ===============  ==================================================  ====================================
 Change           Release 2.0                                         Release 1.1
