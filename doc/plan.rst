@@ -410,7 +410,9 @@ Run 15's sign-off gave setup +0.372 ns and hold +0.076 ns on parasitics without 
 sign-off's extraction leaves out. The fill floats, so it adds capacitance, never more than the same shapes tied to
 ground. The hand-off extraction ties the fill to ground, and ``make timing-with-fill`` times both modes at the slow
 and fast corners on those parasitics. The requirement of timing met with fill extracted rests on that check, and
-the sign-off's figures bound the other side.
+the sign-off's figures bound the other side. On the release layout one path, lane 3's branch B pre-scan from
+``high_zero[11]`` to ``found_count[2]``, misses setup by 3.2 ps with the fill tied to ground, and release 2.0 lists
+it as a miss.
 
 7 Clocks, crossings and resets
 ==============================
