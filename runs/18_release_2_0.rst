@@ -30,6 +30,8 @@ Run      Change from run 15's flow                    Setup with     Hold with  
          port strips at 25% density
 19b      as 19a, slew and setup repair kept out of    not reached    not reached  not reached        not reached
          100 um strips along the port edges
+19c      run 15's flow, each scan chain's last flop   -0.006         +0.091       49.6%              104.9 um
+         driving a buffer beside it
 =======  ===========================================  =============  ===========  =================  ==========
 
 The repair added about 2,600 buffers. At 62% starting utilization they took the row space that decap fills after
@@ -43,6 +45,13 @@ short at 81.5% utilization, and run 19b stopped there.
 
 Run 18b also measured the sign-off's slack, clocks, electrical and constraint checks (``signoff run --only``): all
 passed, with setup +0.533 ns and hold +0.066 ns without fill. Its model check passed at the three corners.
+
+The launch register of the failing path, ``high_zero[11]``, is also the last flop of scan chain 1, and its output
+drove the wire to the scan-out port in the south band as well, 150 fF without fill. Run 19c gave every chain's last
+flop a buffer beside it. The path from ``high_zero[4]`` to the same endpoint then missed by 5.6 ps, and the small
+change of placement left decap at 49.6% and two port hold buffers beyond 100 um. The pre-scan of lane 3's branch
+B sits at the margin with the fill tied to ground, and run 15's layout meets the decap and port rules by 0.9 points
+and 6.8 um, so every trial that moved cells broke one of them.
 
 The release therefore keeps run 15's layout. The setup miss with fill is a listed miss of release 2.0 (row
 ``fill_timing_2_0`` of ``runs/listed_misses``), which ``make timing-with-fill`` accepts only while no path is worse

@@ -26,4 +26,5 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 18,2026-12-26,2608a99+5c93940,4,trial b: as a with the tree's cells named (timing with fill +0.489; decap 48.2% and port cells 137.3 um FAIL; signoff --only slack;clocks;electrical;sdc PASS +0.533),+0.489,,+0.081,,,,18_release_2_0.rst
 19,2026-12-26,2a2c59e,4,trial a: decap before the trees and port strips at 25% (decap 56.1%; timing with fill -0.220 and port cells 116.6 um FAIL),-0.220,,+0.065,,,,18_release_2_0.rst
 19,2026-12-26,2c74964,4,trial b: repair kept out of the port strips (global route legalization 13;324 sites short; stopped),,,,,,,18_release_2_0.rst
+19,2026-12-26,a9c716c+,4,trial c: run 15's flow with a buffer beside each chain's last flop (timing with fill -0.006; decap 49.6% and port cells 104.9 um FAIL),-0.006,,+0.091,,,,18_release_2_0.rst
 20,2026-12-26,4456a62,3,release 1.1 rebuilt from 121702b (make release-1.1-signoff; SIGNOFF PASS 30 passed; record 21 of 21 against run 10),+0.525,0,+0.068,,0,,18_release_2_0.rst
