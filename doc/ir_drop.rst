@@ -14,7 +14,9 @@ power (Tubeworm-RSM specification and floorplan, section 5).
 
 The figures at the workload come from run 17, ``signoff run signoff/tubeworm4.toml --only power,ir`` on the final,
 filled layout of run 15 (commit 8f7c85a), with the bench and sign-off configuration of commit e71ce3b. That commit
-takes the power and the drop over the window in which every decoder of every lane is busy. Run 17 ran only the
+takes the power and the drop over the window in which every decoder of every lane is busy. Run 21, the release's
+whole sign-off on a fresh clone of commit 746bc46, rebuilt the same layout and gave the same power and drop to the
+last digit. Run 17 ran only the
 sign-off's ``power`` and ``ir`` checks. Both passed, and the sign-off reported the run as partial because the other
 checks were not run. Run 15 is the whole sign-off of the same layout, which ended in SIGNOFF PASS with the power
 taken from reset to the end of the traffic. Its figures appear only where they are named, chiefly in section 9. Both

@@ -84,3 +84,60 @@ second pass, on a clone of commit 4456a62 whose ``releases.mk`` is the release c
    SIGNOFF PASS tubeworm_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 Setup +0.525 ns, hold +0.068 ns and 125.58 mW equal run 10's figures.
+
+3 Release 2.0 (run 21)
+======================
+
+Run 21 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 746bc46 with an empty build folder
+and an empty home, on 14 sign-off cores. The make call synthesized the RTL, laid the block out, wrote every
+hand-off view with the port timing report, the model check and the timing with fill, ran the clock report, the
+project's own checks, the final-netlist proof and the proof of mutant 101, and then the sign-off. It ended with
+exit 0 after 110 minutes. The routed and final DEF are run 15's byte for byte, and every sign-off figure equals run
+15's, but for the power and drop, which equal run 17's over the busy window. The sign-off's last lines follow.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1095 s
+           note: survivor 101 (control): rtl/tw_mdec_chien.sv:156: u_lane[3].u_dec_m.u_chien.last1 is never reset
+   PASS  slack        39 of 39 items passed, 1319 s
+   PASS  clocks       22 of 22 items passed, 1972 s
+   PASS  power        5 of 5 items passed, 2022 s
+   PASS  ir           2 of 2 items passed, 2715 s
+   PASS  lvs          10 of 10 items passed, 3374 s
+   PASS  routing      6 of 6 items passed, 4735 s
+   PASS  drc          3 of 3 items passed, 4788 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tubeworm4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst paths without fill (the sign-off's parasitics) and with the fill tied to ground (``make
+timing-with-fill``) follow, setup at the slow corner and hold at the fast corner, in ``func``.
+
+=============  ===========  ===================================================  ==============================================  ==========
+Parasitics     Check        Start                                                End                                             Slack (ns)
+=============  ===========  ===================================================  ==============================================  ==========
+without fill   setup        ``u_lane[3].u_dec_a.solver_update``                  ``u_lane[3].u_dec_a.u_keyeq.delta[4]``          +0.372
+without fill   hold         ``u_lane[1].u_bist.bist_read``                       ``u_lane[1].u_dec_b.u_ram.u_macro/A_BIST_REN``  +0.076
+with fill      setup        ``u_lane[3].u_dec_b.u_prescan.high_zero[11]``        ``u_lane[3].u_dec_b.u_prescan.found_count[2]``  -0.003
+with fill      setup, next  ``u_lane[0].u_dec_b.u_prescan.low_zero[9]``         ``u_lane[0].u_dec_b.u_prescan.found_count[2]``  +0.067
+with fill      hold         every mode at the fast corner                                                                        +0.084
+=============  ===========  ===================================================  ==============================================  ==========
+
+The clock report on the hand-off parasitics held every clock and corner to the specification's budgets. At the
+slow corner ``clk`` arrives at its registers and macros between 2.071 and 2.659 ns, within 1.70 to 2.95 ns, with
+a register skew of 0.399 ns against 0.60 and a macro offset of 0.355 ns against 0.50. No macro is clocked after
+its capture registers.
+
+The workload's power window moved from the whole run to the busy window, cycles 1,064 to 10,436. The figures
+before (run 15) and after (runs 17 and 21) follow.
+
+============================  ==========================  =========================
+Figure                        0 to 78,181 ns (run 15)     6,647 to 65,222 ns (run 21)
+============================  ==========================  =========================
+Power                         166.88 mW                   195.58 mW
+Static drop, VDD              12.22 mV, 1.02%             14.13 mV, 1.18%
+Static drop, VSS              11.65 mV, 0.97%             13.51 mV, 1.13%
+============================  ==========================  =========================
+
+Not run in the release: the kit's extra DRC rules, dynamic drop, timing with fill at the typical corner, the
+protocol models, and a scan capture test. Power and drop rest on the SRAM's typical view.
