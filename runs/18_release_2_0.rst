@@ -141,3 +141,21 @@ Static drop, VSS              11.65 mV, 0.97%             13.51 mV, 1.13%
 
 Not run in the release: the kit's extra DRC rules, dynamic drop, timing with fill at the typical corner, the
 protocol models, and a scan capture test. Power and drop rest on the SRAM's typical view.
+
+4 Release pass (run 22)
+=======================
+
+Run 22 is ``signoff run signoff/tubeworm4.toml --release`` on the build of run 21, after run 21's rows were
+committed (af35a7d). It took 79 minutes and ended as follows.
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 892 s
+           note: nothing fails under the pending row tubeworm4:parasitics in signoff 1.6d: remove the row if its fault is mended
+   PASS  drc          3 of 3 items passed, 4701 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS tubeworm4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The pending row stays: the sign-off's extraction leaves the metal fill out, so its parasitics check cannot fail on
+the fill, and ``make timing-with-fill`` stands in with the listed miss of section 1.

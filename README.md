@@ -9,8 +9,7 @@ It is one flat level in IHP SG13G2 at 160 MHz, with an APB3 register file and
 memory BIST behind an IEEE 1149.1 TAP.
 
 The sources build the four-lane block `tubeworm4` (`LANES` = 4, 32-bit beats,
-20 single-port 256x32 SRAMs, 5,120 Mb/s coded per branch), which becomes
-release 2.0 and is in progress. Releases 1.0 and 1.1 are the three-lane block
+20 single-port 256x32 SRAMs, 5,120 Mb/s coded per branch), release 2.0. Releases 1.0 and 1.1 are the three-lane block
 `tubeworm` (15 SRAMs, 3,840 Mb/s per branch), and make rebuilds each of them
 from its own commit.
 
@@ -27,62 +26,84 @@ seen at them). `doc/design_review.rst` keeps the review table,
 checklist and `doc/ir_drop.rst` the IR drop report. The last three describe
 release 2.0, each with release 1.1 in a closing section.
 
-## Release 2.0 (in progress)
+## Release 2.0
 
-Release 2.0 is the four-lane derivative: top module and GDS cell `tubeworm4`,
-ID register 0x54570200, CONFIG's lane field 4. Its sign-off configuration is
-`signoff/tubeworm4.toml`, which includes the locked limits
-`signoff/tubeworm4.limits.toml`. The sources carry release 1.1's function
-with `LANES` a parameter of the top, and `make equivalence-three-lane` proves
-the RTL at three lanes, with release 1.1's ID, equal to release 1.1's patched
-RTL in both directions.
+Release 2.0 is the four-lane block `tubeworm4` at commit 746bc46: top module
+and GDS cell `tubeworm4`, ID register 0x54570200, CONFIG's lane field 4. Its
+sign-off configuration is `signoff/tubeworm4.toml`, which includes the locked
+limits `signoff/tubeworm4.limits.toml`, the frozen outline among them. The
+sources carry release 1.1's function with `LANES` a parameter of the top, and
+`make equivalence-three-lane` proves the RTL at three lanes, with release 1.1's
+ID, equal to release 1.1's patched RTL in both directions.
 
-Trial synthesis (run 12) gave 150,901 cells at high effort (144,880 without
-buffers and ties, 17,845 registers), against 155,378 at the default effort.
-The outline was derived from that netlist at 62% and 1.6:1 and frozen in the
-layout settings before the first layout: core 2,891.04 x 1,806.84 um, die
-2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1). The first layouts (run 13) and
-the first whole sign-off (run 14, SIGNOFF FAIL with 25 checks passed) found
-the faults that the flow now mends: lanes spread across each other's bands,
-decap under half of the free rows, a scan output's constant bearing the port's
-name, a port net split by repair, spare groups and port cells moved by later
-legalization, and a scan chain ending on a port register.
+On a fresh clone of commit 746bc46 with an empty build folder, run 21
+(`make signoff SIGNOFF_FLAGS=--record`) built the layout from the RTL, wrote
+every hand-off view with the port timing report, the model check and the timing
+with fill, ran the clock report, the project's own checks, the final-netlist
+proof and the proof of mutant 101, and ended in SIGNOFF PASS with 29 checks passed after 110 minutes. Run 22
+(`signoff run signoff/tubeworm4.toml --release` on the same build) ended in
+SIGNOFF PASS with 30 checks passed under the release bars, its record check
+comparing all 26 figures with run 21's. The sign-off notes that nothing fails
+under the 'tool:' row on its parasitics check, which stays, because the
+timing with fill stands in for what that check leaves out. The release layout is run 15's, which the flow of that commit rebuilds
+byte for byte. Later commits change only documents and run records. The run
+records in `runs/` (runs 13 to 15, 16, and 18 to 22) give the faults found and
+fixed, the trial layouts, the worst paths with and without fill, the clock
+report, the power window and the sign-off's last lines.
 
-Run 15, `signoff run signoff/tubeworm4.toml --record` on the layout of the
-committed flow (figures from commit 8f7c85a, whose sources, flow and
-configuration later commits keep), ended in SIGNOFF PASS with 29 checks passed and nothing in
-`signoff/pending`. The run record of runs 13 to 15 in `runs/` gives each
-fault with its cause and fix, the figures before and after, the strip
-crossings, the worst paths and the sign-off's last lines.
+Release 1.1 was rebuilt from its commit and signed off again (run 20, `make
+release-1.1-signoff`): SIGNOFF PASS with 30 checks passed, its frozen check and
+all 21 recorded figures equal to run 10's. That run used a clone of commit
+4456a62, whose `releases.mk` is the release commit's, rather than the release
+clone, so that it could run beside the release's layout.
 
-Closed for release 2.0: every check of the sign-off command on the filled
-four-lane GDS (run 15); the project's own checks on the same layout (layout
-check 12 of 12, scan shift through all 16 chains, four-state run, idle check,
-final-netlist proof, flow check with the placement gate); the locked goals of
-four lanes, 1,280 Mb/s a lane and 5,120 a branch, the die's area and aspect;
-review findings D2 to D4.
+Closed for release 2.0: every check of the sign-off command on the filled GDS;
+the hand-off views of `tubeworm4` with the model check within 20 ps at the
+slow, typical and fast corners (largest 12.4 ps) and the port timing report;
+the clock trees within the specification's budgets at every corner; the
+project's layout, floorplan, flow, scan shift, four-state and idle checks and
+the final-netlist proof; the workload's power and drop over the busy window
+(195.58 mW, 1.18% on VDD against 1.6%); review findings E1, E2, E4 and E5;
+mutant 101, proved unobservable at every port.
 
-Open for release 2.0, to come at its closure:
+Open for release 2.0, each with its reason:
 
-- Timing with the fill extracted: with the fill tied to ground, which bounds
-  the floating fill's capacitance from above, one path of lane 3's pre-scan
-  misses setup by 3.2 ps at the slow corner (run 16), so `make
-  timing-with-fill` fails. The hand-off views, their model check at all three
-  corners and the port timing report are written (run 16).
-- The integration notes, the IR report, the checklist and a `--release` run.
-  The outline's figure joins the locked limits then.
-- The sign-off mutant check leaves one survivor, 101: lane 3's merged-decoder
-  Chien `last1` register without its reset. It shows at no port, so no bench
-  run can kill it, and `make mutant-101-proof` proves this (see Mutant 101
-  below).
+- Timing with fill extracted. The sign-off's extraction leaves the metal fill
+  out (a 'tool:' row in `signoff/pending`), and `make timing-with-fill` stands
+  in, on the hand-off parasitics with every fill shape tied to ground. There
+  one path misses setup at the slow corner by 3.2 ps: lane 3's branch B
+  pre-scan, from `high_zero[11]` to `found_count[2]`. It is listed for release
+  2.0 (row `fill_timing_2_0` of `runs/listed_misses`), and the check fails if
+  it worsens or another endpoint fails. The launch register is also the last
+  flop of scan chain 1, and its output drives the wire to the scan-out port in
+  the south band. A trial that gave each chain's last flop a buffer beside it moved the miss
+  to another register of the same pre-scan (-5.6 ps, run 19c), and every trial
+  that met timing with fill broke the decap share or the port rule (runs 18
+  and 19).
+- Mutant 101 survives the sign-off's mutation check, since it shows at no
+  port; `make mutant-101-proof` proves that.
 - The `rtl` check rests 264 of 58,290 compare points on random cycles.
-- The kit's extra DRC rules are not run; power and drop rest on the typical
-  SRAM view.
+- The kit's extra DRC rules are not run; power and drop rest on the SRAM's
+  typical view; no dynamic drop was analysed; the typical corner is not timed
+  with fill.
 - The cases of release 1.1 that stay open hold here too: a frame can leave
   later than 320 cycles in the cases that the specification lists in
-  section 2 (a copy alone at the slot limit while the other branch is present
-  but neither pairs nor passes, M4), and the protocol models take the
-  passed-copy rule without its 2-cycle tolerance.
+  section 2 (M4), and the protocol models take the passed-copy rule without
+  its 2-cycle tolerance.
+- The bench holds `LANES` = 4 in its own package, so a change of the top's
+  default needs the bench's value changed too.
+
+The hand-off views, in `build/handoff/` after `make handoff`:
+
+| View | File | Made by |
+|---|---|---|
+| Filled GDS | `tubeworm4.gds` | the final DEF merged with the kit's cell and SRAM layouts |
+| Abstract | `tubeworm4.lef` | the final database's abstract writer |
+| Final netlist | `tubeworm4.v` | the final database, with scan chains, clock trees, spares, decap and fill cells |
+| Parasitics per corner | `tubeworm4_slow.spef`, `_typ`, `_fast` | the sign-off's extraction of the final DEF with every fill shape tied to ground |
+| Timing models | `tubeworm4_slow.lib`, `_typ`, `_fast` | one session per corner on that corner's SPEF, from constraints without a driving cell; `make model-check` compares them with flat timing |
+| Constraints | `tubeworm4_func.sdc`, `tubeworm4_shift.sdc` | each mode's constraints as read on the final layout |
+| Port timing | `reports/port_timing_{slow,typ,fast}.txt` | setup, hold and clock-to-output of every receive and merged pin |
 
 ## Release 1.1
 
@@ -247,7 +268,9 @@ the proof of mutant 101 with its self-test, release 1.1's own CI in a work tree
 of its commit (which rebuilds the 1.0 layout and the ECO with their checks),
 and the layout check on that rebuilt 1.0 layout with release 1.0's listed
 misses (`runs/listed_misses`). The release targets need the clone's history,
-so a shallow clone fails them with a message.
+so a shallow clone fails them with a message. A fresh clone of commit 47598f4,
+whose code is the release commit's, passed `.ci/run` with an empty home in 94
+minutes, with the sign-off's jobs on 4 cores beside runs 21 and 22.
 
 `make signoff` rebuilds everything from the committed files, writes the
 hand-off views with the port timing report, the model check and the timing
