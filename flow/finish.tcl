@@ -5,69 +5,13 @@
 
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_design $build/route_eco.odb
+load_design $build/fill_eco.odb
 
 set block [ord::get_db_block]
 
-# ---------------------------------------------------------------------------
-# Fill
-# ---------------------------------------------------------------------------
-
-# Plain filler cells alone, since decap is in already and decap cells in
-# small gaps break the kit's rule M1.b
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# Metal fill goes into the database, so that extraction sees it, and
-# covers the whole die, the margin outside the core included. The kit's own
-# fill pattern leaves Metal2 to Metal5 under their 35% minimum density.
-# Metal1 and the top metals take fixed shapes, and those of Metal1 run from
-# 5 x 2 um down to the least filler width of 1 um at the least spacing.
-set rules [open $build/fill.json w]
-puts $rules "{\"layers\": {"
-set first 1
-foreach {layer number} {Metal1 8 TopMetal1 126 TopMetal2 134} {
-  if {[string match Top* $layer]} {
-    lassign [dict get $fill_top_shapes $layer] widths heights
-    lassign [list $fill_top_space $fill_top_clearance] space clearance
-  } else {
-    set widths  [lmap {width height} $fill_shapes {set width}]
-    set heights [lmap {width height} $fill_shapes {set height}]
-    lassign [list $fill_space $fill_clearance] space clearance
-  }
-  if {!$first} { puts $rules "," }
-  set first 0
-  puts -nonewline $rules [format {"%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": 0,
-  "non-opc": {"datatype": 22, "width": [%s], "height": [%s], "space_to_fill": %s, "space_to_non_fill": %s}}} \
-    $layer $number $layer [join $widths ", "] [join $heights ", "] $space $clearance]
-}
-puts $rules "\n}, \"outline\": {\"layer\": 39, \"datatype\": 4}}"
-close $rules
-
-set die [$block getDieArea]
-density_fill -rules $build/fill.json -area [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-
-# Fixed shapes leave too much of the routed Metal2 to Metal5 bare, so the
-# free space there is cut into pieces that follow it, from the cells' full
-# layouts, and the pieces come back as fill rectangles
-write_def $build/fill_input.def
-exec klayout -b -r flow/metal_fill.py -rd def_file=$build/fill_input.def -rd out=$build/metal_fill.txt \
-  -rd top=$top -rd layer_map=$env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
-  -rd lefs=$kit/sg13g2_stdcell/lef/sg13g2_tech.lef,$kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef,$kit/sg13g2_sram/lef/${sram_cell}.lef \
-  -rd layouts_files=$kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds,$kit/sg13g2_sram/gds/${sram_cell}.gds \
-  -rd clearance=$fill_clearance -rd piece=[tcl::mathfunc::max {*}$fill_shapes] \
-  -rd least=[tcl::mathfunc::min {*}$fill_shapes] > $build/metal_fill.log 2>@1
-puts [exec grep {^metal_fill:} $build/metal_fill.log]
-
-set tech   [[ord::get_db] getTech]
-set pieces [open $build/metal_fill.txt]
-while {[gets $pieces line] >= 0} {
-  lassign $line layer x0 y0 x1 y1
-  odb::dbFill_create $block 0 0 [$tech findLayer $layer] $x0 $y0 $x1 $y1
-}
-close $pieces
-file delete $build/fill_input.def
+# Filler cells and metal fill, as the probe before the sizing stage placed
+set fill_dir $build
+source flow/fill.tcl
 
 # ---------------------------------------------------------------------------
 # Final views

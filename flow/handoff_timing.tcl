@@ -23,11 +23,14 @@ set_thread_count $env(HANDOFF_THREADS)
 # OpenROAD cannot read the router's database and takes the final DEF.
 # Extraction is the same at every corner, so one pass serves all three and
 # each corner's file differs only in its capacitance unit, as sign-off's.
+# HANDOFF_DEF names the layout: the final DEF for the hand-off, or the
+# filled copy that the sizing stage of the flow reads.
 if {$step eq "parasitics"} {
+  set def $env(HANDOFF_DEF)
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
   read_lef $kit/sg13g2_sram/lef/${sram_cell}.lef
-  read_def $build/final/${top}.def
+  read_def $def
   set block [ord::get_db_block]
   set tech  [ord::get_db_tech]
 
@@ -42,7 +45,7 @@ if {$step eq "parasitics"} {
   set fill_mode $env(HANDOFF_FILL)
   if {$fill_mode ni {grounded none}} { error "HANDOFF_FILL must be grounded or none, not $fill_mode" }
   set fills [$block getFills]
-  if {![llength $fills]} { error "$build/final/${top}.def holds no metal fill" }
+  if {![llength $fills]} { error "$def holds no metal fill" }
   if {$fill_mode eq "grounded"} {
     set ground [$block findNet VSS]
     if {$ground eq "NULL" || [$ground getSigType] ne "GROUND"} { error "no ground net VSS to tie the fill to" }
