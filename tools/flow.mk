@@ -99,8 +99,39 @@ $(BUILD)/detail_route.hash: $(BUILD)/global_route.def FORCE
 $(BUILD)/detail_route.def: $(BUILD)/detail_route.hash
 	$(call run_stages,detail_route route_eco)
 
-$(BUILD)/finish.hash: $(BUILD)/detail_route.def FORCE
-	$(call refresh_hash,$@,$(BUILD)/detail_route.hash $(BUILD)/route_eco.def flow/finish.tcl flow/metal_fill.py $(LAYOUT_COMMON))
+# Cells on paths that the metal fill makes late are sized up on the routed
+# design. A probe fills a copy as the last stage fills, and OpenROAD
+# extracts it with the fill tied to ground, as for the hand-off, on one
+# thread. A timing session chooses the sizes on those parasitics, and the
+# ECO stage gives them to the routed design and routes what moved.
+FILL_EXTRACTION := openroad -no_splash -no_init -exit
+FILL_PROBE_INPUTS := flow/fill_probe.tcl flow/fill.tcl flow/metal_fill.py flow/handoff_timing.tcl $(LAYOUT_COMMON)
+FILL_PROBE_SPEFS  := $(foreach corner,slow typ fast,$(BUILD)/fill_probe/handoff/tubeworm4_$(corner).spef)
+
+$(BUILD)/fill_probe.hash: $(BUILD)/detail_route.def FORCE
+	$(call refresh_hash,$@,$(BUILD)/detail_route.hash $(BUILD)/route_eco.def $(FILL_PROBE_INPUTS))
+
+$(FILL_PROBE_SPEFS) &: $(BUILD)/fill_probe.hash
+	rm -rf $(BUILD)/fill_probe
+	$(call run_stages,fill_probe)
+	mkdir -p $(BUILD)/fill_probe/handoff
+	start=$$(date +%s); \
+	BUILD=$(BUILD) HANDOFF_OUT=$(BUILD)/fill_probe HANDOFF_DEF=$(BUILD)/fill_probe/tubeworm4.def \
+	  HANDOFF_STEP=parasitics HANDOFF_THREADS=1 HANDOFF_FILL=grounded \
+	  $(FILL_EXTRACTION) flow/handoff_timing.tcl > $(BUILD)/fill_probe_parasitics.log 2>&1 \
+	  || { tail -20 $(BUILD)/fill_probe_parasitics.log; exit 1; }; \
+	printf '%-16s %6d s\n' fill_extraction $$(( $$(date +%s) - start )) >> $(BUILD)/reports/stage_times.txt
+	for spef in $(FILL_PROBE_SPEFS); do test -s $$spef || exit 1; done
+
+$(BUILD)/fill_eco.hash: $(FILL_PROBE_SPEFS) FORCE
+	$(call refresh_hash,$@,$(BUILD)/fill_probe.hash $(FILL_PROBE_SPEFS) flow/fill_size.tcl flow/fill_eco.tcl)
+
+$(BUILD)/fill_eco.def: $(BUILD)/fill_eco.hash
+	$(call run_stages,fill_size fill_eco)
+
+$(BUILD)/finish.hash: $(BUILD)/fill_eco.def FORCE
+	$(call refresh_hash,$@,$(BUILD)/fill_eco.hash $(BUILD)/fill_eco.def flow/finish.tcl flow/fill.tcl flow/metal_fill.py \
+	  $(LAYOUT_COMMON))
 
 $(BUILD)/final/tubeworm4.def: $(BUILD)/finish.hash
 	$(call run_stages,finish)

@@ -89,7 +89,8 @@ $(HANDOFF_OUT)/handoff_parasitics.hash: $(HANDOFF_FINAL).def FORCE
 
 $(HANDOFF_SPEFS) &: $(HANDOFF_OUT)/handoff_parasitics.hash
 	mkdir -p $(HANDOFF)
-	BUILD=$(BUILD) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_STEP=parasitics HANDOFF_THREADS=1 HANDOFF_FILL=$(HANDOFF_FILL) \
+	BUILD=$(BUILD) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_DEF=$(HANDOFF_FINAL).def HANDOFF_STEP=parasitics HANDOFF_THREADS=1 \
+	  HANDOFF_FILL=$(HANDOFF_FILL) \
 	  $(EXTRACTION) flow/handoff_timing.tcl > $(HANDOFF_OUT)/handoff_parasitics.log 2>&1 \
 	  || { tail -20 $(HANDOFF_OUT)/handoff_parasitics.log; exit 1; }
 	for spef in $(HANDOFF_SPEFS); do test -s $$spef || exit 1; done
