@@ -34,7 +34,7 @@ report_stage_timing fill_probe
 foreach inst [$block getInsts] { set master([$inst getName]) [[$inst getMaster] getName] }
 set count [llength [$block getInsts]]
 
-repair_timing -setup -sequence size -skip_size_down -skip_last_gasp -setup_margin $setup_margin
+repair_timing -setup -sequence sizeup -skip_size_down -skip_last_gasp -setup_margin $setup_margin
 
 if {[llength [$block getInsts]] != $count} { error "fill_eco: the sizing added or removed cells" }
 set sized {}
