@@ -95,8 +95,8 @@ $(BUILD)/placed.png: $(PLACED) flow/picture.tcl
 	test -s $@
 
 # The routed picture is taken before fill, which would cover the wires
-$(BUILD)/routed.png: $(BUILD)/route_eco.def flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/route_eco.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+$(BUILD)/routed.png: $(BUILD)/fill_eco.def flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/fill_eco.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -gui -exit flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture_routed.log; exit 1; }
 	test -s $@
