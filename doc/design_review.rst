@@ -128,8 +128,8 @@ section 11.
    * - E3
      - The sign-off's timing was labelled as extracted with fill, but its extraction leaves the metal fill out, and no step timed the layout with the fill.
      - medium
-     - The hand-off extraction ties every fill shape to ground, the upper bound of what floating fill adds, and ``make timing-with-fill`` times both modes at the slow and fast corners on those parasitics and fails on negative slack. The sign-off's slack is named as without fill, and its parasitics check carries a pending row that says so. With the fill tied to ground, one pre-scan path in lane 3 misses setup by 3.2 ps. Three trial layouts with repair held to 0.75 ns transitions met timing with fill but broke the decap share or the port paths' hold buffer rule, so the miss stays listed for release 2.0.
-     - ``make timing-with-fill`` and its self-test in CI and in runs 16 and 21, with the listed miss ``fill_timing_2_0``. Runs 18 and 19 hold the trial layouts.
+     - The hand-off extraction ties every fill shape to ground, the upper bound of what floating fill adds, and ``make timing-with-fill`` times both modes at the slow and fast corners on those parasitics and fails on negative slack. The sign-off's slack is named as without fill, and its parasitics check carries a pending row that says so. On run 15's layout one pre-scan path in lane 3 missed setup by 3.2 ps with the fill tied to ground. Three trial layouts with repair held to 0.75 ns transitions met timing with fill but broke the decap share or the port paths' hold buffer rule. The flow now fills a copy of the routed design, extracts it with the fill tied to ground and sizes up the cells of the paths that miss, with no cell added, and the last stage fills the sized layout.
+     - ``make timing-with-fill`` and its self-test in CI and in runs 16, 21 and 25. Runs 18 and 19 hold the trial layouts, run 24 the first sizing for fill, and run 25 gives +0.246 ns setup and +0.084 ns hold with the fill tied to ground, with nothing listed.
    * - E4
      - The clock tree had no plan of its own, no script measured its insertion delay or skew, and the count of macros clocked after their capture registers was written but never read.
      - medium

@@ -406,13 +406,28 @@ SRAM reads, after the tree    not built           +0.572              +0.3
 Recovery                      +0.632              not read
 ============================  ==================  ==================  ==========
 
-Run 15's sign-off gave setup +0.372 ns and hold +0.076 ns on parasitics without the metal fill, which the
-sign-off's extraction leaves out. The fill floats, so it adds capacitance, never more than the same shapes tied to
-ground. The hand-off extraction ties the fill to ground, and ``make timing-with-fill`` times both modes at the slow
-and fast corners on those parasitics. The requirement of timing met with fill extracted rests on that check, and
-the sign-off's figures bound the other side. On the release layout one path, lane 3's branch B pre-scan from
-``high_zero[11]`` to ``found_count[2]``, misses setup by 3.2 ps with the fill tied to ground, and release 2.0 lists
-it as a miss.
+The sign-off's extraction leaves the metal fill out, so its slack is the figure without fill. The fill floats, so
+it adds capacitance, never more than the same shapes tied to ground. The hand-off extraction ties the fill to
+ground, and ``make timing-with-fill`` times both modes at the slow and fast corners on those parasitics. The
+requirement of timing met with fill extracted rests on that check, and the sign-off's figures bound the other side.
+
+Every stage before the last one times the design without fill. On run 15's layout the fill cost lane 3's branch B
+pre-scan about 0.46 ns, because its long nets are driven by 1x cells, and the path missed setup by 3.2 ps with the
+fill tied to ground. The flow therefore fills a copy of the routed design as the last stage fills it, extracts it
+with the fill tied to ground, and sizes up the cells of every path that then misses the flow's setup margin of
+0.10 ns. Sizing only grows cells, so no row space is taken from decap or from the port paths' hold cells. The new
+sizes are given to the routed design, the cells that grew are legalized, and the nets of every cell that moved are
+routed again before the last stage fills. The table below gives the release layout's worst slack (run 25) without
+and with fill.
+
+==========  ======  ====================  ====================
+Mode        Check   Without fill (ns)     Fill to ground (ns)
+==========  ======  ====================  ====================
+``func``    setup   +0.396 (slow)         +0.246 (slow)
+``func``    hold    +0.076 (fast)         +0.084 (fast)
+``shift``   setup   +12.835 (slow)        +12.683 (slow)
+``shift``   hold    +0.098 (fast)         +0.084 (fast)
+==========  ======  ====================  ====================
 
 7 Clocks, crossings and resets
 ==============================
@@ -845,12 +860,13 @@ CI of release 1.1. ``make equivalence-three-lane`` proves the current RTL at thr
 13 Release 2.0
 ==============
 
-Release 2.0 is the four-lane derivative at commit 746bc46. Run 12 synthesized it, run 13 laid it out, run 14 was its
+Release 2.0 is the four-lane derivative at commit 6336018. Run 12 synthesized it, run 13 laid it out, run 14 was its
 first whole sign-off (SIGNOFF FAIL, 25 checks passed), and run 15, on the layout that the fixes of run 14 gave,
-ended in SIGNOFF PASS with 29 checks passed. The release flow rebuilds run 15's layout byte for byte. Runs 16 and 17
-added the hand-off views, the timing with fill and the power window, and runs 21 and 22 are the release runs on a
-fresh clone. Timing with the fill tied to ground misses setup by 3.2 ps on one path, a listed miss of the release
-(section 6). Its changes from release 1.1 are listed below.
+ended in SIGNOFF PASS with 29 checks passed. Runs 16 and 17 added the hand-off views, the timing with fill and the
+power window, and runs 21 and 22 signed off run 15's layout from a fresh clone of commit 746bc46, with setup missed
+by 3.2 ps on one path with the fill tied to ground. The release commit adds the sizing for fill of section 6, and
+runs 25 and 26 are its release runs on a fresh clone, with timing met with and without fill. Its changes from
+release 1.1 are listed below.
 
 ===============  ==================================================  ====================================
 Change           Release 2.0                                         Release 1.1
