@@ -16,13 +16,15 @@ These are the notes of release 2.0. Software identifies it by the APB register `
 the three-lane releases. Release 1.1, the three-lane block ``tubeworm``, is summarized in section 15.
 
 The figures come from the release layout, the final layout that the flow builds from the release's sources. It is
-the layout of run 15, the whole sign-off that ended in SIGNOFF PASS, and run 21 (``make signoff
-SIGNOFF_FLAGS=--record`` on a fresh clone of commit 746bc46) rebuilt the same layout. Each figure is named by the
-run that gave it. The outline, pins, clock trees, scan chains, spare cells and layout check are read from run 15's
-build folder, and the sign-off slack from run 15's ``slack``, ``clocks``, ``electrical`` and ``sdc`` checks. Run 16
-wrote the hand-off views of that layout and gave the model check, the port timing and the timing with fill, and the
-clock report measured the trees on run 16's parasitics. The power, the static drop and the supply currents come from
-run 17, which ran the sign-off's ``power`` and ``ir`` checks alone on the same layout over the busy window.
+the layout of run 25, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 6336018 with an empty build
+folder, which ended in SIGNOFF PASS with 28 checks passed. The lock check was not applicable in that run, because
+the clone had no copy of the locked limits to compare. Run 26, the release pass (``signoff run --release``) on run
+25's build at commit f21e3cf, ended in SIGNOFF PASS with 30 checks passed, the lock check among them. Release 2.0
+was first signed off in runs 21 and 22 on the layout of run 15, and the release layout differs from it by the cells
+that the flow now sizes up against the metal fill (section 2.6). Each figure is named by the run that gave it. The
+outline, pins, clock trees, scan chains, spare cells and layout check are read from run 25's build folder, and the
+sign-off slack, power, static drop and supply currents from run 25's sign-off. The hand-off views, the model check,
+the port timing, the timing with fill and the clock report are those that run 25 wrote before its sign-off.
 
 2 Hand-off views
 ================
@@ -58,19 +60,19 @@ File                            Content                                       Ma
 ``tubeworm4_fast.lib``                                                        (section 2.3)
 ==============================  ============================================  =======================================
 
-The nominal SPEF and the single SDC of the three-lane hand-off are no longer written. The final netlist holds
-109,080 decap and filler cells, which carry no signal.
+The nominal SPEF and the single SDC of the three-lane hand-off are no longer written. The final netlist of run 25
+holds 109,031 decap and filler cells, which carry no signal.
 
 2.2 Parasitics
 --------------
 
 The parasitics are extracted once, in OpenROAD on one thread, from the final DEF with the kit's nominal extraction
 rules, which hold one corner. The extractor skips metal fill shapes, so an extraction of the layout as it stands
-holds no fill at all, and that is what the sign-off times. The hand-off session therefore copies each of the
-layout's 673,182 fill shapes onto ``VSS``, whose shapes the extractor counts as ground, and then removes the fill.
+holds no fill at all, and that is what the sign-off times. The hand-off session therefore copies each fill shape of
+the layout, 673,445 in run 25, onto ``VSS``, whose shapes the extractor counts as ground, and then removes the fill.
 The real fill floats, and a floating shape adds to a wire's capacitance at most what the same shape tied to ground
 adds. Every wire's capacitance in these files is thus an upper bound, and the sign-off's extraction without fill
-gives the lower bound. The extraction holds 2,251,310 wires of 172,661 nets.
+gives the lower bound. The extraction of run 25 holds 2,251,527 wires of 172,661 nets.
 
 The session sets the resistance of every cut as sign-off sets it, from the technology LEF (22 ohm a contact,
 20 ohm on Via1 to Via4, 4.0 ohm on TopVia1 and 2.2 ohm on TopVia2). The three files differ only in their
@@ -130,13 +132,13 @@ within 20 ps, which is 0.3% of the ``clk`` period and well inside the least port
 either side, a direction that differs or a table that cannot be read fails the check. Its self-test rejects an
 altered model and a broken table.
 
-The check gave the following results in run 16.
+The check gave the following results in run 25.
 
 ======  =================  ========  ====================================
 Corner  Figures compared   Failures  Largest difference (model less flat)
 ======  =================  ========  ====================================
 slow    566                0         -12.4 ps, ``scan_in[11]`` setup
-typ     566                0         -12.4 ps, ``scan_in[13]`` setup
+typ     566                0         -12.5 ps, ``scan_in[13]`` setup
 fast    566                0         -12.4 ps, ``scan_in[11]`` setup
 ======  =================  ========  ====================================
 
@@ -145,15 +147,15 @@ The largest difference in each port group follows (model less flat).
 =============  ===============================  ===============================  ===============================
 Port group     slow (ps)                        typ (ps)                         fast (ps)
 =============  ===============================  ===============================  ===============================
-receive        -0.2 ``rxa_data[26]`` hold       -0.2 ``rxa_data[11]`` hold       -0.2 ``rxb_data[2]`` hold
-merged         -3.5 ``tx_tag[5]`` earliest      -2.1 ``tx_status[26]`` earliest  -1.3 ``tx_data[21]`` earliest
-APB inputs     -9.9 ``paddr[6]`` setup          -9.5 ``paddr[5]`` setup          -8.7 ``paddr[6]`` setup
+receive        -0.2 ``rxb_data[8]`` hold        -0.2 ``rxb_data[2]`` hold        -0.2 ``rxb_tag[7]`` hold
+merged         -3.6 ``tx_tag[5]`` earliest      -2.1 ``tx_status[26]`` earliest  -1.4 ``tx_tag[7]`` earliest
+APB inputs     -9.9 ``paddr[5]`` setup          -9.5 ``paddr[5]`` setup          -8.7 ``paddr[6]`` setup
 APB outputs    -0.9 ``prdata[13]`` earliest     -1.0 ``prdata[14]`` latest       -0.9 ``prdata[11]`` earliest
 TAP            -4.9 ``tdi`` setup               -4.5 ``tdi`` setup               -4.0 ``tdi`` setup
-scan inputs    -12.4 ``scan_in[11]`` setup      -12.4 ``scan_in[13]`` setup      -12.4 ``scan_in[11]`` setup
-scan outputs   4.9 ``scan_out[1]`` latest       2.9 ``scan_out[12]`` latest      2.1 ``scan_out[10]`` latest
+scan inputs    -12.4 ``scan_in[11]`` setup      -12.5 ``scan_in[13]`` setup      -12.4 ``scan_in[11]`` setup
+scan outputs   4.7 ``scan_out[9]`` latest       2.9 ``scan_out[12]`` latest      2.1 ``scan_out[10]`` latest
 resets         -5.7 ``trst_n`` setup            -5.2 ``trst_n`` setup            -4.7 ``trst_n`` setup
-test controls  0.6 ``test_mode`` setup          0.9 ``test_mode`` setup          0.6 ``test_mode`` setup
+test controls  0.6 ``test_mode`` setup          0.8 ``test_mode`` setup          0.6 ``test_mode`` setup
 =============  ===============================  ===============================  ===============================
 
 2.6 Timing with fill
@@ -162,39 +164,36 @@ test controls  0.6 ``test_mode`` setup          0.9 ``test_mode`` setup         
 ``make timing-with-fill`` times each mode at the slow and fast corners, one session each, on the final DEF with the
 hand-off parasitics, the corner's Liberty as the sign-off reads it, propagated clocks and the derates of the mode's
 constraints. Its check fails on a negative slack, an unparsed line, a session error or a missing report, and its
-self-test holds one bad case of each. A miss that the release lists (row ``fill_timing_2_0`` of
-``runs/listed_misses``) passes as a listed miss while the layout is no worse, and fails when it grows, spreads to
-more endpoints or is gone.
+self-test holds one bad case of each. Release 2.0 lists no miss of it. Before its last stage the flow sizes up cells
+on the paths that miss its 0.10 ns setup margin with the fill tied to ground, and in run 25 it grew 34 cells this way
+and added or removed none.
 
-The sign-off's ``slack`` check times the same layout on its own parasitics, which leave the fill out. Every wire's
-capacitance lies between the two extractions, because the real fill lies between no fill and fill tied to ground.
-The worst slack over every path group follows in ns, without fill from the sign-off of run 15 and with the fill tied
-to ground from the timing with fill of run 16.
+The sign-off's ``slack`` check times the same layout on its own parasitics, which leave the fill out, as run 23
+found again with sign-off 1.6d. Every wire's capacitance lies between the two extractions, because the real fill
+lies between no fill and fill tied to ground. The worst slack over every path group follows in ns, without fill from
+the sign-off of run 25 and with the fill tied to ground from the timing with fill of run 25.
 
 =====  ======  ================  ================  ================  ================
 Mode   Corner  Setup, no fill    Setup, fill       Hold, no fill     Hold, fill
 =====  ======  ================  ================  ================  ================
-func   slow    +0.3718           -0.0032           +0.2776           +0.2957
-func   typ     +2.3391           not timed         +0.1592           not timed
-func   fast    +2.6521           +2.6477           +0.0757           +0.0839
-shift  slow    +12.8351          +12.6824          +0.3165           +0.2957
+func   slow    +0.3961           +0.2462           +0.2776           +0.2959
+func   typ     +2.3387           not timed         +0.1592           not timed
+func   fast    +2.6519           +2.6474           +0.0757           +0.0836
+shift  slow    +12.8351          +12.6828          +0.3165           +0.2959
 shift  typ     +13.4647          not timed         +0.1863           not timed
-shift  fast    +13.8257          +13.7750          +0.0985           +0.0839
+shift  fast    +13.8257          +13.7750          +0.0979           +0.0836
 =====  ======  ================  ================  ================  ================
 
-The sign-off's worst setup path at slow lies in lane 3's branch A decoder (``solver_update`` to
-``u_keyeq.delta[4]``), and its worst hold path at fast runs from lane 1's BIST engine into ``A_BIST_REN`` of lane
-1's delay line B SRAM. With the fill tied to ground one path misses setup at slow by 3.2 ps, lane 3's branch B
-pre-scan path from ``high_zero[11]`` to ``found_count[2]``, which has +0.455 ns without fill. Its three long nets
-are driven by the smallest cells at transitions above 1 ns, so the grounded fill costs it about 0.46 ns, and the
-real, floating fill adds less to each of these wires. The miss is listed for release 2.0, and every other figure is
-positive. The worst hold path with the fill, at fast in both
+The sign-off's worst setup path at slow lies in lane 2's merged decoder (``u_keyeq.gamma[0]`` to
+``u_keyeq.lambda[130]``), and its worst hold path at fast runs from lane 1's BIST engine into ``A_BIST_REN`` of lane
+1's delay line B SRAM. With the fill tied to ground every figure is positive. The worst setup path at slow is then
+lane 3's branch B pre-scan path from ``high_zero[4]`` to ``found_count[2]``, and the worst hold path, at fast in both
 modes, runs from one of lane 3's counters in the register file into the scan data pin of another (``held[11]`` to
 ``live[5]``).
 
 The hold slack of ``func`` rises with the fill while that of ``shift`` falls, so a path's slack need not lie between
 the two figures, and only the wire capacitance is bounded. The sign-off's ``electrical``, ``clocks`` and ``sdc``
-checks passed on the same layout in run 15, with no pin over its slew, capacitance or fanout limit at any corner.
+checks passed on the same layout in run 25, with no pin over its slew, capacitance or fanout limit at any corner.
 
 3 Outline and pins
 ==================
@@ -297,7 +296,7 @@ to these buses must reach both stretches.
 3.3 Layout check
 ----------------
 
-The project's layout check (``make check-layout``) passes all twelve of its checks on run 15's layout, with the
+The project's layout check (``make check-layout``) passes all twelve of its checks on run 25's layout, with the
 figures below.
 
 =================  ======================================================  ==================
@@ -334,7 +333,7 @@ in from the edge and sits on the north end of a TopMetal1 strap of its rail. The
 pins, because the block's drop is computed with every pin as a feed, and a rail with an open pin has a higher drop
 than section 11 allows.
 
-The current through each pin follows, at the workload's power in run 17. It is the sum of the currents in the
+The current through each pin follows, at the workload's power in run 25. It is the sum of the currents in the
 resistors that leave the pin's shape in the sign-off's static analysis, which feeds each rail from its six pins as
 ideal sources. Pins are numbered from the west, and x is the pin's centre from the west edge of the die.
 
@@ -342,12 +341,12 @@ ideal sources. Pins are numbered from the west, and x is the pin's centre from t
 Pin  ``VDD`` x (um)    ``VDD`` (mA)    ``VSS`` x (um)    ``VSS`` (mA)
 ===  ================  ==============  ================  ==============
 1    238.16            29.59           271.16            26.39
-2    766.16            26.37           799.16            28.81
-3    1,228.16          26.56           1,261.16          28.14
+2    766.16            26.38           799.16            28.81
+3    1,228.16          26.57           1,261.16          28.14
 4    1,690.16          26.54           1,723.16          28.14
 5    2,218.16          25.95           2,251.16          27.18
 6    2,680.16          27.93           2,713.16          24.30
-all                    162.94                            162.96
+all                    162.96                            162.96
 ===  ================  ==============  ================  ==============
 
 Each rail's sum lies within 0.05 mA of the power divided by 1.2 V. The twelve pins carry from 24.30 mA to 29.59 mA,
@@ -355,22 +354,23 @@ within 11% of their mean of 27.16 mA. The conditions of these currents follow, w
 workload's power, where the drop limit is set.
 
 ===============================  ============================================================================
-Figure                           Run 17
+Figure                           Run 25
 ===============================  ============================================================================
 Workload                         bench run ``+test=workload`` in ``func``, ``clk`` at 160 MHz, 40 frames back
                                  to back on both branches with 37 cycles of skew, power at typ_1p20V_25C with
                                  the sign-off's parasitics of the final layout
 Power window                     6,646.9 to 65,221.9 ns (9,372 ``clk`` cycles), from the first frame that
                                  leaves as a pair to the last receive beat, while every decoder is busy
-Power                            195.58 mW (11,456.4 nJ over the window)
+Power                            195.59 mW (11,456.7 nJ over the window)
 Current per rail                 162.99 mA
-Current per rail at 1.25 times   203.73 mA
+Current per rail at 1.25 times   203.74 mA
 Largest pin at 1.25 times        36.99 mA (``VDD`` at x 238.16)
 ===============================  ============================================================================
 
-The power splits into 36.47 mW in the clock trees, 103.17 mW in sequential cells, 33.96 mW in combinational logic
-and 21.98 mW in the 20 SRAMs. It is the mean over the busy window at the typical corner from a simulation without
-cell delays, so it leaves out glitches and peaks within the window (Tubeworm-RSM static IR drop report, section 3).
+The power splits into 36.48 mW in the clock trees, 103.17 mW in sequential cells, 33.96 mW in combinational logic
+and 21.98 mW in the 20 SRAMs, the last an estimate from the SRAM's typical Liberty view. It is the mean over the busy
+window at the typical corner from a simulation without cell delays, so it leaves out glitches and peaks within the
+window (Tubeworm-RSM static IR drop report, section 3).
 
 Inside the block the grid runs on Metal1 rails, Metal5 straps, TopMetal1 and TopMetal2 (Tubeworm-RSM static IR drop
 report, section 2), and the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to ``VDD`` and ``VSS``
@@ -405,10 +405,11 @@ Clock      ``func``    ``shift``     Domain
 Each tree starts at a root buffer right after its pin, ``sg13g2_buf_16`` for ``clk`` and ``pclk`` and
 ``sg13g2_buf_8`` for ``tck``. The tree builder picks its own cells among ``sg13g2_buf_1`` to ``_16``, without
 inverters, so every register sees the edge of its clock's pin, and the layout script stops when a root or a cell of
-the built trees differs from these (Tubeworm-RSM specification and floorplan, section 7.1). The ``clk`` trunk crosses the core from the middle of the west edge into the four lane bands and the south
-band. The ``pclk`` registers lie in the south band, and so do the ``tck`` registers except 15 bits of the TAP's data
-register in lane bands 1 to 3. The trees of run 15's layout follow, with the sinks as the tree builder counts
-them. Together they hold 3,118 buffers, and the trunk's double-spacing rule lies on 108 of their nets.
+the built trees differs from these (Tubeworm-RSM specification and floorplan, section 7.1). The ``clk`` trunk
+crosses the core from the middle of the west edge into the four lane bands and the south band. The ``pclk``
+registers lie in the south band, and so do the ``tck`` registers except 15 bits of the TAP's data register in lane
+bands 1 to 3. The trees of run 25's layout follow, with the sinks as the tree builder counts them. Together they
+hold 3,118 buffers, and the trunk's double-spacing rule lies on 108 of their nets.
 
 =========  ========  ======  ======  ==================================================
 Clock      Buffers   Levels  Sinks   Place of the sinks
@@ -419,16 +420,16 @@ Clock      Buffers   Levels  Sinks   Place of the sinks
 =========  ========  ======  ======  ==================================================
 
 Each SRAM takes ``A_CLK`` and ``A_BIST_CLK`` from its wrapper's clock gate, so that the macro is clocked ahead of
-the registers that capture its read data. In the flow's final report every macro leads its capture registers by
-0.367 to 0.387 ns at the slow corner, and no macro is clocked after them.
+the registers that capture its read data. In the flow's final report of run 25 every macro leads its capture
+registers by 0.367 to 0.387 ns at the slow corner, and no macro is clocked after them.
 
 6.2 Insertion delay
 -------------------
 
 The models carry the insertion delay below as their clock tree paths, at each corner, from the model sessions of
-section 2.3. It is timed with the models' constraints and the corner's hand-off SPEF, without a driver at the clock
-pin and without OCV. The least and the most are taken over every clock pin of the tree, the SRAMs' included, and
-the mean is the mean arrival at the registers, which the port budgets count from.
+section 2.3 in run 25. It is timed with the models' constraints and the corner's hand-off SPEF, without a driver at
+the clock pin and without OCV. The least and the most are taken over every clock pin of the tree, the SRAMs'
+included, and the mean is the mean arrival at the registers, which the port budgets count from.
 
 =========  ======  ===========  ===========  ============
 Clock      Corner  Least (ns)   Most (ns)    Mean (ns)
@@ -454,12 +455,12 @@ The project's clock report (``make clock-report``) measures the trees against th
 takes the late arrival at every register and macro clock pin in ``func``, with the 5% OCV derate and the budgets'
 ``sg13g2_buf_4`` driving the clock pin, so its figures lie above those of the models. The register skew is the
 spread over the register clock pins, and the macro offset the largest distance of a macro clock pin from the mean
-register arrival. Its results on run 16's hand-off parasitics follow, with the budget of each figure.
+register arrival. Its results on run 25's hand-off parasitics follow, with the budget of each figure.
 
 =========  ======  ======  =========  ==================  ==================  =================
 Clock      Corner  Pins    Mean (ns)  Least to most (ns)  Register skew (ns)  Macro offset (ns)
 =========  ======  ======  =========  ==================  ==================  =================
-``clk``    slow    17,924  2.426      2.071 to 2.659      0.399 of 0.60       0.355 of 0.50
+``clk``    slow    17,924  2.426      2.071 to 2.659      0.400 of 0.60       0.355 of 0.50
 ``clk``    typ     17,924  1.611      1.351 to 1.773      0.296 of 0.45       0.261 of 0.40
 ``clk``    fast    17,924  1.131      0.934 to 1.249      0.232 of 0.35       0.197 of 0.30
 ``pclk``   slow    68      0.764      0.754 to 0.773      0.019 of 0.05       none
@@ -467,13 +468,13 @@ Clock      Corner  Pins    Mean (ns)  Least to most (ns)  Register skew (ns)  Ma
 ``pclk``   fast    68      0.324      0.304 to 0.335      0.031 of 0.05       none
 ``tck``    slow    53      1.275      1.247 to 1.294      0.048 of 0.10       none
 ``tck``    typ     53      0.808      0.778 to 0.823      0.045 of 0.10       none
-``tck``    fast    53      0.547      0.519 to 0.560      0.041 of 0.10       none
+``tck``    fast    53      0.548      0.519 to 0.560      0.041 of 0.10       none
 =========  ======  ======  =========  ==================  ==================  =================
 
 Every figure lies within its budget, the insertion delay included. The ``clk`` pins include the 180 spare flops of
 section 13.
 
-The sign-off's ``clocks`` check of run 15, on its own parasitics without fill, found the ``clk`` port registers
+The sign-off's ``clocks`` check of run 25, on its own parasitics without fill, found the ``clk`` port registers
 within 0.050 ns (slow), 0.055 ns (typ) and 0.057 ns (fast) of their mean arrival against 0.5 ns, the ``pclk`` and
 ``tck`` port registers within 0.014 ns, and no register clock pin with a slew above 87.1 ps at typ against 150 ps.
 Its mean ``clk`` arrival at the registers is 2.122, 1.407 and 0.987 ns at slow, typ and fast.
@@ -512,18 +513,18 @@ and clock uncertainty. Setup is how long before the clock edge the data must be 
 it the data must stay, and clock to output is the time from the edge to the data at the pin. A negative setup or
 hold is a requirement that is met that long on the other side of the edge.
 
-The figures of run 16 follow in ns, as the range over the pins of each group, counted from the rising edge at the
+The figures of run 25 follow in ns, as the range over the pins of each group, counted from the rising edge at the
 ``clk`` pin with the budgets' driver.
 
 ===================================  ==================  ==================  ==================
 Group and figure                     slow                typ                 fast
 ===================================  ==================  ==================  ==================
-``rxa_*`` setup                      -1.0997 to -0.9227  -0.7598 to -0.6645  -0.5536 to -0.4987
-``rxa_*`` hold                       1.3911 to 1.5607    0.9694 to 1.0661    0.7116 to 0.7614
-``rxb_*`` setup                      -1.1700 to -0.9042  -0.8012 to -0.6554  -0.5742 to -0.4911
-``rxb_*`` hold                       1.3829 to 1.6355    0.9667 to 1.1102    0.7077 to 0.7837
-``tx_*`` clock to output, earliest   2.8067 to 3.3818    1.8510 to 2.1499    1.2912 to 1.4473
-``tx_*`` clock to output, latest     3.1665 to 3.7935    2.0961 to 2.4253    1.4719 to 1.6438
+``rxa_*`` setup                      -1.0988 to -0.9219  -0.7593 to -0.6640  -0.5533 to -0.4984
+``rxa_*`` hold                       1.3901 to 1.5598    0.9689 to 1.0656    0.7114 to 0.7611
+``rxb_*`` setup                      -1.1693 to -0.9034  -0.8008 to -0.6550  -0.5740 to -0.4909
+``rxb_*`` hold                       1.3820 to 1.6347    0.9662 to 1.1097    0.7074 to 0.7834
+``tx_*`` clock to output, earliest   2.8066 to 3.3821    1.8509 to 2.1501    1.2911 to 1.4474
+``tx_*`` clock to output, latest     3.1664 to 3.7940    2.0959 to 2.4255    1.4718 to 1.6439
 ===================================  ==================  ==================  ==================
 
 The same figures counted from the mean ``clk`` arrival at the registers, which the budgets count from, follow. The
@@ -534,12 +535,12 @@ arrivals.
 Group and figure                     slow                typ                 fast
 ===================================  ==================  ==================  ==================
 Mean ``clk`` arrival                 2.2868              1.5145              1.0592
-``rxa_*`` setup                      1.1871 to 1.3641    0.7547 to 0.8500    0.5056 to 0.5606
-``rxa_*`` hold                       -0.8957 to -0.7261  -0.5451 to -0.4484  -0.3476 to -0.2978
-``rxb_*`` setup                      1.1167 to 1.3826    0.7133 to 0.8591    0.4850 to 0.5681
-``rxb_*`` hold                       -0.9039 to -0.6513  -0.5478 to -0.4043  -0.3516 to -0.2755
-``tx_*`` clock to output, earliest   0.5199 to 1.0950    0.3365 to 0.6354    0.2320 to 0.3881
-``tx_*`` clock to output, latest     0.8797 to 1.5068    0.5816 to 0.9108    0.4127 to 0.5846
+``rxa_*`` setup                      1.1879 to 1.3649    0.7552 to 0.8505    0.5059 to 0.5608
+``rxa_*`` hold                       -0.8967 to -0.7270  -0.5456 to -0.4489  -0.3479 to -0.2981
+``rxb_*`` setup                      1.1175 to 1.3834    0.7137 to 0.8595    0.4853 to 0.5683
+``rxb_*`` hold                       -0.9048 to -0.6521  -0.5483 to -0.4048  -0.3518 to -0.2758
+``tx_*`` clock to output, earliest   0.5198 to 1.0954    0.3364 to 0.6356    0.2319 to 0.3882
+``tx_*`` clock to output, latest     0.8796 to 1.5072    0.5814 to 0.9110    0.4126 to 0.5847
 ===================================  ==================  ==================  ==================
 
 The latest setup and the earliest hold of branch A are both at ``rxa_data[9]``, whose path is also the sign-off's
@@ -551,7 +552,7 @@ corner.
 7.3 Pin capacitance
 -------------------
 
-The models of run 16 give the following input capacitance, the largest of each group.
+The models of run 25 give the following input capacitance, the largest of each group.
 
 ===================================================  ===========  ===========  ===========
 Inputs                                               slow (fF)    typ (fF)     fast (fF)
@@ -622,7 +623,7 @@ domain. The chains are stitched by location after the first global placement, so
 placement. No chain ends on a synchronizer's first stage or on a receive or merged port register. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its clock. Chain 15 ends on the two flops behind
 ``tdo`` and ``tdo_en``, which take the falling edge of ``tck``, so a bit crosses it in one cycle less than its
-length and ``scan_out[15]`` changes on the falling edge. The chains of run 15's layout follow.
+length and ``scan_out[15]`` changes on the falling edge. The chains of run 25's layout follow.
 
 ==========================================  ========  ===========  ============  =========
 Chains                                      Clock     Flops each   Shift cycles  Inverting
@@ -654,8 +655,8 @@ The chains are loaded and unloaded as follows.
    contents, the last flop's first.
 5. Stop the clocks before ``scan_en`` or ``test_mode`` changes.
 
-The timing of ``shift`` in run 16, at 20 MHz with the hand-off parasitics and the fill tied to ground, gives setup
-+12.682 ns at slow and hold +0.084 ns at fast (section 2.6).
+The timing of ``shift`` in run 25, at 20 MHz with the hand-off parasitics and the fill tied to ground, gives setup
++12.683 ns at slow and hold +0.084 ns at fast (section 2.6).
 
 10.3 Registers added by a metal change
 --------------------------------------
@@ -686,9 +687,9 @@ the simulator, without cell delays, with ``clk`` at 20 MHz, ``pclk`` at 10 MHz a
 that strays into another domain shifts at the wrong rate and fails. Its self-test ties ``scan_in[3]`` low and must
 see both the trace and the shift fail at chain 3.
 
-Both the trace and the shift passed on all 16 chains of run 15's layout, with the chain lengths of the table above
-(17,845 flops), and left only the 180 tied-off spare flops off the chains. They ran in the project's own checks of a
-CI build whose routed DEF is byte for byte that of run 15.
+Both the trace and the shift passed on all 16 chains of run 25's layout, with the chain lengths of the table above
+(17,845 flops), and left only the 180 tied-off spare flops off the chains. Both are among the project's own checks
+that run 25 ran before its sign-off.
 
 11 IR drop
 ==========
@@ -698,7 +699,7 @@ The specification allows a static drop of 2% per rail at 1.25 times the peak wor
 whole path from the chip's supply to the cells. The block's own drop is measured from its pins, which the analysis
 feeds as ideal sources, so the chip's grid up to the pins may take what the block leaves of the limit.
 
-The share of each rail follows, from the sign-off's ``ir`` check of run 17 at the power and currents of section 4.
+The share of each rail follows, from the sign-off's ``ir`` check of run 25 at the power and currents of section 4.
 The figures at 1.25 times the power are scaled linearly, as static drop is.
 
 =========================================  ===========================  ===========================
@@ -817,7 +818,7 @@ tree. One row of groups lies 40 um below the keep-out of each lane's macro strip
 south edge, and the groups are spaced along the rows so that no point of the core lies more than 250 um from a
 group's centre.
 
-The spare cells of run 15's layout follow.
+The spare cells of run 25's layout follow.
 
 =========================================  ==================================================================
 Figure                                     Value
@@ -843,9 +844,6 @@ Free                                       all 1,260: 180 ``sg13g2_sdfrbpq_1``, 
 
 The following is open for release 2.0.
 
-* With the metal fill tied to ground, lane 3's branch B pre-scan path misses setup at slow by 3.2 ps (section 2.6).
-  It is a listed miss of release 2.0. Without fill the path has +0.455 ns, and the real, floating fill adds less to
-  its wires than the grounded fill.
 * No capture mode is constrained or timed (``test_mode`` 1 with ``scan_en`` 0), and no test patterns have been
   generated, so there is no stuck-at coverage. A pattern generator must treat the 180 spare flops as flops that scan
   neither loads nor reads.
@@ -853,7 +851,8 @@ The following is open for release 2.0.
   not timed with fill (section 2.6).
 * The abstract leaves the chip no routing over the block (section 5).
 * The mode constraints name the slow corner's library for the port drivers at every corner (section 2.4).
-* The power and the drop rest on the SRAM's typical Liberty view, and only static drop was analysed.
+* The power and the drop rest on the SRAM's typical Liberty view, so the SRAMs' share of them is an estimate. Only
+  static drop was analysed, and no dynamic drop was run.
 
 15 Release 1.1
 ==============
@@ -870,7 +869,7 @@ The figures of release 1.1 that a chip needs follow beside those of release 2.0.
 its own outline, pins and views.
 
 =====================================  ============================================  ==================================
-Figure                                 Release 1.1 (run 10)                          Release 2.0 (runs 15 to 17)
+Figure                                 Release 1.1 (run 10)                          Release 2.0 (run 25)
 =====================================  ============================================  ==================================
 Block and ``ID``                       ``tubeworm``, 0x54570101                      ``tubeworm4``, 0x54570200
 Lanes and SRAMs                        3 and 15                                      4 and 20
@@ -884,10 +883,10 @@ Views                                  ``tubeworm.*``, one SDC of ``func``,     
                                        parasitics without fill                       parasitics with the fill tied to
                                                                                      ground
 Model check                            slow and fast, 502 figures each, largest      slow, typ and fast, 566 figures
-                                       -11.9 ps (``scan_in[9]`` setup)               each, largest -12.4 ps
+                                       -11.9 ps (``scan_in[9]`` setup)               each, largest -12.5 ps
 ``clk`` insertion delay in the models  1.44 to 1.98 ns, mean 1.825 ns                1.72 to 2.31 ns, mean 2.065 ns
 at slow
-Workload power                         125.58 mW, reset to the end of traffic        195.58 mW, busy window
+Workload power                         125.58 mW, reset to the end of traffic        195.59 mW, busy window
 Supply current a rail                  104.63 mA, 16.26 to 17.98 mA a pin            162.99 mA, 24.30 to 29.59 mA a pin
 Block's static drop, ``VDD``, ``VSS``  8.97 and 8.14 mV                              14.13 and 13.51 mV
 Chip's grid to all six pins, at most   97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``   31.1 mohm on ``VDD``, 34.9 mohm on

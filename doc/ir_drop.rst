@@ -12,26 +12,26 @@ down through Metal5 to the Metal1 rails of the rows and to the supply pins of th
 a static drop of 2% per rail at 1.25 times the peak workload's power, which is 1.6% (19.2 mV) at the workload's own
 power (Tubeworm-RSM specification and floorplan, section 5).
 
-The figures at the workload come from run 17, ``signoff run signoff/tubeworm4.toml --only power,ir`` on the final,
-filled layout of run 15 (commit 8f7c85a), with the bench and sign-off configuration of commit e71ce3b. That commit
-takes the power and the drop over the window in which every decoder of every lane is busy. Run 21, the release's
-whole sign-off on a fresh clone of commit 746bc46, rebuilt the same layout and gave the same power and drop to the
-last digit. Run 17 ran only the
-sign-off's ``power`` and ``ir`` checks. Both passed, and the sign-off reported the run as partial because the other
-checks were not run. Run 15 is the whole sign-off of the same layout, which ended in SIGNOFF PASS with the power
-taken from reset to the end of the traffic. Its figures appear only where they are named, chiefly in section 9. Both
-rails meet the limit in run 17, ``VDD`` with 6.33 mV to spare at 1.25 times the workload's power.
+The figures at the workload come from run 25, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit
+6336018 with an empty build folder, which ended in SIGNOFF PASS. Its ``power`` and ``ir`` checks take the power and
+the drop over the window in which every decoder of every lane is busy, as commit e71ce3b set them. Run 26, the
+release pass on the same build, gave the same power and drop to the last digit. The release layout of that commit
+differs from release 2.0's first layout, that of run 15, by 34 cells that the flow sized up against the metal fill
+before its last stage. On the first layout, run 17 (``signoff run signoff/tubeworm4.toml --only power,ir``) and run
+21 (the whole sign-off of a fresh clone of commit 746bc46) gave 195.58 mW, and run 25's power and drop lie within
+0.01 mW and 0.01 mV of theirs. Run 15 is the whole sign-off of the first layout, with the power taken from reset to
+the end of the traffic. Its figures and run 17's appear only where they are named, chiefly in section 9. Both rails
+meet the limit in run 25, ``VDD`` with 6.33 mV to spare at 1.25 times the workload's power.
 
 2 Power grid
 ============
 
 The grid has the layers below. Widths and pitches are the flow's grid settings, and the counts are those of the
-special nets of run 15's final layout, which run 17 analysed. The layout that run 17 exported differs from run 15's
-final DEF only in the ``SPECIAL`` mark on the two supply pins. A pitch is given per rail, and the two rails' straps
-alternate on every layer.
+special nets of run 25's final layout, which the same run analysed. A pitch is given per rail, and the two rails'
+straps alternate on every layer.
 
 ============================  ==========  =======  =============  ===============================================
-Layer                         Direction   Width    Pitch a rail   Shapes on run 15's layout
+Layer                         Direction   Width    Pitch a rail   Shapes on run 25's layout
 ============================  ==========  =======  =============  ===============================================
 Metal1 rails                  horizontal  0.44 um  7.56 um        one on every row edge, along the rows
 Metal5, core                  horizontal  2 um     60.48 um       21 ``VDD`` and 21 ``VSS`` across the core,
@@ -52,9 +52,9 @@ TopMetal1 to TopMetal2. The TopMetal1 straps cover 15.2% of the core width per r
 
 The grid is the three-lane grid of releases 1.0 and 1.1 over the larger core, with more straps and the same twelve
 pins (section 12). The wide TopMetal2 lines keep at least 40 um apart where they run side by side for over 50 um,
-against the kit's 5 um, as the grid stage's own check measured on run 15's layout. Run 15's ``grid`` check found
-both nets in one piece and fed, and the drop analysis of runs 15 and 17 found every shape of each net connected
-(1,623,889 resistors on ``VDD`` and 1,584,969 on ``VSS``).
+against the kit's 5 um, as the grid stage's own check measured on run 25's layout. Run 25's ``grid`` check found
+both nets in one piece and fed, and its drop analysis found every shape of each net connected (1,623,977 resistors
+on ``VDD`` and 1,585,094 on ``VSS``).
 
 3 Workload and power
 ====================
@@ -62,10 +62,10 @@ both nets in one piece and fed, and the drop analysis of runs 15 and 17 found ev
 The sign-off's ``power`` check simulates the bench's workload run on the final netlist at the signed-off period, and
 computes the power at the typical corner with the parasitics of the final layout. The bench prints the start and end
 of the power window as figures of the run, and ``[power] from_ns`` and ``to_ns`` of ``signoff/tubeworm4.toml`` name
-them. The conditions of run 17 follow.
+them. The conditions of run 25 follow.
 
 ==========================  ================================================================================
-Condition                   Run 17
+Condition                   Run 25
 ==========================  ================================================================================
 Bench run                   ``+test=workload``, 40 frames back to back on both branches, 37 cycles of skew,
                             8 errors per codeword on each branch in every lane, 4 lanes, then 600 cycles of
@@ -73,25 +73,26 @@ Bench run                   ``+test=workload``, 40 frames back to back on both b
 Window start                6,646.9 ns, cycle 1,064 (``FIGURE busy_start_ns``), the start of the first frame
                             that leaves as a pair, from which every decoder of every lane is busy
 Window end                  65,221.9 ns, cycle 10,436 (``FIGURE rx_last_ns``), the last receive beat
-Window length and energy    58,575.0 ns (9,372 ``clk`` cycles), 11,456 nJ
+Window length and energy    58,575.0 ns (9,372 ``clk`` cycles), 11,457 nJ
 Mode and clocks             ``func``, ``clk`` 6.25 ns (160 MHz), ``pclk`` 20 ns, ``tck`` 50 ns
 Corner                      typ_1p20V_25C, cells and SRAM from their typical Liberty views
 Parasitics                  extracted by the sign-off from the final layout at the typical corner
 Activity                    zero-delay simulation of the final netlist, 100% of 574,055 pins annotated
 ==========================  ================================================================================
 
-The power of run 17 splits as follows.
+The power of run 25 splits as follows. The SRAMs' share rests on their typical Liberty view and is an estimate
+(section 10).
 
 ==============================  ==========  ======
 Part                            Power (mW)  Share
 ==============================  ==========  ======
-Clock tree                      36.47       18.6%
-Sequential cells                103.17      52.8%
+Clock tree                      36.48       18.6%
+Sequential cells                103.17      52.7%
 Combinational logic             33.96       17.4%
-SRAM macros (20)                21.98       11.2%
-Total                           195.58      100%
+SRAM macros (20), estimate      21.98       11.2%
+Total                           195.59      100%
 Internal                        145.09      74.2%
-Switching                       50.42       25.8%
+Switching                       50.43       25.8%
 Leakage                         0.07        0.04%
 ==============================  ==========  ======
 
@@ -104,21 +105,21 @@ without cell delays.
 =============
 
 The sign-off's ``ir`` check solves each rail statically with the current of every instance from the power run, the
-kit's resistances and an ideal source on each of the rail's six pins. Run 17 gave the drop at the workload's power
-only. Static drop is linear in the current drawn, so the figures at 1.25 times the power (244.48 mW) are those at
+kit's resistances and an ideal source on each of the rail's six pins. Run 25 gave the drop at the workload's power
+only. Static drop is linear in the current drawn, so the figures at 1.25 times the power (244.49 mW) are those at
 the workload's power multiplied by 1.25.
 
-The drop of each rail in run 17 follows, as a share of 1.2 V.
+The drop of each rail in run 25 follows, as a share of 1.2 V.
 
 ==================================  ===================  ===================
 Figure                              ``VDD``              ``VSS``
 ==================================  ===================  ===================
-Worst at 195.58 mW                  14.13 mV, 1.178%     13.51 mV, 1.126%
+Worst at 195.59 mW                  14.13 mV, 1.178%     13.51 mV, 1.126%
 Mean over the cell terminals        11.65 mV             10.81 mV
-Limit at 195.58 mW                  19.2 mV, 1.6%        19.2 mV, 1.6%
-Worst at 244.48 mW (1.25 times)     17.67 mV, 1.472%     16.88 mV, 1.407%
-Limit at 244.48 mW                  24.0 mV, 2%          24.0 mV, 2%
-Margin at 244.48 mW                 6.33 mV              7.12 mV
+Limit at 195.59 mW                  19.2 mV, 1.6%        19.2 mV, 1.6%
+Worst at 244.49 mW (1.25 times)     17.67 mV, 1.472%     16.88 mV, 1.407%
+Limit at 244.49 mW                  24.0 mV, 2%          24.0 mV, 2%
+Margin at 244.49 mW                 6.33 mV              7.12 mV
 ==================================  ===================  ===================
 
 The sign-off holds each rail to 1.6% at the workload's power, which is the same bound, and both rails passed it.
@@ -128,16 +129,16 @@ The sign-off holds each rail to 1.6% at the workload's power, which is the same 
 ====================
 
 The measured drop gives the grid's margin directly. With the same spread of current, the drop grows in proportion to
-the power, at 0.0723 mV/mW on ``VDD`` and 0.0691 mV/mW on ``VSS`` in run 17. The powers at which each rail would
+the power, at 0.0723 mV/mW on ``VDD`` and 0.0691 mV/mW on ``VSS`` in run 25. The powers at which each rail would
 reach the limit follow.
 
 =============================================  ==============  ==============
-Figure (run 17)                                ``VDD``         ``VSS``
+Figure (run 25)                                ``VDD``         ``VSS``
 =============================================  ==============  ==============
 Drop per unit of power                         0.0723 mV/mW    0.0691 mV/mW
 Power at which the rail reaches 2% (24 mV)     332.1 mW        347.6 mW
 Highest workload power, 2% at 1.25 times       265.7 mW        278.0 mW
-Headroom over the workload's 195.58 mW         36%             42%
+Headroom over the workload's 195.59 mW         36%             42%
 Drop at 400 mW                                 28.9 mV, 2.41%  27.6 mV, 2.30%
 =============================================  ==============  ==============
 
@@ -150,7 +151,7 @@ and 29.3 mV, 2.44%, at 400 mW), so the margin does not rest on the choice of win
 6 Supply pin currents
 =====================
 
-The current through each pin follows, at the workload's power in run 17. It is the sum of the currents in the
+The current through each pin follows, at the workload's power in run 25. It is the sum of the currents in the
 resistors that leave the pin's shape in the static analysis, from ``scripts/feed_currents.py`` on the final DEF and
 the analysis' segment currents. Pins are numbered from the west, and x is the pin's centre from the west edge of the
 die.
@@ -159,23 +160,23 @@ die.
 Pin  ``VDD`` x (um)    ``VDD`` (mA)    ``VSS`` x (um)    ``VSS`` (mA)
 ===  ================  ==============  ================  ==============
 1    238.16            29.59           271.16            26.39
-2    766.16            26.37           799.16            28.81
-3    1,228.16          26.56           1,261.16          28.14
+2    766.16            26.38           799.16            28.81
+3    1,228.16          26.57           1,261.16          28.14
 4    1,690.16          26.54           1,723.16          28.14
 5    2,218.16          25.95           2,251.16          27.18
 6    2,680.16          27.93           2,713.16          24.30
-all                    162.94                            162.96
+all                    162.96                            162.96
 ===  ================  ==============  ================  ==============
 
 Each rail's sum lies within 0.05 mA of the power divided by 1.2 V (162.99 mA). The twelve pins carry from 24.30 mA
 to 29.59 mA, within 11% of their mean of 27.16 mA. On ``VDD`` the two outer pins carry the most, and on ``VSS`` the
-least. At 1.25 times the power each rail draws 203.73 mA, and the largest pin 36.99 mA (``VDD`` at x 238.16).
+least. At 1.25 times the power each rail draws 203.74 mA, and the largest pin 36.99 mA (``VDD`` at x 238.16).
 
 7 Where the drop lies
 =====================
 
 The drop grows with the distance from the north edge, as the specification's estimate expects. The worst points that
-the ``ir`` check reported in run 17 follow (x and y from the lower left corner of the die).
+the ``ir`` check reported in run 25 follow (x and y from the lower left corner of the die).
 
 ======  ====================  ===================================================  ==================================
 Rail    Worst point (um)      Instance                                             Area
@@ -190,10 +191,10 @@ VSS     (758.36, 196.26)      ``clkbuf_2_2__f_u_lane_3__u_dec_a_u_chien__0001_``
                                                                                    north edge
 ======  ====================  ===================================================  ==================================
 
-Two terminals on ``VDD`` and nine on ``VSS`` share the worst value to the microvolt, all within 10 um of these
+Two terminals on ``VDD`` and eleven on ``VSS`` share the worst value to the microvolt, all within 18 um of these
 points. The maps of section 8 mark the first of them in each voltage file.
 
-The drop of each band follows, over the cell terminals of the voltage files of run 17, with the power of the
+The drop of each band follows, over the cell terminals of the voltage files of run 25, with the power of the
 instances whose terminals lie in the band. The bands are those of run 13's floorplan, which the final layout keeps
 (y in um).
 
@@ -201,10 +202,10 @@ instances whose terminals lie in the band. The bands are those of run 13's floor
 Band    y                     Power (mW)  VDD worst  VDD mean  VSS worst  VSS mean
 ======  ====================  ==========  =========  ========  =========  ========
 Lane 0  1,406.16 to 1,829.52  43.20       10.15 mV   8.96 mV   8.97 mV    7.73 mV
-Lane 1  982.80 to 1,406.16    45.82       12.73 mV   10.91 mV  11.26 mV   10.17 mV
+Lane 1  982.80 to 1,406.16    45.83       12.73 mV   10.91 mV  11.26 mV   10.17 mV
 Lane 2  555.66 to 982.80      45.95       13.51 mV   12.56 mV  12.63 mV   11.86 mV
 Lane 3  128.52 to 555.66      44.89       14.13 mV   13.50 mV  13.51 mV   12.79 mV
-South   22.68 to 128.52       15.72       14.11 mV   13.69 mV  13.46 mV   12.97 mV
+South   22.68 to 128.52       15.72       14.11 mV   13.69 mV  13.46 mV   12.98 mV
 ======  ====================  ==========  =========  ========  =========  ========
 
 Lane 3's band holds the worst point of both rails. The south band, which holds the shared units, lies furthest from
@@ -215,7 +216,7 @@ the worst ``VDD`` point.
 8 Drop maps
 ===========
 
-The maps below show the worst terminal drop in each 10 um square of the die in run 17, with north at the top. Grey
+The maps below show the worst terminal drop in each 10 um square of the die in run 25, with north at the top. Grey
 squares hold no cell terminal, which marks the four macro strips, and a ring marks the worst point. Each map has its
 own colour scale, from the rail's least to its worst drop. They are generated by ``make doc/ir_drop_vdd.png
 doc/ir_drop_vss.png SIGNOFF_OUT=FOLDER``, which reads ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the
@@ -224,11 +225,11 @@ script then reads it from the layout that the run exported.
 
 .. figure:: ir_drop_vdd.png
 
-   Static drop of ``VDD`` at 195.58 mW, run 17
+   Static drop of ``VDD`` at 195.59 mW, run 25
 
 .. figure:: ir_drop_vss.png
 
-   Static drop of ``VSS`` at 195.58 mW, run 17
+   Static drop of ``VSS`` at 195.59 mW, run 25
 
 9 Power window
 ==============
@@ -236,38 +237,41 @@ script then reads it from the layout that the run exported.
 Run 15 took the power from reset to the end of the traffic, 0 to 78,181.3 ns (12,509 ``clk`` cycles, the bench's
 ``FIGURE run_end_ns``), as releases 1.0 and 1.1 did. That window includes the start-up and the tail, which draw
 81.1 mW on average (1,591 nJ over 19,606 ns), and so understates the power while every decoder is busy. Commit e71ce3b
-moved the window to the busy part of the run. The figures before and after the change follow, on the same layout.
+moved the window to the busy part of the run. The figures before and after the change follow, on run 15's layout,
+with the change from run 15 to run 17. Beside them stand the figures of run 25 over the busy window on the release
+layout.
 
-=================================  =======================  =======================  ========
-Figure                             Run 15, 0 to 78,181.3    Run 17, 6,646.9 to       Change
-                                   ns                       65,221.9 ns
-=================================  =======================  =======================  ========
-Window length                      12,509 cycles            9,372 cycles
-Energy of the window               13,047 nJ                11,456 nJ
-Workload power                     166.88 mW                195.58 mW                +17.2%
-Clock tree                         33.86 mW                 36.47 mW                 +7.7%
-Sequential cells                   92.35 mW                 103.17 mW                +11.7%
-Combinational logic                27.61 mW                 33.96 mW                 +23.0%
-SRAM macros                        13.06 mW                 21.98 mW                 +68.4%
-Worst ``VDD`` drop                 12.22 mV, 1.018%         14.13 mV, 1.178%         +15.7%
-Worst ``VSS`` drop                 11.65 mV, 0.971%         13.51 mV, 1.126%         +15.9%
-``VDD`` drop at 1.25 times         15.27 mV, 1.272%         17.67 mV, 1.472%
-Worst ``VDD`` point                south band, clock        lane 3, repair buffer
-                                   buffer at (489.67,       at (1,009.51, 343.70)
+=================================  =======================  =======================  ========  =======================
+Figure                             Run 15, 0 to 78,181.3    Run 17, 6,646.9 to       Change    Run 25, 6,646.9 to
+                                   ns                       65,221.9 ns                        65,221.9 ns
+=================================  =======================  =======================  ========  =======================
+Window length                      12,509 cycles            9,372 cycles                       9,372 cycles
+Energy of the window               13,047 nJ                11,456 nJ                          11,457 nJ
+Workload power                     166.88 mW                195.58 mW                +17.2%    195.59 mW
+Clock tree                         33.86 mW                 36.47 mW                 +7.7%     36.48 mW
+Sequential cells                   92.35 mW                 103.17 mW                +11.7%    103.17 mW
+Combinational logic                27.61 mW                 33.96 mW                 +23.0%    33.96 mW
+SRAM macros, estimate              13.06 mW                 21.98 mW                 +68.4%    21.98 mW
+Worst ``VDD`` drop                 12.22 mV, 1.018%         14.13 mV, 1.178%         +15.7%    14.13 mV, 1.178%
+Worst ``VSS`` drop                 11.65 mV, 0.971%         13.51 mV, 1.126%         +15.9%    13.51 mV, 1.126%
+``VDD`` drop at 1.25 times         15.27 mV, 1.272%         17.67 mV, 1.472%                   17.67 mV, 1.472%
+Worst ``VDD`` point                south band, clock        lane 3, repair buffer              lane 3, repair buffer
+                                   buffer at (489.67,       at (1,009.51, 343.70)              at (1,009.51, 343.70)
                                    72.10)
-Worst ``VSS`` point                south band, clock        lane 3, clock buffer
-                                   buffer at (850.74,       at (758.36, 196.26)
+Worst ``VSS`` point                south band, clock        lane 3, clock buffer               lane 3, clock buffer
+                                   buffer at (850.74,       at (758.36, 196.26)                at (758.36, 196.26)
                                    75.29)
-Largest pin current                25.37 mA (``VDD``        29.59 mA (``VDD``
-                                   at x 238.16)             at x 238.16)
-Least pin current                  20.74 mA (``VSS``        24.30 mA (``VSS``
-                                   at x 2,713.16)           at x 2,713.16)
-=================================  =======================  =======================  ========
+Largest pin current                25.37 mA (``VDD``        29.59 mA (``VDD``                  29.59 mA (``VDD``
+                                   at x 238.16)             at x 238.16)                       at x 238.16)
+Least pin current                  20.74 mA (``VSS``        24.30 mA (``VSS``                  24.30 mA (``VSS``
+                                   at x 2,713.16)           at x 2,713.16)                     at x 2,713.16)
+=================================  =======================  =======================  ========  =======================
 
 The SRAMs gain most, since they idle through the start-up and the tail. Each lane band draws 7.1 to 7.2 mW more
 (about 19%), and the south band 0.17 mW more (1%), so the share of the current that flows furthest from the pins
 falls. The drop therefore rises a little less than the power, and the worst points move from the aligner's cells in
-the south band up into lane 3.
+the south band up into lane 3. The cells that the flow sized up for the fill leave run 25's figures within 0.01 mW
+and 0.01 mV of run 17's, with the same worst points.
 
 10 What the analysis leaves out
 ===============================
@@ -279,19 +283,17 @@ The figures above do not cover the following.
   integration notes, section 11).
 * Current density is not judged. The analysis gives a largest segment current of 26.6 mA on ``VDD`` and 28.8 mA on
   ``VSS``, and no electromigration limit was checked against it.
-* The SRAMs' current comes from their typical Liberty view and enters at their supply pins. Their abstract view
-  holds no internal grid, so the drop inside a macro is not analysed.
+* The SRAMs' current comes from their typical Liberty view and enters at their supply pins, so their power of
+  21.98 mW is an estimate. Their abstract view holds no internal grid, so the drop inside a macro is not analysed.
 * The power is the mean over the busy window, at the typical corner and without glitches (section 3). Peaks over
   single frames or cycles within the window are not measured, and no other corner was analysed.
-* Run 17 ran the ``power`` and ``ir`` checks only. The grid's connectivity is that of run 15's ``grid`` check on the
-  same layout, and the other checks of the sign-off are those of run 15.
 
 11 Sources of the figures
 =========================
 
-A later run refreshes this report from the same files of its sign-off output folder, as listed below. For run 17
-that folder was the ``--out`` folder of the ``power`` and ``ir`` run, and for run 15 the build's
-``signoff/tubeworm4``.
+A later run refreshes this report from the same files of its sign-off output folder, as listed below. For runs 15
+and 25 that folder was the build's ``signoff/tubeworm4``, and for run 17 the ``--out`` folder of the ``power`` and
+``ir`` run.
 
 ===================================  ===========================================================================
 Figures                              Source in the sign-off output folder
@@ -314,7 +316,7 @@ Die size of a partial run            ``layout/final.def``
 ===================================  ===========================================================================
 
 The strap counts and pin places of sections 2 and 6 come from the special nets and pins of ``final/tubeworm4.def``
-in the build folder of run 15, and the band edges from the floorplan log of the same folder.
+in the build folder of run 25, and the band edges from the floorplan log of the same folder.
 
 12 Release 1.1
 ==============
