@@ -34,8 +34,8 @@ Runs 25 and 26 are the release runs. Run 25 passed every step of the make call a
 checks passed and six not applicable (lock, frozen, rebuilt, levels, faults and record) after about 66 minutes. Run
 26 ended in SIGNOFF PASS with 30 checks passed and four not applicable (frozen, rebuilt, levels and faults) after
 2,618 s. Its lock check compared the locked limits and passed 2 of 2 items, and its record check passed 26 of 26
-items against run 25's figures in ``runs/signoff.csv``. Run 27 passed in 3,585 s. Runs 23 to 27 are recorded in the
-run record of runs 23 to 27.
+items against run 25's figures in ``runs/signoff.csv``. Run 27 passed in 3,585 s. Runs 23 to 28 are recorded in the
+run record of runs 23 to 28.
 
 Release 2.0 was first signed off by runs 21 and 22 on the layout of run 15, with one listed miss, a setup path in
 lane 3 that missed by 3.2 ps with the fill tied to ground. The fill ECO of commit 6336018 removed that miss, and
@@ -851,4 +851,5 @@ Model check                         slow and fast, largest difference 11.9 ps
 
 The present sources rebuild release 1.1 from its own commit. Run 20, ``make release-1.1-signoff`` on a clone of
 commit 4456a62, ended in SIGNOFF PASS with 30 checks passed, and its ``record`` check found each of run 10's 21
-recorded figures unchanged (setup +0.525 ns, hold +0.068 ns, 125.58 mW among them).
+recorded figures unchanged (setup +0.525 ns, hold +0.068 ns, 125.58 mW among them). Run 28 repeated it on the clone of the release
+runs 25 and 26 with the same verdict and figures.

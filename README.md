@@ -15,7 +15,7 @@ from its own commit.
 
 ![Routed layout of tubeworm4](doc/layout.png)
 
-The picture is run 15's routed four-lane layout before fill: four lane bands,
+The picture is run 25's routed four-lane layout before fill: four lane bands,
 lane 0 at the north, each with its strip of five macros along its north side,
 and the shared units in the south band.
 
@@ -28,7 +28,7 @@ release 2.0, each with release 1.1 in a closing section.
 
 ## Release 2.0
 
-Release 2.0 is the four-lane block `tubeworm4` at commit 746bc46: top module
+Release 2.0 is the four-lane block `tubeworm4` at commit 6336018: top module
 and GDS cell `tubeworm4`, ID register 0x54570200, CONFIG's lane field 4. Its
 sign-off configuration is `signoff/tubeworm4.toml`, which includes the locked
 limits `signoff/tubeworm4.limits.toml`, the frozen outline among them. The
@@ -36,50 +36,64 @@ sources carry release 1.1's function with `LANES` a parameter of the top, and
 `make equivalence-three-lane` proves the RTL at three lanes, with release 1.1's
 ID, equal to release 1.1's patched RTL in both directions.
 
-On a fresh clone of commit 746bc46 with an empty build folder, run 21
-(`make signoff SIGNOFF_FLAGS=--record`) built the layout from the RTL, wrote
-every hand-off view with the port timing report, the model check and the timing
-with fill, ran the clock report, the project's own checks, the final-netlist
-proof and the proof of mutant 101, and ended in SIGNOFF PASS with 29 checks passed after 110 minutes. Run 22
-(`signoff run signoff/tubeworm4.toml --release` on the same build) ended in
-SIGNOFF PASS with 30 checks passed under the release bars, its record check
-comparing all 26 figures with run 21's. The sign-off notes that nothing fails
-under the 'tool:' row on its parasitics check, which stays, because the
-timing with fill stands in for what that check leaves out. The release layout is run 15's, which the flow of that commit rebuilds
-byte for byte. Later commits change only documents and run records. The run
-records in `runs/` (runs 13 to 15, 16, and 18 to 22) give the faults found and
-fixed, the trial layouts, the worst paths with and without fill, the clock
-report, the power window and the sign-off's last lines.
+On a fresh clone of commit 6336018 with an empty build folder and an empty
+home, run 25 (`make signoff SIGNOFF_FLAGS=--record`) built the layout from the
+RTL, wrote every hand-off view with the port timing report, the model check
+and the timing with fill, ran the clock report, the project's own checks, the
+final-netlist proof and the proof of mutant 101, and ended in SIGNOFF PASS with
+28 checks passed after 66 minutes on 14 sign-off cores. The lock check was not
+applicable there, because that clone had no copy of the locked limits beside
+it. Run 26 (`signoff run signoff/tubeworm4.toml --release` on the same build,
+moved beside the locked limits, at commit f21e3cf, which holds run 25's rows)
+ended in SIGNOFF PASS with 30 checks passed under the release bars, the lock
+check among them, its record check comparing all 26 figures with run 25's.
+The sign-off notes that nothing fails under the 'tool:' row on its parasitics
+check, which stays, because its extraction still leaves the metal fill out
+(tried again in run 23) and the timing with fill stands in for it. Later
+commits change only documents, run records and the wording of the pending
+row. The run records in `runs/`
+(runs 13 to 15, 16, 18 to 22 and 23 to 28) give the faults found and fixed, the
+trial layouts, the worst paths with and without fill, the clock report, the
+power window and the sign-off's last lines.
 
-Release 1.1 was rebuilt from its commit and signed off again (run 20, `make
-release-1.1-signoff`): SIGNOFF PASS with 30 checks passed, its frozen check and
-all 21 recorded figures equal to run 10's. That run used a clone of commit
-4456a62, whose `releases.mk` is the release commit's, rather than the release
-clone, so that it could run beside the release's layout.
+Release 2.0 was first signed off at commit 746bc46 on run 15's layout (runs 21
+and 22, SIGNOFF PASS), with setup missed by 3.2 ps on one lane 3 pre-scan path
+when the fill is tied to ground, a listed miss. The release commit adds a
+sizing stage for the fill. A copy of the routed design is filled as the last
+stage fills, extracted with the fill tied to ground, and the cells of the paths
+that then miss the flow's setup margin are sized up: 34 cells grew, no cell was
+added, 48 neighbours moved and 150 nets were routed again (run 25). Timing with
+fill went from -0.003 to +0.246 ns, and the sign-off's setup without fill from
++0.372 to +0.396 ns. The decap share, port cell distances and spare reach of
+run 15's layout held (50.9%, 93.2 um and 242.9 um).
+
+On the same clone after run 26, run 28 (`make release-1.1-signoff`) rebuilt
+release 1.1 from its commit and signed it off: SIGNOFF PASS with 30 checks
+passed, its frozen check and all 21 recorded figures equal to run 10's, as in
+run 20 on an earlier clone.
 
 Closed for release 2.0: every check of the sign-off command on the filled GDS;
-the hand-off views of `tubeworm4` with the model check within 20 ps at the
-slow, typical and fast corners (largest 12.4 ps) and the port timing report;
-the clock trees within the specification's budgets at every corner; the
-project's layout, floorplan, flow, scan shift, four-state and idle checks and
-the final-netlist proof; the workload's power and drop over the busy window
-(195.58 mW, 1.18% on VDD against 1.6%); review findings E1, E2, E4 and E5;
-mutant 101, proved unobservable at every port.
+timing met with the fill extracted (the fill tied to ground, +0.246 ns setup
+and +0.084 ns hold, both modes at the slow and fast corners); the hand-off
+views of `tubeworm4` with the model check within 20 ps at the slow, typical and
+fast corners and the port timing report; the clock trees within the
+specification's budgets at every corner; the project's layout, floorplan,
+flow, scan shift, four-state and idle checks and the final-netlist proof; the
+workload's power and drop over the busy window (195.59 mW, 1.18% on VDD
+against 1.6%); review findings E1 to E5; mutant 101, proved unobservable at
+every port.
 
 Open for release 2.0, each with its reason:
 
-- Timing with fill extracted. The sign-off's extraction leaves the metal fill
-  out (a 'tool:' row in `signoff/pending`), and `make timing-with-fill` stands
-  in, on the hand-off parasitics with every fill shape tied to ground. There
-  one path misses setup at the slow corner by 3.2 ps: lane 3's branch B
-  pre-scan, from `high_zero[11]` to `found_count[2]`. It is listed for release
-  2.0 (row `fill_timing_2_0` of `runs/listed_misses`), and the check fails if
-  it worsens or another endpoint fails. The launch register is also the last
-  flop of scan chain 1, and its output drives the wire to the scan-out port in
-  the south band. A trial that gave each chain's last flop a buffer beside it moved the miss
-  to another register of the same pre-scan (-5.6 ps, run 19c), and every trial
-  that met timing with fill broke the decap share or the port rule (runs 18
-  and 19).
+- The sign-off's extraction leaves the metal fill out, a 'tool:' row in
+  `signoff/pending`, so its slack is without fill. `make timing-with-fill`
+  stands in, on the hand-off parasitics with every fill shape tied to ground,
+  the upper bound of what the floating fill adds.
+- While sizing, the layout tool estimates the noise that switching neighbours
+  couple onto the TAP reset `trst_n` at 0.64 of the supply with the fill tied
+  to ground, and 0.63 on the sign-off's parasitics. No limit of the
+  specification covers noise, the sign-off does not judge it, and it was not
+  analysed further.
 - Mutant 101 survives the sign-off's mutation check, since it shows at no
   port; `make mutant-101-proof` proves that.
 - The `rtl` check rests 264 of 58,290 compare points on random cycles.
@@ -175,13 +189,13 @@ scan, memory BIST through the TAP and spare cells, with figures from run 07.
 ## Targets and results
 
 The table below holds each target of the requirements against its measured
-figure for the four-lane block. Figures come from run 15 unless the row names
-another source (run 21 rebuilt the same layout), and those of release 1.1 from its run 10. `runs/runs.csv`
+figure for the four-lane block. Figures come from run 25, the release run,
+unless the row names another source, and those of release 1.1 from its run 10. `runs/runs.csv`
 lists every run.
 
 | Target | Required | Measured, tubeworm4 | Source | Release 1.1 |
 |---|---|---|---|---|
-| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | without fill +0.372 ns, every mode and corner; with the fill tied to ground -0.003 ns on one lane 3 pre-scan path, a listed miss (run 16) | sign-off slack; timing with fill | +0.525 ns without fill |
+| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | with the fill tied to ground +0.246 ns (lane 3 pre-scan), without fill +0.396 ns, every mode and corner | sign-off slack; timing with fill | +0.525 ns without fill |
 | Hold, every corner | >= 0 | +0.076 ns without fill, +0.084 ns with fill (fast corner) | sign-off slack; timing with fill | +0.068 ns |
 | APB and TCK | 50 and 20 MHz, asynchronous | met, crossings with listed schemes | sign-off slack, crossings | |
 | Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew 50 ps on `clk` at slow | sign-off sdc, slack, clocks | 74 ps |
@@ -195,7 +209,7 @@ lists every run.
 | Pins | rx west (A above B), tx east, APB/TAP/scan south | all 308 on their edges | layout check | |
 | Grid | Metal5, TopMetal1, TopMetal2; six TopMetal2 feeds per rail, north | all three layers; 6 feeds per rail | layout check, sign-off grid | |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | least gap 40 um | layout check | |
-| Static IR drop | 1.6% at the workload | 1.18% (14.13 mV) on VDD and 1.13% (13.51 mV) on VSS at 195.58 mW over the busy window (run 17) | sign-off ir | 0.75% at 125.6 mW over the whole run |
+| Static IR drop | 1.6% at the workload | 1.18% (14.13 mV) on VDD and 1.13% (13.51 mV) on VSS at 195.59 mW over the busy window | sign-off ir | 0.75% at 125.6 mW over the whole run |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing | |
 | Antennas | none | none | sign-off antenna | |
 | Density after fill | every layer in its windows | passes the kit's density rules | sign-off drc | |
@@ -205,7 +219,7 @@ lists every run.
 | Verification | bench, coverage, mutants, gate-level runs | 12 runs pass; 99.88% lines, 99.66% branches; 30 of 30 and 19 of 20 mutants; gate-level runs 24 of 24 | sign-off bench, coverage, mutants, gatesim | 29 of 30, 20 of 20 |
 | Equivalence | final netlist equal to the RTL | proved | sign-off equiv, rtl; equivalence-final | |
 | DRC and LVS | clean on the filled GDS | 0 markers; LVS 10 of 10 | sign-off drc, lvs | |
-| Timing models | agree with flat timing within 20 ps | 566 figures at each of slow, typical and fast, largest difference 12.4 ps (run 16) | model check | within 11.9 ps |
+| Timing models | agree with flat timing within 20 ps | 566 figures at each of slow, typical and fast, largest difference 12.5 ps | model check | within 11.9 ps |
 | Clock trees | specification's insertion-delay, skew and macro-offset budgets per clock and corner | every clock and corner within its budgets, on the parasitics with and without fill; no macro clocked after its capture registers | clock report; flow check | |
 
 ## Mutant 101
@@ -255,8 +269,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
-on the RTL, the flow at full size from synthesis through the filled layout with
-its flow checks (router markers, wiring faults, unconstrained endpoints, slack,
+on the RTL, the flow at full size from synthesis through the sizing for fill
+and the filled layout with its flow checks (router markers, wiring faults, unconstrained endpoints, slack,
 the placement gate and macros clocked after their capture registers), the
 sign-off command's early check on the placed design, every hand-off view with
 the port timing report, the model check and the timing with fill
@@ -268,9 +282,9 @@ the proof of mutant 101 with its self-test, release 1.1's own CI in a work tree
 of its commit (which rebuilds the 1.0 layout and the ECO with their checks),
 and the layout check on that rebuilt 1.0 layout with release 1.0's listed
 misses (`runs/listed_misses`). The release targets need the clone's history,
-so a shallow clone fails them with a message. A fresh clone of commit 47598f4,
-whose code is the release commit's, passed `.ci/run` with an empty home in 94
-minutes, with the sign-off's jobs on 4 cores beside runs 21 and 22.
+so a shallow clone fails them with a message. A fresh clone of the release
+commit 6336018 passed `.ci/run` with an empty home in 60 minutes (run 27), with
+the sign-off's jobs on 4 cores beside run 25.
 
 `make signoff` rebuilds everything from the committed files, writes the
 hand-off views with the port timing report, the model check and the timing
@@ -284,7 +298,7 @@ runs. Other targets:
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, grid, scan, placement |
 | `make route` | clock trees, global and detailed routing, the wiring ECO |
-| `make final` | fill, final database and extraction |
+| `make final` | the sizing for fill on a filled and extracted copy, then fill, final database and extraction |
 | `make gds` | the filled GDS with the cells and SRAMs merged in |
 | `make picture` | layout pictures |
 | `make handoff` | every view in `build/handoff/`, each named after the top cell: the filled GDS, abstract LEF, final netlist, SPEF with the metal fill tied to ground and a Liberty model at the slow, typical and fast corners, and the SDC of each mode |
