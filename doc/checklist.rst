@@ -34,8 +34,8 @@ Runs 25 and 26 are the release runs. Run 25 passed every step of the make call a
 checks passed and six not applicable (lock, frozen, rebuilt, levels, faults and record) after about 66 minutes. Run
 26 ended in SIGNOFF PASS with 30 checks passed and four not applicable (frozen, rebuilt, levels and faults) after
 2,618 s. Its lock check compared the locked limits and passed 2 of 2 items, and its record check passed 26 of 26
-items against run 25's figures in ``runs/signoff.csv``. Run 27 passed in 3,585 s. Runs 23 to 28 are recorded in the
-run record of runs 23 to 28.
+items against run 25's figures in ``runs/signoff.csv``. Run 27 passed in 3,585 s. Runs 23 to 29 are recorded in the
+run record of runs 23 to 29.
 
 Release 2.0 was first signed off by runs 21 and 22 on the layout of run 15, with one listed miss, a setup path in
 lane 3 that missed by 3.2 ps with the fill tied to ground. The fill ECO of commit 6336018 removed that miss, and

@@ -1,11 +1,11 @@
 =====================================================================
-Runs 23 to 28: the fill ECO and release 2.0 with timing met with fill
+Runs 23 to 29: the fill ECO and release 2.0 with timing met with fill
 =====================================================================
 
 Run 23 tried the sign-off's parasitics check again on release 2.0's first layout (run 21). Run 24 sized up the
 cells that the metal fill makes late, on run 21's routed design, in a development build. Runs 25 and 26 release
 2.0 again from a fresh clone with that stage in the flow, run 27 is the CI trial of the release commit, and run 28
-rebuilds release 1.1 from its commit on the release clone.
+rebuilds release 1.1 from its commit on the release clone. Run 29 is the CI trial of the documents that follow.
 
 1 The sign-off's extraction tried again (run 23)
 ================================================
@@ -165,6 +165,8 @@ The CI run of commit 0755c11 stopped after 2,591 s with exit 2, in release 1.1's
 out of space (the 1.0 layout's placement could not write its database). Development builds had filled that disk,
 and they were removed. Run 27 ran ``.ci/run`` with an empty home and ``CORES=4`` on a fresh clone of commit 6336018,
 beside run 25, and passed (exit 0) after 3,585 s. Its build folder held 12 GB at the end.
+Run 29 repeated it alone on a fresh clone of commit 6393697, which adds to the release commit only documents, run
+records and the wording of the pending row, and passed after 3,768 s.
 
 6 Release 1.1 rebuilt on the release clone (run 28)
 ===================================================

@@ -36,3 +36,4 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 26,2026-12-26,f21e3cf,4,release pass (signoff run --release on run 25's build; SIGNOFF PASS 30 passed; lock compared; record 26 of 26),+0.396,0,+0.076,,0,2779888,23_fill_eco.rst
 27,2026-12-26,6336018,4,CI trial (.ci/run on a fresh clone with an empty home; CORES=4; exit 0 after 3585 s),,,,,,,23_fill_eco.rst
 28,2026-12-27,f21e3cf,3,release 1.1 rebuilt from 121702b on the release clone (make release-1.1-signoff; SIGNOFF PASS 30 passed; frozen 11 of 11; record 21 of 21 against run 10),+0.525,0,+0.068,,0,,23_fill_eco.rst
+29,2026-12-27,6393697,4,CI trial of the documents commit after the release (.ci/run on a fresh clone with an empty home; CORES=4; exit 0 after 3768 s),,,,,,,23_fill_eco.rst

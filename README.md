@@ -52,7 +52,7 @@ check, which stays, because its extraction still leaves the metal fill out
 (tried again in run 23) and the timing with fill stands in for it. Later
 commits change only documents, run records and the wording of the pending
 row. The run records in `runs/`
-(runs 13 to 15, 16, 18 to 22 and 23 to 28) give the faults found and fixed, the
+(runs 13 to 15, 16, 18 to 22 and 23 to 29) give the faults found and fixed, the
 trial layouts, the worst paths with and without fill, the clock report, the
 power window and the sign-off's last lines.
 
@@ -284,7 +284,8 @@ and the layout check on that rebuilt 1.0 layout with release 1.0's listed
 misses (`runs/listed_misses`). The release targets need the clone's history,
 so a shallow clone fails them with a message. A fresh clone of the release
 commit 6336018 passed `.ci/run` with an empty home in 60 minutes (run 27), with
-the sign-off's jobs on 4 cores beside run 25.
+the sign-off's jobs on 4 cores beside run 25, and a fresh clone of commit
+6393697 passed it alone in 63 minutes (run 29).
 
 `make signoff` rebuilds everything from the committed files, writes the
 hand-off views with the port timing report, the model check and the timing
