@@ -7,10 +7,118 @@ Tubeworm-RSM tapeout checklist
 
 Tubeworm-RSM is the 1+1 hot-standby Reed-Solomon merger, built as one flat hard block, ``tubeworm4``, in IHP
 SG13G2 with four lanes, 20 single-port 256x32 SRAMs and one supply pair, and signed off at 160 MHz. This is the
-tapeout checklist of release 2.0 (``ID`` reads 0x54570200, the lane field of ``CONFIG`` reads 4). It holds every
-target of the requirements and of the specification and every item of a block tapeout checklist, each with the
-check that covers it, its limit, the figure measured on the release layout and the run that gave it. Release 1.1,
-the three-lane block, is summarized in section 12.
+tapeout checklist of release 2.1 (``ID`` reads 0x54570200, the lane field of ``CONFIG`` reads 4). Release 2.1 keeps
+release 2.0's RTL and layout flow and adds a noise ECO after routing, which gives the noisy reset and test nets 4x
+drivers and twice the spacing, so its layout is a new one. It also brings the hand-off at both fill bounds, clock
+budgets derived from the timing plan and a noise check. Section 1.1 gives release 2.1's items with the runs that
+measured them. Sections 2 to 11 are release 2.0's items on release 2.0's layout, whose figures name release 2.0's
+runs, and section 12 summarizes release 1.1.
+
+1.1 Release 2.1
+---------------
+
+The release layout is the final layout of run 43, which the flow of commit 3259f87 builds from the RTL. It equals
+release 2.0's layout up to detailed routing. The noise ECO then sized 327 drivers, put 332 nets on the spacing rule,
+moved 1,795 cells in legalization and routed 3,771 nets again, and the sizing for fill grew 39 cells. The figures
+of release 2.1's items come from the runs below.
+
+=============  ==========  =====================================================================================
+Run            Commit      What it ran
+=============  ==========  =====================================================================================
+43             3259f87     ``make signoff SIGNOFF_FLAGS=--record CORES=14`` on a clone beside the locked limits
+                           with an empty build folder and an empty home. It built the layout, the hand-off views
+                           at both fill bounds with port timing, model check and timing with fill, and ran the
+                           clock report, the noise check, the project's own checks, the final-netlist proof, the
+                           proof of mutant 101 and the whole sign-off
+44             222a411     ``signoff run signoff/tubeworm4.toml --release -j 14`` on run 43's build, the release
+                           pass, with run 43's figures committed
+34             5c05d49     ``make release-2.0-signoff CORES=8`` on the same clone before it moved on to release
+                           2.1, with release 2.0's work tree outside its build folder
+=============  ==========  =====================================================================================
+
+Run 44 ended without a verdict when the machine restarted during its IR drop check, so the release pass of release
+2.1 was not completed.
+
+Run 41 signed off commit 315c700, a release candidate of 2.1 without the noise ECO whose layout was release 2.0's,
+and it is not a release (record of runs 30 to 44). The items of release 2.1 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 26 22 10
+
+   * - Item
+     - Check
+     - Limit
+     - Measured
+     - Run
+   * - Sign-off
+     - ``signoff run``, ``--release``
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 passed (run 43); release pass not completed (run 44)
+     - 43, 44
+   * - Timing
+     - sign-off ``slack``, without fill
+     - no negative slack in either mode at slow and fast
+     - setup +0.380 ns (``func``, slow) and hold +0.078 ns (``func``, fast); ``shift`` +12.802 ns and +0.097 ns
+     - 43
+   * - Timing with fill
+     - ``make timing-with-fill``
+     - no negative slack in either mode at slow, typical and fast, with the fill tied to ground
+     - setup +0.224, +2.333 and +2.646 ns and hold +0.296, +0.167 and +0.084 ns in ``func`` at slow, typ and fast
+     - 43
+   * - Power and static drop
+     - sign-off ``power``, ``ir``
+     - drop at most 1.6% at the workload
+     - 195.66 mW over the busy window; 1.18% (14.1 mV) on ``VDD`` and 1.13% (13.5 mV) on ``VSS``
+     - 43
+   * - Layout targets
+     - ``make check-layout``
+     - the twelve checks of the integration notes, section 3.3
+     - 12 of 12: decap 50.9%, farthest port cell 93.2 um, spare reach 242.9 um
+     - 43
+   * - Flow check
+     - ``make ci-flow``
+     - no negative slack, no macro clocked after its capture registers
+     - setup +0.178 ns and hold +0.275 ns at slow, +2.542 and +0.049 ns at fast in ``func``
+     - 43
+   * - Hand-off at both fill bounds
+     - ``make handoff``, ``make -j4 handoff-ci``
+     - SPEF and Liberty at slow, typical and fast with the fill tied to ground and without fill
+     - 12 files, named by corner and bound
+     - 43
+   * - Timing models
+     - ``make model-check`` on all six sets
+     - within 20 ps of flat timing
+     - 566 figures in each of the six sets, no failure, largest difference 12.5 ps (``scan_in[13]`` setup, typ with fill)
+     - 43
+   * - Port timing summary
+     - ``make port-timing``
+     - every receive and merged pin's setup and latest clock to output from ``slow_fill``, hold and earliest from ``fast_nofill``
+     - 100 receive and 83 merged pins, each with its four figures
+     - 43
+   * - Clock trees
+     - ``make clock-report``, both bounds
+     - the budgets of specification section 7.1.2
+     - ``pclk``, ``tck`` and every macro offset within budget; ``clk`` misses its latest insertion delay (2.648 ns at slow with fill, 2.0 ns) and register skew (0.388 ns, 0.20 ns) at every corner and bound, an open item
+     - 43
+   * - Noise on reset, clock and test nets
+     - ``make noise-check``
+     - 0.30 of the supply at slow and fast, fill tied to ground, no fill and the router's parasitics
+     - every net within in all six runs: worst test net 0.297, clock 0.287, reset 0.268, ``trst_n`` 0.178
+     - 43
+   * - Release 2.0 rebuilt
+     - ``make release-2.0-signoff``
+     - SIGNOFF PASS, record equal to run 25
+     - SIGNOFF PASS, 29 passed, record 26 of 26
+     - 34
+
+The ``clk`` trunk and the reset and test-control trunks of the specification's sections 7.1.1 and 7.3 were built
+into trial layouts (runs 31 to 40) and are not part of the release: every trial missed the clock budgets, and each
+one put through the flow check or the layout check broke a target held from release 2.0. The record of runs 30 to
+44 gives them.
+
+1.2 Release 2.0
+---------------
 
 The release layout is the final layout of run 25, which the flow of commit 6336018 builds from the RTL with the
 fill ECO of section 2. The figures come from the runs below on that layout.
@@ -26,8 +134,7 @@ Run            Commit      What it ran
 26             f21e3cf     ``signoff run signoff/tubeworm4.toml --release -j 14`` on run 25's build, the release
                            pass, with run 25's figures committed
 27             6336018     ``.ci/run`` with an empty home and 4 cores on a fresh clone beside run 25, the
-                           floorplan check and the three-lane proof among its steps. Its floorplan, placed and
-                           final DEF and its final netlist are byte for byte those of run 25
+                           floorplan check and the three-lane proof among its steps
 =============  ==========  =====================================================================================
 
 Runs 25 and 26 are the release runs. Run 25 passed every step of the make call and ended in SIGNOFF PASS with 28
@@ -255,7 +362,7 @@ The timing items of the checklist follow.
 The layout items follow. The project's layout check is ``make check-layout`` (``scripts/check_layout.py`` on the
 final layout with ``LAYOUT_RELEASE=2.0``), which passed 12 of 12 checks in run 25, and its self-test rejected the
 bad layout in the same call. The floorplan check (``scripts/check_floorplan.py``) passed all 45 of its items in run
-27, on a placement that is byte for byte that of run 25.
+27, a CI trial of the same commit.
 
 .. list-table::
    :header-rows: 1
@@ -564,7 +671,7 @@ inside the decoders as well.
    * - Mutant 101
      - ``make mutant-101-proof``, ``make mutant-101-proof-selftest``
      - the mutant shows at no output of the Chien search that has a reader (README, section Mutant 101)
-     - proved for every depth by abc pdr in 15 s, ``out_last`` having no reader. The self-test required and got
+     - proved for every depth by abc pdr, ``out_last`` having no reader. The self-test required and got
        counterexamples for an observable mutant and for ``out_last``, and the reader check refused ``last3``.
        Proved unobservable, not killed
      - 25, 6336018

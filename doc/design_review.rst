@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before design work (R1 to R10), a
 again (F1 to F5). The plan for release 1.1 and the four-lane derivative was reviewed against the requirements and
 the released three-lane design (D1 to D4). Finding D1 was raised against release 1.0 and is fixed in release 1.1,
 and findings D2 to D4 concern the derivative. A review of the four-lane repository as a block's hand-off, after its
-first whole sign-off, raised E1 to E5. The table gives each failing case, its severity, the fix now in the
+first whole sign-off, raised E1 to E5, and a review of release 2.0's hand-off raised G1 to G5, which release 2.1
+fixes. The table gives each failing case, its severity, the fix now in the
 specification and the model, bench run, check or run record that covers it. Bench runs are named by their
 ``+test`` plusarg. The counterexamples of the protocol models are listed with the models in the specification,
 section 11.
@@ -140,6 +141,32 @@ section 11.
      - low
      - The command and its parsing moved into the layout hooks, which return the faulty nets. The comment on release trees says only that they hold no lock to compare.
      - The wiring ECO stage in every layout run (CI and run 21).
+
+   * - G1
+     - The TAP reset ``trst_n`` and the other asynchronous resets, the clock nets and the test-control nets had no noise limit and no check, while the layout tool estimated 0.64 of the supply of coupled noise on ``trst_n``. A glitch through a receiver's threshold on ``trst_n`` sends the TAP to Test-Logic-Reset during an access, drops a BIST start and, in shift mode, corrupts chain 15.
+     - high
+     - Specification section 7.3 sets a limit of 0.30 of the supply for every reset, clock and test-control net, from the receivers' DC thresholds in the kit's models at the slow and fast corners less 0.10, and ``make noise-check`` measures every net of the three classes at slow and fast, with the fill tied to ground, without fill and on the router's own parasitics. The layout quiets these nets by an ECO after routing: every reset and test net over 0.20 of the supply on the routed design's own parasitics gets a 4x driver and twice the spacing and is routed again (332 nets, 327 drivers sized). On the release layout every net of the three classes meets the limit in all six runs of the check, the worst test net at 0.297 and ``trst_n`` at 0.178 on the router's parasitics. Before the ECO, on release 2.0's layout, 15 to 86 ``scan_en`` leaves exceeded it (worst 0.543).
+     - ``make noise-check`` and its self-test, which also fails the ECO's net selection on a net without a figure, in CI and in run 43. Run 30 (release 2.0's layout), runs 32 to 40 (trunk trials, worst 0.258 to 0.275) and run 42 (the ECO) in the record of runs 30 to 44.
+   * - G2
+     - Every hand-off timing view was extracted with the fill tied to ground, the upper bound. At the fast corner ``clk`` arrives 46 to 114 ps later with that fill than without it (run 30), so the fast model overstated the earliest merged-port clock to output by more than the 50 ps hold uncertainty, which is optimistic for the receiver's hold check. The model check compared on the same parasitics and could not see it.
+     - high
+     - ``make handoff`` writes SPEF and Liberty at slow, typical and fast for both bounds, named by corner and bound, and the model check runs on all six sets. The port timing summary takes each pin's earliest clock to output and hold from the fast corner without fill and its latest clock to output and setup from the slow corner with fill. The integration notes say which set serves which check. The timing with fill also covers the typical corner.
+     - ``make -j4 handoff-ci`` in CI and in run 43: six sets, model check, port timing summary and timing with fill at three corners, each with its self-test.
+   * - G3
+     - The ``clk`` tree was one call of the tree builder, its upper levels the builder's own, and its budgets were its own measurements widened, so the clock report could not fail on the layout it was derived from. It measured 0.400 ns of register skew and 2.659 ns of insertion delay at the slow corner with fill.
+     - high
+     - Specification section 7.1.2 derives every budget from the timing plan and the chip's clock allowance, and the clock report reads both fill bounds; its self-test fails 0.45 ns of register skew. Section 7.1.1 gives a ``clk`` trunk laid out from the floorplan. Built into trial layouts in three different ways (trim on placement estimates, on the routed parasitics with fill, and on global routes), it cut the skew to as little as 0.245 ns but missed the budgets, and each trial put through the flow or layout check broke a held target (hold into the SRAM pins, decap under 50%, port cells beyond 100 um). Release 2.1 keeps release 2.0's tree, and its misses are an open item with their figures (2.648 ns and 0.388 ns at the slow corner with fill).
+     - ``make clock-report`` and its self-test in CI and in run 43. Runs 31 to 40 in the record of runs 30 to 44.
+   * - G4
+     - Commit 746bc46 was first called release 2.0 and then replaced under the same name, and no make target rebuilt release 2.0 from its commit.
+     - medium
+     - Commit 746bc46 is named a release candidate withdrawn before hand-off in the README and the records. ``make release-2.0`` and ``make release-2.0-signoff`` rebuild release 2.0 from commit 6336018 in a work tree of its own and compare its sign-off record with run 25.
+     - Run 34, ``make release-2.0-signoff``: SIGNOFF PASS, record 26 of 26 against run 25. CI builds ``make release-2.0``.
+   * - G5
+     - Figures in the README, the checklist and the tools' notes had no run behind them: the clock row's "with and without fill", a byte-for-byte claim about run 27, two proof times of mutant 101 and the tree figures in the tools' notes.
+     - low
+     - Each figure is taken from a recorded run or removed.
+     - The record of runs 30 to 44, the README and the checklist of release 2.1.
 
 The review of the derivative also scaled release 1.0's static drop to the four-lane workload (about 11 mV, 0.9% against
 1.6%; run 15 measured 12.2 mV, 1.02%), and found no fault in the Metal5 crossings, the spare reach, decap, the scan chain lengths, BIST with twenty

@@ -11,20 +11,26 @@ pair (``VDD`` and ``VSS`` at 1.2 V), and runs its core clock at 160 MHz. The por
 in the Tubeworm-RSM interface specification, and the floorplan, clocks and budgets in the Tubeworm-RSM specification
 and floorplan. This document gives what the chip needs to place, supply, route, time and test the block.
 
-These are the notes of release 2.0. Software identifies it by the APB register ``ID`` (offset 0x000), which reads
-0x54570200, and by the lane field of ``CONFIG`` (offset 0x004), which reads 4. The TAP's IDCODE is 0x15457001, as on
-the three-lane releases. Release 1.1, the three-lane block ``tubeworm``, is summarized in section 15.
+These are the notes of release 2.1. Software identifies it by the APB register ``ID`` (offset 0x000), which reads
+0x54570200, and by the lane field of ``CONFIG`` (offset 0x004), which reads 4, as release 2.0 does. The TAP's IDCODE
+is 0x15457001, as on the three-lane releases. Release 1.1, the three-lane block ``tubeworm``, is summarized in
+section 15.
 
-The figures come from the release layout, the final layout that the flow builds from the release's sources. It is
-the layout of run 25, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 6336018 with an empty build
-folder, which ended in SIGNOFF PASS with 28 checks passed. The lock check was not applicable in that run, because
-the clone had no copy of the locked limits to compare. Run 26, the release pass (``signoff run --release``) on run
-25's build at commit f21e3cf, ended in SIGNOFF PASS with 30 checks passed, the lock check among them. Release 2.0
-was first signed off in runs 21 and 22 on the layout of run 15, and the release layout differs from it by the cells
-that the flow now sizes up against the metal fill (section 2.6). Each figure is named by the run that gave it. The
-outline, pins, clock trees, scan chains, spare cells and layout check are read from run 25's build folder, and the
-sign-off slack, power, static drop and supply currents from run 25's sign-off. The hand-off views, the model check,
-the port timing, the timing with fill and the clock report are those that run 25 wrote before its sign-off.
+Release 2.1 keeps release 2.0's RTL and its layout flow up to detailed routing, and then adds a noise ECO on the
+routed design. The router's parasitics of the routed design are extracted, and the noise check of section 6.3
+selects every reset and test net whose peak exceeds 0.20 of the supply at the slow or the fast corner. In run 43
+these were 332 nets, 317 test-control nets and 15 reset nets. Their drivers weaker than 4x, 327 in all, are replaced
+by ``sg13g2_buf_4`` or ``sg13g2_inv_4``, and the nets get a non-default rule of twice the spacing. The sizing and
+the legalization of the cells that grew change 1,795 cells in all, and 3,771 nets are routed again. Clock nets are
+left as they are. The sizing for fill and the final stage of release 2.0 follow, and the sizing for fill grew 39
+cells, against 34 in release 2.0. The release layout is therefore not release 2.0's. Release 2.1 also brings the
+hand-off at both fill bounds, the clock budgets derived from the timing plan and the noise check.
+
+The figures come from run 43, ``make signoff SIGNOFF_FLAGS=--record CORES=14`` on a clone of the release commit
+3259f87, which ended in SIGNOFF PASS with 29 checks passed, the lock check among them, and run 44, the release pass
+(``signoff run --release``) on run 43's build, which ended without a verdict when the machine restarted during its IR drop check. The hand-off views at both bounds, the model check, the
+port timing, the timing with fill, the clock report, the noise check and the project's own checks (sections 2, 3, 6,
+7 and 10) are those that run 43 wrote before its sign-off.
 
 2 Hand-off views
 ================
@@ -38,47 +44,55 @@ call, writes the same views with one thread a session and then the port timing o
 section 2.5 and the timing with fill of section 2.6 into ``build/reports/``. A view is written again only when the
 content of its inputs changes.
 
-==============================  ============================================  =======================================
-File                            Content                                       Made by
-==============================  ============================================  =======================================
-``tubeworm4.gds``               filled layout, SRAMs and standard cells       ``make gds`` on the final DEF, copied
-                                merged
-``tubeworm4.lef``               abstract with outline, signal pins with       the place-and-route tool's abstract
-                                antenna data, supply pins and obstructions    writer, from the final database
-                                by layer
-``tubeworm4.v``                 final netlist with scan chains, clock trees,  the flow's finishing stage, copied
-                                spare cells, decap and filler cells
-``tubeworm4_func.sdc``          constraints of ``func``                       the place-and-route tool, from the
-                                                                              mode's constraints read on the final
-                                                                              layout (section 2.4)
-``tubeworm4_shift.sdc``         constraints of ``shift``                      as for ``func``
-``tubeworm4_slow.spef``,        parasitics of the final layout at each        OpenROAD, from the final DEF in one
-``tubeworm4_typ.spef``,         corner, with the metal fill tied to ground    session (section 2.2)
-``tubeworm4_fast.spef``
-``tubeworm4_slow.lib``,         timing model of the block at each corner      the place-and-route tool's model
-``tubeworm4_typ.lib``,                                                        writer, one session a corner
-``tubeworm4_fast.lib``                                                        (section 2.3)
-==============================  ============================================  =======================================
+==================================  ==============================================  =======================================
+File                                Content                                         Made by
+==================================  ==============================================  =======================================
+``tubeworm4.gds``                   filled layout, SRAMs and standard cells merged  ``make gds`` on the final DEF, copied
+``tubeworm4.lef``                   abstract with outline, signal pins with         the place-and-route tool's abstract
+                                    antenna data, supply pins and obstructions by   writer, from the final database
+                                    layer
+``tubeworm4.v``                     final netlist with scan chains, clock trees,    the flow's finishing stage, copied
+                                    spare cells, decap and filler cells
+``tubeworm4_func.sdc``              constraints of ``func``                         the place-and-route tool, from the
+                                                                                    mode's constraints read on the final
+                                                                                    layout (section 2.4)
+``tubeworm4_shift.sdc``             constraints of ``shift``                        as for ``func``
+``tubeworm4_CORNER_fill.spef``      parasitics of the final layout at each corner   OpenROAD, from the final DEF in one
+                                    (slow, typ, fast) with the metal fill tied to   session a bound (section 2.2)
+                                    ground, the upper bound
+``tubeworm4_CORNER_nofill.spef``    the same without fill, the lower bound          as above
+``tubeworm4_CORNER_fill.lib``       timing model of the block at each corner on     the place-and-route tool's model
+                                    the parasitics with fill                        writer, one session a corner and bound
+                                                                                    (section 2.3)
+``tubeworm4_CORNER_nofill.lib``     the same on the parasitics without fill         as above
+==================================  ==============================================  =======================================
 
-The nominal SPEF and the single SDC of the three-lane hand-off are no longer written. The final netlist of run 25
-holds 109,031 decap and filler cells, which carry no signal.
+The nominal SPEF and the single SDC of the three-lane hand-off are no longer written. The final netlist of run 43
+holds 108,302 decap and filler cells, which carry no signal.
 
 2.2 Parasitics
 --------------
 
-The parasitics are extracted once, in OpenROAD on one thread, from the final DEF with the kit's nominal extraction
-rules, which hold one corner. The extractor skips metal fill shapes, so an extraction of the layout as it stands
-holds no fill at all, and that is what the sign-off times. The hand-off session therefore copies each fill shape of
-the layout, 673,445 in run 25, onto ``VSS``, whose shapes the extractor counts as ground, and then removes the fill.
-The real fill floats, and a floating shape adds to a wire's capacitance at most what the same shape tied to ground
-adds. Every wire's capacitance in these files is thus an upper bound, and the sign-off's extraction without fill
-gives the lower bound. The extraction of run 25 holds 2,251,527 wires of 172,661 nets.
+The parasitics are extracted in OpenROAD on one thread, once for each bound, from the final DEF with the kit's
+nominal extraction rules, which hold one corner. The extractor skips metal fill shapes, so an extraction of the
+layout as it stands holds no fill at all, and that is what the sign-off times. The hand-off session therefore copies
+each fill shape of the layout, 676,657 in run 43, onto ``VSS``, whose shapes the extractor counts as ground, and
+then removes the fill. The real fill floats, and a floating shape adds to a wire's capacitance at most what the same
+shape tied to ground adds. Every wire's capacitance in these files is thus an upper bound, and the sign-off's
+extraction without fill gives the lower bound. In run 43 the extraction with fill holds 2,262,784 wires of 172,661
+nets, and the one without fill 1,635,165 wires of the same nets.
 
 The session sets the resistance of every cut as sign-off sets it, from the technology LEF (22 ohm a contact,
 20 ohm on Via1 to Via4, 4.0 ohm on TopVia1 and 2.2 ohm on TopVia2). The three files differ only in their
 ``*C_UNIT`` line, which scales every capacitance by the kit's sign-off RC corner. Resistance is not scaled.
-``make handoff HANDOFF_FILL=none HANDOFF_OUT=FOLDER`` writes the parasitics and models without the fill into another
-folder.
+The files named ``nofill`` are extracted from the same DEF with every fill shape removed, as the sign-off extracts.
+
+The real wire capacitance lies between the two bounds, so each check takes the bound that is pessimistic for it.
+Setup at the block's inputs and the latest clock to output at its outputs come from the slow corner with fill, where
+the clock and data arrive latest. Hold at the inputs and the earliest clock to output come from the fast corner
+without fill, where they arrive earliest. The chip should time its setup paths to and from the block on the
+``slow_fill`` model and its hold paths on the ``fast_nofill`` model, and may use the typical sets for estimates. The
+port timing summary of section 7.2 gives each pin's figures from exactly those two sets.
 
 The corners of the parasitics and models are as follows.
 
@@ -106,16 +120,16 @@ tree path, so the chip's tree builder sees the figures of section 6.2.
 
 ``tubeworm4_func.sdc`` holds ``func`` (``test_mode`` and ``scan_en`` at 0) and ``tubeworm4_shift.sdc`` holds
 ``shift`` (both at 1, every clock at 50 ns). Each is the mode's constraints as read on the final layout with its
-nominal parasitics, with propagated clocks, the uncertainties and port budgets of section 7, the drivers and loads of
-the budgets and 5% OCV. The port delays name one register clock pin near the mean clock arrival
-(``-reference_pin``), so the files need no project script. The reference pins of both files follow.
+nominal parasitics, with propagated clocks, the uncertainties and port budgets of section 7, the drivers and loads
+of the budgets and 5% OCV. The port delays name one register clock pin near the mean clock arrival
+(``-reference_pin``), so the files need no project script. The reference pins of both files in run 43 follow.
 
 =========  ==========  ================================================================
 Clock      Ports       Reference pin
 =========  ==========  ================================================================
-``clk``    211         ``u_lane[0].u_dec_a.u_keyeq.evaluator[2][2]$_DFFE_PP_/CLK``
+``clk``    211         ``u_lane[1].u_merge.flag_count[3]$_DFFE_PP0P_/CLK``
 ``pclk``   83          ``u_regs.u_apb.u_sync.stage2[2]$_DFF_PP0_/CLK``
-``tck``    6           ``u_tap.u_sync.stage1[1]$_DFF_PN0_/CLK``
+``tck``    6           ``u_tap.dr[8]$_DFFE_PN0P_/CLK``
 =========  ==========  ================================================================
 
 The driving cells name the slow corner's cell library. The sign-off picks its reference pins on its own parasitics
@@ -132,68 +146,76 @@ within 20 ps, which is 0.3% of the ``clk`` period and well inside the least port
 either side, a direction that differs or a table that cannot be read fails the check. Its self-test rejects an
 altered model and a broken table.
 
-The check gave the following results in run 25.
+The check gave the following results in run 43, at each corner with the fill tied to ground and without fill.
 
-======  =================  ========  ====================================
-Corner  Figures compared   Failures  Largest difference (model less flat)
-======  =================  ========  ====================================
-slow    566                0         -12.4 ps, ``scan_in[11]`` setup
-typ     566                0         -12.5 ps, ``scan_in[13]`` setup
-fast    566                0         -12.4 ps, ``scan_in[11]`` setup
-======  =================  ========  ====================================
+======  =======  ================  ========  ====================================
+Corner  Bound    Figures compared  Failures  Largest difference (model less flat)
+======  =======  ================  ========  ====================================
+slow    fill     566               0         -12.4 ps, ``scan_in[11]`` setup
+slow    no fill  566               0         -12.4 ps, ``scan_in[6]`` setup
+typ     fill     566               0         -12.5 ps, ``scan_in[13]`` setup
+typ     no fill  566               0         -12.0 ps, ``scan_in[6]`` setup
+fast    fill     566               0         -12.3 ps, ``scan_in[6]`` setup
+fast    no fill  566               0         -12.1 ps, ``scan_in[12]`` setup
+======  =======  ================  ========  ====================================
 
-The largest difference in each port group follows (model less flat).
+The largest difference in each port group over both bounds of a corner follows (model less flat), with the bound
+that gave it. Where both bounds give the same figure, the one with fill is named.
 
-=============  ===============================  ===============================  ===============================
-Port group     slow (ps)                        typ (ps)                         fast (ps)
-=============  ===============================  ===============================  ===============================
-receive        -0.2 ``rxb_data[8]`` hold        -0.2 ``rxb_data[2]`` hold        -0.2 ``rxb_tag[7]`` hold
-merged         -3.6 ``tx_tag[5]`` earliest      -2.1 ``tx_status[26]`` earliest  -1.4 ``tx_tag[7]`` earliest
-APB inputs     -9.9 ``paddr[5]`` setup          -9.5 ``paddr[5]`` setup          -8.7 ``paddr[6]`` setup
-APB outputs    -0.9 ``prdata[13]`` earliest     -1.0 ``prdata[14]`` latest       -0.9 ``prdata[11]`` earliest
-TAP            -4.9 ``tdi`` setup               -4.5 ``tdi`` setup               -4.0 ``tdi`` setup
-scan inputs    -12.4 ``scan_in[11]`` setup      -12.5 ``scan_in[13]`` setup      -12.4 ``scan_in[11]`` setup
-scan outputs   4.7 ``scan_out[9]`` latest       2.9 ``scan_out[12]`` latest      2.1 ``scan_out[10]`` latest
-resets         -5.7 ``trst_n`` setup            -5.2 ``trst_n`` setup            -4.7 ``trst_n`` setup
-test controls  0.6 ``test_mode`` setup          0.8 ``test_mode`` setup          0.6 ``test_mode`` setup
-=============  ===============================  ===============================  ===============================
+=============  ==================================  ==================================  ==================================
+Port group     slow (ps)                           typ (ps)                            fast (ps)
+=============  ==================================  ==================================  ==================================
+receive        -0.2 ``rxa_tag[8]`` hold, fill      -0.2 ``rxa_data[13]`` hold, fill    -0.2 ``rxa_data[7]`` hold, fill
+merged         -3.5 ``tx_tag[5]`` earliest, fill   -2.2 ``tx_status[26]`` earliest,    -1.4 ``tx_data[8]`` earliest, fill
+                                                   fill
+APB inputs     -10.0 ``paddr[5]`` setup, fill      -9.5 ``paddr[5]`` setup, fill       -8.6 ``paddr[6]`` setup, fill
+APB outputs    -1.1 ``prdata[13]`` earliest, no    -0.9 ``prdata[4]`` earliest, fill   -1.2 ``prdata[11]`` latest, no
+               fill                                                                    fill
+TAP            -4.9 ``tdi`` setup, fill            -4.5 ``tdi`` setup, fill            -3.9 ``tdi`` setup, fill
+scan inputs    -12.4 ``scan_in[11]`` setup, fill   -12.5 ``scan_in[13]`` setup, fill   -12.3 ``scan_in[6]`` setup, fill
+scan outputs   4.9 ``scan_out[6]`` latest, fill    3.1 ``scan_out[12]`` latest, fill   2.1 ``scan_out[10]`` latest, fill
+resets         -5.7 ``trst_n`` setup, fill         -5.2 ``trst_n`` setup, fill         -4.7 ``trst_n`` setup, fill
+test controls  0.7 ``test_mode`` setup, no fill    0.9 ``test_mode`` setup, no fill    0.6 ``test_mode`` setup, fill
+=============  ==================================  ==================================  ==================================
 
 2.6 Timing with fill
 --------------------
 
-``make timing-with-fill`` times each mode at the slow and fast corners, one session each, on the final DEF with the
-hand-off parasitics, the corner's Liberty as the sign-off reads it, propagated clocks and the derates of the mode's
-constraints. Its check fails on a negative slack, an unparsed line, a session error or a missing report, and its
-self-test holds one bad case of each. Release 2.0 lists no miss of it. Before its last stage the flow sizes up cells
-on the paths that miss its 0.10 ns setup margin with the fill tied to ground, and in run 25 it grew 34 cells this way
-and added or removed none.
+``make timing-with-fill`` times each mode at the slow, typ and fast corners, one session each, on the final DEF with
+the hand-off parasitics, the corner's Liberty as the sign-off reads it, propagated clocks and the derates of the
+mode's constraints. Its check fails on a negative slack, an unparsed line, a session error or a missing report, and
+its self-test holds one bad case of each. Release 2.1 lists no miss of it. Before its last stage the flow sizes up
+cells on the paths that miss its 0.10 ns setup margin with the fill tied to ground, and in run 43 it grew 39 cells
+this way and added or removed none.
 
 The sign-off's ``slack`` check times the same layout on its own parasitics, which leave the fill out, as run 23
 found again with sign-off 1.6d. Every wire's capacitance lies between the two extractions, because the real fill
 lies between no fill and fill tied to ground. The worst slack over every path group follows in ns, without fill from
-the sign-off of run 25 and with the fill tied to ground from the timing with fill of run 25.
+the sign-off of run 43 and with the fill tied to ground from the timing with fill of run 43.
 
 =====  ======  ================  ================  ================  ================
 Mode   Corner  Setup, no fill    Setup, fill       Hold, no fill     Hold, fill
 =====  ======  ================  ================  ================  ================
-func   slow    +0.3961           +0.2462           +0.2776           +0.2959
-func   typ     +2.3387           not timed         +0.1592           not timed
-func   fast    +2.6519           +2.6474           +0.0757           +0.0836
-shift  slow    +12.8351          +12.6828          +0.3165           +0.2959
-shift  typ     +13.4647          not timed         +0.1863           not timed
-shift  fast    +13.8257          +13.7750          +0.0979           +0.0836
+func   slow    +0.3797           +0.2236           +0.2842           +0.2959
+func   typ     +2.3355           +2.3329           +0.1632           +0.1671
+func   fast    +2.6496           +2.6460           +0.0781           +0.0836
+shift  slow    +12.8015          +12.6626          +0.3163           +0.2959
+shift  typ     +13.4481          +13.3684          +0.1855           +0.1671
+shift  fast    +13.8159          +13.7716          +0.0974           +0.0836
 =====  ======  ================  ================  ================  ================
 
 The sign-off's worst setup path at slow lies in lane 2's merged decoder (``u_keyeq.gamma[0]`` to
-``u_keyeq.lambda[130]``), and its worst hold path at fast runs from lane 1's BIST engine into ``A_BIST_REN`` of lane
-1's delay line B SRAM. With the fill tied to ground every figure is positive. The worst setup path at slow is then
-lane 3's branch B pre-scan path from ``high_zero[4]`` to ``found_count[2]``, and the worst hold path, at fast in both
-modes, runs from one of lane 3's counters in the register file into the scan data pin of another (``held[11]`` to
-``live[5]``).
+``u_keyeq.lambda[130]``), and its worst hold path at fast runs from a register of lane 1's deskew A unit into
+``A_DIN[12]`` of the unit's SRAM. With the fill tied to ground every figure is positive. The worst setup path at
+slow is then a recovery path from the core reset synchronizer (``u_core_reset.stage2``) to the reset pin of a
+counter bit of lane 0 in the register file (``g_counter[8].u_counter.held[3]``), and the worst hold path, at fast in
+both modes, runs from one of lane 3's counters in the register file into the scan data pin of another (``held[11]``
+to ``live[5]``).
 
-The hold slack of ``func`` rises with the fill while that of ``shift`` falls, so a path's slack need not lie between
-the two figures, and only the wire capacitance is bounded. The sign-off's ``electrical``, ``clocks`` and ``sdc``
-checks passed on the same layout in run 25, with no pin over its slew, capacitance or fanout limit at any corner.
+The hold slack of ``func`` rises with the fill at every corner while that of ``shift`` falls, so a path's slack need
+not lie between the two figures, and only the wire capacitance is bounded. The sign-off's ``electrical``, ``clocks``
+and ``sdc`` checks passed on the same layout in run 43, with no pin over its slew, capacitance or fanout limit at
+any corner.
 
 3 Outline and pins
 ==================
@@ -296,7 +318,7 @@ to these buses must reach both stretches.
 3.3 Layout check
 ----------------
 
-The project's layout check (``make check-layout``) passes all twelve of its checks on run 25's layout, with the
+The project's layout check (``make check-layout``) passes all twelve of its checks on run 43's layout, with the
 figures below.
 
 =================  ======================================================  ==================
@@ -322,8 +344,8 @@ Signal layers      Metal1 to Metal5                                        Metal
 The port register check holds every cell between a receive or merged pin and its register within 100 um of the pin,
 measured along x plus y, so that the chip sees the same short wire at every pin of a port. The farthest cell is a
 hold buffer that repair added at the fast corner, and the port timing of section 7.2 includes it. The flow measured
-55.6% decap when it placed the decap (607,819 of 1,092,840 um2), and the layout check takes the free area as the open
-rows less every placed cell on the final layout.
+55.6% decap when it placed the decap (607,819 of 1,092,840 um2), and the layout check takes the free area as the
+open rows less every cell of the detailed placement and the decap area from the final layout.
 
 4 Supply
 ========
@@ -333,41 +355,41 @@ in from the edge and sits on the north end of a TopMetal1 strap of its rail. The
 pins, because the block's drop is computed with every pin as a feed, and a rail with an open pin has a higher drop
 than section 11 allows.
 
-The current through each pin follows, at the workload's power in run 25. It is the sum of the currents in the
+The current through each pin follows, at the workload's power in run 43. It is the sum of the currents in the
 resistors that leave the pin's shape in the sign-off's static analysis, which feeds each rail from its six pins as
 ideal sources. Pins are numbered from the west, and x is the pin's centre from the west edge of the die.
 
 ===  ================  ==============  ================  ==============
 Pin  ``VDD`` x (um)    ``VDD`` (mA)    ``VSS`` x (um)    ``VSS`` (mA)
 ===  ================  ==============  ================  ==============
-1    238.16            29.59           271.16            26.39
-2    766.16            26.38           799.16            28.81
-3    1,228.16          26.57           1,261.16          28.14
-4    1,690.16          26.54           1,723.16          28.14
-5    2,218.16          25.95           2,251.16          27.18
-6    2,680.16          27.93           2,713.16          24.30
-all                    162.96                            162.96
+1    238.16            29.61           271.16            26.40
+2    766.16            26.39           799.16            28.83
+3    1,228.16          26.57           1,261.16          28.15
+4    1,690.16          26.55           1,723.16          28.15
+5    2,218.16          25.96           2,251.16          27.20
+6    2,680.16          27.95           2,713.16          24.30
+all                    163.03                            163.03
 ===  ================  ==============  ================  ==============
 
-Each rail's sum lies within 0.05 mA of the power divided by 1.2 V. The twelve pins carry from 24.30 mA to 29.59 mA,
-within 11% of their mean of 27.16 mA. The conditions of these currents follow, with the currents at 1.25 times the
+Each rail's sum lies within 0.05 mA of the power divided by 1.2 V. The twelve pins carry from 24.30 mA to 29.61 mA,
+within 11% of their mean of 27.17 mA. The conditions of these currents follow, with the currents at 1.25 times the
 workload's power, where the drop limit is set.
 
 ===============================  ============================================================================
-Figure                           Run 25
+Figure                           Run 43
 ===============================  ============================================================================
 Workload                         bench run ``+test=workload`` in ``func``, ``clk`` at 160 MHz, 40 frames back
                                  to back on both branches with 37 cycles of skew, power at typ_1p20V_25C with
                                  the sign-off's parasitics of the final layout
 Power window                     6,646.9 to 65,221.9 ns (9,372 ``clk`` cycles), from the first frame that
                                  leaves as a pair to the last receive beat, while every decoder is busy
-Power                            195.59 mW (11,456.7 nJ over the window)
-Current per rail                 162.99 mA
-Current per rail at 1.25 times   203.74 mA
-Largest pin at 1.25 times        36.99 mA (``VDD`` at x 238.16)
+Power                            195.66 mW (11,461.0 nJ over the window)
+Current per rail                 163.05 mA
+Current per rail at 1.25 times   203.82 mA
+Largest pin at 1.25 times        37.01 mA (``VDD`` at x 238.16)
 ===============================  ============================================================================
 
-The power splits into 36.48 mW in the clock trees, 103.17 mW in sequential cells, 33.96 mW in combinational logic
+The power splits into 36.46 mW in the clock trees, 103.18 mW in sequential cells, 34.04 mW in combinational logic
 and 21.98 mW in the 20 SRAMs, the last an estimate from the SRAM's typical Liberty view. It is the mean over the busy
 window at the typical corner from a simulation without cell delays, so it leaves out glitches and peaks within the
 window (Tubeworm-RSM static IR drop report, section 3).
@@ -408,8 +430,9 @@ inverters, so every register sees the edge of its clock's pin, and the layout sc
 the built trees differs from these (Tubeworm-RSM specification and floorplan, section 7.1). The ``clk`` trunk
 crosses the core from the middle of the west edge into the four lane bands and the south band. The ``pclk``
 registers lie in the south band, and so do the ``tck`` registers except 15 bits of the TAP's data register in lane
-bands 1 to 3. The trees of run 25's layout follow, with the sinks as the tree builder counts them. Together they
-hold 3,118 buffers, and the trunk's double-spacing rule lies on 108 of their nets.
+bands 1 to 3. The trees of run 43's layout follow, with the buffers, levels and sinks as the tree builder reports
+them. The noise ECO leaves their cells and nets as they are. Together they hold 3,118 buffers, and the trunk's
+double-spacing rule lies on 108 of their nets.
 
 =========  ========  ======  ======  ==================================================
 Clock      Buffers   Levels  Sinks   Place of the sinks
@@ -420,30 +443,31 @@ Clock      Buffers   Levels  Sinks   Place of the sinks
 =========  ========  ======  ======  ==================================================
 
 Each SRAM takes ``A_CLK`` and ``A_BIST_CLK`` from its wrapper's clock gate, so that the macro is clocked ahead of
-the registers that capture its read data. In the flow's final report of run 25 every macro leads its capture
-registers by 0.367 to 0.387 ns at the slow corner, and no macro is clocked after them.
+the registers that capture its read data. In the flow's final report of run 43 every macro leads its capture
+registers by 0.367 to 0.386 ns at the slow corner, and no macro is clocked after them.
 
 6.2 Insertion delay
 -------------------
 
-The models carry the insertion delay below as their clock tree paths, at each corner, from the model sessions of
-section 2.3 in run 25. It is timed with the models' constraints and the corner's hand-off SPEF, without a driver at
-the clock pin and without OCV. The least and the most are taken over every clock pin of the tree, the SRAMs'
-included, and the mean is the mean arrival at the registers, which the port budgets count from.
+The models carry the insertion delay below as their clock tree paths, at each corner and bound, from the model
+sessions of section 2.3 in run 43. It is timed with the models' constraints and the set's hand-off SPEF, without a
+driver at the clock pin and without OCV. The least and the most are taken over every clock pin of the tree, the
+SRAMs' included, and the mean is the mean arrival at the registers, which the port budgets count from.
 
-=========  ======  ===========  ===========  ============
-Clock      Corner  Least (ns)   Most (ns)    Mean (ns)
-=========  ======  ===========  ===========  ============
-``clk``    slow    1.72         2.31         2.065
-``clk``    typ     1.14         1.57         1.393
-``clk``    fast    0.80         1.13         0.995
-``pclk``   slow    0.48         0.51         0.495
-``pclk``   typ     0.31         0.35         0.333
-``pclk``   fast    0.22         0.25         0.238
-``tck``    slow    1.12         1.18         1.155
-``tck``    typ     0.70         0.75         0.734
-``tck``    fast    0.47         0.52         0.499
-=========  ======  ===========  ===========  ============
+=========  ======  ===================  =========  ===================  =========
+Clock      Corner  Fill, least to most  Fill,      No fill, least to    No fill,
+                   (ns)                 mean (ns)  most (ns)            mean (ns)
+=========  ======  ===================  =========  ===================  =========
+``clk``    slow    1.72 to 2.30         2.068      1.63 to 2.13         1.935
+``clk``    typ     1.14 to 1.56         1.395      1.08 to 1.45         1.304
+``clk``    fast    0.80 to 1.12         0.996      0.76 to 1.04         0.932
+``pclk``   slow    0.48 to 0.51         0.495      0.46 to 0.50         0.480
+``pclk``   typ     0.31 to 0.35         0.333      0.30 to 0.34         0.322
+``pclk``   fast    0.22 to 0.25         0.238      0.21 to 0.24         0.230
+``tck``    slow    1.12 to 1.17         1.155      1.02 to 1.07         1.053
+``tck``    typ     0.70 to 0.75         0.734      0.64 to 0.68         0.672
+``tck``    fast    0.47 to 0.51         0.499      0.43 to 0.47         0.456
+=========  ======  ===================  =========  ===================  =========
 
 The least ``clk`` delay is at an SRAM clock pin, which the tree clocks ahead of the macro's read registers. The port
 budgets of section 7 count from the mean arrival, so the chip's tree must reach the block's ``clk`` pin about one
@@ -451,33 +475,72 @@ mean insertion delay earlier than the registers of the demodulators and the fram
 ``tck`` against the APB master and the test controller.
 
 The project's clock report (``make clock-report``) measures the trees against the budgets of the specification
-(Tubeworm-RSM specification and floorplan, section 7.1) on the same hand-off parasitics, one session a corner. It
-takes the late arrival at every register and macro clock pin in ``func``, with the 5% OCV derate and the budgets'
-``sg13g2_buf_4`` driving the clock pin, so its figures lie above those of the models. The register skew is the
-spread over the register clock pins, and the macro offset the largest distance of a macro clock pin from the mean
-register arrival. Its results on run 25's hand-off parasitics follow, with the budget of each figure.
+(Tubeworm-RSM specification and floorplan, section 7.1) on the same hand-off parasitics, one session a corner and
+bound. It takes the late arrival at every register and macro clock pin in ``func``, with the 5% OCV derate and the
+budgets' ``sg13g2_buf_4`` driving the clock pin, so its figures lie above those of the models. The register skew is
+the spread over the register clock pins, and the macro offset the largest distance of a macro clock pin from the
+mean register arrival. Its results on the release layout's hand-off parasitics (run 43) follow, per clock pin,
+corner and fill bound, with the budget of each figure (specification, section 7.1.2). The chip's clock tree should
+count the block's ``clk`` insertion delay as the figures with fill at the slow corner for setup and without fill at
+the fast corner for hold.
 
-=========  ======  ======  =========  ==================  ==================  =================
-Clock      Corner  Pins    Mean (ns)  Least to most (ns)  Register skew (ns)  Macro offset (ns)
-=========  ======  ======  =========  ==================  ==================  =================
-``clk``    slow    17,924  2.426      2.071 to 2.659      0.400 of 0.60       0.355 of 0.50
-``clk``    typ     17,924  1.611      1.351 to 1.773      0.296 of 0.45       0.261 of 0.40
-``clk``    fast    17,924  1.131      0.934 to 1.249      0.232 of 0.35       0.197 of 0.30
-``pclk``   slow    68      0.764      0.754 to 0.773      0.019 of 0.05       none
-``pclk``   typ     68      0.485      0.471 to 0.494      0.024 of 0.05       none
-``pclk``   fast    68      0.324      0.304 to 0.335      0.031 of 0.05       none
-``tck``    slow    53      1.275      1.247 to 1.294      0.048 of 0.10       none
-``tck``    typ     53      0.808      0.778 to 0.823      0.045 of 0.10       none
-``tck``    fast    53      0.548      0.519 to 0.560      0.041 of 0.10       none
-=========  ======  ======  =========  ==================  ==================  =================
+=========  ======  =======  ======  =========  ==================  ==================  =================
+Clock      Corner  Bound    Pins    Mean (ns)  Least to most (ns)  Register skew (ns)  Macro offset (ns)
+=========  ======  =======  ======  =========  ==================  ==================  =================
+``clk``    slow    fill     17,924  2.429      2.072 to 2.648      0.388 of 0.20       0.357 of 0.50
+``clk``    slow    no fill  17,924  2.254      1.945 to 2.431      0.301 of 0.20       0.310 of 0.50
+``clk``    typ     fill     17,924  1.613      1.352 to 1.768      0.291 of 0.18       0.262 of 0.50
+``clk``    typ     no fill  17,924  1.499      1.277 to 1.628      0.232 of 0.18       0.222 of 0.50
+``clk``    fast    fill     17,924  1.133      0.935 to 1.246      0.229 of 0.16       0.199 of 0.50
+``clk``    fast    no fill  17,924  1.056      0.886 to 1.152      0.186 of 0.16       0.170 of 0.50
+``pclk``   slow    fill     68      0.765      0.755 to 0.774      0.019 of 0.40       none
+``pclk``   slow    no fill  68      0.724      0.712 to 0.730      0.019 of 0.40       none
+``pclk``   typ     fill     68      0.486      0.471 to 0.495      0.024 of 0.40       none
+``pclk``   typ     no fill  68      0.460      0.444 to 0.469      0.025 of 0.40       none
+``pclk``   fast    fill     68      0.324      0.304 to 0.335      0.031 of 0.40       none
+``pclk``   fast    no fill  68      0.309      0.293 to 0.319      0.026 of 0.40       none
+``tck``    slow    fill     53      1.275      1.246 to 1.287      0.041 of 1.00       none
+``tck``    slow    no fill  53      1.163      1.128 to 1.171      0.043 of 1.00       none
+``tck``    typ     fill     53      0.808      0.778 to 0.819      0.041 of 1.00       none
+``tck``    typ     no fill  53      0.741      0.709 to 0.751      0.042 of 1.00       none
+``tck``    fast    fill     53      0.547      0.518 to 0.558      0.039 of 1.00       none
+``tck``    fast    no fill  53      0.501      0.473 to 0.510      0.036 of 1.00       none
+=========  ======  =======  ======  =========  ==================  ==================  =================
 
-Every figure lies within its budget, the insertion delay included. The ``clk`` pins include the 180 spare flops of
-section 13.
+The ``pclk`` and ``tck`` trees and every macro offset lie within their budgets. The ``clk`` tree misses its latest
+insertion delay and its register skew at every corner and bound, which is an open item of release 2.1 with these
+figures (section 14). The ``clk`` pins include the 180 spare flops of section 13.
 
-The sign-off's ``clocks`` check of run 25, on its own parasitics without fill, found the ``clk`` port registers
-within 0.050 ns (slow), 0.055 ns (typ) and 0.057 ns (fast) of their mean arrival against 0.5 ns, the ``pclk`` and
+The sign-off's ``clocks`` check of run 43, on its own parasitics without fill, found the ``clk`` port registers
+within 0.052 ns (slow), 0.056 ns (typ) and 0.058 ns (fast) of their mean arrival against 0.5 ns, the ``pclk`` and
 ``tck`` port registers within 0.014 ns, and no register clock pin with a slew above 87.1 ps at typ against 150 ps.
-Its mean ``clk`` arrival at the registers is 2.122, 1.407 and 0.987 ns at slow, typ and fast.
+Its mean ``clk`` arrival at the registers is 2.124, 1.409 and 0.989 ns at slow, typ and fast.
+
+6.3 Noise on reset, clock and test nets
+---------------------------------------
+
+The project's noise check (``make noise-check``) estimates the peak noise that switching neighbours couple onto
+every reset, clock and test-control net, as a share of the supply, against the limit of 0.30 that the specification
+derives from the receivers' thresholds (Tubeworm-RSM specification and floorplan, section 7.3). Its results on the
+release layout (run 43) follow, on the hand-off parasitics with the fill tied to ground and without fill and on the
+router's own parasitics, which count coupling at every spacing. Each run covers 827 reset nets, 3,176 clock nets and
+3,403 test nets.
+
+======  ==========  ============  ============  ============  ===========
+Corner  Parasitics  Reset worst   Clock worst   Test worst    ``trst_n``
+======  ==========  ============  ============  ============  ===========
+slow    fill        0.161         0.118         0.251         0.000
+slow    no fill     0.167         0.129         0.258         0.000
+fast    fill        0.138         0.113         0.223         0.000
+fast    no fill     0.145         0.138         0.228         0.000
+slow    router's    0.267         0.275         0.289         0.143
+fast    router's    0.268         0.287         0.297         0.178
+======  ==========  ============  ============  ============  ===========
+
+No net exceeds the limit in any run. The noise ECO of section 1 gave the reset and test nets over 0.20 on the
+router's parasitics a driver of at least 4x and twice the spacing, and the leaves of the ``scan_en`` tree that
+exceed the limit on release 2.0's layout are no longer over it. The largest figure, 0.297 on a test net at fast on
+the router's parasitics, lies 0.003 under the limit.
 
 7 Port timing
 =============
@@ -513,61 +576,75 @@ and clock uncertainty. Setup is how long before the clock edge the data must be 
 it the data must stay, and clock to output is the time from the edge to the data at the pin. A negative setup or
 hold is a requirement that is met that long on the other side of the edge.
 
-The figures of run 25 follow in ns, as the range over the pins of each group, counted from the rising edge at the
-``clk`` pin with the budgets' driver.
+The figures of run 43 follow in ns, as the range over the pins of each group at each corner, with the fill tied to
+ground and without fill, counted from the rising edge at the ``clk`` pin with the budgets' driver.
 
-===================================  ==================  ==================  ==================
-Group and figure                     slow                typ                 fast
-===================================  ==================  ==================  ==================
-``rxa_*`` setup                      -1.0988 to -0.9219  -0.7593 to -0.6640  -0.5533 to -0.4984
-``rxa_*`` hold                       1.3901 to 1.5598    0.9689 to 1.0656    0.7114 to 0.7611
-``rxb_*`` setup                      -1.1693 to -0.9034  -0.8008 to -0.6550  -0.5740 to -0.4909
-``rxb_*`` hold                       1.3820 to 1.6347    0.9662 to 1.1097    0.7074 to 0.7834
-``tx_*`` clock to output, earliest   2.8066 to 3.3821    1.8509 to 2.1501    1.2911 to 1.4474
-``tx_*`` clock to output, latest     3.1664 to 3.7940    2.0959 to 2.4255    1.4718 to 1.6439
-===================================  ==================  ==================  ==================
+=============================================  ==================  ==================  ==================
+Group, figure and bound                        slow                typ                 fast
+=============================================  ==================  ==================  ==================
+``rxa_*`` setup, fill                          -1.0994 to -0.9224  -0.7600 to -0.6647  -0.5541 to -0.4992
+``rxa_*`` setup, no fill                       -0.9170 to -0.7425  -0.6367 to -0.5434  -0.4715 to -0.4176
+``rxa_*`` hold, fill                           1.3907 to 1.5604    0.9693 to 1.0660    0.7121 to 0.7619
+``rxa_*`` hold, no fill                        1.1910 to 1.3580    0.8351 to 0.9304    0.6224 to 0.6712
+``rxb_*`` setup, fill                          -1.1697 to -0.9026  -0.8015 to -0.6549  -0.5748 to -0.4913
+``rxb_*`` setup, no fill                       -0.9674 to -0.7489  -0.6670 to -0.5475  -0.4862 to -0.4180
+``rxb_*`` hold, fill                           1.3811 to 1.6351    0.9658 to 1.1102    0.7078 to 0.7843
+``rxb_*`` hold, no fill                        1.2060 to 1.4120    0.8446 to 0.9625    0.6258 to 0.6870
+``tx_*`` clock to output, earliest, fill       2.8076 to 3.3825    1.8517 to 2.1505    1.2917 to 1.4478
+``tx_*`` clock to output, earliest, no fill    2.6056 to 3.1707    1.7204 to 2.0219    1.2041 to 1.3659
+``tx_*`` clock to output, latest, fill         3.1677 to 3.7944    2.0969 to 2.4260    1.4725 to 1.6443
+``tx_*`` clock to output, latest, no fill      2.9429 to 3.5642    1.9510 to 2.2807    1.3759 to 1.5524
+=============================================  ==================  ==================  ==================
 
 The same figures counted from the mean ``clk`` arrival at the registers, which the budgets count from, follow. The
 mean is taken in the same conditions, so it includes the port driver and lies midway between the early and late
 arrivals.
 
-===================================  ==================  ==================  ==================
-Group and figure                     slow                typ                 fast
-===================================  ==================  ==================  ==================
-Mean ``clk`` arrival                 2.2868              1.5145              1.0592
-``rxa_*`` setup                      1.1879 to 1.3649    0.7552 to 0.8505    0.5059 to 0.5608
-``rxa_*`` hold                       -0.8967 to -0.7270  -0.5456 to -0.4489  -0.3479 to -0.2981
-``rxb_*`` setup                      1.1175 to 1.3834    0.7137 to 0.8595    0.4853 to 0.5683
-``rxb_*`` hold                       -0.9048 to -0.6521  -0.5483 to -0.4048  -0.3518 to -0.2758
-``tx_*`` clock to output, earliest   0.5198 to 1.0954    0.3364 to 0.6356    0.2319 to 0.3882
-``tx_*`` clock to output, latest     0.8796 to 1.5072    0.5814 to 0.9110    0.4126 to 0.5847
-===================================  ==================  ==================  ==================
+=============================================  ==================  ==================  ==================
+Group, figure and bound                        slow                typ                 fast
+=============================================  ==================  ==================  ==================
+Mean ``clk`` arrival, fill                     2.2894              1.5166              1.0609
+Mean ``clk`` arrival, no fill                  2.1229              1.4074              0.9873
+``rxa_*`` setup, fill                          1.1900 to 1.3670    0.7566 to 0.8519    0.5068 to 0.5617
+``rxa_*`` setup, no fill                       1.2059 to 1.3804    0.7707 to 0.8641    0.5158 to 0.5696
+``rxa_*`` hold, fill                           -0.8987 to -0.7290  -0.5473 to -0.4506  -0.3488 to -0.2990
+``rxa_*`` hold, no fill                        -0.9319 to -0.7649  -0.5723 to -0.4770  -0.3649 to -0.3161
+``rxb_*`` setup, fill                          1.1197 to 1.3869    0.7151 to 0.8617    0.4861 to 0.5696
+``rxb_*`` setup, no fill                       1.1555 to 1.3740    0.7404 to 0.8600    0.5011 to 0.5693
+``rxb_*`` hold, fill                           -0.9084 to -0.6543  -0.5508 to -0.4064  -0.3531 to -0.2767
+``rxb_*`` hold, no fill                        -0.9168 to -0.7109  -0.5628 to -0.4449  -0.3615 to -0.3003
+``tx_*`` clock to output, earliest, fill       0.5182 to 1.0931    0.3351 to 0.6339    0.2308 to 0.3868
+``tx_*`` clock to output, earliest, no fill    0.4828 to 1.0478    0.3130 to 0.6145    0.2168 to 0.3786
+``tx_*`` clock to output, latest, fill         0.8782 to 1.5050    0.5803 to 0.9094    0.4116 to 0.5834
+``tx_*`` clock to output, latest, no fill      0.8201 to 1.4413    0.5436 to 0.8732    0.3886 to 0.5651
+=============================================  ==================  ==================  ==================
 
 The latest setup and the earliest hold of branch A are both at ``rxa_data[9]``, whose path is also the sign-off's
-worst setup path at typ and fast, and those of branch B at ``rxb_data[8]``, at every corner. The receive setup
-spreads over 0.27 ns at slow on branch B against 0.18 ns on branch A. The merged port's fastest pin is
-``tx_status[7]`` and its slowest ``tx_tag[7]``, in both the earliest and the latest clock to output and at every
-corner.
+worst setup path at typ and fast, and those of branch B at ``rxb_data[8]``, at every corner and bound. The receive
+setup spreads over 0.27 ns at slow with fill on branch B against 0.18 ns on branch A. The merged port's fastest pin
+is ``tx_status[7]`` and its slowest ``tx_tag[7]``, in both the earliest and the latest clock to output and at every
+corner and bound.
 
 7.3 Pin capacitance
 -------------------
 
-The models of run 25 give the following input capacitance, the largest of each group.
+The models of run 43 give the following input capacitance, the largest of each group. The figures are those of the
+models with fill, which give the larger capacitance at every pin.
 
 ===================================================  ===========  ===========  ===========
 Inputs                                               slow (fF)    typ (fF)     fast (fF)
 ===================================================  ===========  ===========  ===========
 ``clk``                                              121.4        111.5        101.9
-``pclk``                                             127.5        118.2        109.0
-``tck``                                              17.8         17.4         17.2
+``pclk``                                             127.8        118.4        109.2
+``tck``                                              17.8         17.5         17.3
 ``rxa_*``, ``rxb_*`` (``rxa_data[4]``)               11.3         10.5         9.7
-APB inputs (``paddr[6]``)                            170.1        153.5        136.9
+APB inputs (``paddr[6]``)                            169.4        152.8        136.4
 ``rst_n``                                            10.2         9.6          9.0
 ``presetn``                                          7.2          6.8          6.5
-``trst_n``                                           86.1         77.3         68.5
-``test_mode``                                        18.8         17.2         15.7
-``scan_en``                                          10.8         10.2         9.7
-``scan_in``, ``tms``, ``tdi`` (``scan_in[9]``)       288.6        258.2        227.7
+``trst_n``                                           86.3         77.4         68.6
+``test_mode``                                        18.2         16.7         15.3
+``scan_en``                                          20.3         20.5         21.2
+``scan_in``, ``tms``, ``tdi`` (``scan_in[9]``)       289.1        258.6        228.1
 ===================================================  ===========  ===========  ===========
 
 8 Modes
@@ -623,7 +700,7 @@ domain. The chains are stitched by location after the first global placement, so
 placement. No chain ends on a synchronizer's first stage or on a receive or merged port register. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its clock. Chain 15 ends on the two flops behind
 ``tdo`` and ``tdo_en``, which take the falling edge of ``tck``, so a bit crosses it in one cycle less than its
-length and ``scan_out[15]`` changes on the falling edge. The chains of run 25's layout follow.
+length and ``scan_out[15]`` changes on the falling edge. The chains of run 43's layout follow.
 
 ==========================================  ========  ===========  ============  =========
 Chains                                      Clock     Flops each   Shift cycles  Inverting
@@ -655,8 +732,8 @@ The chains are loaded and unloaded as follows.
    contents, the last flop's first.
 5. Stop the clocks before ``scan_en`` or ``test_mode`` changes.
 
-The timing of ``shift`` in run 25, at 20 MHz with the hand-off parasitics and the fill tied to ground, gives setup
-+12.683 ns at slow and hold +0.084 ns at fast (section 2.6).
+The timing of ``shift`` in run 43, at 20 MHz with the hand-off parasitics and the fill tied to ground, gives setup
++12.663 ns at slow and hold +0.084 ns at fast (section 2.6).
 
 10.3 Registers added by a metal change
 --------------------------------------
@@ -687,9 +764,9 @@ the simulator, without cell delays, with ``clk`` at 20 MHz, ``pclk`` at 10 MHz a
 that strays into another domain shifts at the wrong rate and fails. Its self-test ties ``scan_in[3]`` low and must
 see both the trace and the shift fail at chain 3.
 
-Both the trace and the shift passed on all 16 chains of run 25's layout, with the chain lengths of the table above
+Both the trace and the shift passed on all 16 chains of run 43's layout, with the chain lengths of the table above
 (17,845 flops), and left only the 180 tied-off spare flops off the chains. Both are among the project's own checks
-that run 25 ran before its sign-off.
+that run 43 ran before its sign-off.
 
 11 IR drop
 ==========
@@ -699,29 +776,29 @@ The specification allows a static drop of 2% per rail at 1.25 times the peak wor
 whole path from the chip's supply to the cells. The block's own drop is measured from its pins, which the analysis
 feeds as ideal sources, so the chip's grid up to the pins may take what the block leaves of the limit.
 
-The share of each rail follows, from the sign-off's ``ir`` check of run 25 at the power and currents of section 4.
+The share of each rail follows, from the sign-off's ``ir`` check of run 43 at the power and currents of section 4.
 The figures at 1.25 times the power are scaled linearly, as static drop is.
 
 =========================================  ===========================  ===========================
 Figure                                     ``VDD``                      ``VSS``
 =========================================  ===========================  ===========================
 Limit at the workload's power              19.2 mV (1.6%)               19.2 mV (1.6%)
-Block, worst from its pins                 14.13 mV (1.178%)            13.51 mV (1.126%)
-Block, worst point (x, y in um)            (1,009.51, 343.70), lane 3   (758.36, 196.26), lane 3
-Block's share of the limit                 73.6%                        70.3%
-Left for the chip up to the pins           5.07 mV (0.422%)             5.69 mV (0.474%)
+Block, worst from its pins                 14.14 mV (1.178%)            13.51 mV (1.126%)
+Block, worst point (x, y in um)            (995.02, 344.47), lane 3     (758.36, 196.26), lane 3
+Block's share of the limit                 73.6%                        70.4%
+Left for the chip up to the pins           5.06 mV (0.422%)             5.69 mV (0.474%)
 Limit at 1.25 times the power              24.0 mV (2%)                 24.0 mV (2%)
-Block at 1.25 times the power              17.67 mV                     16.88 mV
-Left for the chip at 1.25 times            6.33 mV                      7.12 mV
-Chip's grid to all six pins, at most       31.1 mohm                    34.9 mohm
+Block at 1.25 times the power              17.67 mV                     16.89 mV
+Left for the chip at 1.25 times            6.33 mV                      7.11 mV
+Chip's grid to all six pins, at most       31.0 mohm                    34.9 mohm
 =========================================  ===========================  ===========================
 
-The last row is the drop left for the chip divided by the rail's current, for a chip grid that feeds the six pins
-of a rail evenly. Both grids must be sized against the same limit before either is frozen. The worst point of each
-rail lies in lane 3's band, 1,508 um and 1,656 um south of the north edge, on ``VDD`` at a buffer that repair added
-(``load_slew117541``) and on ``VSS`` at a clock buffer of lane 3's branch A decoder (Tubeworm-RSM static IR drop
-report, section 7). The block takes nearly three quarters of the limit, against under half in release 1.1, so a
-chip grid sized for release 1.1 (97.7 mohm on ``VDD``) does not serve release 2.0.
+The last row is the drop left for the chip divided by the rail's current, for a chip grid that feeds the six pins of
+a rail evenly. Both grids must be sized against the same limit before either is frozen. The worst point of each rail
+lies in lane 3's band, 1,508 um and 1,656 um south of the north edge, on ``VDD`` at a leaf buffer of the ``clk``
+tree (``clkbuf_leaf_296_clk``) and on ``VSS`` at a clock buffer of lane 3's branch A decoder. The block takes nearly
+three quarters of the limit, against under half in release 1.1, so a chip grid sized for release 1.1 (97.7 mohm on
+``VDD``) does not serve release 2.1.
 
 12 Memory BIST
 ==============
@@ -818,7 +895,7 @@ tree. One row of groups lies 40 um below the keep-out of each lane's macro strip
 south edge, and the groups are spaced along the rows so that no point of the core lies more than 250 um from a
 group's centre.
 
-The spare cells of run 25's layout follow.
+The spare cells of run 43's layout follow.
 
 =========================================  ==================================================================
 Figure                                     Value
@@ -842,13 +919,15 @@ Free                                       all 1,260: 180 ``sg13g2_sdfrbpq_1``, 
 14 Open items
 =============
 
-The following is open for release 2.0.
+The following is open for release 2.1.
 
+* The ``clk`` tree misses the specification's latest insertion delay and register skew at every corner and bound
+  (section 6.2). A trunk laid out from the floorplan was tried in trial layouts and broke targets held from release
+  2.0, so release 2.1 keeps release 2.0's tree.
 * No capture mode is constrained or timed (``test_mode`` 1 with ``scan_en`` 0), and no test patterns have been
   generated, so there is no stuck-at coverage. A pattern generator must treat the 180 spare flops as flops that scan
   neither loads nor reads.
-* The hand-off parasitics bound each wire's capacitance from above, not each path's slack, and the typ corner is
-  not timed with fill (section 2.6).
+* The two hand-off bounds bracket each wire's capacitance, not each path's slack (section 2.6).
 * The abstract leaves the chip no routing over the block (section 5).
 * The mode constraints name the slow corner's library for the port drivers at every corner (section 2.4).
 * The power and the drop rest on the SRAM's typical Liberty view, so the SRAMs' share of them is an estimate. Only
@@ -865,12 +944,12 @@ SIGNOFF_FLAGS=--record`` on a fresh clone of that commit with an empty build fol
 ``make release-1.1``, which writes its views into ``build/eco1/handoff/`` of a work tree of that commit under
 ``build/releases/1.1/``.
 
-The figures of release 1.1 that a chip needs follow beside those of release 2.0. Release 2.0 is a new block with
-its own outline, pins and views.
+The figures of release 1.1 that a chip needs follow beside those of release 2.1. The four-lane block of releases
+2.0 and 2.1 is a new block with its own outline, pins and views.
 
-=====================================  ============================================  ==================================
-Figure                                 Release 1.1 (run 10)                          Release 2.0 (run 25)
-=====================================  ============================================  ==================================
+=====================================  ============================================  ====================================
+Figure                                 Release 1.1 (run 10)                          Release 2.1 (run 43)
+=====================================  ============================================  ====================================
 Block and ``ID``                       ``tubeworm``, 0x54570101                      ``tubeworm4``, 0x54570200
 Lanes and SRAMs                        3 and 15                                      4 and 20
 Die                                    2,530.56 x 1,602.72 um                        2,931.36 x 1,852.20 um
@@ -880,26 +959,27 @@ Signal pins                            276 (157 inputs, 119 outputs)            
 Supply pins                            6 a rail on TopMetal2, north edge, ``VDD``    6 a rail on TopMetal2, north edge,
                                        at x 238.16 to 2,284.16 um                    ``VDD`` at x 238.16 to 2,680.16 um
 Views                                  ``tubeworm.*``, one SDC of ``func``,          ``tubeworm4.*``, one SDC a mode,
-                                       parasitics without fill                       parasitics with the fill tied to
-                                                                                     ground
-Model check                            slow and fast, 502 figures each, largest      slow, typ and fast, 566 figures
-                                       -11.9 ps (``scan_in[9]`` setup)               each, largest -12.5 ps
-``clk`` insertion delay in the models  1.44 to 1.98 ns, mean 1.825 ns                1.72 to 2.31 ns, mean 2.065 ns
-at slow
-Workload power                         125.58 mW, reset to the end of traffic        195.59 mW, busy window
-Supply current a rail                  104.63 mA, 16.26 to 17.98 mA a pin            162.99 mA, 24.30 to 29.59 mA a pin
-Block's static drop, ``VDD``, ``VSS``  8.97 and 8.14 mV                              14.13 and 13.51 mV
-Chip's grid to all six pins, at most   97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``   31.1 mohm on ``VDD``, 34.9 mohm on
+                                       parasitics without fill                       parasitics and models with the fill
+                                                                                     tied to ground and without fill
+Model check                            slow and fast, 502 figures each, largest      slow, typ and fast at both bounds,
+                                       -11.9 ps (``scan_in[9]`` setup)               566 figures each, largest -12.5 ps
+``clk`` insertion delay in the models  1.44 to 1.98 ns, mean 1.825 ns                1.72 to 2.30 ns, mean 2.068 ns with
+at slow                                                                              fill, and 1.63 to 2.13 ns, mean
+                                                                                     1.935 ns without
+Workload power                         125.58 mW, reset to the end of traffic        195.66 mW, busy window
+Supply current a rail                  104.63 mA, 16.26 to 17.98 mA a pin            163.05 mA, 24.30 to 29.61 mA a pin
+Block's static drop, ``VDD``, ``VSS``  8.97 and 8.14 mV                              14.14 and 13.51 mV
+Chip's grid to all six pins, at most   97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``   31.0 mohm on ``VDD``, 34.9 mohm on
                                                                                      ``VSS``
 Scan chains                            16, ``clk`` chains of 968 and 969 flops,      16, ``clk`` chains of 1,266 flops,
                                        13,676 flops                                  17,845 flops
 MBIST_STATUS                           17 bits                                       22 bits
 Spare cells                            84 groups of 15 and their ties, plain flops,  60 groups of 27, scan flops, 1,260
                                        1,243 free after the change                   free
-=====================================  ============================================  ==================================
+=====================================  ============================================  ====================================
 
 Release 1.1's notes left open a typ model without a comparison, port timing at slow and fast only, parasitics
 without the fill's coupling, no constrained capture mode and no test patterns, and a spare reach of 251.8 um from
-one group's centre. Release 2.0 checks the typ model and times the ports at all three corners, and its parasitics
-hold the fill tied to ground. Its spare reach is measured from group centres. The capture mode and the patterns
-stay open (section 14).
+one group's centre. Release 2.1 checks the typ model, times the ports at all three corners and gives parasitics with
+the fill tied to ground beside those without fill. Its spare reach is measured from group centres. The capture mode
+and the patterns stay open (section 14).

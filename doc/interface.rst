@@ -10,9 +10,12 @@ corrected frame per tag on its output port, 317 cycles after the later branch's 
 RS(255,239) codeword per lane (``LANES`` lanes, 2 to 4, read from CONFIG). An APB3 slave holds control, status and
 counters, and an IEEE 1149.1 TAP starts the memory BIST and reads its result.
 
-The block is built as the top module ``tubeworm4`` with its parameter ``LANES`` at 4, which is release 2.0.
-Releases 1.0 and 1.1 were the three-lane block ``tubeworm``. The rules below hold at any lane count, and release 1.0
-differed from them only in its ID value and the start-up rule of section 4.2.
+The block is built as the top module ``tubeworm4`` with its parameter ``LANES`` at 4, which is release 2.1. Release
+2.1 is a new layout of release 2.0's RTL, so every rule, value and cycle below holds for both, and the ID register
+reads 0x54570200 in each. Releases 1.0 and 1.1 were the three-lane block ``tubeworm``. The rules below hold at any
+lane count, and release 1.0 differed from them only in its ID value and the start-up rule of section 4.2. The
+timing of the pins, with the clock insertion delay of each clock at each corner and fill bound, is given in the
+Tubeworm-RSM integration notes.
 
 In the tables, W is 8 x ``LANES`` (32 at four lanes) and C is 16 (scan chains). "Cycle n" of a signal is its value
 sampled by rising edge n of its clock.

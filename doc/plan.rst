@@ -417,16 +417,16 @@ fill tied to ground. The flow therefore fills a copy of the routed design as the
 with the fill tied to ground, and sizes up the cells of every path that then misses the flow's setup margin of
 0.10 ns. Sizing only grows cells, so no row space is taken from decap or from the port paths' hold cells. The new
 sizes are given to the routed design, the cells that grew are legalized, and the nets of every cell that moved are
-routed again before the last stage fills. The table below gives the release layout's worst slack (run 25) without
+routed again before the last stage fills. The table below gives the release layout's worst slack (run 43) without
 and with fill.
 
 ==========  ======  ====================  ====================
 Mode        Check   Without fill (ns)     Fill to ground (ns)
 ==========  ======  ====================  ====================
-``func``    setup   +0.396 (slow)         +0.246 (slow)
-``func``    hold    +0.076 (fast)         +0.084 (fast)
-``shift``   setup   +12.835 (slow)        +12.683 (slow)
-``shift``   hold    +0.098 (fast)         +0.084 (fast)
+``func``    setup   +0.380 (slow)         +0.224 (slow)
+``func``    hold    +0.078 (fast)         +0.084 (fast)
+``shift``   setup   +12.802 (slow)        +12.663 (slow)
+``shift``   hold    +0.097 (fast)         +0.084 (fast)
 ==========  ======  ====================  ====================
 
 7 Clocks, crossings and resets
@@ -437,10 +437,40 @@ The three clocks are asynchronous to each other, and each has a tree of its own.
 7.1 Clock trees
 ---------------
 
-Each clock has a trunk laid out from the floorplan and local trees below the trunk's taps. The flow builds the trunks
-as a stage of their own from the clock pins, the macro strips and the clock pins of the registers, which it finds in
-the placed design, and the tree builder then builds the local trees under the taps. The trunks and trees hold
-buffers alone (``sg13g2_buf_1`` to ``sg13g2_buf_16``), so every register sees the edge of its clock's pin.
+The trees of release 2.1 are those of release 2.0, and each clock has one. The ``clk`` tree starts at the ``clk``
+pin at the centre of the west edge, whose net runs to a root buffer about 450 um into the core. The tree's upper
+levels cross the core on Metal3 to Metal5 and branch into the four lane bands and the south band, and the lower
+levels end in leaf buffers, each of which drives one cluster of registers. The ``pclk`` and ``tck`` trees start at
+their pins on the south edge. The ``pclk`` registers all lie in the south band. Most ``tck`` registers do too, but 15
+bits of the TAP's data register are placed in lane bands 1 to 3. The trees are built from the rules below.
+
+==============================  ===================================================================================
+Item                            Rule
+==============================  ===================================================================================
+Root                            ``sg13g2_buf_16`` for ``clk`` and ``pclk``, ``sg13g2_buf_8`` for ``tck``, the first
+                                buffer after each clock pin
+Cells                           ``sg13g2_buf_1``, ``_2``, ``_4``, ``_8`` and ``_16``, no inverters
+Upper levels                    the upper half of the tree's levels, on a non-default rule of double spacing
+Leaves                          clusters of at most 8 sinks, the kit's fanout limit
+Skew bound while building       0.15 ns, including the reserve for routing
+SRAM clock pins                 ``A_CLK`` and ``A_BIST_CLK`` driven from the output of the wrapper's clock gate
+==============================  ===================================================================================
+
+Every register sees the edge of its clock's pin, since the tree holds no inverter. The macros are taken from their
+wrapper's clock gate rather than from a leaf buffer, so that each macro is clocked ahead of the registers that
+capture its read data (section 6, item 1). The flow reports each macro's lead over its capture registers, and the
+flow check of every CI run fails on a macro clocked after them or without a clock arrival. On the release layout
+(run 43) the trees hold 3,098 buffers once the macros' leaf buffers are removed, and the rule lies on 108 of their
+nets. The tree builder picks the cells itself, and the layout script stops when a root or a cell of the built
+trees differs from the table, because cells named on its command line give it another tree.
+
+7.1.1 Planned trunk
+^^^^^^^^^^^^^^^^^^^
+
+The trunk below was laid out from the floorplan by a stage of its own and built into trial layouts (runs 31 to 40).
+Those layouts missed the budgets below as well, and each one that went through the flow check or the layout check
+(runs 37 to 40) broke a target held from release 2.0, so release 2.1 keeps the builder's tree. The trials are recorded with their figures in the record of runs 30
+to 44.
 
 The ``clk`` trunk is an H structure over the four lane bands and the south band, fed from the ``clk`` pin at the
 centre of the west edge. The table below gives its levels. Vertical legs cross the strips only in the 30 um gaps
@@ -483,7 +513,17 @@ in each band that holds ``tck`` registers, at the median point of that band's re
 and lane bands 1 to 3 for the 15 data-register bits placed there. Every path from the ``tck`` root to a tap has the
 same number of buffers, spaced evenly along it. Local trees under these taps are built as for ``clk``.
 
-The budgets below hold on the final layout at each corner, in ``func``, with the metal fill tied to ground and
+The deep gate trees hang on the long branch nets of the trunk, which slowed the rows behind them by up to 0.78 ns
+at the slow corner with fill, and every branch then waited for them. Trimmed on placement estimates, the trunk gave
+0.311 to 0.557 ns of register skew at the slow corner with fill; trimmed again on the routed parasitics, 0.245 to
+0.270 ns, but those trims came after hold repair and left -0.400 ns of hold into the SRAM pins. The two trunk
+layouts checked against the layout rules put 10 and 13 port cells beyond 100 um of their pins and left the decap
+share at 47.5% and 47.0%. A next attempt would give the deep gates branch cells of their own.
+
+7.1.2 Budgets
+^^^^^^^^^^^^^
+
+The budgets below are to hold on the final layout at each corner, in ``func``, with the metal fill tied to ground and
 without fill. The insertion delay is the late arrival, with the 5% OCV derate, at every register and macro clock
 pin, counted from the clock's active edge at its pin. The register skew is the spread of the register clock pins,
 and the macro offset is the largest distance of a macro clock pin from the mean register arrival.
@@ -515,12 +555,12 @@ The budgets are derived as follows, from the timing plan and from what chip inte
 3. Macro offset. Sign-off holds a macro within 0.50 ns of the mean arrival of its clock's registers. The read path
    gains what the macro leads by, and the macro's address and data inputs have several nanoseconds of slack, so the
    offset may take all of it.
-4. Other corners. The trunk and the trees are mostly cell delay, so the latest insertion delay scales with the delay
+4. Other corners. A clock tree is mostly cell delay, so the latest insertion delay scales with the delay
    of a clock buffer: ``sg13g2_buf_8`` at 0.174 ns input transition and 0.312 pF takes 0.344 ns at slow, 0.238 ns at
    typ (0.691) and 0.168 ns at fast (0.488), by the kit's Liberty tables. This gives 1.38 and 0.98 ns, rounded up to
    1.40 and 1.00 ns. Skew may also come from wires, whose capacitance scales by 1.0 / 1.12 = 0.893 at typ and
-   0.88 / 1.12 = 0.786 at fast (section 5 of the hand-off corners), so the skew budget scales by the larger of the two
-   ratios: 0.18 ns at typ and 0.16 ns at fast.
+   0.88 / 1.12 = 0.786 at fast (the kit's RC corner scales of 1.12, 1.0 and 0.88), so the skew budget scales by the
+   larger of the two ratios: 0.18 ns at typ and 0.16 ns at fast.
 5. Least insertion delay of ``clk``. No register may come earlier than the latest insertion delay less the register
    skew, and no macro more than the macro offset earlier than that, so the least insertion delay is the latest less
    both budgets. ``pclk`` and ``tck`` have no macros and need no lower bound.
@@ -529,7 +569,10 @@ The budgets are derived as follows, from the timing plan and from what chip inte
 
 The project's clock report measures these figures per clock, corner and fill bound, for each band and overall, on the
 hand-off parasitics with the fill tied to ground and without fill. It fails when a budget is exceeded, a clock reaches
-no pin, or a report is missing or cannot be read.
+no pin, or a report is missing or cannot be read. Release 2.1's ``clk`` tree misses the latest insertion delay and
+the register skew at every corner and bound (2.648 ns and 0.388 ns at the slow corner with fill, run 43), while its macro
+offsets and the ``pclk`` and ``tck`` trees meet their budgets. The misses are an open item of ``signoff/pending`` with
+their figures, and the clock report passes each of them only within the figure listed there.
 
 7.2 Crossings and resets
 ------------------------
@@ -589,16 +632,29 @@ Clock          ``sg13g2_buf_4`` ``A``              fast    high        0.408
 Test control   ``sg13g2_buf_4`` ``A``              fast    high        0.408
 =============  ==================================  ======  ==========  ======================
 
-The nets are laid out to stay under the limit as follows.
+The reset and test-control nets are buffered by repair, as in release 2.0, and the layout then quiets them by an ECO
+on the routed design, ahead of the fill stages. The router's own parasitics of the routed design are extracted, and
+the noise check selects every reset and test net with a peak over 0.20 of the supply at the slow or the fast corner,
+which leaves 0.10 for the fill, the final extraction and the rerouting of neighbours. Each selected net then gets the
+rules below, and the cells that grew are legalized and every net of a cell that grew or moved is routed again.
 
-* Every reset and test-control source with at least 64 sinks or a spread of 600 um (x plus y) gets a trunk of the
-  ``clk`` trunk's shape (section 7.1) from its driver: ``sg13g2_buf_16`` cells on the double width and spacing rule,
-  a row cell in each band that it reaches and taps at the eighth points. A tap drives the sinks nearest to it, through
-  an ``sg13g2_inv_16`` where they take the source's complement, and repair builds the local trees under the taps.
-  ``trst_n`` thus enters each band that it reaches through a buffer of its own.
-* Every other reset and test-control net has a driver of at least four times the unit strength and keeps twice the
-  spacing to its neighbours on every layer.
-* Clock nets keep the trunk's rule and the tree builder's double spacing on the upper levels of each local tree.
+* The net's driver becomes an ``sg13g2_buf_4`` or ``sg13g2_inv_4`` where it was weaker, which lowers its holding
+  resistance from 6.3 kohm (``sg13g2_buf_1``) to 1.6 kohm at the slow corner.
+* The net keeps twice the spacing to its neighbours on every layer, by a non-default rule, which takes away the
+  coupling at the least spacing that makes up 44% to 56% of the capacitance of the worst ``scan_en`` leaves.
+
+Clock nets are selected by the same bound but left as the tree builder made them, so that the ECO does not move a
+clock arrival, and the check holds them to the limit on the final layout like every other net. On release 2.1's
+layout the selection took 317 test-control nets and 15 reset nets, and sized 327 drivers of them (the record of runs
+30 to 44 gives the figures). The trunks for reset and test-control nets that the
+trial layouts of section 7.1.1 built, with ``sg13g2_buf_16`` cells, a buffer where ``trst_n`` enters each band and
+the same spacing rule on every control net, also met the limit, but took far more wire and are not part of the
+release.
+
+On the release layout (run 43) every net of the three classes is within the limit in every run of the check below.
+The worst test-control net is at 0.297 of the supply on the router's parasitics at the fast corner and at 0.258 on
+the hand-off parasitics, the worst clock net at 0.287 and the worst reset net at 0.268. ``trst_n`` is at 0.178 at
+most, on the router's parasitics at the fast corner, and was not selected by the ECO.
 
 The project's noise check (``make noise-check``) measures the peak coupled noise on every net of the three classes
 on the final layout. It reads the hand-off parasitics at the slow and fast corners with the metal fill tied to
@@ -964,3 +1020,31 @@ Spare cells      groups of 27 with scan flops, reach measured from   groups of 1
 
 Release 2.0 keeps the start-up rule and the bench's idle checks of release 1.1, and the layout check holds its scan
 chains off the port registers as it held those of 1.1.
+
+14 Release 2.1
+==============
+
+Release 2.1 is a new layout of release 2.0's RTL, with the same ``ID`` value, outline, pins, grid, clock trees and
+locked limits. Its layout flow is release 2.0's with a noise ECO after routing, and it brings a new hand-off and
+new checks. Its changes from release 2.0 are listed below.
+
+==================  ===============================================  ============================================
+Item                Release 2.1                                      Release 2.0
+==================  ===============================================  ============================================
+Clock budgets       derived from the timing plan and the chip's      the measured figures of the layout, widened
+                    clock allowance (section 7.1.2); the ``clk``
+                    tree's misses listed as an open item
+Noise               a limit of 0.30 of the supply for reset, clock   no limit and no check
+                    and test nets, derived from the receivers'
+                    thresholds, a check on every such net and an
+                    ECO that gives the noisy reset and test nets
+                    4x drivers and twice the spacing (section
+                    7.3)
+Hand-off views      SPEF and Liberty at slow, typical and fast with  SPEF and Liberty at slow, typical and fast
+                    the fill tied to ground and without fill         with the fill tied to ground
+Timing with fill    slow, typical and fast corners                   slow and fast corners
+==================  ===============================================  ============================================
+
+The ``clk`` trunk of section 7.1.1 and the reset and test-control trunks of section 7.3 were built into trial
+layouts (runs 31 to 40) and are not part of the release. Every trial layout missed the clock budgets too, and each
+one that went through the flow check or the layout check (runs 37 to 40) broke a target held from release 2.0.

@@ -37,3 +37,18 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 27,2026-12-26,6336018,4,CI trial (.ci/run on a fresh clone with an empty home; CORES=4; exit 0 after 3585 s),,,,,,,23_fill_eco.rst
 28,2026-12-27,f21e3cf,3,release 1.1 rebuilt from 121702b on the release clone (make release-1.1-signoff; SIGNOFF PASS 30 passed; frozen 11 of 11; record 21 of 21 against run 10),+0.525,0,+0.068,,0,,23_fill_eco.rst
 29,2026-12-27,6393697,4,CI trial of the documents commit after the release (.ci/run on a fresh clone with an empty home; CORES=4; exit 0 after 3768 s),,,,,,,23_fill_eco.rst
+30,2026-12-27,ea72621,4,release 2.0's layout rebuilt in a development build (make final; clock report and noise check of release 2.1 on it: skew 0.400 ns and 2.659 ns at slow with fill; 21 to 86 test nets over the noise limit),,,,1083 (global),,,30_release_2_1.rst
+31,2026-12-27,1ba3f08+,4,trial: clk H trunk with gate trees first and trim on placement estimates (skew 0.311 ns and 2.328 ns at slow with fill; no further checks),,,,1162 (global),,,30_release_2_1.rst
+32,2026-12-27,1ba3f08+,4,trial: as 31 with reset and test-control trunks and a trim after routing on the parasitics with fill (skew 0.245 ns; insertion 2.561 ns; macro offset 0.511 ns without fill),,,,1968 (global),,,30_release_2_1.rst
+33,2026-12-27,1ba3f08+,4,trial: control leaves built by repair and sized (5;752 control nets; overflow 3;471; sizing for fill stopped),,,,3471 (global),,,30_release_2_1.rst
+34,2026-12-27,5c05d49,4,release 2.0 rebuilt from 6336018 (make release-2.0-signoff CORES=8; SIGNOFF PASS 29 passed; record 26 of 26 against run 25),+0.396,0,+0.076,,0,2779888,30_release_2_1.rst
+35,2026-12-27,5c05d49+,4,trial: tree builder's control trees with leaves sized and spaced (overflow 2;655; fill ECO wiring fault),,,,2655 (global),,,30_release_2_1.rst
+36,2026-12-27,e9fb0fa,4,development build of the first release code (skew 0.270 ns; insertion 2.819 ns; noise check passed on every net),,,,1785 (global),,,30_release_2_1.rst
+37,2026-12-27,995d5e4,4,first release run (make signoff SIGNOFF_FLAGS=--record on a fresh clone; stopped on the flow check: hold -0.400 ns at slow into the SRAM pins),,,-0.400,,,,30_release_2_1.rst
+38,2026-12-27,995d5e4+,4,trial: no trim after routing (flow check passed; skew 0.557 ns; macro offset 0.624 ns; layout check failed: decap 47.5% and 10 port cells beyond 100 um),+0.270,,+0.044,,,,30_release_2_1.rst
+39,2026-12-27,995d5e4+,4,trial: hold repaired after the trim (flow check failed: setup -0.119 ns),-0.119,,+0.050,,,,30_release_2_1.rst
+40,2026-12-27,995d5e4+,4,trial: trim on global routes ahead of hold repair (flow check passed; skew 0.483 ns; layout check failed: decap 47.0% and 13 port cells beyond 100 um),+0.177,,+0.084,,,,30_release_2_1.rst
+41,2026-12-27,315c700,4,release candidate of 2.1 on release 2.0's layout (make signoff SIGNOFF_FLAGS=--record CORES=14 on the release clone; SIGNOFF PASS 29 passed; 24 recorded figures equal to run 25's; noisy scan_en leaves listed; replaced by the noise ECO),+0.396,0,+0.076,1083 (global),0,2779888,30_release_2_1.rst
+42,2026-12-27,315c700+,4,noise ECO in a development build (make final; flow check; hand-off; clock report; noise check; own checks: 332 nets on the spacing rule; 327 drivers sized; every reset; clock and test net within the noise limit; worst 0.297),+0.178,,+0.049,1083 (global),0,,30_release_2_1.rst
+43,2026-12-27,3259f87,4,release 2.1 (make signoff SIGNOFF_FLAGS=--record CORES=14 on the release clone with an empty build folder and home; SIGNOFF PASS 29 passed; every own check passed),+0.380,0,+0.078,1083 (global),0,2782074,30_release_2_1.rst
+44,2026-12-27,222a411,4,release pass of release 2.1 on run 43's build (signoff run --release -j 14; ended without a verdict when the machine restarted during the IR drop check),,,,,,,30_release_2_1.rst

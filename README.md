@@ -9,22 +9,145 @@ It is one flat level in IHP SG13G2 at 160 MHz, with an APB3 register file and
 memory BIST behind an IEEE 1149.1 TAP.
 
 The sources build the four-lane block `tubeworm4` (`LANES` = 4, 32-bit beats,
-20 single-port 256x32 SRAMs, 5,120 Mb/s coded per branch), release 2.0. Releases 1.0 and 1.1 are the three-lane block
-`tubeworm` (15 SRAMs, 3,840 Mb/s per branch), and make rebuilds each of them
-from its own commit.
+20 single-port 256x32 SRAMs, 5,120 Mb/s coded per branch), release 2.1.
+Release 2.0 is the same block and RTL on an earlier layout, and releases 1.0
+and 1.1 are the three-lane block `tubeworm` (15 SRAMs, 3,840 Mb/s per branch);
+make rebuilds each of them from its own commit.
 
 ![Routed layout of tubeworm4](doc/layout.png)
 
-The picture is run 25's routed four-lane layout before fill: four lane bands,
-lane 0 at the north, each with its strip of five macros along its north side,
-and the shared units in the south band.
+The picture is run 43's routed layout before fill: four lane bands, lane 0 at
+the north, each with its strip of five macros along its north side, and the
+shared units in the south band.
 
-The specification is in `doc/plan.rst` (schedule, floorplan, clocking and
-budgets) and `doc/interface.rst` (ports, registers, resets and the behaviour
-seen at them). `doc/design_review.rst` keeps the review table,
+![Upper levels of the clk tree over the macros](doc/clock_tree.png)
+
+The second picture shows the `clk` tree of the same layout over the macros:
+the root net from the `clk` pin at the centre of the west edge (yellow) and
+the 94 `clk` nets of the tree's upper levels, which carry its double-spacing
+rule (green). It is the tree builder's tree, not the trunk that the
+specification plans in section 7.1.1.
+
+The specification is in `doc/plan.rst` (schedule, floorplan, clocking, noise
+and budgets) and `doc/interface.rst` (ports, registers, resets and the
+behaviour seen at them). `doc/design_review.rst` keeps the review table,
 `doc/integration.rst` the integration notes, `doc/checklist.rst` the tapeout
-checklist and `doc/ir_drop.rst` the IR drop report. The last three describe
-release 2.0, each with release 1.1 in a closing section.
+checklist and `doc/ir_drop.rst` the IR drop report, each at release 2.1.
+
+## Release 2.1
+
+Release 2.1 is `tubeworm4` at commit 3259f87, with release 2.0's RTL, clock
+trees and layout flow and a noise ECO after routing. Its changes:
+
+- Quiet reset and test nets. A noise limit of 0.30 of the supply for reset,
+  clock and test-control nets is derived from the receivers' thresholds in
+  the kit's models (specification, section 7.3). After routing, the router's
+  parasitics are extracted, and every reset and test net whose coupled noise
+  exceeds 0.20 of the supply gets a 4x driver and twice the spacing to its
+  neighbours and is routed again: 332 nets, 327 drivers sized, 1,795 cells
+  moved in legalization and 3,771 nets routed again. `make noise-check`
+  measures every net of the three classes at the slow and fast corners with
+  the fill tied to ground, without fill and on the router's own parasitics,
+  and every net is within the limit (worst 0.297 of the supply, against 0.543
+  on release 2.0's layout).
+- Hand-off at both fill bounds. `make handoff` writes SPEF and Liberty at the
+  slow, typical and fast corners with the metal fill tied to ground (`_fill`,
+  the upper bound of wire capacitance) and without fill (`_nofill`). The model
+  check runs on all six sets, the port timing summary takes hold and the
+  earliest clock to output from `fast_nofill` and setup and the latest clock
+  to output from `slow_fill`, and the timing with fill covers the typical
+  corner too.
+- Clock budgets derived from the timing plan and the chip's clock allowance
+  (specification, section 7.1.2) in place of the layout's own widened
+  figures. The clock report reads both fill bounds, and its self-test fails
+  0.45 ns of register skew.
+- `make release-2.0` and `make release-2.0-signoff` rebuild release 2.0 from
+  commit 6336018. Commit 746bc46, first called release 2.0, is named a release
+  candidate withdrawn before hand-off, and figures without a run behind them
+  are gone.
+
+A `clk` trunk laid out from the floorplan and trunks for the reset and
+test-control nets were built into trial layouts (runs 31 to 40). They cut the
+register skew at the slow corner with fill to as little as 0.245 ns, but
+missed the clock budgets, and each trial put through the flow or layout check
+broke a target held from release 2.0: hold into the SRAM pins, decap under 50%
+of the free row space, or port cells beyond 100 um. Release 2.1 therefore keeps
+release 2.0's trees and lists what they miss (specification, sections 7.1.1
+and 7.1.2; record of runs 30 to 44). Commit 315c700, a release candidate of
+2.1 without the noise ECO, was signed off in run 41 (SIGNOFF PASS) on release
+2.0's layout with the noisy `scan_en` leaves listed, and was replaced before
+hand-off.
+
+On a clone of commit 3259f87 beside the locked limits, with an empty build
+folder and an empty home, run 43 (`make signoff SIGNOFF_FLAGS=--record
+CORES=14`) built the layout from the RTL, wrote every hand-off view with the
+port timing, the model check and the timing with fill, ran the clock report,
+the noise check, the project's own checks, the final-netlist proof and the
+proof of mutant 101, and ended in SIGNOFF PASS with 29 checks passed, the lock
+check among them, after 93 minutes. Commit 222a411 holds the figures it wrote.
+Run 44 (`signoff run signoff/tubeworm4.toml --release` on the same build at
+commit 222a411) ended without a verdict, because the machine restarted while its IR drop
+check ran, so the release pass of release 2.1 was not completed. The sign-off's parasitics check still carries the
+'tool:' row, because its extraction leaves the metal fill out (tried again on
+run 43's layout), and the timing with fill stands in for it. Later commits
+change only documents, run records, the wording of the 'tool:' row, and the
+pictures with the make rule and script of the clock picture. The record of runs 30 to 44 in `runs/` gives the trials, the noise ECO,
+the clock report and noise figures before and after, the worst paths with and
+without fill and the sign-off's last lines.
+
+Closed for release 2.1: every check of the sign-off command on the filled
+GDS; the noise limit, its check and the ECO that meets it on every net; the
+hand-off views at both fill bounds with the model check within 20 ps on all
+six sets and the port timing summary; timing met with the fill tied to ground
+at the slow, typical and fast corners; the project's layout, floorplan, flow,
+scan shift, four-state and idle checks and the final-netlist proof; the clock
+budgets derived from the timing plan; review findings G1, G2, G4 and G5, and
+the checks and specification of G3; release 2.0 rebuilt from its commit (run
+34).
+
+Open for release 2.1, each with its reason (the first two are rows of
+`signoff/pending`, the project's list of open items):
+
+- The `clk` tree misses its latest insertion delay and register skew at every
+  corner and bound: 2.648 ns and 0.388 ns at the slow corner with fill,
+  against 2.0 ns and 0.20 ns. The trunk of the specification, section 7.1.1,
+  was tried in runs 31 to 40 and broke targets held from release 2.0; a next
+  attempt would give the deep clock-gate trees branch cells of their own. The
+  committed clock picture therefore shows the tree builder's upper levels,
+  not a trunk.
+- The sign-off's extraction leaves the metal fill out, a 'tool:' row; the
+  timing with fill stands in, on the hand-off parasitics with every fill
+  shape tied to ground.
+- The noise check estimates coupled noise from the parasitics and the Liberty
+  views. It leaves out timing windows, noise passed through a buffer and the
+  receivers' dynamic immunity, and the worst nets have little margin (0.297
+  and 0.289 of the supply on the router's parasitics against 0.30).
+- Mutant 101 survives the sign-off's mutation check, since it shows at no
+  port; `make mutant-101-proof` proves that.
+- The `rtl` check rests 264 of 58,290 compare points on random cycles.
+- Not run: the kit's extra DRC rules, dynamic drop, the protocol models in
+  CI, a scan capture test. Power and drop rest on the SRAM's typical view.
+- The cases of release 1.1 that stay open hold here too: a frame can leave
+  later than 320 cycles in the cases that the specification lists in section
+  2 (M4), and the protocol models take the passed-copy rule without its
+  2-cycle tolerance.
+- The bench holds `LANES` = 4 in its own package, so a change of the top's
+  default needs the bench's value changed too.
+
+The hand-off views, in `build/handoff/` after `make handoff`:
+
+| View | File | Made by |
+|---|---|---|
+| Filled GDS | `tubeworm4.gds` | the final DEF merged with the kit's cell and SRAM layouts |
+| Abstract | `tubeworm4.lef` | the final database's abstract writer |
+| Final netlist | `tubeworm4.v` | the final database, with scan chains, clock trees, spares, decap and fill cells |
+| Parasitics | `tubeworm4_{slow,typ,fast}_fill.spef`, `tubeworm4_{slow,typ,fast}_nofill.spef` | OpenROAD's extraction of the final DEF as the sign-off extracts, with every fill shape tied to ground, and without fill |
+| Timing models | `tubeworm4_{slow,typ,fast}_{fill,nofill}.lib` | one session per corner and bound on that SPEF, from constraints without a driving cell; `make model-check` compares them with flat timing |
+| Constraints | `tubeworm4_func.sdc`, `tubeworm4_shift.sdc` | each mode's constraints as read on the final layout |
+| Port timing | `reports/port_timing_summary.txt` | each receive and merged pin's setup and latest clock to output from `slow_fill`, and its hold and earliest clock to output from `fast_nofill` |
+
+The chip times its setup paths to and from the block on the `slow_fill` model
+and its hold paths on the `fast_nofill` model.
 
 ## Release 2.0
 
@@ -56,9 +179,10 @@ row. The run records in `runs/`
 trial layouts, the worst paths with and without fill, the clock report, the
 power window and the sign-off's last lines.
 
-Release 2.0 was first signed off at commit 746bc46 on run 15's layout (runs 21
-and 22, SIGNOFF PASS), with setup missed by 3.2 ps on one lane 3 pre-scan path
-when the fill is tied to ground, a listed miss. The release commit adds a
+Commit 746bc46, a release candidate withdrawn before hand-off, was signed off
+on run 15's layout (runs 21 and 22, SIGNOFF PASS), with setup missed by 3.2 ps
+on one lane 3 pre-scan path when the fill is tied to ground, a listed miss.
+The release commit adds a
 sizing stage for the fill. A copy of the routed design is filled as the last
 stage fills, extracted with the fill tied to ground, and the cells of the paths
 that then miss the flow's setup margin are sized up: 34 cells grew, no cell was
@@ -72,52 +196,9 @@ release 1.1 from its commit and signed it off: SIGNOFF PASS with 30 checks
 passed, its frozen check and all 21 recorded figures equal to run 10's, as in
 run 20 on an earlier clone.
 
-Closed for release 2.0: every check of the sign-off command on the filled GDS;
-timing met with the fill extracted (the fill tied to ground, +0.246 ns setup
-and +0.084 ns hold, both modes at the slow and fast corners); the hand-off
-views of `tubeworm4` with the model check within 20 ps at the slow, typical and
-fast corners and the port timing report; the clock trees within the
-specification's budgets at every corner; the project's layout, floorplan,
-flow, scan shift, four-state and idle checks and the final-netlist proof; the
-workload's power and drop over the busy window (195.59 mW, 1.18% on VDD
-against 1.6%); review findings E1 to E5; mutant 101, proved unobservable at
-every port.
-
-Open for release 2.0, each with its reason:
-
-- The sign-off's extraction leaves the metal fill out, a 'tool:' row in
-  `signoff/pending`, so its slack is without fill. `make timing-with-fill`
-  stands in, on the hand-off parasitics with every fill shape tied to ground,
-  the upper bound of what the floating fill adds.
-- While sizing, the layout tool estimates the noise that switching neighbours
-  couple onto the TAP reset `trst_n` at 0.64 of the supply with the fill tied
-  to ground, and 0.63 on the sign-off's parasitics. No limit of the
-  specification covers noise, the sign-off does not judge it, and it was not
-  analysed further.
-- Mutant 101 survives the sign-off's mutation check, since it shows at no
-  port; `make mutant-101-proof` proves that.
-- The `rtl` check rests 264 of 58,290 compare points on random cycles.
-- The kit's extra DRC rules are not run; power and drop rest on the SRAM's
-  typical view; no dynamic drop was analysed; the typical corner is not timed
-  with fill.
-- The cases of release 1.1 that stay open hold here too: a frame can leave
-  later than 320 cycles in the cases that the specification lists in
-  section 2 (M4), and the protocol models take the passed-copy rule without
-  its 2-cycle tolerance.
-- The bench holds `LANES` = 4 in its own package, so a change of the top's
-  default needs the bench's value changed too.
-
-The hand-off views, in `build/handoff/` after `make handoff`:
-
-| View | File | Made by |
-|---|---|---|
-| Filled GDS | `tubeworm4.gds` | the final DEF merged with the kit's cell and SRAM layouts |
-| Abstract | `tubeworm4.lef` | the final database's abstract writer |
-| Final netlist | `tubeworm4.v` | the final database, with scan chains, clock trees, spares, decap and fill cells |
-| Parasitics per corner | `tubeworm4_slow.spef`, `_typ`, `_fast` | the sign-off's extraction of the final DEF with every fill shape tied to ground |
-| Timing models | `tubeworm4_slow.lib`, `_typ`, `_fast` | one session per corner on that corner's SPEF, from constraints without a driving cell; `make model-check` compares them with flat timing |
-| Constraints | `tubeworm4_func.sdc`, `tubeworm4_shift.sdc` | each mode's constraints as read on the final layout |
-| Port timing | `reports/port_timing_{slow,typ,fast}.txt` | setup, hold and clock-to-output of every receive and merged pin |
+Run 34 rebuilt release 2.0 from its commit (`make release-2.0-signoff`) and
+signed it off again: SIGNOFF PASS with 29 checks passed, its record check
+equal to run 25 in all 26 figures.
 
 ## Release 1.1
 
@@ -188,39 +269,43 @@ scan, memory BIST through the TAP and spare cells, with figures from run 07.
 
 ## Targets and results
 
-The table below holds each target of the requirements against its measured
-figure for the four-lane block. Figures come from run 25, the release run,
-unless the row names another source, and those of release 1.1 from its run 10. `runs/runs.csv`
-lists every run.
+The table below holds each target of the requirements and the specification
+against its measured figure for release 2.1 and release 2.0. Release 2.1's
+figures come from run 43, its release run, and release 2.0's from run 25,
+unless the row names another source. A figure that the RTL or the layout
+before routing alone decides is the same in both. `runs/runs.csv` lists every
+run.
 
-| Target | Required | Measured, tubeworm4 | Source | Release 1.1 |
+| Target | Required | Release 2.1 | Release 2.0 | Source |
 |---|---|---|---|---|
-| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | with the fill tied to ground +0.246 ns (lane 3 pre-scan), without fill +0.396 ns, every mode and corner | sign-off slack; timing with fill | +0.525 ns without fill |
-| Hold, every corner | >= 0 | +0.076 ns without fill, +0.084 ns with fill (fast corner) | sign-off slack; timing with fill | +0.068 ns |
-| APB and TCK | 50 and 20 MHz, asynchronous | met, crossings with listed schemes | sign-off slack, crossings | |
-| Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew 50 ps on `clk` at slow | sign-off sdc, slack, clocks | 74 ps |
-| Port registers | beside their pins, within 100 um, no scan chain ending on one | farthest port cell 93.2 um; no chain ends on a port register | layout check | 90.4 um |
-| Placement gate | logic +0.3 ns and SRAM reads +0.25 ns before the tree, reads +0.3 ns after | +0.382, +0.316 and +0.572 ns | flow check | +0.398, +0.317, +0.577 ns |
-| Latency | <= 320 cycles | 317 for paired frames; every start-up case of release 1.1 at most 320 | bench | same |
-| Throughput | 1,278 Mb/s per lane, 5,112 per branch | 1,280 Mb/s per lane, 5,120 per branch (5,101.5 with the start-up frames) | sign-off goals | 1,280 and 3,840 |
-| Lanes | exactly 4 | 4 | sign-off goals | 3 |
-| Size | about 150,000 synthesized cells, at most 300,000 | 150,901 synthesized (run 12), 144,860 without buffers and ties at the sign-off's count | trial synthesis, sign-off size | 117,638 |
-| Outline | die 5.424 to 5.435 mm2 (the frozen outline), aspect 1.55 to 1.65 | die 2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1), core at 62.0% | sign-off goals, floorplan check | 4.056 mm2 |
-| Pins | rx west (A above B), tx east, APB/TAP/scan south | all 308 on their edges | layout check | |
-| Grid | Metal5, TopMetal1, TopMetal2; six TopMetal2 feeds per rail, north | all three layers; 6 feeds per rail | layout check, sign-off grid | |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | least gap 40 um | layout check | |
-| Static IR drop | 1.6% at the workload | 1.18% (14.13 mV) on VDD and 1.13% (13.51 mV) on VSS at 195.59 mW over the busy window | sign-off ir | 0.75% at 125.6 mW over the whole run |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing | |
-| Antennas | none | none | sign-off antenna | |
-| Density after fill | every layer in its windows | passes the kit's density rules | sign-off drc | |
-| Decap | >= 50% of free row space | 50.9% | layout check | 55.3% |
-| Spare cells | about 1%, every point within 250 um of a group's centre | 0.94%, 60 groups with scan flops tied off, 242.9 um from a centre | layout check | 1.20%, 241.1 um to a nearest cell |
-| Scan and clock gating | full scan, gating throughout, chains balanced | 16 chains (14 of 1,266 flops on `clk`, 68 on `pclk`, 53 on `tck`); shift passes; gated clocks stop in reset and while idle in every bench run | scan shift, bench, idle check | |
-| Verification | bench, coverage, mutants, gate-level runs | 12 runs pass; 99.88% lines, 99.66% branches; 30 of 30 and 19 of 20 mutants; gate-level runs 24 of 24 | sign-off bench, coverage, mutants, gatesim | 29 of 30, 20 of 20 |
-| Equivalence | final netlist equal to the RTL | proved | sign-off equiv, rtl; equivalence-final | |
-| DRC and LVS | clean on the filled GDS | 0 markers; LVS 10 of 10 | sign-off drc, lvs | |
-| Timing models | agree with flat timing within 20 ps | 566 figures at each of slow, typical and fast, largest difference 12.5 ps | model check | within 11.9 ps |
-| Clock trees | specification's insertion-delay, skew and macro-offset budgets per clock and corner | every clock and corner within its budgets, on the parasitics with and without fill; no macro clocked after its capture registers | clock report; flow check | |
+| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | without fill +0.380 ns (lane 2 merged decoder), with the fill tied to ground +0.224 ns, every mode and corner | with the fill tied to ground +0.246 ns (lane 3 pre-scan), without fill +0.396 ns, every mode and corner | sign-off slack; timing with fill |
+| Hold, every corner | >= 0 | +0.078 ns without fill, +0.084 ns with fill (fast corner) | +0.076 ns without fill, +0.084 ns with fill (fast corner) | sign-off slack; timing with fill |
+| APB and TCK | 50 and 20 MHz, asynchronous | as release 2.0 | met, crossings with listed schemes | sign-off slack, crossings |
+| Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew 52 ps on `clk` at slow | met; port skew 50 ps on `clk` at slow | sign-off sdc, slack, clocks |
+| Port registers | beside their pins, within 100 um, no scan chain ending on one | farthest port cell 93.2 um; no chain ends on a port register | farthest port cell 93.2 um; no chain ends on a port register | layout check |
+| Placement gate | logic +0.3 ns and SRAM reads +0.25 ns before the tree, reads +0.3 ns after | as release 2.0 | +0.382, +0.316 and +0.572 ns | flow check |
+| Latency | <= 320 cycles | as release 2.0 | 317 for paired frames; every start-up case of release 1.1 at most 320 | bench |
+| Throughput | 1,278 Mb/s per lane, 5,112 per branch | as release 2.0 | 1,280 Mb/s per lane, 5,120 per branch (5,101.5 with the start-up frames) | sign-off goals |
+| Lanes | exactly 4 | as release 2.0 | 4 | sign-off goals |
+| Size | about 150,000 synthesized cells, at most 300,000 | as release 2.0 | 150,901 synthesized (run 12), 144,860 without buffers and ties at the sign-off's count | trial synthesis, sign-off size |
+| Outline | die 5.424 to 5.435 mm2 (the frozen outline), aspect 1.55 to 1.65 | as release 2.0 | die 2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1), core at 62.0% | sign-off goals, floorplan check |
+| Pins | rx west (A above B), tx east, APB/TAP/scan south | as release 2.0 | all 308 on their edges | layout check |
+| Grid | Metal5, TopMetal1, TopMetal2; six TopMetal2 feeds per rail, north | as release 2.0 | all three layers; 6 feeds per rail | layout check, sign-off grid |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | as release 2.0 | least gap 40 um | layout check |
+| Static IR drop | 1.6% at the workload | 1.18% (14.14 mV) on VDD and 1.13% (13.5 mV) on VSS at 195.66 mW over the busy window | 1.18% (14.13 mV) on VDD and 1.13% (13.51 mV) on VSS at 195.59 mW over the busy window | sign-off ir |
+| Signal layers | Metal1 to Metal5 | as release 2.0 | Metal1 to Metal5 | sign-off routing |
+| Antennas | none | none | none | sign-off antenna |
+| Density after fill | every layer in its windows | passes the kit's density rules | passes the kit's density rules | sign-off drc |
+| Decap | >= 50% of free row space | 50.9% | 50.9% | layout check |
+| Spare cells | about 1%, every point within 250 um of a group's centre | 0.94%, 60 groups with scan flops tied off, 242.9 um from a centre | 0.94%, 60 groups with scan flops tied off, 242.9 um from a centre | layout check |
+| Scan and clock gating | full scan, gating throughout, chains balanced | as release 2.0 | 16 chains (14 of 1,266 flops on `clk`, 68 on `pclk`, 53 on `tck`); shift passes; gated clocks stop in reset and while idle in every bench run | scan shift, bench, idle check |
+| Verification | bench, coverage, mutants, gate-level runs | as release 2.0 | 12 runs pass; 99.88% lines, 99.66% branches; 30 of 30 and 19 of 20 mutants; gate-level runs 24 of 24 | sign-off bench, coverage, mutants, gatesim |
+| Equivalence | final netlist equal to the RTL | proved | proved | sign-off equiv, rtl; equivalence-final |
+| DRC and LVS | clean on the filled GDS | 0 markers; LVS 10 of 10 | 0 markers; LVS 10 of 10 | sign-off drc, lvs |
+| Timing models | agree with flat timing within 20 ps | 566 figures at each of the six sets, largest difference 12.5 ps (`scan_in[13]` setup at typ with fill) | 566 figures at each of slow, typical and fast with fill, largest difference 12.5 ps | model check |
+| Clock trees | the budgets of specification section 7.1.2 per clock, corner and fill bound | `pclk`, `tck` and every macro offset within budget; `clk` misses its latest insertion delay (2.648 ns at slow with fill against 2.0 ns) and register skew (0.388 ns against 0.20 ns) at every corner and bound, an open item; no macro clocked after its capture registers | the same trees, held then to budgets widened from their own measurements | clock report; flow check |
+| Noise on reset, clock and test nets | 0.30 of the supply (specification, section 7.3) | every net within at slow and fast, on both bounds and the router's parasitics: worst test net 0.258 on the hand-off parasitics and 0.297 on the router's, `trst_n` 0.178 | not checked; on its layout 15 to 86 `scan_en` leaves over it (worst 0.543, run 30) | noise check |
+| Hand-off parasitics and models | both fill bounds at slow, typical and fast | 6 SPEF and 6 Liberty files, fill tied to ground and no fill | fill tied to ground only | `make handoff` |
 
 ## Mutant 101
 
@@ -259,8 +344,8 @@ Reset assertion acts at once and release at the next clock edge, as a
 synchronized release does. The self-test requires a counterexample
 for `valid1` without its reset, which shows at `out_en` and `out_sym`, and for
 the survivor once `out_last` is compared, and requires the reader check to
-refuse `last3`. On this machine the proof took 35 s of engine time (48 s for
-the target) and the self-test 38 s.
+refuse `last3`. In run 43 the proof took 20 s of wall-clock time (22 s of
+process time).
 
 ## Building and testing
 
@@ -299,15 +384,17 @@ runs. Other targets:
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, grid, scan, placement |
 | `make route` | clock trees, global and detailed routing, the wiring ECO |
-| `make final` | the sizing for fill on a filled and extracted copy, then fill, final database and extraction |
+| `make final` | the noise ECO on the routed design, the sizing for fill on a filled and extracted copy, then fill, final database and extraction |
 | `make gds` | the filled GDS with the cells and SRAMs merged in |
 | `make picture` | layout pictures |
-| `make handoff` | every view in `build/handoff/`, each named after the top cell: the filled GDS, abstract LEF, final netlist, SPEF with the metal fill tied to ground and a Liberty model at the slow, typical and fast corners, and the SDC of each mode |
-| `make port-timing` | setup, hold and clock-to-output of every receive and merged pin, at the slow, typical and fast corners |
-| `make model-check` | the timing models of the three corners against flat timing on the same parasitics, 20 ps tolerance |
-| `make timing-with-fill` | setup and hold of each mode at the slow and fast corners on the hand-off parasitics with fill; fails on negative slack |
+| `make handoff` | every view in `build/handoff/`, each named after the top cell: the filled GDS, abstract LEF, final netlist, SPEF and a Liberty model at the slow, typical and fast corners with the metal fill tied to ground (`_fill`) and without fill (`_nofill`), and the SDC of each mode |
+| `make port-timing` | setup, hold and clock-to-output of every receive and merged pin for each corner and bound, and a summary with hold and the earliest clock to output from `fast_nofill` and setup and the latest from `slow_fill` |
+| `make model-check` | the timing models of the six sets against flat timing on the same parasitics, 20 ps tolerance |
+| `make timing-with-fill` | setup and hold of each mode at the slow, typical and fast corners on the hand-off parasitics with fill; fails on negative slack |
 | `make handoff-ci` | the views, port timing, model check and timing with fill with their self-tests, one thread a session for `make -j4` |
-| `make clock-report` | clock insertion delay and skew per clock, corner and band against their budgets (`CLOCK_SPEF` names the parasitics) |
+| `make clock-report` | clock insertion delay, register skew and macro offset per clock, corner, fill bound and band against the specification's budgets; a miss passes only within its row of `signoff/pending` |
+| `make noise-check` | the peak coupled noise on every reset, clock and test-control net at slow and fast, with the fill tied to ground, without fill and on the router's parasitics, against 0.30 of the supply |
+| `make noise-thresholds` | the receivers' thresholds and the noise limits, from ngspice sweeps of the kit's cell netlists (needs ngspice; not run in CI) |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
 | `make equivalence-final` | equivalence of the final routed netlist with the RTL |
 | `make equivalence-three-lane` | the RTL at three lanes against release 1.1's patched RTL, both ways |
@@ -317,8 +404,9 @@ runs. Other targets:
 | `make model` | the aligner's Murphi models (needs the Debian package rumur; not run in CI) |
 | `make release-1.0`, `make release-1.0-signoff` | release 1.0's layout and views, and its sign-off, from commit f81b726 |
 | `make release-1.1`, `make release-1.1-signoff`, `make release-1.1-ci` | release 1.1's ECO and views, its sign-off and its CI, from commit 121702b |
+| `make release-2.0`, `make release-2.0-signoff` | release 2.0's layout and views, and its sign-off against run 25's figures, from commit 6336018 |
 | `make check-layout-1.0` | the layout check on the rebuilt release 1.0 layout |
-| `make doc/layout.png doc/ir_drop_vdd.png doc/ir_drop_vss.png` | the committed pictures, from a build and its sign-off run |
+| `make doc/layout.png doc/clock_tree.png doc/ir_drop_vdd.png doc/ir_drop_vss.png` | the committed pictures, from a build and its sign-off run |
 
 `build/` holds every result; make it a link to a scratch disk before the first
 run if the checkout sits on a small one. A stage reruns when the content of its
