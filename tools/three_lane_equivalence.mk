@@ -1,6 +1,6 @@
 # ===========================================================================
 # three_lane_equivalence.mk
-# Live RTL at three lanes against release 1.1
+# Release 2.1's RTL at three lanes against release 1.1
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
@@ -13,11 +13,15 @@ THREE_LANE_BAD   = $(realpath $(BUILD))/three_lane_selftest
 THREE_LANE_SIZE := -G LANES=3
 THREE_LANE_ID   := -G "ID_VALUE=32'h54570101"
 
-# Release 1.1's patched sources exist only once its own make has run, so
-# both lists are written by the shell, the package first
-live_files    = printf '%s\n' $(RTL_FILES)
-release_files = { echo $(RELEASE_1.1_SOURCE)/rtl/tw_pkg.sv; \
-                  ls $(RELEASE_1.1_SOURCE)/rtl/*.sv | LC_ALL=C sort | grep -v '/tw_pkg\.sv$$'; }
+# The repairs of release 2.2 change what the block does, so the four-lane
+# side is the RTL of release 2.1 (commit 3259f87), the last that was proved
+# against release 1.1. Release 1.1's patched sources exist only once its
+# own make has run, so both lists are written by the shell, the package first.
+RELEASE_2.1_RTL := $(RELEASES)/2.1/rtl
+four_lane_files = { echo $(RELEASE_2.1_RTL)/tw_pkg.sv; \
+                    ls $(RELEASE_2.1_RTL)/*.sv | LC_ALL=C sort | grep -v '/tw_pkg\.sv$$'; }
+release_files   = { echo $(RELEASE_1.1_SOURCE)/rtl/tw_pkg.sv; \
+                    ls $(RELEASE_1.1_SOURCE)/rtl/*.sv | LC_ALL=C sort | grep -v '/tw_pkg\.sv$$'; }
 
 .PHONY: equivalence-three-lane equivalence-three-lane-selftest
 
@@ -68,19 +72,19 @@ three_lane_job = { echo "input_paths:"; \
 
 # The proof runs both ways, each side once as the golden, so that the free
 # values of neither side can cover a difference in the other
-$(BUILD)/three_lane.hash: release-1.1-source FORCE | $(BUILD)/.folder
-	$(call refresh_hash,$@,$(RTL_FILES) $(RELEASE_1.1_SOURCE)/rtl/*.sv tools/three_lane_equivalence.mk)
+$(BUILD)/three_lane.hash: release-1.1-source release-tree-2.1 FORCE | $(BUILD)/.folder
+	$(call refresh_hash,$@,$(RELEASE_2.1_RTL)/*.sv $(RELEASE_1.1_SOURCE)/rtl/*.sv tools/three_lane_equivalence.mk)
 
 $(BUILD)/three_lane/pass: $(BUILD)/three_lane.hash
 	test -d "$(realpath $(BUILD))"
 	rm -rf $(THREE_LANE_DIR)
 	$(call three_lane_reference,$(THREE_LANE_DIR)/release,tubeworm,,$(release_files))
-	$(call three_lane_reference,$(THREE_LANE_DIR)/live,tubeworm4,$(THREE_LANE_SIZE) $(THREE_LANE_ID),$(live_files))
+	$(call three_lane_reference,$(THREE_LANE_DIR)/four_lane,tubeworm4,$(THREE_LANE_SIZE) $(THREE_LANE_ID),$(four_lane_files))
 	$(call three_lane_gates,$(THREE_LANE_DIR)/release,tubeworm)
-	$(call three_lane_gates,$(THREE_LANE_DIR)/live,tubeworm4)
-	cd $(THREE_LANE_DIR) && $(call three_lane_job,forward,release,tubeworm,live,tubeworm4) \
+	$(call three_lane_gates,$(THREE_LANE_DIR)/four_lane,tubeworm4)
+	cd $(THREE_LANE_DIR) && $(call three_lane_job,forward,release,tubeworm,four_lane,tubeworm4) \
 	  && { $(EQUIVALENCE) --config forward.yaml > forward.out 2>&1 || { tail -20 forward.out; exit 1; }; }
-	cd $(THREE_LANE_DIR) && $(call three_lane_job,backward,live,tubeworm4,release,tubeworm) \
+	cd $(THREE_LANE_DIR) && $(call three_lane_job,backward,four_lane,tubeworm4,release,tubeworm) \
 	  && { $(EQUIVALENCE) --config backward.yaml > backward.out 2>&1 || { tail -20 backward.out; exit 1; }; }
 	grep -h 'Verdict' $(THREE_LANE_DIR)/forward.out $(THREE_LANE_DIR)/backward.out
 	touch $@
@@ -102,13 +106,13 @@ three_lane_differs = cd $(THREE_LANE_BAD) && $(call three_lane_job,$(1),$(2),$(3
          exit 1; \
        fi; }
 
-equivalence-three-lane-selftest: release-1.1-source | $(BUILD)/.folder
+equivalence-three-lane-selftest: release-1.1-source release-tree-2.1 | $(BUILD)/.folder
 	test -d "$(realpath $(BUILD))"
 	rm -rf $(THREE_LANE_BAD)
 	$(call three_lane_reference,$(THREE_LANE_BAD)/release,tubeworm,,$(release_files))
-	$(call three_lane_reference,$(THREE_LANE_BAD)/live,tubeworm4,$(THREE_LANE_SIZE),$(live_files))
+	$(call three_lane_reference,$(THREE_LANE_BAD)/four_lane,tubeworm4,$(THREE_LANE_SIZE),$(four_lane_files))
 	$(call three_lane_gates,$(THREE_LANE_BAD)/release,tubeworm)
-	$(call three_lane_gates,$(THREE_LANE_BAD)/live,tubeworm4)
-	$(call three_lane_differs,forward,release,tubeworm,live,tubeworm4)
-	$(call three_lane_differs,backward,live,tubeworm4,release,tubeworm)
+	$(call three_lane_gates,$(THREE_LANE_BAD)/four_lane,tubeworm4)
+	$(call three_lane_differs,forward,release,tubeworm,four_lane,tubeworm4)
+	$(call three_lane_differs,backward,four_lane,tubeworm4,release,tubeworm)
 	echo "equivalence-three-lane-selftest: PASS, the default ID 0x54570200 was found different both ways"
