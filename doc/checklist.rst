@@ -98,7 +98,7 @@ and it is not a release (record of runs 30 to 44). The items of release 2.1 foll
      - 43
    * - Clock trees
      - ``make clock-report``, both bounds
-     - the budgets of specification section 7.1.2
+     - the budgets of specification section 7.1.1
      - ``pclk``, ``tck`` and every macro offset within budget; ``clk`` misses its latest insertion delay (2.648 ns at slow with fill, 2.0 ns) and register skew (0.388 ns, 0.20 ns) at every corner and bound, an open item
      - 43
    * - Noise on reset, clock and test nets

@@ -155,7 +155,7 @@ section 11.
    * - G3
      - The ``clk`` tree was one call of the tree builder, its upper levels the builder's own, and its budgets were its own measurements widened, so the clock report could not fail on the layout it was derived from. It measured 0.400 ns of register skew and 2.659 ns of insertion delay at the slow corner with fill.
      - high
-     - Specification section 7.1.2 derives every budget from the timing plan and the chip's clock allowance, and the clock report reads both fill bounds; its self-test fails 0.45 ns of register skew. Section 7.1.1 gives a ``clk`` trunk laid out from the floorplan. Built into trial layouts in three different ways (trim on placement estimates, on the routed parasitics with fill, and on global routes), it cut the skew to as little as 0.245 ns but missed the budgets, and each trial put through the flow or layout check broke a held target (hold into the SRAM pins, decap under 50%, port cells beyond 100 um). Release 2.1 keeps release 2.0's tree, and its misses are an open item with their figures (2.648 ns and 0.388 ns at the slow corner with fill).
+     - Specification section 7.1.1 derives every budget from the timing plan and the chip's clock allowance, and the clock report reads both fill bounds; its self-test fails 0.45 ns of register skew. Section 7.1.1 gives a ``clk`` trunk laid out from the floorplan. Built into trial layouts in three different ways (trim on placement estimates, on the routed parasitics with fill, and on global routes), it cut the skew to as little as 0.245 ns but missed the budgets, and each trial put through the flow or layout check broke a held target (hold into the SRAM pins, decap under 50%, port cells beyond 100 um). Release 2.1 keeps release 2.0's tree, and its misses are an open item with their figures (2.648 ns and 0.388 ns at the slow corner with fill).
      - ``make clock-report`` and its self-test in CI and in run 43. Runs 31 to 40 in the record of runs 30 to 44.
    * - G4
      - Commit 746bc46 was first called release 2.0 and then replaced under the same name, and no make target rebuilt release 2.0 from its commit.

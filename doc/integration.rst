@@ -427,12 +427,13 @@ Clock      ``func``    ``shift``     Domain
 Each tree starts at a root buffer right after its pin, ``sg13g2_buf_16`` for ``clk`` and ``pclk`` and
 ``sg13g2_buf_8`` for ``tck``. The tree builder picks its own cells among ``sg13g2_buf_1`` to ``_16``, without
 inverters, so every register sees the edge of its clock's pin, and the layout script stops when a root or a cell of
-the built trees differs from these (Tubeworm-RSM specification and floorplan, section 7.1). The ``clk`` trunk
-crosses the core from the middle of the west edge into the four lane bands and the south band. The ``pclk``
+the built trees differs from these (Tubeworm-RSM specification and floorplan, section 7.1). The ``clk`` tree
+runs from the middle of the west edge into the four lane bands and the south band, and the tree builder places
+each of its buffers. The ``pclk``
 registers lie in the south band, and so do the ``tck`` registers except 15 bits of the TAP's data register in lane
 bands 1 to 3. The trees of run 43's layout follow, with the buffers, levels and sinks as the tree builder reports
-them. The noise ECO leaves their cells and nets as they are. Together they hold 3,118 buffers, and the trunk's
-double-spacing rule lies on 108 of their nets.
+them. The noise ECO leaves their cells and nets as they are. Together they hold 3,118 buffers, and the builder's
+double-spacing rule lies on the 108 nets of their upper levels.
 
 =========  ========  ======  ======  ==================================================
 Clock      Buffers   Levels  Sinks   Place of the sinks
@@ -480,7 +481,7 @@ bound. It takes the late arrival at every register and macro clock pin in ``func
 budgets' ``sg13g2_buf_4`` driving the clock pin, so its figures lie above those of the models. The register skew is
 the spread over the register clock pins, and the macro offset the largest distance of a macro clock pin from the
 mean register arrival. Its results on the release layout's hand-off parasitics (run 43) follow, per clock pin,
-corner and fill bound, with the budget of each figure (specification, section 7.1.2). The chip's clock tree should
+corner and fill bound, with the budget of each figure (specification, section 7.1.1). The chip's clock tree should
 count the block's ``clk`` insertion delay as the figures with fill at the slow corner for setup and without fill at
 the fast corner for hold.
 

@@ -437,12 +437,13 @@ The three clocks are asynchronous to each other, and each has a tree of its own.
 7.1 Clock trees
 ---------------
 
-The trees of release 2.1 are those of release 2.0, and each clock has one. The ``clk`` tree starts at the ``clk``
+Each clock has one tree, which the tree builder makes from the rules below. The ``clk`` tree starts at the ``clk``
 pin at the centre of the west edge, whose net runs to a root buffer about 450 um into the core. The tree's upper
 levels cross the core on Metal3 to Metal5 and branch into the four lane bands and the south band, and the lower
 levels end in leaf buffers, each of which drives one cluster of registers. The ``pclk`` and ``tck`` trees start at
 their pins on the south edge. The ``pclk`` registers all lie in the south band. Most ``tck`` registers do too, but 15
-bits of the TAP's data register are placed in lane bands 1 to 3. The trees are built from the rules below.
+bits of the TAP's data register are placed in lane bands 1 to 3. No trunk is laid out ahead of the builder, and
+the builder places every buffer of the tree itself.
 
 ==============================  ===================================================================================
 Item                            Rule
@@ -464,63 +465,7 @@ flow check of every CI run fails on a macro clocked after them or without a cloc
 nets. The tree builder picks the cells itself, and the layout script stops when a root or a cell of the built
 trees differs from the table, because cells named on its command line give it another tree.
 
-7.1.1 Planned trunk
-^^^^^^^^^^^^^^^^^^^
-
-The trunk below was laid out from the floorplan by a stage of its own and built into trial layouts (runs 31 to 40).
-Those layouts missed the budgets below as well, and each one that went through the flow check or the layout check
-(runs 37 to 40) broke a target held from release 2.0, so release 2.1 keeps the builder's tree. The trials are recorded with their figures in the record of runs 30
-to 44.
-
-The ``clk`` trunk is an H structure over the four lane bands and the south band, fed from the ``clk`` pin at the
-centre of the west edge. The table below gives its levels. Vertical legs cross the strips only in the 30 um gaps
-between macros, on Metal4. Horizontal legs run on Metal3 in the lane logic and on Metal5 where they pass over a strip.
-
-=============  ======================  ==============================================================================
-Level          Cell                    Place
-=============  ======================  ==============================================================================
-Root           ``sg13g2_buf_16``       at the ``clk`` pin
-Split          ``sg13g2_buf_16``       midway between the two half columns, at the height midway between the rows of
-                                       lanes 1 and 2
-Branch         two ``sg13g2_buf_16``   in each half column at the split height, one for the rows above and one for
-                                       the rows below
-Row            ``sg13g2_buf_16``       in the half column at each band's row height
-Tap            ``sg13g2_buf_16``       one eighth of the core width (361.4 um) west and east of each row cell
-=============  ======================  ==============================================================================
-
-The half columns are the macro gaps nearest the quarter points of the core, at x = 754.7 and 2,094.6 um, and the
-split lies at x = 1,424.6 um. A band's row height is the median height of its clock pins: the clock pins of the lane's
-own registers in a lane band, and those of the shared units in the south band. A point that falls on a strip or its
-keep-out moves to the nearer edge. The root drives the 1,400 um run to the split directly, and no two trunk cells
-stand more than 1,500 um apart, which one ``sg13g2_buf_16`` drives within the slew target. The 20 taps (four in each
-band) each serve the clock pins nearest to them, counted along x plus y. The trunk's nets take a rule of double width
-and double spacing on every layer.
-
-Under each tap the tree builder makes a local tree with leaf clusters of at most 8 sinks, the kit's fanout limit,
-and the upper levels of each local tree take the builder's double-spacing rule. The 74 integrated clock gates get
-their own trees first. A gate and its tree take longer than the levels of a tap's tree, so each gate then takes its
-clock from the row cell that feeds its tap, or from the branch cell above it where the gate's own tree is longer
-than 0.85 ns at the slow corner, which is about one trunk level more than a tap's tree. Each tap and each gate of
-``clk`` is a branch. Once the trees are built, every branch that ends at least 0.07 ns before the latest branch gets
-``sg13g2_buf_1`` trim buffers at its input, about 0.115 ns each at the slow corner, and the trim is repeated for up to
-four rounds on the new estimates. A macro's ``A_CLK`` and ``A_BIST_CLK`` are driven from the first buffer behind its
-wrapper's clock gate, so that each macro is clocked ahead of the registers that capture its read data (section 6,
-item 1) and the gate drives only one buffer.
-
-The ``pclk`` trunk is a root ``sg13g2_buf_16`` at its pin on the south edge and one tap at the median point of its
-registers, all of which lie in the south band. The ``tck`` trunk is a root ``sg13g2_buf_8`` at its pin and one tap
-in each band that holds ``tck`` registers, at the median point of that band's registers: the south band for the TAP
-and lane bands 1 to 3 for the 15 data-register bits placed there. Every path from the ``tck`` root to a tap has the
-same number of buffers, spaced evenly along it. Local trees under these taps are built as for ``clk``.
-
-The deep gate trees hang on the long branch nets of the trunk, which slowed the rows behind them by up to 0.78 ns
-at the slow corner with fill, and every branch then waited for them. Trimmed on placement estimates, the trunk gave
-0.311 to 0.557 ns of register skew at the slow corner with fill; trimmed again on the routed parasitics, 0.245 to
-0.270 ns, but those trims came after hold repair and left -0.400 ns of hold into the SRAM pins. The two trunk
-layouts checked against the layout rules put 10 and 13 port cells beyond 100 um of their pins and left the decap
-share at 47.5% and 47.0%. A next attempt would give the deep gates branch cells of their own.
-
-7.1.2 Budgets
+7.1.1 Budgets
 ^^^^^^^^^^^^^
 
 The budgets below are to hold on the final layout at each corner, in ``func``, with the metal fill tied to ground and
@@ -632,7 +577,7 @@ Clock          ``sg13g2_buf_4`` ``A``              fast    high        0.408
 Test control   ``sg13g2_buf_4`` ``A``              fast    high        0.408
 =============  ==================================  ======  ==========  ======================
 
-The reset and test-control nets are buffered by repair, as in release 2.0, and the layout then quiets them by an ECO
+The reset and test-control nets get no trunk. They are buffered by repair, and the layout then quiets them by an ECO
 on the routed design, ahead of the fill stages. The router's own parasitics of the routed design are extracted, and
 the noise check selects every reset and test net with a peak over 0.20 of the supply at the slow or the fast corner,
 which leaves 0.10 for the fill, the final extraction and the rerouting of neighbours. Each selected net then gets the
@@ -646,10 +591,7 @@ rules below, and the cells that grew are legalized and every net of a cell that 
 Clock nets are selected by the same bound but left as the tree builder made them, so that the ECO does not move a
 clock arrival, and the check holds them to the limit on the final layout like every other net. On release 2.1's
 layout the selection took 317 test-control nets and 15 reset nets, and sized 327 drivers of them (the record of runs
-30 to 44 gives the figures). The trunks for reset and test-control nets that the
-trial layouts of section 7.1.1 built, with ``sg13g2_buf_16`` cells, a buffer where ``trst_n`` enters each band and
-the same spacing rule on every control net, also met the limit, but took far more wire and are not part of the
-release.
+30 to 44 gives the figures).
 
 On the release layout (run 43) every net of the three classes is within the limit in every run of the check below.
 The worst test-control net is at 0.297 of the supply on the router's parasitics at the fast corner and at 0.258 on
@@ -1032,7 +974,7 @@ new checks. Its changes from release 2.0 are listed below.
 Item                Release 2.1                                      Release 2.0
 ==================  ===============================================  ============================================
 Clock budgets       derived from the timing plan and the chip's      the measured figures of the layout, widened
-                    clock allowance (section 7.1.2); the ``clk``
+                    clock allowance (section 7.1.1); the ``clk``
                     tree's misses listed as an open item
 Noise               a limit of 0.30 of the supply for reset, clock   no limit and no check
                     and test nets, derived from the receivers'
