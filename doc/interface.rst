@@ -151,7 +151,10 @@ No frame is lost that both branches deliver within the window.
 The skew is measured afresh after reset, after both branches were lost or disabled, after a BIST run and after
 two late copies in a row. The first three are restarts, and the aligner then counts a branch as present only once
 it has started a frame (a start beat at its port, whether or not the copy is kept). Until then the branch is absent,
-as a disabled branch is, and a copy of the other branch is released alone at its own start beat. The new
+as a disabled branch is, and a copy of the other branch is released alone at its own start beat. The restart after
+both branches were lost or disabled acts in the cycle in which the first branch is enabled and not lost again, and
+copies that wait meanwhile keep waiting, up to the slot limit. A BIST start restarts at once. A start beat in the
+cycle in which the restart acts counts for its branch's presence after the restart. The new
 measurement after two late copies is not a restart and keeps both branches present, because forgetting the later
 branch there would release the earlier branch's next copy before the later branch's next start every time.
 
@@ -222,7 +225,9 @@ The aligner's counters count the following events. A late copy is counted once, 
 ============  =====================================================================================================
 Counter       Event
 ============  =====================================================================================================
-A_FRAMING     a copy of branch A aborted by a gap or a new start (rule 1), or a run of valid beats outside a frame
+A_FRAMING     a copy of branch A aborted by a gap or a new start (rule 1), or a run of valid beats outside a frame.
+              A copy late by its tag that is cut at its beat 1 to 3 counts here only, not in A_LATE, and not
+              toward two late copies in a row
 A_LATE        a copy of branch A dropped as late: by its tag or a passed release time (rule 6), because its
               partner has waited beyond the window, at the slot limit (rule 5), or passed by the other branch
               more than 2 cycles after it became its branch's oldest waiting copy (section 4.2)
@@ -245,8 +250,8 @@ B_FRAMING and B_LATE count the same events on branch B.
 5 Selection and switchover
 ==========================
 
-Each frame is released with the active branch of that moment latched (``act``), and the other is its standby
-(``sby``). Per lane the selector sends:
+Each frame latches the active branch 3 cycles after its release time (``act``), so a switchover in that cycle or
+earlier applies to it, and the other branch is its standby (``sby``). Per lane the selector sends:
 
 * branch ``act``'s corrected codeword if its copy is complete and its decoder succeeded (source 1 for A, 2 for B,
   fail 0)
@@ -259,14 +264,18 @@ UNFLAGGED, and a codeword with more than 16 is marked failed for the merged deco
 the other copy, and if both are missing it is 0 and erased. A frame is suppressed when neither copy is complete.
 
 The live active branch is A after reset. It changes at the selection of a frame as follows, and each change counts
-once in SWITCHOVERS.
+once in SWITCHOVERS. A suppressed frame is selected too, so the row of a disabled or lost branch can switch at it,
+and SWITCHOVERS counts that change. A branch's loss or return decided at a release is seen by selections from 5
+cycles after that release time.
 
 ==========================  =======================================================================================
 ``SEL_MODE``                Rule
 ==========================  =======================================================================================
-0 auto (and 5 to 7)         switch to ``sby`` if some lane has ``act`` failed and ``sby`` decoded, and no lane
-                            has ``sby`` failed (complete) and ``act`` decoded
-1, 2 prefer A, prefer B     as auto, and also switch to the preferred branch when it decoded in every lane
+0 auto (and 5 to 7)         switch to ``sby`` if some lane has ``act`` failed (its copy absent, incomplete or not
+                            decoded) and ``sby`` decoded, and no lane has ``sby`` failed (complete) and ``act``
+                            decoded
+1, 2 prefer A, prefer B     as auto, and also switch to the preferred branch when it decoded in every lane and is
+                            enabled and not lost
 3, 4 lock A, lock B         the locked branch, always
 any except lock             switch when the active branch is disabled or lost and the other is enabled and not lost
 ==========================  =======================================================================================
@@ -377,7 +386,7 @@ pulse). Bits not listed read 0.
      - aligned
      - 3
      - 0
-     - a sequence runs with a measured skew
+     - a sequence runs with a measured skew, and both branches are enabled and not lost
    * - 0x010
      - SNAPSHOT
      - r_wpulse
@@ -469,8 +478,8 @@ A write to SNAPSHOT sets ``busy``. The request crosses to ``clk``, where at one 
 to its held copy and restarts from that cycle's events, and the acknowledge returning clears ``busy``. Held copies
 and SKEW are valid while ``busy`` is 0.
 
-CTRL is copied to ``clk`` by a free-running handshake, so the ``clk`` copy follows a write (or either reset) within
-a few ``pclk`` cycles. The aligner takes ``en_a``, ``en_b`` and ``loss_limit`` at each release, and the selector
+CTRL is copied to ``clk`` by a free-running handshake, so the ``clk`` copy follows a write within 8 ``pclk`` cycles
+of the write's access edge or of either reset's end. From ``rst_n`` until then the ``clk`` copy is 0x203. The aligner takes ``en_a``, ``en_b`` and ``loss_limit`` at each release, and the selector
 takes ``sel_mode`` at each selection. STATUS bits cross through two-stage synchronizers.
 
 7 TAP and memory BIST
@@ -509,7 +518,8 @@ Held-copy or SKEW read while ``busy``       value is either the old or the new c
 CTRL write while a frame is in flight       enables and loss limit apply from the next release, ``sel_mode``
                                             from the next selection
 CTRL write and a switchover together        independent, and both take effect from the next release
-Switchover and the next frame's release     the switchover takes effect from the first release after it
+Switchover and the next frame's release     the switchover applies to every frame released later than 4 cycles
+                                            before it
 Two releases against the decoders           never overlap: releases are at least 255 cycles apart
 Two copies of one tag on one branch         the second is late (rule 6)
 Partner arriving as a copy's timeline ends  the pair is released, since arrival is handled before the timeline

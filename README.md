@@ -58,7 +58,7 @@ trees and layout flow and a noise ECO after routing. Its changes:
   to output from `slow_fill`, and the timing with fill covers the typical
   corner too.
 - Clock budgets derived from the timing plan and the chip's clock allowance
-  (specification, section 7.1.2) in place of the layout's own widened
+  (specification, section 7.1.1) in place of the layout's own widened
   figures. The clock report reads both fill bounds, and its self-test fails
   0.45 ns of register skew.
 - `make release-2.0` and `make release-2.0-signoff` rebuild release 2.0 from
@@ -72,7 +72,7 @@ register skew at the slow corner with fill to as little as 0.245 ns, but
 missed the clock budgets, and each trial put through the flow or layout check
 broke a target held from release 2.0: hold into the SRAM pins, decap under 50%
 of the free row space, or port cells beyond 100 um. Release 2.1 therefore keeps
-release 2.0's trees and lists what they miss (specification, sections 7.1.1
+release 2.0's trees and lists what they miss (specification, sections 7.1
 and 7.1.2; record of runs 30 to 44). Commit 315c700, a release candidate of
 2.1 without the noise ECO, was signed off in run 41 (SIGNOFF PASS) on release
 2.0's layout with the noisy `scan_en` leaves listed, and was replaced before
@@ -303,7 +303,7 @@ run.
 | Equivalence | final netlist equal to the RTL | proved | proved | sign-off equiv, rtl; equivalence-final |
 | DRC and LVS | clean on the filled GDS | 0 markers; LVS 10 of 10 | 0 markers; LVS 10 of 10 | sign-off drc, lvs |
 | Timing models | agree with flat timing within 20 ps | 566 figures at each of the six sets, largest difference 12.5 ps (`scan_in[13]` setup at typ with fill) | 566 figures at each of slow, typical and fast with fill, largest difference 12.5 ps | model check |
-| Clock trees | the budgets of specification section 7.1.2 per clock, corner and fill bound | `pclk`, `tck` and every macro offset within budget; `clk` misses its latest insertion delay (2.648 ns at slow with fill against 2.0 ns) and register skew (0.388 ns against 0.20 ns) at every corner and bound, an open item; no macro clocked after its capture registers | the same trees, held then to budgets widened from their own measurements | clock report; flow check |
+| Clock trees | the budgets of specification section 7.1.1 per clock, corner and fill bound | `pclk`, `tck` and every macro offset within budget; `clk` misses its latest insertion delay (2.648 ns at slow with fill against 2.0 ns) and register skew (0.388 ns against 0.20 ns) at every corner and bound, an open item; no macro clocked after its capture registers | the same trees, held then to budgets widened from their own measurements | clock report; flow check |
 | Noise on reset, clock and test nets | 0.30 of the supply (specification, section 7.3) | every net within at slow and fast, on both bounds and the router's parasitics: worst test net 0.258 on the hand-off parasitics and 0.297 on the router's, `trst_n` 0.178 | not checked; on its layout 15 to 86 `scan_en` leaves over it (worst 0.543, run 30) | noise check |
 | Hand-off parasitics and models | both fill bounds at slow, typical and fast | 6 SPEF and 6 Liberty files, fill tied to ground and no fill | fill tied to ground only | `make handoff` |
 
