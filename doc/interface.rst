@@ -122,9 +122,12 @@ The aligner follows these rules. Tags compare in 16-bit serial arithmetic. Figur
    1,002 cycles (the window plus the tolerance) after its start. When a held phase keeps one branch's copies past
    this limit, that branch's copies are dropped and the other branch's frames leave alone, until an idle gap or the
    loss of the other branch lets the phase move. A larger skew is out of window: the later branch's copies find
-   their partners waiting beyond the window and are dropped as late, and the earlier branch runs alone.
+   their partners waiting beyond the window or their frames left (rule 6) and are dropped as late, and the earlier
+   branch runs alone.
 6. A tag 0 to 8 frames behind the last released tag is late (dropped, A_LATE or B_LATE), and so is a copy whose
-   release time has passed. A tag 1 to 8 ahead continues the sequence. Any other tag starts a new sequence, as does
+   release time has passed, and a copy whose tag was released without its branch within the last 4,080 cycles,
+   because its frame has left. A release whose copies were all cut [F1] makes no copy of its tag late. A tag 1 to 8
+   ahead continues the sequence. Any other tag starts a new sequence, as does
    the first frame after both branches were lost or disabled. A tag restart keeps the measured skew, the timeline
    and the frames waiting in the slots. Only the serially lower of the two branches' oldest waiting copies may
    leave, and a copy whose tag the other branch has passed is released at once.
@@ -154,6 +157,8 @@ it has started a frame (a start beat at its port, whether or not the copy is kep
 as a disabled branch is, and a copy of the other branch is released alone at its own start beat. The new
 measurement after two late copies is not a restart and keeps both branches present, because forgetting the later
 branch there would release the earlier branch's next copy before the later branch's next start every time.
+The return after both branches were down keeps the releases that make a copy late by rule 6, so a copy of a frame
+that left before it is dropped, and a reset or a BIST run clears them.
 
 While the skew is measured, a copy whose other branch is present waits up to 1,002 cycles for its partner, and so
 does the first copy of a new sequence. A pair is released at the later branch's start beat and sets the skew. A copy

@@ -79,6 +79,7 @@ module tw_align (
   localparam logic [10:0] SLOT_LIMIT = 11'd1002;
   localparam logic [10:0] EXPIRY     = 11'd1003;
   localparam logic [10:0] AGE_MAX    = 11'd2047;
+  localparam logic [11:0] SENT_LIMIT = 12'd4079;
 
   // ---------------------------------------------------------------------------
   // Branch-indexed inputs
@@ -161,6 +162,13 @@ module tw_align (
   logic [1:0][1:0]       release_slot;
   logic                  release_active;
   logic [1:0][7:0]       cut_release;
+
+  // release record
+  logic [15:0][15:0]     sent_tag;
+  logic [15:0][1:0]      sent_owed;
+  logic [15:0][11:0]     sent_age;
+  logic [1:0]            release_cut;
+  logic                  release_void;
 
   // memory schedule
   logic                  read_run;
@@ -416,6 +424,7 @@ module tw_align (
   logic [1:0]       passed;
   logic [1:0]       passed_stale;
   logic [1:0]       partner;
+  logic [1:0]       owed;
 
   // A tag up to 8 behind the last release is late, and one up to 8 ahead
   // continues the sequence. Any other tag starts a new sequence, whose first
@@ -442,7 +451,15 @@ module tw_align (
     for (int x = 0; x < 2; x++) begin
       partner[x]            = enable[x ^ 1] & seen[x ^ 1];
       release_difference[x] = head_tag[x] - release_tag;
-      late[x]               = head_valid[x] & release_valid & ((release_difference[x] == 16'd0) | (release_difference[x] >= 16'hfff8));
+      // A copy is also late when a release of the last 4,080 cycles carried
+      // its tag without its branch, because its frame has left. A release
+      // whose copies were all cut was suppressed and makes no copy late.
+      owed[x]               = 1'b0;
+      for (int e = 0; e < 16; e++) begin
+        owed[x] = owed[x] | (sent_owed[e][x] & ~((e == 0) & release_void) & (head_tag[x] == sent_tag[e]));
+      end
+      late[x]               = head_valid[x] & ((release_valid & (((release_difference[x] == 16'd0) & ~release_void)
+                                                                | (release_difference[x] >= 16'hfff8))) | owed[x]);
       expired[x]            = head_valid[x] & (head_age[x] >= EXPIRY);
       new_sequence[x]       = ~release_valid | ((release_difference[x] > 16'd8) & (release_difference[x] < 16'hfff8));
       due[x]                = (new_sequence[x] & partner[x]) ? (head_age[x] >= SLOT_LIMIT) : (head_age[x] >= due_age[x]);
@@ -635,6 +652,69 @@ module tw_align (
         end else begin
           due_age[x] <= 11'd0;
         end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Release record
+  // ---------------------------------------------------------------------------
+
+  // Each release is entered the cycle after it with the branches it went
+  // without. An entry is kept for 4,080 cycles, and the 16 entries cover
+  // that time because releases are at least 255 cycles apart. The restart
+  // after both branches were down keeps the record.
+  logic [15:0][1:0]  aged_owed;
+  logic [15:0][11:0] aged_age;
+
+  always_comb begin
+    release_void = (release_in != 2'b00) & ((release_in & ~release_cut) == 2'b00);
+    for (int e = 0; e < 16; e++) begin
+      aged_owed[e] = (sent_age[e] == SENT_LIMIT) ? 2'b00 : sent_owed[e];
+      aged_age[e]  = sent_age[e] + 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_owed   <= '0;
+      sent_age    <= '0;
+      release_cut <= 2'b00;
+    end else begin
+      if (go) begin
+        release_cut <= 2'b00;
+      end else begin
+        release_cut <= release_cut | abort_cut;
+      end
+
+      if (bist_active) begin
+        sent_owed <= '0;
+      end else if (release_pulse) begin
+        sent_owed[0] <= ~release_in;
+        sent_age[0]  <= 12'd0;
+        for (int e = 1; e < 16; e++) begin
+          sent_owed[e] <= aged_owed[e - 1];
+          sent_age[e]  <= aged_age[e - 1];
+        end
+      end else begin
+        for (int e = 0; e < 16; e++) begin
+          if (sent_owed[e] != 2'b00) begin
+            sent_owed[e] <= aged_owed[e];
+            sent_age[e]  <= aged_age[e];
+          end
+        end
+        if (release_void) begin
+          sent_owed[0] <= 2'b00;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_pulse) begin
+      sent_tag[0] <= release_frame_tag;
+      for (int e = 1; e < 16; e++) begin
+        sent_tag[e] <= sent_tag[e - 1];
       end
     end
   end
