@@ -743,8 +743,8 @@ its RTL is written. ``model/run.sh`` builds and runs both models, and fails on a
 ====================  =========  ==========  =======
 Model                 States     Time        Result
 ====================  =========  ==========  =======
-``align_message``     2,131,777  32 s        pass
-``align_pipeline``    9,552,372  82 s        pass
+``align_message``     3,779,006  50 s        pass
+``align_pipeline``    9,552,372  69 s        pass
 ====================  =========  ==========  =======
 
 Both models follow the start-up rule of release 1.1. A branch counts as present once it has started a frame since
@@ -768,16 +768,19 @@ The branches send their frames to the aligner as messages (start with tag, beats
 environment may lose a branch, return it at another delay, let it slip later, abort a frame, disable or enable a
 branch, or jump the far end's tags, up to two such events in a run, starting from every skew of interest in either
 direction. A message that the aligner's state does not expect is an error. The model checks that frames leave in
-increasing tag order, each tag at most once in a sequence, at least one frame period apart, at the latency of rule 3
-while the skew is steady, that a frame both branches deliver within the window is not lost, that a tag jump
+increasing tag order, each tag at most once in a sequence and each far-end frame at most once, at least one frame
+period apart, at the latency of rule 3 while the skew is steady, that a frame both branches deliver within the
+window is not lost, also after a release whose copies were all cut, that a tag jump
 restarts the sequence, and that frames delivered always lead to a release (no copy waits past the slot limit and
 no branch completes six frames without a release, not counting its copies dropped as late on arrival, which wait for
 nothing).
 
 Time is scaled so that one tick is 64 cycles: a frame is 4 ticks, the window 15, the slot limit 16 and the release
-tolerance 1. Tags are kept modulo 32, relative to the far end's current frame, and a jump is 10. The model leaves
-out the symbols, the decoders, selection and switchover, memory BIST (which acts as a disable of both branches),
-changes of the loss limit (fixed at 2), and runs of three events, which do not finish within five minutes.
+tolerance 1. Tags are kept modulo 32, relative to the far end's current frame, and a jump is 10. The record of
+releases of rule 6 covers the far end's last 10 frames instead of 4,080 cycles, which holds every copy that the
+model can still send. The model leaves out the symbols, the decoders, selection and switchover, memory BIST (which
+acts as a disable of both branches), changes of the loss limit (fixed at 2), and runs of three events, which do not
+finish within five minutes.
 
 The message model is stricter than the RTL in three of the decisions of section 11.3. It measures the skew again
 from the second late copy, it counts a timeline slot that passes empty as a release for loss, and it discards the
@@ -884,6 +887,10 @@ M7     Both branches forgotten at the new measurement after two    The new measu
        late copies. The earlier branch's next copy leaves before   present
        the later branch's next start, and the branches never
        pair again.
+M8     A 1 tick later, A absent. B's first frame leaves alone, B   A release records the branches it went      ``+test=failover``,
+       is disabled, so both are down, and A's copy of that frame   without, the return keeps the record, and   ``+test=tags``
+       starts the new sequence and leaves again.                   such a branch's copies of its tags are
+                                                                   late
 =====  ==========================================================  ==========================================  ========================
 
 In ``+test=skew`` A runs 1,000 cycles later than B for three frames and then stops. B's next five copies leave alone

@@ -23,6 +23,7 @@ const
   EVENTS      : 2;
   ENTRIES     : 6;
   HISTORY     : 6;
+  SPAN        : 10;
   AGE_CAP     : 18;
   STALL_LIMIT : 6;
   LATE_MAX    : 3 * (WINDOW / FRAME + 1);
@@ -61,6 +62,9 @@ var
   -- far end and branches
   phase     : phase_t;
   history   : array [0..HISTORY-1] of tag_t;
+  far_tag   : array [0..SPAN-1] of tag_t;
+  left      : array [0..SPAN-1] of boolean;
+  owed      : array [side_t] of array [0..SPAN-1] of boolean;
   jump_next : boolean;
   delay     : array [side_t] of delay_t;
   faded     : array [side_t] of boolean;
@@ -77,6 +81,8 @@ var
   running   : boolean;
   last_tag  : tag_t;
   released  : array [0..BEHIND] of boolean;
+  void_last : boolean;
+  fresh     : boolean;
   skew      : skew_t;
   measured  : boolean;
   settled   : age_t;
@@ -151,6 +157,9 @@ begin
   for k : 0..HISTORY-1 do
     history[k] := (history[k] - amount + 32) % 32;
   endfor;
+  for k : 0..SPAN-1 do
+    far_tag[k] := (far_tag[k] - amount + 32) % 32;
+  endfor;
   for x : side_t do
     for i : 0..ENTRIES-1 do
       if i < used[x] then
@@ -161,6 +170,18 @@ begin
   if running then
     last_tag := (last_tag - amount + 32) % 32;
   endif;
+end;
+
+-- Far-end frame of a tag among the last SPAN, which every copy still in the
+-- aligner comes from
+function far_index(t : tag_t) : -1..SPAN-1;
+begin
+  for k : 0..SPAN-1 do
+    if far_tag[k] = t then
+      return k;
+    endif;
+  endfor;
+  return -1;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -244,6 +265,7 @@ var a : -1..ENTRIES-1;
 var b : -1..ENTRIES-1;
 var d : -16..15;
 var was_held : boolean;
+var f : -1..SPAN-1;
 begin
   a := find_tag(0, t);
   b := find_tag(1, t);
@@ -261,7 +283,7 @@ begin
 
   -- order, spacing
   d := distance(t, last_tag);
-  assert d >= 1 & d <= AHEAD "release out of tag order";
+  assert (d >= 1 & d <= AHEAD) | (d = 0 & void_last) "release out of tag order";
   assert since >= FRAME "releases closer than one frame";
 
   -- A branch that has started nothing since the restart holds nothing back,
@@ -304,6 +326,18 @@ begin
       endif;
     endif;
   endif;
+
+  -- every frame leaves once
+  f := far_index(t);
+  if f >= 0 then
+    if left[f] then
+      error "frame left twice";
+    endif;
+    left[f] := true;
+    owed[0][f] := a < 0;
+    owed[1][f] := b < 0;
+  endif;
+  void_last := false;
 
   -- tag history
   for k : 0..BEHIND do
@@ -472,6 +506,7 @@ begin
   endfor;
   running := true;
   restarted := 0;
+  void_last := false;
   last_tag := (t + 31) % 32;
   for k : 0..BEHIND do
     released[k] := false;
@@ -512,10 +547,56 @@ end;
 -- Messages
 -- ---------------------------------------------------------------------------
 
+-- A release whose copies were all cut was suppressed, so its frame has not
+-- left and no copy of its tag is late for it.
+procedure check_void(x : side_t; i : 0..ENTRIES-1);
+var p : -1..ENTRIES-1;
+var f : -1..SPAN-1;
+begin
+  if !running then
+    return;
+  endif;
+  if entry[x][i].fate != RELEASED | entry[x][i].tag != last_tag then
+    return;
+  endif;
+  p := find_tag(1 - x, entry[x][i].tag);
+  if p >= 0 then
+    if entry[1-x][p].fate = RELEASED & (entry[1-x][p].complete | entry[1-x][p].writing) then
+      return;
+    endif;
+  endif;
+  void_last := true;
+  released[0] := false;
+  f := far_index(entry[x][i].tag);
+  if f >= 0 then
+    left[f] := false;
+    owed[0][f] := false;
+    owed[1][f] := false;
+  endif;
+end;
+
+-- rule 6, a late copy of a branch in the sequence
+procedure count_late(x : side_t; t : tag_t);
+begin
+  joined[x] := true;
+  late_run[x] := late_run[x] + 1;
+  if late_run[x] = 2 then
+    measure_again(x, t);
+  endif;
+  -- within the window a branch pairs again after its delay last changed
+  if in_window() & !faded[1-x] then
+    if late_seq[x] = LATE_MAX then
+      error "branch within the window never pairs again";
+    endif;
+    late_seq[x] := late_seq[x] + 1;
+  endif;
+end;
+
 procedure on_start(x : side_t; t : tag_t);
 var d : -16..15;
 var p : -1..ENTRIES-1;
 var i : 0..ENTRIES-1;
+var f : -1..SPAN-1;
 begin
   -- A start beat counts even on a disabled branch. The properties keep
   -- their own record of it.
@@ -528,6 +609,8 @@ begin
     entry[x][i].writing := false;
     if entry[x][i].fate = WAITING then
       entry[x][i].fate := ABORTED;
+    else
+      check_void(x, i);
     endif;
   endif;
 
@@ -536,10 +619,28 @@ begin
     return;
   endif;
 
-  if !running then
+  if !running & fresh then
     -- the return after both branches were down forgets the other branch
     seen[1-x] := false;
     heard[1-x] := false;
+    fresh := false;
+  endif;
+
+  -- rule 6, a copy of a frame that left without this branch, also across a restart
+  f := far_index(t);
+  if f >= 0 then
+    if owed[x][f] then
+      add_entry(x, t);
+      port[x] := OPEN;
+      entry[x][used[x]-1].fate := DROPPED;
+      if running then
+        count_late(x, t);
+      endif;
+      return;
+    endif;
+  endif;
+
+  if !running then
     start_sequence(x, t);
     add_entry(x, t);
     port[x] := OPEN;
@@ -547,24 +648,13 @@ begin
   endif;
 
   d := distance(t, last_tag);
-  if d <= 0 & d >= -BEHIND then
+  if (d < 0 & d >= -BEHIND) | (d = 0 & !void_last) then
     -- rule 6, late, though the branch is in the sequence
-    joined[x] := true;
     add_entry(x, t);
     port[x] := OPEN;
     drop_copy(x, used[x] - 1);
-    late_run[x] := late_run[x] + 1;
-    if late_run[x] = 2 then
-      measure_again(x, t);
-    endif;
-    -- within the window a branch pairs again after its delay last changed
-    if in_window() & !faded[1-x] then
-      if late_seq[x] = LATE_MAX then
-        error "branch within the window never pairs again";
-      endif;
-      late_seq[x] := late_seq[x] + 1;
-    endif;
-  elsif d >= 1 & d <= AHEAD then
+    count_late(x, t);
+  elsif d >= 0 & d <= AHEAD then
     joined[x] := true;
     p := find_tag(x, t);
     if p >= 0 then
@@ -638,6 +728,8 @@ begin
     if entry[x][i].fate = WAITING then
       entry[x][i].fate := ABORTED;
       entry[x][i].held := false;
+    else
+      check_void(x, i);
     endif;
     port[x] := STRAY;
   case IGNORED:
@@ -673,6 +765,16 @@ begin
       history[HISTORY - j] := history[HISTORY - j - 1];
     endfor;
     history[0] := 0;
+    for j : 1..SPAN-1 do
+      far_tag[SPAN - j] := far_tag[SPAN - j - 1];
+      left[SPAN - j] := left[SPAN - j - 1];
+      owed[0][SPAN - j] := owed[0][SPAN - j - 1];
+      owed[1][SPAN - j] := owed[1][SPAN - j - 1];
+    endfor;
+    far_tag[0] := 0;
+    left[0] := false;
+    owed[0][0] := false;
+    owed[1][0] := false;
     for x : side_t do
       if sent_ago[x] < HISTORY then
         sent_ago[x] := sent_ago[x] + 1;
@@ -791,6 +893,8 @@ begin
      & (miss[1] = LOSS_LIMIT | !enabled[1]) then
     -- both lost or disabled, the next frame starts a sequence
     running := false;
+    fresh := true;
+    void_last := false;
     undefine last_tag;
     undefine skew;
     undefine settled;
@@ -884,6 +988,14 @@ ruleset late : side_t; offset : 0..7; silent : boolean do
       for k : 0..HISTORY-1 do
         history[k] := (32 - k) % 32;
       endfor;
+      for k : 0..SPAN-1 do
+        far_tag[k] := (32 - k) % 32;
+        left[k] := false;
+        owed[0][k] := false;
+        owed[1][k] := false;
+      endfor;
+      void_last := false;
+      fresh := true;
       jump_next := false;
       if silent then
         delay[late] := 0;
