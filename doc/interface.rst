@@ -516,7 +516,7 @@ CTRL write while a frame is in flight       enables and loss limit apply from th
 CTRL write and a switchover together        independent, and both take effect from the next release
 Switchover and the next frame's release     the switchover takes effect from the first release after it
 Two releases against the decoders           never overlap: releases are at least 255 cycles apart
-Two copies of one tag on one branch         the second is late (rule 6)
+Two copies of one tag on one branch         the second is late, unless the first's release was suppressed [F1] (rule 6)
 Partner arriving as a copy's timeline ends  the pair is released, since arrival is handled before the timeline
 BIST start while traffic runs               traffic is cut at the start and resumes with a new sequence after done
 MBIST_CTRL start while BIST ``busy``        ignored
