@@ -245,6 +245,7 @@ module tubeworm4
   logic [4*LANES-1:0]   b_count;
   logic [LANES-1:0]     m_fail;
   logic [5*LANES-1:0]   m_count;
+  logic [8*LANES-1:0]   m_unflagged;
   logic [2*LANES-1:0]   lane_source;
   logic [8*LANES-1:0]   lane_status;
   logic [LANES-1:0]     ev_unflagged;
@@ -323,27 +324,26 @@ module tubeworm4
 
     // merge
     tw_merge u_merge (
-      .clk          (clk),
-      .rst_n        (core_rst_n),
-      .symbol_a     (deskew_symbol_a),
-      .symbol_b     (deskew_symbol_b),
-      .frame_begin  (frame_begin),
-      .frame_enable (frame_enable),
-      .present_a    (present_a),
-      .present_b    (present_b),
-      .active_b     (active_b),
-      .frame_start  (frame_start),
-      .sym_en       (sym_en),
-      .sym_a        (sym_a),
-      .ok_a         (ok_a),
-      .sym_b        (sym_b),
-      .ok_b         (ok_b),
-      .sym_m        (sym_m),
-      .era_m        (era_m),
-      .unflagged    (unflagged)
+      .clk             (clk),
+      .rst_n           (core_rst_n),
+      .symbol_a        (deskew_symbol_a),
+      .symbol_b        (deskew_symbol_b),
+      .frame_begin     (frame_begin),
+      .frame_enable    (frame_enable),
+      .present_a       (present_a),
+      .present_b       (present_b),
+      .active_b        (active_b),
+      .frame_start     (frame_start),
+      .sym_en          (sym_en),
+      .sym_a           (sym_a),
+      .ok_a            (ok_a),
+      .sym_b           (sym_b),
+      .ok_b            (ok_b),
+      .sym_m           (sym_m),
+      .era_m           (era_m),
+      .unflagged       (unflagged),
+      .frame_unflagged (m_unflagged[8*lane +: 8])
     );
-
-    assign ev_unflagged[lane] = unflagged;
 
     // branch decoders
     tw_dec_branch u_dec_a (
@@ -479,6 +479,7 @@ module tubeworm4
     .b_count          (b_count),
     .m_fail           (m_fail),
     .m_count          (m_count),
+    .m_unflagged      (m_unflagged),
     .sel_mode         (sel_mode),
     .en_a             (en_a),
     .en_b             (en_b),
@@ -500,7 +501,8 @@ module tubeworm4
     .ev_b_symbols     (ev_b_symbols),
     .ev_b_failed      (ev_b_failed),
     .ev_merged_used   (ev_merged_used),
-    .ev_merged_failed (ev_merged_failed)
+    .ev_merged_failed (ev_merged_failed),
+    .ev_unflagged     (ev_unflagged)
   );
 
   // ---------------------------------------------------------------------------

@@ -27,14 +27,21 @@ module tw_merge (
   output logic       ok_b,
   output logic [7:0] sym_m,
   output logic       era_m,
-  output logic       unflagged
+  output logic       unflagged,
+
+  // to the selector, held from the end of the frame
+  output logic [7:0] frame_unflagged
 );
 
   logic [4:0] flag_count;
   logic [4:0] count_base;
   logic       differ;
   logic       flag;
+  logic       lack;
+  logic       accept;
   logic       erase;
+  logic [7:0] unflagged_run;
+  logic [7:0] unflagged_next;
   logic       take_b;
   logic [7:0] merged;
 
@@ -43,17 +50,20 @@ module tw_merge (
   // ---------------------------------------------------------------------------
 
   assign differ = symbol_a != symbol_b;
-  assign flag   = frame_enable & ((present_a & present_b & differ) | (~present_a & ~present_b));
+  assign flag   = frame_enable & present_a & present_b & differ;
+  assign lack   = frame_enable & ~present_a & ~present_b;
 
-  // Only the first 16 flags of a frame are erasures
+  // Only the first 16 disagreements of a frame are erasures. A symbol that
+  // both copies lack is erased too, but it is no disagreement.
   assign count_base = frame_begin ? 5'd0 : flag_count;
-  assign erase      = flag & ~count_base[4];
+  assign accept     = flag & ~count_base[4];
+  assign erase      = accept | lack;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flag_count <= 5'd0;
-    end else if (frame_begin | erase) begin
-      flag_count <= count_base + {4'd0, erase};
+    end else if (frame_begin | accept) begin
+      flag_count <= count_base + {4'd0, accept};
     end
   end
 
@@ -99,6 +109,29 @@ module tw_merge (
     sym_a <= symbol_a;
     sym_b <= symbol_b;
     sym_m <= merged;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Unflagged count of the frame
+  // ---------------------------------------------------------------------------
+
+  // The count is held from the end of the frame until the next one ends, so
+  // the selector can add it only when the frame is sent. At most 239 of the
+  // 255 symbols are beyond the 16th disagreement, so 8 bits never wrap.
+  assign unflagged_next = (frame_start ? 8'd0 : unflagged_run) + {7'd0, unflagged};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unflagged_run   <= 8'd0;
+      frame_unflagged <= 8'd0;
+    end else begin
+      if (sym_en) begin
+        unflagged_run <= unflagged_next;
+      end
+      if (sym_en & (frame_begin | ~frame_enable)) begin
+        frame_unflagged <= unflagged_next;
+      end
+    end
   end
 
 endmodule

@@ -27,6 +27,9 @@ module tw_select
   input  logic [LANES-1:0]     m_fail,
   input  logic [5*LANES-1:0]   m_count,
 
+  // unflagged symbols of each lane's frame
+  input  logic [8*LANES-1:0]   m_unflagged,
+
   // control
   input  logic [2:0]           sel_mode,
   input  logic                 en_a,
@@ -55,7 +58,8 @@ module tw_select
   output logic [4*LANES-1:0]   ev_b_symbols,
   output logic [LANES-1:0]     ev_b_failed,
   output logic [LANES-1:0]     ev_merged_used,
-  output logic [LANES-1:0]     ev_merged_failed
+  output logic [LANES-1:0]     ev_merged_failed,
+  output logic [LANES-1:0]     ev_unflagged
 );
 
   localparam logic [1:0] SOURCE_A      = 2'd1;
@@ -79,6 +83,7 @@ module tw_select
   logic [4*LANES-1:0]   in_b_count;
   logic [LANES-1:0]     in_m_fail;
   logic [5*LANES-1:0]   in_m_count;
+  logic [8*LANES-1:0]   in_m_unflagged;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,16 +94,17 @@ module tw_select
   end
 
   always_ff @(posedge clk) begin
-    in_tag        <= rec_tag;
-    in_complete_a <= rec_complete_a;
-    in_complete_b <= rec_complete_b;
-    in_active     <= rec_active;
-    in_a_ok       <= a_ok;
-    in_a_count    <= a_count;
-    in_b_ok       <= b_ok;
-    in_b_count    <= b_count;
-    in_m_fail     <= m_fail;
-    in_m_count    <= m_count;
+    in_tag         <= rec_tag;
+    in_complete_a  <= rec_complete_a;
+    in_complete_b  <= rec_complete_b;
+    in_active      <= rec_active;
+    in_a_ok        <= a_ok;
+    in_a_count     <= a_count;
+    in_b_ok        <= b_ok;
+    in_b_count     <= b_count;
+    in_m_fail      <= m_fail;
+    in_m_count     <= m_count;
+    in_m_unflagged <= m_unflagged;
   end
 
   // ---------------------------------------------------------------------------
@@ -218,6 +224,27 @@ module tw_select
         ev_b_symbols[4*k +: 4] <= (start & b_good[k]) ? in_b_count[4*k +: 4] : 4'd0;
         ev_b_failed[k]         <= start & b_bad[k];
         ev_merged_used[k]      <= start & (choice_source[2*k +: 2] == SOURCE_MERGED);
+      end
+    end
+  end
+
+  // A sent frame's unflagged symbols go to the counter one per cycle. The
+  // count is at most 239 and selections are at least 255 cycles apart, so a
+  // count is always out before the next one loads.
+  logic [8*LANES-1:0] unflagged_left;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unflagged_left <= '0;
+      ev_unflagged   <= '0;
+    end else begin
+      for (int k = 0; k < LANES; k++) begin
+        ev_unflagged[k] <= ~start & (unflagged_left[8*k +: 8] != 8'd0);
+        if (start) begin
+          unflagged_left[8*k +: 8] <= in_m_unflagged[8*k +: 8];
+        end else if (unflagged_left[8*k +: 8] != 8'd0) begin
+          unflagged_left[8*k +: 8] <= unflagged_left[8*k +: 8] - 8'd1;
+        end
       end
     end
   end
