@@ -49,6 +49,7 @@ module tw_dec_merged
   logic [127:0]     syndromes;
   logic [16:0][7:0] lambda;
   logic [15:0][7:0] omega;
+  logic [4:0]       length;
   logic [4:0]       erasures_held;
   logic             overflow_held;
   logic             chien_load;
@@ -110,6 +111,7 @@ module tw_dec_merged
     .overflow      (overflow),
     .lambda        (lambda),
     .omega         (omega),
+    .length        (length),
     .erasures_held (erasures_held),
     .overflow_held (overflow_held),
     .chien_load    (chien_load),
@@ -128,6 +130,7 @@ module tw_dec_merged
     .result       (result),
     .lambda       (lambda),
     .omega        (omega),
+    .length       (length),
     .erasures     (erasures_held),
     .overflow     (overflow_held),
     .received     (received),

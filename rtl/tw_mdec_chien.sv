@@ -14,6 +14,7 @@ module tw_mdec_chien
   input  logic             result,
   input  logic [16:0][7:0] lambda,
   input  logic [15:0][7:0] omega,
+  input  logic [4:0]       length,
   input  logic [4:0]       erasures,
   input  logic             overflow,
   input  logic [7:0]       received,
@@ -35,6 +36,7 @@ module tw_mdec_chien
   logic [15:0][7:0] omega_term;
   logic [4:0]       degree;
   logic [4:0]       degree_next;
+  logic [4:0]       length_held;
 
   logic [7:0]       even_sum;
   logic [7:0]       odd_sum;
@@ -108,11 +110,14 @@ module tw_mdec_chien
     end
   end
 
+  // degree and solver length of the loaded word
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      degree <= '0;
+      degree      <= '0;
+      length_held <= '0;
     end else if (load) begin
-      degree <= degree_next;
+      degree      <= degree_next;
+      length_held <= length;
     end
   end
 
@@ -120,6 +125,8 @@ module tw_mdec_chien
   // Early result
   // ---------------------------------------------------------------------------
 
+  // A Lambda of lower degree than L does not locate the errata, even where
+  // the search finds deg Lambda roots, so the word fails.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
@@ -127,7 +134,7 @@ module tw_mdec_chien
     end else begin
       result_valid <= result;
       if (result) begin
-        early_fail <= overflow | ({degree, 1'b0} > 6'd16 + {1'b0, erasures});
+        early_fail <= overflow | ({degree, 1'b0} > 6'd16 + {1'b0, erasures}) | (degree != length_held);
       end
     end
   end

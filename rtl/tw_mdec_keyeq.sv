@@ -18,6 +18,7 @@ module tw_mdec_keyeq
 
   output logic [16:0][7:0]  lambda,
   output logic [15:0][7:0]  omega,
+  output logic [4:0]        length,
   output logic [4:0]        erasures_held,
   output logic              overflow_held,
   output logic              chien_load,
@@ -50,7 +51,6 @@ module tw_mdec_keyeq
   logic [15:0][7:0] auxiliary;
   logic [7:0]       discrepancy;
   logic [7:0]       gamma;
-  logic [4:0]       length;
   logic             lengthen;
   logic             swap;
   logic [2:0]       pair;

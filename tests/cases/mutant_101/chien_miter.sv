@@ -23,6 +23,7 @@ module chien_miter
 
   logic [16:0][7:0] lambda;
   logic [15:0][7:0] omega;
+  logic [4:0]       length;
   logic [4:0]       erasures_held;
   logic             overflow_held;
   logic             chien_load;
@@ -59,6 +60,7 @@ module chien_miter
     .overflow      (overflow),
     .lambda        (lambda),
     .omega         (omega),
+    .length        (length),
     .erasures_held (erasures_held),
     .overflow_held (overflow_held),
     .chien_load    (chien_load),
@@ -77,6 +79,7 @@ module chien_miter
     .result       (result),
     .lambda       (lambda),
     .omega        (omega),
+    .length       (length),
     .erasures     (erasures_held),
     .overflow     (overflow_held),
     .received     (received),
@@ -98,6 +101,7 @@ module chien_miter
     .result       (result),
     .lambda       (lambda),
     .omega        (omega),
+    .length       (length),
     .erasures     (erasures_held),
     .overflow     (overflow_held),
     .received     (received),
@@ -170,6 +174,7 @@ module chien_miter
       state_lambda_term: assert (u_design.lambda_term == u_mutant.lambda_term);
       state_omega_term:  assert (u_design.omega_term  == u_mutant.omega_term);
       state_degree:      assert (u_design.degree      == u_mutant.degree);
+      state_length_held: assert (u_design.length_held == u_mutant.length_held);
       state_valid1:      assert (u_design.valid1      == u_mutant.valid1);
       state_first1:      assert (u_design.first1      == u_mutant.first1);
       state_even1:       assert (u_design.even1       == u_mutant.even1);
