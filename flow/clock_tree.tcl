@@ -15,15 +15,22 @@ load_design $build/detail_place.odb
 # data paths, which the port registers' window at sign-off would not allow.
 # The tree builder picks its own cells. Naming them on the command line
 # gives it a different tree even with the same five buffers, so the
-# specification's cells are checked on the built tree instead.
+# specification's cells are checked on the built tree instead. The builder
+# sizes a root by the load it sees, so each root is set to the
+# specification's cell, and the legalization below makes room for it.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr $cts_ndr
 
 set block [ord::get_db_block]
 dict for {clock root} $cts_roots {
   set inst [$block findInst clkbuf_0_$clock]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $root} {
-    error "clock_tree: the root of $clock is not an $root"
+  if {$inst eq "NULL"} {
+    error "clock_tree: $clock has no root buffer"
+  }
+  set built [[$inst getMaster] getName]
+  if {$built ne $root} {
+    $inst swapMaster [[ord::get_db] findMaster $root]
+    puts "clock_tree: root of $clock set from $built to $root"
   }
 }
 foreach inst [$block getInsts] {
