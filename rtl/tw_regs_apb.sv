@@ -148,22 +148,41 @@ module tw_regs_apb
   // Control handshake, repeated without end
   // ---------------------------------------------------------------------------
 
-  logic ctrl_send;
+  logic       ctrl_send;
+  logic       ctrl_sent;
+  logic [1:0] ctrl_settle;
 
-  assign ctrl_send = ~ctrl_req & ~ctrl_ack_sync;
-
+  // After presetn the acknowledge synchronizer shows the clk side only from
+  // its second edge on, so no word is sent before then
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
-      ctrl_req <= 1'b0;
-    end else if (ctrl_send) begin
-      ctrl_req <= 1'b1;
-    end else if (ctrl_ack_sync) begin
-      ctrl_req <= 1'b0;
+      ctrl_settle <= 2'b00;
+    end else begin
+      ctrl_settle <= {ctrl_settle[0], 1'b1};
     end
   end
 
-  // No reset on the held word: a reset must not change it while the clk side
-  // may still be loading it.
+  assign ctrl_send = ~ctrl_req & ~ctrl_sent & ~ctrl_ack_sync & ctrl_settle[1];
+
+  // The request rises one cycle after the word is loaded, so that a presetn
+  // that meets the load cannot raise it
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      ctrl_sent <= 1'b0;
+      ctrl_req  <= 1'b0;
+    end else begin
+      ctrl_sent <= ctrl_send;
+      if (ctrl_sent) begin
+        ctrl_req <= 1'b1;
+      end else if (ctrl_ack_sync) begin
+        ctrl_req <= 1'b0;
+      end
+    end
+  end
+
+  // The held word has no reset and changes only with the handshake idle on
+  // both sides, because the clk side may still load it after presetn has
+  // dropped the request
   always_ff @(posedge pclk) begin
     if (ctrl_send) begin
       ctrl_hold <= {ctrl_loss_limit, ctrl_sel_mode, ctrl_en_b, ctrl_en_a};

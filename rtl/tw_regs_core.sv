@@ -94,6 +94,13 @@ module tw_regs_core
     end
   end
 
+  // The held word must stay stable while this side may still load it, which
+  // is from the request's rise until three edges (two synchronizer stages and
+  // the load) have sampled it low, whichever reset cuts the handshake
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (ctrl_req || $past(ctrl_req, 1) || $past(ctrl_req, 2)) |=> $stable(ctrl_hold))
+    else $error("ctrl_hold changed while the clk side may still load it");
+
   // ---------------------------------------------------------------------------
   // Snapshot
   // ---------------------------------------------------------------------------

@@ -130,7 +130,7 @@ reason = "asynchronous assertion, release through each domain's own two-stage sy
 scheme = "qualified"
 from   = ["u_regs.u_apb.ctrl_hold"]
 to     = ["u_regs.u_core.en_a", "u_regs.u_core.en_b", "u_regs.u_core.loss_limit", "u_regs.u_core.sel_mode"]
-reason = "CTRL is held in pclk while the request is up and taken in clk on the synchronized request"
+reason = "CTRL is loaded in pclk a cycle ahead of the request and changes only with the handshake idle on both sides, also through presetn, and clk takes it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
