@@ -521,8 +521,9 @@ APB access and a ``clk`` reset              answered normally, live state reads 
 9 Resets
 ========
 
-Each reset acts on its own domain alone. Assertion is asynchronous and clears the domain at once. The ``clk`` and
-``pclk`` resets are released through a two-stage synchronizer, so their domain leaves reset on the second edge
+Each reset acts on its own domain alone. The held counters and SKEW belong to the APB domain, because ``pclk``
+reads them, although they are loaded on ``clk``. Assertion is asynchronous and clears the domain at once. The ``clk``
+and ``pclk`` resets are released through a two-stage synchronizer, so their domain leaves reset on the second edge
 after the port rises. The minimum lengths below let that synchronizer and every 4-phase handshake with another
 domain settle, which needs the domain's own clock to run. The ``rst_n`` figure covers the ``pclk`` side of the
 snapshot and control handshakes, which needs up to three ``pclk`` edges (60 ns) to see an acknowledge fall before
@@ -532,10 +533,10 @@ the ``clk`` side may raise it again.
 Reset        Minimum length      Effect on its own domain
 ===========  ==================  =================================================================================
 ``rst_n``    16 ``clk`` cycles   Frames in flight are cut, slots and sequence cleared, active branch A, live
-                                 counters 0, BIST engines stopped, ``tx_*`` 0. A snapshot request pending in
-                                 ``pclk`` is completed after ``clk`` leaves reset.
-``presetn``  4 ``pclk`` cycles   CTRL returns to 0x00000203 (then copied to ``clk``), ``busy`` 0, ``pready`` 0
-                                 until the synchronized release. Held copies and live counters are kept.
+                                 counters 0, BIST engines stopped, ``tx_*`` 0. Held copies and SKEW are kept. A
+                                 snapshot request pending in ``pclk`` is completed after ``clk`` leaves reset.
+``presetn``  4 ``pclk`` cycles   CTRL returns to 0x00000203 (then copied to ``clk``), held copies and SKEW 0,
+                                 ``busy`` 0, ``pready`` 0 until the synchronized release. Live counters are kept.
 ``trst_n``   1 ``tck`` cycle,    TAP in Test-Logic-Reset with IDCODE selected. The MBIST start handshake returns
              ``tms`` 1 at rise   to idle without starting a run, and a BIST run in progress continues.
 ===========  ==================  =================================================================================

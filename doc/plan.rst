@@ -594,8 +594,9 @@ MBIST pass bits                     clk to tck       qualified data, read after 
 Each domain has its own active-low reset (``rst_n``, ``presetn``, ``trst_n``), asserted asynchronously. The
 ``clk`` and ``pclk`` resets are released through a two-stage synchronizer of their own domain. The TAP resets
 straight from ``trst_n``, so that the first ``tck`` edge after its release can leave Test-Logic-Reset. A reset acts
-on its own domain alone, and every handshake returns to idle on both sides when either side is reset, without a
-spurious transfer. The minimum lengths are given in the interface specification.
+on its own domain alone, the held counters and SKEW counting as the APB domain's, and every handshake returns to
+idle on both sides when either side is reset, without a spurious transfer. The minimum lengths are given in the
+interface specification.
 
 7.3 Noise on reset, clock and test-control nets
 -----------------------------------------------

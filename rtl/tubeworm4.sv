@@ -67,6 +67,7 @@ module tubeworm4
 
   logic core_rst_n;
   logic apb_rst_n;
+  logic held_rst_n;
 
   tw_reset_sync u_core_reset (
     .clk       (clk),
@@ -80,6 +81,15 @@ module tubeworm4
     .rst_n_in  (presetn),
     .test_mode (test_mode),
     .rst_n_out (apb_rst_n)
+  );
+
+  // The held counters and SKEW are read in pclk, so the APB reset clears
+  // them, released on clk where they are loaded.
+  tw_reset_sync u_held_reset (
+    .clk       (clk),
+    .rst_n_in  (presetn),
+    .test_mode (test_mode),
+    .rst_n_out (held_rst_n)
   );
 
   // chains are stitched in the layout
@@ -523,6 +533,7 @@ module tubeworm4
     .pslverr          (pslverr),
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .held_rst_n       (held_rst_n),
     .scan_en          (scan_en),
     .en_a             (en_a),
     .en_b             (en_b),

@@ -25,6 +25,7 @@ module tw_regs
   // core clock
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 held_rst_n,
   input  logic                 scan_en,
 
   // control to the core
@@ -110,6 +111,7 @@ module tw_regs
   ) u_core (
     .clk              (clk),
     .rst_n            (rst_n),
+    .held_rst_n       (held_rst_n),
     .scan_en          (scan_en),
     .ctrl_req         (ctrl_req),
     .ctrl_hold        (ctrl_hold),

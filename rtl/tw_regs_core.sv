@@ -11,6 +11,7 @@ module tw_regs_core
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       held_rst_n,
   input  logic                       scan_en,
 
   // handshakes from the APB side
@@ -125,8 +126,9 @@ module tw_regs_core
     .gclk    (held_clk)
   );
 
-  always_ff @(posedge held_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Held copies keep through rst_n, because pclk reads them unsynchronized
+  always_ff @(posedge held_clk or negedge held_rst_n) begin
+    if (!held_rst_n) begin
       held_skew <= 16'h0000;
     end else begin
       held_skew <= skew;
@@ -184,12 +186,13 @@ module tw_regs_core
     tw_regs_counter #(
       .WIDTH (1)
     ) u_counter (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .held_clk  (held_clk),
-      .take      (take),
-      .increment (global_event[i]),
-      .held      (held_global[16*i +: 16])
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .held_rst_n (held_rst_n),
+      .held_clk   (held_clk),
+      .take       (take),
+      .increment  (global_event[i]),
+      .held       (held_global[16*i +: 16])
     );
   end
 
@@ -219,12 +222,13 @@ module tw_regs_core
       tw_regs_counter #(
         .WIDTH (WIDTH)
       ) u_counter (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .held_clk  (held_clk),
-        .take      (take),
-        .increment (increment[4*i +: WIDTH]),
-        .held      (held_lane[16*(9*k + i) +: 16])
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .held_rst_n (held_rst_n),
+        .held_clk   (held_clk),
+        .take       (take),
+        .increment  (increment[4*i +: WIDTH]),
+        .held       (held_lane[16*(9*k + i) +: 16])
       );
     end
   end

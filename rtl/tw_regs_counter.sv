@@ -8,6 +8,7 @@ module tw_regs_counter #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             held_rst_n,
   input  logic             held_clk,
   input  logic             take,
   input  logic [WIDTH-1:0] increment,
@@ -31,8 +32,8 @@ module tw_regs_counter #(
   end
 
   // held_clk ticks only on the snapshot edge
-  always_ff @(posedge held_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge held_clk or negedge held_rst_n) begin
+    if (!held_rst_n) begin
       held <= 16'h0000;
     end else begin
       held <= live;

@@ -123,7 +123,7 @@ reason = "4-phase handshakes and quasi-static status bits, each through a two-st
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "asynchronous assertion, release through each domain's own two-stage synchronizer"
+reason = "asynchronous assertion, release through a two-stage synchronizer on each clock whose registers it resets (presetn also on clk, for the held counters and SKEW)"
 
 # Data held stable while a synchronized handshake qualifies it
 [[crossing]]
@@ -143,7 +143,7 @@ scheme = "other"
 from   = ["u_regs.u_core.g_global[*].u_counter.held", "u_regs.u_core.g_lane[*].g_counter[*].u_counter.held",
           "u_regs.u_core.held_skew"]
 to     = ["u_regs.u_apb.prdata"]
-reason = "held copies change only during a snapshot, and software reads them while SNAPSHOT.BUSY, the synchronized acknowledge, is 0"
+reason = "held copies keep through rst_n and change only during a snapshot or while presetn holds pclk in reset, and software reads them while SNAPSHOT.BUSY, the synchronized acknowledge, is 0"
 
 [[crossing]]
 scheme = "other"
