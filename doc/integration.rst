@@ -824,7 +824,7 @@ MBIST_STATUS    0011    22           busy, done and one pass bit per macro
 -----------------
 
 MBIST_STATUS has the fields below. The pass bits read 0 until ``done`` is set, and the result holds until the next
-start or a ``clk`` reset.
+start or a ``clk`` reset. A capture in the first two ``tck`` cycles after a ``clk`` reset can still show the result.
 
 ======  ========  ============================================================
 Bits    Field     Meaning

@@ -171,18 +171,22 @@ module tw_lane_bist (
       check_1  <= 1'b0;
       check_2  <= 1'b0;
       mismatch <= 5'd0;
-      pass     <= 5'd0;
     end else begin
       check_1 <= bist_read;
       check_2 <= check_1;
       for (int m = 0; m < 5; m++) begin
         mismatch[m] <= check_2 & (bist_rdata[32*m +: 32] != {32{expect_2}});
       end
-      if (state == IDLE && start) begin
-        pass <= 5'b11111;
-      end else begin
-        pass <= pass & ~mismatch;
-      end
+    end
+  end
+
+  // The pass bits keep the last result through rst_n and change only after a
+  // start, because tck reads them behind a done that it synchronizes late.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start) begin
+      pass <= 5'b11111;
+    end else begin
+      pass <= pass & ~mismatch;
     end
   end
 

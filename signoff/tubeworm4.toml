@@ -136,7 +136,7 @@ reason = "CTRL is loaded in pclk a cycle ahead of the request and changes only w
 scheme = "qualified"
 from   = ["u_lane[*].u_bist.pass"]
 to     = ["u_tap.dr"]
-reason = "pass bits are final before done rises and are captured only while the synchronized done is high"
+reason = "pass bits are final before done rises, keep through rst_n, change only after a start that clears done 1,024 clk cycles ahead, and are captured only while the synchronized done is high"
 
 [[crossing]]
 scheme = "other"
