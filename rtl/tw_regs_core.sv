@@ -107,15 +107,20 @@ module tw_regs_core
   // ---------------------------------------------------------------------------
 
   logic take;
+  logic taken;
   logic held_clk;
 
-  assign take = snap_req_sync & ~snap_ack;
+  assign take = snap_req_sync & ~snap_ack & ~taken;
 
+  // The acknowledge rises a cycle after the copy, so that a rst_n that meets
+  // the copy cannot acknowledge it, and the request is taken again after reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      taken    <= 1'b0;
       snap_ack <= 1'b0;
     end else begin
-      snap_ack <= snap_req_sync;
+      taken    <= take;
+      snap_ack <= snap_req_sync & (snap_ack | taken);
     end
   end
 
@@ -134,6 +139,11 @@ module tw_regs_core
       held_skew <= skew;
     end
   end
+
+  // pclk reads the held copies once it sees the acknowledge
+  assert property (@(posedge clk) disable iff (!rst_n || !held_rst_n)
+                   $rose(snap_ack) |-> $stable(held_skew) && $stable(held_global) && $stable(held_lane))
+    else $error("snap_ack rose in the cycle in which the held copies changed");
 
   // ---------------------------------------------------------------------------
   // Event registers

@@ -143,7 +143,7 @@ scheme = "other"
 from   = ["u_regs.u_core.g_global[*].u_counter.held", "u_regs.u_core.g_lane[*].g_counter[*].u_counter.held",
           "u_regs.u_core.held_skew"]
 to     = ["u_regs.u_apb.prdata"]
-reason = "held copies keep through rst_n and change only during a snapshot or while presetn holds pclk in reset, and software reads them while SNAPSHOT.BUSY, the synchronized acknowledge, is 0"
+reason = "held copies keep through rst_n and change only during a snapshot or while presetn holds pclk in reset, and software reads them while SNAPSHOT.BUSY, the synchronized acknowledge that rises a cycle after the copy, is 0"
 
 [[crossing]]
 scheme = "other"
