@@ -11,6 +11,7 @@ module tw_regs_core
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       held_rst_n,
   input  logic                       scan_en,
 
   // handshakes from the APB side
@@ -94,20 +95,32 @@ module tw_regs_core
     end
   end
 
+  // The held word must stay stable while this side may still load it, which
+  // is from the request's rise until three edges (two synchronizer stages and
+  // the load) have sampled it low, whichever reset cuts the handshake
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (ctrl_req || $past(ctrl_req, 1) || $past(ctrl_req, 2)) |=> $stable(ctrl_hold))
+    else $error("ctrl_hold changed while the clk side may still load it");
+
   // ---------------------------------------------------------------------------
   // Snapshot
   // ---------------------------------------------------------------------------
 
   logic take;
+  logic taken;
   logic held_clk;
 
-  assign take = snap_req_sync & ~snap_ack;
+  assign take = snap_req_sync & ~snap_ack & ~taken;
 
+  // The acknowledge rises a cycle after the copy, so that a rst_n that meets
+  // the copy cannot acknowledge it, and the request is taken again after reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      taken    <= 1'b0;
       snap_ack <= 1'b0;
     end else begin
-      snap_ack <= snap_req_sync;
+      taken    <= take;
+      snap_ack <= snap_req_sync & (snap_ack | taken);
     end
   end
 
@@ -118,13 +131,19 @@ module tw_regs_core
     .gclk    (held_clk)
   );
 
-  always_ff @(posedge held_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Held copies keep through rst_n, because pclk reads them unsynchronized
+  always_ff @(posedge held_clk or negedge held_rst_n) begin
+    if (!held_rst_n) begin
       held_skew <= 16'h0000;
     end else begin
       held_skew <= skew;
     end
   end
+
+  // pclk reads the held copies once it sees the acknowledge
+  assert property (@(posedge clk) disable iff (!rst_n || !held_rst_n)
+                   $rose(snap_ack) |-> $stable(held_skew) && $stable(held_global) && $stable(held_lane))
+    else $error("snap_ack rose in the cycle in which the held copies changed");
 
   // ---------------------------------------------------------------------------
   // Event registers
@@ -177,12 +196,13 @@ module tw_regs_core
     tw_regs_counter #(
       .WIDTH (1)
     ) u_counter (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .held_clk  (held_clk),
-      .take      (take),
-      .increment (global_event[i]),
-      .held      (held_global[16*i +: 16])
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .held_rst_n (held_rst_n),
+      .held_clk   (held_clk),
+      .take       (take),
+      .increment  (global_event[i]),
+      .held       (held_global[16*i +: 16])
     );
   end
 
@@ -212,12 +232,13 @@ module tw_regs_core
       tw_regs_counter #(
         .WIDTH (WIDTH)
       ) u_counter (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .held_clk  (held_clk),
-        .take      (take),
-        .increment (increment[4*i +: WIDTH]),
-        .held      (held_lane[16*(9*k + i) +: 16])
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .held_rst_n (held_rst_n),
+        .held_clk   (held_clk),
+        .take       (take),
+        .increment  (increment[4*i +: WIDTH]),
+        .held       (held_lane[16*(9*k + i) +: 16])
       );
     end
   end

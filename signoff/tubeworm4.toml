@@ -123,27 +123,27 @@ reason = "4-phase handshakes and quasi-static status bits, each through a two-st
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "asynchronous assertion, release through each domain's own two-stage synchronizer"
+reason = "asynchronous assertion, release through a two-stage synchronizer on each clock whose registers it resets (presetn also on clk, for the held counters and SKEW)"
 
 # Data held stable while a synchronized handshake qualifies it
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_apb.ctrl_hold"]
 to     = ["u_regs.u_core.en_a", "u_regs.u_core.en_b", "u_regs.u_core.loss_limit", "u_regs.u_core.sel_mode"]
-reason = "CTRL is held in pclk while the request is up and taken in clk on the synchronized request"
+reason = "CTRL is loaded in pclk a cycle ahead of the request and changes only with the handshake idle on both sides, also through presetn, and clk takes it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_lane[*].u_bist.pass"]
 to     = ["u_tap.dr"]
-reason = "pass bits are final before done rises and are captured only while the synchronized done is high"
+reason = "pass bits are final before done rises, keep through rst_n, change only after a start that clears done 1,024 clk cycles ahead, and are captured only while the synchronized done is high"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_regs.u_core.g_global[*].u_counter.held", "u_regs.u_core.g_lane[*].g_counter[*].u_counter.held",
           "u_regs.u_core.held_skew"]
 to     = ["u_regs.u_apb.prdata"]
-reason = "held copies change only during a snapshot, and software reads them while SNAPSHOT.BUSY, the synchronized acknowledge, is 0"
+reason = "held copies keep through rst_n and change only during a snapshot or while presetn holds pclk in reset, and software reads them while SNAPSHOT.BUSY, the synchronized acknowledge that rises a cycle after the copy, is 0"
 
 [[crossing]]
 scheme = "other"
