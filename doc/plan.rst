@@ -119,7 +119,9 @@ cycles either way and of 763, 762 and 0 cycles, and every frame after it leaves 
 Each branch has one deskew macro per lane, organised as 4 slots of 64 words with 4 symbols per word (256 words,
 the whole macro). Slots are taken round robin by the frames that a branch has accepted. A frame that is dropped
 before its release while it is still the branch's newest frame (late, aborted or past the slot limit) hands its slot
-to the next accepted frame. Slots are not indexed by tag, because after a tag jump a new frame could land on a slot
+to the next accepted frame. So does a copy cut in the few cycles between its release time and the release taking
+effect, which is still read from the slot. The next copy starts after the cut, so its writes come after those reads.
+Slots are not indexed by tag, because after a tag jump a new frame could land on a slot
 that is still waiting. A copy whose partner has already waited longer than the window is not accepted and is not
 written. A copy that is late by its tag is accepted and written, and is dropped two cycles later.
 
@@ -827,9 +829,10 @@ runs named in section 11.4 show each one.
   (``+test=tags``). Such a release leaves the skew being measured, so the next copies still wait for their
   partners (``+test=skew``).
 * A frame counts in HELD_FRAMES when it is ready and waits for the spacing of releases. This includes a passed copy,
-  whose release time is its start. Every drop clears the mark, and a frame still waiting for the spacing is marked
-  again, so a frame whose other copy is dropped at the slot limit counts only if its remaining copy then waits
-  past its own release time (``+test=review_cases``).
+  whose release time is its start. Every drop clears the mark, a cut before release of a copy of the frame
+  included, and a frame still waiting for the spacing is marked again, so a frame whose other copy is dropped at
+  the slot limit or cut counts only if its remaining copy then waits past its own release time
+  (``+test=review_cases``).
 * An arriving copy pairs when its partner has waited at most 1,000 cycles. One whose partner has waited 1,001
   cycles or more is late and is not written.
 * Slots are taken round robin per branch, and a copy dropped before its release while it is the branch's newest
@@ -842,9 +845,10 @@ runs named in section 11.4 show each one.
   no separate joining step for the branch that did not start the sequence.
 * Loss is counted at releases only. While neither branch delivers, nothing is released, so neither branch becomes
   lost, and the sequence ends only when both branches are disabled or lost.
-* A copy due at its own start (on the later branch, or at a skew of 0) and cut at its beat 1 to 3 is dropped
-  before its release, because the cut reaches the aligner first. Its partner then leaves alone
-  (``+test=framing``, M3 trace).
+* A copy cut after its release time is released with the rest of its beats marked not present ([F1]), also when
+  the cut reaches the aligner before the release takes effect. A copy cut at or before its release time is
+  dropped, and its partner leaves at its own release time. No cut delays a release, and a cut of a copy outside
+  the frame changes nothing (``+test=review_cases``, ``+test=framing``).
 * ``EN_A`` and ``EN_B`` are read at every start beat. A copy that starts while its branch is disabled is ignored,
   and a copy whose partner's branch is disabled, or has started no frame since the last restart, is ready at once,
   because the partner is not expected.
@@ -897,8 +901,9 @@ counts in HELD_FRAMES. The same run also drives the slot limit in another held p
 ahead of B and slips 150 cycles earlier. A's held copies are then dropped at the limit and B's frames leave alone at
 their own start.
 
-``+test=framing`` drives the M3 trace with B's frame N1 cut at its second beat. The skew is 0, so that copy is due
-at its own start and the cut drops it before its release. The slip is longer than a frame, so B's frame after N1
+``+test=framing`` drives the M3 trace with B's frame N1 cut at its second beat. The skew is 0, so that copy is
+released at its own start and cut after it. A's copy of N1 comes after that release and is late, so N1 has no
+complete copy and is suppressed. The slip is longer than a frame, so B's frame after N1
 leaves alone before A's second late copy is seen, and A loses three copies rather than two. The skew is then
 measured again and the frames pair at a skew of -320 cycles. The frames that leave are in tag order.
 

@@ -162,6 +162,12 @@ module tw_align (
   logic                  release_active;
   logic [1:0][7:0]       cut_release;
 
+  // copies dropped by a cut in the last two cycles
+  logic [1:0][1:0]       cut_valid;
+  logic [1:0][1:0][1:0]  cut_slot;
+  logic [1:0][1:0][7:0]  cut_beat;
+  logic [1:0][1:0]       cut_offered;
+
   // memory schedule
   logic                  read_run;
   logic [5:0]            read_word;
@@ -235,7 +241,12 @@ module tw_align (
   logic [1:0] drop_now;
   logic [1:0] abort_drop;
   logic [1:0] abort_cut;
-  logic       abort_conflict;
+  logic [1:0] cut_now;
+  logic [1:0] cut_last;
+  logic [1:0] cut_old;
+  logic [1:0] cut_ref;
+  logic [1:0][7:0] cut_ref_beat;
+  logic       cut_held;
   logic       go;
   logic       hold_now;
   logic       removal;
@@ -248,17 +259,26 @@ module tw_align (
       abort_cut[x]  = abort[x] & accepted[x] & rx_released[x];
     end
 
-    abort_conflict = 1'b0;
+    // The compare stage still offers a cut copy for two cycles after its
+    // drop, which matches the pins, where the copy was whole until the cut.
+    // A release or drop of it then leaves its slot alone, since the slot can
+    // already hold the next copy, and a release keeps the cut beat.
+    cut_held = 1'b0;
     for (int x = 0; x < 2; x++) begin
-      abort_conflict = abort_conflict | (compare_candidate[x] & abort_drop[x] & (head_slot[x] == write_slot[x]));
+      cut_now[x]      = abort_drop[x] & (write_slot[x] == head_slot[x]);
+      cut_last[x]     = cut_valid[x][0] & (cut_slot[x][0] == head_slot[x]);
+      cut_old[x]      = cut_valid[x][1] & (cut_slot[x][1] == head_slot[x]);
+      cut_ref[x]      = cut_now[x] | cut_last[x] | cut_old[x];
+      cut_ref_beat[x] = cut_old[x] ? cut_beat[x][1] : (cut_last[x] ? cut_beat[x][0] : abort_beat[x]);
+      cut_held        = cut_held | (cut_valid[x][1] & (cut_offered[x][1] | (cut_old[x] & compare_candidate[x])));
     end
 
     space_ok = since_release >= 8'd254;
     decide   = (blind == 2'd0) & ~bist_active;
     drop_now = compare_drop & {2{decide}};
-    go       = decide & ~|compare_drop & compare_ready & space_ok & ~abort_conflict;
+    go       = decide & ~|compare_drop & compare_ready & space_ok;
     hold_now = decide & ~|compare_drop & compare_ready & ~space_ok;
-    removal  = go | |drop_now | |abort_drop | bist_active;
+    removal  = go | |drop_now | bist_active;
 
     chosen_tag    = compare_candidate[0] ? head_tag[0] : head_tag[1];
     measured_skew = {1'b0, head_age[0]} - {1'b0, head_age[1]};
@@ -273,7 +293,7 @@ module tw_align (
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      used_now[x] = slot_used[x][write_slot[x]] & ~abort_drop[x] & ~(drop_now[x] & (head_slot[x] == write_slot[x]));
+      used_now[x] = slot_used[x][write_slot[x]] & ~abort_drop[x] & ~(drop_now[x] & ~cut_ref[x] & (head_slot[x] == write_slot[x]));
       new_slot[x] = used_now[x] ? write_slot[x] + 2'd1 : write_slot[x];
     end
   end
@@ -290,10 +310,10 @@ module tw_align (
           if (slot_pending[x][s] && (slot_age[x][s] != AGE_MAX)) begin
             slot_age[x][s] <= slot_age[x][s] + 11'd1;
           end
-          if (go && compare_candidate[x] && (head_slot[x] == s[1:0])) begin
+          if (go && compare_candidate[x] && !cut_ref[x] && (head_slot[x] == s[1:0])) begin
             slot_pending[x][s] <= 1'b0;
           end
-          if (bist_active || (drop_now[x] && (head_slot[x] == s[1:0])) || (abort_drop[x] && (write_slot[x] == s[1:0]))) begin
+          if (bist_active || (drop_now[x] && !cut_ref[x] && (head_slot[x] == s[1:0])) || (abort_drop[x] && (write_slot[x] == s[1:0]))) begin
             slot_pending[x][s] <= 1'b0;
             slot_used[x][s]    <= 1'b0;
           end
@@ -334,10 +354,30 @@ module tw_align (
         end
         if (arrival[x] || abort[x] || bist_active) begin
           rx_released[x] <= 1'b0;
-        end else if (go && compare_candidate[x] && (head_slot[x] == write_slot[x])) begin
+        end else if (go && compare_candidate[x] && !cut_ref[x] && (head_slot[x] == write_slot[x])) begin
           rx_released[x] <= 1'b1;
         end
       end
+    end
+  end
+
+  // cuts still offered by the compare stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_valid   <= '0;
+      cut_offered <= '0;
+    end else begin
+      for (int x = 0; x < 2; x++) begin
+        cut_valid[x]   <= {cut_valid[x][0], abort_drop[x]} & {2{~bist_active}};
+        cut_offered[x] <= {cut_offered[x][0] | (cut_last[x] & compare_candidate[x]), cut_now[x] & compare_candidate[x]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 2; x++) begin
+      cut_slot[x] <= {cut_slot[x][0], write_slot[x]};
+      cut_beat[x] <= {cut_beat[x][0], abort_beat[x]};
     end
   end
 
@@ -529,11 +569,13 @@ module tw_align (
       // other branch has passed its tag, does not. A copy passed while it waits
       // for its partner was due at its own start, so it counts when spacing
       // keeps it. A copy held alone is marked on its own branch, since the
-      // other branch's head can leave first.
-      if (go || (|drop_now)) begin
+      // other branch's head can leave first. A cut that drops a copy of the
+      // offered frame clears the marks as a drop does, in the last cycle the
+      // compare stage still offers the copy, and those holds mark nothing.
+      if (go || (|drop_now) || cut_held) begin
         held_alone <= 2'b00;
         held_pair  <= 1'b0;
-      end else if (hold_now) begin
+      end else if (hold_now && !(|(compare_candidate & cut_ref))) begin
         held_alone <= held_alone | (compare_candidate & {2{~compare_pair & (compare_due | compare_keep)}});
         held_pair  <= held_pair | compare_pair;
       end
@@ -663,7 +705,7 @@ module tw_align (
         if (bist_active) begin
           cut_release[x] <= 8'd0;
         end else if (go) begin
-          cut_release[x] <= 8'd255;
+          cut_release[x] <= cut_ref[x] ? cut_ref_beat[x] : 8'd255;
         end else if (abort_cut[x]) begin
           cut_release[x] <= abort_beat[x];
         end
