@@ -824,7 +824,9 @@ runs named in section 11.4 show each one.
 * A waiting copy whose tag the other branch passes (its oldest copy is 1 to 8 tags ahead) is a copy of the later
   branch, due at its own start. It leaves when it is passed within 2 cycles of becoming its branch's oldest copy
   and is dropped as late otherwise, because a copy that waited for its partner would hold every following frame.
-  Once passed in time it stays ready, even if a drop on the other branch delays the release. A copy that waited
+  The 2 cycles are counted at the pins, where a copy becomes its branch's oldest in the cycle after the older copy
+  leaves, so the stall after that release or drop does not count (``+test=review_cases``). Once passed in time it
+  stays ready, even if a drop on the other branch delays the release. A copy that waited
   only behind its own branch's copies therefore leaves, and holds the frames after it until an idle gap
   (``+test=tags``). Such a release leaves the skew being measured, so the next copies still wait for their
   partners (``+test=skew``).

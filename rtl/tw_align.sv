@@ -123,7 +123,8 @@ module tw_align (
   logic [1:0][1:0]       head_slot;
   logic [1:0][15:0]      head_tag;
   logic [1:0][10:0]      head_age;
-  logic [1:0][1:0]       head_wait;
+  logic [1:0][2:0]       head_wait;
+  logic [1:0]            head_late;
   logic [1:0]            head_kept;
 
   // compare stage
@@ -389,6 +390,7 @@ module tw_align (
   logic [1:0][1:0] head_slot_next;
   logic [1:0]      head_new;
   logic [1:0]      passed_fresh;
+  logic [1:0][2:0] wait_limit;
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
@@ -404,6 +406,17 @@ module tw_align (
       end
       head_new[x] = ~head_valid[x] | (head_slot_next[x] != head_slot[x]) | (slot_age[x][head_slot_next[x]] == 11'd0);
     end
+
+    // A head that follows a removed one is seen two cycles after it became
+    // the oldest at the pins, because of the stall, so the tolerance of a
+    // passed copy is counted from that earlier cycle at either head.
+    for (int x = 0; x < 2; x++) begin
+      case ({head_late[x], head_late[x ^ 1]})
+        2'b01:   wait_limit[x] = TOLERANCE[2:0] + 3'd2;
+        2'b10:   wait_limit[x] = TOLERANCE[2:0] - 3'd2;
+        default: wait_limit[x] = TOLERANCE[2:0];
+      endcase
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -412,6 +425,7 @@ module tw_align (
       head_slot  <= '0;
       head_age   <= '0;
       head_wait  <= '0;
+      head_late  <= 2'b00;
       head_kept  <= 2'b00;
     end else begin
       head_valid <= head_valid_next;
@@ -419,11 +433,12 @@ module tw_align (
       for (int x = 0; x < 2; x++) begin
         head_age[x] <= slot_age[x][head_slot_next[x]];
         if (head_new[x]) begin
-          head_wait[x] <= 2'd0;
+          head_wait[x] <= 3'd0;
+          head_late[x] <= head_valid[x] & (slot_age[x][head_slot_next[x]] != 11'd0);
           head_kept[x] <= 1'b0;
         end else begin
-          if (head_wait[x] != 2'd3) begin
-            head_wait[x] <= head_wait[x] + 2'd1;
+          if (head_wait[x] != 3'd7) begin
+            head_wait[x] <= head_wait[x] + 3'd1;
           end
           if (passed_fresh[x]) begin
             head_kept[x] <= 1'b1;
@@ -489,7 +504,7 @@ module tw_align (
       ahead_difference[x]   = head_tag[x ^ 1] - head_tag[x];
       passed[x]             = head_valid[x] & head_valid[x ^ 1] & (new_sequence[x] | measure) & partner[x]
                               & (ahead_difference[x] != 16'd0) & (ahead_difference[x] <= 16'd8);
-      passed_fresh[x]       = passed[x] & ((head_wait[x] <= TOLERANCE[1:0]) | head_kept[x]);
+      passed_fresh[x]       = passed[x] & ((head_wait[x] <= wait_limit[x]) | head_kept[x]);
       passed_stale[x]       = passed[x] & ~passed_fresh[x];
     end
   end
