@@ -903,6 +903,14 @@ counts in HELD_FRAMES. The same run also drives the slot limit in another held p
 ahead of B and slips 150 cycles earlier. A's held copies are then dropped at the limit and B's frames leave alone at
 their own start.
 
+The run then drives cuts next to a release, each case after an idle gap. A's copy of a pair is cut 1 to 3 cycles
+after the release time at skews of 0 and 3 cycles, and in ten frames without gaps at the beat after the phase that
+the cuts would have reached. With B 305 cycles later, A's next copy is cut 1 or 2 cycles after a release. A pair and
+a copy alone that wait for the spacing lose a copy to the next start of its tag as the spacing ends. After a new
+measurement at 732 cycles, B's copy of frame 9 is passed one cycle after it arrives, when A's frame 8 is dropped,
+and leaves 320 cycles after its start beat. The bench checks the tx_start cycle of each of these frames, reads the
+counters after each case, and no frame of the cases counts in HELD_FRAMES except the three after frame 9.
+
 ``+test=framing`` drives the M3 trace with B's frame N1 cut at its second beat. The skew is 0, so that copy is
 released at its own start and cut after it. A's copy of N1 comes after that release and is late, so N1 has no
 complete copy and is suppressed. The slip is longer than a frame, so B's frame after N1
