@@ -235,6 +235,21 @@ begin
   endif;
 end;
 
+-- A copy cut before its release leaves its frame to the other copy, which is
+-- judged again by its own release time and marked held again if it waits.
+procedure abort_copy(x : side_t; i : 0..ENTRIES-1);
+var p : -1..ENTRIES-1;
+begin
+  entry[x][i].fate := ABORTED;
+  entry[x][i].held := false;
+  p := find_tag(1 - x, entry[x][i].tag);
+  if p >= 0 then
+    if entry[1-x][p].fate = WAITING then
+      entry[1-x][p].held := false;
+    endif;
+  endif;
+end;
+
 -- ---------------------------------------------------------------------------
 -- Release
 -- ---------------------------------------------------------------------------
@@ -527,7 +542,7 @@ begin
     i := used[x] - 1;
     entry[x][i].writing := false;
     if entry[x][i].fate = WAITING then
-      entry[x][i].fate := ABORTED;
+      abort_copy(x, i);
     endif;
   endif;
 
@@ -636,8 +651,7 @@ begin
     i := used[x] - 1;
     entry[x][i].writing := false;
     if entry[x][i].fate = WAITING then
-      entry[x][i].fate := ABORTED;
-      entry[x][i].held := false;
+      abort_copy(x, i);
     endif;
     port[x] := STRAY;
   case IGNORED:
