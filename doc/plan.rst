@@ -126,8 +126,10 @@ written. A copy that is late by its tag is accepted and written, and is dropped 
 The single-port schedule is fixed relative to each frame. Word i (symbols 4i to 4i+3) is written 4i+6 cycles after
 the frame's start beat at the pins, and read 4i+7 cycles after the frame's release. A release of the later branch's
 frame is its own start beat, so each of its words is read one cycle after it is written. When a write and a read
-meet in one cycle the read goes first and the write waits one cycle in a holding register. Reads of two releases
-never meet, because releases are at least 255 cycles apart and one release reads from 7 to 259 cycles after it.
+meet in one cycle the read goes first and the write waits one cycle in a holding register. A store can come in
+the next cycle only as the partial word of a copy cut at its first beat, which is dropped in that cycle, so it is not
+written and the waiting word is kept. Reads of two releases never meet, because releases are at least 255 cycles
+apart and one release reads from 7 to 259 cycles after it.
 
 The following figures set the window. The cycle counts assume frames without gaps.
 

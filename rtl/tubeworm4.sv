@@ -162,6 +162,8 @@ module tubeworm4
   logic        mem_write_b;
   logic        mem_read_b;
   logic [7:0]  mem_addr_b;
+  logic        word_load_a;
+  logic        word_load_b;
   logic [1:0]  symbol_select;
   logic        frame_begin;
   logic        frame_enable;
@@ -212,6 +214,8 @@ module tubeworm4
     .mem_write_b    (mem_write_b),
     .mem_read_b     (mem_read_b),
     .mem_addr_b     (mem_addr_b),
+    .word_load_a    (word_load_a),
+    .word_load_b    (word_load_b),
     .symbol_select  (symbol_select),
     .frame_begin    (frame_begin),
     .frame_enable   (frame_enable),
@@ -286,7 +290,7 @@ module tubeworm4
       .test_mode     (test_mode),
       .beat_symbol   (beat_data_a[8*lane +: 8]),
       .pack_enable   (pack_enable_a),
-      .load          (load_a),
+      .word_load     (word_load_a),
       .mem_write     (mem_write_a),
       .mem_read      (mem_read_a),
       .mem_addr      (mem_addr_a),
@@ -307,7 +311,7 @@ module tubeworm4
       .test_mode     (test_mode),
       .beat_symbol   (beat_data_b[8*lane +: 8]),
       .pack_enable   (pack_enable_b),
-      .load          (load_b),
+      .word_load     (word_load_b),
       .mem_write     (mem_write_b),
       .mem_read      (mem_read_b),
       .mem_addr      (mem_addr_b),

@@ -37,6 +37,8 @@ module tw_align (
   output logic        mem_write_b,
   output logic        mem_read_b,
   output logic [7:0]  mem_addr_b,
+  output logic        word_load_a,
+  output logic        word_load_b,
   output logic [1:0]  symbol_select,
 
   // merge control, shared by every lane
@@ -683,9 +685,14 @@ module tw_align (
 
   // Word w of a released frame is read at release + 7 + 4w. A write that
   // meets a read waits one cycle, and reads are never closer than 3 cycles.
+  // A store that comes while the write register still waits is the partial
+  // word of a copy cut at its first beat, which its abort drops in that
+  // cycle, so it is not loaded and the waiting word is kept.
   logic [1:0]      read_next;
   logic [5:0]      read_word_next;
   logic [1:0]      store;
+  logic [1:0]      write_held;
+  logic [1:0]      to_write;
   logic [1:0]      request_next;
   logic [1:0]      write_next;
   logic [1:0][7:0] write_addr_next;
@@ -695,9 +702,11 @@ module tw_align (
     for (int x = 0; x < 2; x++) begin
       read_next[x]       = ~bist_active & release_in[x] & (release_pulse | (read_run & (read_phase == 2'd3) & (read_word != 6'd63)));
       store[x]           = load[x] & accepted[x] & ~bist_active;
-      request_next[x]    = ~bist_active & (store[x] | (write_request[x] & ~mem_write[x]));
+      write_held[x]      = write_request[x] & ~mem_write[x];
+      to_write[x]        = store[x] & ~write_held[x];
+      request_next[x]    = ~bist_active & (to_write[x] | write_held[x]);
       write_next[x]      = request_next[x] & ~read_next[x];
-      write_addr_next[x] = store[x] ? {write_slot[x], write_word[x]} : write_addr[x];
+      write_addr_next[x] = to_write[x] ? {write_slot[x], write_word[x]} : write_addr[x];
     end
   end
 
@@ -749,12 +758,24 @@ module tw_align (
     end
   end
 
+  // A waiting word is never replaced, and a store that finds one waiting
+  // belongs to a copy that its abort drops
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 2; x++) begin
+      assert (!rst_n || !(to_write[x] & write_held[x]));
+      assert (!rst_n || !(store[x] & write_held[x]) || abort_drop[x]);
+    end
+  end
+
   assign mem_write_a = mem_write[0];
   assign mem_read_a  = mem_read[0];
   assign mem_addr_a  = mem_addr[0];
   assign mem_write_b = mem_write[1];
   assign mem_read_b  = mem_read[1];
   assign mem_addr_b  = mem_addr[1];
+
+  assign word_load_a = to_write[0];
+  assign word_load_b = to_write[1];
 
   // ---------------------------------------------------------------------------
   // Merge control

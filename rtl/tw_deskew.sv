@@ -12,9 +12,9 @@ module tw_deskew (
   // symbols from the pin register
   input  logic [7:0]  beat_symbol,
   input  logic [2:0]  pack_enable,
-  input  logic        load,
 
   // memory schedule
+  input  logic        word_load,
   input  logic        mem_write,
   input  logic        mem_read,
   input  logic [7:0]  mem_addr,
@@ -55,7 +55,7 @@ module tw_deskew (
 
   // holding register, written to the memory one or two cycles after loading
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (word_load) begin
       word <= {symbol_delayed, pack[2], pack[1], pack[0]};
     end
   end
