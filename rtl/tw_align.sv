@@ -740,8 +740,10 @@ module tw_align (
       sent_age    <= '0;
       release_cut <= 2'b00;
     end else begin
+      // A copy cut in the cycles between its release time and the release
+      // is released cut, so it starts the release's record of cut copies
       if (go) begin
-        release_cut <= 2'b00;
+        release_cut <= compare_candidate & cut_ref;
       end else begin
         release_cut <= release_cut | abort_cut;
       end
