@@ -15,11 +15,14 @@ load_design $build/detail_place.odb
 # data paths, which the port registers' window at sign-off would not allow.
 # The tree builder picks its own cells. Naming them on the command line
 # gives it a different tree even with the same five buffers, so the
-# specification's cells are checked on the built tree instead. The builder
-# sizes a root by the load it sees, so each root is set to the
-# specification's cell, and the legalization below makes room for it.
+# specification's cells are checked on the built tree instead, and
+# -no_inverters keeps out the inverters that the builder otherwise takes for
+# some gated trees. The builder sizes a root by the load it sees, so each
+# root is set to the specification's cell, and the legalization below makes
+# room for it.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr $cts_ndr
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr $cts_ndr \
+  -no_inverters
 
 set block [ord::get_db_block]
 dict for {clock root} $cts_roots {
