@@ -10,12 +10,11 @@ corrected frame per tag on its output port, 317 cycles after the later branch's 
 RS(255,239) codeword per lane (``LANES`` lanes, 2 to 4, read from CONFIG). An APB3 slave holds control, status and
 counters, and an IEEE 1149.1 TAP starts the memory BIST and reads its result.
 
-The block is built as the top module ``tubeworm4`` with its parameter ``LANES`` at 4, which is release 2.1. Release
-2.1 is a new layout of release 2.0's RTL, so every rule, value and cycle below holds for both, and the ID register
-reads 0x54570200 in each. Releases 1.0 and 1.1 were the three-lane block ``tubeworm``. The rules below hold at any
-lane count, and release 1.0 differed from them only in its ID value and the start-up rule of section 4.2. The
-timing of the pins, with the clock insertion delay of each clock at each corner and fill bound, is given in the
-Tubeworm-RSM integration notes.
+The block is built as the top module ``tubeworm4`` with its parameter ``LANES`` at 4, which is release 2.2, and its
+ID register reads 0x54570202. Releases 1.0 and 1.1 were the three-lane block ``tubeworm``, and releases 2.0 and 2.1
+the four-lane block before the repairs of release 2.2 (Tubeworm-RSM specification and floorplan, section 12). The
+rules below hold at any lane count. The timing of the pins, with the clock insertion delay of each clock at each
+corner and fill bound, is given in the Tubeworm-RSM integration notes.
 
 In the tables, W is 8 x ``LANES`` (32 at four lanes) and C is 16 (scan chains). "Cycle n" of a signal is its value
 sampled by rising edge n of its clock.
@@ -127,10 +126,12 @@ The aligner follows these rules. Tags compare in 16-bit serial arithmetic. Figur
 6. A tag 0 to 8 frames behind the last released tag is late (dropped, A_LATE or B_LATE), and so is a copy whose
    release time has passed, and a copy whose tag was released without its branch within the last 4,080 cycles,
    because its frame has left. A release whose copies were all cut [F1] makes no copy of its tag late. A tag 1 to 8
-   ahead continues the sequence. Any other tag starts a new sequence, as does
-   the first frame after both branches were lost or disabled. A tag restart keeps the measured skew, the timeline
-   and the frames waiting in the slots. Only the serially lower of the two branches' oldest waiting copies may
-   leave, and a copy whose tag the other branch has passed is released at once.
+   ahead continues the sequence. Any other tag starts a new sequence, as does the first frame after both branches
+   were lost or disabled. A tag restart keeps the measured skew, the timeline and the frames waiting in the slots.
+   Only the serially lower of the two branches' oldest waiting copies may leave. With the skew measured, a copy
+   leaves at once when the other branch's oldest copy has any serially higher tag. While the skew is measured, and
+   for the first copy of a new sequence, only a tag 1 to 8 ahead passes it (section 4.2), and a farther tag neither
+   passes nor drops the first copy of a new sequence.
 7. There are no stalls and no bypasses.
 
 [F1] A frame aborted after its release has the rest of its beats marked not present. Its branch counts as failed
@@ -320,8 +321,8 @@ pulse). Bits not listed read 0.
      - r
      - id
      - 31:0
-     - 0x54570200
-     - identification, release 2.0 (0x54570101 on release 1.1, 0x54570100 on release 1.0)
+     - 0x54570202
+     - identification, release 2.2 (0x54570200 on releases 2.0 and 2.1, 0x54570101 on 1.1, 0x54570100 on 1.0)
    * - 0x004
      - CONFIG
      - r
@@ -484,8 +485,9 @@ to its held copy and restarts from that cycle's events, and the acknowledge retu
 and SKEW are valid while ``busy`` is 0.
 
 CTRL is copied to ``clk`` by a free-running handshake, so the ``clk`` copy follows a write within 8 ``pclk`` cycles
-of the write's access edge or of either reset's end. From ``rst_n`` until then the ``clk`` copy is 0x203. The aligner takes ``en_a``, ``en_b`` and ``loss_limit`` at each release, and the selector
-takes ``sel_mode`` at each selection. STATUS bits cross through two-stage synchronizers.
+of the write's access edge or of either reset's end. From ``rst_n`` until then the ``clk`` copy is 0x203. The
+aligner takes ``en_a``, ``en_b`` and ``loss_limit`` at each release, and the selector takes ``sel_mode`` at each
+selection. STATUS bits cross through two-stage synchronizers.
 
 7 TAP and memory BIST
 =====================

@@ -883,136 +883,58 @@ A skew beyond the window at start-up is not symmetric. The branch whose frame st
 that can be the later branch, whose frames then leave at their own start. The bench ``+test=skew`` covers a skew of
 1,001 cycles with either branch starting first.
 
-12 Release 1.1
-==============
+12 Releases
+===========
 
-Release 1.1 is release 1.0 with three changes, made as an ECO on the 1.0 layout of three lanes. Its RTL and
-testbench changes were the patch ``eco/release_1_1.patch``, which make applied to a copy of the 1.0 sources. The
-patch and the ECO scripts named below stand at release 1.1's commit (121702b), from which make rebuilds both
-three-lane releases. The sources of release 2.0 hold the changes of 1.1 merged in.
+The sources build release 2.2. Make rebuilds each earlier release from its own commit, in a work tree of that
+commit under the build folder, and each commit's own documents describe its release in full. The releases are
+listed below.
 
-12.1 Changes
-------------
+=======  =======  ===============  =====  ==========  ===================================================  ===================================
+Release  Commit   Top              Lanes  ``ID``      Change from the release before                       Rebuild
+=======  =======  ===============  =====  ==========  ===================================================  ===================================
+1.0      f81b726  ``tubeworm``     3      0x54570100  first release                                        ``make release-1.0``
+1.1      121702b  ``tubeworm``     3      0x54570101  start-up rule with a silent branch, ID and scan      ``make release-1.1``
+                                                      chain ends, as an ECO in metal on 17 spare cells of
+                                                      the 1.0 layout
+2.0      6336018  ``tubeworm4``    4      0x54570200  four lanes, ``LANES`` a parameter of the top, a new  ``make release-2.0``
+                                                      outline and layout, and the sizing for fill
+2.1      3259f87  ``tubeworm4``    4      0x54570200  a new layout of 2.0's RTL with the noise ECO, the     ``make release-2.1``
+                                                      hand-off at both fill bounds and the clock budgets
+                                                      of section 7.1.1
+2.2      (this)   ``tubeworm4``    4      0x54570202  the repairs of section 12.1, laid out again with     ``make signoff``
+                                                      2.1's flow
+=======  =======  ===============  =====  ==========  ===================================================  ===================================
 
-The changes of release 1.1 are listed below.
+``make equivalence-three-lane`` proves release 2.1's RTL at three lanes, with the ID of release 1.1, equal to
+release 1.1's patched RTL in both directions. It takes release 2.1's RTL because the repairs of release 2.2 change
+what the block does.
 
-========================  ===================================================  =================================
-Change                    Logic                                                Covered by
-========================  ===================================================  =================================
-Silent-branch start-up    two ``seen`` registers in the aligner, and the       ``+test=skew``, ``+test=tap``,
-                          partner term (the other branch enabled and seen)     finding D1, protocol models
-                          in place of its enable in the compare stage
-                          (interface specification, section 4.2)
-ID revision               ``ID`` reads 0x54570101                              ``+test=apb``
-Scan chain ends           chains 1 and 8 end on a register of no port, so      layout check, scan shift
-                          that none ends on ``tx_tag[0]`` or ``rxa_tag[15]``
-Idle checks in the bench  no logic; the bench's models of the clock-gate       sign-off mutants, every run
-                          cell and of the SRAM check the idle properties
-========================  ===================================================  =================================
+12.1 Release 2.2
+----------------
 
-12.2 ECO on the 1.0 layout
---------------------------
+Release 2.2 changes the RTL as listed below, and the interface specification states each rule that changed.
 
-The change is connected in metal on the spare cells of the 1.0 layout (section 4.4). No cell is added, removed,
-resized or moved, and the clock tree, the pins and the outline are those of 1.0. ``eco/plan_eco1.py`` reads the 1.0
-final netlist and DEF and writes the connections. It finds the seven compare-stage pins that each enable reaches only in its role as
-the other branch's enable, and gives them the partner term in the enable's polarity there. The enables reset to
-1, so their registers hold them inverted, and the plan takes that into account. Bit 0 of the ID word takes a term
-that the 1.0 read logic already has for the ID word. Each scan chain that ends on a receive or merged port register
-ends instead on the nearest register of the chain that belongs to no port, behind a spare buffer.
-
-Before the layout is touched, the plan is checked against the synthesized patched netlist. The patched netlist must
-hold every register of 1.0 and add exactly the two ``seen`` registers, and every register input of the aligner and
-the APB block must take the same next state in both netlists on 2,048 random states. A plan with the partner term
-inverted fails this check (``make eco-plan-selftest``).
-
-``eco/eco1.tcl`` then removes the metal fill, makes the connections, reroutes the touched nets incrementally,
-fills again as the flow's finishing stage does, and writes the final views into ``build/eco1/final``.
-
-The ECO uses 17 of the 1,260 free spare cells. They are listed below with the largest distance of each kind from
-the centre of the pins that it serves, which is within the spare reach of 250 um.
-
-============================  ===================  =====  ==================
-Function                      Cell                 Count  Largest distance
-============================  ===================  =====  ==================
-``seen`` registers            ``sg13g2_dfrbpq_1``  2      67 um
-``seen`` logic                ``sg13g2_nor2_1``    4      87 um
-Restart term                  ``sg13g2_inv_2``,    3      55 um
-                              ``sg13g2_a21oi_1``
-Partner terms                 ``sg13g2_nand2_1``,  4      171 um
-                              ``sg13g2_inv_2``
-ID bit                        ``sg13g2_nor2_1``,   2      91 um
-                              ``sg13g2_inv_2``
-Scan chain ends               ``sg13g2_buf_2``     2      119 um
-============================  ===================  =====  ==================
-
-12.3 Building
--------------
-
-At commit 121702b, ``make eco`` builds the 1.0 layout if needed, synthesizes the patched copy, plans and makes the
-ECO. ``make eco-views`` writes the 1.1 GDS, abstract, per-corner parasitics and timing models with their check, and
-``make eco-checks`` runs the flow checks, the project's own checks and the final netlist's equivalence on 1.1.
-``make eco-signoff`` runs the sign-off of ``signoff/tubeworm_eco1.toml``, whose ``[frozen]`` table compares the
-1.1 layout with the 1.0 final DEF.
-
-The sources of release 2.0 rebuild both three-lane releases from their own commits, each in a work tree of its own
-under the build folder: ``make release-1.0`` and ``make release-1.1`` build the layouts and views,
-``make release-1.0-signoff`` and ``make release-1.1-signoff`` sign them off, and ``make release-1.1-ci`` runs the
-CI of release 1.1. ``make equivalence-three-lane`` proves the current RTL at three lanes, with the ID of release
-1.1, equal to release 1.1's patched RTL in both directions.
-
-13 Release 2.0
-==============
-
-Release 2.0 is the four-lane derivative at commit 6336018. Run 12 synthesized it, run 13 laid it out, run 14 was its
-first whole sign-off (SIGNOFF FAIL, 25 checks passed), and run 15, on the layout that the fixes of run 14 gave,
-ended in SIGNOFF PASS with 29 checks passed. Runs 16 and 17 added the hand-off views, the timing with fill and the
-power window, and runs 21 and 22 signed off run 15's layout from a fresh clone of commit 746bc46, with setup missed
-by 3.2 ps on one path with the fill tied to ground. That commit was a release candidate and was withdrawn before
-hand-off. The release commit adds the sizing for fill of section 6, and
-runs 25 and 26 are its release runs on a fresh clone, with timing met with and without fill. Its changes from
-release 1.1 are listed below.
-
-===============  ==================================================  ====================================
-Change           Release 2.0                                         Release 1.1
-===============  ==================================================  ====================================
-Top              ``tubeworm4``, with ``LANES`` a parameter           ``tubeworm``
-Lanes            4 (32-bit ports, 20 macros, 5,120 Mb/s a branch)    3 (24-bit ports, 15 macros, 3,840
-                                                                     Mb/s a branch)
-``ID`` register  0x54570200                                          0x54570101
-Size             150,901 synthesized cells (run 12)                  117,638 synthesized cells (run 10)
-Outline          core 2,891.04 x 1,806.84 um, frozen before run 13   core 2,490.24 x 1,557.36 um
-Spare cells      groups of 27 with scan flops, reach measured from   groups of 15 and ties with plain
-                 group centres                                       flops, reach to the nearest cell
-===============  ==================================================  ====================================
-
-Release 2.0 keeps the start-up rule and the bench's idle checks of release 1.1, and the layout check holds its scan
-chains off the port registers as it held those of 1.1.
-
-14 Release 2.1
-==============
-
-Release 2.1 is a new layout of release 2.0's RTL, with the same ``ID`` value, outline, pins, grid, clock trees and
-locked limits. Its layout flow is release 2.0's with a noise ECO after routing, and it brings a new hand-off and
-new checks. Its changes from release 2.0 are listed below.
-
-==================  ===============================================  ============================================
-Item                Release 2.1                                      Release 2.0
-==================  ===============================================  ============================================
-Clock budgets       derived from the timing plan and the chip's      the measured figures of the layout, widened
-                    clock allowance (section 7.1.1); the ``clk``
-                    tree's misses listed as an open item
-Noise               a limit of 0.30 of the supply for reset, clock   no limit and no check
-                    and test nets, derived from the receivers'
-                    thresholds, a check on every such net and an
-                    ECO that gives the noisy reset and test nets
-                    4x drivers and twice the spacing (section
-                    7.3)
-Hand-off views      SPEF and Liberty at slow, typical and fast with  SPEF and Liberty at slow, typical and fast
-                    the fill tied to ground and without fill         with the fill tied to ground
-Timing with fill    slow, typical and fast corners                   slow and fast corners
-==================  ===============================================  ============================================
-
-The ``clk`` trunk of section 7.1.1 and the reset and test-control trunks of section 7.3 were built into trial
-layouts (runs 31 to 40) and are not part of the release. Every trial layout missed the clock budgets too, and each
-one that went through the flow check or the layout check (runs 37 to 40) broke a target held from release 2.0.
+=================================  ==========================================================================
+Unit                               Change
+=================================  ==========================================================================
+Aligner, cuts near a release       A cut after a copy's release time is a cut after release [F1], however
+                                   soon the release follows, and a cut stops no release. A cut of a copy
+                                   that is not in the frame moves nothing.
+Aligner, held marks                A cut before release clears the frame's held mark, as every drop does.
+Aligner, passed copies             The 2-cycle tolerance of a passed copy is counted at the pins.
+Aligner, late copies               A copy of a frame that has left is late, also after a restart and far
+                                   from the last released tag, and a release whose copies were all cut makes
+                                   no copy of its tag late (interface specification, section 4.1 rule 6).
+Merge                              A symbol that both copies lack is no disagreement, and UNFLAGGED counts a
+                                   frame's disagreements only when the frame is sent.
+Merged decoder                     A word fails when the degree of the error locator differs from the key
+                                   equation's register length.
+Deskew write path                  A store never replaces one that waits for a read.
+CTRL crossing                      The held word changes only with the handshake idle on both sides, also
+                                   through ``presetn``.
+Held counters, SKEW, pass bits     Held copies and SKEW keep through ``rst_n`` and clear at ``presetn``, and
+                                   the MBIST pass bits keep through ``rst_n`` until the next start.
+Clock trees                        Roots set to the cells of section 7.1, and no inverters.
+``ID`` register                    0x54570202
+=================================  ==========================================================================
