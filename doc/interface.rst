@@ -484,9 +484,11 @@ A write to SNAPSHOT sets ``busy``. The request crosses to ``clk``, where at one 
 to its held copy and restarts from that cycle's events, and the acknowledge returning clears ``busy``. Held copies
 and SKEW are valid while ``busy`` is 0.
 
-CTRL is copied to ``clk`` by a free-running handshake, so the ``clk`` copy follows a write within 8 ``pclk`` cycles
-of the write's access edge or of either reset's end. From ``rst_n`` until then the ``clk`` copy is 0x203. The
-aligner takes ``en_a``, ``en_b`` and ``loss_limit`` at each release, and the selector takes ``sel_mode`` at each
+CTRL is copied to ``clk`` by a free-running handshake. The ``clk`` copy follows a write within 10 ``pclk`` cycles of
+the write's access edge, and takes 0x203 within 8 ``pclk`` cycles of the end of ``presetn``. ``rst_n`` sets the
+``clk`` copy to 0x203, and it takes CTRL again within 2 ``pclk`` cycles of the end of ``rst_n``. A write during
+``rst_n``, or up to 2 ``pclk`` cycles before it, reaches the copy within 11 ``pclk`` cycles of the end of ``rst_n``,
+and the copy can show the value before the write in between. The aligner takes ``en_a``, ``en_b`` and ``loss_limit`` at each release, and the selector takes ``sel_mode`` at each
 selection. STATUS bits cross through two-stage synchronizers.
 
 7 TAP and memory BIST
