@@ -17,24 +17,52 @@ load_design $build/detail_place.odb
 # gives it a different tree even with the same five buffers, so the
 # specification's cells are checked on the built tree instead, and
 # -no_inverters keeps out the inverters that the builder otherwise takes for
-# some gated trees. The builder sizes a root by the load it sees, so each
-# root is set to the specification's cell, and the legalization below makes
-# room for it.
+# some gated trees.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr $cts_ndr \
   -no_inverters
 
+# The builder sizes a root by its load, and may drive the first level
+# straight from the pin, so each clock pin gets one root buffer of the
+# specification's cell. A new root sits at the centre of the cells it
+# drives, and the legalization below places it.
 set block [ord::get_db_block]
 dict for {clock root} $cts_roots {
-  set inst [$block findInst clkbuf_0_$clock]
-  if {$inst eq "NULL"} {
-    error "clock_tree: $clock has no root buffer"
+  set master [[ord::get_db] findMaster $root]
+  set net    [$block findNet $clock]
+  set loads  {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
-  set built [[$inst getMaster] getName]
-  if {$built ne $root} {
-    $inst swapMaster [[ord::get_db] findMaster $root]
-    puts "clock_tree: root of $clock set from $built to $root"
+  if {[llength $loads] == 0} {
+    error "clock_tree: $clock drives no cell"
   }
+  set first [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match clkbuf_* [$first getName]]} {
+    set built [[$first getMaster] getName]
+    if {$built ne $root} {
+      $first swapMaster $master
+      puts "clock_tree: root of $clock set from $built to $root"
+    }
+    continue
+  }
+  set inst [odb::dbInst_create $block $master clkbuf_root_$clock]
+  set tree [odb::dbNet_create $block clknet_root_$clock]
+  $tree setSigType CLOCK
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    $iterm disconnect
+    $iterm connect $tree
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $tree
+  $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $inst setPlacementStatus PLACED
+  puts "clock_tree: root $root of $clock inserted ahead of [llength $loads] cells"
 }
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
