@@ -552,8 +552,9 @@ the ``clk`` side may raise it again.
 Reset        Minimum length      Effect on its own domain
 ===========  ==================  =================================================================================
 ``rst_n``    16 ``clk`` cycles   Frames in flight are cut, slots and sequence cleared, active branch A, live
-                                 counters 0, BIST engines stopped, ``tx_*`` 0. Held copies and SKEW are kept. A
-                                 snapshot request pending in ``pclk`` is completed after ``clk`` leaves reset.
+                                 counters 0, BIST engines stopped with ``done`` 0, ``tx_*`` 0. Held copies, SKEW
+                                 and the MBIST pass bits are kept. A snapshot request pending in ``pclk`` is
+                                 completed after ``clk`` leaves reset.
 ``presetn``  4 ``pclk`` cycles   CTRL returns to 0x00000203 (then copied to ``clk``), held copies and SKEW 0,
                                  ``busy`` 0, ``pready`` 0 until the synchronized release. Live counters are kept.
 ``trst_n``   1 ``tck`` cycle,    TAP in Test-Logic-Reset with IDCODE selected. The MBIST start handshake returns
