@@ -10,7 +10,12 @@
 
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_design $build/route_eco.odb
+
+# The first round works on the routed design and the second on the design
+# after the sizing for fill, with the nets of its own probe
+set round $env(NOISE_ROUND)
+set stage [dict get {route noise_eco fill noise_fill} $round]
+load_design $build/[dict get {route route_eco fill fill_eco} $round].odb
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -19,32 +24,34 @@ set db    [ord::get_db]
 # Drivers and spacing rule
 # ---------------------------------------------------------------------------
 
-create_ndr -name quiet_net -spacing $quiet_net_spacing
+if {[$block findNonDefaultRule quiet_net] eq "NULL"} {
+  create_ndr -name quiet_net -spacing $quiet_net_spacing
+}
 
 set quiet {}
 set sized {}
 set clock_nets {}
-set list [open $build/reports/noise_eco_nets.txt]
+set list [open $build/reports/${stage}_nets.txt]
 while {[gets $list line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} continue
-  if {[llength $line] != 2} { error "noise_eco: unparsed line in the list of nets: $line" }
+  if {[llength $line] != 2} { error "$stage: unparsed line in the list of nets: $line" }
   lassign $line name peak
   set net [$block findNet $name]
-  if {$net eq "NULL"} { error "noise_eco: no net $name" }
+  if {$net eq "NULL"} { error "$stage: no net $name" }
   # Clock nets keep the tree's own rule and cells, so that their timing
   # stays as the tree stage left it
   if {[$net getSigType] eq "CLOCK"} {
     lappend clock_nets $name
     continue
   }
-  if {[$net getSigType] ne "SIGNAL"} { error "noise_eco: net $name is [$net getSigType]" }
+  if {[$net getSigType] ne "SIGNAL"} { error "$stage: net $name is [$net getSigType]" }
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     if {![regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} [[$inst getMaster] getName] -> family strength]} continue
     if {$strength >= $quiet_net_drive} continue
     set master [$db findMaster ${family}_$quiet_net_drive]
-    if {$master eq "NULL"} { error "noise_eco: no cell type ${family}_$quiet_net_drive" }
+    if {$master eq "NULL"} { error "$stage: no cell type ${family}_$quiet_net_drive" }
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     $inst swapMaster $master
@@ -55,7 +62,7 @@ while {[gets $list line] >= 0} {
   lappend quiet $net
 }
 close $list
-puts "noise_eco: [llength $quiet] nets on the spacing rule, [llength $sized] drivers sized up,\
+puts "$stage: [llength $quiet] nets on the spacing rule, [llength $sized] drivers sized up,\
   [llength $clock_nets] clock nets left as they are"
 
 # ---------------------------------------------------------------------------
@@ -82,7 +89,7 @@ foreach inst [$block getInsts] {
   }
 }
 set touched [lsort -unique $touched]
-puts "noise_eco: $moved cells sized or moved, [llength $touched] nets routed anew"
+puts "$stage: $moved cells sized or moved, [llength $touched] nets routed anew"
 
 global_route -start_incremental
 foreach net $touched {
@@ -90,12 +97,12 @@ foreach net $touched {
 }
 global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $build/reports/noise_eco_drc.rpt -verbose 1
+  -output_drc $build/reports/${stage}_drc.rpt -verbose 1
 
 set faults [wiring_fault_nets]
-if {[llength $faults]} { error "noise_eco: [llength $faults] nets have wiring faults: $faults" }
-puts "noise_eco: no wiring faults"
+if {[llength $faults]} { error "$stage: [llength $faults] nets have wiring faults: $faults" }
+puts "$stage: no wiring faults"
 
 extract_parasitics -ext_model_file $extraction_rules
-report_stage_timing noise_eco
-save_stage noise_eco
+report_stage_timing $stage
+save_stage $stage

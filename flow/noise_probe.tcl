@@ -5,9 +5,14 @@
 
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_design $build/route_eco.odb
 
-file mkdir $build/noise_probe
-write_verilog $build/noise_probe/$top.v
+# The first round probes the routed design, and the second the design after
+# the sizing for fill, whose rerouted nets can run beside a quiet one
+set round  $env(NOISE_ROUND)
+set probe  [dict get {route noise_probe fill noise_probe_fill} $round]
+load_design $build/[dict get {route route_eco fill fill_eco} $round].odb
+
+file mkdir $build/$probe
+write_verilog $build/$probe/$top.v
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/noise_probe/$top.spef
+write_spef $build/$probe/$top.spef
