@@ -110,16 +110,30 @@ NOISE_ECO_INPUTS := flow/noise_probe.tcl flow/noise_eco.tcl scripts/noise_check.
 $(BUILD)/noise_eco.hash: $(BUILD)/detail_route.def FORCE
 	$(call refresh_hash,$@,$(BUILD)/detail_route.hash $(BUILD)/route_eco.def $(NOISE_ECO_INPUTS))
 
-$(BUILD)/noise_eco.def: $(BUILD)/noise_eco.hash
+# $(1) round (route or fill), $(2) probe folder, $(3) stage that the ECO
+# saves; each step's log is named after its folder or stage
+define noise_step
+	start=$$(date +%s); \
+	NOISE_ROUND=$(1) BUILD=$(BUILD) $(LAYOUT) flow/$(2).tcl > $(BUILD)/$(3).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(3).log; exit 1; }; \
+	printf '%-16s %6d s\n' $(3) $$(( $$(date +%s) - start )) >> $(BUILD)/reports/stage_times.txt
+endef
+
+define noise_round
 	test -n "$(QUIET_NET_PEAK)"
-	rm -rf $(BUILD)/noise_probe
-	$(call run_stages,noise_probe)
-	$(NOISE_CHECK) --netlist $(BUILD)/noise_probe/$(TOP).v --out $(BUILD)/noise_probe \
-	  --run slow:routed=$(BUILD)/noise_probe/$(TOP).spef --run fast:routed=$(BUILD)/noise_probe/$(TOP).spef \
-	  --select $(QUIET_NET_PEAK)=$(BUILD)/reports/noise_eco_nets.txt > $(BUILD)/noise_probe/noise_select.log \
-	  || { tail -20 $(BUILD)/noise_probe/noise_select.log; exit 1; }
-	tail -1 $(BUILD)/noise_probe/noise_select.log
-	$(call run_stages,noise_eco)
+	mkdir -p $(BUILD)/reports
+	rm -rf $(BUILD)/$(2)
+	$(call noise_step,$(1),noise_probe,$(2))
+	$(NOISE_CHECK) --netlist $(BUILD)/$(2)/$(TOP).v --out $(BUILD)/$(2) \
+	  --run slow:routed=$(BUILD)/$(2)/$(TOP).spef --run fast:routed=$(BUILD)/$(2)/$(TOP).spef \
+	  --select $(QUIET_NET_PEAK)=$(BUILD)/reports/$(3)_nets.txt > $(BUILD)/$(2)/noise_select.log \
+	  || { tail -20 $(BUILD)/$(2)/noise_select.log; exit 1; }
+	tail -1 $(BUILD)/$(2)/noise_select.log
+	$(call noise_step,$(1),noise_eco,$(3))
+endef
+
+$(BUILD)/noise_eco.def: $(BUILD)/noise_eco.hash
+	$(call noise_round,route,noise_probe,noise_eco)
 
 # Cells on paths that the metal fill makes late are sized up on the routed
 # design. A probe fills a copy as the last stage fills, and OpenROAD
@@ -151,8 +165,16 @@ $(BUILD)/fill_eco.hash: $(FILL_PROBE_SPEFS) FORCE
 $(BUILD)/fill_eco.def: $(BUILD)/fill_eco.hash
 	$(call run_stages,fill_size fill_eco)
 
-$(BUILD)/finish.hash: $(BUILD)/fill_eco.def FORCE
-	$(call refresh_hash,$@,$(BUILD)/fill_eco.hash $(BUILD)/fill_eco.def flow/finish.tcl flow/fill.tcl flow/metal_fill.py \
+# The sizing for fill reroutes nets beside the quiet ones, so a second
+# round of the noise ECO follows it
+$(BUILD)/noise_fill.hash: $(BUILD)/fill_eco.def FORCE
+	$(call refresh_hash,$@,$(BUILD)/fill_eco.hash $(BUILD)/fill_eco.def $(NOISE_ECO_INPUTS))
+
+$(BUILD)/noise_fill.def: $(BUILD)/noise_fill.hash
+	$(call noise_round,fill,noise_probe_fill,noise_fill)
+
+$(BUILD)/finish.hash: $(BUILD)/noise_fill.def FORCE
+	$(call refresh_hash,$@,$(BUILD)/noise_fill.hash $(BUILD)/noise_fill.def flow/finish.tcl flow/fill.tcl flow/metal_fill.py \
 	  $(LAYOUT_COMMON))
 
 $(BUILD)/final/tubeworm4.def: $(BUILD)/finish.hash
