@@ -126,9 +126,7 @@ set hold_margin        0.10
 # ---------------------------------------------------------------------------
 
 set route_adjustments  {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-# Decap takes 62% of the free rows after placement, so that at least half
-# is left once the repairs and ECOs after it have placed their cells
-set decap_share        0.62
+set decap_share        0.6
 set antenna_margin     30
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
