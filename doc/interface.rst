@@ -191,9 +191,17 @@ S (cycles)              Frames with one copy   Latency of each, from its own sta
 766 to 1,000            5                      317
 ======================  =====================  ======================================================
 
-Dropping a copy that is late by its tag stops releases for 3 cycles, so a frame whose start beat comes 0, 1 or 2
-cycles after such a copy's start beat leaves 320, 319 or 318 cycles after its own. The later branch's copies of
-the frames that leave alone count in A_LATE or B_LATE.
+Every drop of a copy stops releases in the cycle of the drop and the 2 cycles after it, so a frame whose release
+time comes 0, 1 or 2 cycles after a drop leaves 320, 319 or 318 cycles after its release time, and such a frame does
+not count in HELD_FRAMES. A copy late by its tag is dropped at its start beat, or up to 2 cycles later when a
+release or drop in the 2 cycles before delays it, or when an earlier copy of its own branch still waits, 3 cycles
+after that copy leaves. A passed copy is dropped at the start beat of the copy that passes it, and a copy at the
+slot limit 1,003 cycles after its start beat. The later branch's copies of the frames that leave alone count in
+A_LATE or B_LATE.
+
+A copy late by its tag and a copy late against the window count toward two late copies in a row of their branch,
+and drops at the slot limit and of passed copies do not. A release that carries a copy of the branch ends its row,
+and so do the new measurement, the restart after both branches were down and a ``clk`` reset.
 
 While one branch stays silent after a restart, the other branch's frames leave 317 cycles after their start beats
 for as long as the traffic runs. When the silent branch returns, let S be its start beat minus the running branch's
@@ -232,8 +240,8 @@ The aligner's counters count the following events. A late copy is counted once, 
 Counter       Event
 ============  =====================================================================================================
 A_FRAMING     a copy of branch A aborted by a gap or a new start (rule 1), or a run of valid beats outside a frame.
-              A copy late by its tag that is cut at its beat 1 to 3 counts here only, not in A_LATE, and not
-              toward two late copies in a row
+              A copy late by its tag that is cut after the cycle in which it is dropped (section 4.2) counts here
+              and in A_LATE, and toward two late copies in a row. One cut by then counts here only
 A_LATE        a copy of branch A dropped as late: by its tag or a passed release time (rule 6), because its
               partner has waited beyond the window, at the slot limit (rule 5), or passed by the other branch
               more than 2 cycles after it became its branch's oldest waiting copy (section 4.2)
