@@ -466,8 +466,12 @@ wrapper's clock gate rather than from a leaf buffer, so that each macro is clock
 capture its read data (section 6, item 1). The flow reports each macro's lead over its capture registers, and the
 flow check of every CI run fails on a macro clocked after them or without a clock arrival. On the release layout
 (run 43) the trees hold 3,098 buffers once the macros' leaf buffers are removed, and the rule lies on 108 of their
-nets. The tree builder picks the cells itself, and the layout script stops when a root or a cell of the built
-trees differs from the table, because cells named on its command line give it another tree.
+nets. The tree builder picks the cells itself, because cells named on its command line give it another tree, and
+it takes pairs of inverters where they cost less than buffers. The layout script then turns each inverter of the
+built trees into the buffer of its strength, once every path to a sink is seen to pass an even number of them. It
+sets each root to the table's cell, and inserts one where the builder drove the first level straight from the pin.
+It stops when a cell of the trees is outside the table. Barring inverters in the builder gave a deeper tree with
+650 more buffers, which left too little row space for the decap of section 4.4.
 
 7.1.1 Budgets
 ^^^^^^^^^^^^^
