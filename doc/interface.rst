@@ -124,8 +124,8 @@ The aligner follows these rules. Tags compare in 16-bit serial arithmetic. Figur
    their partners waiting beyond the window or their frames left (rule 6) and are dropped as late, and the earlier
    branch runs alone.
 6. A tag 0 to 8 frames behind the last released tag is late (dropped, A_LATE or B_LATE), and so is a copy whose
-   release time has passed, and a copy whose tag was released without its branch within the last 4,080 cycles,
-   because its frame has left. A release whose copies were all cut [F1] makes no copy of its tag late. A tag 1 to 8
+   release time has passed, and a copy that starts at most 4,082 cycles after the release time of its tag when that
+   release went without its branch, because its frame has left. A release whose copies were all cut [F1] makes no copy of its tag late. A tag 1 to 8
    ahead continues the sequence. Any other tag starts a new sequence, as does the first frame after both branches
    were lost or disabled. A tag restart keeps the measured skew, the timeline and the frames waiting in the slots.
    Only the serially lower of the two branches' oldest waiting copies may leave. With the skew measured, a copy

@@ -792,8 +792,9 @@ runs named in section 11.4 show each one.
 * Slots are taken round robin per branch, and a copy dropped before its release while it is the branch's newest
   gives its slot to the next copy (section 3).
 * A release does not remove waiting copies of lower tags. Such a copy is judged when it becomes its branch's
-  oldest: 0 to 8 behind the last release, or released without its branch within the last 4,080 cycles, it is
-  dropped as late, and otherwise further behind it starts a new sequence.
+  oldest: 0 to 8 behind the last release, or released without its branch at most 4,082 cycles before its start
+  beat (an entry of the aligner's record lives 4,080 cycles), it is dropped as late, and otherwise further behind
+  it starts a new sequence.
 * A tag 1 to 8 ahead of the last release continues the sequence. Any other tag that is not late starts a new
   sequence, which is counted in ALIGN_LOSSES. Its first copy waits for its partner as at start-up, because the
   skew may have changed, and a lone release of it leaves the skew unmeasured. Waiting copies are kept. There is
