@@ -41,7 +41,10 @@ while {[llength $nets] && $round < 3} {
   }
   detailed_placement
 
+  # The faulty nets are routed anew even where legalization put their
+  # drivers back, as it does beside a full row
   set touched {}
+  foreach name $nets { lappend touched [$block findNet $name] }
   foreach inst [$block getInsts] {
     if {$before($inst) eq [$inst getLocation]} continue
     foreach iterm [$inst getITerms] {
