@@ -31,3 +31,15 @@ proc wiring_fault_nets {} {
   }
   return [lsort -unique $names]
 }
+
+# Each wiring fault as its net's name and the fault's place in microns
+proc wiring_fault_places {} {
+  tee -quiet -variable wiring {check_wiring -verbose}
+  set faults {}
+  foreach line [split $wiring "\n"] {
+    if {[regexp {^[A-Z][a-z ]+ (\S+) \S+ \(([-0-9.]+), ([-0-9.]+)\)} $line -> name x y]} {
+      lappend faults [list $name $x $y]
+    }
+  }
+  return $faults
+}
