@@ -8,7 +8,8 @@ set ::clock_tree_built 1
 load_design $build/detail_route.odb
 
 set block [ord::get_db_block]
-set step  [expr {4 * round($site_width * [$block getDefUnits])}]
+set dbu   [$block getDefUnits]
+set step  [expr {4 * round($site_width * $dbu)}]
 lassign [split $signal_layers -] bottom_layer top_layer
 
 # ---------------------------------------------------------------------------
@@ -29,14 +30,31 @@ while {[llength $nets] && $round < 3} {
   array unset before
   foreach inst [$block getInsts] { set before($inst) [$inst getLocation] }
 
-  foreach name $nets {
+  # The driver moves, and so does the net's cell nearest to the fault, since
+  # a ring between two neighbouring pins stays while both stay
+  foreach fault [wiring_fault_places] {
+    lassign $fault name fault_x fault_y
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "route_eco: no net $name" }
+    set nearest ""
+    set distance 1e9
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] || [$inst getPlacementStatus] ne "PLACED"} continue
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
       lassign [$inst getLocation] x y
-      $inst setLocation [expr {$x + $step}] $y
+      if {[$iterm isOutputSignal]} {
+        $inst setLocation [expr {$x + $step}] $y
+        continue
+      }
+      set apart [expr {abs($x / double($dbu) - $fault_x) + abs($y / double($dbu) - $fault_y)}]
+      if {$apart < $distance} {
+        set nearest  $inst
+        set distance $apart
+      }
+    }
+    if {$nearest ne ""} {
+      lassign [$nearest getLocation] x y
+      $nearest setLocation [expr {$x - $round * $step}] $y
     }
   }
   detailed_placement
@@ -62,7 +80,7 @@ while {[llength $nets] && $round < 3} {
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $build/reports/route_eco_drc.rpt -verbose 1
 
-  puts "route_eco: round $round moved the drivers of [llength $nets] nets and routed [llength $touched] nets anew"
+  puts "route_eco: round $round moved cells of [llength $nets] nets and routed [llength $touched] nets anew"
   set nets [wiring_fault_nets]
 }
 
