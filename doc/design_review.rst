@@ -7,7 +7,8 @@ again (F1 to F5). The plan for release 1.1 and the four-lane derivative was revi
 the released three-lane design (D1 to D4). Finding D1 was raised against release 1.0 and is fixed in release 1.1,
 and findings D2 to D4 concern the derivative. A review of the four-lane repository as a block's hand-off, after its
 first whole sign-off, raised E1 to E5, and a review of release 2.0's hand-off raised G1 to G5, which release 2.1
-fixes. The table gives each failing case, its severity, the fix now in the
+fixes. Faults H1 to H10 were found by driving release 2.1's ports with input that the interface specification
+allows, and release 2.2 fixes them in the RTL. The table gives each failing case, its severity, the fix now in the
 specification and the model, bench run, check or run record that covers it. Bench runs are named by their
 ``+test`` plusarg. The counterexamples of the protocol models are listed with the models in the specification,
 section 11.
@@ -39,7 +40,7 @@ section 11.
    * - R4
      - Both branches fade for 60 ms while the far end keeps counting. On return every tag is over 32,768 ahead, serial arithmetic calls it old, and traffic is dropped for up to 52 ms.
      - high
-     - Only tags 1 to 8 frames behind the last release are late. Any other tag outside the sequence, or the first frame after both branches were lost, starts a new sequence.
+     - A tag 0 to 8 frames behind the last release is late, and so is a copy whose release time has passed or that starts at most 4,082 cycles after the release time of its tag when that release went without its branch. Any other tag outside the sequence, or the first frame after both branches were lost or disabled, starts a new sequence.
      - Message model tag jump. ``+test=tags`` with a jump of 37,647 and a restart at tag 0.
    * - R5
      - Both branches carry 9 errors at different places. Both branch decoders fail, 16 of 18 disagreements are erased, the merged decoder finds 16 roots of its degree-16 locator, and a wrong codeword leaves with fail clear (76% of such frames).
@@ -54,7 +55,7 @@ section 11.
    * - R7
      - The active branch switches at cycle 314 of frame n-1, which is cycle 59 of frame n's merge, so frame n takes A's symbols for 49 disagreements and B's after.
      - low
-     - The merge's active branch is latched at each release.
+     - Each frame latches the active branch 3 cycles after its release time, and the merge takes that branch for the whole frame.
      - ``+test=failover`` with a switchover between back-to-back frames and a register write mid-frame.
    * - R8
      - At the estimate one lane needs 0.63 to 0.65 mm2 of cells and its band had 0.65 to 0.67 mm2 of rows, while the channels held 1.2 mm2 and 10% of the cells. Each decoder needed 130% to 190% of the area under its delay line.
@@ -134,7 +135,7 @@ section 11.
    * - E4
      - The clock tree had no plan of its own, no script measured its insertion delay or skew, and the count of macros clocked after their capture registers was written but never read.
      - medium
-     - Specification section 7.1 gives the trees of ``clk``, ``pclk`` and ``tck`` with their roots, trunk, cells, rule and budgets. The layout script builds them with the rule and bounds of the table and stops when a root or a cell of the built trees differs from it. A clock report holds every clock and corner to the budgets, and the flow check fails on a late macro or one without a clock arrival.
+     - Specification section 7.1 gives the trees of ``clk``, ``pclk`` and ``tck`` with their roots, cells, rule and budgets. The layout script builds them with the rule and bounds of the table, turns each inverter of the built trees into the buffer of its strength, sets each root to the table's cell or inserts one where the first level hangs straight on the pin, and stops when a cell of the trees is outside the table. A clock report holds every clock and corner to the budgets, and the flow check fails on a late macro or one without a clock arrival.
      - ``make clock-report`` and the flow check of ``make ci-flow``, with their self-tests, in CI and in run 21.
    * - E5
      - The wiring ECO stage called a command of the place-and-route tool's own and parsed its messages outside the tools folder.
@@ -145,7 +146,7 @@ section 11.
    * - G1
      - The TAP reset ``trst_n`` and the other asynchronous resets, the clock nets and the test-control nets had no noise limit and no check, while the layout tool estimated 0.64 of the supply of coupled noise on ``trst_n``. A glitch through a receiver's threshold on ``trst_n`` sends the TAP to Test-Logic-Reset during an access, drops a BIST start and, in shift mode, corrupts chain 15.
      - high
-     - Specification section 7.3 sets a limit of 0.30 of the supply for every reset, clock and test-control net, from the receivers' DC thresholds in the kit's models at the slow and fast corners less 0.10, and ``make noise-check`` measures every net of the three classes at slow and fast, with the fill tied to ground, without fill and on the router's own parasitics. The layout quiets these nets by an ECO after routing: every reset and test net over 0.20 of the supply on the routed design's own parasitics gets a 4x driver and twice the spacing and is routed again (332 nets, 327 drivers sized). On the release layout every net of the three classes meets the limit in all six runs of the check, the worst test net at 0.297 and ``trst_n`` at 0.178 on the router's parasitics. Before the ECO, on release 2.0's layout, 15 to 86 ``scan_en`` leaves exceeded it (worst 0.543).
+     - Specification section 7.3 sets a limit of 0.30 of the supply for every reset, clock and test-control net, from the receivers' DC thresholds in the kit's models at the slow and fast corners less 0.10, and ``make noise-check`` measures every net of the three classes at slow and fast, with the fill tied to ground, without fill and on the router's own parasitics. The layout quiets these nets by an ECO in two rounds, after routing and after the sizing for fill. In each, every reset and test net over 0.20 of the supply on the router's own parasitics of the design gets a 4x driver and twice the spacing and is routed again (332 nets and 327 drivers sized in release 2.1's single round). On release 2.1's layout every net of the three classes meets the limit in all six runs of the check, the worst test net at 0.297 and ``trst_n`` at 0.178 on the router's parasitics. Before the ECO, on release 2.0's layout, 15 to 86 ``scan_en`` leaves exceeded it (worst 0.543).
      - ``make noise-check`` and its self-test, which also fails the ECO's net selection on a net without a figure, in CI and in run 43. Run 30 (release 2.0's layout), runs 32 to 40 (trunk trials, worst 0.258 to 0.275) and run 42 (the ECO) in the record of runs 30 to 44.
    * - G2
      - Every hand-off timing view was extracted with the fill tied to ground, the upper bound. At the fast corner ``clk`` arrives 46 to 114 ps later with that fill than without it (run 30), so the fast model overstated the earliest merged-port clock to output by more than the 50 ps hold uncertainty, which is optimistic for the receiver's hold check. The model check compared on the same parasitics and could not see it.
@@ -155,7 +156,7 @@ section 11.
    * - G3
      - The ``clk`` tree was one call of the tree builder, its upper levels the builder's own, and its budgets were its own measurements widened, so the clock report could not fail on the layout it was derived from. It measured 0.400 ns of register skew and 2.659 ns of insertion delay at the slow corner with fill.
      - high
-     - Specification section 7.1.1 derives every budget from the timing plan and the chip's clock allowance, and the clock report reads both fill bounds; its self-test fails 0.45 ns of register skew. Section 7.1.1 gives a ``clk`` trunk laid out from the floorplan. Built into trial layouts in three different ways (trim on placement estimates, on the routed parasitics with fill, and on global routes), it cut the skew to as little as 0.245 ns but missed the budgets, and each trial put through the flow or layout check broke a held target (hold into the SRAM pins, decap under 50%, port cells beyond 100 um). Release 2.1 keeps release 2.0's tree, and its misses are an open item with their figures (2.648 ns and 0.388 ns at the slow corner with fill).
+     - Specification section 7.1.1 derives every budget from the timing plan and the chip's clock allowance, and the clock report reads both fill bounds; its self-test fails 0.45 ns of register skew. A ``clk`` trunk laid out from the floorplan and built into trial layouts in three different ways (trim on placement estimates, on the routed parasitics with fill, and on global routes) cut the skew to as little as 0.245 ns but missed the budgets, and each trial put through the flow or layout check broke a held target (hold into the SRAM pins, decap under 50%, port cells beyond 100 um). The tree builder's tree is kept, and its misses are an open item with their figures (2.648 ns and 0.388 ns at the slow corner with fill on release 2.1's layout).
      - ``make clock-report`` and its self-test in CI and in run 43. Runs 31 to 40 in the record of runs 30 to 44.
    * - G4
      - Commit 746bc46 was first called release 2.0 and then replaced under the same name, and no make target rebuilt release 2.0 from its commit.
@@ -167,6 +168,56 @@ section 11.
      - low
      - Each figure is taken from a recorded run or removed.
      - The record of runs 30 to 44, the README and the checklist of release 2.1.
+   * - H1
+     - After an idle gap both branches start a frame in the same cycle and A's copy stops 1, 2 or 3 cycles later while B's is complete. The frame leaves 318 to 320 cycles after its start beat instead of 317, and so it does at a skew of 3 with A cut 1 to 3 cycles after B's start. In traffic without gaps the held phase passes each such delay on, ten cuts take the latency to 327 cycles, and copies end at the slot limit. With B 305 cycles later, a cut of A's next copy 1 or 2 cycles after a release delays the frame just released and every frame after it.
+     - high
+     - A copy cut after its frame's release time is cut after release [F1], however soon the cut follows, so the frame leaves 317 cycles after its release time. A cut at or before the release time drops the copy, and like every drop it stops releases in its cycle and the 2 after it, which delays only a frame whose release time falls in those cycles (interface specification, section 4.2). A cut of a copy outside the frame moves nothing.
+     - ``+test=review_cases`` with the cuts 1 to 3 cycles after a release time at skews of 0 and 3, ten of them in traffic without gaps, and A's next copy cut 1 or 2 cycles after a release with B 305 cycles later, each frame checked at its ``tx_start`` cycle. The same run checks the stop after each kind of drop and late copies cut before their drop.
+   * - H2
+     - A frame with no complete copy leaves no ``tx`` beat, as it should, but UNFLAGGED counts the symbols after the cuts. A's copy alone after a ``clk`` reset, cut at beat 56, gives 183 in every lane. Both copies cut at beats 60 and 80, with lane 0 of B differing from A in 24 of its first 50 symbols, give 183 in lane 0 and 159 in the other lanes.
+     - medium
+     - A symbol that both copies lack is 0 and erased, and is no disagreement. Counters count released frames that are not suppressed, UNFLAGGED among them (interface specification, sections 5 and 6.2). The reference model counts the same way.
+     - ``+test=errors`` with both suppressed frames, every lane's UNFLAGGED expected at 0.
+   * - H3
+     - With B 11 cycles later, B's early copy of the next tag pairs with A's copy and waits for the spacing, and B's second copy of that tag cuts it as the spacing ends. The pair of A's copy and B's second copy leaves without waiting, yet HELD_FRAMES counts it. A copy alone that waits for the spacing and is cut the same way is counted when the next copy of its tag leaves alone.
+     - low
+     - Every drop clears the frame's held mark, a cut before release of one of its copies included, and a frame still waiting for the spacing is marked again. A frame whose copy is cut counts only if its remaining copy then waits past its own release time (specification, section 11.3).
+     - ``+test=review_cases`` with the pair and the copy alone, HELD_FRAMES read after each.
+   * - H4
+     - After an idle gap at a skew of 0 or 9 cycles, A starts tag T, starts it again 15 cycles later and completes the second copy, and B delivers T in full. A's first copy is released alone and then cut, so that release has no complete copy and is suppressed, and both complete copies are then dropped as late. No ``tx`` beat of T leaves, though both branches delivered it within the window.
+     - high
+     - A release whose copies were all cut [F1] makes no copy of its tag late, and a second copy of one tag on one branch is not late after a suppressed release of the first (interface specification, section 4.1 rule 6, and section 8). The complete copies pair and leave.
+     - ``+test=tags`` with the first copy cut at beat 15 at skews of 0 and 9, and cut 1 to 3 cycles after its release time.
+   * - H5
+     - Frames leave twice. After A is lost, B's copy of a frame leaves alone at its start, B is disabled for about 40 cycles, and A's copy of that frame 200 cycles behind B's starts a new sequence and leaves again. With B slipping from 100 to 1,400 cycles behind and both branches jumping their tags by 20,000, two frames leave twice, and with A slipping from 100 to 2,600 cycles behind, ten do. After a ``clk`` reset with A silent and then 737 cycles behind B, and B's tags jumping after the first, the first three frames leave twice inside the window.
+     - high
+     - A copy is late, besides by a tag 0 to 8 behind the last release or a passed release time, when it starts at most 4,082 cycles after the release time of its tag and that release went without its branch, because its frame has left (interface specification, section 4.1 rule 6). The return after both branches were down keeps these releases, and a reset or a BIST run clears them (interface specification, section 4.2).
+     - ``+test=failover`` with the disable after A's loss. ``+test=tags`` with both slips, the return after a ``clk`` reset, and a copy of a frame that left without it starting 4,082 cycles (late) and 4,083 cycles (a new sequence) after that release. Every run checks that each frame leaves once.
+   * - H6
+     - With B 715 cycles later and then 732 from frame 6, a new measurement starts. B sends no frame 8 and A no frame 9. B's copy of 9 arrives and passes A's waiting 8, which is dropped as late, and A's copy of 10 becomes A's oldest one cycle later and passes B's 9. B's 9 is dropped as late too, and frame 9 is lost, though A passed it within 2 cycles.
+     - high
+     - A copy whose tag the other branch passes leaves at once when that happens within 2 cycles of its becoming its branch's oldest waiting copy. The 2 cycles are counted at the pins, where a copy becomes its branch's oldest in the cycle after the older copy leaves, so the stop after that release or drop does not count (specification, section 11.3).
+     - ``+test=review_cases`` with this case, in which frame 9 leaves 320 cycles after its start beat, behind the stop after the drop of A's 8.
+   * - H7
+     - Both copies are complete with 9 or more symbol errors, so both branch decoders fail and the merged word is sent. The copies disagree in e symbols and share t further errors of equal value, with e + 2t above 16 (14 and 2, 12 and 5, or 10 and 6 or 7). Some such words leave with ``tx_status`` 0x6c to 0x6e (merged, fail clear, 12 to 14 symbols changed), and the word sent is not a codeword.
+     - high
+     - The merged decoder fails a word when the degree of the error locator differs from the key equation's register length, as well as on its earlier checks, so a word beyond its reach leaves with fail set and counts in MERGED_FAILED. The reference model decodes the same way.
+     - ``+test=errors`` with merged words beyond reach whose locator has a lower degree than the register length and as many roots as its degree, expected failed in every lane. Every run checks that each lane sent with fail clear is a codeword.
+   * - H8
+     - With A 3 cycles ahead of B and frames back to back, A follows a complete copy at once with a copy of the next tag cut at its beat 1, while the complete copy's pair is read. Locked to A, that frame leaves with ``tx_status`` 0x23 in every lane instead of 0x20, A's decoder having corrected its last three symbols, and A_SYMBOLS and A_CODEWORDS count them. A leading by 7 or 11 cycles, and B leading by 3, 7 or 11, does the same.
+     - medium
+     - When a write and a read of the deskew memory meet, the read goes first and the write waits one cycle in a holding register. A store in the next cycle can only be the partial word of a copy cut at its first beat, which is dropped in that cycle, so it is not written and the waiting word is kept (specification, section 3).
+     - ``+test=framing`` at each skew with a complete copy followed at once by a copy cut at beat 1, 2 or 3 while its pair is read, locked to A, and last with ten start beats in a row.
+   * - H9
+     - CTRL holds a written value other than 0x203 (0x241, for example), and ``presetn`` falls within one ``pclk`` cycle after the control handshake raises its request. The held word takes the reset fields while the ``clk`` side may still load it, so the enables, loss limit and ``SEL_MODE`` that the aligner and the selector use can take part of each value, or a bit caught changing.
+     - medium
+     - CTRL crosses by a free-running 4-phase handshake whose held word changes only with the handshake idle on both sides, also through ``presetn``, so the ``clk`` copy keeps the written value or takes 0x203. The ``clk`` copy follows a write within 10 ``pclk`` cycles of its access edge and takes 0x203 within 8 ``pclk`` cycles of the end of ``presetn`` (interface specification, section 6.3).
+     - ``+test=resets_together`` with ``presetn`` in each ``pclk`` cycle of a transfer of 0x241, the frames after it checking the ``clk`` copy. ``+test=resets_alone`` with the ``clk`` copy's return to 0x203 after ``presetn`` at its exact cycle. The assertion in ``tw_regs_core`` that the held word stays stable while the ``clk`` side may load it.
+   * - H10
+     - A held counter at 0x7FFF is read in the ``pclk`` cycle in which ``rst_n`` falls. The held copies and SKEW cleared at once on ``rst_n``, so the read could return neither the held value nor 0, or a ``prdata`` bit caught changing. After a passing BIST run, an MBIST_STATUS capture one or two ``tck`` edges after ``rst_n`` falls reads 0x000002, done with every pass bit 0, which the BIST procedure takes as 20 failed macros.
+     - medium
+     - The held counters and SKEW belong to the APB domain, so they are kept through ``rst_n`` and cleared by ``presetn``. ``rst_n`` clears the BIST's ``done`` and keeps the pass bits, which change only after a start (interface specification, section 9), so a capture shows the run's result or a cleared status.
+     - ``+test=resets_alone`` reading the busiest held counter back to back while ``rst_n`` falls, is low and rises, and every held counter and SKEW after it. ``+test=tap`` with the capture one and two ``tck`` edges after ``rst_n`` falls. ``+test=apb``.
 
 The review of the derivative also scaled release 1.0's static drop to the four-lane workload (about 11 mV, 0.9% against
 1.6%; run 15 measured 12.2 mV, 1.02%), and found no fault in the Metal5 crossings, the spare reach, decap, the scan chain lengths, BIST with twenty

@@ -11,26 +11,23 @@ pair (``VDD`` and ``VSS`` at 1.2 V), and runs its core clock at 160 MHz. The por
 in the Tubeworm-RSM interface specification, and the floorplan, clocks and budgets in the Tubeworm-RSM specification
 and floorplan. This document gives what the chip needs to place, supply, route, time and test the block.
 
-These are the notes of release 2.1. Software identifies it by the APB register ``ID`` (offset 0x000), which reads
-0x54570200, and by the lane field of ``CONFIG`` (offset 0x004), which reads 4, as release 2.0 does. The TAP's IDCODE
-is 0x15457001, as on the three-lane releases. Release 1.1, the three-lane block ``tubeworm``, is summarized in
-section 15.
+These are the notes of release 2.2. Software identifies it by the APB register ``ID`` (offset 0x000), which reads
+0x54570202, and by the lane field of ``CONFIG`` (offset 0x004), which reads 4. The TAP's IDCODE is 0x15457001, as on
+every earlier release. Release 1.1, the three-lane block ``tubeworm``, is summarized in section 15.
 
-Release 2.1 keeps release 2.0's RTL and its layout flow up to detailed routing, and then adds a noise ECO on the
-routed design. The router's parasitics of the routed design are extracted, and the noise check of section 6.3
-selects every reset and test net whose peak exceeds 0.20 of the supply at the slow or the fast corner. In run 43
-these were 332 nets, 317 test-control nets and 15 reset nets. Their drivers weaker than 4x, 327 in all, are replaced
-by ``sg13g2_buf_4`` or ``sg13g2_inv_4``, and the nets get a non-default rule of twice the spacing. The sizing and
-the legalization of the cells that grew change 1,795 cells in all, and 3,771 nets are routed again. Clock nets are
-left as they are. The sizing for fill and the final stage of release 2.0 follow, and the sizing for fill grew 39
-cells, against 34 in release 2.0. The release layout is therefore not release 2.0's. Release 2.1 also brings the
-hand-off at both fill bounds, the clock budgets derived from the timing plan and the noise check.
+Release 2.2 repairs ten faults of the RTL of releases 2.0 and 2.1 in the aligner, the merge and its UNFLAGGED
+counters, the merged decoder, the deskew write path, the CTRL crossing and the reset of the held counters and the
+MBIST pass bits (Tubeworm-RSM specification and floorplan, section 12.1), and the Tubeworm-RSM interface specification
+states every rule that changed. Its layout flow is release 2.1's, except that the clock trees' inverters become
+buffers and each clock pin gets one root buffer (section 6.1), the wiring ECO reroutes faulty nets even where their
+drivers could not move, and the noise ECO runs a second round after the sizing for fill (section 6.3).
 
-The figures come from run 43, ``make signoff SIGNOFF_FLAGS=--record CORES=14`` on a clone of the release commit
-3259f87, which ended in SIGNOFF PASS with 29 checks passed, the lock check among them, and run 44, the release pass
-(``signoff run --release``) on run 43's build, which ended without a verdict when the machine restarted during its IR drop check. The hand-off views at both bounds, the model check, the
-port timing, the timing with fill, the clock report, the noise check and the project's own checks (sections 2, 3, 6,
-7 and 10) are those that run 43 wrote before its sign-off.
+The figures of the layout in these notes are those of release 2.1's layout. They come from run 43, ``make signoff
+SIGNOFF_FLAGS=--record CORES=14`` on a clone of release 2.1's commit 3259f87, which ended in SIGNOFF PASS with 29
+checks passed, the lock check among them, and run 44, the release pass (``signoff run --release``) on run 43's build,
+which ended without a verdict when the machine restarted during its IR drop check. The hand-off views at both bounds,
+the model check, the port timing, the timing with fill, the clock report, the noise check and the project's own checks
+(sections 2, 3, 6, 7 and 10) are those that run 43 wrote before its sign-off.
 
 2 Hand-off views
 ================
@@ -184,9 +181,9 @@ test controls  0.7 ``test_mode`` setup, no fill    0.9 ``test_mode`` setup, no f
 ``make timing-with-fill`` times each mode at the slow, typ and fast corners, one session each, on the final DEF with
 the hand-off parasitics, the corner's Liberty as the sign-off reads it, propagated clocks and the derates of the
 mode's constraints. Its check fails on a negative slack, an unparsed line, a session error or a missing report, and
-its self-test holds one bad case of each. Release 2.1 lists no miss of it. Before its last stage the flow sizes up
-cells on the paths that miss its 0.10 ns setup margin with the fill tied to ground, and in run 43 it grew 39 cells
-this way and added or removed none.
+its self-test holds one bad case of each. Release 2.1's sign-off lists no miss of it. Before its last stage the flow
+sizes up cells on the paths that miss its 0.10 ns setup margin with the fill tied to ground, and in run 43 it grew 39
+cells this way and added or removed none.
 
 The sign-off's ``slack`` check times the same layout on its own parasitics, which leave the fill out, as run 23
 found again with sign-off 1.6d. Every wire's capacitance lies between the two extractions, because the real fill
@@ -225,7 +222,7 @@ any corner.
 
 The block is placed in R0 with its origin at the lower left corner of the die. The outline was frozen in the
 layout settings before the first four-lane layout (Tubeworm-RSM specification and floorplan, section 4.1), and the
-core is centred in the die. The outline of the release layout follows.
+core is centred in the die. The frozen outline follows.
 
 =================  ===============================================================
 Figure             Value
@@ -424,16 +421,18 @@ Clock      ``func``    ``shift``     Domain
 ``tck``    20 MHz      20 MHz        TAP (``tdo`` and ``tdo_en`` change on the falling edge)
 =========  ==========  ============  =============================================================
 
-Each tree starts at a root buffer right after its pin, ``sg13g2_buf_16`` for ``clk`` and ``pclk`` and
-``sg13g2_buf_8`` for ``tck``. The tree builder picks its own cells among ``sg13g2_buf_1`` to ``_16``, without
-inverters, so every register sees the edge of its clock's pin, and the layout script stops when a root or a cell of
-the built trees differs from these (Tubeworm-RSM specification and floorplan, section 7.1). The ``clk`` tree
-runs from the middle of the west edge into the four lane bands and the south band, and the tree builder places
-each of its buffers. The ``pclk``
-registers lie in the south band, and so do the ``tck`` registers except 15 bits of the TAP's data register in lane
-bands 1 to 3. The trees of run 43's layout follow, with the buffers, levels and sinks as the tree builder reports
-them. The noise ECO leaves their cells and nets as they are. Together they hold 3,118 buffers, and the builder's
-double-spacing rule lies on the 108 nets of their upper levels.
+Each tree starts at one root buffer after its pin, ``sg13g2_buf_16`` for ``clk`` and ``pclk`` and ``sg13g2_buf_8`` for
+``tck``. The tree builder picks its own cells among ``sg13g2_buf_1`` to ``_16`` and takes pairs of inverters where
+they cost less than buffers. The layout script then turns each inverter of the built trees into the buffer of its
+strength, once every path to a sink is seen to pass an even number of them. It sets each root to its cell, inserts one
+where the builder drove the first level straight from the pin, and stops when a cell of the trees is outside these
+(Tubeworm-RSM specification and floorplan, section 7.1). Every register therefore sees the edge of its clock's pin.
+The ``clk`` tree runs from the middle of the west edge into the four lane bands and the south band, and the tree
+builder places each of its buffers. The ``pclk`` registers lie in the south band, and so do the ``tck`` registers
+except 15 bits of the TAP's data register in lane bands 1 to 3. The trees of release 2.1's layout (run 43) follow,
+with the buffers, levels and sinks as the tree builder reports them. The noise ECO leaves their cells and nets as they
+are. Together they hold 3,118 buffers, and the builder's double-spacing rule lies on the 108 nets of their upper
+levels.
 
 =========  ========  ======  ======  ==================================================
 Clock      Buffers   Levels  Sinks   Place of the sinks
@@ -480,7 +479,7 @@ The project's clock report (``make clock-report``) measures the trees against th
 bound. It takes the late arrival at every register and macro clock pin in ``func``, with the 5% OCV derate and the
 budgets' ``sg13g2_buf_4`` driving the clock pin, so its figures lie above those of the models. The register skew is
 the spread over the register clock pins, and the macro offset the largest distance of a macro clock pin from the
-mean register arrival. Its results on the release layout's hand-off parasitics (run 43) follow, per clock pin,
+mean register arrival. Its results on release 2.1's hand-off parasitics (run 43) follow, per clock pin,
 corner and fill bound, with the budget of each figure (specification, section 7.1.1). The chip's clock tree should
 count the block's ``clk`` insertion delay as the figures with fill at the slow corner for setup and without fill at
 the fast corner for hold.
@@ -509,8 +508,8 @@ Clock      Corner  Bound    Pins    Mean (ns)  Least to most (ns)  Register skew
 =========  ======  =======  ======  =========  ==================  ==================  =================
 
 The ``pclk`` and ``tck`` trees and every macro offset lie within their budgets. The ``clk`` tree misses its latest
-insertion delay and its register skew at every corner and bound, which is an open item of release 2.1 with these
-figures (section 14). The ``clk`` pins include the 180 spare flops of section 13.
+insertion delay and its register skew at every corner and bound, which stays an open item with these figures
+(section 14). The ``clk`` pins include the 180 spare flops of section 13.
 
 The sign-off's ``clocks`` check of run 43, on its own parasitics without fill, found the ``clk`` port registers
 within 0.052 ns (slow), 0.056 ns (typ) and 0.058 ns (fast) of their mean arrival against 0.5 ns, the ``pclk`` and
@@ -522,10 +521,22 @@ Its mean ``clk`` arrival at the registers is 2.124, 1.409 and 0.989 ns at slow, 
 
 The project's noise check (``make noise-check``) estimates the peak noise that switching neighbours couple onto
 every reset, clock and test-control net, as a share of the supply, against the limit of 0.30 that the specification
-derives from the receivers' thresholds (Tubeworm-RSM specification and floorplan, section 7.3). Its results on the
-release layout (run 43) follow, on the hand-off parasitics with the fill tied to ground and without fill and on the
-router's own parasitics, which count coupling at every spacing. Each run covers 827 reset nets, 3,176 clock nets and
-3,403 test nets.
+derives from the receivers' thresholds (Tubeworm-RSM specification and floorplan, section 7.3).
+
+The layout quiets the reset and test nets by a noise ECO in two rounds. The first works on the routed design, and
+the second on the design after the sizing for fill, whose rerouted nets can run beside a net that the first round
+quieted. Each round extracts the router's own parasitics of its design, and the noise check selects every reset and
+test net whose peak exceeds 0.20 of the supply at the slow or the fast corner. Each selected net's driver becomes
+``sg13g2_buf_4`` or ``sg13g2_inv_4`` where it was weaker, the net gets a non-default rule of twice the spacing, the
+cells that grew are legalized and every net of a cell that grew or moved is routed again. Clock nets over the bound
+are left as the tree builder made them. The final stage fills the design after the second round. Release 2.1's
+layout had the first round only, and in run 43 it selected 332 nets, 317 test-control nets and 15 reset nets,
+replaced their 327 drivers weaker than 4x, changed 1,795 cells in all with the legalization and routed 3,771 nets
+again.
+
+The check's results on release 2.1's layout (run 43) follow, on the hand-off parasitics with the fill tied to ground
+and without fill and on the router's own parasitics, which count coupling at every spacing. Each run covers 827
+reset nets, 3,176 clock nets and 3,403 test nets.
 
 ======  ==========  ============  ============  ============  ===========
 Corner  Parasitics  Reset worst   Clock worst   Test worst    ``trst_n``
@@ -538,8 +549,8 @@ slow    router's    0.267         0.275         0.289         0.143
 fast    router's    0.268         0.287         0.297         0.178
 ======  ==========  ============  ============  ============  ===========
 
-No net exceeds the limit in any run. The noise ECO of section 1 gave the reset and test nets over 0.20 on the
-router's parasitics a driver of at least 4x and twice the spacing, and the leaves of the ``scan_en`` tree that
+No net exceeds the limit in any run. In run 43 the ECO gave the reset and test nets over 0.20 on the router's
+parasitics a driver of at least 4x and twice the spacing, and the leaves of the ``scan_en`` tree that
 exceed the limit on release 2.0's layout are no longer over it. The largest figure, 0.297 on a test net at fast on
 the router's parasitics, lies 0.003 under the limit.
 
@@ -682,13 +693,40 @@ The release of ``rst_n`` is timed to one ``clk`` period, of ``presetn`` to one `
 to one ``tck`` period, and the resets have no hold check. In ``shift`` the internal resets follow the ports directly,
 past the synchronizers.
 
-A ``rst_n``, the end of a BIST run and the return of traffic after both branches were lost or disabled are
-restarts. Release 2.0 keeps the start-up rule of release 1.1, by which a branch counts as present after a restart only
-once it has started a frame. While one branch stays silent the other branch's frames leave 317 cycles after their
-start beats. When both branches send from a restart and the later branch's first start beat comes S cycles after the
-earlier branch's, the frames pair from the first for S of 0 or 1 cycle. For S of 2 cycles or more the first
-2 + floor((S - 1) / 255) frames leave with one copy and every later frame pairs (Tubeworm-RSM interface
-specification, section 4.2).
+The state that software reads through APB and the TAP is kept or cleared by each reset as follows (Tubeworm-RSM
+interface specification, section 9). The held counter copies and SKEW belong to the APB domain, although ``clk``
+loads them, so a ``clk`` reset does not change a value that software may be reading.
+
+=======================  =================================  ===========================
+State                    ``rst_n``                          ``presetn``
+=======================  =================================  ===========================
+Live counters            0                                  kept
+Held copies and SKEW     kept                               0
+CTRL                     kept                               0x00000203
+``clk`` copy of CTRL     0x203, then CTRL after its end     0x203 after its end
+MBIST ``done``           0                                  kept
+MBIST pass bits          kept until the next start          kept
+=======================  =================================  ===========================
+
+The ``clk`` copy of CTRL, which the aligner and the selector use, follows the APB side within the times below, in
+``pclk`` cycles (Tubeworm-RSM interface specification, section 6.3).
+
+==============================================  ===================================================================
+Event                                           ``clk`` copy
+==============================================  ===================================================================
+CTRL write                                      the written value within 10 cycles of the write's access edge
+End of ``presetn``                              0x203 within 8 cycles
+``rst_n``                                       0x203 while it is low, CTRL within 2 cycles of its end
+CTRL write during ``rst_n`` or up to 2 cycles   the written value within 11 cycles of the end of ``rst_n``, and
+before it                                       possibly the value before the write in between
+==============================================  ===================================================================
+
+A ``rst_n``, a BIST run and the return of traffic after both branches were lost or disabled are restarts. The block
+keeps the start-up rule of release 1.1, by which a branch counts as present after a restart only once it has started a
+frame. While one branch stays silent the other branch's frames leave 317 cycles after their start beats. When both
+branches send from a restart and the later branch's first start beat comes S cycles after the earlier branch's, the
+frames pair from the first for S of 0 or 1 cycle. For S of 2 cycles or more the first 2 + floor((S - 1) / 255) frames
+leave with one copy and every later frame pairs (Tubeworm-RSM interface specification, section 4.2).
 
 10 Scan chains
 ==============
@@ -825,7 +863,9 @@ MBIST_STATUS    0011    22           busy, done and one pass bit per macro
 -----------------
 
 MBIST_STATUS has the fields below. The pass bits read 0 until ``done`` is set, and the result holds until the next
-start or a ``clk`` reset. A capture in the first two ``tck`` cycles after a ``clk`` reset can still show the result.
+start. A ``clk`` reset clears ``done``, so the pass bits then read 0, although the engines keep them until the next
+start. A capture shows either the run's result or a cleared status with ``done`` 0, and in the first two ``tck``
+cycles after a ``clk`` reset it can still show the result.
 
 ======  ========  ============================================================
 Bits    Field     Meaning
@@ -866,7 +906,8 @@ A run is started and read as follows.
 6. Read the pass bits of the same shift. All 20 bits at 1 means every macro passed.
 
 The first frame after the run starts a new sequence. A ``trst_n`` during the start handshake returns it to idle
-without a run, and a run in progress continues through ``trst_n``. A ``rst_n`` stops the engines.
+without a run, and a run in progress continues through ``trst_n``. A ``rst_n`` stops the engines and clears
+``done``.
 
 13 Spare cells
 ==============
@@ -920,11 +961,17 @@ Free                                       all 1,260: 180 ``sg13g2_sdfrbpq_1``, 
 14 Open items
 =============
 
-The following is open for release 2.1.
+The following is open for release 2.2.
 
 * The ``clk`` tree misses the specification's latest insertion delay and register skew at every corner and bound
-  (section 6.2). A trunk laid out from the floorplan was tried in trial layouts and broke targets held from release
-  2.0, so release 2.1 keeps release 2.0's tree.
+  (section 6.2, release 2.1's layout). A trunk laid out from the floorplan was tried in trial layouts and broke
+  targets held from release 2.0, so the tree stays the tree builder's.
+* The aligner keeps a release that went without a branch for 4,082 cycles. A copy of that branch that starts later
+  than that after its tag's release time, and is not late by its tag or its own release time, starts a new
+  sequence, so its frame leaves a second time. Such a copy lies far beyond the window.
+* A copy of the later branch that starts 1,004 to 1,007 cycles after its partner's start beat is dropped, although
+  the partner was already dropped at the slot limit, so that frame is lost. The case lies beyond the window, and no
+  bench run covers it.
 * No capture mode is constrained or timed (``test_mode`` 1 with ``scan_en`` 0), and no test patterns have been
   generated, so there is no stuck-at coverage. A pattern generator must treat the 180 spare flops as flops that scan
   neither loads nor reads.
@@ -945,13 +992,14 @@ SIGNOFF_FLAGS=--record`` on a fresh clone of that commit with an empty build fol
 ``make release-1.1``, which writes its views into ``build/eco1/handoff/`` of a work tree of that commit under
 ``build/releases/1.1/``.
 
-The figures of release 1.1 that a chip needs follow beside those of release 2.1. The four-lane block of releases
-2.0 and 2.1 is a new block with its own outline, pins and views.
+The figures of release 1.1 that a chip needs follow beside those of release 2.2. The figures of the layout in
+release 2.2's column are those of release 2.1's layout (run 43). The four-lane block of releases 2.0 to 2.2 is a new
+block with its own outline, pins and views.
 
 =====================================  ============================================  ====================================
-Figure                                 Release 1.1 (run 10)                          Release 2.1 (run 43)
+Figure                                 Release 1.1 (run 10)                          Release 2.2 (layout of run 43)
 =====================================  ============================================  ====================================
-Block and ``ID``                       ``tubeworm``, 0x54570101                      ``tubeworm4``, 0x54570200
+Block and ``ID``                       ``tubeworm``, 0x54570101                      ``tubeworm4``, 0x54570202
 Lanes and SRAMs                        3 and 15                                      4 and 20
 Die                                    2,530.56 x 1,602.72 um                        2,931.36 x 1,852.20 um
 Core                                   2,490.24 x 1,557.36 um at (20.16, 22.68) um   2,891.04 x 1,806.84 um at
@@ -981,6 +1029,6 @@ Spare cells                            84 groups of 15 and their ties, plain flo
 
 Release 1.1's notes left open a typ model without a comparison, port timing at slow and fast only, parasitics
 without the fill's coupling, no constrained capture mode and no test patterns, and a spare reach of 251.8 um from
-one group's centre. Release 2.1 checks the typ model, times the ports at all three corners and gives parasitics with
-the fill tied to ground beside those without fill. Its spare reach is measured from group centres. The capture mode
-and the patterns stay open (section 14).
+one group's centre. Releases 2.1 and 2.2 check the typ model, time the ports at all three corners and give
+parasitics with the fill tied to ground beside those without fill. Their spare reach is measured from group centres.
+The capture mode and the patterns stay open (section 14).
