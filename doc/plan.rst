@@ -587,10 +587,11 @@ Test control   ``sg13g2_buf_4`` ``A``              fast    high        0.408
 =============  ==================================  ======  ==========  ======================
 
 The reset and test-control nets get no trunk. They are buffered by repair, and the layout then quiets them by an ECO
-on the routed design, ahead of the fill stages. The router's own parasitics of the routed design are extracted, and
-the noise check selects every reset and test net with a peak over 0.20 of the supply at the slow or the fast corner,
-which leaves 0.10 for the fill, the final extraction and the rerouting of neighbours. Each selected net then gets the
-rules below, and the cells that grew are legalized and every net of a cell that grew or moved is routed again.
+in two rounds, on the routed design and again after the sizing for fill, whose rerouted nets can run beside a net
+that the first round left. In each round the router's own parasitics are extracted, and the noise check selects
+every reset and test net with a peak over 0.20 of the supply at the slow or the fast corner, which leaves 0.10 for
+the fill, the final extraction and the rerouting of neighbours. Each selected net then gets the rules below, and the
+cells that grew are legalized and every net of a cell that grew or moved is routed again.
 
 * The net's driver becomes an ``sg13g2_buf_4`` or ``sg13g2_inv_4`` where it was weaker, which lowers its holding
   resistance from 6.3 kohm (``sg13g2_buf_1``) to 1.6 kohm at the slow corner.
