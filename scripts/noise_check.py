@@ -374,6 +374,13 @@ class Libraries:
             raise InputError(f"cell {cell} has no pin {pin} in the Liberty files")
         return entry["direction"]
 
+    def has_output(self, cell):
+        """A cell missing from the Liberty files counts as having one, so
+        that its pins stay receivers without a figure."""
+        if cell not in self.cells:
+            return True
+        return any(entry["direction"] in ("output", "inout") for entry in self.cells[cell]["pins"].values())
+
     def capacitance(self, cell, pin):
         return self.cells[cell]["pins"][pin]["capacitance"]
 
@@ -796,6 +803,10 @@ def check_run(run, netlist, libraries, margins, limits, margin, classes, driver_
         for sink, sink_pin in sinks:
             sink_cell = netlist.instances[sink][0]
             key = (sink_cell, sink_pin, corner)
+            # A cell without an output, such as an antenna diode, loads the
+            # net but passes no glitch on
+            if not libraries.has_output(sink_cell):
+                continue
             if key not in margins:
                 unknown.append(f"{sink_cell}/{sink_pin}")
             elif margins[key] - margin < limit - 1e-6:
