@@ -15,64 +15,12 @@ load_design $build/detail_place.odb
 # data paths, which the port registers' window at sign-off would not allow.
 # The tree builder picks its own cells. Naming them on the command line
 # gives it a different tree even with the same five buffers, so the
-# specification's cells are checked on the built tree instead.
+# specification's cells are checked on the built tree instead, and
+# -no_inverters keeps out the inverters that the builder otherwise takes for
+# some gated trees.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr $cts_ndr
-
-# The builder takes pairs of inverters for some gated trees, where they cost
-# less than buffers. Barred with -no_inverters, it builds every tree deeper
-# instead, whose 650 more buffers leave too little room for the decap. So
-# each inverter becomes the buffer of its strength, once every path to a
-# sink is seen to pass an even number of them.
-set block [ord::get_db_block]
-
-proc tree_driver {inst} {
-  set net [[$inst findITerm A] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
-}
-
-proc inversions_above {inst} {
-  set count 0
-  while {$inst ne "" && [string match clkbuf_* [$inst getName]]} {
-    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} { incr count }
-    set inst [tree_driver $inst]
-  }
-  return $count
-}
-
-set inverters {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
-  if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} { lappend inverters $inst }
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
-  }
-  foreach iterm [$output getITerms] {
-    if {![$iterm isInputSignal] || [string match clkbuf_* [[$iterm getInst] getName]]} continue
-    if {[inversions_above $inst] % 2} {
-      error "clock_tree: an odd number of inverters lies above [$inst getName]"
-    }
-    break
-  }
-}
-foreach inst $inverters {
-  regexp {^sg13g2_inv_([0-9]+)$} [[$inst getMaster] getName] -> strength
-  set input  [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  set name   [$inst getName]
-  lassign [$inst getLocation] x y
-  odb::dbInst_destroy $inst
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_$strength] $name]
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm X] connect $output
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
-puts "clock_tree: [llength $inverters] inverters of the built trees made buffers"
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr $cts_ndr \
+  -no_inverters
 
 # The builder sizes a root by its load, and may drive the first level
 # straight from the pin, so each clock pin gets one root buffer of the
