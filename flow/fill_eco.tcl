@@ -12,6 +12,7 @@ set ::clock_tree_built 1
 load_design $build/noise_eco.odb
 
 set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
 set db    [ord::get_db]
 
 set sized {}
@@ -67,8 +68,7 @@ if {[llength $touched]} {
     -output_drc $build/reports/fill_eco_drc.rpt -verbose 1
 }
 
-set faults [wiring_fault_nets]
-if {[llength $faults]} { error "fill_eco: [llength $faults] nets have wiring faults: $faults" }
-puts "fill_eco: no wiring faults"
+source flow/wiring.tcl
+mend_wiring fill_eco
 
 save_stage fill_eco

@@ -18,6 +18,7 @@ set stage [dict get {route noise_eco fill noise_fill} $round]
 load_design $build/[dict get {route route_eco fill fill_eco} $round].odb
 
 set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
 set db    [ord::get_db]
 
 # ---------------------------------------------------------------------------
@@ -99,9 +100,8 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $build/reports/${stage}_drc.rpt -verbose 1
 
-set faults [wiring_fault_nets]
-if {[llength $faults]} { error "$stage: [llength $faults] nets have wiring faults: $faults" }
-puts "$stage: no wiring faults"
+source flow/wiring.tcl
+mend_wiring $stage
 
 extract_parasitics -ext_model_file $extraction_rules
 report_stage_timing $stage

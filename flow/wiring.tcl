@@ -1,0 +1,79 @@
+# ===========================================================================
+# wiring.tcl
+# Rounds of moves and routes that mend wiring faults
+# ===========================================================================
+
+# The router draws the same ring again while the pins stay where they are,
+# so each faulty net's driver moves four sites east, and the net's cell
+# nearest to the fault one step more west each round, since a ring between
+# two neighbouring pins stays while both stay. Legalization finds them a
+# place, and the faulty nets and every net of the cells that moved are
+# routed anew, even where legalization put a driver back beside a full row.
+# Decap fills the gaps that the pre-scan cells' padding left, so the padding
+# is lifted for legalization here.
+proc mend_wiring {stage} {
+  global block dbu dense_cells signal_layers site_width build
+  set step [expr {4 * round($site_width * $dbu)}]
+  lassign [split $signal_layers -] bottom_layer top_layer
+  set_placement_padding -instances [get_cells $dense_cells] -left 0 -right 0
+
+  set nets  [wiring_fault_nets]
+  set round 0
+  while {[llength $nets] && $round < 3} {
+    incr round
+    array unset before
+    foreach inst [$block getInsts] { set before($inst) [$inst getLocation] }
+
+    foreach fault [wiring_fault_places] {
+      lassign $fault name fault_x fault_y
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "$stage: no net $name" }
+      set nearest ""
+      set distance 1e9
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] x y
+        if {[$iterm isOutputSignal]} {
+          $inst setLocation [expr {$x + $step}] $y
+          continue
+        }
+        set apart [expr {abs($x / double($dbu) - $fault_x) + abs($y / double($dbu) - $fault_y)}]
+        if {$apart < $distance} {
+          set nearest  $inst
+          set distance $apart
+        }
+      }
+      if {$nearest ne ""} {
+        lassign [$nearest getLocation] x y
+        $nearest setLocation [expr {$x - $round * $step}] $y
+      }
+    }
+    detailed_placement
+
+    set touched {}
+    foreach name $nets { lappend touched [$block findNet $name] }
+    foreach inst [$block getInsts] {
+      if {$before($inst) eq [$inst getLocation]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend touched $net }
+      }
+    }
+    set touched [lsort -unique $touched]
+
+    global_route -start_incremental
+    foreach net $touched {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -output_drc $build/reports/${stage}_drc.rpt -verbose 1
+
+    puts "$stage: round $round moved cells of [llength $nets] nets and routed [llength $touched] nets anew"
+    set nets [wiring_fault_nets]
+  }
+
+  if {[llength $nets]} { error "$stage: [llength $nets] nets keep wiring faults after $round rounds: $nets" }
+  puts "$stage: no wiring faults after $round rounds"
+}
