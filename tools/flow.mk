@@ -78,7 +78,7 @@ $(BUILD)/detail_place.def: $(BUILD)/place.hash
 # Clock trees, global and detailed routing, fill and final views
 # ---------------------------------------------------------------------------
 
-LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl flow/reports.tcl tools/layout_hooks.tcl $(SDC_FILES)
+LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl flow/reports.tcl flow/wiring.tcl tools/layout_hooks.tcl $(SDC_FILES)
 
 $(BUILD)/clock_tree.hash: $(PLACED) FORCE
 	$(call refresh_hash,$@,$(BUILD)/place.hash $(PLACED) flow/clock_tree.tcl $(LAYOUT_COMMON))
