@@ -135,7 +135,7 @@ section 11.
    * - E4
      - The clock tree had no plan of its own, no script measured its insertion delay or skew, and the count of macros clocked after their capture registers was written but never read.
      - medium
-     - Specification section 7.1 gives the trees of ``clk``, ``pclk`` and ``tck`` with their roots, cells, rule and budgets. The layout script builds them with the rule and bounds of the table, turns each inverter of the built trees into the buffer of its strength, sets each root to the table's cell or inserts one where the first level hangs straight on the pin, and stops when a cell of the trees is outside the table. A clock report holds every clock and corner to the budgets, and the flow check fails on a late macro or one without a clock arrival.
+     - Specification section 7.1 gives the trees of ``clk``, ``pclk`` and ``tck`` with their roots, cells, rule and budgets. The layout script builds them with the rule and bounds of the table and without inverters, sets each root to the table's cell or inserts one where the first level hangs straight on the pin, and stops when a cell of the trees is outside the table. A clock report holds every clock and corner to the budgets, and the flow check fails on a late macro or one without a clock arrival.
      - ``make clock-report`` and the flow check of ``make ci-flow``, with their self-tests, in CI and in run 21.
    * - E5
      - The wiring ECO stage called a command of the place-and-route tool's own and parsed its messages outside the tools folder.

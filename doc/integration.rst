@@ -18,8 +18,8 @@ every earlier release. Release 1.1, the three-lane block ``tubeworm``, is summar
 Release 2.2 repairs ten faults of the RTL of releases 2.0 and 2.1 in the aligner, the merge and its UNFLAGGED
 counters, the merged decoder, the deskew write path, the CTRL crossing and the reset of the held counters and the
 MBIST pass bits (Tubeworm-RSM specification and floorplan, section 12.1), and the Tubeworm-RSM interface specification
-states every rule that changed. Its layout flow is release 2.1's, except that the clock trees' inverters become
-buffers and each clock pin gets one root buffer (section 6.1), the wiring ECO reroutes faulty nets even where their
+states every rule that changed. Its layout flow is release 2.1's, except that the tree builder takes no inverters
+and each clock pin gets one root buffer (section 6.1), decap goes in ahead of the repair on global routes, the wiring ECO reroutes faulty nets even where their
 drivers could not move, and the noise ECO runs a second round after the sizing for fill (section 6.3).
 
 The figures of the layout in these notes are those of release 2.1's layout. They come from run 43, ``make signoff
@@ -422,10 +422,9 @@ Clock      ``func``    ``shift``     Domain
 =========  ==========  ============  =============================================================
 
 Each tree starts at one root buffer after its pin, ``sg13g2_buf_16`` for ``clk`` and ``pclk`` and ``sg13g2_buf_8`` for
-``tck``. The tree builder picks its own cells among ``sg13g2_buf_1`` to ``_16`` and takes pairs of inverters where
-they cost less than buffers. The layout script then turns each inverter of the built trees into the buffer of its
-strength, once every path to a sink is seen to pass an even number of them. It sets each root to its cell, inserts one
-where the builder drove the first level straight from the pin, and stops when a cell of the trees is outside these
+``tck``. The tree builder picks its own cells among ``sg13g2_buf_1`` to ``_16`` and is barred from inverters. The
+layout script sets each root to its cell, inserts one where the builder drove the first level straight from the pin,
+and stops when a cell of the trees is outside these
 (Tubeworm-RSM specification and floorplan, section 7.1). Every register therefore sees the edge of its clock's pin.
 The ``clk`` tree runs from the middle of the west edge into the four lane bands and the south band, and the tree
 builder places each of its buffers. The ``pclk`` registers lie in the south band, and so do the ``tck`` registers

@@ -302,7 +302,8 @@ Releases 1.0 and 1.1 have groups of 15 cells and their ties, with plain flops (`
 was measured to the nearest cell of a group, which met 250 um. Measured from group centres, release 1.0's layout
 gives 251.8 um, which ``runs/listed_misses`` keeps as release 1.0's listed miss.
 
-Decap fills at least half of the row space left after placement, and is placed before detailed routing. The
+Decap fills at least half of the row space left after placement, and is placed on the global routes ahead of the
+repair there, whose buffers would otherwise take the gaps, and so before detailed routing. The
 pre-scan cells are padded by two sites on each side in placement, which leaves gaps of four sites between them, the
 width of ``sg13g2_decap_4``. The padding is lifted for decap insertion. With a padding of one site the gaps took no
 decap, and decap reached only 49.9% of the free rows.
@@ -467,11 +468,10 @@ capture its read data (section 6, item 1). The flow reports each macro's lead ov
 flow check of every CI run fails on a macro clocked after them or without a clock arrival. On the release layout
 (run 43) the trees hold 3,098 buffers once the macros' leaf buffers are removed, and the rule lies on 108 of their
 nets. The tree builder picks the cells itself, because cells named on its command line give it another tree, and
-it takes pairs of inverters where they cost less than buffers. The layout script then turns each inverter of the
-built trees into the buffer of its strength, once every path to a sink is seen to pass an even number of them. It
-sets each root to the table's cell, and inserts one where the builder drove the first level straight from the pin.
-It stops when a cell of the trees is outside the table. Barring inverters in the builder gave a deeper tree with
-650 more buffers, which left too little row space for the decap of section 4.4.
+it is barred from inverters (``-no_inverters``), with which it builds a deeper tree of buffers that joins distant
+cells in twos to fours. The layout script sets each root to the table's cell, inserts one where the builder drove
+the first level straight from the pin, and stops when a cell of the trees is outside the table. The deeper tree
+takes more row space, so decap goes in ahead of the repair on global routes (section 4.4).
 
 7.1.1 Budgets
 ^^^^^^^^^^^^^
