@@ -1,6 +1,6 @@
 # ===========================================================================
 # global_route.tcl
-# Global routes, decap, repair on them and antenna diodes
+# Global routes, repair on them, decap and antenna diodes
 # ===========================================================================
 
 source flow/setup.tcl
@@ -26,14 +26,26 @@ estimate_parasitics -global_routing
 report_stage_timing global_route_before_repair
 
 # ---------------------------------------------------------------------------
+# Repair on global routes
+# ---------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_stage_timing global_route
+
+# ---------------------------------------------------------------------------
 # Decap
 # ---------------------------------------------------------------------------
 
 # The decap cells have no capacitance in Liberty, so each is given its area
 # and the target is the share of the free row area that decap must fill.
 # The rest stays free for antenna diodes and plain fill after routing.
-# Decap goes in ahead of the repair on global routes, whose buffers would
-# otherwise take the gaps that decap needs.
 proc free_row_area {} {
   set rows 0.0
   foreach row [$::block getRows] {
@@ -76,20 +88,6 @@ puts $report [format "decap share of the free area  %12.1f %%" [expr {100.0 * $d
 close $report
 puts [exec cat $build/reports/decap.txt]
 if {$decap_area < 0.5 * $free_area} { error "global_route: decap fills less than half of the free row area" }
-
-# ---------------------------------------------------------------------------
-# Repair on global routes
-# ---------------------------------------------------------------------------
-
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
-
-estimate_parasitics -global_routing
-report_stage_timing global_route
 
 # ---------------------------------------------------------------------------
 # Antennas
