@@ -40,10 +40,11 @@ REGISTER   = re.compile(r"^sg13g2_(s?df|sdf)\w*$")
 SCAN_PORT  = re.compile(r"^scan_(in|out)\[(\d+)\]$")
 CHAIN_END  = re.compile(r"\bchain (\d+) ends on ([A-Za-z_]\w*(?:\[\d+\])?)")
 REACH_ROW  = re.compile(r"(\d+(?:\.\d+)?) um from a group centre")
+DECAP_ROW  = re.compile(r"(\d+\.\d+)% of the free row area")
 TIE_CELL   = re.compile(r"^sg13g2_tie(lo|hi)$")
 TIE_LEVEL  = {"L_LO": "low", "L_HI": "high"}
 OUTPUT_PIN = {"X", "Y", "Q", "Q_N", "L_LO", "L_HI"}
-LISTED_ITEMS = ("scan_chain_end", "spare_reach")
+LISTED_ITEMS = ("scan_chain_end", "spare_reach", "decap")
 
 APB_PORTS  = {"pclk", "presetn", "psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr"}
 TAP_PORTS  = {"tck", "trst_n", "tms", "tdi", "tdo", "tdo_en"}
@@ -341,10 +342,11 @@ def blocked_spans(row_y0, row_y1, boxes):
     return merged
 
 
-def check_decap(report, placed, final, sizes, blocks):
+def check_decap(report, placed, final, sizes, blocks, release, key, listed):
     """Free row area after placement: row area outside macros and hard
     placement blockages, less every placed cell. Decap area: every
-    sg13g2_decap_* cell of the final layout."""
+    sg13g2_decap_* cell of the final layout. A share under the target passes
+    only at or above the share that the release's row lists."""
     dbu = placed["dbu"]
     height = row_height(placed)
     macro_boxes = []
@@ -369,9 +371,23 @@ def check_decap(report, placed, final, sizes, blocks):
     free = rows_area - cells
     decap = sum(area(master, sizes) for master, _ in final["components"].values() if DECAP.match(master))
     share = decap / free if free > 0 else 0.0
-    report.line("decap", free > 0 and share >= DECAP_SHARE,
-                f"{decap:.0f} um2 decap / ({rows_area:.0f} um2 open rows - {cells:.0f} um2 placed cells = "
-                f"{free:.0f} um2 free) = {100 * share:.1f}% (at least {100 * DECAP_SHARE:.0f}%)")
+    detail = (f"{decap:.0f} um2 decap / ({rows_area:.0f} um2 open rows - {cells:.0f} um2 placed cells = "
+              f"{free:.0f} um2 free) = {100 * share:.2f}% (at least {100 * DECAP_SHARE:.0f}%)")
+    missed = share < DECAP_SHARE
+    passed = free > 0
+    if key is None or listed is None:
+        passed = passed and not missed
+        if missed and key is not None:
+            detail += f", release {release} has no row {key}"
+    elif not missed:
+        passed = False
+        detail += f", row {key} lists {listed:.2f}%, stale as the layout meets the share"
+    elif round(100 * share, 2) < listed:
+        passed = False
+        detail += f", under the {listed:.2f}% that row {key} lists"
+    else:
+        detail += f", listed as a miss of release {release} by row {key}"
+    report.line("decap", passed, detail, listed=missed and passed)
 
 
 def check_spares(report, final, sizes, settings, release, key, listed):
@@ -845,6 +861,19 @@ def listed_reach(suffix, rows):
     return key, float(match.group(1))
 
 
+def listed_decap(suffix, rows):
+    """Decap share in percent that the release's row names as a miss."""
+    if suffix is None:
+        return None, None
+    key = f"decap_{suffix}"
+    if "decap" not in rows:
+        return key, None
+    match = DECAP_ROW.search(rows["decap"])
+    if not match:
+        raise InputError(f"row {key} names no 'N.NN% of the free row area'")
+    return key, float(match.group(1))
+
+
 def plain(name):
     return name.replace("\\", "") if name else "-"
 
@@ -995,6 +1024,7 @@ def main():
         suffix, rows = read_listed(args.listed, args.release)
         chain_row, chain_ends = listed_ends(suffix, rows)
         reach_row, reach_figure = listed_reach(suffix, rows)
+        decap_row, decap_figure = listed_decap(suffix, rows)
     except (InputError, OSError, ValueError, IndexError, KeyError, AttributeError) as error:
         print(f"{'inputs':<22} {error}  FAIL")
         print("check_layout: FAIL")
@@ -1003,7 +1033,7 @@ def main():
     checks = (
         lambda: check_aspect(report, final, settings),
         lambda: check_utilization(report, floorplan, sizes, blocks, settings),
-        lambda: check_decap(report, placed, final, sizes, blocks),
+        lambda: check_decap(report, placed, final, sizes, blocks, args.release, decap_row, decap_figure),
         lambda: check_spares(report, final, sizes, settings, args.release, reach_row, reach_figure),
         lambda: check_spare_ties(report, final, inputs),
         lambda: check_top_metal2(report, final, via_table),
