@@ -58,10 +58,11 @@ check-layout-1.0:
 	  || { echo "check-layout-1.0: FAIL, release 1.0's spare reach was not its listed miss"; exit 1; }
 
 # Every check line must fail on the bad layout, and the run must exit 1. Rows
-# of the list of misses must turn the scan chain end and the spare reach from
-# group centres into listed misses, while an untraced chain still fails, a
-# reach with no row or beyond its row fails, and a row that names a chain end
-# the layout lacks or a reach that it meets is rejected as stale. The runs
+# of the list of misses must turn the scan chain end, the spare reach from
+# group centres and the decap share into listed misses, while an untraced
+# chain still fails, a reach or a decap share with no row or beyond its row
+# fails, and a row that names a chain end the layout lacks or a reach that it
+# meets is rejected as stale. The runs
 # against the list leave out the bad settings, since their spare reach of
 # 400 um fails the reach item by itself.
 LAYOUT_BAD   := $(CHECKS_DIR)/layout
@@ -99,6 +100,8 @@ check-layout-selftest:
 	  || { echo "check-layout-selftest: FAIL, the untraced chain was listed"; exit 1; }
 	grep -qE '^spare reach .*row spare_reach_1_0  LISTED MISS$$' $(LAYOUT_BAD)/listed.log \
 	  || { echo "check-layout-selftest: FAIL, the listed spare reach was not accepted"; exit 1; }
+	grep -qE '^decap .*row decap_1_0  LISTED MISS$$' $(LAYOUT_BAD)/listed.log \
+	  || { echo "check-layout-selftest: FAIL, the listed decap share was not accepted"; exit 1; }
 	if $(check_bad_layout) --release 1.1 $(LAYOUT_ROWS) > $(LAYOUT_BAD)/stale.log; then \
 	  echo "check-layout-selftest: FAIL, the stale row passed"; exit 1; fi
 	grep -E '^(spare reach|scan chain ends) ' $(LAYOUT_BAD)/stale.log
@@ -106,11 +109,15 @@ check-layout-selftest:
 	  || { echo "check-layout-selftest: FAIL, the stale row was not rejected"; exit 1; }
 	grep -qE '^spare reach .*release 1\.1 has no row spare_reach_1_1  FAIL$$' $(LAYOUT_BAD)/stale.log \
 	  || { echo "check-layout-selftest: FAIL, the unlisted spare reach passed"; exit 1; }
+	grep -qE '^decap .*release 1\.1 has no row decap_1_1  FAIL$$' $(LAYOUT_BAD)/stale.log \
+	  || { echo "check-layout-selftest: FAIL, the unlisted decap share passed"; exit 1; }
 	if $(check_bad_layout) --release 1.2 $(LAYOUT_ROWS) > $(LAYOUT_BAD)/beyond.log; then \
 	  echo "check-layout-selftest: FAIL, the reach beyond its row passed"; exit 1; fi
 	grep -E '^spare reach ' $(LAYOUT_BAD)/beyond.log
 	grep -qE '^spare reach .*beyond the 300\.0 um that row spare_reach_1_2 lists  FAIL$$' $(LAYOUT_BAD)/beyond.log \
 	  || { echo "check-layout-selftest: FAIL, the reach beyond its row was not rejected"; exit 1; }
+	grep -qE '^decap .*under the 10\.00% that row decap_1_2 lists  FAIL$$' $(LAYOUT_BAD)/beyond.log \
+	  || { echo "check-layout-selftest: FAIL, the decap share under its row was not rejected"; exit 1; }
 	sed 's/spare_0_sg13g2_sdfrbpq_1_0/spare_1_sg13g2_sdfrbpq_1_0/g' $(LAYOUT_CASE)/bad_layout.def \
 	  > $(LAYOUT_BAD)/reach_met.def
 	grep -q '^ *- spare_1_sg13g2_sdfrbpq_1_0 ' $(LAYOUT_BAD)/reach_met.def \
@@ -121,7 +128,7 @@ check-layout-selftest:
 	grep -qE '^spare reach .*row spare_reach_1_0 lists 311\.9 um, stale as the layout meets the reach  FAIL$$' \
 	  $(LAYOUT_BAD)/met.log \
 	  || { echo "check-layout-selftest: FAIL, the stale reach row was not rejected"; exit 1; }
-	echo "check-layout-selftest: PASS, the chain end and the reach from group centres failed, were listed by their rows and rejected stale rows"
+	echo "check-layout-selftest: PASS, the chain end, the reach from group centres and the decap share failed, were listed by their rows and rejected stale rows or a share under its row"
 
 # ---------------------------------------------------------------------------
 # Scan shift through every chain
