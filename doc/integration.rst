@@ -19,7 +19,7 @@ Release 2.2 repairs ten faults of the RTL of releases 2.0 and 2.1 in the aligner
 counters, the merged decoder, the deskew write path, the CTRL crossing and the reset of the held counters and the
 MBIST pass bits (Tubeworm-RSM specification and floorplan, section 12.1), and the Tubeworm-RSM interface specification
 states every rule that changed. Its layout flow is release 2.1's, except that the tree builder takes no inverters
-and each clock pin gets one root buffer (section 6.1), decap goes in ahead of the repair on global routes, the wiring ECO reroutes faulty nets even where their
+and each clock pin gets one root buffer (section 6.1), the wiring ECO reroutes faulty nets even where their
 drivers could not move, and the noise ECO runs a second round after the sizing for fill (section 6.3).
 
 The figures of the layout in these notes are those of release 2.1's layout. They come from run 43, ``make signoff

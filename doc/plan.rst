@@ -302,8 +302,8 @@ Releases 1.0 and 1.1 have groups of 15 cells and their ties, with plain flops (`
 was measured to the nearest cell of a group, which met 250 um. Measured from group centres, release 1.0's layout
 gives 251.8 um, which ``runs/listed_misses`` keeps as release 1.0's listed miss.
 
-Decap fills at least half of the row space left after placement, and is placed on the global routes ahead of the
-repair there, whose buffers would otherwise take the gaps, and so before detailed routing. The
+Decap is to fill at least half of the row space left after placement, and is placed on the global routes after the
+repair there, before detailed routing. The
 pre-scan cells are padded by two sites on each side in placement, which leaves gaps of four sites between them, the
 width of ``sg13g2_decap_4``. The padding is lifted for decap insertion. With a padding of one site the gaps took no
 decap, and decap reached only 49.9% of the free rows.
@@ -471,7 +471,8 @@ nets. The tree builder picks the cells itself, because cells named on its comman
 it is barred from inverters (``-no_inverters``), with which it builds a deeper tree of buffers that joins distant
 cells in twos to fours. The layout script sets each root to the table's cell, inserts one where the builder drove
 the first level straight from the pin, and stops when a cell of the trees is outside the table. The deeper tree
-takes more row space, so decap goes in ahead of the repair on global routes (section 4.4).
+takes row space that decap would have had, which leaves release 2.2's decap just under half of the free rows
+(section 4.4).
 
 7.1.1 Budgets
 ^^^^^^^^^^^^^
@@ -919,7 +920,8 @@ what the block does.
 12.1 Release 2.2
 ----------------
 
-Release 2.2 changes the RTL as listed below, and the interface specification states each rule that changed.
+Release 2.2 changes the RTL and the layout flow as listed below, and the interface specification states each rule
+that changed.
 
 =================================  ==========================================================================
 Unit                               Change
@@ -942,5 +944,7 @@ CTRL crossing                      The held word changes only with the handshake
 Held counters, SKEW, pass bits     Held copies and SKEW keep through ``rst_n`` and clear at ``presetn``, and
                                    the MBIST pass bits keep through ``rst_n`` until the next start.
 Clock trees                        Roots set to the cells of section 7.1, and no inverters.
+Noise ECO                          A second round after the sizing for fill (section 7.3).
+Wiring faults                      Mended after every ECO's routing, with the cell nearest to each fault moved.
 ``ID`` register                    0x54570202
 =================================  ==========================================================================
