@@ -52,3 +52,17 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 42,2026-12-27,315c700+,4,noise ECO in a development build (make final; flow check; hand-off; clock report; noise check; own checks: 332 nets on the spacing rule; 327 drivers sized; every reset; clock and test net within the noise limit; worst 0.297),+0.178,,+0.049,1083 (global),0,,30_release_2_1.rst
 43,2026-12-27,3259f87,4,release 2.1 (make signoff SIGNOFF_FLAGS=--record CORES=14 on the release clone with an empty build folder and home; SIGNOFF PASS 29 passed; every own check passed),+0.380,0,+0.078,1083 (global),0,2782074,30_release_2_1.rst
 44,2026-12-27,222a411,4,release pass of release 2.1 on run 43's build (signoff run --release -j 14; ended without a verdict when the machine restarted during the IR drop check),,,,,,,30_release_2_1.rst
+45,2026-12-27,2f04066,4,trial of the first repairs (make ci-flow; stopped at the clock trees: the builder gave pclk an sg13g2_buf_8 root and tck an sg13g2_buf_16 one),,,,,,,45_release_2_2.rst
+46,2026-12-27,04371c3,4,trial with the roots set (make ci-flow; stopped at the clock trees: the snapshot gate's tree built of sg13g2_inv_1 and _4),,,,,,,45_release_2_2.rst
+47,2026-12-27,e7e6147,4,trial without inverters (stopped by hand during placement for the ID change; decided nothing),,,,,,,45_release_2_2.rst
+48,2026-12-27,406eee8,4,first layout of the release clone (make ci-flow; stopped at the clock trees: pclk's first level driven straight from the pin),,,,,,,45_release_2_2.rst
+49,2026-12-27,7f06954,4,layout with a root per pin (flow check passed; noise check failed: a scan-enable leaf at 0.386 on the router's parasitics after the sizing for fill; layout check failed: decap 49.96%),+0.152,0,+0.058,,0,,45_release_2_2.rst
+50,2026-12-27,7f06954+,4,trial: -buf_list with the five buffers in place of -no_inverters (the same tree at the clock tree stage; stopped),,,,,,,45_release_2_2.rst
+51,2026-12-27,be1e2c8,4,second noise round after the sizing for fill and a decap share of 0.62 (noise check passed; decap unchanged at 49.96%),+0.140,0,+0.059,,0,,45_release_2_2.rst
+52,2026-12-28,7f1c596,4,trial: the builder's inverters made buffers (1;510; stopped at the wiring ECO on a ring of a pre-scan net),,,,,,,45_release_2_2.rst
+53,2026-12-28,73ef277,4,trial: the wiring ECO reroutes the faulty nets (the same ring kept; stopped),,,,,,,45_release_2_2.rst
+54,2026-12-28,b159aa8,4,trial: the wiring ECO moves the cell nearest to the fault (ring cleared; stopped at the noise selection on an antenna diode of tck),,,,,,,45_release_2_2.rst
+55,2026-12-28,1a686fb,4,trial: an antenna diode is no receiver (flow check failed: setup -0.221 ns at slow on the aligner's compare stage; decap 571;589 um2),-0.221,-1.546,+0.048,,0,,45_release_2_2.rst
+56,2026-12-28,7cd4202,4,trial: no inverters and decap ahead of the repair on global routes (stopped at the second noise round on a ring of a counter net),,,,,,,45_release_2_2.rst
+57,2026-12-28,9ffbe21,4,trial: wiring faults mended after every ECO (flow check failed: setup -0.121 ns at slow; decap 578;487 um2),-0.121,-0.801,+0.042,,0,,45_release_2_2.rst
+58,2026-12-28,ac59024,4,release 2.2's layout (make ci-flow; handoff-ci; clock-arrivals; noise-check; own-checks on the release clone: flow check; timing with fill; model check and noise check passed; layout check failed on decap 49.96% before its row was listed),+0.140,0,+0.059,,0,,45_release_2_2.rst
