@@ -22,12 +22,16 @@ states every rule that changed. Its layout flow is release 2.1's, except that th
 and each clock pin gets one root buffer (section 6.1), the wiring ECO reroutes faulty nets even where their
 drivers could not move, and the noise ECO runs a second round after the sizing for fill (section 6.3).
 
-The figures of the layout in these notes are those of release 2.1's layout. They come from run 43, ``make signoff
-SIGNOFF_FLAGS=--record CORES=14`` on a clone of release 2.1's commit 3259f87, which ended in SIGNOFF PASS with 29
-checks passed, the lock check among them, and run 44, the release pass (``signoff run --release``) on run 43's build,
-which ended without a verdict when the machine restarted during its IR drop check. The hand-off views at both bounds,
-the model check, the port timing, the timing with fill, the clock report, the noise check and the project's own checks
-(sections 2, 3, 6, 7 and 10) are those that run 43 wrote before its sign-off.
+The figures of the layout in these notes are those of release 2.2's layout, the final layout of run 58. Run 58 built
+it with ``make ci-flow`` on commit ac59024, whose layout flow is that of the release commit 385723a, wrote the
+hand-off views with ``make -j4 handoff-ci`` and ran ``make clock-arrivals`` and ``make noise-check``, so the views,
+the model check, the port timing, the timing with fill, the clock arrivals and the noise check (sections 2, 6 and 7)
+are run 58's. Run 59, ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` in the same build on commit 385723a,
+left the layout as it was, judged the clock arrivals against release 2.2's listed misses and ran the layout check and
+the scan checks (sections 3.3, 6.2 and 10). It then stopped at the four-state run (``make xprop``), which failed on
+two assertions of the aligner, so the sign-off itself did not run. The sign-off's power, supply currents, IR drop,
+timing without fill and clock checks were therefore not measured for release 2.2 (sections 2.6, 4, 6.2 and 11), and
+the release pass (``signoff run --release``) was not run.
 
 2 Hand-off views
 ================
@@ -64,8 +68,8 @@ File                                Content                                     
 ``tubeworm4_CORNER_nofill.lib``     the same on the parasitics without fill         as above
 ==================================  ==============================================  =======================================
 
-The nominal SPEF and the single SDC of the three-lane hand-off are no longer written. The final netlist of run 43
-holds 108,302 decap and filler cells, which carry no signal.
+The nominal SPEF and the single SDC of the three-lane hand-off are no longer written. The final netlist of run 58
+holds 95,407 decap and filler cells, which carry no signal.
 
 2.2 Parasitics
 --------------
@@ -73,11 +77,11 @@ holds 108,302 decap and filler cells, which carry no signal.
 The parasitics are extracted in OpenROAD on one thread, once for each bound, from the final DEF with the kit's
 nominal extraction rules, which hold one corner. The extractor skips metal fill shapes, so an extraction of the
 layout as it stands holds no fill at all, and that is what the sign-off times. The hand-off session therefore copies
-each fill shape of the layout, 676,657 in run 43, onto ``VSS``, whose shapes the extractor counts as ground, and
+each fill shape of the layout, 664,188 in run 58, onto ``VSS``, whose shapes the extractor counts as ground, and
 then removes the fill. The real fill floats, and a floating shape adds to a wire's capacitance at most what the same
 shape tied to ground adds. Every wire's capacitance in these files is thus an upper bound, and the sign-off's
-extraction without fill gives the lower bound. In run 43 the extraction with fill holds 2,262,784 wires of 172,661
-nets, and the one without fill 1,635,165 wires of the same nets.
+extraction without fill gives the lower bound. In run 58 the extraction with fill holds 2,352,214 wires of 177,528
+nets, and the one without fill 1,736,125 wires of the same nets.
 
 The session sets the resistance of every cut as sign-off sets it, from the technology LEF (22 ohm a contact,
 20 ohm on Via1 to Via4, 4.0 ohm on TopVia1 and 2.2 ohm on TopVia2). The three files differ only in their
@@ -119,14 +123,14 @@ tree path, so the chip's tree builder sees the figures of section 6.2.
 ``shift`` (both at 1, every clock at 50 ns). Each is the mode's constraints as read on the final layout with its
 nominal parasitics, with propagated clocks, the uncertainties and port budgets of section 7, the drivers and loads
 of the budgets and 5% OCV. The port delays name one register clock pin near the mean clock arrival
-(``-reference_pin``), so the files need no project script. The reference pins of both files in run 43 follow.
+(``-reference_pin``), so the files need no project script. The reference pins of both files in run 58 follow.
 
 =========  ==========  ================================================================
 Clock      Ports       Reference pin
 =========  ==========  ================================================================
-``clk``    211         ``u_lane[1].u_merge.flag_count[3]$_DFFE_PP0P_/CLK``
-``pclk``   83          ``u_regs.u_apb.u_sync.stage2[2]$_DFF_PP0_/CLK``
-``tck``    6           ``u_tap.dr[8]$_DFFE_PN0P_/CLK``
+``clk``    211         ``u_lane[0].u_bist.address[6]$_DFFE_PP0P_/CLK``
+``pclk``   83          ``u_regs.u_apb.u_sync.stage1[5]$_DFF_PP0_/CLK``
+``tck``    6           ``u_tap.state[2]$_DFF_PN0_/CLK``
 =========  ==========  ================================================================
 
 The driving cells name the slow corner's cell library. The sign-off picks its reference pins on its own parasitics
@@ -143,17 +147,17 @@ within 20 ps, which is 0.3% of the ``clk`` period and well inside the least port
 either side, a direction that differs or a table that cannot be read fails the check. Its self-test rejects an
 altered model and a broken table.
 
-The check gave the following results in run 43, at each corner with the fill tied to ground and without fill.
+The check gave the following results in run 58, at each corner with the fill tied to ground and without fill.
 
 ======  =======  ================  ========  ====================================
 Corner  Bound    Figures compared  Failures  Largest difference (model less flat)
 ======  =======  ================  ========  ====================================
-slow    fill     566               0         -12.4 ps, ``scan_in[11]`` setup
-slow    no fill  566               0         -12.4 ps, ``scan_in[6]`` setup
-typ     fill     566               0         -12.5 ps, ``scan_in[13]`` setup
-typ     no fill  566               0         -12.0 ps, ``scan_in[6]`` setup
-fast    fill     566               0         -12.3 ps, ``scan_in[6]`` setup
-fast    no fill  566               0         -12.1 ps, ``scan_in[12]`` setup
+slow    fill     567               0         12.7 ps, ``paddr[3]`` setup
+slow    no fill  567               0         12.6 ps, ``paddr[3]`` setup
+typ     fill     567               0         -10.7 ps, ``scan_en`` setup
+typ     no fill  567               0         -11.9 ps, ``scan_in[13]`` setup
+fast    fill     567               0         -11.7 ps, ``scan_in[13]`` setup
+fast    no fill  567               0         -12.4 ps, ``scan_in[13]`` setup
 ======  =======  ================  ========  ====================================
 
 The largest difference in each port group over both bounds of a corner follows (model less flat), with the bound
@@ -162,17 +166,19 @@ that gave it. Where both bounds give the same figure, the one with fill is named
 =============  ==================================  ==================================  ==================================
 Port group     slow (ps)                           typ (ps)                            fast (ps)
 =============  ==================================  ==================================  ==================================
-receive        -0.2 ``rxa_tag[8]`` hold, fill      -0.2 ``rxa_data[13]`` hold, fill    -0.2 ``rxa_data[7]`` hold, fill
-merged         -3.5 ``tx_tag[5]`` earliest, fill   -2.2 ``tx_status[26]`` earliest,    -1.4 ``tx_data[8]`` earliest, fill
-                                                   fill
-APB inputs     -10.0 ``paddr[5]`` setup, fill      -9.5 ``paddr[5]`` setup, fill       -8.6 ``paddr[6]`` setup, fill
-APB outputs    -1.1 ``prdata[13]`` earliest, no    -0.9 ``prdata[4]`` earliest, fill   -1.2 ``prdata[11]`` latest, no
+receive        -0.1 ``rxa_data[28]`` hold, fill    -0.2 ``rxb_data[12]`` setup, fill   -0.1 ``rxb_data[26]`` hold, fill
+merged         -2.2 ``tx_status[9]`` earliest,     -1.5 ``tx_data[1]`` earliest, fill  -1.0 ``tx_status[8]`` earliest,
                fill                                                                    fill
-TAP            -4.9 ``tdi`` setup, fill            -4.5 ``tdi`` setup, fill            -3.9 ``tdi`` setup, fill
-scan inputs    -12.4 ``scan_in[11]`` setup, fill   -12.5 ``scan_in[13]`` setup, fill   -12.3 ``scan_in[6]`` setup, fill
-scan outputs   4.9 ``scan_out[6]`` latest, fill    3.1 ``scan_out[12]`` latest, fill   2.1 ``scan_out[10]`` latest, fill
-resets         -5.7 ``trst_n`` setup, fill         -5.2 ``trst_n`` setup, fill         -4.7 ``trst_n`` setup, fill
-test controls  0.7 ``test_mode`` setup, no fill    0.9 ``test_mode`` setup, no fill    0.6 ``test_mode`` setup, fill
+APB inputs     12.7 ``paddr[3]`` setup, fill       9.9 ``paddr[3]`` setup, fill        10.1 ``paddr[3]`` setup, no fill
+APB outputs    1.5 ``prdata[26]`` latest, fill     1.2 ``prdata[2]`` latest, fill      0.9 ``prdata[14]`` latest, no
+                                                                                       fill
+TAP            -2.4 ``tdi`` setup, fill            -2.2 ``tdi`` setup, fill            -2.0 ``tdi`` setup, fill
+scan inputs    -11.0 ``scan_in[13]`` setup, no     -11.9 ``scan_in[13]`` setup, no     -12.4 ``scan_in[13]`` setup, no
+               fill                                fill                                fill
+scan outputs   -5.4 ``scan_out[12]`` earliest,     1.0 ``scan_out[14]`` latest, no     1.2 ``scan_out[8]`` latest, fill
+               fill                                fill
+resets         -3.3 ``rst_n`` setup, fill          -3.2 ``rst_n`` setup, fill          -3.0 ``rst_n`` setup, fill
+test controls  -10.7 ``scan_en`` setup, fill       -10.7 ``scan_en`` setup, fill       -10.6 ``scan_en`` setup, fill
 =============  ==================================  ==================================  ==================================
 
 2.6 Timing with fill
@@ -181,38 +187,33 @@ test controls  0.7 ``test_mode`` setup, no fill    0.9 ``test_mode`` setup, no f
 ``make timing-with-fill`` times each mode at the slow, typ and fast corners, one session each, on the final DEF with
 the hand-off parasitics, the corner's Liberty as the sign-off reads it, propagated clocks and the derates of the
 mode's constraints. Its check fails on a negative slack, an unparsed line, a session error or a missing report, and
-its self-test holds one bad case of each. Release 2.1's sign-off lists no miss of it. Before its last stage the flow
-sizes up cells on the paths that miss its 0.10 ns setup margin with the fill tied to ground, and in run 43 it grew 39
+its self-test holds one bad case of each. No miss of it is listed for release 2.2. Before its last stage the flow
+sizes up cells on the paths that miss its 0.10 ns setup margin with the fill tied to ground, and in run 58 it grew 41
 cells this way and added or removed none.
 
 The sign-off's ``slack`` check times the same layout on its own parasitics, which leave the fill out, as run 23
 found again with sign-off 1.6d. Every wire's capacitance lies between the two extractions, because the real fill
-lies between no fill and fill tied to ground. The worst slack over every path group follows in ns, without fill from
-the sign-off of run 43 and with the fill tied to ground from the timing with fill of run 43.
+lies between no fill and fill tied to ground. The worst slack over every path group with the fill tied to ground
+follows in ns, from the timing with fill of run 58. The sign-off's figures without fill were not measured for
+release 2.2 (section 1).
 
-=====  ======  ================  ================  ================  ================
-Mode   Corner  Setup, no fill    Setup, fill       Hold, no fill     Hold, fill
-=====  ======  ================  ================  ================  ================
-func   slow    +0.3797           +0.2236           +0.2842           +0.2959
-func   typ     +2.3355           +2.3329           +0.1632           +0.1671
-func   fast    +2.6496           +2.6460           +0.0781           +0.0836
-shift  slow    +12.8015          +12.6626          +0.3163           +0.2959
-shift  typ     +13.4481          +13.3684          +0.1855           +0.1671
-shift  fast    +13.8159          +13.7716          +0.0974           +0.0836
-=====  ======  ================  ================  ================  ================
+=====  ======  ================  ================
+Mode   Corner  Setup, fill       Hold, fill
+=====  ======  ================  ================
+func   slow    +0.2035           +0.2638
+func   typ     +2.4760           +0.1706
+func   fast    +2.7489           +0.0923
+shift  slow    +13.4624          +0.2639
+shift  typ     +13.8358          +0.1706
+shift  fast    +14.0312          +0.0923
+=====  ======  ================  ================
 
-The sign-off's worst setup path at slow lies in lane 2's merged decoder (``u_keyeq.gamma[0]`` to
-``u_keyeq.lambda[130]``), and its worst hold path at fast runs from a register of lane 1's deskew A unit into
-``A_DIN[12]`` of the unit's SRAM. With the fill tied to ground every figure is positive. The worst setup path at
-slow is then a recovery path from the core reset synchronizer (``u_core_reset.stage2``) to the reset pin of a
-counter bit of lane 0 in the register file (``g_counter[8].u_counter.held[3]``), and the worst hold path, at fast in
-both modes, runs from one of lane 3's counters in the register file into the scan data pin of another (``held[11]``
-to ``live[5]``).
+No endpoint fails in any of the six sessions. The worst setup path at slow lies in the aligner's compare stage
+(``u_align.head_tag[2]`` to ``u_align.compare_ready``), and the worst hold path, at fast in both modes, runs from a
+register of lane 1's branch A decoder into the scan data pin of a read-data register of its SRAM wrapper
+(``packed_word[29]`` to ``u_ram.rdata[18]``).
 
-The hold slack of ``func`` rises with the fill at every corner while that of ``shift`` falls, so a path's slack need
-not lie between the two figures, and only the wire capacitance is bounded. The sign-off's ``electrical``, ``clocks``
-and ``sdc`` checks passed on the same layout in run 43, with no pin over its slew, capacitance or fanout limit at
-any corner.
+Only the wire capacitance is bounded, so a path's slack need not lie between the figures with and without fill.
 
 3 Outline and pins
 ==================
@@ -315,23 +316,25 @@ to these buses must reach both stretches.
 3.3 Layout check
 ----------------
 
-The project's layout check (``make check-layout``) passes all twelve of its checks on run 43's layout, with the
-figures below.
+The project's layout check (``make check-layout``) passed 11 of its 12 checks on run 58's layout in run 59, and the
+decap share, which misses its limit, is release 2.2's listed miss (row ``decap_2_2`` of ``runs/listed_misses``). Its
+figures follow.
 
 =================  ======================================================  ==================
 Check              Measured                                                Limit
 =================  ======================================================  ==================
 Outline            core 1.600:1                                            1.5:1 to 1.7:1
-Utilization        62.0% of the core, cells and macros                     62% +- 2 points
-Decap              50.9% of the free row area (607,819 of 1,193,752 um2)   at least 50%
-Spare share        0.94% of 173,128 instances without fill, decap and      0.8% to 1.5%
+Utilization        63.1% of the core, cells and macros                     62% +- 2 points
+Decap              49.96% of the free row area (563,765 of 1,128,323       at least 50%
+                   um2), listed miss
+Spare share        0.83% of 177,890 instances without fill, decap and      0.8% to 1.5%
                    diodes
-Spare reach        242.9 um from a group's centre, at (2,911, 1,003) um    250 um
+Spare reach        244.5 um from a group's centre, at (2,911, 1,433) um    250 um
 Spare ties         every spare input except the clocks tied low            all tied
 TopMetal2 spacing  least gap 40.00 um, 0 pairs under 5 um                  5 um
 Pin edges          308 signal pins, 0 on a wrong edge                      section 3.2
-Port registers     183 port paths, farthest cell 93.2 um from its pin      100 um
-                   (``rxb_data[27]``)
+Port registers     183 port paths, farthest cell 99.1 um from its pin      100 um
+                   (``rxa_tag[10]``)
 Scan chain ends    16 chains traced, none ends on a receive or merged      no port register
                    port register
 Supply pins        6 of 6 a rail, on TopMetal2 at the north edge           6 a rail
@@ -341,8 +344,10 @@ Signal layers      Metal1 to Metal5                                        Metal
 The port register check holds every cell between a receive or merged pin and its register within 100 um of the pin,
 measured along x plus y, so that the chip sees the same short wire at every pin of a port. The farthest cell is a
 hold buffer that repair added at the fast corner, and the port timing of section 7.2 includes it. The flow measured
-55.6% decap when it placed the decap (607,819 of 1,092,840 um2), and the layout check takes the free area as the
-open rows less every cell of the detailed placement and the decap area from the final layout.
+54.9% decap when it placed the decap (563,765 of 1,026,713 um2), and the layout check takes the free area as the
+open rows less every cell of the detailed placement and the decap area from the final layout. The decap share falls
+short because the deeper ``clk`` tree that the tree builder makes without inverters takes row gaps that decap would
+fill (Tubeworm-RSM specification and floorplan, section 7.1).
 
 4 Supply
 ========
@@ -352,44 +357,12 @@ in from the edge and sits on the north end of a TopMetal1 strap of its rail. The
 pins, because the block's drop is computed with every pin as a feed, and a rail with an open pin has a higher drop
 than section 11 allows.
 
-The current through each pin follows, at the workload's power in run 43. It is the sum of the currents in the
-resistors that leave the pin's shape in the sign-off's static analysis, which feeds each rail from its six pins as
-ideal sources. Pins are numbered from the west, and x is the pin's centre from the west edge of the die.
-
-===  ================  ==============  ================  ==============
-Pin  ``VDD`` x (um)    ``VDD`` (mA)    ``VSS`` x (um)    ``VSS`` (mA)
-===  ================  ==============  ================  ==============
-1    238.16            29.61           271.16            26.40
-2    766.16            26.39           799.16            28.83
-3    1,228.16          26.57           1,261.16          28.15
-4    1,690.16          26.55           1,723.16          28.15
-5    2,218.16          25.96           2,251.16          27.20
-6    2,680.16          27.95           2,713.16          24.30
-all                    163.03                            163.03
-===  ================  ==============  ================  ==============
-
-Each rail's sum lies within 0.05 mA of the power divided by 1.2 V. The twelve pins carry from 24.30 mA to 29.61 mA,
-within 11% of their mean of 27.17 mA. The conditions of these currents follow, with the currents at 1.25 times the
-workload's power, where the drop limit is set.
-
-===============================  ============================================================================
-Figure                           Run 43
-===============================  ============================================================================
-Workload                         bench run ``+test=workload`` in ``func``, ``clk`` at 160 MHz, 40 frames back
-                                 to back on both branches with 37 cycles of skew, power at typ_1p20V_25C with
-                                 the sign-off's parasitics of the final layout
-Power window                     6,646.9 to 65,221.9 ns (9,372 ``clk`` cycles), from the first frame that
-                                 leaves as a pair to the last receive beat, while every decoder is busy
-Power                            195.66 mW (11,461.0 nJ over the window)
-Current per rail                 163.05 mA
-Current per rail at 1.25 times   203.82 mA
-Largest pin at 1.25 times        37.01 mA (``VDD`` at x 238.16)
-===============================  ============================================================================
-
-The power splits into 36.46 mW in the clock trees, 103.18 mW in sequential cells, 34.04 mW in combinational logic
-and 21.98 mW in the 20 SRAMs, the last an estimate from the SRAM's typical Liberty view. It is the mean over the busy
-window at the typical corner from a simulation without cell delays, so it leaves out glitches and peaks within the
-window (Tubeworm-RSM static IR drop report, section 3).
+The pins are numbered from the west, and their centres lie at x = 238.16, 766.16, 1,228.16, 1,690.16, 2,218.16 and
+2,680.16 um on ``VDD`` and 33 um further east on ``VSS``. The current through each pin is the sum of the currents in
+the resistors that leave the pin's shape in the sign-off's static analysis, which feeds each rail from its six pins
+as ideal sources, at the power of the bench run ``+test=workload`` in ``func`` over the window in which every decoder
+is busy (Tubeworm-RSM static IR drop report, section 3). The power and the pin currents of release 2.2's layout were
+not measured, because run 59 stopped before the sign-off's ``power`` and ``ir`` checks (section 1).
 
 Inside the block the grid runs on Metal1 rails, Metal5 straps, TopMetal1 and TopMetal2 (Tubeworm-RSM static IR drop
 report, section 2), and the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to ``VDD`` and ``VSS``
@@ -427,29 +400,29 @@ layout script sets each root to its cell, inserts one where the builder drove th
 and stops when a cell of the trees is outside these
 (Tubeworm-RSM specification and floorplan, section 7.1). Every register therefore sees the edge of its clock's pin.
 The ``clk`` tree runs from the middle of the west edge into the four lane bands and the south band, and the tree
-builder places each of its buffers. The ``pclk`` registers lie in the south band, and so do the ``tck`` registers
-except 15 bits of the TAP's data register in lane bands 1 to 3. The trees of release 2.1's layout (run 43) follow,
-with the buffers, levels and sinks as the tree builder reports them. The noise ECO leaves their cells and nets as they
-are. Together they hold 3,118 buffers, and the builder's double-spacing rule lies on the 108 nets of their upper
-levels.
+builder places each of its buffers. The ``pclk`` registers lie in the south band. Of the 53 ``tck`` registers, 17 lie
+in the south band and 36 in lane bands 1 to 3, 25 of these within 35 um of the south band. The trees of release
+2.2's layout (run 58) follow, with the buffers, levels and sinks as the tree builder reports them. The noise ECO
+leaves their cells and nets as they are. Together they hold 3,791 buffers as built and 3,772 on the final layout,
+and the builder's double-spacing rule lies on 63 of their nets.
 
 =========  ========  ======  ======  ==================================================
 Clock      Buffers   Levels  Sinks   Place of the sinks
 =========  ========  ======  ======  ==================================================
-``clk``    3,078     12      17,944  every band
-``pclk``   17        3       68      south band
-``tck``    23        7       53      south band, 15 in lane bands 1 to 3
+``clk``    3,750     11      18,618  every band
+``pclk``   26        4       71      south band
+``tck``    15        4       53      south band, 36 in lane bands 1 to 3
 =========  ========  ======  ======  ==================================================
 
 Each SRAM takes ``A_CLK`` and ``A_BIST_CLK`` from its wrapper's clock gate, so that the macro is clocked ahead of
-the registers that capture its read data. In the flow's final report of run 43 every macro leads its capture
-registers by 0.367 to 0.386 ns at the slow corner, and no macro is clocked after them.
+the registers that capture its read data. In the flow's final report of run 58 every macro leads its capture
+registers by 0.383 to 0.646 ns at the slow corner, and no macro is clocked after them.
 
 6.2 Insertion delay
 -------------------
 
 The models carry the insertion delay below as their clock tree paths, at each corner and bound, from the model
-sessions of section 2.3 in run 43. It is timed with the models' constraints and the set's hand-off SPEF, without a
+sessions of section 2.3 in run 58. It is timed with the models' constraints and the set's hand-off SPEF, without a
 driver at the clock pin and without OCV. The least and the most are taken over every clock pin of the tree, the
 SRAMs' included, and the mean is the mean arrival at the registers, which the port budgets count from.
 
@@ -457,15 +430,15 @@ SRAMs' included, and the mean is the mean arrival at the registers, which the po
 Clock      Corner  Fill, least to most  Fill,      No fill, least to    No fill,
                    (ns)                 mean (ns)  most (ns)            mean (ns)
 =========  ======  ===================  =========  ===================  =========
-``clk``    slow    1.72 to 2.30         2.068      1.63 to 2.13         1.935
-``clk``    typ     1.14 to 1.56         1.395      1.08 to 1.45         1.304
-``clk``    fast    0.80 to 1.12         0.996      0.76 to 1.04         0.932
-``pclk``   slow    0.48 to 0.51         0.495      0.46 to 0.50         0.480
-``pclk``   typ     0.31 to 0.35         0.333      0.30 to 0.34         0.322
-``pclk``   fast    0.22 to 0.25         0.238      0.21 to 0.24         0.230
-``tck``    slow    1.12 to 1.17         1.155      1.02 to 1.07         1.053
-``tck``    typ     0.70 to 0.75         0.734      0.64 to 0.68         0.672
-``tck``    fast    0.47 to 0.51         0.499      0.43 to 0.47         0.456
+``clk``    slow    1.46 to 2.30         1.843      1.39 to 2.16         1.742
+``clk``    typ     0.94 to 1.49         1.202      0.89 to 1.40         1.137
+``clk``    fast    0.64 to 1.02         0.832      0.61 to 0.96         0.790
+``pclk``   slow    0.68 to 0.77         0.734      0.68 to 0.76         0.719
+``pclk``   typ     0.44 to 0.49         0.465      0.44 to 0.48         0.456
+``pclk``   fast    0.30 to 0.33         0.315      0.30 to 0.33         0.310
+``tck``    slow    0.51 to 0.55         0.526      0.47 to 0.50         0.486
+``tck``    typ     0.32 to 0.35         0.334      0.30 to 0.32         0.309
+``tck``    fast    0.21 to 0.24         0.222      0.20 to 0.22         0.207
 =========  ======  ===================  =========  ===================  =========
 
 The least ``clk`` delay is at an SRAM clock pin, which the tree clocks ahead of the macro's read registers. The port
@@ -478,42 +451,41 @@ The project's clock report (``make clock-report``) measures the trees against th
 bound. It takes the late arrival at every register and macro clock pin in ``func``, with the 5% OCV derate and the
 budgets' ``sg13g2_buf_4`` driving the clock pin, so its figures lie above those of the models. The register skew is
 the spread over the register clock pins, and the macro offset the largest distance of a macro clock pin from the
-mean register arrival. Its results on release 2.1's hand-off parasitics (run 43) follow, per clock pin,
-corner and fill bound, with the budget of each figure (specification, section 7.1.1). The chip's clock tree should
-count the block's ``clk`` insertion delay as the figures with fill at the slow corner for setup and without fill at
-the fast corner for hold.
+mean register arrival. Its results on release 2.2's hand-off parasitics follow, from the arrivals of run 58 as
+run 59 judged them, per clock pin, corner and fill bound, with the budget of each figure (specification, section
+7.1.1). The chip's clock tree should count the block's ``clk`` insertion delay as the figures with fill at the slow
+corner for setup and without fill at the fast corner for hold.
 
 =========  ======  =======  ======  =========  ==================  ==================  =================
 Clock      Corner  Bound    Pins    Mean (ns)  Least to most (ns)  Register skew (ns)  Macro offset (ns)
 =========  ======  =======  ======  =========  ==================  ==================  =================
-``clk``    slow    fill     17,924  2.429      2.072 to 2.648      0.388 of 0.20       0.357 of 0.50
-``clk``    slow    no fill  17,924  2.254      1.945 to 2.431      0.301 of 0.20       0.310 of 0.50
-``clk``    typ     fill     17,924  1.613      1.352 to 1.768      0.291 of 0.18       0.262 of 0.50
-``clk``    typ     no fill  17,924  1.499      1.277 to 1.628      0.232 of 0.18       0.222 of 0.50
-``clk``    fast    fill     17,924  1.133      0.935 to 1.246      0.229 of 0.16       0.199 of 0.50
-``clk``    fast    no fill  17,924  1.056      0.886 to 1.152      0.186 of 0.16       0.170 of 0.50
-``pclk``   slow    fill     68      0.765      0.755 to 0.774      0.019 of 0.40       none
-``pclk``   slow    no fill  68      0.724      0.712 to 0.730      0.019 of 0.40       none
-``pclk``   typ     fill     68      0.486      0.471 to 0.495      0.024 of 0.40       none
-``pclk``   typ     no fill  68      0.460      0.444 to 0.469      0.025 of 0.40       none
-``pclk``   fast    fill     68      0.324      0.304 to 0.335      0.031 of 0.40       none
-``pclk``   fast    no fill  68      0.309      0.293 to 0.319      0.026 of 0.40       none
-``tck``    slow    fill     53      1.275      1.246 to 1.287      0.041 of 1.00       none
-``tck``    slow    no fill  53      1.163      1.128 to 1.171      0.043 of 1.00       none
-``tck``    typ     fill     53      0.808      0.778 to 0.819      0.041 of 1.00       none
-``tck``    typ     no fill  53      0.741      0.709 to 0.751      0.042 of 1.00       none
-``tck``    fast    fill     53      0.547      0.518 to 0.558      0.039 of 1.00       none
-``tck``    fast    no fill  53      0.501      0.473 to 0.510      0.036 of 1.00       none
+``clk``    slow    fill     18,598  2.023      1.626 to 2.477      0.579 of 0.20       0.398 of 0.50
+``clk``    slow    no fill  18,598  1.912      1.547 to 2.329      0.505 of 0.20       0.366 of 0.50
+``clk``    typ     fill     18,598  1.319      1.048 to 1.605      0.375 of 0.18       0.272 of 0.50
+``clk``    typ     no fill  18,598  1.248      0.999 to 1.506      0.336 of 0.18       0.250 of 0.50
+``clk``    fast    fill     18,598  0.913      0.711 to 1.099      0.266 of 0.16       0.202 of 0.50
+``clk``    fast    no fill  18,598  0.867      0.683 to 1.034      0.238 of 0.16       0.184 of 0.50
+``pclk``   slow    fill     71      0.914      0.877 to 0.943      0.066 of 0.40       none
+``pclk``   slow    no fill  71      0.887      0.861 to 0.916      0.055 of 0.40       none
+``pclk``   typ     fill     71      0.571      0.558 to 0.587      0.029 of 0.40       none
+``pclk``   typ     no fill  71      0.556      0.539 to 0.574      0.035 of 0.40       none
+``pclk``   fast    fill     71      0.378      0.364 to 0.386      0.023 of 0.40       none
+``pclk``   fast    no fill  71      0.369      0.355 to 0.380      0.025 of 0.40       none
+``tck``    slow    fill     53      0.772      0.751 to 0.788      0.037 of 1.00       none
+``tck``    slow    no fill  53      0.684      0.676 to 0.697      0.020 of 1.00       none
+``tck``    typ     fill     53      0.474      0.462 to 0.489      0.027 of 1.00       none
+``tck``    typ     no fill  53      0.423      0.417 to 0.435      0.018 of 1.00       none
+``tck``    fast    fill     53      0.300      0.294 to 0.314      0.020 of 1.00       none
+``tck``    fast    no fill  53      0.270      0.265 to 0.281      0.017 of 1.00       none
 =========  ======  =======  ======  =========  ==================  ==================  =================
 
 The ``pclk`` and ``tck`` trees and every macro offset lie within their budgets. The ``clk`` tree misses its latest
-insertion delay and its register skew at every corner and bound, which stays an open item with these figures
-(section 14). The ``clk`` pins include the 180 spare flops of section 13.
+insertion delay and its register skew at every corner and bound, which release 2.2 lists as a miss with these
+figures (row ``clock_report_2_2`` of ``signoff/pending``, section 14), so the clock report passes. The ``clk`` pins
+include the 165 spare flops of section 13.
 
-The sign-off's ``clocks`` check of run 43, on its own parasitics without fill, found the ``clk`` port registers
-within 0.052 ns (slow), 0.056 ns (typ) and 0.058 ns (fast) of their mean arrival against 0.5 ns, the ``pclk`` and
-``tck`` port registers within 0.014 ns, and no register clock pin with a slew above 87.1 ps at typ against 150 ps.
-Its mean ``clk`` arrival at the registers is 2.124, 1.409 and 0.989 ns at slow, typ and fast.
+The sign-off's ``clocks`` check, which measures the spread of the port registers and the clock slew on the
+sign-off's own parasitics, was not run on release 2.2's layout (section 1).
 
 6.3 Noise on reset, clock and test nets
 ---------------------------------------
@@ -528,30 +500,39 @@ quieted. Each round extracts the router's own parasitics of its design, and the 
 test net whose peak exceeds 0.20 of the supply at the slow or the fast corner. Each selected net's driver becomes
 ``sg13g2_buf_4`` or ``sg13g2_inv_4`` where it was weaker, the net gets a non-default rule of twice the spacing, the
 cells that grew are legalized and every net of a cell that grew or moved is routed again. Clock nets over the bound
-are left as the tree builder made them. The final stage fills the design after the second round. Release 2.1's
-layout had the first round only, and in run 43 it selected 332 nets, 317 test-control nets and 15 reset nets,
-replaced their 327 drivers weaker than 4x, changed 1,795 cells in all with the legalization and routed 3,771 nets
-again.
+are left as the tree builder made them. The final stage fills the design after the second round. The rounds of run
+58 did the following.
 
-The check's results on release 2.1's layout (run 43) follow, on the hand-off parasitics with the fill tied to ground
-and without fill and on the router's own parasitics, which count coupling at every spacing. Each run covers 827
-reset nets, 3,176 clock nets and 3,403 test nets.
+=======================================  ==========================  ==========================
+Figure                                   After routing               After the sizing for fill
+=======================================  ==========================  ==========================
+Nets over 0.20                           401                         139
+Test-control nets on the spacing rule    323                         64
+Reset nets on the spacing rule           23                          16
+Drivers sized up to 4x                   338                         58
+Clock nets left as built                 55                          59
+Cells sized or moved                     3,650                       992
+Nets routed again                        7,224                       2,218
+=======================================  ==========================  ==========================
+
+The check's results on release 2.2's layout (run 58) follow, on the hand-off parasitics with the fill tied to ground
+and without fill and on the router's own parasitics, which count coupling at every spacing. Each run covers 909
+reset nets, 3,856 clock nets and 3,442 test nets.
 
 ======  ==========  ============  ============  ============  ===========
 Corner  Parasitics  Reset worst   Clock worst   Test worst    ``trst_n``
 ======  ==========  ============  ============  ============  ===========
-slow    fill        0.161         0.118         0.251         0.000
-slow    no fill     0.167         0.129         0.258         0.000
-fast    fill        0.138         0.113         0.223         0.000
-fast    no fill     0.145         0.138         0.228         0.000
-slow    router's    0.267         0.275         0.289         0.143
-fast    router's    0.268         0.287         0.297         0.178
+slow    fill        0.176         0.136         0.191         0.005
+slow    no fill     0.179         0.141         0.193         0.005
+fast    fill        0.142         0.123         0.156         0.005
+fast    no fill     0.144         0.128         0.158         0.005
+slow    router's    0.226         0.257         0.229         0.009
+fast    router's    0.216         0.279         0.265         0.010
 ======  ==========  ============  ============  ============  ===========
 
-No net exceeds the limit in any run. In run 43 the ECO gave the reset and test nets over 0.20 on the router's
-parasitics a driver of at least 4x and twice the spacing, and the leaves of the ``scan_en`` tree that
-exceed the limit on release 2.0's layout are no longer over it. The largest figure, 0.297 on a test net at fast on
-the router's parasitics, lies 0.003 under the limit.
+No net exceeds the limit in any run. The largest figure, 0.279 on a net of the ``clk`` tree (``clknet_5_1_0_clk``)
+at fast on the router's parasitics, lies 0.021 under the limit, and every reset and test net stays at or under
+0.265.
 
 7 Port timing
 =============
@@ -587,24 +568,24 @@ and clock uncertainty. Setup is how long before the clock edge the data must be 
 it the data must stay, and clock to output is the time from the edge to the data at the pin. A negative setup or
 hold is a requirement that is met that long on the other side of the edge.
 
-The figures of run 43 follow in ns, as the range over the pins of each group at each corner, with the fill tied to
+The figures of run 58 follow in ns, as the range over the pins of each group at each corner, with the fill tied to
 ground and without fill, counted from the rising edge at the ``clk`` pin with the budgets' driver.
 
 =============================================  ==================  ==================  ==================
 Group, figure and bound                        slow                typ                 fast
 =============================================  ==================  ==================  ==================
-``rxa_*`` setup, fill                          -1.0994 to -0.9224  -0.7600 to -0.6647  -0.5541 to -0.4992
-``rxa_*`` setup, no fill                       -0.9170 to -0.7425  -0.6367 to -0.5434  -0.4715 to -0.4176
-``rxa_*`` hold, fill                           1.3907 to 1.5604    0.9693 to 1.0660    0.7121 to 0.7619
-``rxa_*`` hold, no fill                        1.1910 to 1.3580    0.8351 to 0.9304    0.6224 to 0.6712
-``rxb_*`` setup, fill                          -1.1697 to -0.9026  -0.8015 to -0.6549  -0.5748 to -0.4913
-``rxb_*`` setup, no fill                       -0.9674 to -0.7489  -0.6670 to -0.5475  -0.4862 to -0.4180
-``rxb_*`` hold, fill                           1.3811 to 1.6351    0.9658 to 1.1102    0.7078 to 0.7843
-``rxb_*`` hold, no fill                        1.2060 to 1.4120    0.8446 to 0.9625    0.6258 to 0.6870
-``tx_*`` clock to output, earliest, fill       2.8076 to 3.3825    1.8517 to 2.1505    1.2917 to 1.4478
-``tx_*`` clock to output, earliest, no fill    2.6056 to 3.1707    1.7204 to 2.0219    1.2041 to 1.3659
-``tx_*`` clock to output, latest, fill         3.1677 to 3.7944    2.0969 to 2.4260    1.4725 to 1.6443
-``tx_*`` clock to output, latest, no fill      2.9429 to 3.5642    1.9510 to 2.2807    1.3759 to 1.5524
+``rxa_*`` setup, fill                          -1.0306 to -0.8253  -0.6527 to -0.5573  -0.4422 to -0.3881
+``rxa_*`` setup, no fill                       -0.9400 to -0.6887  -0.5948 to -0.4722  -0.4085 to -0.3432
+``rxa_*`` hold, fill                           1.2582 to 1.4342    0.8194 to 0.9204    0.5594 to 0.6142
+``rxa_*`` hold, no fill                        1.1205 to 1.3257    0.7538 to 0.8540    0.5236 to 0.5750
+``rxb_*`` setup, fill                          -1.0699 to -0.8323  -0.6689 to -0.5443  -0.4476 to -0.3815
+``rxb_*`` setup, no fill                       -0.9359 to -0.7493  -0.5909 to -0.4932  -0.4012 to -0.3510
+``rxb_*`` hold, fill                           1.2287 to 1.4720    0.7994 to 0.9331    0.5491 to 0.6167
+``rxb_*`` hold, no fill                        1.1367 to 1.3253    0.7432 to 0.8472    0.5152 to 0.5656
+``tx_*`` clock to output, earliest, fill       2.5216 to 2.6868    1.6151 to 1.7061    1.0906 to 1.1517
+``tx_*`` clock to output, earliest, no fill    2.3557 to 2.5456    1.5169 to 1.6165    1.0323 to 1.0882
+``tx_*`` clock to output, latest, fill         2.8595 to 3.0635    1.8369 to 1.9547    1.2519 to 1.3253
+``tx_*`` clock to output, latest, no fill      2.6758 to 2.9047    1.7286 to 1.8559    1.1833 to 1.2532
 =============================================  ==================  ==================  ==================
 
 The same figures counted from the mean ``clk`` arrival at the registers, which the budgets count from, follow. The
@@ -614,48 +595,48 @@ arrivals.
 =============================================  ==================  ==================  ==================
 Group, figure and bound                        slow                typ                 fast
 =============================================  ==================  ==================  ==================
-Mean ``clk`` arrival, fill                     2.2894              1.5166              1.0609
-Mean ``clk`` arrival, no fill                  2.1229              1.4074              0.9873
-``rxa_*`` setup, fill                          1.1900 to 1.3670    0.7566 to 0.8519    0.5068 to 0.5617
-``rxa_*`` setup, no fill                       1.2059 to 1.3804    0.7707 to 0.8641    0.5158 to 0.5696
-``rxa_*`` hold, fill                           -0.8987 to -0.7290  -0.5473 to -0.4506  -0.3488 to -0.2990
-``rxa_*`` hold, no fill                        -0.9319 to -0.7649  -0.5723 to -0.4770  -0.3649 to -0.3161
-``rxb_*`` setup, fill                          1.1197 to 1.3869    0.7151 to 0.8617    0.4861 to 0.5696
-``rxb_*`` setup, no fill                       1.1555 to 1.3740    0.7404 to 0.8600    0.5011 to 0.5693
-``rxb_*`` hold, fill                           -0.9084 to -0.6543  -0.5508 to -0.4064  -0.3531 to -0.2767
-``rxb_*`` hold, no fill                        -0.9168 to -0.7109  -0.5628 to -0.4449  -0.3615 to -0.3003
-``tx_*`` clock to output, earliest, fill       0.5182 to 1.0931    0.3351 to 0.6339    0.2308 to 0.3868
-``tx_*`` clock to output, earliest, no fill    0.4828 to 1.0478    0.3130 to 0.6145    0.2168 to 0.3786
-``tx_*`` clock to output, latest, fill         0.8782 to 1.5050    0.5803 to 0.9094    0.4116 to 0.5834
-``tx_*`` clock to output, latest, no fill      0.8201 to 1.4413    0.5436 to 0.8732    0.3886 to 0.5651
+Mean ``clk`` arrival, fill                     1.9056              1.2388              0.8540
+Mean ``clk`` arrival, no fill                  1.7999              1.1713              0.8101
+``rxa_*`` setup, fill                          0.8751 to 1.0804    0.5860 to 0.6814    0.4118 to 0.4659
+``rxa_*`` setup, no fill                       0.8599 to 1.1112    0.5765 to 0.6990    0.4015 to 0.4669
+``rxa_*`` hold, fill                           -0.6475 to -0.4714  -0.4194 to -0.3183  -0.2946 to -0.2399
+``rxa_*`` hold, no fill                        -0.6795 to -0.4742  -0.4174 to -0.3173  -0.2865 to -0.2351
+``rxb_*`` setup, fill                          0.8358 to 1.0734    0.5699 to 0.6945    0.4065 to 0.4725
+``rxb_*`` setup, no fill                       0.8641 to 1.0506    0.5804 to 0.6780    0.4089 to 0.4591
+``rxb_*`` hold, fill                           -0.6770 to -0.4337  -0.4393 to -0.3057  -0.3049 to -0.2373
+``rxb_*`` hold, no fill                        -0.6632 to -0.4746  -0.4281 to -0.3240  -0.2948 to -0.2445
+``tx_*`` clock to output, earliest, fill       0.6159 to 0.7812    0.3763 to 0.4674    0.2366 to 0.2976
+``tx_*`` clock to output, earliest, no fill    0.5558 to 0.7457    0.3456 to 0.4452    0.2222 to 0.2781
+``tx_*`` clock to output, latest, fill         0.9538 to 1.1579    0.5981 to 0.7160    0.3978 to 0.4713
+``tx_*`` clock to output, latest, no fill      0.8758 to 1.1048    0.5574 to 0.6846    0.3733 to 0.4431
 =============================================  ==================  ==================  ==================
 
-The latest setup and the earliest hold of branch A are both at ``rxa_data[9]``, whose path is also the sign-off's
-worst setup path at typ and fast, and those of branch B at ``rxb_data[8]``, at every corner and bound. The receive
-setup spreads over 0.27 ns at slow with fill on branch B against 0.18 ns on branch A. The merged port's fastest pin
-is ``tx_status[7]`` and its slowest ``tx_tag[7]``, in both the earliest and the latest clock to output and at every
-corner and bound.
+The largest setup and the least hold of branch B are both at ``rxb_data[18]`` at every corner and bound. Branch A's
+largest setup is at ``rxa_data[10]`` or ``rxa_tag[10]``, and its least hold at one of these or, at fast, at
+``rxa_data[4]``. The receive setup spreads over 0.24 ns at slow with fill on
+branch B against 0.21 ns on branch A. The merged port's latest clock to output is at ``tx_data[30]`` at slow and
+``tx_tag[11]`` at fast.
 
 7.3 Pin capacitance
 -------------------
 
-The models of run 43 give the following input capacitance, the largest of each group. The figures are those of the
+The models of run 58 give the following input capacitance, the largest of each group. The figures are those of the
 models with fill, which give the larger capacitance at every pin.
 
 ===================================================  ===========  ===========  ===========
 Inputs                                               slow (fF)    typ (fF)     fast (fF)
 ===================================================  ===========  ===========  ===========
-``clk``                                              121.4        111.5        101.9
-``pclk``                                             127.8        118.4        109.2
-``tck``                                              17.8         17.5         17.3
-``rxa_*``, ``rxb_*`` (``rxa_data[4]``)               11.3         10.5         9.7
-APB inputs (``paddr[6]``)                            169.4        152.8        136.4
-``rst_n``                                            10.2         9.6          9.0
-``presetn``                                          7.2          6.8          6.5
-``trst_n``                                           86.3         77.4         68.6
-``test_mode``                                        18.2         16.7         15.3
-``scan_en``                                          20.3         20.5         21.2
-``scan_in``, ``tms``, ``tdi`` (``scan_in[9]``)       289.1        258.6        228.1
+``clk``                                              23.9         24.5         25.3
+``pclk``                                             57.4         54.4         51.6
+``tck``                                              103.8        94.2         84.8
+``rxa_*``, ``rxb_*`` (``rxb_data[27]``)              11.8         11.0         10.2
+APB inputs (``paddr[6]``)                            59.5         53.6         47.7
+``rst_n``                                            61.9         56.8         51.9
+``presetn``                                          14.6         13.5         12.5
+``trst_n``                                           41.1         37.1         33.2
+``test_mode``                                        9.3          8.8          8.3
+``scan_en``                                          120.8        115.9        112.8
+``scan_in``, ``tms``, ``tdi`` (``scan_in[12]``)      410.5        367.7        325.1
 ===================================================  ===========  ===========  ===========
 
 8 Modes
@@ -738,18 +719,19 @@ domain. The chains are stitched by location after the first global placement, so
 placement. No chain ends on a synchronizer's first stage or on a receive or merged port register. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its clock. Chain 15 ends on the two flops behind
 ``tdo`` and ``tdo_en``, which take the falling edge of ``tck``, so a bit crosses it in one cycle less than its
-length and ``scan_out[15]`` changes on the falling edge. The chains of run 43's layout follow.
+length and ``scan_out[15]`` changes on the falling edge. The chains of run 58's layout follow.
 
 ==========================================  ========  ===========  ============  =========
 Chains                                      Clock     Flops each   Shift cycles  Inverting
 ==========================================  ========  ===========  ============  =========
-0 to 13                                     ``clk``   1,266        1,266         no
-14                                          ``pclk``  68           68            no
+2, 6 and 11                                 ``clk``   1,316        1,316         no
+0, 1, 3 to 5, 7 to 10, 12 and 13            ``clk``   1,315        1,315         no
+14                                          ``pclk``  71           71            no
 15                                          ``tck``   53           52            no
-all                                                   17,845
+all                                                   18,537
 ==========================================  ========  ===========  ============  =========
 
-The 180 spare flops of section 13 are scan flops as well (``sg13g2_sdfrbpq_1``) but lie on no chain. Each has its
+The 165 spare flops of section 13 are scan flops as well (``sg13g2_sdfrbpq_1``) but lie on no chain. Each has its
 clock on the ``clk`` tree and its ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low, so it stays in reset, takes no
 scan data and drives nothing. A pattern generator must treat them as flops that scan neither loads nor reads.
 
@@ -765,13 +747,13 @@ The chains are loaded and unloaded as follows.
    leaves its domain.
 3. Drive ``scan_in[i]`` after each rising edge of the chain's clock and read ``scan_out[i]`` before the next
    rising edge.
-4. A full load takes the chain's shift cycles from the table above, 1,266 on the ``clk`` chains. The first bit
+4. A full load takes the chain's shift cycles from the table above, 1,315 or 1,316 on the ``clk`` chains. The first bit
    shifted in ends in the flop nearest ``scan_out[i]``, and the bits unloaded during a load are the chain's previous
    contents, the last flop's first.
 5. Stop the clocks before ``scan_en`` or ``test_mode`` changes.
 
-The timing of ``shift`` in run 43, at 20 MHz with the hand-off parasitics and the fill tied to ground, gives setup
-+12.663 ns at slow and hold +0.084 ns at fast (section 2.6).
+The timing of ``shift`` in run 58, at 20 MHz with the hand-off parasitics and the fill tied to ground, gives setup
++13.462 ns at slow and hold +0.092 ns at fast (section 2.6).
 
 10.3 Registers added by a metal change
 --------------------------------------
@@ -802,9 +784,9 @@ the simulator, without cell delays, with ``clk`` at 20 MHz, ``pclk`` at 10 MHz a
 that strays into another domain shifts at the wrong rate and fails. Its self-test ties ``scan_in[3]`` low and must
 see both the trace and the shift fail at chain 3.
 
-Both the trace and the shift passed on all 16 chains of run 43's layout, with the chain lengths of the table above
-(17,845 flops), and left only the 180 tied-off spare flops off the chains. Both are among the project's own checks
-that run 43 ran before its sign-off.
+Both the trace and the shift passed on all 16 chains of run 58's layout in run 59, with the chain lengths of the
+table above (18,537 flops), and left only the 165 tied-off spare flops off the chains. The self-test failed chain 3
+in both, as it must.
 
 11 IR drop
 ==========
@@ -814,29 +796,12 @@ The specification allows a static drop of 2% per rail at 1.25 times the peak wor
 whole path from the chip's supply to the cells. The block's own drop is measured from its pins, which the analysis
 feeds as ideal sources, so the chip's grid up to the pins may take what the block leaves of the limit.
 
-The share of each rail follows, from the sign-off's ``ir`` check of run 43 at the power and currents of section 4.
-The figures at 1.25 times the power are scaled linearly, as static drop is.
-
-=========================================  ===========================  ===========================
-Figure                                     ``VDD``                      ``VSS``
-=========================================  ===========================  ===========================
-Limit at the workload's power              19.2 mV (1.6%)               19.2 mV (1.6%)
-Block, worst from its pins                 14.14 mV (1.178%)            13.51 mV (1.126%)
-Block, worst point (x, y in um)            (995.02, 344.47), lane 3     (758.36, 196.26), lane 3
-Block's share of the limit                 73.6%                        70.4%
-Left for the chip up to the pins           5.06 mV (0.422%)             5.69 mV (0.474%)
-Limit at 1.25 times the power              24.0 mV (2%)                 24.0 mV (2%)
-Block at 1.25 times the power              17.67 mV                     16.89 mV
-Left for the chip at 1.25 times            6.33 mV                      7.11 mV
-Chip's grid to all six pins, at most       31.0 mohm                    34.9 mohm
-=========================================  ===========================  ===========================
-
-The last row is the drop left for the chip divided by the rail's current, for a chip grid that feeds the six pins of
-a rail evenly. Both grids must be sized against the same limit before either is frozen. The worst point of each rail
-lies in lane 3's band, 1,508 um and 1,656 um south of the north edge, on ``VDD`` at a leaf buffer of the ``clk``
-tree (``clkbuf_leaf_296_clk``) and on ``VSS`` at a clock buffer of lane 3's branch A decoder. The block takes nearly
-three quarters of the limit, against under half in release 1.1, so a chip grid sized for release 1.1 (97.7 mohm on
-``VDD``) does not serve release 2.1.
+The block's drop is taken by the sign-off's ``ir`` check at the power and currents of section 4, and the figures at
+1.25 times the power are scaled linearly, as static drop is. What the block leaves of the limit, divided by the
+rail's current, gives the largest resistance of a chip grid that feeds the six pins of a rail evenly. Both grids must
+be sized against the same limit before either is frozen. The drop of release 2.2's layout was not measured, because
+run 59 stopped before the sign-off's ``ir`` check (section 1), so this release gives no share of the limit and no
+resistance for the chip's grid yet.
 
 12 Memory BIST
 ==============
@@ -936,25 +901,25 @@ tree. One row of groups lies 40 um below the keep-out of each lane's macro strip
 south edge, and the groups are spaced along the rows so that no point of the core lies more than 250 um from a
 group's centre.
 
-The spare cells of run 43's layout follow.
+The spare cells of run 58's layout follow.
 
 =========================================  ==================================================================
 Figure                                     Value
 =========================================  ==================================================================
-Groups                                     60, in 5 rows of 12, 240.9 um apart, centres from x = 140.4 um to
-                                           2,790.5 um
-Rows (cell row of the groups, y um)        79.38 (south band), 362.88 (lane 3), 790.02 (lane 2),
-                                           1,213.38 (lane 1), 1,636.74 (lane 0)
+Groups                                     55, in 5 rows of 11, 262.8 um apart, centres from x = 151.4 um to
+                                           2,779.4 um
+Rows (cell row of the groups, y um)        79.38 (south band), 389.34 (lane 3), 805.14 (lane 2),
+                                           1,220.94 (lane 1), 1,636.74 (lane 0)
 Group size                                 one cell row, 99.36 um wide
-Cells                                      1,620 (1,260 spare cells and 360 tie cells)
-Share of the instances (layout check)      0.94% of 173,128 instances without fill, decap and diodes
-Largest distance to a row (flow)           213.6 um
-Furthest core point (flow)                 242.7 um from a group's centre
-Furthest core point (layout check)         242.9 um from a group's centre, at (2,911, 1,003) um, and 220.6 um
+Cells                                      1,485 (1,155 spare cells and 330 tie cells)
+Share of the instances (layout check)      0.83% of 177,890 instances without fill, decap and diodes
+Largest distance to a row (flow)           207.9 um
+Furthest core point (flow)                 244.2 um from a group's centre
+Furthest core point (layout check)         244.5 um from a group's centre, at (2,911, 1,433) um, and 219.9 um
                                            from a group's nearest cell
-Free                                       all 1,260: 180 ``sg13g2_sdfrbpq_1``, 240 ``sg13g2_nand2_1``,
-                                           240 ``sg13g2_nor2_1``, 240 ``sg13g2_inv_2``, 180 ``sg13g2_buf_2``,
-                                           180 ``sg13g2_a21oi_1``
+Free                                       all 1,155: 165 ``sg13g2_sdfrbpq_1``, 220 ``sg13g2_nand2_1``,
+                                           220 ``sg13g2_nor2_1``, 220 ``sg13g2_inv_2``, 165 ``sg13g2_buf_2``,
+                                           165 ``sg13g2_a21oi_1``
 =========================================  ==================================================================
 
 14 Open items
@@ -962,9 +927,14 @@ Free                                       all 1,260: 180 ``sg13g2_sdfrbpq_1``, 
 
 The following is open for release 2.2.
 
+* The sign-off of release 2.2's layout has not run. Run 59 stopped at the four-state run, which failed on two
+  assertions of the aligner, so the sign-off's timing without fill, power, IR drop, clock, DRC, LVS and antenna
+  checks give no figure for this release (sections 2.6, 4, 6.2 and 11), and the release pass was not run.
 * The ``clk`` tree misses the specification's latest insertion delay and register skew at every corner and bound
-  (section 6.2, release 2.1's layout). A trunk laid out from the floorplan was tried in trial layouts and broke
-  targets held from release 2.0, so the tree stays the tree builder's.
+  (section 6.2), a listed miss of release 2.2. A trunk laid out from the floorplan was tried in trial layouts and
+  broke targets held from release 2.0, so the tree stays the tree builder's.
+* The decap fills 49.96% of the free row area against the specification's half (section 3.3), a listed miss of
+  release 2.2.
 * The aligner keeps a release that went without a branch for 4,082 cycles. A copy of that branch that starts later
   than that after its tag's release time, and is not late by its tag or its own release time, starts a new
   sequence, so its frame leaves a second time. Such a copy lies far beyond the window.
@@ -972,13 +942,13 @@ The following is open for release 2.2.
   the partner was already dropped at the slot limit, so that frame is lost. The case lies beyond the window, and no
   bench run covers it.
 * No capture mode is constrained or timed (``test_mode`` 1 with ``scan_en`` 0), and no test patterns have been
-  generated, so there is no stuck-at coverage. A pattern generator must treat the 180 spare flops as flops that scan
+  generated, so there is no stuck-at coverage. A pattern generator must treat the 165 spare flops as flops that scan
   neither loads nor reads.
 * The two hand-off bounds bracket each wire's capacitance, not each path's slack (section 2.6).
 * The abstract leaves the chip no routing over the block (section 5).
 * The mode constraints name the slow corner's library for the port drivers at every corner (section 2.4).
-* The power and the drop rest on the SRAM's typical Liberty view, so the SRAMs' share of them is an estimate. Only
-  static drop was analysed, and no dynamic drop was run.
+* The sign-off takes the power and the drop from the SRAM's typical Liberty view, so the SRAMs' share of them is an
+  estimate, and it analyses static drop only. No dynamic drop has been run.
 
 15 Release 1.1
 ==============
@@ -991,12 +961,12 @@ SIGNOFF_FLAGS=--record`` on a fresh clone of that commit with an empty build fol
 ``make release-1.1``, which writes its views into ``build/eco1/handoff/`` of a work tree of that commit under
 ``build/releases/1.1/``.
 
-The figures of release 1.1 that a chip needs follow beside those of release 2.2. The figures of the layout in
-release 2.2's column are those of release 2.1's layout (run 43). The four-lane block of releases 2.0 to 2.2 is a new
-block with its own outline, pins and views.
+The figures of release 1.1 that a chip needs follow beside those of release 2.2, whose column gives run 58's layout.
+The figures that only the sign-off measures were not measured for release 2.2 (section 1). The four-lane block of
+releases 2.0 to 2.2 is a new block with its own outline, pins and views.
 
 =====================================  ============================================  ====================================
-Figure                                 Release 1.1 (run 10)                          Release 2.2 (layout of run 43)
+Figure                                 Release 1.1 (run 10)                          Release 2.2 (runs 58 and 59)
 =====================================  ============================================  ====================================
 Block and ``ID``                       ``tubeworm``, 0x54570101                      ``tubeworm4``, 0x54570202
 Lanes and SRAMs                        3 and 15                                      4 and 20
@@ -1010,24 +980,24 @@ Views                                  ``tubeworm.*``, one SDC of ``func``,     
                                        parasitics without fill                       parasitics and models with the fill
                                                                                      tied to ground and without fill
 Model check                            slow and fast, 502 figures each, largest      slow, typ and fast at both bounds,
-                                       -11.9 ps (``scan_in[9]`` setup)               566 figures each, largest -12.5 ps
-``clk`` insertion delay in the models  1.44 to 1.98 ns, mean 1.825 ns                1.72 to 2.30 ns, mean 2.068 ns with
-at slow                                                                              fill, and 1.63 to 2.13 ns, mean
-                                                                                     1.935 ns without
-Workload power                         125.58 mW, reset to the end of traffic        195.66 mW, busy window
-Supply current a rail                  104.63 mA, 16.26 to 17.98 mA a pin            163.05 mA, 24.30 to 29.61 mA a pin
-Block's static drop, ``VDD``, ``VSS``  8.97 and 8.14 mV                              14.14 and 13.51 mV
-Chip's grid to all six pins, at most   97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``   31.0 mohm on ``VDD``, 34.9 mohm on
-                                                                                     ``VSS``
-Scan chains                            16, ``clk`` chains of 968 and 969 flops,      16, ``clk`` chains of 1,266 flops,
-                                       13,676 flops                                  17,845 flops
+                                       -11.9 ps (``scan_in[9]`` setup)               567 figures each, largest 12.7 ps
+                                                                                     (``paddr[3]`` setup)
+``clk`` insertion delay in the models  1.44 to 1.98 ns, mean 1.825 ns                1.46 to 2.30 ns, mean 1.843 ns with
+at slow                                                                              fill, and 1.39 to 2.16 ns, mean
+                                                                                     1.742 ns without
+Workload power                         125.58 mW, reset to the end of traffic        not measured
+Supply current a rail                  104.63 mA, 16.26 to 17.98 mA a pin            not measured
+Block's static drop, ``VDD``, ``VSS``  8.97 and 8.14 mV                              not measured
+Chip's grid to all six pins, at most   97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``   not measured
+Scan chains                            16, ``clk`` chains of 968 and 969 flops,      16, ``clk`` chains of 1,315 and
+                                       13,676 flops                                  1,316 flops, 18,537 flops
 MBIST_STATUS                           17 bits                                       22 bits
-Spare cells                            84 groups of 15 and their ties, plain flops,  60 groups of 27, scan flops, 1,260
+Spare cells                            84 groups of 15 and their ties, plain flops,  55 groups of 27, scan flops, 1,155
                                        1,243 free after the change                   free
 =====================================  ============================================  ====================================
 
 Release 1.1's notes left open a typ model without a comparison, port timing at slow and fast only, parasitics
 without the fill's coupling, no constrained capture mode and no test patterns, and a spare reach of 251.8 um from
-one group's centre. Releases 2.1 and 2.2 check the typ model, time the ports at all three corners and give
-parasitics with the fill tied to ground beside those without fill. Their spare reach is measured from group centres.
+one group's centre. Release 2.2 checks the typ model, times the ports at all three corners and gives parasitics
+with the fill tied to ground beside those without fill. Its spare reach is measured from group centres.
 The capture mode and the patterns stay open (section 14).

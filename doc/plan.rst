@@ -286,16 +286,16 @@ Cell                   Count
 Group                  27
 =====================  =====
 
-Run 13's placement gave the figures below.
+The placement of release 2.2's layout (run 58) gave the figures below.
 
 ==========================================  ==========================================================
-Figure                                      Run 13
+Figure                                      Run 58
 ==========================================  ==========================================================
 Rows of groups                              5 (one below each lane's strip, one in the south band)
-Groups a row, pitch                         12, 240.9 um apart
-Largest distance d to a row                 213.6 um
-Spare cells                                 1,620 in 60 groups (0.97% of 167,047 instances)
-Farthest core point from a group's centre   242.7 um
+Groups a row, pitch                         11, 262.8 um apart
+Largest distance d to a row                 207.9 um
+Spare cells                                 1,485 in 55 groups (0.87% of 170,536 instances)
+Farthest core point from a group's centre   244.2 um
 ==========================================  ==========================================================
 
 Releases 1.0 and 1.1 have groups of 15 cells and their ties, with plain flops (``sg13g2_dfrbpq_1``). Their reach
@@ -422,17 +422,18 @@ fill tied to ground. The flow therefore fills a copy of the routed design as the
 with the fill tied to ground, and sizes up the cells of every path that then misses the flow's setup margin of
 0.10 ns. Sizing only grows cells, so no row space is taken from decap or from the port paths' hold cells. The new
 sizes are given to the routed design, the cells that grew are legalized, and the nets of every cell that moved are
-routed again before the last stage fills. The table below gives the release layout's worst slack (run 43) without
-and with fill.
+routed again before the last stage fills. The table below gives the release layout's worst slack with the fill tied
+to ground (run 58). The sign-off's slack without fill was not measured for release 2.2, because its sign-off did not
+run (run 59 stopped before it).
 
-==========  ======  ====================  ====================
-Mode        Check   Without fill (ns)     Fill to ground (ns)
-==========  ======  ====================  ====================
-``func``    setup   +0.380 (slow)         +0.224 (slow)
-``func``    hold    +0.078 (fast)         +0.084 (fast)
-``shift``   setup   +12.802 (slow)        +12.663 (slow)
-``shift``   hold    +0.097 (fast)         +0.084 (fast)
-==========  ======  ====================  ====================
+==========  ======  ====================
+Mode        Check   Fill to ground (ns)
+==========  ======  ====================
+``func``    setup   +0.204 (slow)
+``func``    hold    +0.092 (fast)
+``shift``   setup   +13.462 (slow)
+``shift``   hold    +0.092 (fast)
+==========  ======  ====================
 
 7 Clocks, crossings and resets
 ==============================
@@ -446,9 +447,9 @@ Each clock has one tree, which the tree builder makes from the rules below. The 
 pin at the centre of the west edge, whose net runs to a root buffer about 450 um into the core. The tree's upper
 levels cross the core on Metal3 to Metal5 and branch into the four lane bands and the south band, and the lower
 levels end in leaf buffers, each of which drives one cluster of registers. The ``pclk`` and ``tck`` trees start at
-their pins on the south edge. The ``pclk`` registers all lie in the south band. Most ``tck`` registers do too, but 15
-bits of the TAP's data register are placed in lane bands 1 to 3. No trunk is laid out ahead of the builder, and
-the builder places every buffer of the tree itself.
+their pins on the south edge. The ``pclk`` registers all lie in the south band. The ``tck`` registers lie in the south
+band and in lane bands 1 to 3 (17 and 36 of 53 on the release layout, run 58, most of the latter at the south edge of
+lane band 3). No trunk is laid out ahead of the builder, and the builder places every buffer of the tree itself.
 
 ==============================  ===================================================================================
 Item                            Rule
@@ -466,12 +467,12 @@ Every register sees the edge of its clock's pin, since the tree holds no inverte
 wrapper's clock gate rather than from a leaf buffer, so that each macro is clocked ahead of the registers that
 capture its read data (section 6, item 1). The flow reports each macro's lead over its capture registers, and the
 flow check of every CI run fails on a macro clocked after them or without a clock arrival. On the release layout
-(run 43) the trees hold 3,098 buffers once the macros' leaf buffers are removed, and the rule lies on 108 of their
-nets. The tree builder picks the cells itself, because cells named on its command line give it another tree, and
-it is barred from inverters (``-no_inverters``), with which it builds a deeper tree of buffers that joins distant
-cells in twos to fours. The layout script sets each root to the table's cell, inserts one where the builder drove
-the first level straight from the pin, and stops when a cell of the trees is outside the table. The deeper tree
-takes row space that decap would have had, which leaves release 2.2's decap just under half of the free rows
+(run 58) the trees hold 3,772 buffers, and the rule lies on 63 of their nets. The tree builder picks the cells
+itself, because cells named on its command line give it another tree, and it is barred from inverters
+(``-no_inverters``), with which it builds a deeper tree of buffers that joins distant cells in twos to fours. The
+layout script sets each root to the table's cell, inserts one where the builder drove the first level straight from
+the pin, and stops when a cell of the trees is outside the table. The deeper tree takes row space that decap would
+have had, which leaves release 2.2's decap at 49.96% of the free rows (run 58), a listed miss of the release
 (section 4.4).
 
 7.1.1 Budgets
@@ -523,10 +524,11 @@ The budgets are derived as follows, from the timing plan and from what chip inte
 
 The project's clock report measures these figures per clock, corner and fill bound, for each band and overall, on the
 hand-off parasitics with the fill tied to ground and without fill. It fails when a budget is exceeded, a clock reaches
-no pin, or a report is missing or cannot be read. Release 2.1's ``clk`` tree misses the latest insertion delay and
-the register skew at every corner and bound (2.648 ns and 0.388 ns at the slow corner with fill, run 43), while its macro
-offsets and the ``pclk`` and ``tck`` trees meet their budgets. The misses are an open item of ``signoff/pending`` with
-their figures, and the clock report passes each of them only within the figure listed there.
+no pin, or a report is missing or cannot be read. Release 2.2's ``clk`` tree misses the latest insertion delay and
+the register skew at every corner and bound (2.477 ns and 0.579 ns at the slow corner with fill, run 58), while its
+macro offsets and the ``pclk`` and ``tck`` trees meet their budgets. The misses are an open item of
+``signoff/pending`` with their figures, and the clock report passes each of them only within the figure listed
+there.
 
 7.2 Crossings and resets
 ------------------------
@@ -600,13 +602,13 @@ cells that grew are legalized and every net of a cell that grew or moved is rout
   coupling at the least spacing that makes up 44% to 56% of the capacitance of the worst ``scan_en`` leaves.
 
 Clock nets are selected by the same bound but left as the tree builder made them, so that the ECO does not move a
-clock arrival, and the check holds them to the limit on the final layout like every other net. On release 2.1's
-layout the selection took 317 test-control nets and 15 reset nets, and sized 327 drivers of them (the record of runs
-30 to 44 gives the figures).
+clock arrival, and the check holds them to the limit on the final layout like every other net. On release 2.2's
+layout (run 58) the first round took 323 test-control nets and 23 reset nets and sized up 338 of their drivers, and
+the second took 64 and 16 and sized up 58.
 
-On the release layout (run 43) every net of the three classes is within the limit in every run of the check below.
-The worst test-control net is at 0.297 of the supply on the router's parasitics at the fast corner and at 0.258 on
-the hand-off parasitics, the worst clock net at 0.287 and the worst reset net at 0.268. ``trst_n`` is at 0.178 at
+On the release layout (run 58) every net of the three classes is within the limit in every run of the check below.
+The worst test-control net is at 0.265 of the supply on the router's parasitics at the fast corner and at 0.193 on
+the hand-off parasitics, the worst clock net at 0.279 and the worst reset net at 0.226. ``trst_n`` is at 0.010 at
 most, on the router's parasitics at the fast corner, and was not selected by the ECO.
 
 The project's noise check (``make noise-check``) measures the peak coupled noise on every net of the three classes
