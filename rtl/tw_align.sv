@@ -900,9 +900,11 @@ module tw_align (
   // A waiting word is never replaced, and a store that finds one waiting
   // belongs to a copy that its abort drops
   always_ff @(posedge clk) begin
-    for (int x = 0; x < 2; x++) begin
-      assert (!rst_n || !(to_write[x] & write_held[x]));
-      assert (!rst_n || !(store[x] & write_held[x]) || abort_drop[x]);
+    if (rst_n) begin
+      for (int x = 0; x < 2; x++) begin
+        assert (!(to_write[x] & write_held[x]));
+        assert (!(store[x] & write_held[x]) || abort_drop[x]);
+      end
     end
   end
 
