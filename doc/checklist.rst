@@ -7,40 +7,45 @@ Tubeworm-RSM tapeout checklist
 
 Tubeworm-RSM is the 1+1 hot-standby Reed-Solomon merger, built as one flat hard block, ``tubeworm4``, in IHP
 SG13G2 with four lanes, 20 single-port 256x32 SRAMs and one supply pair, and signed off at 160 MHz. This is the
-tapeout checklist of release 2.1 (``ID`` reads 0x54570200, the lane field of ``CONFIG`` reads 4). Release 2.1 keeps
-release 2.0's RTL and layout flow and adds a noise ECO after routing, which gives the noisy reset and test nets 4x
-drivers and twice the spacing, so its layout is a new one. It also brings the hand-off at both fill bounds, clock
-budgets derived from the timing plan and a noise check. Section 1.1 gives release 2.1's items with the runs that
-measured them. Sections 2 to 11 are release 2.0's items on release 2.0's layout, whose figures name release 2.0's
-runs, and section 12 summarizes release 1.1.
+tapeout checklist of release 2.2 (``ID`` reads 0x54570202, the lane field of ``CONFIG`` reads 4). Release 2.2
+repairs ten faults of the RTL of releases 2.0 and 2.1 and lays the block out again with release 2.1's flow, in which
+the tree builder now takes no inverters, each clock pin gets one root buffer, wiring faults are mended after every
+ECO's routing and the noise ECO runs a second round after the sizing for fill (Tubeworm-RSM specification and
+floorplan, section 12.1). Section 1.1 gives release 2.2's items with the runs that measured them. Section 1.2 and
+sections 2 to 11 are release 2.0's items on release 2.0's layout, whose figures name release 2.0's runs, and section
+12 summarizes release 1.1.
 
-1.1 Release 2.1
+1.1 Release 2.2
 ---------------
 
-The release layout is the final layout of run 43, which the flow of commit 3259f87 builds from the RTL. It equals
-release 2.0's layout up to detailed routing. The noise ECO then sized 327 drivers, put 332 nets on the spacing rule,
-moved 1,795 cells in legalization and routed 3,771 nets again, and the sizing for fill grew 39 cells. The figures
-of release 2.1's items come from the runs below.
+The release layout is the final layout of run 58, which the layout flow of commit 385723a builds from the RTL. The
+noise ECO's two rounds put 346 and 80 nets on the spacing rule and sized up 338 and 58 drivers, and the sizing for
+fill grew 41 cells. The figures of release 2.2's items come from the runs below, both in one build folder.
 
 =============  ==========  =====================================================================================
 Run            Commit      What it ran
 =============  ==========  =====================================================================================
-43             3259f87     ``make signoff SIGNOFF_FLAGS=--record CORES=14`` on a clone beside the locked limits
-                           with an empty build folder and an empty home. It built the layout, the hand-off views
-                           at both fill bounds with port timing, model check and timing with fill, and ran the
-                           clock report, the noise check, the project's own checks, the final-netlist proof, the
-                           proof of mutant 101 and the whole sign-off
-44             222a411     ``signoff run signoff/tubeworm4.toml --release -j 14`` on run 43's build, the release
-                           pass, with run 43's figures committed
-34             5c05d49     ``make release-2.0-signoff CORES=8`` on the same clone before it moved on to release
-                           2.1, with release 2.0's work tree outside its build folder
+58             ac59024     ``make ci-flow``, ``make -j4 handoff-ci``, ``make clock-arrivals``, ``make noise-check``
+                           and ``make own-checks``, on a commit whose layout flow is that of commit 385723a. It
+                           built the layout, the hand-off views at both fill bounds with port timing, model check
+                           and timing with fill, and the clock arrivals, and ran the noise check. The own checks
+                           stopped at the layout check, which at that commit held release 2.1's rows and so failed
+                           on the decap share
+59             385723a     ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on run 58's build. It kept
+                           run 58's layout and views, ran the flow check, the clock report, the noise check, the
+                           layout check and the scan checks with their self-tests, and stopped at the four-state
+                           run, before the sign-off
 =============  ==========  =====================================================================================
 
-Run 44 ended without a verdict when the machine restarted during its IR drop check, so the release pass of release
-2.1 was not completed.
+Run 59's four-state run (``make xprop``) saw no unknown control output in 484 samples, but two immediate assertions
+of the aligner's write path failed in it, so the make call stopped with an error. The idle check, the final-netlist
+proof, the proof of mutant 101 and the sign-off itself (``signoff run``) were not run, and neither was the release
+pass (``signoff run --release``). No figure of the sign-off exists for release 2.2.
 
-Run 41 signed off commit 315c700, a release candidate of 2.1 without the noise ECO whose layout was release 2.0's,
-and it is not a release (record of runs 30 to 44). The items of release 2.1 follow.
+Release 2.2 has two listed misses. The ``clk`` tree misses its latest insertion delay and register skew at every
+corner and bound, which the row ``project:clock_report_2_2`` of ``signoff/pending`` lists with its twelve figures,
+and the decap fills 49.96% of the free row area, which the row ``decap_2_2`` of ``runs/listed_misses`` lists. The
+items of release 2.2 follow.
 
 .. list-table::
    :header-rows: 1
@@ -54,68 +59,77 @@ and it is not a release (record of runs 30 to 44). The items of release 2.1 foll
    * - Sign-off
      - ``signoff run``, ``--release``
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 passed (run 43); release pass not completed (run 44)
-     - 43, 44
+     - not run, since run 59 stopped at the four-state run; the release pass not run
+     - none
    * - Timing
      - sign-off ``slack``, without fill
      - no negative slack in either mode at slow and fast
-     - setup +0.380 ns (``func``, slow) and hold +0.078 ns (``func``, fast); ``shift`` +12.802 ns and +0.097 ns
-     - 43
+     - not measured
+     - none
    * - Timing with fill
      - ``make timing-with-fill``
      - no negative slack in either mode at slow, typical and fast, with the fill tied to ground
-     - setup +0.224, +2.333 and +2.646 ns and hold +0.296, +0.167 and +0.084 ns in ``func`` at slow, typ and fast
-     - 43
+     - setup +0.204, +2.476 and +2.749 ns and hold +0.264, +0.171 and +0.092 ns in ``func`` at slow, typ and fast;
+       ``shift`` setup +13.462 ns at slow and hold +0.092 ns at fast
+     - 58
    * - Power and static drop
      - sign-off ``power``, ``ir``
      - drop at most 1.6% at the workload
-     - 195.66 mW over the busy window; 1.18% (14.1 mV) on ``VDD`` and 1.13% (13.5 mV) on ``VSS``
-     - 43
+     - not measured
+     - none
    * - Layout targets
      - ``make check-layout``
      - the twelve checks of the integration notes, section 3.3
-     - 12 of 12: decap 50.9%, farthest port cell 93.2 um, spare reach 242.9 um
-     - 43
+     - 11 of 12 met and the decap share listed: decap 49.96% (row ``decap_2_2``), farthest port cell 99.1 um, spare
+       reach 244.5 um
+     - 59
    * - Flow check
      - ``make ci-flow``
-     - no negative slack, no macro clocked after its capture registers
-     - setup +0.178 ns and hold +0.275 ns at slow, +2.542 and +0.049 ns at fast in ``func``
-     - 43
+     - no negative slack, the placement gate, no macro clocked after its capture registers
+     - setup +0.140 ns and hold +0.267 ns at slow, +2.681 and +0.059 ns at fast in ``func``; logic +0.383 ns and
+       reads +0.316 ns before the tree, reads +0.579 ns after it; 0 of 20 macros late
+     - 58
    * - Hand-off at both fill bounds
      - ``make handoff``, ``make -j4 handoff-ci``
      - SPEF and Liberty at slow, typical and fast with the fill tied to ground and without fill
      - 12 files, named by corner and bound
-     - 43
+     - 58
    * - Timing models
      - ``make model-check`` on all six sets
      - within 20 ps of flat timing
-     - 566 figures in each of the six sets, no failure, largest difference 12.5 ps (``scan_in[13]`` setup, typ with fill)
-     - 43
+     - 567 figures in each of the six sets, no failure, largest difference 12.7 ps (``paddr[3]`` setup, slow with
+       fill)
+     - 58
    * - Port timing summary
      - ``make port-timing``
      - every receive and merged pin's setup and latest clock to output from ``slow_fill``, hold and earliest from ``fast_nofill``
      - 100 receive and 83 merged pins, each with its four figures
-     - 43
+     - 58
    * - Clock trees
      - ``make clock-report``, both bounds
      - the budgets of specification section 7.1.1
-     - ``pclk``, ``tck`` and every macro offset within budget; ``clk`` misses its latest insertion delay (2.648 ns at slow with fill, 2.0 ns) and register skew (0.388 ns, 0.20 ns) at every corner and bound, an open item
-     - 43
+     - ``pclk``, ``tck`` and every macro offset within budget; ``clk`` misses its latest insertion delay (2.477 ns at slow with fill, 2.0 ns) and register skew (0.579 ns, 0.20 ns) at every corner and bound, listed in ``project:clock_report_2_2``
+     - 58, 59
    * - Noise on reset, clock and test nets
      - ``make noise-check``
      - 0.30 of the supply at slow and fast, fill tied to ground, no fill and the router's parasitics
-     - every net within in all six runs: worst test net 0.297, clock 0.287, reset 0.268, ``trst_n`` 0.178
-     - 43
-   * - Release 2.0 rebuilt
-     - ``make release-2.0-signoff``
-     - SIGNOFF PASS, record equal to run 25
-     - SIGNOFF PASS, 29 passed, record 26 of 26
-     - 34
-
-The ``clk`` trunk and the reset and test-control trunks of the specification's sections 7.1.1 and 7.3 were built
-into trial layouts (runs 31 to 40) and are not part of the release: every trial missed the clock budgets, and each
-one put through the flow check or the layout check broke a target held from release 2.0. The record of runs 30 to
-44 gives them.
+     - every net within in all six runs: worst clock net 0.279, test 0.265, reset 0.226, ``trst_n`` 0.010
+     - 58, 59
+   * - Scan chains
+     - ``make scan-flush``
+     - every flop on one of 16 chains, each chain traced and shifted
+     - 18,537 flops on 16 chains, 16 traced and 16 shifted, the 165 spare flops off the chains
+     - 59
+   * - Four-state run
+     - ``make xprop``
+     - no unknown control output after reset, no failing assertion
+     - 0 unknown outputs in 484 samples, 2 assertions of the aligner failed
+     - 59
+   * - Idle behaviour, final-netlist proof, mutant 101
+     - ``make idle-check``, ``make equivalence-final``, ``make mutant-101-proof``
+     - as for release 2.0 (section 6)
+     - not run
+     - none
 
 1.2 Release 2.0
 ---------------
