@@ -5,19 +5,19 @@ Tubeworm-RSM static IR drop report
 1 Design
 ========
 
-This is the static IR drop report of release 2.1, the four-lane block ``tubeworm4``. The block has one supply pair,
+This is the static IR drop report of the four-lane block ``tubeworm4``. The block has one supply pair,
 ``VDD`` and ``VSS`` at 1.2 V, and draws it only through six TopMetal2 pins per rail on the north edge. Inside the
 block the current flows south along vertical TopMetal1 straps, which horizontal TopMetal2 straps tie together, and
 down through Metal5 to the Metal1 rails of the rows and to the supply pins of the 20 SRAMs. The specification allows
 a static drop of 2% per rail at 1.25 times the peak workload's power, which is 1.6% (19.2 mV) at the workload's own
 power (Tubeworm-RSM specification and floorplan, section 5).
 
-Release 2.1 keeps release 2.0's grid and adds a noise ECO after routing, which sized 327 drivers up to 4x and moved
-1,795 cells in legalization. Its release run, run 43 (``make signoff SIGNOFF_FLAGS=--record`` on a clone of commit
-3259f87 with an empty build folder), measured 195.66 mW over the busy window and a static drop of 1.18% (14.1 mV) on ``VDD`` and 1.13% (13.5 mV) on
-``VSS``, against 195.59 mW, 1.18% and 1.13% in run 25, and ended in SIGNOFF PASS. The figures below come from release 2.0's release run,
-run 25, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 6336018 with an empty build folder, which
-ended in SIGNOFF PASS. Its ``power`` and ``ir`` checks take the power and
+Release 2.2's layout, the final layout of run 58, keeps release 2.0's grid. Its power and drop were not measured,
+because run 59 (``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on run 58's build) stopped at the
+four-state run before the sign-off's ``power`` and ``ir`` checks. Release 2.2 changes the RTL, the clock trees and
+the noise ECO, so the figures below are not release 2.2's. They come from release 2.0's release run, run 25,
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 6336018 with an empty build folder, which ended
+in SIGNOFF PASS. Its ``power`` and ``ir`` checks take the power and
 the drop over the window in which every decoder of every lane is busy, as commit e71ce3b set them. Run 26, the
 release pass on the same build, gave the same power and drop to the last digit. The release layout of that commit
 differs from release 2.0's first layout, that of run 15, by 34 cells that the flow sized up against the metal fill
