@@ -1,12 +1,13 @@
 =====================================================================================
-Runs 45 to 59: release 2.2, repairs of the RTL and a new layout
+Runs 45 to 60: release 2.2, repairs of the RTL and a new layout
 =====================================================================================
 
 Release 2.2 repairs ten faults of the RTL of releases 2.0 and 2.1, found by driving the ports with input that the
 interface specification allows, and lays the block out again. Runs 45 to 57 are development layouts of the repaired
 RTL, each stopped by a fault of the layout flow that the next one mends. Run 58 is the release layout with its flow
 check, hand-off views and project checks on a clone of the repository, and run 59 its sign-off in the same build
-folder at the release commit 385723a.
+folder at commit 385723a, which stopped at the four-state check, and run 60 the sign-off at the release commit
+b2eefc2.
 
 1 Repairs
 =========
@@ -173,8 +174,19 @@ registers behind their wrappers' clock gates (latest) and the held counters of t
 listed in ``signoff/pending`` with every corner and bound, and the decap share in ``runs/listed_misses``, after the
 three attempts of section 2.
 
-4 Sign-off (run 59)
-===================
+4 Sign-off (runs 59 and 60)
+===========================
 
-Run 59 is ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` at the release commit 385723a in run 58's
-build folder, whose layout stages it found up to date. It was running when this record was written.
+Run 59, ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` at commit 385723a in run 58's build folder,
+stopped at the project's four-state check. The write path's two immediate assertions of the aligner read unknown
+values at the first clock edge of the four-state simulation, before the reset had acted, and failed:
+
+::
+
+  ERROR: rtl/tw_align.sv:904: [ProcAssertFail] immediate assertion failed
+         Time: 3125  Scope: xprop_tb.dut.u_align
+  xprop: 484 samples, 0 unknown outputs
+
+Commit b2eefc2 judges them only out of reset. Synthesis of that commit gave a netlist equal byte for byte to run
+58's, so the layout stages stayed up to date, and the four-state check passed. Run 60 is the same call at b2eefc2.
+It was running when this record was written.

@@ -66,3 +66,4 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 56,2026-12-28,7cd4202,4,trial: no inverters and decap ahead of the repair on global routes (stopped at the second noise round on a ring of a counter net),,,,,,,45_release_2_2.rst
 57,2026-12-28,9ffbe21,4,trial: wiring faults mended after every ECO (flow check failed: setup -0.121 ns at slow; decap 578;487 um2),-0.121,-0.801,+0.042,,0,,45_release_2_2.rst
 58,2026-12-28,ac59024,4,release 2.2's layout (make ci-flow; handoff-ci; clock-arrivals; noise-check; own-checks on the release clone: flow check; timing with fill; model check and noise check passed; layout check failed on decap 49.96% before its row was listed),+0.140,0,+0.059,,0,,45_release_2_2.rst
+59,2026-12-28,385723a,4,sign-off of release 2.2 (make signoff SIGNOFF_FLAGS=--record on run 58's build; stopped at the four-state check on the write path's assertions at the first clock edge),,,,,,,45_release_2_2.rst
