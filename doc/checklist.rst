@@ -20,7 +20,7 @@ sections 2 to 11 are release 2.0's items on release 2.0's layout, whose figures 
 
 The release layout is the final layout of run 58, which the layout flow of commit 385723a builds from the RTL. The
 noise ECO's two rounds put 346 and 80 nets on the spacing rule and sized up 338 and 58 drivers, and the sizing for
-fill grew 41 cells. The figures of release 2.2's items come from the runs below, both in one build folder.
+fill grew 41 cells. The figures of release 2.2's items come from the runs below, all in one build folder.
 
 =============  ==========  =====================================================================================
 Run            Commit      What it ran
@@ -35,12 +35,18 @@ Run            Commit      What it ran
                            run 58's layout and views, ran the flow check, the clock report, the noise check, the
                            layout check and the scan checks with their self-tests, and stopped at the four-state
                            run, before the sign-off
+60             b2eefc2     the same call on the same build, with the aligner's write-path assertions judged only
+                           out of reset. It kept run 58's layout and views, passed the checks of run 59, the
+                           four-state run, the idle check and the final-netlist proof, and stopped at the proof of
+                           mutant 101, before the sign-off
 =============  ==========  =====================================================================================
 
-Run 59's four-state run (``make xprop``) saw no unknown control output in 484 samples, but two immediate assertions
-of the aligner's write path failed in it, so the make call stopped with an error. The idle check, the final-netlist
-proof, the proof of mutant 101 and the sign-off itself (``signoff run``) were not run, and neither was the release
-pass (``signoff run --release``). No figure of the sign-off exists for release 2.2.
+In run 59 the four-state run (``make xprop``) saw no unknown control output in 484 samples, but two immediate
+assertions of the aligner's write path failed at the first clock edge, before the reset had acted, so the make call
+stopped. Run 60 passed it. The proof of mutant 101 then stopped in run 60 because its reader of the RTL does not take
+an assertion of the register file (``design elaboration failed``), and the sign-off itself (``signoff run``) was not
+reached. The release pass (``signoff run --release``) was not run either, so no figure of the sign-off exists for
+release 2.2.
 
 Release 2.2 has two listed misses. The ``clk`` tree misses its latest insertion delay and register skew at every
 corner and bound, which the row ``project:clock_report_2_2`` of ``signoff/pending`` lists with its twelve figures,
@@ -59,7 +65,7 @@ items of release 2.2 follow.
    * - Sign-off
      - ``signoff run``, ``--release``
      - SIGNOFF PASS
-     - not run, since run 59 stopped at the four-state run; the release pass not run
+     - not run, since runs 59 and 60 stopped ahead of it; the release pass not run
      - none
    * - Timing
      - sign-off ``slack``, without fill
@@ -82,7 +88,7 @@ items of release 2.2 follow.
      - the twelve checks of the integration notes, section 3.3
      - 11 of 12 met and the decap share listed: decap 49.96% (row ``decap_2_2``), farthest port cell 99.1 um, spare
        reach 244.5 um
-     - 59
+     - 59, 60
    * - Flow check
      - ``make ci-flow``
      - no negative slack, the placement gate, no macro clocked after its capture registers
@@ -109,27 +115,38 @@ items of release 2.2 follow.
      - ``make clock-report``, both bounds
      - the budgets of specification section 7.1.1
      - ``pclk``, ``tck`` and every macro offset within budget; ``clk`` misses its latest insertion delay (2.477 ns at slow with fill, 2.0 ns) and register skew (0.579 ns, 0.20 ns) at every corner and bound, listed in ``project:clock_report_2_2``
-     - 58, 59
+     - 58 to 60
    * - Noise on reset, clock and test nets
      - ``make noise-check``
      - 0.30 of the supply at slow and fast, fill tied to ground, no fill and the router's parasitics
      - every net within in all six runs: worst clock net 0.279, test 0.265, reset 0.226, ``trst_n`` 0.010
-     - 58, 59
+     - 58 to 60
    * - Scan chains
      - ``make scan-flush``
      - every flop on one of 16 chains, each chain traced and shifted
      - 18,537 flops on 16 chains, 16 traced and 16 shifted, the 165 spare flops off the chains
-     - 59
+     - 59, 60
    * - Four-state run
      - ``make xprop``
      - no unknown control output after reset, no failing assertion
-     - 0 unknown outputs in 484 samples, 2 assertions of the aligner failed
-     - 59
-   * - Idle behaviour, final-netlist proof, mutant 101
-     - ``make idle-check``, ``make equivalence-final``, ``make mutant-101-proof``
-     - as for release 2.0 (section 6)
-     - not run
-     - none
+     - 0 unknown outputs in 484 samples in both runs; 2 assertions of the aligner failed in run 59, none in run 60
+     - 59, 60
+   * - Idle behaviour
+     - ``make idle-check``
+     - no gated clock edge and no SRAM access while idle, no SRAM pin active in reset
+     - passed: 74 gates, 20 memories and 8 solvers probed over 2,048 idle cycles, 0 failures; the self-test failed
+       its three mutant cases
+     - 60
+   * - Equivalence of the final netlist with the RTL
+     - ``make equivalence-final``
+     - proved equal, ``scan_en`` and ``test_mode`` at 0
+     - equivalent
+     - 60
+   * - Mutant 101
+     - ``make mutant-101-proof``
+     - the mutant shows at no output of the Chien search that has a reader
+     - not proved: the reader of the RTL stopped on an assertion of the register file
+     - 60
 
 1.2 Release 2.0
 ---------------

@@ -23,15 +23,17 @@ and each clock pin gets one root buffer (section 6.1), the wiring ECO reroutes f
 drivers could not move, and the noise ECO runs a second round after the sizing for fill (section 6.3).
 
 The figures of the layout in these notes are those of release 2.2's layout, the final layout of run 58. Run 58 built
-it with ``make ci-flow`` on commit ac59024, whose layout flow is that of the release commit 385723a, wrote the
-hand-off views with ``make -j4 handoff-ci`` and ran ``make clock-arrivals`` and ``make noise-check``, so the views,
-the model check, the port timing, the timing with fill, the clock arrivals and the noise check (sections 2, 6 and 7)
-are run 58's. Run 59, ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` in the same build on commit 385723a,
-left the layout as it was, judged the clock arrivals against release 2.2's listed misses and ran the layout check and
-the scan checks (sections 3.3, 6.2 and 10). It then stopped at the four-state run (``make xprop``), which failed on
-two assertions of the aligner, so the sign-off itself did not run. The sign-off's power, supply currents, IR drop,
-timing without fill and clock checks were therefore not measured for release 2.2 (sections 2.6, 4, 6.2 and 11), and
-the release pass (``signoff run --release``) was not run.
+it with ``make ci-flow`` on commit ac59024, whose layout flow is that of commit 385723a, wrote the hand-off views
+with ``make -j4 handoff-ci`` and ran ``make clock-arrivals`` and ``make noise-check``, so the views, the model check,
+the port timing, the timing with fill, the clock arrivals and the noise check (sections 2, 6 and 7) are run 58's.
+Runs 59 and 60, ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` in the same build on commits 385723a and
+b2eefc2, left the layout as it was and ran the clock report against release 2.2's listed misses, the layout check
+and the scan checks (sections 3.3, 6.2 and 10). Run 59 stopped at the four-state run (``make xprop``) on two
+assertions of the aligner, which commit b2eefc2 judges only out of reset. Run 60 passed the four-state run, the idle
+check and the final-netlist proof and stopped at the proof of mutant 101, whose reader does not take an assertion of
+the register file. The sign-off itself has therefore not run on release 2.2's layout, so its power, supply currents,
+IR drop, timing without fill and clock checks were not measured (sections 2.6, 4, 6.2 and 11), and the release pass
+(``signoff run --release``) was not run.
 
 2 Hand-off views
 ================
@@ -316,7 +318,7 @@ to these buses must reach both stretches.
 3.3 Layout check
 ----------------
 
-The project's layout check (``make check-layout``) passed 11 of its 12 checks on run 58's layout in run 59, and the
+The project's layout check (``make check-layout``) passed 11 of its 12 checks on run 58's layout in runs 59 and 60, and the
 decap share, which misses its limit, is release 2.2's listed miss (row ``decap_2_2`` of ``runs/listed_misses``). Its
 figures follow.
 
@@ -362,7 +364,7 @@ The pins are numbered from the west, and their centres lie at x = 238.16, 766.16
 the resistors that leave the pin's shape in the sign-off's static analysis, which feeds each rail from its six pins
 as ideal sources, at the power of the bench run ``+test=workload`` in ``func`` over the window in which every decoder
 is busy (Tubeworm-RSM static IR drop report, section 3). The power and the pin currents of release 2.2's layout were
-not measured, because run 59 stopped before the sign-off's ``power`` and ``ir`` checks (section 1).
+not measured, because the sign-off has not run on it (section 1).
 
 Inside the block the grid runs on Metal1 rails, Metal5 straps, TopMetal1 and TopMetal2 (Tubeworm-RSM static IR drop
 report, section 2), and the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to ``VDD`` and ``VSS``
@@ -452,7 +454,7 @@ bound. It takes the late arrival at every register and macro clock pin in ``func
 budgets' ``sg13g2_buf_4`` driving the clock pin, so its figures lie above those of the models. The register skew is
 the spread over the register clock pins, and the macro offset the largest distance of a macro clock pin from the
 mean register arrival. Its results on release 2.2's hand-off parasitics follow, from the arrivals of run 58 as
-run 59 judged them, per clock pin, corner and fill bound, with the budget of each figure (specification, section
+runs 59 and 60 judged them, per clock pin, corner and fill bound, with the budget of each figure (specification, section
 7.1.1). The chip's clock tree should count the block's ``clk`` insertion delay as the figures with fill at the slow
 corner for setup and without fill at the fast corner for hold.
 
@@ -784,7 +786,7 @@ the simulator, without cell delays, with ``clk`` at 20 MHz, ``pclk`` at 10 MHz a
 that strays into another domain shifts at the wrong rate and fails. Its self-test ties ``scan_in[3]`` low and must
 see both the trace and the shift fail at chain 3.
 
-Both the trace and the shift passed on all 16 chains of run 58's layout in run 59, with the chain lengths of the
+Both the trace and the shift passed on all 16 chains of run 58's layout in runs 59 and 60, with the chain lengths of the
 table above (18,537 flops), and left only the 165 tied-off spare flops off the chains. The self-test failed chain 3
 in both, as it must.
 
@@ -800,8 +802,8 @@ The block's drop is taken by the sign-off's ``ir`` check at the power and curren
 1.25 times the power are scaled linearly, as static drop is. What the block leaves of the limit, divided by the
 rail's current, gives the largest resistance of a chip grid that feeds the six pins of a rail evenly. Both grids must
 be sized against the same limit before either is frozen. The drop of release 2.2's layout was not measured, because
-run 59 stopped before the sign-off's ``ir`` check (section 1), so this release gives no share of the limit and no
-resistance for the chip's grid yet.
+the sign-off has not run on it (section 1), so this release gives no share of the limit and no resistance for the
+chip's grid yet.
 
 12 Memory BIST
 ==============
@@ -927,9 +929,9 @@ Free                                       all 1,155: 165 ``sg13g2_sdfrbpq_1``, 
 
 The following is open for release 2.2.
 
-* The sign-off of release 2.2's layout has not run. Run 59 stopped at the four-state run, which failed on two
-  assertions of the aligner, so the sign-off's timing without fill, power, IR drop, clock, DRC, LVS and antenna
-  checks give no figure for this release (sections 2.6, 4, 6.2 and 11), and the release pass was not run.
+* The sign-off of release 2.2's layout has not run, since runs 59 and 60 stopped at project checks ahead of it
+  (section 1). Its timing without fill, power, IR drop, clock, DRC, LVS and antenna checks give no figure for this
+  release (sections 2.6, 4, 6.2 and 11), and the release pass was not run.
 * The ``clk`` tree misses the specification's latest insertion delay and register skew at every corner and bound
   (section 6.2), a listed miss of release 2.2. A trunk laid out from the floorplan was tried in trial layouts and
   broke targets held from release 2.0, so the tree stays the tree builder's.
