@@ -37,9 +37,11 @@ define mutant_miter
 endef
 
 # $(1) register of lane 3's merged Chien search that must have no reader
+# The reader check reads the block without its assertions, which the
+# elaborator does not take and which drive nothing
 define chien_reader
 	yosys -q -l $(MUTANT_BUILD)/reader_$(1).log \
-	  -p 'read_slang $(RTL_FILES) $(MUTANT_CASE)/clock_gate_cell.sv $(MUTANT_CASE)/sram_box.sv --empty-blackboxes --top tubeworm4' \
+	  -p 'read_slang $(RTL_FILES) $(MUTANT_CASE)/clock_gate_cell.sv $(MUTANT_CASE)/sram_box.sv --empty-blackboxes --ignore-assertions --top tubeworm4' \
 	  -p 'opt_clean' \
 	  -p 'select -assert-count 1 c:$$driver$$u_lane?3?.u_dec_m.u_chien.last3' \
 	  -p 'select -assert-none c:$$driver$$u_lane?3?.u_dec_m.u_chien.$(1)'
