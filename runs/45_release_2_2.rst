@@ -1,13 +1,13 @@
 =====================================================================================
-Runs 45 to 60: release 2.2, repairs of the RTL and a new layout
+Runs 45 to 61: release 2.2, repairs of the RTL and a new layout
 =====================================================================================
 
 Release 2.2 repairs ten faults of the RTL of releases 2.0 and 2.1, found by driving the ports with input that the
 interface specification allows, and lays the block out again. Runs 45 to 57 are development layouts of the repaired
 RTL, each stopped by a fault of the layout flow that the next one mends. Run 58 is the release layout with its flow
 check, hand-off views and project checks on a clone of the repository, and run 59 its sign-off in the same build
-folder at commit 385723a, which stopped at the four-state check, and run 60 the sign-off at the release commit
-b2eefc2.
+folder at commit 385723a, which stopped at the four-state check. Run 60 stopped at the proof of mutant 101, and run
+61 is the sign-off at the release commit e0f6c61.
 
 1 Repairs
 =========
@@ -174,8 +174,8 @@ registers behind their wrappers' clock gates (latest) and the held counters of t
 listed in ``signoff/pending`` with every corner and bound, and the decap share in ``runs/listed_misses``, after the
 three attempts of section 2.
 
-4 Sign-off (runs 59 and 60)
-===========================
+4 Sign-off (runs 59 to 61)
+==========================
 
 Run 59, ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` at commit 385723a in run 58's build folder,
 stopped at the project's four-state check. The write path's two immediate assertions of the aligner read unknown
@@ -188,5 +188,9 @@ values at the first clock edge of the four-state simulation, before the reset ha
   xprop: 484 samples, 0 unknown outputs
 
 Commit b2eefc2 judges them only out of reset. Synthesis of that commit gave a netlist equal byte for byte to run
-58's, so the layout stages stayed up to date, and the four-state check passed. Run 60 is the same call at b2eefc2.
+58's, so the layout stages stayed up to date, and the four-state check passed. Run 60, the same call at b2eefc2, stopped at the proof of mutant 101. Its reader check elaborates the whole block
+with Yosys, whose SystemVerilog front end refused the concurrent assertions of the register core's CTRL and
+snapshot crossings (``error: encountered unsupported SVA feature``). Commit e0f6c61 has the reader check elaborate
+the block without assertions, which drive nothing, and the proof and its self-test then passed. Run 61 is the same
+call at e0f6c61.
 It was running when this record was written.
