@@ -39,14 +39,18 @@ Run            Commit      What it ran
                            out of reset. It kept run 58's layout and views, passed the checks of run 59, the
                            four-state run, the idle check and the final-netlist proof, and stopped at the proof of
                            mutant 101, before the sign-off
+61             e0f6c61     the same call on the same build, with the mutant 101 proof's reader taking the RTL
+                           without its assertions. It reached the sign-off (``signoff run``), whose report had
+                           not been written when this checklist was
 =============  ==========  =====================================================================================
 
 In run 59 the four-state run (``make xprop``) saw no unknown control output in 484 samples, but two immediate
 assertions of the aligner's write path failed at the first clock edge, before the reset had acted, so the make call
 stopped. Run 60 passed it. The proof of mutant 101 then stopped in run 60 because its reader of the RTL does not take
-an assertion of the register file (``design elaboration failed``), and the sign-off itself (``signoff run``) was not
-reached. The release pass (``signoff run --release``) was not run either, so no figure of the sign-off exists for
-release 2.2.
+an assertion of the register file (``design elaboration failed``), and the sign-off was not reached. In run 61 the
+sign-off's ``power`` and ``ir`` checks could not run, because the bench run ``+test=workload`` fails its idle check
+on the final netlist, and its ``gatesim`` check failed all 24 of its items. The release pass (``signoff run
+--release``) was not run, and no figure of the sign-off is given for release 2.2.
 
 Release 2.2 has two listed misses. The ``clk`` tree misses its latest insertion delay and register skew at every
 corner and bound, which the row ``project:clock_report_2_2`` of ``signoff/pending`` lists with its twelve figures,
@@ -65,13 +69,14 @@ items of release 2.2 follow.
    * - Sign-off
      - ``signoff run``, ``--release``
      - SIGNOFF PASS
-     - not run, since runs 59 and 60 stopped ahead of it; the release pass not run
-     - none
+     - no report: runs 59 and 60 stopped ahead of it, and in run 61 ``power`` and ``ir`` could not run and
+       ``gatesim`` failed; the release pass not run
+     - 61
    * - Timing
      - sign-off ``slack``, without fill
      - no negative slack in either mode at slow and fast
-     - not measured
-     - none
+     - no figure: the check passed 39 of 39 items in run 61, whose report had not been written
+     - 61
    * - Timing with fill
      - ``make timing-with-fill``
      - no negative slack in either mode at slow, typical and fast, with the fill tied to ground

@@ -31,9 +31,11 @@ b2eefc2, left the layout as it was and ran the clock report against release 2.2'
 and the scan checks (sections 3.3, 6.2 and 10). Run 59 stopped at the four-state run (``make xprop``) on two
 assertions of the aligner, which commit b2eefc2 judges only out of reset. Run 60 passed the four-state run, the idle
 check and the final-netlist proof and stopped at the proof of mutant 101, whose reader does not take an assertion of
-the register file. The sign-off itself has therefore not run on release 2.2's layout, so its power, supply currents,
-IR drop, timing without fill and clock checks were not measured (sections 2.6, 4, 6.2 and 11), and the release pass
-(``signoff run --release``) was not run.
+the register file. Run 61, the same call on commit e0f6c61, reached the sign-off. Its ``power`` and ``ir`` checks
+could not run, because the bench run ``+test=workload`` fails its idle check on the final netlist, and its
+``gatesim`` check failed all 24 of its items. Its report had not been written when these notes were, so they give
+no power, supply current, IR drop, timing without fill or clock figure of the sign-off (sections 2.6, 4, 6.2 and
+11), and the release pass (``signoff run --release``) was not run.
 
 2 Hand-off views
 ================
@@ -364,7 +366,7 @@ The pins are numbered from the west, and their centres lie at x = 238.16, 766.16
 the resistors that leave the pin's shape in the sign-off's static analysis, which feeds each rail from its six pins
 as ideal sources, at the power of the bench run ``+test=workload`` in ``func`` over the window in which every decoder
 is busy (Tubeworm-RSM static IR drop report, section 3). The power and the pin currents of release 2.2's layout were
-not measured, because the sign-off has not run on it (section 1).
+not measured, because the sign-off's ``power`` and ``ir`` checks could not run (section 1).
 
 Inside the block the grid runs on Metal1 rails, Metal5 straps, TopMetal1 and TopMetal2 (Tubeworm-RSM static IR drop
 report, section 2), and the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to ``VDD`` and ``VSS``
@@ -802,8 +804,8 @@ The block's drop is taken by the sign-off's ``ir`` check at the power and curren
 1.25 times the power are scaled linearly, as static drop is. What the block leaves of the limit, divided by the
 rail's current, gives the largest resistance of a chip grid that feeds the six pins of a rail evenly. Both grids must
 be sized against the same limit before either is frozen. The drop of release 2.2's layout was not measured, because
-the sign-off has not run on it (section 1), so this release gives no share of the limit and no resistance for the
-chip's grid yet.
+the sign-off's ``ir`` check could not run (section 1), so this release gives no share of the limit and no resistance
+for the chip's grid yet.
 
 12 Memory BIST
 ==============
@@ -929,9 +931,9 @@ Free                                       all 1,155: 165 ``sg13g2_sdfrbpq_1``, 
 
 The following is open for release 2.2.
 
-* The sign-off of release 2.2's layout has not run, since runs 59 and 60 stopped at project checks ahead of it
-  (section 1). Its timing without fill, power, IR drop, clock, DRC, LVS and antenna checks give no figure for this
-  release (sections 2.6, 4, 6.2 and 11), and the release pass was not run.
+* The sign-off of release 2.2's layout gives no figure yet (section 1). In run 61 the bench runs fail on the
+  gate-level netlists, so its ``power``, ``ir`` and ``gatesim`` checks give no pass, and the release pass was not
+  run.
 * The ``clk`` tree misses the specification's latest insertion delay and register skew at every corner and bound
   (section 6.2), a listed miss of release 2.2. A trunk laid out from the floorplan was tried in trial layouts and
   broke targets held from release 2.0, so the tree stays the tree builder's.

@@ -12,9 +12,11 @@ down through Metal5 to the Metal1 rails of the rows and to the supply pins of th
 a static drop of 2% per rail at 1.25 times the peak workload's power, which is 1.6% (19.2 mV) at the workload's own
 power (Tubeworm-RSM specification and floorplan, section 5).
 
-Release 2.2's layout, the final layout of run 58, keeps release 2.0's grid. Its power and drop were not measured,
-because runs 59 and 60 (``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on run 58's build, at commits
-385723a and b2eefc2) stopped at project checks ahead of the sign-off's ``power`` and ``ir`` checks. Release 2.2 changes the RTL, the clock trees and
+Release 2.2's layout, the final layout of run 58, keeps release 2.0's grid. Its power and drop were not measured.
+Runs 59 and 60 (``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on run 58's build, at commits 385723a
+and b2eefc2) stopped at project checks ahead of the sign-off, and in run 61, the same call at commit e0f6c61, the
+sign-off's ``power`` and ``ir`` checks could not run, because the bench run ``+test=workload`` fails its idle check
+on the final netlist. Release 2.2 changes the RTL, the clock trees and
 the noise ECO, so the figures below are not release 2.2's. They come from release 2.0's release run, run 25,
 ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 6336018 with an empty build folder, which ended
 in SIGNOFF PASS. Its ``power`` and ``ir`` checks take the power and

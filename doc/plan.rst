@@ -423,8 +423,8 @@ with the fill tied to ground, and sizes up the cells of every path that then mis
 0.10 ns. Sizing only grows cells, so no row space is taken from decap or from the port paths' hold cells. The new
 sizes are given to the routed design, the cells that grew are legalized, and the nets of every cell that moved are
 routed again before the last stage fills. The table below gives the release layout's worst slack with the fill tied
-to ground (run 58). The sign-off's slack without fill was not measured for release 2.2, because the sign-off has not
-run on its layout (runs 59 and 60 stopped at project checks ahead of it).
+to ground (run 58). The sign-off's slack without fill is not given for release 2.2, because no report of a sign-off
+of its layout had been written (runs 59 to 61).
 
 ==========  ======  ====================
 Mode        Check   Fill to ground (ns)
