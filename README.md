@@ -9,130 +9,207 @@ It is one flat level in IHP SG13G2 at 160 MHz, with an APB3 register file and
 memory BIST behind an IEEE 1149.1 TAP.
 
 The sources build the four-lane block `tubeworm4` (`LANES` = 4, 32-bit beats,
-20 single-port 256x32 SRAMs, 5,120 Mb/s coded per branch), release 2.1.
-Release 2.0 is the same block and RTL on an earlier layout, and releases 1.0
-and 1.1 are the three-lane block `tubeworm` (15 SRAMs, 3,840 Mb/s per branch);
-make rebuilds each of them from its own commit.
+20 single-port 256x32 SRAMs, 5,120 Mb/s coded per branch), release 2.2. Make
+also rebuilds the earlier releases from their own commits (see Earlier
+releases below).
 
 ![Routed layout of tubeworm4](doc/layout.png)
 
-The picture is run 43's routed layout before fill: four lane bands, lane 0 at
-the north, each with its strip of five macros along its north side, and the
-shared units in the south band.
+The picture is the routed layout of release 2.2 (run 58) before fill: four lane
+bands, lane 0 at the north, each with its strip of five macros along its north
+side, and the shared units in the south band.
 
 ![Upper levels of the clk tree over the macros](doc/clock_tree.png)
 
 The second picture shows the `clk` tree of the same layout over the macros:
 the root net from the `clk` pin at the centre of the west edge (yellow) and
-the 94 `clk` nets of the tree's upper levels, which carry its double-spacing
-rule (green). It is the tree builder's tree, not the trunk that the
-specification plans in section 7.1.1.
+38 `clk` nets of the tree's upper levels, which carry its double-spacing
+rule (green).
 
 The specification is in `doc/plan.rst` (schedule, floorplan, clocking, noise
 and budgets) and `doc/interface.rst` (ports, registers, resets and the
 behaviour seen at them). `doc/design_review.rst` keeps the review table,
 `doc/integration.rst` the integration notes, `doc/checklist.rst` the tapeout
-checklist and `doc/ir_drop.rst` the IR drop report, each at release 2.1.
+checklist and `doc/ir_drop.rst` the IR drop report.
 
-## Release 2.1
+## Status
 
-Release 2.1 is `tubeworm4` at commit 3259f87, with release 2.0's RTL, clock
-trees and layout flow and a noise ECO after routing. Its changes:
+Release 2.2 is not signed off. The sign-off command ended in SIGNOFF FAIL
+on its layout (run 61): the gate-level runs fail on both netlists, and the
+power and IR drop checks could not run, because synthesis infers six clock
+gates on the APB read-data registers, enabled by `psel`, that the RTL does
+not instantiate. The testbench's locked idle monitor requires the netlist's
+clock gates to be exactly the RTL's 74, and it counted 80. Every other check
+of the sign-off passed. The fix, synthesis that leaves those registers
+ungated and a new layout, was not made.
 
-- Quiet reset and test nets. A noise limit of 0.30 of the supply for reset,
-  clock and test-control nets is derived from the receivers' thresholds in
-  the kit's models (specification, section 7.3). After routing, the router's
-  parasitics are extracted, and every reset and test net whose coupled noise
-  exceeds 0.20 of the supply gets a 4x driver and twice the spacing to its
-  neighbours and is routed again: 332 nets, 327 drivers sized, 1,795 cells
-  moved in legalization and 3,771 nets routed again. `make noise-check`
-  measures every net of the three classes at the slow and fast corners with
-  the fill tied to ground, without fill and on the router's own parasitics,
-  and every net is within the limit (worst 0.297 of the supply, against 0.543
-  on release 2.0's layout).
-- Hand-off at both fill bounds. `make handoff` writes SPEF and Liberty at the
-  slow, typical and fast corners with the metal fill tied to ground (`_fill`,
-  the upper bound of wire capacitance) and without fill (`_nofill`). The model
-  check runs on all six sets, the port timing summary takes hold and the
-  earliest clock to output from `fast_nofill` and setup and the latest clock
-  to output from `slow_fill`, and the timing with fill covers the typical
-  corner too.
-- Clock budgets derived from the timing plan and the chip's clock allowance
-  (specification, section 7.1.1) in place of the layout's own widened
-  figures. The clock report reads both fill bounds, and its self-test fails
-  0.45 ns of register skew.
-- `make release-2.0` and `make release-2.0-signoff` rebuild release 2.0 from
-  commit 6336018. Commit 746bc46, first called release 2.0, is named a release
-  candidate withdrawn before hand-off, and figures without a run behind them
-  are gone.
+Two targets also stay missed after three different attempts each and are
+listed with their figures and causes (Open items below): the `clk` tree's
+latest insertion delay and register skew, 2.477 ns and 0.579 ns at the slow
+corner with the fill tied to ground against 2.00 ns and 0.20 ns
+(specification, section 7.1.1), and the decap share, 49.96% of the free row
+space after placement against at least half. The project's clock report and
+layout check pass each miss only within its row of `signoff/pending` or
+`runs/listed_misses`. The design is not signed off while these failures and
+misses stand.
 
-A `clk` trunk laid out from the floorplan and trunks for the reset and
-test-control nets were built into trial layouts (runs 31 to 40). They cut the
-register skew at the slow corner with fill to as little as 0.245 ns, but
-missed the clock budgets, and each trial put through the flow or layout check
-broke a target held from release 2.0: hold into the SRAM pins, decap under 50%
-of the free row space, or port cells beyond 100 um. Release 2.1 therefore keeps
-release 2.0's trees and lists what they miss (specification, sections 7.1
-and 7.1.2; record of runs 30 to 44). Commit 315c700, a release candidate of
-2.1 without the noise ECO, was signed off in run 41 (SIGNOFF PASS) on release
-2.0's layout with the noisy `scan_en` leaves listed, and was replaced before
-hand-off.
+The figures below come from run 58, the layout of release 2.2 with its flow
+check, hand-off views and project checks, and run 61, `make signoff
+SIGNOFF_FLAGS=--record CORES=14 THREADS=8` on the release commit e0f6c61 in
+the same build folder, unless a row names another run. Later commits change
+only documents and run records. `runs/runs.csv` lists every run, and the
+records in `runs/` give the causes, fixes and figures of each.
 
-On a clone of commit 3259f87 beside the locked limits, with an empty build
-folder and an empty home, run 43 (`make signoff SIGNOFF_FLAGS=--record
-CORES=14`) built the layout from the RTL, wrote every hand-off view with the
-port timing, the model check and the timing with fill, ran the clock report,
-the noise check, the project's own checks, the final-netlist proof and the
-proof of mutant 101, and ended in SIGNOFF PASS with 29 checks passed, the lock
-check among them, after 93 minutes. Commit 222a411 holds the figures it wrote.
-Run 44 (`signoff run signoff/tubeworm4.toml --release` on the same build at
-commit 222a411) ended without a verdict, because the machine restarted while its IR drop
-check ran, so the release pass of release 2.1 was not completed. The sign-off's parasitics check still carries the
-'tool:' row, because its extraction leaves the metal fill out (tried again on
-run 43's layout), and the timing with fill stands in for it. Later commits
-change only documents, run records, the wording of the 'tool:' row, and the
-pictures with the make rule and script of the clock picture. The record of runs 30 to 44 in `runs/` gives the trials, the noise ECO,
-the clock report and noise figures before and after, the worst paths with and
-without fill and the sign-off's last lines.
+## Release 2.2
 
-Closed for release 2.1: every check of the sign-off command on the filled
-GDS; the noise limit, its check and the ECO that meets it on every net; the
-hand-off views at both fill bounds with the model check within 20 ps on all
-six sets and the port timing summary; timing met with the fill tied to ground
-at the slow, typical and fast corners; the project's layout, floorplan, flow,
-scan shift, four-state and idle checks and the final-netlist proof; the clock
-budgets derived from the timing plan; review findings G1, G2, G4 and G5, and
-the checks and specification of G3; release 2.0 rebuilt from its commit (run
-34).
+Release 2.2 is `tubeworm4` at commit e0f6c61, with ID register 0x54570202. It
+repairs ten faults of the RTL of releases 2.0 and 2.1 and lays the block out
+again with release 2.1's flow. The repairs, each with the rule that the
+interface specification now states and a bench case that fails without it:
 
-Open for release 2.1, each with its reason (the first two are rows of
-`signoff/pending`, the project's list of open items):
+- Aligner. A cut after a copy's release time is a cut after release, however
+  soon the release follows, and no cut stops a release, so a cut no longer
+  delays a frame or, in unbroken traffic, every later one. A cut of a copy
+  outside the frame moves nothing. A cut before release clears the frame's
+  HELD_FRAMES mark. The 2-cycle tolerance of a passed copy is counted at the
+  pins. A copy of a frame that has left is late, also after both branches
+  were down and far from the last released tag, so no frame leaves twice,
+  and a release whose copies were all cut makes no copy of its tag late, so
+  a frame that both branches deliver is not lost.
+- Merge. A symbol that both copies lack is no disagreement, and UNFLAGGED
+  counts a frame only when it is sent.
+- Merged decoder. A word fails when the degree of the error locator differs
+  from the key equation's register length, so no word beyond its reach is
+  sent with fail 0.
+- Deskew write path. A store never replaces one that waits for a read, so the
+  last word of a complete copy is kept when a copy cut at its first beat
+  follows it.
+- Register crossings. The CTRL handshake's held word changes only with the
+  handshake idle on both sides, also through `presetn`. The held counters
+  and SKEW keep through `rst_n` and clear at `presetn`, and the MBIST pass
+  bits keep through `rst_n` until the next start, so a read or a TAP capture
+  never meets data that a `clk` reset changes.
 
-- The `clk` tree misses its latest insertion delay and register skew at every
-  corner and bound: 2.648 ns and 0.388 ns at the slow corner with fill,
-  against 2.0 ns and 0.20 ns. The trunk of the specification, section 7.1.1,
-  was tried in runs 31 to 40 and broke targets held from release 2.0; a next
-  attempt would give the deep clock-gate trees branch cells of their own. The
-  committed clock picture therefore shows the tree builder's upper levels,
-  not a trunk.
-- The sign-off's extraction leaves the metal fill out, a 'tool:' row; the
-  timing with fill stands in, on the hand-off parasitics with every fill
-  shape tied to ground.
-- The noise check estimates coupled noise from the parasitics and the Liberty
-  views. It leaves out timing windows, noise passed through a buffer and the
-  receivers' dynamic immunity, and the worst nets have little margin (0.297
-  and 0.289 of the supply on the router's parasitics against 0.30).
-- Mutant 101 survives the sign-off's mutation check, since it shows at no
-  port; `make mutant-101-proof` proves that.
-- The `rtl` check rests 264 of 58,290 compare points on random cycles.
+The layout flow is release 2.1's with these changes, each made for a fault
+that a development layout of the repaired RTL showed (runs 45 to 56):
+
+- The tree builder takes no inverters, as the specification's cell table
+  requires, and each clock pin gets one root buffer of the specification's
+  cell.
+- The noise ECO runs a second round after the sizing for fill, whose rerouted
+  nets had put a pre-scan net beside a scan-enable leaf.
+- Every ECO stage mends the wiring faults that its routing leaves, moving the
+  driver and the cell nearest to each fault.
+- The noise check takes a cell without an output, such as an antenna diode,
+  as a load and not as a receiver.
+
+`make equivalence-three-lane` now proves release 2.1's RTL at three lanes
+against release 1.1, since the repairs change what the block does. The record of runs 45 to 61 in `runs/` gives the tests
+before and after the repairs, the development layouts and the figures.
+
+## Targets and results
+
+The table below holds each target of the requirements and the specification
+against its measured figure for release 2.2, from runs 58 and 61.
+
+| Target | Required | Release 2.2 | Source |
+|---|---|---|---|
+| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | without fill +0.261 ns, with the fill tied to ground +0.204 ns, every mode and corner | sign-off slack; timing with fill |
+| Hold, every corner | >= 0 | +0.085 ns without fill, +0.092 ns with fill (fast corner) | sign-off slack; timing with fill |
+| APB and TCK | 50 and 20 MHz, asynchronous | met, crossings with listed schemes | sign-off slack, crossings |
+| Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew 101 ps on `clk` at slow | sign-off sdc, slack, clocks |
+| Port registers | beside their pins, within 100 um, no scan chain ending on one | farthest port cell 99.1 um; no chain ends on a port register | layout check |
+| Placement gate | logic +0.3 ns and SRAM reads +0.25 ns before the tree, reads +0.3 ns after | +0.383 ns, +0.316 ns and +0.579 ns | flow check |
+| Latency | <= 320 cycles | 317 for paired frames; every case of the bench within 320 but those that the specification lists in section 2 | bench |
+| Throughput | 1,278 Mb/s per lane, 5,112 per branch | 1,280 Mb/s per lane, 5,120 per branch (5,101.5 with the start-up frames) | sign-off goals |
+| Lanes | exactly 4 | 4 | sign-off goals |
+| Size | about 150,000 synthesized cells, at most 300,000 | 154,837 synthesized, 148,368 at the sign-off's count | sign-off size |
+| Outline | die 5.424 to 5.435 mm2 (the frozen outline), aspect 1.55 to 1.65 | die 2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1), core at 63.1% | sign-off goals, floorplan check |
+| Pins | rx west (A above B), tx east, APB/TAP/scan south | all 308 on their edges | layout check |
+| Grid | Metal5, TopMetal1, TopMetal2; six TopMetal2 feeds per rail, north | all three layers; 6 feeds per rail | layout check, sign-off grid |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | least gap 40 um | layout check |
+| Static IR drop | 1.6% at the workload | not measured: the power and IR checks could not run on the workload's final-netlist run (run 61, see Open items) | sign-off power, ir |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing |
+| Antennas | none | none | sign-off antenna |
+| Density after fill | every layer in its windows | passes the kit's density rules | sign-off drc |
+| Decap | >= 50% of free row space | **missed**: 49.96% (563,765 of 1,128,323 um2), a listed miss of release 2.2 | layout check |
+| Spare cells | about 1%, every point within 250 um of a group's centre | 0.83%, 55 groups with scan flops tied off, 244.5 um from a centre | layout check |
+| Scan and clock gating | full scan, gating throughout, chains balanced | 16 chains (14 of 1,315 or 1,316 flops on `clk`, 71 on `pclk`, 53 on `tck`); shift passes; gated clocks stop in reset and while idle in every bench run | scan shift, bench, idle check |
+| Verification | bench, coverage, mutants, gate-level runs | 12 runs pass; 99.89% lines, 99.67% branches; 30 of 30 and 19 of 20 mutants; gate-level runs **0 of 24** (the netlists' six inferred clock gates, see Open items) | sign-off bench, coverage, mutants, gatesim |
+| Equivalence | final netlist equal to the RTL | proved | sign-off equiv, rtl; equivalence-final |
+| DRC and LVS | clean on the filled GDS | 0 markers; LVS 10 of 10 | sign-off drc, lvs |
+| Timing models | agree with flat timing within 20 ps | 567 figures at each of the six sets, largest difference 12.7 ps (`paddr[3]` at typ with fill) | model check |
+| Clock trees | the budgets of specification section 7.1.1 per clock, corner and fill bound | **missed**: `clk` latest insertion delay 2.477 ns and register skew 0.579 ns at slow with fill, against 2.00 and 0.20 ns, and over both budgets at every corner and bound; `pclk`, `tck` and every macro offset within budget; no macro clocked after its capture registers | clock report; flow check |
+| Noise on reset, clock and test nets | 0.30 of the supply (specification, section 7.3) | every net within at slow and fast, on both bounds and the router's parasitics: worst test net 0.193 on the hand-off parasitics and 0.265 on the router's, worst clock net 0.279, worst reset net 0.226, `trst_n` 0.010 | noise check |
+| Hand-off parasitics and models | both fill bounds at slow, typical and fast | 6 SPEF and 6 Liberty files, fill tied to ground and no fill | `make handoff` |
+
+## Open items
+
+Each item below is open for release 2.2.
+
+- The sign-off's gate-level runs fail on the synthesized and the final
+  netlist at every start (0 of 24), and its power and IR drop checks could
+  not run on the workload (run 61). Synthesis infers six `sg13g2_slgcp_1`
+  clock gates in `u_regs.u_apb`, each enabled by `psel`, for the 32
+  `prdata` registers and `pslverr`, which the RTL loads with an enable, so
+  the netlist holds 80 clock gates (73 on `clk`, 7 on `pclk`) against the
+  74 that the RTL instantiates and the locked idle monitor requires. The
+  RTL bench passes, since the RTL holds the 74. Mending it needs synthesis
+  to leave these registers ungated, or RTL that loads them without an
+  enable, and a new layout and sign-off.
+
+- The `clk` tree misses its latest insertion delay and register skew at
+  every corner and fill bound (row `project:clock_report_2_2` of
+  `signoff/pending`): 2.477 ns and 0.579 ns at the slow corner with the
+  fill tied to ground, against 2.00 ns and 0.20 ns. The tree builder's
+  balanced tree spreads over the whole core from one root at the west edge,
+  and the deep clock-gate trees of the decoders add their own levels below
+  it. A trunk laid out from the floorplan was tried in three different ways
+  on release 2.0's RTL (runs 31 to 40) and broke targets held from release
+  2.0 (hold into the SRAM pins, decap under 50%, port cells beyond 100 um).
+  The design is not signed off while this miss stands.
+- The decap share is 49.96% of the free row space after placement, against
+  at least half (row `decap_2_2` of `runs/listed_misses`). The tree builder,
+  barred from inverters, builds a deeper `clk` tree with about 650 more
+  buffers than with them, which take the row gaps that decap fills on the
+  global routes. A larger decap share found no more room, the builder's
+  inverters made buffers gave about 50.7% but -0.221 ns of setup at slow
+  (run 55), and decap ahead of the repair on global routes gave about 51.3%
+  but -0.121 ns (run 57).
+- The sign-off's extraction leaves the metal fill out, a 'tool:' row last
+  measured on release 2.1's layout (run 43); on release 2.2's layout the
+  sign-off notes only that nothing fails under the row (run 61), and its
+  extraction was not compared with the fill again. `make timing-with-fill`
+  stands in, on the hand-off parasitics with every fill shape tied to
+  ground.
+- The noise check estimates coupled noise from the parasitics and the
+  Liberty views. It leaves out timing windows, noise passed through a buffer
+  and the receivers' dynamic immunity, and the worst nets keep little margin
+  (0.279 and 0.265 of the supply against 0.30).
+- Mutant 101 (102 in release 2.2's draw) survives the sign-off's mutation
+  check, since it shows at no port. `make mutant-101-proof` proves that.
+- The `rtl` check rests 264 of 60,366 compare points on random cycles.
+- A frame can leave later than 320 cycles in the cases that the
+  specification lists in section 2, and the protocol models take the
+  passed-copy rule without its 2-cycle tolerance.
+- The aligner remembers the releases of the last 4,080 cycles, so a copy
+  that starts more than 4,082 cycles after its frame's release, as at a skew
+  far beyond the window, can still leave twice. A branch that sends again one of
+  its own frames more than 8 tags behind the last release starts a new
+  sequence, since that cannot be told from a tag restart.
+- A later-branch copy that arrives 1,004 to 1,007 cycles after its
+  partner's start beat is dropped as late against the window, although the
+  partner was already dropped at the slot limit, so that frame is lost on
+  both branches. The skew is then beyond the window, and no bench run drives
+  this band.
+- The crossing assertions of the CTRL handshake and of the snapshot check
+  the order of events in zero-delay simulation, not the reset tree's skew.
 - Not run: the kit's extra DRC rules, dynamic drop, the protocol models in
   CI, a scan capture test. Power and drop rest on the SRAM's typical view.
-- The cases of release 1.1 that stay open hold here too: a frame can leave
-  later than 320 cycles in the cases that the specification lists in section
-  2 (M4), and the protocol models take the passed-copy rule without its
-  2-cycle tolerance.
 - The bench holds `LANES` = 4 in its own package, so a change of the top's
   default needs the bench's value changed too.
+
+## Hand-off views
 
 The hand-off views, in `build/handoff/` after `make handoff`:
 
@@ -149,167 +226,24 @@ The hand-off views, in `build/handoff/` after `make handoff`:
 The chip times its setup paths to and from the block on the `slow_fill` model
 and its hold paths on the `fast_nofill` model.
 
-## Release 2.0
+## Earlier releases
 
-Release 2.0 is the four-lane block `tubeworm4` at commit 6336018: top module
-and GDS cell `tubeworm4`, ID register 0x54570200, CONFIG's lane field 4. Its
-sign-off configuration is `signoff/tubeworm4.toml`, which includes the locked
-limits `signoff/tubeworm4.limits.toml`, the frozen outline among them. The
-sources carry release 1.1's function with `LANES` a parameter of the top, and
-`make equivalence-three-lane` proves the RTL at three lanes, with release 1.1's
-ID, equal to release 1.1's patched RTL in both directions.
+Make rebuilds each earlier release from its own commit, in a work tree of
+that commit under `build/releases/`, whose documents describe it.
 
-On a fresh clone of commit 6336018 with an empty build folder and an empty
-home, run 25 (`make signoff SIGNOFF_FLAGS=--record`) built the layout from the
-RTL, wrote every hand-off view with the port timing report, the model check
-and the timing with fill, ran the clock report, the project's own checks, the
-final-netlist proof and the proof of mutant 101, and ended in SIGNOFF PASS with
-28 checks passed after 66 minutes on 14 sign-off cores. The lock check was not
-applicable there, because that clone had no copy of the locked limits beside
-it. Run 26 (`signoff run signoff/tubeworm4.toml --release` on the same build,
-moved beside the locked limits, at commit f21e3cf, which holds run 25's rows)
-ended in SIGNOFF PASS with 30 checks passed under the release bars, the lock
-check among them, its record check comparing all 26 figures with run 25's.
-The sign-off notes that nothing fails under the 'tool:' row on its parasitics
-check, which stays, because its extraction still leaves the metal fill out
-(tried again in run 23) and the timing with fill stands in for it. Later
-commits change only documents, run records and the wording of the pending
-row. The run records in `runs/`
-(runs 13 to 15, 16, 18 to 22 and 23 to 29) give the faults found and fixed, the
-trial layouts, the worst paths with and without fill, the clock report, the
-power window and the sign-off's last lines.
-
-Commit 746bc46, a release candidate withdrawn before hand-off, was signed off
-on run 15's layout (runs 21 and 22, SIGNOFF PASS), with setup missed by 3.2 ps
-on one lane 3 pre-scan path when the fill is tied to ground, a listed miss.
-The release commit adds a
-sizing stage for the fill. A copy of the routed design is filled as the last
-stage fills, extracted with the fill tied to ground, and the cells of the paths
-that then miss the flow's setup margin are sized up: 34 cells grew, no cell was
-added, 48 neighbours moved and 150 nets were routed again (run 25). Timing with
-fill went from -0.003 to +0.246 ns, and the sign-off's setup without fill from
-+0.372 to +0.396 ns. The decap share, port cell distances and spare reach of
-run 15's layout held (50.9%, 93.2 um and 242.9 um).
-
-On the same clone after run 26, run 28 (`make release-1.1-signoff`) rebuilt
-release 1.1 from its commit and signed it off: SIGNOFF PASS with 30 checks
-passed, its frozen check and all 21 recorded figures equal to run 10's, as in
-run 20 on an earlier clone.
-
-Run 34 rebuilt release 2.0 from its commit (`make release-2.0-signoff`) and
-signed it off again: SIGNOFF PASS with 29 checks passed, its record check
-equal to run 25 in all 26 figures.
-
-## Release 1.1
-
-Release 1.1 is release 1.0's layout with an ECO, at commit 121702b. It
-changes the aligner's start-up rule, so that after a restart with one branch
-silent every frame leaves within 320 cycles of its start beat (release 1.0
-sent them 1,319 cycles late until an idle gap; finding D1 of the review), sets
-the ID register to 0x54570101, ends no scan chain on a receive or merged port
-register, and checks the idle properties in every bench run through the
-bench's own models of the clock-gate cell and the SRAM. The change is
-connected in metal on 17 spare cells of the 1.0 layout: no cell is added,
-removed, resized or moved, and 55 nets are rerouted (specification, section 12).
-
-On a fresh clone of commit 121702b with an empty build folder, run 10
-(`make eco-signoff SIGNOFF_FLAGS=--record`) built the 1.0 layout, the ECO, its
-views and checks and gave SIGNOFF PASS with 30 checks passed, the
-frozen check included, and run 11 (`signoff run signoff/tubeworm_eco1.toml
---release` on the same build) gave SIGNOFF PASS with 31 checks passed under the release bars, with
-nothing pending. The commits after it up to d802cd2 change only documents and
-run records, and later ones move the sources on to release 2.0. The run
-record of runs 09 to 11 in `runs/` gives the cells and nets touched, the frozen
-figures, the worst paths, the port timing before and after and the sign-off's
-last lines.
-
-The current sources rebuild release 1.1 from its own commit, in a work tree
-of that commit under `build/releases/1.1/` with its own build folder:
-`make release-1.1` builds the 1.0 layout if needed, applies the patch to a
-copy of the sources, synthesizes it, makes the ECO and writes every view of
-1.1, `make release-1.1-signoff` signs it off, and `make release-1.1-ci` runs
-release 1.1's own CI. The make call fails with a message where the clone
-lacks the commit. The views, inside the work tree:
-
-| View of 1.1 | File | Made by |
-|---|---|---|
-| Filled GDS | `build/eco1/handoff/tubeworm.gds` | `make eco-views`, the ECO's final DEF merged with the kit's layouts |
-| Abstract | `build/eco1/handoff/tubeworm.lef` | as for 1.0, from the ECO's database |
-| Parasitics and timing models per corner | `build/eco1/handoff/tubeworm_{slow,typ,fast}.{spef,lib}` | as for 1.0; `make eco-views` also compares the models with flat timing |
-| Final netlist and constraints | `build/eco1/handoff/tubeworm.v`, `tubeworm.sdc` | the ECO's database |
-
-## Release 1.0
-
-Release 1.0 is the design at commit f81b726. On a fresh clone of that commit
-with an empty build folder, run 07 (`make signoff SIGNOFF_FLAGS=--record`)
-gave SIGNOFF PASS with 29 checks passed and the project's own checks passing,
-and run 08 (`signoff run signoff/tubeworm.toml --release` on the same build)
-gave SIGNOFF PASS with 30 checks passed under the release bars, with nothing pending. The run record
-of runs 07 and 08 in `runs/` keeps the sign-off command's last lines of both
-runs.
-
-The current sources rebuild release 1.0 from its own commit, in a work tree
-of that commit under `build/releases/1.0/`: `make release-1.0` builds the
-layout and every hand-off view, and `make release-1.0-signoff` signs it off.
-The views, in the work tree's `build/handoff/`:
-
-| View | File | Made by |
-|---|---|---|
-| Filled GDS | `tubeworm.gds` | `make gds`, the final DEF merged with the kit's cell and SRAM layouts |
-| Abstract | `tubeworm.lef` | the final database's abstract writer |
-| Parasitics per corner | `tubeworm_slow.spef`, `_typ`, `_fast` | OpenROAD's extraction of the final DEF as sign-off extracts, without fill coupling |
-| Timing models | `tubeworm_slow.lib`, `_typ`, `_fast` | one session per corner on that corner's SPEF; `make model-check` compares them with flat timing |
-| Final netlist | `tubeworm.v` | the final database, with scan chains, clock trees, spares, decap and fill cells |
-| Constraints | `tubeworm.sdc` | the functional-mode constraints as read on the final layout |
-| IR and checklist reports | `doc/ir_drop.rst`, `doc/checklist.rst` at commit f81b726 | from run 07's sign-off reports |
-
-At commit f81b726 the integration notes (`doc/integration.rst`) give
-placement, pins, supply currents, the IR share, clocks, resets, port timing,
-scan, memory BIST through the TAP and spare cells, with figures from run 07.
-
-## Targets and results
-
-The table below holds each target of the requirements and the specification
-against its measured figure for release 2.1 and release 2.0. Release 2.1's
-figures come from run 43, its release run, and release 2.0's from run 25,
-unless the row names another source. A figure that the RTL or the layout
-before routing alone decides is the same in both. `runs/runs.csv` lists every
-run.
-
-| Target | Required | Release 2.1 | Release 2.0 | Source |
+| Release | Commit | Block | Rebuild | Sign-off of the rebuild |
 |---|---|---|---|---|
-| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | without fill +0.380 ns (lane 2 merged decoder), with the fill tied to ground +0.224 ns, every mode and corner | with the fill tied to ground +0.246 ns (lane 3 pre-scan), without fill +0.396 ns, every mode and corner | sign-off slack; timing with fill |
-| Hold, every corner | >= 0 | +0.078 ns without fill, +0.084 ns with fill (fast corner) | +0.076 ns without fill, +0.084 ns with fill (fast corner) | sign-off slack; timing with fill |
-| APB and TCK | 50 and 20 MHz, asynchronous | as release 2.0 | met, crossings with listed schemes | sign-off slack, crossings |
-| Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew 52 ps on `clk` at slow | met; port skew 50 ps on `clk` at slow | sign-off sdc, slack, clocks |
-| Port registers | beside their pins, within 100 um, no scan chain ending on one | farthest port cell 93.2 um; no chain ends on a port register | farthest port cell 93.2 um; no chain ends on a port register | layout check |
-| Placement gate | logic +0.3 ns and SRAM reads +0.25 ns before the tree, reads +0.3 ns after | as release 2.0 | +0.382, +0.316 and +0.572 ns | flow check |
-| Latency | <= 320 cycles | as release 2.0 | 317 for paired frames; every start-up case of release 1.1 at most 320 | bench |
-| Throughput | 1,278 Mb/s per lane, 5,112 per branch | as release 2.0 | 1,280 Mb/s per lane, 5,120 per branch (5,101.5 with the start-up frames) | sign-off goals |
-| Lanes | exactly 4 | as release 2.0 | 4 | sign-off goals |
-| Size | about 150,000 synthesized cells, at most 300,000 | as release 2.0 | 150,901 synthesized (run 12), 144,860 without buffers and ties at the sign-off's count | trial synthesis, sign-off size |
-| Outline | die 5.424 to 5.435 mm2 (the frozen outline), aspect 1.55 to 1.65 | as release 2.0 | die 2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1), core at 62.0% | sign-off goals, floorplan check |
-| Pins | rx west (A above B), tx east, APB/TAP/scan south | as release 2.0 | all 308 on their edges | layout check |
-| Grid | Metal5, TopMetal1, TopMetal2; six TopMetal2 feeds per rail, north | as release 2.0 | all three layers; 6 feeds per rail | layout check, sign-off grid |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | as release 2.0 | least gap 40 um | layout check |
-| Static IR drop | 1.6% at the workload | 1.18% (14.14 mV) on VDD and 1.13% (13.5 mV) on VSS at 195.66 mW over the busy window | 1.18% (14.13 mV) on VDD and 1.13% (13.51 mV) on VSS at 195.59 mW over the busy window | sign-off ir |
-| Signal layers | Metal1 to Metal5 | as release 2.0 | Metal1 to Metal5 | sign-off routing |
-| Antennas | none | none | none | sign-off antenna |
-| Density after fill | every layer in its windows | passes the kit's density rules | passes the kit's density rules | sign-off drc |
-| Decap | >= 50% of free row space | 50.9% | 50.9% | layout check |
-| Spare cells | about 1%, every point within 250 um of a group's centre | 0.94%, 60 groups with scan flops tied off, 242.9 um from a centre | 0.94%, 60 groups with scan flops tied off, 242.9 um from a centre | layout check |
-| Scan and clock gating | full scan, gating throughout, chains balanced | as release 2.0 | 16 chains (14 of 1,266 flops on `clk`, 68 on `pclk`, 53 on `tck`); shift passes; gated clocks stop in reset and while idle in every bench run | scan shift, bench, idle check |
-| Verification | bench, coverage, mutants, gate-level runs | as release 2.0 | 12 runs pass; 99.88% lines, 99.66% branches; 30 of 30 and 19 of 20 mutants; gate-level runs 24 of 24 | sign-off bench, coverage, mutants, gatesim |
-| Equivalence | final netlist equal to the RTL | proved | proved | sign-off equiv, rtl; equivalence-final |
-| DRC and LVS | clean on the filled GDS | 0 markers; LVS 10 of 10 | 0 markers; LVS 10 of 10 | sign-off drc, lvs |
-| Timing models | agree with flat timing within 20 ps | 566 figures at each of the six sets, largest difference 12.5 ps (`scan_in[13]` setup at typ with fill) | 566 figures at each of slow, typical and fast with fill, largest difference 12.5 ps | model check |
-| Clock trees | the budgets of specification section 7.1.1 per clock, corner and fill bound | `pclk`, `tck` and every macro offset within budget; `clk` misses its latest insertion delay (2.648 ns at slow with fill against 2.0 ns) and register skew (0.388 ns against 0.20 ns) at every corner and bound, an open item; no macro clocked after its capture registers | the same trees, held then to budgets widened from their own measurements | clock report; flow check |
-| Noise on reset, clock and test nets | 0.30 of the supply (specification, section 7.3) | every net within at slow and fast, on both bounds and the router's parasitics: worst test net 0.258 on the hand-off parasitics and 0.297 on the router's, `trst_n` 0.178 | not checked; on its layout 15 to 86 `scan_en` leaves over it (worst 0.543, run 30) | noise check |
-| Hand-off parasitics and models | both fill bounds at slow, typical and fast | 6 SPEF and 6 Liberty files, fill tied to ground and no fill | fill tied to ground only | `make handoff` |
+| 1.0 | f81b726 | `tubeworm`, 3 lanes | `make release-1.0` | `make release-1.0-signoff` |
+| 1.1 | 121702b | `tubeworm`, an ECO on the 1.0 layout | `make release-1.1`, `make release-1.1-ci` | `make release-1.1-signoff` |
+| 2.0 | 6336018 | `tubeworm4`, 4 lanes | `make release-2.0` | `make release-2.0-signoff`, against run 25 |
+| 2.1 | 3259f87 | `tubeworm4`, 2.0's RTL with the noise ECO | `make release-2.1` | `make release-2.1-signoff`, against run 43 |
+
+A shallow clone lacks these commits, and make then fails with a message.
 
 ## Mutant 101
 
-Mutant 101 removes `last1` from the reset branch of stage 1 in
+Mutant 101, numbered 102 in the draw of release 2.2's RTL, removes `last1`
+from the reset branch of stage 1 in
 `tw_mdec_chien`, so that the register keeps its value while reset is held.
 At the first edge after release, `last2` takes that value, and a single
 spurious pulse runs through `last3` to `out_last` and to the write enable of
@@ -344,8 +278,8 @@ Reset assertion acts at once and release at the next clock edge, as a
 synchronized release does. The self-test requires a counterexample
 for `valid1` without its reset, which shows at `out_en` and `out_sym`, and for
 the survivor once `out_last` is compared, and requires the reader check to
-refuse `last3`. In run 43 the proof took 20 s of wall-clock time (22 s of
-process time).
+refuse `last3`. The reader check elaborates the block without its
+assertions. In run 61 the proof took 17 s of wall-clock time.
 
 ## Building and testing
 
@@ -360,17 +294,18 @@ the placement gate and macros clocked after their capture registers), the
 sign-off command's early check on the placed design, every hand-off view with
 the port timing report, the model check and the timing with fill
 (`make -j4 handoff-ci`), the clock report against the clock tree budgets, the
-project's floorplan, layout, scan shift, four-state and idle checks (each with
-its self-test on a bad case), the equivalence proof of the final netlist
-against the RTL, the three-lane proof against release 1.1 with its self-test,
-the proof of mutant 101 with its self-test, release 1.1's own CI in a work tree
-of its commit (which rebuilds the 1.0 layout and the ECO with their checks),
-and the layout check on that rebuilt 1.0 layout with release 1.0's listed
-misses (`runs/listed_misses`). The release targets need the clone's history,
-so a shallow clone fails them with a message. A fresh clone of the release
-commit 6336018 passed `.ci/run` with an empty home in 60 minutes (run 27), with
-the sign-off's jobs on 4 cores beside run 25, and a fresh clone of commit
-6393697 passed it alone in 63 minutes (run 29).
+noise check, the project's floorplan, layout, scan shift, four-state and idle
+checks (each with its self-test on a bad case), the equivalence proof of the
+final netlist against the RTL, the three-lane proof of release 2.1's RTL
+against release 1.1 with its self-test, the proof of mutant 101 with its
+self-test, release 1.1's own CI in a work tree of its commit (which rebuilds
+the 1.0 layout and the ECO with their checks), the layout check on that
+rebuilt 1.0 layout with release 1.0's listed misses (`runs/listed_misses`),
+and the rebuild of release 2.0's layout and views from its commit. The
+release targets need the clone's history, so a shallow clone fails them with
+a message. The continuous integration passed `.ci/run` on a fresh clone of
+commit 4279830 with an empty home in 87 minutes. The commits of release 2.2
+were not put through `.ci/run` on a fresh clone before they landed.
 
 `make signoff` rebuilds everything from the committed files, writes the
 hand-off views with the port timing report, the model check and the timing
@@ -384,7 +319,7 @@ runs. Other targets:
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, grid, scan, placement |
 | `make route` | clock trees, global and detailed routing, the wiring ECO |
-| `make final` | the noise ECO on the routed design, the sizing for fill on a filled and extracted copy, then fill, final database and extraction |
+| `make final` | the noise ECO on the routed design, the sizing for fill on a filled and extracted copy, the second noise round, then fill, final database and extraction |
 | `make gds` | the filled GDS with the cells and SRAMs merged in |
 | `make picture` | layout pictures |
 | `make handoff` | every view in `build/handoff/`, each named after the top cell: the filled GDS, abstract LEF, final netlist, SPEF and a Liberty model at the slow, typical and fast corners with the metal fill tied to ground (`_fill`) and without fill (`_nofill`), and the SDC of each mode |
@@ -397,7 +332,7 @@ runs. Other targets:
 | `make noise-thresholds` | the receivers' thresholds and the noise limits, from ngspice sweeps of the kit's cell netlists (needs ngspice; not run in CI) |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
 | `make equivalence-final` | equivalence of the final routed netlist with the RTL |
-| `make equivalence-three-lane` | the RTL at three lanes against release 1.1's patched RTL, both ways |
+| `make equivalence-three-lane` | release 2.1's RTL at three lanes against release 1.1's patched RTL, both ways |
 | `make mutant-101-proof`, `make mutant-101-proof-selftest` | the proof that mutant 101 shows at no port, and its bad cases |
 | `make own-checks` | layout, scan shift, four-state and idle checks with their bad cases |
 | `make early` | the sign-off command's early check on the placed design |
@@ -405,6 +340,7 @@ runs. Other targets:
 | `make release-1.0`, `make release-1.0-signoff` | release 1.0's layout and views, and its sign-off, from commit f81b726 |
 | `make release-1.1`, `make release-1.1-signoff`, `make release-1.1-ci` | release 1.1's ECO and views, its sign-off and its CI, from commit 121702b |
 | `make release-2.0`, `make release-2.0-signoff` | release 2.0's layout and views, and its sign-off against run 25's figures, from commit 6336018 |
+| `make release-2.1`, `make release-2.1-signoff` | release 2.1's layout and views, and its sign-off against run 43's figures, from commit 3259f87 |
 | `make check-layout-1.0` | the layout check on the rebuilt release 1.0 layout |
 | `make doc/layout.png doc/clock_tree.png doc/ir_drop_vdd.png doc/ir_drop_vss.png` | the committed pictures, from a build and its sign-off run |
 
