@@ -40,8 +40,8 @@ Run            Commit      What it ran
                            four-state run, the idle check and the final-netlist proof, and stopped at the proof of
                            mutant 101, before the sign-off
 61             e0f6c61     the same call on the same build, with the mutant 101 proof's reader taking the RTL
-                           without its assertions. It reached the sign-off (``signoff run``), whose report had
-                           not been written when this checklist was
+                           without its assertions. The sign-off ended in SIGNOFF FAIL with 26 checks passed and
+                           ``gatesim``, ``power`` and ``ir`` failed
 =============  ==========  =====================================================================================
 
 In run 59 the four-state run (``make xprop``) saw no unknown control output in 484 samples, but two immediate
@@ -69,13 +69,13 @@ items of release 2.2 follow.
    * - Sign-off
      - ``signoff run``, ``--release``
      - SIGNOFF PASS
-     - no report: runs 59 and 60 stopped ahead of it, and in run 61 ``power`` and ``ir`` could not run and
-       ``gatesim`` failed; the release pass not run
+     - SIGNOFF FAIL, 26 passed, ``gatesim``, ``power`` and ``ir`` failed on the netlists' six inferred
+       clock gates (run 61); the release pass not run
      - 61
    * - Timing
      - sign-off ``slack``, without fill
      - no negative slack in either mode at slow and fast
-     - no figure: the check passed 39 of 39 items in run 61, whose report had not been written
+     - setup +0.261 ns at slow, hold +0.085 ns at fast, 39 of 39 items (run 61)
      - 61
    * - Timing with fill
      - ``make timing-with-fill``

@@ -33,9 +33,11 @@ assertions of the aligner, which commit b2eefc2 judges only out of reset. Run 60
 check and the final-netlist proof and stopped at the proof of mutant 101, whose reader does not take an assertion of
 the register file. Run 61, the same call on commit e0f6c61, reached the sign-off. Its ``power`` and ``ir`` checks
 could not run, because the bench run ``+test=workload`` fails its idle check on the final netlist, and its
-``gatesim`` check failed all 24 of its items. Its report had not been written when these notes were, so they give
-no power, supply current, IR drop, timing without fill or clock figure of the sign-off (sections 2.6, 4, 6.2 and
-11), and the release pass (``signoff run --release``) was not run.
+``gatesim`` check failed all 24 of its items, since synthesis infers six clock gates on the APB read data that
+the RTL does not instantiate and the testbench's idle monitor counts 80 clock gates against the RTL's 74. The
+sign-off ended in SIGNOFF FAIL with 26 checks passed, with setup +0.261 ns at slow and hold +0.085 ns at fast
+without fill and a port skew of 101 ps. These notes give no power, supply current or IR drop of release 2.2
+(sections 4 and 11), and the release pass (``signoff run --release``) was not run.
 
 2 Hand-off views
 ================
@@ -931,9 +933,10 @@ Free                                       all 1,155: 165 ``sg13g2_sdfrbpq_1``, 
 
 The following is open for release 2.2.
 
-* The sign-off of release 2.2's layout gives no figure yet (section 1). In run 61 the bench runs fail on the
-  gate-level netlists, so its ``power``, ``ir`` and ``gatesim`` checks give no pass, and the release pass was not
-  run.
+* The sign-off of release 2.2's layout ends in SIGNOFF FAIL (run 61). Its bench runs fail on the gate-level
+  netlists, whose six inferred clock gates on ``prdata`` and ``pslverr`` the idle monitor does not expect, so its
+  ``power``, ``ir`` and ``gatesim`` checks give no pass. Mending it needs synthesis that leaves these registers
+  ungated and a new layout. The release pass was not run.
 * The ``clk`` tree misses the specification's latest insertion delay and register skew at every corner and bound
   (section 6.2), a listed miss of release 2.2. A trunk laid out from the floorplan was tried in trial layouts and
   broke targets held from release 2.0, so the tree stays the tree builder's.

@@ -193,4 +193,24 @@ with Yosys, whose SystemVerilog front end refused the concurrent assertions of t
 snapshot crossings (``error: encountered unsupported SVA feature``). Commit e0f6c61 has the reader check elaborate
 the block without assertions, which drive nothing, and the proof and its self-test then passed. Run 61 is the same
 call at e0f6c61.
-It was running when this record was written.
+
+Run 61 ended in SIGNOFF FAIL after 53 minutes, with 26 checks passed:
+
+::
+
+  PASS  slack        39 of 39 items passed, 1050 s
+  ERROR power        0 of 1 items passed, 1166 s
+        error run: the workload test=workload fails on the final netlist: BENCH FAIL workload: 1 checks failed,
+        after: idle: FAIL summary: 80 clock gates and 20 memories probed, expected 74 and 20
+  FAIL  gatesim      0 of 24 items passed, 1431 s
+  PASS  drc          3 of 3 items passed, 2924 s
+  SIGNOFF FAIL tubeworm4 (not signed off): 26 passed; failed: gatesim, power, ir
+
+Synthesis infers six ``sg13g2_slgcp_1`` clock gates in ``u_regs.u_apb``, enabled by ``psel``, for the 32
+``prdata`` registers and ``pslverr``, which the RTL loads with an enable, so the netlists hold 80 clock gates
+against the 74 that the RTL instantiates and the testbench's idle monitor requires. The RTL bench passes, as the
+RTL holds its 74. Every other check passed: setup +0.261 ns at slow and hold +0.085 ns at fast without fill, a port
+skew of 101 ps, 154,837 synthesized cells, 0 DRC markers, LVS 10 of 10, coverage 99.89% of lines and 99.67% of
+branches, mutants 30 of 30 and 19 of 20 with mutant 102 left. The mend, synthesis that leaves these registers
+ungated or RTL that loads them without an enable, needs a new layout and sign-off, which were not run. The release
+pass was not run, and ``.ci/run`` was not tried on a fresh clone of the release commit.

@@ -68,3 +68,4 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 58,2026-12-28,ac59024,4,release 2.2's layout (make ci-flow; handoff-ci; clock-arrivals; noise-check; own-checks on the release clone: flow check; timing with fill; model check and noise check passed; layout check failed on decap 49.96% before its row was listed),+0.140,0,+0.059,,0,,45_release_2_2.rst
 59,2026-12-28,385723a,4,sign-off of release 2.2 (make signoff SIGNOFF_FLAGS=--record on run 58's build; stopped at the four-state check on the write path's assertions at the first clock edge),,,,,,,45_release_2_2.rst
 60,2026-12-28,b2eefc2,4,sign-off of release 2.2 (make signoff SIGNOFF_FLAGS=--record on the same build; four-state check passed; stopped at the reader check of the mutant 101 proof on the register core's SVA),,,,,,,45_release_2_2.rst
+61,2026-12-28,e0f6c61,4,sign-off of release 2.2 (make signoff SIGNOFF_FLAGS=--record on run 58's build; SIGNOFF FAIL 26 passed; gatesim; power and ir failed on six inferred clock gates of the APB read data),+0.261,0,+0.085,,0,2848608,45_release_2_2.rst
