@@ -36,7 +36,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-set_clock_gating -cells sg13g2_slgcp_1
+# The block's clock gates are the RTL's own (tw_clock_gate), which the idle
+# check of the sign-off counts one by one: synthesis infers none of its own
+set_clock_gating -off
 
 # Modules stay as groups of cells, so that the floorplan can find each
 # lane's cells by name, while logic is still optimised across them
