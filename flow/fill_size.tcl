@@ -34,7 +34,59 @@ report_stage_timing fill_probe
 foreach inst [$block getInsts] { set master([$inst getName]) [[$inst getMaster] getName] }
 set count [llength [$block getInsts]]
 
-repair_timing -setup -sequence sizeup -skip_size_down -skip_last_gasp -setup_margin $setup_margin
+# The repair pads hold into the SRAM pins with buffers where a sized cell
+# has taken that margin. Such a size is taken back, its cells and those
+# before it are kept as they are, and the sizing runs again.
+proc sized_before {inst} {
+  global master
+  set found {}
+  set front [list $inst]
+  set seen [dict create]
+  for {set level 0} {$level < 16 && [llength $front]} {incr level} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set source [$driver getInst]
+          set name [$source getName]
+          if {[dict exists $seen $name] || [[$source getMaster] isSequential]} continue
+          dict set seen $name 1
+          if {[info exists master($name)] && [[$source getMaster] getName] ne $master($name)} {
+            lappend found $source
+          }
+          lappend next $source
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+set kept {}
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -setup -sequence sizeup -skip_size_down -skip_last_gasp -setup_margin $setup_margin
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![info exists master([$inst getName])]} { lappend added $inst }
+  }
+  if {![llength $added]} break
+  set names {}
+  foreach inst $added {
+    foreach source [sized_before $inst] {
+      $source swapMaster [[ord::get_db] findMaster $master([$source getName])]
+      lappend kept [$source getName]
+    }
+    lappend names [$inst getName]
+  }
+  remove_buffers $names
+  set_dont_touch $kept
+  puts "fill_eco: round $round padded hold with [llength $added] cells, sizes kept on [join [lsort -unique $kept] { }]"
+}
 
 if {[llength [$block getInsts]] != $count} { error "fill_eco: the sizing added or removed cells" }
 set sized {}
