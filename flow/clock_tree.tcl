@@ -138,7 +138,64 @@ report_stage_timing tree_built
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# The strips beside the receive pins open for the hold cells of their paths
+foreach strip [port_hold_strips] {
+  set area [lmap value $strip {expr {round($value * [$block getDefUnits])}}]
+  set found 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set apart 0
+    foreach value $area edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      set apart [expr {max($apart, abs($value - $edge))}]
+    }
+    if {$apart <= 1} {
+      odb::dbBlockage_destroy $blockage
+      incr found
+    }
+  }
+  if {$found != 1} { error "clock_tree: $found blockages at the hold strip $strip" }
+}
 repair_timing -hold -hold_margin $hold_margin
+
+# The repair places a path's hold cells far along the strip from their
+# pin, so each one beyond the strip's reach moves to its pin's row at the
+# strip, where the legalizer finds room
+set dbu   [$block getDefUnits]
+set reach [expr {round(($port_row_depth + $port_hold_width) * $dbu)}]
+set x1    [expr {round([lindex [port_hold_strips] 0 0] * $dbu)}]
+set moved 0
+foreach port [get_ports $port_hold_pins] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set box   [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set net   [$bterm getNet]
+  for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst   [lindex $loads 0]
+    set master [$inst getMaster]
+    if {[$master isSequential]} break
+    lassign [$inst getLocation] x y
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    if {[$inst getPlacementStatus] eq "PLACED" &&
+        abs($x + $width / 2 - $pin_x) + abs($y + $height / 2 - $pin_y) > $reach} {
+      $inst setLocation $x1 [expr {$pin_y - $height / 2}]
+      incr moved
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} break
+    set net [$output getNet]
+  }
+}
+puts "clock_tree: $moved hold cells of receive paths moved to their pins' rows"
 detailed_placement
 check_placement -verbose
 

@@ -203,13 +203,14 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # Beside each strip the corridors are the only way between the bands, and
 # filled with cells their mouths overflowed in global routing, so cells
 # there are kept to a lower density. The rows along the edges stay free of
-# it for the port registers.
+# it for the port registers, and on the west edge for the receive paths'
+# hold cells too, since the legalizer keeps to the density.
 set lane_top $core_y1
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set strip_top    [expr {min($core_y1, $lane_top)}]
   set strip_bottom [expr {max($core_y0, $lane_top - $strip_h - $row_height)}]
   create_blockage -max_density $corridor_density \
-    -region [list [expr {$core_x0 + $port_row_depth}] $strip_bottom \
+    -region [list [expr {$core_x0 + $port_row_depth + $port_hold_width}] $strip_bottom \
                   [expr {$core_x0 + $west_w - $macro_halo}] $strip_top]
   create_blockage -max_density $corridor_density \
     -region [list [expr {$core_x0 + $west_w + $strip_w + $macro_halo}] $strip_bottom \

@@ -171,6 +171,14 @@ foreach pattern $port_register_pins {
 }
 puts "global_place: [llength $fixed_cells] cells held in all"
 
+# Hold repair behind the tree puts a delay cell on nearly every receive
+# path, and with the rows around the port cells full it placed them up to
+# 120 um from their pins. The strips stay empty until that repair.
+foreach strip [port_hold_strips] {
+  create_blockage -region $strip
+  puts "global_place: rows kept free for hold cells at $strip"
+}
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------

@@ -84,6 +84,11 @@ set place_density      0.74
 # Port cells fill the rows beside their pins up to this depth from the edge
 set port_register_pins {rxa_* rxb_* tx_*}
 set port_row_depth     45.0
+# A strip beside the receive pins' port rows stays free for the hold cells
+# of their paths, from the pins' first to last row and this far beyond
+set port_hold_pins     {rxa_* rxb_*}
+set port_hold_width    20.0
+set port_hold_reach    20.0
 # Read-capture registers spread over this many rows under their macro
 set capture_rows       4
 set place_setup_margin 0.35

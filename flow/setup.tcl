@@ -43,6 +43,37 @@ proc load_design {database} {
     -left $::dense_padding -right $::dense_padding
 }
 
+# Strips kept free for the receive paths' hold cells, one for each group
+# of pins, as {x1 y1 x2 y2} in microns
+proc port_hold_strips {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set core  [$block getCoreArea]
+  set centres {}
+  foreach port [get_ports $::port_hold_pins] {
+    set box [[$block findBTerm [get_full_name $port]] getBBox]
+    if {[$box xMin] > [$core xMin]} { error "port_hold_strips: [get_full_name $port] is not on the west edge" }
+    lappend centres [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  if {![llength $centres]} { error "port_hold_strips: no pin matches $::port_hold_pins" }
+
+  set x1 [expr {[$core xMin] / double($dbu) + $::port_row_depth}]
+  set x2 [expr {$x1 + $::port_hold_width}]
+  set strips {}
+  set centres [lsort -real $centres]
+  set first [lindex $centres 0]
+  set last  $first
+  foreach y [lrange $centres 1 end] {
+    if {$y - $last > 2 * $::port_hold_reach} {
+      lappend strips [list $x1 [expr {$first - $::port_hold_reach}] $x2 [expr {$last + $::port_hold_reach}]]
+      set first $y
+    }
+    set last $y
+  }
+  lappend strips [list $x1 [expr {$first - $::port_hold_reach}] $x2 [expr {$last + $::port_hold_reach}]]
+  return $strips
+}
+
 proc save_stage {name} {
   write_db  $::build/$name.odb
   write_def $::build/$name.def
