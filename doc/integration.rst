@@ -18,26 +18,35 @@ every earlier release. Release 1.1, the three-lane block ``tubeworm``, is summar
 Release 2.2 repairs ten faults of the RTL of releases 2.0 and 2.1 in the aligner, the merge and its UNFLAGGED
 counters, the merged decoder, the deskew write path, the CTRL crossing and the reset of the held counters and the
 MBIST pass bits (Tubeworm-RSM specification and floorplan, section 12.1), and the Tubeworm-RSM interface specification
-states every rule that changed. Its layout flow is release 2.1's, except that the tree builder takes no inverters
-and each clock pin gets one root buffer (section 6.1), the wiring ECO reroutes faulty nets even where their
-drivers could not move, and the noise ECO runs a second round after the sizing for fill (section 6.3).
+states every rule that changed. Synthesis infers no clock gates of its own, so the netlist holds only the RTL's 74
+clock gates. The layout flow is release 2.1's, except that the tree builder takes no inverters and each clock pin
+gets one root buffer (section 6.1), the wiring ECO reroutes faulty nets even where their drivers could not move, the
+noise ECO runs a second round after the sizing for fill (section 6.3), the sizing for fill takes back any size behind
+which the repair pads hold into an SRAM pin and sizes again with those cells kept, and a strip beside the west port
+rows takes the hold cells of the receive paths (section 3.3).
 
-The figures of the layout in these notes are those of release 2.2's layout, the final layout of run 58. Run 58 built
-it with ``make ci-flow`` on commit ac59024, whose layout flow is that of commit 385723a, wrote the hand-off views
-with ``make -j4 handoff-ci`` and ran ``make clock-arrivals`` and ``make noise-check``, so the views, the model check,
-the port timing, the timing with fill, the clock arrivals and the noise check (sections 2, 6 and 7) are run 58's.
-Runs 59 and 60, ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` in the same build on commits 385723a and
-b2eefc2, left the layout as it was and ran the clock report against release 2.2's listed misses, the layout check
-and the scan checks (sections 3.3, 6.2 and 10). Run 59 stopped at the four-state run (``make xprop``) on two
-assertions of the aligner, which commit b2eefc2 judges only out of reset. Run 60 passed the four-state run, the idle
-check and the final-netlist proof and stopped at the proof of mutant 101, whose reader does not take an assertion of
-the register file. Run 61, the same call on commit e0f6c61, reached the sign-off. Its ``power`` and ``ir`` checks
-could not run, because the bench run ``+test=workload`` fails its idle check on the final netlist, and its
-``gatesim`` check failed all 24 of its items, since synthesis infers six clock gates on the APB read data that
-the RTL does not instantiate and the testbench's idle monitor counts 80 clock gates against the RTL's 74. The
-sign-off ended in SIGNOFF FAIL with 26 checks passed, with setup +0.261 ns at slow and hold +0.085 ns at fast
-without fill and a port skew of 101 ps. These notes give no power, supply current or IR drop of release 2.2
-(sections 4 and 11), and the release pass (``signoff run --release``) was not run.
+The figures of the layout in these notes are those of release 2.2's layout, the final layout of run 65. Run 62,
+``make ci-flow`` on commit 1878728, laid out the netlist without inferred clock gates for the first time and stopped
+at the sizing for fill, whose repair had padded hold with one buffer behind an upsized BIST write-enable buffer. Run
+63 on commit 2ddd5f0 passed that stage, and its layout check failed on nine hold cells of receive paths that lay 101
+to 124 um from their pins. Run 64 tried a placement strip for these cells and kept no layout. Run 65 built the
+layout with ``make ci-flow`` on commit 7b1c788, which adds the strip, wrote the hand-off views with ``make -j4
+handoff-ci`` and ran ``make clock-arrivals`` and ``make noise-check``. In the same build it then ran ``make
+own-checks`` and ``make clock-report`` on commit 0e6b7ad, which changes only the listed misses and the clock report's
+row of release 2.2. The views, the model check, the port timing, the timing with fill, the clock arrivals, the clock
+report, the noise check, the layout check and the scan checks (sections 2, 3.3, 6, 7 and 10) are therefore run 65's.
+
+.. TODO-SIGNOFF
+
+Run 66, ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` in the same build on commit 0e6b7ad, signs off
+this layout and has not yet ended, so these notes give none of its figures. The sign-off of run 58's layout, the
+earlier layout of release 2.2, was run 61 on commit e0f6c61. Its ``power`` and ``ir`` checks could not run, because
+the bench run ``+test=workload`` fails its idle check on the final netlist, and its ``gatesim`` check failed all 24
+of its items, since synthesis inferred six clock gates on the APB read data that the RTL does not instantiate and
+the testbench's idle monitor counts 80 clock gates against the RTL's 74. The sign-off ended in SIGNOFF FAIL with 26
+checks passed, with setup +0.261 ns at slow and hold +0.085 ns at fast without fill and a port skew of 101 ps. These
+notes give no power, supply current or IR drop of release 2.2 (sections 4 and 11), and the release pass (``signoff
+run --release``) was not run.
 
 2 Hand-off views
 ================
@@ -74,8 +83,8 @@ File                                Content                                     
 ``tubeworm4_CORNER_nofill.lib``     the same on the parasitics without fill         as above
 ==================================  ==============================================  =======================================
 
-The nominal SPEF and the single SDC of the three-lane hand-off are no longer written. The final netlist of run 58
-holds 95,407 decap and filler cells, which carry no signal.
+The nominal SPEF and the single SDC of the three-lane hand-off are no longer written. The final netlist of run 65
+holds 96,050 decap and filler cells, which carry no signal.
 
 2.2 Parasitics
 --------------
@@ -83,11 +92,11 @@ holds 95,407 decap and filler cells, which carry no signal.
 The parasitics are extracted in OpenROAD on one thread, once for each bound, from the final DEF with the kit's
 nominal extraction rules, which hold one corner. The extractor skips metal fill shapes, so an extraction of the
 layout as it stands holds no fill at all, and that is what the sign-off times. The hand-off session therefore copies
-each fill shape of the layout, 664,188 in run 58, onto ``VSS``, whose shapes the extractor counts as ground, and
+each fill shape of the layout, 666,628 in run 65, onto ``VSS``, whose shapes the extractor counts as ground, and
 then removes the fill. The real fill floats, and a floating shape adds to a wire's capacitance at most what the same
 shape tied to ground adds. Every wire's capacitance in these files is thus an upper bound, and the sign-off's
-extraction without fill gives the lower bound. In run 58 the extraction with fill holds 2,352,214 wires of 177,528
-nets, and the one without fill 1,736,125 wires of the same nets.
+extraction without fill gives the lower bound. In run 65 the extraction with fill holds 2,333,635 wires of 178,785
+nets, and the one without fill 1,715,667 wires of the same nets.
 
 The session sets the resistance of every cut as sign-off sets it, from the technology LEF (22 ohm a contact,
 20 ohm on Via1 to Via4, 4.0 ohm on TopVia1 and 2.2 ohm on TopVia2). The three files differ only in their
@@ -129,14 +138,14 @@ tree path, so the chip's tree builder sees the figures of section 6.2.
 ``shift`` (both at 1, every clock at 50 ns). Each is the mode's constraints as read on the final layout with its
 nominal parasitics, with propagated clocks, the uncertainties and port budgets of section 7, the drivers and loads
 of the budgets and 5% OCV. The port delays name one register clock pin near the mean clock arrival
-(``-reference_pin``), so the files need no project script. The reference pins of both files in run 58 follow.
+(``-reference_pin``), so the files need no project script. The reference pins of both files in run 65 follow.
 
 =========  ==========  ================================================================
 Clock      Ports       Reference pin
 =========  ==========  ================================================================
-``clk``    211         ``u_lane[0].u_bist.address[6]$_DFFE_PP0P_/CLK``
-``pclk``   83          ``u_regs.u_apb.u_sync.stage1[5]$_DFF_PP0_/CLK``
-``tck``    6           ``u_tap.state[2]$_DFF_PN0_/CLK``
+``clk``    211         ``u_lane[3].u_dec_m.u_erasure.locator[119]$_DFF_P_/CLK``
+``pclk``   83          ``u_regs.u_apb.prdata[26]$_DFFE_PP0P_/CLK``
+``tck``    6           ``u_tap.dr[12]$_DFFE_PN0P_/CLK``
 =========  ==========  ================================================================
 
 The driving cells name the slow corner's cell library. The sign-off picks its reference pins on its own parasitics
@@ -153,17 +162,17 @@ within 20 ps, which is 0.3% of the ``clk`` period and well inside the least port
 either side, a direction that differs or a table that cannot be read fails the check. Its self-test rejects an
 altered model and a broken table.
 
-The check gave the following results in run 58, at each corner with the fill tied to ground and without fill.
+The check gave the following results in run 65, at each corner with the fill tied to ground and without fill.
 
 ======  =======  ================  ========  ====================================
 Corner  Bound    Figures compared  Failures  Largest difference (model less flat)
 ======  =======  ================  ========  ====================================
-slow    fill     567               0         12.7 ps, ``paddr[3]`` setup
-slow    no fill  567               0         12.6 ps, ``paddr[3]`` setup
-typ     fill     567               0         -10.7 ps, ``scan_en`` setup
-typ     no fill  567               0         -11.9 ps, ``scan_in[13]`` setup
-fast    fill     567               0         -11.7 ps, ``scan_in[13]`` setup
-fast    no fill  567               0         -12.4 ps, ``scan_in[13]`` setup
+slow    fill     567               0         -10.8 ps, ``paddr[8]`` setup
+slow    no fill  567               0         -11.4 ps, ``scan_in[7]`` setup
+typ     fill     567               0         -11.0 ps, ``scan_in[7]`` setup
+typ     no fill  567               0         -12.1 ps, ``scan_in[7]`` setup
+fast    fill     567               0         -11.9 ps, ``scan_in[7]`` setup
+fast    no fill  567               0         -12.5 ps, ``scan_in[7]`` setup
 ======  =======  ================  ========  ====================================
 
 The largest difference in each port group over both bounds of a corner follows (model less flat), with the bound
@@ -172,19 +181,17 @@ that gave it. Where both bounds give the same figure, the one with fill is named
 =============  ==================================  ==================================  ==================================
 Port group     slow (ps)                           typ (ps)                            fast (ps)
 =============  ==================================  ==================================  ==================================
-receive        -0.1 ``rxa_data[28]`` hold, fill    -0.2 ``rxb_data[12]`` setup, fill   -0.1 ``rxb_data[26]`` hold, fill
-merged         -2.2 ``tx_status[9]`` earliest,     -1.5 ``tx_data[1]`` earliest, fill  -1.0 ``tx_status[8]`` earliest,
+receive        -0.1 ``rxb_data[31]`` hold, fill    -0.1 ``rxb_data[4]`` hold, fill     -0.1 ``rxa_start`` hold, fill
+merged         -2.0 ``tx_data[25]`` earliest,      -1.4 ``tx_end`` earliest, fill      -1.2 ``tx_status[20]`` earliest,
                fill                                                                    fill
-APB inputs     12.7 ``paddr[3]`` setup, fill       9.9 ``paddr[3]`` setup, fill        10.1 ``paddr[3]`` setup, no fill
-APB outputs    1.5 ``prdata[26]`` latest, fill     1.2 ``prdata[2]`` latest, fill      0.9 ``prdata[14]`` latest, no
-                                                                                       fill
-TAP            -2.4 ``tdi`` setup, fill            -2.2 ``tdi`` setup, fill            -2.0 ``tdi`` setup, fill
-scan inputs    -11.0 ``scan_in[13]`` setup, no     -11.9 ``scan_in[13]`` setup, no     -12.4 ``scan_in[13]`` setup, no
+APB inputs     -10.8 ``paddr[8]`` setup, fill      -10.1 ``paddr[9]`` setup, fill      -9.6 ``paddr[9]`` setup, fill
+APB outputs    2.6 ``prdata[4]`` latest, no fill   -1.3 ``prdata[19]`` earliest, fill  -1.0 ``prdata[14]`` earliest, fill
+TAP            1.0 ``tdo`` latest, no fill         0.9 ``tdo`` latest, no fill         0.7 ``tdo`` latest, fill
+scan inputs    -11.4 ``scan_in[7]`` setup, no      -12.1 ``scan_in[7]`` setup, no      -12.5 ``scan_in[7]`` setup, no
                fill                                fill                                fill
-scan outputs   -5.4 ``scan_out[12]`` earliest,     1.0 ``scan_out[14]`` latest, no     1.2 ``scan_out[8]`` latest, fill
-               fill                                fill
-resets         -3.3 ``rst_n`` setup, fill          -3.2 ``rst_n`` setup, fill          -3.0 ``rst_n`` setup, fill
-test controls  -10.7 ``scan_en`` setup, fill       -10.7 ``scan_en`` setup, fill       -10.6 ``scan_en`` setup, fill
+scan outputs   5.2 ``scan_out[7]`` latest, fill    0.9 ``scan_out[8]`` latest, fill    0.8 ``scan_out[10]`` latest, fill
+resets         -0.7 ``rst_n`` setup, fill          -0.7 ``rst_n`` setup, fill          -0.7 ``rst_n`` setup, fill
+test controls  -0.5 ``scan_en`` setup, fill        0.9 ``test_mode`` setup, no fill    -0.6 ``scan_en`` setup, fill
 =============  ==================================  ==================================  ==================================
 
 2.6 Timing with fill
@@ -194,30 +201,32 @@ test controls  -10.7 ``scan_en`` setup, fill       -10.7 ``scan_en`` setup, fill
 the hand-off parasitics, the corner's Liberty as the sign-off reads it, propagated clocks and the derates of the
 mode's constraints. Its check fails on a negative slack, an unparsed line, a session error or a missing report, and
 its self-test holds one bad case of each. No miss of it is listed for release 2.2. Before its last stage the flow
-sizes up cells on the paths that miss its 0.10 ns setup margin with the fill tied to ground, and in run 58 it grew 41
+sizes up cells on the paths that miss its 0.10 ns setup margin with the fill tied to ground, and in run 65 it grew 13
 cells this way and added or removed none.
+
+.. TODO-SIGNOFF
 
 The sign-off's ``slack`` check times the same layout on its own parasitics, which leave the fill out, as run 23
 found again with sign-off 1.6d. Every wire's capacitance lies between the two extractions, because the real fill
 lies between no fill and fill tied to ground. The worst slack over every path group with the fill tied to ground
-follows in ns, from the timing with fill of run 58. The sign-off's figures without fill were not measured for
+follows in ns, from the timing with fill of run 65. The sign-off's figures without fill were not measured for
 release 2.2 (section 1).
 
 =====  ======  ================  ================
 Mode   Corner  Setup, fill       Hold, fill
 =====  ======  ================  ================
-func   slow    +0.2035           +0.2638
-func   typ     +2.4760           +0.1706
-func   fast    +2.7489           +0.0923
-shift  slow    +13.4624          +0.2639
-shift  typ     +13.8358          +0.1706
-shift  fast    +14.0312          +0.0923
+func   slow    +0.2661           +0.2846
+func   typ     +2.3319           +0.1735
+func   fast    +2.6415           +0.0901
+shift  slow    +13.0385          +0.2989
+shift  typ     +13.5905          +0.1922
+shift  fast    +13.9039          +0.0901
 =====  ======  ================  ================
 
-No endpoint fails in any of the six sessions. The worst setup path at slow lies in the aligner's compare stage
-(``u_align.head_tag[2]`` to ``u_align.compare_ready``), and the worst hold path, at fast in both modes, runs from a
-register of lane 1's branch A decoder into the scan data pin of a read-data register of its SRAM wrapper
-(``packed_word[29]`` to ``u_ram.rdata[18]``).
+No endpoint fails in any of the six sessions. The worst setup path at slow lies in the prescan of lane 3's branch B
+decoder (``u_prescan.low_zero[5]`` to ``u_prescan.found_count[3]``), and the worst hold path, at fast in both modes,
+runs from a register of the Chien search of lane 3's merged decoder into the scan data pin of a packing register of
+lane 3's branch A decoder (``u_dec_m.u_chien.lambda_term[96]`` to ``u_dec_a.packed_word[20]``).
 
 Only the wire capacitance is bounded, so a path's slack need not lie between the figures with and without fill.
 
@@ -266,8 +275,8 @@ pins (173 inputs and 135 outputs), the same ports and directions as the netlist.
 The flow places each pin group inside a fixed region of its edge. The receive ports take the west edge with branch A
 above branch B and ``clk`` and ``rst_n`` between them at the middle, each lane's merged bytes lie beside its band on
 the east edge with the frame signals below lane 3, and the APB, TAP and test ports take the west, middle and east
-thirds of the south edge. The positions below are pin centres from the final DEF, y from the south edge and x from
-the west edge, given as the range over each group. Within a bus the pins follow the order of their full names as
+thirds of the south edge. The positions below are pin centres from the final DEF of run 65, y from the south edge
+and x from the west edge, given as the range over each group. Within a bus the pins follow the order of their full names as
 text, which puts the bits in the order 0, 10 to 19, 1, 20 to 29, 2, 30, 31, 3 and 4 to 9. That order runs north to
 south on the west edge, south to north on the east edge and west to east on the south edge. The abstract gives every
 pin's own position.
@@ -285,18 +294,18 @@ west    Metal3   ``rxb_data[31:0]``                                    32     y 
 west    Metal3   ``rxb_start``                                         1      y 818.58
 west    Metal3   ``rxb_tag[15:0]``                                     16     y 784.98 to 816.48
 west    Metal3   ``rxb_valid``                                         1      y 782.88
-east    Metal3   ``tx_status[7:0]`` (lane 0)                           8      y 1,423.38 to 1,438.08
-east    Metal3   ``tx_data[7:0]`` (lane 0)                             8      y 1,406.58 to 1,421.28
-east    Metal3   ``tx_status[15:8]`` (lane 1)                          8      y 1,001.28 to 1,015.98
-east    Metal3   ``tx_data[15:8]`` (lane 1)                            8      y 984.48 to 999.18
+east    Metal3   ``tx_status[7:0]`` (lane 0)                           8      y 1,427.58 to 1,442.28
+east    Metal3   ``tx_data[7:0]`` (lane 0)                             8      y 1,410.78 to 1,425.48
+east    Metal3   ``tx_status[15:8]`` (lane 1)                          8      y 1,011.78 to 1,026.48
+east    Metal3   ``tx_data[15:8]`` (lane 1)                            8      y 994.98 to 1,009.68
 east    Metal3   ``tx_status[23:16]`` (lane 2)                         8      y 927.78 to 942.48
 east    Metal3   ``tx_data[23:16]`` (lane 2)                           8      y 910.98 to 925.68
-east    Metal3   ``tx_status[31:24]`` (lane 3)                         8      y 539.28 to 553.98
-east    Metal3   ``tx_data[31:24]`` (lane 3)                           8      y 522.48 to 537.18
-east    Metal3   ``tx_valid``                                          1      y 186.48
-east    Metal3   ``tx_tag[15:0]``                                      16     y 152.88 to 184.38
-east    Metal3   ``tx_start``                                          1      y 150.78
-east    Metal3   ``tx_end``                                            1      y 148.68
+east    Metal3   ``tx_status[31:24]`` (lane 3)                         8      y 562.38 to 577.08
+east    Metal3   ``tx_data[31:24]`` (lane 3)                           8      y 545.58 to 560.28
+east    Metal3   ``tx_valid``                                          1      y 217.98
+east    Metal3   ``tx_tag[15:0]``                                      16     y 184.38 to 215.88
+east    Metal3   ``tx_start``                                          1      y 182.28
+east    Metal3   ``tx_end``                                            1      y 180.18
 south   Metal2   ``paddr[1:0]``, then ``pwdata[31:12]``,               25     x 21.12 to 78.72
                  ``pwdata[3:2]`` and ``pwdata[7]`` in text order
 south   Metal2   ``paddr[11:2]``                                       10     x 839.52 to 861.12
@@ -322,25 +331,24 @@ to these buses must reach both stretches.
 3.3 Layout check
 ----------------
 
-The project's layout check (``make check-layout``) passed 11 of its 12 checks on run 58's layout in runs 59 and 60, and the
-decap share, which misses its limit, is release 2.2's listed miss (row ``decap_2_2`` of ``runs/listed_misses``). Its
-figures follow.
+The project's layout check (``make check-layout``) passed all 12 of its checks on run 65's layout, with no listed
+miss. Its figures follow.
 
 =================  ======================================================  ==================
 Check              Measured                                                Limit
 =================  ======================================================  ==================
 Outline            core 1.600:1                                            1.5:1 to 1.7:1
 Utilization        63.1% of the core, cells and macros                     62% +- 2 points
-Decap              49.96% of the free row area (563,765 of 1,128,323       at least 50%
-                   um2), listed miss
-Spare share        0.83% of 177,890 instances without fill, decap and      0.8% to 1.5%
+Decap              50.75% of the free row area (568,617 of 1,120,524       at least 50%
+                   um2)
+Spare share        0.90% of 179,252 instances without fill, decap and      0.8% to 1.5%
                    diodes
-Spare reach        244.5 um from a group's centre, at (2,911, 1,433) um    250 um
+Spare reach        239.1 um from a group's centre, at (2,911, 1,013) um    250 um
 Spare ties         every spare input except the clocks tied low            all tied
 TopMetal2 spacing  least gap 40.00 um, 0 pairs under 5 um                  5 um
 Pin edges          308 signal pins, 0 on a wrong edge                      section 3.2
-Port registers     183 port paths, farthest cell 99.1 um from its pin      100 um
-                   (``rxa_tag[10]``)
+Port registers     183 port paths, farthest cell 78.4 um from its pin      100 um
+                   (``rxa_valid``)
 Scan chain ends    16 chains traced, none ends on a receive or merged      no port register
                    port register
 Supply pins        6 of 6 a rail, on TopMetal2 at the north edge           6 a rail
@@ -348,12 +356,20 @@ Signal layers      Metal1 to Metal5                                        Metal
 =================  ======================================================  ==================
 
 The port register check holds every cell between a receive or merged pin and its register within 100 um of the pin,
-measured along x plus y, so that the chip sees the same short wire at every pin of a port. The farthest cell is a
-hold buffer that repair added at the fast corner, and the port timing of section 7.2 includes it. The flow measured
-54.9% decap when it placed the decap (563,765 of 1,026,713 um2), and the layout check takes the free area as the
-open rows less every cell of the detailed placement and the decap area from the final layout. The decap share falls
-short because the deeper ``clk`` tree that the tree builder makes without inverters takes row gaps that decap would
-fill (Tubeworm-RSM specification and floorplan, section 7.1).
+measured along x plus y, so that the chip sees the same short wire at every pin of a port. The hold repair behind
+the clock tree puts a delay cell on nearly every receive path, and the flow keeps these cells near their pins. On
+the west edge a strip 20 um wide lies beside the port rows, which reach 45 um in from the core edge, and runs for
+each branch from 20 um below its lowest to 20 um above its highest receive pin (x 65.16 to 85.16 um, y 947.68 to
+1,090.58 um for branch A and 762.88 to 905.78 um for branch B). Global placement keeps the strips free of cells
+until that repair, and they lie outside the corridors' density limit, to which the legalizer keeps. A hold cell of a
+receive path that the repair places farther than 65 um (x plus y) from its pin is moved into the strip at its pin's
+row before legalization, which moved 83 cells in run 65. The farthest cell is the hold cell of ``rxa_valid`` in its
+strip, and the port timing of section 7.2 includes it.
+
+The flow measured 55.7% decap when it placed the decap (568,617 of 1,020,546 um2), and the layout check takes the
+free area as the open rows less every cell of the detailed placement and the decap area from the final layout. Run
+65's layout meets the specification's half, so the decap share, which run 58's layout missed, is no longer a listed
+miss of release 2.2.
 
 4 Supply
 ========
@@ -362,6 +378,8 @@ The block is fed only through six TopMetal2 pins per rail on the north edge. Eac
 in from the edge and sits on the north end of a TopMetal1 strap of its rail. The chip's grid must connect all twelve
 pins, because the block's drop is computed with every pin as a feed, and a rail with an open pin has a higher drop
 than section 11 allows.
+
+.. TODO-SIGNOFF
 
 The pins are numbered from the west, and their centres lie at x = 238.16, 766.16, 1,228.16, 1,690.16, 2,218.16 and
 2,680.16 um on ``VDD`` and 33 um further east on ``VSS``. The current through each pin is the sum of the currents in
@@ -406,29 +424,29 @@ layout script sets each root to its cell, inserts one where the builder drove th
 and stops when a cell of the trees is outside these
 (Tubeworm-RSM specification and floorplan, section 7.1). Every register therefore sees the edge of its clock's pin.
 The ``clk`` tree runs from the middle of the west edge into the four lane bands and the south band, and the tree
-builder places each of its buffers. The ``pclk`` registers lie in the south band. Of the 53 ``tck`` registers, 17 lie
-in the south band and 36 in lane bands 1 to 3, 25 of these within 35 um of the south band. The trees of release
-2.2's layout (run 58) follow, with the buffers, levels and sinks as the tree builder reports them. The noise ECO
-leaves their cells and nets as they are. Together they hold 3,791 buffers as built and 3,772 on the final layout,
-and the builder's double-spacing rule lies on 63 of their nets.
+builder places each of its buffers. The ``pclk`` registers lie in the south band. Of the 53 ``tck`` registers, 32 lie
+in the south band and 21 in lane bands 1 to 3, 11 of these within 35 um of the south band. The trees of release
+2.2's layout (run 65) follow, with the buffers, levels and sinks as the tree builder reports them. The noise ECO
+leaves their cells and nets as they are. Together they hold 3,292 buffers as built and 3,273 on the final layout,
+and the builder's double-spacing rule lies on 38 of their nets.
 
 =========  ========  ======  ======  ==================================================
 Clock      Buffers   Levels  Sinks   Place of the sinks
 =========  ========  ======  ======  ==================================================
-``clk``    3,750     11      18,618  every band
-``pclk``   26        4       71      south band
-``tck``    15        4       53      south band, 36 in lane bands 1 to 3
+``clk``    3,249     10      18,633  every band
+``pclk``   19        5       71      south band
+``tck``    24        7       53      south band, 21 in lane bands 1 to 3
 =========  ========  ======  ======  ==================================================
 
 Each SRAM takes ``A_CLK`` and ``A_BIST_CLK`` from its wrapper's clock gate, so that the macro is clocked ahead of
-the registers that capture its read data. In the flow's final report of run 58 every macro leads its capture
-registers by 0.383 to 0.646 ns at the slow corner, and no macro is clocked after them.
+the registers that capture its read data. In the flow's final report of run 65 every macro leads its capture
+registers by 0.368 to 0.440 ns at the slow corner, and no macro is clocked after them.
 
 6.2 Insertion delay
 -------------------
 
 The models carry the insertion delay below as their clock tree paths, at each corner and bound, from the model
-sessions of section 2.3 in run 58. It is timed with the models' constraints and the set's hand-off SPEF, without a
+sessions of section 2.3 in run 65. It is timed with the models' constraints and the set's hand-off SPEF, without a
 driver at the clock pin and without OCV. The least and the most are taken over every clock pin of the tree, the
 SRAMs' included, and the mean is the mean arrival at the registers, which the port budgets count from.
 
@@ -436,15 +454,15 @@ SRAMs' included, and the mean is the mean arrival at the registers, which the po
 Clock      Corner  Fill, least to most  Fill,      No fill, least to    No fill,
                    (ns)                 mean (ns)  most (ns)            mean (ns)
 =========  ======  ===================  =========  ===================  =========
-``clk``    slow    1.46 to 2.30         1.843      1.39 to 2.16         1.742
-``clk``    typ     0.94 to 1.49         1.202      0.89 to 1.40         1.137
-``clk``    fast    0.64 to 1.02         0.832      0.61 to 0.96         0.790
-``pclk``   slow    0.68 to 0.77         0.734      0.68 to 0.76         0.719
-``pclk``   typ     0.44 to 0.49         0.465      0.44 to 0.48         0.456
-``pclk``   fast    0.30 to 0.33         0.315      0.30 to 0.33         0.310
-``tck``    slow    0.51 to 0.55         0.526      0.47 to 0.50         0.486
-``tck``    typ     0.32 to 0.35         0.334      0.30 to 0.32         0.309
-``tck``    fast    0.21 to 0.24         0.222      0.20 to 0.22         0.207
+``clk``    slow    1.61 to 2.18         1.980      1.48 to 2.03         1.839
+``clk``    typ     1.08 to 1.48         1.329      1.00 to 1.37         1.235
+``clk``    fast    0.77 to 1.07         0.946      0.71 to 0.98         0.880
+``pclk``   slow    0.71 to 0.77         0.737      0.69 to 0.75         0.714
+``pclk``   typ     0.46 to 0.52         0.482      0.44 to 0.50         0.466
+``pclk``   fast    0.32 to 0.37         0.338      0.31 to 0.36         0.328
+``tck``    slow    1.15 to 1.20         1.174      1.07 to 1.11         1.087
+``tck``    typ     0.75 to 0.79         0.771      0.70 to 0.73         0.715
+``tck``    fast    0.53 to 0.57         0.546      0.49 to 0.52         0.506
 =========  ======  ===================  =========  ===================  =========
 
 The least ``clk`` delay is at an SRAM clock pin, which the tree clocks ahead of the macro's read registers. The port
@@ -457,38 +475,40 @@ The project's clock report (``make clock-report``) measures the trees against th
 bound. It takes the late arrival at every register and macro clock pin in ``func``, with the 5% OCV derate and the
 budgets' ``sg13g2_buf_4`` driving the clock pin, so its figures lie above those of the models. The register skew is
 the spread over the register clock pins, and the macro offset the largest distance of a macro clock pin from the
-mean register arrival. Its results on release 2.2's hand-off parasitics follow, from the arrivals of run 58 as
-runs 59 and 60 judged them, per clock pin, corner and fill bound, with the budget of each figure (specification, section
+mean register arrival. Its results on release 2.2's hand-off parasitics follow, from the arrivals and the clock
+report of run 65, per clock pin, corner and fill bound, with the budget of each figure (specification, section
 7.1.1). The chip's clock tree should count the block's ``clk`` insertion delay as the figures with fill at the slow
 corner for setup and without fill at the fast corner for hold.
 
 =========  ======  =======  ======  =========  ==================  ==================  =================
 Clock      Corner  Bound    Pins    Mean (ns)  Least to most (ns)  Register skew (ns)  Macro offset (ns)
 =========  ======  =======  ======  =========  ==================  ==================  =================
-``clk``    slow    fill     18,598  2.023      1.626 to 2.477      0.579 of 0.20       0.398 of 0.50
-``clk``    slow    no fill  18,598  1.912      1.547 to 2.329      0.505 of 0.20       0.366 of 0.50
-``clk``    typ     fill     18,598  1.319      1.048 to 1.605      0.375 of 0.18       0.272 of 0.50
-``clk``    typ     no fill  18,598  1.248      0.999 to 1.506      0.336 of 0.18       0.250 of 0.50
-``clk``    fast    fill     18,598  0.913      0.711 to 1.099      0.266 of 0.16       0.202 of 0.50
-``clk``    fast    no fill  18,598  0.867      0.683 to 1.034      0.238 of 0.16       0.184 of 0.50
-``pclk``   slow    fill     71      0.914      0.877 to 0.943      0.066 of 0.40       none
-``pclk``   slow    no fill  71      0.887      0.861 to 0.916      0.055 of 0.40       none
-``pclk``   typ     fill     71      0.571      0.558 to 0.587      0.029 of 0.40       none
-``pclk``   typ     no fill  71      0.556      0.539 to 0.574      0.035 of 0.40       none
-``pclk``   fast    fill     71      0.378      0.364 to 0.386      0.023 of 0.40       none
-``pclk``   fast    no fill  71      0.369      0.355 to 0.380      0.025 of 0.40       none
-``tck``    slow    fill     53      0.772      0.751 to 0.788      0.037 of 1.00       none
-``tck``    slow    no fill  53      0.684      0.676 to 0.697      0.020 of 1.00       none
-``tck``    typ     fill     53      0.474      0.462 to 0.489      0.027 of 1.00       none
-``tck``    typ     no fill  53      0.423      0.417 to 0.435      0.018 of 1.00       none
-``tck``    fast    fill     53      0.300      0.294 to 0.314      0.020 of 1.00       none
-``tck``    fast    no fill  53      0.270      0.265 to 0.281      0.017 of 1.00       none
+``clk``    slow    fill     18,613  2.229      1.851 to 2.411      0.303 of 0.20       0.378 of 0.50
+``clk``    slow    no fill  18,613  2.061      1.694 to 2.237      0.280 of 0.20       0.367 of 0.50
+``clk``    typ     fill     18,613  1.487      1.235 to 1.622      0.248 of 0.18       0.252 of 0.50
+``clk``    typ     no fill  18,613  1.377      1.133 to 1.502      0.217 of 0.18       0.245 of 0.50
+``clk``    fast    fill     18,613  1.051      0.868 to 1.164      0.213 of 0.16       0.184 of 0.50
+``clk``    fast    no fill  18,613  0.976      0.802 to 1.067      0.171 of 0.16       0.175 of 0.50
+``pclk``   slow    fill     71      1.018      0.999 to 1.047      0.048 of 0.40       none
+``pclk``   slow    no fill  71      0.967      0.948 to 0.994      0.046 of 0.40       none
+``pclk``   typ     fill     71      0.641      0.621 to 0.673      0.052 of 0.40       none
+``pclk``   typ     no fill  71      0.609      0.589 to 0.640      0.051 of 0.40       none
+``pclk``   fast    fill     71      0.429      0.409 to 0.461      0.052 of 0.40       none
+``pclk``   fast    no fill  71      0.411      0.392 to 0.442      0.049 of 0.40       none
+``tck``    slow    fill     53      1.289      1.277 to 1.313      0.036 of 1.00       none
+``tck``    slow    no fill  53      1.196      1.186 to 1.212      0.026 of 1.00       none
+``tck``    typ     fill     53      0.846      0.836 to 0.863      0.027 of 1.00       none
+``tck``    typ     no fill  53      0.785      0.777 to 0.798      0.021 of 1.00       none
+``tck``    fast    fill     53      0.598      0.590 to 0.613      0.023 of 1.00       none
+``tck``    fast    no fill  53      0.555      0.548 to 0.566      0.018 of 1.00       none
 =========  ======  =======  ======  =========  ==================  ==================  =================
 
 The ``pclk`` and ``tck`` trees and every macro offset lie within their budgets. The ``clk`` tree misses its latest
 insertion delay and its register skew at every corner and bound, which release 2.2 lists as a miss with these
 figures (row ``clock_report_2_2`` of ``signoff/pending``, section 14), so the clock report passes. The ``clk`` pins
-include the 165 spare flops of section 13.
+include the 180 spare flops of section 13.
+
+.. TODO-SIGNOFF
 
 The sign-off's ``clocks`` check, which measures the spread of the port registers and the clock slew on the
 sign-off's own parasitics, was not run on release 2.2's layout (section 1).
@@ -507,38 +527,38 @@ test net whose peak exceeds 0.20 of the supply at the slow or the fast corner. E
 ``sg13g2_buf_4`` or ``sg13g2_inv_4`` where it was weaker, the net gets a non-default rule of twice the spacing, the
 cells that grew are legalized and every net of a cell that grew or moved is routed again. Clock nets over the bound
 are left as the tree builder made them. The final stage fills the design after the second round. The rounds of run
-58 did the following.
+65 did the following.
 
 =======================================  ==========================  ==========================
 Figure                                   After routing               After the sizing for fill
 =======================================  ==========================  ==========================
-Nets over 0.20                           401                         139
-Test-control nets on the spacing rule    323                         64
-Reset nets on the spacing rule           23                          16
-Drivers sized up to 4x                   338                         58
-Clock nets left as built                 55                          59
-Cells sized or moved                     3,650                       992
-Nets routed again                        7,224                       2,218
+Nets over 0.20                           472                         151
+Test-control nets on the spacing rule    383                         72
+Reset nets on the spacing rule           28                          15
+Drivers sized up to 4x                   407                         49
+Clock nets left as built                 61                          64
+Cells sized or moved                     3,962                       775
+Nets routed again                        8,115                       1,725
 =======================================  ==========================  ==========================
 
-The check's results on release 2.2's layout (run 58) follow, on the hand-off parasitics with the fill tied to ground
-and without fill and on the router's own parasitics, which count coupling at every spacing. Each run covers 909
-reset nets, 3,856 clock nets and 3,442 test nets.
+The check's results on release 2.2's layout (run 65) follow, on the hand-off parasitics with the fill tied to ground
+and without fill and on the router's own parasitics, which count coupling at every spacing. Each run covers 1,043
+reset nets, 3,351 clock nets and 3,937 test nets.
 
 ======  ==========  ============  ============  ============  ===========
 Corner  Parasitics  Reset worst   Clock worst   Test worst    ``trst_n``
 ======  ==========  ============  ============  ============  ===========
-slow    fill        0.176         0.136         0.191         0.005
-slow    no fill     0.179         0.141         0.193         0.005
-fast    fill        0.142         0.123         0.156         0.005
-fast    no fill     0.144         0.128         0.158         0.005
-slow    router's    0.226         0.257         0.229         0.009
-fast    router's    0.216         0.279         0.265         0.010
+slow    fill        0.142         0.129         0.174         0.001
+slow    no fill     0.148         0.131         0.182         0.001
+fast    fill        0.140         0.114         0.148         0.001
+fast    no fill     0.146         0.118         0.154         0.001
+slow    router's    0.231         0.245         0.254         0.091
+fast    router's    0.239         0.267         0.271         0.091
 ======  ==========  ============  ============  ============  ===========
 
-No net exceeds the limit in any run. The largest figure, 0.279 on a net of the ``clk`` tree (``clknet_5_1_0_clk``)
-at fast on the router's parasitics, lies 0.021 under the limit, and every reset and test net stays at or under
-0.265.
+No net exceeds the limit in any run. The largest figure, 0.271 on a test-control net (``net143728``) at fast on the
+router's parasitics, lies 0.029 under the limit. Every clock net stays at or under 0.267, the figure of a net of the
+``clk`` tree (``clknet_8_162__f_clk``) in the same run, and every reset net at or under 0.239.
 
 7 Port timing
 =============
@@ -574,24 +594,24 @@ and clock uncertainty. Setup is how long before the clock edge the data must be 
 it the data must stay, and clock to output is the time from the edge to the data at the pin. A negative setup or
 hold is a requirement that is met that long on the other side of the edge.
 
-The figures of run 58 follow in ns, as the range over the pins of each group at each corner, with the fill tied to
+The figures of run 65 follow in ns, as the range over the pins of each group at each corner, with the fill tied to
 ground and without fill, counted from the rising edge at the ``clk`` pin with the budgets' driver.
 
 =============================================  ==================  ==================  ==================
 Group, figure and bound                        slow                typ                 fast
 =============================================  ==================  ==================  ==================
-``rxa_*`` setup, fill                          -1.0306 to -0.8253  -0.6527 to -0.5573  -0.4422 to -0.3881
-``rxa_*`` setup, no fill                       -0.9400 to -0.6887  -0.5948 to -0.4722  -0.4085 to -0.3432
-``rxa_*`` hold, fill                           1.2582 to 1.4342    0.8194 to 0.9204    0.5594 to 0.6142
-``rxa_*`` hold, no fill                        1.1205 to 1.3257    0.7538 to 0.8540    0.5236 to 0.5750
-``rxb_*`` setup, fill                          -1.0699 to -0.8323  -0.6689 to -0.5443  -0.4476 to -0.3815
-``rxb_*`` setup, no fill                       -0.9359 to -0.7493  -0.5909 to -0.4932  -0.4012 to -0.3510
-``rxb_*`` hold, fill                           1.2287 to 1.4720    0.7994 to 0.9331    0.5491 to 0.6167
-``rxb_*`` hold, no fill                        1.1367 to 1.3253    0.7432 to 0.8472    0.5152 to 0.5656
-``tx_*`` clock to output, earliest, fill       2.5216 to 2.6868    1.6151 to 1.7061    1.0906 to 1.1517
-``tx_*`` clock to output, earliest, no fill    2.3557 to 2.5456    1.5169 to 1.6165    1.0323 to 1.0882
-``tx_*`` clock to output, latest, fill         2.8595 to 3.0635    1.8369 to 1.9547    1.2519 to 1.3253
-``tx_*`` clock to output, latest, no fill      2.6758 to 2.9047    1.7286 to 1.8559    1.1833 to 1.2532
+``rxa_*`` setup, fill                          -0.8942 to -0.7574  -0.6117 to -0.5458  -0.4504 to -0.4179
+``rxa_*`` setup, no fill                       -0.7266 to -0.5934  -0.5101 to -0.4407  -0.3811 to -0.3436
+``rxa_*`` hold, fill                           1.2011 to 1.3295    0.8334 to 0.9002    0.6177 to 0.6484
+``rxa_*`` hold, no fill                        1.0203 to 1.1466    0.7181 to 0.7876    0.5368 to 0.5683
+``rxb_*`` setup, fill                          -0.8563 to -0.7286  -0.5955 to -0.5288  -0.4467 to -0.4075
+``rxb_*`` setup, no fill                       -0.6886 to -0.5620  -0.4917 to -0.4222  -0.3725 to -0.3318
+``rxb_*`` hold, fill                           1.1724 to 1.2948    0.8167 to 0.8842    0.6069 to 0.6446
+``rxb_*`` hold, no fill                        0.9891 to 1.1087    0.6991 to 0.7697    0.5244 to 0.5635
+``tx_*`` clock to output, earliest, fill       2.6440 to 2.9116    1.7159 to 1.8715    1.1815 to 1.2780
+``tx_*`` clock to output, earliest, no fill    2.4421 to 2.6574    1.6003 to 1.7134    1.1060 to 1.1724
+``tx_*`` clock to output, latest, fill         2.9934 to 3.3228    1.9679 to 2.1507    1.3581 to 1.4720
+``tx_*`` clock to output, latest, no fill      2.7707 to 3.0346    1.8280 to 1.9693    1.2644 to 1.3526
 =============================================  ==================  ==================  ==================
 
 The same figures counted from the mean ``clk`` arrival at the registers, which the budgets count from, follow. The
@@ -601,48 +621,47 @@ arrivals.
 =============================================  ==================  ==================  ==================
 Group, figure and bound                        slow                typ                 fast
 =============================================  ==================  ==================  ==================
-Mean ``clk`` arrival, fill                     1.9056              1.2388              0.8540
-Mean ``clk`` arrival, no fill                  1.7999              1.1713              0.8101
-``rxa_*`` setup, fill                          0.8751 to 1.0804    0.5860 to 0.6814    0.4118 to 0.4659
-``rxa_*`` setup, no fill                       0.8599 to 1.1112    0.5765 to 0.6990    0.4015 to 0.4669
-``rxa_*`` hold, fill                           -0.6475 to -0.4714  -0.4194 to -0.3183  -0.2946 to -0.2399
-``rxa_*`` hold, no fill                        -0.6795 to -0.4742  -0.4174 to -0.3173  -0.2865 to -0.2351
-``rxb_*`` setup, fill                          0.8358 to 1.0734    0.5699 to 0.6945    0.4065 to 0.4725
-``rxb_*`` setup, no fill                       0.8641 to 1.0506    0.5804 to 0.6780    0.4089 to 0.4591
-``rxb_*`` hold, fill                           -0.6770 to -0.4337  -0.4393 to -0.3057  -0.3049 to -0.2373
-``rxb_*`` hold, no fill                        -0.6632 to -0.4746  -0.4281 to -0.3240  -0.2948 to -0.2445
-``tx_*`` clock to output, earliest, fill       0.6159 to 0.7812    0.3763 to 0.4674    0.2366 to 0.2976
-``tx_*`` clock to output, earliest, no fill    0.5558 to 0.7457    0.3456 to 0.4452    0.2222 to 0.2781
-``tx_*`` clock to output, latest, fill         0.9538 to 1.1579    0.5981 to 0.7160    0.3978 to 0.4713
-``tx_*`` clock to output, latest, no fill      0.8758 to 1.1048    0.5574 to 0.6846    0.3733 to 0.4431
+Mean ``clk`` arrival, fill                     2.1002              1.3969              0.9836
+Mean ``clk`` arrival, no fill                  1.9398              1.2924              0.9121
+``rxa_*`` setup, fill                          1.2060 to 1.3428    0.7852 to 0.8511    0.5332 to 0.5657
+``rxa_*`` setup, no fill                       1.2132 to 1.3463    0.7823 to 0.8517    0.5309 to 0.5685
+``rxa_*`` hold, fill                           -0.8991 to -0.7707  -0.5635 to -0.4966  -0.3659 to -0.3352
+``rxa_*`` hold, no fill                        -0.9194 to -0.7932  -0.5743 to -0.5048  -0.3752 to -0.3438
+``rxb_*`` setup, fill                          1.2439 to 1.3716    0.8014 to 0.8680    0.5370 to 0.5761
+``rxb_*`` setup, no fill                       1.2511 to 1.3778    0.8007 to 0.8701    0.5395 to 0.5802
+``rxb_*`` hold, fill                           -0.9278 to -0.8054  -0.5801 to -0.5127  -0.3767 to -0.3391
+``rxb_*`` hold, no fill                        -0.9507 to -0.8310  -0.5933 to -0.5227  -0.3876 to -0.3486
+``tx_*`` clock to output, earliest, fill       0.5439 to 0.8114    0.3190 to 0.4746    0.1979 to 0.2944
+``tx_*`` clock to output, earliest, no fill    0.5023 to 0.7177    0.3079 to 0.4210    0.1939 to 0.2603
+``tx_*`` clock to output, latest, fill         0.8933 to 1.2226    0.5710 to 0.7538    0.3744 to 0.4884
+``tx_*`` clock to output, latest, no fill      0.8310 to 1.0948    0.5356 to 0.6769    0.3523 to 0.4405
 =============================================  ==================  ==================  ==================
 
-The largest setup and the least hold of branch B are both at ``rxb_data[18]`` at every corner and bound. Branch A's
-largest setup is at ``rxa_data[10]`` or ``rxa_tag[10]``, and its least hold at one of these or, at fast, at
-``rxa_data[4]``. The receive setup spreads over 0.24 ns at slow with fill on
-branch B against 0.21 ns on branch A. The merged port's latest clock to output is at ``tx_data[30]`` at slow and
-``tx_tag[11]`` at fast.
+The largest setup and the least hold of branch B are both at ``rxb_data[2]`` at every corner and bound. Branch A's
+largest setup is at ``rxa_data[9]``, and at fast with fill at ``rxa_tag[4]``, and its least hold at one of these
+two. The receive setup spreads over 0.13 ns at slow with fill on branch B against 0.14 ns on branch A. The merged
+port's latest clock to output is at ``tx_status[8]`` at every corner and bound.
 
 7.3 Pin capacitance
 -------------------
 
-The models of run 58 give the following input capacitance, the largest of each group. The figures are those of the
+The models of run 65 give the following input capacitance, the largest of each group. The figures are those of the
 models with fill, which give the larger capacitance at every pin.
 
 ===================================================  ===========  ===========  ===========
 Inputs                                               slow (fF)    typ (fF)     fast (fF)
 ===================================================  ===========  ===========  ===========
-``clk``                                              23.9         24.5         25.3
-``pclk``                                             57.4         54.4         51.6
-``tck``                                              103.8        94.2         84.8
-``rxa_*``, ``rxb_*`` (``rxb_data[27]``)              11.8         11.0         10.2
-APB inputs (``paddr[6]``)                            59.5         53.6         47.7
-``rst_n``                                            61.9         56.8         51.9
-``presetn``                                          14.6         13.5         12.5
-``trst_n``                                           41.1         37.1         33.2
-``test_mode``                                        9.3          8.8          8.3
-``scan_en``                                          120.8        115.9        112.8
-``scan_in``, ``tms``, ``tdi`` (``scan_in[12]``)      410.5        367.7        325.1
+``clk``                                              53.8         51.1         48.8
+``pclk``                                             123.0        112.9        103.2
+``tck``                                              14.7         14.7         14.8
+``rxa_*``, ``rxb_*`` (``rxb_start``)                 11.8         11.0         10.2
+APB inputs (``paddr[9]``)                            140.5        125.8        111.2
+``rst_n``                                            28.6         27.1         25.7
+``presetn``                                          9.5          9.0          8.5
+``trst_n``                                           16.6         15.3         13.9
+``test_mode``                                        11.1         10.3         9.6
+``scan_en``                                          20.1         20.3         21.0
+``scan_in``, ``tms``, ``tdi`` (``scan_in[6]``)       498.9        445.9        393.0
 ===================================================  ===========  ===========  ===========
 
 8 Modes
@@ -725,7 +744,7 @@ domain. The chains are stitched by location after the first global placement, so
 placement. No chain ends on a synchronizer's first stage or on a receive or merged port register. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its clock. Chain 15 ends on the two flops behind
 ``tdo`` and ``tdo_en``, which take the falling edge of ``tck``, so a bit crosses it in one cycle less than its
-length and ``scan_out[15]`` changes on the falling edge. The chains of run 58's layout follow.
+length and ``scan_out[15]`` changes on the falling edge. The chains of run 65's layout follow.
 
 ==========================================  ========  ===========  ============  =========
 Chains                                      Clock     Flops each   Shift cycles  Inverting
@@ -737,7 +756,7 @@ Chains                                      Clock     Flops each   Shift cycles 
 all                                                   18,537
 ==========================================  ========  ===========  ============  =========
 
-The 165 spare flops of section 13 are scan flops as well (``sg13g2_sdfrbpq_1``) but lie on no chain. Each has its
+The 180 spare flops of section 13 are scan flops as well (``sg13g2_sdfrbpq_1``) but lie on no chain. Each has its
 clock on the ``clk`` tree and its ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low, so it stays in reset, takes no
 scan data and drives nothing. A pattern generator must treat them as flops that scan neither loads nor reads.
 
@@ -758,8 +777,8 @@ The chains are loaded and unloaded as follows.
    contents, the last flop's first.
 5. Stop the clocks before ``scan_en`` or ``test_mode`` changes.
 
-The timing of ``shift`` in run 58, at 20 MHz with the hand-off parasitics and the fill tied to ground, gives setup
-+13.462 ns at slow and hold +0.092 ns at fast (section 2.6).
+The timing of ``shift`` in run 65, at 20 MHz with the hand-off parasitics and the fill tied to ground, gives setup
++13.039 ns at slow and hold +0.090 ns at fast (section 2.6).
 
 10.3 Registers added by a metal change
 --------------------------------------
@@ -790,9 +809,9 @@ the simulator, without cell delays, with ``clk`` at 20 MHz, ``pclk`` at 10 MHz a
 that strays into another domain shifts at the wrong rate and fails. Its self-test ties ``scan_in[3]`` low and must
 see both the trace and the shift fail at chain 3.
 
-Both the trace and the shift passed on all 16 chains of run 58's layout in runs 59 and 60, with the chain lengths of the
-table above (18,537 flops), and left only the 165 tied-off spare flops off the chains. The self-test failed chain 3
-in both, as it must.
+Both the trace and the shift passed on all 16 chains of run 65's layout, with the chain lengths of the table above
+(18,537 flops), and left only the 180 tied-off spare flops off the chains. The self-test failed the trace and the
+shift at chain 3, as it must.
 
 11 IR drop
 ==========
@@ -801,6 +820,8 @@ The specification allows a static drop of 2% per rail at 1.25 times the peak wor
 (19.2 mV) at the workload's own power (Tubeworm-RSM specification and floorplan, section 5). The limit covers the
 whole path from the chip's supply to the cells. The block's own drop is measured from its pins, which the analysis
 feeds as ideal sources, so the chip's grid up to the pins may take what the block leaves of the limit.
+
+.. TODO-SIGNOFF
 
 The block's drop is taken by the sign-off's ``ir`` check at the power and currents of section 4, and the figures at
 1.25 times the power are scaled linearly, as static drop is. What the block leaves of the limit, divided by the
@@ -907,41 +928,42 @@ tree. One row of groups lies 40 um below the keep-out of each lane's macro strip
 south edge, and the groups are spaced along the rows so that no point of the core lies more than 250 um from a
 group's centre.
 
-The spare cells of run 58's layout follow.
+The spare cells of run 65's layout follow.
 
 =========================================  ==================================================================
 Figure                                     Value
 =========================================  ==================================================================
-Groups                                     55, in 5 rows of 11, 262.8 um apart, centres from x = 151.4 um to
-                                           2,779.4 um
-Rows (cell row of the groups, y um)        79.38 (south band), 389.34 (lane 3), 805.14 (lane 2),
-                                           1,220.94 (lane 1), 1,636.74 (lane 0)
+Groups                                     60, in 5 rows of 12, 240.9 um apart, centres from x = 140.4 um to
+                                           2,790.5 um
+Rows (cell row of the groups, y um)        79.38 (south band), 385.56 (lane 3), 801.36 (lane 2),
+                                           1,217.16 (lane 1), 1,636.74 (lane 0)
 Group size                                 one cell row, 99.36 um wide
-Cells                                      1,485 (1,155 spare cells and 330 tie cells)
-Share of the instances (layout check)      0.83% of 177,890 instances without fill, decap and diodes
-Largest distance to a row (flow)           207.9 um
-Furthest core point (flow)                 244.2 um from a group's centre
-Furthest core point (layout check)         244.5 um from a group's centre, at (2,911, 1,433) um, and 219.9 um
+Cells                                      1,620 (1,260 spare cells and 360 tie cells)
+Share of the instances (layout check)      0.90% of 179,252 instances without fill, decap and diodes
+Largest distance to a row (flow)           209.8 um
+Furthest core point (flow)                 238.9 um from a group's centre
+Furthest core point (layout check)         239.1 um from a group's centre, at (2,911, 1,013) um, and 216.5 um
                                            from a group's nearest cell
-Free                                       all 1,155: 165 ``sg13g2_sdfrbpq_1``, 220 ``sg13g2_nand2_1``,
-                                           220 ``sg13g2_nor2_1``, 220 ``sg13g2_inv_2``, 165 ``sg13g2_buf_2``,
-                                           165 ``sg13g2_a21oi_1``
+Free                                       all 1,260: 180 ``sg13g2_sdfrbpq_1``, 240 ``sg13g2_nand2_1``,
+                                           240 ``sg13g2_nor2_1``, 240 ``sg13g2_inv_2``, 180 ``sg13g2_buf_2``,
+                                           180 ``sg13g2_a21oi_1``
 =========================================  ==================================================================
 
 14 Open items
 =============
 
-The following is open for release 2.2.
+The following is open for release 2.2. The decap share, which run 58's layout missed, is met by run 65's layout
+(section 3.3) and is no longer open.
+
+.. TODO-SIGNOFF
 
 * The sign-off of release 2.2's layout ends in SIGNOFF FAIL (run 61). Its bench runs fail on the gate-level
   netlists, whose six inferred clock gates on ``prdata`` and ``pslverr`` the idle monitor does not expect, so its
-  ``power``, ``ir`` and ``gatesim`` checks give no pass. Mending it needs synthesis that leaves these registers
-  ungated and a new layout. The release pass was not run.
+  ``power``, ``ir`` and ``gatesim`` checks give no pass. Run 65's layout is built from a netlist that holds only the
+  RTL's 74 clock gates, and its sign-off (run 66) has not yet ended. The release pass was not run.
 * The ``clk`` tree misses the specification's latest insertion delay and register skew at every corner and bound
   (section 6.2), a listed miss of release 2.2. A trunk laid out from the floorplan was tried in trial layouts and
   broke targets held from release 2.0, so the tree stays the tree builder's.
-* The decap fills 49.96% of the free row area against the specification's half (section 3.3), a listed miss of
-  release 2.2.
 * The aligner keeps a release that went without a branch for 4,082 cycles. A copy of that branch that starts later
   than that after its tag's release time, and is not late by its tag or its own release time, starts a new
   sequence, so its frame leaves a second time. Such a copy lies far beyond the window.
@@ -949,7 +971,7 @@ The following is open for release 2.2.
   the partner was already dropped at the slot limit, so that frame is lost. The case lies beyond the window, and no
   bench run covers it.
 * No capture mode is constrained or timed (``test_mode`` 1 with ``scan_en`` 0), and no test patterns have been
-  generated, so there is no stuck-at coverage. A pattern generator must treat the 165 spare flops as flops that scan
+  generated, so there is no stuck-at coverage. A pattern generator must treat the 180 spare flops as flops that scan
   neither loads nor reads.
 * The two hand-off bounds bracket each wire's capacitance, not each path's slack (section 2.6).
 * The abstract leaves the chip no routing over the block (section 5).
@@ -968,12 +990,14 @@ SIGNOFF_FLAGS=--record`` on a fresh clone of that commit with an empty build fol
 ``make release-1.1``, which writes its views into ``build/eco1/handoff/`` of a work tree of that commit under
 ``build/releases/1.1/``.
 
-The figures of release 1.1 that a chip needs follow beside those of release 2.2, whose column gives run 58's layout.
+.. TODO-SIGNOFF
+
+The figures of release 1.1 that a chip needs follow beside those of release 2.2, whose column gives run 65's layout.
 The figures that only the sign-off measures were not measured for release 2.2 (section 1). The four-lane block of
 releases 2.0 to 2.2 is a new block with its own outline, pins and views.
 
 =====================================  ============================================  ====================================
-Figure                                 Release 1.1 (run 10)                          Release 2.2 (runs 58 and 59)
+Figure                                 Release 1.1 (run 10)                          Release 2.2 (run 65)
 =====================================  ============================================  ====================================
 Block and ``ID``                       ``tubeworm``, 0x54570101                      ``tubeworm4``, 0x54570202
 Lanes and SRAMs                        3 and 15                                      4 and 20
@@ -987,19 +1011,23 @@ Views                                  ``tubeworm.*``, one SDC of ``func``,     
                                        parasitics without fill                       parasitics and models with the fill
                                                                                      tied to ground and without fill
 Model check                            slow and fast, 502 figures each, largest      slow, typ and fast at both bounds,
-                                       -11.9 ps (``scan_in[9]`` setup)               567 figures each, largest 12.7 ps
-                                                                                     (``paddr[3]`` setup)
-``clk`` insertion delay in the models  1.44 to 1.98 ns, mean 1.825 ns                1.46 to 2.30 ns, mean 1.843 ns with
-at slow                                                                              fill, and 1.39 to 2.16 ns, mean
-                                                                                     1.742 ns without
+                                       -11.9 ps (``scan_in[9]`` setup)               567 figures each, largest -12.5 ps
+                                                                                     (``scan_in[7]`` setup)
+``clk`` insertion delay in the models  1.44 to 1.98 ns, mean 1.825 ns                1.61 to 2.18 ns, mean 1.980 ns with
+at slow                                                                              fill, and 1.48 to 2.03 ns, mean
+                                                                                     1.839 ns without
+.. TODO-SIGNOFF
 Workload power                         125.58 mW, reset to the end of traffic        not measured
+.. TODO-SIGNOFF
 Supply current a rail                  104.63 mA, 16.26 to 17.98 mA a pin            not measured
+.. TODO-SIGNOFF
 Block's static drop, ``VDD``, ``VSS``  8.97 and 8.14 mV                              not measured
+.. TODO-SIGNOFF
 Chip's grid to all six pins, at most   97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``   not measured
 Scan chains                            16, ``clk`` chains of 968 and 969 flops,      16, ``clk`` chains of 1,315 and
                                        13,676 flops                                  1,316 flops, 18,537 flops
 MBIST_STATUS                           17 bits                                       22 bits
-Spare cells                            84 groups of 15 and their ties, plain flops,  55 groups of 27, scan flops, 1,155
+Spare cells                            84 groups of 15 and their ties, plain flops,  60 groups of 27, scan flops, 1,260
                                        1,243 free after the change                   free
 =====================================  ============================================  ====================================
 
