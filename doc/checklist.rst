@@ -11,51 +11,62 @@ tapeout checklist of release 2.2 (``ID`` reads 0x54570202, the lane field of ``C
 repairs ten faults of the RTL of releases 2.0 and 2.1 and lays the block out again with release 2.1's flow, in which
 the tree builder now takes no inverters, each clock pin gets one root buffer, wiring faults are mended after every
 ECO's routing and the noise ECO runs a second round after the sizing for fill (Tubeworm-RSM specification and
-floorplan, section 12.1). Section 1.1 gives release 2.2's items with the runs that measured them. Section 1.2 and
-sections 2 to 11 are release 2.0's items on release 2.0's layout, whose figures name release 2.0's runs, and section
-12 summarizes release 1.1.
+floorplan, section 12.1). For the release layout the flow changes in three more ways. Synthesis infers no clock
+gates of its own, the sizing for fill takes back a size behind which the hold repair pads an SRAM pin, and strips
+beside the receive pins' port rows are kept free for the hold cells of their paths (section 1.1). Section 1.1 gives
+release 2.2's items with the runs that measured them. Section 1.2 and sections 2 to 11 are release 2.0's items on
+release 2.0's layout, whose figures name release 2.0's runs, and section 12 summarizes release 1.1.
 
 1.1 Release 2.2
 ---------------
 
-The release layout is the final layout of run 58, which the layout flow of commit 385723a builds from the RTL. The
-noise ECO's two rounds put 346 and 80 nets on the spacing rule and sized up 338 and 58 drivers, and the sizing for
-fill grew 41 cells. The figures of release 2.2's items come from the runs below, all in one build folder.
+Release 2.2 was first laid out in run 58 with the flow of commit 385723a. The sign-off that runs 59 to 61 called on
+that layout ended in SIGNOFF FAIL in run 61, since its gate-level runs, power and IR drop failed on six clock gates
+that synthesis had inferred on the APB read data. The release layout is now the final layout of run 65, which the
+flow of commit 7b1c788 builds from the RTL. Its noise ECO's two rounds put 411 and 87 nets on the spacing rule and
+sized up 407 and 49 drivers, and the sizing for fill grew 13 cells. The runs of the new layout follow. They ran in
+one clone of the repository and one build folder.
 
 =============  ==========  =====================================================================================
 Run            Commit      What it ran
 =============  ==========  =====================================================================================
-58             ac59024     ``make ci-flow``, ``make -j4 handoff-ci``, ``make clock-arrivals``, ``make noise-check``
-                           and ``make own-checks``, on a commit whose layout flow is that of commit 385723a. It
-                           built the layout, the hand-off views at both fill bounds with port timing, model check
-                           and timing with fill, and the clock arrivals, and ran the noise check. The own checks
-                           stopped at the layout check, which at that commit held release 2.1's rows and so failed
-                           on the decap share
-59             385723a     ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on run 58's build. It kept
-                           run 58's layout and views, ran the flow check, the clock report, the noise check, the
-                           layout check and the scan checks with their self-tests, and stopped at the four-state
-                           run, before the sign-off
-60             b2eefc2     the same call on the same build, with the aligner's write-path assertions judged only
-                           out of reset. It kept run 58's layout and views, passed the checks of run 59, the
-                           four-state run, the idle check and the final-netlist proof, and stopped at the proof of
-                           mutant 101, before the sign-off
-61             e0f6c61     the same call on the same build, with the mutant 101 proof's reader taking the RTL
-                           without its assertions. The sign-off ended in SIGNOFF FAIL with 26 checks passed and
-                           ``gatesim``, ``power`` and ``ir`` failed
+62             1878728     ``make ci-flow``, with synthesis inferring no clock gates of its own, so that the
+                           netlist holds the RTL's 74 clock gates against 80 in run 58's. The flow stopped at the
+                           sizing for fill, which may add no cell, because its repair had padded hold with one
+                           buffer behind a buffer that it had upsized
+63             2ddd5f0     ``make ci-flow``, ``make -j4 handoff-ci``, ``make clock-arrivals``,
+                           ``make noise-check`` and ``make own-checks``, with the sizing for fill taking back a
+                           size behind which the repair pads hold into an SRAM pin. Every check passed up to the
+                           layout check, which failed on nine receive-path hold cells 101 to 124 um from their
+                           pins and on the decap row, since the layout met the share with 50.91%
+64             none        trials of flow changes not yet committed, with a strip kept free beside the west port
+                           rows for the receive paths' hold cells. No layout of theirs was kept, but the last
+                           trial's floorplan, placement and clock tree, whose inputs are those of commit 7b1c788,
+                           stayed in the build folder
+65             7b1c788,    ``make ci-flow``, ``make -j4 handoff-ci``, ``make clock-arrivals`` and
+               0e6b7ad     ``make noise-check`` on commit 7b1c788. Its flow keeps strips 20 um wide beside the
+                           receive pins' port rows free until the hold repair behind the tree and outside the
+                           corridors' density limit, and moves each far receive-path hold cell into its strip at
+                           its pin's row. The flow took run 64's floorplan, placement and clock tree as up to
+                           date and built the layout from global routing on. It built the hand-off views at both
+                           fill bounds with port timing, model check and timing with fill, and the clock
+                           arrivals, and ran the noise check. The own checks stopped at the layout check, whose
+                           decap row the layout no longer missed. ``make own-checks`` and ``make clock-report``
+                           then ran on commit 0e6b7ad, which differs from 7b1c788 only in taking that row off
+                           ``runs/listed_misses`` and setting the clock report's row of ``signoff/pending`` to
+                           this layout's figures, and both passed
+66             0e6b7ad     ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on run 65's build. It kept
+                           run 65's layout and views, ran the project's checks, the final-netlist proof and the
+                           proof of mutant 101 again, and then the sign-off
 =============  ==========  =====================================================================================
 
-In run 59 the four-state run (``make xprop``) saw no unknown control output in 484 samples, but two immediate
-assertions of the aligner's write path failed at the first clock edge, before the reset had acted, so the make call
-stopped. Run 60 passed it. The proof of mutant 101 then stopped in run 60 because its reader of the RTL does not take
-an assertion of the register file (``design elaboration failed``), and the sign-off was not reached. In run 61 the
-sign-off's ``power`` and ``ir`` checks could not run, because the bench run ``+test=workload`` fails its idle check
-on the final netlist, and its ``gatesim`` check failed all 24 of its items. The release pass (``signoff run
---release``) was not run, and no figure of the sign-off is given for release 2.2.
+The items of the project's checks give run 65's figures, and those of the sign-off, the final-netlist proof and the
+proof of mutant 101 give run 66's.
 
-Release 2.2 has two listed misses. The ``clk`` tree misses its latest insertion delay and register skew at every
-corner and bound, which the row ``project:clock_report_2_2`` of ``signoff/pending`` lists with its twelve figures,
-and the decap fills 49.96% of the free row area, which the row ``decap_2_2`` of ``runs/listed_misses`` lists. The
-items of release 2.2 follow.
+Release 2.2 has one listed miss. The ``clk`` tree misses its latest insertion delay and register skew at every
+corner and bound, which the row ``project:clock_report_2_2`` of ``signoff/pending`` lists with the twelve figures
+of run 65. The decap meets its share of the free row area, and its row has left ``runs/listed_misses``. The items of
+release 2.2 follow.
 
 .. list-table::
    :header-rows: 1
@@ -69,89 +80,90 @@ items of release 2.2 follow.
    * - Sign-off
      - ``signoff run``, ``--release``
      - SIGNOFF PASS
-     - SIGNOFF FAIL, 26 passed, ``gatesim``, ``power`` and ``ir`` failed on the netlists' six inferred
-       clock gates (run 61); the release pass not run
-     - 61
+     - TODO-SIGNOFF. The release pass was not run
+     - 66
    * - Timing
      - sign-off ``slack``, without fill
      - no negative slack in either mode at slow and fast
-     - setup +0.261 ns at slow, hold +0.085 ns at fast, 39 of 39 items (run 61)
-     - 61
+     - TODO-SIGNOFF
+     - 66
    * - Timing with fill
      - ``make timing-with-fill``
      - no negative slack in either mode at slow, typical and fast, with the fill tied to ground
-     - setup +0.204, +2.476 and +2.749 ns and hold +0.264, +0.171 and +0.092 ns in ``func`` at slow, typ and fast;
-       ``shift`` setup +13.462 ns at slow and hold +0.092 ns at fast
-     - 58
+     - ``func`` setup +0.266, +2.332 and +2.642 ns and hold +0.285, +0.174 and +0.090 ns at slow, typ and fast.
+       ``shift`` setup +13.039 ns at slow and hold +0.090 ns at fast
+     - 65
    * - Power and static drop
      - sign-off ``power``, ``ir``
      - drop at most 1.6% at the workload
-     - not measured
-     - none
+     - TODO-SIGNOFF
+     - 66
    * - Layout targets
      - ``make check-layout``
      - the twelve checks of the integration notes, section 3.3
-     - 11 of 12 met and the decap share listed: decap 49.96% (row ``decap_2_2``), farthest port cell 99.1 um, spare
-       reach 244.5 um
-     - 59, 60
+     - 12 of 12 met, with decap on 50.75% of the free row area (568,617 of 1,120,524 um2), the farthest port cell
+       78.4 um from its pin and 1,620 spare cells in 60 groups (0.90%) with a reach of 239.1 um
+     - 65
    * - Flow check
      - ``make ci-flow``
      - no negative slack, the placement gate, no macro clocked after its capture registers
-     - setup +0.140 ns and hold +0.267 ns at slow, +2.681 and +0.059 ns at fast in ``func``; logic +0.383 ns and
-       reads +0.316 ns before the tree, reads +0.579 ns after it; 0 of 20 macros late
-     - 58
+     - ``func`` setup +0.274 ns and hold +0.244 ns at slow, +2.598 and +0.057 ns at fast. Logic +0.401 ns and
+       reads +0.317 ns before the tree, reads +0.577 ns after it. 0 of 20 macros late
+     - 65
    * - Hand-off at both fill bounds
      - ``make handoff``, ``make -j4 handoff-ci``
      - SPEF and Liberty at slow, typical and fast with the fill tied to ground and without fill
      - 12 files, named by corner and bound
-     - 58
+     - 65
    * - Timing models
      - ``make model-check`` on all six sets
      - within 20 ps of flat timing
-     - 567 figures in each of the six sets, no failure, largest difference 12.7 ps (``paddr[3]`` setup, slow with
-       fill)
-     - 58
+     - 567 figures in each of the six sets, no failure, largest difference 12.5 ps (``scan_in[7]`` setup, fast
+       without fill)
+     - 65
    * - Port timing summary
      - ``make port-timing``
      - every receive and merged pin's setup and latest clock to output from ``slow_fill``, hold and earliest from ``fast_nofill``
-     - 100 receive and 83 merged pins, each with its four figures
-     - 58
+     - 100 receive pins with setup and hold and 83 merged pins with earliest and latest clock to output
+     - 65
    * - Clock trees
      - ``make clock-report``, both bounds
      - the budgets of specification section 7.1.1
-     - ``pclk``, ``tck`` and every macro offset within budget; ``clk`` misses its latest insertion delay (2.477 ns at slow with fill, 2.0 ns) and register skew (0.579 ns, 0.20 ns) at every corner and bound, listed in ``project:clock_report_2_2``
-     - 58 to 60
+     - ``pclk``, ``tck`` and every macro offset within budget. ``clk`` misses its latest insertion delay (2.411 ns
+       at slow with fill, 2.0 ns) and register skew (0.303 ns, 0.20 ns) at every corner and bound, listed in
+       ``project:clock_report_2_2``
+     - 65
    * - Noise on reset, clock and test nets
      - ``make noise-check``
      - 0.30 of the supply at slow and fast, fill tied to ground, no fill and the router's parasitics
-     - every net within in all six runs: worst clock net 0.279, test 0.265, reset 0.226, ``trst_n`` 0.010
-     - 58 to 60
+     - every net within in all six runs, worst test net 0.271, clock 0.267, reset 0.239, ``trst_n`` 0.091
+     - 65
    * - Scan chains
      - ``make scan-flush``
      - every flop on one of 16 chains, each chain traced and shifted
-     - 18,537 flops on 16 chains, 16 traced and 16 shifted, the 165 spare flops off the chains
-     - 59, 60
+     - 18,537 flops on 16 chains, 16 traced and 16 shifted, the 180 spare flops off the chains
+     - 65
    * - Four-state run
      - ``make xprop``
      - no unknown control output after reset, no failing assertion
-     - 0 unknown outputs in 484 samples in both runs; 2 assertions of the aligner failed in run 59, none in run 60
-     - 59, 60
+     - 0 unknown outputs in 484 samples, no failing assertion
+     - 65
    * - Idle behaviour
      - ``make idle-check``
      - no gated clock edge and no SRAM access while idle, no SRAM pin active in reset
-     - passed: 74 gates, 20 memories and 8 solvers probed over 2,048 idle cycles, 0 failures; the self-test failed
-       its three mutant cases
-     - 60
+     - passed, with 74 gates, 20 memories and 8 solvers probed over 2,048 idle cycles and 0 failures. The self-test
+       failed its three mutant cases
+     - 65
    * - Equivalence of the final netlist with the RTL
      - ``make equivalence-final``
      - proved equal, ``scan_en`` and ``test_mode`` at 0
-     - equivalent
-     - 60
+     - TODO-SIGNOFF
+     - 66
    * - Mutant 101
      - ``make mutant-101-proof``
      - the mutant shows at no output of the Chien search that has a reader
-     - not proved: the reader of the RTL stopped on an assertion of the register file
-     - 60
+     - TODO-SIGNOFF
+     - 66
 
 1.2 Release 2.0
 ---------------
