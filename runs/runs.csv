@@ -69,3 +69,8 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 59,2026-12-28,385723a,4,sign-off of release 2.2 (make signoff SIGNOFF_FLAGS=--record on run 58's build; stopped at the four-state check on the write path's assertions at the first clock edge),,,,,,,45_release_2_2.rst
 60,2026-12-28,b2eefc2,4,sign-off of release 2.2 (make signoff SIGNOFF_FLAGS=--record on the same build; four-state check passed; stopped at the reader check of the mutant 101 proof on the register core's SVA),,,,,,,45_release_2_2.rst
 61,2026-12-28,e0f6c61,4,sign-off of release 2.2 (make signoff SIGNOFF_FLAGS=--record on run 58's build; SIGNOFF FAIL 26 passed; gatesim; power and ir failed on six inferred clock gates of the APB read data),+0.261,0,+0.085,,0,2848608,45_release_2_2.rst
+62,2026-12-28,1878728,4,synthesis without inferred clock gates and a new layout (make ci-flow on a clone; stopped at the sizing for fill on a hold buffer that the repair added),,,,,,,62_release_2_2_layout.rst
+63,2026-12-28,2ddd5f0,4,new layout with the sizing for fill taking back sizes that cost SRAM hold (flow check passed; layout check failed on 9 receive-path hold cells 101 to 124 um from their pins; decap 50.91%),+0.386,0,+0.052,,0,,62_release_2_2_layout.rst
+64,2026-12-28,2ddd5f0+,4,trials of a hold strip beside the west port rows (tree stage only; receive-path cells still 122.3 to 124.5 um from their pins under the corridors' density limit),,,,,,,62_release_2_2_layout.rst
+65,2026-12-28,7b1c788,4,release 2.2's layout (make ci-flow; handoff-ci; clock-arrivals; noise-check at 7b1c788; own-checks and clock-report at 0e6b7ad: every check passed; farthest port cell 78.4 um; decap 50.75%; clk tree budgets a listed miss),+0.274,0,+0.057,,0,,62_release_2_2_layout.rst
+66,2026-12-28,0e6b7ad,4,sign-off of release 2.2 (make signoff SIGNOFF_FLAGS=--record on run 65's build; SIGNOFF PASS 29 passed; 199.1 mW; drop 1.218%; port skew 78 ps),+0.444,0,+0.072,,0,2855070,62_release_2_2_layout.rst
