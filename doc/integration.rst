@@ -36,17 +36,14 @@ own-checks`` and ``make clock-report`` on commit 0e6b7ad, which changes only the
 row of release 2.2. The views, the model check, the port timing, the timing with fill, the clock arrivals, the clock
 report, the noise check, the layout check and the scan checks (sections 2, 3.3, 6, 7 and 10) are therefore run 65's.
 
-.. TODO-SIGNOFF
-
-Run 66, ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` in the same build on commit 0e6b7ad, signs off
-this layout and has not yet ended, so these notes give none of its figures. The sign-off of run 58's layout, the
-earlier layout of release 2.2, was run 61 on commit e0f6c61. Its ``power`` and ``ir`` checks could not run, because
-the bench run ``+test=workload`` fails its idle check on the final netlist, and its ``gatesim`` check failed all 24
-of its items, since synthesis inferred six clock gates on the APB read data that the RTL does not instantiate and
-the testbench's idle monitor counts 80 clock gates against the RTL's 74. The sign-off ended in SIGNOFF FAIL with 26
-checks passed, with setup +0.261 ns at slow and hold +0.085 ns at fast without fill and a port skew of 101 ps. These
-notes give no power, supply current or IR drop of release 2.2 (sections 4 and 11), and the release pass (``signoff
-run --release``) was not run.
+Run 66, ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` in the same build on commit 0e6b7ad, signed off
+this layout. It ran the project's checks, the final-netlist proof and the proof of mutant 101 again and ended in
+SIGNOFF PASS with 29 checks passed, with setup +0.444 ns at slow and hold +0.072 ns at fast without fill, a port
+skew of 78 ps, 199.1 mW at the workload and a static drop of 1.218% on ``VDD``. The power, supply currents and drop
+in these notes (sections 4 and 11) and the sign-off's slack and clock figures are run 66's. The release pass
+(``signoff run --release``) was not run. The earlier layout of release 2.2 (run 58) failed its sign-off (run 61),
+because synthesis had inferred six clock gates on the APB read data that the RTL does not instantiate, which the
+testbench's idle monitor does not expect.
 
 2 Hand-off views
 ================
@@ -204,13 +201,13 @@ its self-test holds one bad case of each. No miss of it is listed for release 2.
 sizes up cells on the paths that miss its 0.10 ns setup margin with the fill tied to ground, and in run 65 it grew 13
 cells this way and added or removed none.
 
-.. TODO-SIGNOFF
-
-The sign-off's ``slack`` check times the same layout on its own parasitics, which leave the fill out, as run 23
-found again with sign-off 1.6d. Every wire's capacitance lies between the two extractions, because the real fill
-lies between no fill and fill tied to ground. The worst slack over every path group with the fill tied to ground
-follows in ns, from the timing with fill of run 65. The sign-off's figures without fill were not measured for
-release 2.2 (section 1).
+The sign-off's ``slack`` check times the same layout on its own parasitics, which leave the fill out. In run 66
+its slow extraction holds 1,724,730 fF of wire capacitance, the same as the hand-off's extraction without fill,
+against 1,865,135 fF with every fill shape tied to ground. Every wire's capacitance lies between the two
+extractions, because the real fill lies between no fill and fill tied to ground. The worst slack over every path
+group with the fill tied to ground follows in ns, from the timing with fill of run 65. Without fill the sign-off
+gave setup +0.444 ns at slow and hold +0.072 ns at fast in ``func``, and +13.168 ns and +0.091 ns in ``shift``
+(run 66).
 
 =====  ======  ================  ================
 Mode   Corner  Setup, fill       Hold, fill
@@ -508,10 +505,8 @@ insertion delay and its register skew at every corner and bound, which release 2
 figures (row ``clock_report_2_2`` of ``signoff/pending``, section 14), so the clock report passes. The ``clk`` pins
 include the 180 spare flops of section 13.
 
-.. TODO-SIGNOFF
-
 The sign-off's ``clocks`` check, which measures the spread of the port registers and the clock slew on the
-sign-off's own parasitics, was not run on release 2.2's layout (section 1).
+sign-off's own parasitics, passed its 22 items in run 66, with a port skew of 78 ps and a clock skew of 0.263 ns.
 
 6.3 Noise on reset, clock and test nets
 ---------------------------------------
@@ -955,12 +950,7 @@ Free                                       all 1,260: 180 ``sg13g2_sdfrbpq_1``, 
 The following is open for release 2.2. The decap share, which run 58's layout missed, is met by run 65's layout
 (section 3.3) and is no longer open.
 
-.. TODO-SIGNOFF
-
-* The sign-off of release 2.2's layout ends in SIGNOFF FAIL (run 61). Its bench runs fail on the gate-level
-  netlists, whose six inferred clock gates on ``prdata`` and ``pslverr`` the idle monitor does not expect, so its
-  ``power``, ``ir`` and ``gatesim`` checks give no pass. Run 65's layout is built from a netlist that holds only the
-  RTL's 74 clock gates, and its sign-off (run 66) has not yet ended. The release pass was not run.
+* The release pass (``signoff run --release``) of run 66's sign-off was not run.
 * The ``clk`` tree misses the specification's latest insertion delay and register skew at every corner and bound
   (section 6.2), a listed miss of release 2.2. A trunk laid out from the floorplan was tried in trial layouts and
   broke targets held from release 2.0, so the tree stays the tree builder's.

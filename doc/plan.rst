@@ -244,7 +244,12 @@ rows along the edge before global placement, up to 45 um deep, each pin in the n
 them there to the end. Later repair may resize them but not move them. The limit is 100 um from the pin's centre to
 the centre of the register and of every buffer between them, measured along x plus y. Hold repair adds buffers to
 the receive and merged paths at the fast corner, so global placement keeps the logic in the first 80 um along the
-west and east edges at 30% density, which leaves them room near the pins. The ``tx_valid``, ``tx_start``, ``tx_end`` and
+west and east edges at 30% density. The receive paths take one delay cell each, which the repair placed up to
+124 um from the pins while the rows around the port cells were full (run 63). A strip 20 um wide beside the west
+port rows, from 20 um below the lowest receive pin of each branch to 20 um above its highest, therefore stays free
+of cells from global placement until the hold repair behind the clock tree, and lies outside the corridors' density
+limit, since the legalizer keeps to that limit. A receive path's hold cell that the repair places more than 65 um
+from its pin is moved into the strip at its pin's row before legalization. The ``tx_valid``, ``tx_start``, ``tx_end`` and
 ``tx_tag`` registers of the selector are placed at the south end of the east edge beside their pins, although the
 rest of the selector lies further west. The project's layout check measures every pin on the final layout.
 
@@ -286,16 +291,16 @@ Cell                   Count
 Group                  27
 =====================  =====
 
-The placement of release 2.2's layout (run 58) gave the figures below.
+The placement of release 2.2's layout (run 65) gave the figures below.
 
 ==========================================  ==========================================================
-Figure                                      Run 58
+Figure                                      Run 65
 ==========================================  ==========================================================
 Rows of groups                              5 (one below each lane's strip, one in the south band)
-Groups a row, pitch                         11, 262.8 um apart
-Largest distance d to a row                 207.9 um
-Spare cells                                 1,485 in 55 groups (0.87% of 170,536 instances)
-Farthest core point from a group's centre   244.2 um
+Groups a row, pitch                         12, 240.9 um apart
+Largest distance d to a row                 209.8 um
+Spare cells                                 1,620 in 60 groups (0.95% of 170,603 instances)
+Farthest core point from a group's centre   238.9 um
 ==========================================  ==========================================================
 
 Releases 1.0 and 1.1 have groups of 15 cells and their ties, with plain flops (``sg13g2_dfrbpq_1``). Their reach
@@ -337,7 +342,10 @@ The four-lane grid is the three-lane grid over the larger core. The design revie
 scaled to the four-lane workload, was about 0.9% (11 mV). The workload's power and drop are taken while every
 decoder is busy, from the first frame that leaves as a pair to the last receive beat. Over that window run 17
 measured 195.6 mW and a static drop of 1.18% (14.1 mV) on VDD and 1.13% (13.5 mV) on VSS on the layout of run 15,
-against the limit of 1.6%, so the grid stays as it is. The figures rest on the SRAM's typical view.
+against the limit of 1.6%, so the grid stays as it is. On release 2.2's layout the sign-off measured 199.1 mW and
+1.22% (14.6 mV) on VDD and 1.17% (14.0 mV) on VSS (run 66), 0.073 mV/mW on VDD, so that workload may rise to
+262 mW, 31% above its power, before VDD reaches 2% at 1.25 times that power. The figures rest on the SRAM's typical
+view.
 
 The grid's margin is taken from the measured drop rather than from the estimate above. Static drop grows in
 proportion to the power, at 0.072 mV/mW on VDD and 0.069 mV/mW on VSS. VDD, the worse rail, would reach 2% (24 mV)
@@ -420,19 +428,21 @@ Every stage before the last one times the design without fill. On run 15's layou
 pre-scan about 0.46 ns, because its long nets are driven by 1x cells, and the path missed setup by 3.2 ps with the
 fill tied to ground. The flow therefore fills a copy of the routed design as the last stage fills it, extracts it
 with the fill tied to ground, and sizes up the cells of every path that then misses the flow's setup margin of
-0.10 ns. Sizing only grows cells, so no row space is taken from decap or from the port paths' hold cells. The new
+0.10 ns. Sizing only grows cells, so no row space is taken from decap or from the port paths' hold cells. Where
+the repair pads hold into an SRAM pin behind a cell that it grew, that size is taken back, the cells before the
+padded pin are kept as they are and the sizing runs again, so that the stage adds no cell. The new
 sizes are given to the routed design, the cells that grew are legalized, and the nets of every cell that moved are
 routed again before the last stage fills. The table below gives the release layout's worst slack with the fill tied
-to ground (run 58). The sign-off's slack without fill is not given for release 2.2, because no report of a sign-off
-of its layout had been written (runs 59 to 61).
+to ground (run 65). Without fill the sign-off gave +0.444 ns of setup at slow and +0.072 ns of hold at fast in
+``func`` (run 66).
 
 ==========  ======  ====================
 Mode        Check   Fill to ground (ns)
 ==========  ======  ====================
-``func``    setup   +0.204 (slow)
-``func``    hold    +0.092 (fast)
-``shift``   setup   +13.462 (slow)
-``shift``   hold    +0.092 (fast)
+``func``    setup   +0.266 (slow)
+``func``    hold    +0.090 (fast)
+``shift``   setup   +13.039 (slow)
+``shift``   hold    +0.090 (fast)
 ==========  ======  ====================
 
 7 Clocks, crossings and resets
@@ -448,8 +458,7 @@ pin at the centre of the west edge, whose net runs to a root buffer about 450 um
 levels cross the core on Metal3 to Metal5 and branch into the four lane bands and the south band, and the lower
 levels end in leaf buffers, each of which drives one cluster of registers. The ``pclk`` and ``tck`` trees start at
 their pins on the south edge. The ``pclk`` registers all lie in the south band. The ``tck`` registers lie in the south
-band and in lane bands 1 to 3 (17 and 36 of 53 on the release layout, run 58, most of the latter at the south edge of
-lane band 3). No trunk is laid out ahead of the builder, and the builder places every buffer of the tree itself.
+band and in lane bands 1 to 3 (32 and 21 of 53 on the release layout, run 65, 11 of the latter in lane band 3). No trunk is laid out ahead of the builder, and the builder places every buffer of the tree itself.
 
 ==============================  ===================================================================================
 Item                            Rule
@@ -467,13 +476,12 @@ Every register sees the edge of its clock's pin, since the tree holds no inverte
 wrapper's clock gate rather than from a leaf buffer, so that each macro is clocked ahead of the registers that
 capture its read data (section 6, item 1). The flow reports each macro's lead over its capture registers, and the
 flow check of every CI run fails on a macro clocked after them or without a clock arrival. On the release layout
-(run 58) the trees hold 3,772 buffers, and the rule lies on 63 of their nets. The tree builder picks the cells
+(run 65) the trees hold 3,273 buffers, and the rule lies on 38 of their nets. The tree builder picks the cells
 itself, because cells named on its command line give it another tree, and it is barred from inverters
 (``-no_inverters``), with which it builds a deeper tree of buffers that joins distant cells in twos to fours. The
 layout script sets each root to the table's cell, inserts one where the builder drove the first level straight from
 the pin, and stops when a cell of the trees is outside the table. The deeper tree takes row space that decap would
-have had, which leaves release 2.2's decap at 49.96% of the free rows (run 58), a listed miss of the release
-(section 4.4).
+have had, and release 2.2's decap fills 50.75% of the free rows (run 65), close to the half of section 4.4.
 
 7.1.1 Budgets
 ^^^^^^^^^^^^^
@@ -525,7 +533,7 @@ The budgets are derived as follows, from the timing plan and from what chip inte
 The project's clock report measures these figures per clock, corner and fill bound, for each band and overall, on the
 hand-off parasitics with the fill tied to ground and without fill. It fails when a budget is exceeded, a clock reaches
 no pin, or a report is missing or cannot be read. Release 2.2's ``clk`` tree misses the latest insertion delay and
-the register skew at every corner and bound (2.477 ns and 0.579 ns at the slow corner with fill, run 58), while its
+the register skew at every corner and bound (2.411 ns and 0.303 ns at the slow corner with fill, run 65), while its
 macro offsets and the ``pclk`` and ``tck`` trees meet their budgets. The misses are an open item of
 ``signoff/pending`` with their figures, and the clock report passes each of them only within the figure listed
 there.
@@ -603,13 +611,13 @@ cells that grew are legalized and every net of a cell that grew or moved is rout
 
 Clock nets are selected by the same bound but left as the tree builder made them, so that the ECO does not move a
 clock arrival, and the check holds them to the limit on the final layout like every other net. On release 2.2's
-layout (run 58) the first round took 323 test-control nets and 23 reset nets and sized up 338 of their drivers, and
-the second took 64 and 16 and sized up 58.
+layout (run 65) the first round put 411 nets on the rule and sized up 407 drivers, and the second put 87 nets on it
+and sized up 49.
 
-On the release layout (run 58) every net of the three classes is within the limit in every run of the check below.
-The worst test-control net is at 0.265 of the supply on the router's parasitics at the fast corner and at 0.193 on
-the hand-off parasitics, the worst clock net at 0.279 and the worst reset net at 0.226. ``trst_n`` is at 0.010 at
-most, on the router's parasitics at the fast corner, and was not selected by the ECO.
+On the release layout (run 65) every net of the three classes is within the limit in every run of the check below.
+The worst test-control net is at 0.271 of the supply on the router's parasitics at the fast corner and at 0.182 on
+the hand-off parasitics, the worst clock net at 0.267 and the worst reset net at 0.239. ``trst_n`` is at 0.091 at
+most, on the router's parasitics, and was not selected by the ECO.
 
 The project's noise check (``make noise-check``) measures the peak coupled noise on every net of the three classes
 on the final layout. It reads the hand-off parasitics at the slow and fast corners with the metal fill tied to
@@ -948,5 +956,9 @@ Held counters, SKEW, pass bits     Held copies and SKEW keep through ``rst_n`` a
 Clock trees                        Roots set to the cells of section 7.1, and no inverters.
 Noise ECO                          A second round after the sizing for fill (section 7.3).
 Wiring faults                      Mended after every ECO's routing, with the cell nearest to each fault moved.
+Synthesis                          No clock gates inferred, so the netlist holds the RTL's 74.
+Receive paths' hold cells          A strip kept free beside the west port rows until the hold repair
+                                   (section 4.2).
+Sizing for fill                    A size that costs hold into an SRAM pin is taken back (section 6).
 ``ID`` register                    0x54570202
 =================================  ==========================================================================

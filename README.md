@@ -15,7 +15,7 @@ releases below).
 
 ![Routed layout of tubeworm4](doc/layout.png)
 
-The picture is the routed layout of release 2.2 (run 58) before fill: four lane
+The picture is the routed layout of release 2.2 (run 65) before fill: four lane
 bands, lane 0 at the north, each with its strip of five macros along its north
 side, and the shared units in the south band.
 
@@ -23,7 +23,7 @@ side, and the shared units in the south band.
 
 The second picture shows the `clk` tree of the same layout over the macros:
 the root net from the `clk` pin at the centre of the west edge (yellow) and
-38 `clk` nets of the tree's upper levels, which carry its double-spacing
+28 `clk` nets of the tree's upper levels, which carry its double-spacing
 rule (green).
 
 The specification is in `doc/plan.rst` (schedule, floorplan, clocking, noise
@@ -34,35 +34,25 @@ checklist and `doc/ir_drop.rst` the IR drop report.
 
 ## Status
 
-Release 2.2 is not signed off. The sign-off command ended in SIGNOFF FAIL
-on its layout (run 61): the gate-level runs fail on both netlists, and the
-power and IR drop checks could not run, because synthesis infers six clock
-gates on the APB read-data registers, enabled by `psel`, that the RTL does
-not instantiate. The testbench's locked idle monitor requires the netlist's
-clock gates to be exactly the RTL's 74, and it counted 80. Every other check
-of the sign-off passed. The fix, synthesis that leaves those registers
-ungated and a new layout, was not made.
+Release 2.2 is signed off with one listed miss. The sign-off command ended
+in SIGNOFF PASS with 29 checks passed on its layout (run 66). The `clk`
+tree still misses its latest insertion delay and register skew, 2.411 ns
+and 0.303 ns at the slow corner with the fill tied to ground against
+2.00 ns and 0.20 ns (specification, section 7.1.1), after three different
+attempts. The project's clock report passes the miss only within its row
+of `signoff/pending`, and the sign-off's own checks do not measure these
+budgets. The release pass (`signoff run --release`) was not run.
 
-Two targets also stay missed after three different attempts each and are
-listed with their figures and causes (Open items below): the `clk` tree's
-latest insertion delay and register skew, 2.477 ns and 0.579 ns at the slow
-corner with the fill tied to ground against 2.00 ns and 0.20 ns
-(specification, section 7.1.1), and the decap share, 49.96% of the free row
-space after placement against at least half. The project's clock report and
-layout check pass each miss only within its row of `signoff/pending` or
-`runs/listed_misses`. The design is not signed off while these failures and
-misses stand.
-
-The figures below come from run 58, the layout of release 2.2 with its flow
-check, hand-off views and project checks, and run 61, `make signoff
-SIGNOFF_FLAGS=--record CORES=14 THREADS=8` on the release commit e0f6c61 in
-the same build folder, unless a row names another run. Later commits change
-only documents and run records. `runs/runs.csv` lists every run, and the
+The figures below come from run 65, the layout of release 2.2 with its
+flow check, hand-off views and project checks, and run 66, `make signoff
+SIGNOFF_FLAGS=--record CORES=14 THREADS=8` on commit 0e6b7ad in the same
+build folder, unless a row names another run. Later commits change only
+documents and run records. `runs/runs.csv` lists every run, and the
 records in `runs/` give the causes, fixes and figures of each.
 
 ## Release 2.2
 
-Release 2.2 is `tubeworm4` at commit e0f6c61, with ID register 0x54570202. It
+Release 2.2 is `tubeworm4` at commit 0e6b7ad, with ID register 0x54570202. It
 repairs ten faults of the RTL of releases 2.0 and 2.1 and lays the block out
 again with release 2.1's flow. The repairs, each with the rule that the
 interface specification now states and a bench case that fails without it:
@@ -91,7 +81,7 @@ interface specification now states and a bench case that fails without it:
   never meets data that a `clk` reset changes.
 
 The layout flow is release 2.1's with these changes, each made for a fault
-that a development layout of the repaired RTL showed (runs 45 to 56):
+that a development layout of the repaired RTL showed (runs 45 to 64):
 
 - The tree builder takes no inverters, as the specification's cell table
   requires, and each clock pin gets one root buffer of the specification's
@@ -102,93 +92,88 @@ that a development layout of the repaired RTL showed (runs 45 to 56):
   driver and the cell nearest to each fault.
 - The noise check takes a cell without an output, such as an antenna diode,
   as a load and not as a receiver.
+- Synthesis infers no clock gates of its own, so the netlist holds exactly
+  the RTL's 74, which the testbench's idle monitor counts. The first layout
+  of release 2.2 (run 58) had six more on the APB read data, and its
+  sign-off (run 61) failed on them.
+- The sizing for fill takes back a size behind which the repair pads hold
+  into an SRAM pin, and sizes again, so that it still adds no cell.
+- A strip beside the west port rows stays free until the hold repair behind
+  the tree, outside the corridors' density limit, and each receive path's
+  hold cell that lands far from its pin moves into it. Without it nine hold
+  cells lay 101 to 124 um from their pins (run 63).
 
 `make equivalence-three-lane` now proves release 2.1's RTL at three lanes
-against release 1.1, since the repairs change what the block does. The record of runs 45 to 61 in `runs/` gives the tests
-before and after the repairs, the development layouts and the figures.
+against release 1.1, since the repairs change what the block does. The records of runs 45 to 61 and of runs 62 to 66 in
+`runs/` give the tests before and after the repairs, the development layouts
+and the figures.
 
 ## Targets and results
 
 The table below holds each target of the requirements and the specification
-against its measured figure for release 2.2, from runs 58 and 61.
+against its measured figure for release 2.2, from runs 65 and 66.
 
 | Target | Required | Release 2.2 | Source |
 |---|---|---|---|
-| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | without fill +0.261 ns, with the fill tied to ground +0.204 ns, every mode and corner | sign-off slack; timing with fill |
-| Hold, every corner | >= 0 | +0.085 ns without fill, +0.092 ns with fill (fast corner) | sign-off slack; timing with fill |
+| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | without fill +0.444 ns, with the fill tied to ground +0.266 ns, every mode and corner | sign-off slack; timing with fill |
+| Hold, every corner | >= 0 | +0.072 ns without fill, +0.090 ns with fill (fast corner) | sign-off slack; timing with fill |
 | APB and TCK | 50 and 20 MHz, asynchronous | met, crossings with listed schemes | sign-off slack, crossings |
-| Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew 101 ps on `clk` at slow | sign-off sdc, slack, clocks |
-| Port registers | beside their pins, within 100 um, no scan chain ending on one | farthest port cell 99.1 um; no chain ends on a port register | layout check |
-| Placement gate | logic +0.3 ns and SRAM reads +0.25 ns before the tree, reads +0.3 ns after | +0.383 ns, +0.316 ns and +0.579 ns | flow check |
+| Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew 78 ps on `clk` at slow | sign-off sdc, slack, clocks |
+| Port registers | beside their pins, within 100 um, no scan chain ending on one | farthest port cell 78.4 um; no chain ends on a port register | layout check |
+| Placement gate | logic +0.3 ns and SRAM reads +0.25 ns before the tree, reads +0.3 ns after | +0.401 ns, +0.317 ns and +0.577 ns | flow check |
 | Latency | <= 320 cycles | 317 for paired frames; every case of the bench within 320 but those that the specification lists in section 2 | bench |
 | Throughput | 1,278 Mb/s per lane, 5,112 per branch | 1,280 Mb/s per lane, 5,120 per branch (5,101.5 with the start-up frames) | sign-off goals |
 | Lanes | exactly 4 | 4 | sign-off goals |
-| Size | about 150,000 synthesized cells, at most 300,000 | 154,837 synthesized, 148,368 at the sign-off's count | sign-off size |
+| Size | about 150,000 synthesized cells, at most 300,000 | 154,856 synthesized, 148,299 at the sign-off's count | sign-off size |
 | Outline | die 5.424 to 5.435 mm2 (the frozen outline), aspect 1.55 to 1.65 | die 2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1), core at 63.1% | sign-off goals, floorplan check |
 | Pins | rx west (A above B), tx east, APB/TAP/scan south | all 308 on their edges | layout check |
 | Grid | Metal5, TopMetal1, TopMetal2; six TopMetal2 feeds per rail, north | all three layers; 6 feeds per rail | layout check, sign-off grid |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | least gap 40 um | layout check |
-| Static IR drop | 1.6% at the workload | not measured: the power and IR checks could not run on the workload's final-netlist run (run 61, see Open items) | sign-off power, ir |
+| Static IR drop | 1.6% at the workload | 1.22% (14.6 mV) on VDD and 1.17% (14.0 mV) on VSS at 199.1 mW | sign-off power, ir |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing |
 | Antennas | none | none | sign-off antenna |
 | Density after fill | every layer in its windows | passes the kit's density rules | sign-off drc |
-| Decap | >= 50% of free row space | **missed**: 49.96% (563,765 of 1,128,323 um2), a listed miss of release 2.2 | layout check |
-| Spare cells | about 1%, every point within 250 um of a group's centre | 0.83%, 55 groups with scan flops tied off, 244.5 um from a centre | layout check |
+| Decap | >= 50% of free row space | 50.75% (568,617 of 1,120,524 um2) | layout check |
+| Spare cells | about 1%, every point within 250 um of a group's centre | 0.90%, 60 groups with scan flops tied off, 239.1 um from a centre | layout check |
 | Scan and clock gating | full scan, gating throughout, chains balanced | 16 chains (14 of 1,315 or 1,316 flops on `clk`, 71 on `pclk`, 53 on `tck`); shift passes; gated clocks stop in reset and while idle in every bench run | scan shift, bench, idle check |
-| Verification | bench, coverage, mutants, gate-level runs | 12 runs pass; 99.89% lines, 99.67% branches; 30 of 30 and 19 of 20 mutants; gate-level runs **0 of 24** (the netlists' six inferred clock gates, see Open items) | sign-off bench, coverage, mutants, gatesim |
+| Verification | bench, coverage, mutants, gate-level runs | 12 runs pass; 99.89% lines, 99.67% branches; 30 of 30 and 19 of 20 mutants; gate-level runs 24 of 24 | sign-off bench, coverage, mutants, gatesim |
 | Equivalence | final netlist equal to the RTL | proved | sign-off equiv, rtl; equivalence-final |
 | DRC and LVS | clean on the filled GDS | 0 markers; LVS 10 of 10 | sign-off drc, lvs |
-| Timing models | agree with flat timing within 20 ps | 567 figures at each of the six sets, largest difference 12.7 ps (`paddr[3]` at typ with fill) | model check |
-| Clock trees | the budgets of specification section 7.1.1 per clock, corner and fill bound | **missed**: `clk` latest insertion delay 2.477 ns and register skew 0.579 ns at slow with fill, against 2.00 and 0.20 ns, and over both budgets at every corner and bound; `pclk`, `tck` and every macro offset within budget; no macro clocked after its capture registers | clock report; flow check |
-| Noise on reset, clock and test nets | 0.30 of the supply (specification, section 7.3) | every net within at slow and fast, on both bounds and the router's parasitics: worst test net 0.193 on the hand-off parasitics and 0.265 on the router's, worst clock net 0.279, worst reset net 0.226, `trst_n` 0.010 | noise check |
+| Timing models | agree with flat timing within 20 ps | 567 figures at each of the six sets, largest difference 12.5 ps (`scan_in[7]` setup at fast without fill) | model check |
+| Clock trees | the budgets of specification section 7.1.1 per clock, corner and fill bound | **missed**: `clk` latest insertion delay 2.411 ns and register skew 0.303 ns at slow with fill, against 2.00 and 0.20 ns, and over both budgets at every corner and bound; `pclk`, `tck` and every macro offset within budget; no macro clocked after its capture registers | clock report; flow check |
+| Noise on reset, clock and test nets | 0.30 of the supply (specification, section 7.3) | every net within at slow and fast, on both bounds and the router's parasitics: worst test net 0.182 on the hand-off parasitics and 0.271 on the router's, worst clock net 0.267, worst reset net 0.239, `trst_n` 0.091 | noise check |
 | Hand-off parasitics and models | both fill bounds at slow, typical and fast | 6 SPEF and 6 Liberty files, fill tied to ground and no fill | `make handoff` |
 
 ## Open items
 
 Each item below is open for release 2.2.
 
-- The sign-off's gate-level runs fail on the synthesized and the final
-  netlist at every start (0 of 24), and its power and IR drop checks could
-  not run on the workload (run 61). Synthesis infers six `sg13g2_slgcp_1`
-  clock gates in `u_regs.u_apb`, each enabled by `psel`, for the 32
-  `prdata` registers and `pslverr`, which the RTL loads with an enable, so
-  the netlist holds 80 clock gates (73 on `clk`, 7 on `pclk`) against the
-  74 that the RTL instantiates and the locked idle monitor requires. The
-  RTL bench passes, since the RTL holds the 74. Mending it needs synthesis
-  to leave these registers ungated, or RTL that loads them without an
-  enable, and a new layout and sign-off.
-
 - The `clk` tree misses its latest insertion delay and register skew at
   every corner and fill bound (row `project:clock_report_2_2` of
-  `signoff/pending`): 2.477 ns and 0.579 ns at the slow corner with the
-  fill tied to ground, against 2.00 ns and 0.20 ns. The tree builder's
+  `signoff/pending`): 2.411 ns and 0.303 ns at the slow corner with the
+  fill tied to ground, against 2.00 ns and 0.20 ns (run 65). The tree builder's
   balanced tree spreads over the whole core from one root at the west edge,
   and the deep clock-gate trees of the decoders add their own levels below
   it. A trunk laid out from the floorplan was tried in three different ways
   on release 2.0's RTL (runs 31 to 40) and broke targets held from release
   2.0 (hold into the SRAM pins, decap under 50%, port cells beyond 100 um).
-  The design is not signed off while this miss stands.
-- The decap share is 49.96% of the free row space after placement, against
-  at least half (row `decap_2_2` of `runs/listed_misses`). The tree builder,
-  barred from inverters, builds a deeper `clk` tree with about 650 more
-  buffers than with them, which take the row gaps that decap fills on the
-  global routes. A larger decap share found no more room, the builder's
-  inverters made buffers gave about 50.7% but -0.221 ns of setup at slow
-  (run 55), and decap ahead of the repair on global routes gave about 51.3%
-  but -0.121 ns (run 57).
-- The sign-off's extraction leaves the metal fill out, a 'tool:' row last
-  measured on release 2.1's layout (run 43); on release 2.2's layout the
-  sign-off notes only that nothing fails under the row (run 61), and its
-  extraction was not compared with the fill again. `make timing-with-fill`
-  stands in, on the hand-off parasitics with every fill shape tied to
-  ground.
+  The sign-off's own checks do not hold these budgets, so the miss stands
+  beside its pass.
+- The sign-off's extraction leaves the metal fill out, a 'tool:' row of
+  `signoff/pending`. Measured again on release 2.2's layout (run 66), its
+  slow extraction holds 1,724,730 fF of wire capacitance, the same as the
+  hand-off's extraction without fill, against 1,865,135 fF with every fill
+  shape tied to ground. `make timing-with-fill` stands in, on the hand-off
+  parasitics with the fill tied to ground.
+- The release pass (`signoff run --release`) of run 66 was not run.
 - The noise check estimates coupled noise from the parasitics and the
   Liberty views. It leaves out timing windows, noise passed through a buffer
   and the receivers' dynamic immunity, and the worst nets keep little margin
-  (0.279 and 0.265 of the supply against 0.30).
+  (0.271 and 0.267 of the supply against 0.30).
 - Mutant 101 (102 in release 2.2's draw) survives the sign-off's mutation
   check, since it shows at no port. `make mutant-101-proof` proves that.
-- The `rtl` check rests 264 of 60,366 compare points on random cycles.
+- The `rtl` check rests 265 of 60,366 compare points on 20,000 random
+  cycles (run 66).
 - A frame can leave later than 320 cycles in the cases that the
   specification lists in section 2, and the protocol models take the
   passed-copy rule without its 2-cycle tolerance.
@@ -279,7 +264,7 @@ synchronized release does. The self-test requires a counterexample
 for `valid1` without its reset, which shows at `out_en` and `out_sym`, and for
 the survivor once `out_last` is compared, and requires the reader check to
 refuse `last3`. The reader check elaborates the block without its
-assertions. In run 61 the proof took 17 s of wall-clock time.
+assertions. In run 66 the proof took 18 s of wall-clock time.
 
 ## Building and testing
 
@@ -304,8 +289,9 @@ rebuilt 1.0 layout with release 1.0's listed misses (`runs/listed_misses`),
 and the rebuild of release 2.0's layout and views from its commit. The
 release targets need the clone's history, so a shallow clone fails them with
 a message. The continuous integration passed `.ci/run` on a fresh clone of
-commit 4279830 with an empty home in 87 minutes. The commits of release 2.2
-were not put through `.ci/run` on a fresh clone before they landed.
+commit 5b1e471, release 2.2's first layout, in 96 minutes. The commits of
+the second layout, from 1878728 on, were not put through `.ci/run` on a fresh
+clone before they landed.
 
 `make signoff` rebuilds everything from the committed files, writes the
 hand-off views with the port timing report, the model check and the timing
