@@ -12,37 +12,33 @@ down through Metal5 to the Metal1 rails of the rows and to the supply pins of th
 a static drop of 2% per rail at 1.25 times the peak workload's power, which is 1.6% (19.2 mV) at the workload's own
 power (Tubeworm-RSM specification and floorplan, section 5).
 
-Release 2.2's layout, the final layout of run 58, keeps release 2.0's grid. Its power and drop were not measured.
-Runs 59 and 60 (``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on run 58's build, at commits 385723a
-and b2eefc2) stopped at project checks ahead of the sign-off, and in run 61, the same call at commit e0f6c61, the
-sign-off's ``power`` and ``ir`` checks could not run, because the bench run ``+test=workload`` fails its idle check
-on the final netlist. Release 2.2 changes the RTL, the clock trees and
-the noise ECO, so the figures below are not release 2.2's. They come from release 2.0's release run, run 25,
-``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 6336018 with an empty build folder, which ended
-in SIGNOFF PASS. Its ``power`` and ``ir`` checks take the power and
-the drop over the window in which every decoder of every lane is busy, as commit e71ce3b set them. Run 26, the
-release pass on the same build, gave the same power and drop to the last digit. The release layout of that commit
-differs from release 2.0's first layout, that of run 15, by 34 cells that the flow sized up against the metal fill
-before its last stage. On the first layout, run 17 (``signoff run signoff/tubeworm4.toml --only power,ir``) and run
-21 (the whole sign-off of a fresh clone of commit 746bc46, a release candidate withdrawn before hand-off) gave
-195.58 mW, and run 25's power and drop lie within
-0.01 mW and 0.01 mV of theirs. Run 15 is the whole sign-off of the first layout, with the power taken from reset to
-the end of the traffic. Its figures and run 17's appear only where they are named, chiefly in section 9. Both rails
-meet the limit in run 25, ``VDD`` with 6.33 mV to spare at 1.25 times the workload's power.
+The figures are those of release 2.2's layout, the final layout of run 65, and come from its sign-off, run 66.
+Run 66 called ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on commit 0e6b7ad in the build folder of
+run 65, kept that layout, and ended in SIGNOFF PASS with 29 checks passed. Its ``power`` and ``ir`` checks take the
+power and the drop over the window in which every decoder of every lane is busy, as commit e71ce3b set them. No
+release pass has been run on this layout. Release 2.2's earlier layout, that of run 58, was never measured. Runs 59
+and 60 stopped at project checks ahead of the sign-off, and in run 61 the sign-off's ``power`` and ``ir`` checks
+could not run, because the bench run ``+test=workload`` failed its idle check on that layout's final netlist.
+
+Both rails meet the limit in run 66, ``VDD`` with 5.73 mV to spare at 1.25 times the workload's power. Release
+2.0's figures appear only where their runs are named. They come from its release run, run 25, ``make signoff
+SIGNOFF_FLAGS=--record`` on a fresh clone of commit 6336018 with an empty build folder, which ended in SIGNOFF PASS,
+and from runs 15 and 17 on its first layout (section 9). Against run 25, release 2.2 draws 3.54 mW (1.8%) more at
+the workload, and its worst drop is 0.48 mV higher on ``VDD`` and 0.47 mV higher on ``VSS``.
 
 2 Power grid
 ============
 
-The grid has the layers below. Widths and pitches are the flow's grid settings, and the counts are those of the
-special nets of run 25's final layout, which the same run analysed. A pitch is given per rail, and the two rails'
-straps alternate on every layer.
+The grid has the layers below. Widths and pitches are the flow's grid settings, which release 2.2 keeps from release
+2.0, and the counts are those of the special nets of run 65's final layout, which run 66 analysed. A pitch is given
+per rail, and the two rails' straps alternate on every layer.
 
 ============================  ==========  =======  =============  ===============================================
-Layer                         Direction   Width    Pitch a rail   Shapes on run 25's layout
+Layer                         Direction   Width    Pitch a rail   Shapes on run 65's layout
 ============================  ==========  =======  =============  ===============================================
 Metal1 rails                  horizontal  0.44 um  7.56 um        one on every row edge, along the rows
-Metal5, core                  horizontal  2 um     60.48 um       21 ``VDD`` and 21 ``VSS`` across the core,
-                                                                  and 18 ``VDD`` and 16 ``VSS`` pieces in the
+Metal5, core                  horizontal  2 um     60.48 um       22 ``VDD`` and 19 ``VSS`` across the core,
+                                                                  and 16 ``VDD`` and 20 ``VSS`` pieces in the
                                                                   corridors beside the macro strips
 Metal5, over each SRAM        horizontal  2 um     20 um          6 a rail on each macro, 120 a rail in all
 TopMetal1                     vertical    10 um    66 um          44 ``VDD`` and 44 ``VSS``, die edge to die edge
@@ -52,16 +48,18 @@ Supply pins, TopMetal2        vertical    10 um    see section 6  6 a rail, 12 u
 
 The core's Metal5 straps lie over Metal1 rails of their own net and stop 8 um short of the macros, whose own Metal5
 straps cross the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. A core strap whose row meets a macro
-strip is cut into a piece in each corridor, and the four strips give 9 ``VDD`` and 8 ``VSS`` pieces on each side.
-Via stacks join Metal1 and Metal5 to TopMetal1 at every crossing of a strap of the same net, and via arrays join
-TopMetal1 to TopMetal2. The TopMetal1 straps cover 15.2% of the core width per rail (44 straps of 10 um over
-2,891.04 um). Each supply pin sits on the north end of a TopMetal1 strap of its net.
+strip is cut into a piece in each corridor, and the four strips give 8 ``VDD`` and 10 ``VSS`` pieces on each side.
+Release 2.2's floorplan puts the lane bands and macro strips at other heights than release 2.0's, so the same
+settings give other counts than run 25's layout, which had 21 ``VDD`` and 21 ``VSS`` core straps and 9 ``VDD`` and
+8 ``VSS`` pieces on each side. Via stacks join Metal1 and Metal5 to TopMetal1 at every crossing of a strap of the
+same net, and via arrays join TopMetal1 to TopMetal2. The TopMetal1 straps cover 15.2% of the core width per rail
+(44 straps of 10 um over 2,891.04 um). Each supply pin sits on the north end of a TopMetal1 strap of its net.
 
 The grid is the three-lane grid of releases 1.0 and 1.1 over the larger core, with more straps and the same twelve
 pins (section 12). The wide TopMetal2 lines keep at least 40 um apart where they run side by side for over 50 um,
-against the kit's 5 um, as the grid stage's own check measured on run 25's layout. Run 25's ``grid`` check found
-both nets in one piece and fed, and its drop analysis found every shape of each net connected (1,623,977 resistors
-on ``VDD`` and 1,585,094 on ``VSS``).
+against the kit's 5 um, as the grid stage's own check measured on run 65's layout. Run 66's ``grid`` check found
+both nets in one piece and fed, and its drop analysis found every shape of each net connected (1,619,741 resistors
+on ``VDD`` and 1,571,235 on ``VSS``).
 
 3 Workload and power
 ====================
@@ -69,10 +67,10 @@ on ``VDD`` and 1,585,094 on ``VSS``).
 The sign-off's ``power`` check simulates the bench's workload run on the final netlist at the signed-off period, and
 computes the power at the typical corner with the parasitics of the final layout. The bench prints the start and end
 of the power window as figures of the run, and ``[power] from_ns`` and ``to_ns`` of ``signoff/tubeworm4.toml`` name
-them. The conditions of run 25 follow.
+them. The conditions of run 66 follow.
 
 ==========================  ================================================================================
-Condition                   Run 25
+Condition                   Run 66
 ==========================  ================================================================================
 Bench run                   ``+test=workload``, 40 frames back to back on both branches, 37 cycles of skew,
                             8 errors per codeword on each branch in every lane, 4 lanes, then 600 cycles of
@@ -80,85 +78,87 @@ Bench run                   ``+test=workload``, 40 frames back to back on both b
 Window start                6,646.9 ns, cycle 1,064 (``FIGURE busy_start_ns``), the start of the first frame
                             that leaves as a pair, from which every decoder of every lane is busy
 Window end                  65,221.9 ns, cycle 10,436 (``FIGURE rx_last_ns``), the last receive beat
-Window length and energy    58,575.0 ns (9,372 ``clk`` cycles), 11,457 nJ
+Window length and energy    58,575.0 ns (9,372 ``clk`` cycles), 11,664 nJ
 Mode and clocks             ``func``, ``clk`` 6.25 ns (160 MHz), ``pclk`` 20 ns, ``tck`` 50 ns
 Corner                      typ_1p20V_25C, cells and SRAM from their typical Liberty views
 Parasitics                  extracted by the sign-off from the final layout at the typical corner
-Activity                    zero-delay simulation of the final netlist, 100% of 574,055 pins annotated
+Activity                    zero-delay simulation of the final netlist, 100% of 593,642 pins annotated
 ==========================  ================================================================================
 
-The power of run 25 splits as follows. The SRAMs' share rests on their typical Liberty view and is an estimate
+The power of run 66 splits as follows. The SRAMs' share rests on their typical Liberty view and is an estimate
 (section 10).
 
 ==============================  ==========  ======
 Part                            Power (mW)  Share
 ==============================  ==========  ======
-Clock tree                      36.48       18.6%
-Sequential cells                103.17      52.7%
-Combinational logic             33.96       17.4%
-SRAM macros (20), estimate      21.98       11.2%
-Total                           195.59      100%
-Internal                        145.09      74.2%
-Switching                       50.43       25.8%
+Clock tree                      35.02       17.6%
+Sequential cells                107.56      54.0%
+Combinational logic             34.57       17.4%
+SRAM macros (20), estimate      21.98       11.0%
+Total                           199.13      100%
+Internal                        147.46      74.1%
+Switching                       51.60       25.9%
 Leakage                         0.07        0.04%
 ==============================  ==========  ======
 
 The window leaves out the start-up, in which the frames leave with one copy and the lanes fill, and the tail after
 the last receive beat, in which the decoders empty. Its mean is thus the power of full traffic on every lane, to
 which the limit of section 1 is applied. Glitches are not counted, because the activity comes from a simulation
-without cell delays.
+without cell delays. Against release 2.0's run 25, the sequential cells draw 4.39 mW more, the combinational logic
+0.61 mW more and the clock tree 1.46 mW less, and the SRAMs' estimate is unchanged.
 
 4 Static drop
 =============
 
 The sign-off's ``ir`` check solves each rail statically with the current of every instance from the power run, the
-kit's resistances and an ideal source on each of the rail's six pins. Run 25 gave the drop at the workload's power
-only. Static drop is linear in the current drawn, so the figures at 1.25 times the power (244.49 mW) are those at
+kit's resistances and an ideal source on each of the rail's six pins. Run 66 gave the drop at the workload's power
+only. Static drop is linear in the current drawn, so the figures at 1.25 times the power (248.91 mW) are those at
 the workload's power multiplied by 1.25.
 
-The drop of each rail in run 25 follows, as a share of 1.2 V.
+The drop of each rail in run 66 follows, as a share of 1.2 V.
 
 ==================================  ===================  ===================
 Figure                              ``VDD``              ``VSS``
 ==================================  ===================  ===================
-Worst at 195.59 mW                  14.13 mV, 1.178%     13.51 mV, 1.126%
-Mean over the cell terminals        11.65 mV             10.81 mV
-Limit at 195.59 mW                  19.2 mV, 1.6%        19.2 mV, 1.6%
-Worst at 244.49 mW (1.25 times)     17.67 mV, 1.472%     16.88 mV, 1.407%
-Limit at 244.49 mW                  24.0 mV, 2%          24.0 mV, 2%
-Margin at 244.49 mW                 6.33 mV              7.12 mV
+Worst at 199.13 mW                  14.61 mV, 1.218%     13.98 mV, 1.165%
+Mean over the cell terminals        11.88 mV             11.05 mV
+Limit at 199.13 mW                  19.2 mV, 1.6%        19.2 mV, 1.6%
+Worst at 248.91 mW (1.25 times)     18.27 mV, 1.522%     17.48 mV, 1.456%
+Limit at 248.91 mW                  24.0 mV, 2%          24.0 mV, 2%
+Margin at 248.91 mW                 5.73 mV              6.52 mV
 ==================================  ===================  ===================
 
-The sign-off holds each rail to 1.6% at the workload's power, which is the same bound, and both rails passed it.
-``VDD`` sets the headroom.
+The sign-off holds each rail to 1.6% at the workload's power, which is the same bound, and both rails passed it with
+1.2178% on ``VDD`` and 1.1651% on ``VSS``. ``VDD`` sets the headroom.
 
 5 Margin of the grid
 ====================
 
 The measured drop gives the grid's margin directly. With the same spread of current, the drop grows in proportion to
-the power, at 0.0723 mV/mW on ``VDD`` and 0.0691 mV/mW on ``VSS`` in run 25. The powers at which each rail would
+the power, at 0.0734 mV/mW on ``VDD`` and 0.0702 mV/mW on ``VSS`` in run 66. The powers at which each rail would
 reach the limit follow.
 
 =============================================  ==============  ==============
-Figure (run 25)                                ``VDD``         ``VSS``
+Figure (run 66)                                ``VDD``         ``VSS``
 =============================================  ==============  ==============
-Drop per unit of power                         0.0723 mV/mW    0.0691 mV/mW
-Power at which the rail reaches 2% (24 mV)     332.1 mW        347.6 mW
-Highest workload power, 2% at 1.25 times       265.7 mW        278.0 mW
-Headroom over the workload's 195.59 mW         36%             42%
-Drop at 400 mW                                 28.9 mV, 2.41%  27.6 mV, 2.30%
+Drop per unit of power                         0.0734 mV/mW    0.0702 mV/mW
+Power at which the rail reaches 2% (24 mV)     327.0 mW        341.8 mW
+Highest workload power, 2% at 1.25 times       261.6 mW        273.5 mW
+Headroom over the workload's 199.13 mW         31%             37%
+Drop at 400 mW                                 29.4 mV, 2.45%  28.1 mV, 2.34%
 =============================================  ==============  ==============
 
-The workload's power can thus rise to 265.7 mW before ``VDD`` reaches 2% at 1.25 times that power. The specification
+The workload's power can thus rise to 261.6 mW before ``VDD`` reaches 2% at 1.25 times that power. The specification
 sized the grid for 400 mW with a drop of 19.2 mV, 14.6 mV of it along the TopMetal1 straps. The measured drop scales
-to 28.9 mV (2.41%) at 400 mW, 1.5 times that budget and above 2% even without the factor of 1.25, so the sizing does
-not hold for the grid as built. Run 15's drop gives nearly the same slope (0.0732 mV/mW on ``VDD``, 2% at 327.9 mW
-and 29.3 mV, 2.44%, at 400 mW), so the margin does not rest on the choice of window.
+to 29.4 mV (2.45%) at 400 mW, 1.5 times that budget and above 2% even without the factor of 1.25, so the sizing does
+not hold for the grid as built. On release 2.0's layout the slope was 0.0723 mV/mW on ``VDD`` in run 25, with 2% at
+332.1 mW, and 0.0732 mV/mW in run 15, whose power was taken over the whole run. The slope thus changes little with
+the window or the layout.
 
 6 Supply pin currents
 =====================
 
-The current through each pin follows, at the workload's power in run 25. It is the sum of the currents in the
+The current through each pin follows, at the workload's power in run 66. It is the sum of the currents in the
 resistors that leave the pin's shape in the static analysis, from ``scripts/feed_currents.py`` on the final DEF and
 the analysis' segment currents. Pins are numbered from the west, and x is the pin's centre from the west edge of the
 die.
@@ -166,64 +166,64 @@ die.
 ===  ================  ==============  ================  ==============
 Pin  ``VDD`` x (um)    ``VDD`` (mA)    ``VSS`` x (um)    ``VSS`` (mA)
 ===  ================  ==============  ================  ==============
-1    238.16            29.59           271.16            26.39
-2    766.16            26.38           799.16            28.81
-3    1,228.16          26.57           1,261.16          28.14
-4    1,690.16          26.54           1,723.16          28.14
-5    2,218.16          25.95           2,251.16          27.18
-6    2,680.16          27.93           2,713.16          24.30
-all                    162.96                            162.96
+1    238.16            30.95           271.16            27.53
+2    766.16            27.09           799.16            29.66
+3    1,228.16          27.01           1,261.16          28.65
+4    1,690.16          26.82           1,723.16          28.45
+5    2,218.16          26.06           2,251.16          27.30
+6    2,680.16          27.99           2,713.16          24.33
+all                    165.92                            165.92
 ===  ================  ==============  ================  ==============
 
-Each rail's sum lies within 0.05 mA of the power divided by 1.2 V (162.99 mA). The twelve pins carry from 24.30 mA
-to 29.59 mA, within 11% of their mean of 27.16 mA. On ``VDD`` the two outer pins carry the most, and on ``VSS`` the
-least. At 1.25 times the power each rail draws 203.74 mA, and the largest pin 36.99 mA (``VDD`` at x 238.16).
+Each rail's sum lies within 0.03 mA of the power divided by 1.2 V (165.94 mA). The twelve pins carry from 24.33 mA
+to 30.95 mA, within 12% of their mean of 27.65 mA. On ``VDD`` the two outer pins carry the most, and on ``VSS`` the
+easternmost pin carries the least. At 1.25 times the power each rail draws 207.43 mA, and the largest pin 38.69 mA
+(``VDD`` at x 238.16).
 
 7 Where the drop lies
 =====================
 
 The drop grows with the distance from the north edge, as the specification's estimate expects. The worst points that
-the ``ir`` check reported in run 25 follow (x and y from the lower left corner of the die).
+the ``ir`` check reported in run 66 follow (x and y from the lower left corner of the die).
 
 ======  ====================  ===================================================  ==================================
 Rail    Worst point (um)      Instance                                             Area
 ======  ====================  ===================================================  ==================================
-VDD     (1,009.51, 343.70)    ``load_slew117541``, a buffer that repair added,     lane 3, 76 um below its deskew B
-                              among cells of lane 3's merge unit, merged           SRAM, midway between the pins at
-                              decoder syndrome section and BIST                    x 766.16 and 1,228.16, 1,508 um
-                                                                                   south of the north edge
-VSS     (758.36, 196.26)      ``clkbuf_2_2__f_u_lane_3__u_dec_a_u_chien__0001_``,  lane 3, 223 um below its strip,
-                              a clock buffer of lane 3's branch A decoder Chien    41 um west of the pin at
-                              section                                              x 799.16, 1,656 um south of the
-                                                                                   north edge
+VDD     (1,325.72, 101.61)    ``clkbuf_8_159__f_clk``, an ``sg13g2_buf_8`` of the  south band, 98 um east of the pin
+                              ``clk`` tree, among cells of the aligner and the     at x 1,228.16, 1,751 um south of
+                              BIST                                                 the north edge
+VSS     (971.28, 97.89)       ``clkbuf_6_4_0_clk``, an ``sg13g2_buf_16`` of the    south band, 172 um east of the pin
+                              ``clk`` tree, among cells of the aligner             at x 799.16, 1,754 um south of
+                                                                                   the north edge
 ======  ====================  ===================================================  ==================================
 
-Two terminals on ``VDD`` and eleven on ``VSS`` share the worst value to the microvolt, all within 18 um of these
+Fourteen terminals on ``VDD`` and seven on ``VSS`` share the worst value to the microvolt, all within 20 um of these
 points. The maps of section 8 mark the first of them in each voltage file.
 
-The drop of each band follows, over the cell terminals of the voltage files of run 25, with the power of the
-instances whose terminals lie in the band. The bands are those of run 13's floorplan, which the final layout keeps
+The drop of each band follows, over the cell terminals of the voltage files of run 66, with the power of the
+instances whose terminals lie in the band. The bands are those of run 65's floorplan, which the final layout keeps
 (y in um).
 
 ======  ====================  ==========  =========  ========  =========  ========
 Band    y                     Power (mW)  VDD worst  VDD mean  VSS worst  VSS mean
 ======  ====================  ==========  =========  ========  =========  ========
-Lane 0  1,406.16 to 1,829.52  43.20       10.15 mV   8.96 mV   8.97 mV    7.73 mV
-Lane 1  982.80 to 1,406.16    45.83       12.73 mV   10.91 mV  11.26 mV   10.17 mV
-Lane 2  555.66 to 982.80      45.95       13.51 mV   12.56 mV  12.63 mV   11.86 mV
-Lane 3  128.52 to 555.66      44.89       14.13 mV   13.50 mV  13.51 mV   12.79 mV
-South   22.68 to 128.52       15.72       14.11 mV   13.69 mV  13.46 mV   12.98 mV
+Lane 0  1,409.94 to 1,829.52  43.89       10.80 mV   9.12 mV   9.35 mV    7.87 mV
+Lane 1  994.14 to 1,409.94    45.07       12.35 mV   11.08 mV  11.85 mV   10.32 mV
+Lane 2  578.34 to 994.14      45.36       13.86 mV   12.75 mV  13.05 mV   12.07 mV
+Lane 3  158.76 to 578.34      43.15       14.58 mV   13.75 mV  13.87 mV   13.05 mV
+South   22.68 to 158.76       21.66       14.61 mV   14.03 mV  13.98 mV   13.33 mV
 ======  ====================  ==========  =========  ========  =========  ========
 
-Lane 3's band holds the worst point of both rails. The south band, which holds the shared units, lies furthest from
-the pins and has the highest mean drop on both rails, while its worst drop stays within 0.05 mV of lane 3's. The
-SRAMs' supply pins see 13.44 mV at most on ``VDD`` and 12.63 mV on ``VSS``, both on lane 3's deskew B SRAM, above
-the worst ``VDD`` point.
+The south band, which holds the shared units, lies furthest from the pins and holds both the worst point and the
+highest mean drop of each rail. Lane 3's worst drop lies within 0.11 mV of the south band's on both rails. In
+release 2.0's floorplan the south band was 105.84 um high, against 136.08 um in release 2.2's, and in run 25 the worst
+points of both rails lay in lane 3's band. The SRAMs' supply pins see 13.82 mV at most on ``VDD`` and 13.04 mV on
+``VSS``, both on lane 3's deskew B SRAM.
 
 8 Drop maps
 ===========
 
-The maps below show the worst terminal drop in each 10 um square of the die in run 25, with north at the top. Grey
+The maps below show the worst terminal drop in each 10 um square of the die in run 66, with north at the top. Grey
 squares hold no cell terminal, which marks the four macro strips, and a ring marks the worst point. Each map has its
 own colour scale, from the rail's least to its worst drop. They are generated by ``make doc/ir_drop_vdd.png
 doc/ir_drop_vss.png SIGNOFF_OUT=FOLDER``, which reads ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the
@@ -232,11 +232,11 @@ script then reads it from the layout that the run exported.
 
 .. figure:: ir_drop_vdd.png
 
-   Static drop of ``VDD`` at 195.59 mW, run 25
+   Static drop of ``VDD`` at 199.13 mW, run 66
 
 .. figure:: ir_drop_vss.png
 
-   Static drop of ``VSS`` at 195.59 mW, run 25
+   Static drop of ``VSS`` at 199.13 mW, run 66
 
 9 Power window
 ==============
@@ -245,8 +245,9 @@ Run 15 took the power from reset to the end of the traffic, 0 to 78,181.3 ns (12
 ``FIGURE run_end_ns``), as releases 1.0 and 1.1 did. That window includes the start-up and the tail, which draw
 81.1 mW on average (1,591 nJ over 19,606 ns), and so understates the power while every decoder is busy. Commit e71ce3b
 moved the window to the busy part of the run. The figures before and after the change follow, on run 15's layout,
-with the change from run 15 to run 17. Beside them stand the figures of run 25 over the busy window on the release
-layout.
+with the change from run 15 to run 17. Beside them stand the figures of run 25 over the busy window on release
+2.0's release layout, which differs from run 15's by 34 cells that the flow sized up against the metal fill before
+its last stage.
 
 =================================  =======================  =======================  ========  =======================
 Figure                             Run 15, 0 to 78,181.3    Run 17, 6,646.9 to       Change    Run 25, 6,646.9 to
@@ -278,7 +279,10 @@ The SRAMs gain most, since they idle through the start-up and the tail. Each lan
 (about 19%), and the south band 0.17 mW more (1%), so the share of the current that flows furthest from the pins
 falls. The drop therefore rises a little less than the power, and the worst points move from the aligner's cells in
 the south band up into lane 3. The cells that the flow sized up for the fill leave run 25's figures within 0.01 mW
-and 0.01 mV of run 17's, with the same worst points.
+and 0.01 mV of run 17's, with the same worst points. Run 21, the whole sign-off of a fresh clone of commit 746bc46, a
+release candidate withdrawn before hand-off, gave run 17's 195.58 mW on the first layout, and run 26, the release pass
+on run 25's build, gave run 25's power and drop to the last digit. Release 2.2's run 66 takes its power over the same
+window of the same bench run (section 3).
 
 10 What the analysis leaves out
 ===============================
@@ -288,18 +292,19 @@ The figures above do not cover the following.
 * Only static drop was analysed. No dynamic drop, vectorless or from the workload, was run.
 * The pins are ideal sources, so the drop of the chip's grid up to the pins adds to these figures (Tubeworm-RSM
   integration notes, section 11).
-* Current density is not judged. The analysis gives a largest segment current of 26.6 mA on ``VDD`` and 28.8 mA on
-  ``VSS``, and no electromigration limit was checked against it.
+* Current density is not judged. The analysis of run 66 gives a largest segment current of 27.1 mA on ``VDD`` and
+  29.7 mA on ``VSS``, and no electromigration limit was checked against it.
 * The SRAMs' current comes from their typical Liberty view and enters at their supply pins, so their power of
-  21.98 mW is an estimate. Their abstract view holds no internal grid, so the drop inside a macro is not analysed.
+  21.98 mW in run 66 is an estimate. Their abstract view holds no internal grid, so the drop inside a macro is not
+  analysed.
 * The power is the mean over the busy window, at the typical corner and without glitches (section 3). Peaks over
   single frames or cycles within the window are not measured, and no other corner was analysed.
 
 11 Sources of the figures
 =========================
 
-A later run refreshes this report from the same files of its sign-off output folder, as listed below. For runs 15
-and 25 that folder was the build's ``signoff/tubeworm4``, and for run 17 the ``--out`` folder of the ``power`` and
+A later run refreshes this report from the same files of its sign-off output folder, as listed below. For runs 15,
+25 and 66 that folder was the build's ``signoff/tubeworm4``, and for run 17 the ``--out`` folder of the ``power`` and
 ``ir`` run.
 
 ===================================  ===========================================================================
@@ -323,7 +328,9 @@ Die size of a partial run            ``layout/final.def``
 ===================================  ===========================================================================
 
 The strap counts and pin places of sections 2 and 6 come from the special nets and pins of ``final/tubeworm4.def``
-in the build folder of run 25, and the band edges from the floorplan log of the same folder.
+in the build folder of runs 65 and 66, and the band edges and the spacing of the wide TopMetal2 lines from the logs
+of the floorplan and grid stages in the same folder. The worst points and their neighbours of section 7 come from
+the voltage files, and the cell of each worst instance from the final DEF.
 
 12 Release 1.1
 ==============
