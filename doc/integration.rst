@@ -379,14 +379,45 @@ in from the edge and sits on the north end of a TopMetal1 strap of its rail. The
 pins, because the block's drop is computed with every pin as a feed, and a rail with an open pin has a higher drop
 than section 11 allows.
 
-.. TODO-SIGNOFF
+The current through each pin follows, at the workload's power in run 66, the sign-off of release 2.2's layout. It is
+the sum of the currents in the resistors that leave the pin's shape in the sign-off's static analysis, which feeds
+each rail from its six pins as ideal sources. Pins are numbered from the west, and x is the pin's centre from the
+west edge of the die.
 
-The pins are numbered from the west, and their centres lie at x = 238.16, 766.16, 1,228.16, 1,690.16, 2,218.16 and
-2,680.16 um on ``VDD`` and 33 um further east on ``VSS``. The current through each pin is the sum of the currents in
-the resistors that leave the pin's shape in the sign-off's static analysis, which feeds each rail from its six pins
-as ideal sources, at the power of the bench run ``+test=workload`` in ``func`` over the window in which every decoder
-is busy (Tubeworm-RSM static IR drop report, section 3). The power and the pin currents of release 2.2's layout were
-not measured, because the sign-off's ``power`` and ``ir`` checks could not run (section 1).
+===  ================  ==============  ================  ==============
+Pin  ``VDD`` x (um)    ``VDD`` (mA)    ``VSS`` x (um)    ``VSS`` (mA)
+===  ================  ==============  ================  ==============
+1    238.16            30.95           271.16            27.53
+2    766.16            27.09           799.16            29.66
+3    1,228.16          27.01           1,261.16          28.65
+4    1,690.16          26.82           1,723.16          28.45
+5    2,218.16          26.06           2,251.16          27.30
+6    2,680.16          27.99           2,713.16          24.33
+all                    165.92                            165.92
+===  ================  ==============  ================  ==============
+
+Each rail's sum lies within 0.03 mA of the power divided by 1.2 V. The twelve pins carry from 24.33 mA to 30.95 mA,
+within 12% of their mean of 27.65 mA. The conditions of these currents follow, with the currents at 1.25 times the
+workload's power, where the drop limit is set.
+
+===============================  ============================================================================
+Figure                           Run 66
+===============================  ============================================================================
+Workload                         bench run ``+test=workload`` in ``func``, ``clk`` at 160 MHz, 40 frames back
+                                 to back on both branches with 37 cycles of skew, power at typ_1p20V_25C with
+                                 the sign-off's parasitics of the final layout
+Power window                     6,646.9 to 65,221.9 ns (9,372 ``clk`` cycles), from the first frame that
+                                 leaves as a pair to the last receive beat, while every decoder is busy
+Power                            199.13 mW (11,664.0 nJ over the window)
+Current per rail                 165.94 mA
+Current per rail at 1.25 times   207.43 mA
+Largest pin at 1.25 times        38.69 mA (``VDD`` at x 238.16)
+===============================  ============================================================================
+
+The power splits into 35.02 mW in the clock trees, 107.56 mW in sequential cells, 34.57 mW in combinational logic
+and 21.98 mW in the 20 SRAMs, the last an estimate from the SRAM's typical Liberty view. It is the mean over the busy
+window at the typical corner from a simulation without cell delays, so it leaves out glitches and peaks within the
+window (Tubeworm-RSM static IR drop report, section 3).
 
 Inside the block the grid runs on Metal1 rails, Metal5 straps, TopMetal1 and TopMetal2 (Tubeworm-RSM static IR drop
 report, section 2), and the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to ``VDD`` and ``VSS``
@@ -821,14 +852,31 @@ The specification allows a static drop of 2% per rail at 1.25 times the peak wor
 whole path from the chip's supply to the cells. The block's own drop is measured from its pins, which the analysis
 feeds as ideal sources, so the chip's grid up to the pins may take what the block leaves of the limit.
 
-.. TODO-SIGNOFF
+The share of each rail follows, from the sign-off's ``ir`` check of run 66 at the power and currents of section 4.
+The figures at 1.25 times the power are scaled linearly, as static drop is.
 
-The block's drop is taken by the sign-off's ``ir`` check at the power and currents of section 4, and the figures at
-1.25 times the power are scaled linearly, as static drop is. What the block leaves of the limit, divided by the
-rail's current, gives the largest resistance of a chip grid that feeds the six pins of a rail evenly. Both grids must
-be sized against the same limit before either is frozen. The drop of release 2.2's layout was not measured, because
-the sign-off's ``ir`` check could not run (section 1), so this release gives no share of the limit and no resistance
-for the chip's grid yet.
+=========================================  ===========================  ===========================
+Figure                                     ``VDD``                      ``VSS``
+=========================================  ===========================  ===========================
+Limit at the workload's power              19.2 mV (1.6%)               19.2 mV (1.6%)
+Block, worst from its pins                 14.61 mV (1.218%)            13.98 mV (1.165%)
+Block, worst point (x, y in um)            (1,325.72, 101.61), south    (971.28, 97.89), south band
+                                           band
+Block's share of the limit                 76.1%                        72.8%
+Left for the chip up to the pins           4.59 mV (0.382%)             5.22 mV (0.435%)
+Limit at 1.25 times the power              24.0 mV (2%)                 24.0 mV (2%)
+Block at 1.25 times the power              18.27 mV                     17.48 mV
+Left for the chip at 1.25 times            5.73 mV                      6.52 mV
+Chip's grid to all six pins, at most       27.6 mohm                    31.5 mohm
+=========================================  ===========================  ===========================
+
+The last row is the drop left for the chip divided by the rail's current, for a chip grid that feeds the six pins
+of a rail evenly. Both grids must be sized against the same limit before either is frozen. The worst point of each
+rail lies in the south band, 1,751 um and 1,754 um south of the north edge, at a buffer of the ``clk`` tree among
+the aligner's cells (Tubeworm-RSM static IR drop report, section 7). The block takes about three quarters of the
+limit, against under half in release 1.1, so a chip grid sized for release 1.1 (97.7 mohm on ``VDD``) does not
+serve release 2.2. Release 2.0 left 31.1 mohm on ``VDD`` (run 25), so a chip grid sized for it must also come down
+to 27.6 mohm.
 
 12 Memory BIST
 ==============
@@ -990,11 +1038,9 @@ SIGNOFF_FLAGS=--record`` on a fresh clone of that commit with an empty build fol
 ``make release-1.1``, which writes its views into ``build/eco1/handoff/`` of a work tree of that commit under
 ``build/releases/1.1/``.
 
-.. TODO-SIGNOFF
-
 The figures of release 1.1 that a chip needs follow beside those of release 2.2, whose column gives run 65's layout.
-The figures that only the sign-off measures were not measured for release 2.2 (section 1). The four-lane block of
-releases 2.0 to 2.2 is a new block with its own outline, pins and views.
+The rows of power, supply current, drop and chip grid in that column come from that layout's sign-off, run 66
+(sections 4 and 11). The four-lane block of releases 2.0 to 2.2 is a new block with its own outline, pins and views.
 
 =====================================  ============================================  ====================================
 Figure                                 Release 1.1 (run 10)                          Release 2.2 (run 65)
@@ -1016,14 +1062,11 @@ Model check                            slow and fast, 502 figures each, largest 
 ``clk`` insertion delay in the models  1.44 to 1.98 ns, mean 1.825 ns                1.61 to 2.18 ns, mean 1.980 ns with
 at slow                                                                              fill, and 1.48 to 2.03 ns, mean
                                                                                      1.839 ns without
-.. TODO-SIGNOFF
-Workload power                         125.58 mW, reset to the end of traffic        not measured
-.. TODO-SIGNOFF
-Supply current a rail                  104.63 mA, 16.26 to 17.98 mA a pin            not measured
-.. TODO-SIGNOFF
-Block's static drop, ``VDD``, ``VSS``  8.97 and 8.14 mV                              not measured
-.. TODO-SIGNOFF
-Chip's grid to all six pins, at most   97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``   not measured
+Workload power                         125.58 mW, reset to the end of traffic        199.13 mW, busy window
+Supply current a rail                  104.63 mA, 16.26 to 17.98 mA a pin            165.94 mA, 24.33 to 30.95 mA a pin
+Block's static drop, ``VDD``, ``VSS``  8.97 and 8.14 mV                              14.61 and 13.98 mV
+Chip's grid to all six pins, at most   97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``   27.6 mohm on ``VDD``, 31.5 mohm on
+                                                                                     ``VSS``
 Scan chains                            16, ``clk`` chains of 968 and 969 flops,      16, ``clk`` chains of 1,315 and
                                        13,676 flops                                  1,316 flops, 18,537 flops
 MBIST_STATUS                           17 bits                                       22 bits
