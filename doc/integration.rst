@@ -247,16 +247,16 @@ Macros             20 SRAMs of 416.64 x 118.78 um, R0, five per lane band
 =================  ===============================================================
 
 Each lane band carries its five macros in one strip along its north side, from x = 323.04 um to 2,526.24 um, and
-the south band holds the shared units. The bands and strips follow (y in um).
+the south band holds the shared units. The bands and strips of run 65's layout follow (y in um).
 
 ==========  ======================  ======================
 Band        Band                    Macro strip
 ==========  ======================  ======================
-Lane 0      1,406.16 to 1,829.52    1,693.44 to 1,812.22
-Lane 1      982.80 to 1,406.16      1,270.08 to 1,388.86
-Lane 2      555.66 to 982.80        846.72 to 965.50
-Lane 3      128.52 to 555.66        419.58 to 538.36
-South       22.68 to 128.52
+Lane 0      1,409.94 to 1,829.52    1,693.44 to 1,812.22
+Lane 1      994.14 to 1,409.94      1,273.86 to 1,392.64
+Lane 2      578.34 to 994.14        858.06 to 976.84
+Lane 3      158.76 to 578.34        442.26 to 561.04
+South       22.68 to 158.76
 ==========  ======================  ======================
 
 From west to east each strip holds deskew A, deskew B, delay line A, merged and delay line B, whose lower left
