@@ -40,7 +40,7 @@ tree still misses its latest insertion delay and register skew, 2.411 ns
 and 0.303 ns at the slow corner with the fill tied to ground against
 2.00 ns and 0.20 ns (specification, section 7.1.1), after three different
 attempts. The project's clock report passes the miss only within its row
-of `signoff/pending`, and the sign-off's own checks do not measure these
+of `signoff/pending`, and the sign-off's own checks do not hold these
 budgets. The release pass (`signoff run --release`) was not run.
 
 The figures below come from run 65, the layout of release 2.2 with its
