@@ -61,7 +61,8 @@ ending its script, but its make call went on in the background and routed, ECO'd
 beside run 65 until 06:29, when run 65's fill stage removed the folder that it needed. Every database and view that
 run 65 used was written by run 65 itself after that trial's last write, except the floorplan, placement and tree,
 which the second strip trial had built at 06:20 to 06:22 from flow files equal in content to commit 7b1c788's, and
-which run 65 therefore took as up to date.
+which run 65 therefore took as up to date. The fresh clone of run 67 later built the same final DEF from the
+committed files, line for line but for its header.
 
 3 Release layout (run 65)
 =========================
