@@ -24,8 +24,8 @@ Release 2.2 was first laid out in run 58 with the flow of commit 385723a. The si
 that layout ended in SIGNOFF FAIL in run 61, since its gate-level runs, power and IR drop failed on six clock gates
 that synthesis had inferred on the APB read data. The release layout is now the final layout of run 65, which the
 flow of commit 7b1c788 builds from the RTL. Its noise ECO's two rounds put 411 and 87 nets on the spacing rule and
-sized up 407 and 49 drivers, and the sizing for fill grew 13 cells. The runs of the new layout follow. They ran in
-one clone of the repository and one build folder.
+sized up 407 and 49 drivers, and the sizing for fill grew 13 cells. The runs of the new layout follow. Runs 62 to
+66 ran in one clone of the repository and one build folder, and runs 67 and 68 each in a fresh clone of its own.
 
 =============  ==========  =====================================================================================
 Run            Commit      What it ran
@@ -58,6 +58,9 @@ Run            Commit      What it ran
 66             0e6b7ad     ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on run 65's build. It kept
                            run 65's layout and views, ran the project's checks, the final-netlist proof and the
                            proof of mutant 101 again, and then the sign-off
+67             be65871     ``.ci/run`` with an empty home on a fresh clone. Its final DEF equalled run 65's line
+                           for line but for its header; the machine was shut down before its verdict
+68             90c78b3     ``.ci/run`` with an empty home on a fresh clone, which exited 0 after 5,727 s
 =============  ==========  =====================================================================================
 
 The items of the project's checks give run 65's figures, and those of the sign-off, the final-netlist proof and the

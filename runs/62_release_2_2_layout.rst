@@ -135,4 +135,8 @@ The worst setup path runs from the aligner's ``release_tag[2]`` to its ``compare
 into lane 2's branch A deskew SRAM data pin. The sign-off's slow extraction holds 1,724,730 fF of wire
 capacitance, the same as the hand-off's extraction without fill, against 1,865,135 fF with every fill shape tied to
 ground, so the 'tool:' parasitics row stays, with the timing with fill standing in. The release pass (``signoff run
---release``) was not run, and ``.ci/run`` was not tried on a fresh clone of these commits before they landed.
+--release``) was not run.
+
+Run 67 put ``.ci/run`` through a fresh clone of be65871 with an empty home; the machine was shut down after its
+flow check and final DEF, which equalled run 65's, and its verdict is unknown. Run 68 did the same on a fresh
+clone of 90c78b3 and exited 0 after 5,727 s.

@@ -74,3 +74,5 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 64,2026-12-28,2ddd5f0+,4,trials of a hold strip beside the west port rows (tree stage only; receive-path cells still 122.3 to 124.5 um from their pins under the corridors' density limit),,,,,,,62_release_2_2_layout.rst
 65,2026-12-28,7b1c788,4,release 2.2's layout (make ci-flow; handoff-ci; clock-arrivals; noise-check at 7b1c788; own-checks and clock-report at 0e6b7ad: every check passed; farthest port cell 78.4 um; decap 50.75%; clk tree budgets a listed miss),+0.274,0,+0.057,,0,,62_release_2_2_layout.rst
 66,2026-12-28,0e6b7ad,4,sign-off of release 2.2 (make signoff SIGNOFF_FLAGS=--record on run 65's build; SIGNOFF PASS 29 passed; 199.1 mW; drop 1.218%; port skew 78 ps),+0.444,0,+0.072,,0,2855070,62_release_2_2_layout.rst
+67,2026-12-28,be65871,4,CI trial (.ci/run on a fresh clone with an empty home; cut off by a machine shutdown after its flow check and final DEF; final DEF equal to run 65's but for its header; no verdict),,,,,,,62_release_2_2_layout.rst
+68,2026-12-28,90c78b3,4,CI trial (.ci/run on a fresh clone with an empty home; exit 0 after 5727 s),,,,,,,62_release_2_2_layout.rst

@@ -288,10 +288,10 @@ the 1.0 layout and the ECO with their checks), the layout check on that
 rebuilt 1.0 layout with release 1.0's listed misses (`runs/listed_misses`),
 and the rebuild of release 2.0's layout and views from its commit. The
 release targets need the clone's history, so a shallow clone fails them with
-a message. The continuous integration passed `.ci/run` on a fresh clone of
-commit 5b1e471, release 2.2's first layout, in 96 minutes. The commits of
-the second layout, from 1878728 on, were not put through `.ci/run` on a fresh
-clone before they landed.
+a message. `.ci/run` passed on a fresh clone of commit 90c78b3, release
+2.2's second layout, with an empty home in 95 minutes (run 68), and an
+earlier fresh clone (run 67, cut off before its verdict) had built run 65's
+final DEF line for line but for its header.
 
 `make signoff` rebuilds everything from the committed files, writes the
 hand-off views with the port timing report, the model check and the timing
