@@ -167,7 +167,7 @@ Each item below is open for release 2.2.
   parasitics with the fill tied to ground.
 - The release pass (`signoff run --release`) of run 66 was not run.
 - The `clk` root buffer sits 153 um east of the `clk` pin in run 65's
-  layout, against 20 um in release 2.1's, and the pin's input capacitance
+  layout, against 20 um in release 2.2's first layout (run 58), and the pin's input capacitance
   rose from 23.9 to 53.8 fF at the slow corner. The cause was not analysed.
 - The noise check estimates coupled noise from the parasitics and the
   Liberty views. It leaves out timing windows, noise passed through a buffer
