@@ -7,7 +7,7 @@ module tubeworm4
   import tw_pkg::*;
 #(
   parameter int          LANES    = 4,
-  parameter logic [31:0] ID_VALUE = 32'h5457_0202
+  parameter logic [31:0] ID_VALUE = 32'h5457_0203
 )
 (
   // core clock
@@ -177,6 +177,7 @@ module tubeworm4
   logic [1:0]  symbol_select;
   logic        frame_begin;
   logic        frame_enable;
+  logic        frame_end;
   logic        present_a;
   logic        present_b;
   logic        active_b;
@@ -229,6 +230,7 @@ module tubeworm4
     .symbol_select  (symbol_select),
     .frame_begin    (frame_begin),
     .frame_enable   (frame_enable),
+    .frame_end      (frame_end),
     .present_a      (present_a),
     .present_b      (present_b),
     .active_b       (active_b),
@@ -344,6 +346,7 @@ module tubeworm4
       .symbol_b        (deskew_symbol_b),
       .frame_begin     (frame_begin),
       .frame_enable    (frame_enable),
+      .frame_end       (frame_end),
       .present_a       (present_a),
       .present_b       (present_b),
       .active_b        (active_b),

@@ -44,6 +44,7 @@ module tw_align (
   // merge control, shared by every lane
   output logic        frame_begin,
   output logic        frame_enable,
+  output logic        frame_end,
   output logic        present_a,
   output logic        present_b,
   output logic        active_b,
@@ -120,6 +121,7 @@ module tw_align (
   logic [1:0]            arrival;
   logic [1:0][15:0]      arrival_tag;
   logic [1:0]            arrival_match_old;
+  logic [1:0]            arrival_match_expired;
 
   // head stage
   logic [1:0]            head_valid;
@@ -129,12 +131,12 @@ module tw_align (
   logic [1:0][2:0]       head_wait;
   logic [1:0]            head_late;
   logic [1:0]            head_kept;
+  logic [1:0]            head_fresh;
 
   // compare stage
   logic                  compare_pair;
   logic [1:0]            compare_candidate;
   logic                  compare_ready;
-  logic                  compare_due;
   logic [1:0]            compare_drop;
   logic [1:0]            compare_late;
   logic                  compare_new;
@@ -148,6 +150,8 @@ module tw_align (
   logic [1:0]            blind;
   logic [1:0]            held_alone;
   logic                  held_pair;
+  logic [1:0]            held_alone_next;
+  logic                  held_pair_next;
   logic                  aligned_state;
   logic                  measure;
   logic [11:0]           skew_value;
@@ -177,7 +181,12 @@ module tw_align (
   logic [1:0][1:0]       cut_valid;
   logic [1:0][1:0][1:0]  cut_slot;
   logic [1:0][1:0][7:0]  cut_beat;
-  logic [1:0][1:0]       cut_offered;
+  logic [1:0][1:0][15:0] cut_tag;
+  logic [1:0][1:0][10:0] cut_age;
+
+  // releases that went without a branch
+  logic [1:0]            gone_valid;
+  logic [1:0][15:0]      gone_first;
 
   // memory schedule
   logic                  read_run;
@@ -214,15 +223,21 @@ module tw_align (
   logic [1:0]       window_late;
   logic [1:0]       arrival_accept;
   logic [1:0][3:0]  slot_old;
+  logic [1:0][3:0]  slot_expired;
   logic [1:0][3:0]  match_now;
+  logic [1:0]       match_late;
 
+  // A partner past the slot limit is dropped, however late its drop comes,
+  // so the arriving copy does not pair with it and is not late against it.
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      window_late[x]    = arrival[x] & enable[x] & ~bist_active & arrival_match_old[x];
-      arrival_accept[x] = arrival[x] & enable[x] & ~bist_active & ~arrival_match_old[x];
+      match_late[x]     = arrival_match_old[x] & ~arrival_match_expired[x];
+      window_late[x]    = arrival[x] & enable[x] & ~bist_active & match_late[x];
+      arrival_accept[x] = arrival[x] & enable[x] & ~bist_active & ~match_late[x];
       for (int s = 0; s < 4; s++) begin
-        slot_old[x][s]  = slot_age[x][s] >= WINDOW_AGE;
-        match_now[x][s] = slot_pending[x ^ 1][s] & (beat_tag[x] == slot_tag[x ^ 1][s]);
+        slot_old[x][s]     = slot_age[x][s] >= WINDOW_AGE;
+        slot_expired[x][s] = slot_age[x][s] >= WINDOW_AGE + TOLERANCE;
+        match_now[x][s]    = slot_pending[x ^ 1][s] & (beat_tag[x] == slot_tag[x ^ 1][s]);
       end
     end
   end
@@ -239,7 +254,8 @@ module tw_align (
   always_ff @(posedge clk) begin
     for (int x = 0; x < 2; x++) begin
       arrival_tag[x]       <= beat_tag[x];
-      arrival_match_old[x] <= |(match_now[x] & slot_old[x ^ 1]);
+      arrival_match_old[x]     <= |(match_now[x] & slot_old[x ^ 1]);
+      arrival_match_expired[x] <= |(match_now[x] & slot_expired[x ^ 1]);
     end
   end
 
@@ -257,12 +273,12 @@ module tw_align (
   logic [1:0] cut_old;
   logic [1:0] cut_ref;
   logic [1:0][7:0] cut_ref_beat;
-  logic       cut_held;
   logic       go;
-  logic       hold_now;
   logic       removal;
   logic [15:0] chosen_tag;
   logic [11:0] measured_skew;
+  logic [1:0][15:0] offered_tag;
+  logic [1:0][10:0] offered_age;
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
@@ -274,25 +290,31 @@ module tw_align (
     // drop, which matches the pins, where the copy was whole until the cut.
     // A release or drop of it then leaves its slot alone, since the slot can
     // already hold the next copy, and a release keeps the cut beat.
-    cut_held = 1'b0;
     for (int x = 0; x < 2; x++) begin
       cut_now[x]      = abort_drop[x] & (write_slot[x] == head_slot[x]);
       cut_last[x]     = cut_valid[x][0] & (cut_slot[x][0] == head_slot[x]);
       cut_old[x]      = cut_valid[x][1] & (cut_slot[x][1] == head_slot[x]);
       cut_ref[x]      = cut_now[x] | cut_last[x] | cut_old[x];
       cut_ref_beat[x] = cut_old[x] ? cut_beat[x][1] : (cut_last[x] ? cut_beat[x][0] : abort_beat[x]);
-      cut_held        = cut_held | (cut_valid[x][1] & (cut_offered[x][1] | (cut_old[x] & compare_candidate[x])));
+      offered_tag[x]  = cut_old[x] ? cut_tag[x][1] : (cut_last[x] ? cut_tag[x][0] : head_tag[x]);
+      offered_age[x]  = cut_old[x] ? cut_age[x][1] : (cut_last[x] ? cut_age[x][0] : head_age[x]);
     end
 
-    space_ok = since_release >= 8'd254;
+    // A release whose copies were all cut sends nothing, so it does not
+    // space the next one
+    space_ok = (since_release >= 8'd254) | release_void;
+    // Copies that are all cut before their release takes effect would be
+    // a release that sends nothing and stops the next one, so they are left
+    // to vanish with their slots
     decide   = (blind == 2'd0) & ~bist_active;
     drop_now = compare_drop & {2{decide}};
-    go       = decide & ~|compare_drop & compare_ready & space_ok;
-    hold_now = decide & ~|compare_drop & compare_ready & ~space_ok;
+    go       = decide & ~|compare_drop & compare_ready & space_ok & |(compare_candidate & ~cut_ref);
     removal  = go | |drop_now | bist_active;
 
-    chosen_tag    = compare_candidate[0] ? head_tag[0] : head_tag[1];
-    measured_skew = {1'b0, head_age[0]} - {1'b0, head_age[1]};
+    // A kept cut copy may already have given its slot to the next copy, so
+    // its tag and age come from the cut record
+    chosen_tag    = compare_candidate[0] ? offered_tag[0] : offered_tag[1];
+    measured_skew = {1'b0, offered_age[0]} - {1'b0, offered_age[1]};
   end
 
   // ---------------------------------------------------------------------------
@@ -375,12 +397,10 @@ module tw_align (
   // cuts still offered by the compare stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cut_valid   <= '0;
-      cut_offered <= '0;
+      cut_valid <= '0;
     end else begin
       for (int x = 0; x < 2; x++) begin
-        cut_valid[x]   <= {cut_valid[x][0], abort_drop[x]} & {2{~bist_active}};
-        cut_offered[x] <= {cut_offered[x][0] | (cut_last[x] & compare_candidate[x]), cut_now[x] & compare_candidate[x]};
+        cut_valid[x] <= {cut_valid[x][0], abort_drop[x]} & {2{~bist_active}};
       end
     end
   end
@@ -389,6 +409,8 @@ module tw_align (
     for (int x = 0; x < 2; x++) begin
       cut_slot[x] <= {cut_slot[x][0], write_slot[x]};
       cut_beat[x] <= {cut_beat[x][0], abort_beat[x]};
+      cut_tag[x]  <= {cut_tag[x][0], slot_tag[x][write_slot[x]]};
+      cut_age[x]  <= {cut_age[x][0] + {10'd0, cut_age[x][0] != AGE_MAX}, slot_age[x][write_slot[x]]};
     end
   end
 
@@ -437,9 +459,11 @@ module tw_align (
       head_wait  <= '0;
       head_late  <= 2'b00;
       head_kept  <= 2'b00;
+      head_fresh <= 2'b00;
     end else begin
       head_valid <= head_valid_next;
       head_slot  <= head_slot_next;
+      head_fresh <= head_new;
       for (int x = 0; x < 2; x++) begin
         head_age[x] <= slot_age[x][head_slot_next[x]];
         if (head_new[x]) begin
@@ -482,6 +506,7 @@ module tw_align (
   logic [1:0]       passed_stale;
   logic [1:0]       partner;
   logic [1:0]       owed;
+  logic [1:0]       gone;
 
   // A tag up to 8 behind the last release is late, and one up to 8 ahead
   // continues the sequence. Any other tag starts a new sequence, whose first
@@ -515,8 +540,13 @@ module tw_align (
       for (int e = 0; e < 16; e++) begin
         owed[x] = owed[x] | (sent_owed[e][x] & ~((e == 0) & release_void) & (head_tag[x] == sent_tag[e]));
       end
+      // Beyond the record, a tag more than 8 behind that lies in the run of
+      // releases since the branch's last one has left without it, however
+      // far behind the branch runs
+      gone[x]               = gone_valid[x] & release_difference[x][15] & (release_difference[x] < 16'hfff8)
+                              & ((head_tag[x] - gone_first[x]) <= (release_tag - gone_first[x]));
       late[x]               = head_valid[x] & ((release_valid & (((release_difference[x] == 16'd0) & ~release_void)
-                                                                | (release_difference[x] >= 16'hfff8))) | owed[x]);
+                                                                | (release_difference[x] >= 16'hfff8))) | owed[x] | gone[x]);
       expired[x]            = head_valid[x] & (head_age[x] >= EXPIRY);
       new_sequence[x]       = ~release_valid | ((release_difference[x] > 16'd8) & (release_difference[x] < 16'hfff8));
       due[x]                = (new_sequence[x] & partner[x]) ? (head_age[x] >= SLOT_LIMIT) : (head_age[x] >= due_age[x]);
@@ -533,7 +563,6 @@ module tw_align (
       compare_pair      <= 1'b0;
       compare_candidate <= 2'b00;
       compare_ready     <= 1'b0;
-      compare_due       <= 1'b0;
       compare_drop      <= 2'b00;
       compare_late      <= 2'b00;
       compare_new       <= 1'b0;
@@ -542,7 +571,6 @@ module tw_align (
       compare_pair      <= pair;
       compare_candidate <= candidate;
       compare_ready     <= pair | (head_valid[0] & head_valid[1] & ~(candidate[0] ? new_sequence[0] : new_sequence[1])) | |(candidate & due) | |passed_fresh;
-      compare_due       <= |(candidate & due);
       compare_drop      <= late | expired | passed_stale;
       compare_late      <= late;
       compare_new       <= candidate[0] ? new_sequence[0] : new_sequence[1];
@@ -558,6 +586,31 @@ module tw_align (
   logic [1:0] late_in_run;
   logic       remeasure;
   logic [3:0] limit;
+
+  // Held marks follow the head stage, one cycle ahead of the compare stage,
+  // so a drop or a stop of releases neither hides nor delays them. Only a
+  // frame kept past its own release time counts: a frame waiting alone that
+  // gets its partner, or that goes early because the other branch offers a
+  // higher tag, does not. A passed copy counts when spacing keeps it. A copy
+  // alone is marked on its own branch, since the other branch's head can
+  // leave first, and a mark lasts while its copies stay the same.
+  logic [7:0] since_next;
+  logic [1:0] release_in_next;
+  logic [1:0] release_cut_next;
+  logic       hold_next;
+
+  always_comb begin
+    since_next       = go ? 8'd0 : since_release + {7'd0, since_release != 8'hff};
+    release_in_next  = bist_active ? 2'b00 : (go ? compare_candidate : release_in);
+    release_cut_next = go ? (compare_candidate & cut_ref) : (release_cut | abort_cut);
+    hold_next        = (since_next < 8'd254)
+                       & ~((release_in_next != 2'b00) & ((release_in_next & ~release_cut_next) == 2'b00));
+    held_pair_next   = ~bist_active & pair & ((held_pair & ~|head_fresh) | hold_next);
+    for (int x = 0; x < 2; x++) begin
+      held_alone_next[x] = ~bist_active & head_valid[x] & ~pair
+                           & ((held_alone[x] & ~head_fresh[x]) | (candidate[x] & (due[x] | passed_fresh[x]) & hold_next));
+    end
+  end
 
   always_comb begin
     down        = ((~en_a | lost[0]) & (~en_b | lost[1])) | bist_active;
@@ -598,21 +651,8 @@ module tw_align (
         blind <= blind - 2'd1;
       end
 
-      // Only a frame kept past its own release time counts as held: a frame
-      // waiting alone that gets its partner, or that goes early because the
-      // other branch has passed its tag, does not. A copy passed while it waits
-      // for its partner was due at its own start, so it counts when spacing
-      // keeps it. A copy held alone is marked on its own branch, since the
-      // other branch's head can leave first. A cut that drops a copy of the
-      // offered frame clears the marks as a drop does, in the last cycle the
-      // compare stage still offers the copy, and those holds mark nothing.
-      if (go || (|drop_now) || cut_held) begin
-        held_alone <= 2'b00;
-        held_pair  <= 1'b0;
-      end else if (hold_now && !(|(compare_candidate & cut_ref))) begin
-        held_alone <= held_alone | (compare_candidate & {2{~compare_pair & (compare_due | compare_keep)}});
-        held_pair  <= held_pair | compare_pair;
-      end
+      held_alone <= held_alone_next;
+      held_pair  <= held_pair_next;
 
       // release
       if (go) begin
@@ -731,6 +771,28 @@ module tw_align (
     for (int e = 0; e < 16; e++) begin
       aged_owed[e] = (sent_age[e] == SENT_LIMIT) ? 2'b00 : sent_owed[e];
       aged_age[e]  = sent_age[e] + 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gone_valid <= 2'b00;
+    end else begin
+      for (int x = 0; x < 2; x++) begin
+        if (bist_active || (go && compare_candidate[x])) begin
+          gone_valid[x] <= 1'b0;
+        end else if (go && (!gone_valid[x] || compare_new)) begin
+          gone_valid[x] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 2; x++) begin
+      if (go && !compare_candidate[x] && (!gone_valid[x] || compare_new)) begin
+        gone_first[x] <= chosen_tag;
+      end
     end
   end
 
@@ -969,6 +1031,7 @@ module tw_align (
   end
 
   assign symbol_select = merge_count[1:0];
+  assign frame_end     = merge_last;
   assign present_a     = present[0];
   assign present_b     = present[1];
 

@@ -14,6 +14,7 @@ module tw_merge (
   // frame control from the aligner
   input  logic       frame_begin,
   input  logic       frame_enable,
+  input  logic       frame_end,
   input  logic       present_a,
   input  logic       present_b,
   input  logic       active_b,
@@ -40,6 +41,7 @@ module tw_merge (
   logic       lack;
   logic       accept;
   logic       erase;
+  logic       sym_last;
   logic [7:0] unflagged_run;
   logic [7:0] unflagged_next;
   logic       take_b;
@@ -91,6 +93,7 @@ module tw_merge (
     if (!rst_n) begin
       frame_start <= 1'b0;
       sym_en      <= 1'b0;
+      sym_last    <= 1'b0;
       ok_a        <= 1'b0;
       ok_b        <= 1'b0;
       era_m       <= 1'b0;
@@ -98,6 +101,7 @@ module tw_merge (
     end else begin
       frame_start <= frame_begin;
       sym_en      <= frame_enable;
+      sym_last    <= frame_end;
       ok_a        <= present_a;
       ok_b        <= present_b;
       era_m       <= erase;
@@ -117,7 +121,8 @@ module tw_merge (
 
   // The count is held from the end of the frame until the next one ends, so
   // the selector can add it only when the frame is sent. At most 239 of the
-  // 255 symbols are beyond the 16th disagreement, so 8 bits never wrap.
+  // 255 symbols are beyond the 16th disagreement, so 8 bits never wrap. A
+  // frame cut short by the next one's start is never sent and keeps nothing.
   assign unflagged_next = (frame_start ? 8'd0 : unflagged_run) + {7'd0, unflagged};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -128,7 +133,7 @@ module tw_merge (
       if (sym_en) begin
         unflagged_run <= unflagged_next;
       end
-      if (sym_en & (frame_begin | ~frame_enable)) begin
+      if (sym_last) begin
         frame_unflagged <= unflagged_next;
       end
     end
