@@ -563,7 +563,7 @@ end;
 -- ---------------------------------------------------------------------------
 
 -- A release whose copies were all cut was suppressed, so its frame has not
--- left and no copy of its tag is late for it.
+-- left, no copy of its tag is late for it, and it spaces no release.
 procedure check_void(x : side_t; i : 0..ENTRIES-1);
 var p : -1..ENTRIES-1;
 var f : -1..SPAN-1;
@@ -582,6 +582,9 @@ begin
   endif;
   void_last := true;
   released[0] := false;
+  if since < FRAME then
+    since := FRAME;
+  endif;
   f := far_index(entry[x][i].tag);
   if f >= 0 then
     left[f] := false;
