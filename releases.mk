@@ -8,13 +8,15 @@ RELEASE_COMMIT_1.0 := f81b726737fedc0e5211140c9dd2e159bbb0c988
 RELEASE_COMMIT_1.1 := 121702bd80a113b766056a819e0d19757661fd07
 RELEASE_COMMIT_2.0 := 63360186bc2689d252124aa479486ee54fb84a14
 RELEASE_COMMIT_2.1 := 3259f87cf5847ac22ee8d3cb3bd108b7a1be54b9
-RELEASE_TREES      := release-tree-1.0 release-tree-1.1 release-tree-2.0 release-tree-2.1
+RELEASE_COMMIT_2.2 := 0e6b7ad1b5acb4581360a6b19bf500ad18be2b26
+RELEASE_TREES      := release-tree-1.0 release-tree-1.1 release-tree-2.0 release-tree-2.1 release-tree-2.2
 
 # Patched sources of release 1.1, made by that commit's own make
 RELEASE_1.1_SOURCE := $(RELEASES)/1.1/build/eco1/source
 
 .PHONY: $(RELEASE_TREES) release-1.0 release-1.1 release-1.0-signoff release-1.1-signoff release-1.1-ci \
-        release-1.1-source release-2.0 release-2.0-signoff release-2.1 release-2.1-signoff
+        release-1.1-source release-2.0 release-2.0-signoff release-2.1 release-2.1-signoff release-2.2 \
+        release-2.2-signoff
 
 # ---------------------------------------------------------------------------
 # Work trees
@@ -68,6 +70,10 @@ release-2.0: release-tree-2.0
 release-2.1: release-tree-2.1
 	$(MAKE) -C $(RELEASES)/2.1 $(RELEASE_FLAGS) handoff port-timing model-check model-check-selftest
 
+# Release 2.2 layout, its views and their checks
+release-2.2: release-tree-2.2
+	$(MAKE) -C $(RELEASES)/2.2 $(RELEASE_FLAGS) handoff-ci
+
 release-1.1-source: release-tree-1.1
 	$(MAKE) -C $(RELEASES)/1.1 $(RELEASE_FLAGS) eco-source
 
@@ -85,6 +91,7 @@ RELEASE_RECORD_1.0 := 3f90e96deef35f4076b6f4044f84d3741df5be1c
 RELEASE_RECORD_1.1 := 2ff144cf3880b3f5256dda883556720875c64ade
 RELEASE_RECORD_2.0 := f21e3cf21f1ce5431b5d99c386589e2787be4bfd
 RELEASE_RECORD_2.1 := 222a411741707ebf8fb246cb86ed265d8f202700
+RELEASE_RECORD_2.2 := a5fc5b9646a5198b1624502452911f9d472dee6c
 
 release-1.0-signoff: release-tree-1.0
 	git show $(RELEASE_RECORD_1.0):runs/signoff.csv > $(RELEASES)/1.0/runs/signoff.csv
@@ -101,3 +108,7 @@ release-2.0-signoff: release-tree-2.0
 release-2.1-signoff: release-tree-2.1
 	git show $(RELEASE_RECORD_2.1):runs/signoff.csv > $(RELEASES)/2.1/runs/signoff.csv
 	$(MAKE) -C $(RELEASES)/2.1 $(RELEASE_FLAGS) signoff
+
+release-2.2-signoff: release-tree-2.2
+	git show $(RELEASE_RECORD_2.2):runs/signoff.csv > $(RELEASES)/2.2/runs/signoff.csv
+	$(MAKE) -C $(RELEASES)/2.2 $(RELEASE_FLAGS) signoff
