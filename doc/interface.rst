@@ -10,9 +10,10 @@ corrected frame per tag on its output port, 317 cycles after the later branch's 
 RS(255,239) codeword per lane (``LANES`` lanes, 2 to 4, read from CONFIG). An APB3 slave holds control, status and
 counters, and an IEEE 1149.1 TAP starts the memory BIST and reads its result.
 
-The block is built as the top module ``tubeworm4`` with its parameter ``LANES`` at 4, which is release 2.2, and its
-ID register reads 0x54570202. Releases 1.0 and 1.1 were the three-lane block ``tubeworm``, and releases 2.0 and 2.1
-the four-lane block before the repairs of release 2.2 (Tubeworm-RSM specification and floorplan, section 12). The
+The block is built as the top module ``tubeworm4`` with its parameter ``LANES`` at 4, which is release 2.3, and its
+ID register reads 0x54570203. Releases 1.0 and 1.1 were the three-lane block ``tubeworm``, and releases 2.0 to 2.2
+the four-lane block before the repairs of releases 2.2 and 2.3 (Tubeworm-RSM specification and floorplan,
+section 12). The
 rules below hold at any lane count. The timing of the pins, with the clock insertion delay of each clock at each
 corner and fill bound, is given in the Tubeworm-RSM integration notes.
 
@@ -109,14 +110,16 @@ The aligner follows these rules. Tags compare in 16-bit serial arithmetic. Figur
    by its start plus the skew plus 2 is released alone then. A copy alone is released at its own start beat when it
    is on the later branch, when the skew is 0, and when the other branch is disabled or has started no frame since
    the last restart (section 4.2), because its partner is then not expected. This cycle is the frame's release
-   time.
+   time. A frame whose copies are all cut in the 2 cycles after its release time is not released, and its copies
+   are dropped as cut before release.
 4. Releases are at least 255 cycles apart, and in tag order: a frame waits for every lower tag that is still
-   waiting. If the later branch's delay shrinks, the phase is held. A frame whose release time has come then waits
+   waiting. A release whose copies were all cut [F1] sends nothing and does not count in this spacing. If the later branch's delay shrinks, the phase is held. A frame whose release time has come then waits
    in its slot until 255 cycles after the previous release, and the phase moves earlier only at an idle gap. If
    the delay grows beyond the tolerance, the later branch's frames arrive after their release and are dropped as
    late. After two such copies of one branch in a row the skew is measured again, as at start-up (section 4.2),
    and the phase moves later, which leaves a gap in the output and loses no frame.
-5. The window is a skew of at most 1,000 cycles. A copy whose partner has waited 1,001 cycles or more is late.
+5. The window is a skew of at most 1,000 cycles. A copy whose partner has waited 1,001 or 1,002 cycles is late.
+   A partner that has waited 1,003 cycles or more is past the slot limit and pairs with nothing.
    A copy still waiting 1,003 cycles after its start beat is dropped as late [F2], so no copy leaves later than
    1,002 cycles (the window plus the tolerance) after its start. When a held phase keeps one branch's copies past
    this limit, that branch's copies are dropped and the other branch's frames leave alone, until an idle gap or the
@@ -125,7 +128,10 @@ The aligner follows these rules. Tags compare in 16-bit serial arithmetic. Figur
    branch runs alone.
 6. A tag 0 to 8 frames behind the last released tag is late (dropped, A_LATE or B_LATE), and so is a copy whose
    release time has passed, and a copy that starts at most 4,082 cycles after the release time of its tag when that
-   release went without its branch, because its frame has left. A release whose copies were all cut [F1] makes no copy of its tag late. A tag 1 to 8
+   release went without its branch, because its frame has left. So is a copy more than 8 frames behind whose tag
+   lies in the run of releases that went without its branch since the last release that carried it, however long
+   the run. A release whose copies were all cut [F1] makes no copy of its tag late that starts at most 1 cycle
+   before the release's last copy is cut, and a copy of its tag continues the sequence. A tag 1 to 8
    ahead continues the sequence. Any other tag starts a new sequence, as does the first frame after both branches
    were lost or disabled. A tag restart keeps the measured skew, the timeline and the frames waiting in the slots.
    Only the serially lower of the two branches' oldest waiting copies may leave. With the skew measured, a copy
@@ -193,7 +199,8 @@ S (cycles)              Frames with one copy   Latency of each, from its own sta
 
 Every drop of a copy stops releases in the cycle of the drop and the 2 cycles after it, so a frame whose release
 time comes 0, 1 or 2 cycles after a drop leaves 320, 319 or 318 cycles after its release time, and such a frame does
-not count in HELD_FRAMES. A copy late by its tag is dropped at its start beat, or up to 2 cycles later when a
+not count in HELD_FRAMES. A release stops releases in the 2 cycles after it in the same way, which a frame can meet
+only after a release whose copies were all cut. A copy late by its tag is dropped at its start beat, or up to 2 cycles later when a
 release or drop in the 2 cycles before delays it, or when an earlier copy of its own branch still waits, 3 cycles
 after that copy leaves. A passed copy is dropped at the start beat of the copy that passes it, and a copy at the
 slot limit 1,003 cycles after its start beat. The later branch's copies of the frames that leave alone count in
@@ -252,7 +259,10 @@ HELD_FRAMES   a frame that leaves later than its release time (rule 3) because t
               the release time of a copy alone whose other branch is present is its start plus 1,002, or its
               start beat once the other branch has passed its tag. A copy whose other branch is absent has its
               start beat as release time. A frame whose copy is dropped while it is held is judged again by its
-              remaining copy's release time.
+              remaining copy's release time. A copy cut while its frame waits for the spacing is dropped, and the
+              frame counts only if its other copy then still waits. A frame held before a new measurement moves
+              its release time later still counts. A drop of another frame's copy and a stop of releases change
+              no count.
 ALIGN_LOSSES  the first release of every sequence except the first after a ``clk`` reset (a tag restart, the
               return after both branches were lost or disabled, or the end of a BIST run), counted once at that
               release, and each new measurement of the skew after two late copies in a row (rule 4) that discards
@@ -279,7 +289,7 @@ the other copy, and if both are missing it is 0 and erased. A frame is suppresse
 
 The live active branch is A after reset. It changes at the selection of a frame as follows, and each change counts
 once in SWITCHOVERS. A suppressed frame is selected too, so the row of a disabled or lost branch can switch at it,
-and SWITCHOVERS counts that change. A branch's loss or return decided at a release is seen by selections from 5
+and SWITCHOVERS counts that change, unless the next release comes less than 255 cycles after it and cuts it short. A branch's loss or return decided at a release is seen by selections from 5
 cycles after that release time.
 
 ==========================  =======================================================================================
@@ -288,8 +298,8 @@ cycles after that release time.
 0 auto (and 5 to 7)         switch to ``sby`` if some lane has ``act`` failed (its copy absent, incomplete or not
                             decoded) and ``sby`` decoded, and no lane has ``sby`` failed (complete) and ``act``
                             decoded
-1, 2 prefer A, prefer B     as auto, and also switch to the preferred branch when it decoded in every lane and is
-                            enabled and not lost
+1, 2 prefer A, prefer B     as auto, and also switch to the preferred branch when it decoded in every lane; the
+                            row of a disabled or lost branch below then applies
 3, 4 lock A, lock B         the locked branch, always
 any except lock             switch when the active branch is disabled or lost and the other is enabled and not lost
 ==========================  =======================================================================================
@@ -329,8 +339,9 @@ pulse). Bits not listed read 0.
      - r
      - id
      - 31:0
-     - 0x54570202
-     - identification, release 2.2 (0x54570200 on releases 2.0 and 2.1, 0x54570101 on 1.1, 0x54570100 on 1.0)
+     - 0x54570203
+     - identification, release 2.3 (0x54570202 on release 2.2, 0x54570200 on 2.0 and 2.1, 0x54570101 on 1.1,
+       0x54570100 on 1.0)
    * - 0x004
      - CONFIG
      - r

@@ -706,8 +706,8 @@ its RTL is written. ``model/run.sh`` builds and runs both models, and fails on a
 ====================  =========  ==========  =======
 Model                 States     Time        Result
 ====================  =========  ==========  =======
-``align_message``     3,779,006  50 s        pass
-``align_pipeline``    9,552,372  69 s        pass
+``align_message``     3,984,972  59 s        pass
+``align_pipeline``    9,552,372  74 s        pass
 ====================  =========  ==========  =======
 
 Both models follow the start-up rule of release 1.1. A branch counts as present once it has started a frame since
@@ -733,7 +733,7 @@ branch, or jump the far end's tags, up to two such events in a run, starting fro
 direction. A message that the aligner's state does not expect is an error. The model checks that frames leave in
 increasing tag order, each tag at most once in a sequence and each far-end frame at most once, at least one frame
 period apart, at the latency of rule 3 while the skew is steady, that a frame both branches deliver within the
-window is not lost, also after a release whose copies were all cut, that a tag jump
+window is not lost, also after a release whose copies were all cut, which spaces no release, that a tag jump
 restarts the sequence, and that frames delivered always lead to a release (no copy waits past the slot limit and
 no branch completes six frames without a release, not counting its copies dropped as late on arrival, which wait for
 nothing).
@@ -795,18 +795,22 @@ runs named in section 11.4 show each one.
   (``+test=tags``). Such a release leaves the skew being measured, so the next copies still wait for their
   partners (``+test=skew``).
 * A frame counts in HELD_FRAMES when it is ready and waits for the spacing of releases. This includes a passed copy,
-  whose release time is its start. Every drop clears the mark, a cut before release of a copy of the frame
-  included, and a frame still waiting for the spacing is marked again, so a frame whose other copy is dropped at
-  the slot limit or cut counts only if its remaining copy then waits past its own release time
-  (``+test=review_cases``).
-* An arriving copy pairs when its partner has waited at most 1,000 cycles. One whose partner has waited 1,001
-  cycles or more is late and is not written.
+  whose release time is its start. The mark is taken from the oldest copies of both branches in every cycle,
+  also while a drop stops releases, and lasts while those copies stay the same. A drop or a cut of one of the
+  frame's copies clears it, and the frame is marked again only if its remaining copy waits past its own release
+  time. A drop of another frame's copy leaves it alone, and so does a new measurement that moves the frame's
+  release time later (``+test=review_cases``).
+* An arriving copy pairs when its partner has waited at most 1,000 cycles. One whose partner has waited 1,001 or
+  1,002 cycles is late and is not written. A partner that has waited 1,003 cycles or more is dropped at the slot
+  limit however late its drop comes, so the arriving copy is written and judged as if alone.
 * Slots are taken round robin per branch, and a copy dropped before its release while it is the branch's newest
   gives its slot to the next copy (section 3).
 * A release does not remove waiting copies of lower tags. Such a copy is judged when it becomes its branch's
   oldest: 0 to 8 behind the last release, or released without its branch at most 4,082 cycles before its start
-  beat (an entry of the aligner's record lives 4,080 cycles), it is dropped as late, and otherwise further behind
-  it starts a new sequence.
+  beat (an entry of the aligner's record lives 4,080 cycles), it is dropped as late. Beyond the record, a tag more
+  than 8 behind is late when it lies between the first release of the run of releases that went without its branch
+  and the last release, since the branch's copies come in tag order and every tag of that run has left. Any other
+  tag further behind starts a new sequence. The run restarts at the first release of every new sequence.
 * A tag 1 to 8 ahead of the last release continues the sequence. Any other tag that is not late starts a new
   sequence, which is counted in ALIGN_LOSSES. Its first copy waits for its partner as at start-up, because the
   skew may have changed, and a lone release of it leaves the skew unmeasured. Waiting copies are kept. There is
@@ -815,8 +819,14 @@ runs named in section 11.4 show each one.
   lost, and the sequence ends only when both branches are disabled or lost.
 * A copy cut after its release time is released with the rest of its beats marked not present ([F1]), also when
   the cut reaches the aligner before the release takes effect. A copy cut at or before its release time is
-  dropped, and its partner leaves at its own release time. No cut delays a release, and a cut of a copy outside
-  the frame changes nothing (``+test=review_cases``, ``+test=framing``).
+  dropped, and its partner leaves at its own release time. When every copy of a frame is cut in the 2 cycles
+  after its release time, the aligner still offers them, but makes no release and leaves them to vanish, since
+  such a release would send nothing and stop the next one. A copy cut while its frame waits for the spacing is
+  dropped, and the frame counts in HELD_FRAMES only if its other copy then still waits. No cut delays a release,
+  and a cut of a copy outside the frame changes nothing (``+test=review_cases``, ``+test=framing``).
+* A release whose copies were all cut sends nothing. It does not space the next release, whose frame can then
+  leave at its own release time, and the merge drops the frame that it started when the next one begins. A
+  frame cut short in this way has no record and is not selected (``+test=tags``, ``+test=review_cases``).
 * ``EN_A`` and ``EN_B`` are read at every start beat. A copy that starts while its branch is disabled is ignored,
   and a copy whose partner's branch is disabled, or has started no frame since the last restart, is ready at once,
   because the partner is not expected.
@@ -903,7 +913,7 @@ that can be the later branch, whose frames then leave at their own start. The be
 12 Releases
 ===========
 
-The sources build release 2.2. Make rebuilds each earlier release from its own commit, in a work tree of that
+The sources build release 2.3. Make rebuilds each earlier release from its own commit, in a work tree of that
 commit under the build folder, and each commit's own documents describe its release in full. The releases are
 listed below.
 
@@ -919,8 +929,10 @@ Release  Commit   Top              Lanes  ``ID``      Change from the release be
 2.1      3259f87  ``tubeworm4``    4      0x54570200  a new layout of 2.0's RTL with the noise ECO, the     ``make release-2.1``
                                                       hand-off at both fill bounds and the clock budgets
                                                       of section 7.1.1
-2.2      (this)   ``tubeworm4``    4      0x54570202  the repairs of section 12.1, laid out again with     ``make signoff``
+2.2      0e6b7ad  ``tubeworm4``    4      0x54570202  the repairs of section 12.1, laid out again with     ``make release-2.2``
                                                       2.1's flow
+2.3      (this)   ``tubeworm4``    4      0x54570203  the aligner repairs of section 12.2, laid out again  ``make signoff``
+                                                      with 2.2's flow
 =======  =======  ===============  =====  ==========  ===================================================  ===================================
 
 ``make equivalence-three-lane`` proves release 2.1's RTL at three lanes, with the ID of release 1.1, equal to
@@ -961,4 +973,29 @@ Receive paths' hold cells          A strip kept free beside the west port rows u
                                    (section 4.2).
 Sizing for fill                    A size that costs hold into an SRAM pin is taken back (section 6).
 ``ID`` register                    0x54570202
+=================================  ==========================================================================
+
+12.2 Release 2.3
+----------------
+
+Release 2.3 changes the aligner and the merge as listed below, and the interface specification states each rule
+that changed. The layout flow is release 2.2's.
+
+=================================  ==========================================================================
+Unit                               Change
+=================================  ==========================================================================
+Aligner, kept cut copies           A copy kept after its cut takes its tag and age from the cut record, as
+                                   the next copy can already hold its slot.
+Aligner, releases all cut          A release whose copies were all cut does not space the next one, and
+                                   copies all cut before their release takes effect make no release.
+Aligner, late copies               A tag more than 8 behind in the run of releases without its branch is
+                                   late beyond the release record (interface specification, section 4.1
+                                   rule 6).
+Aligner, slot limit                A partner past the slot limit pairs with nothing, so the later copy is
+                                   not late against it (section 4.1 rule 5).
+Aligner, held marks                Marks follow the head stage in every cycle, and only a change of the
+                                   frame's own copies clears them (section 11.3).
+Merge                              UNFLAGGED is kept only for a frame that ends, since the next release can
+                                   cut a frame that sends nothing short.
+``ID`` register                    0x54570203
 =================================  ==========================================================================
