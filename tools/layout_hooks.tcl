@@ -7,8 +7,8 @@
 # this file alone
 
 # Setup and hold repair on extracted wires, with the changes routed again
-proc repair_on_extracted_wires {hold_margin rules} {
-  repair_routed_timing -setup_margin 0.0 -hold_margin $hold_margin \
+proc repair_on_extracted_wires {setup_margin hold_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules]
 }
 
