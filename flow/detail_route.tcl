@@ -12,8 +12,9 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $build/reports/route_drc.rpt -verbose 1
 
 # Extracted wires move slack by some tens of picoseconds from the estimates,
-# so setup and hold are repaired once more on them and routed again
-repair_on_extracted_wires $hold_margin $extraction_rules
+# so setup and hold are repaired once more on them and routed again. Setup
+# keeps the flow's margin there, which the metal fill spends later.
+repair_on_extracted_wires $setup_margin $hold_margin $extraction_rules
 report_stage_timing detail_route
 
 check_antennas -report_file $build/reports/antenna_route.txt

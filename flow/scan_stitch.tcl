@@ -249,6 +249,19 @@ foreach chain $chains {
     }
   }
 
+  # The last flop's output also feeds its own logic, so a buffer beside it
+  # takes the wire to the port, whose capacitance with the metal fill would
+  # otherwise slow that logic's paths
+  set last [lindex $members end]
+  set end_buffer [odb::dbInst_create $block $buffer_master "scan_end_buffer_$index"]
+  set end_net [odb::dbNet_create $block "scan_end_chain_$index"]
+  [$end_buffer findITerm A] connect $previous
+  [$end_buffer findITerm X] connect $end_net
+  set box [$last getBBox]
+  $end_buffer setLocation [$box xMin] [$box yMin]
+  $end_buffer setPlacementStatus PLACED
+  set previous $end_net
+
   # Each scan output leaves through a buffer of its own at the port
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
   set port_net [odb::dbNet_create $block "scan_out_port_$index"]
