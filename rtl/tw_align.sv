@@ -156,6 +156,7 @@ module tw_align (
   logic                  measure;
   logic [11:0]           skew_value;
   logic [1:0][10:0]      due_age;
+  logic [1:0][10:0]      due_age_last;
   logic [1:0][1:0]       late_run;
   logic [1:0][3:0]       miss_count;
   logic [1:0]            lost;
@@ -593,7 +594,9 @@ module tw_align (
   // gets its partner, or that goes early because the other branch offers a
   // higher tag, does not. A passed copy counts when spacing keeps it. A copy
   // alone is marked on its own branch, since the other branch's head can
-  // leave first, and a mark lasts while its copies stay the same.
+  // leave first. A mark lasts while its copies stay the same and their
+  // release time stays put. A release time moved later, as by a new
+  // measurement, clears it, and the frame is judged again by the new time.
   logic [7:0] since_next;
   logic [1:0] release_in_next;
   logic [1:0] release_cut_next;
@@ -607,8 +610,9 @@ module tw_align (
                        & ~((release_in_next != 2'b00) & ((release_in_next & ~release_cut_next) == 2'b00));
     held_pair_next   = ~bist_active & pair & ((held_pair & ~|head_fresh) | hold_next);
     for (int x = 0; x < 2; x++) begin
-      held_alone_next[x] = ~bist_active & head_valid[x] & ~pair
-                           & ((held_alone[x] & ~head_fresh[x]) | (candidate[x] & (due[x] | passed_fresh[x]) & hold_next));
+      held_alone_next[x] = ~bist_active & head_valid[x] & ~pair & (due[x] | passed_fresh[x])
+                           & ((held_alone[x] & ~head_fresh[x] & (due_age[x] <= due_age_last[x]))
+                              | (candidate[x] & hold_next));
     end
   end
 
@@ -735,8 +739,10 @@ module tw_align (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      due_age <= '0;
+      due_age      <= '0;
+      due_age_last <= '0;
     end else begin
+      due_age_last <= due_age;
       for (int x = 0; x < 2; x++) begin
         if (!partner[x]) begin
           due_age[x] <= 11'd0;
