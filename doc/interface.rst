@@ -260,9 +260,9 @@ HELD_FRAMES   a frame that leaves later than its release time (rule 3) because t
               start beat once the other branch has passed its tag. A copy whose other branch is absent has its
               start beat as release time. A frame whose copy is dropped while it is held is judged again by its
               remaining copy's release time. A copy cut while its frame waits for the spacing is dropped, and the
-              frame counts only if its other copy then still waits. A frame held before a new measurement moves
-              its release time later still counts. A drop of another frame's copy and a stop of releases change
-              no count.
+              frame counts only if its other copy then still waits. A new measurement that moves a waiting
+              frame's release time later judges it by that time, so it counts only if it still waits for the
+              spacing after it. A drop of another frame's copy and a stop of releases change no count.
 ALIGN_LOSSES  the first release of every sequence except the first after a ``clk`` reset (a tag restart, the
               return after both branches were lost or disabled, or the end of a BIST run), counted once at that
               release, and each new measurement of the skew after two late copies in a row (rule 4) that discards

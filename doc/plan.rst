@@ -798,8 +798,9 @@ runs named in section 11.4 show each one.
   whose release time is its start. The mark is taken from the oldest copies of both branches in every cycle,
   also while a drop stops releases, and lasts while those copies stay the same. A drop or a cut of one of the
   frame's copies clears it, and the frame is marked again only if its remaining copy waits past its own release
-  time. A drop of another frame's copy leaves it alone, and so does a new measurement that moves the frame's
-  release time later (``+test=review_cases``).
+  time. A new measurement that moves the frame's release time later clears it as well, and the frame is marked
+  again only if it still waits for the spacing after that time. A drop of another frame's copy leaves the mark
+  alone (``+test=review_cases``).
 * An arriving copy pairs when its partner has waited at most 1,000 cycles. One whose partner has waited 1,001 or
   1,002 cycles is late and is not written. A partner that has waited 1,003 cycles or more is dropped at the slot
   limit however late its drop comes, so the arriving copy is written and judged as if alone.
