@@ -104,14 +104,16 @@ $(BUILD)/detail_route.def: $(BUILD)/detail_route.hash
 # spacing rule. The check's verdict is not the stage's: it fails only on a
 # run or a net without a figure.
 QUIET_NET_PEAK := $(shell sed -n 's/^set quiet_net_peak  *\([0-9.]*\).*/\1/p' flow/settings.tcl)
+QUIET_NET_LAST := $(shell sed -n 's/^set quiet_net_last  *\([0-9.]*\).*/\1/p' flow/settings.tcl)
 NOISE_ECO_INPUTS := flow/noise_probe.tcl flow/noise_eco.tcl scripts/noise_check.py doc/noise_thresholds.csv \
                     doc/noise_limits.csv $(LAYOUT_COMMON)
 
 $(BUILD)/noise_eco.hash: $(BUILD)/detail_route.def FORCE
 	$(call refresh_hash,$@,$(BUILD)/detail_route.hash $(BUILD)/route_eco.def $(NOISE_ECO_INPUTS))
 
-# $(1) round (route or fill), $(2) probe folder, $(3) stage that the ECO
-# saves; each step's log is named after its folder or stage
+# $(1) round (route, fill or last), $(2) probe folder, $(3) stage that the
+# ECO saves, $(4) selection bound; each step's log is named after its folder
+# or stage
 define noise_step
 	start=$$(date +%s); \
 	NOISE_ROUND=$(1) BUILD=$(BUILD) $(LAYOUT) flow/$(2).tcl > $(BUILD)/$(3).log 2>&1 \
@@ -120,20 +122,20 @@ define noise_step
 endef
 
 define noise_round
-	test -n "$(QUIET_NET_PEAK)"
+	test -n "$(4)"
 	mkdir -p $(BUILD)/reports
 	rm -rf $(BUILD)/$(2)
 	$(call noise_step,$(1),noise_probe,$(2))
 	$(NOISE_CHECK) --netlist $(BUILD)/$(2)/$(TOP).v --out $(BUILD)/$(2) \
 	  --run slow:routed=$(BUILD)/$(2)/$(TOP).spef --run fast:routed=$(BUILD)/$(2)/$(TOP).spef \
-	  --select $(QUIET_NET_PEAK)=$(BUILD)/reports/$(3)_nets.txt > $(BUILD)/$(2)/noise_select.log \
+	  --select $(4)=$(BUILD)/reports/$(3)_nets.txt > $(BUILD)/$(2)/noise_select.log \
 	  || { tail -20 $(BUILD)/$(2)/noise_select.log; exit 1; }
 	tail -1 $(BUILD)/$(2)/noise_select.log
 	$(call noise_step,$(1),noise_eco,$(3))
 endef
 
 $(BUILD)/noise_eco.def: $(BUILD)/noise_eco.hash
-	$(call noise_round,route,noise_probe,noise_eco)
+	$(call noise_round,route,noise_probe,noise_eco,$(QUIET_NET_PEAK))
 
 # Cells on paths that the metal fill makes late are sized up on the routed
 # design. A probe fills a copy as the last stage fills, and OpenROAD
@@ -171,10 +173,18 @@ $(BUILD)/noise_fill.hash: $(BUILD)/fill_eco.def FORCE
 	$(call refresh_hash,$@,$(BUILD)/fill_eco.hash $(BUILD)/fill_eco.def $(NOISE_ECO_INPUTS))
 
 $(BUILD)/noise_fill.def: $(BUILD)/noise_fill.hash
-	$(call noise_round,fill,noise_probe_fill,noise_fill)
+	$(call noise_round,fill,noise_probe_fill,noise_fill,$(QUIET_NET_PEAK))
 
-$(BUILD)/finish.hash: $(BUILD)/noise_fill.def FORCE
-	$(call refresh_hash,$@,$(BUILD)/noise_fill.hash $(BUILD)/noise_fill.def flow/finish.tcl flow/fill.tcl flow/metal_fill.py \
+# The second round's reroutes can bring a net that it did not take near the
+# limit, so a last round takes the nets then over a higher bound
+$(BUILD)/noise_last.hash: $(BUILD)/noise_fill.def FORCE
+	$(call refresh_hash,$@,$(BUILD)/noise_fill.hash $(BUILD)/noise_fill.def $(NOISE_ECO_INPUTS))
+
+$(BUILD)/noise_last.def: $(BUILD)/noise_last.hash
+	$(call noise_round,last,noise_probe_last,noise_last,$(QUIET_NET_LAST))
+
+$(BUILD)/finish.hash: $(BUILD)/noise_last.def FORCE
+	$(call refresh_hash,$@,$(BUILD)/noise_last.hash $(BUILD)/noise_last.def flow/finish.tcl flow/fill.tcl flow/metal_fill.py \
 	  $(LAYOUT_COMMON))
 
 $(BUILD)/final/tubeworm4.def: $(BUILD)/finish.hash
