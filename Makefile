@@ -96,8 +96,8 @@ $(BUILD)/placed.png: $(PLACED) flow/picture.tcl
 	test -s $@
 
 # The routed picture is taken before fill, which would cover the wires
-$(BUILD)/routed.png: $(BUILD)/noise_fill.def flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/noise_fill.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+$(BUILD)/routed.png: $(BUILD)/noise_last.def flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/noise_last.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -gui -exit flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture_routed.log; exit 1; }
 	test -s $@
@@ -111,8 +111,8 @@ doc/layout.png: $(BUILD)/routed.png
 
 # The clk tree's upper levels over the macros, from the routed design before
 # fill; the picture is generated here and committed
-$(BUILD)/clock_tree.png: $(BUILD)/noise_fill.def flow/clock_picture.tcl
-	PICTURE_DEF=$(BUILD)/noise_fill.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+$(BUILD)/clock_tree.png: $(BUILD)/noise_last.def flow/clock_picture.tcl
+	PICTURE_DEF=$(BUILD)/noise_last.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -gui -exit flow/clock_picture.tcl > $(BUILD)/picture_clock.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture_clock.log; exit 1; }
 	test -s $@

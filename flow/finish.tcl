@@ -5,7 +5,7 @@
 
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_design $build/noise_fill.odb
+load_design $build/noise_last.odb
 
 set block [ord::get_db_block]
 

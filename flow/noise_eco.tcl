@@ -11,11 +11,12 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
 
-# The first round works on the routed design and the second on the design
-# after the sizing for fill, with the nets of its own probe
+# The first round works on the routed design, the second on the design
+# after the sizing for fill and the last on the design after the second,
+# each with the nets of its own probe
 set round $env(NOISE_ROUND)
-set stage [dict get {route noise_eco fill noise_fill} $round]
-load_design $build/[dict get {route route_eco fill fill_eco} $round].odb
+set stage [dict get {route noise_eco fill noise_fill last noise_last} $round]
+load_design $build/[dict get {route route_eco fill fill_eco last noise_fill} $round].odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]

@@ -139,6 +139,9 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # parasitics exceeds this share of the supply (the limit of 0.30 less 0.10)
 # get a 4x driver and twice the spacing to their neighbours
 set quiet_net_peak     0.20
+# The last round takes only the nets that the second round's reroutes
+# brought near the limit, so that it reroutes few nets itself
+set quiet_net_last     0.25
 set quiet_net_spacing  *2
 set quiet_net_drive    4
 
