@@ -426,9 +426,9 @@ requirement of timing met with fill extracted rests on that check, and the sign-
 
 Every stage before the last one times the design without fill. On run 15's layout the fill cost lane 3's branch B
 pre-scan about 0.46 ns, because its long nets are driven by 1x cells, and the path missed setup by 3.2 ps with the
-fill tied to ground. The flow therefore fills a copy of the routed design as the last stage fills it, extracts it
-with the fill tied to ground, and sizes up the cells of every path that then misses the flow's setup margin of
-0.10 ns. Sizing only grows cells, so no row space is taken from decap or from the port paths' hold cells. Where
+fill tied to ground. The repair on the routed and extracted design therefore keeps the flow's setup margin of 0.10 ns
+for the fill to spend, and the flow fills a copy of the routed design as the last stage fills it, extracts it
+with the fill tied to ground, and sizes up the cells of every path that then misses that margin. Sizing only grows cells, so no row space is taken from decap or from the port paths' hold cells. Where
 the repair pads hold into an SRAM pin behind a cell that it grew, that size is taken back, the cells before the
 padded pin are kept as they are and the sizing runs again, so that the stage adds no cell. The new
 sizes are given to the routed design, the cells that grew are legalized, and the nets of every cell that moved are
@@ -598,10 +598,13 @@ Test control   ``sg13g2_buf_4`` ``A``              fast    high        0.408
 =============  ==================================  ======  ==========  ======================
 
 The reset and test-control nets get no trunk. They are buffered by repair, and the layout then quiets them by an ECO
-in two rounds, on the routed design and again after the sizing for fill, whose rerouted nets can run beside a net
-that the first round left. In each round the router's own parasitics are extracted, and the noise check selects
-every reset and test net with a peak over 0.20 of the supply at the slow or the fast corner, which leaves 0.10 for
-the fill, the final extraction and the rerouting of neighbours. Each selected net then gets the rules below, and the
+in three rounds, on the routed design, again after the sizing for fill, whose rerouted nets can run beside a net
+that the first round left, and a last time after the second round, whose own reroutes can do the same. In each
+round the router's own parasitics are extracted, and the noise check selects every reset and test net with a peak
+over 0.20 of the supply at the slow or the fast corner, which leaves 0.10 for the fill, the final extraction and the
+rerouting of neighbours. The last round takes only the nets over 0.25, so that it reroutes few nets itself. In the
+first layout of release 2.3 a test net that the second round's probe had left at 0.186 rose to 0.325 after that
+round's reroutes. Each selected net then gets the rules below, and the
 cells that grew are legalized and every net of a cell that grew or moved is routed again.
 
 * The net's driver becomes an ``sg13g2_buf_4`` or ``sg13g2_inv_4`` where it was weaker, which lowers its holding
@@ -642,7 +645,9 @@ Every flip-flop of the three domains is a scan flop. There are 16 chains: 14 on 
 ``tck``. Chains stay within one domain, so no lockup latch is needed, and are stitched by location after the first
 global placement. No chain ends on a synchronizer's first stage, and none on a receive or merged port register,
 whose scan-out load would add to the port's timing. Where a chain's last unit is a port register, the nearest unit
-before it that is not takes the last place. Integrated clock gates with a test enable
+before it that is not takes the last place. A buffer beside each chain's last flop drives the wire to the scan-out
+buffer at the pin, since that wire can run over a millimetre and, with the fill, would slow the flop's own logic.
+Integrated clock gates with a test enable
 (``sg13g2_slgcp_1``) gate each decoder's key-equation, pre-scan (or evaluator) and Chien sections, each macro's
 clock and the register banks, and ``scan_en`` forces them open. In ``test_mode`` the internal resets come straight
 from the reset ports and every macro's memory enables are held low.
@@ -980,7 +985,8 @@ Sizing for fill                    A size that costs hold into an SRAM pin is ta
 ----------------
 
 Release 2.3 changes the aligner and the merge as listed below, and the interface specification states each rule
-that changed. The layout flow is release 2.2's.
+that changed. The layout flow is release 2.2's with the changes of the last three rows, which the first layouts of
+the repaired RTL asked for.
 
 =================================  ==========================================================================
 Unit                               Change
@@ -999,4 +1005,8 @@ Aligner, held marks                Marks follow the head stage in every cycle, a
 Merge                              UNFLAGGED is kept only for a frame that ends, since the next release can
                                    cut a frame that sends nothing short.
 ``ID`` register                    0x54570203
+Scan chains                        A buffer beside each chain's last flop drives the wire to the scan-out
+                                   buffer at the pin (section 8).
+Repair on extracted wires          Keeps the flow's 0.10 ns setup margin for the fill (section 6).
+Noise ECO                          A last round on the nets over 0.25 of the supply (section 7.3).
 =================================  ==========================================================================
