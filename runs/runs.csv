@@ -76,3 +76,10 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 66,2026-12-28,0e6b7ad,4,sign-off of release 2.2 (make signoff SIGNOFF_FLAGS=--record on run 65's build; SIGNOFF PASS 29 passed; 199.1 mW; drop 1.218%; port skew 78 ps),+0.444,0,+0.072,,0,2855070,62_release_2_2_layout.rst
 67,2026-12-28,be65871,4,CI trial (.ci/run on a fresh clone with an empty home; cut off by a machine shutdown after its flow check and final DEF; final DEF equal to run 65's but for its header; no verdict),,,,,,,62_release_2_2_layout.rst
 68,2026-12-28,90c78b3,4,CI trial (.ci/run on a fresh clone with an empty home; exit 0 after 5727 s),,,,,,,62_release_2_2_layout.rst
+69,2026-12-28,a5fc5b9+,4,trial layout of the first repaired RTL without its rule for copies all cut before their release (make ci-flow in a work tree; flow check passed),+0.060,0,+0.068,,0,,69_release_2_3.rst
+70,2026-12-28,caab768,4,development layout of release 2.3 (make ci-flow; handoff-ci: timing with fill failed at slow by 0.040 ns on chain-end flops of the pre-scan and lane 3's BIST write data),+0.060,0,+0.068,,0,,69_release_2_3.rst
+71,2026-12-28,bebb539,4,development layout with a buffer beside each scan chain's last flop and the routed repair keeping 0.10 ns of setup (make ci-flow; handoff-ci: timing with fill +0.149 ns),+0.268,0,+0.062,,0,,69_release_2_3.rst
+72,2026-12-28,4b088de,4,development layout of release 2.3's RTL (make ci-flow; handoff-ci; clock-arrivals; noise-check failed on one test net at 0.325 of the supply after the second noise round's reroutes),+0.049,0,+0.046,,0,,69_release_2_3.rst
+73,2026-12-28,e2e1c3c,4,release layout of release 2.3 (make ci-flow; handoff-ci; clock-arrivals; noise-check passed; clock report and own checks at 90fed54 and eefdfa3 with the clk tree and the decap share listed; timing with fill +0.047 ns),+0.049,0,+0.046,,0,,69_release_2_3.rst
+74,2026-12-28,eefdfa3,4,sign-off of release 2.3 (make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8 on run 73's build; SIGNOFF PASS 29 passed; 209.4 mW; drop 1.315%; port skew 86 ps),+0.270,0,+0.071,,0,2893710,69_release_2_3.rst
+75,2026-12-29,fc40101,4,release pass of release 2.3 (signoff run --release -j 14 on run 73's build; SIGNOFF PASS 30 passed; record 26 of 26 against run 74),+0.270,0,+0.071,,0,2893710,69_release_2_3.rst
