@@ -5,71 +5,65 @@ Tubeworm-RSM tapeout checklist
 1 Design
 ========
 
-Tubeworm-RSM is the 1+1 hot-standby Reed-Solomon merger, built as one flat hard block, ``tubeworm4``, in IHP
-SG13G2 with four lanes, 20 single-port 256x32 SRAMs and one supply pair, and signed off at 160 MHz. This is the
-tapeout checklist of release 2.2 (``ID`` reads 0x54570202, the lane field of ``CONFIG`` reads 4). Release 2.2
-repairs ten faults of the RTL of releases 2.0 and 2.1 and lays the block out again with release 2.1's flow, in which
-the tree builder now takes no inverters, each clock pin gets one root buffer, wiring faults are mended after every
-ECO's routing and the noise ECO runs a second round after the sizing for fill (Tubeworm-RSM specification and
-floorplan, section 12.1). For the release layout the flow changes in three more ways. Synthesis infers no clock
-gates of its own, the sizing for fill takes back a size behind which the hold repair pads an SRAM pin, and strips
-beside the receive pins' port rows are kept free for the hold cells of their paths (section 1.1). Section 1.1 gives
-release 2.2's items with the runs that measured them. Section 1.2 and sections 2 to 11 are release 2.0's items on
-release 2.0's layout, whose figures name release 2.0's runs, and section 12 summarizes release 1.1.
+Tubeworm-RSM is the 1+1 hot-standby Reed-Solomon merger, built as one flat hard block, ``tubeworm4``, in IHP SG13G2
+with four lanes, 20 single-port 256x32 SRAMs and one supply pair, and timed at 160 MHz. This is the tapeout checklist
+of release 2.3 (``ID`` reads 0x54570203, the lane field of ``CONFIG`` reads 4). Release 2.3 repairs five faults of
+release 2.2's aligner, keeps UNFLAGGED in the merge only for a frame that ends (Tubeworm-RSM specification and
+floorplan, section 12.2), and lays the block out again with release 2.2's flow. That flow changes in three ways. A
+buffer beside each scan chain's last flop drives the wire to the scan-out buffer at the pin, the repair on the routed
+and extracted design keeps the flow's 0.10 ns setup margin for the fill to spend, and the noise ECO runs a last round
+after the second on the nets that the second round's reroutes bring over 0.25 of the supply.
 
-1.1 Release 2.2
+Release 2.3 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay and register skew
+(Tubeworm-RSM specification and floorplan, section 7.1.1), with 2.595 ns and 0.518 ns at the slow corner with the
+fill tied to ground on run 73's layout against 2.00 ns and 0.20 ns, a listed miss after three different attempts. Its
+decap covers 48.47% of the free row area against 50%, also a listed miss. The sign-off command passed on the layout,
+with SIGNOFF PASS and 29 checks passed in run 74.
+
+Section 1.1 gives release 2.3's items with the runs that measured them. Section 1.2 and sections 2 to 11 are release
+2.0's items on release 2.0's layout, whose figures name release 2.0's runs, and section 12 summarizes release 1.1.
+
+1.1 Release 2.3
 ---------------
 
-Release 2.2 was first laid out in run 58 with the flow of commit 385723a. The sign-off that runs 59 to 61 called on
-that layout ended in SIGNOFF FAIL in run 61, since its gate-level runs, power and IR drop failed on six clock gates
-that synthesis had inferred on the APB read data. The release layout is now the final layout of run 65, which the
-flow of commit 7b1c788 builds from the RTL. Its noise ECO's two rounds put 411 and 87 nets on the spacing rule and
-sized up 407 and 49 drivers, and the sizing for fill grew 13 cells. The runs of the new layout follow. Runs 62 to
-66 ran in one clone of the repository and one build folder, and runs 67 and 68 each in a fresh clone of its own.
+Release 2.2's layouts and sign-offs, runs 58 to 68, are given in the run records of runs 45 to 61 and of runs 62 to
+66. The release layout of release 2.3 is the final layout of run 73, which the flow of commit e2e1c3c builds from the
+RTL. Its noise ECO's three rounds put 357, 67 and 7 nets on the spacing rule and sized up 352, 47 and 1 drivers, and
+the sizing for fill grew 22 cells. The runs of release 2.3 follow, and the run record of runs 69 to 74 gives their
+causes and figures.
 
-=============  ==========  =====================================================================================
-Run            Commit      What it ran
-=============  ==========  =====================================================================================
-62             1878728     ``make ci-flow``, with synthesis inferring no clock gates of its own, so that the
-                           netlist holds the RTL's 74 clock gates against 80 in run 58's. The flow stopped at the
-                           sizing for fill, which may add no cell, because its repair had padded hold with one
-                           buffer behind a buffer that it had upsized
-63             2ddd5f0     ``make ci-flow``, ``make -j4 handoff-ci``, ``make clock-arrivals``,
-                           ``make noise-check`` and ``make own-checks``, with the sizing for fill taking back a
-                           size behind which the repair pads hold into an SRAM pin. Every check passed up to the
-                           layout check, which failed on nine receive-path hold cells 101 to 124 um from their
-                           pins and on the decap row, since the layout met the share with 50.91%
-64             none        trials of flow changes not yet committed, with a strip kept free beside the west port
-                           rows for the receive paths' hold cells. No layout of theirs was kept, but the last
-                           trial's floorplan, placement and clock tree, whose inputs are those of commit 7b1c788,
-                           stayed in the build folder
-65             7b1c788,    ``make ci-flow``, ``make -j4 handoff-ci``, ``make clock-arrivals`` and
-               0e6b7ad     ``make noise-check`` on commit 7b1c788. Its flow keeps strips 20 um wide beside the
-                           receive pins' port rows free until the hold repair behind the tree and outside the
-                           corridors' density limit, and moves each far receive-path hold cell into its strip at
-                           its pin's row. The flow took run 64's floorplan, placement and clock tree as up to
-                           date and built the layout from global routing on. It built the hand-off views at both
-                           fill bounds with port timing, model check and timing with fill, and the clock
-                           arrivals, and ran the noise check. The own checks stopped at the layout check, whose
-                           decap row the layout no longer missed. ``make own-checks`` and ``make clock-report``
-                           then ran on commit 0e6b7ad, which differs from 7b1c788 only in taking that row off
-                           ``runs/listed_misses`` and setting the clock report's row of ``signoff/pending`` to
-                           this layout's figures, and both passed
-66             0e6b7ad     ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on run 65's build. It kept
-                           run 65's layout and views, ran the project's checks, the final-netlist proof and the
-                           proof of mutant 101 again, and then the sign-off
-67             be65871     ``.ci/run`` with an empty home on a fresh clone. Its final DEF equalled run 65's line
-                           for line but for its header; the machine was shut down before its verdict
-68             90c78b3     ``.ci/run`` with an empty home on a fresh clone, which exited 0 after 5,727 s
-=============  ==========  =====================================================================================
+=====  ==============  ==============================================================================================
+Run    Commit          What it ran
+=====  ==============  ==============================================================================================
+69     a5fc5b9+        ``make ci-flow`` in a work tree, on the first repaired RTL without its rule for copies all cut
+                       before their release. The flow check passed, with setup +0.060 ns at slow and hold +0.068 ns
+                       at fast
+70     caab768         ``make ci-flow`` and the timing with fill. The flow check passed, and the timing with fill
+                       failed at slow with setup -0.040 ns on 7 endpoints. The last flops of chains 1 and 3 drove
+                       their own logic and a wire of about 1.1 mm to the scan-out buffer at the pin
+71     bebb539         ``make ci-flow`` and the timing with fill, with a buffer beside each chain's last flop and the
+                       repair on extracted wires keeping the 0.10 ns setup margin. The flow check passed with setup
+                       +0.268 ns, and the timing with fill with +0.149 ns at slow
+72     4b088de         ``make ci-flow``, ``make -j4 handoff-ci``, ``make clock-arrivals`` and ``make noise-check`` on
+                       release 2.3's RTL. The noise check failed on one test net at 0.325 of the supply, which
+                       the second noise round's reroutes had brought there
+73     e2e1c3c         ``make ci-flow``, ``make -j4 handoff-ci``, ``make clock-arrivals`` and ``make noise-check``, with
+                       the last noise round. Every check passed
+74     eefdfa3         ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on run 73's build. It kept run 73's
+                       layout and views, ran the clock report, the noise check, the project's own checks, the
+                       final-netlist proof and the proof of mutant 101, and then the sign-off. Its first call
+                       stopped at the layout check on the decap share, and the call ran again once commit eefdfa3
+                       had listed that miss
+=====  ==============  ==============================================================================================
 
-The items of the project's checks give run 65's figures, and those of the sign-off, the final-netlist proof and the
-proof of mutant 101 give run 66's.
+The items of the flow check, the hand-off, the timing with fill and the noise check give run 73's figures, and those
+of the clock report, the project's own checks, the sign-off, the final-netlist proof and the proof of mutant 101 give
+run 74's.
 
-Release 2.2 has one listed miss. The ``clk`` tree misses its latest insertion delay and register skew at every
-corner and bound, which the row ``project:clock_report_2_2`` of ``signoff/pending`` lists with the twelve figures
-of run 65. The decap meets its share of the free row area, and its row has left ``runs/listed_misses``. The items of
-release 2.2 follow.
+Release 2.3 has two listed misses. The ``clk`` tree misses its latest insertion delay and register skew at every
+corner and bound, which the row ``project:clock_report_2_3`` of ``signoff/pending`` lists with the twelve figures
+of run 73's layout. The decap covers 48.47% of the free row area against 50%, which the row ``decap_2_3`` of
+``runs/listed_misses`` lists. The items of release 2.3 follow.
 
 .. list-table::
    :header-rows: 1
@@ -84,92 +78,97 @@ release 2.2 follow.
      - ``signoff run``, ``--release``
      - SIGNOFF PASS
      - SIGNOFF PASS, 29 checks passed, ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not
-       applicable. The release pass was not run
-     - 66
+       applicable. DRC 0 markers, LVS 10 of 10 items, gate-level runs 24 of 24, coverage 99.89% of lines and 99.68%
+       of branches, mutants 30 of 30 and 19 of 20 in control logic, 149,491 cells. The release pass on the same build ended in SIGNOFF PASS with 30 checks passed, its
+       lock check comparing the locked limits and its record check finding run 74's 24 figures unchanged
+     - 74, 75
    * - Timing
      - sign-off ``slack``, without fill
      - no negative slack in either mode at slow and fast
-     - ``func`` setup +0.444 ns at slow and hold +0.072 ns at fast, ``shift`` setup +13.168 ns and hold +0.091 ns,
-       39 of 39 items, port skew 78 ps
-     - 66
+     - ``func`` setup +0.270 ns at slow and hold +0.071 ns at fast, ``shift`` setup +13.182 ns and hold +0.081 ns,
+       39 of 39 items, port skew 86 ps
+     - 74
    * - Timing with fill
      - ``make timing-with-fill``
      - no negative slack in either mode at slow, typical and fast, with the fill tied to ground
-     - ``func`` setup +0.266, +2.332 and +2.642 ns and hold +0.285, +0.174 and +0.090 ns at slow, typ and fast.
-       ``shift`` setup +13.039 ns at slow and hold +0.090 ns at fast
-     - 65
+     - ``func`` setup +0.0471, +2.3412 and +2.6422 ns and hold +0.1856, +0.1338 and +0.0665 ns at slow, typ and
+       fast. ``shift`` setup +13.0538 ns at slow and hold +0.0665 ns at fast
+     - 73
    * - Power and static drop
      - sign-off ``power``, ``ir``
      - drop at most 1.6% at the workload
-     - 199.1 mW at the workload at typ. Drop 1.218% (14.6 mV) on ``VDD`` and 1.165% (14.0 mV) on ``VSS``
-     - 66
+     - 209.4 mW at the workload at typ. Drop 1.315% (15.8 mV) on ``VDD`` and 1.219% (14.6 mV) on ``VSS``
+     - 74
    * - Layout targets
      - ``make check-layout``
      - the twelve checks of the integration notes, section 3.3
-     - 12 of 12 met, with decap on 50.75% of the free row area (568,617 of 1,120,524 um2), the farthest port cell
-       78.4 um from its pin and 1,620 spare cells in 60 groups (0.90%) with a reach of 239.1 um
-     - 65
+     - 11 of 12 met and the decap share a listed miss (row ``decap_2_3``), with decap on 48.47% of the free row
+       area (534,395 of 1,102,475 um2), the farthest port cell 73.8 um from its pin and 1,485 spare cells in 55
+       groups (0.82%) with a reach of 244.5 um. The self-test rejected its bad layout and stale rows
+     - 74
    * - Flow check
      - ``make ci-flow``
      - no negative slack, the placement gate, no macro clocked after its capture registers
-     - ``func`` setup +0.274 ns and hold +0.244 ns at slow, +2.598 and +0.057 ns at fast. Logic +0.401 ns and
-       reads +0.317 ns before the tree, reads +0.577 ns after it. 0 of 20 macros late
-     - 65
+     - ``func`` setup +0.049 ns and hold +0.165 ns at slow, +2.606 and +0.046 ns at fast. Logic +0.377 ns and
+       reads +0.314 ns before the tree, reads +0.573 ns after it. 0 of 20 macros late
+     - 73
    * - Hand-off at both fill bounds
      - ``make handoff``, ``make -j4 handoff-ci``
      - SPEF and Liberty at slow, typical and fast with the fill tied to ground and without fill
      - 12 files, named by corner and bound
-     - 65
+     - 73
    * - Timing models
      - ``make model-check`` on all six sets
      - within 20 ps of flat timing
-     - 567 figures in each of the six sets, no failure, largest difference 12.5 ps (``scan_in[7]`` setup, fast
-       without fill)
-     - 65
+     - 567 figures in each of the six sets, no failure, largest difference 12.6 ps (``scan_in[7]`` setup, fast
+       with fill, and ``scan_in[11]`` setup, fast without fill)
+     - 73
    * - Port timing summary
      - ``make port-timing``
      - every receive and merged pin's setup and latest clock to output from ``slow_fill``, hold and earliest from ``fast_nofill``
      - 100 receive pins with setup and hold and 83 merged pins with earliest and latest clock to output
-     - 65
+     - 73
    * - Clock trees
      - ``make clock-report``, both bounds
      - the budgets of specification section 7.1.1
-     - ``pclk``, ``tck`` and every macro offset within budget. ``clk`` misses its latest insertion delay (2.411 ns
-       at slow with fill, 2.0 ns) and register skew (0.303 ns, 0.20 ns) at every corner and bound, listed in
-       ``project:clock_report_2_2``
-     - 65
+     - ``pclk``, ``tck`` and every macro offset within budget. ``clk`` misses its latest insertion delay (2.595 ns
+       at slow with fill, 2.0 ns) and register skew (0.518 ns, 0.20 ns) at every corner and bound, listed in
+       ``project:clock_report_2_3``. The self-test rejected its bad cases
+     - 74
    * - Noise on reset, clock and test nets
      - ``make noise-check``
      - 0.30 of the supply at slow and fast, fill tied to ground, no fill and the router's parasitics
-     - every net within in all six runs, worst test net 0.271, clock 0.267, reset 0.239, ``trst_n`` 0.091
-     - 65
+     - every net within in all six runs, worst clock net 0.274, reset 0.260, test net 0.253, ``trst_n`` 0.006
+     - 73
    * - Scan chains
      - ``make scan-flush``
      - every flop on one of 16 chains, each chain traced and shifted
-     - 18,537 flops on 16 chains, 16 traced and 16 shifted, the 180 spare flops off the chains
-     - 65
+     - 18,672 flops on 16 chains, 16 traced and 16 shifted, the 165 spare flops off the chains. The self-test
+       failed the trace and the shift at chain 3
+     - 74
    * - Four-state run
      - ``make xprop``
      - no unknown control output after reset, no failing assertion
-     - 0 unknown outputs in 484 samples, no failing assertion
-     - 65
+     - 0 unknown outputs in 484 samples, no failing assertion. The self-test left the unreset selector's outputs
+       unknown
+     - 74
    * - Idle behaviour
      - ``make idle-check``
      - no gated clock edge and no SRAM access while idle, no SRAM pin active in reset
      - passed, with 74 gates, 20 memories and 8 solvers probed over 2,048 idle cycles and 0 failures. The self-test
        failed its three mutant cases
-     - 65
+     - 74
    * - Equivalence of the final netlist with the RTL
      - ``make equivalence-final``
      - proved equal, ``scan_en`` and ``test_mode`` at 0
      - equivalent
-     - 66
+     - 74
    * - Mutant 101
      - ``make mutant-101-proof``
      - the mutant shows at no output of the Chien search that has a reader
      - proved for every depth, ``out_last`` having no reader. The self-test got its counterexamples. Proved
        unobservable, not killed
-     - 66
+     - 74
 
 1.2 Release 2.0
 ---------------

@@ -11,39 +11,44 @@ pair (``VDD`` and ``VSS`` at 1.2 V), and runs its core clock at 160 MHz. The por
 in the Tubeworm-RSM interface specification, and the floorplan, clocks and budgets in the Tubeworm-RSM specification
 and floorplan. This document gives what the chip needs to place, supply, route, time and test the block.
 
-These are the notes of release 2.2. Software identifies it by the APB register ``ID`` (offset 0x000), which reads
-0x54570202, and by the lane field of ``CONFIG`` (offset 0x004), which reads 4. The TAP's IDCODE is 0x15457001, as on
+These are the notes of release 2.3. Software identifies it by the APB register ``ID`` (offset 0x000), which reads
+0x54570203, and by the lane field of ``CONFIG`` (offset 0x004), which reads 4. The TAP's IDCODE is 0x15457001, as on
 every earlier release. Release 1.1, the three-lane block ``tubeworm``, is summarized in section 15.
 
-Release 2.2 repairs ten faults of the RTL of releases 2.0 and 2.1 in the aligner, the merge and its UNFLAGGED
-counters, the merged decoder, the deskew write path, the CTRL crossing and the reset of the held counters and the
-MBIST pass bits (Tubeworm-RSM specification and floorplan, section 12.1), and the Tubeworm-RSM interface specification
-states every rule that changed. Synthesis infers no clock gates of its own, so the netlist holds only the RTL's 74
-clock gates. The layout flow is release 2.1's, except that the tree builder takes no inverters and each clock pin
-gets one root buffer (section 6.1), the wiring ECO reroutes faulty nets even where their drivers could not move, the
-noise ECO runs a second round after the sizing for fill (section 6.3), the sizing for fill takes back any size behind
-which the repair pads hold into an SRAM pin and sizes again with those cells kept, and a strip beside the west port
-rows takes the hold cells of the receive paths (section 3.3).
+Release 2.3 repairs five faults of release 2.2's aligner (Tubeworm-RSM specification and floorplan, section 12.2). A
+copy kept after its cut takes its own tag and age. A release whose copies were all cut no longer spaces the next
+one, and copies that are all cut before their release takes effect make no release. A tag more than 8 behind in the
+run of releases without its branch is late however far behind that branch runs. A partner past the slot limit pairs
+with nothing. The HELD_FRAMES marks follow the head stage and clear when the frame's copies change or its release
+time moves later. The merge keeps UNFLAGGED only for a frame that ends. The Tubeworm-RSM interface specification
+states every rule that changed.
 
-The figures of the layout in these notes are those of release 2.2's layout, the final layout of run 65. Run 62,
-``make ci-flow`` on commit 1878728, laid out the netlist without inferred clock gates for the first time and stopped
-at the sizing for fill, whose repair had padded hold with one buffer behind an upsized BIST write-enable buffer. Run
-63 on commit 2ddd5f0 passed that stage, and its layout check failed on nine hold cells of receive paths that lay 101
-to 124 um from their pins. Run 64 tried a placement strip for these cells and kept no layout. Run 65 built the
-layout with ``make ci-flow`` on commit 7b1c788, which adds the strip, wrote the hand-off views with ``make -j4
-handoff-ci`` and ran ``make clock-arrivals`` and ``make noise-check``. In the same build it then ran ``make
-own-checks`` and ``make clock-report`` on commit 0e6b7ad, which changes only the listed misses and the clock report's
-row of release 2.2. The views, the model check, the port timing, the timing with fill, the clock arrivals, the clock
-report, the noise check, the layout check and the scan checks (sections 2, 3.3, 6, 7 and 10) are therefore run 65's.
+Synthesis infers no clock gates of its own, so the netlist holds only the RTL's 74 clock gates. The layout flow is
+release 2.2's with three changes. A buffer beside each scan chain's last flop drives the wire to the scan-out buffer
+at the pin (``scan_end_buffer_0`` to ``_15``, section 10.1). The repair on the routed and extracted design keeps the
+flow's 0.10 ns setup margin for the fill to spend (section 2.6). The noise ECO runs a last round after the second, on
+the nets that the second round's reroutes bring over 0.25 of the supply (section 6.3).
 
-Run 66, ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` in the same build on commit 0e6b7ad, signed off
-this layout. It ran the project's checks, the final-netlist proof and the proof of mutant 101 again and ended in
-SIGNOFF PASS with 29 checks passed, with setup +0.444 ns at slow and hold +0.072 ns at fast without fill, a port
-skew of 78 ps, 199.1 mW at the workload and a static drop of 1.218% on ``VDD``. The power, supply currents and drop
-in these notes (sections 4 and 11) and the sign-off's slack and clock figures are run 66's. The release pass
-(``signoff run --release``) was not run. The earlier layout of release 2.2 (run 58) failed its sign-off (run 61),
-because synthesis had inferred six clock gates on the APB read data that the RTL does not instantiate, which the
-testbench's idle monitor does not expect.
+The figures of the layout in these notes are those of release 2.3's layout, the final layout of run 73. Run 73 built
+it with ``make ci-flow`` on commit e2e1c3c, wrote the hand-off views with ``make -j4 handoff-ci`` and ran ``make
+clock-arrivals`` and ``make noise-check``, so the views, the model check, the port timing, the timing with fill, the
+clock arrivals and the noise check (sections 2, 6 and 7) are run 73's. The clock report, the layout check and the
+scan checks (sections 3.3, 6.2 and 10) ran on that layout in the make call of run 74, ahead of its sign-off. Runs 69
+to 72 were development layouts of release 2.3 (run record of runs 69 to 74), and the run records of runs 45 to 61
+and of runs 62 to 66 give the layouts of release 2.2.
+
+Release 2.3 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay and register skew
+(Tubeworm-RSM specification and floorplan, section 7.1.1), with 2.595 ns and 0.518 ns at the slow corner with the
+fill tied to ground on run 73's layout against 2.00 ns and 0.20 ns, a listed miss after three different attempts
+(section 6.2). Its decap covers 48.47% of the free row area against the specification's 50%, also a listed miss
+(section 3.3). The sign-off command passed on the layout. Run 74, ``make signoff SIGNOFF_FLAGS=--record CORES=14
+THREADS=8`` in the same build on commit eefdfa3, ran the clock report, the noise check, the project's checks,
+the final-netlist proof and the proof of mutant 101 and ended in SIGNOFF PASS with 29 checks passed, with setup
++0.270 ns at slow and hold +0.071 ns at fast without fill, a port skew on ``clk`` of 38 ps in ``func`` and 86 ps in
+``shift`` at slow, 209.4 mW at the workload and a
+static drop of 1.315% on ``VDD``. The power, supply currents and drop in these notes (sections 4 and 11) and the
+sign-off's slack and clock figures are run 74's. Run 75, the release pass (``signoff run --release``) on the same
+build, also ended in SIGNOFF PASS, with 30 checks passed and run 74's recorded figures unchanged.
 
 2 Hand-off views
 ================
@@ -80,8 +85,8 @@ File                                Content                                     
 ``tubeworm4_CORNER_nofill.lib``     the same on the parasitics without fill         as above
 ==================================  ==============================================  =======================================
 
-The nominal SPEF and the single SDC of the three-lane hand-off are no longer written. The final netlist of run 65
-holds 96,050 decap and filler cells, which carry no signal.
+The nominal SPEF and the single SDC of the three-lane hand-off are no longer written. The final netlist of run 73
+holds 91,194 decap and filler cells, which carry no signal.
 
 2.2 Parasitics
 --------------
@@ -89,11 +94,11 @@ holds 96,050 decap and filler cells, which carry no signal.
 The parasitics are extracted in OpenROAD on one thread, once for each bound, from the final DEF with the kit's
 nominal extraction rules, which hold one corner. The extractor skips metal fill shapes, so an extraction of the
 layout as it stands holds no fill at all, and that is what the sign-off times. The hand-off session therefore copies
-each fill shape of the layout, 666,628 in run 65, onto ``VSS``, whose shapes the extractor counts as ground, and
+each fill shape of the layout, 666,247 in run 73, onto ``VSS``, whose shapes the extractor counts as ground, and
 then removes the fill. The real fill floats, and a floating shape adds to a wire's capacitance at most what the same
 shape tied to ground adds. Every wire's capacitance in these files is thus an upper bound, and the sign-off's
-extraction without fill gives the lower bound. In run 65 the extraction with fill holds 2,333,635 wires of 178,785
-nets, and the one without fill 1,715,667 wires of the same nets.
+extraction without fill gives the lower bound. In run 73 the extraction with fill holds 2,311,126 wires of 180,019
+nets, and the one without fill 1,692,553 wires of the same nets.
 
 The session sets the resistance of every cut as sign-off sets it, from the technology LEF (22 ohm a contact,
 20 ohm on Via1 to Via4, 4.0 ohm on TopVia1 and 2.2 ohm on TopVia2). The three files differ only in their
@@ -135,14 +140,14 @@ tree path, so the chip's tree builder sees the figures of section 6.2.
 ``shift`` (both at 1, every clock at 50 ns). Each is the mode's constraints as read on the final layout with its
 nominal parasitics, with propagated clocks, the uncertainties and port budgets of section 7, the drivers and loads
 of the budgets and 5% OCV. The port delays name one register clock pin near the mean clock arrival
-(``-reference_pin``), so the files need no project script. The reference pins of both files in run 65 follow.
+(``-reference_pin``), so the files need no project script. The reference pins of both files in run 73 follow.
 
 =========  ==========  ================================================================
 Clock      Ports       Reference pin
 =========  ==========  ================================================================
-``clk``    211         ``u_lane[3].u_dec_m.u_erasure.locator[119]$_DFF_P_/CLK``
-``pclk``   83          ``u_regs.u_apb.prdata[26]$_DFFE_PP0P_/CLK``
-``tck``    6           ``u_tap.dr[12]$_DFFE_PN0P_/CLK``
+``clk``    211         ``u_lane[0].u_dec_m.u_keyeq.lambda[125]$_DFF_P_/CLK``
+``pclk``   83          ``u_regs.u_apb.ctrl_hold[0]$_DFFE_PP_/CLK``
+``tck``    6           ``u_tap.ir_shift[2]$_DFFE_PN0P_/CLK``
 =========  ==========  ================================================================
 
 The driving cells name the slow corner's cell library. The sign-off picks its reference pins on its own parasitics
@@ -159,17 +164,17 @@ within 20 ps, which is 0.3% of the ``clk`` period and well inside the least port
 either side, a direction that differs or a table that cannot be read fails the check. Its self-test rejects an
 altered model and a broken table.
 
-The check gave the following results in run 65, at each corner with the fill tied to ground and without fill.
+The check gave the following results in run 73, at each corner with the fill tied to ground and without fill.
 
 ======  =======  ================  ========  ====================================
 Corner  Bound    Figures compared  Failures  Largest difference (model less flat)
 ======  =======  ================  ========  ====================================
-slow    fill     567               0         -10.8 ps, ``paddr[8]`` setup
-slow    no fill  567               0         -11.4 ps, ``scan_in[7]`` setup
-typ     fill     567               0         -11.0 ps, ``scan_in[7]`` setup
-typ     no fill  567               0         -12.1 ps, ``scan_in[7]`` setup
-fast    fill     567               0         -11.9 ps, ``scan_in[7]`` setup
-fast    no fill  567               0         -12.5 ps, ``scan_in[7]`` setup
+slow    fill     567               0         -11.8 ps, ``scan_in[7]`` setup
+slow    no fill  567               0         -12.1 ps, ``scan_in[12]`` setup
+typ     fill     567               0         -12.3 ps, ``scan_in[7]`` setup
+typ     no fill  567               0         -12.5 ps, ``scan_in[12]`` setup
+fast    fill     567               0         -12.6 ps, ``scan_in[7]`` setup
+fast    no fill  567               0         -12.6 ps, ``scan_in[11]`` setup
 ======  =======  ================  ========  ====================================
 
 The largest difference in each port group over both bounds of a corner follows (model less flat), with the bound
@@ -178,17 +183,18 @@ that gave it. Where both bounds give the same figure, the one with fill is named
 =============  ==================================  ==================================  ==================================
 Port group     slow (ps)                           typ (ps)                            fast (ps)
 =============  ==================================  ==================================  ==================================
-receive        -0.1 ``rxb_data[31]`` hold, fill    -0.1 ``rxb_data[4]`` hold, fill     -0.1 ``rxa_start`` hold, fill
-merged         -2.0 ``tx_data[25]`` earliest,      -1.4 ``tx_end`` earliest, fill      -1.2 ``tx_status[20]`` earliest,
+receive        -0.1 ``rxb_data[23]`` hold, fill    -0.1 ``rxa_data[29]`` hold, fill    -0.1 ``rxa_data[0]`` hold, fill
+merged         -2.0 ``tx_status[7]`` earliest,     0.7 ``tx_tag[13]`` latest, fill     -1.1 ``tx_start`` earliest, fill
+               fill
+APB inputs     -11.6 ``paddr[9]`` setup, fill      -11.8 ``paddr[9]`` setup, fill      -11.9 ``paddr[9]`` setup, fill
+APB outputs    2.5 ``prdata[8]`` latest, no fill   -0.8 ``prdata[0]`` earliest, fill   -0.8 ``prdata[11]`` earliest, fill
+TAP            1.3 ``tdo`` latest, fill            -0.9 ``tdo`` earliest, fill         -1.0 ``tdo`` earliest, fill
+scan inputs    -12.1 ``scan_in[12]`` setup, no     -12.5 ``scan_in[12]`` setup, no     -12.6 ``scan_in[7]`` setup, fill
+               fill                                fill
+scan outputs   -5.3 ``scan_out[13]`` earliest,     1.8 ``scan_out[13]`` latest, fill   1.3 ``scan_out[13]`` latest, no
                fill                                                                    fill
-APB inputs     -10.8 ``paddr[8]`` setup, fill      -10.1 ``paddr[9]`` setup, fill      -9.6 ``paddr[9]`` setup, fill
-APB outputs    2.6 ``prdata[4]`` latest, no fill   -1.3 ``prdata[19]`` earliest, fill  -1.0 ``prdata[14]`` earliest, fill
-TAP            1.0 ``tdo`` latest, no fill         0.9 ``tdo`` latest, no fill         0.7 ``tdo`` latest, fill
-scan inputs    -11.4 ``scan_in[7]`` setup, no      -12.1 ``scan_in[7]`` setup, no      -12.5 ``scan_in[7]`` setup, no
-               fill                                fill                                fill
-scan outputs   5.2 ``scan_out[7]`` latest, fill    0.9 ``scan_out[8]`` latest, fill    0.8 ``scan_out[10]`` latest, fill
-resets         -0.7 ``rst_n`` setup, fill          -0.7 ``rst_n`` setup, fill          -0.7 ``rst_n`` setup, fill
-test controls  -0.5 ``scan_en`` setup, fill        0.9 ``test_mode`` setup, no fill    -0.6 ``scan_en`` setup, fill
+resets         -9.5 ``rst_n`` setup, no fill       -10.4 ``rst_n`` setup, no fill      -11.6 ``rst_n`` setup, no fill
+test controls  -1.1 ``scan_en`` setup, fill        -1.1 ``scan_en`` setup, fill        -1.1 ``scan_en`` setup, fill
 =============  ==================================  ==================================  ==================================
 
 2.6 Timing with fill
@@ -197,33 +203,34 @@ test controls  -0.5 ``scan_en`` setup, fill        0.9 ``test_mode`` setup, no f
 ``make timing-with-fill`` times each mode at the slow, typ and fast corners, one session each, on the final DEF with
 the hand-off parasitics, the corner's Liberty as the sign-off reads it, propagated clocks and the derates of the
 mode's constraints. Its check fails on a negative slack, an unparsed line, a session error or a missing report, and
-its self-test holds one bad case of each. No miss of it is listed for release 2.2. Before its last stage the flow
-sizes up cells on the paths that miss its 0.10 ns setup margin with the fill tied to ground, and in run 65 it grew 13
-cells this way and added or removed none.
+its self-test holds one bad case of each. No miss of it is listed for release 2.3. The repair on the routed and
+extracted design keeps the flow's 0.10 ns setup margin for the fill to spend, and before its last stage the flow
+sizes up cells on the paths that then miss that margin with the fill tied to ground. In run 73 it grew 22 cells this
+way and added or removed none.
 
-The sign-off's ``slack`` check times the same layout on its own parasitics, which leave the fill out. In run 66
-its slow extraction holds 1,724,730 fF of wire capacitance, the same as the hand-off's extraction without fill,
-against 1,865,135 fF with every fill shape tied to ground. Every wire's capacitance lies between the two
+The sign-off's ``slack`` check times the same layout on its own parasitics, which leave the fill out. In run 74 its
+slow extraction holds 1,757,703 fF of wire capacitance, the same as the hand-off's extraction without fill (1,757,703
+fF), against 1,900,301 fF with every fill shape tied to ground. Every wire's capacitance lies between the two
 extractions, because the real fill lies between no fill and fill tied to ground. The worst slack over every path
-group with the fill tied to ground follows in ns, from the timing with fill of run 65. Without fill the sign-off
-gave setup +0.444 ns at slow and hold +0.072 ns at fast in ``func``, and +13.168 ns and +0.091 ns in ``shift``
-(run 66).
+group with the fill tied to ground follows in ns, from the timing with fill of run 73. Without fill the sign-off gave
+setup +0.270 ns at slow and hold +0.071 ns at fast in ``func``, and +13.182 ns and +0.081 ns in ``shift`` (run 74).
 
 =====  ======  ================  ================
 Mode   Corner  Setup, fill       Hold, fill
 =====  ======  ================  ================
-func   slow    +0.2661           +0.2846
-func   typ     +2.3319           +0.1735
-func   fast    +2.6415           +0.0901
-shift  slow    +13.0385          +0.2989
-shift  typ     +13.5905          +0.1922
-shift  fast    +13.9039          +0.0901
+func   slow    +0.0471           +0.1856
+func   typ     +2.3412           +0.1338
+func   fast    +2.6422           +0.0665
+shift  slow    +13.0538          +0.2378
+shift  typ     +13.6017          +0.1532
+shift  fast    +13.9060          +0.0665
 =====  ======  ================  ================
 
-No endpoint fails in any of the six sessions. The worst setup path at slow lies in the prescan of lane 3's branch B
-decoder (``u_prescan.low_zero[5]`` to ``u_prescan.found_count[3]``), and the worst hold path, at fast in both modes,
-runs from a register of the Chien search of lane 3's merged decoder into the scan data pin of a packing register of
-lane 3's branch A decoder (``u_dec_m.u_chien.lambda_term[96]`` to ``u_dec_a.packed_word[20]``).
+No endpoint fails in any of the six sessions. The worst setup path at slow runs from the aligner's memory write
+register to the memory enable of lane 3's deskew B SRAM (``u_align.mem_write[1]`` to ``u_deskew_b.u_ram.u_macro``
+pin ``A_MEN``), and the worst hold path, at fast in both modes, runs from a key-equation register of lane 3's merged
+decoder into the scan data pin of a syndrome register of the same decoder (``u_keyeq.window[62]`` to
+``u_syndrome.syndromes[47]``).
 
 Only the wire capacitance is bounded, so a path's slack need not lie between the figures with and without fill.
 
@@ -247,16 +254,16 @@ Macros             20 SRAMs of 416.64 x 118.78 um, R0, five per lane band
 =================  ===============================================================
 
 Each lane band carries its five macros in one strip along its north side, from x = 323.04 um to 2,526.24 um, and
-the south band holds the shared units. The bands and strips of run 65's layout follow (y in um).
+the south band holds the shared units. The bands and strips of run 73's layout follow (y in um).
 
 ==========  ======================  ======================
 Band        Band                    Macro strip
 ==========  ======================  ======================
-Lane 0      1,409.94 to 1,829.52    1,693.44 to 1,812.22
-Lane 1      994.14 to 1,409.94      1,273.86 to 1,392.64
-Lane 2      578.34 to 994.14        858.06 to 976.84
-Lane 3      158.76 to 578.34        442.26 to 561.04
-South       22.68 to 158.76
+Lane 0      1,413.72 to 1,829.52    1,693.44 to 1,812.22
+Lane 1      997.92 to 1,413.72      1,277.64 to 1,396.42
+Lane 2      582.12 to 997.92        861.84 to 980.62
+Lane 3      166.32 to 582.12        446.04 to 564.82
+South       22.68 to 166.32
 ==========  ======================  ======================
 
 From west to east each strip holds deskew A, deskew B, delay line A, merged and delay line B, whose lower left
@@ -272,7 +279,7 @@ pins (173 inputs and 135 outputs), the same ports and directions as the netlist.
 The flow places each pin group inside a fixed region of its edge. The receive ports take the west edge with branch A
 above branch B and ``clk`` and ``rst_n`` between them at the middle, each lane's merged bytes lie beside its band on
 the east edge with the frame signals below lane 3, and the APB, TAP and test ports take the west, middle and east
-thirds of the south edge. The positions below are pin centres from the final DEF of run 65, y from the south edge
+thirds of the south edge. The positions below are pin centres from the final DEF of run 73, y from the south edge
 and x from the west edge, given as the range over each group. Within a bus the pins follow the order of their full names as
 text, which puts the bits in the order 0, 10 to 19, 1, 20 to 29, 2, 30, 31, 3 and 4 to 9. That order runs north to
 south on the west edge, south to north on the east edge and west to east on the south edge. The abstract gives every
@@ -291,18 +298,18 @@ west    Metal3   ``rxb_data[31:0]``                                    32     y 
 west    Metal3   ``rxb_start``                                         1      y 818.58
 west    Metal3   ``rxb_tag[15:0]``                                     16     y 784.98 to 816.48
 west    Metal3   ``rxb_valid``                                         1      y 782.88
-east    Metal3   ``tx_status[7:0]`` (lane 0)                           8      y 1,427.58 to 1,442.28
-east    Metal3   ``tx_data[7:0]`` (lane 0)                             8      y 1,410.78 to 1,425.48
-east    Metal3   ``tx_status[15:8]`` (lane 1)                          8      y 1,011.78 to 1,026.48
-east    Metal3   ``tx_data[15:8]`` (lane 1)                            8      y 994.98 to 1,009.68
+east    Metal3   ``tx_status[7:0]`` (lane 0)                           8      y 1,431.78 to 1,446.48
+east    Metal3   ``tx_data[7:0]`` (lane 0)                             8      y 1,414.98 to 1,429.68
+east    Metal3   ``tx_status[15:8]`` (lane 1)                          8      y 1,015.98 to 1,030.68
+east    Metal3   ``tx_data[15:8]`` (lane 1)                            8      y 999.18 to 1,013.88
 east    Metal3   ``tx_status[23:16]`` (lane 2)                         8      y 927.78 to 942.48
 east    Metal3   ``tx_data[23:16]`` (lane 2)                           8      y 910.98 to 925.68
-east    Metal3   ``tx_status[31:24]`` (lane 3)                         8      y 562.38 to 577.08
-east    Metal3   ``tx_data[31:24]`` (lane 3)                           8      y 545.58 to 560.28
-east    Metal3   ``tx_valid``                                          1      y 217.98
-east    Metal3   ``tx_tag[15:0]``                                      16     y 184.38 to 215.88
-east    Metal3   ``tx_start``                                          1      y 182.28
-east    Metal3   ``tx_end``                                            1      y 180.18
+east    Metal3   ``tx_status[31:24]`` (lane 3)                         8      y 566.58 to 581.28
+east    Metal3   ``tx_data[31:24]`` (lane 3)                           8      y 549.78 to 564.48
+east    Metal3   ``tx_valid``                                          1      y 224.28
+east    Metal3   ``tx_tag[15:0]``                                      16     y 190.68 to 222.18
+east    Metal3   ``tx_start``                                          1      y 188.58
+east    Metal3   ``tx_end``                                            1      y 186.48
 south   Metal2   ``paddr[1:0]``, then ``pwdata[31:12]``,               25     x 21.12 to 78.72
                  ``pwdata[3:2]`` and ``pwdata[7]`` in text order
 south   Metal2   ``paddr[11:2]``                                       10     x 839.52 to 861.12
@@ -328,24 +335,25 @@ to these buses must reach both stretches.
 3.3 Layout check
 ----------------
 
-The project's layout check (``make check-layout``) passed all 12 of its checks on run 65's layout, with no listed
-miss. Its figures follow.
+The project's layout check (``make check-layout``) ran on run 73's layout in the make call of run 74. It passed 11
+of its 12 checks and took the decap share, which misses its limit, as the listed miss of release 2.3 in row
+``decap_2_3`` of ``runs/listed_misses``. Its figures follow.
 
 =================  ======================================================  ==================
 Check              Measured                                                Limit
 =================  ======================================================  ==================
 Outline            core 1.600:1                                            1.5:1 to 1.7:1
-Utilization        63.1% of the core, cells and macros                     62% +- 2 points
-Decap              50.75% of the free row area (568,617 of 1,120,524       at least 50%
-                   um2)
-Spare share        0.90% of 179,252 instances without fill, decap and      0.8% to 1.5%
+Utilization        63.4% of the core, cells and macros                     62% +- 2 points
+Decap              48.47% of the free row area (534,395 of 1,102,475       at least 50%, listed
+                   um2)                                                    miss
+Spare share        0.82% of 180,381 instances without fill, decap and      0.8% to 1.5%
                    diodes
-Spare reach        239.1 um from a group's centre, at (2,911, 1,013) um    250 um
+Spare reach        244.5 um from a group's centre, at (2,911, 1,433) um    250 um
 Spare ties         every spare input except the clocks tied low            all tied
 TopMetal2 spacing  least gap 40.00 um, 0 pairs under 5 um                  5 um
 Pin edges          308 signal pins, 0 on a wrong edge                      section 3.2
-Port registers     183 port paths, farthest cell 78.4 um from its pin      100 um
-                   (``rxa_valid``)
+Port registers     183 port paths, farthest cell 73.8 um from its pin      100 um
+                   (``rxb_data[23]``)
 Scan chain ends    16 chains traced, none ends on a receive or merged      no port register
                    port register
 Supply pins        6 of 6 a rail, on TopMetal2 at the north edge           6 a rail
@@ -360,13 +368,14 @@ each branch from 20 um below its lowest to 20 um above its highest receive pin (
 1,090.58 um for branch A and 762.88 to 905.78 um for branch B). Global placement keeps the strips free of cells
 until that repair, and they lie outside the corridors' density limit, to which the legalizer keeps. A hold cell of a
 receive path that the repair places farther than 65 um (x plus y) from its pin is moved into the strip at its pin's
-row before legalization, which moved 83 cells in run 65. The farthest cell is the hold cell of ``rxa_valid`` in its
-strip, and the port timing of section 7.2 includes it.
+row before legalization, which moved 77 cells in run 73. The farthest cell is the hold cell of ``rxb_data[23]`` in
+its strip, and the port timing of section 7.2 includes it.
 
-The flow measured 55.7% decap when it placed the decap (568,617 of 1,020,546 um2), and the layout check takes the
-free area as the open rows less every cell of the detailed placement and the decap area from the final layout. Run
-65's layout meets the specification's half, so the decap share, which run 58's layout missed, is no longer a listed
-miss of release 2.2.
+The flow measured 54.4% decap when it placed the decap (534,395 of 981,521 um2), and the layout check takes the
+free area as the open rows less every cell of the detailed placement and the decap area from the final layout. On
+that measure run 73's layout holds 48.47%, under the specification's half (Tubeworm-RSM specification and
+floorplan, section 4.4). The decap fills the row gaps that remain on the global routes, and the cause of the
+shortfall was not analysed (section 14).
 
 4 Supply
 ========
@@ -376,7 +385,7 @@ in from the edge and sits on the north end of a TopMetal1 strap of its rail. The
 pins, because the block's drop is computed with every pin as a feed, and a rail with an open pin has a higher drop
 than section 11 allows.
 
-The current through each pin follows, at the workload's power in run 66, the sign-off of release 2.2's layout. It is
+The current through each pin follows, at the workload's power in run 74, the sign-off of release 2.3's layout. It is
 the sum of the currents in the resistors that leave the pin's shape in the sign-off's static analysis, which feeds
 each rail from its six pins as ideal sources. Pins are numbered from the west, and x is the pin's centre from the
 west edge of the die.
@@ -384,34 +393,34 @@ west edge of the die.
 ===  ================  ==============  ================  ==============
 Pin  ``VDD`` x (um)    ``VDD`` (mA)    ``VSS`` x (um)    ``VSS`` (mA)
 ===  ================  ==============  ================  ==============
-1    238.16            30.95           271.16            27.53
-2    766.16            27.09           799.16            29.66
-3    1,228.16          27.01           1,261.16          28.65
-4    1,690.16          26.82           1,723.16          28.45
-5    2,218.16          26.06           2,251.16          27.30
-6    2,680.16          27.99           2,713.16          24.33
-all                    165.92                            165.92
+1    238.16            32.34           271.16            28.91
+2    766.16            28.10           799.16            30.74
+3    1,228.16          28.14           1,261.16          29.80
+4    1,690.16          28.30           1,723.16          30.03
+5    2,218.16          27.74           2,251.16          29.06
+6    2,680.16          29.88           2,713.16          25.99
+all                    174.50                            174.53
 ===  ================  ==============  ================  ==============
 
-Each rail's sum lies within 0.03 mA of the power divided by 1.2 V. The twelve pins carry from 24.33 mA to 30.95 mA,
-within 12% of their mean of 27.65 mA. The conditions of these currents follow, with the currents at 1.25 times the
+Each rail's sum lies within 0.03 mA of the power divided by 1.2 V. The twelve pins carry from 25.99 mA to 32.34 mA,
+within 12% of their mean of 29.09 mA. The conditions of these currents follow, with the currents at 1.25 times the
 workload's power, where the drop limit is set.
 
 ===============================  ============================================================================
-Figure                           Run 66
+Figure                           Run 74
 ===============================  ============================================================================
 Workload                         bench run ``+test=workload`` in ``func``, ``clk`` at 160 MHz, 40 frames back
                                  to back on both branches with 37 cycles of skew, power at typ_1p20V_25C with
                                  the sign-off's parasitics of the final layout
 Power window                     6,646.9 to 65,221.9 ns (9,372 ``clk`` cycles), from the first frame that
                                  leaves as a pair to the last receive beat, while every decoder is busy
-Power                            199.13 mW (11,664.0 nJ over the window)
-Current per rail                 165.94 mA
-Current per rail at 1.25 times   207.43 mA
-Largest pin at 1.25 times        38.69 mA (``VDD`` at x 238.16)
+Power                            209.43 mW (12,267.5 nJ over the window)
+Current per rail                 174.53 mA
+Current per rail at 1.25 times   218.16 mA
+Largest pin at 1.25 times        40.43 mA (``VDD`` at x 238.16)
 ===============================  ============================================================================
 
-The power splits into 35.02 mW in the clock trees, 107.56 mW in sequential cells, 34.57 mW in combinational logic
+The power splits into 44.20 mW in the clock trees, 108.71 mW in sequential cells, 34.54 mW in combinational logic
 and 21.98 mW in the 20 SRAMs, the last an estimate from the SRAM's typical Liberty view. It is the mean over the busy
 window at the typical corner from a simulation without cell delays, so it leaves out glitches and peaks within the
 window (Tubeworm-RSM static IR drop report, section 3).
@@ -452,29 +461,29 @@ layout script sets each root to its cell, inserts one where the builder drove th
 and stops when a cell of the trees is outside these
 (Tubeworm-RSM specification and floorplan, section 7.1). Every register therefore sees the edge of its clock's pin.
 The ``clk`` tree runs from the middle of the west edge into the four lane bands and the south band, and the tree
-builder places each of its buffers. The ``pclk`` registers lie in the south band. Of the 53 ``tck`` registers, 32 lie
-in the south band and 21 in lane bands 1 to 3, 11 of these within 35 um of the south band. The trees of release
-2.2's layout (run 65) follow, with the buffers, levels and sinks as the tree builder reports them. The noise ECO
-leaves their cells and nets as they are. Together they hold 3,292 buffers as built and 3,273 on the final layout,
-and the builder's double-spacing rule lies on 38 of their nets.
+builder places each of its buffers. The ``pclk`` registers lie in the south band. Of the 53 ``tck`` registers, 43 lie
+in the south band and 10 in lane bands 1 to 3, none of these within 35 um of the south band. The trees of release
+2.3's layout (run 73) follow, with the buffers, levels and sinks as the tree builder reports them. The noise ECO
+leaves their cells and nets as they are. Together they hold 3,697 buffers as built and 3,678 on the final layout,
+and the builder's double-spacing rule lies on 84 of their nets.
 
 =========  ========  ======  ======  ==================================================
 Clock      Buffers   Levels  Sinks   Place of the sinks
 =========  ========  ======  ======  ==================================================
-``clk``    3,249     10      18,633  every band
-``pclk``   19        5       71      south band
-``tck``    24        7       53      south band, 21 in lane bands 1 to 3
+``clk``    3,662     12      18,753  every band
+``pclk``   16        3       71      south band
+``tck``    19        5       53      south band, 10 in lane bands 1 to 3
 =========  ========  ======  ======  ==================================================
 
 Each SRAM takes ``A_CLK`` and ``A_BIST_CLK`` from its wrapper's clock gate, so that the macro is clocked ahead of
-the registers that capture its read data. In the flow's final report of run 65 every macro leads its capture
-registers by 0.368 to 0.440 ns at the slow corner, and no macro is clocked after them.
+the registers that capture its read data. In the flow's final report of run 73 every macro leads its capture
+registers by 0.366 to 0.628 ns at the slow corner, and no macro is clocked after them.
 
 6.2 Insertion delay
 -------------------
 
 The models carry the insertion delay below as their clock tree paths, at each corner and bound, from the model
-sessions of section 2.3 in run 65. It is timed with the models' constraints and the set's hand-off SPEF, without a
+sessions of section 2.3 in run 73. It is timed with the models' constraints and the set's hand-off SPEF, without a
 driver at the clock pin and without OCV. The least and the most are taken over every clock pin of the tree, the
 SRAMs' included, and the mean is the mean arrival at the registers, which the port budgets count from.
 
@@ -482,15 +491,15 @@ SRAMs' included, and the mean is the mean arrival at the registers, which the po
 Clock      Corner  Fill, least to most  Fill,      No fill, least to    No fill,
                    (ns)                 mean (ns)  most (ns)            mean (ns)
 =========  ======  ===================  =========  ===================  =========
-``clk``    slow    1.61 to 2.18         1.980      1.48 to 2.03         1.839
-``clk``    typ     1.08 to 1.48         1.329      1.00 to 1.37         1.235
-``clk``    fast    0.77 to 1.07         0.946      0.71 to 0.98         0.880
-``pclk``   slow    0.71 to 0.77         0.737      0.69 to 0.75         0.714
-``pclk``   typ     0.46 to 0.52         0.482      0.44 to 0.50         0.466
-``pclk``   fast    0.32 to 0.37         0.338      0.31 to 0.36         0.328
-``tck``    slow    1.15 to 1.20         1.174      1.07 to 1.11         1.087
-``tck``    typ     0.75 to 0.79         0.771      0.70 to 0.73         0.715
-``tck``    fast    0.53 to 0.57         0.546      0.49 to 0.52         0.506
+``clk``    slow    1.64 to 2.39         1.968      1.50 to 2.27         1.850
+``clk``    typ     1.08 to 1.56         1.300      0.99 to 1.48         1.223
+``clk``    fast    0.76 to 1.08         0.916      0.70 to 1.03         0.863
+``pclk``   slow    0.56 to 0.61         0.581      0.54 to 0.58         0.559
+``pclk``   typ     0.37 to 0.41         0.381      0.35 to 0.39         0.367
+``pclk``   fast    0.25 to 0.29         0.268      0.25 to 0.28         0.259
+``tck``    slow    0.66 to 0.75         0.692      0.63 to 0.68         0.649
+``tck``    typ     0.42 to 0.50         0.450      0.40 to 0.45         0.422
+``tck``    fast    0.28 to 0.35         0.310      0.27 to 0.31         0.292
 =========  ======  ===================  =========  ===================  =========
 
 The least ``clk`` delay is at an SRAM clock pin, which the tree clocks ahead of the macro's read registers. The port
@@ -503,41 +512,42 @@ The project's clock report (``make clock-report``) measures the trees against th
 bound. It takes the late arrival at every register and macro clock pin in ``func``, with the 5% OCV derate and the
 budgets' ``sg13g2_buf_4`` driving the clock pin, so its figures lie above those of the models. The register skew is
 the spread over the register clock pins, and the macro offset the largest distance of a macro clock pin from the
-mean register arrival. Its results on release 2.2's hand-off parasitics follow, from the arrivals and the clock
-report of run 65, per clock pin, corner and fill bound, with the budget of each figure (specification, section
+mean register arrival. Its results on release 2.3's hand-off parasitics follow, from the arrivals and the clock
+report of run 73, per clock pin, corner and fill bound, with the budget of each figure (specification, section
 7.1.1). The chip's clock tree should count the block's ``clk`` insertion delay as the figures with fill at the slow
 corner for setup and without fill at the fast corner for hold.
 
 =========  ======  =======  ======  =========  ==================  ==================  =================
 Clock      Corner  Bound    Pins    Mean (ns)  Least to most (ns)  Register skew (ns)  Macro offset (ns)
 =========  ======  =======  ======  =========  ==================  ==================  =================
-``clk``    slow    fill     18,613  2.229      1.851 to 2.411      0.303 of 0.20       0.378 of 0.50
-``clk``    slow    no fill  18,613  2.061      1.694 to 2.237      0.280 of 0.20       0.367 of 0.50
-``clk``    typ     fill     18,613  1.487      1.235 to 1.622      0.248 of 0.18       0.252 of 0.50
-``clk``    typ     no fill  18,613  1.377      1.133 to 1.502      0.217 of 0.18       0.245 of 0.50
-``clk``    fast    fill     18,613  1.051      0.868 to 1.164      0.213 of 0.16       0.184 of 0.50
-``clk``    fast    no fill  18,613  0.976      0.802 to 1.067      0.171 of 0.16       0.175 of 0.50
-``pclk``   slow    fill     71      1.018      0.999 to 1.047      0.048 of 0.40       none
-``pclk``   slow    no fill  71      0.967      0.948 to 0.994      0.046 of 0.40       none
-``pclk``   typ     fill     71      0.641      0.621 to 0.673      0.052 of 0.40       none
-``pclk``   typ     no fill  71      0.609      0.589 to 0.640      0.051 of 0.40       none
-``pclk``   fast    fill     71      0.429      0.409 to 0.461      0.052 of 0.40       none
-``pclk``   fast    no fill  71      0.411      0.392 to 0.442      0.049 of 0.40       none
-``tck``    slow    fill     53      1.289      1.277 to 1.313      0.036 of 1.00       none
-``tck``    slow    no fill  53      1.196      1.186 to 1.212      0.026 of 1.00       none
-``tck``    typ     fill     53      0.846      0.836 to 0.863      0.027 of 1.00       none
-``tck``    typ     no fill  53      0.785      0.777 to 0.798      0.021 of 1.00       none
-``tck``    fast    fill     53      0.598      0.590 to 0.613      0.023 of 1.00       none
-``tck``    fast    no fill  53      0.555      0.548 to 0.566      0.018 of 1.00       none
+``clk``    slow    fill     18,733  2.169      1.830 to 2.595      0.518 of 0.20       0.339 of 0.50
+``clk``    slow    no fill  18,733  2.041      1.677 to 2.465      0.509 of 0.20       0.365 of 0.50
+``clk``    typ     fill     18,733  1.430      1.206 to 1.685      0.323 of 0.18       0.225 of 0.50
+``clk``    typ     no fill  18,733  1.348      1.111 to 1.601      0.314 of 0.18       0.237 of 0.50
+``clk``    fast    fill     18,733  1.006      0.845 to 1.165      0.223 of 0.16       0.160 of 0.50
+``clk``    fast    no fill  18,733  0.949      0.781 to 1.107      0.221 of 0.16       0.169 of 0.50
+``pclk``   slow    fill     71      0.826      0.815 to 0.846      0.031 of 0.40       none
+``pclk``   slow    no fill  71      0.782      0.772 to 0.799      0.027 of 0.40       none
+``pclk``   typ     fill     71      0.520      0.510 to 0.542      0.032 of 0.40       none
+``pclk``   typ     no fill  71      0.494      0.484 to 0.513      0.029 of 0.40       none
+``pclk``   fast    fill     71      0.349      0.337 to 0.371      0.034 of 0.40       none
+``pclk``   fast    no fill  71      0.332      0.320 to 0.351      0.031 of 0.40       none
+``tck``    slow    fill     53      0.961      0.942 to 1.012      0.071 of 1.00       none
+``tck``    slow    no fill  53      0.884      0.875 to 0.911      0.036 of 1.00       none
+``tck``    typ     fill     53      0.602      0.579 to 0.644      0.065 of 1.00       none
+``tck``    typ     no fill  53      0.557      0.541 to 0.579      0.038 of 1.00       none
+``tck``    fast    fill     53      0.397      0.370 to 0.429      0.059 of 1.00       none
+``tck``    fast    no fill  53      0.369      0.348 to 0.387      0.039 of 1.00       none
 =========  ======  =======  ======  =========  ==================  ==================  =================
 
 The ``pclk`` and ``tck`` trees and every macro offset lie within their budgets. The ``clk`` tree misses its latest
-insertion delay and its register skew at every corner and bound, which release 2.2 lists as a miss with these
-figures (row ``clock_report_2_2`` of ``signoff/pending``, section 14), so the clock report passes. The ``clk`` pins
-include the 180 spare flops of section 13.
+insertion delay and its register skew at every corner and bound, which release 2.3 lists as a miss with these figures
+(row ``clock_report_2_3`` of ``signoff/pending``, section 14), so the clock report, which ran in the make call of run
+74, passes. The ``clk`` pins include the 165 spare flops of section 13.
 
-The sign-off's ``clocks`` check, which measures the spread of the port registers and the clock slew on the
-sign-off's own parasitics, passed its 22 items in run 66, with a port skew of 78 ps and a clock skew of 0.263 ns.
+The sign-off's ``clocks`` check, which measures the spread of the port registers and the clock slew on the sign-off's
+own parasitics, passed its 22 items in run 74, with a port skew of 86 ps (``clk`` in ``shift`` at slow, 38 ps in ``func``) and a
+clock skew of 0.483 ns.
 
 6.3 Noise on reset, clock and test nets
 ---------------------------------------
@@ -546,45 +556,48 @@ The project's noise check (``make noise-check``) estimates the peak noise that s
 every reset, clock and test-control net, as a share of the supply, against the limit of 0.30 that the specification
 derives from the receivers' thresholds (Tubeworm-RSM specification and floorplan, section 7.3).
 
-The layout quiets the reset and test nets by a noise ECO in two rounds. The first works on the routed design, and
+The layout quiets the reset and test nets by a noise ECO in three rounds. The first works on the routed design,
 the second on the design after the sizing for fill, whose rerouted nets can run beside a net that the first round
-quieted. Each round extracts the router's own parasitics of its design, and the noise check selects every reset and
-test net whose peak exceeds 0.20 of the supply at the slow or the fast corner. Each selected net's driver becomes
-``sg13g2_buf_4`` or ``sg13g2_inv_4`` where it was weaker, the net gets a non-default rule of twice the spacing, the
-cells that grew are legalized and every net of a cell that grew or moved is routed again. Clock nets over the bound
-are left as the tree builder made them. The final stage fills the design after the second round. The rounds of run
-65 did the following.
+quieted, and the last on the design after the second round, whose own reroutes can do the same. Each round extracts
+the router's own parasitics of its design, and the noise check selects every reset and test net whose peak exceeds
+0.20 of the supply at the slow or the fast corner. The last round takes only the nets over 0.25, so that its own
+reroutes stay few. Each selected net's driver becomes ``sg13g2_buf_4`` or ``sg13g2_inv_4`` where it was weaker, the
+net gets a non-default rule of twice the spacing, the cells that grew are legalized and every net of a cell that
+grew or moved is routed again. Clock nets over the bound are left as the tree builder made them. The final stage
+fills the design after the last round. The rounds of run 73 did the following.
 
-=======================================  ==========================  ==========================
-Figure                                   After routing               After the sizing for fill
-=======================================  ==========================  ==========================
-Nets over 0.20                           472                         151
-Test-control nets on the spacing rule    383                         72
-Reset nets on the spacing rule           28                          15
-Drivers sized up to 4x                   407                         49
-Clock nets left as built                 61                          64
-Cells sized or moved                     3,962                       775
-Nets routed again                        8,115                       1,725
-=======================================  ==========================  ==========================
+=======================================  ==================  ==========================  ==================
+Figure                                   After routing       After the sizing for fill   After round two
+=======================================  ==================  ==========================  ==================
+Bound (share of the supply)              0.20                0.20                        0.25
+Nets over the bound                      422                 131                         21
+Test-control nets on the spacing rule    335                 44                          6
+Reset nets on the spacing rule           22                  23                          1
+Drivers sized up to 4x                   352                 47                          1
+Clock nets left as built                 65                  64                          14
+Cells sized or moved                     4,710               982                         4
+Nets routed again                        9,616               2,151                       14
+=======================================  ==================  ==========================  ==================
 
-The check's results on release 2.2's layout (run 65) follow, on the hand-off parasitics with the fill tied to ground
-and without fill and on the router's own parasitics, which count coupling at every spacing. Each run covers 1,043
-reset nets, 3,351 clock nets and 3,937 test nets.
+The check's results on release 2.3's layout (run 73) follow, on the hand-off parasitics with the fill tied to
+ground and without fill and on the router's own parasitics, which count coupling at every spacing. Each run covers
+1,060 reset nets, 3,756 clock nets and 3,875 test nets.
 
 ======  ==========  ============  ============  ============  ===========
 Corner  Parasitics  Reset worst   Clock worst   Test worst    ``trst_n``
 ======  ==========  ============  ============  ============  ===========
-slow    fill        0.142         0.129         0.174         0.001
-slow    no fill     0.148         0.131         0.182         0.001
-fast    fill        0.140         0.114         0.148         0.001
-fast    no fill     0.146         0.118         0.154         0.001
-slow    router's    0.231         0.245         0.254         0.091
-fast    router's    0.239         0.267         0.271         0.091
+slow    fill        0.184         0.110         0.211         0.003
+slow    no fill     0.187         0.112         0.219         0.003
+fast    fill        0.159         0.101         0.188         0.003
+fast    no fill     0.161         0.103         0.194         0.003
+slow    router's    0.246         0.247         0.244         0.006
+fast    router's    0.260         0.274         0.253         0.006
 ======  ==========  ============  ============  ============  ===========
 
-No net exceeds the limit in any run. The largest figure, 0.271 on a test-control net (``net143728``) at fast on the
-router's parasitics, lies 0.029 under the limit. Every clock net stays at or under 0.267, the figure of a net of the
-``clk`` tree (``clknet_8_162__f_clk``) in the same run, and every reset net at or under 0.239.
+No net exceeds the limit in any run. The largest figure, 0.274 at fast on the router's parasitics, is that of a
+net of the ``clk`` tree behind the clock gate of lane 1's branch B Chien search
+(``clknet_leaf_19_u_lane_1__u_dec_b_u_chien__0001_``), and lies 0.026 under the limit. Every reset net stays at or
+under 0.260, the figure of ``rst_n`` in the same run, and every test-control net at or under 0.253.
 
 7 Port timing
 =============
@@ -620,24 +633,24 @@ and clock uncertainty. Setup is how long before the clock edge the data must be 
 it the data must stay, and clock to output is the time from the edge to the data at the pin. A negative setup or
 hold is a requirement that is met that long on the other side of the edge.
 
-The figures of run 65 follow in ns, as the range over the pins of each group at each corner, with the fill tied to
+The figures of run 73 follow in ns, as the range over the pins of each group at each corner, with the fill tied to
 ground and without fill, counted from the rising edge at the ``clk`` pin with the budgets' driver.
 
 =============================================  ==================  ==================  ==================
 Group, figure and bound                        slow                typ                 fast
 =============================================  ==================  ==================  ==================
-``rxa_*`` setup, fill                          -0.8942 to -0.7574  -0.6117 to -0.5458  -0.4504 to -0.4179
-``rxa_*`` setup, no fill                       -0.7266 to -0.5934  -0.5101 to -0.4407  -0.3811 to -0.3436
-``rxa_*`` hold, fill                           1.2011 to 1.3295    0.8334 to 0.9002    0.6177 to 0.6484
-``rxa_*`` hold, no fill                        1.0203 to 1.1466    0.7181 to 0.7876    0.5368 to 0.5683
-``rxb_*`` setup, fill                          -0.8563 to -0.7286  -0.5955 to -0.5288  -0.4467 to -0.4075
-``rxb_*`` setup, no fill                       -0.6886 to -0.5620  -0.4917 to -0.4222  -0.3725 to -0.3318
-``rxb_*`` hold, fill                           1.1724 to 1.2948    0.8167 to 0.8842    0.6069 to 0.6446
-``rxb_*`` hold, no fill                        0.9891 to 1.1087    0.6991 to 0.7697    0.5244 to 0.5635
-``tx_*`` clock to output, earliest, fill       2.6440 to 2.9116    1.7159 to 1.8715    1.1815 to 1.2780
-``tx_*`` clock to output, earliest, no fill    2.4421 to 2.6574    1.6003 to 1.7134    1.1060 to 1.1724
-``tx_*`` clock to output, latest, fill         2.9934 to 3.3228    1.9679 to 2.1507    1.3581 to 1.4720
-``tx_*`` clock to output, latest, no fill      2.7707 to 3.0346    1.8280 to 1.9693    1.2644 to 1.3526
+``rxa_*`` setup, fill                          -0.8767 to -0.7270  -0.5844 to -0.5071  -0.4206 to -0.3806
+``rxa_*`` setup, no fill                       -0.7350 to -0.6008  -0.4958 to -0.4267  -0.3622 to -0.3266
+``rxa_*`` hold, fill                           1.1686 to 1.3220    0.7937 to 0.8748    0.5751 to 0.6122
+``rxa_*`` hold, no fill                        1.0271 to 1.1667    0.7059 to 0.7787    0.5154 to 0.5481
+``rxb_*`` setup, fill                          -0.8370 to -0.6900  -0.5656 to -0.4842  -0.4134 to -0.3649
+``rxb_*`` setup, no fill                       -0.7041 to -0.5627  -0.4816 to -0.4033  -0.3577 to -0.3110
+``rxb_*`` hold, fill                           1.1316 to 1.2785    0.7687 to 0.8532    0.5585 to 0.6053
+``rxb_*`` hold, no fill                        0.9899 to 1.1314    0.6803 to 0.7615    0.4992 to 0.5441
+``tx_*`` clock to output, earliest, fill       2.4617 to 2.6980    1.6119 to 1.7434    1.1247 to 1.2012
+``tx_*`` clock to output, earliest, no fill    2.2864 to 2.4894    1.5023 to 1.6158    1.0502 to 1.1169
+``tx_*`` clock to output, latest, fill         2.7870 to 3.0735    1.8329 to 1.9969    1.2887 to 1.3810
+``tx_*`` clock to output, latest, no fill      2.5918 to 2.8349    1.7108 to 1.8502    1.2063 to 1.2862
 =============================================  ==================  ==================  ==================
 
 The same figures counted from the mean ``clk`` arrival at the registers, which the budgets count from, follow. The
@@ -647,47 +660,47 @@ arrivals.
 =============================================  ==================  ==================  ==================
 Group, figure and bound                        slow                typ                 fast
 =============================================  ==================  ==================  ==================
-Mean ``clk`` arrival, fill                     2.1002              1.3969              0.9836
-Mean ``clk`` arrival, no fill                  1.9398              1.2924              0.9121
-``rxa_*`` setup, fill                          1.2060 to 1.3428    0.7852 to 0.8511    0.5332 to 0.5657
-``rxa_*`` setup, no fill                       1.2132 to 1.3463    0.7823 to 0.8517    0.5309 to 0.5685
-``rxa_*`` hold, fill                           -0.8991 to -0.7707  -0.5635 to -0.4966  -0.3659 to -0.3352
-``rxa_*`` hold, no fill                        -0.9194 to -0.7932  -0.5743 to -0.5048  -0.3752 to -0.3438
-``rxb_*`` setup, fill                          1.2439 to 1.3716    0.8014 to 0.8680    0.5370 to 0.5761
-``rxb_*`` setup, no fill                       1.2511 to 1.3778    0.8007 to 0.8701    0.5395 to 0.5802
-``rxb_*`` hold, fill                           -0.9278 to -0.8054  -0.5801 to -0.5127  -0.3767 to -0.3391
-``rxb_*`` hold, no fill                        -0.9507 to -0.8310  -0.5933 to -0.5227  -0.3876 to -0.3486
-``tx_*`` clock to output, earliest, fill       0.5439 to 0.8114    0.3190 to 0.4746    0.1979 to 0.2944
-``tx_*`` clock to output, earliest, no fill    0.5023 to 0.7177    0.3079 to 0.4210    0.1939 to 0.2603
-``tx_*`` clock to output, latest, fill         0.8933 to 1.2226    0.5710 to 0.7538    0.3744 to 0.4884
-``tx_*`` clock to output, latest, no fill      0.8310 to 1.0948    0.5356 to 0.6769    0.3523 to 0.4405
+Mean ``clk`` arrival, fill                     2.0432              1.3439              0.9416
+Mean ``clk`` arrival, no fill                  1.9217              1.2650              0.8874
+``rxa_*`` setup, fill                          1.1665 to 1.3162    0.7595 to 0.8368    0.5210 to 0.5610
+``rxa_*`` setup, no fill                       1.1866 to 1.3208    0.7692 to 0.8383    0.5252 to 0.5608
+``rxa_*`` hold, fill                           -0.8746 to -0.7212  -0.5501 to -0.4690  -0.3665 to -0.3294
+``rxa_*`` hold, no fill                        -0.8945 to -0.7550  -0.5591 to -0.4863  -0.3720 to -0.3392
+``rxb_*`` setup, fill                          1.2062 to 1.3532    0.7783 to 0.8596    0.5282 to 0.5767
+``rxb_*`` setup, no fill                       1.2176 to 1.3589    0.7834 to 0.8617    0.5297 to 0.5763
+``rxb_*`` hold, fill                           -0.9116 to -0.7647  -0.5751 to -0.4906  -0.3831 to -0.3363
+``rxb_*`` hold, no fill                        -0.9317 to -0.7903  -0.5847 to -0.5035  -0.3881 to -0.3433
+``tx_*`` clock to output, earliest, fill       0.4184 to 0.6548    0.2680 to 0.3995    0.1831 to 0.2596
+``tx_*`` clock to output, earliest, no fill    0.3648 to 0.5677    0.2373 to 0.3508    0.1628 to 0.2295
+``tx_*`` clock to output, latest, fill         0.7438 to 1.0303    0.4890 to 0.6531    0.3471 to 0.4394
+``tx_*`` clock to output, latest, no fill      0.6701 to 0.9132    0.4458 to 0.5852    0.3189 to 0.3989
 =============================================  ==================  ==================  ==================
 
-The largest setup and the least hold of branch B are both at ``rxb_data[2]`` at every corner and bound. Branch A's
-largest setup is at ``rxa_data[9]``, and at fast with fill at ``rxa_tag[4]``, and its least hold at one of these
-two. The receive setup spreads over 0.13 ns at slow with fill on branch B against 0.14 ns on branch A. The merged
-port's latest clock to output is at ``tx_status[8]`` at every corner and bound.
+The largest setup and the least hold of branch B are both at ``rxb_data[28]`` at every corner and bound. Branch A's
+largest setup is at ``rxa_data[3]`` at every corner and bound, and so is its least hold, except at typ with fill,
+where it is at ``rxa_data[24]``. The receive setup spreads over 0.15 ns at slow with fill on both branches. The merged
+port's latest clock to output is at ``tx_status[17]`` at every corner and bound.
 
 7.3 Pin capacitance
 -------------------
 
-The models of run 65 give the following input capacitance, the largest of each group. The figures are those of the
+The models of run 73 give the following input capacitance, the largest of each group. The figures are those of the
 models with fill, which give the larger capacitance at every pin.
 
 ===================================================  ===========  ===========  ===========
 Inputs                                               slow (fF)    typ (fF)     fast (fF)
 ===================================================  ===========  ===========  ===========
-``clk``                                              53.8         51.1         48.8
-``pclk``                                             123.0        112.9        103.2
-``tck``                                              14.7         14.7         14.8
-``rxa_*``, ``rxb_*`` (``rxb_start``)                 11.8         11.0         10.2
-APB inputs (``paddr[9]``)                            140.5        125.8        111.2
-``rst_n``                                            28.6         27.1         25.7
-``presetn``                                          9.5          9.0          8.5
-``trst_n``                                           16.6         15.3         13.9
-``test_mode``                                        11.1         10.3         9.6
-``scan_en``                                          20.1         20.3         21.0
-``scan_in``, ``tms``, ``tdi`` (``scan_in[6]``)       498.9        445.9        393.0
+``clk``                                              30.7         30.5         30.6
+``pclk``                                             103.8        95.8         88.1
+``tck``                                              116.3        105.4        94.6
+``rxa_*``, ``rxb_*`` (``rxb_tag[11]``)               11.8         10.9         10.1
+APB inputs (``paddr[9]``)                            201.0        179.9        158.8
+``rst_n``                                            203.2        181.9        160.7
+``presetn``                                          17.3         16.1         14.9
+``trst_n``                                           9.3          8.7          8.2
+``test_mode``                                        9.2          8.6          8.1
+``scan_en``                                          38.5         36.7         35.5
+``scan_in``, ``tms``, ``tdi`` (``scan_in[6]``)       361.1        322.8        284.7
 ===================================================  ===========  ===========  ===========
 
 8 Modes
@@ -770,19 +783,21 @@ domain. The chains are stitched by location after the first global placement, so
 placement. No chain ends on a synchronizer's first stage or on a receive or merged port register. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its clock. Chain 15 ends on the two flops behind
 ``tdo`` and ``tdo_en``, which take the falling edge of ``tck``, so a bit crosses it in one cycle less than its
-length and ``scan_out[15]`` changes on the falling edge. The chains of run 65's layout follow.
+length and ``scan_out[15]`` changes on the falling edge. A buffer beside each chain's last flop
+(``scan_end_buffer_0`` to ``_15``) drives the wire to the scan-out buffer at the pin, which keeps that wire's load off
+the flop's own logic. The chains of run 73's layout follow.
 
 ==========================================  ========  ===========  ============  =========
 Chains                                      Clock     Flops each   Shift cycles  Inverting
 ==========================================  ========  ===========  ============  =========
-2, 6 and 11                                 ``clk``   1,316        1,316         no
-0, 1, 3 to 5, 7 to 10, 12 and 13            ``clk``   1,315        1,315         no
+0 to 2, 4 to 9 and 11 to 13                 ``clk``   1,325        1,325         no
+3 and 10                                    ``clk``   1,324        1,324         no
 14                                          ``pclk``  71           71            no
 15                                          ``tck``   53           52            no
-all                                                   18,537
+all                                                   18,672
 ==========================================  ========  ===========  ============  =========
 
-The 180 spare flops of section 13 are scan flops as well (``sg13g2_sdfrbpq_1``) but lie on no chain. Each has its
+The 165 spare flops of section 13 are scan flops as well (``sg13g2_sdfrbpq_1``) but lie on no chain. Each has its
 clock on the ``clk`` tree and its ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low, so it stays in reset, takes no
 scan data and drives nothing. A pattern generator must treat them as flops that scan neither loads nor reads.
 
@@ -798,13 +813,13 @@ The chains are loaded and unloaded as follows.
    leaves its domain.
 3. Drive ``scan_in[i]`` after each rising edge of the chain's clock and read ``scan_out[i]`` before the next
    rising edge.
-4. A full load takes the chain's shift cycles from the table above, 1,315 or 1,316 on the ``clk`` chains. The first bit
+4. A full load takes the chain's shift cycles from the table above, 1,324 or 1,325 on the ``clk`` chains. The first bit
    shifted in ends in the flop nearest ``scan_out[i]``, and the bits unloaded during a load are the chain's previous
    contents, the last flop's first.
 5. Stop the clocks before ``scan_en`` or ``test_mode`` changes.
 
-The timing of ``shift`` in run 65, at 20 MHz with the hand-off parasitics and the fill tied to ground, gives setup
-+13.039 ns at slow and hold +0.090 ns at fast (section 2.6).
+The timing of ``shift`` in run 73, at 20 MHz with the hand-off parasitics and the fill tied to ground, gives setup
++13.0538 ns at slow and hold +0.0665 ns at fast (section 2.6).
 
 10.3 Registers added by a metal change
 --------------------------------------
@@ -835,9 +850,9 @@ the simulator, without cell delays, with ``clk`` at 20 MHz, ``pclk`` at 10 MHz a
 that strays into another domain shifts at the wrong rate and fails. Its self-test ties ``scan_in[3]`` low and must
 see both the trace and the shift fail at chain 3.
 
-Both the trace and the shift passed on all 16 chains of run 65's layout, with the chain lengths of the table above
-(18,537 flops), and left only the 180 tied-off spare flops off the chains. The self-test failed the trace and the
-shift at chain 3, as it must.
+Both the trace and the shift passed on all 16 chains of run 73's layout in the make call of run 74, with the chain
+lengths of the table above (18,672 flops), and left only the 165 tied-off spare flops off the chains. The self-test
+failed the trace and the shift at chain 3, as it must.
 
 11 IR drop
 ==========
@@ -847,31 +862,31 @@ The specification allows a static drop of 2% per rail at 1.25 times the peak wor
 whole path from the chip's supply to the cells. The block's own drop is measured from its pins, which the analysis
 feeds as ideal sources, so the chip's grid up to the pins may take what the block leaves of the limit.
 
-The share of each rail follows, from the sign-off's ``ir`` check of run 66 at the power and currents of section 4.
+The share of each rail follows, from the sign-off's ``ir`` check of run 74 at the power and currents of section 4.
 The figures at 1.25 times the power are scaled linearly, as static drop is.
 
 =========================================  ===========================  ===========================
 Figure                                     ``VDD``                      ``VSS``
 =========================================  ===========================  ===========================
 Limit at the workload's power              19.2 mV (1.6%)               19.2 mV (1.6%)
-Block, worst from its pins                 14.61 mV (1.218%)            13.98 mV (1.165%)
-Block, worst point (x, y in um)            (1,325.72, 101.61), south    (971.28, 97.89), south band
+Block, worst from its pins                 15.78 mV (1.315%)            14.63 mV (1.219%)
+Block, worst point (x, y in um)            (2,264.6, 199.9), lane 3     (837.5, 82.9), south band
                                            band
-Block's share of the limit                 76.1%                        72.8%
-Left for the chip up to the pins           4.59 mV (0.382%)             5.22 mV (0.435%)
+Block's share of the limit                 82.2%                        76.2%
+Left for the chip up to the pins           3.42 mV (0.285%)             4.57 mV (0.381%)
 Limit at 1.25 times the power              24.0 mV (2%)                 24.0 mV (2%)
-Block at 1.25 times the power              18.27 mV                     17.48 mV
-Left for the chip at 1.25 times            5.73 mV                      6.52 mV
-Chip's grid to all six pins, at most       27.6 mohm                    31.5 mohm
+Block at 1.25 times the power              19.73 mV                     18.29 mV
+Left for the chip at 1.25 times            4.27 mV                      5.71 mV
+Chip's grid to all six pins, at most       19.6 mohm                    26.2 mohm
 =========================================  ===========================  ===========================
 
 The last row is the drop left for the chip divided by the rail's current, for a chip grid that feeds the six pins
-of a rail evenly. Both grids must be sized against the same limit before either is frozen. The worst point of each
-rail lies in the south band, 1,751 um and 1,754 um south of the north edge, at a buffer of the ``clk`` tree among
-the aligner's cells (Tubeworm-RSM static IR drop report, section 7). The block takes about three quarters of the
-limit, against under half in release 1.1, so a chip grid sized for release 1.1 (97.7 mohm on ``VDD``) does not
-serve release 2.2. Release 2.0 left 31.1 mohm on ``VDD`` (run 25), so a chip grid sized for it must also come down
-to 27.6 mohm.
+of a rail evenly. Both grids must be sized against the same limit before either is frozen. The worst point of
+``VDD`` lies in lane 3's band, 1,652 um south of the north edge, at a buffer of the ``clk`` tree behind the clock gate
+of lane 3's branch B Chien search, and that of ``VSS`` in the south band, 1,769 um south of the north edge, at a
+repair buffer. The block takes about four fifths of the limit, against under half in release 1.1, so a chip grid
+sized for release 1.1 (97.7 mohm on ``VDD``) does not serve release 2.3. Release 2.0 left 31.1 mohm on ``VDD`` (run
+25), so a chip grid sized for it must also come down to 19.6 mohm.
 
 12 Memory BIST
 ==============
@@ -971,45 +986,40 @@ tree. One row of groups lies 40 um below the keep-out of each lane's macro strip
 south edge, and the groups are spaced along the rows so that no point of the core lies more than 250 um from a
 group's centre.
 
-The spare cells of run 65's layout follow.
+The spare cells of run 73's layout follow.
 
 =========================================  ==================================================================
 Figure                                     Value
 =========================================  ==================================================================
-Groups                                     60, in 5 rows of 12, 240.9 um apart, centres from x = 140.4 um to
-                                           2,790.5 um
-Rows (cell row of the groups, y um)        79.38 (south band), 385.56 (lane 3), 801.36 (lane 2),
-                                           1,217.16 (lane 1), 1,636.74 (lane 0)
+Groups                                     55, in 5 rows of 11, 262.8 um apart, centres from x = 151.4 um to
+                                           2,779.4 um
+Rows (cell row of the groups, y um)        79.38 (south band), 389.34 (lane 3), 805.14 (lane 2),
+                                           1,220.94 (lane 1), 1,636.74 (lane 0)
 Group size                                 one cell row, 99.36 um wide
-Cells                                      1,620 (1,260 spare cells and 360 tie cells)
-Share of the instances (layout check)      0.90% of 179,252 instances without fill, decap and diodes
-Largest distance to a row (flow)           209.8 um
-Furthest core point (flow)                 238.9 um from a group's centre
-Furthest core point (layout check)         239.1 um from a group's centre, at (2,911, 1,013) um, and 216.5 um
+Cells                                      1,485 (1,155 spare cells and 330 tie cells)
+Share of the instances (layout check)      0.82% of 180,381 instances without fill, decap and diodes
+Largest distance to a row (flow)           207.9 um
+Furthest core point (flow)                 244.2 um from a group's centre
+Furthest core point (layout check)         244.5 um from a group's centre, at (2,911, 1,433) um, and 219.9 um
                                            from a group's nearest cell
-Free                                       all 1,260: 180 ``sg13g2_sdfrbpq_1``, 240 ``sg13g2_nand2_1``,
-                                           240 ``sg13g2_nor2_1``, 240 ``sg13g2_inv_2``, 180 ``sg13g2_buf_2``,
-                                           180 ``sg13g2_a21oi_1``
+Free                                       all 1,155: 165 ``sg13g2_sdfrbpq_1``, 220 ``sg13g2_nand2_1``,
+                                           220 ``sg13g2_nor2_1``, 220 ``sg13g2_inv_2``, 165 ``sg13g2_buf_2``,
+                                           165 ``sg13g2_a21oi_1``
 =========================================  ==================================================================
 
 14 Open items
 =============
 
-The following is open for release 2.2. The decap share, which run 58's layout missed, is met by run 65's layout
-(section 3.3) and is no longer open.
+The following is open for release 2.3.
 
-* The release pass (``signoff run --release``) of run 66's sign-off was not run.
 * The ``clk`` tree misses the specification's latest insertion delay and register skew at every corner and bound
-  (section 6.2), a listed miss of release 2.2. A trunk laid out from the floorplan was tried in trial layouts and
+  (section 6.2), a listed miss of release 2.3. A trunk laid out from the floorplan was tried in trial layouts and
   broke targets held from release 2.0, so the tree stays the tree builder's.
-* The aligner keeps a release that went without a branch for 4,082 cycles. A copy of that branch that starts later
-  than that after its tag's release time, and is not late by its tag or its own release time, starts a new
-  sequence, so its frame leaves a second time. Such a copy lies far beyond the window.
-* A copy of the later branch that starts 1,004 to 1,007 cycles after its partner's start beat is dropped, although
-  the partner was already dropped at the slot limit, so that frame is lost. The case lies beyond the window, and no
-  bench run covers it.
+* The decap covers 48.47% of the free row area against the specification's 50% (section 3.3), a listed miss of
+  release 2.3. The flow found room for 534,395 um2 of decap on the global routes, and the cause of the smaller room
+  was not analysed. The attempts on the share made for release 2.2 were not tried again on release 2.3's RTL.
 * No capture mode is constrained or timed (``test_mode`` 1 with ``scan_en`` 0), and no test patterns have been
-  generated, so there is no stuck-at coverage. A pattern generator must treat the 180 spare flops as flops that scan
+  generated, so there is no stuck-at coverage. A pattern generator must treat the 165 spare flops as flops that scan
   neither loads nor reads.
 * The two hand-off bounds bracket each wire's capacitance, not each path's slack (section 2.6).
 * The abstract leaves the chip no routing over the block (section 5).
@@ -1028,14 +1038,15 @@ SIGNOFF_FLAGS=--record`` on a fresh clone of that commit with an empty build fol
 ``make release-1.1``, which writes its views into ``build/eco1/handoff/`` of a work tree of that commit under
 ``build/releases/1.1/``.
 
-The figures of release 1.1 that a chip needs follow beside those of release 2.2, whose column gives run 65's layout.
-The rows of power, supply current, drop and chip grid in that column come from that layout's sign-off, run 66
-(sections 4 and 11). The four-lane block of releases 2.0 to 2.2 is a new block with its own outline, pins and views.
+The figures of release 1.1 that a chip needs follow beside those of release 2.3, whose column gives run 73's
+layout. The rows of power, supply current, drop and chip grid in that column come from that layout's sign-off, run
+74 (sections 4 and 11). The four-lane block of releases 2.0 to 2.3 is a new block with its own outline, pins and
+views.
 
 =====================================  ============================================  ====================================
-Figure                                 Release 1.1 (run 10)                          Release 2.2 (run 65)
+Figure                                 Release 1.1 (run 10)                          Release 2.3 (run 73)
 =====================================  ============================================  ====================================
-Block and ``ID``                       ``tubeworm``, 0x54570101                      ``tubeworm4``, 0x54570202
+Block and ``ID``                       ``tubeworm``, 0x54570101                      ``tubeworm4``, 0x54570203
 Lanes and SRAMs                        3 and 15                                      4 and 20
 Die                                    2,530.56 x 1,602.72 um                        2,931.36 x 1,852.20 um
 Core                                   2,490.24 x 1,557.36 um at (20.16, 22.68) um   2,891.04 x 1,806.84 um at
@@ -1047,25 +1058,25 @@ Views                                  ``tubeworm.*``, one SDC of ``func``,     
                                        parasitics without fill                       parasitics and models with the fill
                                                                                      tied to ground and without fill
 Model check                            slow and fast, 502 figures each, largest      slow, typ and fast at both bounds,
-                                       -11.9 ps (``scan_in[9]`` setup)               567 figures each, largest -12.5 ps
+                                       -11.9 ps (``scan_in[9]`` setup)               567 figures each, largest -12.6 ps
                                                                                      (``scan_in[7]`` setup)
-``clk`` insertion delay in the models  1.44 to 1.98 ns, mean 1.825 ns                1.61 to 2.18 ns, mean 1.980 ns with
-at slow                                                                              fill, and 1.48 to 2.03 ns, mean
-                                                                                     1.839 ns without
-Workload power                         125.58 mW, reset to the end of traffic        199.13 mW, busy window
-Supply current a rail                  104.63 mA, 16.26 to 17.98 mA a pin            165.94 mA, 24.33 to 30.95 mA a pin
-Block's static drop, ``VDD``, ``VSS``  8.97 and 8.14 mV                              14.61 and 13.98 mV
-Chip's grid to all six pins, at most   97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``   27.6 mohm on ``VDD``, 31.5 mohm on
+``clk`` insertion delay in the models  1.44 to 1.98 ns, mean 1.825 ns                1.64 to 2.39 ns, mean 1.968 ns with
+at slow                                                                              fill, and 1.50 to 2.27 ns, mean
+                                                                                     1.850 ns without
+Workload power                         125.58 mW, reset to the end of traffic        209.43 mW, busy window
+Supply current a rail                  104.63 mA, 16.26 to 17.98 mA a pin            174.53 mA, per pin not derived
+Block's static drop, ``VDD``, ``VSS``  8.97 and 8.14 mV                              15.78 and 14.63 mV
+Chip's grid to all six pins, at most   97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``   19.6 mohm on ``VDD``, 26.2 mohm on
                                                                                      ``VSS``
-Scan chains                            16, ``clk`` chains of 968 and 969 flops,      16, ``clk`` chains of 1,315 and
-                                       13,676 flops                                  1,316 flops, 18,537 flops
+Scan chains                            16, ``clk`` chains of 968 and 969 flops,      16, ``clk`` chains of 1,324 and
+                                       13,676 flops                                  1,325 flops, 18,672 flops
 MBIST_STATUS                           17 bits                                       22 bits
-Spare cells                            84 groups of 15 and their ties, plain flops,  60 groups of 27, scan flops, 1,260
+Spare cells                            84 groups of 15 and their ties, plain flops,  55 groups of 27, scan flops, 1,155
                                        1,243 free after the change                   free
 =====================================  ============================================  ====================================
 
 Release 1.1's notes left open a typ model without a comparison, port timing at slow and fast only, parasitics
 without the fill's coupling, no constrained capture mode and no test patterns, and a spare reach of 251.8 um from
-one group's centre. Release 2.2 checks the typ model, times the ports at all three corners and gives parasitics
+one group's centre. Release 2.3 checks the typ model, times the ports at all three corners and gives parasitics
 with the fill tied to ground beside those without fill. Its spare reach is measured from group centres.
 The capture mode and the patterns stay open (section 14).
