@@ -29,7 +29,7 @@ Section 1.1 gives release 2.3's items with the runs that measured them. Section 
 Release 2.2's layouts and sign-offs, runs 58 to 68, are given in the run records of runs 45 to 61 and of runs 62 to
 66. The release layout of release 2.3 is the final layout of run 73, which the flow of commit e2e1c3c builds from the
 RTL. Its noise ECO's three rounds put 357, 67 and 7 nets on the spacing rule and sized up 352, 47 and 1 drivers, and
-the sizing for fill grew 22 cells. The runs of release 2.3 follow, and the run record of runs 69 to 74 gives their
+the sizing for fill grew 22 cells. The runs of release 2.3 follow, and the run record of runs 69 to 76 gives their
 causes and figures.
 
 =====  ==============  ==============================================================================================

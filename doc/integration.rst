@@ -34,7 +34,7 @@ it with ``make ci-flow`` on commit e2e1c3c, wrote the hand-off views with ``make
 clock-arrivals`` and ``make noise-check``, so the views, the model check, the port timing, the timing with fill, the
 clock arrivals and the noise check (sections 2, 6 and 7) are run 73's. The clock report, the layout check and the
 scan checks (sections 3.3, 6.2 and 10) ran on that layout in the make call of run 74, ahead of its sign-off. Runs 69
-to 72 were development layouts of release 2.3 (run record of runs 69 to 74), and the run records of runs 45 to 61
+to 72 were development layouts of release 2.3 (run record of runs 69 to 76), and the run records of runs 45 to 61
 and of runs 62 to 66 give the layouts of release 2.2.
 
 Release 2.3 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay and register skew

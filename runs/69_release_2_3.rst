@@ -1,5 +1,5 @@
 =====================================================================================
-Runs 69 to 74: release 2.3, aligner repairs and a new layout
+Runs 69 to 76: release 2.3, aligner repairs and a new layout
 =====================================================================================
 
 Release 2.3 repairs five faults of release 2.2's aligner, found by driving the ports with input that the interface
@@ -217,7 +217,13 @@ pass, and the design is not signed off while they do.
 The sign-off's extraction again left the metal fill out (its slow SPEF holds 1,757,703 fF, equal to the hand-off's
 extraction without fill), so the 'tool:' row of the parasitics stays, with these figures.
 
-7 Not run
+7 CI trial (run 76)
+===================
+
+Run 76 is ``.ci/run`` on a fresh clone of commit fc40101 with an empty home and an empty build folder, beside no
+copy of the locked limits. It ran ``make ci`` and passed in 5,639 s. Its final DEF equals run 73's but for its header.
+
+8 Not run
 =========
 
 - No new clock tree or decap attempt on release 2.3's RTL.

@@ -83,3 +83,4 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 73,2026-12-28,e2e1c3c,4,release layout of release 2.3 (make ci-flow; handoff-ci; clock-arrivals; noise-check passed; clock report and own checks at 90fed54 and eefdfa3 with the clk tree and the decap share listed; timing with fill +0.047 ns),+0.049,0,+0.046,,0,,69_release_2_3.rst
 74,2026-12-28,eefdfa3,4,sign-off of release 2.3 (make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8 on run 73's build; SIGNOFF PASS 29 passed; 209.4 mW; drop 1.315%; port skew 86 ps),+0.270,0,+0.071,,0,2893710,69_release_2_3.rst
 75,2026-12-29,fc40101,4,release pass of release 2.3 (signoff run --release -j 14 on run 73's build; SIGNOFF PASS 30 passed; record 26 of 26 against run 74),+0.270,0,+0.071,,0,2893710,69_release_2_3.rst
+76,2026-12-29,fc40101,4,CI trial (.ci/run on a fresh clone with an empty home; exit 0 after 5639 s; final DEF equal to run 73's but for its header),,,,,,,69_release_2_3.rst

@@ -100,7 +100,7 @@ so:
 - The noise ECO runs a last round after the second, on the nets that the
   second round's reroutes bring over 0.25 of the supply.
 
-The records of runs 69 to 74 in `runs/` give the tests before and after the
+The records of runs 69 to 76 in `runs/` give the tests before and after the
 repairs, the development layouts and the figures. `make release-2.2` rebuilds
 release 2.2 from its commit.
 
@@ -297,8 +297,8 @@ rebuilt 1.0 layout with release 1.0's listed misses (`runs/listed_misses`),
 and the rebuild of release 2.0's layout and views from its commit. The
 release targets need the clone's history, so a shallow clone fails them with
 a message. The last trial of `.ci/run` on a fresh clone with an empty home
-was of release 2.2 (run 68, 95 minutes); release 2.3 has had none before
-this commit.
+was of release 2.3 at commit fc40101 (run 76): it passed in 5,639 s at 14
+cores, and its final DEF equals run 73's but for its header.
 
 `make signoff` rebuilds everything from the committed files, writes the
 hand-off views with the port timing report, the model check and the timing
