@@ -53,7 +53,11 @@ Run    Commit          What it ran
                        layout and views, ran the clock report, the noise check, the project's own checks, the
                        final-netlist proof and the proof of mutant 101, and then the sign-off. Its first call
                        stopped at the layout check on the decap share, and the call ran again once commit eefdfa3
-                       had listed that miss
+                       had listed that miss. SIGNOFF PASS with 29 checks passed
+75     fc40101         ``signoff run signoff/tubeworm4.toml --release -j 14`` on run 73's build, the release pass.
+                       SIGNOFF PASS with 30 checks passed, the lock compared and run 74's 24 figures unchanged
+76     fc40101         ``.ci/run`` on a fresh clone with an empty home. It passed in 5,639 s, with a final DEF equal
+                       to run 73's but for its header
 =====  ==============  ==============================================================================================
 
 The items of the flow check, the hand-off, the timing with fill and the noise check give run 73's figures, and those
