@@ -10,9 +10,9 @@ corrected frame per tag on its output port, 317 cycles after the later branch's 
 RS(255,239) codeword per lane (``LANES`` lanes, 2 to 4, read from CONFIG). An APB3 slave holds control, status and
 counters, and an IEEE 1149.1 TAP starts the memory BIST and reads its result.
 
-The block is built as the top module ``tubeworm4`` with its parameter ``LANES`` at 4, which is release 2.3, and its
-ID register reads 0x54570203. Releases 1.0 and 1.1 were the three-lane block ``tubeworm``, and releases 2.0 to 2.2
-the four-lane block before the repairs of releases 2.2 and 2.3 (Tubeworm-RSM specification and floorplan,
+The block is built as the top module ``tubeworm4`` with its parameter ``LANES`` at 4, which is release 2.4, and its
+ID register reads 0x54570204. Releases 1.0 and 1.1 were the three-lane block ``tubeworm``, and releases 2.0 to 2.3
+the four-lane block before the repairs of releases 2.2 to 2.4 (Tubeworm-RSM specification and floorplan,
 section 12). The
 rules below hold at any lane count. The timing of the pins, with the clock insertion delay of each clock at each
 corner and fill bound, is given in the Tubeworm-RSM integration notes.
@@ -113,7 +113,8 @@ The aligner follows these rules. Tags compare in 16-bit serial arithmetic. Figur
    time. A frame whose copies are all cut in the 2 cycles after its release time is not released, and its copies
    are dropped as cut before release.
 4. Releases are at least 255 cycles apart, and in tag order: a frame waits for every lower tag that is still
-   waiting. A release whose copies were all cut [F1] sends nothing and does not count in this spacing. If the later branch's delay shrinks, the phase is held. A frame whose release time has come then waits
+   waiting. A release whose copies were all cut [F1] sends nothing and does not count in this spacing from the
+   cycle in which its last copy is cut. If the later branch's delay shrinks, the phase is held. A frame whose release time has come then waits
    in its slot until 255 cycles after the previous release, and the phase moves earlier only at an idle gap. If
    the delay grows beyond the tolerance, the later branch's frames arrive after their release and are dropped as
    late. After two such copies of one branch in a row the skew is measured again, as at start-up (section 4.2),
@@ -128,9 +129,10 @@ The aligner follows these rules. Tags compare in 16-bit serial arithmetic. Figur
    branch runs alone.
 6. A tag 0 to 8 frames behind the last released tag is late (dropped, A_LATE or B_LATE), and so is a copy whose
    release time has passed, and a copy that starts at most 4,082 cycles after the release time of its tag when that
-   release went without its branch, because its frame has left. So is a copy more than 8 frames behind whose tag
-   lies in the run of releases that went without its branch since the last release that carried it, however long
-   the run. A release whose copies were all cut [F1] makes no copy of its tag late that starts at most 1 cycle
+   release went without its branch, because its frame has left. So is a copy whose tag lies in the run of releases
+   that went without its branch since the last release that carried it, however long the run. The run counts its
+   last four sequences, so a tag restart keeps the tags before it. A tag of the current sequence is judged by the
+   run when it is more than 8 behind, and a tag of an earlier one when it is not 1 to 8 ahead. A release whose copies were all cut [F1] makes no copy of its tag late that starts at most 1 cycle
    before the release's last copy is cut, and a copy of its tag continues the sequence. A tag 1 to 8
    ahead continues the sequence. Any other tag starts a new sequence, as does the first frame after both branches
    were lost or disabled. A tag restart keeps the measured skew, the timeline and the frames waiting in the slots.
@@ -339,8 +341,8 @@ pulse). Bits not listed read 0.
      - r
      - id
      - 31:0
-     - 0x54570203
-     - identification, release 2.3 (0x54570202 on release 2.2, 0x54570200 on 2.0 and 2.1, 0x54570101 on 1.1,
+     - 0x54570204
+     - identification, release 2.4 (0x54570203 on release 2.3, 0x54570202 on release 2.2, 0x54570200 on 2.0 and 2.1, 0x54570101 on 1.1,
        0x54570100 on 1.0)
    * - 0x004
      - CONFIG

@@ -130,8 +130,10 @@ the frame's start beat at the pins, and read 4i+7 cycles after the frame's relea
 frame is its own start beat, so each of its words is read one cycle after it is written. When a write and a read
 meet in one cycle the read goes first and the write waits one cycle in a holding register. A store can come in
 the next cycle only as the partial word of a copy cut at its first beat, which is dropped in that cycle, so it is not
-written and the waiting word is kept. Reads of two releases never meet, because releases are at least 255 cycles
-apart and one release reads from 7 to 259 cycles after it.
+written and the waiting word is kept. Reads of two releases never meet. A release reads from 7 to 259 cycles after
+it, and the next one comes at least 255 cycles later, unless every copy of the first was cut. Such a release stops
+reading when its last copy is cut, before the next release can come, so its reads never hold a write of the next
+frame's words.
 
 The following figures set the window. The cycle counts assume frames without gaps.
 
@@ -813,10 +815,12 @@ runs named in section 11.4 show each one.
   gives its slot to the next copy (section 3).
 * A release does not remove waiting copies of lower tags. Such a copy is judged when it becomes its branch's
   oldest: 0 to 8 behind the last release, or released without its branch at most 4,082 cycles before its start
-  beat (an entry of the aligner's record lives 4,080 cycles), it is dropped as late. Beyond the record, a tag more
-  than 8 behind is late when it lies between the first release of the run of releases that went without its branch
-  and the last release, since the branch's copies come in tag order and every tag of that run has left. Any other
-  tag further behind starts a new sequence. The run restarts at the first release of every new sequence.
+  beat (an entry of the aligner's record lives 4,080 cycles), it is dropped as late. Beyond the record, a copy is
+  late when its tag lies in the run of releases that went without its branch since the branch's last release,
+  since the branch's copies come in tag order and every tag of that run has left. The run is kept as its last four
+  sequences, each from its first to its last release, so a tag restart does not free the tags before it. In the
+  current sequence only a tag more than 8 behind the last release is judged by the run, and a tag 1 to 8 ahead of
+  the last release is never taken from an earlier sequence. Any other tag further behind starts a new sequence.
 * A tag 1 to 8 ahead of the last release continues the sequence. Any other tag that is not late starts a new
   sequence, which is counted in ALIGN_LOSSES. Its first copy waits for its partner as at start-up, because the
   skew may have changed, and a lone release of it leaves the skew unmeasured. Waiting copies are kept. There is
@@ -830,8 +834,8 @@ runs named in section 11.4 show each one.
   such a release would send nothing and stop the next one. A copy cut while its frame waits for the spacing is
   dropped, and the frame counts in HELD_FRAMES only if its other copy then still waits. No cut delays a release,
   and a cut of a copy outside the frame changes nothing (``+test=review_cases``, ``+test=framing``).
-* A release whose copies were all cut sends nothing. It does not space the next release, whose frame can then
-  leave at its own release time, and the merge drops the frame that it started when the next one begins. A
+* A release whose copies were all cut sends nothing. From the cycle in which its last copy is cut it does not
+  space the next release, whose frame can then leave at its own release time, and the merge drops the frame that it started when the next one begins. A
   frame cut short in this way has no record and is not selected (``+test=tags``, ``+test=review_cases``).
 * ``EN_A`` and ``EN_B`` are read at every start beat. A copy that starts while its branch is disabled is ignored,
   and a copy whose partner's branch is disabled, or has started no frame since the last restart, is ready at once,
@@ -919,7 +923,7 @@ that can be the later branch, whose frames then leave at their own start. The be
 12 Releases
 ===========
 
-The sources build release 2.3. Make rebuilds each earlier release from its own commit, in a work tree of that
+The sources build release 2.4. Make rebuilds each earlier release from its own commit, in a work tree of that
 commit under the build folder, and each commit's own documents describe its release in full. The releases are
 listed below.
 
@@ -937,8 +941,9 @@ Release  Commit   Top              Lanes  ``ID``      Change from the release be
                                                       of section 7.1.1
 2.2      0e6b7ad  ``tubeworm4``    4      0x54570202  the repairs of section 12.1, laid out again with     ``make release-2.2``
                                                       2.1's flow
-2.3      (this)   ``tubeworm4``    4      0x54570203  the aligner repairs of section 12.2, laid out again  ``make signoff``
+2.3      eefdfa3  ``tubeworm4``    4      0x54570203  the aligner repairs of section 12.2, laid out again  ``make release-2.3``
                                                       with 2.2's flow
+2.4      (this)   ``tubeworm4``    4      0x54570204  the aligner repairs of section 12.3, laid out again  ``make signoff``
 =======  =======  ===============  =====  ==========  ===================================================  ===================================
 
 ``make equivalence-three-lane`` proves release 2.1's RTL at three lanes, with the ID of release 1.1, equal to

@@ -177,6 +177,7 @@ module tw_align (
   logic [15:0][11:0]     sent_age;
   logic [1:0]            release_cut;
   logic                  release_void;
+  logic [1:0]            void_seen;
 
   // copies dropped by a cut in the last two cycles
   logic [1:0][1:0]       cut_valid;
@@ -185,9 +186,12 @@ module tw_align (
   logic [1:0][1:0][15:0] cut_tag;
   logic [1:0][1:0][10:0] cut_age;
 
-  // releases that went without a branch
+  // releases that went without a branch, by sequence
   logic [1:0]            gone_valid;
   logic [1:0][15:0]      gone_first;
+  logic [1:0][2:0]       older_valid;
+  logic [1:0][2:0][15:0] older_first;
+  logic [1:0][2:0][15:0] older_span;
 
   // memory schedule
   logic                  read_run;
@@ -302,8 +306,10 @@ module tw_align (
     end
 
     // A release whose copies were all cut sends nothing, so it does not
-    // space the next one
-    space_ok = (since_release >= 8'd254) | release_void;
+    // space the next one. The cut is seen on the arrival side, two cycles
+    // ahead of the pin cycle that this stage decides, so the delayed flag
+    // counts it from the cycle of the last cut.
+    space_ok = (since_release >= 8'd254) | void_seen[1];
     // Copies that are all cut before their release takes effect would be
     // a release that sends nothing and stops the next one, so they are left
     // to vanish with their slots
@@ -508,6 +514,7 @@ module tw_align (
   logic [1:0]       partner;
   logic [1:0]       owed;
   logic [1:0]       gone;
+  logic [1:0]       gone_older;
 
   // A tag up to 8 behind the last release is late, and one up to 8 ahead
   // continues the sequence. Any other tag starts a new sequence, whose first
@@ -541,11 +548,19 @@ module tw_align (
       for (int e = 0; e < 16; e++) begin
         owed[x] = owed[x] | (sent_owed[e][x] & ~((e == 0) & release_void) & (head_tag[x] == sent_tag[e]));
       end
-      // Beyond the record, a tag more than 8 behind that lies in the run of
-      // releases since the branch's last one has left without it, however
-      // far behind the branch runs
-      gone[x]               = gone_valid[x] & release_difference[x][15] & (release_difference[x] < 16'hfff8)
-                              & ((head_tag[x] - gone_first[x]) <= (release_tag - gone_first[x]));
+      // Beyond the record, a tag that lies in the run of releases since the
+      // branch's last one has left without it, however far behind the branch
+      // runs. The run keeps its last four sequences, so a tag restart does
+      // not free the tags before it. A tag that continues the sequence is
+      // never taken from an earlier one.
+      gone_older[x]         = 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        gone_older[x] = gone_older[x]
+                        | (older_valid[x][k] & ((head_tag[x] - older_first[x][k]) <= older_span[x][k]));
+      end
+      gone[x]               = (gone_valid[x] & release_difference[x][15] & (release_difference[x] < 16'hfff8)
+                               & ((head_tag[x] - gone_first[x]) <= (release_tag - gone_first[x])))
+                              | (gone_older[x] & ~((release_difference[x] != 16'd0) & (release_difference[x] <= 16'd8)));
       late[x]               = head_valid[x] & ((release_valid & (((release_difference[x] == 16'd0) & ~release_void)
                                                                 | (release_difference[x] >= 16'hfff8))) | owed[x] | gone[x]);
       expired[x]            = head_valid[x] & (head_age[x] >= EXPIRY);
@@ -598,16 +613,13 @@ module tw_align (
   // release time stays put. A release time moved later, as by a new
   // measurement, clears it, and the frame is judged again by the new time.
   logic [7:0] since_next;
-  logic [1:0] release_in_next;
-  logic [1:0] release_cut_next;
+  logic       void_next;
   logic       hold_next;
 
   always_comb begin
     since_next       = go ? 8'd0 : since_release + {7'd0, since_release != 8'hff};
-    release_in_next  = bist_active ? 2'b00 : (go ? compare_candidate : release_in);
-    release_cut_next = go ? (compare_candidate & cut_ref) : (release_cut | abort_cut);
-    hold_next        = (since_next < 8'd254)
-                       & ~((release_in_next != 2'b00) & ((release_in_next & ~release_cut_next) == 2'b00));
+    void_next        = ~go & ~bist_active & void_seen[0];
+    hold_next        = (since_next < 8'd254) & ~void_next;
     held_pair_next   = ~bist_active & pair & ((held_pair & ~|head_fresh) | hold_next);
     for (int x = 0; x < 2; x++) begin
       held_alone_next[x] = ~bist_active & head_valid[x] & ~pair & (due[x] | passed_fresh[x])
@@ -780,15 +792,19 @@ module tw_align (
     end
   end
 
+  // A new sequence in the run moves the current one to the older ones
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gone_valid <= 2'b00;
+      gone_valid  <= 2'b00;
+      older_valid <= '0;
     end else begin
       for (int x = 0; x < 2; x++) begin
         if (bist_active || (go && compare_candidate[x])) begin
-          gone_valid[x] <= 1'b0;
+          gone_valid[x]  <= 1'b0;
+          older_valid[x] <= 3'b000;
         end else if (go && (!gone_valid[x] || compare_new)) begin
-          gone_valid[x] <= 1'b1;
+          gone_valid[x]  <= 1'b1;
+          older_valid[x] <= {older_valid[x][1:0], gone_valid[x]};
         end
       end
     end
@@ -797,7 +813,9 @@ module tw_align (
   always_ff @(posedge clk) begin
     for (int x = 0; x < 2; x++) begin
       if (go && !compare_candidate[x] && (!gone_valid[x] || compare_new)) begin
-        gone_first[x] <= chosen_tag;
+        gone_first[x]  <= chosen_tag;
+        older_first[x] <= {older_first[x][1:0], gone_first[x]};
+        older_span[x]  <= {older_span[x][1:0], release_tag - gone_first[x]};
       end
     end
   end
@@ -807,7 +825,14 @@ module tw_align (
       sent_owed   <= '0;
       sent_age    <= '0;
       release_cut <= 2'b00;
+      void_seen   <= 2'b00;
     end else begin
+      if (go || bist_active) begin
+        void_seen <= 2'b00;
+      end else begin
+        void_seen <= {void_seen[0], release_void};
+      end
+
       // A copy cut in the cycles between its release time and the release
       // is released cut, so it starts the release's record of cut copies
       if (go) begin
@@ -892,6 +917,9 @@ module tw_align (
 
   // Word w of a released frame is read at release + 7 + 4w. A write that
   // meets a read waits one cycle, and reads are never closer than 3 cycles.
+  // A release whose copies were all cut reads no more, since the next
+  // release can follow it within a word and its reads would hold that
+  // release's writes past its own first read.
   // A store that comes while the write register still waits is the partial
   // word of a copy cut at its first beat, which its abort drops in that
   // cycle, so it is not loaded and the waiting word is kept.
@@ -907,7 +935,8 @@ module tw_align (
   always_comb begin
     read_word_next = release_pulse ? 6'd0 : read_word + 6'd1;
     for (int x = 0; x < 2; x++) begin
-      read_next[x]       = ~bist_active & release_in[x] & (release_pulse | (read_run & (read_phase == 2'd3) & (read_word != 6'd63)));
+      read_next[x]       = ~bist_active & release_in[x] & ~release_void
+                           & (release_pulse | (read_run & (read_phase == 2'd3) & (read_word != 6'd63)));
       store[x]           = load[x] & accepted[x] & ~bist_active;
       write_held[x]      = write_request[x] & ~mem_write[x];
       to_write[x]        = store[x] & ~write_held[x];
