@@ -110,8 +110,9 @@ The aligner follows these rules. Tags compare in 16-bit serial arithmetic. Figur
    by its start plus the skew plus 2 is released alone then. A copy alone is released at its own start beat when it
    is on the later branch, when the skew is 0, and when the other branch is disabled or has started no frame since
    the last restart (section 4.2), because its partner is then not expected. This cycle is the frame's release
-   time. A frame whose copies are all cut in the 2 cycles after its release time is not released, and its copies
-   are dropped as cut before release.
+   time. A frame whose copies are all cut in the 3 cycles after it would be released (its release time, or for a
+   frame held by the spacing the end of its wait) is not released. A partner that starts before the cut still pairs
+   with such a copy [F1], and otherwise its copies are dropped as cut before release.
 4. Releases are at least 255 cycles apart, and in tag order: a frame waits for every lower tag that is still
    waiting. A release whose copies were all cut [F1] sends nothing and does not count in this spacing from the
    cycle in which its last copy is cut. If the later branch's delay shrinks, the phase is held. A frame whose release time has come then waits
@@ -550,7 +551,8 @@ CTRL write while a frame is in flight       enables and loss limit apply from th
 CTRL write and a switchover together        independent, and both take effect from the next release
 Switchover and the next frame's release     the switchover applies to every frame released later than 4 cycles
                                             before it
-Two releases against the decoders           never overlap: releases are at least 255 cycles apart
+Two releases against the decoders           a release whose copies were all cut is cut short by the next one
+                                            (rule 4), other releases are at least 255 cycles apart
 Two copies of one tag on one branch         the second is late, unless the first's release was suppressed [F1] (rule 6)
 Partner arriving as a copy's timeline ends  the pair is released, since arrival is handled before the timeline
 BIST start while traffic runs               traffic is cut at the start and resumes with a new sequence after done

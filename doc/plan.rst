@@ -829,9 +829,10 @@ runs named in section 11.4 show each one.
   lost, and the sequence ends only when both branches are disabled or lost.
 * A copy cut after its release time is released with the rest of its beats marked not present ([F1]), also when
   the cut reaches the aligner before the release takes effect. A copy cut at or before its release time is
-  dropped, and its partner leaves at its own release time. When every copy of a frame is cut in the 2 cycles
-  after its release time, the aligner still offers them, but makes no release and leaves them to vanish, since
-  such a release would send nothing and stop the next one. A copy cut while its frame waits for the spacing is
+  dropped, and its partner leaves at its own release time. A frame whose copies are all cut in the 3 cycles
+  after it would be released (its release time, or for a frame held by the spacing the end of its wait) is not
+  released, since such a release would send nothing and stop the next one. A partner that starts before the cut
+  still pairs with such a copy, and otherwise its copies are dropped as cut before release. A copy cut while its frame waits for the spacing is
   dropped, and the frame counts in HELD_FRAMES only if its other copy then still waits. No cut delays a release,
   and a cut of a copy outside the frame changes nothing (``+test=review_cases``, ``+test=framing``).
 * A release whose copies were all cut sends nothing. From the cycle in which its last copy is cut it does not
