@@ -315,6 +315,12 @@ pre-scan cells are padded by two sites on each side in placement, which leaves g
 width of ``sg13g2_decap_4``. The padding is lifted for decap insertion. With a padding of one site the gaps took no
 decap, and decap reached only 49.9% of the free rows.
 
+The corridors beside the macro strips (section 4.2) keep a density limit through placement, which keeps every cell
+out of their rows, although those rows count as free row space. The limit is removed on the global routes before
+decap is inserted, because decap has no signal pin and the routes are laid by then, so decap fills the corridors'
+rows as well. Release 2.3's layout, with the limit in place, filled only 48.47% of the free rows. Release 2.4's
+layout (run 79) fills 53.93%.
+
 5 Power grid and IR drop
 ========================
 
@@ -472,6 +478,7 @@ Upper levels                    the upper half of the tree's levels, on a non-de
 Leaves                          clusters of at most 8 sinks, the kit's fanout limit
 Skew bound while building       0.15 ns, including the reserve for routing
 SRAM clock pins                 ``A_CLK`` and ``A_BIST_CLK`` driven from the output of the wrapper's clock gate
+SRAM clock gates                each moved below its macro's clock pin, with the first buffers of its branch
 ==============================  ===================================================================================
 
 Every register sees the edge of its clock's pin, since the tree holds no inverter. The macros are taken from their
@@ -483,7 +490,14 @@ itself, because cells named on its command line give it another tree, and it is 
 (``-no_inverters``), with which it builds a deeper tree of buffers that joins distant cells in twos to fours. The
 layout script sets each root to the table's cell, inserts one where the builder drove the first level straight from
 the pin, and stops when a cell of the trees is outside the table. The deeper tree takes row space that decap would
-have had, and release 2.2's decap fills 50.75% of the free rows (run 65), close to the half of section 4.4.
+have had.
+
+Once the macro's pins hang on its wrapper's clock gate, the gate, a cell of the weakest drive, and the first buffers
+of its branch are moved below the macro's clock pin. Global placement had left some gates up to 420 um from their
+macro, and that wire on the gate output delayed every capture register behind it by up to 0.4 ns. The long wire
+then lies ahead of the gate, on the leaf buffer that clocks it. On release 2.4's layout (run 79) the ``clk`` tree
+reaches 2.320 ns with 0.248 ns of register skew at the slow corner with fill, against 2.595 ns and 0.518 ns on
+release 2.3's (run 73).
 
 7.1.1 Budgets
 ^^^^^^^^^^^^^
@@ -534,8 +548,8 @@ The budgets are derived as follows, from the timing plan and from what chip inte
 
 The project's clock report measures these figures per clock, corner and fill bound, for each band and overall, on the
 hand-off parasitics with the fill tied to ground and without fill. It fails when a budget is exceeded, a clock reaches
-no pin, or a report is missing or cannot be read. Release 2.2's ``clk`` tree misses the latest insertion delay and
-the register skew at every corner and bound (2.411 ns and 0.303 ns at the slow corner with fill, run 65), while its
+no pin, or a report is missing or cannot be read. Release 2.4's ``clk`` tree misses the latest insertion delay at
+every corner and bound and the register skew at the slow corner (2.320 ns and 0.248 ns with fill, run 79), while its
 macro offsets and the ``pclk`` and ``tck`` trees meet their budgets. The misses are an open item of
 ``signoff/pending`` with their figures, and the clock report passes each of them only within the figure listed
 there.

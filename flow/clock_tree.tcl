@@ -79,6 +79,7 @@ foreach inst [$block getInsts] {
 # buffer to the output of the wrapper's clock gate, so that the macro is
 # clocked first, and a leaf buffer left without loads goes.
 set block  [ord::get_db_block]
+set dbu    [$block getDefUnits]
 set macros [lsearch -all -inline -exact -index 1 \
   [lmap inst [$block getInsts] { list $inst [[$inst getMaster] getName] }] $sram_cell]
 foreach item $macros {
@@ -117,6 +118,21 @@ foreach item $macros {
     }
   }
   puts "clock_tree: [$inst getName] clocked from [$gate_net getName]"
+
+  # The gate now drives the macro's pins as well as its branch, and global
+  # placement put some gates up to 420 um from their macro. The gate, a
+  # cell of the weakest drive, and the first buffers of its branch move
+  # under the macro's clock pin, so that the long wire lies ahead of the
+  # gate, on the leaf buffer that clocks it.
+  set gate [$driver getInst]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set x [expr {$pin_x - [[$gate getMaster] getWidth] / 2}]
+  set y [expr {[[$inst getBBox] yMin] - round(($macro_halo + $capture_rows * $row_height) * $dbu)}]
+  $gate setLocation $x $y
+  foreach iterm [$gate_net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clkbuf_* [$load getName]]} { $load setLocation $x $y }
+  }
 }
 detailed_placement
 

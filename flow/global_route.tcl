@@ -70,6 +70,20 @@ foreach name {sg13g2_decap_8 sg13g2_decap_4} {
 }
 # The pre-scan cells' padding would keep decap out of the gaps that it left
 set_placement_padding -instances [get_cells $dense_cells] -left 0 -right 0
+
+# The corridors' density limit keeps every cell out of their rows, decap
+# too, although those rows count as free row area. Decap has no signal pin
+# and asks nothing of the global routes, which are laid by now, so the
+# limit goes. It cannot be laid again over the decap: the legalizer then
+# finds the decap off its rows.
+set corridors 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] != $corridor_density} continue
+  odb::dbBlockage_destroy $blockage
+  incr corridors
+}
+if {$corridors == 0} { error "global_route: no corridor blockage" }
+
 analyze_power_grid -net VDD
 insert_decap -target_cap [expr {$decap_share * $free_area}] -cells $decap_cells -net VDD
 global_connect
