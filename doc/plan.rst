@@ -1030,3 +1030,25 @@ Scan chains                        A buffer beside each chain's last flop drives
 Repair on extracted wires          Keeps the flow's 0.10 ns setup margin for the fill (section 6).
 Noise ECO                          A last round on the nets over 0.25 of the supply (section 7.3).
 =================================  ==========================================================================
+
+12.3 Release 2.4
+----------------
+
+Release 2.4 changes the aligner as listed below, and the interface specification states each rule that changed. The
+layout flow is release 2.3's with the changes of the last two rows, which take the ``clk`` tree and the decap share
+that release 2.3's layout missed (section 7.1).
+
+=================================  ==========================================================================
+Unit                               Change
+=================================  ==========================================================================
+Aligner, releases all cut          Such a release stops its deskew reads once its last copy is cut (section
+                                   3), and stops spacing the next release in the cycle of that cut at the
+                                   pins (interface specification, section 4.1 rule 4).
+Aligner, late copies               The run of releases without a branch keeps its last four sequences, so a
+                                   tag restart does not free the tags before it (section 4.1 rule 6).
+``ID`` register                    0x54570204
+SRAM clock gates                   Each moved below its macro's clock pin with the first buffers of its
+                                   branch, once the pins hang on the gate (section 7.1).
+Decap                              Fills the corridors' rows as well, since their density limit is removed
+                                   on the global routes (section 4.4).
+=================================  ==========================================================================

@@ -84,3 +84,7 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 74,2026-12-28,eefdfa3,4,sign-off of release 2.3 (make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8 on run 73's build; SIGNOFF PASS 29 passed; 209.4 mW; drop 1.315%; port skew 86 ps),+0.270,0,+0.071,,0,2893710,69_release_2_3.rst
 75,2026-12-29,fc40101,4,release pass of release 2.3 (signoff run --release -j 14 on run 73's build; SIGNOFF PASS 30 passed; record 26 of 26 against run 74),+0.270,0,+0.071,,0,2893710,69_release_2_3.rst
 76,2026-12-29,fc40101,4,CI trial (.ci/run on a fresh clone with an empty home; exit 0 after 5639 s; final DEF equal to run 73's but for its header),,,,,,,69_release_2_3.rst
+77,2026-12-29,a01840a+,4,trials of the clk tree and decap on release 2.3's layout (tree stage and global route from run 73's placement; SRAM clock gates moved before or after the tree; decap in the corridors; the builder's clock repair and buffer spacing),,,,,,,77_release_2_4.rst
+78,2026-12-29,1323793+,4,development layout of release 2.4's RTL with the gates moved before the tree and decap in the corridors (make ci-flow; handoff-ci; clock-report: clk 2.583 ns and 0.355 ns at slow with fill; decap 55.27%),+0.155,0,+0.087,,0,,77_release_2_4.rst
+79,2026-12-29,1323793+,4,release layout of release 2.4 with the gates and their branches' first buffers moved after the tree and decap in the corridors (make ci-flow; handoff-ci; clock-report: clk 2.320 ns and 0.248 ns at slow with fill; decap 53.93%; timing with fill +0.218 ns),+0.124,0,+0.060,,0,,77_release_2_4.rst
+80,2026-12-29,304c2c5,4,sign-off of release 2.4 (make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8 on run 79's build; SIGNOFF PASS 29 passed; 204.1 mW; drop 1.228%; port skew 77 ps),+0.258,0,+0.094,,0,2904800,77_release_2_4.rst

@@ -9,13 +9,13 @@ It is one flat level in IHP SG13G2 at 160 MHz, with an APB3 register file and
 memory BIST behind an IEEE 1149.1 TAP.
 
 The sources build the four-lane block `tubeworm4` (`LANES` = 4, 32-bit beats,
-20 single-port 256x32 SRAMs, 5,120 Mb/s coded per branch), release 2.3. Make
+20 single-port 256x32 SRAMs, 5,120 Mb/s coded per branch), release 2.4. Make
 also rebuilds the earlier releases from their own commits (see Earlier
 releases below).
 
 ![Routed layout of tubeworm4](doc/layout.png)
 
-The picture is the routed layout of release 2.3 (run 73) before fill: four lane
+The picture is the routed layout of release 2.4 (run 79) before fill: four lane
 bands, lane 0 at the north, each with its strip of five macros along its north
 side, and the shared units in the south band.
 
@@ -23,7 +23,7 @@ side, and the shared units in the south band.
 
 The second picture shows the `clk` tree of the same layout over the macros:
 the root net from the `clk` pin at the centre of the west edge (yellow) and
-45 `clk` nets of the tree's upper levels, which carry its double-spacing
+30 `clk` nets of the tree's upper levels, which carry its double-spacing
 rule (green).
 
 The specification is in `doc/plan.rst` (schedule, floorplan, clocking, noise
@@ -34,170 +34,157 @@ checklist and `doc/ir_drop.rst` the IR drop report.
 
 ## Status
 
-Release 2.3 is not signed off. Its `clk` tree misses the latest insertion
-delay and register skew of the specification (section 7.1.1), 2.595 ns and
-0.518 ns at the slow corner with the fill tied to ground against 2.00 ns and
-0.20 ns, a miss that three different attempts on release 2.0's tree did
-not mend, and its decap fills 48.47% of the
-free row space against 50%, a listed miss of the layout. The design is not
-signed off while these misses stand. The sign-off command itself passed on
-the layout: run 74 ended in SIGNOFF PASS with 29 checks passed. Its own checks do not
-hold the tree's budgets, which the project's clock report passes only within
-the listed row of `signoff/pending`. The release pass (run 75, `signoff run
---release` on the same build) also ended in SIGNOFF PASS, with 30 checks
-passed and run 74's 24 recorded figures unchanged; it does not judge the
-tree's budgets or the decap share either.
+Release 2.4 is not signed off. Its `clk` tree misses the latest insertion
+delay of the specification (section 7.1.1) at every corner and fill bound,
+and its register skew at the slow corner: 2.320 ns and 0.248 ns at the slow
+corner with the fill tied to ground against 2.00 ns and 0.20 ns. Three
+different attempts on release 2.3's RTL (run 77) and the trunk trials on
+release 2.0's did not meet the budgets, and the miss stands as a row of
+`signoff/pending`. The design is not signed off while it stands. The tree is
+better than release 2.2's (2.411 ns and 0.303 ns) and release 2.3's (2.595 ns
+and 0.518 ns), and the decap share, 53.93%, meets its target. The sign-off
+command itself passed on the layout: run 80 ended in SIGNOFF PASS with 29
+checks passed. Its own checks do not hold the tree's budgets, which the
+project's clock report passes only within the listed row. No release pass
+and no CI trial on a fresh clone were run on release 2.4.
 
-The figures below come from run 73, the layout of release 2.3 with its flow
-check, hand-off views and project checks, and run 74, `make signoff
-SIGNOFF_FLAGS=--record CORES=14 THREADS=8` on commit eefdfa3 in the same
+The figures below come from run 79, the layout of release 2.4 with its flow
+check, hand-off views and clock report, and run 80, `make signoff
+SIGNOFF_FLAGS=--record CORES=14 THREADS=8` on commit 304c2c5 in the same
 build folder, unless a row names another run. Later commits change only
-documents, pictures, run records and the text of a 'tool:' row. `runs/runs.csv` lists every run, and the
+documents, pictures, run records, a bench comment and the text of a 'tool:'
+row. `runs/runs.csv` lists every run, and the
 records in `runs/` give the causes, fixes and figures of each.
 
-## Release 2.3
+## Release 2.4
 
-Release 2.3 is `tubeworm4` at commit eefdfa3, with ID register 0x54570203. It
-repairs five faults of release 2.2's aligner and lays the block out again.
-Each repair comes with the rule that the interface specification now states
-and a bench case that fails on release 2.2's RTL:
+Release 2.4 is `tubeworm4` with ID register 0x54570204. It repairs three
+faults of release 2.3's aligner and lays the block out again. Each repair
+comes with the rule that the interface specification now states and bench
+cases that fail on release 2.3's RTL:
 
-- A copy cut one cycle after its release time keeps its own tag and age, so
-  the frame leaves with its tag and the right SKEW, and the next frame is not
-  lost.
-- A release whose copies were all cut sends nothing and no longer spaces the
-  next release, and copies all cut before their release takes effect make no
-  release, so the frames after them leave 317 cycles after their start beats.
-  The merge keeps UNFLAGGED only for a frame that ends.
-- A tag more than 8 behind that lies in the run of releases that went without
-  its branch is late, however far behind the branch runs, so no frame leaves
-  twice at a skew beyond the aligner's record of 4,080 cycles.
-- A partner past the slot limit pairs with nothing, so the later copy of a
-  frame whose partner the slot limit drops leaves alone.
-- HELD_FRAMES marks follow the aligner's head stage in every cycle, so a drop
-  or a cut in the last cycles before a held frame's release no longer hides
-  it, and a new measurement that moves a frame's release time later judges it
-  by the new time.
+- A release whose copies were all cut stops its deskew reads once its last
+  copy is cut. Its reads had held the next frame's first write past that
+  frame's own read, so the frame left with a stale word and a wrong status.
+- The spacing of a release whose copies were all cut ends in the cycle of
+  its last cut at the pins, and the HELD_FRAMES marks follow the same timing.
+  A frame held by the spacing had left 2 cycles before that cut, and a lower
+  tag that came then was lost.
+- The run of releases that went without a branch keeps its last four
+  sequences, so a tag restart no longer frees the tags before it, and no
+  frame leaves twice when a branch runs beyond the aligner's record across a
+  tag restart.
 
-The interface specification also states three rules that it had left open
-and two that the block did not follow as written: the prefer rows of the
-selector, and a copy of the tag of a release whose copies were all cut.
+The interface specification also states the window in which copies that are
+all cut make no release, and the ordering of a release whose copies were all
+cut against the next one.
 
-The layout flow is release 2.2's with three changes. The first layout of the
-repaired RTL (run 70) missed its timing with fill by 0.040 ns at the slow
-corner, which took the first two:
+The layout flow is release 2.3's with two changes, tried first on release
+2.3's layout (run 77):
 
-- A buffer beside each scan chain's last flop drives the wire to the scan-out
-  buffer at the pin. The last flops of two chains, in the pre-scan of lanes 1
-  and 3, had driven their own logic and a wire of about 1.1 mm to the port.
-- The repair on the routed and extracted design keeps the flow's 0.10 ns setup
-  margin, which the metal fill spends later.
+- Each SRAM wrapper's clock gate and the first buffers of its branch move
+  below the macro's clock pin once the macro's pins hang on the gate. Global
+  placement had left some gates up to 420 um from their macro, and the wire
+  on the gate's output delayed every read-data capture register behind it.
+- Decap fills the rows of the corridors beside the macro strips, whose
+  density limit is removed on the global routes. The limit had kept decap out
+  of 333,878 um2 of rows that count as free row space.
 
-In run 72 the noise check failed on one test net at 0.325 of the supply,
-which the second noise round's reroutes of other nets had brought there, and
-so:
-
-- The noise ECO runs a last round after the second, on the nets that the
-  second round's reroutes bring over 0.25 of the supply.
-
-The records of runs 69 to 76 in `runs/` give the tests before and after the
-repairs, the development layouts and the figures. `make release-2.2` rebuilds
-release 2.2 from its commit.
+The record of runs 77 to 80 in `runs/` gives the bench cases before and after
+the repairs, the trials and the layouts. `make release-2.3` rebuilds release
+2.3 from its commit.
 
 ## Targets and results
 
 The table below holds each target of the requirements and the specification
-against its measured figure for release 2.3, from runs 73 and 74.
+against its measured figure for release 2.4, from runs 79 and 80.
 
-| Target | Required | Release 2.3 | Source |
+| Target | Required | Release 2.4 | Source |
 |---|---|---|---|
-| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | without fill +0.270 ns, with the fill tied to ground +0.047 ns, every mode and corner | sign-off slack; timing with fill |
-| Hold, every corner | >= 0 | +0.071 ns without fill, +0.067 ns with fill (fast corner) | sign-off slack; timing with fill |
+| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | without fill +0.258 ns, with the fill tied to ground +0.218 ns, every mode and corner | sign-off slack; timing with fill |
+| Hold, every corner | >= 0 | +0.094 ns without fill, +0.088 ns with fill (fast corner) | sign-off slack; timing with fill |
 | APB and TCK | 50 and 20 MHz, asynchronous | met, crossings with listed schemes | sign-off slack, crossings |
-| Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew on `clk` at slow 38 ps in `func` and 86 ps in `shift` | sign-off sdc, slack, clocks |
-| Port registers | beside their pins, within 100 um, no scan chain ending on one | farthest port cell 73.8 um; no chain ends on a port register | layout check |
-| Placement gate | logic +0.3 ns and SRAM reads +0.25 ns before the tree, reads +0.3 ns after | +0.377 ns, +0.314 ns and +0.573 ns | flow check |
+| Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew on `clk` at slow 71 ps in `func` and 77 ps in `shift` | sign-off sdc, slack, clocks |
+| Port registers | beside their pins, within 100 um, no scan chain ending on one | farthest port cell 81.5 um; no chain ends on a port register | layout check |
+| Placement gate | logic +0.3 ns and SRAM reads +0.25 ns before the tree, reads +0.3 ns after | +0.316 ns, +0.316 ns and +0.600 ns | flow check |
 | Latency | <= 320 cycles | 317 for paired frames; every case of the bench within 320 but those that the specification lists in section 2 | bench |
 | Throughput | 1,278 Mb/s per lane, 5,112 per branch | 1,280 Mb/s per lane, 5,120 per branch (5,101.5 with the start-up frames) | sign-off goals |
 | Lanes | exactly 4 | 4 | sign-off goals |
-| Size | about 150,000 synthesized cells, at most 300,000 | 155,995 synthesized, 149,491 at the sign-off's count | sign-off size |
-| Outline | die 5.424 to 5.435 mm2 (the frozen outline), aspect 1.55 to 1.65 | die 2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1), core at 63.4% | sign-off goals, floorplan check |
+| Size | about 150,000 synthesized cells, at most 300,000 | 157,440 synthesized, 150,660 at the sign-off's count | sign-off size |
+| Outline | die 5.424 to 5.435 mm2 (the frozen outline), aspect 1.55 to 1.65 | die 2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1), core at 63.8% | sign-off goals, floorplan check |
 | Pins | rx west (A above B), tx east, APB/TAP/scan south | all 308 on their edges | layout check |
 | Grid | Metal5, TopMetal1, TopMetal2; six TopMetal2 feeds per rail, north | all three layers; 6 feeds per rail | layout check, sign-off grid |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | least gap 40 um | layout check |
-| Static IR drop | 1.6% at the workload | 1.315% (15.8 mV) on `VDD`, 1.219% (14.6 mV) on `VSS` | sign-off power, ir |
+| Static IR drop | 1.6% at the workload | 1.228% (14.7 mV) on `VDD`, 1.164% (14.0 mV) on `VSS` | sign-off power, ir |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing |
 | Antennas | none | none | sign-off antenna |
 | Density after fill | every layer in its windows | passes the kit's density rules | sign-off drc |
-| Decap | >= 50% of free row space | **missed**: 48.47% (534,395 of 1,102,475 um2), a listed miss | layout check |
-| Spare cells | about 1%, every point within 250 um of a group's centre | 0.82%, 55 groups with scan flops tied off, 244.5 um from a centre | layout check |
+| Decap | >= 50% of free row space | 53.93% (582,840 of 1,080,747 um2) | layout check |
+| Spare cells | about 1%, every point within 250 um of a group's centre | 0.81%, 55 groups with scan flops tied off, 244.5 um from a centre | layout check |
 | Scan and clock gating | full scan, gating throughout, chains balanced | 16 chains (14 of 1,324 or 1,325 flops on `clk`, 71 on `pclk`, 53 on `tck`); shift passes; gated clocks stop in reset and while idle in every bench run | scan shift, bench, idle check |
-| Verification | bench, coverage, mutants, gate-level runs | 12 runs pass; coverage 99.89% of lines and 99.68% of branches; mutants 30 of 30, and 19 of 20 in control logic (the survivor is mutant 102, proved unobservable); gate-level runs 24 of 24 | sign-off bench, coverage, mutants, gatesim |
-| Equivalence | final netlist equal to the RTL | equal to the synthesized netlist (119 outputs, 18,692 register next states, 3,080 macro inputs); against the RTL 18,940 of 19,204 next states proved and the other 264 with no difference in 64 random runs of 20,000 cycles; `make equivalence-final` equivalent | sign-off equiv, rtl; equivalence-final |
-| DRC and LVS | clean on the filled GDS | DRC 0 markers (590 rules with density); LVS 271,575 instances and 181,176 nets compared, 0 faults | sign-off drc, lvs |
-| Timing models | agree with flat timing within 20 ps | 567 figures at each of the six sets, largest difference 12.6 ps | model check |
-| Clock trees | the budgets of specification section 7.1.1 per clock, corner and fill bound | **missed**: `clk` latest insertion delay 2.595 ns and register skew 0.518 ns at slow with fill, against 2.00 and 0.20 ns, and over both budgets at every corner and bound; `pclk`, `tck` and every macro offset within budget; no macro clocked after its capture registers | clock report; flow check |
-| Noise on reset, clock and test nets | 0.30 of the supply (specification, section 7.3) | every net within at slow and fast, on both bounds and the router's parasitics: worst test net 0.219 on the hand-off parasitics and 0.253 on the router's, worst clock net 0.274, worst reset net 0.260 | noise check |
+| Verification | bench, coverage, mutants, gate-level runs | 12 runs pass; coverage 99.89% of lines and 99.68% of branches; mutants 29 of 30 (survivor 2 has no test yet), and 19 of 20 in control logic (the survivor is mutant 102, proved unobservable); gate-level runs 24 of 24 | sign-off bench, coverage, mutants, gatesim |
+| Equivalence | final netlist equal to the RTL | equal to the synthesized netlist (`equiv` 6 of 6 items); against the RTL `rtl` 7 of 7 items; `make equivalence-final` equivalent | sign-off equiv, rtl; equivalence-final |
+| DRC and LVS | clean on the filled GDS | DRC 0 markers (590 rules with density); LVS 296,302 instances and 183,508 nets compared, 0 faults | sign-off drc, lvs |
+| Timing models | agree with flat timing within 20 ps | 567 figures at each of the six sets, 0 failures | model check |
+| Clock trees | the budgets of specification section 7.1.1 per clock, corner and fill bound | **missed**: `clk` latest insertion delay 2.320 ns and register skew 0.248 ns at slow with fill, against 2.00 and 0.20 ns, the insertion delay over its budget at every corner and bound and the skew at slow; `pclk`, `tck` and every macro offset within budget; no macro clocked after its capture registers | clock report; flow check |
+| Noise on reset, clock and test nets | 0.30 of the supply (specification, section 7.3) | every net within at slow and fast, on both bounds and the router's parasitics: worst clock net 0.298, test net 0.286 and reset net 0.231, on the router's parasitics at fast | noise check |
 | Hand-off parasitics and models | both fill bounds at slow, typical and fast | 6 SPEF and 6 Liberty files, fill tied to ground and no fill | `make handoff` |
 
 ## Open items
 
-Each item below is open for release 2.3.
+Each item below is open for release 2.4.
 
-- The `clk` tree misses its latest insertion delay and register skew at
-  every corner and fill bound (row `project:clock_report_2_3` of
-  `signoff/pending`): 2.595 ns and 0.518 ns at the slow corner with the
-  fill tied to ground, against 2.00 ns and 0.20 ns (run 73). The tree builder's
-  balanced tree spreads over the whole core from one root at the west edge,
-  and the deep clock-gate trees of the decoders add their own levels below
-  it. A trunk laid out from the floorplan was tried in three different ways
-  on release 2.0's RTL (runs 31 to 40) and broke targets held from release
-  2.0 (hold into the SRAM pins, decap under 50%, port cells beyond 100 um).
+- The `clk` tree misses its latest insertion delay at every corner and fill
+  bound and its register skew at the slow corner (row
+  `project:clock_report_2_4` of `signoff/pending`): 2.320 ns and 0.248 ns at
+  the slow corner with the fill tied to ground, against 2.00 ns and 0.20 ns
+  (run 79). The bulk of the tree arrives at about 2.19 ns, since the upper
+  nets that the tree builder lays run 1.4 to 2.2 mm across the core, so the
+  insertion budget needs another top of the tree. The latest registers
+  capture the read data of lane 0's merged decoder SRAM. Three different
+  attempts on release 2.3's RTL (run 77) and a trunk laid out from the
+  floorplan on release 2.0's RTL (runs 31 to 40) did not meet the budgets.
   The sign-off's own checks do not hold these budgets, so the miss stands
   beside its pass, and the design is not signed off while it stands.
-  Release 2.2's layout gave 2.411 ns and 0.303 ns. In release 2.3's tree the
-  latest registers are the read-data capture registers of lane 0's branch A
-  deskew SRAM and the earliest the merged key-equation registers of lane 2;
-  the cause of the wider spread was not analysed.
-- The decap fills 48.47% of the free row space (534,395 of 1,102,475 um2,
-  run 73) against 50%, listed in `runs/listed_misses`. Decap fills the row
-  gaps left on the global routes, and there it found room for 534,395 um2
-  against 568,617 um2 on release 2.2's layout. Release 2.2's three attempts
-  on the share apply to this floorplan; none was tried again on release
-  2.3's RTL, and the cause of the smaller room was not analysed.
+- Mutant 2 of release 2.4's draw survives the sign-off's mutation check (29
+  of 30). It holds bit 4 of an age in the aligner's release record at 1, so
+  an entry ends early, and no bench case drives a copy into the cycles that
+  this takes from the record. It has no test yet.
+- The macro offset keeps little margin, 0.488 ns of 0.50 ns at slow with
+  fill, and so does the noise on the worst clock net, 0.298 of the supply
+  against 0.30 on the router's parasitics at fast.
+- The flow's own decap guard divides by the free row area after the repair
+  on the global routes, while the layout check divides by the free row area
+  at placement, and no check holds the corridors' density once their limit
+  is removed on the global routes.
 - The sign-off's extraction leaves the metal fill out, a 'tool:' row of
-  `signoff/pending`. Tried again on release 2.3's layout (run 74), its
-  slow extraction holds 1,757,703 fF of wire capacitance, the same as the
-  hand-off's extraction without fill, against 1,900,301 fF with every fill
-  shape tied to ground. `make timing-with-fill` stands in, on the hand-off
-  parasitics with the fill tied to ground.
-- The `clk` root buffer sits 73 um east of the `clk` pin in run 73's layout,
-  against 153 um in release 2.2's layout (run 65) and 20 um in its first
-  layout (run 58). The cause was not analysed.
-- Setup keeps little margin: +0.047 ns at the slow corner with the fill
-  tied to ground (run 73), on the aligner's HELD_FRAMES marks, which now
-  take their inputs from the head stage's comparisons in the same cycle.
+  `signoff/pending`. `make timing-with-fill` stands in, on the hand-off
+  parasitics with the fill tied to ground (+0.218 ns of setup at slow, run
+  79). The row's figures are those of release 2.3's layout (runs 74 and 75);
+  it was not tried again on release 2.4's.
+- The RTL makes the lower of two waiting copies ready whenever it starts no
+  new sequence, also while the skew is measured, where rule 6 of the
+  interface specification lets only a tag 1 to 8 ahead pass it. No bench
+  case drives that case, so it was not checked.
 - The noise check estimates coupled noise from the parasitics and the
   Liberty views. It leaves out timing windows, noise passed through a buffer
-  and the receivers' dynamic immunity, and the worst nets keep little margin
-  (0.274 for a clock net and 0.260 for a reset net on the router's parasitics of the supply against 0.30).
-- Mutant 101 (102 in release 2.3's draw) survives the sign-off's
-  mutation check, since it shows at no port. `make mutant-101-proof` proves
-  that.
-- The `rtl` check rests 264 of 60,771 compare points on 20,000 random
-  cycles (run 74).
+  and the receivers' dynamic immunity.
+- Mutant 101 (102 in the draws of releases 2.2 to 2.4) survives the
+  sign-off's mutation check, since it shows at no port. `make
+  mutant-101-proof` proves that.
 - A frame can leave later than 320 cycles in the cases that the
   specification lists in section 2, and the protocol models take the
   passed-copy rule without its 2-cycle tolerance. The pipeline model leaves
-  out cut copies, so it does not hold the rule that a release whose copies
-  were all cut spaces no release; the message model does.
+  out cut copies, and the message model has no release record, so neither
+  holds the repairs of release 2.4.
 - A branch that sends again one of its own frames more than 8 tags behind
   the last release, after releases that carried it, starts a new sequence,
   since that cannot be told from a tag restart.
 - The crossing assertions of the CTRL handshake and of the snapshot check
   the order of events in zero-delay simulation, not the reset tree's skew.
 - Not run: the kit's extra DRC rules, dynamic drop, the protocol models in
-  CI, a scan capture test. Power and drop rest on the SRAM's typical view.
+  CI, a scan capture test, a release pass and a CI trial of release 2.4.
+  Power and drop rest on the SRAM's typical view.
 - The bench holds `LANES` = 4 in its own package, so a change of the top's
   default needs the bench's value changed too.
 
@@ -230,12 +217,13 @@ that commit under `build/releases/`, whose documents describe it.
 | 2.0 | 6336018 | `tubeworm4`, 4 lanes | `make release-2.0` | `make release-2.0-signoff`, against run 25 |
 | 2.1 | 3259f87 | `tubeworm4`, 2.0's RTL with the noise ECO | `make release-2.1` | `make release-2.1-signoff`, against run 43 |
 | 2.2 | 0e6b7ad | `tubeworm4`, ten repairs of the RTL, laid out again | `make release-2.2` | `make release-2.2-signoff`, against run 66 |
+| 2.3 | eefdfa3 | `tubeworm4`, five repairs of the aligner, laid out again | `make release-2.3` | `make release-2.3-signoff`, against run 74 |
 
 A shallow clone lacks these commits, and make then fails with a message.
 
 ## Mutant 101
 
-Mutant 101, numbered 102 in the draws of release 2.2's and 2.3's RTL, removes `last1`
+Mutant 101, numbered 102 in the draws of releases 2.2 to 2.4, removes `last1`
 from the reset branch of stage 1 in
 `tw_mdec_chien`, so that the register keeps its value while reset is held.
 At the first edge after release, `last2` takes that value, and a single
@@ -335,6 +323,7 @@ runs. Other targets:
 | `make release-2.0`, `make release-2.0-signoff` | release 2.0's layout and views, and its sign-off against run 25's figures, from commit 6336018 |
 | `make release-2.1`, `make release-2.1-signoff` | release 2.1's layout and views, and its sign-off against run 43's figures, from commit 3259f87 |
 | `make release-2.2`, `make release-2.2-signoff` | release 2.2's layout, views and their checks, and its sign-off against run 66's figures, from commit 0e6b7ad |
+| `make release-2.3`, `make release-2.3-signoff` | release 2.3's layout, views and their checks, and its sign-off against run 74's figures, from commit eefdfa3 |
 | `make check-layout-1.0` | the layout check on the rebuilt release 1.0 layout |
 | `make doc/layout.png doc/clock_tree.png doc/ir_drop_vdd.png doc/ir_drop_vss.png` | the committed pictures, from a build and its sign-off run |
 
