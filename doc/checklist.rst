@@ -7,23 +7,112 @@ Tubeworm-RSM tapeout checklist
 
 Tubeworm-RSM is the 1+1 hot-standby Reed-Solomon merger, built as one flat hard block, ``tubeworm4``, in IHP SG13G2
 with four lanes, 20 single-port 256x32 SRAMs and one supply pair, and timed at 160 MHz. This is the tapeout checklist
-of release 2.3 (``ID`` reads 0x54570203, the lane field of ``CONFIG`` reads 4). Release 2.3 repairs five faults of
-release 2.2's aligner, keeps UNFLAGGED in the merge only for a frame that ends (Tubeworm-RSM specification and
-floorplan, section 12.2), and lays the block out again with release 2.2's flow. That flow changes in three ways. A
-buffer beside each scan chain's last flop drives the wire to the scan-out buffer at the pin, the repair on the routed
-and extracted design keeps the flow's 0.10 ns setup margin for the fill to spend, and the noise ECO runs a last round
-after the second on the nets that the second round's reroutes bring over 0.25 of the supply.
+of release 2.4 (``ID`` reads 0x54570204, the lane field of ``CONFIG`` reads 4). Release 2.4 repairs three faults of
+release 2.3's aligner (Tubeworm-RSM specification and floorplan, section 12.3) and lays the block out again with
+release 2.3's flow and two changes. Each SRAM wrapper's clock gate and the first buffers of its branch move below the
+macro's clock pin once the pins hang on the gate, and decap fills the rows of the corridors beside the macro strips.
 
-Release 2.3 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay and register skew
-(Tubeworm-RSM specification and floorplan, section 7.1.1), with 2.595 ns and 0.518 ns at the slow corner with the
-fill tied to ground on run 73's layout against 2.00 ns and 0.20 ns, a listed miss after three different attempts. Its
-decap covers 48.47% of the free row area against 50%, also a listed miss. The sign-off command passed on the layout,
-with SIGNOFF PASS and 29 checks passed in run 74.
+Release 2.4 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay at every corner and
+fill bound and its register skew at the slow corner (Tubeworm-RSM specification and floorplan, section 7.1.1), with
+2.320 ns and 0.248 ns at the slow corner with the fill tied to ground on run 79's layout against 2.00 ns and 0.20 ns,
+a listed miss after three different attempts. The sign-off command passed on the layout, with SIGNOFF PASS and 29
+checks passed in run 80.
 
-Section 1.1 gives release 2.3's items with the runs that measured them. Section 1.2 and sections 2 to 11 are release
-2.0's items on release 2.0's layout, whose figures name release 2.0's runs, and section 12 summarizes release 1.1.
+Section 1.1 gives release 2.4's items with the runs that measured them, and section 1.2 those of release 2.3. Section
+1.3 and sections 2 to 11 are release 2.0's items on release 2.0's layout, whose figures name release 2.0's runs, and
+section 12 summarizes release 1.1.
 
-1.1 Release 2.3
+1.1 Release 2.4
+---------------
+
+The release layout of release 2.4 is the final layout of run 79, which the flow of commit db3682b builds from the RTL
+of commit 1323793. The runs of release 2.4 follow, and the run record of runs 77 to 80 gives their causes and figures.
+
+=====  ==============  ==============================================================================================
+Run    Commit          What it ran
+=====  ==============  ==============================================================================================
+77     a01840a+        trials of the ``clk`` tree and of decap on release 2.3's layout, from run 73's placement
+78     1323793+        ``make ci-flow``, ``make -j2 handoff-ci`` and ``make clock-report`` in a work tree, with the
+                       gates moved before the tree and decap in the corridors. ``clk`` 2.583 ns and 0.355 ns at slow
+                       with fill
+79     1323793+        the same with the gates and their branches' first buffers moved after the tree. Every check
+                       passed but the clock report's rows, which commit 304c2c5 sets to this layout
+80     304c2c5         ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on run 79's build. It kept run 79's
+                       layout and views, ran the clock report, the noise check, the project's own checks, the
+                       final-netlist proof and the proof of mutant 101, and then the sign-off. SIGNOFF PASS with 29
+                       checks passed
+=====  ==============  ==============================================================================================
+
+No release pass and no CI trial on a fresh clone were run on release 2.4. The items of release 2.4 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 26 22 10
+
+   * - Item
+     - Check
+     - Limit
+     - Measured
+     - Run
+   * - Sign-off
+     - ``signoff run``
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks passed, ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not
+       applicable. DRC 0 markers, LVS 10 of 10 items, gate-level runs 24 of 24, coverage 99.89% of lines and 99.68%
+       of branches, mutants 29 of 30 and 19 of 20 in control logic, 150,660 cells
+     - 80
+   * - Timing
+     - sign-off ``slack``, without fill
+     - no negative slack in either mode at slow and fast
+     - ``func`` setup +0.258 ns at slow and hold +0.094 ns at fast, ``shift`` hold +0.101 ns, 39 of 39 items, port
+       skew 77 ps
+     - 80
+   * - Timing with fill
+     - ``make timing-with-fill``
+     - no negative slack in either mode at slow, typical and fast, with the fill tied to ground
+     - ``func`` setup +0.2178, +2.3412 and +2.6454 ns and hold +0.3035, +0.1746 and +0.0884 ns at slow, typ and
+       fast. ``shift`` setup +13.0226 ns at slow and hold +0.0884 ns at fast
+     - 79
+   * - Power and static drop
+     - sign-off ``power``, ``ir``
+     - drop at most 1.6% at the workload
+     - 204.1 mW at the workload at typ. Drop 1.228% (14.7 mV) on ``VDD`` and 1.164% (14.0 mV) on ``VSS``
+     - 80
+   * - Layout targets
+     - ``make check-layout``
+     - the twelve checks of the integration notes, section 3.3
+     - 12 of 12 met, with decap on 53.93% of the free row area (582,840 of 1,080,747 um2), the farthest port cell
+       81.5 um from its pin and 1,485 spare cells in 55 groups (0.81%) with a reach of 244.5 um
+     - 80
+   * - Flow check
+     - ``make ci-flow``
+     - no negative slack, the placement gate, no macro clocked after its capture registers
+     - ``func`` setup +0.124 ns at slow and hold +0.060 ns at fast. 0 of 20 macros late
+     - 79
+   * - Timing models
+     - ``make model-check`` on all six sets
+     - within 20 ps of flat timing
+     - 567 figures in each of the six sets, no failure
+     - 79
+   * - Clock trees
+     - ``make clock-report``, both bounds
+     - the budgets of specification section 7.1.1
+     - ``pclk``, ``tck`` and every macro offset within budget (0.488 ns of 0.50 at slow with fill). ``clk``
+       misses its latest insertion delay at every corner and bound (2.320 ns at slow with fill, 2.0 ns) and its
+       register skew at slow (0.248 ns, 0.20 ns), listed in ``project:clock_report_2_4``
+     - 80
+   * - Noise on reset, clock and test nets
+     - ``make noise-check``
+     - 0.30 of the supply at slow and fast, fill tied to ground, no fill and the router's parasitics
+     - every net within in all six runs, worst clock net 0.298, test net 0.286, reset net 0.231
+     - 80
+   * - Own checks, equivalence, mutant 101
+     - ``make own-checks``, ``make equivalence-final``, ``make mutant-101-proof``
+     - each passes with its self-test
+     - passed; the final netlist equivalent to the RTL; mutant 101 proved unobservable
+     - 80
+
+1.2 Release 2.3
 ---------------
 
 Release 2.2's layouts and sign-offs, runs 58 to 68, are given in the run records of runs 45 to 61 and of runs 62 to
@@ -174,7 +263,7 @@ of run 73's layout. The decap covers 48.47% of the free row area against 50%, wh
        unobservable, not killed
      - 74
 
-1.2 Release 2.0
+1.3 Release 2.0
 ---------------
 
 The release layout is the final layout of run 25, which the flow of commit 6336018 builds from the RTL with the
