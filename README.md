@@ -160,8 +160,10 @@ Each item below is open for release 2.4.
 - The sign-off's extraction leaves the metal fill out, a 'tool:' row of
   `signoff/pending`. `make timing-with-fill` stands in, on the hand-off
   parasitics with the fill tied to ground (+0.218 ns of setup at slow, run
-  79). The row's figures are those of release 2.3's layout (runs 74 and 75);
-  it was not tried again on release 2.4's.
+  79). Tried again on release 2.4's layout (run 80), the sign-off's slow
+  extraction holds 1,810,820 fF of wire capacitance, the same as the
+  hand-off's extraction without fill, against 1,949,264 fF with every fill
+  shape tied to ground.
 - The RTL makes the lower of two waiting copies ready whenever it starts no
   new sequence, also while the skew is measured, where rule 6 of the
   interface specification lets only a tag 1 to 8 ahead pass it. No bench
