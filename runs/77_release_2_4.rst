@@ -201,7 +201,9 @@ worst hold path at fast from lane 1's BIST address to ``A_BIST_ADDR[5]`` of lane
 check passed with the worst clock net at 0.298, the worst test net at 0.286 and the worst reset net at 0.231 of the
 supply, all on the router's parasitics at fast. Survivor 2 of the mutation check holds bit 4 of an entry's age in
 the aligner's release record (``sent_age``) at 1 at the input of its increment, so an entry's age runs ahead and the entry ends before its 4,080
-cycles. No bench case drives a copy into the cycles that this takes from the record, so it survives. It is a new survivor of release 2.4's draw and has no test yet.
+cycles. No bench case drives a copy into the cycles that this takes from the record, so it survives. It is a new survivor of release 2.4's draw. After run 80, ``tags`` gained two cases in which only the record makes a copy
+late (a pair with a tag jump between ends the branch's run), 3,000 and 4,000 cycles after the release without it.
+They pass on the RTL. The mutation check was not run again, so whether they kill the mutant is not known.
 
 5 Listed misses and open items
 ==============================

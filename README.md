@@ -52,8 +52,9 @@ The figures below come from run 79, the layout of release 2.4 with its flow
 check, hand-off views and clock report, and run 80, `make signoff
 SIGNOFF_FLAGS=--record CORES=14 THREADS=8` on commit 304c2c5 in the same
 build folder, unless a row names another run. Later commits change only
-documents, pictures, run records, a bench comment and the text of a 'tool:'
-row. `runs/runs.csv` lists every run, and the
+documents, pictures, run records, the text of a 'tool:' row, a bench
+comment and two bench cases of `tags` (which passes on the RTL; the
+sign-off's bench and mutation checks did not run with them). `runs/runs.csv` lists every run, and the
 records in `runs/` give the causes, fixes and figures of each.
 
 ## Release 2.4
@@ -122,7 +123,7 @@ against its measured figure for release 2.4, from runs 79 and 80.
 | Decap | >= 50% of free row space | 53.93% (582,840 of 1,080,747 um2) | layout check |
 | Spare cells | about 1%, every point within 250 um of a group's centre | 0.81%, 55 groups with scan flops tied off, 244.5 um from a centre | layout check |
 | Scan and clock gating | full scan, gating throughout, chains balanced | 16 chains (14 of 1,324 or 1,325 flops on `clk`, 71 on `pclk`, 53 on `tck`); shift passes; gated clocks stop in reset and while idle in every bench run | scan shift, bench, idle check |
-| Verification | bench, coverage, mutants, gate-level runs | 12 runs pass; coverage 99.89% of lines and 99.68% of branches; mutants 29 of 30 (survivor 2 has no test yet), and 19 of 20 in control logic (the survivor is mutant 102, proved unobservable); gate-level runs 24 of 24 | sign-off bench, coverage, mutants, gatesim |
+| Verification | bench, coverage, mutants, gate-level runs | 12 runs pass; coverage 99.89% of lines and 99.68% of branches; mutants 29 of 30 (survivor 2, see Open items), and 19 of 20 in control logic (the survivor is mutant 102, proved unobservable); gate-level runs 24 of 24 | sign-off bench, coverage, mutants, gatesim |
 | Equivalence | final netlist equal to the RTL | equal to the synthesized netlist (`equiv` 6 of 6 items); against the RTL `rtl` 7 of 7 items; `make equivalence-final` equivalent | sign-off equiv, rtl; equivalence-final |
 | DRC and LVS | clean on the filled GDS | DRC 0 markers (590 rules with density); LVS 296,302 instances and 183,508 nets compared, 0 faults | sign-off drc, lvs |
 | Timing models | agree with flat timing within 20 ps | 567 figures at each of the six sets, 0 failures | model check |
@@ -148,8 +149,10 @@ Each item below is open for release 2.4.
   beside its pass, and the design is not signed off while it stands.
 - Mutant 2 of release 2.4's draw survives the sign-off's mutation check (29
   of 30). It holds bit 4 of an age in the aligner's release record at 1, so
-  an entry ends early, and no bench case drives a copy into the cycles that
-  this takes from the record. It has no test yet.
+  an entry ends early. The bench run `tags` then had no copy that only the
+  record makes late, and two such cases (3,000 and 4,000 cycles after the
+  release) were added after run 80. They pass on the RTL, but the mutation
+  check was not run again, so whether they kill the mutant is not known.
 - The macro offset keeps little margin, 0.488 ns of 0.50 ns at slow with
   fill, and so does the noise on the worst clock net, 0.298 of the supply
   against 0.30 on the router's parasitics at fast.
