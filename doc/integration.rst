@@ -11,44 +11,42 @@ pair (``VDD`` and ``VSS`` at 1.2 V), and runs its core clock at 160 MHz. The por
 in the Tubeworm-RSM interface specification, and the floorplan, clocks and budgets in the Tubeworm-RSM specification
 and floorplan. This document gives what the chip needs to place, supply, route, time and test the block.
 
-These are the notes of release 2.3. Software identifies it by the APB register ``ID`` (offset 0x000), which reads
-0x54570203, and by the lane field of ``CONFIG`` (offset 0x004), which reads 4. The TAP's IDCODE is 0x15457001, as on
+These are the notes of release 2.4. Software identifies it by the APB register ``ID`` (offset 0x000), which reads
+0x54570204, and by the lane field of ``CONFIG`` (offset 0x004), which reads 4. The TAP's IDCODE is 0x15457001, as on
 every earlier release. Release 1.1, the three-lane block ``tubeworm``, is summarized in section 15.
 
-Release 2.3 repairs five faults of release 2.2's aligner (Tubeworm-RSM specification and floorplan, section 12.2). A
-copy kept after its cut takes its own tag and age. A release whose copies were all cut no longer spaces the next
-one, and copies that are all cut before their release takes effect make no release. A tag more than 8 behind in the
-run of releases without its branch is late however far behind that branch runs. A partner past the slot limit pairs
-with nothing. The HELD_FRAMES marks follow the head stage and clear when the frame's copies change or its release
-time moves later. The merge keeps UNFLAGGED only for a frame that ends. The Tubeworm-RSM interface specification
-states every rule that changed.
+Release 2.4 repairs three faults of release 2.3's aligner (Tubeworm-RSM specification and floorplan, section 12.3). A
+release whose copies were all cut stops its deskew reads once its last copy is cut. The spacing of such a release
+ends in the cycle of its last cut at the pins. The run of releases without a branch keeps its last four sequences,
+so a tag restart does not free the tags before it. The Tubeworm-RSM interface specification states every rule that
+changed.
 
 Synthesis infers no clock gates of its own, so the netlist holds only the RTL's 74 clock gates. The layout flow is
-release 2.2's with three changes. A buffer beside each scan chain's last flop drives the wire to the scan-out buffer
-at the pin (``scan_end_buffer_0`` to ``_15``, section 10.1). The repair on the routed and extracted design keeps the
-flow's 0.10 ns setup margin for the fill to spend (section 2.6). The noise ECO runs a last round after the second, on
-the nets that the second round's reroutes bring over 0.25 of the supply (section 6.3).
+release 2.3's with two changes. Once the tree is built and the SRAM clock pins hang on their wrappers' clock gates,
+each gate and the first buffers of its branch move below the macro's clock pin (section 6.1). Decap fills the
+corridors' rows as well, because the corridors' density limit is removed on the global routes before the decap goes
+in (section 3.3).
 
-The figures of the layout in these notes are those of release 2.3's layout, the final layout of run 73. Run 73 built
-it with ``make ci-flow`` on commit e2e1c3c, wrote the hand-off views with ``make -j4 handoff-ci`` and ran ``make
-clock-arrivals`` and ``make noise-check``, so the views, the model check, the port timing, the timing with fill, the
-clock arrivals and the noise check (sections 2, 6 and 7) are run 73's. The clock report, the layout check and the
-scan checks (sections 3.3, 6.2 and 10) ran on that layout in the make call of run 74, ahead of its sign-off. Runs 69
-to 72 were development layouts of release 2.3 (run record of runs 69 to 76), and the run records of runs 45 to 61
-and of runs 62 to 66 give the layouts of release 2.2.
+The figures of the layout in these notes are those of release 2.4's layout, the final layout of run 79. Run 79 built
+it with ``make ci-flow`` on the repaired RTL with both changes of the flow and wrote the hand-off views with ``make
+-j2 handoff-ci``, so the views, the model check, the port timing, the timing with fill and the clock arrivals of the
+models (sections 2, 6 and 7) are run 79's. The clock report, the noise check, the layout
+check and the scan checks (sections 3.3, 6 and 10) ran on that layout in the make call of run 80, ahead of its
+sign-off, which found every stage of the layout and every view up to date at commit 304c2c5. Run 77 tried the two
+changes of the flow on release 2.3's layout, and run 78 was a development layout of release 2.4 with the clock gates
+moved before the tree was built (run record of runs 77 to 80). The run record of runs 69 to 76 gives the layouts of
+release 2.3, and the run records of runs 45 to 61 and of runs 62 to 66 give those of release 2.2.
 
-Release 2.3 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay and register skew
-(Tubeworm-RSM specification and floorplan, section 7.1.1), with 2.595 ns and 0.518 ns at the slow corner with the
-fill tied to ground on run 73's layout against 2.00 ns and 0.20 ns, a listed miss after three different attempts
-(section 6.2). Its decap covers 48.47% of the free row area against the specification's 50%, also a listed miss
-(section 3.3). The sign-off command passed on the layout. Run 74, ``make signoff SIGNOFF_FLAGS=--record CORES=14
-THREADS=8`` in the same build on commit eefdfa3, ran the clock report, the noise check, the project's checks,
-the final-netlist proof and the proof of mutant 101 and ended in SIGNOFF PASS with 29 checks passed, with setup
-+0.270 ns at slow and hold +0.071 ns at fast without fill, a port skew on ``clk`` of 38 ps in ``func`` and 86 ps in
-``shift`` at slow, 209.4 mW at the workload and a
-static drop of 1.315% on ``VDD``. The power, supply currents and drop in these notes (sections 4 and 11) and the
-sign-off's slack and clock figures are run 74's. Run 75, the release pass (``signoff run --release``) on the same
-build, also ended in SIGNOFF PASS, with 30 checks passed and run 74's recorded figures unchanged.
+Release 2.4 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay at every corner and
+its register skew at the slow corner (Tubeworm-RSM specification and floorplan, section 7.1.1), with 2.320 ns and
+0.248 ns at the slow corner with the fill tied to ground on run 79's layout against 2.00 ns and 0.20 ns, a listed
+miss after three different attempts (section 6.2). The decap now covers 53.93% of the free row area and meets the
+specification's 50% (section 3.3). The sign-off command itself passed on the layout. Run 80, ``make signoff
+SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` in the same build on commit 304c2c5, ran the clock report, the noise
+check, the project's checks, the final-netlist proof and the proof of mutant 101 and ended in SIGNOFF PASS with 29
+checks passed, with setup +0.258 ns at slow and hold +0.094 ns at fast without fill, a port skew on ``clk`` of 71 ps in
+``func`` and 77 ps in ``shift`` at slow, 204.1 mW at the workload and a static drop of 1.228% on ``VDD``. The power,
+supply currents and drop in these notes (sections 4 and 11) and the sign-off's slack and clock figures are run 80's.
 
 2 Hand-off views
 ================
@@ -85,8 +83,8 @@ File                                Content                                     
 ``tubeworm4_CORNER_nofill.lib``     the same on the parasitics without fill         as above
 ==================================  ==============================================  =======================================
 
-The nominal SPEF and the single SDC of the three-lane hand-off are no longer written. The final netlist of run 73
-holds 91,194 decap and filler cells, which carry no signal.
+The nominal SPEF and the single SDC of the three-lane hand-off are no longer written. The final netlist of run 79
+holds 113,589 decap and filler cells, which carry no signal.
 
 2.2 Parasitics
 --------------
@@ -94,11 +92,11 @@ holds 91,194 decap and filler cells, which carry no signal.
 The parasitics are extracted in OpenROAD on one thread, once for each bound, from the final DEF with the kit's
 nominal extraction rules, which hold one corner. The extractor skips metal fill shapes, so an extraction of the
 layout as it stands holds no fill at all, and that is what the sign-off times. The hand-off session therefore copies
-each fill shape of the layout, 666,247 in run 73, onto ``VSS``, whose shapes the extractor counts as ground, and
+each fill shape of the layout, 659,490 in run 79, onto ``VSS``, whose shapes the extractor counts as ground, and
 then removes the fill. The real fill floats, and a floating shape adds to a wire's capacitance at most what the same
 shape tied to ground adds. Every wire's capacitance in these files is thus an upper bound, and the sign-off's
-extraction without fill gives the lower bound. In run 73 the extraction with fill holds 2,311,126 wires of 180,019
-nets, and the one without fill 1,692,553 wires of the same nets.
+extraction without fill gives the lower bound. In run 79 the extraction with fill holds 2,333,858 wires of 182,351
+nets, and the one without fill 1,723,012 wires of the same nets.
 
 The session sets the resistance of every cut as sign-off sets it, from the technology LEF (22 ohm a contact,
 20 ohm on Via1 to Via4, 4.0 ohm on TopVia1 and 2.2 ohm on TopVia2). The three files differ only in their
@@ -140,14 +138,15 @@ tree path, so the chip's tree builder sees the figures of section 6.2.
 ``shift`` (both at 1, every clock at 50 ns). Each is the mode's constraints as read on the final layout with its
 nominal parasitics, with propagated clocks, the uncertainties and port budgets of section 7, the drivers and loads
 of the budgets and 5% OCV. The port delays name one register clock pin near the mean clock arrival
-(``-reference_pin``), so the files need no project script. The reference pins of both files in run 73 follow.
+(``-reference_pin``), so the files need no project script. The reference pins of both files in run 79 follow. The
+pin of ``clk`` is that of a spare flop (section 13), which the ``clk`` tree clocks like every other register.
 
 =========  ==========  ================================================================
 Clock      Ports       Reference pin
 =========  ==========  ================================================================
-``clk``    211         ``u_lane[0].u_dec_m.u_keyeq.lambda[125]$_DFF_P_/CLK``
-``pclk``   83          ``u_regs.u_apb.ctrl_hold[0]$_DFFE_PP_/CLK``
-``tck``    6           ``u_tap.ir_shift[2]$_DFFE_PN0P_/CLK``
+``clk``    211         ``spare_4_sg13g2_sdfrbpq_1_2/CLK``
+``pclk``   83          ``u_regs.u_apb.pready$_DFF_PP0_/CLK``
+``tck``    6           ``u_tap.dr[14]$_DFFE_PN0P_/CLK``
 =========  ==========  ================================================================
 
 The driving cells name the slow corner's cell library. The sign-off picks its reference pins on its own parasitics
@@ -164,17 +163,18 @@ within 20 ps, which is 0.3% of the ``clk`` period and well inside the least port
 either side, a direction that differs or a table that cannot be read fails the check. Its self-test rejects an
 altered model and a broken table.
 
-The check gave the following results in run 73, at each corner with the fill tied to ground and without fill.
+The check gave the following results in run 79, at each corner with the fill tied to ground and without fill. At
+slow with fill ``paddr[8]`` setup differs by the same -12.6 ps as ``scan_in[5]`` setup.
 
 ======  =======  ================  ========  ====================================
 Corner  Bound    Figures compared  Failures  Largest difference (model less flat)
 ======  =======  ================  ========  ====================================
-slow    fill     567               0         -11.8 ps, ``scan_in[7]`` setup
-slow    no fill  567               0         -12.1 ps, ``scan_in[12]`` setup
-typ     fill     567               0         -12.3 ps, ``scan_in[7]`` setup
-typ     no fill  567               0         -12.5 ps, ``scan_in[12]`` setup
-fast    fill     567               0         -12.6 ps, ``scan_in[7]`` setup
-fast    no fill  567               0         -12.6 ps, ``scan_in[11]`` setup
+slow    fill     567               0         -12.6 ps, ``scan_in[5]`` setup
+slow    no fill  567               0         -12.6 ps, ``scan_in[7]`` setup
+typ     fill     567               0         -12.6 ps, ``scan_in[13]`` setup
+typ     no fill  567               0         -12.6 ps, ``scan_in[7]`` setup
+fast    fill     567               0         -12.5 ps, ``scan_in[7]`` setup
+fast    no fill  567               0         -12.3 ps, ``scan_in[7]`` setup
 ======  =======  ================  ========  ====================================
 
 The largest difference in each port group over both bounds of a corner follows (model less flat), with the bound
@@ -183,18 +183,18 @@ that gave it. Where both bounds give the same figure, the one with fill is named
 =============  ==================================  ==================================  ==================================
 Port group     slow (ps)                           typ (ps)                            fast (ps)
 =============  ==================================  ==================================  ==================================
-receive        -0.1 ``rxb_data[23]`` hold, fill    -0.1 ``rxa_data[29]`` hold, fill    -0.1 ``rxa_data[0]`` hold, fill
-merged         -2.0 ``tx_status[7]`` earliest,     0.7 ``tx_tag[13]`` latest, fill     -1.1 ``tx_start`` earliest, fill
+receive        -0.1 ``rxa_data[9]`` hold, fill     -0.1 ``rxb_data[4]`` hold, fill     -0.1 ``rxb_data[25]`` hold, fill
+merged         -2.8 ``tx_status[11]``              -1.8 ``tx_status[5]`` earliest,     -1.1 ``tx_status[17]``
+               earliest, fill                      fill                                earliest, fill
+APB inputs     -12.6 ``paddr[8]`` setup, fill      -12.4 ``paddr[8]`` setup, fill      -12.1 ``paddr[8]`` setup, fill
+APB outputs    1.1 ``prdata[24]`` latest, fill     -0.9 ``prdata[28]`` earliest,       -0.8 ``prdata[1]`` earliest, fill
+                                                   fill
+TAP            1.0 ``tdo`` latest, fill            1.0 ``tdo_en`` latest, fill         0.8 ``tdo_en`` latest, fill
+scan inputs    -12.6 ``scan_in[5]`` setup, fill    -12.6 ``scan_in[13]`` setup, fill   -12.5 ``scan_in[7]`` setup, fill
+scan outputs   -5.7 ``scan_out[13]`` earliest,     0.7 ``scan_out[0]`` latest, fill    0.8 ``scan_out[4]`` latest, fill
                fill
-APB inputs     -11.6 ``paddr[9]`` setup, fill      -11.8 ``paddr[9]`` setup, fill      -11.9 ``paddr[9]`` setup, fill
-APB outputs    2.5 ``prdata[8]`` latest, no fill   -0.8 ``prdata[0]`` earliest, fill   -0.8 ``prdata[11]`` earliest, fill
-TAP            1.3 ``tdo`` latest, fill            -0.9 ``tdo`` earliest, fill         -1.0 ``tdo`` earliest, fill
-scan inputs    -12.1 ``scan_in[12]`` setup, no     -12.5 ``scan_in[12]`` setup, no     -12.6 ``scan_in[7]`` setup, fill
-               fill                                fill
-scan outputs   -5.3 ``scan_out[13]`` earliest,     1.8 ``scan_out[13]`` latest, fill   1.3 ``scan_out[13]`` latest, no
-               fill                                                                    fill
-resets         -9.5 ``rst_n`` setup, no fill       -10.4 ``rst_n`` setup, no fill      -11.6 ``rst_n`` setup, no fill
-test controls  -1.1 ``scan_en`` setup, fill        -1.1 ``scan_en`` setup, fill        -1.1 ``scan_en`` setup, fill
+resets         -6.1 ``rst_n`` setup, fill          -5.5 ``rst_n`` setup, fill          -4.9 ``rst_n`` setup, fill
+test controls  -1.5 ``scan_en`` setup, fill        -1.4 ``scan_en`` setup, fill        -1.3 ``scan_en`` setup, fill
 =============  ==================================  ==================================  ==================================
 
 2.6 Timing with fill
@@ -203,34 +203,33 @@ test controls  -1.1 ``scan_en`` setup, fill        -1.1 ``scan_en`` setup, fill 
 ``make timing-with-fill`` times each mode at the slow, typ and fast corners, one session each, on the final DEF with
 the hand-off parasitics, the corner's Liberty as the sign-off reads it, propagated clocks and the derates of the
 mode's constraints. Its check fails on a negative slack, an unparsed line, a session error or a missing report, and
-its self-test holds one bad case of each. No miss of it is listed for release 2.3. The repair on the routed and
+its self-test holds one bad case of each. No miss of it is listed for release 2.4. The repair on the routed and
 extracted design keeps the flow's 0.10 ns setup margin for the fill to spend, and before its last stage the flow
-sizes up cells on the paths that then miss that margin with the fill tied to ground. In run 73 it grew 22 cells this
+sizes up cells on the paths that then miss that margin with the fill tied to ground. In run 79 it grew 27 cells this
 way and added or removed none.
 
-The sign-off's ``slack`` check times the same layout on its own parasitics, which leave the fill out. In run 74 its
-slow extraction holds 1,757,703 fF of wire capacitance, the same as the hand-off's extraction without fill (1,757,703
-fF), against 1,900,301 fF with every fill shape tied to ground. Every wire's capacitance lies between the two
+The sign-off's ``slack`` check times the same layout on its own parasitics, which leave the fill out. In run 80 its
+slow extraction holds 1,810,820 fF of wire capacitance, the same as the hand-off's extraction without fill (1,810,820
+fF), against 1,949,264 fF with every fill shape tied to ground. Every wire's capacitance lies between the two
 extractions, because the real fill lies between no fill and fill tied to ground. The worst slack over every path
-group with the fill tied to ground follows in ns, from the timing with fill of run 73. Without fill the sign-off gave
-setup +0.270 ns at slow and hold +0.071 ns at fast in ``func``, and +13.182 ns and +0.081 ns in ``shift`` (run 74).
+group with the fill tied to ground follows in ns, from the timing with fill of run 79. Without fill the sign-off gave
+setup +0.258 ns at slow and hold +0.094 ns at fast in ``func``, and +13.121 ns and +0.101 ns in ``shift`` (run 80).
 
 =====  ======  ================  ================
 Mode   Corner  Setup, fill       Hold, fill
 =====  ======  ================  ================
-func   slow    +0.0471           +0.1856
-func   typ     +2.3412           +0.1338
-func   fast    +2.6422           +0.0665
-shift  slow    +13.0538          +0.2378
-shift  typ     +13.6017          +0.1532
-shift  fast    +13.9060          +0.0665
+func   slow    +0.2178           +0.3035
+func   typ     +2.3412           +0.1746
+func   fast    +2.6454           +0.0884
+shift  slow    +13.0226          +0.3036
+shift  typ     +13.5849          +0.1746
+shift  fast    +13.9020          +0.0884
 =====  ======  ================  ================
 
-No endpoint fails in any of the six sessions. The worst setup path at slow runs from the aligner's memory write
-register to the memory enable of lane 3's deskew B SRAM (``u_align.mem_write[1]`` to ``u_deskew_b.u_ram.u_macro``
-pin ``A_MEN``), and the worst hold path, at fast in both modes, runs from a key-equation register of lane 3's merged
-decoder into the scan data pin of a syndrome register of the same decoder (``u_keyeq.window[62]`` to
-``u_syndrome.syndromes[47]``).
+No endpoint fails in any of the six sessions. The worst setup path at slow runs within the key-equation solver of
+lane 0's merged decoder (``u_keyeq.gamma[6]`` to ``u_keyeq.lambda[65]``), and the worst hold path, at fast in both
+modes, runs from a Chien search register of lane 1's branch A decoder into the scan data pin of a key-equation
+register of the same decoder (``u_chien.evaluator_term[0][4]`` to ``u_keyeq.evaluator[0][4]``).
 
 Only the wire capacitance is bounded, so a path's slack need not lie between the figures with and without fill.
 
@@ -254,16 +253,16 @@ Macros             20 SRAMs of 416.64 x 118.78 um, R0, five per lane band
 =================  ===============================================================
 
 Each lane band carries its five macros in one strip along its north side, from x = 323.04 um to 2,526.24 um, and
-the south band holds the shared units. The bands and strips of run 73's layout follow (y in um).
+the south band holds the shared units. The bands and strips of run 79's layout follow (y in um).
 
 ==========  ======================  ======================
 Band        Band                    Macro strip
 ==========  ======================  ======================
-Lane 0      1,413.72 to 1,829.52    1,693.44 to 1,812.22
-Lane 1      997.92 to 1,413.72      1,277.64 to 1,396.42
-Lane 2      582.12 to 997.92        861.84 to 980.62
-Lane 3      166.32 to 582.12        446.04 to 564.82
-South       22.68 to 166.32
+Lane 0      1,417.50 to 1,829.52    1,693.44 to 1,812.22
+Lane 1      1,005.48 to 1,417.50    1,281.42 to 1,400.20
+Lane 2      593.46 to 1,005.48      869.40 to 988.18
+Lane 3      181.44 to 593.46        457.38 to 576.16
+South       22.68 to 181.44
 ==========  ======================  ======================
 
 From west to east each strip holds deskew A, deskew B, delay line A, merged and delay line B, whose lower left
@@ -279,7 +278,7 @@ pins (173 inputs and 135 outputs), the same ports and directions as the netlist.
 The flow places each pin group inside a fixed region of its edge. The receive ports take the west edge with branch A
 above branch B and ``clk`` and ``rst_n`` between them at the middle, each lane's merged bytes lie beside its band on
 the east edge with the frame signals below lane 3, and the APB, TAP and test ports take the west, middle and east
-thirds of the south edge. The positions below are pin centres from the final DEF of run 73, y from the south edge
+thirds of the south edge. The positions below are pin centres from the final DEF of run 79, y from the south edge
 and x from the west edge, given as the range over each group. Within a bus the pins follow the order of their full names as
 text, which puts the bits in the order 0, 10 to 19, 1, 20 to 29, 2, 30, 31, 3 and 4 to 9. That order runs north to
 south on the west edge, south to north on the east edge and west to east on the south edge. The abstract gives every
@@ -298,18 +297,18 @@ west    Metal3   ``rxb_data[31:0]``                                    32     y 
 west    Metal3   ``rxb_start``                                         1      y 818.58
 west    Metal3   ``rxb_tag[15:0]``                                     16     y 784.98 to 816.48
 west    Metal3   ``rxb_valid``                                         1      y 782.88
-east    Metal3   ``tx_status[7:0]`` (lane 0)                           8      y 1,431.78 to 1,446.48
-east    Metal3   ``tx_data[7:0]`` (lane 0)                             8      y 1,414.98 to 1,429.68
-east    Metal3   ``tx_status[15:8]`` (lane 1)                          8      y 1,015.98 to 1,030.68
-east    Metal3   ``tx_data[15:8]`` (lane 1)                            8      y 999.18 to 1,013.88
+east    Metal3   ``tx_status[7:0]`` (lane 0)                           8      y 1,435.98 to 1,450.68
+east    Metal3   ``tx_data[7:0]`` (lane 0)                             8      y 1,419.18 to 1,433.88
+east    Metal3   ``tx_status[15:8]`` (lane 1)                          8      y 1,022.28 to 1,036.98
+east    Metal3   ``tx_data[15:8]`` (lane 1)                            8      y 1,005.48 to 1,020.18
 east    Metal3   ``tx_status[23:16]`` (lane 2)                         8      y 927.78 to 942.48
 east    Metal3   ``tx_data[23:16]`` (lane 2)                           8      y 910.98 to 925.68
-east    Metal3   ``tx_status[31:24]`` (lane 3)                         8      y 566.58 to 581.28
-east    Metal3   ``tx_data[31:24]`` (lane 3)                           8      y 549.78 to 564.48
-east    Metal3   ``tx_valid``                                          1      y 224.28
-east    Metal3   ``tx_tag[15:0]``                                      16     y 190.68 to 222.18
-east    Metal3   ``tx_start``                                          1      y 188.58
-east    Metal3   ``tx_end``                                            1      y 186.48
+east    Metal3   ``tx_status[31:24]`` (lane 3)                         8      y 577.08 to 591.78
+east    Metal3   ``tx_data[31:24]`` (lane 3)                           8      y 560.28 to 574.98
+east    Metal3   ``tx_valid``                                          1      y 241.08
+east    Metal3   ``tx_tag[15:0]``                                      16     y 207.48 to 238.98
+east    Metal3   ``tx_start``                                          1      y 205.38
+east    Metal3   ``tx_end``                                            1      y 203.28
 south   Metal2   ``paddr[1:0]``, then ``pwdata[31:12]``,               25     x 21.12 to 78.72
                  ``pwdata[3:2]`` and ``pwdata[7]`` in text order
 south   Metal2   ``paddr[11:2]``                                       10     x 839.52 to 861.12
@@ -335,25 +334,24 @@ to these buses must reach both stretches.
 3.3 Layout check
 ----------------
 
-The project's layout check (``make check-layout``) ran on run 73's layout in the make call of run 74. It passed 11
-of its 12 checks and took the decap share, which misses its limit, as the listed miss of release 2.3 in row
-``decap_2_3`` of ``runs/listed_misses``. Its figures follow.
+The project's layout check (``make check-layout``) ran on run 79's layout in the make call of run 80. It passed all
+12 of its checks, and no miss of it is listed for release 2.4. Its figures follow.
 
 =================  ======================================================  ==================
 Check              Measured                                                Limit
 =================  ======================================================  ==================
 Outline            core 1.600:1                                            1.5:1 to 1.7:1
-Utilization        63.4% of the core, cells and macros                     62% +- 2 points
-Decap              48.47% of the free row area (534,395 of 1,102,475       at least 50%, listed
-                   um2)                                                    miss
-Spare share        0.82% of 180,381 instances without fill, decap and      0.8% to 1.5%
+Utilization        63.8% of the core, cells and macros                     62% +- 2 points
+Decap              53.93% of the free row area (582,840 of 1,080,747       at least 50%
+                   um2)
+Spare share        0.81% of 182,713 instances without fill, decap and      0.8% to 1.5%
                    diodes
 Spare reach        244.5 um from a group's centre, at (2,911, 1,433) um    250 um
 Spare ties         every spare input except the clocks tied low            all tied
 TopMetal2 spacing  least gap 40.00 um, 0 pairs under 5 um                  5 um
 Pin edges          308 signal pins, 0 on a wrong edge                      section 3.2
-Port registers     183 port paths, farthest cell 73.8 um from its pin      100 um
-                   (``rxb_data[23]``)
+Port registers     183 port paths, farthest cell 81.5 um from its pin      100 um
+                   (``tx_data[25]``)
 Scan chain ends    16 chains traced, none ends on a receive or merged      no port register
                    port register
 Supply pins        6 of 6 a rail, on TopMetal2 at the north edge           6 a rail
@@ -368,14 +366,15 @@ each branch from 20 um below its lowest to 20 um above its highest receive pin (
 1,090.58 um for branch A and 762.88 to 905.78 um for branch B). Global placement keeps the strips free of cells
 until that repair, and they lie outside the corridors' density limit, to which the legalizer keeps. A hold cell of a
 receive path that the repair places farther than 65 um (x plus y) from its pin is moved into the strip at its pin's
-row before legalization, which moved 77 cells in run 73. The farthest cell is the hold cell of ``rxb_data[23]`` in
-its strip, and the port timing of section 7.2 includes it.
+row before legalization, which moved 81 cells in run 79. The farthest cell of run 79 is a hold cell
+(``hold169081``) between lane 3's merged-port register and the output buffer of ``tx_data[25]``, and the port timing
+of section 7.2 includes it.
 
-The flow measured 54.4% decap when it placed the decap (534,395 of 981,521 um2), and the layout check takes the
-free area as the open rows less every cell of the detailed placement and the decap area from the final layout. On
-that measure run 73's layout holds 48.47%, under the specification's half (Tubeworm-RSM specification and
-floorplan, section 4.4). The decap fills the row gaps that remain on the global routes, and the cause of the
-shortfall was not analysed (section 14).
+The decap goes in on the global routes, once the corridors' density limit is removed there, so it fills the row gaps
+that remain in the corridors as well as in the bands. The flow measured 60.0% decap when it placed the decap
+(582,840 of 971,406 um2), and the layout check takes the free area as the open rows less every cell of the detailed
+placement and the decap area from the final layout. On that measure run 79's layout holds 53.93%, over the
+specification's half (Tubeworm-RSM specification and floorplan, section 4.4).
 
 4 Supply
 ========
@@ -385,7 +384,7 @@ in from the edge and sits on the north end of a TopMetal1 strap of its rail. The
 pins, because the block's drop is computed with every pin as a feed, and a rail with an open pin has a higher drop
 than section 11 allows.
 
-The current through each pin follows, at the workload's power in run 74, the sign-off of release 2.3's layout. It is
+The current through each pin follows, at the workload's power in run 80, the sign-off of release 2.4's layout. It is
 the sum of the currents in the resistors that leave the pin's shape in the sign-off's static analysis, which feeds
 each rail from its six pins as ideal sources. Pins are numbered from the west, and x is the pin's centre from the
 west edge of the die.
@@ -393,34 +392,34 @@ west edge of the die.
 ===  ================  ==============  ================  ==============
 Pin  ``VDD`` x (um)    ``VDD`` (mA)    ``VSS`` x (um)    ``VSS`` (mA)
 ===  ================  ==============  ================  ==============
-1    238.16            32.34           271.16            28.91
-2    766.16            28.10           799.16            30.74
-3    1,228.16          28.14           1,261.16          29.80
-4    1,690.16          28.30           1,723.16          30.03
-5    2,218.16          27.74           2,251.16          29.06
-6    2,680.16          29.88           2,713.16          25.99
-all                    174.50                            174.53
+1    238.16            30.53           271.16            27.17
+2    766.16            26.90           799.16            29.29
+3    1,228.16          27.21           1,261.16          28.78
+4    1,690.16          27.70           1,723.16          29.44
+5    2,218.16          27.43           2,251.16          28.83
+6    2,680.16          30.28           2,713.16          26.53
+all                    170.05                            170.04
 ===  ================  ==============  ================  ==============
 
-Each rail's sum lies within 0.03 mA of the power divided by 1.2 V. The twelve pins carry from 25.99 mA to 32.34 mA,
-within 12% of their mean of 29.09 mA. The conditions of these currents follow, with the currents at 1.25 times the
+Each rail's sum lies within 0.04 mA of the power divided by 1.2 V. The twelve pins carry from 26.53 mA to 30.53 mA,
+within 8% of their mean of 28.34 mA. The conditions of these currents follow, with the currents at 1.25 times the
 workload's power, where the drop limit is set.
 
 ===============================  ============================================================================
-Figure                           Run 74
+Figure                           Run 80
 ===============================  ============================================================================
 Workload                         bench run ``+test=workload`` in ``func``, ``clk`` at 160 MHz, 40 frames back
                                  to back on both branches with 37 cycles of skew, power at typ_1p20V_25C with
                                  the sign-off's parasitics of the final layout
 Power window                     6,646.9 to 65,221.9 ns (9,372 ``clk`` cycles), from the first frame that
                                  leaves as a pair to the last receive beat, while every decoder is busy
-Power                            209.43 mW (12,267.5 nJ over the window)
-Current per rail                 174.53 mA
-Current per rail at 1.25 times   218.16 mA
-Largest pin at 1.25 times        40.43 mA (``VDD`` at x 238.16)
+Power                            204.09 mW (11,954.7 nJ over the window)
+Current per rail                 170.08 mA
+Current per rail at 1.25 times   212.60 mA
+Largest pin at 1.25 times        38.16 mA (``VDD`` at x 238.16)
 ===============================  ============================================================================
 
-The power splits into 44.20 mW in the clock trees, 108.71 mW in sequential cells, 34.54 mW in combinational logic
+The power splits into 36.29 mW in the clock trees, 110.06 mW in sequential cells, 35.76 mW in combinational logic
 and 21.98 mW in the 20 SRAMs, the last an estimate from the SRAM's typical Liberty view. It is the mean over the busy
 window at the typical corner from a simulation without cell delays, so it leaves out glitches and peaks within the
 window (Tubeworm-RSM static IR drop report, section 3).
@@ -461,29 +460,31 @@ layout script sets each root to its cell, inserts one where the builder drove th
 and stops when a cell of the trees is outside these
 (Tubeworm-RSM specification and floorplan, section 7.1). Every register therefore sees the edge of its clock's pin.
 The ``clk`` tree runs from the middle of the west edge into the four lane bands and the south band, and the tree
-builder places each of its buffers. The ``pclk`` registers lie in the south band. Of the 53 ``tck`` registers, 43 lie
-in the south band and 10 in lane bands 1 to 3, none of these within 35 um of the south band. The trees of release
-2.3's layout (run 73) follow, with the buffers, levels and sinks as the tree builder reports them. The noise ECO
-leaves their cells and nets as they are. Together they hold 3,697 buffers as built and 3,678 on the final layout,
-and the builder's double-spacing rule lies on 84 of their nets.
+builder places each of its buffers. The ``pclk`` registers lie in the south band. Of the 53 ``tck`` registers, 44 lie
+in the south band and 9 in lane bands 1 to 3, the nearest of these 115 um north of the south band. The trees of
+release 2.4's layout (run 79) follow, with the buffers, levels and sinks as the tree builder reports them. The noise
+ECO leaves their cells and nets as they are. Together they hold 3,751 buffers as built and 3,731 on the final
+layout, and the builder's double-spacing rule lies on 44 of their nets.
 
 =========  ========  ======  ======  ==================================================
 Clock      Buffers   Levels  Sinks   Place of the sinks
 =========  ========  ======  ======  ==================================================
-``clk``    3,662     12      18,753  every band
-``pclk``   16        3       71      south band
-``tck``    19        5       53      south band, 10 in lane bands 1 to 3
+``clk``    3,713     11      18,953  every band
+``pclk``   18        6       71      south band
+``tck``    20        6       53      south band, 9 in lane bands 1 to 3
 =========  ========  ======  ======  ==================================================
 
 Each SRAM takes ``A_CLK`` and ``A_BIST_CLK`` from its wrapper's clock gate, so that the macro is clocked ahead of
-the registers that capture its read data. In the flow's final report of run 73 every macro leads its capture
-registers by 0.366 to 0.628 ns at the slow corner, and no macro is clocked after them.
+the registers that capture its read data. Once the tree is built and the macro's pins hang on the gate, the flow
+moves the gate and the first buffers of its branch below the macro's clock pin, so that the long wire to the macro
+lies ahead of the gate, on the leaf buffer that clocks it. In the flow's final report of run 79 every macro leads its
+capture registers by 0.403 to 0.515 ns at the slow corner, and no macro is clocked after them.
 
 6.2 Insertion delay
 -------------------
 
 The models carry the insertion delay below as their clock tree paths, at each corner and bound, from the model
-sessions of section 2.3 in run 73. It is timed with the models' constraints and the set's hand-off SPEF, without a
+sessions of section 2.3 in run 79. It is timed with the models' constraints and the set's hand-off SPEF, without a
 driver at the clock pin and without OCV. The least and the most are taken over every clock pin of the tree, the
 SRAMs' included, and the mean is the mean arrival at the registers, which the port budgets count from.
 
@@ -491,15 +492,15 @@ SRAMs' included, and the mean is the mean arrival at the registers, which the po
 Clock      Corner  Fill, least to most  Fill,      No fill, least to    No fill,
                    (ns)                 mean (ns)  most (ns)            mean (ns)
 =========  ======  ===================  =========  ===================  =========
-``clk``    slow    1.64 to 2.39         1.968      1.50 to 2.27         1.850
-``clk``    typ     1.08 to 1.56         1.300      0.99 to 1.48         1.223
-``clk``    fast    0.76 to 1.08         0.916      0.70 to 1.03         0.863
-``pclk``   slow    0.56 to 0.61         0.581      0.54 to 0.58         0.559
-``pclk``   typ     0.37 to 0.41         0.381      0.35 to 0.39         0.367
-``pclk``   fast    0.25 to 0.29         0.268      0.25 to 0.28         0.259
-``tck``    slow    0.66 to 0.75         0.692      0.63 to 0.68         0.649
-``tck``    typ     0.42 to 0.50         0.450      0.40 to 0.45         0.422
-``tck``    fast    0.28 to 0.35         0.310      0.27 to 0.31         0.292
+``clk``    slow    1.52 to 2.14         1.994      1.44 to 2.04         1.883
+``clk``    typ     1.00 to 1.41         1.308      0.95 to 1.36         1.236
+``clk``    fast    0.70 to 1.00         0.910      0.67 to 0.97         0.861
+``pclk``   slow    0.87 to 0.90         0.885      0.81 to 0.86         0.828
+``pclk``   typ     0.56 to 0.59         0.572      0.52 to 0.55         0.533
+``pclk``   fast    0.38 to 0.41         0.392      0.36 to 0.38         0.367
+``tck``    slow    1.03 to 1.11         1.053      0.97 to 1.03         0.991
+``tck``    typ     0.67 to 0.74         0.686      0.63 to 0.69         0.643
+``tck``    fast    0.46 to 0.53         0.477      0.43 to 0.49         0.448
 =========  ======  ===================  =========  ===================  =========
 
 The least ``clk`` delay is at an SRAM clock pin, which the tree clocks ahead of the macro's read registers. The port
@@ -512,42 +513,46 @@ The project's clock report (``make clock-report``) measures the trees against th
 bound. It takes the late arrival at every register and macro clock pin in ``func``, with the 5% OCV derate and the
 budgets' ``sg13g2_buf_4`` driving the clock pin, so its figures lie above those of the models. The register skew is
 the spread over the register clock pins, and the macro offset the largest distance of a macro clock pin from the
-mean register arrival. Its results on release 2.3's hand-off parasitics follow, from the arrivals and the clock
-report of run 73, per clock pin, corner and fill bound, with the budget of each figure (specification, section
-7.1.1). The chip's clock tree should count the block's ``clk`` insertion delay as the figures with fill at the slow
-corner for setup and without fill at the fast corner for hold.
+mean register arrival. Its results on release 2.4's hand-off parasitics follow, from the arrivals and the clock
+report that ran on run 79's layout in the make call of run 80, per clock pin, corner and fill bound, with the budget
+of each figure (specification, section 7.1.1). The chip's clock tree should count the block's ``clk`` insertion
+delay as the figures with fill at the slow corner for setup and without fill at the fast corner for hold.
 
 =========  ======  =======  ======  =========  ==================  ==================  =================
 Clock      Corner  Bound    Pins    Mean (ns)  Least to most (ns)  Register skew (ns)  Macro offset (ns)
 =========  ======  =======  ======  =========  ==================  ==================  =================
-``clk``    slow    fill     18,733  2.169      1.830 to 2.595      0.518 of 0.20       0.339 of 0.50
-``clk``    slow    no fill  18,733  2.041      1.677 to 2.465      0.509 of 0.20       0.365 of 0.50
-``clk``    typ     fill     18,733  1.430      1.206 to 1.685      0.323 of 0.18       0.225 of 0.50
-``clk``    typ     no fill  18,733  1.348      1.111 to 1.601      0.314 of 0.18       0.237 of 0.50
-``clk``    fast    fill     18,733  1.006      0.845 to 1.165      0.223 of 0.16       0.160 of 0.50
-``clk``    fast    no fill  18,733  0.949      0.781 to 1.107      0.221 of 0.16       0.169 of 0.50
-``pclk``   slow    fill     71      0.826      0.815 to 0.846      0.031 of 0.40       none
-``pclk``   slow    no fill  71      0.782      0.772 to 0.799      0.027 of 0.40       none
-``pclk``   typ     fill     71      0.520      0.510 to 0.542      0.032 of 0.40       none
-``pclk``   typ     no fill  71      0.494      0.484 to 0.513      0.029 of 0.40       none
-``pclk``   fast    fill     71      0.349      0.337 to 0.371      0.034 of 0.40       none
-``pclk``   fast    no fill  71      0.332      0.320 to 0.351      0.031 of 0.40       none
-``tck``    slow    fill     53      0.961      0.942 to 1.012      0.071 of 1.00       none
-``tck``    slow    no fill  53      0.884      0.875 to 0.911      0.036 of 1.00       none
-``tck``    typ     fill     53      0.602      0.579 to 0.644      0.065 of 1.00       none
-``tck``    typ     no fill  53      0.557      0.541 to 0.579      0.038 of 1.00       none
-``tck``    fast    fill     53      0.397      0.370 to 0.429      0.059 of 1.00       none
-``tck``    fast    no fill  53      0.369      0.348 to 0.387      0.039 of 1.00       none
+``clk``    slow    fill     18,933  2.189      1.701 to 2.320      0.248 of 0.20       0.488 of 0.50
+``clk``    slow    no fill  18,933  2.065      1.607 to 2.206      0.233 of 0.20       0.458 of 0.50
+``clk``    typ     fill     18,933  1.435      1.126 to 1.528      0.169 of 0.18       0.309 of 0.50
+``clk``    typ     no fill  18,933  1.355      1.067 to 1.470      0.179 of 0.18       0.289 of 0.50
+``clk``    fast    fill     18,933  0.997      0.792 to 1.077      0.142 of 0.16       0.205 of 0.50
+``clk``    fast    no fill  18,933  0.944      0.753 to 1.037      0.147 of 0.16       0.192 of 0.50
+``pclk``   slow    fill     71      1.024      1.011 to 1.033      0.022 of 0.40       none
+``pclk``   slow    no fill  71      0.950      0.941 to 0.972      0.031 of 0.40       none
+``pclk``   typ     fill     71      0.658      0.647 to 0.668      0.021 of 0.40       none
+``pclk``   typ     no fill  71      0.609      0.603 to 0.622      0.019 of 0.40       none
+``pclk``   fast    fill     71      0.446      0.436 to 0.456      0.020 of 0.40       none
+``pclk``   fast    no fill  71      0.415      0.409 to 0.424      0.014 of 0.40       none
+``tck``    slow    fill     53      1.185      1.159 to 1.233      0.074 of 1.00       none
+``tck``    slow    no fill  53      1.111      1.101 to 1.144      0.043 of 1.00       none
+``tck``    typ     fill     53      0.768      0.754 to 0.821      0.066 of 1.00       none
+``tck``    typ     no fill  53      0.718      0.708 to 0.759      0.051 of 1.00       none
+``tck``    fast    fill     53      0.529      0.519 to 0.580      0.061 of 1.00       none
+``tck``    fast    no fill  53      0.497      0.487 to 0.538      0.051 of 1.00       none
 =========  ======  =======  ======  =========  ==================  ==================  =================
 
-The ``pclk`` and ``tck`` trees and every macro offset lie within their budgets. The ``clk`` tree misses its latest
-insertion delay and its register skew at every corner and bound, which release 2.3 lists as a miss with these figures
-(row ``clock_report_2_3`` of ``signoff/pending``, section 14), so the clock report, which ran in the make call of run
-74, passes. The ``clk`` pins include the 165 spare flops of section 13.
+The ``pclk`` and ``tck`` trees and every macro offset lie within their budgets, the macro offset at slow with fill
+by 0.012 ns only. The ``clk`` tree misses its latest insertion delay at every corner and bound and its register skew
+at the slow corner with and without fill, and its register skew meets the budget at the typical and fast corners.
+Release 2.4 lists these misses with these figures (row ``project:clock_report_2_4`` of ``signoff/pending``, section
+14), and the clock report, which ran in the make call of run 80, passes only within that row. The ``clk`` pins
+include the 165 spare flops of section 13. At slow with fill the latest registers capture the read data of lane 0's
+merged decoder SRAM (2.320 ns), and four fifths of the register pins arrive between 2.15 and 2.23 ns, so the bulk of
+the tree and not only its latest pins lies over the insertion budget of 2.00 ns.
 
 The sign-off's ``clocks`` check, which measures the spread of the port registers and the clock slew on the sign-off's
-own parasitics, passed its 22 items in run 74, with a port skew of 86 ps (``clk`` in ``shift`` at slow, 38 ps in ``func``) and a
-clock skew of 0.483 ns.
+own parasitics, passed its 22 items in run 80, with a port skew of 77 ps (``clk`` in ``shift`` at slow, 71 ps in
+``func``) and a clock skew of 0.212 ns.
 
 6.3 Noise on reset, clock and test nets
 ---------------------------------------
@@ -564,40 +569,40 @@ the router's own parasitics of its design, and the noise check selects every res
 reroutes stay few. Each selected net's driver becomes ``sg13g2_buf_4`` or ``sg13g2_inv_4`` where it was weaker, the
 net gets a non-default rule of twice the spacing, the cells that grew are legalized and every net of a cell that
 grew or moved is routed again. Clock nets over the bound are left as the tree builder made them. The final stage
-fills the design after the last round. The rounds of run 73 did the following.
+fills the design after the last round. The rounds of run 79 did the following.
 
 =======================================  ==================  ==========================  ==================
 Figure                                   After routing       After the sizing for fill   After round two
 =======================================  ==================  ==========================  ==================
 Bound (share of the supply)              0.20                0.20                        0.25
-Nets over the bound                      422                 131                         21
-Test-control nets on the spacing rule    335                 44                          6
-Reset nets on the spacing rule           22                  23                          1
-Drivers sized up to 4x                   352                 47                          1
-Clock nets left as built                 65                  64                          14
-Cells sized or moved                     4,710               982                         4
-Nets routed again                        9,616               2,151                       14
+Nets over the bound                      579                 179                         41
+Test-control nets on the spacing rule    444                 72                          11
+Reset nets on the spacing rule           34                  20                          0
+Drivers sized up to 4x                   468                 55                          1
+Clock nets left as built                 101                 87                          30
+Cells sized or moved                     7,699               2,641                       5
+Nets routed again                        13,944              5,637                       26
 =======================================  ==================  ==========================  ==================
 
-The check's results on release 2.3's layout (run 73) follow, on the hand-off parasitics with the fill tied to
-ground and without fill and on the router's own parasitics, which count coupling at every spacing. Each run covers
-1,060 reset nets, 3,756 clock nets and 3,875 test nets.
+The check's results on release 2.4's layout (run 79) follow, from the make call of run 80, on the hand-off
+parasitics with the fill tied to ground and without fill and on the router's own parasitics, which count coupling at
+every spacing. Each run covers 961 reset nets, 3,809 clock nets and 4,063 test nets.
 
 ======  ==========  ============  ============  ============  ===========
 Corner  Parasitics  Reset worst   Clock worst   Test worst    ``trst_n``
 ======  ==========  ============  ============  ============  ===========
-slow    fill        0.184         0.110         0.211         0.003
-slow    no fill     0.187         0.112         0.219         0.003
-fast    fill        0.159         0.101         0.188         0.003
-fast    no fill     0.161         0.103         0.194         0.003
-slow    router's    0.246         0.247         0.244         0.006
-fast    router's    0.260         0.274         0.253         0.006
+slow    fill        0.191         0.200         0.183         0.024
+slow    no fill     0.195         0.202         0.184         0.025
+fast    fill        0.166         0.163         0.149         0.027
+fast    no fill     0.170         0.164         0.154         0.028
+slow    router's    0.224         0.284         0.249         0.080
+fast    router's    0.231         0.298         0.286         0.085
 ======  ==========  ============  ============  ============  ===========
 
-No net exceeds the limit in any run. The largest figure, 0.274 at fast on the router's parasitics, is that of a
-net of the ``clk`` tree behind the clock gate of lane 1's branch B Chien search
-(``clknet_leaf_19_u_lane_1__u_dec_b_u_chien__0001_``), and lies 0.026 under the limit. Every reset net stays at or
-under 0.260, the figure of ``rst_n`` in the same run, and every test-control net at or under 0.253.
+No net exceeds the limit in any run. The largest figure, 0.298 at fast on the router's parasitics, is that of a
+net of the ``clk`` tree (``clknet_7_61_0_clk``), and lies only 0.002 under the limit. On the hand-off parasitics the
+worst clock net reaches 0.202, at slow without fill. Every reset net stays at or under 0.231 and every test-control
+net at or under 0.286, both at fast on the router's parasitics.
 
 7 Port timing
 =============
@@ -633,24 +638,24 @@ and clock uncertainty. Setup is how long before the clock edge the data must be 
 it the data must stay, and clock to output is the time from the edge to the data at the pin. A negative setup or
 hold is a requirement that is met that long on the other side of the edge.
 
-The figures of run 73 follow in ns, as the range over the pins of each group at each corner, with the fill tied to
+The figures of run 79 follow in ns, as the range over the pins of each group at each corner, with the fill tied to
 ground and without fill, counted from the rising edge at the ``clk`` pin with the budgets' driver.
 
 =============================================  ==================  ==================  ==================
 Group, figure and bound                        slow                typ                 fast
 =============================================  ==================  ==================  ==================
-``rxa_*`` setup, fill                          -0.8767 to -0.7270  -0.5844 to -0.5071  -0.4206 to -0.3806
-``rxa_*`` setup, no fill                       -0.7350 to -0.6008  -0.4958 to -0.4267  -0.3622 to -0.3266
-``rxa_*`` hold, fill                           1.1686 to 1.3220    0.7937 to 0.8748    0.5751 to 0.6122
-``rxa_*`` hold, no fill                        1.0271 to 1.1667    0.7059 to 0.7787    0.5154 to 0.5481
-``rxb_*`` setup, fill                          -0.8370 to -0.6900  -0.5656 to -0.4842  -0.4134 to -0.3649
-``rxb_*`` setup, no fill                       -0.7041 to -0.5627  -0.4816 to -0.4033  -0.3577 to -0.3110
-``rxb_*`` hold, fill                           1.1316 to 1.2785    0.7687 to 0.8532    0.5585 to 0.6053
-``rxb_*`` hold, no fill                        0.9899 to 1.1314    0.6803 to 0.7615    0.4992 to 0.5441
-``tx_*`` clock to output, earliest, fill       2.4617 to 2.6980    1.6119 to 1.7434    1.1247 to 1.2012
-``tx_*`` clock to output, earliest, no fill    2.2864 to 2.4894    1.5023 to 1.6158    1.0502 to 1.1169
-``tx_*`` clock to output, latest, fill         2.7870 to 3.0735    1.8329 to 1.9969    1.2887 to 1.3810
-``tx_*`` clock to output, latest, no fill      2.5918 to 2.8349    1.7108 to 1.8502    1.2063 to 1.2862
+``rxa_*`` setup, fill                          -1.0741 to -0.6882  -0.7096 to -0.4853  -0.5021 to -0.3570
+``rxa_*`` setup, no fill                       -0.9861 to -0.6110  -0.6520 to -0.4337  -0.4638 to -0.3218
+``rxa_*`` hold, fill                           1.1389 to 1.4827    0.7757 to 0.9827    0.5546 to 0.6828
+``rxa_*`` hold, no fill                        1.0517 to 1.3862    0.7189 to 0.9198    0.5158 to 0.6408
+``rxb_*`` setup, fill                          -0.8547 to -0.7091  -0.5750 to -0.4943  -0.4121 to -0.3621
+``rxb_*`` setup, no fill                       -0.7485 to -0.6208  -0.5134 to -0.4375  -0.3712 to -0.3248
+``rxb_*`` hold, fill                           1.1543 to 1.2953    0.7811 to 0.8671    0.5566 to 0.6055
+``rxb_*`` hold, no fill                        1.0576 to 1.1853    0.7196 to 0.8003    0.5154 to 0.5607
+``tx_*`` clock to output, earliest, fill       2.5996 to 2.8814    1.6738 to 1.8279    1.1424 to 1.2201
+``tx_*`` clock to output, earliest, no fill    2.4814 to 2.7150    1.5891 to 1.7264    1.0742 to 1.1541
+``tx_*`` clock to output, latest, fill         2.9749 to 3.2399    1.9231 to 2.0658    1.3191 to 1.3899
+``tx_*`` clock to output, latest, no fill      2.8299 to 3.0531    1.8192 to 1.9519    1.2355 to 1.3186
 =============================================  ==================  ==================  ==================
 
 The same figures counted from the mean ``clk`` arrival at the registers, which the budgets count from, follow. The
@@ -660,47 +665,48 @@ arrivals.
 =============================================  ==================  ==================  ==================
 Group, figure and bound                        slow                typ                 fast
 =============================================  ==================  ==================  ==================
-Mean ``clk`` arrival, fill                     2.0432              1.3439              0.9416
-Mean ``clk`` arrival, no fill                  1.9217              1.2650              0.8874
-``rxa_*`` setup, fill                          1.1665 to 1.3162    0.7595 to 0.8368    0.5210 to 0.5610
-``rxa_*`` setup, no fill                       1.1866 to 1.3208    0.7692 to 0.8383    0.5252 to 0.5608
-``rxa_*`` hold, fill                           -0.8746 to -0.7212  -0.5501 to -0.4690  -0.3665 to -0.3294
-``rxa_*`` hold, no fill                        -0.8945 to -0.7550  -0.5591 to -0.4863  -0.3720 to -0.3392
-``rxb_*`` setup, fill                          1.2062 to 1.3532    0.7783 to 0.8596    0.5282 to 0.5767
-``rxb_*`` setup, no fill                       1.2176 to 1.3589    0.7834 to 0.8617    0.5297 to 0.5763
-``rxb_*`` hold, fill                           -0.9116 to -0.7647  -0.5751 to -0.4906  -0.3831 to -0.3363
-``rxb_*`` hold, no fill                        -0.9317 to -0.7903  -0.5847 to -0.5035  -0.3881 to -0.3433
-``tx_*`` clock to output, earliest, fill       0.4184 to 0.6548    0.2680 to 0.3995    0.1831 to 0.2596
-``tx_*`` clock to output, earliest, no fill    0.3648 to 0.5677    0.2373 to 0.3508    0.1628 to 0.2295
-``tx_*`` clock to output, latest, fill         0.7438 to 1.0303    0.4890 to 0.6531    0.3471 to 0.4394
-``tx_*`` clock to output, latest, no fill      0.6701 to 0.9132    0.4458 to 0.5852    0.3189 to 0.3989
+Mean ``clk`` arrival, fill                     2.0626              1.3487              0.9336
+Mean ``clk`` arrival, no fill                  1.9448              1.2726              0.8831
+``rxa_*`` setup, fill                          0.9884 to 1.3743    0.6391 to 0.8634    0.4316 to 0.5767
+``rxa_*`` setup, no fill                       0.9588 to 1.3339    0.6206 to 0.8389    0.4193 to 0.5613
+``rxa_*`` hold, fill                           -0.9237 to -0.5799  -0.5730 to -0.3660  -0.3790 to -0.2509
+``rxa_*`` hold, no fill                        -0.8931 to -0.5587  -0.5537 to -0.3528  -0.3673 to -0.2423
+``rxb_*`` setup, fill                          1.2079 to 1.3534    0.7737 to 0.8544    0.5215 to 0.5715
+``rxb_*`` setup, no fill                       1.1963 to 1.3240    0.7592 to 0.8351    0.5119 to 0.5583
+``rxb_*`` hold, fill                           -0.9082 to -0.7673  -0.5675 to -0.4816  -0.3770 to -0.3281
+``rxb_*`` hold, no fill                        -0.8873 to -0.7596  -0.5530 to -0.4723  -0.3677 to -0.3224
+``tx_*`` clock to output, earliest, fill       0.5370 to 0.8189    0.3252 to 0.4793    0.2087 to 0.2865
+``tx_*`` clock to output, earliest, no fill    0.5365 to 0.7702    0.3164 to 0.4538    0.1911 to 0.2710
+``tx_*`` clock to output, latest, fill         0.9123 to 1.1773    0.5744 to 0.7171    0.3855 to 0.4563
+``tx_*`` clock to output, latest, no fill      0.8851 to 1.1083    0.5466 to 0.6793    0.3524 to 0.4355
 =============================================  ==================  ==================  ==================
 
-The largest setup and the least hold of branch B are both at ``rxb_data[28]`` at every corner and bound. Branch A's
-largest setup is at ``rxa_data[3]`` at every corner and bound, and so is its least hold, except at typ with fill,
-where it is at ``rxa_data[24]``. The receive setup spreads over 0.15 ns at slow with fill on both branches. The merged
-port's latest clock to output is at ``tx_status[17]`` at every corner and bound.
+The largest setup and the least hold of branch A are both at ``rxa_tag[1]`` at every corner and bound. Those of
+branch B are both at ``rxb_data[15]``, except without fill at slow and typ, where they are at ``rxb_data[5]``. At slow
+with fill the receive setup spreads over 0.39 ns on branch A and 0.15 ns on branch B. The merged port's latest clock
+to output is at ``tx_data[23]`` at slow and typ with and without fill, at ``tx_status[21]`` at fast with fill and at
+``tx_data[7]`` at fast without fill.
 
 7.3 Pin capacitance
 -------------------
 
-The models of run 73 give the following input capacitance, the largest of each group. The figures are those of the
-models with fill, which give the larger capacitance at every pin.
+The models of run 79 give the following input capacitance, the largest of each group. The figures are those of the
+models with fill, which give at least the capacitance of the models without fill at every pin.
 
 ===================================================  ===========  ===========  ===========
 Inputs                                               slow (fF)    typ (fF)     fast (fF)
 ===================================================  ===========  ===========  ===========
-``clk``                                              30.7         30.5         30.6
-``pclk``                                             103.8        95.8         88.1
-``tck``                                              116.3        105.4        94.6
-``rxa_*``, ``rxb_*`` (``rxb_tag[11]``)               11.8         10.9         10.1
-APB inputs (``paddr[9]``)                            201.0        179.9        158.8
-``rst_n``                                            203.2        181.9        160.7
-``presetn``                                          17.3         16.1         14.9
-``trst_n``                                           9.3          8.7          8.2
-``test_mode``                                        9.2          8.6          8.1
-``scan_en``                                          38.5         36.7         35.5
-``scan_in``, ``tms``, ``tdi`` (``scan_in[6]``)       361.1        322.8        284.7
+``clk``                                              27.2         27.3         27.8
+``pclk``                                             33.3         32.9         32.7
+``tck``                                              26.8         25.4         24.3
+``rxa_*``, ``rxb_*`` (``rxb_data[4]``)               12.1         11.2         10.4
+APB inputs (``paddr[8]``)                            246.5        220.5        194.6
+``rst_n``                                            101.0        90.7         80.4
+``presetn``                                          7.9          7.5          7.2
+``trst_n``                                           24.1         22.0         19.8
+``test_mode``                                        20.4         18.7         16.9
+``scan_en``                                          46.3         42.5         39.0
+``scan_in``, ``tms``, ``tdi`` (``scan_in[8]``)       411.0        367.5        323.9
 ===================================================  ===========  ===========  ===========
 
 8 Modes
@@ -785,16 +791,16 @@ placement. No chain ends on a synchronizer's first stage or on a receive or merg
 ``tdo`` and ``tdo_en``, which take the falling edge of ``tck``, so a bit crosses it in one cycle less than its
 length and ``scan_out[15]`` changes on the falling edge. A buffer beside each chain's last flop
 (``scan_end_buffer_0`` to ``_15``) drives the wire to the scan-out buffer at the pin, which keeps that wire's load off
-the flop's own logic. The chains of run 73's layout follow.
+the flop's own logic. The chains of run 79's layout follow.
 
 ==========================================  ========  ===========  ============  =========
 Chains                                      Clock     Flops each   Shift cycles  Inverting
 ==========================================  ========  ===========  ============  =========
-0 to 2, 4 to 9 and 11 to 13                 ``clk``   1,325        1,325         no
-3 and 10                                    ``clk``   1,324        1,324         no
+0 to 2, 4 to 9 and 11 to 13                 ``clk``   1,339        1,339         no
+3 and 10                                    ``clk``   1,340        1,340         no
 14                                          ``pclk``  71           71            no
 15                                          ``tck``   53           52            no
-all                                                   18,672
+all                                                   18,872
 ==========================================  ========  ===========  ============  =========
 
 The 165 spare flops of section 13 are scan flops as well (``sg13g2_sdfrbpq_1``) but lie on no chain. Each has its
@@ -813,13 +819,13 @@ The chains are loaded and unloaded as follows.
    leaves its domain.
 3. Drive ``scan_in[i]`` after each rising edge of the chain's clock and read ``scan_out[i]`` before the next
    rising edge.
-4. A full load takes the chain's shift cycles from the table above, 1,324 or 1,325 on the ``clk`` chains. The first bit
+4. A full load takes the chain's shift cycles from the table above, 1,339 or 1,340 on the ``clk`` chains. The first bit
    shifted in ends in the flop nearest ``scan_out[i]``, and the bits unloaded during a load are the chain's previous
    contents, the last flop's first.
 5. Stop the clocks before ``scan_en`` or ``test_mode`` changes.
 
-The timing of ``shift`` in run 73, at 20 MHz with the hand-off parasitics and the fill tied to ground, gives setup
-+13.0538 ns at slow and hold +0.0665 ns at fast (section 2.6).
+The timing of ``shift`` in run 79, at 20 MHz with the hand-off parasitics and the fill tied to ground, gives setup
++13.0226 ns at slow and hold +0.0884 ns at fast (section 2.6).
 
 10.3 Registers added by a metal change
 --------------------------------------
@@ -850,8 +856,8 @@ the simulator, without cell delays, with ``clk`` at 20 MHz, ``pclk`` at 10 MHz a
 that strays into another domain shifts at the wrong rate and fails. Its self-test ties ``scan_in[3]`` low and must
 see both the trace and the shift fail at chain 3.
 
-Both the trace and the shift passed on all 16 chains of run 73's layout in the make call of run 74, with the chain
-lengths of the table above (18,672 flops), and left only the 165 tied-off spare flops off the chains. The self-test
+Both the trace and the shift passed on all 16 chains of run 79's layout in the make call of run 80, with the chain
+lengths of the table above (18,872 flops), and left only the 165 tied-off spare flops off the chains. The self-test
 failed the trace and the shift at chain 3, as it must.
 
 11 IR drop
@@ -862,31 +868,32 @@ The specification allows a static drop of 2% per rail at 1.25 times the peak wor
 whole path from the chip's supply to the cells. The block's own drop is measured from its pins, which the analysis
 feeds as ideal sources, so the chip's grid up to the pins may take what the block leaves of the limit.
 
-The share of each rail follows, from the sign-off's ``ir`` check of run 74 at the power and currents of section 4.
+The share of each rail follows, from the sign-off's ``ir`` check of run 80 at the power and currents of section 4.
 The figures at 1.25 times the power are scaled linearly, as static drop is.
 
 =========================================  ===========================  ===========================
 Figure                                     ``VDD``                      ``VSS``
 =========================================  ===========================  ===========================
 Limit at the workload's power              19.2 mV (1.6%)               19.2 mV (1.6%)
-Block, worst from its pins                 15.78 mV (1.315%)            14.63 mV (1.219%)
-Block, worst point (x, y in um)            (2,264.6, 199.9), lane 3     (837.5, 82.9), south band
+Block, worst from its pins                 14.74 mV (1.228%)            13.97 mV (1.164%)
+Block, worst point (x, y in um)            (1,944.0, 237.6), lane 3     (1,815.8, 234.1), lane 3 band
                                            band
-Block's share of the limit                 82.2%                        76.2%
-Left for the chip up to the pins           3.42 mV (0.285%)             4.57 mV (0.381%)
+Block's share of the limit                 76.8%                        72.8%
+Left for the chip up to the pins           4.46 mV (0.372%)             5.23 mV (0.436%)
 Limit at 1.25 times the power              24.0 mV (2%)                 24.0 mV (2%)
-Block at 1.25 times the power              19.73 mV                     18.29 mV
-Left for the chip at 1.25 times            4.27 mV                      5.71 mV
-Chip's grid to all six pins, at most       19.6 mohm                    26.2 mohm
+Block at 1.25 times the power              18.42 mV                     17.46 mV
+Left for the chip at 1.25 times            5.58 mV                      6.54 mV
+Chip's grid to all six pins, at most       26.2 mohm                    30.8 mohm
 =========================================  ===========================  ===========================
 
 The last row is the drop left for the chip divided by the rail's current, for a chip grid that feeds the six pins
 of a rail evenly. Both grids must be sized against the same limit before either is frozen. The worst point of
-``VDD`` lies in lane 3's band, 1,652 um south of the north edge, at a buffer of the ``clk`` tree behind the clock gate
-of lane 3's branch B Chien search, and that of ``VSS`` in the south band, 1,769 um south of the north edge, at a
-repair buffer. The block takes about four fifths of the limit, against under half in release 1.1, so a chip grid
-sized for release 1.1 (97.7 mohm on ``VDD``) does not serve release 2.3. Release 2.0 left 31.1 mohm on ``VDD`` (run
-25), so a chip grid sized for it must also come down to 19.6 mohm.
+``VDD`` lies in lane 3's band, 1,615 um south of the north edge, at a buffer of the ``clk`` tree behind the clock gate
+of lane 3's merged Chien search. That of ``VSS`` lies in the same band, 1,618 um south of the north edge, at a buffer
+of the ``clk`` tree behind the clock gate of lane 3's branch B Chien search. The block takes about three quarters of
+the limit, against under half in release 1.1, so a chip grid sized for release 1.1 (97.7 mohm on ``VDD``) does not
+serve release 2.4. Release 2.0 left 31.1 mohm on ``VDD`` (run 25), so a chip grid sized for it must also come down to
+26.2 mohm.
 
 12 Memory BIST
 ==============
@@ -986,19 +993,19 @@ tree. One row of groups lies 40 um below the keep-out of each lane's macro strip
 south edge, and the groups are spaced along the rows so that no point of the core lies more than 250 um from a
 group's centre.
 
-The spare cells of run 73's layout follow.
+The spare cells of run 79's layout follow.
 
 =========================================  ==================================================================
 Figure                                     Value
 =========================================  ==================================================================
 Groups                                     55, in 5 rows of 11, 262.8 um apart, centres from x = 151.4 um to
                                            2,779.4 um
-Rows (cell row of the groups, y um)        79.38 (south band), 389.34 (lane 3), 805.14 (lane 2),
-                                           1,220.94 (lane 1), 1,636.74 (lane 0)
+Rows (cell row of the groups, y um)        79.38 (south band), 400.68 (lane 3), 812.70 (lane 2),
+                                           1,224.72 (lane 1), 1,636.74 (lane 0)
 Group size                                 one cell row, 99.36 um wide
 Cells                                      1,485 (1,155 spare cells and 330 tie cells)
-Share of the instances (layout check)      0.82% of 180,381 instances without fill, decap and diodes
-Largest distance to a row (flow)           207.9 um
+Share of the instances (layout check)      0.81% of 182,713 instances without fill, decap and diodes
+Largest distance to a row (flow)           206.0 um
 Furthest core point (flow)                 244.2 um from a group's centre
 Furthest core point (layout check)         244.5 um from a group's centre, at (2,911, 1,433) um, and 219.9 um
                                            from a group's nearest cell
@@ -1010,14 +1017,14 @@ Free                                       all 1,155: 165 ``sg13g2_sdfrbpq_1``, 
 14 Open items
 =============
 
-The following is open for release 2.3.
+The following is open for release 2.4.
 
-* The ``clk`` tree misses the specification's latest insertion delay and register skew at every corner and bound
-  (section 6.2), a listed miss of release 2.3. A trunk laid out from the floorplan was tried in trial layouts and
-  broke targets held from release 2.0, so the tree stays the tree builder's.
-* The decap covers 48.47% of the free row area against the specification's 50% (section 3.3), a listed miss of
-  release 2.3. The flow found room for 534,395 um2 of decap on the global routes, and the cause of the smaller room
-  was not analysed. The attempts on the share made for release 2.2 were not tried again on release 2.3's RTL.
+* The ``clk`` tree misses the specification's latest insertion delay at every corner and bound and its register skew
+  at the slow corner (section 6.2), a listed miss of release 2.4. Three different attempts on the tree were made on
+  release 2.3's layout (run 77), and a trunk laid out from the floorplan was tried in earlier trial layouts and broke
+  targets held from release 2.0, so the tree stays the tree builder's.
+* Two figures pass with little margin. The macro offset at slow with fill is 0.488 ns of 0.50 ns (section 6.2), and
+  the worst clock net's noise on the router's parasitics is 0.298 of the supply against 0.30 (section 6.3).
 * No capture mode is constrained or timed (``test_mode`` 1 with ``scan_en`` 0), and no test patterns have been
   generated, so there is no stuck-at coverage. A pattern generator must treat the 165 spare flops as flops that scan
   neither loads nor reads.
@@ -1038,15 +1045,15 @@ SIGNOFF_FLAGS=--record`` on a fresh clone of that commit with an empty build fol
 ``make release-1.1``, which writes its views into ``build/eco1/handoff/`` of a work tree of that commit under
 ``build/releases/1.1/``.
 
-The figures of release 1.1 that a chip needs follow beside those of release 2.3, whose column gives run 73's
+The figures of release 1.1 that a chip needs follow beside those of release 2.4, whose column gives run 79's
 layout. The rows of power, supply current, drop and chip grid in that column come from that layout's sign-off, run
-74 (sections 4 and 11). The four-lane block of releases 2.0 to 2.3 is a new block with its own outline, pins and
+80 (sections 4 and 11). The four-lane block of releases 2.0 to 2.4 is a new block with its own outline, pins and
 views.
 
 =====================================  ============================================  ====================================
-Figure                                 Release 1.1 (run 10)                          Release 2.3 (run 73)
+Figure                                 Release 1.1 (run 10)                          Release 2.4 (run 79)
 =====================================  ============================================  ====================================
-Block and ``ID``                       ``tubeworm``, 0x54570101                      ``tubeworm4``, 0x54570203
+Block and ``ID``                       ``tubeworm``, 0x54570101                      ``tubeworm4``, 0x54570204
 Lanes and SRAMs                        3 and 15                                      4 and 20
 Die                                    2,530.56 x 1,602.72 um                        2,931.36 x 1,852.20 um
 Core                                   2,490.24 x 1,557.36 um at (20.16, 22.68) um   2,891.04 x 1,806.84 um at
@@ -1060,16 +1067,16 @@ Views                                  ``tubeworm.*``, one SDC of ``func``,     
 Model check                            slow and fast, 502 figures each, largest      slow, typ and fast at both bounds,
                                        -11.9 ps (``scan_in[9]`` setup)               567 figures each, largest -12.6 ps
                                                                                      (``scan_in[7]`` setup)
-``clk`` insertion delay in the models  1.44 to 1.98 ns, mean 1.825 ns                1.64 to 2.39 ns, mean 1.968 ns with
-at slow                                                                              fill, and 1.50 to 2.27 ns, mean
-                                                                                     1.850 ns without
-Workload power                         125.58 mW, reset to the end of traffic        209.43 mW, busy window
-Supply current a rail                  104.63 mA, 16.26 to 17.98 mA a pin            174.53 mA, per pin not derived
-Block's static drop, ``VDD``, ``VSS``  8.97 and 8.14 mV                              15.78 and 14.63 mV
-Chip's grid to all six pins, at most   97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``   19.6 mohm on ``VDD``, 26.2 mohm on
+``clk`` insertion delay in the models  1.44 to 1.98 ns, mean 1.825 ns                1.52 to 2.14 ns, mean 1.994 ns with
+at slow                                                                              fill, and 1.44 to 2.04 ns, mean
+                                                                                     1.883 ns without
+Workload power                         125.58 mW, reset to the end of traffic        204.09 mW, busy window
+Supply current a rail                  104.63 mA, 16.26 to 17.98 mA a pin            170.08 mA, 26.53 to 30.53 mA a pin
+Block's static drop, ``VDD``, ``VSS``  8.97 and 8.14 mV                              14.74 and 13.97 mV
+Chip's grid to all six pins, at most   97.7 mohm on ``VDD``, 105.7 mohm on ``VSS``   26.2 mohm on ``VDD``, 30.8 mohm on
                                                                                      ``VSS``
-Scan chains                            16, ``clk`` chains of 968 and 969 flops,      16, ``clk`` chains of 1,324 and
-                                       13,676 flops                                  1,325 flops, 18,672 flops
+Scan chains                            16, ``clk`` chains of 968 and 969 flops,      16, ``clk`` chains of 1,339 and
+                                       13,676 flops                                  1,340 flops, 18,872 flops
 MBIST_STATUS                           17 bits                                       22 bits
 Spare cells                            84 groups of 15 and their ties, plain flops,  55 groups of 27, scan flops, 1,155
                                        1,243 free after the change                   free
@@ -1077,6 +1084,6 @@ Spare cells                            84 groups of 15 and their ties, plain flo
 
 Release 1.1's notes left open a typ model without a comparison, port timing at slow and fast only, parasitics
 without the fill's coupling, no constrained capture mode and no test patterns, and a spare reach of 251.8 um from
-one group's centre. Release 2.3 checks the typ model, times the ports at all three corners and gives parasitics
+one group's centre. Release 2.4 checks the typ model, times the ports at all three corners and gives parasitics
 with the fill tied to ground beside those without fill. Its spare reach is measured from group centres.
 The capture mode and the patterns stay open (section 14).

@@ -12,34 +12,32 @@ down through Metal5 to the Metal1 rails of the rows and to the supply pins of th
 a static drop of 2% per rail at 1.25 times the peak workload's power, which is 1.6% (19.2 mV) at the workload's own
 power (Tubeworm-RSM specification and floorplan, section 5).
 
-The figures are those of release 2.3's layout, the final layout of run 73, and come from its sign-off, run 74. Run 74
-called ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on commit eefdfa3 in the build folder of run
-73, kept that layout, and ended in SIGNOFF PASS with 29 checks passed. Its ``power`` and ``ir`` checks take the power
-and the drop over the window in which every decoder of every lane is busy, as commit e71ce3b set them. Run 75, the
-release pass on the same build, ended in SIGNOFF PASS with the same power and drop.
+The figures are those of release 2.4's layout, the final layout of run 79, and come from its sign-off, run 80. Run 80
+called ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on commit 304c2c5 in the build folder of run
+79, kept that layout, and ended in SIGNOFF PASS with 29 checks passed. Its ``power`` and ``ir`` checks take the power
+and the drop over the window in which every decoder of every lane is busy, as commit e71ce3b set them.
 
-Release 2.3 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay and register skew
-(Tubeworm-RSM specification and floorplan, section 7.1.1), with 2.595 ns and 0.518 ns at the slow corner with the
-fill tied to ground on run 73's layout against 2.00 ns and 0.20 ns, a listed miss after three different attempts, and
-its decap covers 48.47% of the free row area against 50%, also a listed miss. The sign-off command passed on the
-layout in run 74.
+Release 2.4 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay at every corner and
+its register skew at the slow corner (Tubeworm-RSM specification and floorplan, section 7.1.1), with 2.320 ns and
+0.248 ns at the slow corner with the fill tied to ground on run 79's layout against 2.00 ns and 0.20 ns, a listed miss
+after three different attempts. The sign-off command itself passed on the layout in run 80.
 
-Both rails meet the limit in run 74, ``VDD`` with 4.27 mV to spare at 1.25 times the workload's power. Release 2.0's
+Both rails meet the limit in run 80, ``VDD`` with 5.58 mV to spare at 1.25 times the workload's power. Release 2.0's
 figures appear only where their runs are named. They come from its release run, run 25, ``make signoff
 SIGNOFF_FLAGS=--record`` on a fresh clone of commit 6336018 with an empty build folder, which ended in SIGNOFF PASS,
-and from runs 15 and 17 on its first layout (section 9). Against run 25, release 2.3 draws 13.84 mW (7.1%) more at
-the workload, and its worst drop is 1.65 mV higher on ``VDD`` and 1.12 mV higher on ``VSS``. Release 2.2's figures
-are given in the run record of runs 62 to 66.
+and from runs 15 and 17 on its first layout (section 9). Against run 25, release 2.4 draws 8.50 mW (4.3%) more at
+the workload, and its worst drop is 0.61 mV higher on ``VDD`` and 0.46 mV higher on ``VSS``. Release 2.2's figures
+are given in the run record of runs 62 to 66, and release 2.3's in the run record of runs 69 to 76.
 
 2 Power grid
 ============
 
-The grid has the layers below. Widths and pitches are the flow's grid settings, which release 2.3 keeps from release
-2.0, and the counts are those of the special nets of run 73's final layout, which run 74 analysed. A pitch is given
+The grid has the layers below. Widths and pitches are the flow's grid settings, which release 2.4 keeps from release
+2.0, and the counts are those of the special nets of run 79's final layout, which run 80 analysed. A pitch is given
 per rail, and the two rails' straps alternate on every layer.
 
 ============================  ==========  =======  =============  ===============================================
-Layer                         Direction   Width    Pitch a rail   Shapes on run 73's layout
+Layer                         Direction   Width    Pitch a rail   Shapes on run 79's layout
 ============================  ==========  =======  =============  ===============================================
 Metal1 rails                  horizontal  0.44 um  7.56 um        one on every row edge, along the rows
 Metal5, core                  horizontal  2 um     60.48 um       22 ``VDD`` and 19 ``VSS`` across the core,
@@ -54,7 +52,7 @@ Supply pins, TopMetal2        vertical    10 um    see section 6  6 a rail, 12 u
 The core's Metal5 straps lie over Metal1 rails of their own net and stop 8 um short of the macros, whose own Metal5
 straps cross the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. A core strap whose row meets a macro
 strip is cut into a piece in each corridor, and the four strips give 8 ``VDD`` and 10 ``VSS`` pieces on each side.
-Release 2.3's floorplan puts the lane bands and macro strips at other heights than release 2.0's, so the same
+Release 2.4's floorplan puts the lane bands and macro strips at other heights than release 2.0's, so the same
 settings give other counts than run 25's layout, which had 21 ``VDD`` and 21 ``VSS`` core straps and 9 ``VDD`` and
 8 ``VSS`` pieces on each side. Via stacks join Metal1 and Metal5 to TopMetal1 at every crossing of a strap of the
 same net, and via arrays join TopMetal1 to TopMetal2. The TopMetal1 straps cover 15.2% of the core width per rail
@@ -62,9 +60,9 @@ same net, and via arrays join TopMetal1 to TopMetal2. The TopMetal1 straps cover
 
 The grid is the three-lane grid of releases 1.0 and 1.1 over the larger core, with more straps and the same twelve
 pins (section 12). The wide TopMetal2 lines keep at least 40 um apart where they run side by side for over 50 um,
-against the kit's 5 um, as the grid stage's own check measured on run 73's layout. Run 74's ``grid`` check found both
-nets in one piece and fed, and its drop analysis found every shape of each net connected (1,614,794 resistors on
-``VDD`` and 1,571,857 on ``VSS``).
+against the kit's 5 um, as the grid stage's own check measured on run 79's layout. Run 80's ``grid`` check found both
+nets in one piece and fed, and its drop analysis found every shape of each net connected (1,607,409 resistors on
+``VDD`` and 1,559,745 on ``VSS``).
 
 3 Workload and power
 ====================
@@ -72,10 +70,10 @@ nets in one piece and fed, and its drop analysis found every shape of each net c
 The sign-off's ``power`` check simulates the bench's workload run on the final netlist at the signed-off period, and
 computes the power at the typical corner with the parasitics of the final layout. The bench prints the start and end
 of the power window as figures of the run, and ``[power] from_ns`` and ``to_ns`` of ``signoff/tubeworm4.toml`` name
-them. The conditions of run 74 follow.
+them. The conditions of run 80 follow.
 
 ==========================  ================================================================================
-Condition                   Run 74
+Condition                   Run 80
 ==========================  ================================================================================
 Bench run                   ``+test=workload``, 40 frames back to back on both branches, 37 cycles of skew,
                             8 errors per codeword on each branch in every lane, 4 lanes, then 600 cycles of
@@ -83,79 +81,79 @@ Bench run                   ``+test=workload``, 40 frames back to back on both b
 Window start                6,646.9 ns, cycle 1,064 (``FIGURE busy_start_ns``), the start of the first frame
                             that leaves as a pair, from which every decoder of every lane is busy
 Window end                  65,221.9 ns, cycle 10,436 (``FIGURE rx_last_ns``), the last receive beat
-Window length and energy    58,575.0 ns (9,372 ``clk`` cycles), 12,267 nJ
+Window length and energy    58,575.0 ns (9,372 ``clk`` cycles), 11,955 nJ
 Mode and clocks             ``func``, ``clk`` 6.25 ns (160 MHz), ``pclk`` 20 ns, ``tck`` 50 ns
 Corner                      typ_1p20V_25C, cells and SRAM from their typical Liberty views
 Parasitics                  extracted by the sign-off from the final layout at the typical corner
-Activity                    zero-delay simulation of the final netlist, 100% of 597,782 pins annotated
+Activity                    zero-delay simulation of the final netlist, 100% of 604,712 pins annotated
 ==========================  ================================================================================
 
-The power of run 74 splits as follows. The SRAMs' share rests on their typical Liberty view and is an estimate
+The power of run 80 splits as follows. The SRAMs' share rests on their typical Liberty view and is an estimate
 (section 10).
 
 ==============================  ==========  ======
 Part                            Power (mW)  Share
 ==============================  ==========  ======
-Clock tree                      44.20       21.1%
-Sequential cells                108.71      51.9%
-Combinational logic             34.54       16.5%
-SRAM macros (20), estimate      21.98       10.5%
-Total                           209.43      100%
-Internal                        156.18      74.6%
-Switching                       53.19       25.4%
-Leakage                         0.07        0.03%
+Clock tree                      36.29       17.8%
+Sequential cells                110.06      53.9%
+Combinational logic             35.76       17.5%
+SRAM macros (20), estimate      21.98       10.8%
+Total                           204.09      100%
+Internal                        150.39      73.7%
+Switching                       53.63       26.3%
+Leakage                         0.07        0.04%
 ==============================  ==========  ======
 
 The window leaves out the start-up, in which the frames leave with one copy and the lanes fill, and the tail after
 the last receive beat, in which the decoders empty. Its mean is thus the power of full traffic on every lane, to
 which the limit of section 1 is applied. Glitches are not counted, because the activity comes from a simulation
-without cell delays. Against release 2.0's run 25, the clock tree draws 7.72 mW more, the sequential cells 5.54 mW
-more and the combinational logic 0.58 mW more, and the SRAMs' estimate is unchanged.
+without cell delays. Against release 2.0's run 25, the clock tree draws 0.19 mW less, the sequential cells 6.89 mW
+more and the combinational logic 1.80 mW more, and the SRAMs' estimate is unchanged.
 
 4 Static drop
 =============
 
 The sign-off's ``ir`` check solves each rail statically with the current of every instance from the power run, the
-kit's resistances and an ideal source on each of the rail's six pins. Run 74 gave the drop at the workload's power
-only. Static drop is linear in the current drawn, so the figures at 1.25 times the power (261.79 mW) are those at
+kit's resistances and an ideal source on each of the rail's six pins. Run 80 gave the drop at the workload's power
+only. Static drop is linear in the current drawn, so the figures at 1.25 times the power (255.11 mW) are those at
 the workload's power multiplied by 1.25.
 
-The drop of each rail in run 74 follows, as a share of 1.2 V.
+The drop of each rail in run 80 follows, as a share of 1.2 V.
 
 ==================================  ===================  ===================
 Figure                              ``VDD``              ``VSS``
 ==================================  ===================  ===================
-Worst at 209.43 mW                  15.78 mV, 1.315%     14.63 mV, 1.219%
-Mean over the cell terminals        12.53 mV             11.64 mV
-Limit at 209.43 mW                  19.2 mV, 1.6%        19.2 mV, 1.6%
-Worst at 261.79 mW (1.25 times)     19.73 mV, 1.644%     18.29 mV, 1.524%
-Limit at 261.79 mW                  24.0 mV, 2%          24.0 mV, 2%
-Margin at 261.79 mW                 4.27 mV              5.71 mV
+Worst at 204.09 mW                  14.74 mV, 1.228%     13.97 mV, 1.164%
+Mean over the cell terminals        12.04 mV             11.17 mV
+Limit at 204.09 mW                  19.2 mV, 1.6%        19.2 mV, 1.6%
+Worst at 255.11 mW (1.25 times)     18.42 mV, 1.535%     17.46 mV, 1.455%
+Limit at 255.11 mW                  24.0 mV, 2%          24.0 mV, 2%
+Margin at 255.11 mW                 5.58 mV              6.54 mV
 ==================================  ===================  ===================
 
 The sign-off holds each rail to 1.6% at the workload's power, which is the same bound, and both rails passed it with
-1.315% on ``VDD`` and 1.2193% on ``VSS``. ``VDD`` sets the headroom.
+1.2283% on ``VDD`` and 1.1641% on ``VSS``. ``VDD`` sets the headroom.
 
 5 Margin of the grid
 ====================
 
 The measured drop gives the grid's margin directly. With the same spread of current, the drop grows in proportion to
-the power, at 0.0753 mV/mW on ``VDD`` and 0.0699 mV/mW on ``VSS`` in run 74. The powers at which each rail would
+the power, at 0.0722 mV/mW on ``VDD`` and 0.0684 mV/mW on ``VSS`` in run 80. The powers at which each rail would
 reach the limit follow.
 
 =============================================  ==============  ==============
-Figure (run 74)                                ``VDD``         ``VSS``
+Figure (run 80)                                ``VDD``         ``VSS``
 =============================================  ==============  ==============
-Drop per unit of power                         0.0753 mV/mW    0.0699 mV/mW
-Power at which the rail reaches 2% (24 mV)     318.5 mW        343.5 mW
-Highest workload power, 2% at 1.25 times       254.8 mW        274.8 mW
-Headroom over the workload's 209.43 mW         22%             31%
-Drop at 400 mW                                 30.1 mV, 2.51%  27.9 mV, 2.33%
+Drop per unit of power                         0.0722 mV/mW    0.0684 mV/mW
+Power at which the rail reaches 2% (24 mV)     332.3 mW        350.6 mW
+Highest workload power, 2% at 1.25 times       265.9 mW        280.5 mW
+Headroom over the workload's 204.09 mW         30%             37%
+Drop at 400 mW                                 28.9 mV, 2.41%  27.4 mV, 2.28%
 =============================================  ==============  ==============
 
-The workload's power can thus rise to 254.8 mW before ``VDD`` reaches 2% at 1.25 times that power. The specification
+The workload's power can thus rise to 265.9 mW before ``VDD`` reaches 2% at 1.25 times that power. The specification
 sized the grid for 400 mW with a drop of 19.2 mV, 14.6 mV of it along the TopMetal1 straps. The measured drop scales
-to 30.1 mV (2.51%) at 400 mW, 1.6 times that budget and above 2% even without the factor of 1.25, so the sizing does
+to 28.9 mV (2.41%) at 400 mW, 1.5 times that budget and above 2% even without the factor of 1.25, so the sizing does
 not hold for the grid as built. On release 2.0's layout the slope was 0.0723 mV/mW on ``VDD`` in run 25, with 2% at
 332.1 mW, and 0.0732 mV/mW in run 15, whose power was taken over the whole run. The slope thus changes little with
 the window or the layout.
@@ -163,7 +161,7 @@ the window or the layout.
 6 Supply pin currents
 =====================
 
-The current through each pin follows, at the workload's power in run 74. It is the sum of the currents in the
+The current through each pin follows, at the workload's power in run 80. It is the sum of the currents in the
 resistors that leave the pin's shape in the static analysis, from ``scripts/feed_currents.py`` on the final DEF and
 the analysis' segment currents. Pins are numbered from the west, and x is the pin's centre from the west edge of the
 die.
@@ -171,59 +169,60 @@ die.
 ===  ================  ==============  ================  ==============
 Pin  ``VDD`` x (um)    ``VDD`` (mA)    ``VSS`` x (um)    ``VSS`` (mA)
 ===  ================  ==============  ================  ==============
-1    238.16            32.34           271.16            28.91
-2    766.16            28.10           799.16            30.74
-3    1,228.16          28.14           1,261.16          29.80
-4    1,690.16          28.30           1,723.16          30.03
-5    2,218.16          27.74           2,251.16          29.06
-6    2,680.16          29.88           2,713.16          25.99
-all                    174.50                            174.53
+1    238.16            30.53           271.16            27.17
+2    766.16            26.90           799.16            29.29
+3    1,228.16          27.21           1,261.16          28.78
+4    1,690.16          27.70           1,723.16          29.44
+5    2,218.16          27.43           2,251.16          28.83
+6    2,680.16          30.28           2,713.16          26.53
+all                    170.05                            170.04
 ===  ================  ==============  ================  ==============
 
-Each rail's sum lies within 0.03 mA of the power divided by 1.2 V (174.53 mA). The twelve pins carry from 25.99 mA
-to 32.34 mA, within 12% of their mean of 29.09 mA. On ``VDD`` the two outer pins carry the most, and on ``VSS`` the
-easternmost pin carries the least. At 1.25 times the power each rail draws 218.16 mA, and the largest pin 40.43 mA
+Each rail's sum lies within 0.04 mA of the power divided by 1.2 V (170.08 mA). The twelve pins carry from 26.53 mA
+to 30.53 mA, within 8% of their mean of 28.34 mA. On ``VDD`` the two outer pins carry the most, and on ``VSS`` the
+easternmost pin carries the least. At 1.25 times the power each rail draws 212.60 mA, and the largest pin 38.16 mA
 (``VDD`` at x 238.16).
 
 7 Where the drop lies
 =====================
 
 The drop grows with the distance from the north edge, as the specification's estimate expects. The worst points that
-the ``ir`` check reported in run 74 follow (x and y from the lower left corner of the die).
+the ``ir`` check reported in run 80 follow (x and y from the lower left corner of the die).
 
 ======  ====================  ===================================================  ==================================
 Rail    Worst point (um)      Instance                                             Area
 ======  ====================  ===================================================  ==================================
-VDD     (2,264.6, 199.9)      ``clkbuf_leaf_10_u_lane_3__u_dec_b_u_chien__0001_``  lane 3's band, 1,652 um south of
+VDD     (1,944.0, 237.6)      ``clkbuf_leaf_0_u_lane_3__u_dec_m_u_chien__0002_``   lane 3's band, 1,615 um south of
+                              of the ``clk`` tree, behind the clock gate of lane   the north edge
+                              3's merged Chien search
+VSS     (1,815.8, 234.1)      ``clkbuf_3_5__f_u_lane_3__u_dec_b_u_chien__0001_``   lane 3's band, 1,618 um south of
                               of the ``clk`` tree, behind the clock gate of lane   the north edge
                               3's branch B Chien search
-VSS     (837.5, 82.9)         ``rebuffer138324``, a repair buffer                  south band, 1,769 um south of the
-                                                                                   north edge
 ======  ====================  ===================================================  ==================================
 
-The drop of each band follows, over the cell terminals of the voltage files of run 74, through
-``scripts/drop_map.py --band``. The bands are those of run 73's floorplan (y in um). The power of each band was not
-derived for run 74.
+The drop of each band follows, over the cell terminals of the voltage files of run 80, through
+``scripts/drop_map.py --band``. The bands are those of run 79's floorplan (y in um). The power of each band was not
+derived for run 80.
 
 ======  ====================  =========  ========  =========  ========
 Band    y                     VDD worst  VDD mean  VSS worst  VSS mean
 ======  ====================  =========  ========  =========  ========
-Lane 0  1,413.72 to 1,829.52  10.89 mV   9.58 mV   9.58 mV    8.26 mV
-Lane 1  997.92 to 1,413.72    13.05 mV   11.63 mV  11.95 mV   10.84 mV
-Lane 2  582.12 to 997.92      14.50 mV   13.41 mV  13.72 mV   12.67 mV
-Lane 3  166.32 to 582.12      15.78 mV   14.52 mV  14.55 mV   13.75 mV
-South   22.68 to 166.32       15.40 mV   14.81 mV  14.63 mV   14.05 mV
+Lane 0  1,417.50 to 1,829.52  10.27 mV   9.18 mV   9.23 mV    7.85 mV
+Lane 1  1,005.48 to 1,417.50  12.39 mV   11.19 mV  12.12 mV   10.38 mV
+Lane 2  593.46 to 1,005.48    13.95 mV   12.81 mV  13.10 mV   12.15 mV
+Lane 3  181.44 to 593.46      14.74 mV   13.93 mV  13.97 mV   13.20 mV
+South   22.68 to 181.44       14.67 mV   14.25 mV  13.91 mV   13.52 mV
 ======  ====================  =========  ========  =========  ========
 
 The south band, which holds the shared units, lies furthest from the pins and holds the highest mean drop of each
-rail. The worst point of ``VDD`` lies in lane 3's band, 0.38 mV above the south band's worst, and that of ``VSS`` in
-the south band, 0.08 mV above lane 3's. In release 2.0's floorplan the south band was 105.84 um high, against
-143.64 um in release 2.3's. The drop at the SRAMs' supply pins was not derived for run 74.
+rail. The worst point of ``VDD`` lies in lane 3's band, 0.07 mV above the south band's worst, and that of ``VSS`` in
+the same band, 0.06 mV above the south band's worst. In release 2.0's floorplan the south band was 105.84 um high,
+against 158.76 um in release 2.4's. The drop at the SRAMs' supply pins was not derived for run 80.
 
 8 Drop maps
 ===========
 
-The maps below show the worst terminal drop in each 10 um square of the die in run 74, with north at the top. Grey
+The maps below show the worst terminal drop in each 10 um square of the die in run 80, with north at the top. Grey
 squares hold no cell terminal, which marks the four macro strips, and a ring marks the worst point. Each map has its
 own colour scale, from the rail's least to its worst drop. They are generated by ``make doc/ir_drop_vdd.png
 doc/ir_drop_vss.png SIGNOFF_OUT=FOLDER``, which reads ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the
@@ -232,11 +231,11 @@ script then reads it from the layout that the run exported.
 
 .. figure:: ir_drop_vdd.png
 
-   Static drop of ``VDD`` at 209.43 mW, run 74: worst 15.78 mV (1.315%), mean 12.53 mV over 271,595 terminals
+   Static drop of ``VDD`` at 204.09 mW, run 80: worst 14.74 mV (1.228%), mean 12.04 mV over 296,322 terminals
 
 .. figure:: ir_drop_vss.png
 
-   Static drop of ``VSS`` at 209.43 mW, run 74: worst 14.63 mV (1.219%), mean 11.64 mV over 271,575 terminals
+   Static drop of ``VSS`` at 204.09 mW, run 80: worst 13.97 mV (1.164%), mean 11.17 mV over 296,302 terminals
 
 9 Power window
 ==============
@@ -281,7 +280,7 @@ falls. The drop therefore rises a little less than the power, and the worst poin
 the south band up into lane 3. The cells that the flow sized up for the fill leave run 25's figures within 0.01 mW
 and 0.01 mV of run 17's, with the same worst points. Run 21, the whole sign-off of a fresh clone of commit 746bc46, a
 release candidate withdrawn before hand-off, gave run 17's 195.58 mW on the first layout, and run 26, the release pass
-on run 25's build, gave run 25's power and drop to the last digit. Release 2.3's run 74 takes its power over the same
+on run 25's build, gave run 25's power and drop to the last digit. Release 2.4's run 80 takes its power over the same
 window of the same bench run (section 3).
 
 10 What the analysis leaves out
@@ -292,10 +291,10 @@ The figures above do not cover the following.
 * Only static drop was analysed. No dynamic drop, vectorless or from the workload, was run.
 * The pins are ideal sources, so the drop of the chip's grid up to the pins adds to these figures (Tubeworm-RSM
   integration notes, section 11).
-* Current density is not judged. The analysis of run 74 gives a largest segment current of 28.3 mA on ``VDD`` and
-  30.7 mA on ``VSS``, and no electromigration limit was checked against it.
+* Current density is not judged. The analysis of run 80 gives a largest segment current of 27.7 mA on ``VDD`` and
+  29.4 mA on ``VSS``, and no electromigration limit was checked against it.
 * The SRAMs' current comes from their typical Liberty view and enters at their supply pins, so their power of
-  21.98 mW in run 74 is an estimate. Their abstract view holds no internal grid, so the drop inside a macro is not
+  21.98 mW in run 80 is an estimate. Their abstract view holds no internal grid, so the drop inside a macro is not
   analysed.
 * The power is the mean over the busy window, at the typical corner and without glitches (section 3). Peaks over
   single frames or cycles within the window are not measured, and no other corner was analysed.
@@ -304,8 +303,8 @@ The figures above do not cover the following.
 =========================
 
 A later run refreshes this report from the same files of its sign-off output folder, as listed below. For runs 15,
-25 and 66 that folder was the build's ``signoff/tubeworm4``, and for run 17 the ``--out`` folder of the ``power`` and
-``ir`` run.
+25, 66 and 80 that folder was the build's ``signoff/tubeworm4``, and for run 17 the ``--out`` folder of the
+``power`` and ``ir`` run.
 
 ===================================  ===========================================================================
 Figures                              Source in the sign-off output folder
@@ -328,7 +327,7 @@ Die size of a partial run            ``layout/final.def``
 ===================================  ===========================================================================
 
 The strap counts and pin places of sections 2 and 6 come from the special nets and pins of ``final/tubeworm4.def``
-in the build folder of runs 73 and 74, and the band edges and the spacing of the wide TopMetal2 lines from the logs
+in the build folder of runs 79 and 80, and the band edges and the spacing of the wide TopMetal2 lines from the logs
 of the floorplan and grid stages in the same folder. The worst points and their neighbours of section 7 come from
 the voltage files, and the cell of each worst instance from the final DEF.
 
