@@ -185,13 +185,16 @@ module tw_align (
   logic [1:0][1:0][7:0]  cut_beat;
   logic [1:0][1:0][15:0] cut_tag;
   logic [1:0][1:0][10:0] cut_age;
+  logic [1:0][1:0][10:0] cut_index;
 
-  // releases that went without a branch, by sequence
+  // releases that went without a branch: the current sequence, and the
+  // run's releases less the branch's start beats
   logic [1:0]            gone_valid;
   logic [1:0][15:0]      gone_first;
-  logic [1:0][2:0]       older_valid;
-  logic [1:0][2:0][15:0] older_first;
-  logic [1:0][2:0][15:0] older_span;
+  logic [1:0][15:0]      behind_count;
+  logic [1:0][10:0]      start_index;
+  logic [1:0][3:0][10:0] slot_index;
+  logic [11:0]           quiet;
 
   // memory schedule
   logic                  read_run;
@@ -374,7 +377,8 @@ module tw_align (
     for (int x = 0; x < 2; x++) begin
       for (int s = 0; s < 4; s++) begin
         if (arrival_accept[x] && (new_slot[x] == s[1:0])) begin
-          slot_tag[x][s] <= arrival_tag[x];
+          slot_tag[x][s]   <= arrival_tag[x];
+          slot_index[x][s] <= start_index[x] + 11'd1;
         end
       end
     end
@@ -418,6 +422,7 @@ module tw_align (
       cut_beat[x] <= {cut_beat[x][0], abort_beat[x]};
       cut_tag[x]  <= {cut_tag[x][0], slot_tag[x][write_slot[x]]};
       cut_age[x]  <= {cut_age[x][0] + {10'd0, cut_age[x][0] != AGE_MAX}, slot_age[x][write_slot[x]]};
+      cut_index[x] <= {cut_index[x][0], slot_index[x][write_slot[x]]};
     end
   end
 
@@ -514,7 +519,8 @@ module tw_align (
   logic [1:0]       partner;
   logic [1:0]       owed;
   logic [1:0]       gone;
-  logic [1:0]       gone_older;
+  logic [1:0]       behind;
+  logic [1:0]       continues;
 
   // A tag up to 8 behind the last release is late, and one up to 8 ahead
   // continues the sequence. Any other tag starts a new sequence, whose first
@@ -548,19 +554,20 @@ module tw_align (
       for (int e = 0; e < 16; e++) begin
         owed[x] = owed[x] | (sent_owed[e][x] & ~((e == 0) & release_void) & (head_tag[x] == sent_tag[e]));
       end
-      // Beyond the record, a tag that lies in the run of releases since the
+      // Beyond the record, a copy of a frame of the run of releases since the
       // branch's last one has left without it, however far behind the branch
-      // runs. The run keeps its last four sequences, so a tag restart does
-      // not free the tags before it. A tag that continues the sequence is
-      // never taken from an earlier one.
-      gone_older[x]         = 1'b0;
-      for (int k = 0; k < 3; k++) begin
-        gone_older[x] = gone_older[x]
-                        | (older_valid[x][k] & ((head_tag[x] - older_first[x][k]) <= older_span[x][k]));
-      end
+      // runs and however many tag restarts the run holds. A branch's copies
+      // come in the order in which the frames left, so while the run holds
+      // frames that the branch has not started, a copy that does not
+      // continue the sequence and finds no partner at the other head is one
+      // of them. A tag of the current sequence more than 8 behind is late at
+      // any count.
+      continues[x]          = release_valid & (((release_difference[x] != 16'd0) & (release_difference[x] <= 16'd8))
+                                               | ((release_difference[x] == 16'd0) & release_void));
+      behind[x]             = ~behind_count[x][15] & (behind_count[x] != 16'd0) & ~continues[x] & ~pair;
       gone[x]               = (gone_valid[x] & release_difference[x][15] & (release_difference[x] < 16'hfff8)
                                & ((head_tag[x] - gone_first[x]) <= (release_tag - gone_first[x])))
-                              | (gone_older[x] & ~((release_difference[x] != 16'd0) & (release_difference[x] <= 16'd8)));
+                              | behind[x];
       late[x]               = head_valid[x] & ((release_valid & (((release_difference[x] == 16'd0) & ~release_void)
                                                                 | (release_difference[x] >= 16'hfff8))) | owed[x] | gone[x]);
       expired[x]            = head_valid[x] & (head_age[x] >= EXPIRY);
@@ -792,19 +799,59 @@ module tw_align (
     end
   end
 
-  // A new sequence in the run moves the current one to the older ones
+  // A new sequence in the run starts the current one again. The signed count
+  // goes up by each release without the branch and down by each start beat
+  // of the branch at its port, whatever becomes of the copy, so above 0 it
+  // holds the run's frames that the branch has not started, and below 0 the
+  // frames that the branch has started ahead of the run. A release that
+  // carries the branch sets it to minus the branch's start beats since the
+  // released copy's own, which each slot keeps as the index of its start
+  // beat. It stops at 32,767 either way, half the tag space. When neither
+  // branch starts a frame for 4,096 cycles no branch is still behind the
+  // run, so the count is cleared.
+  logic [1:0][10:0] offered_index;
+  logic [1:0][10:0] started_since;
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      offered_index[x] = cut_old[x] ? cut_index[x][1] : (cut_last[x] ? cut_index[x][0] : slot_index[x][head_slot[x]]);
+      started_since[x] = start_index[x] + {10'd0, arrival[x]} - offered_index[x];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gone_valid  <= 2'b00;
-      older_valid <= '0;
+      gone_valid   <= 2'b00;
+      behind_count <= '0;
+      start_index  <= '0;
+      quiet        <= 12'd0;
     end else begin
+      if (|arrival) begin
+        quiet <= 12'd0;
+      end else if (quiet != 12'hfff) begin
+        quiet <= quiet + 12'd1;
+      end
       for (int x = 0; x < 2; x++) begin
+        if (arrival[x]) begin
+          start_index[x] <= start_index[x] + 11'd1;
+        end
         if (bist_active || (go && compare_candidate[x])) begin
-          gone_valid[x]  <= 1'b0;
-          older_valid[x] <= 3'b000;
+          gone_valid[x] <= 1'b0;
         end else if (go && (!gone_valid[x] || compare_new)) begin
-          gone_valid[x]  <= 1'b1;
-          older_valid[x] <= {older_valid[x][1:0], gone_valid[x]};
+          gone_valid[x] <= 1'b1;
+        end
+        if (bist_active || (quiet == 12'hfff)) begin
+          behind_count[x] <= 16'd0;
+        end else if (go && compare_candidate[x]) begin
+          behind_count[x] <= 16'd0 - {5'd0, started_since[x]};
+        end else if (go && !arrival[x]) begin
+          if (behind_count[x] != 16'h7fff) begin
+            behind_count[x] <= behind_count[x] + 16'd1;
+          end
+        end else if (!go && arrival[x]) begin
+          if (behind_count[x] != 16'h8001) begin
+            behind_count[x] <= behind_count[x] - 16'd1;
+          end
         end
       end
     end
@@ -813,9 +860,7 @@ module tw_align (
   always_ff @(posedge clk) begin
     for (int x = 0; x < 2; x++) begin
       if (go && !compare_candidate[x] && (!gone_valid[x] || compare_new)) begin
-        gone_first[x]  <= chosen_tag;
-        older_first[x] <= {older_first[x][1:0], gone_first[x]};
-        older_span[x]  <= {older_span[x][1:0], release_tag - gone_first[x]};
+        gone_first[x] <= chosen_tag;
       end
     end
   end
