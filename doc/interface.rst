@@ -130,17 +130,23 @@ The aligner follows these rules. Tags compare in 16-bit serial arithmetic. Figur
    branch runs alone.
 6. A tag 0 to 8 frames behind the last released tag is late (dropped, A_LATE or B_LATE), and so is a copy whose
    release time has passed, and a copy that starts at most 4,082 cycles after the release time of its tag when that
-   release went without its branch, because its frame has left. So is a copy whose tag lies in the run of releases
-   that went without its branch since the last release that carried it, however long the run. The run counts its
-   last four sequences, so a tag restart keeps the tags before it. A tag of the current sequence is judged by the
-   run when it is more than 8 behind, and a tag of an earlier one when it is not 1 to 8 ahead. A release whose copies were all cut [F1] makes no copy of its tag late that starts at most 1 cycle
-   before the release's last copy is cut, and a copy of its tag continues the sequence. A tag 1 to 8
-   ahead continues the sequence. Any other tag starts a new sequence, as does the first frame after both branches
-   were lost or disabled. A tag restart keeps the measured skew, the timeline and the frames waiting in the slots.
-   Only the serially lower of the two branches' oldest waiting copies may leave. With the skew measured, a copy
-   leaves at once when the other branch's oldest copy has any serially higher tag. While the skew is measured, and
-   for the first copy of a new sequence, only a tag 1 to 8 ahead passes it (section 4.2), and a farther tag neither
-   passes nor drops the first copy of a new sequence.
+   release went without its branch, because its frame has left. So is a copy of a frame of the run of releases that
+   went without its branch since the last release that carried it, however long the run and however many tag
+   restarts it holds. A branch's copies come in the order in which the frames left, so for each branch a count goes
+   up by each release without it and down by each of its start beats; a release that carries it sets the count to
+   minus its start beats after the released copy's own, 4,096 cycles without a start beat on either branch clear
+   it, and it stops at -32,767 and 32,767. While the count is above 0, a copy that does not continue the sequence
+   is late unless it pairs with a waiting partner, and at any count a tag of the current sequence more than 8
+   behind the last release is late. A release whose copies were all cut [F1] makes no copy of its tag late that would be
+   dropped (at its start beat or up to 2 cycles later, section 4.2) at most 1 cycle before the release's last copy
+   is cut, and a copy of its tag continues the sequence. A tag 1 to 8 ahead continues the sequence. Any other tag
+   starts a new sequence, as does the first frame after both branches were lost or disabled. A tag restart keeps
+   the measured skew, the timeline and the frames waiting in the slots. Only the serially lower of the two
+   branches' oldest waiting copies may leave. With the skew measured, a copy leaves at once when the other
+   branch's oldest copy has any serially higher tag. While the skew is measured, and for the first copy of a new
+   sequence, a tag 1 to 8 ahead passes it (section 4.2). A farther tag neither passes nor drops the first copy of a
+   new sequence, and while the skew is measured it releases a copy that continues the sequence at once, however
+   long that copy has waited.
 7. There are no stalls and no bypasses.
 
 [F1] A frame aborted after its release has the rest of its beats marked not present. Its branch counts as failed
@@ -174,7 +180,8 @@ The return after both branches were down keeps the releases that make a copy lat
 that left before it is dropped, and a reset or a BIST run clears them.
 
 While the skew is measured, a copy whose other branch is present waits up to 1,002 cycles for its partner, and so
-does the first copy of a new sequence. A pair is released at the later branch's start beat and sets the skew. A copy
+does the first copy of a new sequence. A copy that continues the sequence leaves at once when the other branch's oldest copy is
+more than 8 tags ahead (rule 6). A pair is released at the later branch's start beat and sets the skew. A copy
 whose tag the other branch passes (its oldest copy is 1 to 8 tags ahead) leaves at once when that happens within 2
 cycles of the copy becoming its own branch's oldest waiting copy, and its release time is its start beat. A copy
 that has waited longer than that for its partner is dropped as late, because its release would hold every following

@@ -804,7 +804,8 @@ runs named in section 11.4 show each one.
   can no longer come.
 * While the skew is being measured (after reset, after both branches were down or disabled, and after two late
   copies of one branch in a row), a copy alone waits up to the slot limit of 1,002 cycles for its partner when the
-  other branch has started a frame since the last restart, and leaves at its own start when it has not. The first
+  other branch has started a frame since the last restart, unless it continues the sequence and the other branch
+  offers a tag more than 8 ahead, which makes it ready at once, and leaves at its own start when it has not. The first
   pair then sets the skew without losing copies. Every pair that leaves measures the skew again.
 * A waiting copy whose tag the other branch passes (its oldest copy is 1 to 8 tags ahead) is a copy of the later
   branch, due at its own start. It leaves when it is passed within 2 cycles of becoming its branch's oldest copy
@@ -830,11 +831,17 @@ runs named in section 11.4 show each one.
 * A release does not remove waiting copies of lower tags. Such a copy is judged when it becomes its branch's
   oldest: 0 to 8 behind the last release, or released without its branch at most 4,082 cycles before its start
   beat (an entry of the aligner's record lives 4,080 cycles), it is dropped as late. Beyond the record, a copy is
-  late when its tag lies in the run of releases that went without its branch since the branch's last release,
-  since the branch's copies come in tag order and every tag of that run has left. The run is kept as its last four
-  sequences, each from its first to its last release, so a tag restart does not free the tags before it. In the
-  current sequence only a tag more than 8 behind the last release is judged by the run, and a tag 1 to 8 ahead of
-  the last release is never taken from an earlier sequence. Any other tag further behind starts a new sequence.
+  late when it is a copy of a frame of the run of releases that went without its branch since the branch's last
+  release. The branch's copies come in the order in which the frames left, so the aligner keeps for each branch
+  a signed count: each release without the branch adds 1 and each start beat of the branch at its port takes 1
+  off, whatever becomes of the copy, so above 0 it is the number of the run's frames that the branch has not
+  started, and below 0 the number of frames that the branch has started ahead of the releases. A release that
+  carries the branch sets it to minus the branch's start beats after the released copy's own, which each slot
+  keeps as the index of its start beat, so a branch that is ahead keeps its lead. A BIST run, a ``clk`` reset
+  and 4,096 cycles without a start beat on either branch clear it, and it stops at -32,767 and 32,767, half the
+  tag space. While the count is above 0, a copy that does not continue the sequence is late unless its partner
+  is the other branch's oldest copy, however many tag restarts the run holds, and in the current sequence a tag
+  more than 8 behind the last release is late at any count. Any other tag starts a new sequence.
 * A tag 1 to 8 ahead of the last release continues the sequence. Any other tag that is not late starts a new
   sequence, which is counted in ALIGN_LOSSES. Its first copy waits for its partner as at start-up, because the
   skew may have changed, and a lone release of it leaves the skew unmeasured. Waiting copies are kept. There is
