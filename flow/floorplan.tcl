@@ -132,10 +132,27 @@ set lanes_need  [expr {$lanes_area / $utilization / $core_w + $lanes * $strip_h}
 set south_h     [snap [expr {max($south_need, $core_h - $lanes_need)}] $row_height]
 set logic_h     [expr {$core_h - $south_h - $lanes * $strip_h}]
 
+# Whole rows by largest remainder, so that the lanes' rounding takes no row
+# from the south band's share
+set free_rows [expr {round(($core_h - $south_h) / $row_height)}]
+array set lane_rows {}
+set rests {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set exact [expr {($strip_h + $logic_h * $lane_area($lane) / $lanes_area) / $row_height}]
+  set lane_rows($lane) [expr {int(floor($exact))}]
+  set free_rows [expr {$free_rows - $lane_rows($lane)}]
+  lappend rests [list $lane [expr {$exact - floor($exact)}]]
+}
+foreach item [lsort -real -decreasing -index 1 $rests] {
+  if {$free_rows <= 0} break
+  incr lane_rows([lindex $item 0])
+  incr free_rows -1
+}
+
 set band_top $core_y1
 array set band_bottom {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set height [snap [expr {$strip_h + $logic_h * $lane_area($lane) / $lanes_area}] $row_height]
+  set height [expr {$lane_rows($lane) * $row_height}]
   set band_bottom($lane) [expr {$band_top - $height}]
   puts [format "floorplan: lane %d band %.2f to %.2f um" $lane $band_bottom($lane) $band_top]
   set band_top $band_bottom($lane)

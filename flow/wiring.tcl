@@ -10,16 +10,19 @@
 # place, and the faulty nets and every net of the cells that moved are
 # routed anew, even where legalization put a driver back beside a full row.
 # Decap fills the gaps that the pre-scan cells' padding left, so the padding
-# is lifted for legalization here.
+# is lifted for legalization here. A ring that three such rounds leave is
+# between pins that the east moves keep in line, so a fourth and a fifth
+# round move the driver one row north and then one row south instead.
 proc mend_wiring {stage} {
-  global block dbu dense_cells signal_layers site_width build
+  global block dbu dense_cells signal_layers site_width row_height build
   set step [expr {4 * round($site_width * $dbu)}]
+  set rise [expr {round($row_height * $dbu)}]
   lassign [split $signal_layers -] bottom_layer top_layer
   set_placement_padding -instances [get_cells $dense_cells] -left 0 -right 0
 
   set nets  [wiring_fault_nets]
   set round 0
-  while {[llength $nets] && $round < 3} {
+  while {[llength $nets] && $round < 5} {
     incr round
     array unset before
     foreach inst [$block getInsts] { set before($inst) [$inst getLocation] }
@@ -35,7 +38,11 @@ proc mend_wiring {stage} {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         lassign [$inst getLocation] x y
         if {[$iterm isOutputSignal]} {
-          $inst setLocation [expr {$x + $step}] $y
+          switch $round {
+            4       { $inst setLocation $x [expr {$y + $rise}] }
+            5       { $inst setLocation $x [expr {$y - 2 * $rise}] }
+            default { $inst setLocation [expr {$x + $step}] $y }
+          }
           continue
         }
         set apart [expr {abs($x / double($dbu) - $fault_x) + abs($y / double($dbu) - $fault_y)}]
