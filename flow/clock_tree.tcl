@@ -97,11 +97,25 @@ foreach item $macros {
     set gate_net [[[$driver getInst] findITerm A] getNet]
   }
   if {$gate_net eq $net} continue
+
+  # The gate's branch puts its capture registers some buffer levels below
+  # the gate, so a macro on the gate's output led the registers' mean by
+  # more than the macro offset allows. Its pins hang on the branch's first
+  # buffer when the gate drives one alone, which keeps the macro ahead of
+  # its capture registers.
+  set first {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      lappend first [$iterm getInst]
+    }
+  }
+  set macro_net $gate_net
+  if {[llength $first] == 1} { set macro_net [[[lindex $first 0] findITerm X] getNet] }
   foreach pin {A_CLK A_BIST_CLK} {
     set iterm [$inst findITerm $pin]
     set old   [$iterm getNet]
     $iterm disconnect
-    $iterm connect $gate_net
+    $iterm connect $macro_net
     set loads 0
     foreach other [$old getITerms] {
       if {[$other isInputSignal]} { incr loads }
@@ -117,7 +131,7 @@ foreach item $macros {
       odb::dbNet_destroy $old
     }
   }
-  puts "clock_tree: [$inst getName] clocked from [$gate_net getName]"
+  puts "clock_tree: [$inst getName] clocked from [$macro_net getName]"
 
   # The gate now drives the macro's pins as well as its branch, and global
   # placement put some gates up to 420 um from their macro. The gate, a
@@ -129,6 +143,20 @@ foreach item $macros {
   set x [expr {$pin_x - [[$gate getMaster] getWidth] / 2}]
   set y [expr {[[$inst getBBox] yMin] - round(($macro_halo + $capture_rows * $row_height) * $dbu)}]
   $gate setLocation $x $y
+
+  # The leaf buffer that clocks the gate now drives that long wire, and the
+  # builder may have chosen its weakest buffer for a single load there, so
+  # a leaf weaker than sg13g2_buf_8 is sized up to it
+  set gate_clock [[$gate findITerm CLK] getNet]
+  foreach iterm [$gate_clock getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set leaf [$iterm getInst]
+    if {[string match clkbuf_* [$leaf getName]]
+        && [[$leaf getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+      puts "clock_tree: [$leaf getName] sized from [[$leaf getMaster] getName] to sg13g2_buf_8 for [$gate getName]"
+      $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    }
+  }
   foreach iterm [$gate_net getITerms] {
     set load [$iterm getInst]
     if {[$iterm isInputSignal] && [string match clkbuf_* [$load getName]]} { $load setLocation $x $y }
