@@ -10,9 +10,9 @@ corrected frame per tag on its output port, 317 cycles after the later branch's 
 RS(255,239) codeword per lane (``LANES`` lanes, 2 to 4, read from CONFIG). An APB3 slave holds control, status and
 counters, and an IEEE 1149.1 TAP starts the memory BIST and reads its result.
 
-The block is built as the top module ``tubeworm4`` with its parameter ``LANES`` at 4, which is release 2.4, and its
-ID register reads 0x54570204. Releases 1.0 and 1.1 were the three-lane block ``tubeworm``, and releases 2.0 to 2.3
-the four-lane block before the repairs of releases 2.2 to 2.4 (Tubeworm-RSM specification and floorplan,
+The block is built as the top module ``tubeworm4`` with its parameter ``LANES`` at 4, which is release 2.5, and its
+ID register reads 0x54570205. Releases 1.0 and 1.1 were the three-lane block ``tubeworm``, and releases 2.0 to 2.4
+the four-lane block before the repairs of releases 2.2 to 2.5 (Tubeworm-RSM specification and floorplan,
 section 12). The
 rules below hold at any lane count. The timing of the pins, with the clock insertion delay of each clock at each
 corner and fill bound, is given in the Tubeworm-RSM integration notes.
@@ -349,7 +349,7 @@ pulse). Bits not listed read 0.
      - r
      - id
      - 31:0
-     - 0x54570204
+     - 0x54570205
      - identification, release 2.4 (0x54570203 on release 2.3, 0x54570202 on release 2.2, 0x54570200 on 2.0 and 2.1, 0x54570101 on 1.1,
        0x54570100 on 1.0)
    * - 0x004

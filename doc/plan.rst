@@ -208,7 +208,8 @@ three-lane netlist and frozen at their RTL freeze.
 
 The core holds one band per lane, lane 0 at the north, and a south band. A lane band's height is its macro strip
 with the keep-out plus a share of the logic height in proportion to the lane's cell area. The south band holds the
-shared units' cells at 62%, and every band is a whole number of rows. Run 13's floorplan gave the bands below, in
+shared units' cells at 62%, and every band is a whole number of rows: the lanes take the rows that the south band
+leaves by largest remainder, so their rounding takes no row from it. Run 13's floorplan gave the bands below, in
 die coordinates.
 
 ==========  ==========  ==========  ===========  =====
@@ -945,7 +946,7 @@ that can be the later branch, whose frames then leave at their own start. The be
 12 Releases
 ===========
 
-The sources build release 2.4. Make rebuilds each earlier release from its own commit, in a work tree of that
+The sources build release 2.5. Make rebuilds each earlier release from its own commit, in a work tree of that
 commit under the build folder, and each commit's own documents describe its release in full. The releases are
 listed below.
 
@@ -965,7 +966,8 @@ Release  Commit   Top              Lanes  ``ID``      Change from the release be
                                                       2.1's flow
 2.3      eefdfa3  ``tubeworm4``    4      0x54570203  the aligner repairs of section 12.2, laid out again  ``make release-2.3``
                                                       with 2.2's flow
-2.4      (this)   ``tubeworm4``    4      0x54570204  the aligner repairs of section 12.3, laid out again  ``make signoff``
+2.4      304c2c5  ``tubeworm4``    4      0x54570204  the aligner repairs of section 12.3, laid out again  ``make release-2.4``
+2.5      (this)   ``tubeworm4``    4      0x54570205  the aligner repair of section 12.4, laid out again   ``make signoff``
 =======  =======  ===============  =====  ==========  ===================================================  ===================================
 
 ``make equivalence-three-lane`` proves release 2.1's RTL at three lanes, with the ID of release 1.1, equal to
@@ -1051,11 +1053,29 @@ Unit                               Change
 Aligner, releases all cut          Such a release stops its deskew reads once its last copy is cut (section
                                    3), and stops spacing the next release in the cycle of that cut at the
                                    pins (interface specification, section 4.1 rule 4).
-Aligner, late copies               The run of releases without a branch keeps its last four sequences, so a
-                                   tag restart does not free the tags before it (section 4.1 rule 6).
+Aligner, late copies               The run of releases without a branch keeps up to four sequences across tag
+                                   restarts; release 2.5 replaces this bound (section 12.4).
 ``ID`` register                    0x54570204
 SRAM clock gates                   Each moved below its macro's clock pin with the first buffers of its
                                    branch, once the pins hang on the gate (section 7.1).
 Decap                              Fills the corridors' rows as well, since their density limit is removed
                                    on the global routes (section 4.4).
+=================================  ==========================================================================
+
+12.4 Release 2.5
+----------------
+
+Release 2.5 changes the aligner as listed below, and the interface specification states the rule that changed. The
+layout flow is release 2.4's with the changes of the last two rows, which the new netlist needed.
+
+=================================  ==========================================================================
+Unit                               Change
+=================================  ==========================================================================
+Aligner, late copies               A copy beyond the record is late by the count of the run's frames that its
+                                   branch has not started, however many tag restarts the run holds (section
+                                   11.3; interface specification, section 4.1 rule 6).
+``ID`` register                    0x54570205
+Floorplan                          Lane bands take whole rows by largest remainder after the south band's
+                                   share (section 4.2).
+Wiring mend                        Two more rounds that move a faulty net's driver a row north and south.
 =================================  ==========================================================================
