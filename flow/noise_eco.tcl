@@ -41,9 +41,23 @@ while {[gets $list line] >= 0} {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "$stage: no net $name" }
   # Clock nets keep the tree's own rule and cells, so that their timing
-  # stays as the tree stage left it
+  # stays as the tree stage left it, but for the last round: there a clock
+  # net still on the list gets its tree buffer one size up, which holds the
+  # net harder and keeps the tree's shape
   if {[$net getSigType] eq "CLOCK"} {
     lappend clock_nets $name
+    if {$round ne "last"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match clkbuf_* [$inst getName]]} continue
+      if {![regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> strength]} continue
+      set up [dict get {1 2 2 4 4 8 8 16 16 16} $strength]
+      if {$up == $strength} continue
+      $inst swapMaster [$db findMaster sg13g2_buf_$up]
+      lappend sized [$inst getName]
+      puts "$stage: clock net $name driven by [$inst getName], sg13g2_buf_$strength to sg13g2_buf_$up"
+    }
     continue
   }
   if {[$net getSigType] ne "SIGNAL"} { error "$stage: net $name is [$net getSigType]" }
