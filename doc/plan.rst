@@ -482,9 +482,10 @@ SRAM clock pins                 ``A_CLK`` and ``A_BIST_CLK`` driven from the out
 SRAM clock gates                each moved below its macro's clock pin, with the first buffers of its branch
 ==============================  ===================================================================================
 
-Every register sees the edge of its clock's pin, since the tree holds no inverter. The macros are taken from their
-wrapper's clock gate rather than from a leaf buffer, so that each macro is clocked ahead of the registers that
-capture its read data (section 6, item 1). The flow reports each macro's lead over its capture registers, and the
+Every register sees the edge of its clock's pin, since the tree holds no inverter. The macros are taken from the first
+buffer below their wrapper's clock gate rather than from a leaf buffer, so that each macro is clocked ahead of the
+registers that capture its read data, which lie some buffer levels below the gate (section 6, item 1). Where the
+gate drives more than one buffer, the macro hangs on the gate itself. The flow reports each macro's lead over its capture registers, and the
 flow check of every CI run fails on a macro clocked after them or without a clock arrival. On the release layout
 (run 65) the trees hold 3,273 buffers, and the rule lies on 38 of their nets. The tree builder picks the cells
 itself, because cells named on its command line give it another tree, and it is barred from inverters
@@ -496,9 +497,10 @@ have had.
 Once the macro's pins hang on its wrapper's clock gate, the gate, a cell of the weakest drive, and the first buffers
 of its branch are moved below the macro's clock pin. Global placement had left some gates up to 420 um from their
 macro, and that wire on the gate output delayed every capture register behind it by up to 0.4 ns. The long wire
-then lies ahead of the gate, on the leaf buffer that clocks it. On release 2.4's layout (run 79) the ``clk`` tree
-reaches 2.320 ns with 0.248 ns of register skew at the slow corner with fill, against 2.595 ns and 0.518 ns on
-release 2.3's (run 73).
+then lies ahead of the gate, on the leaf buffer that clocks it, and a leaf weaker than ``sg13g2_buf_8`` there is
+sized up to it. On release 2.5's layout (run 85) the ``clk`` tree reaches 2.265 ns with 0.284 ns of register skew
+and a macro offset of 0.409 ns at the slow corner with fill, against 2.320 ns, 0.248 ns and 0.488 ns on release
+2.4's (run 79).
 
 7.1.1 Budgets
 ^^^^^^^^^^^^^
@@ -629,8 +631,12 @@ cells that grew are legalized and every net of a cell that grew or moved is rout
 * The net keeps twice the spacing to its neighbours on every layer, by a non-default rule, which takes away the
   coupling at the least spacing that makes up 44% to 56% of the capacitance of the worst ``scan_en`` leaves.
 
-Clock nets are selected by the same bound but left as the tree builder made them, so that the ECO does not move a
-clock arrival, and the check holds them to the limit on the final layout like every other net. On release 2.2's
+Clock nets are selected by the same bound but left as the tree builder made them in the first two rounds, so that
+the ECO does not move a clock arrival, and the check holds them to the limit on the final layout like every other
+net. The last round sizes the tree buffer that drives a clock net still on its list one step up (``sg13g2_buf_2`` to
+``sg13g2_buf_4`` and so on to ``sg13g2_buf_16``), which lowers the net's holding resistance and keeps the tree's
+shape; on release 2.5's first layouts a leaf of ``sg13g2_buf_2`` that clocks two registers 160 um apart peaked at
+0.335 of the supply on the router's parasitics at slow. On release 2.2's
 layout (run 65) the first round put 411 nets on the rule and sized up 407 drivers, and the second put 87 nets on it
 and sized up 49.
 
@@ -1078,4 +1084,8 @@ Aligner, late copies               A copy beyond the record is late by the count
 Floorplan                          Lane bands take whole rows by largest remainder after the south band's
                                    share (section 4.2).
 Wiring mend                        Two more rounds that move a faulty net's driver a row north and south.
+SRAM clock pins                    On the first buffer below the wrapper's clock gate, and a weak leaf that
+                                   clocks a moved gate sized up to ``sg13g2_buf_8`` (section 7.1).
+Noise ECO                          The last round sizes up by one step the tree buffer of each clock net still
+                                   on its list (section 7.3).
 =================================  ==========================================================================
