@@ -7,22 +7,122 @@ Tubeworm-RSM tapeout checklist
 
 Tubeworm-RSM is the 1+1 hot-standby Reed-Solomon merger, built as one flat hard block, ``tubeworm4``, in IHP SG13G2
 with four lanes, 20 single-port 256x32 SRAMs and one supply pair, and timed at 160 MHz. This is the tapeout checklist
-of release 2.4 (``ID`` reads 0x54570204, the lane field of ``CONFIG`` reads 4). Release 2.4 repairs three faults of
-release 2.3's aligner (Tubeworm-RSM specification and floorplan, section 12.3) and lays the block out again with
-release 2.3's flow and two changes. Each SRAM wrapper's clock gate and the first buffers of its branch move below the
-macro's clock pin once the pins hang on the gate, and decap fills the rows of the corridors beside the macro strips.
+of release 2.5 (``ID`` reads 0x54570205, the lane field of ``CONFIG`` reads 4). Release 2.5 repairs one fault of
+release 2.4's aligner (Tubeworm-RSM specification and floorplan, section 12.4) and lays the block out again with
+release 2.4's flow and four changes: lane bands in whole rows by largest remainder, two more rounds of the wiring
+mend, the SRAM macros clocked from the first buffer below their wrapper's clock gate with a weak leaf ahead of a moved
+gate sized up, and the tree buffers of the clock nets on the last noise round's list sized up by one step.
 
-Release 2.4 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay at every corner and
-fill bound and its register skew at the slow corner (Tubeworm-RSM specification and floorplan, section 7.1.1), with
-2.320 ns and 0.248 ns at the slow corner with the fill tied to ground on run 79's layout against 2.00 ns and 0.20 ns,
-a listed miss after three different attempts. The sign-off command passed on the layout, with SIGNOFF PASS and 29
-checks passed in run 80.
+Release 2.5 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay at every corner and
+fill bound and its register skew at the slow and typical corners (Tubeworm-RSM specification and floorplan, section
+7.1.1), with 2.252 ns and 0.271 ns at the slow corner with the fill tied to ground on run 86's layout against 2.00 ns
+and 0.20 ns, and the project's noise check finds one clock net at 0.302 of the supply against 0.30 on the router's
+parasitics at fast. Both are listed misses. The sign-off command passed on the layout, with SIGNOFF PASS and 29 checks
+passed in run 87.
 
-Section 1.1 gives release 2.4's items with the runs that measured them, and section 1.2 those of release 2.3. Section
-1.3 and sections 2 to 11 are release 2.0's items on release 2.0's layout, whose figures name release 2.0's runs, and
-section 12 summarizes release 1.1.
+Section 1.1 gives release 2.5's items with the runs that measured them, section 1.2 those of release 2.4 and section
+1.3 those of release 2.3. Section 1.4 and sections 2 to 11 are release 2.0's items on release 2.0's layout, whose
+figures name release 2.0's runs, and section 12 summarizes release 1.1.
 
-1.1 Release 2.4
+1.1 Release 2.5
+---------------
+
+The release layout of release 2.5 is the final layout of run 86, which the flow of commit 52c9f8a builds from the RTL
+of commit 4ea807a. The runs of release 2.5 follow, and the run record of runs 81 to 87 gives their causes and figures.
+
+=====  ==============  ==============================================================================================
+Run    Commit          What it ran
+=====  ==============  ==============================================================================================
+81     4ea807a         the bench before the repair (on release 2.4's RTL) and after it, in Verilator builds of the
+                       bench: 645 checks failed before, frames sent twice in four of the seven new cases; after, all
+                       twelve bench runs passed
+82     4ea807a+        ``make ci-flow``, ``make -j4 handoff-ci`` and ``make clock-report`` on the repaired RTL after
+                       the floorplan and wiring fixes. ``clk`` 2.413 ns and 0.372 ns at slow with fill, macro offset
+                       0.513 ns
+83     a6faeeb         ``signoff run --only mutants``: 30 of 30 and 19 of 20 in control logic (survivor 102)
+84     696ce04+        the same as run 82 with a weak leaf ahead of a moved gate sized up. ``clk`` 2.299 ns and
+                       0.314 ns, macro offset 0.554 ns
+85     85b0518         the same with the macros on the first buffer below their gate. ``clk`` 2.265 ns and 0.284 ns,
+                       macro offset 0.409 ns; the noise check failed on three clock nets
+86     52c9f8a         the same with the last noise round's sizing of clock buffers, and ``make noise-check``. ``clk``
+                       2.252 ns and 0.271 ns, macro offset 0.407 ns; one clock net at 0.302 of the supply
+87     1e99b64         ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on run 86's build. It kept run 86's
+                       layout and views, ran the clock report, the noise check, the project's own checks, the
+                       final-netlist proof and the proof of mutant 101, and then the sign-off. SIGNOFF PASS with 29
+                       checks passed
+=====  ==============  ==============================================================================================
+
+No release pass and no CI trial on a fresh clone were run on release 2.5. The items of release 2.5 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 26 22 10
+
+   * - Item
+     - Check
+     - Limit
+     - Measured
+     - Run
+   * - Sign-off
+     - ``signoff run``
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks passed, ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not
+       applicable. DRC 0 markers, LVS 10 of 10 items, gate-level runs 24 of 24, coverage 99.89% of lines and 99.47%
+       of branches, mutants 30 of 30 and 19 of 20 in control logic, 150,622 cells
+     - 87
+   * - Timing
+     - sign-off ``slack``, without fill
+     - no negative slack in either mode at slow and fast
+     - ``func`` setup +0.313 ns at slow and hold +0.079 ns at fast, ``shift`` hold +0.096 ns, 39 of 39 items, port
+       skew 64 ps
+     - 87
+   * - Timing with fill
+     - ``make timing-with-fill``
+     - no negative slack in either mode at slow, typical and fast, with the fill tied to ground
+     - ``func`` setup +0.1358, +2.4209 and +2.7163 ns and hold +0.2927, +0.1592 and +0.0832 ns at slow, typ and
+       fast. ``shift`` setup +13.1054 ns at slow and hold +0.0832 ns at fast
+     - 86
+   * - Power and static drop
+     - sign-off ``power``, ``ir``
+     - drop at most 1.6% at the workload
+     - 203.1 mW at the workload at typ. Drop 1.257% (15.1 mV) on ``VDD`` and 1.170% (14.0 mV) on ``VSS``
+     - 87
+   * - Layout targets
+     - ``make check-layout``
+     - the twelve checks of the integration notes, section 3.3
+     - 12 of 12 met, with decap on 54.97% of the free row area (594,762 of 1,081,958 um2), the farthest port cell
+       83.4 um from its pin and 1,485 spare cells in 55 groups (0.82%) with a reach of 244.5 um
+     - 87
+   * - Flow check
+     - ``make ci-flow``
+     - no negative slack, the placement gate, no macro clocked after its capture registers
+     - ``func`` setup +0.137 ns at slow and hold +0.021 ns at fast. 0 of 20 macros late
+     - 86
+   * - Timing models
+     - ``make model-check`` on all six sets
+     - within 20 ps of flat timing
+     - 567 figures in each of the six sets, no failure
+     - 86
+   * - Clock trees
+     - ``make clock-report``, both bounds
+     - the budgets of specification section 7.1.1
+     - ``pclk``, ``tck`` and every macro offset within budget (0.407 ns of 0.50 at slow with fill). ``clk``
+       misses its latest insertion delay at every corner and bound (2.252 ns at slow with fill, 2.0 ns) and its
+       register skew at slow and typ (0.271 ns at slow with fill, 0.20 ns), listed in ``project:clock_report_2_5``
+     - 87
+   * - Noise on reset, clock and test nets
+     - ``make noise-check``
+     - 0.30 of the supply at slow and fast, fill tied to ground, no fill and the router's parasitics
+     - every net within but ``clknet_3_4_0_clk`` at 0.302 on the router's parasitics at fast, listed in
+       ``project:noise_2_5``; worst test net 0.267, reset net 0.227
+     - 87
+   * - Own checks, equivalence, mutant 101
+     - ``make own-checks``, ``make equivalence-final``, ``make mutant-101-proof``
+     - each passes with its self-test
+     - passed; the final netlist equivalent to the RTL; mutant 101 proved unobservable
+     - 87
+
+1.2 Release 2.4
 ---------------
 
 The release layout of release 2.4 is the final layout of run 79, which the flow of commit db3682b builds from the RTL
@@ -112,7 +212,7 @@ No release pass and no CI trial on a fresh clone were run on release 2.4. The it
      - passed; the final netlist equivalent to the RTL; mutant 101 proved unobservable
      - 80
 
-1.2 Release 2.3
+1.3 Release 2.3
 ---------------
 
 Release 2.2's layouts and sign-offs, runs 58 to 68, are given in the run records of runs 45 to 61 and of runs 62 to
@@ -263,7 +363,7 @@ of run 73's layout. The decap covers 48.47% of the free row area against 50%, wh
        unobservable, not killed
      - 74
 
-1.3 Release 2.0
+1.4 Release 2.0
 ---------------
 
 The release layout is the final layout of run 25, which the flow of commit 6336018 builds from the RTL with the

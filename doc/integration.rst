@@ -11,42 +11,43 @@ pair (``VDD`` and ``VSS`` at 1.2 V), and runs its core clock at 160 MHz. The por
 in the Tubeworm-RSM interface specification, and the floorplan, clocks and budgets in the Tubeworm-RSM specification
 and floorplan. This document gives what the chip needs to place, supply, route, time and test the block.
 
-These are the notes of release 2.4. Software identifies it by the APB register ``ID`` (offset 0x000), which reads
-0x54570204, and by the lane field of ``CONFIG`` (offset 0x004), which reads 4. The TAP's IDCODE is 0x15457001, as on
+These are the notes of release 2.5. Software identifies it by the APB register ``ID`` (offset 0x000), which reads
+0x54570205, and by the lane field of ``CONFIG`` (offset 0x004), which reads 4. The TAP's IDCODE is 0x15457001, as on
 every earlier release. Release 1.1, the three-lane block ``tubeworm``, is summarized in section 15.
 
-Release 2.4 repairs three faults of release 2.3's aligner (Tubeworm-RSM specification and floorplan, section 12.3). A
-release whose copies were all cut stops its deskew reads once its last copy is cut. The spacing of such a release
-ends in the cycle of its last cut at the pins. The run of releases without a branch keeps its last four sequences,
-so a tag restart does not free the tags before it. The Tubeworm-RSM interface specification states every rule that
-changed.
+Release 2.5 repairs one fault of release 2.4's aligner (Tubeworm-RSM specification and floorplan, section 12.4). A
+copy of a frame that left without its branch beyond the aligner's record is late however many tag restarts fall
+within the lag: the aligner keeps for each branch a count of the run's frames that the branch has not started, and
+while it is above 0 a copy that does not continue the sequence and has no partner waiting is late. The Tubeworm-RSM
+interface specification states the rule (section 4.1 rule 6), and two rules that release 2.4 already followed.
 
 Synthesis infers no clock gates of its own, so the netlist holds only the RTL's 74 clock gates. The layout flow is
-release 2.3's with two changes. Once the tree is built and the SRAM clock pins hang on their wrappers' clock gates,
-each gate and the first buffers of its branch move below the macro's clock pin (section 6.1). Decap fills the
-corridors' rows as well, because the corridors' density limit is removed on the global routes before the decap goes
-in (section 3.3).
+release 2.4's with four changes: the lane bands take whole rows by largest remainder after the south band's share,
+the wiring mend has two more rounds, each SRAM macro's clock pins hang on the first buffer below its wrapper's clock
+gate with a weak leaf ahead of a moved gate sized up (section 6.1), and the last noise round sizes up the tree buffer
+of each clock net still on its list (section 6.3).
 
-The figures of the layout in these notes are those of release 2.4's layout, the final layout of run 79. Run 79 built
-it with ``make ci-flow`` on the repaired RTL with both changes of the flow and wrote the hand-off views with ``make
--j2 handoff-ci``, so the views, the model check, the port timing, the timing with fill and the clock arrivals of the
-models (sections 2, 6 and 7) are run 79's. The clock report, the noise check, the layout
-check and the scan checks (sections 3.3, 6 and 10) ran on that layout in the make call of run 80, ahead of its
-sign-off, which found every stage of the layout and every view up to date at commit 304c2c5. Run 77 tried the two
-changes of the flow on release 2.3's layout, and run 78 was a development layout of release 2.4 with the clock gates
-moved before the tree was built (run record of runs 77 to 80). The run record of runs 69 to 76 gives the layouts of
-release 2.3, and the run records of runs 45 to 61 and of runs 62 to 66 give those of release 2.2.
+The figures of the layout in this section are those of release 2.5's layout, the final layout of run 86, which ``make
+ci-flow``, ``make -j4 handoff-ci``, ``make clock-report`` and ``make noise-check`` built and checked; run 87, ``make
+signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` in the same build on commit 1e99b64, found the layout and views up
+to date and ran the project's checks and the sign-off. The sections after this one give the figures of release
+2.4's layout (run 79) and its sign-off (run 80) where they name those runs: their tables of pins, bands, chains,
+spares, supply currents and port timing were not read again from release 2.5's layout, which keeps the same outline,
+pins, grid and chains. The run record of runs 81 to 87 gives release 2.5's layouts, and the run record of runs 77 to
+80 those of release 2.4.
 
-Release 2.4 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay at every corner and
-its register skew at the slow corner (Tubeworm-RSM specification and floorplan, section 7.1.1), with 2.320 ns and
-0.248 ns at the slow corner with the fill tied to ground on run 79's layout against 2.00 ns and 0.20 ns, a listed
-miss after three different attempts (section 6.2). The decap now covers 53.93% of the free row area and meets the
-specification's 50% (section 3.3). The sign-off command itself passed on the layout. Run 80, ``make signoff
-SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` in the same build on commit 304c2c5, ran the clock report, the noise
-check, the project's checks, the final-netlist proof and the proof of mutant 101 and ended in SIGNOFF PASS with 29
-checks passed, with setup +0.258 ns at slow and hold +0.094 ns at fast without fill, a port skew on ``clk`` of 71 ps in
-``func`` and 77 ps in ``shift`` at slow, 204.1 mW at the workload and a static drop of 1.228% on ``VDD``. The power,
-supply currents and drop in these notes (sections 4 and 11) and the sign-off's slack and clock figures are run 80's.
+Release 2.5 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay at every corner and
+bound and its register skew at the slow and typical corners (Tubeworm-RSM specification and floorplan, section
+7.1.1), with 2.252 ns and 0.271 ns at the slow corner with the fill tied to ground against 2.00 ns and 0.20 ns, a
+listed miss after the attempts of section 6.2. The project's noise check finds one clock net, ``clknet_3_4_0_clk``,
+at 0.302 of the supply against 0.30 on the router's parasitics at the fast corner, a listed miss after one attempt.
+The macro offset is 0.407 ns of 0.50 ns. The timing with the fill tied to ground gives setup +0.136 ns at slow and hold
++0.083 ns at fast. The sign-off command itself passed on the layout: run 87 ran the clock report, the noise check,
+the project's checks, the final-netlist proof and the proof of mutant 101 and ended in SIGNOFF PASS with 29 checks
+passed, with setup +0.313 ns at slow and hold +0.079 ns at fast without fill, a port skew on ``clk`` of 63 ps in
+``func`` and 64 ps in ``shift`` at slow, 203.1 mW at the workload and a static drop of 1.257% on ``VDD`` and 1.170% on
+``VSS``. The decap covers 54.97% of the free row area, the farthest port cell lies 83.4 um from its pin, and the
+layout check passed all 12 checks in run 87.
 
 2 Hand-off views
 ================
@@ -550,8 +551,17 @@ include the 165 spare flops of section 13. At slow with fill the latest register
 merged decoder SRAM (2.320 ns), and four fifths of the register pins arrive between 2.15 and 2.23 ns, so the bulk of
 the tree and not only its latest pins lies over the insertion budget of 2.00 ns.
 
+On release 2.5's layout (run 86) the ``clk`` tree reaches 2.252 ns with 0.271 ns of register skew and a macro
+offset of 0.407 ns at slow with fill (2.105 ns and 0.272 ns without fill, 1.506 ns and 0.198 ns at typ with fill,
+1.069 ns and 0.150 ns at fast with fill). It misses the latest insertion delay at every corner and bound and the
+register skew at the slow and typical corners; release 2.5 lists these misses in row ``project:clock_report_2_5`` of
+``signoff/pending``, and the clock report of run 87 passes only within that row. Its latest registers are lane 2's
+merged Chien registers, and the bulk of the tree arrives at about 2.11 ns. The ``pclk`` and ``tck`` trees and every
+macro offset lie within their budgets.
+
 The sign-off's ``clocks`` check, which measures the spread of the port registers and the clock slew on the sign-off's
-own parasitics, passed its 22 items in run 80, with a port skew of 77 ps (``clk`` in ``shift`` at slow, 71 ps in
+own parasitics, passed its 22 items in run 87 with a port skew of 64 ps (``clk`` in ``shift`` at slow, 63 ps in
+``func``), and in run 80 with a port skew of 77 ps (``clk`` in ``shift`` at slow, 71 ps in
 ``func``) and a clock skew of 0.212 ns.
 
 6.3 Noise on reset, clock and test nets
@@ -603,6 +613,13 @@ No net exceeds the limit in any run. The largest figure, 0.298 at fast on the ro
 net of the ``clk`` tree (``clknet_7_61_0_clk``), and lies only 0.002 under the limit. On the hand-off parasitics the
 worst clock net reaches 0.202, at slow without fill. Every reset net stays at or under 0.231 and every test-control
 net at or under 0.286, both at fast on the router's parasitics.
+
+Release 2.5's last round also sizes up by one step the tree buffer of each clock net on its list. On release 2.5's
+layout (run 86) every reset and test net and every clock net but one lie within the limit in all six runs: the worst
+reset net is at 0.227 and the worst test net at 0.267, both at fast on the router's parasitics, and every clock net
+is at 0.119 or less on the hand-off parasitics. ``clknet_3_4_0_clk``, a third-level net of the ``clk`` tree driven
+by a ``sg13g2_buf_16``, reaches 0.302 at fast on the router's parasitics (0.268 at slow). Release 2.5 lists it in row
+``project:noise_2_5`` of ``signoff/pending``, and the noise check of run 87 passes it only within that row.
 
 7 Port timing
 =============

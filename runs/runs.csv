@@ -88,3 +88,10 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 78,2026-12-29,1323793+,4,development layout of release 2.4's RTL with the gates moved before the tree and decap in the corridors (make ci-flow; handoff-ci; clock-report: clk 2.583 ns and 0.355 ns at slow with fill; decap 55.27%),+0.155,0,+0.087,,0,,77_release_2_4.rst
 79,2026-12-29,1323793+,4,release layout of release 2.4 with the gates and their branches' first buffers moved after the tree and decap in the corridors (make ci-flow; handoff-ci; clock-report: clk 2.320 ns and 0.248 ns at slow with fill; decap 53.93%; timing with fill +0.218 ns),+0.124,0,+0.060,,0,,77_release_2_4.rst
 80,2026-12-29,304c2c5,4,sign-off of release 2.4 (make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8 on run 79's build; SIGNOFF PASS 29 passed; 204.1 mW; drop 1.228%; port skew 77 ps),+0.258,0,+0.094,,0,2904800,77_release_2_4.rst
+81,2026-12-30,4ea807a,4,bench before and after the repair of the run without a branch (Verilator builds; release 2.4's RTL: 645 checks of tags failed and frames left twice in four of seven new cases; repaired RTL: twelve bench runs pass),,,,,,,81_release_2_5.rst
+82,2026-12-30,4ea807a+,4,first layout of release 2.5's RTL after the floorplan's rows by largest remainder and two more wiring rounds (make ci-flow; handoff-ci; clock-report: clk 2.413 ns and 0.372 ns at slow with fill; macro offset 0.513 ns),+0.253,0,+0.034,,0,,81_release_2_5.rst
+83,2026-12-30,a6faeeb,4,mutation check of release 2.5's RTL (signoff run --only mutants: 30 of 30 and 19 of 20 in control logic; survivor 102),,,,,,,81_release_2_5.rst
+84,2026-12-30,696ce04+,4,layout with a weak leaf ahead of a moved SRAM clock gate sized up (clk 2.299 ns and 0.314 ns at slow with fill; macro offset 0.554 ns),+0.218,0,+0.064,,0,,81_release_2_5.rst
+85,2026-12-30,85b0518,4,layout with the SRAM clock pins on the first buffer below the gate (clk 2.265 ns and 0.284 ns; macro offset 0.409 ns; noise check failed on three clock nets on the router's parasitics),+0.137,0,+0.052,,0,,81_release_2_5.rst
+86,2026-12-30,52c9f8a,4,release layout of release 2.5 with the last noise round's sizing of clock buffers (clk 2.252 ns and 0.271 ns; macro offset 0.407 ns; noise one clock net at 0.302 listed; timing with fill +0.136 ns),+0.137,0,+0.021,,0,,81_release_2_5.rst
+87,2026-12-30,1e99b64,4,sign-off of release 2.5 (make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8 on run 86's build; SIGNOFF PASS 29 passed; 203.1 mW; drop 1.257%; port skew 64 ps),+0.313,0,+0.079,,0,2884150,81_release_2_5.rst

@@ -9,13 +9,13 @@ It is one flat level in IHP SG13G2 at 160 MHz, with an APB3 register file and
 memory BIST behind an IEEE 1149.1 TAP.
 
 The sources build the four-lane block `tubeworm4` (`LANES` = 4, 32-bit beats,
-20 single-port 256x32 SRAMs, 5,120 Mb/s coded per branch), release 2.4. Make
+20 single-port 256x32 SRAMs, 5,120 Mb/s coded per branch), release 2.5. Make
 also rebuilds the earlier releases from their own commits (see Earlier
 releases below).
 
 ![Routed layout of tubeworm4](doc/layout.png)
 
-The picture is the routed layout of release 2.4 (run 79) before fill: four lane
+The picture is the routed layout of release 2.5 (run 86) before fill: four lane
 bands, lane 0 at the north, each with its strip of five macros along its north
 side, and the shared units in the south band.
 
@@ -23,7 +23,7 @@ side, and the shared units in the south band.
 
 The second picture shows the `clk` tree of the same layout over the macros:
 the root net from the `clk` pin at the centre of the west edge (yellow) and
-30 `clk` nets of the tree's upper levels, which carry its double-spacing
+18 `clk` nets of the tree's upper levels, which carry its double-spacing
 rule (green).
 
 The specification is in `doc/plan.rst` (schedule, floorplan, clocking, noise
@@ -34,161 +34,184 @@ checklist and `doc/ir_drop.rst` the IR drop report.
 
 ## Status
 
-Release 2.4 is not signed off. Its `clk` tree misses the latest insertion
+Release 2.5 is not signed off. Its `clk` tree misses the latest insertion
 delay of the specification (section 7.1.1) at every corner and fill bound,
-and its register skew at the slow corner: 2.320 ns and 0.248 ns at the slow
-corner with the fill tied to ground against 2.00 ns and 0.20 ns. Three
-different attempts on release 2.3's RTL (run 77) and the trunk trials on
-release 2.0's did not meet the budgets, and the miss stands as a row of
-`signoff/pending`. The design is not signed off while it stands. The tree is
-better than release 2.2's (2.411 ns and 0.303 ns) and release 2.3's (2.595 ns
-and 0.518 ns), and the decap share, 53.93%, meets its target. The sign-off
-command itself passed on the layout: run 80 ended in SIGNOFF PASS with 29
-checks passed. Its own checks do not hold the tree's budgets, which the
-project's clock report passes only within the listed row. No release pass
-and no CI trial on a fresh clone were run on release 2.4.
+and its register skew at the slow and typical corners: 2.252 ns and
+0.271 ns at the slow corner with the fill tied to ground against 2.00 ns and
+0.20 ns. Three different attempts on release 2.3's RTL (run 77), two more
+changes of the tree on release 2.5's (runs 84 and 85) and the trunk trials
+on release 2.0's did not meet the budgets. The project's noise check finds
+one clock net, `clknet_3_4_0_clk`, at 0.302 of the supply against 0.30 on
+the router's parasitics at the fast corner (0.119 at most on the hand-off
+parasitics), after one attempt (run 86). Both misses stand as rows of
+`signoff/pending`, and the design is not signed off while they stand.
+The sign-off command itself passed on the layout: run 87 ended in SIGNOFF
+PASS with 29 checks passed. Its own checks do not hold the tree's budgets or
+the noise limit, which the project's clock report and noise check pass only
+within the listed rows. No release pass and no CI trial on a fresh clone
+were run on release 2.5.
 
-The figures below come from run 79, the layout of release 2.4 with its flow
-check, hand-off views and clock report, and run 80, `make signoff
-SIGNOFF_FLAGS=--record CORES=14 THREADS=8` on commit 304c2c5 in the same
-build folder, unless a row names another run. Later commits change only
-documents, pictures, run records, the text of a 'tool:' row, a bench
-comment and two bench cases of `tags` (which passes on the RTL; the
-sign-off's bench and mutation checks did not run with them). `runs/runs.csv` lists every run, and the
-records in `runs/` give the causes, fixes and figures of each.
+The figures below come from run 86, the layout of release 2.5 with its flow
+check, hand-off views, clock report and noise check, and run 87, `make
+signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8` on commit 1e99b64 in the
+same build folder, unless a row names another run. Later commits change
+only documents, pictures and run records. `runs/runs.csv` lists every run,
+and the records in `runs/` give the causes, fixes and figures of each.
 
-## Release 2.4
+## Release 2.5
 
-Release 2.4 is `tubeworm4` with ID register 0x54570204. It repairs three
-faults of release 2.3's aligner and lays the block out again. Each repair
-comes with the rule that the interface specification now states and bench
-cases that fail on release 2.3's RTL:
+Release 2.5 is `tubeworm4` with ID register 0x54570205. It repairs the one
+open fault of release 2.4's aligner and lays the block out again:
 
-- A release whose copies were all cut stops its deskew reads once its last
-  copy is cut. Its reads had held the next frame's first write past that
-  frame's own read, so the frame left with a stale word and a wrong status.
-- The spacing of a release whose copies were all cut ends in the cycle of
-  its last cut at the pins, and the HELD_FRAMES marks follow the same timing.
-  A frame held by the spacing had left 2 cycles before that cut, and a lower
-  tag that came then was lost.
-- The run of releases that went without a branch keeps its last four
-  sequences, so a tag restart no longer frees the tags before it, and no
-  frame leaves twice when a branch runs beyond the aligner's record across a
-  tag restart.
+- A copy of a frame that left without its branch, beyond the aligner's
+  record of 4,080 cycles, is late however many tag restarts fall within the
+  lag. Release 2.4 kept the run of releases without a branch as its last
+  four sequences, so with four or more restarts within the lag the later
+  branch's copies of the oldest frames started a new sequence and left a
+  second time. The aligner now keeps for each branch a signed count that
+  goes up by each release without it and down by each of its start beats.
+  A release that carries the branch sets the count to minus the branch's
+  start beats after the released copy's own, 4,096 cycles without a start
+  beat on either branch clear it, and while it is above 0 a copy that does
+  not continue the sequence and has no partner waiting is late (interface
+  specification, section 4.1 rule 6).
 
-The interface specification also states the window in which copies that are
-all cut make no release, and the ordering of a release whose copies were all
-cut against the next one.
+The interface specification also states two rules as release 2.4's RTL
+already behaves: while the skew is measured, a copy that continues the
+sequence leaves at once when the other branch's oldest copy is more than 8
+tags ahead, and a release whose copies were all cut exempts a copy of its
+tag by the cycle in which that copy would be dropped.
 
-The layout flow is release 2.3's with two changes, tried first on release
-2.3's layout (run 77):
+The layout flow is release 2.4's with four changes:
 
-- Each SRAM wrapper's clock gate and the first buffers of its branch move
-  below the macro's clock pin once the macro's pins hang on the gate. Global
-  placement had left some gates up to 420 um from their macro, and the wire
-  on the gate's output delayed every read-data capture register behind it.
-- Decap fills the rows of the corridors beside the macro strips, whose
-  density limit is removed on the global routes. The limit had kept decap out
-  of 333,878 um2 of rows that count as free row space.
+- The lane bands take whole rows by largest remainder once the south band
+  has its share. Rounded one by one, they had left the smaller aligner's
+  south band 5 um short.
+- Two more rounds of the wiring mend move a faulty net's driver a row north
+  and then south, for a ring that the moves east keep.
+- Each SRAM macro's clock pins hang on the first buffer below its wrapper's
+  clock gate, and a weak leaf that clocks a moved gate is sized up to
+  `sg13g2_buf_8`. The macro on the gate itself had led the registers' mean
+  by 0.554 ns, over the 0.50 ns macro offset (run 84); it is 0.407 ns now.
+- The last noise round sizes up by one step the tree buffer of each clock
+  net still on its list, which took a leaf at 0.335 of the supply within
+  the limit (run 86).
 
-The record of runs 77 to 80 in `runs/` gives the bench cases before and after
-the repairs, the trials and the layouts. `make release-2.3` rebuilds release
-2.3 from its commit.
+The record of runs 81 to 87 in `runs/` gives the bench cases before and
+after the repair, the layouts and the sign-off. `make release-2.4` rebuilds
+release 2.4 from its commit.
 
 ## Targets and results
 
 The table below holds each target of the requirements and the specification
-against its measured figure for release 2.4, from runs 79 and 80.
+against its measured figure for release 2.5, from runs 86 and 87.
 
-| Target | Required | Release 2.4 | Source |
+| Target | Required | Release 2.5 | Source |
 |---|---|---|---|
-| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | without fill +0.258 ns, with the fill tied to ground +0.218 ns, every mode and corner | sign-off slack; timing with fill |
-| Hold, every corner | >= 0 | +0.094 ns without fill, +0.088 ns with fill (fast corner) | sign-off slack; timing with fill |
+| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | without fill +0.313 ns, with the fill tied to ground +0.136 ns, every mode and corner | sign-off slack; timing with fill |
+| Hold, every corner | >= 0 | +0.079 ns without fill, +0.083 ns with fill (fast corner) | sign-off slack; timing with fill |
 | APB and TCK | 50 and 20 MHz, asynchronous | met, crossings with listed schemes | sign-off slack, crossings |
-| Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew on `clk` at slow 71 ps in `func` and 77 ps in `shift` | sign-off sdc, slack, clocks |
-| Port registers | beside their pins, within 100 um, no scan chain ending on one | farthest port cell 81.5 um; no chain ends on a port register | layout check |
-| Placement gate | logic +0.3 ns and SRAM reads +0.25 ns before the tree, reads +0.3 ns after | +0.316 ns, +0.316 ns and +0.600 ns | flow check |
+| Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew on `clk` at slow 63 ps in `func` and 64 ps in `shift` | sign-off sdc, slack, clocks |
+| Port registers | beside their pins, within 100 um, no scan chain ending on one | farthest port cell 83.4 um; no chain ends on a port register | layout check |
+| Placement gate | logic +0.3 ns and SRAM reads +0.25 ns before the tree, reads +0.3 ns after | +0.377 ns, +0.317 ns and +0.473 ns | flow check |
 | Latency | <= 320 cycles | 317 for paired frames; every case of the bench within 320 but those that the specification lists in section 2 | bench |
 | Throughput | 1,278 Mb/s per lane, 5,112 per branch | 1,280 Mb/s per lane, 5,120 per branch (5,101.5 with the start-up frames) | sign-off goals |
 | Lanes | exactly 4 | 4 | sign-off goals |
-| Size | about 150,000 synthesized cells, at most 300,000 | 157,440 synthesized, 150,660 at the sign-off's count | sign-off size |
+| Size | about 150,000 synthesized cells, at most 300,000 | 157,106 synthesized, 150,622 at the sign-off's count | sign-off size |
 | Outline | die 5.424 to 5.435 mm2 (the frozen outline), aspect 1.55 to 1.65 | die 2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1), core at 63.8% | sign-off goals, floorplan check |
 | Pins | rx west (A above B), tx east, APB/TAP/scan south | all 308 on their edges | layout check |
 | Grid | Metal5, TopMetal1, TopMetal2; six TopMetal2 feeds per rail, north | all three layers; 6 feeds per rail | layout check, sign-off grid |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | least gap 40 um | layout check |
-| Static IR drop | 1.6% at the workload | 1.228% (14.7 mV) on `VDD`, 1.164% (14.0 mV) on `VSS` | sign-off power, ir |
+| Static IR drop | 1.6% at the workload | 1.257% (15.1 mV) on `VDD`, 1.170% (14.0 mV) on `VSS` | sign-off power, ir |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing |
 | Antennas | none | none | sign-off antenna |
 | Density after fill | every layer in its windows | passes the kit's density rules | sign-off drc |
-| Decap | >= 50% of free row space | 53.93% (582,840 of 1,080,747 um2) | layout check |
-| Spare cells | about 1%, every point within 250 um of a group's centre | 0.81%, 55 groups with scan flops tied off, 244.5 um from a centre | layout check |
-| Scan and clock gating | full scan, gating throughout, chains balanced | 16 chains (14 of 1,324 or 1,325 flops on `clk`, 71 on `pclk`, 53 on `tck`); shift passes; gated clocks stop in reset and while idle in every bench run | scan shift, bench, idle check |
-| Verification | bench, coverage, mutants, gate-level runs | 12 runs pass; coverage 99.89% of lines and 99.68% of branches; mutants 29 of 30 (survivor 2, see Open items), and 19 of 20 in control logic (the survivor is mutant 102, proved unobservable); gate-level runs 24 of 24 | sign-off bench, coverage, mutants, gatesim |
+| Decap | >= 50% of free row space | 54.97% (594,762 of 1,081,958 um2) | layout check |
+| Spare cells | about 1%, every point within 250 um of a group's centre | 0.82%, 55 groups with scan flops tied off, 244.5 um from a centre | layout check |
+| Scan and clock gating | full scan, gating throughout, chains balanced | 16 chains (14 of 1,339 or 1,340 flops on `clk`, 71 on `pclk`, 53 on `tck`); shift passes; gated clocks stop in reset and while idle in every bench run | scan shift, bench, idle check |
+| Verification | bench, coverage, mutants, gate-level runs | 12 runs pass; coverage 99.89% of lines and 99.47% of branches; mutants 30 of 30, and 19 of 20 in control logic (the survivor is mutant 102, proved unobservable); gate-level runs 24 of 24 | sign-off bench, coverage, mutants, gatesim |
 | Equivalence | final netlist equal to the RTL | equal to the synthesized netlist (`equiv` 6 of 6 items); against the RTL `rtl` 7 of 7 items; `make equivalence-final` equivalent | sign-off equiv, rtl; equivalence-final |
-| DRC and LVS | clean on the filled GDS | DRC 0 markers (590 rules with density); LVS 296,302 instances and 183,508 nets compared, 0 faults | sign-off drc, lvs |
+| DRC and LVS | clean on the filled GDS | DRC 0 markers (590 rules with density); LVS 298,873 instances and 180,804 nets compared, 0 faults | sign-off drc, lvs |
 | Timing models | agree with flat timing within 20 ps | 567 figures at each of the six sets, 0 failures | model check |
-| Clock trees | the budgets of specification section 7.1.1 per clock, corner and fill bound | **missed**: `clk` latest insertion delay 2.320 ns and register skew 0.248 ns at slow with fill, against 2.00 and 0.20 ns, the insertion delay over its budget at every corner and bound and the skew at slow; `pclk`, `tck` and every macro offset within budget; no macro clocked after its capture registers | clock report; flow check |
-| Noise on reset, clock and test nets | 0.30 of the supply (specification, section 7.3) | every net within at slow and fast, on both bounds and the router's parasitics: worst clock net 0.298, test net 0.286 and reset net 0.231, on the router's parasitics at fast | noise check |
+| Clock trees | the budgets of specification section 7.1.1 per clock, corner and fill bound | **missed**: `clk` latest insertion delay 2.252 ns and register skew 0.271 ns at slow with fill, against 2.00 and 0.20 ns, the insertion delay over its budget at every corner and bound and the skew at slow and typ; `pclk`, `tck` and every macro offset within budget (0.407 ns of 0.50 at slow with fill); no macro clocked after its capture registers | clock report; flow check |
+| Noise on reset, clock and test nets | 0.30 of the supply (specification, section 7.3) | **missed** by one net: `clknet_3_4_0_clk` at 0.302 on the router's parasitics at fast; every other net within at slow and fast, on both bounds and the router's parasitics: worst test net 0.267 and reset net 0.227, on the router's parasitics at fast, and every clock net at 0.119 or less on the hand-off parasitics | noise check |
 | Hand-off parasitics and models | both fill bounds at slow, typical and fast | 6 SPEF and 6 Liberty files, fill tied to ground and no fill | `make handoff` |
 
 ## Open items
 
-Each item below is open for release 2.4.
+Each item below is open for release 2.5.
 
 - The `clk` tree misses its latest insertion delay at every corner and fill
-  bound and its register skew at the slow corner (row
-  `project:clock_report_2_4` of `signoff/pending`): 2.320 ns and 0.248 ns at
+  bound and its register skew at the slow and typical corners (row
+  `project:clock_report_2_5` of `signoff/pending`): 2.252 ns and 0.271 ns at
   the slow corner with the fill tied to ground, against 2.00 ns and 0.20 ns
-  (run 79). The bulk of the tree arrives at about 2.19 ns, since the upper
+  (run 86). The bulk of the tree arrives at about 2.11 ns, since the upper
   nets that the tree builder lays run 1.4 to 2.2 mm across the core, so the
-  insertion budget needs another top of the tree. The latest registers
-  capture the read data of lane 0's merged decoder SRAM. Three different
-  attempts on release 2.3's RTL (run 77) and a trunk laid out from the
-  floorplan on release 2.0's RTL (runs 31 to 40) did not meet the budgets.
-  The sign-off's own checks do not hold these budgets, so the miss stands
-  beside its pass, and the design is not signed off while it stands.
-- Mutant 2 of release 2.4's draw survives the sign-off's mutation check (29
-  of 30). It holds bit 4 of an age in the aligner's release record at 1, so
-  an entry ends early. The bench run `tags` then had no copy that only the
-  record makes late, and two such cases (3,000 and 4,000 cycles after the
-  release) were added after run 80. They pass on the RTL, but the mutation
-  check was not run again, so whether they kill the mutant is not known.
-- The macro offset keeps little margin, 0.488 ns of 0.50 ns at slow with
-  fill, and so does the noise on the worst clock net, 0.298 of the supply
-  against 0.30 on the router's parasitics at fast.
+  insertion budget needs another top of the tree. The latest registers are
+  lane 2's merged Chien registers. Three different attempts on release 2.3's
+  RTL (run 77), two changes of the tree on release 2.5's (runs 84 and 85)
+  and a trunk laid out from the floorplan on release 2.0's RTL (runs 31 to
+  40) did not meet the budgets. The sign-off's own checks do not hold these
+  budgets, so the miss stands beside the sign-off's verdict, and the design
+  is not signed off while it stands.
+- The project's noise check finds `clknet_3_4_0_clk`, a third-level net of
+  the `clk` tree driven by a `sg13g2_buf_16`, at 0.302 of the supply against
+  0.30 on the router's parasitics at the fast corner (row
+  `project:noise_2_5`, run 86); on the hand-off parasitics every clock net
+  is at 0.119 or less. The last noise round's sizing of clock buffers took
+  the three clock nets over the limit in run 85 to this one, whose driver is
+  already the strongest. Spacing or shielding the tree's upper nets was not
+  tried, so this is one attempt, not three.
+- The setup margin with the fill tied to ground is thinner than release
+  2.4's, +0.136 ns at slow against +0.218 ns, and the flow check's hold
+  margin at fast is +0.021 ns against +0.060 ns (runs 86 and 79).
 - The flow's own decap guard divides by the free row area after the repair
   on the global routes, while the layout check divides by the free row area
   at placement, and no check holds the corridors' density once their limit
   is removed on the global routes.
 - The sign-off's extraction leaves the metal fill out, a 'tool:' row of
   `signoff/pending`. `make timing-with-fill` stands in, on the hand-off
-  parasitics with the fill tied to ground (+0.218 ns of setup at slow, run
-  79). Tried again on release 2.4's layout (run 80), the sign-off's slow
-  extraction holds 1,810,820 fF of wire capacitance, the same as the
-  hand-off's extraction without fill, against 1,949,264 fF with every fill
-  shape tied to ground.
-- The RTL makes the lower of two waiting copies ready whenever it starts no
-  new sequence, also while the skew is measured, where rule 6 of the
-  interface specification lets only a tag 1 to 8 ahead pass it. No bench
-  case drives that case, so it was not checked.
+  parasitics with the fill tied to ground (+0.136 ns of setup at slow, run
+  86). Tried again on release 2.5's layout (run 87), the capacitance entries
+  of the sign-off's slow SPEF sum to 1,565,886, the same as the hand-off's
+  extraction without fill, against 1,691,269 with every fill shape tied to
+  ground (both in the files' own unit).
+- The count that makes a copy beyond the record late assumes that both
+  branches carry the same frames in the same order. Found by reasoning, not
+  driven by the bench:
+  - A frame that the running branch does not deliver, while the later
+    branch does, is a start beat of the later branch for which no release
+    went without it, so the count falls one short. At the end of a replay
+    beyond the record, the later branch's last copies then go by their tags
+    alone, and one that lies in an earlier sequence than the current one
+    leaves again.
+  - A branch that loses frames while it is silent returns with a count
+    above 0: its copies that do not continue the sequence are dropped as
+    late until the count is used up, which matters when the other branch
+    stopped meanwhile, or when the branch comes back earlier than the other
+    at a tag restart (its first copies then leave with the other branch
+    alone). 4,096 cycles without a start beat on either branch clear it.
+  - A copy resent with the tag of a cut copy, or a start beat without a
+    frame, counts as a frame of the branch.
+  - The count stops at -32,767 and 32,767 frames.
 - The noise check estimates coupled noise from the parasitics and the
   Liberty views. It leaves out timing windows, noise passed through a buffer
   and the receivers' dynamic immunity.
-- Mutant 101 (102 in the draws of releases 2.2 to 2.4) survives the
+- Mutant 101 (102 in the draws of releases 2.2 to 2.5) survives the
   sign-off's mutation check, since it shows at no port. `make
   mutant-101-proof` proves that.
 - A frame can leave later than 320 cycles in the cases that the
   specification lists in section 2, and the protocol models take the
   passed-copy rule without its 2-cycle tolerance. The pipeline model leaves
-  out cut copies, and the message model has no release record, so neither
-  holds the repairs of release 2.4.
+  out cut copies, and the message model has no release record or run count,
+  so neither holds the repairs of releases 2.4 and 2.5.
 - A branch that sends again one of its own frames more than 8 tags behind
   the last release, after releases that carried it, starts a new sequence,
   since that cannot be told from a tag restart.
 - The crossing assertions of the CTRL handshake and of the snapshot check
   the order of events in zero-delay simulation, not the reset tree's skew.
 - Not run: the kit's extra DRC rules, dynamic drop, the protocol models in
-  CI, a scan capture test, a release pass and a CI trial of release 2.4.
+  CI, a scan capture test, a release pass and a CI trial of release 2.5.
   Power and drop rest on the SRAM's typical view.
 - The bench holds `LANES` = 4 in its own package, so a change of the top's
   default needs the bench's value changed too.
@@ -223,12 +246,13 @@ that commit under `build/releases/`, whose documents describe it.
 | 2.1 | 3259f87 | `tubeworm4`, 2.0's RTL with the noise ECO | `make release-2.1` | `make release-2.1-signoff`, against run 43 |
 | 2.2 | 0e6b7ad | `tubeworm4`, ten repairs of the RTL, laid out again | `make release-2.2` | `make release-2.2-signoff`, against run 66 |
 | 2.3 | eefdfa3 | `tubeworm4`, five repairs of the aligner, laid out again | `make release-2.3` | `make release-2.3-signoff`, against run 74 |
+| 2.4 | 304c2c5 | `tubeworm4`, three repairs of the aligner, laid out again | `make release-2.4` | `make release-2.4-signoff`, against run 80 |
 
 A shallow clone lacks these commits, and make then fails with a message.
 
 ## Mutant 101
 
-Mutant 101, numbered 102 in the draws of releases 2.2 to 2.4, removes `last1`
+Mutant 101, numbered 102 in the draws of releases 2.2 to 2.5, removes `last1`
 from the reset branch of stage 1 in
 `tw_mdec_chien`, so that the register keeps its value while reset is held.
 At the first edge after release, `last2` takes that value, and a single
@@ -329,6 +353,7 @@ runs. Other targets:
 | `make release-2.1`, `make release-2.1-signoff` | release 2.1's layout and views, and its sign-off against run 43's figures, from commit 3259f87 |
 | `make release-2.2`, `make release-2.2-signoff` | release 2.2's layout, views and their checks, and its sign-off against run 66's figures, from commit 0e6b7ad |
 | `make release-2.3`, `make release-2.3-signoff` | release 2.3's layout, views and their checks, and its sign-off against run 74's figures, from commit eefdfa3 |
+| `make release-2.4`, `make release-2.4-signoff` | release 2.4's layout, views and their checks, and its sign-off against run 80's figures, from commit 304c2c5 |
 | `make check-layout-1.0` | the layout check on the rebuilt release 1.0 layout |
 | `make doc/layout.png doc/clock_tree.png doc/ir_drop_vdd.png doc/ir_drop_vss.png` | the committed pictures, from a build and its sign-off run |
 
