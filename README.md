@@ -55,7 +55,8 @@ The figures below come from run 86, the layout of release 2.5 with its flow
 check, hand-off views, clock report and noise check, and run 87, `make
 signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8` on commit 1e99b64 in the
 same build folder, unless a row names another run. Later commits change
-only documents, pictures and run records. `runs/runs.csv` lists every run,
+only documents, pictures, run records, the sign-off record of run 87 and
+the text of the 'tool:' row. `runs/runs.csv` lists every run,
 and the records in `runs/` give the causes, fixes and figures of each.
 
 ## Release 2.5
