@@ -545,7 +545,7 @@ module tw_align (
     for (int x = 0; x < 2; x++) begin
       run_subject[x] = (release_pulse & release_in[x]) ? release_frame_tag : head_tag[x];
       for (int j = 0; j < RUN_DEPTH; j++) begin
-        run_valid[x][j]   = 3'(2'(j - int'(run_head[x]))) < run_count[x];
+        run_valid[x][j]   = {1'b0, 2'(j) - run_head[x]} < run_count[x];
         run_offset[x][j]  = run_subject[x] - run_first[x][j];
         run_reach[x][j]   = {1'b0, run_span[x][j]} + 7'd8;
         slot_match[x][j]  = run_valid[x][j] & (run_offset[x][j][15:6] == 10'd0) & (run_offset[x][j][5:0] <= run_span[x][j]);
@@ -556,9 +556,9 @@ module tw_align (
 
       // in order from the oldest stretch
       for (int j = 0; j < RUN_DEPTH; j++) begin
-        run_match[x][j]  = slot_match[x][2'(j + int'(run_head[x]))];
-        run_before[x][j] = slot_before[x][2'(j + int'(run_head[x]))];
-        run_after[x][j]  = slot_after[x][2'(j + int'(run_head[x]))];
+        run_match[x][j]  = slot_match[x][run_head[x] + 2'(j)];
+        run_before[x][j] = slot_before[x][run_head[x] + 2'(j)];
+        run_after[x][j]  = slot_after[x][run_head[x] + 2'(j)];
       end
 
       // stretches before the first one that holds the tag
