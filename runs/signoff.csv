@@ -25,21 +25,21 @@ tubeworm4,bench_lanes,4
 tubeworm4,bench_run_end_ns,78181.3
 tubeworm4,bench_rx_last_cycle,10436
 tubeworm4,bench_rx_last_ns,65221.9
-tubeworm4,cell_area_um2,2.90756e+06
+tubeworm4,cell_area_um2,2.89221e+06
 tubeworm4,coded_mbps_per_lane,1280
 tubeworm4,core_area_um2,5.22365e+06
 tubeworm4,die_area_um2,5.42946e+06
 tubeworm4,die_aspect,1.58264
 tubeworm4,excepted_endpoints,8184
 tubeworm4,exceptions,20
-tubeworm4,hold_slack_ns,0.046243
+tubeworm4,hold_slack_ns,0.061919
 tubeworm4,max_delays_ns,76.25
 tubeworm4,period_ns,6.25
-tubeworm4,power_mw,202.628
-tubeworm4,setup_slack_ns,0.292706
-tubeworm4,synth_cells,157889
-tubeworm4,timed_endpoints,85431
-tubeworm4,wire_length_um,9.83286e+06
+tubeworm4,power_mw,202.564
+tubeworm4,setup_slack_ns,0.320069
+tubeworm4,synth_cells,156167
+tubeworm4,timed_endpoints,85435
+tubeworm4,wire_length_um,9.75797e+06
 tubeworm_eco1,bench_coded_mbps_per_branch,3840
 tubeworm_eco1,bench_coded_mbps_with_start_up,3826.1
 tubeworm_eco1,bench_cycles,11072
