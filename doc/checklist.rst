@@ -11,13 +11,14 @@ of release 2.6 (``ID`` reads 0x54570206, the lane field of ``CONFIG`` reads 4). 
 which release 2.5's aligner judged a copy beyond its record (Tubeworm-RSM specification and floorplan, section 12.5)
 and lays the block out again with release 2.5's flow and three changes: every inner net of the ``clk`` tree on the
 double-spacing rule, the metal fill twice its clearance from clock wires, and an 8x driver for the reset and test nets
-of the last noise round.
+of the last noise round. Synthesis runs at its highest effort, so that the netlist with the aligner's four stretches
+live keeps within 2 points of the frozen outline's starting utilization.
 
-Release 2.6 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay and register skew
-at every corner and fill bound (Tubeworm-RSM specification and floorplan, section 7.1.1), with 2.323 ns and 0.263 ns
-at the slow corner with the fill tied to ground on run 95's layout against 2.00 ns and 0.20 ns, a listed miss. Every
-net is within the noise limit. The sign-off command ended in SIGNOFF FAIL in run 96, with 28 checks passed and its
-gate-level runs of ``tags`` failed on both netlists.
+Release 2.6 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay at every corner
+and fill bound, and its register skew at every one but the fast corner without fill (Tubeworm-RSM specification and
+floorplan, section 7.1.1), with 2.412 ns and 0.251 ns at the slow corner with the fill tied to ground on run 101's
+layout against 2.00 ns and 0.20 ns, a listed miss. Every net is within the noise limit. The sign-off command passed
+in run 102 (SIGNOFF PASS, 29 checks passed).
 
 Section 1.1 gives release 2.6's items with the runs that measured them, section 1.2 those of release 2.5, section
 1.3 those of release 2.4 and section 1.4 those of release 2.3. Section 1.5 and sections 2 to 11 are release 2.0's
@@ -26,8 +27,9 @@ items on release 2.0's layout, whose figures name release 2.0's runs, and sectio
 1.1 Release 2.6
 ---------------
 
-The release layout of release 2.6 is the final layout of run 95, which the flow of commit 298af82 builds from the RTL
-of commit 061674a. The runs of release 2.6 follow, and the run record of runs 88 to 97 gives their causes and figures.
+The release layout of release 2.6 is the final layout of run 101, which the flow of commit 515709f builds from the
+RTL of commit be42826. The runs of release 2.6 follow, and the run records of runs 88 to 97 and of runs 98 to 102
+give their causes and figures.
 
 =====  ==============  ==============================================================================================
 Run    Commit          What it ran
@@ -46,11 +48,21 @@ Run    Commit          What it ran
 95     97fc33b         ``make ci-flow``, ``make -j4 handoff-ci``, ``make clock-report`` and ``make noise-check`` on the
                        repaired RTL with the chosen flow. ``clk`` 2.323 ns and 0.263 ns, macro offset 0.308 ns; every
                        net within the noise limit
-96     97fc33b         ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on run 95's build. It kept run 95's
-                       layout and views, ran the project's checks and the sign-off. SIGNOFF FAIL with 28 checks
-                       passed, gatesim 22 of 24
+96     97fc33b         ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on run 95's build. SIGNOFF FAIL with
+                       28 checks passed, gatesim 22 of 24: the stretch ring's signed casts
 97     0bf7b93+        ``make ci-flow`` on the stretch ring with unsigned position and index: the floorplan stopped at
                        64.1% starting utilization
+98     0ba9f49+        the sign-off's ``bench`` with the new ``tags`` case on the RTL before the mend: 6 failures,
+                       tag 44018 leaves twice
+99     be42826         the same on the mended RTL: all twelve bench runs pass
+100    be42826+        synthesis trials of the mended RTL: the highest effort gives 156,187 cells and a floorplan
+                       start of 63.9%
+101    515709f         ``make ci-flow``, ``make -j4 handoff-ci``, ``make clock-report``, ``make noise-check`` and
+                       ``make own-checks``. ``clk`` 2.412 ns and 0.251 ns, macro offset 0.311 ns; every net within
+                       the noise limit
+102    248683d         ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on run 101's build. It kept run
+                       101's layout and views, ran the project's checks and the sign-off. SIGNOFF PASS with 29
+                       checks passed
 =====  ==============  ==============================================================================================
 
 No release pass and no CI trial on a fresh clone were run on release 2.6. The items of release 2.6 follow.
@@ -67,62 +79,62 @@ No release pass and no CI trial on a fresh clone were run on release 2.6. The it
    * - Sign-off
      - ``signoff run``
      - SIGNOFF PASS
-     - SIGNOFF FAIL, 28 checks passed, ``gatesim`` failed (22 of 24: ``tags`` on the synthesized and final
-       netlists), ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable. DRC 0 markers, LVS 10
-       of 10 items, coverage 99.89% of lines and 99.69% of branches, mutants 29 of 30 and 19 of 20 in control logic,
-       151,386 cells
-     - 96
+     - SIGNOFF PASS, 29 checks passed, ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not
+       applicable. Gate-level runs 24 of 24, DRC 0 markers, LVS 10 of 10 items, coverage 99.89% of lines and
+       99.69% of branches, mutants 30 of 30 and 19 of 20 in control logic, 149,881 cells
+     - 102
    * - Timing
      - sign-off ``slack``, without fill
      - no negative slack in either mode at slow and fast
-     - ``func`` setup +0.293 ns at slow and hold +0.046 ns at fast, ``shift`` hold +0.048 ns, 39 of 39 items, port
-       skew 125 ps
-     - 96
+     - ``func`` setup +0.320 ns at slow and hold +0.062 ns at fast, ``shift`` hold +0.091 ns, 39 of 39 items, port
+       skew 67 ps
+     - 102
    * - Timing with fill
      - ``make timing-with-fill``
      - no negative slack in either mode at slow, typical and fast, with the fill tied to ground
-     - ``func`` setup +0.0356, +2.3574 and +2.6600 ns and hold +0.2174, +0.1270 and +0.0407 ns at slow, typ and
-       fast. ``shift`` setup +13.1593 ns at slow and hold +0.0407 ns at fast
-     - 95
+     - ``func`` setup +0.1777, +2.3681 and +2.6652 ns and hold +0.2097, +0.1499 and +0.0820 ns at slow, typ and
+       fast. ``shift`` setup +13.1589 ns at slow and hold +0.0820 ns at fast
+     - 101
    * - Power and static drop
      - sign-off ``power``, ``ir``
      - drop at most 1.6% at the workload
-     - 202.6 mW at the workload at typ. Drop 1.246% (15.0 mV) on ``VDD`` and 1.168% (14.0 mV) on ``VSS``
-     - 96
+     - 202.6 mW at the workload at typ. Drop 1.240% (14.9 mV) on ``VDD`` and 1.159% (13.9 mV) on ``VSS``
+     - 102
    * - Layout targets
      - ``make check-layout``
      - the twelve checks of the integration notes, section 3.3
-     - 12 of 12 met, with decap on 54.67% of the free row area (580,998 of 1,062,672 um2), the farthest port cell
-       85.6 um from its pin and 1,485 spare cells in 55 groups (0.81%) with a reach of 244.5 um
-     - 96
+     - 12 of 12 met, with decap on 55.48% of the free row area (589,950 of 1,063,322 um2), the farthest port cell
+       83.7 um from its pin and 1,485 spare cells in 55 groups (0.83%) with a reach of 243.1 um
+     - 101
    * - Flow check
      - ``make ci-flow``
      - no negative slack, the placement gate, no macro clocked after its capture registers
-     - ``func`` setup +0.112 ns at slow and hold +0.004 ns at fast. 0 of 20 macros late
-     - 95
+     - ``func`` setup +0.157 ns at slow and hold +0.048 ns at fast. 0 of 20 macros late
+     - 101
    * - Timing models
      - ``make model-check`` on all six sets
      - within 20 ps of flat timing
      - 567 figures in each of the six sets, no failure
-     - 95
+     - 101
    * - Clock trees
      - ``make clock-report``, both bounds
      - the budgets of specification section 7.1.1
-     - ``pclk``, ``tck`` and every macro offset within budget (0.308 ns of 0.50 at slow with fill). ``clk``
-       misses its latest insertion delay and register skew at every corner and bound (2.323 ns and 0.263 ns at slow
-       with fill, 2.0 and 0.20 ns), listed in ``project:clock_report_2_6``
-     - 96
+     - ``pclk``, ``tck`` and every macro offset within budget (0.311 ns of 0.50 at slow with fill). ``clk``
+       misses its latest insertion delay at every corner and bound, and its register skew at every one but fast
+       without fill (2.412 ns and 0.251 ns at slow with fill, 2.0 and 0.20 ns), listed in
+       ``project:clock_report_2_6``
+     - 101
    * - Noise on reset, clock and test nets
      - ``make noise-check``
      - 0.30 of the supply at slow and fast, fill tied to ground, no fill and the router's parasitics
-     - every net within; worst test net 0.298, reset net 0.241 and clock net 0.223, all on the router's
-       parasitics
-     - 96
+     - every net within; worst test net 0.270, clock net 0.254 and reset net 0.236, all on the router's
+       parasitics at fast
+     - 101
    * - Own checks, equivalence, mutant 101
      - ``make own-checks``, ``make equivalence-final``, ``make mutant-101-proof``
      - each passes with its self-test
      - passed; the final netlist equivalent to the RTL; mutant 101 proved unobservable
-     - 96
+     - 102
 
 1.2 Release 2.5
 ---------------

@@ -19,33 +19,35 @@ Release 2.6 repairs the rule by which release 2.5's aligner judged a copy beyond
 specification and floorplan, section 12.5). A copy is late when its tag lies in a stretch of frames that left the
 record without its branch, which each branch keeps as up to four stretches of consecutive tags. Releases while a
 branch is silent, frames that the other branch missed and start beats without a frame no longer make a frame late
-that never left. The Tubeworm-RSM interface specification states the rule (section 4.1 rule 6). A pair of signed
-casts in the stretch ring lets the synthesized netlist see fewer stretches than the RTL, so on the netlist some
-frames that left beyond the record leave again (section 14).
+that never left. The Tubeworm-RSM interface specification states the rule (section 4.1 rule 6). The stretches' ring
+is read in unsigned two-bit arithmetic, so the RTL and both netlists see all four stretches.
 
-Synthesis infers no clock gates of its own, so the netlist holds only the RTL's 74 clock gates. The layout flow is
+Synthesis infers no clock gates of its own, so the netlist holds only the RTL's 74 clock gates. It runs at its
+highest effort, which gives 156,187 cells and keeps the floorplan's starting utilization at 63.9%, within 2 points
+of the frozen outline's 62%. The layout flow is
 release 2.5's with three changes: every ``clk`` tree net that drives tree cells alone carries the double-spacing
 rule (section 6.1), the metal fill keeps twice its clearance from clock wires, and the last noise round gives reset
 and test nets an 8x driver (section 6.3).
 
-The figures of the layout in this section are those of release 2.6's layout, the final layout of run 95, which ``make
-ci-flow``, ``make -j4 handoff-ci``, ``make clock-report`` and ``make noise-check`` built and checked; run 96, ``make
-signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` in the same build on commit 97fc33b, found the layout and views up
-to date and ran the project's checks and the sign-off. The sections after this one give the figures of release
-2.4's layout (run 79) and its sign-off (run 80) where they name those runs: their tables of pins, bands, chains,
-spares, supply currents and port timing were not read again from release 2.6's layout, which keeps the same outline,
-pins, grid and chains. The run record of runs 88 to 97 gives release 2.6's layouts, and the run record of runs 77 to
-80 those of release 2.4.
+The figures of the layout in this section are those of release 2.6's layout, the final layout of run 101, which
+``make ci-flow``, ``make -j4 handoff-ci``, ``make clock-report``, ``make noise-check`` and ``make own-checks`` built
+and checked at commit 515709f; run 102, ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` in the same build
+on commit 248683d, found the layout and views up to date and ran the project's checks and the sign-off. The sections
+after this one give the figures of release 2.4's layout (run 79) and its sign-off (run 80) where they name those
+runs: their tables of pins, bands, chains, spares, supply currents and port timing were not read again from release
+2.6's layout, which keeps the same outline, pins, grid and chains. The run records of runs 88 to 97 and of runs 98
+to 102 give release 2.6's layouts, and the run record of runs 77 to 80 those of release 2.4.
 
-Release 2.6 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay and register skew
-at every corner and bound (Tubeworm-RSM specification and floorplan, section 7.1.1), with 2.323 ns and 0.263 ns at
-the slow corner with the fill tied to ground against 2.00 ns and 0.20 ns, a listed miss after the attempts of section
-6.2. Every reset, clock and test net lies within the noise limit (section 6.3). The macro offset is 0.308 ns of
-0.50 ns. The timing with the fill tied to ground gives setup +0.036 ns at slow and hold +0.041 ns at fast. The sign-off command ended in SIGNOFF FAIL in run 96 with 28 checks passed, since its gate-level runs of
-``tags`` failed on the synthesized and the final netlist, with setup +0.293 ns at slow and hold +0.046 ns at fast
-without fill, a port skew on ``clk`` of 100 ps in ``func`` and 125 ps in ``shift`` at slow, 202.6 mW at the workload
-and a static drop of 1.246% on ``VDD`` and 1.168% on ``VSS``. The decap covers 54.67% of the free row area, the
-farthest port cell lies 85.6 um from its pin, and the layout check passed all 12 checks in run 96.
+Release 2.6 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay at every corner
+and bound, and its register skew at every one but the fast corner without fill (Tubeworm-RSM specification and
+floorplan, section 7.1.1), with 2.412 ns and 0.251 ns at the slow corner with the fill tied to ground against
+2.00 ns and 0.20 ns, a listed miss after the attempts of section 6.2. Every reset, clock and test net lies within
+the noise limit (section 6.3). The macro offset is 0.311 ns of 0.50 ns. The timing with the fill tied to ground
+gives setup +0.178 ns at slow and hold +0.082 ns at fast. The sign-off command passed in run 102 (SIGNOFF PASS, 29
+checks passed, the gate-level runs 24 of 24), with setup +0.320 ns at slow and hold +0.062 ns at fast without fill,
+a port skew on ``clk`` of 50 ps in ``func`` and 67 ps in ``shift`` at slow, 202.6 mW at the workload and a static
+drop of 1.240% on ``VDD`` and 1.159% on ``VSS``. The decap covers 55.48% of the free row area, the farthest port
+cell lies 83.7 um from its pin, and the layout check passed all 12 checks in run 101.
 
 2 Hand-off views
 ================
@@ -550,31 +552,32 @@ include the 165 spare flops of section 13. At slow with fill the latest register
 merged decoder SRAM (2.320 ns), and four fifths of the register pins arrive between 2.15 and 2.23 ns, so the bulk of
 the tree and not only its latest pins lies over the insertion budget of 2.00 ns.
 
-On release 2.6's layout (run 95) the ``clk`` tree reaches 2.323 ns with 0.263 ns of register skew and a macro
-offset of 0.308 ns at slow with fill. The clock report's figures for ``clk`` follow.
+On release 2.6's layout (run 101) the ``clk`` tree reaches 2.412 ns with 0.251 ns of register skew and a macro
+offset of 0.311 ns at slow with fill. The clock report's figures for ``clk`` follow.
 
 =======  =======  =========  ==================  ==================  =================
 Corner   Bound    Mean (ns)  Least to most (ns)  Register skew (ns)  Macro offset (ns)
 =======  =======  =========  ==================  ==================  =================
-slow     fill     2.171      1.863 to 2.323      0.263 of 0.20       0.308 of 0.50
-slow     no fill  2.049      1.775 to 2.191      0.243 of 0.20       0.274 of 0.50
-typ      fill     1.434      1.226 to 1.588      0.241 of 0.18       0.209 of 0.50
-typ      no fill  1.355      1.158 to 1.496      0.231 of 0.18       0.197 of 0.50
-fast     fill     1.007      0.850 to 1.147      0.221 of 0.16       0.158 of 0.50
-fast     no fill  0.952      0.801 to 1.079      0.206 of 0.16       0.151 of 0.50
+slow     fill     2.249      1.938 to 2.412      0.251 of 0.20       0.311 of 0.50
+slow     no fill  2.084      1.805 to 2.246      0.252 of 0.20       0.280 of 0.50
+typ      fill     1.465      1.251 to 1.589      0.194 of 0.18       0.215 of 0.50
+typ      no fill  1.358      1.165 to 1.481      0.191 of 0.18       0.193 of 0.50
+fast     fill     1.015      0.858 to 1.112      0.165 of 0.16       0.157 of 0.50
+fast     no fill  0.939      0.797 to 1.035      0.152 of 0.16       0.142 of 0.50
 =======  =======  =========  ==================  ==================  =================
 
-It misses the latest insertion delay and the register skew at every corner and bound, and its insertion delay and
-skew at slow with fill are also beyond release 2.4's 2.320 ns and 0.248 ns. Release 2.6 lists these misses in row
-``project:clock_report_2_6`` of ``signoff/pending``, and the clock report of run 96 passes only within that row. Its
-latest registers are lane 3's branch-B pre-scan registers, three buffer levels below their unit's clock gate, and
-98% of the register pins arrive between 2.083 and 2.288 ns. The same flow on release 2.5's netlist gave 2.178 ns and
-0.269 ns, and the row gives the attempts made on releases 2.5 and 2.6. The ``pclk`` and ``tck`` trees and every
-macro offset lie within their budgets.
+It misses the latest insertion delay at every corner and bound and the register skew at every one but fast without
+fill, and its insertion delay at slow with fill is beyond release 2.4's 2.320 ns. Release 2.6 lists these misses in
+row ``project:clock_report_2_6`` of ``signoff/pending``, and the clock report of run 102 passes only within that row.
+Its latest registers are lane 2's merged-decoder read-data registers, three buffer levels below their SRAM
+wrapper's clock gate, and 98% of the register pins arrive between 2.184 and 2.321 ns. The same flow on release 2.5's
+netlist gave 2.178 ns and 0.269 ns, and the row gives the attempts made on releases 2.5 and 2.6. The ``pclk`` and
+``tck`` trees and every macro offset lie within their budgets.
 
 The sign-off's ``clocks`` check, which measures the spread of the port registers and the clock slew on the sign-off's
-own parasitics, passed its 22 items in run 96 with a port skew of 125 ps (``clk`` in ``shift`` at slow, 100 ps in ``func``), and in run 80 with a port skew of 77 ps (``clk`` in ``shift`` at slow, 71 ps in
-``func``) and a clock skew of 0.212 ns.
+own parasitics, passed its 22 items in run 102 with a port skew of 67 ps (``clk`` in ``shift`` at slow, 50 ps in
+``func``), and in run 80 with a port skew of 77 ps (``clk`` in ``shift`` at slow, 71 ps in ``func``) and a clock skew
+of 0.212 ns.
 
 6.3 Noise on reset, clock and test nets
 ---------------------------------------
@@ -629,22 +632,22 @@ net at or under 0.286, both at fast on the router's parasitics.
 Release 2.5's last round also sizes up by one step the tree buffer of each clock net on its list, and release 2.6's
 gives each reset and test net on its list an 8x driver. Release 2.6's layout also keeps the metal fill twice its
 clearance from clock wires and puts every inner ``clk`` tree net on the double-spacing rule (section 6.1). The check's
-results on release 2.6's layout (run 95) follow. Each run covers 1,116 reset nets, 3,292 clock nets and 3,678 test
+results on release 2.6's layout (run 101) follow. Each run covers 868 reset nets, 3,773 clock nets and 3,551 test
 nets.
 
 ======  ==========  ============  ============  ============  ===========
 Corner  Parasitics  Reset worst   Clock worst   Test worst    ``trst_n``
 ======  ==========  ============  ============  ============  ===========
-slow    fill        0.169         0.103         0.186         0.002
-slow    no fill     0.172         0.105         0.189         0.002
-fast    fill        0.148         0.093         0.152         0.002
-fast    no fill     0.149         0.095         0.180         0.002
-slow    router's    0.241         0.201         0.291         0.005
-fast    router's    0.239         0.223         0.298         0.005
+slow    fill        0.182         0.102         0.180         0.000
+slow    no fill     0.184         0.106         0.187         0.000
+fast    fill        0.173         0.100         0.145         0.000
+fast    no fill     0.174         0.106         0.152         0.000
+slow    router's    0.232         0.217         0.226         0.005
+fast    router's    0.236         0.254         0.270         0.005
 ======  ==========  ============  ============  ============  ===========
 
-No net exceeds the limit in any run. The largest figure, 0.298 at fast on the router's parasitics, is that of a
-test-control net and lies 0.002 under the limit. Release 2.5's ``clknet_3_4_0_clk`` is at 0.221 there.
+No net exceeds the limit in any run. The largest figure, 0.270 at fast on the router's parasitics, is that of a
+test-control net. The worst clock net there is ``clknet_leaf_0_tck`` at 0.254.
 
 7 Port timing
 =============
@@ -1061,19 +1064,13 @@ Free                                       all 1,155: 165 ``sg13g2_sdfrbpq_1``, 
 
 The following is open for release 2.6.
 
-* The ``clk`` tree misses the specification's latest insertion delay and its register skew at every corner and
-  bound (section 6.2), a listed miss of release 2.6: 2.323 ns and 0.263 ns at slow with fill, beyond release 2.4's
-  2.320 ns and 0.248 ns, and 0.241 ns of skew at typ with fill against 0.18 ns. The attempts on the tree of releases
-  2.3, 2.5 and 2.6 are given in row ``project:clock_report_2_6``, and a trunk laid out from the floorplan was tried in
-  earlier trial layouts and broke targets held from release 2.0, so the tree stays the tree builder's.
-* The aligner's stretch ring reads its position and index through signed size casts, which synthesis and the
-  simulator read differently, so the sign-off's gate-level runs of ``tags`` fail on both netlists (run 96): frames
-  that left beyond the record leave again there. Release 2.6 is therefore not signed off on this count either. The
-  mend in unsigned arithmetic makes all four stretches visible and took the floorplan to 64.1%, over the frozen
-  outline (run 97), so it waits for a smaller stretch ring and a new layout.
-* Three figures pass with little margin on release 2.6's layout. The flow's hold at fast is +0.004 ns and the setup
-  with the fill tied to ground at slow +0.036 ns (section 2.6), and the worst test-control net's noise on the router's
-  parasitics is 0.298 of the supply against 0.30 (section 6.3).
+* The ``clk`` tree misses the specification's latest insertion delay at every corner and bound, and its register
+  skew at every one but fast without fill (section 6.2), a listed miss of release 2.6: 2.412 ns and 0.251 ns at
+  slow with fill, beyond release 2.4's 2.320 ns of insertion delay, and 0.194 ns of skew at typ with fill against
+  0.18 ns. The attempts on the tree of releases 2.3, 2.5 and 2.6 are given in row ``project:clock_report_2_6``, and
+  a trunk laid out from the floorplan was tried in earlier trial layouts and broke targets held from release 2.0, so
+  the tree stays the tree builder's.
+* The flow's hold at fast is +0.048 ns on release 2.6's layout, and the sign-off's +0.062 ns.
 * No capture mode is constrained or timed (``test_mode`` 1 with ``scan_en`` 0), and no test patterns have been
   generated, so there is no stuck-at coverage. A pattern generator must treat the 165 spare flops as flops that scan
   neither loads nor reads.

@@ -503,8 +503,8 @@ sized up to it. The builder lays its rule only on the upper five levels, and a n
 ``sg13g2_buf_16`` to five buffers across 640 by 780 um, coupled 0.302 of the supply on release 2.5's layout, so every
 inner net of the tree takes the rule as well. The metal fill keeps 0.84 um from clock wires, twice its clearance
 elsewhere, because grounded fill beside them slowed the tree by 0.10 to 0.24 ns at slow, unevenly from register to
-register. On release 2.6's layout (run 95) the ``clk`` tree reaches 2.323 ns with 0.263 ns of register skew and a
-macro offset of 0.308 ns at the slow corner with fill, against 2.252 ns, 0.271 ns and 0.407 ns on release 2.5's (run
+register. On release 2.6's layout (run 101) the ``clk`` tree reaches 2.412 ns with 0.251 ns of register skew and a
+macro offset of 0.311 ns at the slow corner with fill, against 2.252 ns, 0.271 ns and 0.407 ns on release 2.5's (run
 86) and 2.320 ns, 0.248 ns and 0.488 ns on release 2.4's (run 79).
 
 7.1.1 Budgets
@@ -556,9 +556,10 @@ The budgets are derived as follows, from the timing plan and from what chip inte
 
 The project's clock report measures these figures per clock, corner and fill bound, for each band and overall, on the
 hand-off parasitics with the fill tied to ground and without fill. It fails when a budget is exceeded, a clock reaches
-no pin, or a report is missing or cannot be read. Release 2.6's ``clk`` tree misses the latest insertion delay and
-the register skew at every corner and bound (2.323 ns and 0.263 ns at slow with fill, 0.241 ns and 0.221 ns of skew
-at typ and fast with fill, run 95), while its macro offsets and the ``pclk`` and ``tck`` trees meet their budgets. The misses are an open item of
+no pin, or a report is missing or cannot be read. Release 2.6's ``clk`` tree misses the latest insertion delay at
+every corner and bound, and the register skew at every one but the fast corner without fill (2.412 ns and 0.251 ns
+at slow with fill, 0.194 ns and 0.165 ns of skew at typ and fast with fill, run 101), while its macro offsets and
+the ``pclk`` and ``tck`` trees meet their budgets. The misses are an open item of
 ``signoff/pending`` with their figures, and the clock report passes each of them only within the figure listed
 there.
 
@@ -711,8 +712,9 @@ The shared units add about 6,500, so the total is about 150,000 at 4 lanes, 114,
 is added or removed to reach a size. Trial synthesis set ``LANES`` to 3 for releases 1.0 and 1.1 (run 01, 109,308
 cells without buffers and ties, against 144,465 at four lanes).
 
-The four-lane derivative is synthesized at high effort. Run 12 synthesized the sources of release 2.0 at the slow
-corner at both efforts and gave the figures below. The area includes the 20 macros. The locked limit is 300,000
+The four-lane derivative was synthesized at high effort up to the first layout of release 2.6, and at the highest
+effort from then on (section 12.5). Run 12 synthesized the sources of release 2.0 at the slow corner at the default
+and high efforts and gave the figures below. The area includes the 20 macros. The locked limit is 300,000
 cells.
 
 ====================================  ==============  ===========
@@ -730,6 +732,11 @@ High effort keeps every register, so it removes no function. Its worst estimated
 snapshot request synchronizer fanning out to the counters, a net that placement buffers, and run 13's placement met
 the gate (section 6). The default build's worst path runs in the tag aligner from ``head_tag`` to
 ``compare_ready``.
+
+On release 2.6's sources, with all four stretches of the aligner live, high effort gave 159,179 cells and
+3,407,595 um2, and the floorplan would have started at 64.1%, over the frozen outline's 62% +- 2. The highest effort
+gives 156,187 cells, 3,389,986 um2 and a worst estimated slack of -1.106 ns against -1.166 ns, and the floorplan
+starts at 63.9% (runs 97 and 100). It keeps every register as well.
 
 11 Protocol models
 ==================
@@ -1104,7 +1111,7 @@ Noise ECO                          The last round sizes up by one step the tree 
 ----------------
 
 Release 2.6 changes the aligner as listed below, and the interface specification states the rule that changed. The
-layout flow is release 2.5's with the changes of the last three rows.
+synthesis and layout flow is release 2.5's with the changes of the last four rows.
 
 =================================  ==========================================================================
 Unit                               Change
@@ -1114,6 +1121,8 @@ Aligner, late copies               A copy beyond the record is late when its tag
                                    (section 11.3; interface specification, section 4.1 rule 6). The count of
                                    release 2.5 is gone.
 ``ID`` register                    0x54570206
+Synthesis                          The highest effort, which keeps the netlist within the frozen outline's
+                                   62% +- 2 (section 10).
 Clock tree                         Every inner net of the tree on the double-spacing rule (section 7.1).
 Metal fill                         Twice its clearance, 0.84 um, from clock wires (section 7.1).
 Noise ECO                          The last round gives reset and test nets an 8x driver (section 7.3).

@@ -194,8 +194,8 @@ twelve bench runs pass. The sign-off's mutation check was not run again.
 In unsigned 2-bit arithmetic (``j[1:0]``) the ring shows all four stretches. Run 97 is ``make ci-flow`` on that RTL:
 synthesis gave 159,179 cells and an area of 3,407,595 um2 (run 95's RTL: 158,026 and 3,395,038), and the floorplan
 stopped at a starting utilization of 64.1%, over the frozen outline's 62% +- 2, since the comparators of all four
-stretches now stay in the netlist. The mend therefore needs a smaller stretch, fewer stretches or less logic
-elsewhere, and then a layout and a sign-off. Main keeps run 95's RTL, which its layout and rows describe.
+stretches now stay in the netlist. The record of runs 98 to 102 gives how the mended netlist was fitted into the
+outline, laid out and signed off.
 
 5 Not run
 =========

@@ -105,3 +105,8 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 95,2026-12-31,97fc33b,4,release layout of release 2.6 (make ci-flow; handoff-ci; clock-report: clk 2.323 ns and 0.263 ns at slow with fill listed; noise check within the limit on every net; timing with fill +0.036 ns),+0.112,0,+0.004,,0,,88_release_2_6.rst
 96,2026-12-31,97fc33b,4,sign-off of release 2.6 (make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8 on run 95's build; SIGNOFF FAIL 28 passed: gatesim 22 of 24 with tags failing on both netlists; 202.6 mW; drop 1.246%; port skew 125 ps),+0.293,0,+0.046,,0,2907560,88_release_2_6.rst
 97,2026-12-31,0bf7b93+,4,synthesis of the stretch ring's unsigned position and index (159179 cells; floorplan stopped at 64.1% against the frozen 62% +- 2; not kept),,,,,,,88_release_2_6.rst
+98,2026-12-31,0ba9f49+,4,bench before the mend of the stretch ring (commit be42826's bench on commit 0ba9f49's RTL; tags fails with 6 failures: tag 44018 leaves twice),,,,,,,98_release_2_6_mend.rst
+99,2026-12-31,be42826,4,bench after the mend (twelve bench runs pass),,,,,,,98_release_2_6_mend.rst
+100,2026-12-31,be42826+,4,synthesis trials of the mended RTL (other draws; area first; best of four; highest effort 156187 cells and floorplan start 63.9%),-1.11,-372.8,,,,3389986,98_release_2_6_mend.rst
+101,2026-12-31,515709f,4,release layout of the mended RTL (make ci-flow; handoff-ci; clock-report: clk 2.412 ns and 0.251 ns at slow with fill listed; noise within the limit on every net; timing with fill +0.178 ns),+0.157,0,+0.048,,0,,98_release_2_6_mend.rst
+102,2027-01-01,248683d,4,sign-off of release 2.6 (make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8 on run 101's build; SIGNOFF PASS 29 passed; gatesim 24 of 24; 202.6 mW; drop 1.240%; port skew 67 ps),+0.320,0,+0.062,,0,2892206,98_release_2_6_mend.rst

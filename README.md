@@ -15,7 +15,7 @@ releases below).
 
 ![Routed layout of tubeworm4](doc/layout.png)
 
-The picture is the routed layout of release 2.6 (run 95) before fill: four lane
+The picture is the routed layout of release 2.6 (run 101) before fill: four lane
 bands, lane 0 at the north, each with its strip of five macros along its north
 side, and the shared units in the south band.
 
@@ -35,33 +35,28 @@ checklist and `doc/ir_drop.rst` the IR drop report.
 ## Status
 
 Release 2.6 is not signed off. Its `clk` tree misses the latest insertion
-delay and the register skew of the specification (section 7.1.1) at every
-corner and fill bound: 2.323 ns and 0.263 ns at the slow corner with the
-fill tied to ground against 2.00 ns and 0.20 ns, and 0.241 ns of skew at
-the typical corner against 0.18 ns. These figures are also worse than
-release 2.4's listed 2.320 ns and 0.248 ns and than its typical skew. The
-miss stands as row `project:clock_report_2_6` of `signoff/pending` with
-the attempts made on releases 2.5 and 2.6, and the design is not signed
-off while it stands. Every reset, clock and test net is within the noise
-limit (section 7.3). The sign-off command itself ended in SIGNOFF FAIL in
-run 96 with 28 checks passed: its gate-level runs passed 22 of 24, and
-`tags` failed on the synthesized and the final netlist, where a frame of
-the record's edge case (tag 1512) and three frames after a tag restart
-(tags 50576 to 50578) left again, while the bench on the RTL passed. The
-cause is a pair of signed casts in the aligner's stretch ring, whose mend
-did not fit the frozen outline (Open items). The sign-off's own checks do
-not hold the tree's budgets, which the project's clock report passes only
-within the listed row. No release pass and no CI trial on a fresh clone
-were run on release 2.6.
+delay of the specification (section 7.1.1) at every corner and fill bound,
+and the register skew at every one but the fast corner without fill:
+2.412 ns and 0.251 ns at the slow corner with the fill tied to ground
+against 2.00 ns and 0.20 ns, and 0.194 ns of skew at the typical corner
+against 0.18 ns. The insertion delay at slow is worse than release 2.4's
+listed 2.320 ns. The miss stands as row `project:clock_report_2_6` of
+`signoff/pending` with the attempts made on releases 2.5 and 2.6, and the
+design is not signed off while it stands. The sign-off command itself
+passed in run 102 (SIGNOFF PASS, 29 checks passed, the gate-level runs 24
+of 24), but its own checks do not hold the tree's budgets, which the
+project's clock report passes only within the listed row. Every reset,
+clock and test net is within the noise limit (section 7.3). No release
+pass was run on release 2.6.
 
-The figures below come from run 95, the layout of release 2.6 with its
-flow check, hand-off views, clock report and noise check, and run 96,
-`make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8` on commit
-97fc33b in the same build folder, unless a row names another run. Later
-commits change only documents, pictures, run records, the sign-off record
-of run 96 and one bench case (commit 0bf7b93, which kills the mutant that
-survived run 96). `runs/runs.csv` lists every run, and the records in
-`runs/` give the causes, fixes and figures of each.
+The figures below come from run 101, the layout of release 2.6 at commit
+515709f with its flow check, hand-off views, clock report, noise check and
+the project's own checks, and run 102, `make signoff
+SIGNOFF_FLAGS=--record CORES=14 THREADS=8` on commit 248683d in the same
+build folder, unless a row names another run. Later commits change only
+the sign-off record of run 102, documents, pictures and run records.
+`runs/runs.csv` lists every run, and the records in `runs/` give the
+causes, fixes and figures of each.
 
 ## Release 2.6
 
@@ -79,6 +74,12 @@ lays the block out again:
   releases less start beats is gone. It made a branch's new frames late
   after releases while it was silent, and let frames leave twice when the
   other branch had missed frames or a start beat carried no frame.
+- The stretches' ring is read in unsigned two-bit arithmetic, so the RTL
+  and both netlists see all four stretches. A `tags` case holds copies in
+  the third stretch and across the ring's wrap (tags 44000 on).
+- Synthesis runs at its highest effort, which keeps the netlist with all
+  four stretches within 2 points of the frozen outline's 62% starting
+  utilization (156,187 cells, 63.9%).
 
 The layout flow is release 2.5's with three changes:
 
@@ -92,95 +93,80 @@ The layout flow is release 2.5's with three changes:
 - The last noise round gives reset and test nets an 8x driver, for a test
   net that the spacing rule's reroute had taken to 0.304.
 
-The record of runs 88 to 97 in `runs/` gives the bench cases before and
-after the repair, the trials of the flow changes, the layouts and the
-sign-off. `make release-2.5` rebuilds release 2.5 from its commit.
+The records of runs 88 to 97 and of runs 98 to 102 in `runs/` give the
+bench cases before and after the repairs, the trials of the flow changes
+and of synthesis, the layouts and the sign-offs. `make release-2.5`
+rebuilds release 2.5 from its commit.
 
 ## Targets and results
 
 The table below holds each target of the requirements and the specification
-against its measured figure for release 2.6, from runs 95 and 96.
+against its measured figure for release 2.6, from runs 101 and 102.
 
-| Target | Required | Release 2.5 | Source |
+| Target | Required | Release 2.6 | Source |
 |---|---|---|---|
-| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | without fill +0.293 ns, with the fill tied to ground +0.036 ns, every mode and corner | sign-off slack; timing with fill |
-| Hold, every corner | >= 0 | +0.046 ns without fill, +0.041 ns with fill (fast corner) | sign-off slack; timing with fill |
+| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | without fill +0.320 ns, with the fill tied to ground +0.178 ns, every mode and corner | sign-off slack; timing with fill |
+| Hold, every corner | >= 0 | +0.062 ns without fill, +0.082 ns with fill (fast corner) | sign-off slack; timing with fill |
 | APB and TCK | 50 and 20 MHz, asynchronous | met, crossings with listed schemes | sign-off slack, crossings |
-| Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew on `clk` at slow 100 ps in `func` and 125 ps in `shift` | sign-off sdc, slack, clocks |
-| Port registers | beside their pins, within 100 um, no scan chain ending on one | farthest port cell 85.6 um; no chain ends on a port register | layout check |
-| Placement gate | logic +0.3 ns and SRAM reads +0.25 ns before the tree, reads +0.3 ns after | +0.378 ns, +0.317 ns and +0.420 ns | flow check |
+| Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew on `clk` at slow 50 ps in `func` and 67 ps in `shift` | sign-off sdc, slack, clocks |
+| Port registers | beside their pins, within 100 um, no scan chain ending on one | farthest port cell 83.7 um; no chain ends on a port register | layout check |
+| Placement gate | logic +0.3 ns and SRAM reads +0.25 ns before the tree, reads +0.3 ns after | +0.348 ns, +0.317 ns and +0.471 ns | flow check |
 | Latency | <= 320 cycles | 317 for paired frames; every case of the bench within 320 but those that the specification lists in section 2 | bench |
 | Throughput | 1,278 Mb/s per lane, 5,112 per branch | 1,280 Mb/s per lane, 5,120 per branch (5,101.5 with the start-up frames) | sign-off goals |
 | Lanes | exactly 4 | 4 | sign-off goals |
-| Size | about 150,000 synthesized cells, at most 300,000 | 158,026 synthesized, 151,386 at the sign-off's count | sign-off size |
-| Outline | die 5.424 to 5.435 mm2 (the frozen outline), aspect 1.55 to 1.65 | die 2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1), core at 63.8% | sign-off goals, floorplan check |
+| Size | about 150,000 synthesized cells, at most 300,000 | 156,187 synthesized, 149,881 at the sign-off's count | sign-off size |
+| Outline | die 5.424 to 5.435 mm2 (the frozen outline), aspect 1.55 to 1.65 | die 2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1), core at 63.9% | sign-off goals, floorplan check |
 | Pins | rx west (A above B), tx east, APB/TAP/scan south | all 308 on their edges | layout check |
 | Grid | Metal5, TopMetal1, TopMetal2; six TopMetal2 feeds per rail, north | all three layers; 6 feeds per rail | layout check, sign-off grid |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | least gap 40 um | layout check |
-| Static IR drop | 1.6% at the workload | 1.246% (15.0 mV) on `VDD`, 1.168% (14.0 mV) on `VSS` | sign-off power, ir |
+| Static IR drop | 1.6% at the workload | 1.240% (14.9 mV) on `VDD`, 1.159% (13.9 mV) on `VSS` | sign-off power, ir |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing |
 | Antennas | none | none | sign-off antenna |
 | Density after fill | every layer in its windows | passes the kit's density rules | sign-off drc |
-| Decap | >= 50% of free row space | 54.67% (580,998 of 1,062,672 um2) | layout check |
-| Spare cells | about 1%, every point within 250 um of a group's centre | 0.81%, 55 groups with scan flops tied off, 244.5 um from a centre | layout check |
-| Scan and clock gating | full scan, gating throughout, chains balanced | 16 chains (14 of 1,339 or 1,340 flops on `clk`, 71 on `pclk`, 53 on `tck`); shift passes; gated clocks stop in reset and while idle in every bench run | scan shift, bench, idle check |
-| Verification | bench, coverage, mutants, gate-level runs | 12 runs pass on the RTL; coverage 99.89% of lines and 99.69% of branches; mutants 29 of 30, and 19 of 20 in control logic (survivors 1, which inverts the start-beat term of the 4,096-cycle quiet counter and which the case of commit 0bf7b93 catches in a bench build, and 102, proved unobservable); gate-level runs **22 of 24**, `tags` failing on both netlists | sign-off bench, coverage, mutants, gatesim |
+| Decap | >= 50% of free row space | 55.48% (589,950 of 1,063,322 um2) | layout check |
+| Spare cells | about 1%, every point within 250 um of a group's centre | 0.83%, 55 groups with scan flops tied off, 243.1 um from a centre | layout check |
+| Scan and clock gating | full scan, gating throughout, chains balanced | 16 chains (14 of 1,340 or 1,341 flops on `clk`, 71 on `pclk`, 53 on `tck`); shift passes; gated clocks stop in reset and while idle in every bench run | scan shift, bench, idle check |
+| Verification | bench, coverage, mutants, gate-level runs | 12 runs pass on the RTL; coverage 99.89% of lines and 99.69% of branches; mutants 30 of 30, and 19 of 20 in control logic (survivor 102, proved unobservable); gate-level runs 24 of 24 | sign-off bench, coverage, mutants, gatesim |
 | Equivalence | final netlist equal to the RTL | equal to the synthesized netlist (`equiv` 6 of 6 items); against the RTL `rtl` 7 of 7 items; `make equivalence-final` equivalent | sign-off equiv, rtl; equivalence-final |
-| DRC and LVS | clean on the filled GDS | DRC 0 markers (590 rules with density); LVS 297,520 instances and 183,035 nets compared, 0 faults | sign-off drc, lvs |
+| DRC and LVS | clean on the filled GDS | DRC 0 markers (590 rules with density); LVS 297,439 instances and 180,492 nets compared, 0 faults | sign-off drc, lvs |
 | Timing models | agree with flat timing within 20 ps | 567 figures at each of the six sets, 0 failures | model check |
-| Clock trees | the budgets of specification section 7.1.1 per clock, corner and fill bound | **missed**: `clk` latest insertion delay 2.323 ns and register skew 0.263 ns at slow with fill, against 2.00 and 0.20 ns, both over their budgets at every corner and bound (0.241 ns at typ and 0.221 ns at fast with fill); `pclk`, `tck` and every macro offset within budget (0.308 ns of 0.50 at slow with fill); no macro clocked after its capture registers | clock report; flow check |
-| Noise on reset, clock and test nets | 0.30 of the supply (specification, section 7.3) | met on every net at slow and fast, on both bounds and the router's parasitics: worst test net 0.298, reset net 0.241 and clock net 0.223, on the router's parasitics; every clock net at 0.105 or less on the hand-off parasitics | noise check |
+| Clock trees | the budgets of specification section 7.1.1 per clock, corner and fill bound | **missed**: `clk` latest insertion delay 2.412 ns and register skew 0.251 ns at slow with fill, against 2.00 and 0.20 ns; the insertion delay over its budget at every corner and bound, the skew at every one but fast without fill (0.194 ns at typ and 0.165 ns at fast with fill); `pclk`, `tck` and every macro offset within budget (0.311 ns of 0.50 at slow with fill); no macro clocked after its capture registers | clock report; flow check |
+| Noise on reset, clock and test nets | 0.30 of the supply (specification, section 7.3) | met on every net at slow and fast, on both bounds and the router's parasitics: worst test net 0.270, clock net 0.254 and reset net 0.236, on the router's parasitics at fast; every clock net at 0.106 or less on the hand-off parasitics | noise check |
 | Hand-off parasitics and models | both fill bounds at slow, typical and fast | 6 SPEF and 6 Liberty files, fill tied to ground and no fill | `make handoff` |
 
 ## Open items
 
 Each item below is open for release 2.6.
 
-- The `clk` tree misses its latest insertion delay and its register skew at
-  every corner and fill bound (row `project:clock_report_2_6` of
-  `signoff/pending`): 2.323 ns and 0.263 ns at the slow corner with the
-  fill tied to ground, against 2.00 ns and 0.20 ns, and 0.241 ns and
-  0.221 ns of skew at typ and fast against 0.18 and 0.16 ns (run 95). Both
-  slow figures are worse than release 2.4's listed 2.320 ns and 0.248 ns.
-  The latest registers are lane 3's branch-B pre-scan registers, three
-  buffer levels below their unit's clock gate, whose `sg13g2_slgcp_1`
-  output takes 0.35 ns, and 98% of the registers arrive within 2.083 to
-  2.288 ns. The flow changes of run 91 on release 2.5's RTL gave 2.178 ns
-  and 0.269 ns, and the same flow on release 2.6's netlist gave run 95's
-  figures. Balancing leaves after the tree by the placement estimate found
-  no register leaf to move, and sizing leaves on the parasitics with fill
-  made the tree worse (run 94), so the attempts of releases 2.3, 2.5 and
-  2.6 listed in the row did not meet the budgets. The sign-off's own
-  checks do not hold these budgets, so the miss stands beside the
-  sign-off's verdict, and the design is not signed off while it stands.
-- Run 96's gate-level runs of `tags` fail on the synthesized and the final
-  netlist: tag 1512, a copy of a frame that left 4,083 cycles before, and
-  tags 50576 to 50578, after a tag restart 9,000 cycles behind, leave
-  again, while the same bench passes on the RTL. The cause lies in
-  `rtl/tw_align.sv`: the stretch ring's position and index expressions use
-  signed size casts (`2'(j + int'(run_head[x]))` as an index and
-  `3'(2'(...))` against the count). Synthesis reads a signed index of -1 or
-  -2 as out of range, where the simulator takes its bits, and both
-  sign-extend the position, so only two of the four stretches after the
-  ring's head are seen. Two small cases, simulated and read by synthesis,
-  showed both readings. In unsigned 2-bit arithmetic the ring shows all
-  four stretches, but their comparators then stay in the netlist and the
-  floorplan starts at 64.1%, over the frozen outline's 62% +- 2 (run 97).
-  The mend needs a smaller stretch, fewer stretches or less logic
-  elsewhere, then a layout and a sign-off, and the bench needs a case that
-  fills the stretches across the ring's wrap.
-- Thin margins on run 95: the flow check's hold at fast is +0.004 ns, and
-  the setup with the fill tied to ground +0.036 ns at slow (release 2.5:
-  +0.021 ns and +0.136 ns). The worst test net's noise on the router's
-  parasitics at fast is 0.298 of the supply against 0.30.
+- The `clk` tree misses its latest insertion delay at every corner and
+  fill bound, and its register skew at every one but the fast corner
+  without fill (row `project:clock_report_2_6` of `signoff/pending`):
+  2.412 ns and 0.251 ns at the slow corner with the fill tied to ground,
+  against 2.00 ns and 0.20 ns, and 0.194 ns and 0.165 ns of skew at typ
+  and fast with fill against 0.18 and 0.16 ns (run 101). The insertion
+  delay at slow is worse than release 2.4's listed 2.320 ns, and the skew
+  at typ misses where release 2.4's met. The latest registers are lane 2's
+  merged-decoder read-data registers, three buffer levels below their SRAM
+  wrapper's clock gate (`sg13g2_slgcp_1`), and 98% of the registers arrive
+  within 2.184 to 2.321 ns. The flow changes of run 91 on release 2.5's
+  RTL gave 2.178 ns and 0.269 ns. Balancing leaves after the tree by the
+  placement estimate found no register leaf to move, and sizing leaves on
+  the parasitics with fill made the tree worse (run 94), so the attempts
+  of releases 2.3, 2.5 and 2.6 listed in the row did not meet the budgets.
+  No attempt was made on run 101's layout. The sign-off's own checks do
+  not hold these budgets, so the miss stands beside the sign-off's
+  verdict, and the design is not signed off while it stands.
+- Thin margins on run 101: the flow check's hold at fast is +0.048 ns, the
+  sign-off's +0.062 ns. The worst test net's noise on the router's
+  parasitics at fast is 0.270 of the supply against 0.30.
 - The flow's own decap guard divides by the free row area after the repair
   on the global routes, while the layout check divides by the free row area
   at placement, and no check holds the corridors' density once their limit
   is removed on the global routes.
 - The sign-off's extraction leaves the metal fill out, a 'tool:' row of
   `signoff/pending`. `make timing-with-fill` stands in, on the hand-off
-  parasitics with the fill tied to ground (+0.036 ns of setup at slow, run
-  95). Tried again on release 2.6's layout (run 96), the sign-off's `parasitics` check notes that nothing fails under the row in its version 1.6d; whether its extraction now takes the fill was not measured, so the row stays.
+  parasitics with the fill tied to ground (+0.178 ns of setup at slow, run
+  101). On release 2.6's layout (runs 96 and 102) the sign-off's `parasitics` check notes that nothing fails under the row in its version 1.6d; whether its extraction now takes the fill was not measured, so the row stays.
 - The stretches that make a copy beyond the record late have limits,
   found by reasoning and not driven by the bench:
   - Four stretches of up to 64 tags hold the frames beyond the record that
@@ -213,7 +199,7 @@ Each item below is open for release 2.6.
 - The crossing assertions of the CTRL handshake and of the snapshot check
   the order of events in zero-delay simulation, not the reset tree's skew.
 - Not run: the kit's extra DRC rules, dynamic drop, the protocol models in
-  CI, a scan capture test, a release pass and a CI trial of release 2.6.
+  CI, a scan capture test, a release pass and a whole CI trial of release 2.6.
   Power and drop rest on the SRAM's typical view.
 - The bench holds `LANES` = 4 in its own package, so a change of the top's
   default needs the bench's value changed too.
