@@ -28,7 +28,7 @@ items on release 2.0's layout, whose figures name release 2.0's runs, and sectio
 ---------------
 
 The release layout of release 2.6 is the final layout of run 101, which the flow of commit 515709f builds from the
-RTL of commit be42826. The runs of release 2.6 follow, and the run records of runs 88 to 97 and of runs 98 to 102
+RTL of commit be42826. The runs of release 2.6 follow, and the run records of runs 88 to 97 and of runs 98 to 104
 give their causes and figures.
 
 =====  ==============  ==============================================================================================
@@ -63,6 +63,10 @@ Run    Commit          What it ran
 102    248683d         ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on run 101's build. It kept run
                        101's layout and views, ran the project's checks and the sign-off. SIGNOFF PASS with 29
                        checks passed
+103    e64dbc3         ``make ci-flow THREADS=8`` from an empty build folder: the flow check of run 101
+104    1d4ddce         ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on run 103's build: SIGNOFF PASS
+                       with 29 checks passed and run 102's record; the sign-off's slow SPEF equals the hand-off's
+                       without fill
 =====  ==============  ==============================================================================================
 
 No release pass and no CI trial on a fresh clone were run on release 2.6. The items of release 2.6 follow.
@@ -1239,7 +1243,8 @@ The following items were not run, not met or not counted in the figures above.
 * The sign-off's own extraction leaves the metal fill out. Run 16 found its SPEF of the filled layout equal to one
   taken with every fill shape removed, so no figure of the sign-off counts the fill. Run 23 tried it again with
   signoff 1.6d on run 21's layout, and its slow SPEF still held 1,657,860 fF of wire capacitance against 1,803,871 fF
-  with the fill tied to ground. ``signoff/pending`` keeps this as a row marked as a fault of the sign-off command,
+  with the fill tied to ground. Run 104 tried it again on release 2.6's layout: the slow SPEF equals the hand-off's
+  extraction without fill line for line but for the date. ``signoff/pending`` keeps this as a row marked as a fault of the sign-off command,
   and the project's timing with fill stands in for it.
 * The typical corner is not timed with fill. The timing with fill covers the slow and fast corners only.
 * Mutant 101 is proved unobservable rather than killed. The sign-off counts it as a survivor, and the proof rests

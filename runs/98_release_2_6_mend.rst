@@ -1,12 +1,12 @@
 =====================================================================================
-Runs 98 to 102: release 2.6, the stretch ring read in unsigned arithmetic
+Runs 98 to 104: release 2.6, the stretch ring read in unsigned arithmetic
 =====================================================================================
 
 Release 2.6's sign-off (run 96) failed the gate-level runs of ``tags`` on the synthesized and the final netlist,
 while the bench passed on the RTL. These runs mend the cause in the aligner, fit the netlist with all four
 stretches live into the frozen outline, lay the block out again and sign it off. Run 98 is the bench with the new
 case before the mend, run 99 the bench after it, run 100 the synthesis trials, run 101 the layout and run 102 the
-sign-off.
+sign-off. Runs 103 and 104 repeat the layout and the sign-off from an empty build folder.
 
 1 Cause and mend (runs 98 and 99)
 =================================
@@ -145,7 +145,26 @@ new case passes there too. The mutation check catches mutant 1, which survived r
 0bf7b93, and only mutant 102, proved unobservable, survives. The ``clk`` tree's misses stand beside the verdict,
 as the sign-off's checks do not hold the specification's tree budgets.
 
-5 Not run
+5 Layout and sign-off again (runs 103 and 104)
+==============================================
+
+The commits named for runs 99 to 102 hold the files that those runs used, committed after the runs. Run 103 is
+``make ci-flow THREADS=8`` in an empty build folder at commit e64dbc3, and run 104 ``make signoff
+SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` in the same folder at commit 1d4ddce, whose flow inputs are those of
+e64dbc3. Run 103 gave the flow check of run 101 (setup +0.157307 ns at slow, hold +0.047967 ns at fast), and run 104
+the timing with fill (+0.1777 ns setup at slow, +0.0820 ns hold at fast), the model check (567 figures in each of
+the six sets), the same pictures, and the sign-off's verdict and record of run 102: SIGNOFF PASS with 29 checks
+passed, the gate-level runs 24 of 24, and a ``runs/signoff.csv`` equal to run 102's. The worst setup path at slow
+runs from lane 3's branch-B key-equation register ``locator[0][7]`` to ``delta[4]`` (+0.3201 ns), and the worst
+hold path at fast from lane 0's BIST address to ``A_BIST_ADDR[0]`` of lane 0's branch-B decoder SRAM (+0.0619 ns).
+
+The 'tool:' row of the parasitics was tried again on run 104's sign-off. The sign-off's slow SPEF
+(``parasitics/slow_1p08V_125C.spef``) equals the hand-off's ``tubeworm4_slow_nofill.spef`` line for line but for the
+date. The capacitance entries of the ``*D_NET`` headers sum to 1,557.114 in both, in the files' unit of 1.12 pF,
+against 1,679.559 in ``tubeworm4_slow_fill.spef``, whose fill shapes are tied to ground. The sign-off's extraction
+still leaves the fill out, and the row stays with these figures.
+
+6 Not run
 =========
 
 No release pass and no CI trial on a fresh clone were run. The kit's extra DRC rules and dynamic drop were not run.

@@ -110,3 +110,5 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 100,2026-12-31,be42826+,4,synthesis trials of the mended RTL (other draws; area first; best of four; highest effort 156187 cells and floorplan start 63.9%),-1.11,-372.8,,,,3389986,98_release_2_6_mend.rst
 101,2026-12-31,515709f,4,release layout of the mended RTL (make ci-flow; handoff-ci; clock-report: clk 2.412 ns and 0.251 ns at slow with fill listed; noise within the limit on every net; timing with fill +0.178 ns),+0.157,0,+0.048,,0,,98_release_2_6_mend.rst
 102,2027-01-01,248683d,4,sign-off of release 2.6 (make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8 on run 101's build; SIGNOFF PASS 29 passed; gatesim 24 of 24; 202.6 mW; drop 1.240%; port skew 67 ps),+0.320,0,+0.062,,0,2892206,98_release_2_6_mend.rst
+103,2027-01-01,e64dbc3,4,release layout again from an empty build folder (make ci-flow THREADS=8; the flow check of run 101),+0.157,0,+0.048,,0,,98_release_2_6_mend.rst
+104,2027-01-01,1d4ddce,4,sign-off again (make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8 on run 103's build; SIGNOFF PASS 29 passed; gatesim 24 of 24; record equal to run 102's; sign-off slow SPEF equal to the hand-off's without fill),+0.320,0,+0.062,,0,2892206,98_release_2_6_mend.rst

@@ -53,8 +53,13 @@ The figures below come from run 101, the layout of release 2.6 at commit
 515709f with its flow check, hand-off views, clock report, noise check and
 the project's own checks, and run 102, `make signoff
 SIGNOFF_FLAGS=--record CORES=14 THREADS=8` on commit 248683d in the same
-build folder, unless a row names another run. Later commits change only
-the sign-off record of run 102, documents, pictures and run records.
+build folder, unless a row names another run. Runs 103 and 104 built the
+same layout again from an empty build folder with `make ci-flow THREADS=8`
+at commit e64dbc3 and `make signoff SIGNOFF_FLAGS=--record CORES=14
+THREADS=8` at commit 1d4ddce, and gave the same figures, pictures and
+sign-off record (SIGNOFF PASS, 29 checks passed, the gate-level runs 24 of
+24). Later commits change only documents, run records and the reason text
+of the parasitics row.
 `runs/runs.csv` lists every run, and the records in `runs/` give the
 causes, fixes and figures of each.
 
@@ -93,7 +98,7 @@ The layout flow is release 2.5's with three changes:
 - The last noise round gives reset and test nets an 8x driver, for a test
   net that the spacing rule's reroute had taken to 0.304.
 
-The records of runs 88 to 97 and of runs 98 to 102 in `runs/` give the
+The records of runs 88 to 97 and of runs 98 to 104 in `runs/` give the
 bench cases before and after the repairs, the trials of the flow changes
 and of synthesis, the layouts and the sign-offs. `make release-2.5`
 rebuilds release 2.5 from its commit.
@@ -166,7 +171,12 @@ Each item below is open for release 2.6.
 - The sign-off's extraction leaves the metal fill out, a 'tool:' row of
   `signoff/pending`. `make timing-with-fill` stands in, on the hand-off
   parasitics with the fill tied to ground (+0.178 ns of setup at slow, run
-  101). On release 2.6's layout (runs 96 and 102) the sign-off's `parasitics` check notes that nothing fails under the row in its version 1.6d; whether its extraction now takes the fill was not measured, so the row stays.
+  101). On release 2.6's layout the sign-off's
+  `parasitics` check notes that nothing fails under the row in its
+  version 1.6d, but its slow SPEF of run 104 equals the hand-off's
+  extraction without fill line for line but for the date (1,557.114 in
+  the files' unit of 1.12 pF, against 1,679.559 with the fill tied to
+  ground), so the row stays.
 - The stretches that make a copy beyond the record late have limits,
   found by reasoning and not driven by the bench:
   - Four stretches of up to 64 tags hold the frames beyond the record that
