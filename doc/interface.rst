@@ -127,7 +127,9 @@ The aligner follows these rules. Tags compare in 16-bit serial arithmetic. Figur
    this limit, that branch's copies are dropped and the other branch's frames leave alone, until an idle gap or the
    loss of the other branch lets the phase move. A larger skew is out of window: the later branch's copies find
    their partners waiting beyond the window or their frames left (rule 6) and are dropped as late, and the earlier
-   branch runs alone.
+   branch runs alone. A copy of the later branch whose frame the earlier branch missed starts a new sequence more
+   than 8 tags behind the last release. It waits behind the earlier branch's copies that continue the sequence
+   (rule 6), so it never holds them.
 6. A tag 0 to 8 frames behind the last released tag is late (dropped, A_LATE or B_LATE), and so is a copy whose
    release time has passed, and a copy that starts at most 4,082 cycles after the release time of its tag when that
    release went without its branch, because its frame has left. Beyond that record, a copy is late when its frame
@@ -137,9 +139,10 @@ The aligner follows these rules. Tags compare in 16-bit serial arithmetic. Figur
    the last stretch's last tag extends that stretch, up to 64 tags, any other tag opens a new stretch, and an entry
    that finds four stretches is not kept. A copy whose tag lies in a stretch is late unless it pairs with a waiting
    partner, and its drop removes the stretches before that one. When a copy of the branch leaves, the stretches
-   before its place are removed. Its place is the first stretch that holds its tag or starts 1 to 8 tags above it,
+   before its place are removed. Its place is the first stretch that holds its tag or starts serially above it,
    or else the stretch after the first one that ends 1 to 8 tags below it. A released copy with no place follows
-   every stretch: it removes them all, and the entries then in the record enter no stretch of its branch. A BIST
+   every stretch: it removes them all, and the entries then in the record whose tags are not serially above its
+   own enter no stretch of its branch. A BIST
    run, a ``clk`` reset, 4,096 cycles without a start beat on either branch and 255 releases without a start beat
    of the branch clear its stretches. Only the tag decides, so releases while a branch is silent, absent, lost or
    disabled, frames that the other branch missed, start beats without a frame and resent copies make no other copy
@@ -150,9 +153,10 @@ The aligner follows these rules. Tags compare in 16-bit serial arithmetic. Figur
    most 1 cycle before the release's last copy is cut, and a copy of its tag continues the sequence. A tag 1 to 8
    ahead continues the sequence. Any other tag starts a new sequence, as does the first frame after both branches
    were lost or disabled. A tag restart keeps the measured skew, the timeline and the frames waiting in the slots.
-   Only the serially lower of the two
-   branches' oldest waiting copies may leave. With the skew measured, a copy leaves at once when the other
-   branch's oldest copy has any serially higher tag. While the skew is measured, and for the first copy of a new
+   Only one of the two
+   branches' oldest waiting copies may leave: the serially lower, unless it starts a new sequence and the other
+   continues the sequence. The copy that continues then leaves at its own release time, and the other waits.
+   With the skew measured, a copy leaves at once when the other branch's oldest copy has any serially higher tag. While the skew is measured, and for the first copy of a new
    sequence, a tag 1 to 8 ahead passes it (section 4.2). A farther tag neither passes nor drops the first copy of a
    new sequence, and while the skew is measured it releases a copy that continues the sequence at once, however
    long that copy has waited.
@@ -249,7 +253,9 @@ other branch starts a frame after the restart and then falls silent, also after 
 skew is beyond the window, when a tag jump meets a silent but present branch, and when the branches' first frames
 after a restart carry tags more than 8 apart (a tag jump in flight). The skew then stays unmeasured until a pair
 leaves, the frames after the copy are held by the difference (rule 4) until an idle gap, and they count in
-HELD_FRAMES.
+HELD_FRAMES. A copy that starts a new sequence more than 8 tags behind the last release is the exception. While
+the other branch's oldest copy continues the sequence it waits behind that copy (rule 6), so it leaves at 1,002
+cycles only when no such copy waits then, and it is dropped at the slot limit otherwise.
 
 Frames that arrive near a tag restart can leave with one copy, the other copy being counted as late. A frame that
 both branches deliver in tag order still leaves.

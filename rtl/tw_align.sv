@@ -509,6 +509,7 @@ module tw_align (
   logic [1:0][15:0] release_difference;
   logic             pair;
   logic             a_first;
+  logic             deferred;
   logic [1:0]       candidate;
   logic [1:0]       due;
   logic [1:0]       late;
@@ -549,7 +550,7 @@ module tw_align (
         run_offset[x][j]  = run_subject[x] - run_first[x][j];
         run_reach[x][j]   = {1'b0, run_span[x][j]} + 7'd8;
         slot_match[x][j]  = run_valid[x][j] & (run_offset[x][j][15:6] == 10'd0) & (run_offset[x][j][5:0] <= run_span[x][j]);
-        slot_before[x][j] = run_valid[x][j] & (run_offset[x][j] >= 16'hfff8);
+        slot_before[x][j] = run_valid[x][j] & run_offset[x][j][15];
         slot_after[x][j]  = run_valid[x][j] & (run_offset[x][j][15:7] == 9'd0)
                             & (run_offset[x][j][6:0] > {1'b0, run_span[x][j]}) & (run_offset[x][j][6:0] <= run_reach[x][j]);
       end
@@ -569,9 +570,10 @@ module tw_align (
         end
       end
 
-      // A released copy that lies in a stretch, or in a gap of up to 8 tags
-      // before or after one, keeps the stretches from there on, since the
-      // other branch missed its frame. Any other released copy is past them all.
+      // A released copy that lies in a stretch, anywhere before one or in a
+      // gap of up to 8 tags after one, keeps the stretches from there on,
+      // since the other branch missed its frame. Any other released copy is
+      // past them all.
       run_found     = 1'b0;
       run_passed[x] = 3'd0;
       for (int j = 0; j < RUN_DEPTH; j++) begin
@@ -609,9 +611,6 @@ module tw_align (
   always_comb begin
     order_difference = head_tag[0] - head_tag[1];
     pair             = head_valid[0] & head_valid[1] & (head_tag[0] == head_tag[1]);
-    a_first          = head_valid[0] & (~head_valid[1] | order_difference[15]);
-    candidate[0]     = pair | a_first;
-    candidate[1]     = pair | (head_valid[1] & ~a_first);
     for (int x = 0; x < 2; x++) begin
       partner[x]            = enable[x ^ 1] & seen[x ^ 1];
       release_difference[x] = head_tag[x] - release_tag;
@@ -637,6 +636,18 @@ module tw_align (
       passed_fresh[x]       = passed[x] & ((head_wait[x] <= wait_limit[x]) | head_kept[x]);
       passed_stale[x]       = passed[x] & ~passed_fresh[x];
     end
+
+    // The serially lower head goes first. A lower head that starts a new
+    // sequence waits behind a head of the other branch that continues it,
+    // because a copy behind the last release holds the branch that runs alone
+    // past its slot limit otherwise. The head that continues then leaves at its
+    // own release time.
+    deferred     = head_valid[0] & head_valid[1]
+                   & (order_difference[15] ? (new_sequence[0] & ~new_sequence[1])
+                                           : (new_sequence[1] & ~new_sequence[0]));
+    a_first      = head_valid[0] & (~head_valid[1] | (order_difference[15] ^ deferred));
+    candidate[0] = pair | a_first;
+    candidate[1] = pair | (head_valid[1] & ~a_first);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -652,7 +663,8 @@ module tw_align (
     end else begin
       compare_pair      <= pair;
       compare_candidate <= candidate;
-      compare_ready     <= pair | (head_valid[0] & head_valid[1] & ~(candidate[0] ? new_sequence[0] : new_sequence[1])) | |(candidate & due) | |passed_fresh;
+      compare_ready     <= pair | (head_valid[0] & head_valid[1] & ~deferred & ~(candidate[0] ? new_sequence[0] : new_sequence[1]))
+                           | |(candidate & due) | |passed_fresh;
       compare_drop      <= late | expired | passed_stale;
       compare_late      <= late;
       compare_new       <= candidate[0] ? new_sequence[0] : new_sequence[1];
@@ -850,23 +862,28 @@ module tw_align (
   // after both branches were down keeps the record.
   logic [15:0][1:0]  aged_owed;
   logic [15:0][11:0] aged_age;
+  logic [15:0][15:0] entry_offset;
+  logic [15:0]       entry_ahead;
 
   always_comb begin
     release_void = (release_in != 2'b00) & ((release_in & ~release_cut) == 2'b00);
     for (int e = 0; e < 16; e++) begin
-      aged_owed[e] = (sent_age[e] == SENT_LIMIT) ? 2'b00 : sent_owed[e];
-      aged_age[e]  = sent_age[e] + 12'd1;
+      aged_owed[e]    = (sent_age[e] == SENT_LIMIT) ? 2'b00 : sent_owed[e];
+      aged_age[e]     = sent_age[e] + 12'd1;
+      entry_offset[e] = sent_tag[e] - release_frame_tag;
+      entry_ahead[e]  = (entry_offset[e] != 16'd0) & ~entry_offset[e][15];
     end
   end
 
   // A release enters the stretches of the branches that it went without
   // when it leaves the record, whose entry has lost the branches of a
   // release whose copies were all cut, and the branches that have since
-  // released a copy past every stretch. A tag that follows the last stretch
-  // extends it, and any other opens a new one. A release that finds every
-  // stretch in use is not kept. The stretches before the one that a dropped
-  // copy lies in are passed. Neither branch starting a frame for 4,096
-  // cycles, or 255 releases without a start beat of the branch, clear them.
+  // released a copy past every stretch at or serially above its tag. A tag
+  // that follows the last stretch extends it, and any other opens a new one.
+  // A release that finds every stretch in use is not kept. The stretches
+  // before the one that a dropped copy lies in are passed. Neither branch
+  // starting a frame for 4,096 cycles, or 255 releases without a start beat
+  // of the branch, clear them.
   logic [1:0][2:0]  run_pop;
   logic [1:0][1:0]  run_start;
   logic [1:0][2:0]  run_left;
@@ -975,7 +992,7 @@ module tw_align (
         sent_age[0]  <= 12'd0;
         for (int e = 1; e < 16; e++) begin
           sent_owed[e] <= aged_owed[e - 1];
-          sent_kept[e] <= sent_kept[e - 1] & ~(release_in & run_beyond);
+          sent_kept[e] <= sent_kept[e - 1] & ~(release_in & run_beyond & {2{~entry_ahead[e - 1]}});
           sent_age[e]  <= aged_age[e - 1];
         end
       end else begin
