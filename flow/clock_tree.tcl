@@ -11,8 +11,9 @@ load_design $build/detail_place.odb
 # ---------------------------------------------------------------------------
 
 # The kit's fanout limit of 8 binds clock nets too, so the leaf clusters hold
-# at most 8 sinks. The skew bound keeps the tree from spending skew on the
-# data paths, which the port registers' window at sign-off would not allow.
+# at most 8 sinks. The skew bound of 0 keeps the tree from spending skew on
+# the data paths, which the port registers' window at sign-off would not
+# allow.
 # The tree builder picks its own cells. Naming them on the command line
 # gives it a different tree even with the same five buffers, so the
 # specification's cells are checked on the built tree instead, and
@@ -165,6 +166,65 @@ foreach item $macros {
 detailed_placement
 
 # ---------------------------------------------------------------------------
+# Late branches below clock gates
+# ---------------------------------------------------------------------------
+
+# The builder sizes the buffers below a gate by its own delay model, and the
+# moves above change the wires of the macros' branches. By the placement
+# estimate a few gated branches then end after the rest of the tree, behind
+# a buffer weaker than sg13g2_buf_8 that drives further buffers. In a clk
+# branch whose latest register is past the 99th percentile of the clk
+# register and macro clock pins, such inner buffers are sized up to
+# sg13g2_buf_8.
+set late_share  0.99
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set buf_8       [[ord::get_db] findMaster sg13g2_buf_8]
+estimate_parasitics -placement
+set arrivals [lsort -real [lmap pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock==1"] {
+  get_property $pin arrival_max_rise
+}]]
+set late_bound [lindex $arrivals [expr {int([llength $arrivals] * $late_share)}]]
+set sized 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master} continue
+  set clocks [get_property [get_pins [$gate getName]/CLK] clocks]
+  if {"clk" ni [lmap clock $clocks { get_full_name $clock }]} continue
+
+  # Walk the branch
+  set inner  {}
+  set latest 0.0
+  set nets   [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets   [lassign $nets net]
+    set driver [[$net getFirstOutput] getInst]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match clkbuf_* [$load getName]]} {
+        lappend nets [[$load findITerm X] getNet]
+        if {$driver ne $gate} { lappend inner $driver }
+        continue
+      }
+      set pin [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin is_register_clock]} {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      }
+    }
+  }
+  if {$latest <= $late_bound} continue
+
+  foreach inst [lsort -unique $inner] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} continue
+    $inst swapMaster $buf_8
+    puts "clock_tree: [$inst getName] below [$gate getName] sized from $master to sg13g2_buf_8"
+    incr sized
+  }
+}
+puts "clock_tree: $sized inner buffers of gated branches past [format %.3f $late_bound] ns sized up"
+detailed_placement
+
+# ---------------------------------------------------------------------------
 # Spacing rule below the trunk
 # ---------------------------------------------------------------------------
 
@@ -174,7 +234,6 @@ detailed_placement
 # tree net that drives tree cells alone takes a rule of double spacing too.
 set tree_spacing *2
 create_ndr -name tree_spacing -spacing $tree_spacing
-set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set spaced 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue

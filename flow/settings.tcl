@@ -120,7 +120,9 @@ set cts_roots          {clk sg13g2_buf_16 pclk sg13g2_buf_16 tck sg13g2_buf_8}
 set cts_buffers        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_ndr            half
 set cts_cluster_size   8
-set cts_max_skew       0.15
+# A skew bound of 0.15 ns let the tree builder spend skew, and its latest
+# register came 0.16 ns later by the placement estimate (2.13 against 1.97 ns)
+set cts_max_skew       0
 set setup_margin       0.10
 # Hold into the SRAM pins needs 0.10 ns of margin at the fast corner, as
 # much as setup

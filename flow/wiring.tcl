@@ -12,7 +12,12 @@
 # Decap fills the gaps that the pre-scan cells' padding left, so the padding
 # is lifted for legalization here. A ring that three such rounds leave is
 # between pins that the east moves keep in line, so a fourth and a fifth
-# round move the driver one row north and then one row south instead.
+# round move the driver one row north and then one row south instead. A ring
+# that stays after that lies along the driver's column, so a sixth round
+# moves the driver back to its own row, five steps west. A ring that stays
+# even then joins two fingers of one pin of the cell nearest the fault, and
+# a seventh round gives that cell the next smaller drive of its family, or
+# the next larger, whose pin has another shape.
 proc mend_wiring {stage} {
   global block dbu dense_cells signal_layers site_width row_height build
   set step [expr {4 * round($site_width * $dbu)}]
@@ -22,7 +27,7 @@ proc mend_wiring {stage} {
 
   set nets  [wiring_fault_nets]
   set round 0
-  while {[llength $nets] && $round < 5} {
+  while {[llength $nets] && $round < 7} {
     incr round
     array unset before
     foreach inst [$block getInsts] { set before($inst) [$inst getLocation] }
@@ -41,6 +46,8 @@ proc mend_wiring {stage} {
           switch $round {
             4       { $inst setLocation $x [expr {$y + $rise}] }
             5       { $inst setLocation $x [expr {$y - 2 * $rise}] }
+            6       { $inst setLocation [expr {$x - 5 * $step}] [expr {$y + $rise}] }
+            7       { }
             default { $inst setLocation [expr {$x + $step}] $y }
           }
           continue
@@ -51,7 +58,19 @@ proc mend_wiring {stage} {
           set distance $apart
         }
       }
-      if {$nearest ne ""} {
+      if {$nearest ne "" && $round == 7} {
+        set master [[$nearest getMaster] getName]
+        if {![regexp {^(.*_)(\d+)$} $master -> family drive]} { error "$stage: no drive in $master" }
+        set other "NULL"
+        foreach size [list [expr {$drive / 2}] [expr {$drive * 2}]] {
+          if {$size < 1 || $size == $drive} continue
+          set other [[ord::get_db] findMaster $family$size]
+          if {$other ne "NULL"} break
+        }
+        if {$other eq "NULL"} { error "$stage: no other drive of $master" }
+        $nearest swapMaster $other
+        puts "$stage: [$nearest getName] changed from $master to [$other getName]"
+      } elseif {$nearest ne ""} {
         lassign [$nearest getLocation] x y
         $nearest setLocation [expr {$x - $round * $step}] $y
       }
