@@ -142,24 +142,22 @@ The aligner follows these rules. Tags compare in 16-bit serial arithmetic. Figur
    before its place are removed. Its place is the first stretch that holds its tag or starts serially above it,
    or else the stretch after the first one that ends 1 to 8 tags below it. A released copy with no place follows
    every stretch: it removes them all, and the entries then in the record whose tags are not serially above its
-   own enter no stretch of its branch. A BIST
-   run, a ``clk`` reset, 4,096 cycles without a start beat on either branch and 255 releases without a start beat
-   of the branch clear its stretches. Only the tag decides, so releases while a branch is silent, absent, lost or
-   disabled, frames that the other branch missed, start beats without a frame and resent copies make no other copy
-   late, and a copy of a frame that left is late however many tag restarts fall within the lag, as long as the
+   own enter no stretch of its branch. A BIST run, a ``clk`` reset, 4,096 cycles without a start beat on either
+   branch and 255 releases without a start beat of the branch clear its stretches. Only the tag decides, so releases
+   while a branch is silent, absent, lost or disabled, frames that the other branch missed, start beats without a
+   frame and resent copies make no other copy late, and a copy of a frame that left is late however many tag restarts fall within the lag, as long as the
    frames beyond the record that the branch has not passed fit in four stretches. A copy of a new frame is late
    too when a tag repeats one of a stretch that its branch has not passed. A release whose copies were all cut [F1]
    makes no copy of its tag late that would be dropped (at its start beat or up to 2 cycles later, section 4.2) at
    most 1 cycle before the release's last copy is cut, and a copy of its tag continues the sequence. A tag 1 to 8
    ahead continues the sequence. Any other tag starts a new sequence, as does the first frame after both branches
    were lost or disabled. A tag restart keeps the measured skew, the timeline and the frames waiting in the slots.
-   Only one of the two
-   branches' oldest waiting copies may leave: the serially lower, unless it starts a new sequence and the other
-   continues the sequence. The copy that continues then leaves at its own release time, and the other waits.
-   With the skew measured, a copy leaves at once when the other branch's oldest copy has any serially higher tag. While the skew is measured, and for the first copy of a new
-   sequence, a tag 1 to 8 ahead passes it (section 4.2). A farther tag neither passes nor drops the first copy of a
-   new sequence, and while the skew is measured it releases a copy that continues the sequence at once, however
-   long that copy has waited.
+   Only one of the two branches' oldest waiting copies may leave: the serially lower, unless it starts a new
+   sequence and the other continues the sequence. The copy that continues then leaves at its own release time,
+   and the other waits. With the skew measured, a copy leaves at once when the other branch's oldest copy has any
+   serially higher tag. While the skew is measured, and for the first copy of a new sequence, a tag 1 to 8 ahead
+   passes it (section 4.2). A farther tag neither passes nor drops the first copy of a new sequence, and while the
+   skew is measured it releases a copy that continues the sequence at once, however long that copy has waited.
 7. There are no stalls and no bypasses.
 
 [F1] A frame aborted after its release has the rest of its beats marked not present. Its branch counts as failed
