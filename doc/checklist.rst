@@ -8,17 +8,20 @@ Tubeworm-RSM tapeout checklist
 Tubeworm-RSM is the 1+1 hot-standby Reed-Solomon merger, built as one flat hard block, ``tubeworm4``, in IHP SG13G2
 with four lanes, 20 single-port 256x32 SRAMs and one supply pair, and timed at 160 MHz. This is the tapeout checklist
 of release 2.6 (``ID`` reads 0x54570206, the lane field of ``CONFIG`` reads 4). Release 2.6 repairs the rule by
-which release 2.5's aligner judged a copy beyond its record (Tubeworm-RSM specification and floorplan, section 12.5)
-and lays the block out again with release 2.5's flow and three changes: every inner net of the ``clk`` tree on the
-double-spacing rule, the metal fill twice its clearance from clock wires, and an 8x driver for the reset and test nets
-of the last noise round. Synthesis runs at its highest effort, so that the netlist with the aligner's four stretches
-live keeps within 2 points of the frozen outline's starting utilization.
+which release 2.5's aligner judged a copy beyond its record (Tubeworm-RSM specification and floorplan, section 12.5).
+Its aligner also lets the other branch's copy that continues the sequence leave ahead of a copy that starts a new
+sequence behind the last release, and a released copy keeps the stretches and record entries that lie serially above
+it (section 11.3 of the same document). The block is laid out again with release 2.5's flow and five changes. Every
+inner net of the ``clk`` tree lies on the double-spacing rule, and the metal fill keeps twice its clearance from
+clock wires. The last noise round gives the reset and test nets an 8x driver. The ``clk`` tree is built without a
+skew bound, with the inner buffers of late gated branches sized up to ``sg13g2_buf_8``, and the routing repair has
+two more rounds. Synthesis runs at its highest effort, so that the netlist with the aligner's four stretches live
+keeps within 2 points of the frozen outline's starting utilization.
 
-Release 2.6 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay at every corner
-and fill bound, and its register skew at every one but the fast corner without fill (Tubeworm-RSM specification and
-floorplan, section 7.1.1), with 2.412 ns and 0.251 ns at the slow corner with the fill tied to ground on run 101's
-layout against 2.00 ns and 0.20 ns, a listed miss. Every net is within the noise limit. The sign-off command passed
-in run 102 (SIGNOFF PASS, 29 checks passed).
+Release 2.6 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay and register skew
+at every corner and fill bound (Tubeworm-RSM specification and floorplan, section 7.1.1), with 2.390 ns and 0.332 ns
+at the slow corner with the fill tied to ground on run 109's layout against 2.00 ns and 0.20 ns, a listed miss.
+Every net is within the noise limit. The sign-off of run 109's layout is run 111, with {{S:verdict}}.
 
 Section 1.1 gives release 2.6's items with the runs that measured them, section 1.2 those of release 2.5, section
 1.3 those of release 2.4 and section 1.4 those of release 2.3. Section 1.5 and sections 2 to 11 are release 2.0's
@@ -27,9 +30,9 @@ items on release 2.0's layout, whose figures name release 2.0's runs, and sectio
 1.1 Release 2.6
 ---------------
 
-The release layout of release 2.6 is the final layout of run 101, which the flow of commit 515709f builds from the
-RTL of commit be42826. The runs of release 2.6 follow, and the run records of runs 88 to 97 and of runs 98 to 104
-give their causes and figures.
+The release layout of release 2.6 is the final layout of run 109, which the flow of commit beb2ae8 builds from the
+RTL of commit 98e67c5. The runs of release 2.6 follow, and the run records of runs 88 to 97, of runs 98 to 104 and
+of runs 105 to 111 give their causes and figures.
 
 =====  ==============  ==============================================================================================
 Run    Commit          What it ran
@@ -67,6 +70,21 @@ Run    Commit          What it ran
 104    1d4ddce         ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` on run 103's build: SIGNOFF PASS
                        with 29 checks passed and run 102's record; the sign-off's slow SPEF equals the hand-off's
                        without fill
+105    f4f537f         the ``tags`` run of commit f4f537f's bench on commit 4802f00's aligner: 394 checks failed, B's
+                       frames lost in five of the new cases and frames sent twice in two
+106    98e67c5         the sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks on the mended
+                       aligner: all passed, ``bench`` 17 of 17 items, mutant 102 the only survivor
+107    98e67c5         synthesis of the mended RTL at the highest effort: 157,201 cells and a floorplan start of
+                       63.98%
+108    4802f00+        trials of the ``clk`` tree on run 101's layout. The kept change gave ``clk`` 2.203 ns and
+                       0.257 ns at slow with fill
+109    beb2ae8         ``make ci-flow THREADS=8``, ``make -j4 handoff-ci THREADS=8``, ``make clock-report``,
+                       ``make noise-check`` and ``make own-checks``. ``clk`` 2.390 ns and 0.332 ns, macro offset
+                       0.302 ns; every net within the noise limit
+110    beb2ae8+        a second layout of the same netlist with the late branches' leaves sized up to the 98th
+                       percentile: ``clk`` 2.306 ns and 0.305 ns at slow and 0.268 ns of skew at typ with fill; not
+                       kept
+111    beb2ae8         ``signoff run signoff/tubeworm4.toml -j 14 --record`` on run 109's build: {{S:verdict}}
 =====  ==============  ==============================================================================================
 
 No release pass and no CI trial on a fresh clone were run on release 2.6. The items of release 2.6 follow.
@@ -83,62 +101,62 @@ No release pass and no CI trial on a fresh clone were run on release 2.6. The it
    * - Sign-off
      - ``signoff run``
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 checks passed, ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not
-       applicable. Gate-level runs 24 of 24, DRC 0 markers, LVS 10 of 10 items, coverage 99.89% of lines and
-       99.69% of branches, mutants 30 of 30 and 19 of 20 in control logic, 149,881 cells
-     - 102
+     - {{S:verdict}}. Gate-level runs {{S:gatesim}}, DRC {{S:drc}}, LVS {{S:lvs}}, coverage {{S:coverage}},
+       mutants {{S:mutants}}
+     - 111
    * - Timing
      - sign-off ``slack``, without fill
      - no negative slack in either mode at slow and fast
-     - ``func`` setup +0.320 ns at slow and hold +0.062 ns at fast, ``shift`` hold +0.091 ns, 39 of 39 items, port
-       skew 67 ps
-     - 102
+     - ``func`` setup {{S:setup}} at slow and hold {{S:hold}} at fast, ``shift`` hold {{S:hold_shift}}, port
+       skew {{S:port_skew_shift}}
+     - 111
    * - Timing with fill
      - ``make timing-with-fill``
      - no negative slack in either mode at slow, typical and fast, with the fill tied to ground
-     - ``func`` setup +0.1777, +2.3681 and +2.6652 ns and hold +0.2097, +0.1499 and +0.0820 ns at slow, typ and
-       fast. ``shift`` setup +13.1589 ns at slow and hold +0.0820 ns at fast
-     - 101
+     - ``func`` setup +0.130, +2.351 and +2.658 ns and hold +0.270, +0.175 and +0.094 ns at slow, typ and
+       fast. ``shift`` setup +13.401 ns at slow and hold +0.094 ns at fast
+     - 109
    * - Power and static drop
      - sign-off ``power``, ``ir``
      - drop at most 1.6% at the workload
-     - 202.6 mW at the workload at typ. Drop 1.240% (14.9 mV) on ``VDD`` and 1.159% (13.9 mV) on ``VSS``
-     - 102
+     - {{S:power}} at the workload at typ. Drop {{S:drop_vdd}} on ``VDD`` and {{S:drop_vss}} on ``VSS``
+     - 111
    * - Layout targets
      - ``make check-layout``
      - the twelve checks of the integration notes, section 3.3
-     - 12 of 12 met, with decap on 55.48% of the free row area (589,950 of 1,063,322 um2), the farthest port cell
-       83.7 um from its pin and 1,485 spare cells in 55 groups (0.83%) with a reach of 243.1 um
-     - 101
+     - 12 of 12 met, with decap on 53.96% of the free row area (571,171 of 1,058,470 um2), the farthest port cell
+       (``tx_status[17]``) 92.4 um from its pin and spare cells in 55 groups (0.81%) with a reach of 241.6 um
+     - 109
    * - Flow check
      - ``make ci-flow``
      - no negative slack, the placement gate, no macro clocked after its capture registers
-     - ``func`` setup +0.157 ns at slow and hold +0.048 ns at fast. 0 of 20 macros late
-     - 101
+     - ``func`` setup +0.116 ns at slow and hold +0.069 ns at fast, placement gate +0.329 ns. 0 of 20 macros
+       late
+     - 109
    * - Timing models
      - ``make model-check`` on all six sets
      - within 20 ps of flat timing
      - 567 figures in each of the six sets, no failure
-     - 101
+     - 109
    * - Clock trees
      - ``make clock-report``, both bounds
      - the budgets of specification section 7.1.1
-     - ``pclk``, ``tck`` and every macro offset within budget (0.311 ns of 0.50 at slow with fill). ``clk``
-       misses its latest insertion delay at every corner and bound, and its register skew at every one but fast
-       without fill (2.412 ns and 0.251 ns at slow with fill, 2.0 and 0.20 ns), listed in
-       ``project:clock_report_2_6``
-     - 101
+     - ``pclk``, ``tck`` and every macro offset within budget (0.302 ns of 0.50 at slow with fill). ``clk``
+       misses its latest insertion delay and its register skew at every corner and bound (2.390 ns and 0.332 ns at
+       slow with fill, 2.0 and 0.20 ns), listed in ``project:clock_report_2_6``, so the clock report passes
+       within that row
+     - 109
    * - Noise on reset, clock and test nets
      - ``make noise-check``
      - 0.30 of the supply at slow and fast, fill tied to ground, no fill and the router's parasitics
-     - every net within; worst test net 0.270, clock net 0.254 and reset net 0.236, all on the router's
-       parasitics at fast
-     - 101
+     - every net within the limit. The worst clock net reaches 0.277 and the worst test net 0.254 on the
+       router's parasitics at fast, and the worst reset net 0.238 on the router's parasitics at slow
+     - 109
    * - Own checks, equivalence, mutant 101
      - ``make own-checks``, ``make equivalence-final``, ``make mutant-101-proof``
      - each passes with its self-test
      - passed; the final netlist equivalent to the RTL; mutant 101 proved unobservable
-     - 102
+     - 109
 
 1.2 Release 2.5
 ---------------
@@ -1243,7 +1261,7 @@ The following items were not run, not met or not counted in the figures above.
 * The sign-off's own extraction leaves the metal fill out. Run 16 found its SPEF of the filled layout equal to one
   taken with every fill shape removed, so no figure of the sign-off counts the fill. Run 23 tried it again with
   signoff 1.6d on run 21's layout, and its slow SPEF still held 1,657,860 fF of wire capacitance against 1,803,871 fF
-  with the fill tied to ground. Run 104 tried it again on release 2.6's layout: the slow SPEF equals the hand-off's
+  with the fill tied to ground. Run 104 tried it again on run 101's layout: the slow SPEF equals the hand-off's
   extraction without fill line for line but for the date. ``signoff/pending`` keeps this as a row marked as a fault of the sign-off command,
   and the project's timing with fill stands in for it.
 * The typical corner is not timed with fill. The timing with fill covers the slow and fast corners only.

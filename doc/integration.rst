@@ -20,34 +20,39 @@ specification and floorplan, section 12.5). A copy is late when its tag lies in 
 record without its branch, which each branch keeps as up to four stretches of consecutive tags. Releases while a
 branch is silent, frames that the other branch missed and start beats without a frame no longer make a frame late
 that never left. The Tubeworm-RSM interface specification states the rule (section 4.1 rule 6). The stretches' ring
-is read in unsigned two-bit arithmetic, so the RTL and both netlists see all four stretches.
+is read in unsigned two-bit arithmetic, so the RTL and both netlists see all four stretches. Beyond the window, the
+other branch's copy that continues the sequence leaves ahead of a copy that starts a new sequence behind the last
+release, and a released copy keeps the stretches and record entries that lie serially above it (rules 5 and 6 of
+section 4.1 and section 4.2 of the interface specification).
 
 Synthesis infers no clock gates of its own, so the netlist holds only the RTL's 74 clock gates. It runs at its
-highest effort, which gives 156,187 cells and keeps the floorplan's starting utilization at 63.9%, within 2 points
-of the frozen outline's 62%. The layout flow is
-release 2.5's with three changes: every ``clk`` tree net that drives tree cells alone carries the double-spacing
-rule (section 6.1), the metal fill keeps twice its clearance from clock wires, and the last noise round gives reset
-and test nets an 8x driver (section 6.3).
+highest effort, which gives 157,201 cells and keeps the floorplan's starting utilization at 63.98%, within 2 points
+of the frozen outline's 62% (run 107). The layout flow is release 2.5's with five changes. Every ``clk`` tree net
+that drives tree cells alone carries the double-spacing rule (section 6.1), the metal fill keeps twice its
+clearance from clock wires, and the last noise round gives reset and test nets an 8x driver (section 6.3). The
+``clk`` tree is built without a skew bound, with the inner buffers of late gated branches sized up to
+``sg13g2_buf_8``, and the routing repair has two more rounds.
 
-The figures of the layout in this section are those of release 2.6's layout, the final layout of run 101, which
-``make ci-flow``, ``make -j4 handoff-ci``, ``make clock-report``, ``make noise-check`` and ``make own-checks`` built
-and checked at commit 515709f; run 102, ``make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8`` in the same build
-on commit 248683d, found the layout and views up to date and ran the project's checks and the sign-off. The sections
+The figures of the layout in this section are those of release 2.6's layout, the final layout of run 109, which
+``make ci-flow THREADS=8``, ``make -j4 handoff-ci THREADS=8``, ``make clock-report``, ``make noise-check`` and
+``make own-checks`` built and checked at commit beb2ae8 from the RTL of commit 98e67c5. Its sign-off is run 111
+(``signoff run signoff/tubeworm4.toml -j 14 --record`` in the same build), and the figures of the sign-off in this
+section are those of run 111. The sections
 after this one give the figures of release 2.4's layout (run 79) and its sign-off (run 80) where they name those
 runs: their tables of pins, bands, chains, spares, supply currents and port timing were not read again from release
-2.6's layout, which keeps the same outline, pins, grid and chains. The run records of runs 88 to 97 and of runs 98
-to 102 give release 2.6's layouts, and the run record of runs 77 to 80 those of release 2.4.
+2.6's layout, which keeps the same outline, pins, grid and chains. The run records of runs 88 to 97, of runs 98
+to 104 and of runs 105 to 111 give release 2.6's layouts, and the run record of runs 77 to 80 those of release 2.4.
 
-Release 2.6 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay at every corner
-and bound, and its register skew at every one but the fast corner without fill (Tubeworm-RSM specification and
-floorplan, section 7.1.1), with 2.412 ns and 0.251 ns at the slow corner with the fill tied to ground against
-2.00 ns and 0.20 ns, a listed miss after the attempts of section 6.2. Every reset, clock and test net lies within
-the noise limit (section 6.3). The macro offset is 0.311 ns of 0.50 ns. The timing with the fill tied to ground
-gives setup +0.178 ns at slow and hold +0.082 ns at fast. The sign-off command passed in run 102 (SIGNOFF PASS, 29
-checks passed, the gate-level runs 24 of 24), with setup +0.320 ns at slow and hold +0.062 ns at fast without fill,
-a port skew on ``clk`` of 50 ps in ``func`` and 67 ps in ``shift`` at slow, 202.6 mW at the workload and a static
-drop of 1.240% on ``VDD`` and 1.159% on ``VSS``. The decap covers 55.48% of the free row area, the farthest port
-cell lies 83.7 um from its pin, and the layout check passed all 12 checks in run 101.
+Release 2.6 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay and register
+skew at every corner and bound (Tubeworm-RSM specification and floorplan, section 7.1.1), with 2.390 ns and
+0.332 ns at the slow corner with the fill tied to ground against 2.00 ns and 0.20 ns, a listed miss after the
+attempts of section 6.2. Every reset, clock and test net lies within the noise limit (section 6.3). The macro offset
+is 0.302 ns of 0.50 ns. The timing with the fill tied to ground gives setup +0.130 ns at slow and hold +0.094 ns at
+fast. The sign-off of run 111 gives {{S:verdict}}, with the gate-level runs {{S:gatesim}}, setup {{S:setup}} at
+slow and hold {{S:hold}} at fast without fill, a port skew on ``clk`` of {{S:port_skew_func}} in ``func`` and
+{{S:port_skew_shift}} in ``shift`` at slow, {{S:power}} at the workload and a static drop of {{S:drop_vdd}} on
+``VDD`` and {{S:drop_vss}} on ``VSS``. The decap covers 53.96% of the free row area, the farthest port cell
+(``tx_status[17]``) lies 92.4 um from its pin, and the layout check passed all 12 checks in run 109.
 
 2 Hand-off views
 ================
@@ -552,32 +557,35 @@ include the 165 spare flops of section 13. At slow with fill the latest register
 merged decoder SRAM (2.320 ns), and four fifths of the register pins arrive between 2.15 and 2.23 ns, so the bulk of
 the tree and not only its latest pins lies over the insertion budget of 2.00 ns.
 
-On release 2.6's layout (run 101) the ``clk`` tree reaches 2.412 ns with 0.251 ns of register skew and a macro
-offset of 0.311 ns at slow with fill. The clock report's figures for ``clk`` follow.
+On release 2.6's layout (run 109) the ``clk`` tree reaches 2.390 ns with 0.332 ns of register skew and a macro
+offset of 0.302 ns at slow with fill. The clock report's figures for ``clk`` follow, over all 18,953 pins.
 
 =======  =======  =========  ==================  ==================  =================
 Corner   Bound    Mean (ns)  Least to most (ns)  Register skew (ns)  Macro offset (ns)
 =======  =======  =========  ==================  ==================  =================
-slow     fill     2.249      1.938 to 2.412      0.251 of 0.20       0.311 of 0.50
-slow     no fill  2.084      1.805 to 2.246      0.252 of 0.20       0.280 of 0.50
-typ      fill     1.465      1.251 to 1.589      0.194 of 0.18       0.215 of 0.50
-typ      no fill  1.358      1.165 to 1.481      0.191 of 0.18       0.193 of 0.50
-fast     fill     1.015      0.858 to 1.112      0.165 of 0.16       0.157 of 0.50
-fast     no fill  0.939      0.797 to 1.035      0.152 of 0.16       0.142 of 0.50
+slow     fill     2.159      1.857 to 2.390      0.332 of 0.20       0.302 of 0.50
+slow     no fill  2.017      1.718 to 2.164      0.258 of 0.20       0.299 of 0.50
+typ      fill     1.436      1.236 to 1.570      0.213 of 0.18       0.200 of 0.50
+typ      no fill  1.342      1.141 to 1.444      0.196 of 0.18       0.202 of 0.50
+fast     fill     1.013      0.864 to 1.137      0.201 of 0.16       0.149 of 0.50
+fast     no fill  0.948      0.799 to 1.045      0.181 of 0.16       0.149 of 0.50
 =======  =======  =========  ==================  ==================  =================
 
-It misses the latest insertion delay at every corner and bound and the register skew at every one but fast without
-fill, and its insertion delay at slow with fill is beyond release 2.4's 2.320 ns. Release 2.6 lists these misses in
-row ``project:clock_report_2_6`` of ``signoff/pending``, and the clock report of run 102 passes only within that row.
-Its latest registers are lane 2's merged-decoder read-data registers, three buffer levels below their SRAM
-wrapper's clock gate, and 98% of the register pins arrive between 2.184 and 2.321 ns. The same flow on release 2.5's
-netlist gave 2.178 ns and 0.269 ns, and the row gives the attempts made on releases 2.5 and 2.6. The ``pclk`` and
-``tck`` trees and every macro offset lie within their budgets.
+It misses the latest insertion delay and the register skew at every corner and bound. Its insertion delay at slow
+with fill is below the 2.412 ns of release 2.6's earlier layout (run 101) but beyond release 2.4's 2.320 ns, and its
+register skew of 0.332 ns at slow and 0.213 ns at typ with fill is above run 101's 0.251 ns and 0.194 ns. Release
+2.6 lists these misses in row ``project:clock_report_2_6`` of ``signoff/pending``, and the clock report passes
+within that row. The latest registers are lane 1's branch-B decoder registers ``packed_word[20]`` to
+``packed_word[30]`` (2.367 to 2.390 ns at slow with fill), on an ungated leaf of the main tree below two levels of ``sg13g2_buf_2``. The earliest is lane 0's
+merged key-equation register ``omega[67]`` (2.058 ns), and 99% of the registers arrive between 2.085 and 2.265 ns,
+so a few weak leaves at either end set the skew. The row gives the attempts made on releases 2.5 and 2.6. The
+``pclk`` and ``tck`` trees and every macro offset lie within their budgets, and no macro is clocked after its
+capture registers.
 
-The sign-off's ``clocks`` check, which measures the spread of the port registers and the clock slew on the sign-off's
-own parasitics, passed its 22 items in run 102 with a port skew of 67 ps (``clk`` in ``shift`` at slow, 50 ps in
-``func``), and in run 80 with a port skew of 77 ps (``clk`` in ``shift`` at slow, 71 ps in ``func``) and a clock skew
-of 0.212 ns.
+The sign-off's ``clocks`` check measures the spread of the port registers and the clock slew on the sign-off's own
+parasitics. In run 111 it gives a port skew of {{S:port_skew_shift}} (``clk`` in ``shift`` at slow) and
+{{S:port_skew_func}} in ``func``. In run 80 it passed its 22 items with a port skew of 77 ps (``clk`` in ``shift``
+at slow, 71 ps in ``func``) and a clock skew of 0.212 ns.
 
 6.3 Noise on reset, clock and test nets
 ---------------------------------------
@@ -632,22 +640,23 @@ net at or under 0.286, both at fast on the router's parasitics.
 Release 2.5's last round also sizes up by one step the tree buffer of each clock net on its list, and release 2.6's
 gives each reset and test net on its list an 8x driver. Release 2.6's layout also keeps the metal fill twice its
 clearance from clock wires and puts every inner ``clk`` tree net on the double-spacing rule (section 6.1). The check's
-results on release 2.6's layout (run 101) follow. Each run covers 868 reset nets, 3,773 clock nets and 3,551 test
-nets.
+results on release 2.6's layout (run 109) follow. Each run covers 1,060 reset nets, 3,753 clock nets and 3,993
+test nets.
 
 ======  ==========  ============  ============  ============  ===========
 Corner  Parasitics  Reset worst   Clock worst   Test worst    ``trst_n``
 ======  ==========  ============  ============  ============  ===========
-slow    fill        0.182         0.102         0.180         0.000
-slow    no fill     0.184         0.106         0.187         0.000
-fast    fill        0.173         0.100         0.145         0.000
-fast    no fill     0.174         0.106         0.152         0.000
-slow    router's    0.232         0.217         0.226         0.005
-fast    router's    0.236         0.254         0.270         0.005
+slow    fill        0.194         0.126         0.193         0.011
+slow    no fill     0.202         0.127         0.200         0.012
+fast    fill        0.162         0.119         0.159         0.010
+fast    no fill     0.167         0.120         0.165         0.011
+slow    router's    0.238         0.260         0.235         0.021
+fast    router's    0.226         0.277         0.254         0.021
 ======  ==========  ============  ============  ============  ===========
 
-No net exceeds the limit in any run. The largest figure, 0.270 at fast on the router's parasitics, is that of a
-test-control net. The worst clock net there is ``clknet_leaf_0_tck`` at 0.254.
+No net exceeds the limit in any of the six runs. The largest figure, 0.277 at fast on the router's parasitics, is
+that of a leaf net of the ``clk`` tree (``clknet_leaf_845_clk``). On the hand-off parasitics the worst net is a
+reset net at 0.202, at slow without fill.
 
 7 Port timing
 =============
@@ -1064,13 +1073,13 @@ Free                                       all 1,155: 165 ``sg13g2_sdfrbpq_1``, 
 
 The following is open for release 2.6.
 
-* The ``clk`` tree misses the specification's latest insertion delay at every corner and bound, and its register
-  skew at every one but fast without fill (section 6.2), a listed miss of release 2.6: 2.412 ns and 0.251 ns at
-  slow with fill, beyond release 2.4's 2.320 ns of insertion delay, and 0.194 ns of skew at typ with fill against
-  0.18 ns. The attempts on the tree of releases 2.3, 2.5 and 2.6 are given in row ``project:clock_report_2_6``, and
+* The ``clk`` tree misses the specification's latest insertion delay and register skew at every corner and bound
+  (section 6.2), a listed miss of release 2.6. It reaches 2.390 ns and 0.332 ns at slow with fill on run 109's
+  layout, beyond release 2.4's 2.320 ns of insertion delay, and 0.213 ns of skew at typ with fill against 0.18 ns.
+  The attempts on the tree of releases 2.3, 2.5 and 2.6 are given in row ``project:clock_report_2_6``, and
   a trunk laid out from the floorplan was tried in earlier trial layouts and broke targets held from release 2.0, so
   the tree stays the tree builder's.
-* The flow's hold at fast is +0.048 ns on release 2.6's layout, and the sign-off's +0.062 ns.
+* The flow's hold at fast is +0.069 ns on release 2.6's layout (run 109), and the sign-off's {{S:hold}} (run 111).
 * No capture mode is constrained or timed (``test_mode`` 1 with ``scan_en`` 0), and no test patterns have been
   generated, so there is no stuck-at coverage. A pattern generator must treat the 165 spare flops as flops that scan
   neither loads nor reads.

@@ -478,7 +478,9 @@ Cells                           ``sg13g2_buf_1``, ``_2``, ``_4``, ``_8`` and ``_
 Upper levels                    the upper half of the tree's levels, on a non-default rule of double spacing
 Inner nets                      every net that drives tree cells or clock gates alone, on the same rule
 Leaves                          clusters of at most 8 sinks, the kit's fanout limit
-Skew bound while building       0.15 ns, including the reserve for routing
+Skew bound while building       0, so that the builder spends no skew on the data paths
+Late gated branches             in each gated ``clk`` branch whose latest register lies past the 99th percentile of
+                                the ``clk`` sinks, the inner buffers weaker than ``sg13g2_buf_8`` sized up to it
 SRAM clock pins                 ``A_CLK`` and ``A_BIST_CLK`` driven from the output of the wrapper's clock gate
 SRAM clock gates                each moved below its macro's clock pin, with the first buffers of its branch
 ==============================  ===================================================================================
@@ -503,9 +505,14 @@ sized up to it. The builder lays its rule only on the upper five levels, and a n
 ``sg13g2_buf_16`` to five buffers across 640 by 780 um, coupled 0.302 of the supply on release 2.5's layout, so every
 inner net of the tree takes the rule as well. The metal fill keeps 0.84 um from clock wires, twice its clearance
 elsewhere, because grounded fill beside them slowed the tree by 0.10 to 0.24 ns at slow, unevenly from register to
-register. On release 2.6's layout (run 101) the ``clk`` tree reaches 2.412 ns with 0.251 ns of register skew and a
-macro offset of 0.311 ns at the slow corner with fill, against 2.252 ns, 0.271 ns and 0.407 ns on release 2.5's (run
-86) and 2.320 ns, 0.248 ns and 0.488 ns on release 2.4's (run 79).
+register. The builder works without a skew bound, since a bound of 0.15 ns let it spend skew and put its latest
+register 0.16 ns later by the placement estimate. A few gated branches then still end after the rest of the tree
+behind a buffer weaker than ``sg13g2_buf_8``, so the inner buffers of each gated ``clk`` branch past the 99th
+percentile of the ``clk`` sinks are sized up to it. On release 2.6's layout (run 109) the ``clk`` tree reaches
+2.390 ns with 0.332 ns of register skew and a macro offset of 0.302 ns at the slow corner with fill, against
+2.252 ns, 0.271 ns and 0.407 ns on release 2.5's (run 86) and 2.320 ns, 0.248 ns and 0.488 ns on release 2.4's
+(run 79). Its insertion delay there is below the 2.412 ns of release 2.6's earlier layout (run 101), but its
+register skew of 0.332 ns at slow and 0.213 ns at typ with fill is above that layout's 0.251 ns and 0.194 ns.
 
 7.1.1 Budgets
 ^^^^^^^^^^^^^
@@ -556,12 +563,11 @@ The budgets are derived as follows, from the timing plan and from what chip inte
 
 The project's clock report measures these figures per clock, corner and fill bound, for each band and overall, on the
 hand-off parasitics with the fill tied to ground and without fill. It fails when a budget is exceeded, a clock reaches
-no pin, or a report is missing or cannot be read. Release 2.6's ``clk`` tree misses the latest insertion delay at
-every corner and bound, and the register skew at every one but the fast corner without fill (2.412 ns and 0.251 ns
-at slow with fill, 0.194 ns and 0.165 ns of skew at typ and fast with fill, run 101), while its macro offsets and
-the ``pclk`` and ``tck`` trees meet their budgets. The misses are an open item of
-``signoff/pending`` with their figures, and the clock report passes each of them only within the figure listed
-there.
+no pin, or a report is missing or cannot be read. Release 2.6's ``clk`` tree misses the latest insertion delay and
+the register skew at every corner and bound (2.390 ns and 0.332 ns at slow with fill, 0.213 ns and 0.201 ns of skew
+at typ and fast with fill, run 109), while its macro offsets and the ``pclk`` and ``tck`` trees meet their budgets.
+The misses are an open item of ``signoff/pending`` with their figures, and the clock report passes each of them only
+within the figure listed there.
 
 7.2 Crossings and resets
 ------------------------
@@ -735,8 +741,9 @@ the gate (section 6). The default build's worst path runs in the tag aligner fro
 
 On release 2.6's sources, with all four stretches of the aligner live, high effort gave 159,179 cells and
 3,407,595 um2, and the floorplan would have started at 64.1%, over the frozen outline's 62% +- 2. The highest effort
-gives 156,187 cells, 3,389,986 um2 and a worst estimated slack of -1.106 ns against -1.166 ns, and the floorplan
-starts at 63.9% (runs 97 and 100). It keeps every register as well.
+gave 156,187 cells, 3,389,986 um2 and a worst estimated slack of -1.106 ns against -1.166 ns (runs 97 and 100). On
+the aligner of commit 98e67c5 it gives 157,201 cells and 3,398,865 um2, and the floorplan starts at 63.98% with
+3,342,234 um2 of cells and macros in the 5,223,647 um2 core (run 107). It keeps every register as well.
 
 11 Protocol models
 ==================
@@ -818,7 +825,11 @@ The rules of the interface specification left the following open. The RTL settle
 runs named in section 11.4 show each one.
 
 * Each branch offers its oldest waiting copy, and only these two copies are compared. Equal tags pair. Otherwise
-  only the serially lower tag may leave, so a higher tag waits for it even when its own timeline has come.
+  only the serially lower tag may leave, so a higher tag waits for it even when its own timeline has come. The
+  exception is a lower copy that starts a new sequence while the other continues it, as the later branch's copy of
+  a frame that the earlier branch missed beyond the window. The copy that continues then goes first at its own
+  release time, because the lower copy would otherwise hold the branch that runs alone until its copies reach the
+  slot limit (``+test=tags``).
 * A pair is ready at once, which is at the later copy's start. A copy alone is ready at its start plus the skew
   magnitude plus 2 on the earlier branch, and at its own start on the later branch or when the skew is 0. It is
   ready at once when the other branch offers a higher tag, because branches deliver in tag order and its partner
@@ -859,12 +870,13 @@ runs named in section 11.4 show each one.
   Entering at expiry rather than at the release keeps the stretches to the frames that a branch more than 4,080
   cycles behind has not yet delivered, a few frames for the lags of the bench, which let four stretches and 22 bits
   do. A released copy of the branch removes the stretches before its place, which is the first stretch that holds
-  its tag or starts up to 8 tags above it, or the one after a stretch that ends up to 8 tags below it, since the
-  other branch missed that frame. A released copy with no place removes them all and clears the entries then in the
-  record from the branch's stretches (a bit an entry and branch). A BIST run, a ``clk`` reset, 4,096 cycles without
-  a start beat on either branch and 255 releases without a start beat of the branch clear them. Each stretch has a
-  comparator of its first tag and span against the head's tag, and in the cycle after a release, which the compare
-  stage's stall leaves unused, against the released tag. Any other tag starts a new sequence.
+  its tag or starts serially above it, or the one after a stretch that ends up to 8 tags below it, since the other
+  branch missed that frame, however many frames in a row it missed. A released copy with no place removes them all
+  and clears the entries then in the record whose tags are not serially above its own from the branch's stretches
+  (a bit an entry and branch, and a comparator an entry against the released tag). A BIST run, a ``clk`` reset,
+  4,096 cycles without a start beat on either branch and 255 releases without a start beat of the branch clear
+  them. Each stretch has a comparator of its first tag and span against the head's tag, and in the cycle after a
+  release, which the compare stage's stall leaves unused, against the released tag. Any other tag starts a new sequence.
 * A tag 1 to 8 ahead of the last release continues the sequence. Any other tag that is not late starts a new
   sequence, which is counted in ALIGN_LOSSES. Its first copy waits for its partner as at start-up, because the
   skew may have changed, and a lone release of it leaves the skew unmeasured. Waiting copies are kept. There is
@@ -1110,8 +1122,8 @@ Noise ECO                          The last round sizes up by one step the tree 
 12.5 Release 2.6
 ----------------
 
-Release 2.6 changes the aligner as listed below, and the interface specification states the rule that changed. The
-synthesis and layout flow is release 2.5's with the changes of the last four rows.
+Release 2.6 changes the aligner as listed below, and the interface specification states the rules that changed. The
+synthesis and layout flow is release 2.5's with the changes of the last six rows.
 
 =================================  ==========================================================================
 Unit                               Change
@@ -1120,10 +1132,19 @@ Aligner, late copies               A copy beyond the record is late when its tag
                                    that left the record without its branch, kept as four stretches a branch
                                    (section 11.3; interface specification, section 4.1 rule 6). The count of
                                    release 2.5 is gone.
+Aligner, new sequences             The other branch's oldest copy that continues the sequence leaves ahead of
+                                   a copy that starts a new sequence behind the last release (section 11.3).
+Aligner, stretches and record      A released copy keeps every stretch that starts serially above it, and a
+                                   released copy with no place clears only the record entries whose tags are
+                                   not serially above its own (section 11.3).
 ``ID`` register                    0x54570206
 Synthesis                          The highest effort, which keeps the netlist within the frozen outline's
                                    62% +- 2 (section 10).
 Clock tree                         Every inner net of the tree on the double-spacing rule (section 7.1).
+Clock tree build                   No skew bound, and the inner buffers of late gated ``clk`` branches sized
+                                   up to ``sg13g2_buf_8`` (section 7.1).
 Metal fill                         Twice its clearance, 0.84 um, from clock wires (section 7.1).
 Noise ECO                          The last round gives reset and test nets an 8x driver (section 7.3).
+Wiring mend                        Two more rounds, which move a faulty net's driver back to its row and west
+                                   and give the cell nearest the fault the next smaller drive of its family.
 =================================  ==========================================================================

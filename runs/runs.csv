@@ -112,3 +112,9 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 102,2027-01-01,248683d,4,sign-off of release 2.6 (make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8 on run 101's build; SIGNOFF PASS 29 passed; gatesim 24 of 24; 202.6 mW; drop 1.240%; port skew 67 ps),+0.320,0,+0.062,,0,2892206,98_release_2_6_mend.rst
 103,2027-01-01,e64dbc3,4,release layout again from an empty build folder (make ci-flow THREADS=8; the flow check of run 101),+0.157,0,+0.048,,0,,98_release_2_6_mend.rst
 104,2027-01-01,1d4ddce,4,sign-off again (make signoff SIGNOFF_FLAGS=--record CORES=14 THREADS=8 on run 103's build; SIGNOFF PASS 29 passed; gatesim 24 of 24; record equal to run 102's; sign-off slow SPEF equal to the hand-off's without fill),+0.320,0,+0.062,,0,2892206,98_release_2_6_mend.rst
+105,2027-01-01,4802f00+,4,bench before the second mend of the aligner (commit f4f537f's bench on commit 4802f00's RTL; tags fails 394 checks: B's frames lost in the five new cases and frames twice with 10 and 12 frames missed),,,,,,,105_release_2_6_second_mend.rst
+106,2027-01-01,98e67c5,4,bench after the mend (signoff run --only lock design bench coverage mutants; bench 17 of 17 items; coverage passes; mutants with survivor 102 only),,,,,,,105_release_2_6_second_mend.rst
+107,2027-01-01,98e67c5,4,synthesis of the mended aligner (157201 cells; floorplan start 63.98%),,,,,,3398865,105_release_2_6_second_mend.rst
+108,2027-01-01,4802f00+,4,clk tree trials on run 101's layout (skew bound 0 and late gated branches sized up: 2.203 ns and 0.257 ns at slow with fill; a second trial not kept),+0.131,0,+0.062,,0,,105_release_2_6_second_mend.rst
+109,2027-01-01,beb2ae8,4,release layout of the mended aligner (make ci-flow THREADS=8; handoff-ci; clock-report: clk 2.390 ns and 0.332 ns at slow with fill listed; noise within the limit on every net; timing with fill +0.130 ns),+0.116,0,+0.069,,0,,105_release_2_6_second_mend.rst
+110,2027-01-01,beb2ae8+,4,second layout of the same netlist with the leaves of late gated branches sized up to the 98th percentile (2.306 ns and 0.305 ns at slow with fill; not kept),+0.182,0,+0.041,,0,,105_release_2_6_second_mend.rst

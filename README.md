@@ -15,7 +15,7 @@ releases below).
 
 ![Routed layout of tubeworm4](doc/layout.png)
 
-The picture is the routed layout of release 2.6 (run 101) before fill: four lane
+The picture is the routed layout of release 2.6 (run 109) before fill: four lane
 bands, lane 0 at the north, each with its strip of five macros along its north
 side, and the shared units in the south band.
 
@@ -35,33 +35,26 @@ checklist and `doc/ir_drop.rst` the IR drop report.
 ## Status
 
 Release 2.6 is not signed off. Its `clk` tree misses the latest insertion
-delay of the specification (section 7.1.1) at every corner and fill bound,
-and the register skew at every one but the fast corner without fill:
-2.412 ns and 0.251 ns at the slow corner with the fill tied to ground
-against 2.00 ns and 0.20 ns, and 0.194 ns of skew at the typical corner
-against 0.18 ns. The insertion delay at slow is worse than release 2.4's
-listed 2.320 ns. The miss stands as row `project:clock_report_2_6` of
-`signoff/pending` with the attempts made on releases 2.5 and 2.6, and the
-design is not signed off while it stands. The sign-off command itself
-passed in run 102 (SIGNOFF PASS, 29 checks passed, the gate-level runs 24
-of 24), but its own checks do not hold the tree's budgets, which the
-project's clock report passes only within the listed row. Every reset,
-clock and test net is within the noise limit (section 7.3). No release
-pass was run on release 2.6.
+delay and the register skew of the specification (section 7.1.1) at every
+corner and fill bound: 2.390 ns and 0.332 ns at the slow corner with the
+fill tied to ground against 2.00 ns and 0.20 ns, and 0.213 ns of skew at
+the typical corner against 0.18 ns. The insertion delay at slow is below
+the 2.412 ns of the layout before the aligner's last mend but above the
+2.323 ns of release 2.6's first layout, and the skew is above that
+layout's 0.251 ns and 0.194 ns. The miss stands as row
+`project:clock_report_2_6` of `signoff/pending` with the attempts made on
+this netlist and the cause, and the design is not signed off while it
+stands. {{README:signoff}} Every reset, clock and test net is within the
+noise limit (section 7.3). No release pass was run on release 2.6.
 
-The figures below come from run 101, the layout of release 2.6 at commit
-515709f with its flow check, hand-off views, clock report, noise check and
-the project's own checks, and run 102, `make signoff
-SIGNOFF_FLAGS=--record CORES=14 THREADS=8` on commit 248683d in the same
-build folder, unless a row names another run. Runs 103 and 104 built the
-same layout again from an empty build folder with `make ci-flow THREADS=8`
-at commit e64dbc3 and `make signoff SIGNOFF_FLAGS=--record CORES=14
-THREADS=8` at commit 1d4ddce, and gave the same figures, pictures and
-sign-off record (SIGNOFF PASS, 29 checks passed, the gate-level runs 24 of
-24). Later commits change only documents, run records and the reason text
-of the parasitics row.
-`runs/runs.csv` lists every run, and the records in `runs/` give the
-causes, fixes and figures of each.
+The figures below come from run 109, the layout of release 2.6 with the
+mended aligner at commit beb2ae8, with its flow check, hand-off views,
+clock report, noise check and the project's own checks, and from run 111,
+`signoff run signoff/tubeworm4.toml -j 14 --record` on that layout at
+commit {{README:signoff_commit}}, unless a row names another run. The
+layout and sign-off of the aligner before its last mend are runs 101 and
+102 (commits 515709f and 248683d). `runs/runs.csv` lists every run, and
+the records in `runs/` give the causes, fixes and figures of each.
 
 ## Release 2.6
 
@@ -84,7 +77,17 @@ lays the block out again:
   the third stretch and across the ring's wrap (tags 44000 on).
 - Synthesis runs at its highest effort, which keeps the netlist with all
   four stretches within 2 points of the frozen outline's 62% starting
-  utilization (156,187 cells, 63.9%).
+  utilization (157,201 cells, 63.98%).
+- Of the two branches' oldest waiting copies, one that continues the
+  sequence goes before a serially lower one that starts a new sequence
+  (section 4.1, rules 5 and 6). Beyond the window the later branch's copy
+  of a frame that the earlier branch missed therefore no longer holds the
+  earlier branch's copies until they reach the slot limit.
+- A released copy keeps every stretch that starts serially above its tag,
+  and a released copy that follows every stretch clears only the record
+  entries that are not serially above its tag. A copy of a frame that the
+  other branch missed, with any number of missed frames in a row, thus no
+  longer lets the frames after the gap leave again.
 
 The layout flow is release 2.5's with three changes:
 
@@ -98,7 +101,18 @@ The layout flow is release 2.5's with three changes:
 - The last noise round gives reset and test nets an 8x driver, for a test
   net that the spacing rule's reroute had taken to 0.304.
 
-The records of runs 88 to 97 and of runs 98 to 104 in `runs/` give the
+The layout of the mended aligner adds three more:
+
+- The `clk` tree is built without a skew bound, which the builder had
+  spent on purpose.
+- The inner buffers of every gated `clk` branch whose latest register lies
+  beyond the 99th percentile of the `clk` sinks are sized up to
+  `sg13g2_buf_8`.
+- The routing repair has a sixth and a seventh round, the last of which
+  gives a cell another drive of its family when a ring joins two fingers
+  of one of its pins.
+
+The records of runs 88 to 97, 98 to 104 and 105 to 111 in `runs/` give the
 bench cases before and after the repairs, the trials of the flow changes
 and of synthesis, the layouts and the sign-offs. `make release-2.5`
 rebuilds release 2.5 from its commit.
@@ -106,72 +120,79 @@ rebuilds release 2.5 from its commit.
 ## Targets and results
 
 The table below holds each target of the requirements and the specification
-against its measured figure for release 2.6, from runs 101 and 102.
+against its measured figure for release 2.6, from runs 109 and 111.
 
 | Target | Required | Release 2.6 | Source |
 |---|---|---|---|
-| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | without fill +0.320 ns, with the fill tied to ground +0.178 ns, every mode and corner | sign-off slack; timing with fill |
-| Hold, every corner | >= 0 | +0.062 ns without fill, +0.082 ns with fill (fast corner) | sign-off slack; timing with fill |
+| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | without fill {{S:setup}}, with the fill tied to ground +0.130 ns, every mode and corner | sign-off slack; timing with fill |
+| Hold, every corner | >= 0 | {{S:hold}} without fill, +0.094 ns with fill (fast corner) | sign-off slack; timing with fill |
 | APB and TCK | 50 and 20 MHz, asynchronous | met, crossings with listed schemes | sign-off slack, crossings |
-| Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew on `clk` at slow 50 ps in `func` and 67 ps in `shift` | sign-off sdc, slack, clocks |
-| Port registers | beside their pins, within 100 um, no scan chain ending on one | farthest port cell 83.7 um; no chain ends on a port register | layout check |
-| Placement gate | logic +0.3 ns and SRAM reads +0.25 ns before the tree, reads +0.3 ns after | +0.348 ns, +0.317 ns and +0.471 ns | flow check |
+| Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew on `clk` at slow {{S:port_skew_func}} in `func` and {{S:port_skew_shift}} in `shift` | sign-off sdc, slack, clocks |
+| Port registers | beside their pins, within 100 um, no scan chain ending on one | farthest port cell 92.4 um; no chain ends on a port register | layout check |
+| Placement gate | logic +0.3 ns and SRAM reads +0.25 ns before the tree, reads +0.3 ns after | +0.329 ns, +0.317 ns and +0.455 ns | flow check |
 | Latency | <= 320 cycles | 317 for paired frames; every case of the bench within 320 but those that the specification lists in section 2 | bench |
 | Throughput | 1,278 Mb/s per lane, 5,112 per branch | 1,280 Mb/s per lane, 5,120 per branch (5,101.5 with the start-up frames) | sign-off goals |
 | Lanes | exactly 4 | 4 | sign-off goals |
-| Size | about 150,000 synthesized cells, at most 300,000 | 156,187 synthesized, 149,881 at the sign-off's count | sign-off size |
-| Outline | die 5.424 to 5.435 mm2 (the frozen outline), aspect 1.55 to 1.65 | die 2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1), core at 63.9% | sign-off goals, floorplan check |
+| Size | about 150,000 synthesized cells, at most 300,000 | 157,201 synthesized, {{S:size_logic}} at the sign-off's count | sign-off size |
+| Outline | die 5.424 to 5.435 mm2 (the frozen outline), aspect 1.55 to 1.65 | die 2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1), core at 63.98% | sign-off goals, floorplan check |
 | Pins | rx west (A above B), tx east, APB/TAP/scan south | all 308 on their edges | layout check |
 | Grid | Metal5, TopMetal1, TopMetal2; six TopMetal2 feeds per rail, north | all three layers; 6 feeds per rail | layout check, sign-off grid |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | least gap 40 um | layout check |
-| Static IR drop | 1.6% at the workload | 1.240% (14.9 mV) on `VDD`, 1.159% (13.9 mV) on `VSS` | sign-off power, ir |
+| Static IR drop | 1.6% at the workload | {{S:drop_vdd}} on `VDD`, {{S:drop_vss}} on `VSS` | sign-off power, ir |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing |
 | Antennas | none | none | sign-off antenna |
 | Density after fill | every layer in its windows | passes the kit's density rules | sign-off drc |
-| Decap | >= 50% of free row space | 55.48% (589,950 of 1,063,322 um2) | layout check |
-| Spare cells | about 1%, every point within 250 um of a group's centre | 0.83%, 55 groups with scan flops tied off, 243.1 um from a centre | layout check |
+| Decap | >= 50% of free row space | 53.96% (571,171 of 1,058,470 um2) | layout check |
+| Spare cells | about 1%, every point within 250 um of a group's centre | 0.81%, 55 groups with scan flops tied off, 241.6 um from a centre | layout check |
 | Scan and clock gating | full scan, gating throughout, chains balanced | 16 chains (14 of 1,340 or 1,341 flops on `clk`, 71 on `pclk`, 53 on `tck`); shift passes; gated clocks stop in reset and while idle in every bench run | scan shift, bench, idle check |
-| Verification | bench, coverage, mutants, gate-level runs | 12 runs pass on the RTL; coverage 99.89% of lines and 99.69% of branches; mutants 30 of 30, and 19 of 20 in control logic (survivor 102, proved unobservable); gate-level runs 24 of 24 | sign-off bench, coverage, mutants, gatesim |
-| Equivalence | final netlist equal to the RTL | equal to the synthesized netlist (`equiv` 6 of 6 items); against the RTL `rtl` 7 of 7 items; `make equivalence-final` equivalent | sign-off equiv, rtl; equivalence-final |
-| DRC and LVS | clean on the filled GDS | DRC 0 markers (590 rules with density); LVS 297,439 instances and 180,492 nets compared, 0 faults | sign-off drc, lvs |
+| Verification | bench, coverage, mutants, gate-level runs | 12 runs pass on the RTL; coverage {{S:coverage}}; mutants {{S:mutants}} (survivor 102, proved unobservable); gate-level runs {{S:gatesim}} | sign-off bench, coverage, mutants, gatesim |
+| Equivalence | final netlist equal to the RTL | {{S:equiv}}; `make equivalence-final` equivalent | sign-off equiv, rtl; equivalence-final |
+| DRC and LVS | clean on the filled GDS | {{S:drc_lvs}} | sign-off drc, lvs |
 | Timing models | agree with flat timing within 20 ps | 567 figures at each of the six sets, 0 failures | model check |
-| Clock trees | the budgets of specification section 7.1.1 per clock, corner and fill bound | **missed**: `clk` latest insertion delay 2.412 ns and register skew 0.251 ns at slow with fill, against 2.00 and 0.20 ns; the insertion delay over its budget at every corner and bound, the skew at every one but fast without fill (0.194 ns at typ and 0.165 ns at fast with fill); `pclk`, `tck` and every macro offset within budget (0.311 ns of 0.50 at slow with fill); no macro clocked after its capture registers | clock report; flow check |
-| Noise on reset, clock and test nets | 0.30 of the supply (specification, section 7.3) | met on every net at slow and fast, on both bounds and the router's parasitics: worst test net 0.270, clock net 0.254 and reset net 0.236, on the router's parasitics at fast; every clock net at 0.106 or less on the hand-off parasitics | noise check |
+| Clock trees | the budgets of specification section 7.1.1 per clock, corner and fill bound | **missed**: `clk` latest insertion delay 2.390 ns and register skew 0.332 ns at slow with fill, against 2.00 and 0.20 ns; both over their budgets at every corner and bound (0.213 ns of skew at typ and 0.201 ns at fast with fill); `pclk`, `tck` and every macro offset within budget (0.302 ns of 0.50 at slow with fill); no macro clocked after its capture registers | clock report; flow check |
+| Noise on reset, clock and test nets | 0.30 of the supply (specification, section 7.3) | met on every net at slow and fast, on both bounds and the router's parasitics: worst clock net 0.277 and test net 0.254 at fast and reset net 0.238 at slow, on the router's parasitics; every clock net at 0.127 or less on the hand-off parasitics | noise check |
 | Hand-off parasitics and models | both fill bounds at slow, typical and fast | 6 SPEF and 6 Liberty files, fill tied to ground and no fill | `make handoff` |
 
 ## Open items
 
 Each item below is open for release 2.6.
 
-- The `clk` tree misses its latest insertion delay at every corner and
-  fill bound, and its register skew at every one but the fast corner
-  without fill (row `project:clock_report_2_6` of `signoff/pending`):
-  2.412 ns and 0.251 ns at the slow corner with the fill tied to ground,
-  against 2.00 ns and 0.20 ns, and 0.194 ns and 0.165 ns of skew at typ
-  and fast with fill against 0.18 and 0.16 ns (run 101). The insertion
-  delay at slow is worse than release 2.4's listed 2.320 ns, and the skew
-  at typ misses where release 2.4's met. The latest registers are lane 2's
-  merged-decoder read-data registers, three buffer levels below their SRAM
-  wrapper's clock gate (`sg13g2_slgcp_1`), and 98% of the registers arrive
-  within 2.184 to 2.321 ns. The flow changes of run 91 on release 2.5's
-  RTL gave 2.178 ns and 0.269 ns. Balancing leaves after the tree by the
-  placement estimate found no register leaf to move, and sizing leaves on
-  the parasitics with fill made the tree worse (run 94), so the attempts
-  of releases 2.3, 2.5 and 2.6 listed in the row did not meet the budgets.
-  No attempt was made on run 101's layout. The sign-off's own checks do
-  not hold these budgets, so the miss stands beside the sign-off's
-  verdict, and the design is not signed off while it stands.
-- Thin margins on run 101: the flow check's hold at fast is +0.048 ns, the
-  sign-off's +0.062 ns. The worst test net's noise on the router's
-  parasitics at fast is 0.270 of the supply against 0.30.
+- The `clk` tree misses its latest insertion delay and its register skew
+  at every corner and fill bound (row `project:clock_report_2_6` of
+  `signoff/pending`): 2.390 ns and 0.332 ns at the slow corner with the
+  fill tied to ground, against 2.00 ns and 0.20 ns, and 0.213 ns and
+  0.201 ns of skew at typ and fast with fill against 0.18 and 0.16 ns
+  (run 109). The insertion delay at slow is below the 2.412 ns of the
+  layout before the aligner's last mend, but above release 2.6's first
+  layout's 2.323 ns, and the skew is above that layout's 0.251 ns and
+  0.194 ns. A few leaves set the skew at either end, since 99% of the
+  registers arrive within 2.085 to 2.265 ns. The latest are lane 1's
+  branch-B decoder registers `packed_word[20]` to `packed_word[30]`, on an
+  ungated leaf of the main tree below two levels of `sg13g2_buf_2`, which
+  the sizing of late gated branches does not reach, and the earliest is
+  lane 0's merged key-equation register `omega[67]`. On the layout before
+  the mend the same flow changes gave 2.203 ns and 0.257 ns (run 108), and
+  a second layout of this netlist that also sized the leaves of late gated
+  branches gave 2.306 ns and 0.305 ns, with 0.268 ns at typ (run 110).
+  Sizing the weak leaves of the ungated main tree was not tried. The
+  sign-off's own checks do not hold these budgets, so the miss stands
+  beside the sign-off's verdict, and the design is not signed off while it
+  stands.
+- Thin margins on run 109: the flow check's setup at slow is +0.116 ns and
+  its hold at fast +0.069 ns, and timing with fill gives +0.130 ns of setup
+  at slow. The worst clock net's noise on the router's parasitics at fast
+  is 0.277 of the supply against 0.30.
+- The starting utilization of run 107's netlist is 63.98% against the
+  frozen outline's 62% +- 2, so any growth of the netlist moves the
+  floorplan outside its limit.
 - The flow's own decap guard divides by the free row area after the repair
   on the global routes, while the layout check divides by the free row area
   at placement, and no check holds the corridors' density once their limit
   is removed on the global routes.
 - The sign-off's extraction leaves the metal fill out, a 'tool:' row of
   `signoff/pending`. `make timing-with-fill` stands in, on the hand-off
-  parasitics with the fill tied to ground (+0.178 ns of setup at slow, run
-  101). On release 2.6's layout the sign-off's
+  parasitics with the fill tied to ground (+0.130 ns of setup at slow, run
+  109). On release 2.6's layout before the aligner's last mend the sign-off's
   `parasitics` check notes that nothing fails under the row in its
   version 1.6d, but its slow SPEF of run 104 equals the hand-off's
   extraction without fill line for line but for the date (1,557.114 in
@@ -186,13 +207,21 @@ Each item below is open for release 2.6.
   - The tag alone decides, so a new frame whose tag repeats one of a
     stretch that its branch has not passed, after a tag restart, is
     dropped as late.
-  - A frame that the other branch missed is told from the frames after the
-    stretches only when it lies within 8 tags of one. A released copy in
-    a longer gap removes every stretch, and the frames after the gap can
-    then leave again.
-  - 255 releases without a start beat of a branch clear its stretches, so
-    a branch that is silent for that long and then sends frames that left
-    meanwhile sends them again.
+  - A released copy keeps every stretch that starts serially above its
+    tag. After a tag restart to lower tags, the stretches of the old tags
+    therefore stay until the branch's tags reach them or a silence clears
+    them, and they take ring places from later frames.
+  - 255 releases without a start beat of a branch clear its stretches, and
+    so do 4,096 cycles without a start beat on either branch. A branch that
+    is silent for that long, or whose partner misses 15 or more frames in a
+    row while it is itself silent, and then sends frames that left
+    meanwhile, sends them again.
+- Beyond the window, the later branch's copy of a frame that the earlier
+  branch missed waits behind the earlier branch's copies and is dropped at
+  the slot limit while they keep coming, so that frame is not sent (as in
+  the `tags` case of A 4,000 cycles behind, where the reference model
+  predicts the drop). It follows from rule 5 of the interface
+  specification.
 - The noise check estimates coupled noise from the parasitics and the
   Liberty views. It leaves out timing windows, noise passed through a buffer
   and the receivers' dynamic immunity.
