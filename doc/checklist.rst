@@ -21,7 +21,8 @@ keeps within 2 points of the frozen outline's starting utilization.
 Release 2.6 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay and register skew
 at every corner and fill bound (Tubeworm-RSM specification and floorplan, section 7.1.1), with 2.390 ns and 0.332 ns
 at the slow corner with the fill tied to ground on run 109's layout against 2.00 ns and 0.20 ns, a listed miss.
-Every net is within the noise limit. The sign-off of run 109's layout is run 111, with {{S:verdict}}.
+Every net is within the noise limit. The sign-off of run 109's layout, run 111, ended unfinished for lack of memory
+after 14 of its checks had passed, and the last finished sign-off is run 102 on run 101's layout.
 
 Section 1.1 gives release 2.6's items with the runs that measured them, section 1.2 those of release 2.5, section
 1.3 those of release 2.4 and section 1.4 those of release 2.3. Section 1.5 and sections 2 to 11 are release 2.0's
@@ -32,7 +33,7 @@ items on release 2.0's layout, whose figures name release 2.0's runs, and sectio
 
 The release layout of release 2.6 is the final layout of run 109, which the flow of commit beb2ae8 builds from the
 RTL of commit 98e67c5. The runs of release 2.6 follow, and the run records of runs 88 to 97, of runs 98 to 104 and
-of runs 105 to 111 give their causes and figures.
+of runs 105 to 112 give their causes and figures.
 
 =====  ==============  ==============================================================================================
 Run    Commit          What it ran
@@ -84,7 +85,10 @@ Run    Commit          What it ran
 110    beb2ae8+        a second layout of the same netlist with the late branches' leaves sized up to the 98th
                        percentile: ``clk`` 2.306 ns and 0.305 ns at slow and 0.268 ns of skew at typ with fill; not
                        kept
-111    beb2ae8         ``signoff run signoff/tubeworm4.toml -j 14 --record`` on run 109's build: {{S:verdict}}
+111    beb2ae8         ``signoff run signoff/tubeworm4.toml -j 14 --record`` on run 109's build:
+                       ended for lack of memory after 14 checks had passed, no verdict
+112    beb2ae8+        a third layout of the same netlist with every tree buffer weaker than drive 8 above a late
+                       register sized up: the flow check failed with setup -0.238 ns at slow; not kept
 =====  ==============  ==============================================================================================
 
 No release pass and no CI trial on a fresh clone were run on release 2.6. The items of release 2.6 follow.
@@ -101,14 +105,16 @@ No release pass and no CI trial on a fresh clone were run on release 2.6. The it
    * - Sign-off
      - ``signoff run``
      - SIGNOFF PASS
-     - {{S:verdict}}. Gate-level runs {{S:gatesim}}, DRC {{S:drc}}, LVS {{S:lvs}}, coverage {{S:coverage}},
-       mutants {{S:mutants}}
+     - no verdict: run 111 ended for lack of memory after 14 checks had passed (``lock``, ``design``,
+       ``size``, ``placement``, ``structure``, ``grid``, ``antenna``, ``macros``, ``crossings``, ``equiv``,
+       ``electrical``, ``parasitics``, ``slack`` and ``corners``). Coverage 99.89% of lines and 99.69% of
+       branches and mutants 30 of 30 and 19 of 20 in run 106. Gate-level runs, DRC and LVS not finished
      - 111
    * - Timing
      - sign-off ``slack``, without fill
      - no negative slack in either mode at slow and fast
-     - ``func`` setup {{S:setup}} at slow and hold {{S:hold}} at fast, ``shift`` hold {{S:hold_shift}}, port
-       skew {{S:port_skew_shift}}
+     - ``func`` setup +0.283 ns at slow and hold +0.067 ns at fast, ``shift`` hold +0.098 ns. The port skew
+       was not measured, as the ``clocks`` check did not finish
      - 111
    * - Timing with fill
      - ``make timing-with-fill``
@@ -119,7 +125,7 @@ No release pass and no CI trial on a fresh clone were run on release 2.6. The it
    * - Power and static drop
      - sign-off ``power``, ``ir``
      - drop at most 1.6% at the workload
-     - {{S:power}} at the workload at typ. Drop {{S:drop_vdd}} on ``VDD`` and {{S:drop_vss}} on ``VSS``
+     - not measured, as the ``power`` and ``ir`` checks did not finish in run 111
      - 111
    * - Layout targets
      - ``make check-layout``

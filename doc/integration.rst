@@ -41,18 +41,18 @@ section are those of run 111. The sections
 after this one give the figures of release 2.4's layout (run 79) and its sign-off (run 80) where they name those
 runs: their tables of pins, bands, chains, spares, supply currents and port timing were not read again from release
 2.6's layout, which keeps the same outline, pins, grid and chains. The run records of runs 88 to 97, of runs 98
-to 104 and of runs 105 to 111 give release 2.6's layouts, and the run record of runs 77 to 80 those of release 2.4.
+to 104 and of runs 105 to 112 give release 2.6's layouts, and the run record of runs 77 to 80 those of release 2.4.
 
-Release 2.6 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay and register
-skew at every corner and bound (Tubeworm-RSM specification and floorplan, section 7.1.1), with 2.390 ns and
-0.332 ns at the slow corner with the fill tied to ground against 2.00 ns and 0.20 ns, a listed miss after the
-attempts of section 6.2. Every reset, clock and test net lies within the noise limit (section 6.3). The macro offset
-is 0.302 ns of 0.50 ns. The timing with the fill tied to ground gives setup +0.130 ns at slow and hold +0.094 ns at
-fast. The sign-off of run 111 gives {{S:verdict}}, with the gate-level runs {{S:gatesim}}, setup {{S:setup}} at
-slow and hold {{S:hold}} at fast without fill, a port skew on ``clk`` of {{S:port_skew_func}} in ``func`` and
-{{S:port_skew_shift}} in ``shift`` at slow, {{S:power}} at the workload and a static drop of {{S:drop_vdd}} on
-``VDD`` and {{S:drop_vss}} on ``VSS``. The decap covers 53.96% of the free row area, the farthest port cell
-(``tx_status[17]``) lies 92.4 um from its pin, and the layout check passed all 12 checks in run 109.
+Release 2.6 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay and register skew
+at every corner and bound (Tubeworm-RSM specification and floorplan, section 7.1.1), with 2.390 ns and 0.332 ns at
+the slow corner with the fill tied to ground against 2.00 ns and 0.20 ns, a listed miss after the attempts of
+section 6.2. Every reset, clock and test net lies within the noise limit (section 6.3). The macro offset is 0.302 ns
+of 0.50 ns. The timing with the fill tied to ground gives setup +0.130 ns at slow and hold +0.094 ns at fast. The
+sign-off of run 111 ended unfinished for lack of memory after 14 of its checks had passed, with setup +0.283 ns at
+slow and hold +0.067 ns at fast without fill, so it gives no verdict, and its gate-level runs, port skew, power,
+drop, DRC and LVS were not measured. The last finished sign-off is run 102 on run 101's layout. The decap covers
+53.96% of the free row area, the farthest port cell (``tx_status[17]``) lies 92.4 um from its pin, and the layout
+check passed all 12 checks in run 109.
 
 2 Hand-off views
 ================
@@ -576,15 +576,15 @@ with fill is below the 2.412 ns of release 2.6's earlier layout (run 101) but be
 register skew of 0.332 ns at slow and 0.213 ns at typ with fill is above run 101's 0.251 ns and 0.194 ns. Release
 2.6 lists these misses in row ``project:clock_report_2_6`` of ``signoff/pending``, and the clock report passes
 within that row. The latest registers are lane 1's branch-B decoder registers ``packed_word[20]`` to
-``packed_word[30]`` (2.367 to 2.390 ns at slow with fill), on an ungated leaf of the main tree below two levels of ``sg13g2_buf_2``. The earliest is lane 0's
-merged key-equation register ``omega[67]`` (2.058 ns), and 99% of the registers arrive between 2.085 and 2.265 ns,
+``packed_word[30]`` (2.367 to 2.390 ns at slow with fill), on an ungated leaf of the main tree below two levels of
+``sg13g2_buf_2``. The earliest is lane 0's merged key-equation register ``omega[67]`` (2.058 ns), and 99% of the registers arrive between 2.085 and 2.265 ns,
 so a few weak leaves at either end set the skew. The row gives the attempts made on releases 2.5 and 2.6. The
 ``pclk`` and ``tck`` trees and every macro offset lie within their budgets, and no macro is clocked after its
 capture registers.
 
 The sign-off's ``clocks`` check measures the spread of the port registers and the clock slew on the sign-off's own
-parasitics. In run 111 it gives a port skew of {{S:port_skew_shift}} (``clk`` in ``shift`` at slow) and
-{{S:port_skew_func}} in ``func``. In run 80 it passed its 22 items with a port skew of 77 ps (``clk`` in ``shift``
+parasitics. It did not finish in run 111. In run 102, on run 101's layout, it gave a port skew of 67 ps (``clk`` in
+``shift`` at slow) and 50 ps in ``func``. In run 80 it passed its 22 items with a port skew of 77 ps (``clk`` in ``shift``
 at slow, 71 ps in ``func``) and a clock skew of 0.212 ns.
 
 6.3 Noise on reset, clock and test nets
@@ -1079,7 +1079,7 @@ The following is open for release 2.6.
   The attempts on the tree of releases 2.3, 2.5 and 2.6 are given in row ``project:clock_report_2_6``, and
   a trunk laid out from the floorplan was tried in earlier trial layouts and broke targets held from release 2.0, so
   the tree stays the tree builder's.
-* The flow's hold at fast is +0.069 ns on release 2.6's layout (run 109), and the sign-off's {{S:hold}} (run 111).
+* The flow's hold at fast is +0.069 ns on release 2.6's layout (run 109), and the sign-off's +0.067 ns (run 111).
 * No capture mode is constrained or timed (``test_mode`` 1 with ``scan_en`` 0), and no test patterns have been
   generated, so there is no stuck-at coverage. A pattern generator must treat the 165 spare flops as flops that scan
   neither loads nor reads.

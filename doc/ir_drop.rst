@@ -12,26 +12,26 @@ down through Metal5 to the Metal1 rails of the rows and to the supply pins of th
 a static drop of 2% per rail at 1.25 times the peak workload's power, which is 1.6% (19.2 mV) at the workload's own
 power (Tubeworm-RSM specification and floorplan, section 5).
 
-The figures of this section are those of release 2.6's layout, the final layout of run 109, and come from its
-sign-off, run 111. Run 109 built that layout with ``make ci-flow THREADS=8`` at commit beb2ae8, and run 111 called
-``signoff run signoff/tubeworm4.toml -j 14 --record`` in the build folder of run 109, with {{S:verdict}}. Its
-``power`` and ``ir`` checks take the power and the drop over the window in which every decoder of every lane is
-busy, as commit e71ce3b set them. The sections after this one give release 2.4's figures (runs 79 and 80) where they
-name those runs. Their tables were not read again from release 2.6's layout, which keeps release 2.4's grid, outline
-and supply pins.
+The layout of release 2.6 is the final layout of run 109, whose sign-off is run 111. Run 109 built that layout with
+``make ci-flow THREADS=8`` at commit beb2ae8, and run 111 called ``signoff run signoff/tubeworm4.toml -j 14
+--record`` in the build folder of run 109, and ended unfinished for lack of memory after 14 of its checks had
+passed, before its ``power`` and ``ir`` checks. Those checks take the power and the drop over the window in which
+every decoder of every lane is busy, as commit e71ce3b set them. The sections after this one give release 2.4's
+figures (runs 79 and 80) where they name those runs. Their tables were not read again from release 2.6's layout,
+which keeps release 2.4's grid, outline and supply pins.
 
 Release 2.6 is not signed off. Its ``clk`` tree misses the specification's latest insertion delay and register skew
 at every corner and bound (Tubeworm-RSM specification and floorplan, section 7.1.1), with 2.390 ns and 0.332 ns at
 the slow corner with the fill tied to ground on run 109's layout against 2.00 ns and 0.20 ns, a listed miss.
 
-At the workload release 2.6 draws {{S:power}} at the typical corner, and its worst static drop is {{S:drop_vdd}} on
-``VDD`` and {{S:drop_vss}} on ``VSS`` (run 111), against the 1.6% (19.2 mV) that the limit leaves at the workload's
-own power. Release 2.0's figures appear only where their runs are named. They come from its release run, run 25,
-``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 6336018 with an empty build folder, which ended
-in SIGNOFF PASS, and from runs 15 and 17 on its first layout (section 9). Release 2.2's figures are given in the run
-record of runs 62 to 66, release 2.3's in the run record of runs 69 to 76, release 2.4's in that of runs 77 to 80,
-release 2.5's in that of runs 81 to 87 and those of release 2.6's earlier layout (run 101) in that of runs 98 to
-104.
+The power and the static drop of run 109's layout were therefore not measured. On run 101's layout release 2.6 drew
+202.6 mW at the typical corner, and its worst static drop was 1.240% on ``VDD`` and 1.159% on ``VSS`` (run 102),
+against the 1.6% (19.2 mV) that the limit leaves at the workload's own power. Release 2.0's figures appear only
+where their runs are named. They come from its release run, run 25, ``make signoff SIGNOFF_FLAGS=--record`` on a
+fresh clone of commit 6336018 with an empty build folder, which ended in SIGNOFF PASS, and from runs 15 and 17 on
+its first layout (section 9). Release 2.2's figures are given in the run record of runs 62 to 66, release 2.3's in
+the run record of runs 69 to 76, release 2.4's in that of runs 77 to 80, release 2.5's in that of runs 81 to 87 and
+those of release 2.6's earlier layout (run 101) in that of runs 98 to 104.
 
 2 Power grid
 ============

@@ -1,5 +1,5 @@
 =====================================================================================
-Runs 105 to 111: release 2.6, a new sequence behind the last release and long gaps
+Runs 105 to 112: release 2.6, a new sequence behind the last release and long gaps
 =====================================================================================
 
 Two faults of release 2.6's aligner lost or repeated frames in legal traffic with one branch beyond the window. These
@@ -67,8 +67,8 @@ The netlist of commit 98e67c5 has 157,201 cells and 3,398,865 um2, against 156,1
 515709f. The record's 16 comparators cost most of the growth. The floorplan starts at 63.98% (3,342,234 um2 of cells
 and macros in a 5,223,647 um2 core), within 2 points of the frozen outline's 62%.
 
-3 The ``clk`` tree (runs 108 to 110)
-====================================
+3 The ``clk`` tree (runs 108 to 110 and 112)
+============================================
 
 The latest registers of run 101 lay below clock gates whose branches the tree builder had made one buffer level
 deeper than the rest, behind a first buffer of drive 2. Run 108 tried the tree on run 101's layout at commit 4802f00,
@@ -134,19 +134,47 @@ skew grew at both ends. The latest registers are lane 1's branch-B decoder regis
 levels of ``sg13g2_buf_2`` with 7 and 5 loads. The earliest register is lane 0's merged key-equation register
 ``omega[67]`` (2.058 ns), below that unit's clock gate and buffers of drive 8 and 16. 99% of the registers lie
 within 2.085 to 2.265 ns. The sizing of gated branches does not reach the weak leaves of the main tree, and sizing
-them was not tried. Row ``project:clock_report_2_6`` lists the figures of run 109 (commit d58f1b9).
+them as well broke setup (run 112 below). Row ``project:clock_report_2_6`` lists the figures of run 109 (commit d58f1b9).
 
 Run 110 was a second layout of the same netlist in a build folder of its own, with the sizing extended to the 98th
 percentile and to the leaf buffers of the late branches. It sized 222 buffers, most of them leaves of drive 4 in
 large decoder branches, and made those registers early: 2.306 ns of insertion delay but 0.305 ns of register skew at
 slow with fill, and 0.268 ns at typ with fill. It was not kept.
 
+Run 112 was a third layout of the same netlist at ``THREADS=4`` in that folder, aimed at the cause of run 109's
+latest registers. After the sizing of gated branches it sized up to ``sg13g2_buf_8`` every tree buffer of drive 1,
+2 or 4 above a register past the 99th percentile, gated or not, which took 14 buffers. The flow check failed with
+setup -0.238 ns at slow, since the registers below those leaves now capture earlier than the paths into them allow,
+so the layout was not kept and its hand-off views and clock report were not made.
+
 4 Sign-off (run 111)
 ====================
 
-RUN111
+Run 111 is ``signoff run signoff/tubeworm4.toml -j 14 --record`` in run 109's build folder at commit beb2ae8,
+started while the project's checks of run 109 ran beside it. After 47 minutes the kernel ended it for lack of
+memory (exit status 137, 17 GB resident in the sign-off's own process), while the layout of run 112 and its hand-off
+views ran beside it in another build folder. By then 14 checks had passed and none had failed. It was not started
+again, since a whole sign-off takes about two hours and the continuous integration of these commits needs the time
+left. Runs beside a sign-off must leave it its memory.
+
+::
+
+    PASS  equiv        6 of 6 items passed, 1710 s
+    PASS  electrical   19 of 19 items passed, 2015 s
+    PASS  slack        39 of 39 items passed, 2033 s
+    PASS  corners      12 of 12 items passed, 2033 s
+
+The ``slack`` check gives setup +0.283 ns at slow, from the aligner's head tag to its ``held_alone`` mark, and hold
++0.067 ns at fast, into lane 1's deskew SRAM (``make worst-paths`` on the unfinished run). The ``lock``, ``design``,
+``size``, ``placement``, ``structure``, ``grid``, ``antenna``, ``macros``, ``crossings`` and ``parasitics`` checks
+passed as well. The ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``rtl``, ``clocks``, ``sdc``,
+``constrained``, ``exceptions``, ``routing``, ``drc``, ``lvs``, ``power`` and ``ir`` checks did not finish, so
+run 109's layout is not signed off, and no sign-off record was written. The bench, coverage and mutants of the same
+RTL passed in run 106. The last finished sign-off is run 102 on run 101's layout.
 
 5 Not run
 =========
 
-No release pass and no CI trial on a fresh clone were run. The kit's extra DRC rules and dynamic drop were not run.
+No release pass and no CI trial on a fresh clone were run. The gate-level runs of the mended aligner's netlists,
+DRC, LVS, power and drop of run 109's layout were not run to the end (run 111). The kit's extra DRC rules and dynamic
+drop were not run. The other bench runs were not run on the aligner before the mend (run 105).

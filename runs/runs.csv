@@ -118,3 +118,5 @@ run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 108,2027-01-01,4802f00+,4,clk tree trials on run 101's layout (skew bound 0 and late gated branches sized up: 2.203 ns and 0.257 ns at slow with fill; a second trial not kept),+0.131,0,+0.062,,0,,105_release_2_6_second_mend.rst
 109,2027-01-01,beb2ae8,4,release layout of the mended aligner (make ci-flow THREADS=8; handoff-ci; clock-report: clk 2.390 ns and 0.332 ns at slow with fill listed; noise within the limit on every net; timing with fill +0.130 ns),+0.116,0,+0.069,,0,,105_release_2_6_second_mend.rst
 110,2027-01-01,beb2ae8+,4,second layout of the same netlist with the leaves of late gated branches sized up to the 98th percentile (2.306 ns and 0.305 ns at slow with fill; not kept),+0.182,0,+0.041,,0,,105_release_2_6_second_mend.rst
+111,2027-01-01,beb2ae8,4,sign-off of run 109's layout (signoff run --record -j 14; ended for lack of memory after 14 checks passed while run 112 ran beside it: setup +0.283 ns and hold +0.067 ns; gatesim drc lvs power ir clocks routing not finished),+0.283,0,+0.067,,,,105_release_2_6_second_mend.rst
+112,2027-01-01,beb2ae8+,4,third layout of the same netlist with every tree buffer weaker than drive 8 above a register past the 99th percentile sized up (14 buffers; flow check setup -0.238 ns at slow; not kept),-0.238,,+0.041,,0,,105_release_2_6_second_mend.rst

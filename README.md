@@ -44,14 +44,16 @@ the 2.412 ns of the layout before the aligner's last mend but above the
 layout's 0.251 ns and 0.194 ns. The miss stands as row
 `project:clock_report_2_6` of `signoff/pending` with the attempts made on
 this netlist and the cause, and the design is not signed off while it
-stands. {{README:signoff}} Every reset, clock and test net is within the
+stands. The sign-off of this layout, run 111, did not finish. The kernel ended it for lack of memory after 14 of its checks had passed (`lock`, `design`, `size`, `placement`, `structure`, `grid`, `antenna`, `macros`, `crossings`, `equiv`, `electrical`, `parasitics`, `slack` and `corners`), so it gives no verdict. The last finished sign-off is run 102 (SIGNOFF PASS, 29 checks passed) on the layout of the aligner before its last mend (run 101, commits 515709f and 248683d). Every reset, clock and test net is within the
 noise limit (section 7.3). No release pass was run on release 2.6.
 
 The figures below come from run 109, the layout of release 2.6 with the
 mended aligner at commit beb2ae8, with its flow check, hand-off views,
-clock report, noise check and the project's own checks, and from run 111,
+clock report, noise check and the project's own checks, and from the checks of run 111,
 `signoff run signoff/tubeworm4.toml -j 14 --record` on that layout at
-commit {{README:signoff_commit}}, unless a row names another run. The
+commit beb2ae8, that finished before it ended. A row whose sign-off
+check did not finish gives run 102's figure of the layout before the mend
+and says so. The
 layout and sign-off of the aligner before its last mend are runs 101 and
 102 (commits 515709f and 248683d). `runs/runs.csv` lists every run, and
 the records in `runs/` give the causes, fixes and figures of each.
@@ -112,7 +114,7 @@ The layout of the mended aligner adds three more:
   gives a cell another drive of its family when a ring joins two fingers
   of one of its pins.
 
-The records of runs 88 to 97, 98 to 104 and 105 to 111 in `runs/` give the
+The records of runs 88 to 97, 98 to 104 and 105 to 112 in `runs/` give the
 bench cases before and after the repairs, the trials of the flow changes
 and of synthesis, the layouts and the sign-offs. `make release-2.5`
 rebuilds release 2.5 from its commit.
@@ -124,30 +126,30 @@ against its measured figure for release 2.6, from runs 109 and 111.
 
 | Target | Required | Release 2.6 | Source |
 |---|---|---|---|
-| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | without fill {{S:setup}}, with the fill tied to ground +0.130 ns, every mode and corner | sign-off slack; timing with fill |
-| Hold, every corner | >= 0 | {{S:hold}} without fill, +0.094 ns with fill (fast corner) | sign-off slack; timing with fill |
+| Core clock, slow 1.08 V 125 C with 5% OCV, fill extracted | 160 MHz | without fill +0.283 ns, with the fill tied to ground +0.130 ns, every mode and corner | sign-off slack; timing with fill |
+| Hold, every corner | >= 0 | +0.067 ns without fill, +0.094 ns with fill (fast corner) | sign-off slack; timing with fill |
 | APB and TCK | 50 and 20 MHz, asynchronous | met, crossings with listed schemes | sign-off slack, crossings |
-| Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew on `clk` at slow {{S:port_skew_func}} in `func` and {{S:port_skew_shift}} in `shift` | sign-off sdc, slack, clocks |
+| Port budgets | rx 2.8 ns in, tx 2.5 ns out, APB 10 ns | met; port skew on `clk` at slow not measured, as the sign-off's `clocks` check did not finish in run 111 (50 ps in `func` and 67 ps in `shift` on run 101's layout, run 102) | sign-off sdc, slack, clocks |
 | Port registers | beside their pins, within 100 um, no scan chain ending on one | farthest port cell 92.4 um; no chain ends on a port register | layout check |
 | Placement gate | logic +0.3 ns and SRAM reads +0.25 ns before the tree, reads +0.3 ns after | +0.329 ns, +0.317 ns and +0.455 ns | flow check |
 | Latency | <= 320 cycles | 317 for paired frames; every case of the bench within 320 but those that the specification lists in section 2 | bench |
 | Throughput | 1,278 Mb/s per lane, 5,112 per branch | 1,280 Mb/s per lane, 5,120 per branch (5,101.5 with the start-up frames) | sign-off goals |
 | Lanes | exactly 4 | 4 | sign-off goals |
-| Size | about 150,000 synthesized cells, at most 300,000 | 157,201 synthesized, {{S:size_logic}} at the sign-off's count | sign-off size |
+| Size | about 150,000 synthesized cells, at most 300,000 | 157,201 synthesized, within the sign-off's `size` limits (run 111) | sign-off size |
 | Outline | die 5.424 to 5.435 mm2 (the frozen outline), aspect 1.55 to 1.65 | die 2,931.36 x 1,852.20 um (5.429 mm2, 1.583:1), core at 63.98% | sign-off goals, floorplan check |
 | Pins | rx west (A above B), tx east, APB/TAP/scan south | all 308 on their edges | layout check |
 | Grid | Metal5, TopMetal1, TopMetal2; six TopMetal2 feeds per rail, north | all three layers; 6 feeds per rail | layout check, sign-off grid |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | least gap 40 um | layout check |
-| Static IR drop | 1.6% at the workload | {{S:drop_vdd}} on `VDD`, {{S:drop_vss}} on `VSS` | sign-off power, ir |
+| Static IR drop | 1.6% at the workload | not measured, as the sign-off's `ir` check did not finish in run 111 (1.240% on `VDD` and 1.159% on `VSS` on run 101's layout, run 102) | sign-off power, ir |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing |
 | Antennas | none | none | sign-off antenna |
 | Density after fill | every layer in its windows | passes the kit's density rules | sign-off drc |
 | Decap | >= 50% of free row space | 53.96% (571,171 of 1,058,470 um2) | layout check |
 | Spare cells | about 1%, every point within 250 um of a group's centre | 0.81%, 55 groups with scan flops tied off, 241.6 um from a centre | layout check |
 | Scan and clock gating | full scan, gating throughout, chains balanced | 16 chains (14 of 1,340 or 1,341 flops on `clk`, 71 on `pclk`, 53 on `tck`); shift passes; gated clocks stop in reset and while idle in every bench run | scan shift, bench, idle check |
-| Verification | bench, coverage, mutants, gate-level runs | 12 runs pass on the RTL; coverage {{S:coverage}}; mutants {{S:mutants}} (survivor 102, proved unobservable); gate-level runs {{S:gatesim}} | sign-off bench, coverage, mutants, gatesim |
-| Equivalence | final netlist equal to the RTL | {{S:equiv}}; `make equivalence-final` equivalent | sign-off equiv, rtl; equivalence-final |
-| DRC and LVS | clean on the filled GDS | {{S:drc_lvs}} | sign-off drc, lvs |
+| Verification | bench, coverage, mutants, gate-level runs | 12 runs pass on the RTL; coverage 99.89% of lines and 99.69% of branches; mutants 30 of 30, and 19 of 20 in control logic (survivor 102, proved unobservable), both run 106; gate-level runs not finished in run 111 (24 of 24 on run 101's netlists, run 102) | sign-off bench, coverage, mutants, gatesim |
+| Equivalence | final netlist equal to the RTL | equal to the synthesized netlist (`equiv` 6 of 6 items, run 111); the sign-off's `rtl` check did not finish; `make equivalence-final` equivalent | sign-off equiv, rtl; equivalence-final |
+| DRC and LVS | clean on the filled GDS | not run on run 109's layout, as the sign-off's `drc` and `lvs` checks did not finish in run 111 (DRC 0 markers and LVS 0 faults on run 101's layout, run 102) | sign-off drc, lvs |
 | Timing models | agree with flat timing within 20 ps | 567 figures at each of the six sets, 0 failures | model check |
 | Clock trees | the budgets of specification section 7.1.1 per clock, corner and fill bound | **missed**: `clk` latest insertion delay 2.390 ns and register skew 0.332 ns at slow with fill, against 2.00 and 0.20 ns; both over their budgets at every corner and bound (0.213 ns of skew at typ and 0.201 ns at fast with fill); `pclk`, `tck` and every macro offset within budget (0.302 ns of 0.50 at slow with fill); no macro clocked after its capture registers | clock report; flow check |
 | Noise on reset, clock and test nets | 0.30 of the supply (specification, section 7.3) | met on every net at slow and fast, on both bounds and the router's parasitics: worst clock net 0.277 and test net 0.254 at fast and reset net 0.238 at slow, on the router's parasitics; every clock net at 0.127 or less on the hand-off parasitics | noise check |
@@ -157,6 +159,10 @@ against its measured figure for release 2.6, from runs 109 and 111.
 
 Each item below is open for release 2.6.
 
+- The sign-off of run 109's layout (run 111) did not finish, so that
+  layout is not signed off. Its gate-level runs, DRC, LVS, power, drop and
+  port skew were not measured on it. The last finished sign-off is run 102
+  on the layout of the aligner before its last mend (run 101).
 - The `clk` tree misses its latest insertion delay and its register skew
   at every corner and fill bound (row `project:clock_report_2_6` of
   `signoff/pending`): 2.390 ns and 0.332 ns at the slow corner with the
@@ -174,7 +180,8 @@ Each item below is open for release 2.6.
   the mend the same flow changes gave 2.203 ns and 0.257 ns (run 108), and
   a second layout of this netlist that also sized the leaves of late gated
   branches gave 2.306 ns and 0.305 ns, with 0.268 ns at typ (run 110).
-  Sizing the weak leaves of the ungated main tree was not tried. The
+  Sizing every weak tree buffer above a late register, gated or not,
+  broke setup at slow (-0.238 ns at the flow check, run 112). The
   sign-off's own checks do not hold these budgets, so the miss stands
   beside the sign-off's verdict, and the design is not signed off while it
   stands.
