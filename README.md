@@ -44,19 +44,26 @@ the 2.412 ns of the layout before the aligner's last mend but above the
 layout's 0.251 ns and 0.194 ns. The miss stands as row
 `project:clock_report_2_6` of `signoff/pending` with the attempts made on
 this netlist and the cause, and the design is not signed off while it
-stands. The sign-off of this layout, run 111, did not finish. The kernel ended it for lack of memory after 14 of its checks had passed (`lock`, `design`, `size`, `placement`, `structure`, `grid`, `antenna`, `macros`, `crossings`, `equiv`, `electrical`, `parasitics`, `slack` and `corners`), so it gives no verdict. The last finished sign-off is run 102 (SIGNOFF PASS, 29 checks passed) on the layout of the aligner before its last mend (run 101, commits 515709f and 248683d). Every reset, clock and test net is within the
-noise limit (section 7.3). No release pass was run on release 2.6.
+stands. The sign-off of this layout, run 111, did not finish. The kernel
+ended it for lack of memory after 14 of its checks had passed (`lock`,
+`design`, `size`, `placement`, `structure`, `grid`, `antenna`, `macros`,
+`crossings`, `equiv`, `electrical`, `parasitics`, `slack` and `corners`),
+so it gives no verdict. The last finished sign-off is run 102 (SIGNOFF
+PASS, 29 checks passed) on the layout of the aligner before its last mend
+(run 101, commits 515709f and 248683d). Every reset, clock and test net is
+within the noise limit (section 7.3). No release pass was run on release
+2.6.
 
 The figures below come from run 109, the layout of release 2.6 with the
 mended aligner at commit beb2ae8, with its flow check, hand-off views,
-clock report, noise check and the project's own checks, and from the checks of run 111,
-`signoff run signoff/tubeworm4.toml -j 14 --record` on that layout at
-commit beb2ae8, that finished before it ended. A row whose sign-off
-check did not finish gives run 102's figure of the layout before the mend
-and says so. The
-layout and sign-off of the aligner before its last mend are runs 101 and
-102 (commits 515709f and 248683d). `runs/runs.csv` lists every run, and
-the records in `runs/` give the causes, fixes and figures of each.
+clock report, noise check and the project's own checks, and from the
+checks of run 111, `signoff run signoff/tubeworm4.toml -j 14 --record` on
+that layout at commit beb2ae8, that finished before it ended. A row whose
+sign-off check did not finish gives run 102's figure of the layout before
+the mend and says so. The layout and sign-off of the aligner before its
+last mend are runs 101 and 102 (commits 515709f and 248683d).
+`runs/runs.csv` lists every run, and the records in `runs/` give the
+causes, fixes and figures of each.
 
 ## Release 2.6
 
